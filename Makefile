@@ -1,0 +1,7 @@
+# Mudskipper-PRACH build. Every result is rebuilt from committed files into build/.
+
+.PHONY: all
+all: synth
+
+include model/model.mk
+include flow/flow.mk

@@ -1,0 +1,399 @@
+Mudskipper-PRACH interface
+==========================
+
+Mudskipper-PRACH takes the frequency-domain PRACH tones of 64 antennas on four
+tone buses, combines them into eight fixed beams, accumulates the repetitions
+of each occasion and reports detected preambles on a 64-bit valid/ready link.
+Configuration packets arrive in band on the tone bus of group 0. Everything
+runs on one clock, ``clk``. This note gives what is seen at the ports of each
+level, fully enough to verify the block from. The arithmetic behind the
+reports is in the plan (doc/plan.rst, section Datapath arithmetic).
+
+Notation: ``C`` is the number of cycles a slice needs for one tone,
+``C = 8 * ceil(16 / LANES)``. With ``LANES = 4`` it is 32.
+
+Top level ports
+---------------
+
+===================  =====  ======  ==============================================
+port                 dir    width   description
+===================  =====  ======  ==============================================
+``clk``              in     1       clock, 1.125 GHz in functional mode
+``rst_n``            in     1       reset, active low, asynchronous
+``toneN_valid``      in     1       beat on group N (N = 0 to 3)
+``toneN_info``       in     16      beat tag, see Tone beats
+``toneN_data``       in     512     16 antennas of 16-bit I and Q
+``report_valid``     out    1       report word available
+``report_ready``     in     1       report word taken when valid and ready
+``report_data``      out    64      report word, see Reports
+``scan_en``          in     1       scan shift enable
+``test_mode``        in     1       test mode: reset bypass for scan
+``scan_in``          in     8       scan chain inputs
+``scan_out``         out    8       scan chain outputs
+===================  =====  ======  ==============================================
+
+The four tone buses are in lockstep: a beat is on all four groups in the same
+cycle, with the same ``info`` on each. The front end spaces beats at least
+``C`` cycles apart on every group.
+
+Tone beats
+----------
+
+A beat is the cycle in which ``toneN_valid`` is high. ``toneN_info`` is
+
+=======  ===============  ================================================
+bits     field            meaning
+=======  ===============  ================================================
+15:14    ``kind``         0 tone, 1 configuration, 2 and 3 ignored
+13:12    ``occasion``     FDM occasion ``f``, 0 to 3
+11:8     ``repetition``   repetition ``r``, 0 to 15
+7:0      ``tone``         tone ``t``, 0 to 138 (a tone above 138 is dropped)
+=======  ===============  ================================================
+
+In a tone beat, antenna ``a`` of group N (global antenna ``16N + a``) is
+``toneN_data[32a+31:32a]``, with I in the upper 16 bits and Q in the lower 16
+bits, both two's complement.
+
+A slice accepts a tone beat when all of the following hold, and drops it
+otherwise:
+
+* the block is out of reset (see Reset);
+* the first arm since reset has been applied (see Register sets and the
+  swap);
+* at least ``C`` cycles have passed since the slice's last accepted tone beat.
+
+A tone beat dropped by the last rule is an early beat and is counted. Beats of
+kind 2 and 3 are ignored and counted, on every group. Configuration beats on
+groups 1 to 3 are ignored and not counted. Each slice judges its own bus, so
+the four slices can disagree when the buses do not carry the same beats.
+
+Configuration packets
+---------------------
+
+A configuration beat (kind 1 on group 0) carries one packet in
+``tone0_data[127:0]``; the other data bits and the tag's other fields are not
+read. Packets are taken in beat order, and one packet may come in every
+cycle.
+
+========  =========  =============================================
+bits      field      meaning
+========  =========  =============================================
+127:124   ``unit``   0 to 3 slice 0 to 3, 4 correlator, 7 top
+123:72    reserved   not read
+71:64     ``addr``   register address in the unit
+63:0      ``data``   register value
+========  =========  =============================================
+
+A packet for unit 5 or 6, or for an address that the unit does not have, is
+refused and counted.
+
+Register map
+~~~~~~~~~~~~
+
+Bit 6 of ``addr`` names the register set (``S``) for every register that has
+two sets.
+
+======  ==========  ==========  ======================================================
+unit    addr        name        data
+======  ==========  ==========  ======================================================
+0-3     ``S0bbbqq`` weight      four antennas ``4q`` to ``4q+3`` of beam ``b``, set ``S``
+4       ``S0000ff`` root        ``u`` of FDM occasion ``ff`` in bits 7:0
+4       ``S0001ff`` cyclic      ``Ncs`` of FDM occasion ``ff`` in bits 7:0
+4       ``S0010ff`` threshold   factor of FDM occasion ``ff``, unsigned 8.8, bits 15:0
+4       ``S001100`` occasion    ``N - 1`` in bits 3:0, ``F - 1`` in bits 5:4,
+                                input shift ``s`` in bits 11:8
+7       ``0x00``    arm         arms a swap of every unit's register set; data not read
+======  ==========  ==========  ======================================================
+
+In a weight word, antenna ``4q + i`` is ``data[16i+15:16i]``, with the 8-bit I
+weight in the upper byte and the 8-bit Q weight in the lower byte.
+
+A root ``u`` of 0 or above 138 is refused and counted. ``Ncs`` above 139 is
+taken and gives no window, so that FDM occasion reports nothing.
+
+Register sets and the swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit holds two register sets, one active and one shadow. Packets name
+their set. A packet that names the active set is refused and counted, and the
+register keeps its value. After reset no set is active and both accept
+writes.
+
+An arm packet arms a swap. The swap is judged once, in the top, and is
+broadcast to the four slices and the correlator in the same cycle, naming the
+set that becomes active:
+
+* The first arm after reset is applied at once and activates set 0. A tone
+  beat that comes at least ``C`` cycles after the arm's beat is accepted. One
+  that comes sooner breaks the front end's spacing, and may be dropped (not
+  counted) or accepted.
+* A later arm waits for the closing beat of the occasion: a tone beat on group
+  0 with ``r = N - 1``, ``f = F - 1`` and ``t = 138``, judged with the active
+  ``N`` and ``F``, whether or not the slices accept it. The swap then activates
+  the other set.
+* An arm while a swap is armed has no further effect.
+
+A tone uses the weight set that was active after every beat before it. The
+closing tone therefore uses the old set in all eight beams, and the next tone
+uses the new set in all eight beams. Because packets and swaps are taken in
+beat order, a weight write on a beat before the closing beat lands in the set
+that becomes active, and one after it names the new active set and is refused.
+
+The correlator keeps a copy of the active parameters for each occasion, taken
+when the occasion opens, and detection takes its own copy from it when it
+starts. An armed swap therefore changes nothing for the occasion that it
+closes, and a parameter packet during detection changes nothing until the next
+occasion opens.
+
+Occasions
+---------
+
+An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
+``s = 139 f + t`` holds the accumulated value of tone ``t`` of FDM occasion
+``f``, per beam.
+
+* **Open.** An occasion opens at the first beam of a tone with
+  ``r = 0, f = 0, t = 0`` that reaches the correlator after the first arm
+  since reset. Every slot becomes unwritten, and the active parameters are
+  copied for the occasion. Beams that reach the correlator while no occasion
+  is open are discarded.
+* **Accumulate.** A beam for an unwritten slot is written as it comes.
+  Otherwise it is added to the slot, with saturation.
+* **Close.** Detection starts, and the occasion closes, at the first of:
+  beam 7 of the closing tone (``r = N-1, f = F-1, t = 138``) has been
+  accumulated; ``2C`` cycles have passed since a beam of the closing tone
+  without beam 7; no beam has come for the timeout (26,000 cycles when
+  ``F = 4``, 37,500 otherwise) while an occasion is open; or a new occasion
+  opens. After a closing beat at the ports, detection starts within
+  ``C + 64`` cycles.
+* **Detect.** For each FDM occasion ``f`` below ``F`` and each beam 0 to 7 in
+  that order, the 139 slots are read, an unwritten slot reading as zero, and
+  the window test gives the detections of that beam. After beam 7 the FDM
+  occasion ends with an end marker. Beam ``b`` of FDM occasion ``f`` is job
+  ``j = 8f + b``. Job ``j`` starts exactly ``1600 j`` cycles after detection
+  starts, and its reads of the accumulation end within 200 cycles of its
+  start. A cycle in which a detection word waits for ``det_ready`` delays
+  every later job by one cycle.
+* **Overrun.** If an occasion opens while detection still has beams to read,
+  every job whose reads have not ended is lost: they give no detections, and their FDM occasion's end
+  marker flags the overrun and names them in its lost mask.
+* A FDM occasion with any unwritten slot at detection is flagged incomplete.
+
+Reports
+-------
+
+``report_data`` carries two kinds of word, told apart by bit 63. A word is
+taken in each cycle in which ``report_valid`` and ``report_ready`` are both
+high. ``report_valid`` stays high, and ``report_data`` is held, until the word
+is taken. The report queue holds eight words, and when it is full the
+detection path stalls without losing anything.
+
+Detection report (bit 63 = 0), one for each run of adjacent beams in which a
+preamble was detected:
+
+=======  =============  ==============================================
+bits     field          meaning
+=======  =============  ==============================================
+63       ``type``       0
+62       reserved       0
+61:60    ``occasion``   FDM occasion ``f``
+59:54    ``preamble``   window index ``v``
+53:51    ``best``       beam with the highest peak power in the run
+50:48    ``first``      first beam of the run
+47:45    ``last``       last beam of the run
+44:37    ``advance``    timing advance of the best beam, in IDFT bins
+36:5     ``power``      peak power of the best beam
+4:0      reserved       0
+=======  =============  ==============================================
+
+End-of-occasion report (bit 63 = 1), one for each FDM occasion ``f`` below
+``F``, after that FDM occasion's detection reports:
+
+=======  ==============  ====================================================
+bits     field           meaning
+=======  ==============  ====================================================
+63       ``type``        1
+62       reserved        0
+61:60    ``occasion``    FDM occasion ``f``
+59:53    ``runs``        detection reports sent for this FDM occasion
+52       ``incomplete``  some slot of this FDM occasion was never written
+51       ``overrun``     a new occasion opened before its beams were read
+50:43    ``lost``        beams not read, one bit a beam
+42:35    ``chain``       chain realignment events
+34:27    ``early``       early tone beats dropped
+26:19    ``ignored``     beats of kind 2 or 3
+18:11    ``refused``     configuration packets refused
+10:0     reserved        0
+=======  ==============  ====================================================
+
+The four counters count events summed over every slice and unit since the
+previous end-of-occasion report (or reset), saturate at 255, and restart from
+zero after each end-of-occasion report.
+
+Merging across beams
+~~~~~~~~~~~~~~~~~~~~
+
+Detections of one FDM occasion come beam by beam, beams 0 to 7. Within a beam
+they come in increasing order of the window's first bin (window 0, then window
+``W-1`` down to window 1). For each preamble ``v`` the top keeps an open run:
+
+* A detection of ``v`` in beam ``b`` extends the open run of ``v`` when that run
+  ended at beam ``b - 1``. The run's best beam, advance and power change only
+  when the new power is strictly higher.
+* Otherwise the open run of ``v``, if any, is reported, and a new run opens at
+  beam ``b``. Beams 7 and 0 are not adjacent.
+* At the FDM occasion's end marker every open run is reported, in increasing
+  ``v``, and then the end-of-occasion report follows.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer, whose output is registered again next to each partition. Every
+partition and the top's own logic leave reset in the same cycle.
+
+* The minimum reset is 8 cycles of ``clk`` with ``rst_n`` low. It covers the
+  two synchronizer stages, the re-register stage, one gated clock edge and the
+  longest unreset pipeline, which is four stages.
+* While reset is asserted every port is idle: ``report_valid`` is low, and no
+  beat or packet is taken.
+* When ``rst_n`` rises at least a setup time before a rising edge of ``clk``,
+  that edge is edge 1, and beats are taken from edge 4. A beat at edges 1 to 3
+  is dropped and not counted.
+* Reset clears the report queue, the open runs, the counters, every register
+  set and its active and armed state, the accumulation map and the detection
+  in progress. The memories keep their contents: the weights must be written
+  again after reset before they are armed, and slots read as unwritten until
+  they are written.
+* Register reset values: every weight and parameter is 0, except ``N - 1 = 11``
+  and ``F - 1 = 3``.
+
+In test mode (``test_mode`` high) ``rst_n`` drives the internal reset directly,
+so that scan controls it.
+
+Partition ports
+---------------
+
+Slice (``prach_slice``, four instances ``u_slice0`` to ``u_slice3``)
+
+===================  =====  ======  ===========  ===============================================
+port                 dir    width   edge         description
+===================  =====  ======  ===========  ===============================================
+``clk``              in     1       south        clock
+``rst_n``            in     1       south        synchronous reset, active low
+``tone_valid``       in     1       north        group's beat
+``tone_info``        in     16      north        group's tag
+``tone_data``        in     512     north        group's antennas
+``psum_in_valid``    in     1       west         upstream beam
+``psum_in_tag``      in     16      west         its tone's tag
+``psum_in_beam``     in     3       west         its beam
+``psum_in_re``       in     32      west         partial sum, I
+``psum_in_im``       in     32      west         partial sum, Q
+``psum_out_valid``   out    1       east         beam passed on
+``psum_out_tag``     out    16      east
+``psum_out_beam``    out    3       east
+``psum_out_re``      out    32      east
+``psum_out_im``      out    32      east
+``cfg_valid``        in     1       south        command from the top
+``cfg_addr``         in     8       south        register address, or 0x80 for a swap
+``cfg_data``         in     64      south        register value, or the new set in bit 0
+``status_early``     out    1       south        pulse: early tone beat dropped
+``status_ignored``   out    1       south        pulse: beat of kind 2 or 3
+``status_refused``   out    1       south        pulse: weight write refused
+``status_chain``     out    1       south        pulse: chain realignment event
+``slice_id``         in     2       south        strap, tied at the top
+``scan_en``          in     1       south
+``test_mode``        in     1       south
+``scan_in``          in     8       south
+``scan_out``         out    8       south
+===================  =====  ======  ===========  ===============================================
+
+Correlator (``prach_correlator``, instance ``u_correlator``)
+
+===================  =====  ======  ===========  ===============================================
+port                 dir    width   edge         description
+===================  =====  ======  ===========  ===============================================
+``clk``              in     1       north        clock
+``rst_n``            in     1       south-west   synchronous reset, active low
+``psum_in_*``        in     84      west         beams from slice 3, as at the slice
+``cfg_valid``        in     1       south-west   command from the top
+``cfg_addr``         in     8       south-west
+``cfg_data``         in     64      south-west
+``det_valid``        out    1       south-west   detection word available
+``det_ready``        in     1       south-west   taken when valid and ready
+``det_data``         out    64      south-west   detection word
+``status_refused``   out    1       south-west   pulse: parameter write refused
+``scan_en``          in     1       south-west
+``test_mode``        in     1       south-west
+``scan_in``          in     8       south-west
+``scan_out``         out    8       south-west
+===================  =====  ======  ===========  ===============================================
+
+Partial-sum hop
+~~~~~~~~~~~~~~~
+
+A hop carries one beam in each cycle in which ``valid`` is high: the tone's tag
+as received by slice 0, the beam index and the 32-bit I and Q partial sums.
+``psum_in`` and ``psum_out`` are port registers. Slice 0 ignores ``psum_in``
+and sends its own beams. Slice ``k`` passes a beam on two cycles after it
+enters ``psum_in``.
+
+Slice ``k``'s own beam is ready a fixed ``2k`` cycles before its upstream
+partner arrives, and waits in a four-entry buffer. When an upstream beam comes,
+the oldest local entry is added to it if it has the same tag and beam, and is
+removed. Otherwise the upstream beam passes on alone, which is one chain event.
+A local entry that has waited longer than its ``2k`` cycles is dropped, which is
+one chain event. Tags are never compared by order, so tags that wrap do not
+block the buffer.
+
+Configuration commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top turns each packet into one command for its unit, and each swap into
+one command for all five partitions in the same cycle (``cfg_addr = 0x80``,
+``cfg_data[0]`` the set that becomes active). Commands reach a unit in beat
+order. A partition takes the command in the cycle in which ``cfg_valid`` is
+high. The swap command reaches every slice at least ``C - 2 ceil(16/LANES)``
+cycles before the slice fetches beam 0 of the next tone.
+
+Detection words
+~~~~~~~~~~~~~~~
+
+``det_data`` from the correlator to the top:
+
+==========  ===============  =============================================
+bits        field            meaning
+==========  ===============  =============================================
+63          ``end``          0 detection, 1 end of FDM occasion
+62:61       ``occasion``     FDM occasion ``f``
+60:58       ``beam``         beam (detection)
+57:52       ``preamble``     window index ``v`` (detection)
+51:44       ``advance``      peak bin less the window's first bin (detection)
+31:0        ``power``        peak power (detection)
+60          ``incomplete``   (end)
+59          ``overrun``      (end)
+58:51       ``lost``         lost beams (end)
+==========  ===============  =============================================
+
+Bits not listed are zero.
+
+Requests that meet
+------------------
+
+=====================================================  ==========================================================
+case                                                   outcome
+=====================================================  ==========================================================
+weight or parameter write to the active set            refused, counted, the register keeps its value
+write to the shadow set while a swap is armed           taken; it becomes active at the swap
+write and closing beat                                 beat order decides: before the closing beat it lands in the
+                                                       new set, after it it is refused
+parameter packet during detection                      taken into the named set, used from the next occasion
+arm while armed                                        no effect
+early tone beat                                        dropped by that slice and counted
+beat at edges 1 to 3 after reset, or during reset      dropped, not counted
+tone before the first arm                              dropped, not counted
+tone less than ``C`` cycles after the first arm        free: dropped (not counted) or accepted
+occasion opens while detection reads                   overrun: unread beams lost and flagged
+report queue full                                      detection stalls, nothing is lost
+``report_ready`` low                                   ``report_valid`` and ``report_data`` held
+=====================================================  ==========================================================

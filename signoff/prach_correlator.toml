@@ -1,0 +1,2 @@
+include = "signoff/prach_correlator.limits.toml"
+design = "designs/prach_correlator.json"

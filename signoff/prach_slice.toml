@@ -1,0 +1,2 @@
+include = "signoff/prach_slice.limits.toml"
+design = "designs/prach_slice.json"

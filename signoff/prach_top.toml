@@ -1,0 +1,2 @@
+include = "signoff/prach_top.limits.toml"
+design = "designs/prach_top.json"
