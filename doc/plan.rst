@@ -141,3 +141,148 @@ window detects when the peak is above ``T``, and its advance is the peak's
 bin less the window's first bin. Preamble ``v`` with delay ``d`` peaks at lag
 ``(d - v Ncs) mod 139``, so a delay from 0 to ``Ncs - 1`` stays in window
 ``v``.
+
+Detection budget
+----------------
+
+One job is one beam of one FDM occasion: 139 reads with the root product,
+eight butterfly stages of 128 cycles each with the pipeline drained between
+them, and two passes over the power delay profile at two bins a cycle. That is
+about 139 + 8 x (128 + 10) + 2 x 135 = 1,513 cycles, so we give every job a
+fixed slot of 1,600 cycles. A fixed slot makes the detection schedule, and so
+the lost beams of an overrun, independent of how long the window test runs.
+
+* A complete occasion with ``F = 4`` has 32 jobs, 51,200 cycles. Detection
+  starts within ``C + 64`` cycles of the closing beat, and the last FDM
+  occasion's flush adds at most 64 runs and an end report, so the last report
+  leaves about 51,400 cycles after the last tone, against the limit of 80,000.
+* With ``F = 4`` the longest normal gap between two tones of an occasion is
+  the gap between repetitions at the fastest tone spacing,
+  37,500 - 555 x 24 = 24,180 cycles at ``LANES = 6`` (19,740 at ``LANES = 4``).
+  The idle timeout of 26,000 cycles clears it, and a lost closing beat then
+  gives the last report after about 26,000 + 51,400 = 77,400 cycles.
+* With ``F`` below 4 the timeout is 37,500 cycles, which clears every normal
+  gap (at most 37,500 - 138 x 24 = 34,188 cycles with ``F = 1``), and detection
+  takes at most 24 jobs, so the last report leaves within
+  37,500 + 38,400 + 200 = 76,100 cycles.
+
+Reset
+-----
+
+There is one reset, ``rst_n``. It is asserted asynchronously into a two-stage
+synchronizer in the top, whose output is registered once more next to each
+partition and next to the top's own logic, so every level leaves reset on the
+same edge. Every other flop has a synchronous reset, because the ASAP7 scan
+flops have no asynchronous one.
+
+* Every clock-gate wrapper opens while its reset is asserted, and every load
+  and write enable is masked by reset, so a gated register is cleared by the
+  same edges as a free-running one, and no port takes a beat in reset.
+* The minimum reset is 8 cycles. Two cycles fill the synchronizer, one the
+  re-register stage, one gives every gated register an open edge, and four
+  more flush the longest pipeline that has no reset of its own, whose output
+  is qualified by a reset valid bit.
+* With ``rst_n`` released before edge 1, the synchronizer output rises after
+  edge 2, the partitions' reset after edge 3, and the first beat is taken at
+  edge 4.
+* In test mode the synchronizer is bypassed and ``rst_n`` drives the internal
+  reset, so scan controls it.
+
+Clocking
+--------
+
+One tree from the ``clk`` pin at mid-north serves every sink. A root buffer
+below the pin drops through the channel between slices 2 and 3 to a spine in
+the south band, which taps each slice's ``clk`` pin at the middle of its south
+edge, the correlator's ``clk`` pin and the top's own flops. Each partition is
+built to an internal insertion delay, and the top's taps are sized and placed
+so that each instance sees its assumed latency at its pin.
+
+Skew table
+~~~~~~~~~~
+
+The 100 ps of skew across slices, correlator, macros and top flops is spent
+once, at each corner:
+
+================================================  =======
+item                                              ps
+================================================  =======
+spread of flops and macros inside a partition     60
+tap error, two instances in opposite directions   2 x 10
+macro lead inside the partition window            15
+margin                                            5
+total                                             100
+================================================  =======
+
+The top's own flops sit inside the same window. The project's own script sums
+the table at SS and FF from the flat extraction.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+ASAP7 has one RC set, so the fast corner's latency is not the slow one scaled,
+and each instance is budgeted at both corners. Every sink aims at about 480 ps
+from the ``clk`` port at SS, against the limit of 590.
+
+==============  ===========  ===========  ================  ================
+partition       pin, SS      pin, FF      inside, SS        inside, FF
+==============  ===========  ===========  ================  ================
+slice           250          150          230               140
+correlator      230          140          250               150
+==============  ===========  ===========  ================  ================
+
+Each instance's arrival in the flat extraction must land within 25 ps of its
+assumed latency at each corner. The figures are targets until the flat
+extraction gives the arrival table.
+
+Macros
+~~~~~~
+
+The fakeram and fakeregfile views ask for 50 ps of hold at every corner.
+Their clock pins are taken off the tree before clock tree synthesis and hung
+on the register tree afterwards, so the tree builder does not balance them as
+a separate group. Hold buffers on the macro inputs meet the 50 ps, about three
+a pin (about 6% of the correlator's cell area), and the macro clock leads the
+flops by at most 15 ps.
+
+Partial-sum hops
+~~~~~~~~~~~~~~~~
+
+A hop runs from one partition's ``psum_out`` register to the next one's
+``psum_in`` register over about 2 um. At FF its data path is about 62 ps, so
+with taps up to 10 ps off in opposite directions it has little hold margin.
+Each partition therefore pays for the hop's hold inside itself: ``psum_out``
+changes no earlier than 50 ps after the mean clock arrival at FF, ``psum_in``
+assumes the same, and the hop registers of one partition sit within 10 ps of
+each other. Flat timing judges every hop, the slice 3 to correlator hop
+included.
+
+Shift mode
+~~~~~~~~~~
+
+Scan shift uses the same tree at 100 MHz. Each clock gate takes ``scan_en`` on
+its test-enable pin, so every register is clocked while shifting.
+
+Scan
+----
+
+Every flop is a scan flop, apart from the two synchronizer flops. Each
+partition has 8 chains, stitched by location after global placement. The top
+strings them west to east, slice 0 to slice 3, then the correlator, then the
+top's own flops, from ``scan_in[i]`` to ``scan_out[i]``, with a lockup latch at
+each partition boundary. No chain ends on a synchronizer's first stage.
+
+Power and IR drop
+-----------------
+
+The 3% of static drop per rail is shared as 0.5% inside each partition and
+2.5% at the top, because the two drops add and the top carries the strip's
+current from the bumps. The correlator's macros take 6 x 3.5 + 2 x 1.8 =
+24.6 mW, about 2.5 W/mm2 over their columns, so the top's drop over the
+correlator is the one to watch. The slices' macros take 2 x 1.2 mW each. The
+macro figures are estimates.
+
+We assume, for integration, that the top's supply comes from bumps at a 40 um
+pitch per rail (VDD and VSS each), which feed points on the top's M9 straps
+under the bumps. The partitions' grids end on M6 with their supply pins
+there, and the top reaches them from M7.

@@ -1,0 +1,156 @@
+Mudskipper-PRACH design review
+==============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through the
+plan later. Each row gives the failing case, its severity, the fix now in the
+specification (doc/plan.rst and doc/interface.rst) and the test or run that
+covers it. Bench runs are named by their plusargs (``test=NAME``). A run
+marked "planned" has not been made yet, and the row stays open until it has.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - With Ncs = 13, preamble 1 with no delay peaks at lag 126 (bin 232), which the
+       plan's mirrored windows reported as preamble 9 with an advance of 16. Ncs = 0 gave
+       empty windows and Ncs = 2 gave 69 windows for a 64-entry merge table.
+     - high
+     - Window v starts at lag (139 - v Ncs) mod 139 and spans Ncs lags upward. There are
+       min(floor(139 / Ncs), 64) windows, and Ncs = 0 is one window over all bins.
+     - ``test=windows`` (every window at delay 0 and Ncs - 1; Ncs = 0, 2, 139)
+   * - DR2
+     - A long reset in mid-occasion left the previous occasion's sums in unwritten slots,
+       so old preambles were reported again. A lost closing beat meant no detection at all.
+     - high
+     - Written-slot maps (one bit per slot and half) make an unwritten slot a write and
+       read it as zero. Tones are discarded until an opening beat. Detection also starts
+       on the idle timeout and on a new occasion. Incomplete and overrun are flagged.
+     - ``test=reset_mid``, ``test=errors``, ``test=overrun``
+   * - DR3
+     - At FF a partial-sum hop tolerates about 43 ps of skew. Taps 25 ps off in opposite
+       directions give -7 ps of hold slack on 84 bits, seen only in flat timing.
+     - high
+     - psum_in and psum_out carry a -min budget of about 50 ps at FF in the partition
+       SDC, the hop registers of a partition sit within 10 ps of each other, and flat
+       timing judges every hop.
+     - flat hold at FF on every hop, both modes (planned, with the routed levels)
+   * - DR4
+     - The target window of 420 to 520 ps was the whole 100 ps, and the tap tolerance
+       and macro lead came on top, so 150 ps of skew passed every sub-budget.
+     - high
+     - One skew table of 100 ps at each corner: taps within 10 ps of budget, partition
+       sinks within 60 ps, macro lead at most 15 ps, top flops in the same window.
+     - skew table from the flat extraction at SS and FF (planned)
+   * - DR5
+     - For u = 5 a single accumulator gives a linear phase, which is a delay, so no
+       correlation peak forms, and nothing produced u^-1.
+     - medium
+     - Two cascaded modulo-139 accumulators driven by w = u^-1 mod 139, which is taken
+       from a table when the root is written.
+     - ``make model`` (true DFT against the closed form for every root), ``test=windows``
+       (u = 1, 138 and others)
+   * - DR6
+     - The swap took effect on the opening beat, after beam 0 of the first tone had been
+       fetched from the old set. Correlator parameters could change during detection.
+     - medium
+     - The swap follows the closing beat, and a tone uses the set that was active after
+       every beat before it. Correlator parameters have two sets, an occasion copy and
+       a detection copy.
+     - ``test=config_swap``, ``test=params_detect``
+   * - DR7
+     - With the bank on address bit 0, the span-2 stage reads both operands from one
+       macro, and 32 inverse DFTs take 75,800 cycles.
+     - medium
+     - Bank = XOR of all eight address bits, address in bank = addr[7:1].
+     - RTL assertion that no cycle reads one macro twice; ``FIGURE report_cycles`` in
+       ``test=workload``
+   * - DR8
+     - LANES = 5 gives K = 4, so lane 4 owns antennas 16 to 19, which do not exist.
+     - medium
+     - LANES takes 2, 3, 4 or 6, and elaboration fails for any other value.
+     - elaboration of prach_slice with LANES = 5 fails (planned as a fault entry)
+   * - DR9
+     - With synchronous resets, a gated flop is reset only if its gate opens, so after a
+       short idle reset the FIFO pointers and run bits kept stale values.
+     - medium
+     - Every clock-gate wrapper opens while reset is asserted, every enable is masked by
+       reset, and the minimum reset of 8 cycles covers the synchronizer, the re-register
+       stage, one gated edge and the longest unreset pipeline.
+     - ``test=reset_min``; four-state Icarus run (planned)
+   * - DR10
+     - One beat marked as a tone on group 3 alone filled slice 3's buffer, and every later
+       sum mixed two tones.
+     - medium
+     - Slices realign on the tag: a local entry with no partner is dropped after its
+       fixed wait, an upstream beam with no partner passes alone, and both are counted.
+     - ``test=chain``
+   * - DR11
+     - The assumed latencies were SS figures, but the extracted FF arrival at a slice pin
+       is about 150 to 165 ps, outside the 25 ps window.
+     - medium
+     - Each partition's assumed latency is budgeted at SS and at FF.
+     - arrival table from the flat extraction at both corners (planned)
+   * - DR12
+     - The correlator's macros reach 2.5 W/mm2, so the top's drop over the correlator is
+       about 1.9 to 2.2% against a 2% share, while a partition drops about 0.2%.
+     - medium
+     - 0.5% per partition and 2.5% at the top, bumps at 40 um per rail.
+     - signoff's ir check at every level and the project's IR sum (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR1
+     - Parameters armed "like the weights" swapped on the closing beat, before detection
+       latched its copy, so the occasion sent with root 5 was detected with root 7.
+     - high
+     - The correlator takes an occasion copy of the active parameters when the occasion
+       opens, and detection copies it when it starts, however the occasion closed.
+     - ``test=params_detect``
+   * - SR2
+     - After reset the swap waited for a closing beat judged by N and F that were never in
+       use, and the active set had never been written and refused writes.
+     - high
+     - After reset no set is active and both accept writes. The first arm is applied at
+       once and activates set 0, and tones are dropped until then.
+     - ``test=first_config``
+   * - SR3
+     - A lost closing beat on group 2 left slice 2 on the old set for a whole occasion,
+       and it then refused the writes meant for the next update.
+     - high
+     - The swap is judged once, in the top, from group 0, and broadcast to every partition
+       with the set that becomes active.
+     - ``test=chain``
+   * - SR4
+     - Realignment by the older tag failed when the tags wrapped from (11, 3, 138) to
+       (0, 0, 0), and the buffer stayed blocked for a whole occasion.
+     - high
+     - Local entries are dropped by time, after their fixed wait. Tags are compared for
+       equality only.
+     - ``test=chain``
+   * - SR5
+     - With a 37,500-cycle timeout and F = 4, a lost closing beat gave the last report about
+       85,000 cycles after the last tone.
+     - medium
+     - The timeout is 26,000 cycles when F = 4 and 37,500 otherwise. Jobs run every 1,600
+       cycles, so the last report leaves about 77,400 cycles after the last tone.
+     - ``test=errors`` (lost closing beat with F = 4)
