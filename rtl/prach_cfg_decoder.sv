@@ -1,0 +1,172 @@
+// Configuration packet decoder and weight-set swap judge.
+module prach_cfg_decoder
+  import prach_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         tone_valid,         // group 0 only
+  input  logic [15:0]  tone_info,
+  input  logic [127:0] tone_packet,
+  output logic [4:0]   command_valid,      // slices 0 to 3, then the correlator
+  output logic [7:0]   command_addr,
+  output logic [63:0]  command_data,
+  output logic         refused
+);
+
+  // CAPTURE
+  logic         beat_valid;
+  logic [15:0]  beat_info;
+  logic [127:0] packet;
+  logic         packet_beat;
+  logic         info_clk;
+  logic         packet_clk;
+
+  assign packet_beat = tone_valid && tone_info[15:14] == KIND_CONFIG[1:0];
+
+  prach_clock_gate u_gate_info (
+    .clk       (clk),
+    .enable    (tone_valid),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (info_clk)
+  );
+
+  prach_clock_gate u_gate_packet (
+    .clk       (clk),
+    .enable    (packet_beat),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= tone_valid;
+    end
+  end
+
+  always_ff @(posedge info_clk) begin
+    beat_info <= tone_info;
+  end
+
+  always_ff @(posedge packet_clk) begin
+    packet <= tone_packet;
+  end
+
+  // DECODE
+  logic [1:0]  beat_kind;
+  logic [3:0]  unit;
+  logic [7:0]  addr;
+  logic [63:0] data;
+  logic        is_packet;
+  logic        is_tone;
+  logic        slice_addr_known;
+  logic        correlator_addr_known;
+  logic        occasion_addr;
+  logic [3:0]  to_slice;
+  logic        to_correlator;
+  logic        arm;
+
+  assign beat_kind = beat_info[15:14];
+  assign unit = packet[127:124];
+  assign addr = packet[71:64];
+  assign data = packet[63:0];
+  assign is_packet = beat_valid && beat_kind == KIND_CONFIG[1:0];
+  assign is_tone = beat_valid && beat_kind == KIND_TONE[1:0];
+
+  assign slice_addr_known = !addr[7] && !addr[5];
+  assign occasion_addr = !addr[7] && addr[5:0] == 6'b001100;
+  assign correlator_addr_known = (!addr[7] && addr[5:2] < 4'd3) || occasion_addr;
+
+  for (genvar k = 0; k < 4; k++) begin : g_to_slice
+    assign to_slice[k] = is_packet && unit == k && slice_addr_known;
+  end
+
+  assign to_correlator = is_packet && unit == UNIT_CORRELATOR && correlator_addr_known;
+  assign arm = is_packet && unit == UNIT_TOP && addr == 8'h00;
+
+  // REGISTER SETS
+  logic [1:0][3:0] last_repetition;        // N - 1 of each set
+  logic [1:0][1:0] last_occasion;          // F - 1 of each set
+  logic            active_valid;
+  logic            active_set;
+  logic            armed;
+  logic            occasion_write;
+  logic            closing;
+  logic            first_arm;
+  logic            swap;
+  logic            new_set;
+
+  // Mirror the correlator's occasion register, which refuses the active set
+  assign occasion_write = to_correlator && occasion_addr && !(active_valid && active_set == addr[6]);
+
+  assign closing = is_tone
+                && armed
+                && beat_info[11:8] == last_repetition[active_set]
+                && beat_info[13:12] == last_occasion[active_set]
+                && beat_info[7:0] == 8'd138;
+  assign first_arm = arm && !active_valid;
+  assign swap = first_arm || closing;
+  assign new_set = first_arm ? 1'b0 : !active_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_repetition <= {4'd11, 4'd11};
+      last_occasion <= {2'd3, 2'd3};
+    end else if (occasion_write) begin
+      last_repetition[addr[6]] <= data[3:0];
+      last_occasion[addr[6]] <= data[5:4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+      active_set <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      if (swap) begin
+        active_valid <= 1'b1;
+        active_set <= new_set;
+      end
+      if (arm && active_valid) begin
+        armed <= 1'b1;
+      end else if (closing) begin
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  // COMMAND
+  logic command_load;
+  logic command_clk;
+
+  assign command_load = swap || to_correlator || |to_slice;
+
+  prach_clock_gate u_gate_command (
+    .clk       (clk),
+    .enable    (command_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= '0;
+      refused <= 1'b0;
+    end else begin
+      command_valid <= swap ? 5'b11111 : {to_correlator, to_slice};
+      refused <= is_packet && !command_load && !arm;
+    end
+  end
+
+  always_ff @(posedge command_clk) begin
+    command_addr <= swap ? CFG_SWAP : addr;
+    command_data <= swap ? {63'd0, new_set} : data;
+  end
+
+endmodule

@@ -1,0 +1,213 @@
+// Merge of detections across adjacent beams into run reports.
+module prach_merge (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        det_valid,
+  output logic        det_ready,
+  input  logic [63:0] det_data,
+  input  logic [3:0]  queue_count,
+  input  logic [31:0] event_counts,
+  output logic        counts_take,
+  output logic        report_push,
+  output logic [63:0] report_word
+);
+
+  // DETECTION WORD
+  logic        word_valid;
+  logic [63:0] word;
+  logic        word_end;
+  logic        word_take;
+  logic        word_clk;
+
+  assign word_end = word[63];
+
+  // ISSUE
+  // An operation is issued only while the queue can take every report still
+  // in flight, so a report is never pushed into a full queue.
+  logic [6:0] flush_index;                 // 64 issues the end report
+  logic       op_valid;
+  logic       room;
+  logic       issue;
+  logic       issue_detect;
+  logic       issue_flush;
+  logic       issue_close;
+
+  assign room = queue_count < 4'd7 || (queue_count == 4'd7 && !op_valid);
+  assign issue = word_valid && room;
+  assign issue_detect = issue && !word_end;
+  assign issue_flush = issue && word_end && !flush_index[6];
+  assign issue_close = issue && word_end && flush_index[6];
+
+  assign det_ready = rst_n && (!word_valid || issue_detect);
+  assign word_take = det_valid && det_ready;
+
+  prach_clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (word_take),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else if (word_take) begin
+      word_valid <= 1'b1;
+    end else if (issue_detect || issue_close) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    word <= det_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_index <= '0;
+    end else if (issue_close) begin
+      flush_index <= '0;
+    end else if (issue_flush) begin
+      flush_index <= flush_index + 7'd1;
+    end
+  end
+
+  // RUN TABLE
+  // Entry: valid, first, last, best, advance, power
+  logic [63:0]       run_valid;
+  logic [63:0][48:0] run_data;
+  logic [49:0]       next_entry;
+  logic              op_write;
+  logic [5:0]        op_index;
+
+  for (genvar i = 0; i < 64; i++) begin : g_run
+    logic        run_clk;
+    logic        valid;
+    logic [48:0] data;
+
+    prach_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (op_write && op_index == 6'(i)),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (run_clk)
+    );
+
+    always_ff @(posedge run_clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= next_entry[49];
+      end
+    end
+
+    always_ff @(posedge run_clk) begin
+      data <= next_entry[48:0];
+    end
+
+    assign run_valid[i] = valid;
+    assign run_data[i] = data;
+  end
+
+  // READ
+  logic [5:0]  read_index;
+  logic        bypass;
+  logic [49:0] read_entry;
+
+  assign read_index = word_end ? flush_index[5:0] : word[57:52];
+  assign bypass = op_write && op_index == read_index;
+  assign read_entry = bypass ? next_entry : {run_valid[read_index], run_data[read_index]};
+
+  // OPERATION REGISTER
+  logic        op_end;
+  logic        op_flush;
+  logic [63:0] op_word;
+  logic [49:0] op_entry;
+  logic        op_clk;
+
+  prach_clock_gate u_gate_op (
+    .clk       (clk),
+    .enable    (issue),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (op_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge op_clk) begin
+    op_end <= issue_close;
+    op_flush <= issue_flush;
+    op_index <= read_index;
+    op_word <= word;
+    op_entry <= read_entry;
+  end
+
+  // UPDATE
+  logic [1:0]  op_occasion;
+  logic [2:0]  op_beam;
+  logic [7:0]  op_advance;
+  logic [31:0] op_power;
+  logic        entry_valid;
+  logic [2:0]  entry_first;
+  logic [2:0]  entry_last;
+  logic [2:0]  entry_best;
+  logic [7:0]  entry_advance;
+  logic [31:0] entry_power;
+  logic        adjacent;
+  logic        stronger;
+  logic        report_run;
+
+  assign op_occasion = op_word[62:61];
+  assign op_beam = op_word[60:58];
+  assign op_advance = op_word[51:44];
+  assign op_power = op_word[31:0];
+  assign {entry_valid, entry_first, entry_last, entry_best, entry_advance, entry_power} = op_entry;
+
+  // Beam 0 never extends a run, so beams 7 and 0 stay apart
+  assign adjacent = entry_valid && op_beam != 3'd0 && entry_last == op_beam - 3'd1;
+  assign stronger = op_power > entry_power;
+
+  always_comb begin
+    if (op_flush) begin
+      next_entry = {1'b0, entry_first, entry_last, entry_best, entry_advance, entry_power};
+    end else if (adjacent && stronger) begin
+      next_entry = {1'b1, entry_first, op_beam, op_beam, op_advance, op_power};
+    end else if (adjacent) begin
+      next_entry = {1'b1, entry_first, op_beam, entry_best, entry_advance, entry_power};
+    end else begin
+      next_entry = {1'b1, op_beam, op_beam, op_beam, op_advance, op_power};
+    end
+  end
+
+  assign op_write = op_valid && !op_end && (entry_valid || !op_flush);
+  assign report_run = op_valid && !op_end && entry_valid && (op_flush || !adjacent);
+
+  // REPORTS
+  logic [6:0] runs;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      runs <= '0;
+    end else if (counts_take) begin
+      runs <= '0;
+    end else if (report_run && runs != 7'h7f) begin
+      runs <= runs + 7'd1;
+    end
+  end
+
+  assign counts_take = op_valid && op_end;
+  assign report_push = report_run || counts_take;
+  assign report_word = op_end
+    ? {1'b1, 1'b0, op_occasion, runs, op_word[60:51], event_counts, 11'd0}
+    : {1'b0, 1'b0, op_occasion, op_index, entry_best, entry_first, entry_last, entry_advance, entry_power, 5'd0};
+
+endmodule
