@@ -1,0 +1,268 @@
+// Detection sequencing: job schedule, overrun and the detection words.
+module prach_corr_schedule
+  import prach_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // OCCASION EVENTS
+  input  logic        open_now,
+  input  logic        replace_now,
+  input  logic        close_now,
+  input  logic [1:0]  occasion_last,     // F - 1 of the occasion copy
+  input  logic [3:0]  incomplete,
+  input  logic        drained,
+
+  // DETECTION ENGINE
+  output logic        detection_load,
+  output logic        start,
+  output logic        abort,
+  output logic [1:0]  job_occasion,
+  output logic [2:0]  job_beam,
+  input  logic        loading,
+  input  logic        done,
+  input  logic        hit_valid,
+  output logic        hit_ready,
+  input  logic [5:0]  hit_preamble,
+  input  logic [7:0]  hit_advance,
+  input  logic [31:0] hit_power,
+
+  // DETECTION WORDS
+  output logic        det_valid,
+  input  logic        det_ready,
+  output logic [63:0] det_data
+);
+
+  localparam int TIMER_BITS = $clog2(JOB_CYCLES);
+  localparam logic [5:0] NONE_LOST = 6'd32;
+
+  // CLOSE SNAPSHOT
+  // The map holds the last beam of a closed occasion two cycles after the
+  // close, and an opening beam clears it one cycle after it arrives.
+  logic close_delay;
+  logic close_snap;
+  logic replace_snap;
+  logic snapshot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_delay <= 1'b0;
+      close_snap <= 1'b0;
+      replace_snap <= 1'b0;
+    end else begin
+      close_delay <= close_now;
+      close_snap <= close_delay;
+      replace_snap <= replace_now;
+    end
+  end
+
+  assign snapshot = close_snap || replace_snap;
+
+  // PENDING DETECTION
+  // A later close overwrites a pending detection. That one has lost every
+  // job already, and its end markers are not sent.
+  logic       pending_valid;
+  logic       pending_snapped;
+  logic       pending_lost;
+  logic [1:0] pending_last;
+  logic [3:0] pending_incomplete;
+  logic       context_active;
+  logic       begin_now;
+
+  assign begin_now = pending_valid && pending_snapped && !context_active && (pending_lost || drained);
+  assign detection_load = begin_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_snapped <= 1'b0;
+      pending_lost <= 1'b0;
+      pending_last <= '0;
+      pending_incomplete <= '0;
+    end else if (close_now || replace_now) begin
+      pending_valid <= 1'b1;
+      pending_snapped <= 1'b0;
+      pending_lost <= replace_now;
+      pending_last <= occasion_last;
+    end else begin
+      if (begin_now) begin
+        pending_valid <= 1'b0;
+      end
+      if (open_now) begin
+        pending_lost <= 1'b1;
+      end
+      if (snapshot) begin
+        pending_snapped <= 1'b1;
+        pending_incomplete <= incomplete;
+      end
+    end
+  end
+
+  // SCHEDULE
+  logic [1:0]            context_last;
+  logic [3:0]            context_incomplete;
+  logic [5:0]            lost_from;     // first job lost to an overrun
+  logic [5:0]            job;
+  logic [5:0]            job_end;
+  logic [TIMER_BITS-1:0] timer;
+  logic                  started;       // the job of this slot has started
+  logic                  running;
+  logic                  stall;
+  logic                  in_schedule;
+  logic [5:0]            lost_now;
+  logic [1:0]            marker;
+  logic                  marker_go;
+
+  assign job_end = {3'({1'b0, context_last} + 2'd1), 3'd0};
+  assign stall = det_valid && !det_ready;
+  assign in_schedule = context_active && job < job_end;
+  assign start = in_schedule && timer == '0 && job < lost_from && !stall && !open_now;
+  assign abort = open_now && running && loading;
+  assign lost_now = started && !abort ? job + 6'd1 : job;
+  assign job_occasion = job[4:3];
+  assign job_beam = job[2:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_active <= 1'b0;
+      context_last <= '0;
+      context_incomplete <= '0;
+      lost_from <= NONE_LOST;
+      job <= '0;
+      timer <= '0;
+      started <= 1'b0;
+      marker <= '0;
+    end else if (begin_now) begin
+      context_active <= 1'b1;
+      context_last <= pending_last;
+      context_incomplete <= pending_incomplete;
+      lost_from <= pending_lost || open_now ? 6'd0 : NONE_LOST;
+      job <= '0;
+      timer <= '0;
+      started <= 1'b0;
+      marker <= '0;
+    end else begin
+      if (in_schedule && !stall) begin
+        if (timer == TIMER_BITS'(JOB_CYCLES - 1)) begin
+          timer <= '0;
+          job <= job + 6'd1;
+          started <= 1'b0;
+        end else begin
+          timer <= timer + 1'b1;
+        end
+      end
+      if (start) begin
+        started <= 1'b1;
+      end
+      if (open_now && context_active && lost_now < lost_from) begin
+        lost_from <= lost_now;
+      end
+      if (marker_go) begin
+        marker <= marker + 2'd1;
+        if (marker == context_last) begin
+          context_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+    end else if (done || abort) begin
+      running <= 1'b0;
+    end
+  end
+
+  // END MARKERS
+  // FDM occasion f is finished once its last job is done or lost and the
+  // engine holds no more of its hits.
+  logic [5:0]  marker_job;
+  logic        marker_lost;
+  logic        marker_ready;
+  logic [7:0]  lost_beams;
+  logic        skid_valid;
+
+  assign marker_job = {1'b0, marker, 3'd7};
+  assign marker_lost = lost_from <= marker_job;
+  assign marker_ready = !running && !hit_valid && (marker_lost || job > marker_job || (job == marker_job && started));
+  assign marker_go = context_active && marker_ready && !skid_valid;
+  assign hit_ready = !skid_valid && !marker_go;
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_lost
+    assign lost_beams[b] = {1'b0, marker, 3'(b)} >= lost_from;
+  end
+
+  // DETECTION WORDS
+  // A skid entry keeps det_ready off the paths into the engine.
+  logic [63:0] word;
+  logic        push;
+  logic        pop;
+  logic        head_load;
+  logic [63:0] skid_data;
+
+  always_comb begin
+    word = '0;
+    if (marker_go) begin
+      word[63] = 1'b1;
+      word[62:61] = marker;
+      word[60] = context_incomplete[marker];
+      word[59] = marker_lost;
+      word[58:51] = lost_beams;
+    end else begin
+      word[62:61] = job_occasion;
+      word[60:58] = job_beam;
+      word[57:52] = hit_preamble;
+      word[51:44] = hit_advance;
+      word[31:0] = hit_power;
+    end
+  end
+
+  assign push = marker_go || (hit_valid && hit_ready);
+  assign pop = det_valid && det_ready;
+  assign head_load = skid_valid ? pop : push && (!det_valid || det_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      det_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (head_load) begin
+        det_valid <= 1'b1;
+      end else if (pop) begin
+        det_valid <= 1'b0;
+      end
+      if (pop && skid_valid) begin
+        skid_valid <= 1'b0;
+      end else if (push && det_valid && !det_ready) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  prach_corr_register #(
+    .WIDTH (64)
+  ) u_head (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (head_load),
+    .d       (skid_valid ? skid_data : word),
+    .q       (det_data)
+  );
+
+  prach_corr_register #(
+    .WIDTH (64)
+  ) u_skid (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (push && det_valid && !det_ready),
+    .d       (word),
+    .q       (skid_data)
+  );
+
+endmodule
