@@ -17,7 +17,7 @@ module prach_cfg_decoder
   // CAPTURE
   logic         beat_valid;
   logic [15:0]  beat_info;
-  logic [127:0] packet;
+  logic [75:0]  packet;                    // unit, address and data
   logic         packet_beat;
   logic         info_clk;
   logic         packet_clk;
@@ -53,7 +53,7 @@ module prach_cfg_decoder
   end
 
   always_ff @(posedge packet_clk) begin
-    packet <= tone_packet;
+    packet <= {tone_packet[127:124], tone_packet[71:0]};
   end
 
   // DECODE
@@ -71,7 +71,7 @@ module prach_cfg_decoder
   logic        arm;
 
   assign beat_kind = beat_info[15:14];
-  assign unit = packet[127:124];
+  assign unit = packet[75:72];
   assign addr = packet[71:64];
   assign data = packet[63:0];
   assign is_packet = beat_valid && beat_kind == KIND_CONFIG[1:0];

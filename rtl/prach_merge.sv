@@ -112,13 +112,48 @@ module prach_merge (
   end
 
   // READ
+  // The entry to read is held as a one-hot select, loaded with the detection
+  // word and shifted by the flush, so the 64-way read needs no select decode.
   logic [5:0]  read_index;
+  logic [63:0] read_select;
+  logic [63:0] next_select;
+  logic        select_clk;
+  logic [49:0] stored_entry;
   logic        bypass;
   logic [49:0] read_entry;
 
+  always_comb begin
+    if (issue_flush) begin
+      next_select = {read_select[62:0], 1'b0};
+    end else if (det_data[63]) begin
+      next_select = 64'd1;
+    end else begin
+      next_select = 64'd1 << det_data[57:52];
+    end
+  end
+
+  prach_clock_gate u_gate_select (
+    .clk       (clk),
+    .enable    (word_take || issue_flush),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    read_select <= next_select;
+  end
+
+  always_comb begin
+    stored_entry = '0;
+    for (int i = 0; i < 64; i++) begin
+      stored_entry = stored_entry | ({50{read_select[i]}} & {run_valid[i], run_data[i]});
+    end
+  end
+
   assign read_index = word_end ? flush_index[5:0] : word[57:52];
   assign bypass = op_write && op_index == read_index;
-  assign read_entry = bypass ? next_entry : {run_valid[read_index], run_data[read_index]};
+  assign read_entry = bypass ? next_entry : stored_entry;
 
   // OPERATION REGISTER
   logic        op_end;

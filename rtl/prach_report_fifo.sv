@@ -12,33 +12,32 @@ module prach_report_fifo (
 );
 
   // The queue shifts toward slot 0 on every pop, so the port is driven
-  // straight from flops and only the ready input sees logic.
-  logic            pop;
-  logic [3:0]      write_slot;
-  logic [3:0]      next_count;
+  // straight from flops. Each slot's load is prepared for both values of
+  // report_ready, which then only selects.
+  logic             pop;
+  logic [3:0]       next_count;
   logic [7:0][63:0] slot_word;
 
   assign pop = report_valid && report_ready;
-  assign write_slot = pop ? count - 4'd1 : count;
-  assign next_count = count + {3'd0, push} - {3'd0, pop};
+  assign next_count = pop ? count + {3'd0, push} - 4'd1 : count + {3'd0, push};
 
   // SLOTS
   for (genvar i = 0; i < 8; i++) begin : g_slot
-    logic        shift;
+    logic        below;                    // slot i + 1 holds a word
     logic        load;
     logic [63:0] next_word;
     logic [63:0] stored;
     logic        slot_clk;
 
     if (i < 7) begin : g_shift
-      assign shift = pop && count > 4'(i + 1);
-      assign next_word = shift ? slot_word[i + 1] : push_word;
+      assign below = count > 4'(i + 1);
+      assign next_word = pop && below ? slot_word[i + 1] : push_word;
     end else begin : g_last
-      assign shift = 1'b0;
+      assign below = 1'b0;
       assign next_word = push_word;
     end
 
-    assign load = shift || (push && write_slot == 4'(i));
+    assign load = pop ? below || (push && count == 4'(i + 1)) : push && count == 4'(i);
 
     prach_clock_gate u_gate (
       .clk       (clk),
