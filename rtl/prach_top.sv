@@ -1,4 +1,4 @@
-// Top level of Mudskipper-PRACH: four slices, the correlator and their glue.
+// Top level of Mudskipper-PRACH with its four slices and the correlator.
 module prach_top (
   input  logic         clk,
   input  logic         rst_n,
