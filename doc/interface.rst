@@ -215,7 +215,8 @@ bits     field           meaning
 63       ``type``        1
 62       reserved        0
 61:60    ``occasion``    FDM occasion ``f``
-59:53    ``runs``        detection reports sent for this FDM occasion
+59:53    ``runs``        detection reports sent for this FDM occasion,
+                         saturating at 127
 52       ``incomplete``  some slot of this FDM occasion was never written
 51       ``overrun``     a new occasion opened before its beams were read
 50:43    ``lost``        beams not read, one bit a beam
@@ -255,8 +256,9 @@ partition and the top's own logic leave reset in the same cycle.
 * The minimum reset is 8 cycles of ``clk`` with ``rst_n`` low. It covers the
   two synchronizer stages, the re-register stage, one gated clock edge and the
   longest unreset pipeline, which is four stages.
-* While reset is asserted every port is idle: ``report_valid`` is low, and no
-  beat or packet is taken.
+* While reset is asserted every port is idle from the second rising edge
+  after ``rst_n`` falls: ``report_valid`` is low, and no beat or packet is
+  taken. A report word can still be taken at the first edge.
 * When ``rst_n`` rises at least a setup time before a rising edge of ``clk``,
   that edge is edge 1, and beats are taken from edge 4. A beat at edges 1 to 3
   is dropped and not counted.
