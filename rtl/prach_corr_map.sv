@@ -51,7 +51,7 @@ module prach_corr_map
   end
 
   // LOOKUP
-  assign written = map[look_half][look_slot];
+  assign written = look_half ? map[1][look_slot] : map[0][look_slot];
 
   // COMPLETENESS
   for (genvar f = 0; f < OCCASIONS; f++) begin : g_occasion

@@ -79,22 +79,26 @@ module prach_corr_params
   end
 
   // REGISTER SETS
-  logic [3:0][7:0]  set_root [2];
-  logic [3:0][7:0]  set_ncs [2];
-  logic [3:0][15:0] set_threshold [2];
-  logic [9:0]       set_occasion [2];     // N - 1, F - 1, shift
+  logic [1:0][3:0][7:0]  set_root;
+  logic [1:0][3:0][7:0]  set_ncs;
+  logic [1:0][3:0][15:0] set_threshold;
+  logic [1:0][9:0]       set_occasion;     // N - 1, F - 1, shift
 
-  for (genvar s = 0; s < 2; s++) begin : g_set
+  for (genvar set = 0; set < 2; set++) begin : g_set
     for (genvar f = 0; f < OCCASIONS; f++) begin : g_fdm
+      logic [7:0]  root_q;
+      logic [7:0]  ncs_q;
+      logic [15:0] threshold_q;
+
       prach_corr_register #(
         .WIDTH (8)
       ) u_root (
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
-        .load    (take && is_root && set_index == s && fdm == f),
+        .load    (take && is_root && set_index == 1'(set) && fdm == 2'(f)),
         .d       (inverse139(cmd_data[7:0])),
-        .q       (set_root[s][f])
+        .q       (root_q)
       );
 
       prach_corr_register #(
@@ -103,9 +107,9 @@ module prach_corr_params
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
-        .load    (take && is_cyclic && set_index == s && fdm == f),
+        .load    (take && is_cyclic && set_index == 1'(set) && fdm == 2'(f)),
         .d       (cmd_data[7:0]),
-        .q       (set_ncs[s][f])
+        .q       (ncs_q)
       );
 
       prach_corr_register #(
@@ -114,11 +118,17 @@ module prach_corr_params
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
-        .load    (take && is_threshold && set_index == s && fdm == f),
+        .load    (take && is_threshold && set_index == 1'(set) && fdm == 2'(f)),
         .d       (cmd_data),
-        .q       (set_threshold[s][f])
+        .q       (threshold_q)
       );
+
+      assign set_root[set][f] = root_q;
+      assign set_ncs[set][f] = ncs_q;
+      assign set_threshold[set][f] = threshold_q;
     end
+
+    logic [9:0] occasion_q;
 
     prach_corr_register #(
       .WIDTH (10),
@@ -127,13 +137,18 @@ module prach_corr_params
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .load    (take && is_occasion && set_index == s),
+      .load    (take && is_occasion && set_index == 1'(set)),
       .d       ({cmd_data[3:0], cmd_data[5:4], cmd_data[11:8]}),
-      .q       (set_occasion[s])
+      .q       (occasion_q)
     );
+
+    assign set_occasion[set] = occasion_q;
   end
 
-  assign active_shift = set_occasion[active_set][3:0];
+  logic [9:0] active_occasion;
+
+  assign active_occasion = set_occasion[active_set];
+  assign active_shift = active_occasion[3:0];
 
   // OCCASION COPY
   logic [3:0][7:0]  occasion_root;
