@@ -133,59 +133,33 @@ module prach_detect (
     .conj_sin (conj_sin)
   );
 
-  // IDFT
-  logic               bins_valid;
-  logic [6:0]         bins_pair;
-  logic               pair_valid;
-  logic               pair_bins;
-  logic signed [23:0] pair_first_re;
-  logic signed [23:0] pair_first_im;
-  logic signed [23:0] pair_second_re;
-  logic signed [23:0] pair_second_im;
-
-  prach_idft u_idft (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .step_valid     (state == SWEEP),
-    .step           (step),
-    .bins_valid     (bins_valid),
-    .bins_pair      (bins_pair),
-    .load_valid     (answer),
-    .load_tone      (answers),
-    .load_re        (acc_re),
-    .load_im        (acc_im),
-    .load_cos       (conj_cos),
-    .load_sin       (conj_sin),
-    .pair_valid     (pair_valid),
-    .pair_bins      (pair_bins),
-    .pair_first_re  (pair_first_re),
-    .pair_first_im  (pair_first_im),
-    .pair_second_re (pair_second_re),
-    .pair_second_im (pair_second_im)
-  );
-
-  // POWER DELAY PROFILE
+  // IDFT AND POWER DELAY PROFILE
+  logic        bins_valid;
+  logic [6:0]  bins_pair;
   logic        power_valid;
   logic        power_bins;
   logic [31:0] power_first;
   logic [31:0] power_second;
   logic [39:0] level;
 
-  prach_power u_power (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .pair_valid     (pair_valid),
-    .pair_bins      (pair_bins),
-    .pair_first_re  (pair_first_re),
-    .pair_first_im  (pair_first_im),
-    .pair_second_re (pair_second_re),
-    .pair_second_im (pair_second_im),
-    .power_valid    (power_valid),
-    .power_bins     (power_bins),
-    .power_first    (power_first),
-    .power_second   (power_second)
+  prach_idft u_idft (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .step_valid   (state == SWEEP),
+    .step         (step),
+    .bins_valid   (bins_valid),
+    .bins_pair    (bins_pair),
+    .load_valid   (answer),
+    .load_tone    (answers),
+    .load_re      (acc_re),
+    .load_im      (acc_im),
+    .load_cos     (conj_cos),
+    .load_sin     (conj_sin),
+    .power_valid  (power_valid),
+    .power_bins   (power_bins),
+    .power_first  (power_first),
+    .power_second (power_second)
   );
 
   prach_threshold u_threshold (

@@ -18,7 +18,7 @@ module prach_hit_fifo (
   logic [2:0]  tail;
   logic [2:0]  tail_second;
   logic [3:0]  count;
-  logic [45:0] storage [DEPTH];
+  logic [DEPTH-1:0][45:0] stored;
 
   // POINTERS
   assign tail_second = tail + 3'(push_first);
@@ -37,9 +37,10 @@ module prach_hit_fifo (
 
   // ENTRIES
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-    logic take_first;
-    logic take_second;
-    logic entry_clk;
+    logic        take_first;
+    logic        take_second;
+    logic        entry_clk;
+    logic [45:0] value;
 
     assign take_first = push_first && tail == 3'(slot);
     assign take_second = push_second && tail_second == 3'(slot);
@@ -53,12 +54,14 @@ module prach_hit_fifo (
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[slot] <= take_first ? entry_first : entry_second;
+      value <= take_first ? entry_first : entry_second;
     end
+
+    assign stored[slot] = value;
   end
 
   assign valid = count != '0;
-  assign entry = storage[head];
+  assign entry = stored[head];
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@ module prach_idft (
   input  logic               scan_en,
 
   input  logic               step_valid,
-  input  logic [10:0]        step,            // stage in 10:7, butterfly in 6:0; stage 8 reads for the noise sum
+  input  logic [10:0]        step,            // stage and butterfly, stage 8 being the noise reads
   input  logic               bins_valid,
   input  logic [6:0]         bins_pair,       // reads bins 2 bins_pair and 2 bins_pair + 1
 
@@ -16,12 +16,10 @@ module prach_idft (
   input  logic signed [15:0] load_cos,
   input  logic signed [15:0] load_sin,
 
-  output logic               pair_valid,
-  output logic               pair_bins,       // the pair is two bins in order, not a noise read
-  output logic signed [23:0] pair_first_re,
-  output logic signed [23:0] pair_first_im,
-  output logic signed [23:0] pair_second_re,
-  output logic signed [23:0] pair_second_im
+  output logic               power_valid,
+  output logic               power_bins,      // the pair is two bins in order, not a noise read
+  output logic [31:0]        power_first,
+  output logic [31:0]        power_second
 );
 
   // OPERAND ADDRESSES
@@ -66,15 +64,15 @@ module prach_idft (
   assign issue = step_valid | bins_valid;
 
   // READ ISSUE
-  logic       read_enable;
+  logic            read_enable;
   logic [1:0][6:0] raddr;
-  logic       issue_butterfly;
-  logic       issue_bins;
-  logic       issue_first_bank;
-  logic [6:0] issue_first_addr;
-  logic [6:0] issue_second_addr;
-  logic [6:0] issue_twiddle;
-  logic       issue_zero;
+  logic            issue_butterfly;
+  logic            issue_bins;
+  logic            issue_first_bank;
+  logic [6:0]      issue_first_addr;
+  logic [6:0]      issue_second_addr;
+  logic [6:0]      issue_twiddle;
+  logic            issue_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,12 +104,13 @@ module prach_idft (
   logic [1:0][63:0] wdata;
   logic [1:0][63:0] rdata;
 
+  // Write enables are masked by reset, so a random start state cannot write.
   prach_rf_128x64 u_rf0 (
     .clk   (clk),
     .ren   (read_enable),
     .raddr (raddr[0]),
     .rdata (rdata[0]),
-    .wen   (wen[0]),
+    .wen   (wen[0] & rst_n),
     .waddr (waddr[0]),
     .wdata (wdata[0])
   );
@@ -121,7 +120,7 @@ module prach_idft (
     .ren   (read_enable),
     .raddr (raddr[1]),
     .rdata (rdata[1]),
-    .wen   (wen[1]),
+    .wen   (wen[1] & rst_n),
     .waddr (waddr[1]),
     .wdata (wdata[1])
   );
@@ -175,7 +174,6 @@ module prach_idft (
     end
   end
 
-  // Only the low 24 bits of each half are kept, which holds every IDFT value.
   prach_clock_gate u_data_gate (
     .clk       (clk),
     .enable    (read_pending),
@@ -184,6 +182,7 @@ module prach_idft (
     .gated_clk (data_clk)
   );
 
+  // Only the low 24 bits of each half are kept, which holds every IDFT value.
   always_ff @(posedge data_clk) begin
     data_first_bank <= read_first_bank;
     data_first_addr <= read_first_addr;
@@ -199,41 +198,47 @@ module prach_idft (
   // OPERANDS
   // Stage 0 takes zero for every index from 139 up, so the load writes only
   // the 139 correlated tones.
+  logic signed [23:0] first_re;
+  logic signed [23:0] first_im;
   logic signed [23:0] second_re;
   logic signed [23:0] second_im;
+  logic               substitute;
 
-  assign pair_first_re = $signed(data_re[data_first_bank]);
-  assign pair_first_im = $signed(data_im[data_first_bank]);
-  assign second_re = $signed(data_re[~data_first_bank]);
-  assign second_im = $signed(data_im[~data_first_bank]);
-  assign pair_second_re = (data_butterfly && data_zero) ? '0 : second_re;
-  assign pair_second_im = (data_butterfly && data_zero) ? '0 : second_im;
-  assign pair_valid = data_read && !data_butterfly;
-  assign pair_bins = data_bins;
+  assign substitute = data_butterfly && data_zero;
+  assign first_re = $signed(data_re[data_first_bank]);
+  assign first_im = $signed(data_im[data_first_bank]);
+  assign second_re = substitute ? '0 : $signed(data_re[~data_first_bank]);
+  assign second_im = substitute ? '0 : $signed(data_im[~data_first_bank]);
 
   // BUTTERFLY
   prach_butterfly u_butterfly (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .bfly_valid  (data_butterfly),
-    .first_re    (pair_first_re),
-    .first_im    (pair_first_im),
-    .second_re   (pair_second_re),
-    .second_im   (pair_second_im),
-    .twiddle     (data_twiddle),
-    .first_bank  (data_first_bank),
-    .first_addr  (data_first_addr),
-    .second_addr (data_second_addr),
-    .load_valid  (load_valid),
-    .load_tone   (load_tone),
-    .load_re     (load_re),
-    .load_im     (load_im),
-    .load_cos    (load_cos),
-    .load_sin    (load_sin),
-    .wen         (wen),
-    .waddr       (waddr),
-    .wdata       (wdata)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .butterfly_valid (data_butterfly),
+    .power_request   (data_read & ~data_butterfly),
+    .power_bins_in   (data_bins),
+    .first_re        (first_re),
+    .first_im        (first_im),
+    .second_re       (second_re),
+    .second_im       (second_im),
+    .twiddle         (data_twiddle),
+    .first_bank      (data_first_bank),
+    .first_addr      (data_first_addr),
+    .second_addr     (data_second_addr),
+    .load_valid      (load_valid),
+    .load_tone       (load_tone),
+    .load_re         (load_re),
+    .load_im         (load_im),
+    .load_cos        (load_cos),
+    .load_sin        (load_sin),
+    .wen             (wen),
+    .waddr           (waddr),
+    .wdata           (wdata),
+    .power_valid     (power_valid),
+    .power_bins      (power_bins),
+    .power_first     (power_first),
+    .power_second    (power_second)
   );
 
   // CHECKS

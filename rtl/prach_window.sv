@@ -24,7 +24,7 @@ module prach_window (
 );
 
   localparam int DEPTH = 8;             // hit queue entries
-  localparam int DELAY = 5;             // bin pair issue to its power
+  localparam int DELAY = 6;             // bin pair issue to its power
   localparam logic [7:0] FLUSH = 8'd128;
 
   localparam logic [1:0] SEG_WINDOW = 2'd0;
