@@ -1,0 +1,354 @@
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+import prach_model as model
+from prach_model import BEAMS, C, TONES, ModelError
+
+FAILURES = []
+
+
+def check(condition, text):
+    if not condition:
+        FAILURES.append(text)
+        print(f"FAIL {text}")
+    return condition
+
+
+# PACKAGE
+
+def check_package():
+    spec = {"ANTENNAS": model.GROUP_ANTENNAS, "BEAMS": BEAMS, "TONES": TONES, "OCCASIONS": model.OCCASIONS,
+            "TIMEOUT_F4": model.TIMEOUT_F4, "JOB_CYCLES": model.JOB_CYCLES,
+            "TIMEOUT": model.TIMEOUT}
+    for name, value in spec.items():
+        found = model.package_value(name)
+        check(found == value, f"package {name} = {found}, the specification gives {value}")
+    print(f"package: LANES = {model.LANES}, K = {model.K}, C = {C}")
+
+
+# ROOT AND TABLES
+
+def check_roots():
+    wrong = []
+    for root in range(1, TONES):
+        by_dft = model.root_phase(root)
+        closed = model.root_phase_closed(root)
+        if not np.array_equal(by_dft, closed):
+            places = np.nonzero(by_dft != closed)[0]
+            wrong.append(f"u = {root} at k = {', '.join(str(k) for k in places[:5])}")
+        model.root_table(root)
+    check(not wrong, "root phase by DFT differs from 70 (w k^2 + k) mod 139 for " + "; ".join(wrong))
+    print(f"roots: DFT phase of all {TONES - 1} roots against the closed form, {len(wrong)} differ")
+
+
+# INVERSE DFT
+
+def check_inverse_dft():
+    rng = np.random.default_rng(11)
+    worst = 0.0
+    worst_absolute = 0.0
+    trials = 40
+    for trial in range(trials):
+        limit = [46341, 30000, 2000, 50][trial % 4]
+        y_re = np.zeros(model.BINS, dtype=np.int64)
+        y_im = np.zeros(model.BINS, dtype=np.int64)
+        y_re[:TONES] = rng.integers(-limit, limit + 1, size=TONES)
+        y_im[:TONES] = rng.integers(-limit, limit + 1, size=TONES)
+        x_re, x_im = model.inverse_dft(y_re, y_im)
+        reference = np.fft.ifft(y_re + 1j * y_im) * model.BINS
+        error = np.max(np.abs(x_re + 1j * x_im - reference))
+        scale = np.max(np.abs(reference))
+        worst = max(worst, error / (scale + 1))
+        worst_absolute = max(worst_absolute, error)
+        check(error <= 40 + 1e-4 * scale, f"inverse DFT trial {trial}: error {error:.1f} against peak {scale:.0f}")
+
+    peak = np.zeros(model.BINS, dtype=np.int64)
+    peak[:TONES] = 46341
+    x_re, _ = model.inverse_dft(peak, np.zeros(model.BINS, dtype=np.int64))
+    check(abs(int(x_re[0]) - TONES * 46341) < 64, f"inverse DFT of a constant gives {x_re[0]} at bin 0")
+    print(f"inverse DFT: {trials} random inputs against numpy, worst error {worst_absolute:.1f}, at most "
+          f"{worst:.1e} of the peak; full-scale constant within 24 bits")
+
+
+# WINDOWS
+
+def synthetic(root, preamble, delay, cyclic, amplitude=8000, noise=0.0, rng=None):
+    k = np.arange(TONES)
+    shift = preamble * cyclic if cyclic <= TONES else 0
+    values = amplitude * model.root_spectrum(root) * np.exp(-2j * np.pi * k * (delay - shift) / TONES)
+    if noise:
+        values = values + noise * (rng.normal(size=TONES) + 1j * rng.normal(size=TONES))
+    return np.rint(values.real).astype(np.int64), np.rint(values.imag).astype(np.int64)
+
+
+def check_windows():
+    rng = np.random.default_rng(12)
+    tested = 0
+    roots = [1, 138, 5, 70, 29]
+    for cyclic in (0, 1, 2, 13, 23, 46, 69, 70, 138, 139):
+        table = model.windows(cyclic)
+        count = 1 if cyclic == 0 else min(TONES // cyclic, 64)
+        check(len(table) == count, f"Ncs = {cyclic}: {len(table)} windows, expected {count}")
+        spans = sorted((first, last) for _, first, last in table)
+        check(all(a[1] < b[0] for a, b in zip(spans, spans[1:])), f"Ncs = {cyclic}: windows overlap")
+        delays = (0, TONES - 1) if cyclic in (0, TONES) else (0, cyclic - 1)
+        for preamble, first, last in table:
+            for delay in delays:
+                root = roots[(preamble + delay) % len(roots)]
+                acc_re, acc_im = synthetic(root, preamble, delay, cyclic, noise=40.0, rng=rng)
+                found = model.detect_beam(acc_re, acc_im, root, cyclic, 0x3000)
+                start = 0 if cyclic == 0 else (TONES - preamble * cyclic) % TONES
+                advance = model.window_bin(start + delay) - model.window_bin(start)
+                mine = [entry for entry in found if entry[0] == preamble]
+                tested += 1
+                if not check(mine and mine[0][1] == advance,
+                             f"Ncs = {cyclic}, u = {root}: preamble {preamble} delay {delay} gives {found}, "
+                             f"expected advance {advance}"):
+                    continue
+                strongest = max(found, key=lambda entry: entry[2])
+                check(strongest[0] == preamble, f"Ncs = {cyclic}: preamble {preamble} delay {delay} is strongest "
+                                                f"in window {strongest[0]}")
+                neighbours = {preamble, (preamble + 1) % count, (preamble - 1) % count}
+                check(all(entry[0] in neighbours for entry in found),
+                      f"Ncs = {cyclic}: preamble {preamble} delay {delay} detected far away: {found}")
+    acc_re, acc_im = synthetic(7, 0, 3, 140)
+    check(model.detect_beam(acc_re, acc_im, 7, 140, 0) == [], "Ncs above 139 gives a detection")
+    print(f"windows: {tested} synthetic preambles, each found in its window with its advance")
+
+
+# MERGE
+
+def merge_sequence(detections, occasion=0):
+    merge = model.Merge()
+    words = []
+    for beam, preamble, advance, power in detections:
+        words.extend(merge.detect(occasion, beam, preamble, advance, power))
+    flushed, runs = merge.flush(occasion)
+    words.extend(flushed)
+    return [model.decode_word(word) for word in words], runs, merge.runs
+
+
+def check_merge():
+    runs, count, left = merge_sequence([(2, 3, 10, 5), (3, 3, 11, 9), (4, 3, 12, 9)])
+    check(len(runs) == 1 and (runs[0]["first"], runs[0]["last"], runs[0]["best"], runs[0]["advance"])
+          == (2, 4, 3, 11) and count == 1, f"merge: a run over beams 2 to 4 with an equal power gives {runs}")
+
+    runs, count, _ = merge_sequence([(0, 1, 4, 7), (2, 1, 5, 8)])
+    check([(run["first"], run["best"]) for run in runs] == [(0, 0), (2, 2)] and count == 2,
+          f"merge: beams 0 and 2 give {runs}")
+
+    runs, _, _ = merge_sequence([(0, 5, 1, 7), (6, 5, 1, 3), (7, 5, 2, 8)])
+    check([(run["first"], run["last"], run["best"]) for run in runs] == [(0, 0, 0), (6, 7, 7)],
+          f"merge: beams 0, 6 and 7 give {runs}")
+
+    runs, count, left = merge_sequence([(1, 9, 0, 5), (1, 2, 0, 6), (3, 4, 0, 1), (4, 2, 0, 2)])
+    check([(run["preamble"], run["first"]) for run in runs] == [(2, 1), (2, 4), (4, 3), (9, 1)] and count == 4
+          and not left, f"merge: flush order gives {[run['preamble'] for run in runs]}")
+
+    runs, _, _ = merge_sequence([(0, 7, 3, 100), (1, 7, 9, 101), (2, 7, 1, 50)], occasion=2)
+    check(runs[0]["occasion"] == 2 and runs[0]["best"] == 1 and runs[0]["advance"] == 9,
+          f"merge: a strictly higher power moves the best beam, got {runs}")
+    print("merge: extension, equal power, separate runs, beams 7 and 0, flush order")
+
+
+# REPORT WORDS
+
+def check_words():
+    rng = np.random.default_rng(13)
+    for _ in range(200):
+        fields = [int(rng.integers(0, 4)), int(rng.integers(0, 64)), 0, 0, 0, int(rng.integers(0, 256)),
+                  int(rng.integers(0, 1 << 31))]
+        first, last = sorted(int(value) for value in rng.integers(0, 8, size=2))
+        fields[2], fields[3], fields[4] = int(rng.integers(first, last + 1)), first, last
+        decoded = model.decode_word(model.detection_word(*fields))
+        check([decoded[name] for name in ("occasion", "preamble", "best", "first", "last", "advance", "power")]
+              == fields, f"detection word round trip {fields}")
+    counts = {"chain": 300, "early": 4, "ignored": 8, "refused": 255}
+    decoded = model.decode_word(model.end_word(3, 65, 1, 1, 0xA5, counts))
+    check((decoded["runs"], decoded["lost"], decoded["chain"], decoded["refused"]) == (65, 0xA5, 255, 255),
+          f"end word {decoded}")
+    decoded = model.decode_word(model.end_word(0, 200, 0, 0, 0, counts))
+    check(decoded["runs"] == 127, f"end word with 200 runs gives {decoded['runs']}")
+    print("report words: packing round trip, counters saturate at 255 and runs at 127")
+
+
+# EVENT RULES
+
+class Stimulus:
+    def __init__(self):
+        self.events = []
+        self.quiet = 0
+
+    def reset(self):
+        self.events.append(model.Event(model.EVENT_RESET, model.RESET_MIN))
+        self.quiet = model.RESET_MIN
+
+    def beat(self, count, info, data=None, valid=0xF, flags=0):
+        count = max(count, self.quiet)
+        self.quiet = 0
+        data = data if data is not None else [0] * model.SLICES
+        info = info if isinstance(info, list) else [info] * model.SLICES
+        self.events.append(model.Event(model.EVENT_BEAT, count, flags, valid, info, data))
+
+    def packet(self, count, unit, address, value):
+        data = [0] * model.SLICES
+        data[0] = (unit << 124) | (address << 64) | value
+        self.beat(count, 1 << 14, data)
+
+    def end(self):
+        self.events.append(model.Event(model.EVENT_END))
+
+
+def unit_weights(stimulus, register_set, value):
+    for group in range(model.SLICES):
+        for beam in range(BEAMS):
+            for quad in range(4):
+                word = sum(value << (16 * index) for index in range(4))
+                stimulus.packet(1, group, (register_set << 6) | (beam << 2) | quad, word)
+
+
+def small_occasion(stimulus, first_count, flags_last=True, valid_last=0xF):
+    ones = model.pack_antennas(np.full(16, 1000), np.zeros(16))
+    for tone in range(TONES):
+        last = tone == TONES - 1
+        stimulus.beat(first_count if tone == 0 else C, tone, [ones] * model.SLICES,
+                      valid=valid_last if last else 0xF, flags=1 if last and flags_last else 0)
+
+
+def parameters(stimulus, register_set):
+    stimulus.packet(1, 4, register_set << 6, 5)
+    stimulus.packet(1, 4, (register_set << 6) | (1 << 2), 13)
+    stimulus.packet(1, 4, (register_set << 6) | (2 << 2), 0x2000)
+    stimulus.packet(1, 4, (register_set << 6) | (3 << 2), 0x000)
+
+
+def check_events():
+    # Early beats count once per slice, and the next beat on time is taken.
+    stimulus = Stimulus()
+    stimulus.reset()
+    unit_weights(stimulus, 0, 0x7F00)
+    parameters(stimulus, 0)
+    stimulus.packet(1, 7, 0, 0)
+    stimulus.beat(C, 0x101)
+    stimulus.beat(C - 1, 0x102)
+    stimulus.beat(1, 0x103)
+    stimulus.beat(C - 1, 0x104)
+    stimulus.beat(1, 0x105)
+    stimulus.end()
+    block = model.Block()
+    block.run(stimulus.events)
+    early = sum(amount for name, _, _, amount in block.segment.counter_events if name == "early")
+    check(early == 8 and block.statistics["accepted"] == [3] * 4,
+          f"early beats: {early} counted, {block.statistics['accepted']} accepted")
+
+    # The closing tone uses the old set and the next tone the new one.
+    stimulus = Stimulus()
+    stimulus.reset()
+    unit_weights(stimulus, 0, 0x7F00)
+    unit_weights(stimulus, 1, 0x0000)
+    parameters(stimulus, 0)
+    parameters(stimulus, 1)
+    stimulus.packet(1, 7, 0, 0)
+    stimulus.packet(5, 7, 0, 0)
+    small_occasion(stimulus, C)
+    small_occasion(stimulus, 20000)
+    stimulus.end()
+    block = model.Block()
+    block.run(stimulus.events)
+    detections = block.segments[-1].detections
+    closing = detections[0].occasion.acc_re[0, TONES - 1]
+    opening = detections[1].occasion.acc_re[0, 0]
+    check(len(detections) == 2 and np.all(closing == 32767) and np.all(opening == 0),
+          f"swap: closing tone {closing[:2]}, next tone {opening[:2]}")
+
+    # A missing closing beat on group 2 still swaps, and the chain counts the lone beams.
+    stimulus = Stimulus()
+    stimulus.reset()
+    unit_weights(stimulus, 0, 0x7F00)
+    unit_weights(stimulus, 1, 0x0000)
+    parameters(stimulus, 0)
+    parameters(stimulus, 1)
+    stimulus.packet(1, 7, 0, 0)
+    stimulus.packet(5, 7, 0, 0)
+    small_occasion(stimulus, C, valid_last=0b1011)
+    stimulus.beat(20000, 0, valid=0b1000)
+    stimulus.end()
+    block = model.Block()
+    block.run(stimulus.events)
+    chain = sum(amount for name, _, _, amount in block.segments[-1].counter_events if name == "chain")
+    check(block.active == 1 and chain == 16, f"chain: active set {block.active}, {chain} chain events")
+
+    # The cases must stay clear of the rules that the specification leaves free.
+    stimulus = Stimulus()
+    stimulus.reset()
+    stimulus.packet(8, 7, 0, 0)
+    stimulus.beat(C - 1, 0)
+    stimulus.end()
+    try:
+        model.Block().run(stimulus.events)
+        check(False, "a tone less than C after the first arm is not refused by the model")
+    except ModelError as error:
+        check("after the first arm" in str(error), f"a tone less than C after the first arm gives: {error}")
+
+    stimulus = Stimulus()
+    stimulus.reset()
+    unit_weights(stimulus, 0, 0x7F00)
+    parameters(stimulus, 0)
+    stimulus.packet(1, 7, 0, 0)
+    small_occasion(stimulus, C)
+    small_occasion(stimulus, 3 * model.JOB_CYCLES + 50)
+    stimulus.end()
+    try:
+        model.run_case(stimulus.events)
+        check(False, "an occasion opening at a job boundary is not refused by the model")
+    except ModelError as error:
+        check("reads of job 3" in str(error), f"an occasion opening at a job boundary gives: {error}")
+    print("events: early beats, swap on the closing beat, chain events, guards on unspecified timing")
+
+
+# COMMITTED CASES
+
+def check_cases(directory):
+    manifest = directory / "MANIFEST.txt"
+    if not check(manifest.exists(), f"{manifest} is missing"):
+        return
+    text = manifest.read_text()
+    check(f"LANES = {model.LANES}, C = {C}." in text, f"cases were generated for another LANES than {model.LANES}")
+    names = [line.strip() for line in text.splitlines() if line and not line.startswith((" ", "Generated", "LANES"))]
+    free = {block.split()[0] for block in text.split("\n\n") if "ready     may be held low" in block}
+    for name in names:
+        folder = directory / name
+        try:
+            events = model.read_stimulus(folder / "stimulus.hex")
+            _, lines = model.run_case(events, ready_free=name in free)
+        except (ModelError, OSError) as error:
+            check(False, f"case {name}: {error}")
+            continue
+        committed = (folder / "expected.hex").read_text().split()
+        check(lines == committed, f"case {name}: expected.hex differs from the model")
+    print(f"cases: {len(names)} committed cases replayed through the model, {len(free)} with report_ready free")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", type=pathlib.Path, default=model.ROOT / "tests" / "cases")
+    arguments = parser.parse_args()
+    for step in (check_package, check_roots, check_inverse_dft, check_windows, check_merge, check_words,
+                 check_events):
+        try:
+            step()
+        except ModelError as error:
+            check(False, f"{step.__name__}: {error}")
+    check_cases(arguments.cases)
+    if FAILURES:
+        print(f"MODEL FAIL: {len(FAILURES)} checks failed")
+        return 1
+    print("MODEL PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

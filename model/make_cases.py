@@ -1,0 +1,782 @@
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+import prach_model as model
+from prach_model import BEAMS, C, KIND_CONFIG, TONES, ModelError
+
+CASES = model.ROOT / "tests" / "cases"
+SCRIPT = "model/make_cases.py"
+
+
+# ARRAY GEOMETRY
+
+def beam_direction(beam):
+    return (beam - 3.5) / 64
+
+
+def between(beam, fraction=0.5):
+    return beam_direction(beam) + fraction / 64
+
+
+def steering(direction):
+    return np.exp(2j * np.pi * direction * np.arange(model.ANTENNAS))
+
+
+def beam_weights(order=range(BEAMS)):
+    weights = np.array([np.conj(steering(beam_direction(beam))) for beam in order])
+    return np.rint(127 * weights.real).astype(np.int64), np.rint(127 * weights.imag).astype(np.int64)
+
+
+# SIGNALS
+
+class Source:
+    def __init__(self, occasion, preamble, delay, direction, amplitude=1.0, best=None):
+        self.occasion = occasion
+        self.preamble = preamble
+        self.delay = delay
+        self.direction = direction
+        self.amplitude = amplitude
+        self.best = best
+
+
+class Scene:
+    def __init__(self, roots, cyclic, threshold, repetitions, occasions, shift, sources, amplitude, noise):
+        self.roots = list(roots)
+        self.cyclic = list(cyclic)
+        self.threshold = list(threshold)
+        self.repetitions = repetitions
+        self.occasions = occasions
+        self.shift = shift
+        self.sources = list(sources)
+        self.amplitude = amplitude
+        self.noise = noise
+
+
+SPECTRA = {}
+
+
+def spectrum(root):
+    if root not in SPECTRA:
+        SPECTRA[root] = model.root_spectrum(root)
+    return SPECTRA[root]
+
+
+def antenna_tones(scene, occasion, rng, phases):
+    k = np.arange(TONES)
+    values = np.zeros((TONES, model.ANTENNAS), dtype=complex)
+    cyclic = scene.cyclic[occasion] if scene.cyclic[occasion] <= TONES else 0
+    for index, source in enumerate(scene.sources):
+        if source.occasion != occasion:
+            continue
+        lag = source.delay - source.preamble * cyclic
+        tones = spectrum(scene.roots[occasion]) * np.exp(-2j * np.pi * k * lag / TONES)
+        gain = scene.amplitude * source.amplitude * np.exp(1j * phases[index])
+        values += gain * np.outer(tones, steering(source.direction))
+    noise = rng.normal(size=(2, TONES, model.ANTENNAS)) * scene.noise / np.sqrt(2)
+    values += noise[0] + 1j * noise[1]
+    in_phase = np.rint(values.real).astype(np.int64)
+    quadrature = np.rint(values.imag).astype(np.int64)
+    if max(np.abs(in_phase).max(), np.abs(quadrature).max()) > 32767:
+        raise ModelError("antenna value does not fit 16 bits")
+    return in_phase, quadrature
+
+
+def group_data(in_phase, quadrature, group):
+    part = slice(16 * group, 16 * group + 16)
+    return model.pack_antennas(in_phase[part], quadrature[part])
+
+
+def tone_tag(repetition, occasion, tone):
+    return (occasion << 12) | (repetition << 8) | tone
+
+
+# PACKETS
+
+def packet(rng, unit, address, data):
+    unit, address, data = int(unit), int(address), int(data)
+    reserved = int.from_bytes(rng.bytes(7), "little") & ((1 << 52) - 1)
+    return (unit << 124) | (reserved << 72) | (address << 64) | data
+
+
+def weight_word(weights, group, beam, quad):
+    weights_re, weights_im = weights
+    word = 0
+    for index in range(4):
+        antenna = 16 * group + 4 * quad + index
+        pair = ((int(weights_re[beam, antenna]) & 0xFF) << 8) | (int(weights_im[beam, antenna]) & 0xFF)
+        word |= pair << (16 * index)
+    return word
+
+
+def weight_packets(rng, register_set, weights):
+    return [packet(rng, group, (register_set << 6) | (beam << 2) | quad, weight_word(weights, group, beam, quad))
+            for group in range(model.SLICES) for beam in range(BEAMS) for quad in range(4)]
+
+
+def parameter_packets(rng, register_set, scene):
+    packets = []
+    for occasion in range(model.OCCASIONS):
+        packets.append(packet(rng, 4, (register_set << 6) | occasion, scene.roots[occasion]))
+        packets.append(packet(rng, 4, (register_set << 6) | (1 << 2) | occasion, scene.cyclic[occasion]))
+        packets.append(packet(rng, 4, (register_set << 6) | (2 << 2) | occasion, scene.threshold[occasion]))
+    setting = (scene.repetitions - 1) | ((scene.occasions - 1) << 4) | (scene.shift << 8)
+    packets.append(packet(rng, 4, (register_set << 6) | (3 << 2), setting))
+    return packets
+
+
+def arm_packet(rng):
+    return packet(rng, 7, 0, int.from_bytes(rng.bytes(8), "little"))
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed, covers):
+        self.name = name
+        self.seed = seed
+        self.covers = covers
+        self.rng = np.random.default_rng(seed)
+        self.events = []
+        self.pending = {}
+        self.now = 0
+        self.intents = []
+        self.ready_free = False
+
+    def random_data(self):
+        return int.from_bytes(self.rng.bytes(64), "little")
+
+    def add(self, time, valid, info, data, flags=0):
+        if time <= self.now:
+            raise ModelError(f"{self.name}: beat at {time} is not after {self.now}")
+        if time in self.pending:
+            raise ModelError(f"{self.name}: two beats at cycle {time}")
+        self.pending[time] = (flags, valid, info, data)
+
+    def flush(self):
+        for time in sorted(self.pending):
+            flags, valid, info, data = self.pending[time]
+            self.events.append(model.Event(model.EVENT_BEAT, time - self.now, flags, valid, info, data))
+            self.now = time
+        self.pending = {}
+
+    def free(self, time):
+        while time in self.pending:
+            time += 1
+        return time
+
+    def reset(self, cycles=model.RESET_MIN):
+        self.flush()
+        self.events.append(model.Event(model.EVENT_RESET, cycles))
+        self.now += cycles + 1
+        return self.now
+
+    def idle(self, cycles):
+        self.flush()
+        while cycles > 0:
+            step = min(cycles, 0xFFFF)
+            self.events.append(model.Event(model.EVENT_IDLE, step))
+            self.now += step
+            cycles -= step
+
+    def idle_until(self, time):
+        self.flush()
+        self.idle(time - self.now)
+
+    def end(self):
+        self.flush()
+        self.events.append(model.Event(model.EVENT_END))
+
+    def config(self, time, packet_value):
+        time = self.free(time)
+        info = [(KIND_CONFIG << 14) | int(self.rng.integers(0, 1 << 14))] * model.SLICES
+        data = [self.random_data() for _ in range(model.SLICES)]
+        data[0] = (data[0] & ~((1 << 128) - 1)) | packet_value
+        self.add(time, 0xF, info, data)
+        return time
+
+    def configs(self, time, packets):
+        for packet_value in packets:
+            time = self.config(time, packet_value) + 1
+        return time
+
+    def ignored(self, time, kind):
+        info = [(kind << 14) | int(self.rng.integers(0, 1 << 14)) for _ in range(model.SLICES)]
+        self.add(time, 0xF, info, [self.random_data() for _ in range(model.SLICES)])
+
+    def tone(self, time, tag, values, valid=0xF):
+        in_phase, quadrature = values
+        data = [group_data(in_phase, quadrature, group) for group in range(model.SLICES)]
+        self.add(time, valid, [tag] * model.SLICES, data)
+
+    def traffic(self, scene, start, spacing=C, skip=(), valid=None, extra=None, flag=True):
+        phases = self.rng.uniform(0, 2 * np.pi, size=len(scene.sources))
+        times = {}
+        time = start
+        order = [(repetition, occasion, tone) for repetition in range(scene.repetitions)
+                 for occasion in range(scene.occasions) for tone in range(TONES)]
+        values = {}
+        for repetition in range(scene.repetitions):
+            for occasion in range(scene.occasions):
+                values[(repetition, occasion)] = antenna_tones(scene, occasion, self.rng, phases)
+        last = None
+        for repetition, occasion, tone in order:
+            tag = (repetition, occasion, tone)
+            if extra is not None and tag in extra:
+                time = extra[tag](self, time)
+            in_phase, quadrature = values[(repetition, occasion)]
+            times[tag] = time
+            if tag not in skip:
+                mask = valid.get(tag, 0xF) if valid is not None else 0xF
+                self.tone(time, tone_tag(*tag), (in_phase[tone], quadrature[tone]), valid=mask)
+                last = time
+            time += spacing
+        if flag:
+            flags, valid_mask, info, data = self.pending[last]
+            self.pending[last] = (1, valid_mask, info, data)
+        times["last"] = last
+        return times
+
+    def intend(self, scene, lost=()):
+        self.intents.append((scene, set(lost)))
+
+
+# MEANINGFUL DETECTIONS
+
+def expected_advance(source, cyclic):
+    if cyclic == 0:
+        return model.window_bin(source.delay)
+    start = (TONES - source.preamble * cyclic) % TONES
+    return model.window_bin(start + source.delay) - model.window_bin(start)
+
+
+def near_tie(source, cyclic):
+    lag = (source.delay - source.preamble * (cyclic if cyclic <= TONES else 0)) % TONES
+    fraction = (256 * lag % TONES) / TONES
+    return abs(fraction - 0.5) < 0.15
+
+
+def next_window(scene, occasion, preamble, other):
+    count = len(model.windows(scene.cyclic[occasion]))
+    return abs(preamble - other) == 1 or {preamble, other} in ({0, 1}, {0, count - 1})
+
+
+def check_intents(case, block):
+    detections = [detection for segment in block.segments for detection in segment.detections]
+    if len(detections) != len(case.intents):
+        raise ModelError(f"{case.name}: {len(detections)} detections for {len(case.intents)} intended occasions")
+    notes = []
+    for number, (detection, (scene, lost)) in enumerate(zip(detections, case.intents)):
+        runs = [model.decode_word(report.word) for report in detection.reports]
+        runs = [run for run in runs if run["type"] == "detection"]
+        wanted = set()
+        matched = set()
+        for source in scene.sources:
+            cyclic = scene.cyclic[source.occasion]
+            if cyclic > TONES or source.occasion >= scene.occasions:
+                continue
+            best = source.best if source.best is not None else [round(64 * source.direction + 3.5)]
+            if all(BEAMS * source.occasion + beam in lost for beam in best):
+                continue
+            advance = expected_advance(source, cyclic)
+            slack = 1 if near_tie(source, cyclic) else 0
+            match = [run for run in runs if run["occasion"] == source.occasion and run["preamble"] == source.preamble
+                     and run["best"] in best and abs(run["advance"] - advance) <= slack]
+            if not match:
+                raise ModelError(f"{case.name}: occasion {number} misses preamble {source.preamble} of FDM occasion "
+                                 f"{source.occasion} (delay {source.delay}, best beam in {best}, advance {advance})")
+            wanted.add((source.occasion, source.preamble))
+            matched.update(id(run) for run in match)
+        extra = [run for run in runs if (run["occasion"], run["preamble"]) not in wanted]
+        stray = [run for run in extra if not any(next_window(scene, run["occasion"], run["preamble"], preamble)
+                                                 for occasion, preamble in wanted if occasion == run["occasion"])]
+        if stray:
+            raise ModelError(f"{case.name}: occasion {number} reports unintended runs: "
+                             + "; ".join(f"f={run['occasion']} v={run['preamble']} beams {run['first']}-{run['last']}"
+                                         for run in stray[:6]))
+        spans = sum(1 for run in runs if run["first"] != run["last"])
+        others = len(runs) - len(matched)
+        notes.append(f"{len(runs)} runs, {spans} over several beams, {others} from a neighbouring window")
+    return notes
+
+
+# SCENES
+
+def workload_scene(repetitions, variant=0):
+    sources = [
+        Source(0, 1, 0, beam_direction(2)),
+        Source(0, 4, 12, between(5), best=[5, 6]),
+        Source(0, 7, 5, beam_direction(0)),
+        Source(0, 7, 5, beam_direction(4)),
+        Source(1, 0, 22, between(3), amplitude=1.6, best=[3, 4]),
+        Source(1, 3, 10, beam_direction(7)),
+        Source(1, 3, 10, beam_direction(0)),
+        Source(2, 2, 45, between(1, 0.25), best=[1]),
+        Source(2, 1, 0, beam_direction(6)),
+        Source(3, 1, 30, between(0), best=[0, 1]),
+        Source(3, 0, 68, beam_direction(5)),
+    ]
+    roots = [22, 57, 101, 129]
+    cyclic = [13, 23, 46, 69]
+    threshold = [0x2000] * 4
+    if variant == 1:
+        roots = [13, 88, 64, 121]
+        cyclic[0] = 4
+        threshold[0] = 0x1400
+        dense = [Source(0, preamble, preamble % 4, beam_direction(3 * preamble % BEAMS)) for preamble in range(24)]
+        sources = dense + [source for source in sources if source.occasion > 0]
+    return Scene(roots, cyclic, threshold, repetitions, 4, 10, sources, 250, 1000)
+
+
+def windows_scene():
+    sources = [Source(0, 0, delay, beam_direction(beam), amplitude=2.5)
+               for beam, delay in ((0, 0), (2, 138), (5, 70), (7, 1))]
+    sources += [Source(1, preamble, 0, beam_direction(3 * preamble % BEAMS)) for preamble in range(64)]
+    sources += [Source(2, 0, delay, beam_direction(beam), amplitude=2.5)
+                for beam, delay in ((1, 0), (3, 138), (6, 64))]
+    sources += [Source(3, preamble, 1, beam_direction((3 * preamble + 1) % BEAMS)) for preamble in range(64)]
+    return Scene([1, 138, 2, 70], [0, 2, 139, 2], [0x1800, 0x0600, 0x1800, 0x0600], 1, 4, 12, sources, 600, 600)
+
+
+def beam_scene(roots, cyclic, threshold, delays, repetitions=1, occasions=1, order=range(BEAMS), preambles=None):
+    count = len(model.windows(cyclic[0]))
+    preambles = preambles if preambles is not None else [beam % count for beam in range(BEAMS)]
+    sources = [Source(0, preambles[beam], delays[beam], beam_direction(beam), best=[list(order).index(beam)])
+               for beam in range(BEAMS)]
+    return Scene(roots, cyclic, threshold, repetitions, occasions, 9, sources, 300, 900)
+
+
+# CASES
+
+def start_case(case, scene, weights, register_set=0, time=None):
+    time = time if time is not None else case.now + 8
+    time = case.configs(time, weight_packets(case.rng, register_set, weights))
+    return case.configs(time, parameter_packets(case.rng, register_set, scene))
+
+
+def workload():
+    case = Case("workload", 1, "sustained tone beats at spacing C with F = 4 and N = 2, preambles in several "
+                               "windows and beams, runs over adjacent beams, one preamble in two separate runs, "
+                               "beams 7 and 0 not joined")
+    case.reset()
+    scene = workload_scene(2)
+    time = start_case(case, scene, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+    case.traffic(scene, arm + C)
+    case.intend(scene)
+    case.end()
+    return case
+
+
+def windows_case():
+    case = Case("windows", 2, "every window at delay 0 and Ncs - 1 for Ncs = 2 (64 windows), Ncs = 0 and 139 at "
+                              "delays 0 and 138, roots 1, 138, 2 and 70")
+    case.reset()
+    scene = windows_scene()
+    time = start_case(case, scene, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+    case.traffic(scene, arm + C)
+    case.intend(scene)
+    case.end()
+    return case
+
+
+def ready_low():
+    case = Case("ready_low", 3, "workload traffic with N = 1 and 24 preambles in FDM occasion 0, so that report "
+                                "bursts fill the queue while report_ready is held low")
+    case.ready_free = True
+    case.reset()
+    scene = workload_scene(1, variant=1)
+    time = start_case(case, scene, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+    case.traffic(scene, arm + C)
+    case.intend(scene)
+    case.end()
+    return case
+
+
+REVERSED = [7 - beam for beam in range(BEAMS)]
+ROTATED = [(beam + 2) % BEAMS for beam in range(BEAMS)]
+
+
+def config_swap():
+    case = Case("config_swap", 4, "shadow weight writes in mid-traffic, refused writes to the active set before "
+                                  "and after the closing beat, the arm on the cycle before the closing beat, the "
+                                  "next occasion on the new weights in every beam")
+    case.reset()
+    delays = case.rng.integers(0, 17, size=BEAMS)
+    scene = beam_scene([31] * 4, [17] * 4, [0x2000] * 4, delays)
+    time = start_case(case, scene, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+    start = arm + C
+    closing = start + (TONES - 1) * C
+    shadow = weight_packets(case.rng, 1, beam_weights(REVERSED)) + parameter_packets(case.rng, 1, scene)
+    target = (3 << 2) | 1
+    shadow[2 * 32 + target] = packet(case.rng, 2, (1 << 6) | target, 0x5A5A_A5A5_5A5A_A5A5)
+    for index, value in enumerate(shadow):
+        gap = start + (index // 4) * C + 3 + (index % 4) * 5
+        case.config(gap, value)
+    case.config(start + 60 * C + 7, packet(case.rng, 1, (0 << 6) | (2 << 2), 0x0102_0304_0506_0708))
+    final = weight_word(beam_weights(REVERSED), 2, 3, 1)
+    case.config(closing - 3, packet(case.rng, 2, (1 << 6) | target, final))
+    case.config(closing - 1, arm_packet(case.rng))
+    case.traffic(scene, start)
+    case.config(closing + 1, packet(case.rng, 0, (1 << 6) | (5 << 2) | 2, 0x1111_2222_3333_4444))
+    case.config(closing + 2, packet(case.rng, 0, (0 << 6) | (5 << 2) | 2, 0x7777_6666_5555_4444))
+    case.intend(scene)
+
+    following = beam_scene([31] * 4, [17] * 4, [0x2000] * 4, delays, order=REVERSED)
+    case.idle(14000)
+    case.traffic(following, case.now + C)
+    case.intend(following)
+    case.end()
+    return case
+
+
+def params_detect():
+    case = Case("params_detect", 5, "root 5 active and root 7 armed before the close, parameter packets during "
+                                    "detection, the next occasions on roots 7 and 9")
+    case.reset()
+    delays = case.rng.integers(0, 11, size=BEAMS)
+    first = beam_scene([5, 1, 1, 1], [11] * 4, [0x2000] * 4, delays)
+    second = beam_scene([7, 1, 1, 1], [11] * 4, [0x2000] * 4, delays)
+    time = start_case(case, first, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+    start = arm + C
+    shadow = weight_packets(case.rng, 1, beam_weights()) + parameter_packets(case.rng, 1, second)
+    for index, value in enumerate(shadow):
+        case.config(start + (index // 4) * C + 3 + (index % 4) * 5, value)
+    case.config(start + 80 * C + 9, arm_packet(case.rng))
+    times = case.traffic(first, start)
+    case.intend(first)
+
+    closing = times[(0, 0, TONES - 1)]
+    third_delays = case.rng.integers(0, 19, size=BEAMS)
+    third = beam_scene([9, 1, 1, 1], [19] * 4, [0x1C00] * 4, third_delays)
+    case.config(closing + 2000, packet(case.rng, 4, 0, 9))
+    case.config(closing + 2001, packet(case.rng, 4, 1 << 2, 19))
+    case.config(closing + 2002, packet(case.rng, 4, 2 << 2, 0x1C00))
+    case.config(closing + 3000, packet(case.rng, 4, 1 << 6, 11))
+    case.config(closing + 4000, arm_packet(case.rng))
+    case.idle(14000)
+    case.traffic(second, case.now + C)
+    case.intend(second)
+
+    case.idle(14000)
+    case.traffic(third, case.now + C)
+    case.intend(third)
+    case.end()
+    return case
+
+
+def errors():
+    case = Case("errors", 6, "refused packets of every kind, early beats, kind 2 and 3 beats, a dropped tone, a "
+                             "lost closing beat with F = 4 and detection by the idle timeout, Ncs = 1 and above "
+                             "139")
+    case.reset()
+    sources = [
+        Source(0, 5, 0, beam_direction(1)),
+        Source(0, 40, 0, between(4), best=[4, 5]),
+        Source(1, 0, 3, beam_direction(2)),
+        Source(2, 1, 20, beam_direction(6)),
+        Source(2, 3, 33, beam_direction(3)),
+        Source(3, 6, 4, between(2), best=[2, 3]),
+        Source(3, 2, 16, beam_direction(7)),
+    ]
+    scene = Scene([3, 10, 50, 90], [1, 200, 34, 17], [0x2000] * 4, 1, 4, 10, sources, 250, 900)
+    time = case.now + 8
+    bad = [
+        packet(case.rng, 5, 0, 1),
+        packet(case.rng, 6, 0x12, 2),
+        packet(case.rng, 4, (3 << 2) | 1, 0x31),
+        packet(case.rng, 4, 5 << 2, 0x40),
+        packet(case.rng, 4, 0x80, 7),
+        packet(case.rng, 0, 0x80, 1),
+        packet(case.rng, 2, 0x20, 0x1234),
+        packet(case.rng, 7, 0x01, 0),
+        packet(case.rng, 4, 2, 0),
+        packet(case.rng, 4, (1 << 6) | 3, 139),
+    ]
+    time = case.configs(time, bad)
+    time = start_case(case, scene, beam_weights(), time=time)
+    arm = case.config(time, arm_packet(case.rng))
+    case.config(arm + 1, packet(case.rng, 3, (0 << 6) | (1 << 2), 0x0F0F_0F0F_0F0F_0F0F))
+    case.config(arm + 2, packet(case.rng, 4, 1, 77))
+
+    def early(offset):
+        def insert(builder, time):
+            values = [builder.rng.integers(-2000, 2000, size=model.ANTENNAS) for _ in range(2)]
+            builder.tone(time - C + offset, tone_tag(0, 1, 9), values)
+            return time
+        return insert
+
+    def kind_beat(kind):
+        def insert(builder, time):
+            builder.ignored(time, kind)
+            return time + C
+        return insert
+
+    extra = {(0, 0, 30): early(C // 2), (0, 1, 10): early(1), (0, 3, 100): early(C - 1),
+             (0, 0, 90): kind_beat(2), (0, 2, 5): kind_beat(3)}
+    case.traffic(scene, arm + C, skip={(0, 2, 77), (0, 3, TONES - 1)}, extra=extra)
+    case.intend(scene)
+    case.end()
+    return case
+
+
+def chain():
+    case = Case("chain", 7, "a tone on group 3 alone, group 2 missing the closing beat, slice 0 missing the "
+                            "closing beat so that tags wrap, and the sums of the tones that follow")
+    case.reset()
+    delays = case.rng.integers(0, 17, size=BEAMS)
+    first = beam_scene([41] * 4, [17] * 4, [0x2000] * 4, delays)
+    second = beam_scene([41] * 4, [17] * 4, [0x2000] * 4, delays, order=REVERSED)
+    third = beam_scene([41] * 4, [17] * 4, [0x2000] * 4, case.rng.integers(0, 17, size=BEAMS), order=REVERSED)
+    time = start_case(case, first, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+    start = arm + C
+    shadow = weight_packets(case.rng, 1, beam_weights(REVERSED)) + parameter_packets(case.rng, 1, second)
+    for index, value in enumerate(shadow):
+        case.config(start + (index // 4) * C + 3 + (index % 4) * 5, value)
+    case.config(start + 70 * C + 11, arm_packet(case.rng))
+
+    def group_three(builder, time):
+        info = [(2 << 14) | tone_tag(0, 0, 61)] * 3 + [tone_tag(0, 0, 61)]
+        values = [builder.rng.integers(-3000, 3000, size=model.ANTENNAS) for _ in range(2)]
+        data = [group_data(values[0], values[1], group) for group in range(model.SLICES)]
+        builder.add(time, 0xF, info, data)
+        return time + C
+
+    case.traffic(first, start, valid={(0, 0, TONES - 1): 0b1011}, extra={(0, 0, 61): group_three})
+    case.intend(first)
+
+    case.idle(14000)
+    start = case.now + C
+    rewrite = weight_packets(case.rng, 0, beam_weights(ROTATED))
+    for index, value in enumerate(rewrite):
+        case.config(start + (index // 4) * C + 3 + (index % 4) * 5, value)
+    case.config(start + 50 * C + 5, arm_packet(case.rng))
+    case.traffic(second, start, valid={(0, 0, TONES - 1): 0b1110})
+    case.intend(second)
+
+    case.idle(model.TIMEOUT + 15000)
+    case.traffic(third, case.now + C)
+    case.intend(third)
+    case.end()
+    return case
+
+
+def first_config():
+    case = Case("first_config", 8, "F = 2, N = 1 and both register sets written before the first arm, which "
+                                   "applies at once, tones before it dropped, then an occasion on set 1")
+    case.reset()
+    first = beam_scene([17, 95, 1, 1], [23] * 4, [0x2000] * 4, case.rng.integers(0, 23, size=BEAMS),
+                       occasions=2)
+    first.sources += [Source(1, source.preamble, source.delay, source.direction, best=source.best)
+                      for source in beam_scene([1] * 4, [23] * 4, [0] * 4,
+                                               case.rng.integers(0, 23, size=BEAMS)).sources[:5]]
+    second = beam_scene([66, 1, 1, 1], [12] * 4, [0x2000] * 4, case.rng.integers(0, 12, size=BEAMS),
+                        order=ROTATED)
+    time = case.now + 8
+    junk = [case.rng.integers(-3000, 3000, size=model.ANTENNAS) for _ in range(2)]
+    for index, tag in enumerate([(0, 0, 0), (0, 0, 1), (0, 1, TONES - 1)]):
+        case.tone(time + index * C, tone_tag(*tag), junk)
+    time = start_case(case, first, beam_weights(), time=time + 3 * C)
+    time = start_case(case, second, beam_weights(ROTATED), register_set=1, time=time)
+    arm = case.config(time, arm_packet(case.rng))
+    case.config(arm + 200 * C + 7, arm_packet(case.rng))
+    case.traffic(first, arm + C)
+    case.intend(first)
+
+    case.idle(27000)
+    case.traffic(second, case.now + C)
+    case.intend(second)
+    case.end()
+    return case
+
+
+def overrun():
+    case = Case("overrun", 9, "a new occasion opening in mid-detection between the reads of jobs 3 and 4")
+    case.reset()
+    first = beam_scene([83] * 4, [29] * 4, [0x2000] * 4, case.rng.integers(0, 29, size=BEAMS), repetitions=2)
+    first.sources = first.sources[1:3] + first.sources[4:7] + [Source(0, 3, 7, between(3), best=[3])]
+    second = beam_scene([83] * 4, [29] * 4, [0x2000] * 4, case.rng.integers(0, 29, size=BEAMS), repetitions=2)
+    time = start_case(case, first, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+    times = case.traffic(first, arm + C)
+    case.intend(first, lost=range(4, 8))
+    closing = times[(1, 0, TONES - 1)]
+    case.traffic(second, closing + 3 * model.JOB_CYCLES + 1000, spacing=max(C, 48))
+    case.intend(second)
+    case.end()
+    return case
+
+
+def reset_mid():
+    case = Case("reset_mid", 10, "resets in mid-accumulation and in mid-detection, beats in the first cycles "
+                                 "after reset, traffic resuming in mid-occasion")
+    case.reset()
+    scene = beam_scene([107] * 4, [15] * 4, [0x2000] * 4, case.rng.integers(0, 15, size=BEAMS))
+    time = start_case(case, scene, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+    case.traffic(scene, arm + C, skip={(0, 0, tone) for tone in range(80, TONES)}, flag=False)
+
+    tail = case.reset()
+    values = [case.rng.integers(-3000, 3000, size=model.ANTENNAS) for _ in range(2)]
+    case.tone(tail + 1, tone_tag(0, 0, 80), values)
+    case.ignored(tail + 2, 2)
+    time = start_case(case, scene, beam_weights(), time=tail + 8)
+    arm = case.config(time, arm_packet(case.rng))
+    phases = case.rng.uniform(0, 2 * np.pi, size=len(scene.sources))
+    in_phase, quadrature = antenna_tones(scene, 0, case.rng, phases)
+    for index, tone in enumerate(range(81, TONES)):
+        case.tone(arm + C + index * C, tone_tag(0, 0, tone), (in_phase[tone], quadrature[tone]))
+    second = beam_scene([107] * 4, [15] * 4, [0x2000] * 4, case.rng.integers(0, 15, size=BEAMS),
+                        preambles=[0, 1, 0, 1, 2, 3, 4, 5])
+    times = case.traffic(second, arm + C + (TONES - 81) * C, flag=False)
+    last = times["last"]
+    case.intend(second)
+    case.idle_until(last + 3 * model.JOB_CYCLES + 900)
+
+    tail = case.reset()
+    case.config(tail + 1, arm_packet(case.rng))
+    time = start_case(case, scene, beam_weights(), time=tail + 8)
+    arm = case.config(time, arm_packet(case.rng))
+    third = beam_scene([107] * 4, [15] * 4, [0x2000] * 4, case.rng.integers(0, 15, size=BEAMS))
+    case.traffic(third, arm + C)
+    case.intend(third)
+    case.end()
+    return case
+
+
+def random_traffic(case, start, length):
+    rng = case.rng
+    shape = (BEAMS, model.ANTENNAS)
+    weights = (rng.integers(-128, 128, size=shape), rng.integers(-128, 128, size=shape))
+    scene = Scene(rng.integers(1, 139, size=4), rng.integers(0, 160, size=4), rng.integers(0, 1 << 16, size=4),
+                  int(rng.integers(1, 17)), int(rng.integers(1, 5)), int(rng.integers(0, 16)), [], 0, 0)
+    packets = weight_packets(rng, 0, weights) + parameter_packets(rng, 0, scene)
+    packets += weight_packets(rng, 1, weights)[: int(rng.integers(0, 64))]
+    time = case.configs(start, packets)
+    arm = case.config(time + int(rng.integers(0, 5)), arm_packet(rng))
+    time = arm + C
+    opened = False
+    while time < start + length:
+        choice = rng.random()
+        if choice < 0.15:
+            case.ignored(time, int(rng.integers(2, 4)))
+        elif choice < 0.3:
+            value = int.from_bytes(rng.bytes(8), "little")
+            case.config(time, packet(rng, rng.integers(0, 8), rng.integers(0, 256), value))
+        else:
+            tag = (0, 0, 0) if not opened else (int(rng.integers(0, 16)), int(rng.integers(0, 4)),
+                                                 int(rng.integers(1, TONES - 1)))
+            opened = True
+            values = [rng.integers(-32768, 32768, size=model.ANTENNAS) for _ in range(2)]
+            case.tone(time, tone_tag(*tag), values)
+            if rng.random() < 0.25:
+                case.tone(time + int(rng.integers(1, C)), tone_tag(*tag), values)
+        time += C + int(rng.integers(0, C))
+    return time
+
+
+def reset_min():
+    case = Case("reset_min", 11, "minimum resets after random traffic, alone and back to back, beats in the "
+                                 "first cycles after each, then a normal short occasion")
+    case.reset()
+    random_traffic(case, case.now + 4, 2500)
+    tail = case.reset()
+    case.config(tail + 1, arm_packet(case.rng))
+    case.ignored(tail + 2, 3)
+    random_traffic(case, tail + 8, 1500)
+    case.reset()
+    tail = case.reset()
+    case.config(tail + 1, arm_packet(case.rng))
+    values = [case.rng.integers(-3000, 3000, size=model.ANTENNAS) for _ in range(2)]
+    case.tone(tail + 2, tone_tag(0, 0, 0), values)
+    scene = beam_scene([53] * 4, [13] * 4, [0x2000] * 4, case.rng.integers(0, 13, size=BEAMS))
+    time = start_case(case, scene, beam_weights(), time=tail + 8)
+    arm = case.config(time, arm_packet(case.rng))
+    case.traffic(scene, arm + C)
+    case.intend(scene)
+    case.end()
+    return case
+
+
+BUILDERS = {"workload": workload, "windows": windows_case, "ready_low": ready_low, "config_swap": config_swap,
+            "params_detect": params_detect, "errors": errors, "chain": chain, "first_config": first_config,
+            "overrun": overrun, "reset_mid": reset_mid, "reset_min": reset_min}
+
+
+# OUTPUT
+
+def build(builder, directory):
+    case = builder()
+    block, lines = model.run_case(case.events, ready_free=case.ready_free)
+    notes = check_intents(case, block)
+    words = sum(1 for line in lines if int(line[0], 16) in (model.REPORT_WORD, model.OCCASION_END))
+    statistics = block.statistics
+    last = max((report.late for segment in block.segments for report in segment.reports), default=block.end_time)
+    folder = directory / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    model.write_stimulus(folder / "stimulus.hex", case.events)
+    (folder / "expected.hex").write_text("".join(line + "\n" for line in lines))
+    summary = {"name": case.name, "covers": case.covers, "events": len(case.events), "cycles": block.end_time,
+               "until": max(last, block.end_time), "tones": statistics["tone_beats"],
+               "configs": statistics["config_beats"], "others": statistics["other_beats"], "words": words,
+               "segments": len(block.segments), "saturated": statistics["saturated"], "notes": notes,
+               "ready_free": case.ready_free, "seed": case.seed}
+    print(f"{case.name:14s} {summary['cycles']:8d} stimulus cycles, reports by {summary['until']:8d}, "
+          f"{summary['tones']:5d} tone beats, {summary['configs']:4d} packets, {words:4d} reports in "
+          f"{summary['segments']} segments", flush=True)
+    if statistics["saturated"]:
+        print(f"{case.name:14s} note: {statistics['saturated']} values saturated in scaling or accumulation")
+    return summary
+
+
+def manifest(directory, summaries):
+    lines = [f"Generated by {SCRIPT} (make cases) from the reference model model/prach_model.py.",
+             f"LANES = {model.LANES}, C = {C}. Do not edit; regenerate with: make cases", ""]
+    for summary in summaries:
+        lines.append(f"{summary['name']}")
+        lines.append(f"  command   python3 {SCRIPT} --only {summary['name']} (seed {summary['seed']})")
+        lines.append(f"  covers    {summary['covers']}")
+        lines.append(f"  events    {summary['events']}, {summary['tones']} tone beats, {summary['configs']} packets, "
+                     f"{summary['others']} other beats")
+        lines.append(f"  cycles    {summary['cycles']} in the stimulus, last report by cycle {summary['until']}")
+        lines.append("  ready     " + ("may be held low" if summary["ready_free"] else "held high"))
+        lines.append(f"  reports   {summary['words']} in {summary['segments']} segments")
+        for number, note in enumerate(summary["notes"]):
+            lines.append(f"  occasion  {number}: {note}")
+        lines.append("")
+    (directory / "MANIFEST.txt").write_text("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", action="append", help="build one case")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    arguments = parser.parse_args()
+    names = arguments.only or list(BUILDERS)
+    unknown = [name for name in names if name not in BUILDERS]
+    if unknown:
+        parser.error(f"no case named {', '.join(unknown)}")
+    builders = [BUILDERS[name] for name in names]
+    summaries = []
+    try:
+        for builder in builders:
+            summaries.append(build(builder, arguments.out))
+    except ModelError as error:
+        print(f"make_cases: {error}", file=sys.stderr)
+        return 1
+    if not arguments.only:
+        manifest(arguments.out, summaries)
+        total = sum(summary["until"] for summary in summaries)
+        print(f"{len(summaries)} cases, {total} cycles to the last report")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
