@@ -100,12 +100,25 @@ module prach_corr_accum
     lookup_lane <= beam_index[1:0];
   end
 
+  // DETECTION REQUEST
+  logic       request_valid;
+  logic [9:0] request_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= acc_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_slot <= slot_of(job_occasion, acc_tone);
+  end
+
   // WRITTEN MAPS
   // Beams and detection reads never overlap, so they share one lookup.
-  logic [9:0] job_slot;
-  logic       written;
-
-  assign job_slot = slot_of(job_occasion, acc_tone);
+  logic written;
 
   prach_corr_map u_map (
     .clk        (clk),
@@ -115,7 +128,7 @@ module prach_corr_accum
     .set        (lookup_valid),
     .set_slot   (lookup_slot),
     .set_half   (lookup_half),
-    .look_slot  (lookup_valid ? lookup_slot : job_slot),
+    .look_slot  (lookup_valid ? lookup_slot : request_slot),
     .look_half  (lookup_valid ? lookup_half : job_beam[2]),
     .written    (written),
     .incomplete (incomplete)
@@ -213,7 +226,7 @@ module prach_corr_accum
   logic [5:0] ce;
 
   assign write_issue = write_pending && !beam_read;
-  assign job_issue = acc_read && written && !beam_read && !write_pending;
+  assign job_issue = request_valid && written && !beam_read && !write_pending;
   assign issue = beam_read || write_issue || job_issue;
 
   always_comb begin
@@ -224,8 +237,8 @@ module prach_corr_accum
       issue_macro = last_macro;
       issue_addr = last_addr;
     end else begin
-      issue_macro = {job_slot[9:8], job_beam[2]};
-      issue_addr = job_slot[7:0];
+      issue_macro = {request_slot[9:8], job_beam[2]};
+      issue_addr = request_slot[7:0];
     end
   end
 
@@ -299,7 +312,7 @@ module prach_corr_accum
       answer_valid <= '0;
       acc_valid <= 1'b0;
     end else begin
-      answer_valid <= {answer_valid[1:0], acc_read};
+      answer_valid <= {answer_valid[1:0], request_valid};
       acc_valid <= answer_valid[2];
     end
   end
