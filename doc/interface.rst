@@ -161,8 +161,7 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
   Otherwise it is added to the slot, with saturation.
 * **Close.** Detection starts, and the occasion closes, at the first of:
   beam 7 of the closing tone (``r = N-1, f = F-1, t = 138``) has been
-  accumulated; ``2C`` cycles have passed since a beam of the closing tone
-  without beam 7; no beam has come for the timeout (26,000 cycles when
+  accumulated; no beam has come for the timeout (26,000 cycles when
   ``F = 4``, 37,500 otherwise) while an occasion is open; or a new occasion
   opens. After a closing beat at the ports, detection starts within
   ``C + 64`` cycles.
@@ -267,8 +266,8 @@ partition and the top's own logic leave reset in the same cycle.
   in progress. The memories keep their contents: the weights must be written
   again after reset before they are armed, and slots read as unwritten until
   they are written.
-* Register reset values: every weight and parameter is 0, except ``N - 1 = 11``
-  and ``F - 1 = 3``.
+* Register reset values: every parameter is 0, except ``N - 1 = 11`` and
+  ``F - 1 = 3``. The weights are held in the memories and are not reset.
 
 In test mode (``test_mode`` high) ``rst_n`` drives the internal reset directly,
 so that scan controls it.
