@@ -80,6 +80,7 @@ module prach_corr_accum
   // LOOKUP STAGE
   logic       lookup_valid;
   logic       lookup_open;
+  logic [1:0] lookup_occasion;
   logic [9:0] lookup_slot;
   logic       lookup_half;
   logic [1:0] lookup_lane;
@@ -95,6 +96,7 @@ module prach_corr_accum
   end
 
   always_ff @(posedge clk) begin
+    lookup_occasion <= beam_occasion;
     lookup_slot <= slot_of(beam_occasion, beam_tone);
     lookup_half <= beam_index[2];
     lookup_lane <= beam_index[1:0];
@@ -121,17 +123,18 @@ module prach_corr_accum
   logic written;
 
   prach_corr_map u_map (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .clear      (lookup_open),
-    .set        (lookup_valid),
-    .set_slot   (lookup_slot),
-    .set_half   (lookup_half),
-    .look_slot  (lookup_valid ? lookup_slot : request_slot),
-    .look_half  (lookup_valid ? lookup_half : job_beam[2]),
-    .written    (written),
-    .incomplete (incomplete)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clear        (lookup_open),
+    .set          (lookup_valid),
+    .set_occasion (lookup_occasion),
+    .set_slot     (lookup_slot),
+    .set_half     (lookup_half),
+    .look_slot    (lookup_valid ? lookup_slot : request_slot),
+    .look_half    (lookup_valid ? lookup_half : job_beam[2]),
+    .written      (written),
+    .incomplete   (incomplete)
   );
 
   // WORD SOURCE

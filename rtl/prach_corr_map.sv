@@ -7,6 +7,7 @@ module prach_corr_map
   input  logic       scan_en,
   input  logic       clear,
   input  logic       set,
+  input  logic [1:0] set_occasion,
   input  logic [9:0] set_slot,
   input  logic       set_half,
   input  logic [9:0] look_slot,
@@ -54,8 +55,30 @@ module prach_corr_map
   assign written = look_half ? map[1][look_slot] : map[0][look_slot];
 
   // COMPLETENESS
+  // Each slot half is counted once, when its first beam writes it.
+  localparam int COUNT_BITS = $clog2(2 * TONES + 1);
+
+  logic first_write;
+
+  assign first_write = set && (clear || !written);
+
   for (genvar f = 0; f < OCCASIONS; f++) begin : g_occasion
-    assign incomplete[f] = !(&map[0][TONES*f +: TONES] && &map[1][TONES*f +: TONES]);
+    logic [COUNT_BITS-1:0] count;         // slot halves written
+    logic                  counted;
+
+    assign counted = first_write && set_occasion == 2'(f);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (clear) begin
+        count <= COUNT_BITS'(counted);
+      end else if (counted) begin
+        count <= count + 1'b1;
+      end
+    end
+
+    assign incomplete[f] = count != COUNT_BITS'(2 * TONES);
   end
 
 endmodule
