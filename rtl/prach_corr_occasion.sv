@@ -16,7 +16,6 @@ module prach_corr_occasion
   output logic        beam_accept
 );
 
-  localparam int WAIT_BITS = $clog2(CLOSE_WAIT);
   localparam int IDLE_BITS = $clog2(TIMEOUT);
 
   logic [1:0] occasion;
@@ -59,45 +58,25 @@ module prach_corr_occasion
   // CLOSE
   logic                 closing_tone;
   logic                 closing_beam;
-  logic                 wait_start;
-  logic                 wait_active;
-  logic [WAIT_BITS-1:0] wait_count;
-  logic                 wait_done;
   logic [IDLE_BITS-1:0] idle_count;
   logic [IDLE_BITS-1:0] idle_last;
   logic                 idle_done;
 
   assign closing_tone = occasion == occasion_last && repetition == repetition_last && tone == 8'(TONES - 1);
   assign closing_beam = beam_valid && occasion_open && closing_tone && beam_index == 3'd7;
-  assign wait_start = beam_valid && occasion_open && closing_tone && new_tone;
-  assign wait_done = wait_active && wait_count == WAIT_BITS'(CLOSE_WAIT - 1);
   assign idle_last = occasion_last == 2'd3 ? IDLE_BITS'(TIMEOUT_F4 - 1) : IDLE_BITS'(TIMEOUT - 1);
   assign idle_done = occasion_open && !beam_valid && idle_count == idle_last;
-  assign close_now = !open_now && (closing_beam || wait_done || idle_done);
+  assign close_now = !open_now && (closing_beam || idle_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occasion_open <= 1'b0;
-      wait_active <= 1'b0;
-      wait_count <= '0;
       idle_count <= '0;
     end else begin
       if (open_now) begin
         occasion_open <= 1'b1;
       end else if (close_now) begin
         occasion_open <= 1'b0;
-      end
-
-      if (open_now || close_now) begin
-        wait_active <= 1'b0;
-      end else if (wait_start) begin
-        wait_active <= 1'b1;
-      end
-
-      if (wait_start) begin
-        wait_count <= '0;
-      end else if (wait_active) begin
-        wait_count <= wait_count + 1'b1;
       end
 
       if (!occasion_open || beam_valid) begin

@@ -12,7 +12,6 @@ package prach_pkg;
   localparam int TONES = 139;
   localparam int OCCASIONS = 4;
   localparam int SLOTS = TONES * OCCASIONS;       // 556
-  localparam int CLOSE_WAIT = 2 * C;
   localparam int TIMEOUT_F4 = 26000;
   localparam int JOB_CYCLES = 1600;              // detection schedule, one beam of one FDM occasion
   localparam int TIMEOUT = 37500;
