@@ -57,6 +57,7 @@
       "+test=first_config",
       "+test=overrun",
       "+test=reset_mid",
+      "+test=reset_mid +ready=random +seed=3",
       "+test=reset_min"
     ]
   },

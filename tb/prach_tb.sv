@@ -470,8 +470,8 @@ module prach_tb;
       assert (!$isunknown(report_valid))
         else fail("report_valid is unknown after reset");
       assert (!quiet || !report_valid)
-        else fail($sformatf("report_valid is high %s", rst_n ? $sformatf("%0d cycles after reset", after_release)
-                                                                : "in reset"));
+        else fail($sformatf("report_valid is high %s", rst_n ? $sformatf("at edge %0d after reset", after_release)
+                                                                : $sformatf("at edge %0d of reset", low_run)));
       if (report_valid) begin
         assert (!$isunknown(report_data))
           else fail($sformatf("report_data is unknown while valid: %h", report_data));
