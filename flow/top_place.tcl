@@ -1,0 +1,85 @@
+source flow/top_setup.tcl
+set start [clock seconds]
+
+read_db $build/4_pdn.odb
+read_libraries SS
+read_partition_views SS
+read_constraints func
+set_top_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+
+# PORT BUFFERS
+# buffer_ports skips inputs under case analysis and ports that reach only partition pins, so
+# every other port but the clock gets its buffer by insert_buffer. That command crashes when it
+# has to name the buffer itself, so the names are given.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set block [ord::get_db_block]
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "BUFx2_ASAP7_75t_L"} continue
+  insert_buffer -net [sta::find_net [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name port_buffer_$index -net_name port_net_$index
+  incr index
+}
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind, so each load gets its own next to it.
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# REPAIR
+# repair_design leaves nets under case analysis alone, so the scan enable, which reaches every
+# flop, and the test mode are repaired with their case lifted.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  incr cells
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set figures [open $reports/place.txt w]
+puts $figures "cells                  $cells"
+puts $figures "cell_area_um2          [format %.1f $cell_area]"
+puts $figures "row_area_um2           [format %.1f $row_area]"
+puts $figures "band_utilization_pct   [format %.1f [expr {100.0 * $cell_area / $row_area}]]"
+puts $figures "setup_slack_ps         [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $figures "setup_tns_ps           [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $figures "minutes                [format %.1f [expr {([clock seconds] - $start) / 60.0}]]"
+close $figures
+set timing $reports/place_timing.rpt
+file delete $timing
+report_to $timing report_tns
+report_to $timing report_wns
+report_to $timing report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_to $timing report_check_types -max_slew -max_capacitance -max_fanout -violators
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png
+
+write_db $build/5_place.odb
