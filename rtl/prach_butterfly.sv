@@ -38,14 +38,17 @@ module prach_butterfly
   // OPERANDS
   // The multiplier forms re = m0 q0 - m1 q1 and im = m2 q2 + m3 q3. A
   // butterfly rotates a - b by the twiddle and writes a + b back as it is,
-  // a load rotates the accumulated tone by the conjugate root, and a power
-  // request squares the two bins y = x >> 8 of a pair, one in re and one in im.
+  // and a load rotates the accumulated tone by the conjugate root. A power
+  // request squares the bins y = x >> 8 of a pair, the first in re and the
+  // second in im, with both squares added.
   logic signed [24:0] difference_re;
   logic signed [24:0] difference_im;
   logic signed [15:0] first_y_re;
   logic signed [15:0] first_y_im;
   logic signed [15:0] second_y_re;
   logic signed [15:0] second_y_im;
+  logic [3:0][24:0]   operand;
+  logic [3:0][15:0]   factor;
 
   assign difference_re = 25'(first_re) - 25'(second_re);
   assign difference_im = 25'(first_im) - 25'(second_im);
@@ -54,6 +57,34 @@ module prach_butterfly
   assign second_y_re = second_re[23:8];
   assign second_y_im = second_im[23:8];
 
+  always_comb begin
+    if (power_request) begin
+      operand = {25'(second_y_im), 25'(second_y_re), 25'(first_y_im), 25'(first_y_re)};
+      factor = {second_y_im, second_y_re, first_y_im, first_y_re};
+    end else if (load_valid) begin
+      operand = {25'(load_im), 25'(load_re), 25'(load_im), 25'(load_re)};
+      factor = {load_cos, load_sin, load_sin, load_cos};
+    end else begin
+      operand = {difference_im, difference_re, difference_im, difference_re};
+      factor = {twiddle_cos(twiddle), twiddle_sin(twiddle), twiddle_sin(twiddle), twiddle_cos(twiddle)};
+    end
+  end
+
+  // Radix-4 Booth digit k of q is -2 q[2k+1] + q[2k] + q[2k-1], kept as
+  // {negative, two, one}. A subtracted product takes every digit negated.
+  function automatic logic [23:0] booth_digits(input logic [15:0] value, input logic subtract);
+    logic [16:0] bits;
+    logic [2:0]  window;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      window = bits[2*k +: 3];
+      booth_digits[3*k + 2] = window[2] ^ subtract;
+      booth_digits[3*k + 1] = window == 3'b011 || window == 3'b100;
+      booth_digits[3*k] = window[1] ^ window[0];
+    end
+  endfunction
+
+  // SUM, DIFFERENCE AND DIGITS
   logic               add_valid;
   logic               add_power;
   logic               add_bins;
@@ -64,7 +95,7 @@ module prach_butterfly
   logic signed [24:0] add_sum_re;
   logic signed [24:0] add_sum_im;
   logic [3:0][24:0]   multiplicand;
-  logic [3:0][15:0]   multiplier;
+  logic [3:0][23:0]   digits;
   logic               add_clk;
 
   prach_clock_gate u_add_gate (
@@ -94,46 +125,36 @@ module prach_butterfly
     add_second_addr <= load_valid ? load_tone[7:1] : second_addr;
     add_sum_re <= 25'(first_re) + 25'(second_re);
     add_sum_im <= 25'(first_im) + 25'(second_im);
-    if (power_request) begin
-      multiplicand[0] <= 25'(first_y_re);
-      multiplicand[1] <= -25'(first_y_im);
-      multiplicand[2] <= 25'(second_y_re);
-      multiplicand[3] <= 25'(second_y_im);
-      multiplier[0] <= first_y_re;
-      multiplier[1] <= first_y_im;
-      multiplier[2] <= second_y_re;
-      multiplier[3] <= second_y_im;
-    end else if (load_valid) begin
-      multiplicand[0] <= 25'(load_re);
-      multiplicand[1] <= 25'(load_im);
-      multiplicand[2] <= 25'(load_re);
-      multiplicand[3] <= 25'(load_im);
-      multiplier[0] <= load_cos;
-      multiplier[1] <= load_sin;
-      multiplier[2] <= load_sin;
-      multiplier[3] <= load_cos;
-    end else begin
-      multiplicand[0] <= difference_re;
-      multiplicand[1] <= difference_im;
-      multiplicand[2] <= difference_re;
-      multiplicand[3] <= difference_im;
-      multiplier[0] <= twiddle_cos(twiddle);
-      multiplier[1] <= twiddle_sin(twiddle);
-      multiplier[2] <= twiddle_sin(twiddle);
-      multiplier[3] <= twiddle_cos(twiddle);
-    end
+    multiplicand <= operand;
+    digits[0] <= booth_digits(factor[0], 1'b0);
+    digits[1] <= booth_digits(factor[1], ~power_request);
+    digits[2] <= booth_digits(factor[2], 1'b0);
+    digits[3] <= booth_digits(factor[3], 1'b0);
   end
 
   // PARTIAL PRODUCTS
-  // Each multiplier is split into a signed upper and an unsigned lower byte,
-  // which halves the depth of this stage. The bytes are put together after
-  // the register.
-  function automatic logic signed [32:0] times_high(input logic [24:0] value, input logic [15:0] factor);
-    return 33'($signed(value)) * 33'($signed(factor[15:8]));
-  endfunction
-
-  function automatic logic signed [33:0] times_low(input logic [24:0] value, input logic [15:0] factor);
-    return 34'($signed(value)) * 34'($signed({1'b0, factor[7:0]}));
+  // Each product is summed in four Booth rows for each half of the
+  // multiplier, split at bit 8. A row holds m or 2m, inverted for a negative
+  // digit with the one added in its own column, and its sign bit is flipped
+  // so that one constant replaces the sign extensions. The halves are put
+  // together after the register, as (high << 8) + low.
+  function automatic logic [33:0] booth_half(input logic [24:0] value, input logic [11:0] half);
+    logic        negative;
+    logic [25:0] row;
+    logic [33:0] total;
+    total = -(34'd85 << 25);
+    for (int k = 0; k < 4; k++) begin
+      negative = half[3*k + 2];
+      if (half[3*k + 1])
+        row = {value, 1'b0};
+      else if (half[3*k])
+        row = {value[24], value};
+      else
+        row = '0;
+      row = row ^ {26{negative}};
+      total = total + ({8'd0, ~row[25], row[24:0]} << (2 * k)) + (34'(negative) << (2 * k));
+    end
+    return total;
   endfunction
 
   logic               part_valid;
@@ -178,10 +199,10 @@ module prach_butterfly
     part_second_addr <= add_second_addr;
     part_sum_re <= add_sum_re;
     part_sum_im <= add_sum_im;
-    re_high <= 34'(times_high(multiplicand[0], multiplier[0])) - 34'(times_high(multiplicand[1], multiplier[1]));
-    re_low <= times_low(multiplicand[0], multiplier[0]) - times_low(multiplicand[1], multiplier[1]);
-    im_high <= 34'(times_high(multiplicand[2], multiplier[2])) + 34'(times_high(multiplicand[3], multiplier[3]));
-    im_low <= times_low(multiplicand[2], multiplier[2]) + times_low(multiplicand[3], multiplier[3]);
+    re_high <= booth_half(multiplicand[0], digits[0][23:12]) + booth_half(multiplicand[1], digits[1][23:12]);
+    re_low <= booth_half(multiplicand[0], digits[0][11:0]) + booth_half(multiplicand[1], digits[1][11:0]);
+    im_high <= booth_half(multiplicand[2], digits[2][23:12]) + booth_half(multiplicand[3], digits[3][23:12]);
+    im_low <= booth_half(multiplicand[2], digits[2][11:0]) + booth_half(multiplicand[3], digits[3][11:0]);
   end
 
   // PRODUCT

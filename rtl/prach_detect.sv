@@ -31,7 +31,7 @@ module prach_detect (
     LOAD,
     SWEEP,
     LEVEL,
-    SCAN
+    WINDOWS
   } state_t;
 
   state_t      state;
@@ -86,9 +86,9 @@ module prach_detect (
         end
         LEVEL: begin
           if (level_ready)
-            state <= SCAN;
+            state <= WINDOWS;
         end
-        SCAN: begin
+        WINDOWS: begin
           if (finished) begin
             state <= IDLE;
             busy <= 1'b0;

@@ -90,65 +90,9 @@ module prach_window (
     return next;
   endfunction
 
-  // PAIR ISSUE
-  logic       running;
-  logic       scanned;
-  logic [7:0] slot;
-  logic [15:0] position;               // 139 n + 69 for the first bin of the pair
-  segment_t   segment;
-  segment_t   middle;
-  segment_t   after;
-  logic       cross_first;
-  logic       cross_second;
-  logic       close_first;
-  logic       close_second;
-  logic [3:0] occupancy;               // queued hits plus closes in flight
-  logic [1:0] closes;
-  logic       go;
-
-  always_comb begin
-    cross_first = crosses(segment, position);
-    middle = cross_first ? following(segment) : segment;
-    cross_second = crosses(middle, position + 16'd139);
-    after = cross_second ? following(middle) : middle;
-    close_first = cross_first && segment.kind == SEG_WINDOW;
-    close_second = cross_second && middle.kind == SEG_WINDOW;
-  end
-
-  assign closes = 2'(close_first) + 2'(close_second);
-  assign go = running && (5'(occupancy) + 5'(closes) <= 5'(DEPTH));
-  assign bins_valid = go && slot != FLUSH;
-  assign bins_pair = slot[6:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-      scanned <= 1'b0;
-      slot <= '0;
-      position <= '0;
-      segment.kind <= SEG_NONE;
-      segment.window <= '0;
-      segment.boundary <= '0;
-    end else if (run) begin
-      running <= 1'b1;
-      scanned <= 1'b0;
-      slot <= '0;
-      position <= 16'd69;
-      segment.kind <= silent ? SEG_NONE : SEG_WINDOW;
-      segment.window <= '0;
-      segment.boundary <= shift;
-    end else if (go) begin
-      slot <= slot + 8'd1;
-      position <= position + 16'd278;
-      segment <= after;
-      if (slot == FLUSH) begin
-        running <= 1'b0;
-        scanned <= 1'b1;
-      end
-    end
-  end
-
-  // ALIGNMENT
+  // PAIR DECODE
+  // The boundaries of the next pair are decoded a cycle ahead into a
+  // register, so the credit test and the read issue start from flops.
   typedef struct packed {
     logic       valid;
     logic       read;
@@ -159,18 +103,89 @@ module prach_window (
     logic [7:0] slot;
   } pair_t;
 
+  logic        decoding;
+  logic        scanned;
+  logic [7:0]  slot;
+  logic [15:0] position;               // 139 n + 69 for the first bin of the pair
+  segment_t    segment;
+  segment_t    middle;
+  segment_t    after;
+  pair_t       decoded;
+  pair_t       ahead;
+  logic        advance;
+  logic [3:0]  occupancy;              // queued hits plus closes in flight
+  logic [1:0]  closes;
+  logic        go;
+
+  always_comb begin
+    decoded.valid = 1'b1;
+    decoded.read = slot != FLUSH;
+    decoded.slot = slot;
+    decoded.cross_first = crosses(segment, position);
+    middle = decoded.cross_first ? following(segment) : segment;
+    decoded.cross_second = crosses(middle, position + 16'd139);
+    after = decoded.cross_second ? following(middle) : middle;
+    decoded.close_first = decoded.cross_first && segment.kind == SEG_WINDOW;
+    decoded.close_second = decoded.cross_second && middle.kind == SEG_WINDOW;
+  end
+
+  assign advance = decoding && (!ahead.valid || go);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decoding <= 1'b0;
+      slot <= '0;
+      position <= '0;
+      segment.kind <= SEG_NONE;
+      segment.window <= '0;
+      segment.boundary <= '0;
+    end else if (run) begin
+      decoding <= 1'b1;
+      slot <= '0;
+      position <= 16'd69;
+      segment.kind <= silent ? SEG_NONE : SEG_WINDOW;
+      segment.window <= '0;
+      segment.boundary <= shift;
+    end else if (advance) begin
+      slot <= slot + 8'd1;
+      position <= position + 16'd278;
+      segment <= after;
+      if (slot == FLUSH)
+        decoding <= 1'b0;
+    end
+  end
+
+  // PAIR ISSUE
+  assign closes = 2'(ahead.close_first) + 2'(ahead.close_second);
+  assign go = ahead.valid && (5'(occupancy) + 5'(closes) <= 5'(DEPTH));
+  assign bins_valid = go && ahead.read;
+  assign bins_pair = ahead.slot[6:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead <= '0;
+      scanned <= 1'b0;
+    end else if (run) begin
+      ahead <= '0;
+      scanned <= 1'b0;
+    end else begin
+      if (advance)
+        ahead <= decoded;
+      else if (go)
+        ahead.valid <= 1'b0;
+      if (go && !ahead.read)
+        scanned <= 1'b1;
+    end
+  end
+
+  // ALIGNMENT
   pair_t delayed [DELAY];
   pair_t issued;
   pair_t current;
 
   always_comb begin
+    issued = ahead;
     issued.valid = go;
-    issued.read = slot != FLUSH;
-    issued.cross_first = cross_first;
-    issued.cross_second = cross_second;
-    issued.close_first = close_first;
-    issued.close_second = close_second;
-    issued.slot = slot;
   end
 
   assign current = delayed[DELAY-1];
