@@ -146,10 +146,14 @@ Detection budget
 ----------------
 
 One job is one beam of one FDM occasion: 139 reads with the root product,
-eight butterfly stages of 128 cycles each with the pipeline drained between
-them, and two passes over the power delay profile at two bins a cycle. That is
-about 139 + 8 x (128 + 10) + 2 x 135 = 1,513 cycles, so we give every job a
-fixed slot of 1,600 cycles. A fixed slot makes the detection schedule, and so
+eight butterfly stages of 128 cycles each, and two passes over the power delay
+profile at two bins a cycle. The plan first drained the butterfly pipeline
+between stages, because stage ``g + 1`` reads what stage ``g`` writes. In
+issue order, butterfly ``t`` of stage ``g + 1`` reads only words written by
+butterflies ``t + 64`` or earlier of stage ``g``, and the pipeline is six
+cycles deep, so every word lands at least 58 cycles before it is read and the
+stages run back to back. A job then takes about 1,450 to 1,475 cycles, and we
+give every job a fixed slot of 1,600 cycles. A fixed slot makes the detection schedule, and so
 the lost beams of an overrun, independent of how long the window test runs.
 
 * A complete occasion with ``F = 4`` has 32 jobs, 51,200 cycles. Detection
