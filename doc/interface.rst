@@ -137,7 +137,11 @@ A tone uses the weight set that was active after every beat before it. The
 closing tone therefore uses the old set in all eight beams, and the next tone
 uses the new set in all eight beams. Because packets and swaps are taken in
 beat order, a weight write on a beat before the closing beat lands in the set
-that becomes active, and one after it names the new active set and is refused.
+that becomes active, and one after it that names the new active set is
+refused. The closing tone still reads the old set for ``C`` cycles after its
+beat, so a weight write that names the old set on a beat less than ``C``
+cycles after the closing beat is refused and counted too. From ``C`` cycles
+after the closing beat the old set is the shadow set and takes writes.
 
 The correlator keeps a copy of the active parameters for each occasion, taken
 when the occasion opens, and detection takes its own copy from it when it
@@ -255,9 +259,11 @@ partition and the top's own logic leave reset in the same cycle.
 * The minimum reset is 8 cycles of ``clk`` with ``rst_n`` low. It covers the
   two synchronizer stages, the re-register stage, one gated clock edge and the
   longest unreset pipeline, which is four stages.
-* While reset is asserted every port is idle from the second rising edge
+* While reset is asserted every port is idle from the third rising edge
   after ``rst_n`` falls: ``report_valid`` is low, and no beat or packet is
-  taken. A report word can still be taken at the first edge.
+  taken. A report word can still be taken at the first two edges, because
+  the reset reaches the report queue through the synchronizer's asynchronous
+  clear and the re-register stage.
 * When ``rst_n`` rises at least a setup time before a rising edge of ``clk``,
   that edge is edge 1, and beats are taken from edge 4. A beat at edges 1 to 3
   is dropped and not counted.
@@ -387,7 +393,8 @@ case                                                   outcome
 weight or parameter write to the active set            refused, counted, the register keeps its value
 write to the shadow set while a swap is armed           taken; it becomes active at the swap
 write and closing beat                                 beat order decides: before the closing beat it lands in the
-                                                       new set, after it it is refused
+                                                       new set, after it a write to the new set is refused
+write to the old set within ``C`` cycles of closing     refused and counted, because the closing tone still reads it
 parameter packet during detection                      taken into the named set, used from the next occasion
 arm while armed                                        no effect
 early tone beat                                        dropped by that slice and counted
