@@ -472,6 +472,7 @@ class Block:
         self.active = None
         self.armed = False
         self.first_arm = None
+        self.swap_time = None
         self.last_accepted = [None] * SLICES
         self.occasion = None
 
@@ -604,6 +605,7 @@ class Block:
             if (repetition, occasion, tone) == (active["repetitions"] - 1, active["occasions"] - 1, TONES - 1):
                 self.active ^= 1
                 self.armed = False
+                self.swap_time = time
 
     def count(self, name, early, late, amount=1):
         self.segment.counter_events.append((name, early, late, amount))
@@ -673,7 +675,11 @@ class Block:
         register_set = (address >> 6) & 1
         refused = False
         if unit < SLICES:
+            old_set_busy = self.swap_time is not None and time - self.swap_time < C
             if address & 0xA0 or register_set == self.active:
+                refused = True
+            elif old_set_busy:
+                # the closing tone still reads the old set
                 refused = True
             else:
                 beam = (address >> 2) & 7
@@ -816,7 +822,8 @@ class Block:
             elif event.event == EVENT_RESET:
                 if event.count < RESET_MIN:
                     raise ModelError(f"event {index}: reset of {event.count} cycles")
-                cut = now + 1
+                # a word can still be taken at the first two edges of reset
+                cut = now + 2
                 if self.taken_after is not None:
                     self.resolve_timeout(cut, cut, "a reset")
                     self.finish_segment(cut)
