@@ -80,6 +80,7 @@ report_to $timing report_tns
 report_to $timing report_wns
 report_to $timing report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_to $timing report_check_types -max_slew -max_capacitance -max_fanout -violators
+tee -quiet -file $reports/place_congestion.rpt {global_route -allow_congestion -verbose}
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png
 
 write_db $build/5_place.odb
