@@ -1,0 +1,91 @@
+# Partition flow: synthesis, scan, floorplan, power grid and placement, one
+# checkpoint a stage under build/LEVEL/.
+
+FLOW_LEVELS := prach_slice prach_correlator
+FLOW_STAGES := synth scan floorplan pdn place
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD := openroad -threads 4 -no_init -exit
+YOSYS := yosys
+
+.PHONY: synth place ci-flow FORCE
+.DELETE_ON_ERROR:
+synth: $(addprefix synth-,$(FLOW_LEVELS))
+place: $(addprefix place-,$(FLOW_LEVELS))
+
+# CONTENT STAMPS
+# A stage's stamp holds the checksums of its inputs and is rewritten only when
+# one of them changes, so a stage reruns on new content and not on a new date.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage with its log, and shows the end of the log if it fails.
+define run_stage
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if ! env LEVEL=$(1) BUILD_DIR=build/$(1) QT_QPA_PLATFORM=offscreen $(3) > build/$(1)/logs/$(2).log 2>&1; then \
+	  tail -30 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/times.txt
+endef
+
+FLOW_COMMON := flow/kit.tcl flow/strip.tcl
+OPENROAD_COMMON := $(FLOW_COMMON) flow/setup.tcl
+
+define level_rules
+$(1)_RTL := $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null)
+$(1)_LEVEL := flow/levels/$(1).tcl
+
+.PHONY: $(addsuffix -$(1),$(FLOW_STAGES) check-floorplan)
+
+build/$(1)/stamps/synth.sum: FORCE
+	$$(call write_stamp,designs/$(1).json $$($(1)_RTL) flow/synth.tcl $(FLOW_COMMON) $$($(1)_LEVEL))
+build/$(1)/1_synth.v: build/$(1)/stamps/synth.sum
+	@mkdir -p /tmp/prach-synth-$(1)
+	$$(call run_stage,$(1),1_synth,RTL_FILES="$$($(1)_RTL)" TMPDIR=/tmp/prach-synth-$(1) $(YOSYS) -c flow/synth.tcl)
+synth-$(1): build/$(1)/1_synth.v
+
+build/$(1)/stamps/scan.sum: build/$(1)/1_synth.v FORCE
+	$$(call write_stamp,$$< flow/scan.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL))
+build/$(1)/2_scan.odb: build/$(1)/stamps/scan.sum
+	$$(call run_stage,$(1),2_scan,$(OPENROAD) flow/scan.tcl)
+scan-$(1): build/$(1)/2_scan.odb
+
+build/$(1)/stamps/floorplan.sum: build/$(1)/2_scan.odb FORCE
+	$$(call write_stamp,$$< flow/floorplan.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL))
+build/$(1)/3_floorplan.odb: build/$(1)/stamps/floorplan.sum
+	$$(call run_stage,$(1),3_floorplan,$(OPENROAD) flow/floorplan.tcl)
+floorplan-$(1): build/$(1)/3_floorplan.odb
+
+build/$(1)/stamps/pdn.sum: build/$(1)/3_floorplan.odb FORCE
+	$$(call write_stamp,$$< flow/pdn.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL))
+build/$(1)/4_pdn.odb: build/$(1)/stamps/pdn.sum
+	$$(call run_stage,$(1),4_pdn,$(OPENROAD) flow/pdn.tcl)
+pdn-$(1): build/$(1)/4_pdn.odb
+
+build/$(1)/stamps/place.sum: build/$(1)/4_pdn.odb FORCE
+	$$(call write_stamp,$$< flow/place.tcl flow/scan_stitch.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL) constraints/$(1).func.sdc constraints/budgets/$(1).tcl /opt/signoff/sdc.tcl)
+build/$(1)/5_place.odb: build/$(1)/stamps/place.sum
+	$$(call run_stage,$(1),5_place,$(OPENROAD) flow/place.tcl)
+place-$(1): build/$(1)/5_place.odb
+
+check-floorplan-$(1): build/$(1)/5_place.odb
+	$$(call run_stage,$(1),check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	@cat build/$(1)/reports/check_floorplan.txt
+
+check-flow-$(1): build/$(1)/5_place.odb
+	$$(call run_stage,$(1),check_flow,$(OPENROAD) flow/check.tcl)
+	@cat build/$(1)/reports/check_flow.txt
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# CI
+# The slice is the main partition: it is taken through placement and held to
+# its constraints, its macros, its grid and its floorplan.
+ci-flow: check-flow-prach_slice check-floorplan-prach_slice
+
+-include flow/top.mk

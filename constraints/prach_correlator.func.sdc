@@ -1,0 +1,63 @@
+source constraints/budgets/prach_correlator.tcl
+
+# CLOCK
+create_clock -name clk -period 888 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# The top's tree reaches the clk pin at a latency budgeted for each corner, and
+# every timing session loads exactly one corner, so the role picks the figure.
+set_clock_latency -source $clock_latency($::env(SIGNOFF_ROLE)) [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs and register files have a typical view only, used at every
+# corner, so they carry 10% each way in place of the 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# MODE
+# Functional mode: scan_en low makes every scan flop take D and every clock
+# gate follow its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# PARTIAL-SUM HOP
+set_input_delay {*}$outside -min [lindex $input_budget(psum_in) 0] [get_ports psum_in_*]
+set_input_delay {*}$outside -max [lindex $input_budget(psum_in) 1] [get_ports psum_in_*]
+
+# CONFIGURATION AND STATUS
+set_input_delay {*}$outside -min [lindex $input_budget(cfg) 0] [get_ports cfg_*]
+set_input_delay {*}$outside -max [lindex $input_budget(cfg) 1] [get_ports cfg_*]
+set_output_delay {*}$outside -min [lindex $output_budget(status) 0] [get_ports status_*]
+set_output_delay {*}$outside -max [lindex $output_budget(status) 1] [get_ports status_*]
+
+# DETECTION LINK
+set_input_delay {*}$outside -min [lindex $input_budget(det) 0] [get_ports det_ready]
+set_input_delay {*}$outside -max [lindex $input_budget(det) 1] [get_ports det_ready]
+set_output_delay {*}$outside -min [lindex $output_budget(det) 0] [get_ports {det_valid det_data*}]
+set_output_delay {*}$outside -max [lindex $output_budget(det) 1] [get_ports {det_valid det_data*}]
+
+# RESET
+set_input_delay {*}$outside -min [lindex $input_budget(reset) 0] [get_ports rst_n]
+set_input_delay {*}$outside -max [lindex $input_budget(reset) 1] [get_ports rst_n]
+
+# SCAN
+set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -min [lindex $input_budget(scan) 0] $scan_inputs
+set_input_delay {*}$outside -max [lindex $input_budget(scan) 1] $scan_inputs
+set_output_delay {*}$outside -min [lindex $output_budget(scan) 0] [get_ports scan_out*]
+set_output_delay {*}$outside -max [lindex $output_budget(scan) 1] [get_ports scan_out*]

@@ -1,0 +1,64 @@
+# SYNTHESIS
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+set synth_flavours {LVT}
+set keep_hierarchy_cost 2000
+
+# FLOORPLAN
+set die_height $strip_height
+set target_utilization 0.50
+set core_margin 1.08
+set macro_halo 1.0
+set channel_width 12.0             ;# logic between the two macros of a pair
+
+# West to east: the logic region, the two IDFT buffers stacked with their pins
+# to the west, then three accumulation pairs. Each pair faces its pins into
+# its own channel (MY on the west, R0 on the east), and neighbouring pairs
+# stand back to back. Everything sits on the south edge, leaving a band of
+# rows along the north edge for the clock entry and for crossings.
+proc macro_plan {core_box} {
+  global channel_width macro_halo
+  lassign $core_box core_lx core_ly core_ux core_uy
+  set ram_width [macro_width fakeram_256x128]
+  set buffer_width [macro_width fakeregfile_128x64]
+  set buffer_height [macro_height fakeregfile_128x64]
+  set pairs_width [expr {3 * (2 * $ram_width + $channel_width)}]
+  set x [expr {$core_ux - $pairs_width - $buffer_width}]
+  set plan {}
+  set y $core_ly
+  foreach buffer [find_macros fakeregfile_128x64] {
+    lappend plan [list $buffer R0 $x $y]
+    set y [expr {$y + $buffer_height + 2 * $macro_halo}]
+  }
+  set x [expr {$x + $buffer_width}]
+  set rams [find_macros fakeram_256x128]
+  foreach pair {0 1 2} {
+    lappend plan [list [lindex $rams [expr {2 * $pair}]] MY $x $core_ly]
+    set x [expr {$x + $ram_width + $channel_width}]
+    lappend plan [list [lindex $rams [expr {2 * $pair + 1}]] R0 $x $core_ly]
+    set x [expr {$x + $ram_width}]
+  }
+  return $plan
+}
+
+# Each row is {edge layer from to pins}, measured from the west or south end.
+# The correlator spans the strip's full depth, so the top reaches it only
+# across its west edge: the south-west ports face the top's south band, the
+# clock faces the north band, and psum_in lines up with slice 3's psum_out.
+proc pin_plan {width height} {
+  global psum_span south_band north_band
+  lassign $psum_span psum_low psum_high
+  set hop {valid tag[0:15] beam[0:2] re[0:31] im[0:31]}
+  set south_west {det_valid det_ready det_data[0:63] status_refused cfg_valid cfg_addr[0:7] cfg_data[0:63] rst_n scan_en test_mode scan_in[0:7] scan_out[0:7]}
+  set clock_height [expr {$height - $north_band / 2.0}]
+  return [list \
+    [list west M4 0.5 [expr {$south_band - 0.5}] $south_west] \
+    [list west M4 [expr {$psum_low + $south_band}] [expr {$psum_high + $south_band}] [lmap bit $hop {string cat psum_in_ $bit}]] \
+    [list west M4 $clock_height $clock_height {clk}]]
+}
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6

@@ -1,0 +1,54 @@
+# SYNTHESIS
+set macro_masters {fakeregfile_64x64}
+set synth_flavours {LVT}
+set keep_hierarchy_cost 2000
+
+# FLOORPLAN
+set die_height [expr {$strip_height - $south_band - $north_band}]
+set target_utilization 0.54
+set core_margin 1.08
+set macro_halo 1.0
+
+# The two weight macros stand back to back at the south centre. The west one
+# (R0) faces its pins to the west lanes, the east one (MY) to the east lanes.
+proc macro_plan {core_box} {
+  lassign $core_box core_lx core_ly core_ux core_uy
+  set weights [find_macros fakeregfile_64x64]
+  set width [macro_width fakeregfile_64x64]
+  set centre [expr {($core_lx + $core_ux) / 2.0}]
+  return [list \
+    [list [lindex $weights 0] R0 [expr {$centre - $width}] $core_ly] \
+    [list [lindex $weights 1] MY $centre $core_ly]]
+}
+
+# Each row is {edge layer from to pins}, with from and to measured along the
+# edge from its west or south end. The tone bus runs antenna by antenna west
+# to east, so each lane's antennas lie above it.
+proc pin_plan {width height} {
+  global psum_span
+  lassign $psum_span psum_low psum_high
+  set hop {valid tag[0:15] beam[0:2] re[0:31] im[0:31]}
+  set middle [expr {$width / 2.0}]
+  set chains_west {}
+  set chains_east {}
+  foreach chain {0 1 2 3} {
+    lappend chains_west scan_in\[$chain\] scan_out\[$chain\]
+    lappend chains_east scan_in\[[expr {$chain + 4}]\] scan_out\[[expr {$chain + 4}]\]
+  }
+  return [list \
+    [list north M5 1.0 [expr {$width - 1.0}] {tone_data[0:255] tone_valid tone_info[0:15] tone_data[256:511]}] \
+    [list west M4 $psum_low $psum_high [lmap bit $hop {string cat psum_in_ $bit}]] \
+    [list east M4 $psum_low $psum_high [lmap bit $hop {string cat psum_out_ $bit}]] \
+    [list south M5 $middle $middle {clk}] \
+    [list south M5 [expr {0.03 * $width}] [expr {0.24 * $width}] [concat $chains_west {status_early status_ignored status_refused status_chain slice_id[0:1]}]] \
+    [list south M5 [expr {0.26 * $width}] [expr {$middle - 0.5}] {cfg_valid cfg_addr[0:7] cfg_data[0:31]}] \
+    [list south M5 [expr {$middle + 0.5}] [expr {0.74 * $width}] {cfg_data[32:63] rst_n scan_en test_mode}] \
+    [list south M5 [expr {0.76 * $width}] [expr {0.97 * $width}] $chains_east]]
+}
+
+# PLACEMENT
+set place_density 0.64
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
