@@ -17,6 +17,7 @@ top: place-$(TOP_LEVEL)
 # PARTITION ABSTRACTS
 # ABSTRACT_STAGE=4_pdn gives abstracts of the partitions' floorplans, with
 # their sizes, pins and supply straps, before they are placed.
+.PRECIOUS: $(TOP_BUILD)/stamps/abstract_%.sum
 $(TOP_BUILD)/stamps/abstract_%.sum: build/%/$(ABSTRACT_STAGE).odb FORCE
 	$(call write_stamp,$< flow/top_abstract.tcl $(TOP_COMMON))
 $(TOP_BUILD)/abstracts/%.lef: $(TOP_BUILD)/stamps/abstract_%.sum
