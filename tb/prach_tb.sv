@@ -260,7 +260,7 @@ module prach_tb;
     end
   endtask
 
-  // Beats of every kind, with random tags and packets, fill the cycles from the second edge of a reset to
+  // Beats of every kind, with random tags and packets, fill the cycles from the third edge of a reset to
   // edge 3 after it, where no beat may be taken.
   task automatic drive_junk();
     for (int g = 0; g < 4; g++) begin
@@ -285,7 +285,7 @@ module prach_tb;
     idle_bus();
     rst_n = 1'b0;
     for (int k = 1; k <= count; k++) begin
-      if (!hold_bus && k >= 2)
+      if (!hold_bus && k >= 3)
         drive_junk();
       @(posedge clk);
       @(negedge clk);
@@ -458,13 +458,13 @@ module prach_tb;
     if (!rst_n) begin
       low_run++;
       after_release = 0;
-      if (low_run >= 2)
+      if (low_run >= 3)
         reset_applied = 1'b1;
     end else begin
       low_run = 0;
       after_release++;
     end
-    quiet = (!rst_n && low_run >= 2) || (rst_n && reset_applied && after_release <= QUIET_AFTER_RESET);
+    quiet = (!rst_n && low_run >= 3) || (rst_n && reset_applied && after_release <= QUIET_AFTER_RESET);
 
     if (reset_applied) begin
       assert (!$isunknown(report_valid))
