@@ -2,7 +2,7 @@
 package prach_pkg;
 
   // SIZING
-  localparam int LANES = 4;                       // complex MACs per slice, 2, 3, 4 or 6
+  localparam int LANES = 2;                       // complex MACs per slice, 2, 3, 4 or 6; set from the first synthesis
   localparam int ANTENNAS = 16;                   // per slice
   localparam int BEAMS = 8;
   localparam int K = (ANTENNAS + LANES - 1) / LANES;
