@@ -45,7 +45,7 @@
     "files": ["tb/macros/fakeregfile_64x64.v", "tb/macros/fakeregfile_128x64.v", "tb/prach_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 12,
+    "seconds": 16,
     "plusargs": [
       "+test=workload +bus=hold",
       "+test=windows",
