@@ -403,7 +403,8 @@ ROTATED = [(beam + 2) % BEAMS for beam in range(BEAMS)]
 
 def config_swap():
     case = Case("config_swap", 4, "shadow weight writes in mid-traffic, refused writes to the active set before "
-                                  "and after the closing beat, the arm on the cycle before the closing beat, the "
+                                  "and after the closing beat, writes to the old set at closing + C - 1 (refused) and closing + C, "
+                                  "the arm on the cycle before the closing beat, the "
                                   "next occasion on the new weights in every beam")
     case.reset()
     delays = case.rng.integers(0, 17, size=BEAMS)
@@ -425,6 +426,10 @@ def config_swap():
     case.traffic(scene, start)
     case.config(closing + 1, packet(case.rng, 0, (1 << 6) | (5 << 2) | 2, 0x1111_2222_3333_4444))
     case.config(closing + 2, packet(case.rng, 0, (0 << 6) | (5 << 2) | 2, 0x7777_6666_5555_4444))
+
+    # old set on both sides of the end of its protection, C cycles after the closing beat
+    case.config(closing + C - 1, packet(case.rng, 1, (0 << 6) | (6 << 2) | 0, 0x0F0F_0F0F_0F0F_0F0F))
+    case.config(closing + C, packet(case.rng, 1, (0 << 6) | (6 << 2) | 1, 0xF0F0_F0F0_F0F0_F0F0))
     case.intend(scene)
 
     following = beam_scene([31] * 4, [17] * 4, [0x2000] * 4, delays, order=REVERSED)

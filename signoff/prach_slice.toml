@@ -1,2 +1,14 @@
 include = "signoff/prach_slice.limits.toml"
 design = "designs/prach_slice.json"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
