@@ -54,6 +54,20 @@ report_to $timing report_wns
 report_to $timing report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_to $reports/place_area.rpt report_design_area
 report_to $reports/place_area.rpt report_cell_usage -verbose
+set flavours {}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  regexp {_([A-Z]+)$} $master -> suffix
+  dict incr flavours $suffix
+  incr cells
+}
+set area_report [open $reports/place_area.rpt a]
+dict for {suffix count} $flavours {
+  puts $area_report [format "flavour %-3s %6d cells  %5.1f%%" $suffix $count [expr {100.0 * $count / $cells}]]
+}
+close $area_report
 tee -quiet -file $reports/place_congestion.rpt {global_route -allow_congestion -verbose}
 
 # PICTURE

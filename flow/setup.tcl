@@ -8,10 +8,22 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count 4
 
+# Flavours of the level's cells: those of synthesis, then any that timing
+# repair may add
+proc design_flavours {} {
+  set flavours $::synth_flavours
+  if {[info exists ::repair_flavours]} {
+    foreach flavour $::repair_flavours {
+      if {$flavour ni $flavours} { lappend flavours $flavour }
+    }
+  }
+  return $flavours
+}
+
 proc read_libraries {corner} {
   source $::kit_dir/liberty_suppressions.tcl
-  global synth_flavours macro_masters
-  foreach lib [liberty_files $corner $synth_flavours] {
+  global macro_masters
+  foreach lib [liberty_files $corner [design_flavours]] {
     read_liberty $lib
   }
   foreach master $macro_masters {
@@ -20,9 +32,9 @@ proc read_libraries {corner} {
 }
 
 proc read_physical_views {} {
-  global tech_lef synth_flavours macro_masters kit_dir
+  global tech_lef macro_masters kit_dir
   read_lef $tech_lef
-  foreach flavour $synth_flavours {
+  foreach flavour [design_flavours] {
     read_lef [cell_lef $flavour]
   }
   foreach master $macro_masters {

@@ -57,6 +57,8 @@ proc pin_plan {width height} {
 }
 
 # PLACEMENT
+# Flavours that timing repair may use beyond LVT (SLVT at most 25% of cells)
+set repair_flavours {SLVT}
 set place_density 0.60
 
 # ROUTING

@@ -47,6 +47,8 @@ proc pin_plan {width height} {
 }
 
 # PLACEMENT
+# Flavours that timing repair may use beyond LVT (SLVT at most 25% of cells)
+set repair_flavours {}
 set place_density 0.64
 
 # ROUTING
