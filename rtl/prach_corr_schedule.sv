@@ -113,9 +113,13 @@ module prach_corr_schedule
   logic [5:0]            lost_now;
   logic [1:0]            marker;
   logic                  marker_go;
+  logic                  marker_wait;
+  logic                  skid_valid;    // the output holds two words
 
+  // The timer stops while the output is full and a hit or marker waits for
+  // it, so a blocked engine still gets its whole slot.
   assign job_end = {3'({1'b0, context_last} + 2'd1), 3'd0};
-  assign stall = det_valid && !det_ready;
+  assign stall = skid_valid && (hit_valid || marker_wait);
   assign in_schedule = context_active && job < job_end;
   assign start = in_schedule && timer == '0 && job < lost_from && !stall && !open_now;
   assign abort = open_now && running && loading;
@@ -184,12 +188,12 @@ module prach_corr_schedule
   logic        marker_lost;
   logic        marker_ready;
   logic [7:0]  lost_beams;
-  logic        skid_valid;
 
   assign marker_job = {1'b0, marker, 3'd7};
   assign marker_lost = lost_from <= marker_job;
   assign marker_ready = !running && !hit_valid && (marker_lost || job > marker_job || (job == marker_job && started));
-  assign marker_go = context_active && marker_ready && !skid_valid;
+  assign marker_wait = context_active && marker_ready;
+  assign marker_go = marker_wait && !skid_valid;
   assign hit_ready = !skid_valid && !marker_go;
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_lost
@@ -197,12 +201,8 @@ module prach_corr_schedule
   end
 
   // DETECTION WORDS
-  // A skid entry keeps det_ready off the paths into the engine.
   logic [63:0] word;
   logic        push;
-  logic        pop;
-  logic        head_load;
-  logic [63:0] skid_data;
 
   always_comb begin
     word = '0;
@@ -222,23 +222,45 @@ module prach_corr_schedule
   end
 
   assign push = marker_go || (hit_valid && hit_ready);
-  assign pop = det_valid && det_ready;
-  assign head_load = skid_valid ? pop : push && (!det_valid || det_ready);
+
+  // OUTPUT PORT
+  // det_ready is registered at the port, so whether an offered word was taken
+  // is known only in the cycle after the offer. The head is therefore offered
+  // in every other cycle and held until it is known to be taken, which keeps
+  // a word from being lost or taken twice. The skid entry takes the next word
+  // while the head waits.
+  logic        ready_seen;              // det_ready of the previous cycle
+  logic        offered;                 // det_valid of the previous cycle
+  logic        head_valid;
+  logic        taken;
+  logic        head_free;
+  logic        head_load;
+  logic        skid_load;
+  logic        head_next;
+  logic [63:0] skid_data;
+
+  assign taken = offered && ready_seen;
+  assign head_free = !head_valid || taken;
+  assign head_load = head_free && (skid_valid || push);
+  assign skid_load = push && !head_free;
+  assign head_next = head_free ? skid_valid || push : 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      det_valid <= 1'b0;
+      ready_seen <= 1'b0;
+      offered <= 1'b0;
+      head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      det_valid <= 1'b0;
     end else begin
-      if (head_load) begin
-        det_valid <= 1'b1;
-      end else if (pop) begin
-        det_valid <= 1'b0;
-      end
-      if (pop && skid_valid) begin
-        skid_valid <= 1'b0;
-      end else if (push && det_valid && !det_ready) begin
+      ready_seen <= det_ready;
+      offered <= det_valid;
+      head_valid <= head_next;
+      det_valid <= head_next && !det_valid;
+      if (skid_load) begin
         skid_valid <= 1'b1;
+      end else if (head_free) begin
+        skid_valid <= 1'b0;
       end
     end
   end
@@ -260,9 +282,18 @@ module prach_corr_schedule
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .load    (push && det_valid && !det_ready),
+    .load    (skid_load),
     .d       (word),
     .q       (skid_data)
   );
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(det_valid && offered));
+      assert (!(push && skid_valid));
+      assert (!(skid_valid && !head_valid));
+    end
+  end
 
 endmodule
