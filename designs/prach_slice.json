@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 16,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +bus=hold",
@@ -74,6 +74,7 @@
       "+test=first_config",
       "+test=overrun",
       "+test=reset_mid",
+      "+test=reset_mid +ready=random +seed=3",
       "+test=reset_min"
     ]
   },

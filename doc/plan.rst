@@ -290,3 +290,42 @@ We assume, for integration, that the top's supply comes from bumps at a 40 um
 pitch per rail (VDD and VSS each), which feed points on the top's M9 straps
 under the bumps. The partitions' grids end on M6 with their supply pins
 there, and the top reaches them from M7.
+
+Partition budgets
+-----------------
+
+Each partition is timed alone against budgets at its ports, counted from the
+mean clock arrival at its own registers, and the top is built to honour them.
+The numbers live in constraints/budgets/ and in each partition's sign-off
+configuration. All values are in ps, as ``{min max}`` of the input or output
+delay.
+
+=====================  ==============  ==============  ================================
+port group             slice           correlator      reason
+=====================  ==============  ==============  ================================
+``tone_*`` in          0, 380          none            320 at the top's port, 30 for the
+                                                       top's buffer and wire, 20 of mean
+                                                       arrival mismatch
+``psum_in_*`` in       40, 400         40, 400         hop, see below
+``psum_out_*`` out     -60, 500        none            hop, see below
+``cfg_*``, strap,      0, 444          0, 444          registered on both sides, half
+``det_ready`` in                                       the period each
+``status_*``,          -20, 444        -20, 444        registered on both sides; the -20
+``det_*`` out                                          covers two taps 10 ps apart
+``rst_n`` in           0, 200          0, 200          the top's re-register flop sits
+                                                       next to the pin
+scan and shift         0, 5000 in;     0, 5000 in;     100 MHz shift
+                       -20, 5000 out   -20, 5000 out
+=====================  ==============  ==============  ================================
+
+* **Hop setup.** The hop closes when the output's -max and the input's -max
+  add up to at least 888 - 30 + 2 + 20 = 880 ps: the period less the setup
+  uncertainty, plus about 2 ps of wire and 20 ps for two taps 10 ps off in
+  opposite directions. We give 500 + 400 = 900, 20 ps of margin.
+* **Hop hold.** The sending partition's ``psum_out`` changes at least 60 ps
+  after its mean clock arrival at FF (-min -60), and the receiving one assumes
+  only 40 ps (-min 40). The 20 ps between them covers two taps 10 ps off in
+  opposite directions, so each partition pays for the hop's hold inside itself.
+* **Clock latency.** The assumed latency at the ``clk`` pin is 250 ps at SS and
+  150 ps at FF for the slice, and 230 and 140 ps for the correlator, chosen in
+  the SDC by the corner's role.

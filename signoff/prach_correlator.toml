@@ -12,3 +12,40 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/prach_correlator.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prach_correlator.shift.sdc"]
+
+# PORT BUDGETS
+# From doc/plan.rst, Partition budgets; the same numbers are in constraints/budgets/.
+[[timing.port]]
+name = ["psum_in*"]
+modes = ["func"]
+input_ns = [0.040, 0.400]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [-0.020, 0.444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [-0.020, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

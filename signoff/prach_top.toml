@@ -12,3 +12,12 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/prach_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prach_top.shift.sdc"]

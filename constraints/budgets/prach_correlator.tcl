@@ -5,7 +5,7 @@ set clock_latency(fast)    140
 
 # FUNCTIONAL PORTS
 # Each entry is {min max} in ps from the mean clock arrival at the correlator's registers.
-set input_budget(psum_in)  {50 400}
+set input_budget(psum_in)  {40 400}
 set input_budget(cfg)      {0 444}
 set input_budget(det)      {0 444}
 set input_budget(reset)    {0 200}
