@@ -1,0 +1,183 @@
+// Weight sets in the two register files, and the staging of each beam's weights.
+module prach_slice_weights
+  import prach_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         cfg_valid,
+  input  logic [7:0]   cfg_addr,
+  input  logic [63:0]  cfg_data,
+
+  input  logic         accept,
+  input  logic         running,
+  input  logic [2:0]   beam,
+  input  logic         beam_step,
+
+  output logic         ready,           // beam 0 of the active set is staged
+  output logic [255:0] current,         // weights of the beam in the lanes
+  output logic         status_refused
+);
+
+  // COMMANDS
+  logic       weight_address;
+  logic       swap_address;
+  logic       weight_command;
+  logic       swap_command;
+  logic       write_set;
+  logic       set_in_use;
+  logic       write_enable;
+  logic       active_valid;
+  logic       active_set;
+  logic       read_set;
+  logic [2:0] read_beam;
+
+  assign weight_address = ~cfg_addr[7] & ~cfg_addr[5];
+  assign swap_address = cfg_addr == CFG_SWAP;
+  assign weight_command = cfg_valid & rst_n & weight_address;
+  assign swap_command = cfg_valid & rst_n & swap_address;
+  assign write_set = cfg_addr[6];
+
+  // A write is refused for the active set, and also for the set that the
+  // tone in flight still reads after a swap, until beam 0 of the next tone
+  // is fetched from the new set.
+  assign set_in_use = active_valid & ((write_set == active_set) | (running & (write_set == read_set)));
+  assign write_enable = weight_command & ~set_in_use;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_refused <= 1'b0;
+    end else begin
+      status_refused <= cfg_valid & ~(weight_address | swap_address) | weight_command & set_in_use;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+      active_set <= 1'b0;
+    end else if (swap_command) begin
+      active_valid <= 1'b1;
+      active_set <= cfg_data[0];
+    end
+  end
+
+  // READ SCHEDULE
+  // Beam b + 1 is read in the last cycle of beam b - 1 and the first cycle of
+  // beam b. The read for beam 1 goes out with the accepted beat, and beam 0
+  // of the next tone is read from the set active at that time.
+  logic       refetch;
+  logic       fetch_first;
+  logic       fetch_second;
+  logic       fetch_third;
+  logic [2:0] first_beam;
+  logic       first_set;
+  logic       late_swap;
+  logic       refetch_done;
+
+  assign refetch = ~ready & active_valid & ~running & ~fetch_second & ~fetch_third & rst_n;
+  assign fetch_first = accept | beam_step & rst_n | refetch;
+  assign first_beam = refetch ? 3'd0 : beam + 3'd2;
+  assign first_set = (first_beam != 3'd0) ? read_set : active_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_second <= 1'b0;
+      fetch_third <= 1'b0;
+      read_set <= 1'b0;
+      read_beam <= 3'd0;
+    end else begin
+      fetch_second <= fetch_first;
+      fetch_third <= fetch_second;
+      if (fetch_first) begin
+        read_set <= first_set;
+        read_beam <= first_beam;
+      end
+    end
+  end
+
+  // STAGED BEAM 0
+  // A swap from the cycle in which beam 0 is read until the next beat comes
+  // too late for that read, so beam 0 is read again before a beat is taken.
+  assign late_swap = swap_command & ((beam == 3'd7) | beam_step & (beam == 3'd6));
+  assign refetch_done = fetch_third & ~running & (read_set == active_set);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else if (late_swap) begin
+      ready <= 1'b0;
+    end else if (refetch_done) begin
+      ready <= 1'b1;
+    end
+  end
+
+  // MACROS
+  // Word (set, beam, quad) lies in macro quad[0] at {set, beam, quad[1]}, so
+  // one read of both macros gives eight antennas.
+  logic       read_enable;
+  logic [5:0] read_address;
+  logic [5:0] write_address;
+  logic [1:0][63:0] read_word;
+
+  assign read_enable = fetch_first | fetch_second;
+  assign read_address = fetch_second ? {1'b0, read_set, read_beam, 1'b1} : {1'b0, first_set, first_beam, 1'b0};
+  assign write_address = {1'b0, cfg_addr[6], cfg_addr[4:2], cfg_addr[1]};
+
+  for (genvar half = 0; half < 2; half++) begin : g_macro
+    prach_rf_64x64 u_weights (
+      .clk   (clk),
+      .ren   (read_enable),
+      .raddr (read_address),
+      .rdata (read_word[half]),
+      .wen   (write_enable & (cfg_addr[0] == 1'(half))),
+      .waddr (write_address),
+      .wdata (cfg_data)
+    );
+  end
+
+  // STAGING REGISTERS
+  logic         low_clk;
+  logic         high_clk;
+  logic         current_clk;
+  logic [127:0] next_low;
+  logic [127:0] next_high;
+
+  prach_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (fetch_second),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  prach_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (fetch_third),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  prach_clock_gate u_current_gate (
+    .clk       (clk),
+    .enable    (accept | beam_step),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    next_low <= read_word;
+  end
+
+  always_ff @(posedge high_clk) begin
+    next_high <= read_word;
+  end
+
+  always_ff @(posedge current_clk) begin
+    current <= {next_high, next_low};
+  end
+
+endmodule
