@@ -39,11 +39,27 @@ module prach_slice_weights
   assign swap_command = cfg_valid & rst_n & swap_address;
   assign write_set = cfg_addr[6];
 
-  // A write is refused for the active set, and also for the set that the
-  // tone in flight still reads after a swap, until beam 0 of the next tone
-  // is fetched from the new set.
-  assign set_in_use = active_valid & ((write_set == active_set) | (running & (write_set == read_set)));
+  // A write is refused for the active set, and for the old set during the C
+  // cycles after a swap, while the closing tone still reads it. Commands and
+  // swaps reach the slice at one latency, so the count runs in beat time.
+  localparam int PROTECT_BITS = $clog2(C);
+
+  logic [PROTECT_BITS-1:0] protect_count;
+  logic                    protect_old;
+
+  assign protect_old = protect_count != '0;
+  assign set_in_use = active_valid & ((write_set == active_set) | protect_old);
   assign write_enable = weight_command & ~set_in_use;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      protect_count <= '0;
+    end else if (swap_command & active_valid) begin
+      protect_count <= PROTECT_BITS'(C - 1);
+    end else if (protect_old) begin
+      protect_count <= protect_count - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
