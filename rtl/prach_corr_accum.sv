@@ -137,21 +137,58 @@ module prach_corr_accum
     .incomplete   (incomplete)
   );
 
+  // CHECK STAGE
+  // The lookup result is registered before it decides the macro request.
+  logic       check_valid;
+  logic       check_open;
+  logic       check_request;
+  logic [9:0] check_slot;
+  logic       check_half;
+  logic [1:0] check_lane;
+  logic [9:0] check_request_slot;
+  logic       check_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_open <= 1'b0;
+    end else begin
+      check_valid <= lookup_valid;
+      check_open <= lookup_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      check_request <= 1'b0;
+    end else begin
+      check_request <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_slot <= lookup_slot;
+    check_half <= lookup_half;
+    check_lane <= lookup_lane;
+    check_request_slot <= request_slot;
+    check_written <= written;
+  end
+
   // WORD SOURCE
   logic [10:0] recent;                    // slot and half of the previous beam
   logic        fresh;
   logic        bypass;
   logic        beam_read;
 
-  assign fresh = lookup_open || !written;
-  assign bypass = !fresh && recent == {lookup_slot, lookup_half};
-  assign beam_read = lookup_valid && !fresh && !bypass;
+  assign fresh = check_open || !check_written;
+  assign bypass = !fresh && recent == {check_slot, check_half};
+  assign beam_read = check_valid && !fresh && !bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recent <= '0;
-    end else if (lookup_valid) begin
-      recent <= {lookup_slot, lookup_half};
+    end else if (check_valid) begin
+      recent <= {check_slot, check_half};
     end
   end
 
@@ -162,6 +199,7 @@ module prach_corr_accum
   beam_t       read_beam;
   beam_t       return_beam;
   beam_t       modify_beam;
+  logic [31:0] read_value;
   logic [31:0] return_value;
   logic [31:0] modify_value;
 
@@ -171,17 +209,18 @@ module prach_corr_accum
       return_valid <= 1'b0;
       modify_valid <= 1'b0;
     end else begin
-      read_valid <= lookup_valid;
+      read_valid <= check_valid;
       return_valid <= read_valid;
       modify_valid <= return_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_beam <= '{fresh, bypass, lookup_lane, {lookup_slot[9:8], lookup_half}, lookup_slot[7:0]};
+    read_beam <= '{fresh, bypass, check_lane, {check_slot[9:8], check_half}, check_slot[7:0]};
     return_beam <= read_beam;
     modify_beam <= return_beam;
-    return_value <= {scaled_re, scaled_im};
+    read_value <= {scaled_re, scaled_im};
+    return_value <= read_value;
     modify_value <= return_value;
   end
 
@@ -194,13 +233,16 @@ module prach_corr_accum
   logic [31:0]  old_lane;
   logic [127:0] new_word;
 
+  logic [31:0]  sum_lane;
+
   assign old_word = modify_beam.fresh ? '0 : modify_beam.bypass ? last_data : read_data;
   assign old_lane = old_word[32*modify_beam.lane +: 32];
+  assign sum_lane = {add_sat(old_lane[31:16], modify_value[31:16]), add_sat(old_lane[15:0], modify_value[15:0])};
 
-  always_comb begin
-    new_word = old_word;
-    new_word[32*modify_beam.lane +: 32] = {add_sat(old_lane[31:16], modify_value[31:16]),
-                                           add_sat(old_lane[15:0], modify_value[15:0])};
+  // Yosys read an indexed part select on the left of this assignment as a
+  // different function from the simulator, so each lane has its own select.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign new_word[32*lane +: 32] = modify_beam.lane == 2'(lane) ? sum_lane : old_word[32*lane +: 32];
   end
 
   // The last word is both the bypass source and the one-entry write buffer.
@@ -229,19 +271,19 @@ module prach_corr_accum
   logic [5:0] ce;
 
   assign write_issue = write_pending && !beam_read;
-  assign job_issue = request_valid && written && !beam_read && !write_pending;
+  assign job_issue = check_request && check_written && !beam_read && !write_pending;
   assign issue = beam_read || write_issue || job_issue;
 
   always_comb begin
     if (beam_read) begin
-      issue_macro = {lookup_slot[9:8], lookup_half};
-      issue_addr = lookup_slot[7:0];
+      issue_macro = {check_slot[9:8], check_half};
+      issue_addr = check_slot[7:0];
     end else if (write_issue) begin
       issue_macro = last_macro;
       issue_addr = last_addr;
     end else begin
-      issue_macro = {request_slot[9:8], job_beam[2]};
-      issue_addr = request_slot[7:0];
+      issue_macro = {check_request_slot[9:8], job_beam[2]};
+      issue_addr = check_request_slot[7:0];
     end
   end
 
@@ -315,17 +357,17 @@ module prach_corr_accum
       answer_valid <= '0;
       acc_valid <= 1'b0;
     end else begin
-      answer_valid <= {answer_valid[1:0], request_valid};
+      answer_valid <= {answer_valid[1:0], check_request};
       acc_valid <= answer_valid[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    answer_written <= {answer_written[1:0], written};
+    answer_written <= {answer_written[1:0], check_written};
     acc_re <= answer_written[2] ? answer_lane[31:16] : '0;
     acc_im <= answer_written[2] ? answer_lane[15:0] : '0;
   end
 
-  assign drained = !(lookup_valid || read_valid || return_valid || modify_valid || write_pending);
+  assign drained = !(lookup_valid || check_valid || read_valid || return_valid || modify_valid || write_pending);
 
 endmodule
