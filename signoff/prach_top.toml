@@ -21,3 +21,11 @@ sdc = ["constraints/prach_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/prach_top.shift.sdc"]
+
+# PARTITIONS
+# Hardened blocks; their views join these entries once the partitions are routed.
+[[macro]]
+name = "prach_slice"
+
+[[macro]]
+name = "prach_correlator"
