@@ -133,29 +133,88 @@ module prach_butterfly
   end
 
   // PARTIAL PRODUCTS
-  // Each product is summed in four Booth rows for each half of the
-  // multiplier, split at bit 8. A row holds m or 2m, inverted for a negative
-  // digit with the one added in its own column, and its sign bit is flipped
-  // so that one constant replaces the sign extensions. The halves are put
-  // together after the register, as (high << 8) + low.
-  function automatic logic [33:0] booth_half(input logic [24:0] value, input logic [11:0] half);
-    logic        negative;
+  // Each product is the sum of eight Booth rows, one a digit, holding m or 2m
+  // and inverted for a negative digit. A row's sign bit is flipped so that
+  // one constant replaces the sign extensions, and the one that completes a
+  // negation sits in the free low bits of the next row. The rows of both
+  // products and the constant are reduced to three in carry-save form, and
+  // the last level and the carry-propagate add wait for the next stage.
+  localparam int ROWS = 18;
+  localparam int LEVELS = 5;
+  localparam logic [41:0] SIGNS = -(42'd43690 << 25);   // undoes the flipped sign bits of all 16 rows
+
+  function automatic logic [41:0] booth_row(input logic [24:0] value, input logic [2:0] digit);
     logic [25:0] row;
-    logic [33:0] total;
-    total = -(34'd85 << 25);
-    for (int k = 0; k < 4; k++) begin
-      negative = half[3*k + 2];
-      if (half[3*k + 1])
-        row = {value, 1'b0};
-      else if (half[3*k])
-        row = {value[24], value};
-      else
-        row = '0;
-      row = row ^ {26{negative}};
-      total = total + ({8'd0, ~row[25], row[24:0]} << (2 * k)) + (34'(negative) << (2 * k));
-    end
-    return total;
+    if (digit[1])
+      row = {value, 1'b0};
+    else if (digit[0])
+      row = {value[24], value};
+    else
+      row = '0;
+    row = row ^ {26{digit[2]}};
+    return 42'({~row[25], row[24:0]});
   endfunction
+
+  function automatic logic [1:0][41:0] full_add(input logic [41:0] x, input logic [41:0] y, input logic [41:0] z);
+    logic [41:0] majority;
+    majority = (x & y) | (x & z) | (y & z);
+    return {majority[40:0], 1'b0, x ^ y ^ z};
+  endfunction
+
+  function automatic int rows_after(input int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++)
+      count = 2 * (count / 3) + count % 3;
+    return count;
+  endfunction
+
+  // Row sets 0 and 1 are the re and im products, each over two multiplier
+  // operands. Butterflies and loads round the 2^14 scaling away in the
+  // constant row, and a power keeps every bit.
+  logic [1:0][ROWS-1:0][41:0] rows;
+
+  for (genvar set = 0; set < 2; set++) begin : g_rows
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      assign rows[set][8*side] = booth_row(multiplicand[2*set + side], digits[2*set + side][2:0]);
+
+      for (genvar k = 1; k < 8; k++) begin : g_digit
+        assign rows[set][8*side + k] = (booth_row(multiplicand[2*set + side], digits[2*set + side][3*k +: 3]) << (2 * k))
+                                     | (42'(digits[2*set + side][3*k - 1]) << (2 * k - 2));
+      end
+    end
+
+    assign rows[set][16] = SIGNS | (add_power ? 42'd0 : 42'd8192) | (42'(digits[2*set][23]) << 14);
+    assign rows[set][17] = 42'(digits[2*set + 1][23]) << 14;
+  end
+
+  // CARRY-SAVE TREE
+  logic [1:0][2:0][41:0] reduced;
+
+  for (genvar set = 0; set < 2; set++) begin : g_tree
+    logic [LEVELS:0][ROWS-1:0][41:0] tree;
+
+    assign tree[0] = rows[set];
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_after(level);
+      localparam int GROUPS = COUNT / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_adder
+        assign tree[level + 1][2*group +: 2] = full_add(tree[level][3*group], tree[level][3*group + 1], tree[level][3*group + 2]);
+      end
+
+      for (genvar rest = 3 * GROUPS; rest < COUNT; rest++) begin : g_pass
+        assign tree[level + 1][rest - GROUPS] = tree[level][rest];
+      end
+
+      for (genvar unused = rows_after(level + 1); unused < ROWS; unused++) begin : g_unused
+        assign tree[level + 1][unused] = '0;
+      end
+    end
+
+    assign reduced[set] = tree[LEVELS][2:0];
+  end
 
   logic               part_valid;
   logic               part_power;
@@ -166,10 +225,8 @@ module prach_butterfly
   logic [6:0]         part_second_addr;
   logic signed [24:0] part_sum_re;
   logic signed [24:0] part_sum_im;
-  logic signed [33:0] re_high;
-  logic signed [33:0] re_low;
-  logic signed [33:0] im_high;
-  logic signed [33:0] im_low;
+  logic [2:0][41:0]   re_rows;
+  logic [2:0][41:0]   im_rows;
   logic               part_clk;
 
   prach_clock_gate u_part_gate (
@@ -199,24 +256,22 @@ module prach_butterfly
     part_second_addr <= add_second_addr;
     part_sum_re <= add_sum_re;
     part_sum_im <= add_sum_im;
-    re_high <= booth_half(multiplicand[0], digits[0][23:12]) + booth_half(multiplicand[1], digits[1][23:12]);
-    re_low <= booth_half(multiplicand[0], digits[0][11:0]) + booth_half(multiplicand[1], digits[1][11:0]);
-    im_high <= booth_half(multiplicand[2], digits[2][23:12]) + booth_half(multiplicand[3], digits[3][23:12]);
-    im_low <= booth_half(multiplicand[2], digits[2][11:0]) + booth_half(multiplicand[3], digits[3][11:0]);
+    re_rows <= reduced[0];
+    im_rows <= reduced[1];
   end
 
   // PRODUCT
-  // Butterflies and loads round the 2^14 scaling away, and a power keeps
-  // every bit.
-  logic signed [41:0] rounding;
-  logic signed [41:0] product_re;
-  logic signed [41:0] product_im;
-  logic [63:0]        product_word;
-  logic [63:0]        sum_word;
+  logic [1:0][41:0] re_pair;
+  logic [1:0][41:0] im_pair;
+  logic [41:0]      product_re;
+  logic [41:0]      product_im;
+  logic [63:0]      product_word;
+  logic [63:0]      sum_word;
 
-  assign rounding = part_power ? 42'sd0 : 42'sd8192;
-  assign product_re = (42'(re_high) <<< 8) + 42'(re_low) + rounding;
-  assign product_im = (42'(im_high) <<< 8) + 42'(im_low) + rounding;
+  assign re_pair = full_add(re_rows[0], re_rows[1], re_rows[2]);
+  assign im_pair = full_add(im_rows[0], im_rows[1], im_rows[2]);
+  assign product_re = re_pair[0] + re_pair[1];
+  assign product_im = im_pair[0] + im_pair[1];
   assign product_word = {32'(product_re[39:14]), 32'(product_im[39:14])};
   assign sum_word = {32'(part_sum_re), 32'(part_sum_im)};
 
