@@ -533,7 +533,8 @@ def errors():
 
 def chain():
     case = Case("chain", 7, "a tone on group 3 alone, group 2 missing the closing beat, slice 0 missing the "
-                            "closing beat so that tags wrap, and the sums of the tones that follow")
+                            "closing beat so that tags wrap, a beat on group 1 alone K and K / 2 cycles ahead of "
+                            "the same tag on every group, and the sums of the tones that follow")
     case.reset()
     delays = case.rng.integers(0, 17, size=BEAMS)
     first = beam_scene([41] * 4, [17] * 4, [0x2000] * 4, delays)
@@ -566,8 +567,25 @@ def chain():
     case.traffic(second, start, valid={(0, 0, TONES - 1): 0b1110})
     case.intend(second)
 
+    # Group 1 carries a tone's beat alone, K or K / 2 cycles before the beat
+    # that all groups carry with the same tag. Slice 1's own beams then meet
+    # upstream beams of the same tag but another beam, or meet them after
+    # their wait, and must not be added.
+    def group_one_ahead(lead):
+        def add(builder, time):
+            values = [builder.rng.integers(-3000, 3000, size=model.ANTENNAS) for _ in range(2)]
+            data = [group_data(values[0], values[1], group) for group in range(model.SLICES)]
+            return add_beat(builder, time, lead, data)
+        return add
+
+    def add_beat(builder, time, lead, data):
+        tag = tone_tag(0, 0, 80 if lead == model.K else 100)
+        builder.add(time, 0x2, [tag] * model.SLICES, data)
+        return time + lead
+
     case.idle(model.TIMEOUT + 15000)
-    case.traffic(third, case.now + C)
+    case.traffic(third, case.now + C, extra={(0, 0, 80): group_one_ahead(model.K),
+                                             (0, 0, 100): group_one_ahead(model.K // 2)})
     case.intend(third)
     case.end()
     return case
