@@ -5,3 +5,9 @@ all: synth
 
 include model/model.mk
 include flow/flow.mk
+include scripts/project.mk
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	scripts/ci.sh
