@@ -36,6 +36,9 @@ module prach_root_gen
   logic [7:0] phase;
   logic [7:0] slope;
   logic [7:0] curve;
+  logic [7:0] next_phase;
+
+  assign next_phase = add139(phase, slope);
 
   // STEP
   always_ff @(posedge clk) begin
@@ -48,13 +51,23 @@ module prach_root_gen
       slope <= half139(8'd138 - root_w);
       curve <= (root_w == '0) ? '0 : 8'd139 - root_w;
     end else if (advance) begin
-      phase <= add139(phase, slope);
+      phase <= next_phase;
       slope <= add139(slope, curve);
     end
   end
 
   // TABLE
-  assign conj_cos = root_cos(phase);
-  assign conj_sin = root_sin(phase);
+  // The table output is registered beside the phase, with the phase-0 entry
+  // loaded at start, so start reaches only the output register and not the
+  // table's address.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      conj_cos <= root_cos(8'd0);
+      conj_sin <= root_sin(8'd0);
+    end else if (advance) begin
+      conj_cos <= root_cos(next_phase);
+      conj_sin <= root_sin(next_phase);
+    end
+  end
 
 endmodule
