@@ -175,8 +175,8 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
   occasion ends with an end marker. Beam ``b`` of FDM occasion ``f`` is job
   ``j = 8f + b``. Job ``j`` starts exactly ``1600 j`` cycles after detection
   starts, and its reads of the accumulation end within 200 cycles of its
-  start. A cycle in which a detection word waits for ``det_ready`` delays
-  every later job by one cycle.
+  start. A cycle in which the correlator's two-word output is full and a
+  detection or end marker waits delays every later job by one cycle.
 * **Overrun.** If an occasion opens while detection still has beams to read,
   every job whose reads have not ended is lost: they give no detections, and their FDM occasion's end
   marker flags the overrun and names them in its lost mask.
@@ -365,6 +365,12 @@ cycles before the slice fetches beam 0 of the next tone.
 
 Detection words
 ~~~~~~~~~~~~~~~
+
+``det_ready`` is taken into a port register in the correlator, so a word is
+offered with ``det_valid`` high in at most every other cycle. A word that is
+not taken is offered again two cycles later with ``det_data`` held, and a
+word is taken in a cycle in which ``det_valid`` and ``det_ready`` are both
+high.
 
 ``det_data`` from the correlator to the top:
 
