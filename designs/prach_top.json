@@ -63,7 +63,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/prach_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64", "prach_slice", "prach_correlator"],
   "platform": "asap7",
   "flow": {"config": "flow/flow.mk", "sdc": ["constraints/prach_top.func.sdc", "constraints/prach_top.shift.sdc"]},
   "goal": {"figure": null, "claimed": null},

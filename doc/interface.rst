@@ -346,7 +346,8 @@ and sends its own beams. Slice ``k`` passes a beam on two cycles after it
 enters ``psum_in``.
 
 Slice ``k``'s own beam is ready a fixed ``2k`` cycles before its upstream
-partner arrives, and waits in a four-entry buffer. When an upstream beam comes,
+partner arrives, and waits in a buffer with room for every local beam that
+can wait at once (one entry at ``LANES = 2``). When an upstream beam comes,
 the oldest local entry is added to it if it has the same tag and beam, and is
 removed. Otherwise the upstream beam passes on alone, which is one chain event.
 A local entry that has waited longer than its ``2k`` cycles is dropped, which is

@@ -534,7 +534,8 @@ def errors():
 def chain():
     case = Case("chain", 7, "a tone on group 3 alone, group 2 missing the closing beat, slice 0 missing the "
                             "closing beat so that tags wrap, a beat on group 1 alone K and K / 2 cycles ahead of "
-                            "the same tag on every group, and the sums of the tones that follow")
+                            "the same tag on every group and one cycle ahead of another tag, and the sums "
+                            "of the tones that follow")
     case.reset()
     delays = case.rng.integers(0, 17, size=BEAMS)
     first = beam_scene([41] * 4, [17] * 4, [0x2000] * 4, delays)
@@ -579,13 +580,17 @@ def chain():
         return add
 
     def add_beat(builder, time, lead, data):
-        tag = tone_tag(0, 0, 80 if lead == model.K else 100)
+        tones = {model.K: 80, model.K // 2: 100, 1: 121}
+        tag = tone_tag(0, 0, tones[lead])
         builder.add(time, 0x2, [tag] * model.SLICES, data)
         return time + lead
 
     case.idle(model.TIMEOUT + 15000)
+    # One cycle ahead with another tag, slice 1's own beam expires in the cycle
+    # in which the upstream beam passes alone: two chain events at once.
     case.traffic(third, case.now + C, extra={(0, 0, 80): group_one_ahead(model.K),
-                                             (0, 0, 100): group_one_ahead(model.K // 2)})
+                                             (0, 0, 100): group_one_ahead(model.K // 2),
+                                             (0, 0, 120): group_one_ahead(1)})
     case.intend(third)
     case.end()
     return case

@@ -1,5 +1,7 @@
 // Partial-sum hop: upstream port register, local beam buffer and downstream port register.
-module prach_slice_chain (
+module prach_slice_chain
+  import prach_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -26,7 +28,9 @@ module prach_slice_chain (
   output logic               status_chain
 );
 
-  localparam int ENTRIES = 4;
+  // A local beam waits at most 2k + 1 = 7 cycles, and beams come K cycles
+  // apart, so this many can wait at once: 1 at LANES = 2, 3 at LANES = 6.
+  localparam int ENTRIES = 7 / K + 1;
 
   // STRAP
   // The strap is registered, so its port carries no timing.
