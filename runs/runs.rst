@@ -1,0 +1,22 @@
+Run table
+=========
+
+Setup figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps of
+uncertainty, with ideal clocks at the assumed latency before the clock tree.
+Area is the placed design area, standard cells and macros, as report_design_area gives it. Overflow is from a global route after
+placement. A dash is a figure that the stage does not give.
+
+===================================  ===========  =========  ===========  ======  ========  =====  ==========
+run                                  stage        WNS, ps    TNS, ps      hold    overflow  DRC    area, um2
+===================================  ===========  =========  ===========  ======  ========  =====  ==========
+slice, LANES = 4, LVT                placement    +2.8       0            -       0         -      -
+slice, LANES = 2, LVT                placement    +96.7      0            -       0         -      3,048
+correlator, LVT                      placement    -183.3     -22,265      -       -         -      14,583
+correlator, SLVT in repair           placement    -95.6      -7,315       -       0         -      14,561
+correlator, RTL fixes (4 paths)      placement    +32.2      0            -       0         -      13,816
+top, partitions as LEF blocks        placement    +2.4       0            -       0         -      -
+===================================  ===========  =========  ===========  ======  ========  =====  ==========
+
+Records of the runs that decided something: lanes.rst (first synthesis and
+``LANES``), correlator_place.rst (the correlator's long paths) and
+accum_lane_insert.rst (the bench on Yosys's reading of the RTL).
