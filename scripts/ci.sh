@@ -4,7 +4,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-checks="${CI_SIGNOFF:-lock,design,bench,mutants}"
+checks="${CI_SIGNOFF:-lock,design,bench,coverage,mutants}"
 passed=0
 failed=0
 failures=""
