@@ -14,7 +14,9 @@ slice, LANES = 2, LVT                placement    +96.7      0            -     
 correlator, LVT                      placement    -183.3     -22,265      -       -         -      14,583
 correlator, SLVT in repair           placement    -95.6      -7,315       -       0         -      14,561
 correlator, RTL fixes (4 paths)      placement    +32.2      0            -       0         -      13,816
-top, partitions as LEF blocks        placement    +2.4       0            -       0         -      -
+top, LANES = 4 partitions            placement    +2.4       0            -       0         -      -
+correlator, committed flow        placement    +32.2      0            -       -         -      13,816
+top, LANES = 2 partitions            placement    -38.8      -5,072       -       -         -      -
 ===================================  ===========  =========  ===========  ======  ========  =====  ==========
 
 Records of the runs that decided something: lanes.rst (first synthesis and
