@@ -19,23 +19,23 @@ are the next work, and every open item is listed under Open items below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, all on commit
-`PLACEHOLDER`. Placed timing is at SS with ideal clocks, OCV derates and
-uncertainty.
+Figures come from the runs named in the last column, on the RTL of commit
+`e43d5f8` and later. Placed timing is at SS with ideal clocks, OCV derates
+and uncertainty. runs/runs.rst keeps the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 888 ps at SS, 0.63 V, 100 C | placed WNS: slice +96.7 ps, correlator PLACEHOLDER, top PLACEHOLDER | `make place` |
+| clock | 888 ps at SS, 0.63 V, 100 C | placed WNS: slice +96.7 ps, correlator +32.2 ps, top -38.8 ps (ideal clocks) | `make place`, `make top` |
 | tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | 51,213 cycles | bench `test=workload` |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 19,124 at `LANES = 2` | `make synth-prach_slice`, runs/lanes.rst |
-| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | PLACEHOLDER | `make synth-prach_correlator` |
+| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,682, about twice the estimate | `make synth-prach_correlator` |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,910 | `make synth-prach_top` |
 | starting utilization | 54% slice, 50% correlator | 53.9%, 50.0% | `make check-floorplan-prach_slice` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff run ... --only mutants` |
 | clock insertion, skew | 590 ps, 100 ps | not measured yet | flat extraction (planned) |
 | hold buffers | under 10% of cell area | not measured yet | `make shares` (planned) |
-| SLVT | at most 25% of cells | slice 0%, correlator PLACEHOLDER | placement reports |
+| SLVT | at most 25% of cells | 0% in the slice and the correlator | placement reports |
 | IR drop | 3% per rail, 0.5% per partition and 2.5% top | not measured yet | signoff ir (planned) |
 
 ## Building and testing
@@ -76,4 +76,14 @@ ASAP7 platform files are read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-PLACEHOLDER
+* Clock trees, routing, GDS, views and full `signoff run` at every level are
+  not done on main yet, so nothing is signed off.
+* Flat timing across the levels, the clock arrival table, the hold-buffer
+  and SLVT shares and the IR sum have scripts (scripts/project.mk) but no
+  routed design to run on.
+* The top misses setup by 38.8 ps after placement, on paths through the merge
+  table and from `report_ready` into the report queue.
+* The correlator is about twice its cell estimate (37,682 against 20,000),
+  mostly the detection engine's shared complex multiplier.
+* Three mutants survive at the top and two at the slice, with their reasons in
+  doc/verification.rst.
