@@ -1,16 +1,21 @@
-# Partition flow: synthesis, scan, floorplan, power grid and placement, one
-# checkpoint a stage under build/LEVEL/.
+# Partition flow: synthesis, scan, floorplan, power grid, placement, clock
+# tree, routing, ECO, fill, GDS and hand-off views, one checkpoint a stage
+# under build/LEVEL/.
 
 FLOW_LEVELS := prach_slice prach_correlator
 FLOW_STAGES := synth scan floorplan pdn place
+LAYOUT_STAGES := cts route eco finish gds views
+VIEW_CORNERS := SS TT FF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -threads 4 -no_init -exit
 YOSYS := yosys
+KLAYOUT := klayout -zz
 
-.PHONY: synth place ci-flow FORCE
+.PHONY: synth place layout ci-flow FORCE
 .DELETE_ON_ERROR:
 synth: $(addprefix synth-,$(FLOW_LEVELS))
 place: $(addprefix place-,$(FLOW_LEVELS))
+layout: $(addprefix views-,$(FLOW_LEVELS))
 
 # CONTENT STAMPS
 # A stage's stamp holds the checksums of its inputs and is rewritten only when
@@ -34,6 +39,7 @@ endef
 
 FLOW_COMMON := flow/kit.tcl flow/strip.tcl
 OPENROAD_COMMON := $(FLOW_COMMON) flow/setup.tcl
+LAYOUT_COMMON := $(OPENROAD_COMMON) flow/corners.tcl /opt/signoff/sdc.tcl
 
 define level_rules
 $(1)_RTL := $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null)
@@ -71,6 +77,49 @@ build/$(1)/stamps/place.sum: build/$(1)/4_pdn.odb FORCE
 build/$(1)/5_place.odb: build/$(1)/stamps/place.sum
 	$$(call run_stage,$(1),5_place,$(OPENROAD) flow/place.tcl)
 place-$(1): build/$(1)/5_place.odb
+
+# Every stage after placement reads the functional SDC again on the built tree.
+$(1)_SDC := constraints/$(1).func.sdc constraints/budgets/$(1).tcl
+.PHONY: $(addsuffix -$(1),$(LAYOUT_STAGES))
+
+build/$(1)/stamps/cts.sum: build/$(1)/5_place.odb FORCE
+	$$(call write_stamp,$$< flow/cts.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
+build/$(1)/6_cts.odb: build/$(1)/stamps/cts.sum
+	$$(call run_stage,$(1),6_cts,$(OPENROAD) flow/cts.tcl)
+cts-$(1): build/$(1)/6_cts.odb
+
+build/$(1)/stamps/route.sum: build/$(1)/6_cts.odb FORCE
+	$$(call write_stamp,$$< flow/route.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
+build/$(1)/7_route.odb: build/$(1)/stamps/route.sum
+	$$(call run_stage,$(1),7_route,$(OPENROAD) flow/route.tcl)
+route-$(1): build/$(1)/7_route.odb
+
+build/$(1)/stamps/eco.sum: build/$(1)/7_route.odb FORCE
+	$$(call write_stamp,$$< flow/eco.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
+build/$(1)/7_eco.odb: build/$(1)/stamps/eco.sum
+	$$(call run_stage,$(1),7_eco,$(OPENROAD) flow/eco.tcl)
+eco-$(1): build/$(1)/7_eco.odb
+
+# The final database, DEF, netlist and SPEF come from one session.
+build/$(1)/stamps/finish.sum: build/$(1)/7_eco.odb FORCE
+	$$(call write_stamp,$$< flow/finish.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
+build/$(1)/8_final.odb: build/$(1)/stamps/finish.sum
+	$$(call run_stage,$(1),8_final,$(OPENROAD) flow/finish.tcl)
+finish-$(1): build/$(1)/8_final.odb
+
+build/$(1)/stamps/gds.sum: build/$(1)/8_final.odb FORCE
+	$$(call write_stamp,build/$(1)/8_final.def flow/gds.py)
+build/$(1)/8_final.gds: build/$(1)/stamps/gds.sum
+	$$(call run_stage,$(1),8_gds,$(KLAYOUT) -r flow/gds.py)
+gds-$(1): build/$(1)/8_final.gds
+
+build/$(1)/stamps/views.sum: build/$(1)/8_final.odb FORCE
+	$$(call write_stamp,$$< build/$(1)/8_final.spef flow/views.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
+build/$(1)/views/$(1).lef: build/$(1)/stamps/views.sum
+	$$(call run_stage,$(1),views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
+build/$(1)/views/$(1)_%.lib: build/$(1)/stamps/views.sum
+	$$(call run_stage,$(1),views_$$*,VIEW=$$* $(OPENROAD) flow/views.tcl)
+views-$(1): build/$(1)/8_final.gds build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 
 check-floorplan-$(1): build/$(1)/5_place.odb
 	$$(call run_stage,$(1),check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)

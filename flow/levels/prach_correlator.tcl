@@ -61,6 +61,27 @@ proc pin_plan {width height} {
 set repair_flavours {SLVT}
 set place_density 0.60
 
+# CLOCK TREE
+set clock_max_slew 60
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_tree_options {-balance_levels}
+set clock_balance_passes 3
+set clock_balance_reach 60        ;# um from a leaf buffer to the driver of its new feed
+set clock_balance_tolerance 12     ;# ps from the mean that a group may keep
+set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_lead_target 10
+set clock_insertion_target 250     ;# ps at SS, flops' mean from the clk pin
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 25
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustment 0.25
+set route_setup_limit 30           ;# ps at SS after global routing, or no detailed route
+set droute_end_iter 64
+set eco_hold_margin 2              ;# ps, on extracted parasitics

@@ -1,0 +1,111 @@
+source flow/setup.tcl
+source flow/corners.tcl
+
+read_corner_libraries $flow_corners
+read_db $build/7_route.odb
+set ::clock_tree_built 1
+read_constraints func
+set_layer_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+set block [ord::get_db_block]
+set timing $reports/eco_timing.rpt
+file delete $timing
+
+# EXTRACTED PARASITICS
+# One RC set serves both corners, read once for each so that both are
+# annotated.
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $::build/7_eco_input.spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::build/7_eco_input.spef
+  }
+}
+read_extraction
+report_to $timing puts "ROUTED"
+report_corner_slack $timing
+
+# Hold is judged with scan_en free, so shift paths count too.
+proc violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
+  foreach corner $::flow_corners {
+    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+  return [expr {$hold < $::eco_hold_margin || $setup < 0}]
+}
+
+if {![violations]} {
+  puts "eco: nothing to repair"
+  write_db $build/7_eco.odb
+  exit
+}
+
+# REPAIR
+# Cells already placed are locked, so only new and resized cells move.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_en]
+
+# Endpoints that repair_timing leaves get a delay cell in front of the pin.
+unset_case_analysis [get_ports scan_en]
+set leftovers {}
+foreach corner $flow_corners {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 -slack_max $eco_hold_margin] {
+    dict set leftovers [get_full_name [get_property $path endpoint]] 1
+  }
+}
+set count 0
+foreach name [dict keys $leftovers] {
+  set pin [get_pins $name]
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  incr count
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $count delay cells inserted by hand"
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Wires of every net on a new, resized or moved cell are rebuilt.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+
+write_db $build/7_eco.odb
+
+# REPORTS
+read_extraction
+report_to $timing puts "AFTER ECO"
+report_corner_slack $timing
