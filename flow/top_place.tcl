@@ -7,7 +7,7 @@ read_partition_views SS
 read_constraints func
 set_top_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+set_dont_use $dont_use_cells
 
 # PORT BUFFERS
 # buffer_ports skips inputs under case analysis and ports that reach only partition pins, so
@@ -33,6 +33,48 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# REGISTERS HELD FOR A SECOND PASS
+# The placer spreads each merge entry's flops bit by bit over both bands and the west column, and
+# the entry's gated clock net then spans all three, with up to 160 ps of skew inside it. The
+# north band, which the tree reaches only across a slice, is the worst of them, so every merge
+# gate and flop placed there is moved straight down into the south band. The west column joins
+# the south band and keeps its share, which the band has no room for. Every register and clock
+# gate is then held where it is
+# while the logic is placed again, because the logic pushed out of the south band would otherwise
+# scatter the configuration stages and the other gated groups instead.
+set dbu [$block getDbUnitsPerMicron]
+set band_top [expr {[[[$block findInst u_slice0] getBBox] yMin] - round([lindex $partition_halo 1] * $dbu)}]
+set band_rows [lsort -unique -integer [lmap row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y + round($row_height * $dbu) > $band_top} continue
+  set y
+}]]
+set north_low [[[$block findInst u_slice0] getBBox] yMax]
+set merge_cells {}
+foreach gate [$block getInsts] {
+  if {![string match u_merge.g_run* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} continue
+  dict set merge_cells [$gate getName] 1
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { dict set merge_cells [[$iterm getInst] getName] 1 }
+  }
+}
+set held {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+  lappend held $inst
+  lassign [$inst getLocation] x y
+  if {[dict exists $merge_cells [$inst getName]] && $y >= $north_low} {
+    set y [lindex $band_rows [expr {$moved % [llength $band_rows]}]]
+    $inst setLocation $x $y
+    incr moved
+  }
+  $inst setPlacementStatus FIRM
+}
+puts "registers held: [llength $held], merge cells moved from the north band: $moved"
+global_placement -timing_driven -incremental -density $place_density
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # REPAIR
 # repair_design leaves nets under case analysis alone, so the scan enable, which reaches every
@@ -80,7 +122,7 @@ report_to $timing report_tns
 report_to $timing report_wns
 report_to $timing report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_to $timing report_check_types -max_slew -max_capacitance -max_fanout -violators
-tee -quiet -file $reports/place_congestion.rpt {global_route -allow_congestion -verbose}
+tee -quiet -file $reports/place_congestion.rpt {global_route -allow_congestion -congestion_iterations 5 -verbose}
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png
 
 write_db $build/5_place.odb

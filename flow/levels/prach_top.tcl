@@ -29,9 +29,11 @@ set pin_pitch 0.384                      ;# eight M5 tracks between south-edge p
 
 # POWER GRID
 set rail_width 0.018
-set m7_strap {width 0.544 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 pitch 8.0 offset 2.0}
-set m9_strap {width 1.6 pitch 8.0}
+set band_m5_strap {width 0.12 pitch 5.4 offset 0.3}
+set band_m6_strap {width 0.288 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 pitch 5.4 offset 2.0}
+set m8_strap {width 2.0 pitch 8.0 offset 2.0}     ;# widest that pdngen allows on M8 and M9
+set m9_strap {width 2.0 pitch 8.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
@@ -44,6 +46,42 @@ set bump_pad 16.0
 set bump_point_step 4.0
 
 # PLACEMENT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 set place_density 0.55
 set min_routing_layer M2
 set max_routing_layer M7
+
+# ROUTING
+set routing_adjustment 0.3
+set partition_pin_depth 0.2              ;# partition blockages stop this far inside the edge
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 10
+set droute_end_iter 64
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_spine_buffer BUFx12f_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_tap_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tap_slew 30.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_slew 60
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_region_buffer BUFx8_ASAP7_75t_L
+set leaf_trim_slack 12.0                 ;# ps ahead of the target that a leaf may stay
+set gate_delay_stage {SS 18.0 FF 11.0}   ;# first guess of one chain stage in front of a gate
+# Starting lengths of the delay chains, which the tree script then fits to the budgets
+set slice_pad_stages 4
+set correlator_pad_stages 6
+set gate_pad_stages 2
+set flop_pad_stages 6
+# Insertion inside each partition, from its clk pin to its registers
+set partition_insertion {prach_slice {SS 230 FF 140} prach_correlator {SS 250 FF 150}}
+
+# DROP ESTIMATE
+set ir_supply 0.70                       ;# TT
+set ir_activity 0.1
+# Vectorless power of each placed partition at the same activity, macros included
+set partition_power_mw {prach_slice 47.0 prach_correlator 123.0}

@@ -1,0 +1,558 @@
+source flow/top_setup.tcl
+
+read_corner_views
+read_db $build/5_place.odb
+read_constraints func
+set_top_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [block_dbu]
+set clock_report $reports/cts_clock.txt
+file delete $clock_report
+
+# SINKS OFF THE PORT NET
+# Every load of clk leaves it, so that the net from the port reaches only the root buffer.
+set partition_pins {}
+set gate_pins {}
+set flop_pins {}
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict set partition_pins [$inst getName] $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend flop_pins $iterm
+  }
+}
+foreach iterm [concat [dict values $partition_pins] $gate_pins $flop_pins] { $iterm disconnect }
+
+# PLACES
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double([block_dbu])}] [expr {$y / double([block_dbu])}]]
+}
+
+lassign [[$block findBTerm clk] getFirstPinLocation] found clock_x clock_y
+set clock_x [expr {$clock_x / double($dbu)}]
+set south_top [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($dbu) - [lindex $partition_halo 1] - $row_height}]
+set north_low [expr {[[[$block findInst u_slice0] getBBox] yMax] / double($dbu) + [lindex $partition_halo 1]}]
+set spine_y [expr {$south_top / 2.0}]
+set slice_x {}
+foreach name [lsort [dict keys $partition_pins]] {
+  if {[string match u_slice* $name]} { lappend slice_x [lindex [pin_xy [dict get $partition_pins $name]] 0] }
+}
+lassign [pin_xy [dict get $partition_pins u_correlator]] correlator_x correlator_y
+
+# BUFFERS AND CHAINS
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc clock_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+  }
+  return $net
+}
+
+proc clock_buffer {name master x y input output} {
+  set dbu [block_dbu]
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# A chain of count buffers from input to output, spread evenly from the first place to the
+# second. Building it again replaces the old chain.
+proc delay_chain {name master count from to input output} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${name}_net_* [$net getName]]} { odb::dbNet_destroy $net }
+  }
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set net $input
+  for {set k 0} {$k < $count} {incr k} {
+    set next [expr {$k == $count - 1 ? $output : [clock_net ${name}_net_$k]}]
+    set fraction [expr {$count > 1 ? $k / double($count - 1) : 0.0}]
+    clock_buffer ${name}_$k $master [expr {$x0 + $fraction * ($x1 - $x0)}] \
+      [expr {$y0 + $fraction * ($y1 - $y0)}] $net $next
+    set net $next
+  }
+}
+
+# ROOT AND TRUNK
+# The root sits under the pin, and the trunk drops through the channel between slices 2 and 3
+# to the spine driver at the top of the south band.
+set trunk [clock_net clock_trunk]
+clock_buffer clock_root $clock_root_buffer $clock_x [expr {$north_low + $row_height}] [$block findNet clk] $trunk
+set spine [clock_net clock_spine]
+clock_buffer clock_spine_driver $clock_spine_buffer $clock_x $south_top $trunk $spine
+
+# SPINE
+# A balanced tree over the four slice pins: the spine runs to the middle of the slices, splits
+# to the middle of each pair and again to each pin, so every slice sees the same buffers and wire.
+set slice_middle [expr {([lindex $slice_x 0] + [lindex $slice_x 3]) / 2.0}]
+set spine_delayed [clock_net clock_spine_delayed]
+delay_chain clock_slice_pad $clock_pad_buffer $slice_pad_stages [list $clock_x $spine_y] \
+  [list [expr {$clock_x - 4.0}] $spine_y] $spine $spine_delayed
+set spine_middle [clock_net clock_spine_middle]
+clock_buffer clock_spine_split $clock_spine_buffer $slice_middle $spine_y $spine_delayed $spine_middle
+foreach pair {0 1} {
+  set pair_x [expr {([lindex $slice_x [expr {2 * $pair}]] + [lindex $slice_x [expr {2 * $pair + 1}]]) / 2.0}]
+  set pair_net [clock_net clock_spine_pair$pair]
+  clock_buffer clock_spine_pair$pair $clock_spine_buffer $pair_x $spine_y $spine_middle $pair_net
+  foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set tap [clock_net clock_tap_slice$index]
+    clock_buffer clock_tap_slice$index [lindex $clock_tap_buffers 0] [lindex $slice_x $index] $south_top $pair_net $tap
+    [dict get $partition_pins u_slice$index] connect $tap
+  }
+}
+
+# CORRELATOR BRANCH
+# The correlator's clock pin faces the north band, on its west edge. Its branch leaves the spine
+# driver along the south band and climbs the channel between slice 3 and the correlator, so that
+# it carries about as much wire as the slices' branches and tracks them from corner to corner.
+set correlator_feed [clock_net clock_correlator_feed]
+set climb_x [expr {$correlator_x - [lindex $partition_halo 0] - 1.0}]
+delay_chain clock_correlator_pad $clock_pad_buffer $correlator_pad_stages \
+  [list [expr {$clock_x + 2.0}] $spine_y] [list $climb_x $south_top] $spine $correlator_feed
+set correlator_tap [clock_net clock_tap_correlator]
+clock_buffer clock_tap_correlator [lindex $clock_tap_buffers 0] [expr {$correlator_x - 2.0}] $north_low \
+  $correlator_feed $correlator_tap
+[dict get $partition_pins u_correlator] connect $correlator_tap
+
+# TOP SINKS
+# The clock gates and the free-running flops hang on the spine driver, each group behind a chain
+# of its own, so that both can be moved to the partitions' window. The gated trees are slow, so
+# the gates take the earliest point of the spine.
+set gates [clock_net clock_top_gates]
+delay_chain clock_gate_pad $clock_pad_buffer $gate_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
+  [list $slice_middle $spine_y] $spine $gates
+foreach iterm $gate_pins { $iterm connect $gates }
+set flops [clock_net clock_top_flops]
+delay_chain clock_flop_pad $clock_pad_buffer $flop_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
+  [list $slice_middle $spine_y] $spine $flops
+foreach iterm $flop_pins { $iterm connect $flops }
+
+# CLOCK GATES
+# The synthesized gates are the smallest, and their slew into the gated trees ran past 200 ps.
+foreach iterm $gate_pins {
+  [$iterm getInst] swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+}
+
+# GATED NETS BY REGION
+# The tree builder puts its branch points over the slices when a gated net reaches both the south
+# band and the west column or the north band, and the merge entries' nets, which do, came out
+# with up to 100 ps of skew inside them. Such a net is split by region instead: the gate drives one
+# buffer in each region, at the middle of that region's flops, and each buffer gets a tree of its
+# own. The regions are balanced against each other once the trees stand.
+set west_edge [expr {[[[$block findInst u_slice0] getBBox] xMin] / double($dbu)}]
+set north_edge [expr {[[[$block findInst u_slice0] getBBox] yMax] / double($dbu)}]
+set south_edge [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($dbu)}]
+proc region_of {xy} {
+  lassign $xy x y
+  if {$y >= $::north_edge} { return north }
+  if {$y <= $::south_edge} { return south }
+  return column
+}
+set region_parts {}
+set gated_nets {}
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set parts {}
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    dict lappend parts [region_of [pin_xy $sink]] $sink
+  }
+  if {[dict size $parts] < 2} {
+    lappend gated_nets [$net getName]
+    continue
+  }
+  set drivers {}
+  dict for {region sinks} $parts {
+    set xs [lmap sink $sinks {lindex [pin_xy $sink] 0}]
+    set ys [lmap sink $sinks {lindex [pin_xy $sink] 1}]
+    set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]_$region
+    set part_net [clock_net clock_${name}]
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $part_net
+    }
+    clock_buffer clock_${name}_driver $clock_region_buffer [mean $xs] [mean $ys] $net $part_net
+    lappend gated_nets [$part_net getName]
+    lappend drivers clock_${name}_driver
+  }
+  lappend region_parts [list $gate $net $drivers]
+}
+
+# The gates of split nets are the slowest, and a tree that balanced them against the far gates
+# would hold them back by the far gates' wire, so they hang on a tap of their own.
+set split_gates [clock_net clock_top_split_gates]
+delay_chain clock_split_gate_pad $clock_pad_buffer $gate_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
+  [list $slice_middle $spine_y] $spine $split_gates
+foreach part $region_parts {
+  set clock_pin [[lindex $part 0] findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $split_gates
+}
+
+global_connect
+detailed_placement
+
+# TREES UNDER THE TOP TAPS
+# Only the top's own nets are built: the gates' and flops' taps and the gated nets. Left out of
+# the list, the trunk and spine would be buffered again.
+configure_cts_characterization -max_slew $clock_max_slew
+clock_tree_synthesis -clk_nets [join [concat clock_top_gates clock_top_split_gates clock_top_flops $gated_nets] " "] \
+  -buf_list $clock_buffers -root_buf $clock_tree_root_buffer -sink_clustering_enable -balance_levels \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ARRIVALS
+# Rising clock at a pin in ps at each corner, midway between early and late
+proc arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
+  set found {}
+  foreach corner $::flow_corners {
+    dict set found $corner [expr {[dict get $times clk $corner] * 1e12}]
+  }
+  return $found
+}
+
+
+# Delay of one stage of a chain at each corner, from its first buffer's input to its output
+proc stage_delay {name} {
+  set input [arrival ${name}_0/A]
+  set output [arrival ${name}_0/Y]
+  return [dict map {corner time} $output { expr {$time - [dict get $input $corner]} }]
+}
+
+# Stage count that puts the arrivals closest to their targets at every corner
+proc best_count {count arrivals targets stage {lowest 1}} {
+  set best $count
+  set best_error 1e9
+  for {set trial $lowest} {$trial <= $count + 12} {incr trial} {
+    set error 0.0
+    foreach corner $::flow_corners {
+      set moved [expr {[dict get $arrivals $corner] + ($trial - $count) * [dict get $stage $corner]}]
+      set error [expr {max($error, abs($moved - [dict get $targets $corner]))}]
+    }
+    if {$error < $best_error} {
+      set best $trial
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc budget_latency {level} {
+  source constraints/budgets/$level.tcl
+  return [dict create SS $clock_latency(slow) FF $clock_latency(fast)]
+}
+
+# PARTITION TAPS
+# Each pad chain is lengthened or shortened until the pin arrival is nearest its budget at both
+# corners. The slices share one chain, since the spine is balanced.
+set slice_target [budget_latency prach_slice]
+set correlator_target [budget_latency prach_correlator]
+foreach round {1 2} {
+  set slice_arrivals [lmap index {0 1 2 3} {arrival u_slice$index/clk}]
+  set slice_mean [dict create]
+  foreach corner $flow_corners {
+    dict set slice_mean $corner [mean [lmap item $slice_arrivals {dict get $item $corner}]]
+  }
+  set slice_pad_stages [best_count $slice_pad_stages $slice_mean $slice_target [stage_delay clock_slice_pad]]
+  set correlator_pad_stages [best_count $correlator_pad_stages [arrival u_correlator/clk] \
+    $correlator_target [stage_delay clock_correlator_pad]]
+  delay_chain clock_slice_pad $clock_pad_buffer $slice_pad_stages [list $clock_x $spine_y] \
+    [list [expr {$clock_x - 4.0}] $spine_y] $spine $spine_delayed
+  delay_chain clock_correlator_pad $clock_pad_buffer $correlator_pad_stages \
+    [list [expr {$clock_x + 2.0}] $spine_y] [list $climb_x $south_top] $spine $correlator_feed
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# TAP SIZES
+# Each tap is the smallest buffer in the list whose slew at the partition pin stays within the
+# limit at the slow corner.
+foreach {tap pin} {clock_tap_slice0 u_slice0/clk clock_tap_slice1 u_slice1/clk clock_tap_slice2 u_slice2/clk
+                   clock_tap_slice3 u_slice3/clk clock_tap_correlator u_correlator/clk} {
+  foreach master $clock_tap_buffers {
+    [$block findInst $tap] swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    if {[get_property [get_pins $pin] slew_max_rise] <= $clock_tap_slew} break
+  }
+}
+
+# TOP SINKS
+# The gates' common chain brings the latest gated group to the partitions' sink window, and each
+# earlier gate gets a chain of its own in front of its clock pin. The free-running flops follow
+# their own chain.
+proc gated_flops {gate} {
+  set flops {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          lappend flops [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    set front $next
+  }
+  return $flops
+}
+
+proc group_mean {pins} {
+  set found {}
+  foreach corner $::flow_corners {
+    dict set found $corner [mean [lmap pin $pins {dict get [arrival $pin] $corner}]]
+  }
+  return $found
+}
+
+# REGIONS OF A GATED NET
+# The earlier region of each split net waits behind a chain until it meets the latest one.
+proc region_flops {driver} {
+  set net [[[[ord::get_db_block] findInst $driver] findITerm Y] getNet]
+  set flops {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          lappend flops [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    set front $next
+  }
+  return $flops
+}
+set region_chains 0
+foreach part $region_parts {
+  lassign $part gate net drivers
+  set times {}
+  foreach driver $drivers {
+    lappend times [group_mean [region_flops $driver]]
+  }
+  set latest {}
+  foreach time $times {
+    foreach corner $flow_corners {
+      if {![dict exists $latest $corner] || [dict get $time $corner] > [dict get $latest $corner]} {
+        dict set latest $corner [dict get $time $corner]
+      }
+    }
+  }
+  foreach driver $drivers time $times {
+    set count [best_count 0 $time $latest $gate_delay_stage 0]
+    if {$count == 0} continue
+    set input [[$block findInst $driver] findITerm A]
+    lassign [pin_xy $input] x y
+    set waiting [clock_net ${driver}_waiting]
+    $input disconnect
+    delay_chain ${driver}_wait $clock_pad_buffer $count [list [expr {$x - 1.0}] $y] [list [expr {$x - 1.0}] $y] $net $waiting
+    $input connect $waiting
+    incr region_chains $count
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set top_target [dict create]
+foreach corner $flow_corners {
+  dict set top_target $corner [expr {[dict get $slice_target $corner] + [dict get $partition_insertion prach_slice $corner]}]
+}
+set gate_groups {}
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set pins [gated_flops $gate]
+  if {[llength $pins]} { lappend gate_groups [list $gate $pins] }
+}
+
+proc latest_gated {groups} {
+  set latest {}
+  foreach group $groups {
+    set times [group_mean [lindex $group 1]]
+    foreach corner $::flow_corners {
+      if {![dict exists $latest $corner] || [dict get $times $corner] > [dict get $latest $corner]} {
+        dict set latest $corner [dict get $times $corner]
+      }
+    }
+  }
+  return $latest
+}
+
+set split_groups {}
+set plain_groups {}
+set split_names [lmap part $region_parts {[lindex $part 0] getName}]
+foreach group $gate_groups {
+  if {[[lindex $group 0] getName] in $split_names} {
+    lappend split_groups $group
+  } else {
+    lappend plain_groups $group
+  }
+}
+set split_pad_stages [best_count $gate_pad_stages [latest_gated $split_groups] $top_target [stage_delay clock_split_gate_pad]]
+set gate_pad_stages [best_count $gate_pad_stages [latest_gated $plain_groups] $top_target [stage_delay clock_gate_pad]]
+delay_chain clock_split_gate_pad $clock_pad_buffer $split_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
+  [list $slice_middle $spine_y] $spine $split_gates
+delay_chain clock_gate_pad $clock_pad_buffer $gate_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
+  [list $slice_middle $spine_y] $spine $gates
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Every gated group is brought to the target, and a group that the pads already leave late
+# keeps no chain. The first round guesses each gate's chain from a nominal stage, and the second
+# corrects it with the stage that the chains actually show.
+set aim $top_target
+set stage $gate_delay_stage
+set counts [lrepeat [llength $gate_groups] 0]
+set leaves {}
+foreach group $gate_groups {
+  lappend leaves [[[lindex $group 0] findITerm CLK] getNet]
+}
+foreach round {1 2} {
+  set wanted {}
+  foreach group $gate_groups count $counts {
+    lappend wanted [best_count $count [group_mean [lindex $group 1]] $aim $stage 0]
+  }
+  set index 0
+  foreach group $gate_groups leaf $leaves count $wanted {
+    set gate [lindex $group 0]
+    set clock_pin [$gate findITerm CLK]
+    if {$count != [lindex $counts $index]} {
+      lassign [$gate getLocation] x y
+      set place [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]]
+      $clock_pin disconnect
+      if {$count == 0} {
+        delay_chain clock_gate_delay$index $clock_pad_buffer 0 $place $place $leaf $leaf
+        odb::dbNet_destroy [clock_net clock_gate_delayed$index]
+        $clock_pin connect $leaf
+      } else {
+        set delayed [clock_net clock_gate_delayed$index]
+        delay_chain clock_gate_delay$index $clock_pad_buffer $count $place $place $leaf $delayed
+        $clock_pin connect $delayed
+      }
+      lset counts $index $count
+    }
+    incr index
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Measured stage of the longest chain for the next round
+  set longest [lsearch -exact $counts [tcl::mathfunc::max {*}$counts]]
+  if {[lindex $counts $longest] > 1} { set stage [stage_delay clock_gate_delay$longest] }
+}
+
+set flop_pad_stages [best_count $flop_pad_stages [group_mean [lmap iterm $flop_pins {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}]] $aim [stage_delay clock_flop_pad]]
+delay_chain clock_flop_pad $clock_pad_buffer $flop_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
+  [list $slice_middle $spine_y] $spine $flops
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# EARLY LEAVES
+# A leaf net whose flops still arrive well ahead of the target gets a buffer in front of them,
+# two where one stage is not enough.
+set trimmed 0
+foreach net [$block getNets] {
+  set sinks {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks] || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set early [expr {[dict get $top_target SS] - [dict get [group_mean [lmap iterm $sinks {
+    string cat [[$iterm getInst] getName] /CLK
+  }]] SS]}]
+  set count [expr {int(round(($early - $leaf_trim_slack) / [dict get $stage SS]))}]
+  if {$count < 1} continue
+  set xs [lmap iterm $sinks {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [pin_xy $iterm] 1}]
+  set trimmed_net [clock_net clock_leaf_trimmed$trimmed]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $trimmed_net
+  }
+  set place [list [mean $xs] [mean $ys]]
+  delay_chain clock_leaf_trim$trimmed $clock_pad_buffer [expr {min($count, 2)}] $place $place $net $trimmed_net
+  incr trimmed
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The structure stays where it is from here on.
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
+# CLOCK REPORT
+set stream [open $clock_report w]
+puts $stream [format "%-16s %8s %8s %8s %8s" pin SS budget FF budget]
+foreach name [lsort [dict keys $partition_pins]] {
+  set level [[[$block findInst $name] getMaster] getName]
+  set times [arrival $name/clk]
+  set budget [budget_latency $level]
+  puts $stream [format "%-16s %8.1f %8.0f %8.1f %8.0f" $name/clk [dict get $times SS] [dict get $budget SS] \
+    [dict get $times FF] [dict get $budget FF]]
+}
+set top_pins {}
+foreach group $gate_groups { lappend top_pins {*}[lindex $group 1] }
+foreach iterm $flop_pins { lappend top_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+foreach corner $flow_corners {
+  set times [lmap pin $top_pins {dict get [arrival $pin] $corner}]
+  puts $stream [format "%-3s top flops %d: %.1f to %.1f, mean %.1f, target %.0f" $corner [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] [dict get $top_target $corner]]
+}
+puts $stream "stages: slice pad $slice_pad_stages, correlator pad $correlator_pad_stages, gate pads $gate_pad_stages and $split_pad_stages, flop pad $flop_pad_stages, region waits $region_chains"
+puts $stream "gate chains: [lsort -integer $counts]"
+puts $stream "early leaves trimmed: $trimmed"
+close $stream
+puts [exec cat $clock_report]
+
+write_db $build/6_cts.odb
