@@ -14,8 +14,10 @@ with 16 SRAM macros in all.
 ![Placed top level: four slices and the correlator in the strip](runs/prach_top_place.png)
 
 **Status: not signed off.** The design has been synthesized and placed at
-every level at full size. Clock trees, routing, GDS and the full sign-off runs
-are the next work, and every open item is listed under Open items below.
+every level at full size. The slice has been taken through its clock tree,
+routing, GDS and views, and the top's clock tree is built by script. Full
+sign-off runs and flat timing are the next work, and every open item is
+listed under Open items below.
 
 ## Targets and results
 
@@ -33,8 +35,10 @@ and uncertainty. runs/runs.rst keeps the table of runs.
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,910 | `make synth-prach_top` |
 | starting utilization | 54% slice, 50% correlator | 53.9%, 50.0% | `make check-floorplan-prach_slice` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff run ... --only mutants` |
-| clock insertion, skew | 590 ps, 100 ps | not measured yet | flat extraction (planned) |
-| hold buffers | under 10% of cell area | not measured yet | `make shares` (planned) |
+| clock insertion, skew | 590 ps, 100 ps | estimate before routing the top: slice flops 442 to 488 ps and top flops 449 to 539 ps at SS, about 97 ps of spread; not yet from the flat extraction | commits 75d1185 and 92f7480 |
+| partition latency budgets | within 25 ps of 250/150 (slice) and 230/140 (correlator) at SS/FF | slice pin 245/151 ps, correlator pin 237/142 ps, before routing the top | commit 92f7480 |
+| slice after routing | setup and hold met | WNS +4.3 ps at SS, hold +2.2 ps at FF from extracted parasitics, 0 DRC markers | commit 75d1185 |
+| hold buffers | under 10% of cell area | slice 5.3% | commit 75d1185 |
 | SLVT | at most 25% of cells | 0% in the slice and the correlator | placement reports |
 | IR drop | 3% per rail, 0.5% per partition and 2.5% top | not measured yet | signoff ir (planned) |
 
@@ -76,13 +80,19 @@ ASAP7 platform files are read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-* Clock trees, routing, GDS, views and full `signoff run` at every level are
-  not done on main yet, so nothing is signed off.
+* The correlator and the top have not been routed on main, and no level has
+  had a full `signoff run`, so nothing is signed off.
 * Flat timing across the levels, the clock arrival table, the hold-buffer
   and SLVT shares and the IR sum have scripts (scripts/project.mk) but no
   routed design to run on.
-* The top misses setup by 38.8 ps after placement, on paths through the merge
-  table and from `report_ready` into the report queue.
+* The top missed setup by 38.8 ps after its first placement with the
+  smaller slices, on paths through the merge table and from `report_ready`
+  into the report queue; the placement with its clock tree reached -1.7 ps.
+* The top's grid estimate in the bands is 1.2% on VDD and 1.8% on VSS
+  against its 2.5% share, from OpenROAD's analyzer with estimated activity,
+  not from signoff's ir check.
+* The top's own flops are not yet on the scan chains, and the lockup latches
+  at the partition edges are not inserted.
 * The correlator is about twice its cell estimate (37,682 against 20,000),
   mostly the detection engine's shared complex multiplier.
 * Three mutants survive at the top and two at the slice, with their reasons in
