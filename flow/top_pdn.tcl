@@ -15,13 +15,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # M7 runs over the partitions and the bands alike. M8 and M9 carry the strip's current from the
 # bumps, and the M9 straps are offset so that one of each rail runs through the centre of every
-# bump of that rail. In the bands, M5 and M6 straps as in the partitions gather the rails, so that
-# the cells' current no longer climbs to M7 through single-cut stacks on the 18 nm rails alone.
-# pdngen keeps M5 and M6 out of the partitions, whose abstracts block those layers.
+# bump of that rail. The rails in the bands climb to M7 through single-cut stacks, since the rails
+# are 18 nm wide, so M7 runs at half the M8 pitch to give them a stack every 5.4 um. M5 and M6
+# straps in the bands gather the rails better still, but they cost the bands a fifth of their
+# horizontal tracks, which the top's long merge and configuration nets need.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
-foreach {layer strap} [list M5 $band_m5_strap M6 $band_m6_strap M7 $m7_strap M8 $m8_strap] {
+foreach {layer strap} [list M7 $m7_strap M8 $m8_strap] {
   set width [dict get $strap width]
   set pitch [dict get $strap pitch]
   add_pdn_stripe -grid top -layer $layer -width $width -pitch $pitch \
@@ -33,13 +34,10 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
   -offset [expr {[m9_strap_centre VDD] - $m9_width / 2.0}] -starts_with POWER
 
-# Stacked vias from the rails and the M6 to M7 vias, in the bands and into the partitions, take
-# a cut pitch of 78 nm, and M8 to M9 one of 114 nm, because pdngen's default arrays break the deck's cut
+# Stacked vias from the rails to M7 and the M6 to M7 vias into the partitions take a cut pitch
+# of 78 nm, and M8 to M9 one of 114 nm, because pdngen's default arrays break the deck's cut
 # spacing on those layers.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5} -cut_pitch $m6_m7_cut_pitch
-add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch

@@ -76,6 +76,48 @@ puts "registers held: [llength $held], merge cells moved from the north band: $m
 global_placement -timing_driven -incremental -density $place_density
 foreach inst $held { $inst setPlacementStatus PLACED }
 
+# SCAN CHAINS
+# The top's flops close each of the eight chains after the correlator. The flops are split by x
+# into eight columns, and a chain runs up the west half of its column and down the east half.
+# SDFH has only QN, so every stage inverts.
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $x $y $inst]
+}
+set flops [lsort -integer -index 0 $flops]
+set total [llength $flops]
+set correlator [$block findInst u_correlator]
+set report [open $reports/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set column [lrange $flops [expr {$chain * $total / $scan_chains}] [expr {($chain + 1) * $total / $scan_chains - 1}]]
+  set half [expr {[llength $column] / 2}]
+  set members [lmap entry [concat [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $column $half end]]] {lindex $entry 2}]
+
+  # The correlator's scan output reaches the port through the port buffer, whose input moves to
+  # the chain's end.
+  set previous [[$correlator findITerm "scan_out\[$chain\]"] getNet]
+  set port_buffer ""
+  foreach iterm [$previous getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_correlator"} { set port_buffer $iterm }
+  }
+  if {$port_buffer eq "" || [[[[$port_buffer getInst] findITerm Y] getNet] getBTerms] ne [list [$block findBTerm "scan_out\[$chain\]"]]} {
+    error "scan_out\[$chain\] of the correlator does not reach the port through one buffer"
+  }
+  foreach flop $members {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} { $output connect [odb::dbNet_create $block [$flop getName]_QN] }
+    set previous [$output getNet]
+  }
+  $port_buffer disconnect
+  $port_buffer connect $previous
+  puts $report "chain $chain: [llength $members] flops after u_correlator/scan_out\[$chain\], to scan_out\[$chain\]"
+}
+close $report
+
 # REPAIR
 # repair_design leaves nets under case analysis alone, so the scan enable, which reaches every
 # flop, and the test mode are repaired with their case lifted.

@@ -29,8 +29,6 @@ set pin_pitch 0.384                      ;# eight M5 tracks between south-edge p
 
 # POWER GRID
 set rail_width 0.018
-set band_m5_strap {width 0.12 pitch 5.4 offset 0.3}
-set band_m6_strap {width 0.288 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 pitch 5.4 offset 2.0}
 set m8_strap {width 2.0 pitch 8.0 offset 2.0}     ;# widest that pdngen allows on M8 and M9
 set m9_strap {width 2.0 pitch 8.0}
@@ -48,11 +46,12 @@ set bump_point_step 4.0
 # PLACEMENT
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 set place_density 0.55
+set scan_chains 8
 set min_routing_layer M2
 set max_routing_layer M7
 
 # ROUTING
-set routing_adjustment 0.3
+set routing_adjustment 0.0                ;# the bands have no tracks to spare
 set partition_pin_depth 0.2              ;# partition blockages stop this far inside the edge
 set setup_margin 10
 set hold_margin 15
