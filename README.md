@@ -91,8 +91,9 @@ ASAP7 platform files are read from `$FLOW_HOME/platforms/asap7`.
 * The top's grid estimate in the bands is 1.2% on VDD and 1.8% on VSS
   against its 2.5% share, from OpenROAD's analyzer with estimated activity,
   not from signoff's ir check.
-* The top's own flops are not yet on the scan chains, and the lockup latches
-  at the partition edges are not inserted.
+* The top's own flops are stitched after the correlator on all eight chains
+  (commit 13b64c3), but the lockup latches at the partition edges are not
+  inserted and the scan shift simulation has not run on that netlist.
 * The correlator is about twice its cell estimate (37,682 against 20,000),
   mostly the detection engine's shared complex multiplier.
 * Three mutants survive at the top and two at the slice, with their reasons in
