@@ -31,6 +31,15 @@ foreach bterm [$block getBTerms] {
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 
+# WEST COLUMN
+set dbu [$block getDbUnitsPerMicron]
+# Left open, the column's top fills with the decoder, whose nets then leave east through the
+# north band, which has about 200 horizontal tracks, and spill over slice 0. The column's upper
+# part is kept empty, so the decoder sits at the column's foot and leaves along the south band.
+set column_box [[$block findInst u_slice0] getBBox]
+set column_blockage [odb::dbBlockage_create $block 0 [expr {round($west_column_open * $dbu)}] \
+  [expr {[$column_box xMin] - round([lindex $partition_halo 0] * $dbu)}] [[$block getCoreArea] yMax]]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -73,6 +82,9 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 puts "registers held: [llength $held], merge cells moved from the north band: $moved"
+# The placer miscounts the free area with the blockage and the held registers together, so the
+# blockage goes before the second pass, which starts from the first and keeps the column's top clear.
+odb::dbBlockage_destroy $column_blockage
 global_placement -timing_driven -incremental -density $place_density
 foreach inst $held { $inst setPlacementStatus PLACED }
 

@@ -47,6 +47,7 @@ set bump_point_step 4.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 set place_density 0.55
 set scan_chains 8
+set west_column_open 50.0               ;# the west column takes cells only below this height
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -76,8 +77,9 @@ set slice_pad_stages 4
 set correlator_pad_stages 6
 set gate_pad_stages 2
 set flop_pad_stages 6
-# Insertion inside each partition, from its clk pin to its registers
-set partition_insertion {prach_slice {SS 230 FF 140} prach_correlator {SS 250 FF 150}}
+# Insertion inside each partition, from its clk pin to the mean of its registers: the slice's from
+# its routed run, the correlator's from the plan until it is routed
+set partition_insertion {prach_slice {SS 215 FF 128} prach_correlator {SS 250 FF 150}}
 
 # DROP ESTIMATE
 set ir_supply 0.70                       ;# TT
