@@ -151,3 +151,16 @@ proc report_clock_insertion {file} {
   close $stream
   puts [exec cat $file]
 }
+
+# HOLD IN BOTH MODES
+# Hold is repaired with scan_en free, so the shift paths into SI count, and
+# with the shift budget's input minimum on every input (0 ps, where psum_in
+# has 40 ps in functional mode), so shift mode holds as well.
+proc hold_in_both_modes {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min [lindex $::shift_input_budget 0] [all_inputs -no_clocks]
+}
+
+proc functional_mode {} {
+  set_case_analysis 0 [get_ports scan_en]
+}

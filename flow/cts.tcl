@@ -33,199 +33,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$clock_tree_o
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 
-# SINK BALANCING
-# The tree builder balances gated against free branches coarsely, and the
-# correlator's flops came out over 100 ps apart. Each leaf buffer whose flops
-# sit away from the mean is fed instead from the net of its own tree whose
-# arrival puts its flops nearest the mean, among nets driven within reach of
-# it. A net takes at most one new load a pass, and only nets that drive
-# buffers or gates are used, so no leaf slows down. A clock gate whose whole
-# group is off is moved the same way, but an ICGx1's delay follows its input
-# slew too closely to trust the prediction, so each move of a gate is timed
-# and taken back unless its flops come nearer the mean.
-proc tree_nets {root} {
-  set nets {}
-  set front [list $root]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      lappend nets $net
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set output [[[$iterm getInst] findITerm Y] getNet]
-          if {$output ne "NULL"} { lappend next $output }
-        }
-      }
-    }
-    set front $next
-  }
-  return $nets
-}
-
-proc net_loads {net pattern} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Moves each item {iterm arrival} whose group is off the target to a better
-# feed among the candidate nets {net arrival x y}.
-proc rehang {items candidates target tolerance reach} {
-  global dbu
-  set taken {}
-  set moved 0
-  foreach item $items {
-    lassign $item iterm now
-    if {abs($now - $target) < $tolerance} continue
-    set parent [$iterm getNet]
-    set parent_arrival ""
-    foreach candidate $candidates {
-      if {[lindex $candidate 0] eq $parent} { set parent_arrival [lindex $candidate 1] }
-    }
-    if {$parent_arrival eq ""} continue
-    set offset [expr {$now - $parent_arrival}]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_miss [expr {abs($now - $target) - 3}]
-    foreach candidate $candidates {
-      lassign $candidate net arrival cx cy
-      if {$net eq $parent || [dict exists $taken $net]} continue
-      if {abs($cx - $x) + abs($cy - $y) > $reach * $dbu} continue
-      set miss [expr {abs($arrival + $offset - $target)}]
-      if {$miss < $best_miss} {
-        set best $net
-        set best_miss $miss
-      }
-    }
-    if {$best eq ""} continue
-    $iterm disconnect
-    $iterm connect $best
-    dict set taken $best 1
-    incr moved
-  }
-  return $moved
-}
-
-# Nets of a tree that drive buffers or gates, with their arrival and driver
-proc feed_candidates {nets} {
-  set candidates {}
-  foreach net $nets {
-    if {![llength [net_loads $net BUF*]] && ![llength [net_loads $net ICG*]]} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend candidates [list $net [clock_insertion [iterm_name $iterm] SS] $x $y]
-      }
-    }
-  }
-  return $candidates
-}
-
-# Mean arrival of a sample of the flops behind a clock gate
-proc gate_arrival {gate} {
-  set times {}
-  foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
-    set flops [net_loads $net *DF*]
-    if {[llength $flops]} { lappend times [clock_insertion [iterm_name [lindex $flops 0]] SS] }
-  }
-  if {![llength $times]} { return "" }
-  return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-}
-
-proc balance_gate {gate candidates target tolerance reach} {
-  global dbu
-  set now [gate_arrival $gate]
-  if {$now eq "" || abs($now - $target) < $tolerance} { return 0 }
-  set pin [$gate findITerm CLK]
-  set parent [$pin getNet]
-  set parent_arrival ""
-  foreach candidate $candidates {
-    if {[lindex $candidate 0] eq $parent} { set parent_arrival [lindex $candidate 1] }
-  }
-  if {$parent_arrival eq ""} { return 0 }
-  lassign [$pin getAvgXY] found x y
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate net arrival cx cy
-    if {$net eq $parent || abs($cx - $x) + abs($cy - $y) > $reach * $dbu} continue
-    lappend ranked [list [expr {abs($arrival + $now - $parent_arrival - $target)}] $net]
-  }
-  set best $parent
-  set best_miss [expr {abs($now - $target)}]
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
-    set net [lindex $entry 1]
-    $pin disconnect
-    $pin connect $net
-    foreach touched [list $parent $net] { est::estimate_parasitic_net [get_nets [$touched getName]] }
-    set miss [expr {abs([gate_arrival $gate] - $target)}]
-    if {$miss < $best_miss - 3} {
-      set best $net
-      set best_miss $miss
-    }
-    $pin disconnect
-    $pin connect $parent
-    foreach touched [list $parent $net] { est::estimate_parasitic_net [get_nets [$touched getName]] }
-  }
-  if {$best eq $parent} { return 0 }
-  $pin disconnect
-  $pin connect $best
-  foreach touched [list $parent $best] { est::estimate_parasitic_net [get_nets [$touched getName]] }
-  return 1
-}
-
-proc balance_sinks {target tolerance reach} {
-  global block
-  set moved 0
-  set roots [list [[$block findBTerm clk] getNet]]
-  foreach gate [$block getInsts] {
-    if {[string match ICG* [[$gate getMaster] getName]]} { lappend roots [[$gate findITerm GCLK] getNet] }
-  }
-  foreach root $roots {
-    set nets [tree_nets $root]
-    set candidates [feed_candidates $nets]
-    foreach net $nets {
-      foreach gate [net_loads $net ICG*] {
-        incr moved [balance_gate [$gate getInst] $candidates $target $tolerance $reach]
-      }
-    }
-    set candidates [feed_candidates $nets]
-    set leaves {}
-    foreach net $nets {
-      set flops [net_loads $net *DF*]
-      if {[llength $flops] && ![llength [net_loads $net BUF*]] && ![llength [net_loads $net ICG*]]} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves [list [[$iterm getInst] findITerm A] [clock_insertion [iterm_name [lindex $flops 0]] SS]]
-          }
-        }
-      }
-    }
-    incr moved [rehang $leaves $candidates $target $tolerance $reach]
-  }
-  estimate_parasitics -placement
-  return $moved
-}
-
 detailed_placement
-estimate_parasitics -placement
-set ::source_latency $clock_latency(slow)
-if {$clock_balance_passes} {
-  lassign [::clock_arrival::measure clk] name flops means
-  set balance_target [expr {[sta::time_sta_ui [dict get $means SS]] - $::source_latency}]
-  for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
-    set moved [balance_sinks $balance_target $clock_balance_tolerance $clock_balance_reach]
-    puts [format "sink balancing pass %d: %d moved toward %.1f ps" $pass $moved $balance_target]
-    if {!$moved} break
-  }
-}
 
 # MACRO CLOCK PINS ON
 # A macro clock pin loads 25 fF, as much as sixty flops, so each gets a buffer
@@ -259,19 +67,23 @@ proc tree_leaf_buffers {root} {
   return $leaves
 }
 
-# Nets from a buffer's input up to the root
-proc feed_nets {buffer root} {
+# Nets from a buffer's input up to the root, as far as their drivers lie
+# within reach of the pin. A feed from further away would hang a long wire on
+# a net near the root and slow every flop below it.
+proc feed_nets {buffer root x y reach} {
   set nets {}
   set net [[$buffer findITerm A] getNet]
   while {$net ne "NULL"} {
-    lappend nets $net
-    if {$net eq $root} break
     set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {[llength $nets] && abs($driver_x - $x) + abs($driver_y - $y) > $reach * $::dbu} break
+    lappend nets $net
+    if {$net eq $root} break
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return $nets
 }
@@ -298,7 +110,7 @@ foreach entry $detached {
   $iterm connect $net
   $buffer setLocation [expr {int($pin_x - $dbu)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  set feeds [feed_nets $nearest $root]
+  set feeds [feed_nets $nearest $root $pin_x $pin_y $macro_feed_reach]
   lappend macro_buffers [list $buffer [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $feeds]
   [$buffer findITerm A] connect [lindex $feeds 0]
 }
@@ -379,18 +191,16 @@ report_corner_slack $timing
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Hold is repaired with scan_en free, so the shift paths into SI get their
-# buffers in the same pass as the functional ones.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+hold_in_both_modes
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+functional_mode
 
 # Hold buffers on shared input nets can cost setup elsewhere. Setup is then
 # repaired without taking buffers out, and hold once more.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+hold_in_both_modes
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+functional_mode
 
 detailed_placement
 check_placement -verbose

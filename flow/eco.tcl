@@ -27,14 +27,13 @@ read_extraction
 report_to $timing puts "ROUTED"
 report_corner_slack $timing
 
-# Hold is judged with scan_en free, so shift paths count too.
 proc violations {} {
-  unset_case_analysis [get_ports scan_en]
+  hold_in_both_modes
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
   foreach corner $::flow_corners {
     set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
   }
-  set_case_analysis 0 [get_ports scan_en]
+  functional_mode
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
   return [expr {$hold < $::eco_hold_margin || $setup < 0}]
 }
@@ -55,15 +54,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -skip_buffer_removal
-set_case_analysis 0 [get_ports scan_en]
+hold_in_both_modes
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 2 -skip_buffer_removal
 
-# Endpoints that repair_timing leaves get a delay cell in front of the pin.
-unset_case_analysis [get_ports scan_en]
+# Endpoints that repair_timing leaves below zero get a delay cell in front of
+# the pin.
 set leftovers {}
 foreach corner $flow_corners {
-  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 -slack_max $eco_hold_margin] {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 -slack_max 0] {
     dict set leftovers [get_full_name [get_property $path endpoint]] 1
   }
 }
@@ -74,7 +72,7 @@ foreach name [dict keys $leftovers] {
     -buffer_name eco_hold_$count -net_name eco_hold_net_$count
   incr count
 }
-set_case_analysis 0 [get_ports scan_en]
+functional_mode
 puts "eco: $count delay cells inserted by hand"
 
 detailed_placement
@@ -82,20 +80,22 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# Wires of every net on a new, resized or moved cell are rebuilt.
-set touched {}
+# Every signal wire is routed again along its guide. Rerouting only the nets
+# on new, resized or moved cells left a port net open and stopped the
+# detailed router (checkConnectivity, then a crash).
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr touched
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+puts "eco: $touched cells new, resized or moved"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 global_connect
 

@@ -18,22 +18,157 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_to $timing puts "GLOBAL ROUTE"
 report_corner_slack $timing
+set block [ord::get_db_block]
+
+# GATE TRIM
+# The tree builder balances the branches behind clock gates coarsely: in the
+# slice, the flops behind u_weights.u_current_gate came out 33 ps after the
+# mean once extracted, while the placement estimate showed no gate off by
+# 10 ps, so this is done on global routes. Each gate whose flops sit more than the tolerance off
+# the mean is tried one and two levels up its tree (if late) or behind a
+# buffer of its own (if early), and a trial is kept only if the flops'
+# deviation from their mean shrinks.
+proc flop_arrivals {} {
+  lassign [::clock_arrival::measure clk] name flops means
+  set times {}
+  dict for {pin corners} $flops {
+    dict set times [get_full_name $pin] [sta::time_sta_ui [dict get $corners SS]]
+  }
+  return $times
+}
+
+proc flop_deviation {} {
+  set times [dict values [flop_arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set sum 0.0
+  foreach time $times { set sum [expr {$sum + ($time - $mean) ** 2}] }
+  return [expr {sqrt($sum / [llength $times])}]
+}
+
+# Clock pins of the flops behind a gate, through its buffers
+proc gated_flops {gate} {
+  set pins {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master]} { lappend next [[[$iterm getInst] findITerm Y] getNet] }
+        if {[string match *DF* $master]} {
+          lappend pins [get_full_name [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+# Changes the clock nets, then routes them again
+proc reroute {script} {
+  global_route -start_incremental
+  uplevel 1 $script
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+proc upstream_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+proc trim_gate {gate late} {
+  global block
+  set pin [$gate findITerm CLK]
+  set parent [$pin getNet]
+  set deviation [flop_deviation]
+  if {$late} {
+    set best ""
+    set net $parent
+    foreach level {1 2} {
+      set net [upstream_net $net]
+      if {$net eq ""} break
+      reroute {
+        $pin disconnect
+        $pin connect $net
+      }
+      set trial [flop_deviation]
+      if {$trial < $deviation - 0.2} {
+        set best $net
+        set deviation $trial
+      }
+    }
+    reroute {
+      $pin disconnect
+      $pin connect [expr {$best eq "" ? $parent : $best}]
+    }
+    return [expr {$best ne ""}]
+  }
+  set name [$gate getName]_delay
+  reroute {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_trim_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+  }
+  if {[flop_deviation] < $deviation - 0.2} { return 1 }
+  reroute {
+    $pin disconnect
+    $pin connect $parent
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 0
+}
+
+set trimmed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set pins [gated_flops $gate]
+  if {![llength $pins]} continue
+  set times [flop_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set behind [lmap pin $pins {expr {[dict exists $times $pin] ? [dict get $times $pin] : [continue]}}]
+  if {![llength $behind]} continue
+  set offset [expr {[tcl::mathop::+ {*}$behind] / [llength $behind] - $mean}]
+  if {abs($offset) < $gate_trim_tolerance} continue
+  set moved [trim_gate $gate [expr {$offset > 0}]]
+  puts [format "gate trim: %s %+.1f ps off the mean, %s" [$gate getName] $offset [expr {$moved ? "moved" : "kept"}]]
+  incr trimmed $moved
+}
+puts [format "gate trim: %d gates moved, flops' deviation %.1f ps at SS" $trimmed [flop_deviation]]
+
+report_to $timing puts "AFTER GATE TRIM"
+report_corner_slack $timing
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+hold_in_both_modes
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+functional_mode
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+hold_in_both_modes
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+functional_mode
 
 global_route -start_incremental
 detailed_placement

@@ -49,3 +49,17 @@ input_ns = [0.0, 5.0]
 output_ns = [-0.020, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# LAYOUT
+[files]
+synth = "build/prach_correlator/1_synth.v"
+odb = "build/prach_correlator/8_final.odb"
+gds = "build/prach_correlator/8_final.gds"
+
+# SCAN
+# Scan flops and chains are added after synthesis; functional mode holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis and the chains are stitched after placement"

@@ -65,16 +65,16 @@ set place_density 0.60
 set clock_max_slew 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_tree_options {-balance_levels}
-set clock_balance_passes 3
-set clock_balance_reach 60        ;# um from a leaf buffer to the driver of its new feed
-set clock_balance_tolerance 12     ;# ps from the mean that a group may keep
+set clock_tree_options {-sink_clustering_max_diameter 20 -sink_clustering_size 10 -distance_between_buffers 30}
+set gate_trim_tolerance 15        ;# ps off the flops' mean before a gate is moved
+set gate_trim_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set macro_lead_target 10
+set macro_lead_target 13
+set macro_feed_reach 30           ;# um from a macro clock pin to its feed's driver
 set clock_insertion_target 250     ;# ps at SS, flops' mean from the clk pin
 
 # TIMING REPAIR
-set setup_margin 10
+set setup_margin 15
 set hold_margin 5
 set hold_buffer_percent 25
 
