@@ -1,27 +1,38 @@
-# Top flow: abstracts of the placed partitions, then synthesis, scan, floorplan
-# with the pin plan, power grid and placement of prach_top, one checkpoint a
-# stage under build/prach_top/.
+# Top flow: partition views, then synthesis, scan, floorplan with the pin plan, power grid,
+# placement, clock tree, routing, fill and GDS of prach_top, one checkpoint a stage under
+# build/prach_top/.
 
 TOP_LEVEL := prach_top
 TOP_BUILD := build/$(TOP_LEVEL)
 TOP_PARTITIONS := prach_slice prach_correlator
-ABSTRACT_STAGE ?= 5_place
+ABSTRACT_STAGE ?= views
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP_LEVEL).json"))["files"]))' 2>/dev/null)
 TOP_COMMON := $(OPENROAD_COMMON) flow/top_setup.tcl flow/levels/$(TOP_LEVEL).tcl
 TOP_ABSTRACTS := $(foreach partition,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/$(partition).lef)
 GUI_OFFSCREEN := QT_QPA_PLATFORM=offscreen
 
-.PHONY: top abstracts-$(TOP_LEVEL) $(addsuffix -$(TOP_LEVEL),$(FLOW_STAGES)) check-floorplan-$(TOP_LEVEL)
-top: place-$(TOP_LEVEL)
+.PHONY: top abstracts-$(TOP_LEVEL) $(addsuffix -$(TOP_LEVEL),$(FLOW_STAGES) cts route finish gds ir) check-floorplan-$(TOP_LEVEL)
+top: gds-$(TOP_LEVEL)
 
-# PARTITION ABSTRACTS
-# ABSTRACT_STAGE=4_pdn gives abstracts of the partitions' floorplans, with
-# their sizes, pins and supply straps, before they are placed.
+# PARTITION VIEWS
+# By default the top reads the partitions' hand-off views: the LEF and one Liberty file a corner.
+# ABSTRACT_STAGE=5_place (or 4_pdn) gives abstracts of a partition database instead, with sizes,
+# pins and supply straps but no timing, so the top can start before the partitions are routed.
 .PRECIOUS: $(TOP_BUILD)/stamps/abstract_%.sum
+ifeq ($(ABSTRACT_STAGE),views)
+$(TOP_BUILD)/stamps/abstract_%.sum: build/%/views/%.lef FORCE
+	$(call write_stamp,$< $(wildcard build/$*/views/$*_*.lib))
+$(TOP_BUILD)/abstracts/%.lef: $(TOP_BUILD)/stamps/abstract_%.sum
+	@mkdir -p $(@D)
+	rm -f $(@D)/$*_*.lib
+	cp build/$*/views/$*.lef build/$*/views/$*_*.lib $(@D)/
+else
 $(TOP_BUILD)/stamps/abstract_%.sum: build/%/$(ABSTRACT_STAGE).odb FORCE
 	$(call write_stamp,$< flow/top_abstract.tcl $(TOP_COMMON))
 $(TOP_BUILD)/abstracts/%.lef: $(TOP_BUILD)/stamps/abstract_%.sum
+	rm -f $(@D)/$*_*.lib
 	$(call run_stage,$(TOP_LEVEL),abstract_$*,PARTITION_DB=build/$*/$(ABSTRACT_STAGE).odb $(OPENROAD) flow/top_abstract.tcl)
+endif
 abstracts-$(TOP_LEVEL): $(TOP_ABSTRACTS)
 
 # SYNTHESIS
@@ -63,3 +74,38 @@ place-$(TOP_LEVEL): $(TOP_BUILD)/5_place.odb
 check-floorplan-$(TOP_LEVEL): $(TOP_BUILD)/5_place.odb
 	$(call run_stage,$(TOP_LEVEL),check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
 	@cat $(TOP_BUILD)/reports/check_floorplan.txt
+
+# CLOCK TREE
+$(TOP_BUILD)/stamps/cts.sum: $(TOP_BUILD)/5_place.odb FORCE
+	$(call write_stamp,$< flow/top_cts.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc constraints/budgets/prach_slice.tcl constraints/budgets/prach_correlator.tcl /opt/signoff/sdc.tcl)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/stamps/cts.sum
+	$(call run_stage,$(TOP_LEVEL),6_cts,$(OPENROAD) flow/top_cts.tcl)
+cts-$(TOP_LEVEL): $(TOP_BUILD)/6_cts.odb
+
+# ROUTING
+$(TOP_BUILD)/stamps/route.sum: $(TOP_BUILD)/6_cts.odb FORCE
+	$(call write_stamp,$< flow/top_route.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/route.sum
+	$(call run_stage,$(TOP_LEVEL),7_route,$(OPENROAD) flow/top_route.tcl)
+route-$(TOP_LEVEL): $(TOP_BUILD)/7_route.odb
+
+# FILL, NETLIST AND PARASITICS
+$(TOP_BUILD)/stamps/finish.sum: $(TOP_BUILD)/7_route.odb FORCE
+	$(call write_stamp,$< flow/top_finish.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/stamps/finish.sum
+	$(call run_stage,$(TOP_LEVEL),8_final,$(OPENROAD) flow/top_finish.tcl)
+finish-$(TOP_LEVEL): $(TOP_BUILD)/8_final.odb
+
+# GDS
+# The top's own GDS keeps the partitions as black boxes, and the assembled GDS holds their layouts.
+TOP_PARTITION_GDS := $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/8_final.gds)
+$(TOP_BUILD)/stamps/gds.sum: $(TOP_BUILD)/8_final.odb FORCE
+	$(call write_stamp,$(TOP_BUILD)/8_final.def flow/top_gds.py $(TOP_ABSTRACTS) $(TOP_PARTITION_GDS))
+$(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/stamps/gds.sum
+	$(call run_stage,$(TOP_LEVEL),8_gds,PARTITION_GDS="$(TOP_PARTITION_GDS)" klayout -zz -r flow/top_gds.py)
+gds-$(TOP_LEVEL): $(TOP_BUILD)/8_final.gds
+
+# DROP ESTIMATE
+ir-$(TOP_LEVEL): $(TOP_BUILD)/5_place.odb
+	$(call run_stage,$(TOP_LEVEL),ir,$(OPENROAD) flow/top_ir.tcl)
+	@cat $(TOP_BUILD)/reports/ir.txt

@@ -9,7 +9,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [block_dbu]
 set clock_report $reports/cts_clock.txt
-file delete $clock_report
+file delete $clock_report $reports/cts_timing.rpt
 
 # SINKS OFF THE PORT NET
 # Every load of clk leaves it, so that the net from the port reaches only the root buffer.
@@ -535,9 +535,9 @@ foreach inst [$block getInsts] {
 set stream [open $clock_report w]
 puts $stream [format "%-16s %8s %8s %8s %8s" pin SS budget FF budget]
 foreach name [lsort [dict keys $partition_pins]] {
-  set level [[[$block findInst $name] getMaster] getName]
+  set partition_level [[[$block findInst $name] getMaster] getName]
   set times [arrival $name/clk]
-  set budget [budget_latency $level]
+  set budget [budget_latency $partition_level]
   puts $stream [format "%-16s %8.1f %8.0f %8.1f %8.0f" $name/clk [dict get $times SS] [dict get $budget SS] \
     [dict get $times FF] [dict get $budget FF]]
 }
@@ -554,5 +554,26 @@ puts $stream "gate chains: [lsort -integer $counts]"
 puts $stream "early leaves trimmed: $trimmed"
 close $stream
 puts [exec cat $clock_report]
+
+# REPAIR
+# Port budgets follow the tree, so the constraints are read again before repair. Hold is repaired
+# with the scan controls free, so that shift paths are mended too.
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Hold repair stops at its buffer limit (RSZ-0060) and leaves the rest for the report.
+unset_case_analysis [get_ports {scan_en test_mode}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+detailed_placement
+global_connect
+estimate_parasitics -placement
+report_top_slack $reports/cts_timing.rpt
 
 write_db $build/6_cts.odb

@@ -90,13 +90,14 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
 # The top's flops close each of the eight chains after the correlator. The flops are split by x
-# into eight columns, and a chain runs up the west half of its column and down the east half.
-# SDFH has only QN, so every stage inverts.
+# into eight columns. Inside a column the chain takes one clock net's flops after another, by
+# height, because the top's gated trees land up to 90 ps apart and a scan hop between two of
+# them is a hold miss. SDFH has only QN, so every stage inverts.
 set flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  lappend flops [list $x $y $inst]
+  lappend flops [list $x $y $inst [[[$inst findITerm CLK] getNet] getName]]
 }
 set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
@@ -104,9 +105,7 @@ set correlator [$block findInst u_correlator]
 set report [open $reports/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set column [lrange $flops [expr {$chain * $total / $scan_chains}] [expr {($chain + 1) * $total / $scan_chains - 1}]]
-  set half [expr {[llength $column] / 2}]
-  set members [lmap entry [concat [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $column $half end]]] {lindex $entry 2}]
+  set members [lmap entry [lsort -index 3 [lsort -integer -index 1 $column]] {lindex $entry 2}]
 
   # The correlator's scan output reaches the port through the port buffer, whose input moves to
   # the chain's end.
