@@ -7,7 +7,8 @@ FLOW_STAGES := synth scan floorplan pdn place
 LAYOUT_STAGES := cts route eco finish gds views
 VIEW_CORNERS := SS TT FF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-OPENROAD := openroad -threads 4 -no_init -exit
+THREADS ?= 4
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
 YOSYS := yosys
 KLAYOUT := klayout -zz
 

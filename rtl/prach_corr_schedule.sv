@@ -288,8 +288,16 @@ module prach_corr_schedule
   );
 
   // CHECKS
+  // The checks start after the first reset, because the state before it is arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(det_valid && offered));
       assert (!(push && skid_valid));
       assert (!(skid_valid && !head_valid));

@@ -64,8 +64,16 @@ module prach_hit_fifo (
   assign entry = stored[head];
 
   // CHECKS
+  // The checks start after the first reset, because the state before it is arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(pop && count == '0));
       assert (5'(count) + 5'(push_first) + 5'(push_second) <= 5'(DEPTH) + 5'(pop));
     end

@@ -242,9 +242,17 @@ module prach_idft (
   );
 
   // CHECKS
+  // The checks start after the first reset, because the state before it is arbitrary.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Each register file takes one read a cycle, never at the address it writes.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       if (issue)
         assert ((^first) != (^second));
       assert (!(step_valid && bins_valid));

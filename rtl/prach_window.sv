@@ -341,8 +341,16 @@ module prach_window (
   assign finished = scanned && occupancy == '0;
 
   // CHECKS
+  // The checks start after the first reset, because the state before it is arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (power_valid == (current.valid && current.read));
       assert (occupancy <= 4'(DEPTH));
     end

@@ -63,3 +63,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chains are stitched after placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the plan's scan ports, but test mode only selects the reset bypass, which sits in the top's synchronizer"
