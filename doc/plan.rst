@@ -46,6 +46,30 @@ Four FDM occasions of 139 tones at 30 kHz arrive in one symbol of
 37,500 cycles, so a tone may take at most 37,500 / 556 = 67 cycles. Every
 accepted value of ``LANES`` carries them.
 
+Floorplan
+---------
+
+The block is a strip of 551.3 x 94.8 um. The four slices stand in a row along
+the north edge, each 79.5 x 66.0 um, with their tone pins on M5 on the north
+edge and 2 um gaps between them for the partial-sum hops. The correlator takes
+the east end at full depth, 214.3 x 94.0 um. The top's own cells sit in three
+places:
+
+* a north band of 3.1 um over the slices, for the tone ports' buffers and the
+  clock root under the ``clk`` pin,
+* a south band of 25.1 um under the slices, for the decoder at its west end,
+  the merge table and report queue at its east end beside the correlator, and
+  the clock spine,
+* a west column of 11 um, for the reset and scan-in pins.
+
+The partitions route to M6 and the top crosses them on M7 alone. M7 runs north
+to south, so every east-west wire of the top must stay in the bands. The south
+band was first planned at 11 um, and the top's first global route then
+overflowed on 74,705 gcell edges, nearly all on the horizontal layers, with
+the merge table spread along the whole band (runs/top_band.rst). The band was
+made 25 um deep and the slices 14 um lower and wider at the same area, which
+brought the die to about the 560 um of the first estimate.
+
 Datapath arithmetic
 -------------------
 

@@ -1,6 +1,6 @@
 # STRIP
 set strip_height 94.0
-set south_band 11.0                ;# top band under the slices
+set south_band 25.0                ;# top band under the slices
 set north_band 3.0                 ;# top band over the slices
 
 # Both sides of a slice carry the partial-sum pins over this span of heights

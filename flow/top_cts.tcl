@@ -272,7 +272,7 @@ proc budget_latency {level} {
 # corners. The slices share one chain, since the spine is balanced.
 set slice_target [budget_latency prach_slice]
 set correlator_target [budget_latency prach_correlator]
-foreach round {1 2} {
+foreach round {1 2 3} {
   set slice_arrivals [lmap index {0 1 2 3} {arrival u_slice$index/clk}]
   set slice_mean [dict create]
   foreach corner $flow_corners {
@@ -448,7 +448,7 @@ set leaves {}
 foreach group $gate_groups {
   lappend leaves [[[lindex $group 0] findITerm CLK] getNet]
 }
-foreach round {1 2} {
+foreach round {1 2 3} {
   set wanted {}
   foreach group $gate_groups count $counts {
     lappend wanted [best_count $count [group_mean [lindex $group 1]] $aim $stage 0]

@@ -112,6 +112,22 @@ foreach inst [concat $slices $correlator] {
     [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]
 }
 
+# PARTITION BLOCKAGES
+# The partitions own M1 to M6, so the top crosses them on M7 alone. The blockages stop short of
+# the edges by the pins' depth, which keeps every edge pin reachable from outside. They stand from
+# the floorplan on, so that the global routes of placement see them too.
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set inset [expr {round($partition_pin_depth * $dbu)}]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+}
+
 # REPORT
 set row_area 0.0
 foreach row [$block getRows] {

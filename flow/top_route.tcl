@@ -14,21 +14,6 @@ set dbu [block_dbu]
 set timing $reports/route_timing.rpt
 file delete $timing
 
-# PARTITION BLOCKAGES
-# The partitions own M1 to M6, so the top crosses them on M7 alone. The blockages stop short of
-# the edges by the pins' depth, which keeps every edge pin reachable from outside.
-set tech [ord::get_db_tech]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set inset [expr {round($partition_pin_depth * $dbu)}]
-  foreach layer {M1 M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
-  }
-}
-
 # CLOCK RULES
 # The tree builder gives every root net double spacing, and with a root for each gated region the
 # global router spent an hour taking those rules back one net at a time. The clock nets are
@@ -38,11 +23,32 @@ foreach net [$block getNets] {
 }
 
 # GLOBAL ROUTE
-# Timing is repaired after the tree, on placement parasitics, because each incremental global
-# route here cost as much as the first.
-global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_to $timing puts "GLOBAL ROUTE"
+report_top_slack $timing
+
+# REPAIR ON GLOBAL ROUTES
+# As after the tree, hold is repaired with the scan controls free, so that shift paths are mended
+# too.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+report_to $timing puts "GLOBAL ROUTE AFTER REPAIR"
 report_top_slack $timing
 
 # DETAILED ROUTE

@@ -16,6 +16,7 @@ set partition_gap 2.0                    ;# partial-sum hops, east edge to west 
 set partition_grid_x 0.048               ;# keeps partition pins on the top's M5 tracks
 set partition_grid_y 0.048               ;# and on its M4 tracks
 set partition_halo {1.0 0.54}            ;# no rows in the gaps, two rows clear of each edge
+set partition_pin_depth 0.2              ;# partition blockages stop this far inside the edge
 set min_south_band 8.0
 set max_channel 10.0
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -53,7 +54,6 @@ set max_routing_layer M7
 
 # ROUTING
 set routing_adjustment 0.0                ;# the bands have no tracks to spare
-set partition_pin_depth 0.2              ;# partition blockages stop this far inside the edge
 set setup_margin 10
 set hold_margin 15
 set hold_buffer_percent 10
@@ -73,7 +73,7 @@ set clock_region_buffer BUFx8_ASAP7_75t_L
 set leaf_trim_slack 12.0                 ;# ps ahead of the target that a leaf may stay
 set gate_delay_stage {SS 18.0 FF 11.0}   ;# first guess of one chain stage in front of a gate
 # Starting lengths of the delay chains, which the tree script then fits to the budgets
-set slice_pad_stages 4
+set slice_pad_stages 2
 set correlator_pad_stages 6
 set gate_pad_stages 2
 set flop_pad_stages 6
