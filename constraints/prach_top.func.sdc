@@ -36,9 +36,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET
 # rst_n has no timed relation to clk. It clears the synchronizer asynchronously and its release
-# is retimed by the two stages, so removal is not checked. Its paths are bounded to one period,
-# the port budget included, so the assertion reaches both stages within a cycle.
+# is retimed by the two stages, so removal is not checked. Its paths are bounded to two periods.
+# The port budget counts from the flops' clock arrival (about 465 ps), which one period would
+# leave no room for, and the reset is held for at least eight cycles.
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -35,6 +35,7 @@
     "rtl/prach_slice.sv",
     "rtl/prach_top_cfg_stage.sv",
     "rtl/prach_top_reset_stage.sv",
+    "rtl/prach_scan_lockup.sv",
     "rtl/prach_top.sv"
   ],
   "inc": [],

@@ -107,15 +107,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set column [lrange $flops [expr {$chain * $total / $scan_chains}] [expr {($chain + 1) * $total / $scan_chains - 1}]]
   set members [lmap entry [lsort -index 3 [lsort -integer -index 1 $column]] {lindex $entry 2}]
 
-  # The correlator's scan output reaches the port through the port buffer, whose input moves to
-  # the chain's end.
+  # The correlator's scan output passes its lockup latch and reaches the port through the port
+  # buffer, whose input moves to the chain's end.
   set previous [[$correlator findITerm "scan_out\[$chain\]"] getNet]
+  set lockup ""
+  foreach iterm [$previous getITerms] {
+    if {[$iterm isInputSignal] && [string match DLL* [[[$iterm getInst] getMaster] getName]]} { set lockup [$iterm getInst] }
+  }
+  if {$lockup eq ""} { error "scan_out\[$chain\] of the correlator has no lockup latch" }
+  set previous [[$lockup findITerm Q] getNet]
   set port_buffer ""
   foreach iterm [$previous getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_correlator"} { set port_buffer $iterm }
+    if {[$iterm isInputSignal]} { set port_buffer $iterm }
   }
   if {$port_buffer eq "" || [[[[$port_buffer getInst] findITerm Y] getNet] getBTerms] ne [list [$block findBTerm "scan_out\[$chain\]"]]} {
-    error "scan_out\[$chain\] of the correlator does not reach the port through one buffer"
+    error "the lockup latch of chain $chain does not reach scan_out\[$chain\] through one buffer"
   }
   foreach flop $members {
     [$flop findITerm SI] connect $previous
@@ -125,7 +131,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   $port_buffer disconnect
   $port_buffer connect $previous
-  puts $report "chain $chain: [llength $members] flops after u_correlator/scan_out\[$chain\], to scan_out\[$chain\]"
+  puts $report "chain $chain: [llength $members] flops after [$lockup getName], to scan_out\[$chain\]"
 }
 close $report
 

@@ -11,33 +11,25 @@ module prach_report_fifo (
   output logic [63:0] report_data
 );
 
-  // The queue shifts toward slot 0 on every pop, so the port is driven
-  // straight from flops. Each slot's load is prepared for both values of
-  // report_ready, which then only selects.
+  // The merge never pushes into a full queue, so a slot is written only at
+  // the tail and report_ready reaches no slot's clock gate. It moves the head
+  // and the count alone.
   logic             pop;
+  logic [2:0]       head;
+  logic [2:0]       tail;
   logic [3:0]       next_count;
   logic [7:0][63:0] slot_word;
 
   assign pop = report_valid && report_ready;
-  assign next_count = pop ? count + {3'd0, push} - 4'd1 : count + {3'd0, push};
+  assign next_count = count + {3'd0, push} - {3'd0, pop};
 
   // SLOTS
   for (genvar i = 0; i < 8; i++) begin : g_slot
-    logic        below;                    // slot i + 1 holds a word
     logic        load;
-    logic [63:0] next_word;
     logic [63:0] stored;
     logic        slot_clk;
 
-    if (i < 7) begin : g_shift
-      assign below = count > 4'(i + 1);
-      assign next_word = pop && below ? slot_word[i + 1] : push_word;
-    end else begin : g_last
-      assign below = 1'b0;
-      assign next_word = push_word;
-    end
-
-    assign load = pop ? below || (push && count == 4'(i + 1)) : push && count == 4'(i);
+    assign load = push && tail == 3'(i);
 
     prach_clock_gate u_gate (
       .clk       (clk),
@@ -48,23 +40,42 @@ module prach_report_fifo (
     );
 
     always_ff @(posedge slot_clk) begin
-      stored <= next_word;
+      stored <= push_word;
     end
 
     assign slot_word[i] = stored;
   end
 
-  // OCCUPANCY
+  // POINTERS AND OCCUPANCY
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
       count <= '0;
       report_valid <= 1'b0;
     end else begin
+      head <= head + 3'(pop);
+      tail <= tail + 3'(push);
       count <= next_count;
       report_valid <= next_count != 4'd0;
     end
   end
 
-  assign report_data = slot_word[0];
+  assign report_data = slot_word[head];
+
+  // CHECKS
+  // The checks start after the first reset, because the state before it is arbitrary.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (!(push && count == 4'd8 && !pop));
+    end
+  end
 
 endmodule

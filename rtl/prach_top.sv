@@ -182,6 +182,7 @@ module prach_top (
   logic [3:0]       slice_refused;
   logic [3:0]       slice_chain;
   logic [3:0][7:0]  slice_scan_out;
+  logic [3:0][7:0]  lockup_scan_out;        // the chains after each slice's lockup latches
 
   prach_slice u_slice0 (
     .clk            (clk),
@@ -239,7 +240,7 @@ module prach_top (
     .slice_id       (2'd1),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (slice_scan_out[0]),
+    .scan_in        (lockup_scan_out[0]),
     .scan_out       (slice_scan_out[1])
   );
 
@@ -269,7 +270,7 @@ module prach_top (
     .slice_id       (2'd2),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (slice_scan_out[1]),
+    .scan_in        (lockup_scan_out[1]),
     .scan_out       (slice_scan_out[2])
   );
 
@@ -299,8 +300,27 @@ module prach_top (
     .slice_id       (2'd3),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (slice_scan_out[2]),
+    .scan_in        (lockup_scan_out[2]),
     .scan_out       (slice_scan_out[3])
+  );
+
+  // SCAN LOCKUP LATCHES
+  // The correlator's latches lead on to the top's own flops, which are added to the chains after
+  // placement.
+  logic [7:0] correlator_scan_out;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_lockup
+    prach_scan_lockup u_lockup (
+      .clk      (clk),
+      .scan_in  (slice_scan_out[slice]),
+      .scan_out (lockup_scan_out[slice])
+    );
+  end
+
+  prach_scan_lockup u_lockup_correlator (
+    .clk      (clk),
+    .scan_in  (correlator_scan_out),
+    .scan_out (scan_out)
   );
 
   // CORRELATOR
@@ -326,8 +346,8 @@ module prach_top (
     .status_refused (correlator_refused),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (slice_scan_out[3]),
-    .scan_out       (scan_out)
+    .scan_in        (lockup_scan_out[3]),
+    .scan_out       (correlator_scan_out)
   );
 
   // EVENT COUNTERS
