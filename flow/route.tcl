@@ -20,14 +20,39 @@ report_to $timing puts "GLOBAL ROUTE"
 report_corner_slack $timing
 set block [ord::get_db_block]
 
+# REPAIR ON GLOBAL ROUTES
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+hold_in_both_modes
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+functional_mode
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+hold_in_both_modes
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+functional_mode
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_timing.rpt
+global_connect
+estimate_parasitics -global_routing
+report_to $timing puts "GLOBAL ROUTE AFTER REPAIR"
+report_corner_slack $timing
+
 # GATE TRIM
-# The tree builder balances the branches behind clock gates coarsely: in the
-# slice, the flops behind u_weights.u_current_gate came out 33 ps after the
-# mean once extracted, while the placement estimate showed no gate off by
-# 10 ps, so this is done on global routes. Each gate whose flops sit more than the tolerance off
-# the mean is tried one and two levels up its tree (if late) or behind a
-# buffer of its own (if early), and a trial is kept only if the flops'
-# deviation from their mean shrinks.
+# The tree builder balances the branches behind clock gates coarsely: in the slice, the flops
+# behind u_weights.u_current_gate came out 33 ps after the mean once extracted, while the
+# placement estimate showed no gate off by 10 ps, so this is done on global routes. Each gate
+# whose flops sit more than the tolerance off the mean is tried one and two levels up its tree
+# (if late) or behind a buffer of its own (if early), and a trial is kept only if the flops'
+# deviation from their mean shrinks. The trim follows the last repair, because repair_design
+# stopped with EST-0104 (inconsistent parasitics state) after any trial, and the ECO repairs
+# what it leaves on extracted parasitics.
 proc flop_arrivals {} {
   lassign [::clock_arrival::measure clk] name flops means
   set times {}
@@ -152,30 +177,6 @@ foreach gate [$block getInsts] {
 puts [format "gate trim: %d gates moved, flops' deviation %.1f ps at SS" $trimmed [flop_deviation]]
 
 report_to $timing puts "AFTER GATE TRIM"
-report_corner_slack $timing
-
-# REPAIR ON GLOBAL ROUTES
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-hold_in_both_modes
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
-functional_mode
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-hold_in_both_modes
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
-functional_mode
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_timing.rpt
-global_connect
-estimate_parasitics -global_routing
-report_to $timing puts "GLOBAL ROUTE AFTER REPAIR"
 report_corner_slack $timing
 
 # A setup miss this far out is a floorplan or synthesis problem, and detailed
