@@ -11,3 +11,12 @@ include scripts/project.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Every level to GDS and its views, then the signoff command on each level and the project's
+# own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) layout
+	$(MAKE) top
+	scripts/signoff.sh
