@@ -249,19 +249,27 @@ Latency budget
 ~~~~~~~~~~~~~~
 
 ASAP7 has one RC set, so the fast corner's latency is not the slow one scaled,
-and each instance is budgeted at both corners. Every sink aims at about 480 ps
-from the ``clk`` port at SS, against the limit of 590.
+and each instance is budgeted at both corners. Every sink aims at about 470 ps
+from the ``clk`` port at SS and 280 ps at FF, against the limit of 590.
 
 ==============  ===========  ===========  ================  ================
 partition       pin, SS      pin, FF      inside, SS        inside, FF
 ==============  ===========  ===========  ================  ================
-slice           250          150          230               140
-correlator      230          140          250               150
+slice           250          150          220               131
+correlator      120          75           345               210
 ==============  ===========  ===========  ================  ================
 
 Each instance's arrival in the flat extraction must land within 25 ps of its
 assumed latency at each corner. The figures are targets until the flat
 extraction gives the arrival table.
+
+The correlator was first budgeted at 230 and 140 ps at its pin, with 250 and
+150 ps inside. Its tree came out at 348 ps at SS (mean of its flops), from two
+levels of gated trees under about 50 clock gates, with every option of the tree
+builder that we tried (the defaults, larger clusters, and the older flow's
+own leaf balancing). The budget now follows the tree, and the top feeds the
+correlator's pin from the root along the north band instead of from the south
+spine, which could not reach its pin in under about 195 ps.
 
 Macros
 ~~~~~~
@@ -351,5 +359,5 @@ scan and shift         0, 5000 in;     0, 5000 in;     100 MHz shift
   only 40 ps (-min 40). The 20 ps between them covers two taps 10 ps off in
   opposite directions, so each partition pays for the hop's hold inside itself.
 * **Clock latency.** The assumed latency at the ``clk`` pin is 250 ps at SS and
-  150 ps at FF for the slice, and 230 and 140 ps for the correlator, chosen in
+  150 ps at FF for the slice, and 120 and 75 ps for the correlator, chosen in
   the SDC by the corner's role.

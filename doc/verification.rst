@@ -116,3 +116,12 @@ of 20 after the chain run was extended. The survivors were:
   occasion. The first job reads the slots of FDM occasion 0, never the slot
   of that last beam, so no report changes, and we found no test that shows
   it.
+
+After the lockup latches and the ring report queue went in, the same run
+passed with three survivors: the two above in the correlator and one new one.
+
+* ``prach_scan_lockup`` line 12, the clock of one of the correlator's lockup
+  latches stuck at 1. The bench runs in functional mode, where the chains
+  carry nothing that a port checks. The chains, latches included, are
+  exercised by the scan shift simulation on the netlists (``make scan-shift``),
+  not by the bench. It stays a survivor.

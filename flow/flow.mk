@@ -7,8 +7,11 @@ FLOW_STAGES := synth scan floorplan pdn place
 LAYOUT_STAGES := cts route eco finish gds views
 VIEW_CORNERS := SS TT FF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-THREADS ?= 4
-OPENROAD := openroad -threads $(THREADS) -no_init -exit
+# Routing results depend on the thread count, so each level keeps its own.
+THREADS_prach_slice := 4
+THREADS_prach_correlator := 6
+THREADS_prach_top := 4
+openroad = openroad -threads $(THREADS_$(1)) -no_init -exit
 YOSYS := yosys
 KLAYOUT := klayout -zz
 
@@ -58,25 +61,25 @@ synth-$(1): build/$(1)/1_synth.v
 build/$(1)/stamps/scan.sum: build/$(1)/1_synth.v FORCE
 	$$(call write_stamp,$$< flow/scan.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL))
 build/$(1)/2_scan.odb: build/$(1)/stamps/scan.sum
-	$$(call run_stage,$(1),2_scan,$(OPENROAD) flow/scan.tcl)
+	$$(call run_stage,$(1),2_scan,$(call openroad,$(1)) flow/scan.tcl)
 scan-$(1): build/$(1)/2_scan.odb
 
 build/$(1)/stamps/floorplan.sum: build/$(1)/2_scan.odb FORCE
 	$$(call write_stamp,$$< flow/floorplan.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL))
 build/$(1)/3_floorplan.odb: build/$(1)/stamps/floorplan.sum
-	$$(call run_stage,$(1),3_floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$$(call run_stage,$(1),3_floorplan,$(call openroad,$(1)) flow/floorplan.tcl)
 floorplan-$(1): build/$(1)/3_floorplan.odb
 
 build/$(1)/stamps/pdn.sum: build/$(1)/3_floorplan.odb FORCE
 	$$(call write_stamp,$$< flow/pdn.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL))
 build/$(1)/4_pdn.odb: build/$(1)/stamps/pdn.sum
-	$$(call run_stage,$(1),4_pdn,$(OPENROAD) flow/pdn.tcl)
+	$$(call run_stage,$(1),4_pdn,$(call openroad,$(1)) flow/pdn.tcl)
 pdn-$(1): build/$(1)/4_pdn.odb
 
 build/$(1)/stamps/place.sum: build/$(1)/4_pdn.odb FORCE
 	$$(call write_stamp,$$< flow/place.tcl flow/scan_stitch.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL) constraints/$(1).func.sdc constraints/budgets/$(1).tcl /opt/signoff/sdc.tcl)
 build/$(1)/5_place.odb: build/$(1)/stamps/place.sum
-	$$(call run_stage,$(1),5_place,$(OPENROAD) flow/place.tcl)
+	$$(call run_stage,$(1),5_place,$(call openroad,$(1)) flow/place.tcl)
 place-$(1): build/$(1)/5_place.odb
 
 # Every stage after placement reads the functional SDC again on the built tree.
@@ -86,26 +89,26 @@ $(1)_SDC := constraints/$(1).func.sdc constraints/budgets/$(1).tcl
 build/$(1)/stamps/cts.sum: build/$(1)/5_place.odb FORCE
 	$$(call write_stamp,$$< flow/cts.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/6_cts.odb: build/$(1)/stamps/cts.sum
-	$$(call run_stage,$(1),6_cts,$(OPENROAD) flow/cts.tcl)
+	$$(call run_stage,$(1),6_cts,$(call openroad,$(1)) flow/cts.tcl)
 cts-$(1): build/$(1)/6_cts.odb
 
 build/$(1)/stamps/route.sum: build/$(1)/6_cts.odb FORCE
 	$$(call write_stamp,$$< flow/route.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/7_route.odb: build/$(1)/stamps/route.sum
-	$$(call run_stage,$(1),7_route,$(OPENROAD) flow/route.tcl)
+	$$(call run_stage,$(1),7_route,$(call openroad,$(1)) flow/route.tcl)
 route-$(1): build/$(1)/7_route.odb
 
 build/$(1)/stamps/eco.sum: build/$(1)/7_route.odb FORCE
 	$$(call write_stamp,$$< flow/eco.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/7_eco.odb: build/$(1)/stamps/eco.sum
-	$$(call run_stage,$(1),7_eco,$(OPENROAD) flow/eco.tcl)
+	$$(call run_stage,$(1),7_eco,$(call openroad,$(1)) flow/eco.tcl)
 eco-$(1): build/$(1)/7_eco.odb
 
 # The final database, DEF, netlist and SPEF come from one session.
 build/$(1)/stamps/finish.sum: build/$(1)/7_eco.odb FORCE
 	$$(call write_stamp,$$< flow/finish.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/8_final.odb: build/$(1)/stamps/finish.sum
-	$$(call run_stage,$(1),8_final,$(OPENROAD) flow/finish.tcl)
+	$$(call run_stage,$(1),8_final,$(call openroad,$(1)) flow/finish.tcl)
 finish-$(1): build/$(1)/8_final.odb
 
 build/$(1)/stamps/gds.sum: build/$(1)/8_final.odb FORCE
@@ -117,17 +120,17 @@ gds-$(1): build/$(1)/8_final.gds
 build/$(1)/stamps/views.sum: build/$(1)/8_final.odb FORCE
 	$$(call write_stamp,$$< build/$(1)/8_final.spef flow/views.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/views/$(1).lef: build/$(1)/stamps/views.sum
-	$$(call run_stage,$(1),views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
+	$$(call run_stage,$(1),views_lef,VIEW=lef $(call openroad,$(1)) flow/views.tcl)
 build/$(1)/views/$(1)_%.lib: build/$(1)/stamps/views.sum
-	$$(call run_stage,$(1),views_$$*,VIEW=$$* $(OPENROAD) flow/views.tcl)
+	$$(call run_stage,$(1),views_$$*,VIEW=$$* $(call openroad,$(1)) flow/views.tcl)
 views-$(1): build/$(1)/8_final.gds build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 
 check-floorplan-$(1): build/$(1)/5_place.odb
-	$$(call run_stage,$(1),check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	$$(call run_stage,$(1),check_floorplan,$(call openroad,$(1)) scripts/check_floorplan.tcl)
 	@cat build/$(1)/reports/check_floorplan.txt
 
 check-flow-$(1): build/$(1)/5_place.odb
-	$$(call run_stage,$(1),check_flow,$(OPENROAD) flow/check.tcl)
+	$$(call run_stage,$(1),check_flow,$(call openroad,$(1)) flow/check.tcl)
 	@cat build/$(1)/reports/check_flow.txt
 endef
 

@@ -31,7 +31,7 @@ $(TOP_BUILD)/stamps/abstract_%.sum: build/%/$(ABSTRACT_STAGE).odb FORCE
 	$(call write_stamp,$< flow/top_abstract.tcl $(TOP_COMMON))
 $(TOP_BUILD)/abstracts/%.lef: $(TOP_BUILD)/stamps/abstract_%.sum
 	rm -f $(@D)/$*_*.lib
-	$(call run_stage,$(TOP_LEVEL),abstract_$*,PARTITION_DB=build/$*/$(ABSTRACT_STAGE).odb $(OPENROAD) flow/top_abstract.tcl)
+	$(call run_stage,$(TOP_LEVEL),abstract_$*,PARTITION_DB=build/$*/$(ABSTRACT_STAGE).odb $(call openroad,$(TOP_LEVEL)) flow/top_abstract.tcl)
 endif
 abstracts-$(TOP_LEVEL): $(TOP_ABSTRACTS)
 
@@ -47,53 +47,53 @@ synth-$(TOP_LEVEL): $(TOP_BUILD)/1_synth.v
 $(TOP_BUILD)/stamps/scan.sum: $(TOP_BUILD)/1_synth.v $(TOP_ABSTRACTS) FORCE
 	$(call write_stamp,$(TOP_BUILD)/1_synth.v $(TOP_ABSTRACTS) flow/top_scan.tcl $(TOP_COMMON))
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/stamps/scan.sum
-	$(call run_stage,$(TOP_LEVEL),2_scan,$(OPENROAD) flow/top_scan.tcl)
+	$(call run_stage,$(TOP_LEVEL),2_scan,$(call openroad,$(TOP_LEVEL)) flow/top_scan.tcl)
 scan-$(TOP_LEVEL): $(TOP_BUILD)/2_scan.odb
 
 # FLOORPLAN AND PINS
 $(TOP_BUILD)/stamps/floorplan.sum: $(TOP_BUILD)/2_scan.odb FORCE
 	$(call write_stamp,$< flow/top_floorplan.tcl flow/top_pins.tcl $(TOP_COMMON))
 $(TOP_BUILD)/3_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sum
-	$(call run_stage,$(TOP_LEVEL),3_floorplan,$(OPENROAD) flow/top_floorplan.tcl)
+	$(call run_stage,$(TOP_LEVEL),3_floorplan,$(call openroad,$(TOP_LEVEL)) flow/top_floorplan.tcl)
 floorplan-$(TOP_LEVEL): $(TOP_BUILD)/3_floorplan.odb
 
 # POWER GRID
 $(TOP_BUILD)/stamps/pdn.sum: $(TOP_BUILD)/3_floorplan.odb FORCE
 	$(call write_stamp,$< flow/top_pdn.tcl flow/top_bumps.tcl $(TOP_COMMON))
 $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/stamps/pdn.sum
-	$(call run_stage,$(TOP_LEVEL),4_pdn,$(OPENROAD) flow/top_pdn.tcl)
+	$(call run_stage,$(TOP_LEVEL),4_pdn,$(call openroad,$(TOP_LEVEL)) flow/top_pdn.tcl)
 pdn-$(TOP_LEVEL): $(TOP_BUILD)/4_pdn.odb
 
 # PLACEMENT
 $(TOP_BUILD)/stamps/place.sum: $(TOP_BUILD)/4_pdn.odb FORCE
 	$(call write_stamp,$< flow/top_place.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/stamps/place.sum
-	$(call run_stage,$(TOP_LEVEL),5_place,$(GUI_OFFSCREEN) $(OPENROAD) flow/top_place.tcl)
+	$(call run_stage,$(TOP_LEVEL),5_place,$(GUI_OFFSCREEN) $(call openroad,$(TOP_LEVEL)) flow/top_place.tcl)
 place-$(TOP_LEVEL): $(TOP_BUILD)/5_place.odb
 
 check-floorplan-$(TOP_LEVEL): $(TOP_BUILD)/5_place.odb
-	$(call run_stage,$(TOP_LEVEL),check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	$(call run_stage,$(TOP_LEVEL),check_floorplan,$(call openroad,$(TOP_LEVEL)) scripts/check_floorplan.tcl)
 	@cat $(TOP_BUILD)/reports/check_floorplan.txt
 
 # CLOCK TREE
 $(TOP_BUILD)/stamps/cts.sum: $(TOP_BUILD)/5_place.odb FORCE
 	$(call write_stamp,$< flow/top_cts.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc constraints/budgets/prach_slice.tcl constraints/budgets/prach_correlator.tcl /opt/signoff/sdc.tcl)
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/stamps/cts.sum
-	$(call run_stage,$(TOP_LEVEL),6_cts,$(OPENROAD) flow/top_cts.tcl)
+	$(call run_stage,$(TOP_LEVEL),6_cts,$(call openroad,$(TOP_LEVEL)) flow/top_cts.tcl)
 cts-$(TOP_LEVEL): $(TOP_BUILD)/6_cts.odb
 
 # ROUTING
 $(TOP_BUILD)/stamps/route.sum: $(TOP_BUILD)/6_cts.odb FORCE
 	$(call write_stamp,$< flow/top_route.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/route.sum
-	$(call run_stage,$(TOP_LEVEL),7_route,$(OPENROAD) flow/top_route.tcl)
+	$(call run_stage,$(TOP_LEVEL),7_route,$(call openroad,$(TOP_LEVEL)) flow/top_route.tcl)
 route-$(TOP_LEVEL): $(TOP_BUILD)/7_route.odb
 
 # FILL, NETLIST AND PARASITICS
 $(TOP_BUILD)/stamps/finish.sum: $(TOP_BUILD)/7_route.odb FORCE
 	$(call write_stamp,$< flow/top_finish.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/stamps/finish.sum
-	$(call run_stage,$(TOP_LEVEL),8_final,$(OPENROAD) flow/top_finish.tcl)
+	$(call run_stage,$(TOP_LEVEL),8_final,$(call openroad,$(TOP_LEVEL)) flow/top_finish.tcl)
 finish-$(TOP_LEVEL): $(TOP_BUILD)/8_final.odb
 
 # GDS
@@ -107,5 +107,5 @@ gds-$(TOP_LEVEL): $(TOP_BUILD)/8_final.gds
 
 # DROP ESTIMATE
 ir-$(TOP_LEVEL): $(TOP_BUILD)/5_place.odb
-	$(call run_stage,$(TOP_LEVEL),ir,$(OPENROAD) flow/top_ir.tcl)
+	$(call run_stage,$(TOP_LEVEL),ir,$(call openroad,$(TOP_LEVEL)) flow/top_ir.tcl)
 	@cat $(TOP_BUILD)/reports/ir.txt

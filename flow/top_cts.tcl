@@ -120,13 +120,14 @@ foreach pair {0 1} {
 }
 
 # CORRELATOR BRANCH
-# The correlator's clock pin faces the north band, on its west edge. Its branch leaves the spine
-# driver along the south band and climbs the channel between slice 3 and the correlator, so that
-# it carries about as much wire as the slices' branches and tracks them from corner to corner.
+# The correlator's clock pin faces the north band, on its west edge. Its own tree takes about
+# 350 ps at SS, so its pin needs far less than the slices' branches give, and its branch leaves
+# the trunk at the root and runs east along the north band.
 set correlator_feed [clock_net clock_correlator_feed]
-set climb_x [expr {$correlator_x - [lindex $partition_halo 0] - 1.0}]
+set branch_y [expr {$north_low + $row_height}]
+set branch_end [list [expr {$correlator_x - [lindex $partition_halo 0] - 4.0}] $branch_y]
 delay_chain clock_correlator_pad $clock_pad_buffer $correlator_pad_stages \
-  [list [expr {$clock_x + 2.0}] $spine_y] [list $climb_x $south_top] $spine $correlator_feed
+  [list [expr {$clock_x + 2.0}] $branch_y] $branch_end $trunk $correlator_feed
 set correlator_tap [clock_net clock_tap_correlator]
 clock_buffer clock_tap_correlator [lindex $clock_tap_buffers 0] [expr {$correlator_x - 2.0}] $north_low \
   $correlator_feed $correlator_tap
@@ -284,7 +285,7 @@ foreach round {1 2 3} {
   delay_chain clock_slice_pad $clock_pad_buffer $slice_pad_stages [list $clock_x $spine_y] \
     [list [expr {$clock_x - 4.0}] $spine_y] $spine $spine_delayed
   delay_chain clock_correlator_pad $clock_pad_buffer $correlator_pad_stages \
-    [list [expr {$clock_x + 2.0}] $spine_y] [list $climb_x $south_top] $spine $correlator_feed
+    [list [expr {$clock_x + 2.0}] $branch_y] $branch_end $trunk $correlator_feed
   global_connect
   detailed_placement
   estimate_parasitics -placement

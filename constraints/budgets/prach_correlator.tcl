@@ -1,7 +1,7 @@
 # CLOCK LATENCY AT THE CLK PIN
-set clock_latency(slow)    230
-set clock_latency(typical) 185
-set clock_latency(fast)    140
+set clock_latency(slow)    120
+set clock_latency(typical) 95
+set clock_latency(fast)    75
 
 # FUNCTIONAL PORTS
 # Each entry is {min max} in ps from the mean clock arrival at the correlator's registers.

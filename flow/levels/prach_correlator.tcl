@@ -71,7 +71,7 @@ set gate_trim_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_lead_target 13
 set macro_feed_reach 30           ;# um from a macro clock pin to its feed's driver
-set clock_insertion_target 250     ;# ps at SS, flops' mean from the clk pin
+set clock_insertion_target 345     ;# ps at SS, flops' mean from the clk pin
 
 # TIMING REPAIR
 set setup_margin 15

@@ -77,9 +77,9 @@ set slice_pad_stages 2
 set correlator_pad_stages 6
 set gate_pad_stages 2
 set flop_pad_stages 6
-# Insertion inside each partition, from its clk pin to the mean of its registers: the slice's from
-# its routed run, the correlator's from the plan until it is routed
-set partition_insertion {prach_slice {SS 215 FF 128} prach_correlator {SS 250 FF 150}}
+# Insertion inside each partition, from its clk pin to the mean of its registers, from each
+# partition's clock tree
+set partition_insertion {prach_slice {SS 220 FF 131} prach_correlator {SS 345 FF 210}}
 
 # DROP ESTIMATE
 set ir_supply 0.70                       ;# TT
