@@ -154,3 +154,33 @@ Second review
      - The timeout is 26,000 cycles when F = 4 and 37,500 otherwise. Jobs run every 1,600
        cycles, so the last report leaves about 77,400 cycles after the last tone.
      - ``test=errors`` (lost closing beat with F = 4)
+
+Changes found by runs
+---------------------
+
+These changes to the plan came from runs, not from a review. They have not
+been through a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RN1
+     - With the 11 um south band the top's global route overflowed on 74,705 gcell edges
+       and detailed routing stood at 551,896 violations, because M7 over the partitions
+       runs north to south and every east-west wire of the top must stay in a band.
+     - high
+     - South band 25 um deep, slices 79.5 x 66 um at the same area, die 551.3 um long.
+     - top global route with no overflow (runs/top_band.rst)
+   * - RN2
+     - The correlator's own tree takes about 348 ps at SS, so a 230 ps pin budget puts its
+       flops about 110 ps after the slices'.
+     - high
+     - Correlator budget 120 and 75 ps at its pin, 345 and 210 ps inside. Its branch
+       leaves the root along the north band.
+     - arrival table from the flat extraction at both corners

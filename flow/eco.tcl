@@ -38,7 +38,12 @@ proc violations {} {
   return [expr {$hold < $::eco_hold_margin || $setup < 0}]
 }
 
-if {![violations]} {
+# The route stage's gate trim leaves its delay buffers where it put them, off the sites, so they
+# are legalized here and the ECO always runs when there are any.
+set unlegalized [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] *_delay]
+puts "eco: [llength $unlegalized] gate trim buffers to legalize"
+
+if {![violations] && ![llength $unlegalized]} {
   puts "eco: nothing to repair"
   write_db $build/7_eco.odb
   exit
@@ -49,7 +54,7 @@ if {![violations]} {
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $unlegalized} { $inst setPlacementStatus LOCKED }
 }
 
 global_route -start_incremental
