@@ -118,10 +118,8 @@ of 20 after the chain run was extended. The survivors were:
   it.
 
 After the lockup latches and the ring report queue went in, the same run
-passed with three survivors: the two above in the correlator and one new one.
-
-* ``prach_scan_lockup`` line 12, the clock of one of the correlator's lockup
-  latches stuck at 1. The bench runs in functional mode, where the chains
-  carry nothing that a port checks. The chains, latches included, are
-  exercised by the scan shift simulation on the netlists (``make scan-shift``),
-  not by the bench. It stays a survivor.
+passed with the two survivors above in the correlator. With the latches
+first instantiated as kit cells, a third survived (a latch clock stuck at 1),
+since the bench runs in functional mode, where the chains carry nothing that a
+port checks. The chains, latches included, are exercised by the scan shift
+simulation on the netlists (``make scan-shift``), not by the bench.

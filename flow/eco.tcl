@@ -13,6 +13,10 @@ set block [ord::get_db_block]
 set timing $reports/eco_timing.rpt
 file delete $timing
 
+# Rerouting after the repair took back up to 8 ps of the hold slack that the repair left, so the
+# repair aims that much above the level's margin.
+set hold_target [expr {$eco_hold_margin + 8}]
+
 # EXTRACTED PARASITICS
 # One RC set serves both corners, read once for each so that both are
 # annotated.
@@ -58,9 +62,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 hold_in_both_modes
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 2 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_target -setup_margin 0 -max_buffer_percent 2 -skip_buffer_removal
 
 # Endpoints that repair_timing leaves below zero get a delay cell in front of
 # the pin.
