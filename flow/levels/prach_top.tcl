@@ -57,7 +57,7 @@ set routing_adjustment 0.0                ;# the bands have no tracks to spare
 set setup_margin 10
 set hold_margin 15
 set hold_buffer_percent 10
-set droute_end_iter 64
+set droute_end_iter 12                ;# the top stalled near 600 markers after eight iterations
 
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L
