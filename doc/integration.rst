@@ -1,8 +1,8 @@
 Mudskipper-PRACH integration notes
 ==================================
 
-Mudskipper-PRACH is one hard block of the radio-unit ASIC, a strip about
-560 x 94 um placed between the PRACH front end to the north and the fronthaul
+Mudskipper-PRACH is one hard block of the radio-unit ASIC, a strip of
+551.3 x 94.8 um placed between the PRACH front end to the north and the fronthaul
 packet engine to the south. These notes list what the chip must provide and
 what it gets. Ports and formats are in doc/interface.rst.
 
@@ -27,7 +27,7 @@ Clock
 
 * One clock, ``clk``, at 1.125 GHz in functional mode and 100 MHz in scan
   shift.
-* The block's own tree gives an insertion delay of about 480 ps from the
+* The block's own tree gives an insertion delay of about 470 ps from the
   ``clk`` pin at SS, within 590 ps, and a skew of at most 100 ps over every
   flop and macro. The chip's tree should balance to the ``clk`` pin.
 
@@ -61,17 +61,21 @@ Hand-off views
 
 ``make handoff`` writes, under build/handoff/:
 
-=========================  ===========================================================
-view                       contents
-=========================  ===========================================================
-``prach_top.gds``          the assembled layout, partitions included
-``prach_top.v``            the final netlist of the top, partitions as instances
-``prach_top.spef``         flat parasitics of the block
-``prach_top.func.sdc``     the block's constraints in functional mode
-``prach_top.shift.sdc``    the block's constraints in scan shift
-``prach_slice.lef``        the slice abstract, and the same for the correlator
-``prach_slice_ss.lib``     the slice's timing view at SS, one file a corner, and the
-                           same for the correlator
-``clock_arrivals.rst``     the clock arrival at each partition instance and macro
-                           from the flat extraction
-=========================  ===========================================================
+=============================  ===========================================================
+view                           contents
+=============================  ===========================================================
+``prach_top.gds``              the assembled layout, partitions included
+``prach_top.v``                the final netlist of the top, partitions as instances
+``prach_top.spef``             flat parasitics of the block, from the flat timing run
+``prach_top.func.sdc``         the block's constraints in functional mode
+``prach_top.shift.sdc``        the block's constraints in scan shift
+``prach_slice.lef``            the slice abstract, and the same for the correlator
+``prach_slice_SS.lib``         the slice's timing view at SS, one file a corner (SS, TT,
+                               FF), and the same for the correlator
+``prach_slice_budget.tcl``     the slice's assumed clock latency and port budgets, and
+                               the same for the correlator
+``clock_arrivals.rst``         the clock arrival at each partition instance and macro
+                               from the flat extraction, also as ``clock_arrivals.csv``
+=============================  ===========================================================
+
+It needs ``make flat-timing`` and ``make clock-arrivals`` first.

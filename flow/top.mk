@@ -109,3 +109,23 @@ gds-$(TOP_LEVEL): $(TOP_BUILD)/8_final.gds
 ir-$(TOP_LEVEL): $(TOP_BUILD)/5_place.odb
 	$(call run_stage,$(TOP_LEVEL),ir,$(call openroad,$(TOP_LEVEL)) flow/top_ir.tcl)
 	@cat $(TOP_BUILD)/reports/ir.txt
+
+# HAND-OFF
+# The views that chip integration takes, from the last full build and the flat timing run.
+HANDOFF_DIR := build/handoff
+.PHONY: handoff
+handoff: gds-$(TOP_LEVEL) $(foreach partition,$(TOP_PARTITIONS),views-$(partition))
+	@test -f $(FLAT_DIR)/func.SS.spef || { echo "handoff: run make flat-timing first"; exit 1; }
+	@test -f $(FLAT_DIR)/clock_arrivals.rst || { echo "handoff: run make clock-arrivals first"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_BUILD)/$(TOP_LEVEL)_assembled.gds $(HANDOFF_DIR)/$(TOP_LEVEL).gds
+	cp $(TOP_BUILD)/8_final.v $(HANDOFF_DIR)/$(TOP_LEVEL).v
+	cp $(FLAT_DIR)/func.SS.spef $(HANDOFF_DIR)/$(TOP_LEVEL).spef
+	cp constraints/$(TOP_LEVEL).func.sdc constraints/$(TOP_LEVEL).shift.sdc $(HANDOFF_DIR)/
+	for partition in $(TOP_PARTITIONS); do \
+	  cp build/$$partition/views/$$partition.lef build/$$partition/views/$${partition}_*.lib $(HANDOFF_DIR)/ || exit 1; \
+	  cp constraints/budgets/$$partition.tcl $(HANDOFF_DIR)/$${partition}_budget.tcl || exit 1; \
+	done
+	cp $(FLAT_DIR)/clock_arrivals.rst $(FLAT_DIR)/clock_arrivals.csv $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)

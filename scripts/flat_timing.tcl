@@ -304,7 +304,8 @@ set top_spef [input_file FLAT_SPEF_prach_top_$corner $signoff_dir/prach_top/para
 lassign [stitch_parasitics $top_spef $level_spef $stem.spef] crossing open_ports
 puts "flat_timing: joined $crossing crossing nets in [expr {[clock seconds] - $started}] s; $open_ports partition ports meet no top net"
 run "read_spef $stem.spef" read_spef $stem.spef
-file delete $stem.spef
+# The functional sessions keep theirs as the hand-off's flat parasitics.
+if {$mode ne "func"} { file delete $stem.spef }
 puts "flat_timing: parasitics read at [expr {[clock seconds] - $started}] s"
 
 sta::redirect_string_begin
