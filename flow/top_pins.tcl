@@ -17,8 +17,10 @@ proc put_pin {name layer x y} {
 }
 
 # TONE PORTS
-# Each input that feeds a pin on a partition's north edge sits straight above that pin, on its
-# layer, so the tone buses drop through the north band without a jog.
+# Each input that feeds a pin on a partition's north edge sits above that pin, on its layer, but
+# half a pin pitch east of it. Straight above, the port's wire and its buffer's wire to the pin
+# met end to end on one M5 track, and the top's trial route stalled near 600 markers, mostly M5
+# end-of-line and spacing.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
@@ -29,7 +31,7 @@ foreach bterm [$block getBTerms] {
     if {[$pin_box yMax] != [[$inst getBBox] yMax]} continue
     set mpin [lindex [[$iterm getMTerm] getMPins] 0]
     set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
-    put_pin [$bterm getName] $layer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $die_top
+    put_pin [$bterm getName] $layer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu + $tone_port_offset}] $die_top
     break
   }
 }

@@ -27,6 +27,7 @@ set pin_size {0.024 0.192}
 set west_pins {rst_n test_mode scan_en scan_in*}
 set east_pins {report_valid report_ready report_data* scan_out*}
 set pin_pitch 0.384                      ;# eight M5 tracks between south-edge pins
+set tone_port_offset 0.072               ;# east of the slice pin that a tone port feeds
 
 # POWER GRID
 set rail_width 0.018
