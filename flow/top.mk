@@ -129,3 +129,10 @@ handoff: gds-$(TOP_LEVEL) $(foreach partition,$(TOP_PARTITIONS),views-$(partitio
 	done
 	cp $(FLAT_DIR)/clock_arrivals.rst $(FLAT_DIR)/clock_arrivals.csv $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
+
+# PICTURES
+# The routed layout of each level for runs/, drawn from its final database.
+.PHONY: pictures
+pictures: $(foreach level,$(TOP_PARTITIONS) $(TOP_LEVEL),runs/$(level)_layout.png)
+runs/%_layout.png: build/%/8_final.odb flow/picture.tcl
+	$(call run_stage,$*,picture,PICTURE=$@ PICTURE_WIDTH=$(if $(filter $(TOP_LEVEL),$*),1600,600) $(call openroad,$*) flow/picture.tcl)
