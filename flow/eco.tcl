@@ -85,6 +85,13 @@ foreach name [dict keys $leftovers] {
 functional_mode
 puts "eco: $count delay cells inserted by hand"
 
+# A cell resized in place can overlap its neighbour, so it is freed too.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

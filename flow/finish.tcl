@@ -13,8 +13,14 @@ file delete $timing $clocks
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the wires already there. Each flavour in the design needs its own fillers
+# (DPL-0050 for SLVT otherwise).
+set fillers {}
+foreach flavour [design_flavours] {
+  set suffix [dict get {LVT L SLVT SL RVT R} $flavour]
+  lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
