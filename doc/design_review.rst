@@ -86,7 +86,7 @@ First review
      - Every clock-gate wrapper opens while reset is asserted, every enable is masked by
        reset, and the minimum reset of 8 cycles covers the synchronizer, the re-register
        stage, one gated edge and the longest unreset pipeline.
-     - ``test=reset_min``; four-state Icarus run (planned)
+     - ``test=reset_min``; the four-state Icarus run (``make xcheck``, in CI)
    * - DR10
      - One beat marked as a tone on group 3 alone filled slice 3's buffer, and every later
        sum mixed two tones.

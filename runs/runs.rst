@@ -6,19 +6,29 @@ uncertainty, with ideal clocks at the assumed latency before the clock tree.
 Area is the placed design area, standard cells and macros, as report_design_area gives it. Overflow is from a global route after
 placement. A dash is a figure that the stage does not give.
 
-===================================  ===========  =========  ===========  ======  ========  =====  ==========
-run                                  stage        WNS, ps    TNS, ps      hold    overflow  DRC    area, um2
-===================================  ===========  =========  ===========  ======  ========  =====  ==========
-slice, LANES = 4, LVT                placement    +2.8       0            -       0         -      -
-slice, LANES = 2, LVT                placement    +96.7      0            -       0         -      3,048
-correlator, LVT                      placement    -183.3     -22,265      -       -         -      14,583
-correlator, SLVT in repair           placement    -95.6      -7,315       -       0         -      14,561
-correlator, RTL fixes (4 paths)      placement    +32.2      0            -       0         -      13,816
-top, LANES = 4 partitions            placement    +2.4       0            -       0         -      -
-correlator, committed flow        placement    +32.2      0            -       -         -      13,816
-top, LANES = 2 partitions            placement    -38.8      -5,072       -       -         -      -
-===================================  ===========  =========  ===========  ======  ========  =====  ==========
+=================================  ============  =======  ========  ====  ========  =======  =========
+run                                stage         WNS, ps  TNS, ps   hold  overflow  DRC      area, um2
+=================================  ============  =======  ========  ====  ========  =======  =========
+slice, LANES = 4, LVT              placement     +2.8     0         -     0         -        -
+slice, LANES = 2, LVT              placement     +96.7    0         -     0         -        3,048
+correlator, LVT                    placement     -183.3   -22,265   -     -         -        14,583
+correlator, SLVT in repair         placement     -95.6    -7,315    -     0         -        14,561
+correlator, RTL fixes (4 paths)    placement     +32.2    0         -     0         -        13,816
+top, LANES = 4 partitions          placement     +2.4     0         -     0         -        -
+correlator, committed flow         placement     +32.2    0         -     -         -        13,816
+top, LANES = 2 partitions          placement     -38.8    -5,072    -     -         -        -
+top, 11 um south band              global route  -1,536   -800,069  -373  74,705    -        -
+top, 11 um band, detailed route    route         -        -         -     -         551,896  -
+slice, 66 um tall, new grid        placement     +85.8    0         -     0         -        -
+slice, 66 um tall, new grid        ECO           -0.4     -0.4      -2.2  0         0        -
+slice, sign-off                    final         -1.7     -1.7      -2.5  -         0        2,638
+top, 25 um band, placed abstracts  placement     +86.0    0         -     0         -        -
+top, 25 um band, placed abstracts  global route  -8.4     -15.8     +1.8  0         -        -
+=================================  ============  =======  ========  ====  ========  =======  =========
+
+The sign-off row's area is the standard-cell area that signoff reports.
 
 Records of the runs that decided something: lanes.rst (first synthesis and
-``LANES``), correlator_place.rst (the correlator's long paths) and
-accum_lane_insert.rst (the bench on Yosys's reading of the RTL).
+``LANES``), correlator_place.rst (the correlator's long paths),
+accum_lane_insert.rst (the bench on Yosys's reading of the RTL) and
+top_band.rst (the top's south band).

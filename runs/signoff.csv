@@ -1,4 +1,7 @@
 name,figure,value
+prach_correlator,bench_report_cycles,51213
+prach_correlator,bench_tone_cycles,64
+prach_correlator,synth_cells,37671
 prach_slice,bench_report_cycles,51213
 prach_slice,bench_tone_cycles,64
 prach_slice,cell_area_um2,2638.09
@@ -6,10 +9,10 @@ prach_slice,core_area_um2,4927.34
 prach_slice,die_area_um2,5246.21
 prach_slice,excepted_endpoints,0
 prach_slice,exceptions,2
-prach_slice,hold_slack_ns,-0.002549
+prach_slice,hold_slack_ns,-0.002149
 prach_slice,period_ns,0.888
-prach_slice,power_mw,20.3756
-prach_slice,setup_slack_ns,-0.001686
+prach_slice,power_mw,20.3747
+prach_slice,setup_slack_ns,-0.019165
 prach_slice,synth_cells,18048
 prach_slice,timed_endpoints,8730
-prach_slice,wire_length_um,77596.5
+prach_slice,wire_length_um,77540.1
