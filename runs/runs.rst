@@ -20,8 +20,10 @@ top, LANES = 2 partitions          placement     -38.8    -5,072    -     -     
 top, 11 um south band              global route  -1,536   -800,069  -373  74,705    -        -
 top, 11 um band, detailed route    route         -        -         -     -         551,896  -
 slice, 66 um tall, new grid        placement     +85.8    0         -     0         -        -
-slice, 66 um tall, new grid        ECO           -0.4     -0.4      -2.2  0         0        -
-slice, sign-off                    final         -1.7     -1.7      -2.5  -         0        2,638
+slice, 66 um tall, new grid        ECO           -16.2    -16.2     -2.3  0         0        -
+slice, sign-off                    final         -19.2    -20.9     -2.1  -         0        2,638
+correlator, 350 ps tree            ECO           -10.2    -176.8    -1.4  0         0        -
+correlator, sign-off               final         -10.2    -176.8    -1.4  -         0        5,242
 top, 25 um band, placed abstracts  placement     +86.0    0         -     0         -        -
 top, 25 um band, placed abstracts  global route  -8.4     -15.8     +1.8  0         -        -
 =================================  ============  =======  ========  ====  ========  =======  =========

@@ -11,36 +11,39 @@ merges detections across adjacent beams and sends 64-bit reports. The slice is
 one hardened partition placed four times, and the correlator a second one,
 with 16 SRAM macros in all.
 
-![Placed top level: four slices and the correlator in the strip](runs/prach_top_place.png)
+![Routed slice partition](runs/prach_slice_layout.png)
 
-**Status: not signed off.** The design has been synthesized and placed at
-every level at full size. The slice has been taken through its clock tree,
-routing, GDS and views, and the top's clock tree is built by script. Full
-sign-off runs and flat timing are the next work, and every open item is
-listed under Open items below.
+**Status: not signed off.** Both partitions have been taken to GDS and their
+views and through a full `signoff run` (the slice is OPEN, every miss listed;
+the correlator FAILs only on listed items). The top was routed on placement
+abstracts of the partitions; its sign-off and the flat timing across the
+levels are the next work. The misses stand in signoff/pending and under Open
+items below. RTL freeze is declared below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the RTL of commit
-`e43d5f8` and later. Placed timing is at SS with ideal clocks, OCV derates
-and uncertainty. runs/runs.rst keeps the table of runs.
+Figures come from the runs named in the last column (run records in runs/,
+and the table of runs in runs/runs.rst). Timing is at SS (0.63 V, 100 C) for
+setup and FF for hold, on extracted parasitics with 5% OCV and the
+specification's uncertainty, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 888 ps at SS, 0.63 V, 100 C | placed WNS: slice +96.7 ps, correlator +32.2 ps, top -38.8 ps (ideal clocks) | `make place`, `make top` |
+| clock | 888 ps at SS, hold at FF | slice -19.2 ps setup, -2.1 ps hold on cfg_data to weight-macro paths; correlator -10.2 ps setup, -1.4 ps hold | `signoff run` of each partition |
+| flat timing | closes in both modes at both corners | not run yet | `make flat-timing` |
 | tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | 51,213 cycles | bench `test=workload` |
-| slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 19,124 at `LANES = 2` | `make synth-prach_slice`, runs/lanes.rst |
-| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,682, about twice the estimate | `make synth-prach_correlator` |
-| top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,910 | `make synth-prach_top` |
-| starting utilization | 54% slice, 50% correlator | 53.9%, 50.0% | `make check-floorplan-prach_slice` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff run ... --only mutants` |
-| clock insertion, skew | 590 ps, 100 ps | estimate before routing the top: slice flops 442 to 488 ps and top flops 449 to 539 ps at SS, about 97 ps of spread; not yet from the flat extraction | commits 75d1185 and 92f7480 |
-| partition latency budgets | within 25 ps of 250/150 (slice) and 230/140 (correlator) at SS/FF | slice pin 245/151 ps, correlator pin 237/142 ps, before routing the top | commit 92f7480 |
-| slice after routing | setup and hold met | WNS +4.3 ps at SS, hold +2.2 ps at FF from extracted parasitics, 0 DRC markers | commit 75d1185 |
-| hold buffers | under 10% of cell area | slice 5.3% | commit 75d1185 |
-| SLVT | at most 25% of cells | 0% in the slice and the correlator | placement reports |
-| IR drop | 3% per rail, 0.5% per partition and 2.5% top | not measured yet | signoff ir (planned) |
+| slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,048 at `LANES = 2` | `signoff run signoff/prach_slice.toml` (size) |
+| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate | `signoff run signoff/prach_correlator.toml` (size) |
+| top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | about 10,900 at synthesis | `make synth-prach_top` |
+| starting utilization | 54% slice, 50% correlator | 53.7%, 50.0% | `make floorplan-prach_slice` and the correlator's, reports/floorplan.txt |
+| clock insertion, skew | 590 ps, 100 ps | after the top's tree on placement parasitics: slice flops about 463 to 503 ps, correlator flops about 432 to 533 ps, top flops 431 to 518 ps at SS; the flat table is not made yet | top `make cts-prach_top`, partition cts_clock reports |
+| assumed latency | each instance within 25 ps at SS and FF | at the pins after the top's tree: slices 262/162 ps against 250/150, correlator 119/69 ps against 120/75 | top cts_clock.txt |
+| hold buffers | under 10% of cell area at each level | not measured on the final databases yet | `make shares` |
+| SLVT | at most 25% of cells | slice none; the correlator's repair may use SLVT, share not measured yet | `make shares` |
+| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice passes, correlator 0.47% VDD and 0.22% VSS; top not run yet | signoff `ir` at each level, `make ir-sum` |
+| mutants | 85% of 30, 70% of 20 in control | passes at every level, two survivors at the top's bench (doc/verification.rst) | `signoff run ... --only mutants` |
+| coverage | 90% of lines and branches | passes at every level | `signoff run ... --only coverage` |
 
 ## Building and testing
 
@@ -49,14 +52,24 @@ The test command, which `.ci/run` runs after installing what it needs, is
     make ci
 
 It runs the reference model's own checks, `signoff run --only
-lock,design,bench,mutants` at every level, the four-state reset check in
-Icarus, the slice flow through placement with its constraint, macro, grid and
-floorplan checks, and `signoff run --early` at every level.
+lock,design,bench,coverage,mutants` at every level, the four-state reset check
+in Icarus, the slice flow through placement with its constraint, macro, grid
+and floorplan checks, and `signoff run --early` at every level. It takes about
+15 minutes.
+
+    make signoff
+
+rebuilds every level to GDS and its views, runs `signoff run` on each level
+and then the project's own checks (`make project-checks`: flat timing, the
+clock arrival table, the hold-buffer, SLVT and utilization shares, the IR sum,
+the scan shift simulation and the four-state check). It takes several hours
+outside CI. `make handoff` then gathers the views for chip integration under
+build/handoff/ (doc/integration.rst).
 
 Other targets: `make model` and `make cases` (the reference model and the
-bench cases), `make synth`, `make place` and `make top` (the flow up to
-placement), and the project's own sign-off scripts in scripts/project.mk.
-Every result is written under `build/`.
+bench cases), `make synth`, `make place`, `make layout` (the partitions to
+their views) and `make top` (the top to GDS). Every result is written under
+`build/`, and each stage reruns when the content of its inputs changes.
 
 Required tools, all used where they are installed: the `signoff` command
 (the project's sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
@@ -73,28 +86,35 @@ ASAP7 platform files are read from `$FLOW_HOME/platforms/asap7`.
 | tests/cases/ | the generated bench cases |
 | constraints/ | SDC per level and mode, and the partitions' budgets |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| scripts/ | the project's own checks |
-| signoff/ | sign-off configurations and the locked limits |
+| scripts/ | the project's own checks and the sign-off driver |
+| signoff/ | sign-off configurations, the locked limits and the open items |
 | doc/ | plan, interface, integration notes, verification and design review |
-| runs/ | run records and pictures |
+| runs/ | run records, the sign-off figures and the layout pictures |
+
+## RTL freeze
+
+The RTL is frozen at commit `eb32ecd`. From there on, an RTL change needs a
+reason from a report, a review or a failing test. The first such change due
+is a register on the slice's `cfg_data` ahead of the weight macros (the slice's
+setup and hold misses).
 
 ## Open items
 
-* The correlator and the top have not been routed on main, and no level has
-  had a full `signoff run`, so nothing is signed off.
-* Flat timing across the levels, the clock arrival table, the hold-buffer
-  and SLVT shares and the IR sum have scripts (scripts/project.mk) but no
-  routed design to run on.
-* The top missed setup by 38.8 ps after its first placement with the
-  smaller slices, on paths through the merge table and from `report_ready`
-  into the report queue; the placement with its clock tree reached -1.7 ps.
-* The top's grid estimate in the bands is 1.2% on VDD and 1.8% on VSS
-  against its 2.5% share, from OpenROAD's analyzer with estimated activity,
-  not from signoff's ir check.
-* The top's own flops are stitched after the correlator on all eight chains
-  (commit 13b64c3), but the lockup latches at the partition edges are not
-  inserted and the scan shift simulation has not run on that netlist.
-* The correlator is about twice its cell estimate (37,682 against 20,000),
+* The top has been routed once on placement abstracts of the partitions
+  (`ABSTRACT_STAGE=5_place`), so its own repair did not see the partitions'
+  timing arcs. Its detailed routing stopped after 12 iterations with about
+  2,000 markers left, mostly M5 end-of-line and spacing near the north band.
+  Its `signoff run`, the flat timing in both modes at both corners, the clock
+  arrival table, the shares and the IR sum have not run on it yet.
+* The slice misses setup by 19.2 ps and hold by 2.1 ps on `cfg_data` to the
+  weight macros' write data (signoff/pending).
+* The correlator misses setup by 10.2 ps and hold by 1.4 ps, has two pins over
+  the slew limit, port-register skew of 94 ps against 44.4 and 12 clock pins at
+  111 ps of slew against 60 (signoff/pending). Its own tree takes about 350 ps
+  with about 100 ps of spread, against 60 in the skew table.
+* The correlator is about twice its cell estimate (37,671 against 20,000),
   mostly the detection engine's shared complex multiplier.
-* Three mutants survive at the top and two at the slice, with their reasons in
+* The signoff power check gives each fakeregfile_64x64 about 7 mW at the
+  workload, against the 1.2 mW estimate used in the plan.
+* Two mutants survive at the top's bench, with their reasons in
   doc/verification.rst.
