@@ -33,6 +33,18 @@ if {$cell_area != $site_area} {
     [expr {$cell_area / double($dbu * $dbu)}] [expr {$site_area / double($dbu * $dbu)}]]
 }
 
+# NET NAMES
+# The clock tree script gave some tap and spine nets the names of the buffers that drive them,
+# which the Verilog readers refuse, so such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed"
+
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches from the database it works on.
 write_db $build/8_final.odb
