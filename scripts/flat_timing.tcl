@@ -323,10 +323,13 @@ proc has_load {driver} {
   set seen {}
   while {[llength $queue]} {
     set queue [lassign $queue net]
+    if {$net eq "NULL"} continue
     set name [get_full_name $net]
     if {[dict exists $seen $name]} continue
     dict set seen $name 1
     foreach pin [get_pins -quiet -of_objects $net] {
+      # sta hands back NULL for the pins of a top port's net.
+      if {$pin eq "NULL"} continue
       if {![get_property $pin is_hierarchical]} {
         if {[get_property $pin direction] eq "input"} { return 1 }
         continue

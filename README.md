@@ -39,8 +39,8 @@ specification's uncertainty, unless the row says otherwise.
 | starting utilization | 54% slice, 50% correlator | 53.7%, 50.0% | `make floorplan-prach_slice` and the correlator's, reports/floorplan.txt |
 | clock insertion, skew | 590 ps, 100 ps | after the top's tree on placement parasitics: slice flops about 463 to 503 ps, correlator flops about 432 to 533 ps, top flops 431 to 518 ps at SS; the flat table is not made yet | top `make cts-prach_top`, partition cts_clock reports |
 | assumed latency | each instance within 25 ps at SS and FF | at the pins after the top's tree: slices 262/162 ps against 250/150, correlator 119/69 ps against 120/75 | top cts_clock.txt |
-| hold buffers | under 10% of cell area at each level | not measured on the final databases yet | `make shares` |
-| SLVT | at most 25% of cells | slice none; the correlator's repair may use SLVT, share not measured yet | `make shares` |
+| hold buffers | under 10% of cell area at each level | slice 6.45%, correlator 6.01%, top 8.52% | `make shares` |
+| SLVT | at most 25% of cells | slice 0%, correlator 0.73%, top 0% | `make shares` |
 | IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice passes, correlator 0.47% VDD and 0.22% VSS; top not run yet | signoff `ir` at each level, `make ir-sum` |
 | mutants | 85% of 30, 70% of 20 in control | passes at every level, two survivors at the top's bench (doc/verification.rst) | `signoff run ... --only mutants` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run ... --only coverage` |
