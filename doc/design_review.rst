@@ -43,14 +43,16 @@ First review
      - psum_in and psum_out carry a -min budget of about 50 ps at FF in the partition
        SDC, the hop registers of a partition sit within 10 ps of each other, and flat
        timing judges every hop.
-     - flat hold at FF on every hop, both modes (planned, with the routed levels)
+     - flat hold on every hop in both modes at both corners: met, at least 71.2 ps at FF
+       (runs/flat/)
    * - DR4
      - The target window of 420 to 520 ps was the whole 100 ps, and the tap tolerance
        and macro lead came on top, so 150 ps of skew passed every sub-budget.
      - high
      - One skew table of 100 ps at each corner: taps within 10 ps of budget, partition
        sinks within 60 ps, macro lead at most 15 ps, top flops in the same window.
-     - skew table from the flat extraction at SS and FF (planned)
+     - skew table from the flat extraction: 157.1 ps at SS and 137.7 ps at FF, open
+       (runs/flat/clock_arrivals.rst)
    * - DR5
      - For u = 5 a single accumulator gives a linear phase, which is a delay, so no
        correlation peak forms, and nothing produced u^-1.
@@ -99,13 +101,15 @@ First review
        is about 150 to 165 ps, outside the 25 ps window.
      - medium
      - Each partition's assumed latency is budgeted at SS and at FF.
-     - arrival table from the flat extraction at both corners (planned)
+     - arrival table from the flat extraction at both corners: slices 2 and 3 about 29 ps
+       late at SS, open (runs/flat/clock_arrivals.rst)
    * - DR12
      - The correlator's macros reach 2.5 W/mm2, so the top's drop over the correlator is
        about 1.9 to 2.2% against a 2% share, while a partition drops about 0.2%.
      - medium
      - 0.5% per partition and 2.5% at the top, bumps at 40 um per rail.
-     - signoff's ir check at every level and the project's IR sum (planned)
+     - signoff's ir check: slice and correlator (0.47%) within 0.5%, top VSS 3.09%
+       against 2.5%, open; the IR sum is planned
 
 Second review
 -------------
@@ -183,4 +187,5 @@ been through a review of their own.
      - high
      - Correlator budget 120 and 75 ps at its pin, 345 and 210 ps inside. Its branch
        leaves the root along the north band.
-     - arrival table from the flat extraction at both corners
+     - arrival table from the flat extraction: the correlator's pin at 135/79 ps against
+       120/75 (runs/flat/clock_arrivals.rst)
