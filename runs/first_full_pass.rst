@@ -38,6 +38,30 @@ gives 614.6 ps of insertion at the top's latest flops at SS and 157.1 ps of
 skew, against 590 and 100. The correlator's own tree spreads about 140 ps, and
 the top's flops 436 to 574 ps.
 
+The top's own ``signoff run`` finished after the pass was first written
+(build/signoff/prach_top/report.json): besides the misses above, clock slew
+205.9 ps at TT against 60 at 474 of 4,560 clock pins and port-register skew of
+59.2 ps (SS) to 75.2 ps (FF) against 44.4; clocks, sdc, constrained and
+exceptions ran, and sdc, constrained and exceptions pass. The slew comes from
+leaf buffers of the top flops' tree that stand in the north band for flops in
+the south band (clkbuf_4_9_0_clock_top_flops at y = 94 um for flops at y = 14
+to 24 um), and from long-wire buffers on leaf nets that span 80 um.
+
+``make ir-sum`` on these reports (scripts/ir_sum.py)::
+
+  rail  prach_slice  prach_correlator  prach_top  worst sum  limit
+   VDD        0.216             0.469      1.749      2.218    3.0
+   VSS        0.290             0.215      3.090      3.380    3.0
+  ir_sum: FAIL: VSS 3.380% over 3.0%
+
+``make scan-shift`` (scripts/scan_shift.sh) on the three final netlists, in
+about 11 minutes with no outer time limit::
+
+  scan_shift: 17095 of 17095 scan flops are on the chains
+  scan_shift: shifting 2396 cycles through 8 chains, the longest 2140 flops
+  scan_shift: 2073 bits compared, 0 wrong
+  scan_shift: PASS
+
 Found on the way and fixed in the flow:
 
 * The clock tree script named some nets after the buffers that drive them.

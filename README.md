@@ -110,9 +110,11 @@ setup and hold misses).
 * The clock arrival table misses the insertion limit (614.6 ps at the top's
   latest flops) and the skew limit (157.1 ps), and slices 2 and 3 arrive 30 ps
   later than assumed at SS.
-* The top's sign-off run was still running its timing-based checks (clocks,
-  sdc, constrained, exceptions) when this was written, and the project's IR
-  sum needs its report; both are open.
+* The top's sign-off run also misses clock slew (205.9 ps at TT against 60 at
+  474 clock pins) and port-register skew (59 to 75 ps against 44.4). The IR
+  sum (`make ir-sum`) passes on VDD (2.218%) and fails on VSS (3.380% against
+  3%), from the top's own VSS drop at the correlator. The scan shift
+  simulation passes on the final netlists (runs/first_full_pass.rst).
 * The slice misses setup by 19.2 ps and hold by 2.1 ps on `cfg_data` to the
   weight macros' write data (signoff/pending).
 * The correlator misses setup by 10.2 ps and hold by 1.4 ps, has two pins over
