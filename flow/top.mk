@@ -19,20 +19,27 @@ top: gds-$(TOP_LEVEL)
 # ABSTRACT_STAGE=5_place (or 4_pdn) gives abstracts of a partition database instead, with sizes,
 # pins and supply straps but no timing, so the top can start before the partitions are routed.
 .PRECIOUS: $(TOP_BUILD)/stamps/abstract_%.sum
+# A pattern rule fills only the first % of a prerequisite, so the rules are written out for each
+# partition.
 ifeq ($(ABSTRACT_STAGE),views)
-$(TOP_BUILD)/stamps/abstract_%.sum: build/%/views/%.lef FORCE
-	$(call write_stamp,$< $(wildcard build/$*/views/$*_*.lib))
-$(TOP_BUILD)/abstracts/%.lef: $(TOP_BUILD)/stamps/abstract_%.sum
-	@mkdir -p $(@D)
-	rm -f $(@D)/$*_*.lib
-	cp build/$*/views/$*.lef build/$*/views/$*_*.lib $(@D)/
+define abstract_rules
+$(TOP_BUILD)/stamps/abstract_$(1).sum: build/$(1)/views/$(1).lef FORCE
+	$$(call write_stamp,build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib))
+$(TOP_BUILD)/abstracts/$(1).lef: $(TOP_BUILD)/stamps/abstract_$(1).sum
+	@mkdir -p $$(@D)
+	rm -f $$(@D)/$(1)_*.lib
+	cp build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib) $$(@D)/
+endef
 else
-$(TOP_BUILD)/stamps/abstract_%.sum: build/%/$(ABSTRACT_STAGE).odb FORCE
-	$(call write_stamp,$< flow/top_abstract.tcl $(TOP_COMMON))
-$(TOP_BUILD)/abstracts/%.lef: $(TOP_BUILD)/stamps/abstract_%.sum
-	rm -f $(@D)/$*_*.lib
-	$(call run_stage,$(TOP_LEVEL),abstract_$*,PARTITION_DB=build/$*/$(ABSTRACT_STAGE).odb $(call openroad,$(TOP_LEVEL)) flow/top_abstract.tcl)
+define abstract_rules
+$(TOP_BUILD)/stamps/abstract_$(1).sum: build/$(1)/$(ABSTRACT_STAGE).odb FORCE
+	$$(call write_stamp,$$< flow/top_abstract.tcl $(TOP_COMMON))
+$(TOP_BUILD)/abstracts/$(1).lef: $(TOP_BUILD)/stamps/abstract_$(1).sum
+	rm -f $$(@D)/$(1)_*.lib
+	$$(call run_stage,$(TOP_LEVEL),abstract_$(1),PARTITION_DB=build/$(1)/$(ABSTRACT_STAGE).odb $(call openroad,$(TOP_LEVEL)) flow/top_abstract.tcl)
+endef
 endif
+$(foreach partition,$(TOP_PARTITIONS),$(eval $(call abstract_rules,$(partition))))
 abstracts-$(TOP_LEVEL): $(TOP_ABSTRACTS)
 
 # SYNTHESIS
