@@ -42,6 +42,16 @@ foreach module $partition_modules {
 }
 file delete $out/instance_dump.txt
 
+# REPLICATED RESET STAGES
+# Every partition and the top get a reset re-register of their own beside them, all loaded from
+# the synchronizer. Synthesis merged the six into one flop, which then drove every partition's
+# reset pin from one place (setup -282 ps into u_correlator/rst_n in the first pass), so they are
+# kept apart.
+yosys proc
+flatten
+setattr -set keep 1 {t:$dff} n:*u_reset_*held_n* %i
+select -assert-count $reset_stages {t:$dff} n:*u_reset_*held_n* %i
+
 # COARSE SYNTHESIS
 synth -top $level -flatten -run :fine
 synth -top $level -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -53,6 +63,7 @@ set flop_lib [lsearch -inline $cell_libs *SEQ_LVT*]
 dfflibmap -liberty $flop_lib -dont_use DFFHQx4* -dont_use DFFLQx4*
 opt
 select -assert-count $synchronizer_flops t:DFFASRHQNx1*
+select -assert-count $reset_stages a:keep t:DFF* %i
 
 # COMBINATIONAL MAPPING
 set constraints [open $out/abc.constr w]

@@ -4,6 +4,7 @@ set synth_flavours {LVT}
 set partition_modules {prach_slice prach_correlator}
 set partition_macros {fakeregfile_64x64 fakeram_256x128 fakeregfile_128x64}
 set synchronizer_flops 2
+set reset_stages 6                        ;# reset re-registers, one a partition and one for the top
 
 # FLOORPLAN
 # The rows must hold the full-depth correlator, and one spare row at each edge keeps the edge
