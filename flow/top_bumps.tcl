@@ -5,6 +5,8 @@ proc bump_sites {net} {
   global bump_pitch bump_origin die_width die_height
   lassign $bump_origin x0 y0
   if {$net eq "VSS"} { set x0 [expr {$x0 + $bump_pitch / 2.0}] }
+  # The origin fixes the lattice, which runs from the die's west edge.
+  set x0 [expr {fmod($x0, $bump_pitch)}]
   set sites {}
   for {set x $x0} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y $y0} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {

@@ -43,14 +43,25 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # PARTITIONS
-# The partitions' supply pins are their M6 straps, joined from the top's M7 straps above.
-set partition_masters {}
+# The partitions' supply pins are their M6 straps, joined from the top's M7 straps above. The
+# correlator draws most of the strip's current, and with the top's M7 at 5.4 um its drop at the
+# top was 3.09% on VSS in the first pass against the 2.5% share, so it gets M7 straps of its own
+# at half that pitch (in the flow's estimate, 5.66% fell to 3.70% with the bump lattice moved too).
+set slice_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend partition_masters [[$inst getMaster] getName] }
+  if {[[$inst getMaster] isBlock] && [$inst getName] ne "u_correlator"} { lappend slice_masters [[$inst getMaster] getName] }
 }
-define_pdn_grid -name partitions -macro -cells [lsort -unique $partition_masters] \
+define_pdn_grid -name partitions -macro -cells [lsort -unique $slice_masters] \
   -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+set width [dict get $correlator_m7_strap width]
+set pitch [dict get $correlator_m7_strap pitch]
+define_pdn_grid -name correlator -macro -instances u_correlator -voltage_domains CORE -halo {0 0 0 0} \
+  -grid_over_boundary
+add_pdn_stripe -grid correlator -layer M7 -width $width -pitch $pitch -spacing [expr {$pitch / 2.0 - $width}] \
+  -offset [dict get $correlator_m7_strap offset] -starts_with GROUND
+add_pdn_connect -grid correlator -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid correlator -layers {M7 M8}
 
 pdngen
 

@@ -55,8 +55,8 @@ reason = "scan flops replace the plain ones after synthesis and the top's flops 
 # Bumps at 40 um per rail are an integration assumption. Each bump feeds its M9 strap at points
 # across its 16 um pad; flow/top_pdn.tcl writes this list from flow/top_bumps.tcl.
 [power]
-sources.VDD = [["M9", 10.000, 3.000], ["M9", 10.000, 7.000], ["M9", 10.000, 11.000], ["M9", 10.000, 15.000], ["M9", 10.000, 39.000], ["M9", 10.000, 43.000], ["M9", 10.000, 47.000], ["M9", 10.000, 51.000], ["M9", 10.000, 55.000], ["M9", 10.000, 79.000], ["M9", 10.000, 83.000], ["M9", 10.000, 87.000], ["M9", 10.000, 91.000], ["M9", 50.000, 3.000], ["M9", 50.000, 7.000], ["M9", 50.000, 11.000], ["M9", 50.000, 15.000], ["M9", 50.000, 39.000], ["M9", 50.000, 43.000], ["M9", 50.000, 47.000], ["M9", 50.000, 51.000], ["M9", 50.000, 55.000], ["M9", 50.000, 79.000], ["M9", 50.000, 83.000], ["M9", 50.000, 87.000], ["M9", 50.000, 91.000], ["M9", 90.000, 3.000], ["M9", 90.000, 7.000], ["M9", 90.000, 11.000], ["M9", 90.000, 15.000], ["M9", 90.000, 39.000], ["M9", 90.000, 43.000], ["M9", 90.000, 47.000], ["M9", 90.000, 51.000], ["M9", 90.000, 55.000], ["M9", 90.000, 79.000], ["M9", 90.000, 83.000], ["M9", 90.000, 87.000], ["M9", 90.000, 91.000], ["M9", 130.000, 3.000], ["M9", 130.000, 7.000], ["M9", 130.000, 11.000], ["M9", 130.000, 15.000], ["M9", 130.000, 39.000], ["M9", 130.000, 43.000], ["M9", 130.000, 47.000], ["M9", 130.000, 51.000], ["M9", 130.000, 55.000], ["M9", 130.000, 79.000], ["M9", 130.000, 83.000], ["M9", 130.000, 87.000], ["M9", 130.000, 91.000], ["M9", 170.000, 3.000], ["M9", 170.000, 7.000], ["M9", 170.000, 11.000], ["M9", 170.000, 15.000], ["M9", 170.000, 39.000], ["M9", 170.000, 43.000], ["M9", 170.000, 47.000], ["M9", 170.000, 51.000], ["M9", 170.000, 55.000], ["M9", 170.000, 79.000], ["M9", 170.000, 83.000], ["M9", 170.000, 87.000], ["M9", 170.000, 91.000], ["M9", 210.000, 3.000], ["M9", 210.000, 7.000], ["M9", 210.000, 11.000], ["M9", 210.000, 15.000], ["M9", 210.000, 39.000], ["M9", 210.000, 43.000], ["M9", 210.000, 47.000], ["M9", 210.000, 51.000], ["M9", 210.000, 55.000], ["M9", 210.000, 79.000], ["M9", 210.000, 83.000], ["M9", 210.000, 87.000], ["M9", 210.000, 91.000], ["M9", 250.000, 3.000], ["M9", 250.000, 7.000], ["M9", 250.000, 11.000], ["M9", 250.000, 15.000], ["M9", 250.000, 39.000], ["M9", 250.000, 43.000], ["M9", 250.000, 47.000], ["M9", 250.000, 51.000], ["M9", 250.000, 55.000], ["M9", 250.000, 79.000], ["M9", 250.000, 83.000], ["M9", 250.000, 87.000], ["M9", 250.000, 91.000], ["M9", 290.000, 3.000], ["M9", 290.000, 7.000], ["M9", 290.000, 11.000], ["M9", 290.000, 15.000], ["M9", 290.000, 39.000], ["M9", 290.000, 43.000], ["M9", 290.000, 47.000], ["M9", 290.000, 51.000], ["M9", 290.000, 55.000], ["M9", 290.000, 79.000], ["M9", 290.000, 83.000], ["M9", 290.000, 87.000], ["M9", 290.000, 91.000], ["M9", 330.000, 3.000], ["M9", 330.000, 7.000], ["M9", 330.000, 11.000], ["M9", 330.000, 15.000], ["M9", 330.000, 39.000], ["M9", 330.000, 43.000], ["M9", 330.000, 47.000], ["M9", 330.000, 51.000], ["M9", 330.000, 55.000], ["M9", 330.000, 79.000], ["M9", 330.000, 83.000], ["M9", 330.000, 87.000], ["M9", 330.000, 91.000], ["M9", 370.000, 3.000], ["M9", 370.000, 7.000], ["M9", 370.000, 11.000], ["M9", 370.000, 15.000], ["M9", 370.000, 39.000], ["M9", 370.000, 43.000], ["M9", 370.000, 47.000], ["M9", 370.000, 51.000], ["M9", 370.000, 55.000], ["M9", 370.000, 79.000], ["M9", 370.000, 83.000], ["M9", 370.000, 87.000], ["M9", 370.000, 91.000], ["M9", 410.000, 3.000], ["M9", 410.000, 7.000], ["M9", 410.000, 11.000], ["M9", 410.000, 15.000], ["M9", 410.000, 39.000], ["M9", 410.000, 43.000], ["M9", 410.000, 47.000], ["M9", 410.000, 51.000], ["M9", 410.000, 55.000], ["M9", 410.000, 79.000], ["M9", 410.000, 83.000], ["M9", 410.000, 87.000], ["M9", 410.000, 91.000], ["M9", 450.000, 3.000], ["M9", 450.000, 7.000], ["M9", 450.000, 11.000], ["M9", 450.000, 15.000], ["M9", 450.000, 39.000], ["M9", 450.000, 43.000], ["M9", 450.000, 47.000], ["M9", 450.000, 51.000], ["M9", 450.000, 55.000], ["M9", 450.000, 79.000], ["M9", 450.000, 83.000], ["M9", 450.000, 87.000], ["M9", 450.000, 91.000], ["M9", 490.000, 3.000], ["M9", 490.000, 7.000], ["M9", 490.000, 11.000], ["M9", 490.000, 15.000], ["M9", 490.000, 39.000], ["M9", 490.000, 43.000], ["M9", 490.000, 47.000], ["M9", 490.000, 51.000], ["M9", 490.000, 55.000], ["M9", 490.000, 79.000], ["M9", 490.000, 83.000], ["M9", 490.000, 87.000], ["M9", 490.000, 91.000], ["M9", 530.000, 3.000], ["M9", 530.000, 7.000], ["M9", 530.000, 11.000], ["M9", 530.000, 15.000], ["M9", 530.000, 39.000], ["M9", 530.000, 43.000], ["M9", 530.000, 47.000], ["M9", 530.000, 51.000], ["M9", 530.000, 55.000], ["M9", 530.000, 79.000], ["M9", 530.000, 83.000], ["M9", 530.000, 87.000], ["M9", 530.000, 91.000]]
-sources.VSS = [["M9", 30.000, 3.000], ["M9", 30.000, 7.000], ["M9", 30.000, 11.000], ["M9", 30.000, 15.000], ["M9", 30.000, 39.000], ["M9", 30.000, 43.000], ["M9", 30.000, 47.000], ["M9", 30.000, 51.000], ["M9", 30.000, 55.000], ["M9", 30.000, 79.000], ["M9", 30.000, 83.000], ["M9", 30.000, 87.000], ["M9", 30.000, 91.000], ["M9", 70.000, 3.000], ["M9", 70.000, 7.000], ["M9", 70.000, 11.000], ["M9", 70.000, 15.000], ["M9", 70.000, 39.000], ["M9", 70.000, 43.000], ["M9", 70.000, 47.000], ["M9", 70.000, 51.000], ["M9", 70.000, 55.000], ["M9", 70.000, 79.000], ["M9", 70.000, 83.000], ["M9", 70.000, 87.000], ["M9", 70.000, 91.000], ["M9", 110.000, 3.000], ["M9", 110.000, 7.000], ["M9", 110.000, 11.000], ["M9", 110.000, 15.000], ["M9", 110.000, 39.000], ["M9", 110.000, 43.000], ["M9", 110.000, 47.000], ["M9", 110.000, 51.000], ["M9", 110.000, 55.000], ["M9", 110.000, 79.000], ["M9", 110.000, 83.000], ["M9", 110.000, 87.000], ["M9", 110.000, 91.000], ["M9", 150.000, 3.000], ["M9", 150.000, 7.000], ["M9", 150.000, 11.000], ["M9", 150.000, 15.000], ["M9", 150.000, 39.000], ["M9", 150.000, 43.000], ["M9", 150.000, 47.000], ["M9", 150.000, 51.000], ["M9", 150.000, 55.000], ["M9", 150.000, 79.000], ["M9", 150.000, 83.000], ["M9", 150.000, 87.000], ["M9", 150.000, 91.000], ["M9", 190.000, 3.000], ["M9", 190.000, 7.000], ["M9", 190.000, 11.000], ["M9", 190.000, 15.000], ["M9", 190.000, 39.000], ["M9", 190.000, 43.000], ["M9", 190.000, 47.000], ["M9", 190.000, 51.000], ["M9", 190.000, 55.000], ["M9", 190.000, 79.000], ["M9", 190.000, 83.000], ["M9", 190.000, 87.000], ["M9", 190.000, 91.000], ["M9", 230.000, 3.000], ["M9", 230.000, 7.000], ["M9", 230.000, 11.000], ["M9", 230.000, 15.000], ["M9", 230.000, 39.000], ["M9", 230.000, 43.000], ["M9", 230.000, 47.000], ["M9", 230.000, 51.000], ["M9", 230.000, 55.000], ["M9", 230.000, 79.000], ["M9", 230.000, 83.000], ["M9", 230.000, 87.000], ["M9", 230.000, 91.000], ["M9", 270.000, 3.000], ["M9", 270.000, 7.000], ["M9", 270.000, 11.000], ["M9", 270.000, 15.000], ["M9", 270.000, 39.000], ["M9", 270.000, 43.000], ["M9", 270.000, 47.000], ["M9", 270.000, 51.000], ["M9", 270.000, 55.000], ["M9", 270.000, 79.000], ["M9", 270.000, 83.000], ["M9", 270.000, 87.000], ["M9", 270.000, 91.000], ["M9", 310.000, 3.000], ["M9", 310.000, 7.000], ["M9", 310.000, 11.000], ["M9", 310.000, 15.000], ["M9", 310.000, 39.000], ["M9", 310.000, 43.000], ["M9", 310.000, 47.000], ["M9", 310.000, 51.000], ["M9", 310.000, 55.000], ["M9", 310.000, 79.000], ["M9", 310.000, 83.000], ["M9", 310.000, 87.000], ["M9", 310.000, 91.000], ["M9", 350.000, 3.000], ["M9", 350.000, 7.000], ["M9", 350.000, 11.000], ["M9", 350.000, 15.000], ["M9", 350.000, 39.000], ["M9", 350.000, 43.000], ["M9", 350.000, 47.000], ["M9", 350.000, 51.000], ["M9", 350.000, 55.000], ["M9", 350.000, 79.000], ["M9", 350.000, 83.000], ["M9", 350.000, 87.000], ["M9", 350.000, 91.000], ["M9", 390.000, 3.000], ["M9", 390.000, 7.000], ["M9", 390.000, 11.000], ["M9", 390.000, 15.000], ["M9", 390.000, 39.000], ["M9", 390.000, 43.000], ["M9", 390.000, 47.000], ["M9", 390.000, 51.000], ["M9", 390.000, 55.000], ["M9", 390.000, 79.000], ["M9", 390.000, 83.000], ["M9", 390.000, 87.000], ["M9", 390.000, 91.000], ["M9", 430.000, 3.000], ["M9", 430.000, 7.000], ["M9", 430.000, 11.000], ["M9", 430.000, 15.000], ["M9", 430.000, 39.000], ["M9", 430.000, 43.000], ["M9", 430.000, 47.000], ["M9", 430.000, 51.000], ["M9", 430.000, 55.000], ["M9", 430.000, 79.000], ["M9", 430.000, 83.000], ["M9", 430.000, 87.000], ["M9", 430.000, 91.000], ["M9", 470.000, 3.000], ["M9", 470.000, 7.000], ["M9", 470.000, 11.000], ["M9", 470.000, 15.000], ["M9", 470.000, 39.000], ["M9", 470.000, 43.000], ["M9", 470.000, 47.000], ["M9", 470.000, 51.000], ["M9", 470.000, 55.000], ["M9", 470.000, 79.000], ["M9", 470.000, 83.000], ["M9", 470.000, 87.000], ["M9", 470.000, 91.000], ["M9", 510.000, 3.000], ["M9", 510.000, 7.000], ["M9", 510.000, 11.000], ["M9", 510.000, 15.000], ["M9", 510.000, 39.000], ["M9", 510.000, 43.000], ["M9", 510.000, 47.000], ["M9", 510.000, 51.000], ["M9", 510.000, 55.000], ["M9", 510.000, 79.000], ["M9", 510.000, 83.000], ["M9", 510.000, 87.000], ["M9", 510.000, 91.000], ["M9", 550.000, 3.000], ["M9", 550.000, 7.000], ["M9", 550.000, 11.000], ["M9", 550.000, 15.000], ["M9", 550.000, 39.000], ["M9", 550.000, 43.000], ["M9", 550.000, 47.000], ["M9", 550.000, 51.000], ["M9", 550.000, 55.000], ["M9", 550.000, 79.000], ["M9", 550.000, 83.000], ["M9", 550.000, 87.000], ["M9", 550.000, 91.000]]
+sources.VDD = [["M9", 34.000, 3.000], ["M9", 34.000, 7.000], ["M9", 34.000, 11.000], ["M9", 34.000, 15.000], ["M9", 34.000, 39.000], ["M9", 34.000, 43.000], ["M9", 34.000, 47.000], ["M9", 34.000, 51.000], ["M9", 34.000, 55.000], ["M9", 34.000, 79.000], ["M9", 34.000, 83.000], ["M9", 34.000, 87.000], ["M9", 34.000, 91.000], ["M9", 74.000, 3.000], ["M9", 74.000, 7.000], ["M9", 74.000, 11.000], ["M9", 74.000, 15.000], ["M9", 74.000, 39.000], ["M9", 74.000, 43.000], ["M9", 74.000, 47.000], ["M9", 74.000, 51.000], ["M9", 74.000, 55.000], ["M9", 74.000, 79.000], ["M9", 74.000, 83.000], ["M9", 74.000, 87.000], ["M9", 74.000, 91.000], ["M9", 114.000, 3.000], ["M9", 114.000, 7.000], ["M9", 114.000, 11.000], ["M9", 114.000, 15.000], ["M9", 114.000, 39.000], ["M9", 114.000, 43.000], ["M9", 114.000, 47.000], ["M9", 114.000, 51.000], ["M9", 114.000, 55.000], ["M9", 114.000, 79.000], ["M9", 114.000, 83.000], ["M9", 114.000, 87.000], ["M9", 114.000, 91.000], ["M9", 154.000, 3.000], ["M9", 154.000, 7.000], ["M9", 154.000, 11.000], ["M9", 154.000, 15.000], ["M9", 154.000, 39.000], ["M9", 154.000, 43.000], ["M9", 154.000, 47.000], ["M9", 154.000, 51.000], ["M9", 154.000, 55.000], ["M9", 154.000, 79.000], ["M9", 154.000, 83.000], ["M9", 154.000, 87.000], ["M9", 154.000, 91.000], ["M9", 194.000, 3.000], ["M9", 194.000, 7.000], ["M9", 194.000, 11.000], ["M9", 194.000, 15.000], ["M9", 194.000, 39.000], ["M9", 194.000, 43.000], ["M9", 194.000, 47.000], ["M9", 194.000, 51.000], ["M9", 194.000, 55.000], ["M9", 194.000, 79.000], ["M9", 194.000, 83.000], ["M9", 194.000, 87.000], ["M9", 194.000, 91.000], ["M9", 234.000, 3.000], ["M9", 234.000, 7.000], ["M9", 234.000, 11.000], ["M9", 234.000, 15.000], ["M9", 234.000, 39.000], ["M9", 234.000, 43.000], ["M9", 234.000, 47.000], ["M9", 234.000, 51.000], ["M9", 234.000, 55.000], ["M9", 234.000, 79.000], ["M9", 234.000, 83.000], ["M9", 234.000, 87.000], ["M9", 234.000, 91.000], ["M9", 274.000, 3.000], ["M9", 274.000, 7.000], ["M9", 274.000, 11.000], ["M9", 274.000, 15.000], ["M9", 274.000, 39.000], ["M9", 274.000, 43.000], ["M9", 274.000, 47.000], ["M9", 274.000, 51.000], ["M9", 274.000, 55.000], ["M9", 274.000, 79.000], ["M9", 274.000, 83.000], ["M9", 274.000, 87.000], ["M9", 274.000, 91.000], ["M9", 314.000, 3.000], ["M9", 314.000, 7.000], ["M9", 314.000, 11.000], ["M9", 314.000, 15.000], ["M9", 314.000, 39.000], ["M9", 314.000, 43.000], ["M9", 314.000, 47.000], ["M9", 314.000, 51.000], ["M9", 314.000, 55.000], ["M9", 314.000, 79.000], ["M9", 314.000, 83.000], ["M9", 314.000, 87.000], ["M9", 314.000, 91.000], ["M9", 354.000, 3.000], ["M9", 354.000, 7.000], ["M9", 354.000, 11.000], ["M9", 354.000, 15.000], ["M9", 354.000, 39.000], ["M9", 354.000, 43.000], ["M9", 354.000, 47.000], ["M9", 354.000, 51.000], ["M9", 354.000, 55.000], ["M9", 354.000, 79.000], ["M9", 354.000, 83.000], ["M9", 354.000, 87.000], ["M9", 354.000, 91.000], ["M9", 394.000, 3.000], ["M9", 394.000, 7.000], ["M9", 394.000, 11.000], ["M9", 394.000, 15.000], ["M9", 394.000, 39.000], ["M9", 394.000, 43.000], ["M9", 394.000, 47.000], ["M9", 394.000, 51.000], ["M9", 394.000, 55.000], ["M9", 394.000, 79.000], ["M9", 394.000, 83.000], ["M9", 394.000, 87.000], ["M9", 394.000, 91.000], ["M9", 434.000, 3.000], ["M9", 434.000, 7.000], ["M9", 434.000, 11.000], ["M9", 434.000, 15.000], ["M9", 434.000, 39.000], ["M9", 434.000, 43.000], ["M9", 434.000, 47.000], ["M9", 434.000, 51.000], ["M9", 434.000, 55.000], ["M9", 434.000, 79.000], ["M9", 434.000, 83.000], ["M9", 434.000, 87.000], ["M9", 434.000, 91.000], ["M9", 474.000, 3.000], ["M9", 474.000, 7.000], ["M9", 474.000, 11.000], ["M9", 474.000, 15.000], ["M9", 474.000, 39.000], ["M9", 474.000, 43.000], ["M9", 474.000, 47.000], ["M9", 474.000, 51.000], ["M9", 474.000, 55.000], ["M9", 474.000, 79.000], ["M9", 474.000, 83.000], ["M9", 474.000, 87.000], ["M9", 474.000, 91.000], ["M9", 514.000, 3.000], ["M9", 514.000, 7.000], ["M9", 514.000, 11.000], ["M9", 514.000, 15.000], ["M9", 514.000, 39.000], ["M9", 514.000, 43.000], ["M9", 514.000, 47.000], ["M9", 514.000, 51.000], ["M9", 514.000, 55.000], ["M9", 514.000, 79.000], ["M9", 514.000, 83.000], ["M9", 514.000, 87.000], ["M9", 514.000, 91.000]]
+sources.VSS = [["M9", 14.000, 3.000], ["M9", 14.000, 7.000], ["M9", 14.000, 11.000], ["M9", 14.000, 15.000], ["M9", 14.000, 39.000], ["M9", 14.000, 43.000], ["M9", 14.000, 47.000], ["M9", 14.000, 51.000], ["M9", 14.000, 55.000], ["M9", 14.000, 79.000], ["M9", 14.000, 83.000], ["M9", 14.000, 87.000], ["M9", 14.000, 91.000], ["M9", 54.000, 3.000], ["M9", 54.000, 7.000], ["M9", 54.000, 11.000], ["M9", 54.000, 15.000], ["M9", 54.000, 39.000], ["M9", 54.000, 43.000], ["M9", 54.000, 47.000], ["M9", 54.000, 51.000], ["M9", 54.000, 55.000], ["M9", 54.000, 79.000], ["M9", 54.000, 83.000], ["M9", 54.000, 87.000], ["M9", 54.000, 91.000], ["M9", 94.000, 3.000], ["M9", 94.000, 7.000], ["M9", 94.000, 11.000], ["M9", 94.000, 15.000], ["M9", 94.000, 39.000], ["M9", 94.000, 43.000], ["M9", 94.000, 47.000], ["M9", 94.000, 51.000], ["M9", 94.000, 55.000], ["M9", 94.000, 79.000], ["M9", 94.000, 83.000], ["M9", 94.000, 87.000], ["M9", 94.000, 91.000], ["M9", 134.000, 3.000], ["M9", 134.000, 7.000], ["M9", 134.000, 11.000], ["M9", 134.000, 15.000], ["M9", 134.000, 39.000], ["M9", 134.000, 43.000], ["M9", 134.000, 47.000], ["M9", 134.000, 51.000], ["M9", 134.000, 55.000], ["M9", 134.000, 79.000], ["M9", 134.000, 83.000], ["M9", 134.000, 87.000], ["M9", 134.000, 91.000], ["M9", 174.000, 3.000], ["M9", 174.000, 7.000], ["M9", 174.000, 11.000], ["M9", 174.000, 15.000], ["M9", 174.000, 39.000], ["M9", 174.000, 43.000], ["M9", 174.000, 47.000], ["M9", 174.000, 51.000], ["M9", 174.000, 55.000], ["M9", 174.000, 79.000], ["M9", 174.000, 83.000], ["M9", 174.000, 87.000], ["M9", 174.000, 91.000], ["M9", 214.000, 3.000], ["M9", 214.000, 7.000], ["M9", 214.000, 11.000], ["M9", 214.000, 15.000], ["M9", 214.000, 39.000], ["M9", 214.000, 43.000], ["M9", 214.000, 47.000], ["M9", 214.000, 51.000], ["M9", 214.000, 55.000], ["M9", 214.000, 79.000], ["M9", 214.000, 83.000], ["M9", 214.000, 87.000], ["M9", 214.000, 91.000], ["M9", 254.000, 3.000], ["M9", 254.000, 7.000], ["M9", 254.000, 11.000], ["M9", 254.000, 15.000], ["M9", 254.000, 39.000], ["M9", 254.000, 43.000], ["M9", 254.000, 47.000], ["M9", 254.000, 51.000], ["M9", 254.000, 55.000], ["M9", 254.000, 79.000], ["M9", 254.000, 83.000], ["M9", 254.000, 87.000], ["M9", 254.000, 91.000], ["M9", 294.000, 3.000], ["M9", 294.000, 7.000], ["M9", 294.000, 11.000], ["M9", 294.000, 15.000], ["M9", 294.000, 39.000], ["M9", 294.000, 43.000], ["M9", 294.000, 47.000], ["M9", 294.000, 51.000], ["M9", 294.000, 55.000], ["M9", 294.000, 79.000], ["M9", 294.000, 83.000], ["M9", 294.000, 87.000], ["M9", 294.000, 91.000], ["M9", 334.000, 3.000], ["M9", 334.000, 7.000], ["M9", 334.000, 11.000], ["M9", 334.000, 15.000], ["M9", 334.000, 39.000], ["M9", 334.000, 43.000], ["M9", 334.000, 47.000], ["M9", 334.000, 51.000], ["M9", 334.000, 55.000], ["M9", 334.000, 79.000], ["M9", 334.000, 83.000], ["M9", 334.000, 87.000], ["M9", 334.000, 91.000], ["M9", 374.000, 3.000], ["M9", 374.000, 7.000], ["M9", 374.000, 11.000], ["M9", 374.000, 15.000], ["M9", 374.000, 39.000], ["M9", 374.000, 43.000], ["M9", 374.000, 47.000], ["M9", 374.000, 51.000], ["M9", 374.000, 55.000], ["M9", 374.000, 79.000], ["M9", 374.000, 83.000], ["M9", 374.000, 87.000], ["M9", 374.000, 91.000], ["M9", 414.000, 3.000], ["M9", 414.000, 7.000], ["M9", 414.000, 11.000], ["M9", 414.000, 15.000], ["M9", 414.000, 39.000], ["M9", 414.000, 43.000], ["M9", 414.000, 47.000], ["M9", 414.000, 51.000], ["M9", 414.000, 55.000], ["M9", 414.000, 79.000], ["M9", 414.000, 83.000], ["M9", 414.000, 87.000], ["M9", 414.000, 91.000], ["M9", 454.000, 3.000], ["M9", 454.000, 7.000], ["M9", 454.000, 11.000], ["M9", 454.000, 15.000], ["M9", 454.000, 39.000], ["M9", 454.000, 43.000], ["M9", 454.000, 47.000], ["M9", 454.000, 51.000], ["M9", 454.000, 55.000], ["M9", 454.000, 79.000], ["M9", 454.000, 83.000], ["M9", 454.000, 87.000], ["M9", 454.000, 91.000], ["M9", 494.000, 3.000], ["M9", 494.000, 7.000], ["M9", 494.000, 11.000], ["M9", 494.000, 15.000], ["M9", 494.000, 39.000], ["M9", 494.000, 43.000], ["M9", 494.000, 47.000], ["M9", 494.000, 51.000], ["M9", 494.000, 55.000], ["M9", 494.000, 79.000], ["M9", 494.000, 83.000], ["M9", 494.000, 87.000], ["M9", 494.000, 91.000], ["M9", 534.000, 3.000], ["M9", 534.000, 7.000], ["M9", 534.000, 11.000], ["M9", 534.000, 15.000], ["M9", 534.000, 39.000], ["M9", 534.000, 43.000], ["M9", 534.000, 47.000], ["M9", 534.000, 51.000], ["M9", 534.000, 55.000], ["M9", 534.000, 79.000], ["M9", 534.000, 83.000], ["M9", 534.000, 87.000], ["M9", 534.000, 91.000]]
 
 # STRUCTURE
 [[allow]]

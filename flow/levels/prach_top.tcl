@@ -35,6 +35,7 @@ set rail_width 0.018
 set m7_strap {width 0.544 pitch 5.4 offset 2.0}
 set m8_strap {width 2.0 pitch 8.0 offset 2.0}     ;# widest that pdngen allows on M8 and M9
 set m9_strap {width 2.0 pitch 8.0}
+set correlator_m7_strap {width 0.544 pitch 2.7 offset 0.1}   ;# over the correlator, both rails
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
@@ -42,7 +43,8 @@ set m9_resistance 8.9e-3
 
 # BUMPS
 set bump_pitch 40.0                      ;# per rail, an integration assumption
-set bump_origin {10.0 7.0}               ;# first VDD bump; VSS is half a pitch east
+set bump_origin {34.0 7.0}               ;# a VDD bump; VSS is half a pitch east, and the lattice
+                                         ;# puts one of each rail 10 um either side of the correlator's centre
 set bump_pad 16.0
 set bump_point_step 4.0
 
