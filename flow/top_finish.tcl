@@ -45,6 +45,36 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed nets renamed"
 
+# LOCKUP LATCH NAMES
+# Synthesis leaves the lockup latches with generated names. Each takes the name of the partition
+# and chain whose scan output it holds, so that the sign-off configuration can list them.
+set lockups 0
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} continue
+  # The scan output may reach the latch through repair buffers.
+  set source [[$inst findITerm D] getNet]
+  set name ""
+  for {set step 0} {$step < 20 && $name eq "" && $source ne "NULL"} {incr step} {
+    set next "NULL"
+    foreach iterm [$source getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] isBlock]} {
+        if {[regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
+          set name lockup_[$driver getName]_$chain
+        }
+      } elseif {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    set source $next
+  }
+  if {$name eq ""} { error "lockup latch [$inst getName] is not fed by a partition's scan output" }
+  $inst rename $name
+  incr lockups
+}
+puts "finish: $lockups lockup latches named"
+
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches from the database it works on.
 write_db $build/8_final.odb

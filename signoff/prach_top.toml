@@ -61,8 +61,13 @@ sources.VSS = [["M9", 14.000, 3.000], ["M9", 14.000, 7.000], ["M9", 14.000, 11.0
 # STRUCTURE
 [[allow]]
 what = "latch"
-names = ["g_lockup*", "u_lockup_correlator*"]
-reason = "lockup latches on the scan chains at each partition boundary, open while the clock is low"
+names = ["lockup_u_slice*", "lockup_u_correlator*"]
+reason = "lockup latches on the scan chains at each partition boundary, open while the clock is low; flow/top_finish.tcl names each after the partition and chain it follows"
+
+[[allow]]
+what = "constant_output"
+names = ["report_data[0]", "report_data[1]", "report_data[2]", "report_data[3]", "report_data[4]", "report_data[62]"]
+reason = "reserved bits of both report formats, zero by definition (doc/interface.rst, detection and end-of-occasion reports)"
 
 # CROSSINGS
 [[crossing]]
