@@ -152,12 +152,16 @@ foreach iterm $gate_pins {
   [$iterm getInst] swapMaster [[ord::get_db] findMaster $clock_gate_cell]
 }
 
-# GATED NETS BY REGION
+# GATED NETS BY REGION AND SPAN
 # The tree builder puts its branch points over the slices when a gated net reaches both the south
 # band and the west column or the north band, and the merge entries' nets, which do, came out
-# with up to 100 ps of skew inside them. Such a net is split by region instead: the gate drives one
-# buffer in each region, at the middle of that region's flops, and each buffer gets a tree of its
-# own. The regions are balanced against each other once the trees stand.
+# with up to 100 ps of skew inside them. Such a net is split by region instead. Inside the south
+# band each merge entry's flops span about 100 um, and the tree builder put the first branch of
+# all 64 entries at the same centre: 104 BUFx12f in a 15 x 5 um spot, the routing markers of the
+# first pass and leaves that reach 50 um with 77 ps of slew. Each region's part is therefore also
+# cut into spans of clock_span_width in x. The gate drives one buffer in each part, at the middle
+# of that part's flops; a part of at most clock_direct_sinks flops is a leaf of that buffer, and a
+# larger part gets a tree of its own. The parts are balanced against each other once the trees stand.
 set west_edge [expr {[[[$block findInst u_slice0] getBBox] xMin] / double($dbu)}]
 set north_edge [expr {[[[$block findInst u_slice0] getBBox] yMax] / double($dbu)}]
 set south_edge [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($dbu)}]
@@ -167,37 +171,66 @@ proc region_of {xy} {
   if {$y <= $::south_edge} { return south }
   return column
 }
-set region_parts {}
-set gated_nets {}
-foreach iterm $gate_pins {
-  set gate [$iterm getInst]
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
+proc part_of {xy} {
+  return [region_of $xy]_[expr {int(floor([lindex $xy 0] / $::clock_span_width))}]
+}
+
+# Moves the sinks of a net onto one new net a part, each behind a buffer at the middle of its
+# sinks, and gives the names of the nets that need a tree and of the buffers.
+proc split_net {net prefix key} {
   set parts {}
   foreach sink [$net getITerms] {
     if {![$sink isInputSignal]} continue
-    dict lappend parts [region_of [pin_xy $sink]] $sink
+    dict lappend parts [$key [pin_xy $sink]] $sink
   }
-  if {[dict size $parts] < 2} {
-    lappend gated_nets [$net getName]
-    continue
-  }
+  set tree_nets {}
   set drivers {}
-  dict for {region sinks} $parts {
+  dict for {part sinks} $parts {
     set xs [lmap sink $sinks {lindex [pin_xy $sink] 0}]
     set ys [lmap sink $sinks {lindex [pin_xy $sink] 1}]
-    set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]_$region
-    set part_net [clock_net clock_${name}]
+    set part_net [clock_net ${prefix}_$part]
     foreach sink $sinks {
       $sink disconnect
       $sink connect $part_net
     }
-    clock_buffer clock_${name}_driver $clock_region_buffer [mean $xs] [mean $ys] $net $part_net
-    lappend gated_nets [$part_net getName]
-    lappend drivers clock_${name}_driver
+    clock_buffer ${prefix}_${part}_driver $::clock_region_buffer [mean $xs] [mean $ys] $net $part_net
+    if {[llength $sinks] > $::clock_direct_sinks} { lappend tree_nets [$part_net getName] }
+    lappend drivers ${prefix}_${part}_driver
   }
+  return [list $tree_nets $drivers [dict size $parts]]
+}
+
+set region_parts {}
+set gated_nets {}
+set direct_parts 0
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal]} { lappend sinks [pin_xy $sink] }
+  }
+  set xs [lmap xy $sinks {lindex $xy 0}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  if {[llength [lsort -unique [lmap xy $sinks {region_of $xy}]]] < 2 && $span <= $clock_span_width} {
+    lappend gated_nets [$net getName]
+    continue
+  }
+  set name clock_[string map {. _ \\ {} [ {} ] {}} [$gate getName]]
+  lassign [split_net $net $name part_of] tree_nets drivers count
+  lappend gated_nets {*}$tree_nets
+  incr direct_parts [expr {$count - [llength $tree_nets]}]
   lappend region_parts [list $gate $net $drivers]
 }
+
+# FREE FLOPS BY REGION
+# The free-running flops' net reached the north band, the west column and the south band, and
+# the tree builder put leaf buffers in the north band for flops in the south band (80 um of wire
+# and 206 ps of slew in the first pass). Each region gets a tree of its own, balanced like the
+# gated parts.
+lassign [split_net $flops clock_top_flops region_of] flop_tree_nets flop_drivers count
+set flop_parts [list [list "" $flops $flop_drivers]]
 
 # The gates of split nets are the slowest, and a tree that balanced them against the far gates
 # would hold them back by the far gates' wire, so they hang on a tap of their own.
@@ -217,10 +250,44 @@ detailed_placement
 # Only the top's own nets are built: the gates' and flops' taps and the gated nets. Left out of
 # the list, the trunk and spine would be buffered again.
 configure_cts_characterization -max_slew $clock_max_slew
-clock_tree_synthesis -clk_nets [join [concat clock_top_gates clock_top_split_gates clock_top_flops $gated_nets] " "] \
+clock_tree_synthesis -clk_nets [join [concat clock_top_gates clock_top_split_gates $flop_tree_nets $gated_nets] " "] \
   -buf_list $clock_buffers -root_buf $clock_tree_root_buffer -sink_clustering_enable -balance_levels \
-  -repair_clock_nets
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -obstruction_aware -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# LEAVES AT THEIR FLOPS
+# The legalizer moved some leaf buffers of the trees up to 80 um away from their flops, out of the
+# crowded band, and their leaves came out at up to 157 ps of slew against 60. Each buffer that
+# drives only register clock pins is put back at the middle of them.
+set leaf_move_distance 8.0               ;# um from its flops' middle that a leaf buffer may stand
+set moved_leaves 0
+foreach net [$block getNets] {
+  set driver ""
+  set xs {}
+  set ys {}
+  set only_registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      set only_registers 0
+      break
+    }
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$only_registers || $driver eq "" || ![llength $xs] || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set cx [mean $xs]
+  set cy [mean $ys]
+  lassign [pin_xy [$driver findITerm Y]] dx dy
+  if {abs($dx - $cx) + abs($dy - $cy) < $leaf_move_distance} continue
+  $driver setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+  $driver setPlacementStatus PLACED
+  incr moved_leaves
+}
+puts "leaf buffers moved to their flops: $moved_leaves"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -355,7 +422,7 @@ proc region_flops {driver} {
         set master [[$inst getMaster] getName]
         if {[string match BUF* $master]} {
           lappend next [[$inst findITerm Y] getNet]
-        } elseif {[regexp {^(SDF|DFF)} $master]} {
+        } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
           lappend flops [$inst getName]/[[$iterm getMTerm] getName]
         }
       }
@@ -364,33 +431,63 @@ proc region_flops {driver} {
   }
   return $flops
 }
-set region_chains 0
-foreach part $region_parts {
-  lassign $part gate net drivers
-  set times {}
-  foreach driver $drivers {
-    lappend times [group_mean [region_flops $driver]]
-  }
-  set latest {}
-  foreach time $times {
-    foreach corner $flow_corners {
-      if {![dict exists $latest $corner] || [dict get $time $corner] > [dict get $latest $corner]} {
-        dict set latest $corner [dict get $time $corner]
+# The waits are fitted in rounds: the first from a nominal stage, the later ones with the stage
+# that the longest wait chain shows, since a stage at SS came out at about 46 ps against 18. Each
+# part is aimed at the latest part's arrival without its wait, so that a part that a wait has
+# overshot does not pull the others after it.
+set wait_counts {}
+set wait_stage $gate_delay_stage
+foreach round {1 2 3} {
+  foreach part [concat $region_parts $flop_parts] {
+    lassign $part gate net drivers
+    set times {}
+    set bases {}
+    foreach driver $drivers {
+      set time [group_mean [region_flops $driver]]
+      set old [expr {[dict exists $wait_counts $driver] ? [dict get $wait_counts $driver] : 0}]
+      lappend times $time
+      lappend bases [dict map {corner value} $time { expr {$value - $old * [dict get $wait_stage $corner]} }]
+    }
+    set latest {}
+    foreach base $bases {
+      foreach corner $flow_corners {
+        if {![dict exists $latest $corner] || [dict get $base $corner] > [dict get $latest $corner]} {
+          dict set latest $corner [dict get $base $corner]
+        }
       }
     }
+    foreach driver $drivers time $times {
+      set old [expr {[dict exists $wait_counts $driver] ? [dict get $wait_counts $driver] : 0}]
+      set count [best_count $old $time $latest $wait_stage 0]
+      if {$count == $old} continue
+      set input [[$block findInst $driver] findITerm A]
+      lassign [pin_xy $input] x y
+      set place [list [expr {$x - 1.0}] $y]
+      set waiting [clock_net ${driver}_waiting]
+      $input disconnect
+      if {$count == 0} {
+        delay_chain ${driver}_wait $clock_pad_buffer 0 $place $place $net $waiting
+        odb::dbNet_destroy $waiting
+        $input connect $net
+      } else {
+        delay_chain ${driver}_wait $clock_pad_buffer $count $place $place $net $waiting
+        $input connect $waiting
+      }
+      dict set wait_counts $driver $count
+    }
   }
-  foreach driver $drivers time $times {
-    set count [best_count 0 $time $latest $gate_delay_stage 0]
-    if {$count == 0} continue
-    set input [[$block findInst $driver] findITerm A]
-    lassign [pin_xy $input] x y
-    set waiting [clock_net ${driver}_waiting]
-    $input disconnect
-    delay_chain ${driver}_wait $clock_pad_buffer $count [list [expr {$x - 1.0}] $y] [list [expr {$x - 1.0}] $y] $net $waiting
-    $input connect $waiting
-    incr region_chains $count
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set most 0
+  set longest ""
+  dict for {driver count} $wait_counts {
+    if {$count > $most} { set most $count; set longest $driver }
   }
+  if {$most > 1} { set wait_stage [stage_delay ${longest}_wait] }
+  puts "region waits, round $round: [tcl::mathop::+ 0 {*}[dict values $wait_counts]] stages, stage $wait_stage"
 }
+set region_chains [tcl::mathop::+ 0 {*}[dict values $wait_counts]]
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -551,10 +648,14 @@ foreach corner $flow_corners {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] [dict get $top_target $corner]]
 }
 puts $stream "stages: slice pad $slice_pad_stages, correlator pad $correlator_pad_stages, gate pads $gate_pad_stages and $split_pad_stages, flop pad $flop_pad_stages, region waits $region_chains"
+puts $stream "gated nets split: [llength $region_parts], parts driven without a tree: $direct_parts, free-flop regions: [llength $flop_drivers]"
 puts $stream "gate chains: [lsort -integer $counts]"
-puts $stream "early leaves trimmed: $trimmed"
+puts $stream "early leaves trimmed: $trimmed, leaf buffers moved to their flops: $moved_leaves"
 close $stream
 puts [exec cat $clock_report]
+
+# The tree before repair, for its own analysis
+write_db $build/6_cts_tree.odb
 
 # REPAIR
 # Port budgets follow the tree, so the constraints are read again before repair. Hold is repaired

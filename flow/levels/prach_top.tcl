@@ -74,8 +74,12 @@ set clock_tree_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_slew 60
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_region_buffer BUFx8_ASAP7_75t_L
+set clock_span_width 25.0                ;# x span of one part of a gated net
+set clock_direct_sinks 16                ;# a part this small is one leaf of its buffer
+set clock_cluster_size 16                ;# leaf size and diameter in the trees under the taps
+set clock_cluster_diameter 20.0
 set leaf_trim_slack 12.0                 ;# ps ahead of the target that a leaf may stay
-set gate_delay_stage {SS 18.0 FF 11.0}   ;# first guess of one chain stage in front of a gate
+set gate_delay_stage {SS 46.0 FF 23.0}   ;# first guess of one BUFx4 chain stage, as measured on the wait chains
 # Starting lengths of the delay chains, which the tree script then fits to the budgets
 set slice_pad_stages 2
 set correlator_pad_stages 6
