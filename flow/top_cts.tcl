@@ -70,8 +70,10 @@ proc clock_buffer {name master x y input output} {
 }
 
 # A chain of count buffers from input to output, spread evenly from the first place to the
-# second. Building it again replaces the old chain.
-proc delay_chain {name master count from to input output} {
+# second. Building it again replaces the old chain. The last stage may be a stronger buffer: a
+# BUFx4 at the end of the gates' pad drove the tree's root and 29 fF with 95 ps of slew, and the
+# root then took 87 ps.
+proc delay_chain {name master count from to input output {last ""}} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[string match ${name}_* [$inst getName]]} { odb::dbInst_destroy $inst }
@@ -85,7 +87,8 @@ proc delay_chain {name master count from to input output} {
   for {set k 0} {$k < $count} {incr k} {
     set next [expr {$k == $count - 1 ? $output : [clock_net ${name}_net_$k]}]
     set fraction [expr {$count > 1 ? $k / double($count - 1) : 0.0}]
-    clock_buffer ${name}_$k $master [expr {$x0 + $fraction * ($x1 - $x0)}] \
+    set stage_master [expr {$k == $count - 1 && $last ne "" ? $last : $master}]
+    clock_buffer ${name}_$k $stage_master [expr {$x0 + $fraction * ($x1 - $x0)}] \
       [expr {$y0 + $fraction * ($y1 - $y0)}] $net $next
     set net $next
   }
@@ -139,11 +142,11 @@ clock_buffer clock_tap_correlator [lindex $clock_tap_buffers 0] [expr {$correlat
 # the gates take the earliest point of the spine.
 set gates [clock_net clock_top_gates]
 delay_chain clock_gate_pad $clock_pad_buffer $gate_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
-  [list $slice_middle $spine_y] $spine $gates
+  [list $slice_middle $spine_y] $spine $gates $clock_spine_buffer
 foreach iterm $gate_pins { $iterm connect $gates }
 set flops [clock_net clock_top_flops]
 delay_chain clock_flop_pad $clock_pad_buffer $flop_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
-  [list $slice_middle $spine_y] $spine $flops
+  [list $slice_middle $spine_y] $spine $flops $clock_spine_buffer
 foreach iterm $flop_pins { $iterm connect $flops }
 
 # CLOCK GATES
@@ -236,7 +239,7 @@ set flop_parts [list [list "" $flops $flop_drivers]]
 # would hold them back by the far gates' wire, so they hang on a tap of their own.
 set split_gates [clock_net clock_top_split_gates]
 delay_chain clock_split_gate_pad $clock_pad_buffer $gate_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
-  [list $slice_middle $spine_y] $spine $split_gates
+  [list $slice_middle $spine_y] $spine $split_gates $clock_spine_buffer
 foreach part $region_parts {
   set clock_pin [[lindex $part 0] findITerm CLK]
   $clock_pin disconnect
@@ -435,9 +438,14 @@ proc region_flops {driver} {
 # that the longest wait chain shows, since a stage at SS came out at about 46 ps against 18. Each
 # part is aimed at the latest part's arrival without its wait, so that a part that a wait has
 # overshot does not pull the others after it.
+# With the waits, the second pass's tree spread the top's flops over 449.6 to 617.2 ps at SS; in a
+# trial without them, over 435.9 to 596.2 with 438 fewer buffers, since the parts of a net arrived
+# within a picosecond of each other where no wait stood. The rounds are therefore left out
+# (wait_rounds is empty), and the code stays for nets whose parts do differ.
+set wait_rounds {}
 set wait_counts {}
 set wait_stage $gate_delay_stage
-foreach round {1 2 3} {
+foreach round $wait_rounds {
   foreach part [concat $region_parts $flop_parts] {
     lassign $part gate net drivers
     set times {}
@@ -529,9 +537,9 @@ foreach group $gate_groups {
 set split_pad_stages [best_count $gate_pad_stages [latest_gated $split_groups] $top_target [stage_delay clock_split_gate_pad]]
 set gate_pad_stages [best_count $gate_pad_stages [latest_gated $plain_groups] $top_target [stage_delay clock_gate_pad]]
 delay_chain clock_split_gate_pad $clock_pad_buffer $split_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
-  [list $slice_middle $spine_y] $spine $split_gates
+  [list $slice_middle $spine_y] $spine $split_gates $clock_spine_buffer
 delay_chain clock_gate_pad $clock_pad_buffer $gate_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
-  [list $slice_middle $spine_y] $spine $gates
+  [list $slice_middle $spine_y] $spine $gates $clock_spine_buffer
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -585,7 +593,7 @@ set flop_pad_stages [best_count $flop_pad_stages [group_mean [lmap iterm $flop_p
   string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }]] $aim [stage_delay clock_flop_pad]]
 delay_chain clock_flop_pad $clock_pad_buffer $flop_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
-  [list $slice_middle $spine_y] $spine $flops
+  [list $slice_middle $spine_y] $spine $flops $clock_spine_buffer
 global_connect
 detailed_placement
 estimate_parasitics -placement
