@@ -215,6 +215,10 @@ flops have no asynchronous one.
   edge 4.
 * In test mode the synchronizer is bypassed and ``rst_n`` drives the internal
   reset, so scan controls it.
+* Synthesis merges registers with the same input, and in the first pass the
+  six re-register stages became one flop that drove every partition's reset
+  pin from one place (setup -282 ps into the correlator's ``rst_n``).
+  flow/top_synth.tcl keeps them apart and checks that there are six.
 
 Clocking
 --------
@@ -225,6 +229,20 @@ the south band, which taps each slice's ``clk`` pin at the middle of its south
 edge, the correlator's ``clk`` pin and the top's own flops. Each partition is
 built to an internal insertion delay, and the top's taps are sized and placed
 so that each instance sees its assumed latency at its pin.
+
+The top's own registers hang on taps of the spine (flow/top_cts.tcl). A gated
+net that reaches more than one region (south band, west column, north band) or
+spans more than 25 um is cut into parts by region and by 25 um of x; the clock
+gate drives one buffer at the middle of each part, a part of at most 16 flops is
+a leaf of that buffer, and a larger part gets a tree of its own. The parts of
+one net reach their buffers within about a picosecond of each other, so they
+get no waits of their own. The free-running flops are split by region in the
+same way, and every leaf buffer that drives only registers is moved back to
+the middle of them. The pad chains that set the gated groups' and the free
+flops' latency end on a BUFx12f, which drives the root of their trees. This replaced one tree
+a gated net, which in the first pass put the first branch of all 64 merge
+entries at one spot (104 BUFx12f in 15 x 5 um, the cluster of routing markers
+near x = 210 um) and gave leaves of up to 206 ps of slew (runs/first_full_pass.rst).
 
 Skew table
 ~~~~~~~~~~
@@ -265,9 +283,9 @@ extraction gives the arrival table.
 
 The correlator was first budgeted at 230 and 140 ps at its pin, with 250 and
 150 ps inside. Its tree came out at 348 ps at SS (mean of its flops), from two
-levels of gated trees under about 50 clock gates, with every option of the tree
-builder that we tried (the defaults, larger clusters, and the older flow's
-own leaf balancing). The budget now follows the tree, and the top feeds the
+levels of gated trees under about 50 clock gates, with each option of the tree
+builder that the runs tried (the defaults, larger clusters, and the older
+flow's own leaf balancing). The budget now follows the tree, and the top feeds the
 correlator's pin from the root along the north band instead of from the south
 spine, which could not reach its pin in under about 195 ps.
 
@@ -322,6 +340,15 @@ We assume, for integration, that the top's supply comes from bumps at a 40 um
 pitch per rail (VDD and VSS each), which feed points on the top's M9 straps
 under the bumps. The partitions' grids end on M6 with their supply pins
 there, and the top reaches them from M7.
+
+The first pass's top dropped 3.09% on VSS at the correlator (runs/first_full_pass.rst).
+The top now places its bump lattice so that one bump of each rail stands 10 um
+either side of the correlator's centre (x = 434 and 454 um), and runs its own
+M7 straps over the correlator at 2.7 um per pair instead of 5.4. The flow's own
+estimate (flow/top_ir.tcl, which loads the correlator with 123 mW, run on each
+pass's placed database) gave 5.66% on VSS and 3.23% on VDD at the correlator in
+the first pass, and 3.71% and 3.52% in the second. Sign-off's figures for the
+first pass were 3.09% and 1.75%.
 
 Partition budgets
 -----------------

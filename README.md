@@ -17,9 +17,14 @@ with 16 SRAM macros in all.
 full `signoff run`, and flat timing has run across the levels in both modes at
 both corners (runs/first_full_pass.rst). The slice is OPEN with every miss
 listed; the correlator and the top fail, and their misses stand in
-signoff/pending with their figures and under Open items below. The top of this
-pass was built on placement abstracts of the partitions. RTL freeze is
-declared below.
+signoff/pending with their figures and under Open items below. The figures in
+the table are from that first pass, whose top was built on placement
+abstracts of the partitions. A second pass of the top on the partitions' final
+views (runs/second_pass.rst) found the causes of the top's clock slew, reset
+and IR misses and changed the flow for them, and was taken through its clock
+tree and global route; its detailed routing did not finish in the time available,
+so its figures are from the tree stage and global route, not sign-off. RTL
+freeze is declared below.
 
 ## Targets and results
 
@@ -101,19 +106,32 @@ setup and hold misses).
 
 ## Open items
 
-* The top of this pass was routed on placement abstracts of the partitions
-  (`ABSTRACT_STAGE=5_place`), so its own repair did not see the partitions'
-  timing arcs, and flat timing misses setup by 335 ps and hold by 84 ps. Its
-  detailed routing stopped after 12 iterations with about 1,850 markers in the
-  south band near x = 210 um. Its IR on VSS is 3.09% against 2.5%. The next run
-  is the top on the final views.
+* The first pass's top was routed on placement abstracts of the partitions,
+  whatever `ABSTRACT_STAGE` said: the views rule never applied (fixed in
+  flow/top.mk). Its own repair did not see the partitions' timing arcs, and
+  flat timing misses setup by 335 ps and hold by 84 ps. Its detailed routing
+  stopped after 12 iterations with about 1,850 markers in the south band near
+  x = 210 um, where the tree builder had put 104 BUFx12f in one spot. Its IR on
+  VSS is 3.09% against 2.5%.
+* The second pass of the top (runs/second_pass.rst) has not been routed to the
+  end: detailed routing fell only from 9,596 to 9,236 markers in its third
+  iteration, at about 18 minutes an iteration. The south band holds the merge
+  table and its neighbours at 48 to 64% between x = 140 and 280 um and under
+  10% in its west 120 um. The next run of the top takes the committed flow
+  from synthesis (`make top`, about four hours) and then `make signoff`.
+* At the tree stage of the committed flow the top's flops arrive 430 to 563 ps
+  at SS (the partitions' registers about 470), so the top's skew is still
+  about 130 ps against the 100 ps table; the tone inputs into the slices miss
+  setup by about 76 ps at global route through it.
 * The clock arrival table misses the insertion limit (614.6 ps at the top's
   latest flops) and the skew limit (157.1 ps), and slices 2 and 3 arrive 30 ps
   later than assumed at SS.
-* The top's sign-off run also misses clock slew (205.9 ps at TT against 60 at
-  474 clock pins) and port-register skew (59 to 75 ps against 44.4). The IR
-  sum (`make ir-sum`) passes on VDD (2.218%) and fails on VSS (3.380% against
-  3%), from the top's own VSS drop at the correlator. The scan shift
+* The first pass's top sign-off run also misses clock slew (205.9 ps at TT
+  against 60 at 474 clock pins) and port-register skew (59 to 75 ps against
+  44.4). The IR sum (`make ir-sum`) passes on VDD (2.218%) and fails on VSS
+  (3.380% against 3%), from the top's own VSS drop at the correlator, which
+  the second pass's supply changes address (the flow's estimate there fell
+  from 5.66% to 3.71%; not yet measured by sign-off). The scan shift
   simulation passes on the final netlists (runs/first_full_pass.rst).
 * The slice misses setup by 19.2 ps and hold by 2.1 ps on `cfg_data` to the
   weight macros' write data (signoff/pending).
