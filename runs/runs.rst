@@ -26,6 +26,9 @@ correlator, 350 ps tree            ECO           -10.2    -176.8    -1.4  0     
 correlator, sign-off               final         -10.2    -176.8    -1.4  -         0        5,242
 top, 25 um band, placed abstracts  placement     +86.0    0         -     0         -        -
 top, 25 um band, placed abstracts  global route  -8.4     -15.8     +1.8  0         -        -
+top, final views, waits            tree          -16.1    -292.5    -75.8 -         -        -
+top, final views, waits            global route  -76.5    -2,753.3  +10.2 0         -        -
+top, final views, waits            route, 3 it.  -        -         -     -         9,236    -
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.

@@ -50,7 +50,7 @@ set bump_point_step 4.0
 
 # PLACEMENT
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
-set place_density 0.55
+set place_density 0.40                  ;# 0.55 put the merge table at 48 to 64% and detailed routing stalled
 set scan_chains 8
 set west_column_open 50.0               ;# the west column takes cells only below this height
 set min_routing_layer M2
