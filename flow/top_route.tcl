@@ -38,9 +38,14 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Sign-off holds scan_en and test_mode constant in each mode, so their own paths into the flops'
+# SE pins and the clock gates are never timed there. Timed here, a 95 ps hold miss on them that
+# no buffer can mend stopped the repair after one buffer, so they are left out of it.
+set_false_path -hold -from [get_ports {scan_en test_mode}]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"
 }
+reset_path -hold -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental

@@ -45,7 +45,7 @@ Found before the run
 Clock tree
 ----------
 
-The tree stage's report (build/prach_top/reports/cts_clock.txt), arrivals of the
+The tree stage's report (reports/cts_clock.txt of the run), arrivals of the
 rising clock in ps, midway between early and late::
 
   pin                    SS   budget       FF   budget
@@ -95,7 +95,7 @@ Routing
 -------
 
 The run with the tree above (waits, BUFx4 pads), at global route, on
-estimated parasitics (build/prach_top/reports/route_timing.rpt)::
+estimated parasitics (the route stage's reports/route_timing.rpt)::
 
   GLOBAL ROUTE
   SS  setup WNS    -79.1 TNS    -4819.2   hold WNS    -54.0 TNS    -1119.6 ps
@@ -127,4 +127,45 @@ The merge table, the report queue and their configuration and reset stages
 sit between x = 140 and 280 um at 48 to 64%, while the band's west 120 um hold
 under 10%. Two trials were started from synthesis with the flow at this commit
 to see whether an even band routes faster: the placement density at 0.40 and
-at 0.55 (the flow's), each to the end of detailed routing's first iteration.
+at 0.55, with the clock tree of this commit, 7 threads each, stopped during
+detailed routing. Trial runs, not the flow's thread count:
+
+=========================  ==============  ==============
+figure                     density 0.55    density 0.40
+=========================  ==============  ==============
+band cells, x 140-280 um   48 to 61%       45 to 51%
+band cells, x 100-320 um   -               38 to 51%
+tree stage, SS setup       +7.2 ps         -41.8 ps
+tree stage, hold SS / FF   -25.9 / -57.5   -14.5 / -56.5
+top flops at SS            430.3 to 563.1  414.3 to 552.8
+top flops, mean at SS      491.8           475.2
+global route, SS setup     -4.5 ps *       -70.3 ps
+markers, iteration 1       23,249          17,399
+markers, iteration 2       -               5,250
+markers, iteration 3       -               4,681
+=========================  ==============  ==============
+
+\* after setup repair on global routes (u_correlator/scan_in[0]); the stage's
+own report after the following legalization read -160.5 ps on a few endpoints
+(TNS -277.9 ps), which was not traced.
+
+The first iteration of the earlier run at 0.55 left 24,315 markers, its
+second 9,596 and its third 9,236. At 0.40 the band routes much sooner, though
+the third iteration gained less than the second, for about 65 ps of setup at
+global route, which the routed extraction and the ECO have to take back. The
+flow now places the top at 0.40 (flow/levels/prach_top.tcl).
+
+Hold repair
+-----------
+
+In both trials, hold repair after the tree inserted one buffer and stopped
+(RSZ-0064): its worst endpoint was a flop's SE pin, -94.8 ps from the
+``scan_en`` port, which the repair cannot mend. The flow repairs hold with the
+scan controls free, so that shift paths are repaired too, but sign-off holds
+both controls constant in each mode and never times their own paths. The tree
+and route stages now leave those paths out of hold repair
+(``set_false_path -hold -from [get_ports {scan_en test_mode}]``, reset after
+it). On the 0.55 trial's tree, hold repair at global route then found 714
+endpoints instead of 816, inserted 739 buffers and ended at +15.0 ps, its
+margin (a run of the route stage up to global route only, 4 threads), where
+the same repair had inserted one buffer and stopped at -94.8 ps.

@@ -117,8 +117,11 @@ setup and hold misses).
   end: detailed routing fell only from 9,596 to 9,236 markers in its third
   iteration, at about 18 minutes an iteration. The south band holds the merge
   table and its neighbours at 48 to 64% between x = 140 and 280 um and under
-  10% in its west 120 um. The next run of the top takes the committed flow
-  from synthesis (`make top`, about four hours) and then `make signoff`.
+  10% in its west 120 um. A trial at placement density 0.40 evened the band
+  (38 to 51%) and left 5,250 markers after two iterations against 9,596, for
+  about 65 ps of setup at global route; the flow now places the top at 0.40.
+  The next run of the top takes the committed flow from synthesis (`make top`,
+  several hours) and then `make signoff`.
 * At the tree stage of the committed flow the top's flops arrive 430 to 563 ps
   at SS (the partitions' registers about 470), so the top's skew is still
   about 130 ps against the 100 ps table; the tone inputs into the slices miss
