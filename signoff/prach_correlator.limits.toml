@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x128 = 3.5          # estimate
 fakeregfile_128x64 = 1.8       # estimate
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 20350                    # 214.3 x 94.0 um at 50% starting utilization, with 1% for the port registers still due

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_64x64 = 1.2        # estimate
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 5300                     # 79.5 x 66.0 um at 54% starting utilization, with 1% for the port registers still due

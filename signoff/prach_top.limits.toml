@@ -63,3 +63,8 @@ max = 67                       # four FDM occasions of 139 tones at 30 kHz in 37
 [[goal]]
 figure = "bench_report_cycles" # FIGURE report_cycles: last tone of an occasion to its last report
 max = 80000
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 52800                    # 551.3 x 94.8 um: the partitions at their outlines, 2 um channels and the top's bands, with 1%
