@@ -134,12 +134,36 @@ module prach_slice_weights
   // one read of both macros gives eight antennas.
   logic       read_enable;
   logic [5:0] read_address;
-  logic [5:0] write_address;
   logic [1:0][63:0] read_word;
 
   assign read_enable = fetch_first | fetch_second;
   assign read_address = fetch_second ? {1'b0, read_set, read_beam, 1'b1} : {1'b0, first_set, first_beam, 1'b0};
-  assign write_address = {1'b0, cfg_addr[6], cfg_addr[4:2], cfg_addr[1]};
+
+  // WRITE PORT REGISTERS
+  // The configuration port reaches the macros' write pins through a register,
+  // so no path runs from a partition port into a macro. The write lands one
+  // cycle after its command, and that is never seen: it goes to a set that is
+  // not read until a swap, which comes at least one cycle after the write's
+  // command, and the first read of the new set is taken one cycle after the
+  // swap, so the write is in the macro a cycle before that read.
+  logic [1:0]  write_half;
+  logic [5:0]  write_address;
+  logic [63:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_half <= 2'b00;
+    end else begin
+      write_half <= {write_enable & cfg_addr[0], write_enable & ~cfg_addr[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      write_address <= {1'b0, cfg_addr[6], cfg_addr[4:2], cfg_addr[1]};
+      write_data <= cfg_data;
+    end
+  end
 
   for (genvar half = 0; half < 2; half++) begin : g_macro
     prach_rf_64x64 u_weights (
@@ -147,9 +171,9 @@ module prach_slice_weights
       .ren   (read_enable),
       .raddr (read_address),
       .rdata (read_word[half]),
-      .wen   (write_enable & (cfg_addr[0] == 1'(half))),
+      .wen   (write_half[half]),
       .waddr (write_address),
-      .wdata (cfg_data)
+      .wdata (write_data)
     );
   end
 
