@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS_prach_slice := 4
 THREADS_prach_correlator := 6
 THREADS_prach_top := 8
-openroad = openroad -threads $(THREADS_$(1)) -no_init -exit
+openroad = FLOW_THREADS=$(THREADS_$(1)) openroad -threads $(THREADS_$(1)) -no_init -exit
 YOSYS := yosys
 KLAYOUT := klayout -zz
 

@@ -6,7 +6,9 @@ source flow/levels/$level.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
-set_thread_count 4
+# Routing results depend on the thread count, so each level's count is pinned in flow/flow.mk and
+# passed here; a script run on its own takes four.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # Flavours of the level's cells: those of synthesis, then any that timing
 # repair may add
