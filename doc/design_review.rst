@@ -80,7 +80,9 @@ First review
      - LANES = 5 gives K = 4, so lane 4 owns antennas 16 to 19, which do not exist.
      - medium
      - LANES takes 2, 3, 4 or 6, and elaboration fails for any other value.
-     - elaboration of prach_slice with LANES = 5 fails (planned as a fault entry)
+     - the ``lanes_5`` fault of signoff/prach_slice.toml: with LANES = 5 patched in,
+       ``make xcheck`` stops at the missing guard module, and sign-off's faults check
+       passed on that entry (commit after 6278d87, 189 s)
    * - DR9
      - With synchronous resets, a gated flop is reset only if its gate opens, so after a
        short idle reset the FIFO pointers and run bits kept stale values.

@@ -46,6 +46,34 @@ Four FDM occasions of 139 tones at 30 kHz arrive in one symbol of
 37,500 cycles, so a tone may take at most 37,500 / 556 = 67 cycles. Every
 accepted value of ``LANES`` carries them.
 
+Planned and synthesized sizes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's cell counts were first estimates. The first synthesis
+(runs/lanes.rst, flow/synth.tcl at SS) set ``LANES = 2`` and measured the
+other levels at their full function; the second column below is the planned
+size as corrected by that synthesis, and the last is the count that the
+sign-off size check reads from each level's synthesized netlist, buffers and
+tie cells left out (first full pass, runs/first_full_pass.rst).
+
+==================  ==========  ===================  ===========================
+level               estimate    first synthesis      sign-off size check
+==================  ==========  ===================  ===========================
+slice, LANES = 2    21,000      19,124               17,564
+correlator          20,000      40,748               34,172
+top, partitions     11,000      10,910               10,083
+boxed
+==================  ==========  ===================  ===========================
+
+The correlator is about twice its estimate, and the planned size is corrected
+to the synthesized one rather than the design to the estimate. The cause is
+the detection engine: it holds about 26,000 cells, and its shared complex
+multiplier (the IDFT butterfly, mapped for delay at 888 ps) about 17,000 of
+them (runs/lanes.rst). The correlator's outline (214.3 x 94.0 um at 50% starting
+utilization) was drawn from the synthesized area, not the estimate, so the
+strip's length did not change with it. Nothing was padded or cut to move a
+level towards its estimate.
+
 Floorplan
 ---------
 

@@ -79,3 +79,14 @@ reason = "scan flops replace the plain ones after synthesis and the chains are s
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition keeps the plan's scan ports, but test mode only selects the reset bypass, which sits in the top's synchronizer"
+
+# FAULTS
+# Design review DR8: LANES takes 2, 3, 4 or 6, and the slice refuses any other value at
+# elaboration, since with 5 the last lane would own antennas that do not exist.
+# Sign-off's own elaboration then stops with an error, which counts as no catch, so the
+# four-state run, which compiles the whole design with Icarus, is the test that must fail.
+[[fault]]
+name = "lanes_5"
+patch = "tests/cases/faults/lanes_5.patch"
+command = "make xcheck"
+says = "prach_slice_lanes_must_be_2_3_4_or_6"
