@@ -62,7 +62,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# The reroute after the repair lengthens some wires: in the first pass one accumulator net of the
+# correlator left 436 ps of slew against 320 and 23.05 fF against 23.04 after a repair at 10%
+# margins, so the repair keeps a quarter of the slew limit and 15% of the capacitance free.
+repair_design -slew_margin 25 -cap_margin 15
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 hold_in_both_modes
 repair_timing -hold -hold_margin $hold_target -setup_margin 0 -max_buffer_percent 2 -skip_buffer_removal

@@ -68,9 +68,14 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_options {-sink_clustering_max_diameter 20 -sink_clustering_size 10 -distance_between_buffers 30}
 set gate_trim_tolerance 15        ;# ps off the flops' mean before a gate is moved
 set gate_trim_buffer BUFx4_ASAP7_75t_L
+set gate_trim_levels 4             ;# feed levels a late gate may climb, or buffers an early one takes
+set gate_trim_stage 16.0          ;# ps at SS, first guess of one trim buffer
 set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_lead_target 13
-set macro_feed_reach 30           ;# um from a macro clock pin to its feed's driver
+set macro_feed_reach 120          ;# um from a macro clock pin to its feed's driver; at 30 the
+                                  ;# accumulation macros 2 to 5 found no feed earlier than 400 ps,
+                                  ;# and at 80 macros 4 and 5 none earlier than 387 against 353
+set macro_buffer_delay 30           ;# ps at SS from a feed's driver to the macro pin, first guess
 set clock_insertion_target 345     ;# ps at SS, flops' mean from the clk pin
 
 # TIMING REPAIR
@@ -84,4 +89,51 @@ set max_routing_layer M6
 set routing_adjustment 0.25
 set route_setup_limit 30           ;# ps at SS after global routing, or no detailed route
 set droute_end_iter 64
-set eco_hold_margin 2              ;# ps, on extracted parasitics
+set eco_hold_margin 5              ;# ps, on extracted parasitics; at 2 the reroute left -1.4 ps
+
+# STRAY SINKS
+# The tree builder left some flops on a branch net among its leaf buffers: in the first pass, 12
+# of the butterfly's multiplicand registers hung 40 um from a BUFx12f at the end of a trunk wire,
+# with 111 ps of clock slew at TT against 60. After the tree is built, a flop on a net that also
+# feeds buffers, further than this from the net's driver, moves to the nearest of those buffers.
+set stray_sink_distance 15.0       ;# um
+
+proc level_tree_steps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match *DF* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set driver ""
+    set buffers {}
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![llength $buffers]} continue
+    lassign [$pin getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $::stray_sink_distance * $dbu} continue
+    set nearest ""
+    foreach buffer $buffers {
+      set output [$buffer findITerm Y]
+      if {[$output getNet] eq "NULL"} continue
+      lassign [$output getAvgXY] found buffer_x buffer_y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [$output getNet]
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} continue
+    $pin disconnect
+    $pin connect $nearest
+    incr moved
+  }
+  puts "stray sinks: $moved flops moved from branch nets to their nearest leaf buffer"
+}
