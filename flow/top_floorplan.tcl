@@ -49,8 +49,11 @@ set correlator_x [expr {[snap_up $west_column $partition_grid_x] + 4 * $slice_pi
 set die_width [expr {$correlator_x + $correlator_width}]
 if {$hop_gap > $max_channel} { error "gap of $hop_gap um between partitions exceeds $max_channel um" }
 
+# The die reaches one margin further north than its rows, so that the tone ports' M5 pins on the
+# north edge stand clear of the grid's via stacks on the last rail (at one margin, 466 of the first
+# pass's routing markers were M5 spacing between those pins and the stacks).
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
+  -die_area [list 0 0 $die_width [expr {$die_height + $north_pin_clearance}]] \
   -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
@@ -135,7 +138,7 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
 set report [open $reports/floorplan.txt w]
-puts $report [format "die            %.3f x %.3f um" $die_width $die_height]
+puts $report [format "die            %.3f x %.3f um" $die_width [expr {$die_height + $north_pin_clearance}]]
 puts $report [format "slice          %.3f x %.3f um" $slice_width $slice_height]
 puts $report [format "correlator     %.3f x %.3f um" $correlator_width $correlator_height]
 puts $report [format "north band     %.3f um of rows" $north_band]

@@ -36,9 +36,11 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch \
 
 # Stacked vias from the rails to M7 and the M6 to M7 vias into the partitions take a cut pitch
 # of 78 nm, and M8 to M9 one of 114 nm, because pdngen's default arrays break the deck's cut
-# spacing on those layers.
+# spacing on those layers. The stacks from the rails are one cut wide: as wide as the M7 strap,
+# their pads on M3 to M6 closed four M3 tracks under every strap at every rail, and after the
+# first iteration of detailed routing 986 of 2,673 markers were M3 shorts against them.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch -max_columns $band_stack_columns
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

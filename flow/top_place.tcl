@@ -41,7 +41,12 @@ set column_blockage [odb::dbBlockage_create $block 0 [expr {round($west_column_o
   [expr {[$column_box xMin] - round([lindex $partition_halo 0] * $dbu)}] [[$block getCoreArea] yMax]]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# Routability-driven as in the partitions: with the layer adjustment the placer sees where the
+# bands are full and spreads those cells.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_top_padding
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
 
 # REGISTERS HELD FOR A SECOND PASS
 # The placer spreads each merge entry's flops bit by bit over both bands and the west column, and
@@ -85,7 +90,8 @@ puts "registers held: [llength $held], merge cells moved from the north band: $m
 # The placer miscounts the free area with the blockage and the held registers together, so the
 # blockage goes before the second pass, which starts from the first and keeps the column's top clear.
 odb::dbBlockage_destroy $column_blockage
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS

@@ -58,3 +58,9 @@ proc snap_up {value step} {
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
+
+# Cells keep free sites on each side in every legalization, so that their pins stay reachable; the
+# padding lives in the session, not the database, so each stage sets it again.
+proc set_top_padding {} {
+  set_placement_padding -global -left $::place_padding -right $::place_padding
+}

@@ -12,6 +12,7 @@ set reset_stages 6                        ;# reset re-registers, one a partition
 set row_height 0.27
 set core_margin $row_height
 set die_height [expr {(ceil($strip_height / $row_height - 1e-6) + 2) * $row_height}]
+set north_pin_clearance $row_height       ;# die edge above the last rail, beyond the margin
 set west_column 11.0                     ;# decoder end of the south band, reset and scan-in pins
 set partition_gap 2.0                    ;# partial-sum hops, east edge to west edge
 set partition_grid_x 0.048               ;# keeps partition pins on the top's M5 tracks
@@ -37,6 +38,7 @@ set m8_strap {width 2.0 pitch 8.0 offset 2.0}     ;# widest that pdngen allows o
 set m9_strap {width 2.0 pitch 8.0}
 set correlator_m7_strap {width 0.544 pitch 2.7 offset 0.1}   ;# over the correlator, both rails
 set m6_m7_cut_pitch 0.078
+set band_stack_columns 1                 ;# cuts across a strap in the stacks from the bands' rails
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
@@ -51,16 +53,18 @@ set bump_point_step 4.0
 # PLACEMENT
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 set place_density 0.40                  ;# 0.55 put the merge table at 48 to 64% and detailed routing stalled
+set place_padding 1                     ;# sites left free on each side of a cell, for pin access on M2 and M3
 set scan_chains 8
 set west_column_open 50.0               ;# the west column takes cells only below this height
 set min_routing_layer M2
 set max_routing_layer M7
 
 # ROUTING
-set routing_adjustment 0.0                ;# the bands have no tracks to spare
+set routing_adjustment 0.25               ;# tracks that pin access, vias and the grid take, as in the partitions
 set setup_margin 10
 set hold_margin 15
 set hold_buffer_percent 10
+set eco_hold_margin 5                 ;# ps on extracted parasitics, before the 5 that the reroute may take
 set droute_end_iter 12                ;# the top stalled near 600 markers after eight iterations
 
 # CLOCK TREE
@@ -72,13 +76,17 @@ set clock_tap_slew 30.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_tree_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_slew 60
+set clock_rule_nets {clk clock_trunk clock_spine* clock_tap_* clock_correlator_feed clock_*_pad_net_* clock_top_gates
+  clock_top_split_gates clock_top_flops}   ;# routed at double width and spacing
 set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_clone_cell ICGx2_ASAP7_75t_L   ;# a copy of a gate drives one part's buffer
 set clock_region_buffer BUFx8_ASAP7_75t_L
 set clock_span_width 25.0                ;# x span of one part of a gated net
 set clock_direct_sinks 16                ;# a part this small is one leaf of its buffer
 set clock_cluster_size 16                ;# leaf size and diameter in the trees under the taps
 set clock_cluster_diameter 20.0
 set leaf_trim_slack 12.0                 ;# ps ahead of the target that a leaf may stay
+set leaf_trim_stages 4                   ;# buffers at most in front of an early leaf
 set gate_delay_stage {SS 46.0 FF 23.0}   ;# first guess of one BUFx4 chain stage, as measured on the wait chains
 # Starting lengths of the delay chains, which the tree script then fits to the budgets
 set slice_pad_stages 2
