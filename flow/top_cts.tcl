@@ -2,6 +2,7 @@ source flow/top_setup.tcl
 
 read_corner_views
 read_db $build/5_place.odb
+set_top_padding
 read_constraints func
 set_top_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -227,12 +228,54 @@ foreach iterm $gate_pins {
   lappend region_parts [list $gate $net $drivers]
 }
 
+# GATE CLONES
+# On a routability-driven placement every gated net of the top was split, and the latest flops
+# (570 ps at SS against the 470 target) sat behind a merge entry's gate whose parts lay tens of
+# microns from it: two long-wire buffers from the gates' tree to the gate and two more from the
+# gate to its parts. Each part beyond the first therefore gets a copy of its gate beside the
+# part's buffer, on the same enable and scan enable, so that the long wires carry the enable and
+# not the clock, and the original gate moves to its first part. Each copy is balanced like any
+# other gate below.
+set clones 0
+set cloned_parts {}
+foreach part $region_parts {
+  lassign $part gate net drivers
+  set enable [[$gate findITerm ENA] getNet]
+  set scan_enable [[$gate findITerm SE] getNet]
+  foreach driver_name $drivers {
+    set driver [$block findInst $driver_name]
+    lassign [pin_xy [$driver findITerm A]] x y
+    if {$driver_name eq [lindex $drivers 0]} {
+      $gate setLocation [expr {round(($x - 1.5) * $dbu)}] [expr {round($y * $dbu)}]
+      $gate setPlacementStatus PLACED
+      lappend cloned_parts [list $gate $net [list $driver_name]]
+      continue
+    }
+    set clone [odb::dbInst_create $block [[ord::get_db] findMaster $clock_gate_clone_cell] clock_gate_clone$clones]
+    $clone setLocation [expr {round(($x - 1.5) * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm ENA] connect $enable
+    [$clone findITerm SE] connect $scan_enable
+    set gated [clock_net clock_gate_clone${clones}_gclk]
+    [$clone findITerm GCLK] connect $gated
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $gated
+    lappend cloned_parts [list $clone $gated [list $driver_name]]
+    lappend gate_pins [$clone findITerm CLK]
+    incr clones
+  }
+}
+set region_parts $cloned_parts
+puts "gate clones: $clones"
+
 # FREE FLOPS BY REGION
 # The free-running flops' net reached the north band, the west column and the south band, and
 # the tree builder put leaf buffers in the north band for flops in the south band (80 um of wire
-# and 206 ps of slew in the first pass). Each region gets a tree of its own, balanced like the
-# gated parts.
-lassign [split_net $flops clock_top_flops region_of] flop_tree_nets flop_drivers count
+# and 206 ps of slew in the first pass). They are cut by region and span like the gated nets: by
+# region alone, the south band's tree hung a few far flops 110 ps after the rest behind long-wire
+# buffers, while the gated parts, cut by span, landed within 25 ps of each other.
+lassign [split_net $flops clock_top_flops part_of] flop_tree_nets flop_drivers count
 set flop_parts [list [list "" $flops $flop_drivers]]
 
 # The gates of split nets are the slowest, and a tree that balanced them against the far gates
@@ -534,8 +577,14 @@ foreach group $gate_groups {
     lappend plain_groups $group
   }
 }
-set split_pad_stages [best_count $gate_pad_stages [latest_gated $split_groups] $top_target [stage_delay clock_split_gate_pad]]
-set gate_pad_stages [best_count $gate_pad_stages [latest_gated $plain_groups] $top_target [stage_delay clock_gate_pad]]
+# A placement can leave either kind without a gate, and its pad then keeps its length.
+set split_pad_stages $gate_pad_stages
+if {[llength $split_groups]} {
+  set split_pad_stages [best_count $gate_pad_stages [latest_gated $split_groups] $top_target [stage_delay clock_split_gate_pad]]
+}
+if {[llength $plain_groups]} {
+  set gate_pad_stages [best_count $gate_pad_stages [latest_gated $plain_groups] $top_target [stage_delay clock_gate_pad]]
+}
 delay_chain clock_split_gate_pad $clock_pad_buffer $split_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
   [list $slice_middle $spine_y] $spine $split_gates $clock_spine_buffer
 delay_chain clock_gate_pad $clock_pad_buffer $gate_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
@@ -599,8 +648,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # EARLY LEAVES
-# A leaf net whose flops still arrive well ahead of the target gets a buffer in front of them,
-# two where one stage is not enough.
+# A leaf net whose flops still arrive well ahead of the target gets a buffer in front of them, up
+# to leaf_trim_stages; with two at most, the north band's free flops stayed 85 ps early.
 set trimmed 0
 foreach net [$block getNets] {
   set sinks {}
@@ -625,7 +674,7 @@ foreach net [$block getNets] {
     $iterm connect $trimmed_net
   }
   set place [list [mean $xs] [mean $ys]]
-  delay_chain clock_leaf_trim$trimmed $clock_pad_buffer [expr {min($count, 2)}] $place $place $net $trimmed_net
+  delay_chain clock_leaf_trim$trimmed $clock_pad_buffer [expr {min($count, $leaf_trim_stages)}] $place $place $net $trimmed_net
   incr trimmed
 }
 global_connect
@@ -656,7 +705,7 @@ foreach corner $flow_corners {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] [dict get $top_target $corner]]
 }
 puts $stream "stages: slice pad $slice_pad_stages, correlator pad $correlator_pad_stages, gate pads $gate_pad_stages and $split_pad_stages, flop pad $flop_pad_stages, region waits $region_chains"
-puts $stream "gated nets split: [llength $region_parts], parts driven without a tree: $direct_parts, free-flop regions: [llength $flop_drivers]"
+puts $stream "gated nets split into parts: [llength $region_parts], gate clones: $clones, parts driven without a tree: $direct_parts, free-flop regions: [llength $flop_drivers]"
 puts $stream "gate chains: [lsort -integer $counts]"
 puts $stream "early leaves trimmed: $trimmed, leaf buffers moved to their flops: $moved_leaves"
 close $stream
@@ -683,7 +732,7 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"
 }
-reset_path -hold -from [get_ports {scan_en test_mode}]
+unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 detailed_placement

@@ -2,6 +2,7 @@ source flow/top_setup.tcl
 
 read_corner_views
 read_db $build/6_cts.odb
+set_top_padding
 set ::clock_tree_built 1
 read_constraints func
 set_top_parasitics
@@ -21,6 +22,23 @@ file delete $timing
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
+# The long nets of the top's own structure, from the port through the root, trunk, spine and pad
+# chains to the partitions' taps and the roots of the top's trees, carry most of the insertion
+# and run tens of microns, so they get double width and spacing; the trees' own nets keep the
+# default.
+create_ndr -name clock_trunk_rule -spacing "M4:$max_routing_layer *2" -width "M4:$max_routing_layer *2"
+set ruled 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  foreach pattern $clock_rule_nets {
+    if {[string match $pattern $name]} {
+      assign_ndr -ndr clock_trunk_rule -net $name
+      incr ruled
+      break
+    }
+  }
+}
+puts "clock nets on the double rule: $ruled"
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
@@ -45,7 +63,7 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"
 }
-reset_path -hold -from [get_ports {scan_en test_mode}]
+unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
@@ -57,6 +75,6 @@ report_to $timing puts "GLOBAL ROUTE AFTER REPAIR"
 report_top_slack $timing
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $droute_end_iter -verbose 1
 
 write_db $build/7_route.odb
