@@ -11,7 +11,7 @@ TOP_COMMON := $(OPENROAD_COMMON) flow/top_setup.tcl flow/levels/$(TOP_LEVEL).tcl
 TOP_ABSTRACTS := $(foreach partition,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/$(partition).lef)
 GUI_OFFSCREEN := QT_QPA_PLATFORM=offscreen
 
-.PHONY: top abstracts-$(TOP_LEVEL) $(addsuffix -$(TOP_LEVEL),$(FLOW_STAGES) cts route finish gds ir) check-floorplan-$(TOP_LEVEL)
+.PHONY: top abstracts-$(TOP_LEVEL) $(addsuffix -$(TOP_LEVEL),$(FLOW_STAGES) cts route eco finish gds ir) check-floorplan-$(TOP_LEVEL)
 top: gds-$(TOP_LEVEL)
 
 # PARTITION VIEWS
@@ -96,8 +96,15 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/route.sum
 	$(call run_stage,$(TOP_LEVEL),7_route,$(call openroad,$(TOP_LEVEL)) flow/top_route.tcl)
 route-$(TOP_LEVEL): $(TOP_BUILD)/7_route.odb
 
+# ECO ON EXTRACTED PARASITICS
+$(TOP_BUILD)/stamps/eco.sum: $(TOP_BUILD)/7_route.odb FORCE
+	$(call write_stamp,$< flow/top_eco.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/stamps/eco.sum
+	$(call run_stage,$(TOP_LEVEL),7_eco,$(call openroad,$(TOP_LEVEL)) flow/top_eco.tcl)
+eco-$(TOP_LEVEL): $(TOP_BUILD)/7_eco.odb
+
 # FILL, NETLIST AND PARASITICS
-$(TOP_BUILD)/stamps/finish.sum: $(TOP_BUILD)/7_route.odb FORCE
+$(TOP_BUILD)/stamps/finish.sum: $(TOP_BUILD)/7_eco.odb FORCE
 	$(call write_stamp,$< flow/top_finish.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/stamps/finish.sum
 	$(call run_stage,$(TOP_LEVEL),8_final,$(call openroad,$(TOP_LEVEL)) flow/top_finish.tcl)
@@ -122,20 +129,7 @@ ir-$(TOP_LEVEL): $(TOP_BUILD)/5_place.odb
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
 handoff: gds-$(TOP_LEVEL) $(foreach partition,$(TOP_PARTITIONS),views-$(partition))
-	@test -f $(FLAT_DIR)/func.SS.spef || { echo "handoff: run make flat-timing first"; exit 1; }
-	@test -f $(FLAT_DIR)/clock_arrivals.rst || { echo "handoff: run make clock-arrivals first"; exit 1; }
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_BUILD)/$(TOP_LEVEL)_assembled.gds $(HANDOFF_DIR)/$(TOP_LEVEL).gds
-	cp $(TOP_BUILD)/8_final.v $(HANDOFF_DIR)/$(TOP_LEVEL).v
-	cp $(FLAT_DIR)/func.SS.spef $(HANDOFF_DIR)/$(TOP_LEVEL).spef
-	cp constraints/$(TOP_LEVEL).func.sdc constraints/$(TOP_LEVEL).shift.sdc $(HANDOFF_DIR)/
-	for partition in $(TOP_PARTITIONS); do \
-	  cp build/$$partition/views/$$partition.lef build/$$partition/views/$${partition}_*.lib $(HANDOFF_DIR)/ || exit 1; \
-	  cp constraints/budgets/$$partition.tcl $(HANDOFF_DIR)/$${partition}_budget.tcl || exit 1; \
-	done
-	cp $(FLAT_DIR)/clock_arrivals.rst $(FLAT_DIR)/clock_arrivals.csv $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	FLAT_DIR=$(FLAT_DIR) scripts/handoff.sh $(HANDOFF_DIR) $(TOP_LEVEL) $(TOP_PARTITIONS)
 
 # PICTURES
 # The routed layout of each level for runs/, drawn from its final database.

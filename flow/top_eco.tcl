@@ -1,0 +1,142 @@
+source flow/top_setup.tcl
+
+# ECO ON THE ROUTED TOP
+# The routed top is timed on extracted parasitics, as sign-off times it, and what is left of setup,
+# hold, slew and capacitance is repaired with the placed cells held. Only the nets of new, resized
+# or moved cells are routed again; a full reroute of the top takes hours.
+read_corner_views
+read_db $build/7_route.odb
+set_top_padding
+set ::clock_tree_built 1
+read_constraints func
+set_top_parasitics
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set timing $reports/eco_timing.rpt
+file delete $timing
+
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $::build/7_eco_input.spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::build/7_eco_input.spef
+  }
+}
+read_extraction
+report_to $timing puts "ROUTED"
+report_top_slack $timing
+
+# The repair always runs, since sign-off's slew and capacitance limits are read on these
+# parasitics too; with nothing to mend it leaves the database as it was.
+set worst_hold 1e9
+foreach corner $flow_corners {
+  set worst_hold [expr {min($worst_hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+}
+puts [format "eco: worst hold %.1f ps before the repair" $worst_hold]
+
+# REPAIR
+# Cells already placed are locked, so only new and resized cells move.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+# PARTITION TAPS ON EXTRACTED PARASITICS
+# The tree stage balances the partitions' taps on estimated wires, and in the first pass the
+# extraction put slices 2 and 3 up to 30 ps after the tree stage's figure. Each tap takes the size
+# in clock_tap_buffers that brings its pin nearest the budgeted latency at SS and FF together, on
+# the routed wires; a resized tap's nets are routed again below.
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+  set found {}
+  foreach corner $::flow_corners {
+    dict set found $corner [expr {[dict get $times clk $corner] * 1e12}]
+  }
+  return $found
+}
+proc budget_latency {level} {
+  source constraints/budgets/$level.tcl
+  return [dict create SS $clock_latency(slow) FF $clock_latency(fast)]
+}
+set tap_report [open $reports/eco_taps.txt w]
+puts $tap_report [format "%-16s %-20s %8s %8s %8s %8s" pin tap SS budget FF budget]
+foreach {tap pin level} {clock_tap_slice0 u_slice0/clk prach_slice clock_tap_slice1 u_slice1/clk prach_slice
+                         clock_tap_slice2 u_slice2/clk prach_slice clock_tap_slice3 u_slice3/clk prach_slice
+                         clock_tap_correlator u_correlator/clk prach_correlator} {
+  set inst [$block findInst $tap]
+  set budget [budget_latency $level]
+  set best ""
+  foreach master $clock_tap_buffers {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set times [pin_arrival $pin]
+    set miss 0.0
+    foreach corner $flow_corners {
+      set miss [expr {max($miss, abs([dict get $times $corner] - [dict get $budget $corner]))}]
+    }
+    if {$best eq "" || $miss < $best_miss} {
+      set best $master
+      set best_miss $miss
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  set times [pin_arrival $pin]
+  puts $tap_report [format "%-16s %-20s %8.1f %8.0f %8.1f %8.0f" $pin $best [dict get $times SS] \
+    [dict get $budget SS] [dict get $times FF] [dict get $budget FF]]
+}
+close $tap_report
+puts [exec cat $reports/eco_taps.txt]
+
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 15
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+# As at global route, hold is repaired with the scan controls free, and their own paths, which
+# sign-off never times, are left out.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+if {[catch {repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}] -setup_margin 0 \
+    -max_buffer_percent 2 -skip_buffer_removal} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# The nets of every new, resized or moved cell lose their wires and are routed again.
+set touched {}
+set cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: $cells cells new, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+write_db $build/7_eco.odb
+
+read_extraction
+report_to $timing puts "AFTER ECO"
+report_top_slack $timing
