@@ -270,7 +270,7 @@ if {[info exists gate_trim_levels]} {
         set best_miss $miss
         set net [[net_driver [$clock_pin getNet]] getInst]
         set net [[$net findITerm A] getNet]
-        for {set level 0} {$level < $gate_trim_levels} {incr level} {
+        for {set climb 0} {$climb < $gate_trim_levels} {incr climb} {
           set driver [net_driver $net]
           if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
           lassign [$driver getAvgXY] found x y
@@ -352,8 +352,15 @@ if {[info exists gate_trim_levels]} {
     [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] gate_trim_*]] $worst]
 }
 
-# Each choice moves the flops' mean a little, so the choice is made twice.
+# Each choice moves the flops' mean a little, so the choice is made twice, and the second pass
+# ranks the feeds with the delay from feed to pin that the first pass measured: at a guess of
+# 30 ps the correlator's macros all took leaf feeds and came out 12 to 37 ps late.
 foreach pass {1 2} {
+  if {[info exists buffer_delays] && [llength $buffer_delays]} {
+    set macro_buffer_delay [expr {[tcl::mathop::+ {*}$buffer_delays] / [llength $buffer_delays]}]
+    puts [format "macro buffers: %.1f ps from feed to pin, measured" $macro_buffer_delay]
+  }
+  set buffer_delays {}
   foreach entry $macro_buffers {
     lassign $entry buffer pin feeds
     lassign [::clock_arrival::measure clk] name flops means
@@ -383,8 +390,14 @@ foreach pass {1 2} {
       }
     }
     move_macro_buffer $buffer {*}$best
+    set arrival [clock_insertion $pin SS]
+    foreach iterm [[lindex $best 0] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend buffer_delays [expr {$arrival - [clock_insertion [[$iterm getInst] getName]/[[$iterm getMTerm] getName] SS]}]
+      }
+    }
     puts [format "pass %d %s: %s from %s, %.1f ps at SS against %.1f" $pass $pin [lindex $best 1] \
-      [[lindex $best 0] getName] [clock_insertion $pin SS] $target]
+      [[lindex $best 0] getName] $arrival $target]
   }
 }
 
