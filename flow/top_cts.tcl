@@ -649,14 +649,15 @@ estimate_parasitics -placement
 
 # EARLY LEAVES
 # A leaf net whose flops still arrive well ahead of the target gets a buffer in front of them, up
-# to leaf_trim_stages; with two at most, the north band's free flops stayed 85 ps early.
+# to leaf_trim_stages; with two at most, the north band's free flops stayed 85 ps early. The
+# lockup latches count as leaves too: left out, they stood 80 ps ahead of the flops.
 set trimmed 0
 foreach net [$block getNets] {
   set sinks {}
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend sinks $iterm
     }
   }
@@ -710,6 +711,14 @@ puts $stream "gate chains: [lsort -integer $counts]"
 puts $stream "early leaves trimmed: $trimmed, leaf buffers moved to their flops: $moved_leaves"
 close $stream
 puts [exec cat $clock_report]
+
+# NET NAMES
+# Some tap and spine nets carry the names of the buffers that drive them, and the SPEF reader then
+# takes their nodes for pins of those buffers and drops their parasitics, so such a net takes a
+# suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename [$net getName]_net }
+}
 
 # The tree before repair, for its own analysis
 write_db $build/6_cts_tree.odb

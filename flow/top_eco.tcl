@@ -16,6 +16,14 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set timing $reports/eco_timing.rpt
+
+# NET NAMES
+# Some tap and spine nets carry the names of the buffers that drive them, and the SPEF reader then
+# takes their nodes for pins of those buffers and drops their parasitics, so such a net takes a
+# suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename [$net getName]_net }
+}
 file delete $timing
 
 proc read_extraction {} {
