@@ -47,9 +47,12 @@ proc violations {} {
 set unlegalized [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] *_delay]
 puts "eco: [llength $unlegalized] gate trim buffers to legalize"
 
+# With nothing to repair the routed database goes on as it is: written from this session it
+# would lose the router's patches, which extract_parasitics drops (617 minimum-area misses in the
+# slice).
 if {![violations] && ![llength $unlegalized]} {
   puts "eco: nothing to repair"
-  write_db $build/7_eco.odb
+  file copy -force $build/7_route.odb $build/7_eco.odb
   exit
 }
 

@@ -26,14 +26,15 @@ foreach net [$block getNets] {
 }
 file delete $timing
 
-proc read_extraction {} {
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $::build/7_eco_input.spef
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $::build/7_eco_input.spef
-  }
+# The routed wires are extracted in a session of their own, since extract_parasitics drops the
+# router's patches from the database that this session writes (617 minimum-area misses in the
+# slice when its ECO wrote the database after extracting).
+exec env LEVEL=$level BUILD_DIR=$build EXTRACT_DB=$build/7_route.odb EXTRACT_SPEF=$build/7_eco_input.spef \
+  openroad -threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}] -no_init -exit \
+  flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/7_eco_input.spef
 }
-read_extraction
 report_to $timing puts "ROUTED"
 report_top_slack $timing
 
@@ -145,6 +146,6 @@ global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 write_db $build/7_eco.odb
 
-read_extraction
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 report_to $timing puts "AFTER ECO"
 report_top_slack $timing
