@@ -31,15 +31,18 @@ read_extraction
 report_to $timing puts "ROUTED"
 report_corner_slack $timing
 
+# Slew and capacitance are counted with scan_en free, since sign-off's limits hold on its net too.
 proc violations {} {
   hold_in_both_modes
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
   foreach corner $::flow_corners {
     set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
   }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   functional_mode
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-  return [expr {$hold < $::eco_hold_margin || $setup < 0}]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" $setup $hold $electrical]
+  return [expr {$hold < $::eco_hold_margin || $setup < 0 || $electrical > 0}]
 }
 
 # The route stage's gate trim leaves its delay buffers where it put them, off the sites, so they
@@ -68,7 +71,11 @@ global_route -start_incremental
 # The reroute after the repair lengthens some wires: in the first pass one accumulator net of the
 # correlator left 436 ps of slew against 320 and 23.05 fF against 23.04 after a repair at 10%
 # margins, so the repair keeps a quarter of the slew limit and 15% of the capacitance free.
+# The scan enable's net is repaired too, so its case is lifted for the repair: in the slice it
+# reached four clock gates' SE pins at 328 ps of slew against 320 at FF.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 15
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 hold_in_both_modes
 repair_timing -hold -hold_margin $hold_target -setup_margin 0 -max_buffer_percent 2 -skip_buffer_removal

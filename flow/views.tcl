@@ -16,7 +16,9 @@ if {$view eq "lef"} {
 # TIMING VIEW
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock-to-output. The SDC loses set_driving_cell, which
-# write_timing_model would otherwise add to every arc from the clock pin.
+# write_timing_model would otherwise add to every arc from the clock pin,
+# and set_load, which it counted into the output arcs on top of the load
+# that the top then applies (9 to 11 ps too late at SS on the slice).
 array set role {SS slow TT typical FF fast}
 set corner $view
 read_libraries $corner
@@ -26,7 +28,7 @@ set sdc $views/$level.$corner.sdc
 set source [open constraints/$level.func.sdc]
 set target [open $sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![string match set_driving_cell* [string trim $line]]} { puts $target $line }
+  if {![regexp {^(set_driving_cell|set_load)} [string trim $line]]} { puts $target $line }
 }
 close $source
 close $target
