@@ -24,9 +24,9 @@ foreach net [$block getNets] {
 }
 # The long nets of the top's own structure, from the port through the root, trunk, spine and pad
 # chains to the partitions' taps and the roots of the top's trees, carry most of the insertion
-# and run tens of microns, so they get double width and spacing; the trees' own nets keep the
-# default.
-create_ndr -name clock_trunk_rule -spacing "M4:$max_routing_layer *2" -width "M4:$max_routing_layer *2"
+# and run tens of microns, so they get double spacing; the trees' own nets keep the default. At
+# double width as well, their jogs on M4 and M5 broke the rect-only rule 127 times.
+create_ndr -name clock_trunk_rule -spacing "M4:$max_routing_layer *2"
 set ruled 0
 foreach net [$block getNets] {
   set name [$net getName]

@@ -77,7 +77,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_tree_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_slew 60
 set clock_rule_nets {clk clock_trunk clock_spine* clock_tap_* clock_correlator_feed clock_*_pad_net_* clock_top_gates
-  clock_top_split_gates clock_top_flops}   ;# routed at double width and spacing
+  clock_top_split_gates clock_top_flops}   ;# routed at double spacing
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_gate_clone_cell ICGx2_ASAP7_75t_L   ;# a copy of a gate drives one part's buffer
 set clock_region_buffer BUFx8_ASAP7_75t_L
