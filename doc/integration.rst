@@ -59,23 +59,39 @@ Power
 Hand-off views
 --------------
 
-``make handoff`` writes, under build/handoff/:
+``make handoff`` runs scripts/handoff.sh, which writes under build/handoff/ one
+folder a level and the arrival table beside them:
 
-=============================  ===========================================================
-view                           contents
-=============================  ===========================================================
-``prach_top.gds``              the assembled layout, partitions included
-``prach_top.v``                the final netlist of the top, partitions as instances
-``prach_top.spef``             flat parasitics of the block, from the flat timing run
-``prach_top.func.sdc``         the block's constraints in functional mode
-``prach_top.shift.sdc``        the block's constraints in scan shift
-``prach_slice.lef``            the slice abstract, and the same for the correlator
-``prach_slice_SS.lib``         the slice's timing view at SS, one file a corner (SS, TT,
-                               FF), and the same for the correlator
-``prach_slice_budget.tcl``     the slice's assumed clock latency and port budgets, and
-                               the same for the correlator
-``clock_arrivals.rst``         the clock arrival at each partition instance and macro
-                               from the flat extraction, also as ``clock_arrivals.csv``
-=============================  ===========================================================
+=======================================  =================================================
+view                                     contents
+=======================================  =================================================
+``prach_top/prach_top.gds``              the assembled layout, partitions included
+``prach_top/prach_top.v``                the final netlist of the top, partitions as
+                                         instances
+``prach_top/prach_top.SS.spef``          parasitics of the top's own wires, one file a
+                                         corner (SS, FF)
+``prach_top/prach_top.flat.SS.spef``     flat parasitics of the block from the flat timing
+                                         run, one file a corner (SS, FF)
+``prach_top/prach_top.func.sdc``         the block's constraints by mode (func, shift)
+``prach_slice/prach_slice.lef``          the slice abstract, and the same for the
+                                         correlator in ``prach_correlator/``
+``prach_slice/prach_slice_SS.lib``       the slice's timing view, one file a corner (SS,
+                                         TT, FF)
+``prach_slice/prach_slice.v``            the slice's final netlist
+``prach_slice/prach_slice.SS.spef``      the slice's parasitics, one file a corner (SS, FF)
+``prach_slice/prach_slice.func.sdc``     the slice's constraints by mode (func, shift)
+``prach_slice/constraints/budgets/``     the slice's assumed clock latency and port
+                                         budgets, which its SDC sources
+``clock_arrivals.rst``                   the clock arrival at each partition instance and
+                                         macro from the flat extraction, also as
+                                         ``clock_arrivals.csv``
+=======================================  =================================================
 
-It needs ``make flat-timing`` and ``make clock-arrivals`` first.
+ASAP7 has one RC set, so each level is extracted once and its single SPEF is
+copied under the name of each corner. A partition's SDC sources its budget by a
+path relative to the working folder, so it is read from within the partition's
+folder. The hand-off's README.txt gives the details, and MANIFEST.txt gives each
+file's sha256 and the build file that it was copied from. The script stops
+without writing anything when an input is missing or older than the database
+that it depends on, so ``make flat-timing`` and ``make clock-arrivals`` must run
+after the last partition or top build.

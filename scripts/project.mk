@@ -54,3 +54,39 @@ ir-sum:
 
 scan-shift:
 	scripts/scan_shift.sh
+
+# VIEW CHECK
+# Each partition's Liberty view at SS and FF against the partition's own extracted timing at its
+# ports, one session a level and corner, so make -j2 runs two at a time.
+VIEW_CHECK_DIR := build/view_check
+VIEW_CHECK_SESSIONS := $(foreach level,prach_slice prach_correlator,$(level).SS $(level).FF)
+
+.PHONY: view-check $(addprefix view-check-,$(VIEW_CHECK_SESSIONS))
+view-check: $(addprefix view-check-,$(VIEW_CHECK_SESSIONS))
+	@for session in $(VIEW_CHECK_SESSIONS); do \
+	  cat $(VIEW_CHECK_DIR)/$$session.summary 2>/dev/null || echo "view check: $$session wrote no summary"; \
+	done > $(VIEW_CHECK_DIR)/summary.txt
+	@cat $(VIEW_CHECK_DIR)/summary.txt
+	@failed=0; \
+	for session in $(VIEW_CHECK_SESSIONS); do \
+	  [ "$$(cat $(VIEW_CHECK_DIR)/$$session.status 2>/dev/null)" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+$(addprefix view-check-,$(VIEW_CHECK_SESSIONS)): view-check-%:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(VIEW_CHECK_DIR)/$*.status $(VIEW_CHECK_DIR)/$*.summary $(VIEW_CHECK_DIR)/$*.txt
+	@echo "view check: $*"
+	@LEVEL=$(basename $*) BUILD_DIR=build/$(basename $*) VIEW_CORNER=$(subst .,,$(suffix $*)) \
+	  VIEW_CHECK_OUT=$(VIEW_CHECK_DIR) FLOW_THREADS=1 \
+	  $(CHECK_TIMEOUT) openroad -threads 1 -no_init -exit scripts/view_check.tcl > $(VIEW_CHECK_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  python3 scripts/view_check.py --lib build/$(basename $*)/views/$(basename $*)_$(subst .,,$(suffix $*)).lib \
+	    --extracted $(VIEW_CHECK_DIR)/$*.extracted.tsv --out $(VIEW_CHECK_DIR)/$*.txt > $(VIEW_CHECK_DIR)/$*.summary 2>&1; \
+	  status=$$?; \
+	else \
+	  { grep "^view_check: FAIL" $(VIEW_CHECK_DIR)/$*.log || \
+	    echo "view_check: FAIL: $* stopped with status $$status, see $(VIEW_CHECK_DIR)/$*.log"; } > $(VIEW_CHECK_DIR)/$*.summary; \
+	fi; \
+	echo $$status > $(VIEW_CHECK_DIR)/$*.status
