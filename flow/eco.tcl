@@ -78,7 +78,11 @@ repair_design -slew_margin 25 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 hold_in_both_modes
-repair_timing -hold -hold_margin $hold_target -setup_margin 0 -max_buffer_percent 2 -skip_buffer_removal
+# The repair stops at its buffer limit (RSZ-0060), which the correlator reached with 840 buffers at
+# 2%; what it leaves gets delay cells below.
+if {[catch {repair_timing -hold -hold_margin $hold_target -setup_margin 0 -max_buffer_percent 4 -skip_buffer_removal} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 
 # Endpoints that repair_timing leaves below zero get a delay cell in front of
 # the pin.
