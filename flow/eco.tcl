@@ -78,6 +78,10 @@ repair_design -slew_margin 25 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 hold_in_both_modes
+# Sign-off holds scan_en constant in each mode, so its own paths into the SE pins are never timed
+# there. Repaired for hold, they took delay cells whose slow edges reached 31 SE pins at up to
+# 343 ps of slew against 320 in the slice, so they are left out.
+set_false_path -hold -from [get_ports scan_en]
 # The repair stops at its buffer limit (RSZ-0060), which the correlator reached with 840 buffers at
 # 2%; what it leaves gets delay cells below.
 if {[catch {repair_timing -hold -hold_margin $hold_target -setup_margin 0 -max_buffer_percent 4 -skip_buffer_removal} message]} {
@@ -99,6 +103,9 @@ foreach name [dict keys $leftovers] {
     -buffer_name eco_hold_$count -net_name eco_hold_net_$count
   incr count
 }
+unset_path_exceptions -hold -from [get_ports scan_en]
+# The delay cells can leave slow edges of their own, so slew is repaired once more.
+repair_design -slew_margin 25 -cap_margin 15
 functional_mode
 puts "eco: $count delay cells inserted by hand"
 
