@@ -10,7 +10,8 @@ level, fully enough to verify the block from. The arithmetic behind the
 reports is in the plan (doc/plan.rst, section Datapath arithmetic).
 
 Notation: ``C`` is the number of cycles a slice needs for one tone,
-``C = 8 * ceil(16 / LANES)``. With ``LANES = 4`` it is 32.
+``C = 8 * ceil(16 / LANES)``. ``LANES`` is 2 in ``prach_pkg``, so ``C`` is 64
+and a beam takes ``ceil(16 / LANES) = 8`` cycles.
 
 Top level ports
 ---------------
@@ -60,12 +61,17 @@ otherwise:
 * the block is out of reset (see Reset);
 * the first arm since reset has been applied (see Register sets and the
   swap);
-* at least ``C`` cycles have passed since the slice's last accepted tone beat.
+* at least ``C`` cycles have passed since the slice's last accepted tone beat;
+* the tone ``t`` is 138 or below.
 
-A tone beat dropped by the last rule is an early beat and is counted. Beats of
-kind 2 and 3 are ignored and counted, on every group. Configuration beats on
-groups 1 to 3 are ignored and not counted. Each slice judges its own bus, so
-the four slices can disagree when the buses do not carry the same beats.
+A tone beat that meets the first two rules and fails the third is an early
+beat and is counted, whatever its tone. A beat that fails only the last rule
+is dropped and not counted. Beats of kind 2 and 3 are ignored and counted on
+every group from the end of reset, before the first arm too, so such a beat
+on all four groups counts four times.
+Configuration beats on groups 1 to 3 are ignored and not counted. Each slice
+judges its own bus, so the four slices can disagree when the buses do not
+carry the same beats.
 
 Configuration packets
 ---------------------
@@ -84,32 +90,41 @@ bits      field      meaning
 63:0      ``data``   register value
 ========  =========  =============================================
 
-A packet for unit 5 or 6, or for an address that the unit does not have, is
-refused and counted.
+The top refuses and counts a packet for unit 5, 6 or 8 to 15, a packet for
+unit 7 at any address but 0x00, and a packet for an address that its unit
+does not have.
 
 Register map
 ~~~~~~~~~~~~
 
-Bit 6 of ``addr`` names the register set (``S``) for every register that has
-two sets.
+Addresses are 8 bits, most significant bit first. Bit 7 is 0 for every
+register, and bit 6 (``S``) names the register set for every register that
+has two sets. Registers are written by packets only and cannot be read back.
+A write to the set that is active is refused (see Register sets and the swap).
 
-======  ==========  ==========  ======================================================
-unit    addr        name        data
-======  ==========  ==========  ======================================================
-0-3     ``S0bbbqq`` weight      four antennas ``4q`` to ``4q+3`` of beam ``b``, set ``S``
-4       ``S0000ff`` root        ``u`` of FDM occasion ``ff`` in bits 7:0
-4       ``S0001ff`` cyclic      ``Ncs`` of FDM occasion ``ff`` in bits 7:0
-4       ``S0010ff`` threshold   factor of FDM occasion ``ff``, unsigned 8.8, bits 15:0
-4       ``S001100`` occasion    ``N - 1`` in bits 3:0, ``F - 1`` in bits 5:4,
-                                input shift ``s`` in bits 11:8
-7       ``0x00``    arm         arms a swap of every unit's register set; data not read
-======  ==========  ==========  ======================================================
+====  ============  =========  ===============================================  ======  =====================
+unit  addr          name       data                                             access  reset
+====  ============  =========  ===============================================  ======  =====================
+0-3   ``0S0bbbqq``  weight     antennas ``4q`` to ``4q+3`` of beam ``b``, set   write   none, held in the
+                               ``S``, antenna ``4q+i`` in bits ``16i+15:16i``           weight macros
+4     ``0S0000ff``  root       ``u`` of FDM occasion ``ff`` in bits 7:0         write   ``w = 0``, no valid
+                                                                                        root
+4     ``0S0001ff``  cyclic     ``Ncs`` of FDM occasion ``ff`` in bits 7:0       write   0
+4     ``0S0010ff``  threshold  factor of FDM occasion ``ff``, unsigned 8.8, in  write   0
+                               bits 15:0
+4     ``0S001100``  occasion   ``N - 1`` in bits 3:0, ``F - 1`` in bits 5:4,    write   ``N - 1 = 11``,
+                               input shift ``s`` in bits 11:8                           ``F - 1 = 3``, ``s = 0``
+7     ``00000000``  arm        arms a swap of every unit's register set         write   none, a command
+====  ============  =========  ===============================================  ======  =====================
 
-In a weight word, antenna ``4q + i`` is ``data[16i+15:16i]``, with the 8-bit I
-weight in the upper byte and the 8-bit Q weight in the lower byte.
+Data bits not named in the table are not read. A weight word uses all 64
+bits, and the arm reads none. In a weight word the 8-bit I weight is the upper
+byte of the antenna's 16 bits and the 8-bit Q weight the lower byte.
 
-A root ``u`` of 0 or above 138 is refused and counted. ``Ncs`` above 139 is
-taken and gives no window, so that FDM occasion reports nothing.
+The root register keeps ``w = u^-1 mod 139``, derived from ``u`` when the
+packet is taken, so its reset value ``w = 0`` belongs to no root. A root ``u``
+of 0 or above 138 is refused and counted. ``Ncs`` above 139 is taken and
+gives no window, so that FDM occasion reports nothing.
 
 Register sets and the swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,7 +146,7 @@ set that becomes active:
   0 with ``r = N - 1``, ``f = F - 1`` and ``t = 138``, judged with the active
   ``N`` and ``F``, whether or not the slices accept it. The swap then activates
   the other set.
-* An arm while a swap is armed has no further effect.
+* An arm while a swap is armed has no further effect, and is not counted.
 
 A tone uses the weight set that was active after every beat before it. The
 closing tone therefore uses the old set in all eight beams, and the next tone
@@ -141,7 +156,16 @@ that becomes active, and one after it that names the new active set is
 refused. The closing tone still reads the old set for ``C`` cycles after its
 beat, so a weight write that names the old set on a beat less than ``C``
 cycles after the closing beat is refused and counted too. From ``C`` cycles
-after the closing beat the old set is the shadow set and takes writes.
+after the closing beat the old set is the shadow set and takes writes. The
+correlator has no such window, and its old set takes parameter writes from the
+closing beat on.
+
+A slice takes a weight write into registers at the macros' write port, and the
+word reaches the weight macro one cycle after the command. Whether the write
+is refused is decided in the command's cycle, so the rules above are
+unchanged. The delay cannot be seen at the ports, because the written set is
+read only after a swap, which comes on a later beat, and the first read of the
+new set follows the swap by at least one cycle.
 
 The correlator keeps a copy of the active parameters for each occasion, taken
 when the occasion opens, and detection takes its own copy from it when it
@@ -162,13 +186,18 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
   copied for the occasion. Beams that reach the correlator while no occasion
   is open are discarded.
 * **Accumulate.** A beam for an unwritten slot is written as it comes.
-  Otherwise it is added to the slot, with saturation.
+  Otherwise it is added to the slot, with saturation. Every beam that comes
+  while an occasion is open is accumulated, whatever its repetition, and the
+  beams of an FDM occasion at or above ``F`` are accumulated but never read.
 * **Close.** Detection starts, and the occasion closes, at the first of:
   beam 7 of the closing tone (``r = N-1, f = F-1, t = 138``) has been
   accumulated; no beam has come for the timeout (26,000 cycles when
   ``F = 4``, 37,500 otherwise) while an occasion is open; or a new occasion
   opens. After a closing beat at the ports, detection starts within
-  ``C + 64`` cycles.
+  ``C + 64`` cycles. An occasion closed by the opening of the next one loses
+  every job, because the new occasion writes the same accumulation (see
+  Overrun). It gives no detection reports, and each of its end markers flags
+  the overrun with all eight beams lost.
 * **Detect.** For each FDM occasion ``f`` below ``F`` and each beam 0 to 7 in
   that order, the 139 slots are read, an unwritten slot reading as zero, and
   the window test gives the detections of that beam. After beam 7 the FDM
@@ -178,9 +207,17 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
   start. A cycle in which the correlator's two-word output is full and a
   detection or end marker waits delays every later job by one cycle.
 * **Overrun.** If an occasion opens while detection still has beams to read,
-  every job whose reads have not ended is lost: they give no detections, and their FDM occasion's end
-  marker flags the overrun and names them in its lost mask.
-* A FDM occasion with any unwritten slot at detection is flagged incomplete.
+  every job whose reads have not ended is lost. Lost jobs give no detections,
+  and their FDM occasion's end marker flags the overrun and names them in its
+  lost mask.
+* **Waiting.** A closed occasion waits until the detection before it has sent
+  its last end marker. If another occasion closes while one waits, the waiting
+  one is dropped and sends no word at all. This needs the earlier detection to
+  be held up, by a full report queue, through two closes.
+* **Incomplete.** A slot is kept in two halves, beams 0 to 3 and beams 4 to 7.
+  An FDM occasion with any half of a slot unwritten at detection is flagged
+  incomplete. A beam missing from a written half reads as zero and is not
+  flagged.
 
 Reports
 -------
@@ -220,7 +257,8 @@ bits     field           meaning
 61:60    ``occasion``    FDM occasion ``f``
 59:53    ``runs``        detection reports sent for this FDM occasion,
                          saturating at 127
-52       ``incomplete``  some slot of this FDM occasion was never written
+52       ``incomplete``  some slot half of this FDM occasion was never
+                         written
 51       ``overrun``     a new occasion opened before its beams were read
 50:43    ``lost``        beams not read, one bit a beam
 42:35    ``chain``       chain realignment events
@@ -232,7 +270,11 @@ bits     field           meaning
 
 The four counters count events summed over every slice and unit since the
 previous end-of-occasion report (or reset), saturate at 255, and restart from
-zero after each end-of-occasion report.
+zero after each end-of-occasion report. An event that comes as a report takes
+the counts goes into the next report, so each event is counted in exactly one
+end-of-occasion report unless its counter saturates or a reset clears it.
+Early and ignored beats and chain events are counted per slice, refused
+packets in the slices, the correlator and the top's decoder, each once.
 
 Merging across beams
 ~~~~~~~~~~~~~~~~~~~~
@@ -324,8 +366,9 @@ port                 dir    width   edge         description
 ``rst_n``            in     1       south-west   synchronous reset, active low
 ``psum_in_*``        in     84      west         beams from slice 3, as at the slice
 ``cfg_valid``        in     1       south-west   command from the top
-``cfg_addr``         in     8       south-west
-``cfg_data``         in     64      south-west
+``cfg_addr``         in     8       south-west   register address, or 0x80 for a swap
+``cfg_data``         in     64      south-west   register value in bits 15:0, or the new set in
+                                                 bit 0
 ``det_valid``        out    1       south-west   detection word available
 ``det_ready``        in     1       south-west   taken when valid and ready
 ``det_data``         out    64      south-west   detection word
@@ -352,7 +395,9 @@ the oldest local entry is added to it if it has the same tag and beam, and is
 removed. Otherwise the upstream beam passes on alone, which is one chain event.
 A local entry that has waited longer than its ``2k`` cycles is dropped, which is
 one chain event. Tags are never compared by order, so tags that wrap do not
-block the buffer.
+block the buffer. When a stale entry and an unmatched upstream beam meet in one
+cycle, both events are counted, and ``status_chain`` pulses for the second one
+a cycle after the first.
 
 Configuration commands
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -361,8 +406,11 @@ The top turns each packet into one command for its unit, and each swap into
 one command for all five partitions in the same cycle (``cfg_addr = 0x80``,
 ``cfg_data[0]`` the set that becomes active). Commands reach a unit in beat
 order. A partition takes the command in the cycle in which ``cfg_valid`` is
-high. The swap command reaches every slice at least ``C - 2 ceil(16/LANES)``
-cycles before the slice fetches beam 0 of the next tone.
+high. The command of a beat taken at edge ``e`` is on the partition's port
+from edge ``e + 2``, and the partition takes it at edge ``e + 3``, for packets
+and swaps alike. The swap command reaches every slice at least
+``C - 2 ceil(16/LANES)`` cycles before the slice fetches beam 0 of the next
+tone. The correlator reads only ``cfg_data[15:0]``.
 
 Detection words
 ~~~~~~~~~~~~~~~
@@ -394,21 +442,36 @@ Bits not listed are zero.
 Requests that meet
 ------------------
 
-=====================================================  ==========================================================
-case                                                   outcome
-=====================================================  ==========================================================
-weight or parameter write to the active set            refused, counted, the register keeps its value
-write to the shadow set while a swap is armed           taken; it becomes active at the swap
-write and closing beat                                 beat order decides: before the closing beat it lands in the
-                                                       new set, after it a write to the new set is refused
-write to the old set within ``C`` cycles of closing     refused and counted, because the closing tone still reads it
-parameter packet during detection                      taken into the named set, used from the next occasion
-arm while armed                                        no effect
-early tone beat                                        dropped by that slice and counted
-beat at edges 1 to 3 after reset, or during reset      dropped, not counted
-tone before the first arm                              dropped, not counted
-tone less than ``C`` cycles after the first arm        free: dropped (not counted) or accepted
-occasion opens while detection reads                   overrun: unread beams lost and flagged
-report queue full                                      detection stalls, nothing is lost
-``report_ready`` low                                   ``report_valid`` and ``report_data`` held
-=====================================================  ==========================================================
+============================================================  =======================================================
+case                                                          outcome
+============================================================  =======================================================
+weight or parameter write to the active set                   refused, counted, the register keeps its value
+write to the shadow set while a swap is armed                 taken, and it becomes active at the swap
+write and closing beat                                        beat order decides. Before the closing beat it lands in
+                                                              the new set, and after it a write to the new set is
+                                                              refused
+weight write on the beat before a swap                        reaches the macro before the first read of the new set
+weight write to the old set within ``C`` cycles of closing    refused and counted, because the closing tone still
+                                                              reads it
+parameter write to the old set after the closing beat         taken
+swap while a slice runs a tone taken before the closing beat  that tone keeps the old set in all eight beams, and the
+                                                              slice's next tone uses the new set
+parameter packet during detection                             taken into the named set, used from the next occasion
+arm while armed                                               no effect, not counted
+early tone beat                                               dropped by that slice and counted
+tone beat with ``t`` above 138                                dropped, and counted only when it is also early
+beat at edges 1 to 3 after reset, or during reset             dropped, not counted
+tone before the first arm                                     dropped, not counted
+tone less than ``C`` cycles after the first arm               free: dropped (not counted) or accepted
+occasion opens while detection reads                          overrun: unread beams lost and flagged
+occasion opens while one is open (closing beat lost)          the open one closes and loses every job, and its end
+                                                              markers flag the overrun with all beams lost
+occasion closes while an earlier one waits for detection      the waiting one is dropped and sends no word
+stale local entry and unmatched upstream beam in one cycle    two chain events, the second pulse one cycle later
+event as an end-of-occasion report takes the counts           counted in the next end-of-occasion report
+report queue full                                             the merge stops taking detection words and detection
+                                                              stalls, so no word is lost. Later jobs are delayed, and
+                                                              those not read when the next occasion opens are lost as
+                                                              an overrun
+``report_ready`` low                                          ``report_valid`` and ``report_data`` held
+============================================================  =======================================================

@@ -334,7 +334,7 @@ A hop runs from one partition's ``psum_out`` register to the next one's
 ``psum_in`` register over about 2 um. At FF its data path is about 62 ps, so
 with taps up to 10 ps off in opposite directions it has little hold margin.
 Each partition therefore pays for the hop's hold inside itself: ``psum_out``
-changes no earlier than 50 ps after the mean clock arrival at FF, ``psum_in``
+changes no earlier than 60 ps after the mean clock arrival at FF, ``psum_in``
 assumes the same, and the hop registers of one partition sit within 10 ps of
 each other. Flat timing judges every hop, the slice 3 to correlator hop
 included.
@@ -401,7 +401,7 @@ port group             slice           correlator      reason
 ``det_*`` out                                          covers two taps 10 ps apart
 ``rst_n`` in           0, 200          0, 200          the top's re-register flop sits
                                                        next to the pin
-scan and shift         0, 5000 in;     0, 5000 in;     100 MHz shift
+shift mode, all ports  0, 5000 in;     0, 5000 in;     100 MHz shift
                        -20, 5000 out   -20, 5000 out
 =====================  ==============  ==============  ================================
 

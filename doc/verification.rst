@@ -63,51 +63,146 @@ The workload run prints
 Runs
 ----
 
-The bench has twelve runs, one per case and two with a random
-``report_ready``. tests/cases/MANIFEST.txt gives each case's seed, events and
-what it covers.
+The bench has twelve runs, one per case, with a random ``report_ready`` in two
+of them. tests/cases/MANIFEST.txt gives each case's seed, events and what it
+covers. Every case is made at ``LANES = 2`` (``C = 64``).
 
-====================================  =============================================================
-run                                   covers
-====================================  =============================================================
-``test=workload +bus=hold``           sustained beats at spacing ``C``, ``F = 4``, ``N = 2``, runs
-                                      over adjacent beams; prints the two figures
-``test=windows``                      every window at delay 0 and ``Ncs - 1`` with ``Ncs = 2``,
-                                      ``Ncs = 0`` and 139, roots 1, 138, 2 and 70
-``test=ready_low +ready=random``      report bursts that fill the queue with ``report_ready`` low
-``test=config_swap``                  shadow writes in traffic, refused writes, the arm on the last
-                                      beat before the close, the old set at ``C - 1`` and ``C``
-``test=params_detect``                root 5 active and root 7 armed, packets during detection
-``test=errors``                       early beats, kinds 2 and 3, a dropped tone, a lost closing
-                                      beat closed by the timeout with ``F = 4``
-``test=chain``                        one group alone, a missing closing beat on one group and on
-                                      group 0 (tags wrap), group 1 ahead by ``K`` and ``K / 2``
-``test=first_config``                 ``F = 2`` and ``N = 1`` before the first arm, tones before it
-``test=overrun``                      a new occasion in the middle of detection
-``test=reset_mid``                    resets in accumulation and detection, a beat at edge 1
-``test=reset_mid +ready=random``      the same, with a word waiting when reset comes
-``test=reset_min``                    8-cycle resets after random traffic, back to back, beats in
-                                      the last cycle of reset and the first after it
-====================================  =============================================================
+=========================================  ==============================================================
+run                                        covers
+=========================================  ==============================================================
+``test=workload +bus=hold``                sustained beats at spacing ``C``, ``F = 4``, ``N = 2``, runs over
+                                           adjacent beams, one preamble in two separate runs, beams 7 and
+                                           0 kept apart; prints the two figures
+``test=windows``                           every window at delay 0 and ``Ncs - 1`` with ``Ncs = 2`` (64
+                                           windows), ``Ncs = 0`` and 139 at delays 0 and 138, roots 1,
+                                           138, 2 and 70
+``test=ready_low +ready=random +seed=7``   ``N = 1`` and 24 preambles in FDM occasion 0, so that report
+                                           bursts fill the queue while ``report_ready`` is low
+``test=config_swap``                       shadow writes in traffic, refused writes to the active set
+                                           before and after the closing beat, the old set at closing +
+                                           ``C - 1`` (refused) and + ``C``, the arm on the cycle before the
+                                           closing beat, the next occasion on the new weights in every beam
+``test=params_detect``                     root 5 active and root 7 armed, packets during detection, the
+                                           next occasions on roots 7 and 9
+``test=errors``                            refused packets of every kind, early beats, kinds 2 and 3, a
+                                           dropped tone, a lost closing beat with ``F = 4`` closed by the
+                                           idle timeout, ``Ncs = 1`` and above 139
+``test=chain``                             a tone on group 3 alone, a missing closing beat on group 2 and
+                                           on group 0 (tags wrap), group 1 alone ``K`` and ``K / 2``
+                                           cycles ahead of the same tag and one cycle ahead of another
+``test=first_config``                      ``F = 2``, ``N = 1`` and both sets written before the first
+                                           arm, tones before it dropped, then an occasion on set 1
+``test=overrun``                           a new occasion between the reads of jobs 3 and 4
+``test=reset_mid``                         resets in accumulation and in detection, beats in the first
+                                           cycles after reset, traffic resuming in mid-occasion
+``test=reset_mid +ready=random +seed=3``   the same, with a word waiting when reset comes
+``test=reset_min``                         8-cycle resets after random traffic, alone and back to back,
+                                           beats in the first cycles after each, then a short occasion
+=========================================  ==============================================================
 
 Between beats the bus carries random data, and random beats of every kind
-are driven during reset, except in the workload run.
+are driven from the third cycle of each reset, except in the workload run.
+
+Besides the report words, every run checks at the port:
+
+* ``report_valid`` is known from the first reset on, and low from the third
+  edge of a reset to the sixteenth edge after its release;
+* a word offered with ``report_ready`` low is held, with ``report_data``
+  unchanged, until it is taken;
+* reserved bits are zero, and a detection report's best beam lies inside its
+  run;
+* with ``report_ready`` held high, the report that ends an occasion is taken
+  within 80,000 cycles of the beat flagged as its last tone;
+* a watchdog ends a run that stops producing reports.
+
+Not covered
+~~~~~~~~~~~
+
+The model refuses to make a case in which an occasion is closed by the
+opening of the next one, a slot is written for some beams only, an occasion
+closes while an earlier detection still runs, or a beat of kind 2 or 3 comes
+before the first arm. No case exercises those paths, which doc/interface.rst
+describes from the RTL.
+
+Sign-off
+--------
+
+Each level's sign-off (``signoff run signoff/LEVEL.toml``) runs the twelve
+runs on the RTL (bench), on the synthesized and final netlists from three
+random starts and from all ones (gatesim), for line and branch coverage, and
+against mutants. The slice and the correlator have no bench of their own. Their
+configurations run the same top-level bench with the partition in place, as
+``prach_tb.dut.u_slice0`` to ``u_slice3`` and ``prach_tb.dut.u_correlator``.
+The bars are 90% of lines and of branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic.
+
+The slice's figures come from ``signoff run signoff/prach_slice.toml`` on the
+rebuilt slice of 2026-12-25 (build/signoff/prach_slice/report.json). The
+correlator's and the top's are from the first full pass (runs/first_full_pass.rst),
+whose reports are build/signoff/prach_correlator/report.json and
+build/signoff/prach_top/report.json of 2026-12-24.
+
+==========  ===============  =====  =======  =================  ===============  ========  ========
+level       run              bench  gatesim  lines              branches         mutants,  mutants,
+                                                                                 all       control
+==========  ===============  =====  =======  =================  ===============  ========  ========
+slice       rebuilt slice,   12/12  24/24    100% (198/198)     100% (62/62)     29/30     19/20
+            2026-12-25
+correlator  first full pass  12/12  24/24    99.5% (741/745)    98.9% (282/285)  26/30     14/20
+top         first full pass  12/12  24/24    99.6% (1111/1115)  98.6% (410/416)  29/30     19/20
+==========  ===============  =====  =======  =================  ===============  ========  ========
+
+Bench and gatesim count runs and netlist runs that passed. The workload gave
+``tone_cycles`` 64 and ``report_cycles`` 51,213 at every level. In the
+correlator two more mutants were proved equivalent and one set aside, and in
+the slice one more was proved equivalent, so each was drawn again.
+
+The lines and branches that no run reaches are the same at the correlator and
+the top: a job aborted while it reads the accumulation (rtl/prach_detect.sv
+lines 69 to 72), a detection that starts with every job lost
+(rtl/prach_corr_schedule.sv line 144) and a root register at its reset value
+(rtl/prach_root_gen.sv line 52). The top adds counter saturation
+(rtl/prach_counters.sv line 47) and the test-mode bypasses of the reset
+synchronizer and re-register stages.
 
 Mutants
 -------
 
-``signoff run signoff/prach_top.toml --only mutants`` caught 28 of 30
-mutants over all modules and 18 of 20 in control logic, and 28 of 30 and 19
-of 20 after the chain run was extended. The survivors were:
+The slice's survivors in its run of 2026-12-25 are these. Neither has been
+answered with a test yet.
 
-* ``prach_slice_chain`` line 98, the beam compare of the local match stuck at
-  1. The chain run now has beats on group 1 alone ahead of the same tag on
-  every group, and the next draw caught it.
-* ``prach_slice_chain`` line 133, a due-time bit of buffer entry 2 stuck at 1.
-  Local beams come every ``K = 8`` cycles and wait at most 7, so at
-  ``LANES = 2`` only entry 0 is ever occupied. The four entries are needed at
-  ``LANES = 6``, and no input at ``LANES = 2`` reaches entry 2. It stays a
-  survivor.
+* ``prach_lane`` line 70, bit 8 of the select ``32*antenna+16`` stuck at 1 in
+  lane 1's ``sample_i``. The select then lies past the lane's 256 sample bits,
+  where its value is undefined, so the mutant need not differ from the design.
+  We have not checked how Yosys read it.
+* ``prach_clock_gate`` line 14, the reset term inverted in lane 0's
+  accumulator gate, which then stays open out of reset. The accumulator starts
+  again on the first product of every beam and is read only after its last,
+  so the extra loads reach no port.
+
+The correlator's first full pass left ten survivors, which have not been
+answered with tests yet:
+
+=======  ===============================  =============================================================
+draw     place                            change
+=======  ===============================  =============================================================
+all      ``prach_corr_params`` line 121   threshold load of set 1, FDM occasion 3, stuck at 0
+all      ``prach_corr_map`` line 75       completeness count of FDM occasion 3 not restarted at an open
+all      ``prach_corr_register`` line 28  bit 5 of the reset value of ``Ncs`` of set 1, FDM occasion 3,
+                                          stuck at 1
+all      ``prach_corr_schedule`` line 73  ``pending_lost || drained`` stuck at 1, so detection need not
+                                          wait for the accumulation to drain
+control  ``prach_idft`` line 150          reset value of ``read_bins`` stuck at 0
+control  ``prach_window`` line 55         ``setup`` stuck at 1 as the condition that loads ``silent``
+control  ``prach_corr_accum`` line 321    ``read_landed`` stuck at 1
+control  ``prach_corr_schedule`` line 60  ``replace_snap`` stuck at 1 in ``snapshot``
+control  ``prach_corr_accum`` line 152    reset of ``check_open`` lost
+control  ``prach_corr_accum`` line 184    bypass compare stuck at 0
+=======  ===============================  =============================================================
+
+The top's first full pass caught 29 of 30 and 19 of 20. Both of its
+survivors were already left by earlier runs:
+
 * ``prach_corr_register`` line 28, a bit of the schedule's head register reset
   value inverted. The head register is only read while its valid bit is set,
   so no port shows the change.
@@ -117,9 +212,48 @@ of 20 after the chain run was extended. The survivors were:
   of that last beam, so no report changes, and we found no test that shows
   it.
 
-After the lockup latches and the ring report queue went in, the same run
-passed with the two survivors above in the correlator. With the latches
-first instantiated as kit cells, a third survived (a latch clock stuck at 1),
-since the bench runs in functional mode, where the chains carry nothing that a
-port checks. The chains, latches included, are exercised by the scan shift
-simulation on the netlists (``make scan-shift``), not by the bench.
+Before that, ``signoff run signoff/prach_top.toml --only mutants`` had caught
+28 of 30 and 18 of 20, and 28 of 30 and 19 of 20 after the chain run was
+extended. Their two chain survivors are gone. The beam compare of the local
+match stuck at 1 was caught once the chain run had beats on group 1 alone
+ahead of the same tag on every group. A due-time bit of buffer entry 2 stuck
+at 1 went with the entry, since the buffer now has one entry at
+``LANES = 2``. With the lockup latches first instantiated as kit cells, a latch clock stuck
+at 1 survived as well, since the bench runs in functional mode and the chains
+carry nothing that a port checks.
+
+Project checks
+--------------
+
+Four checks of our own cover what sign-off does not.
+
+* **Four-state run** (``make xcheck``, scripts/xcheck.sh). Icarus compiles
+  every RTL file with the kit's cell and fakeram models and runs
+  tb/prach_xcheck_tb.sv from an all-X start: a reset of exactly 8 cycles
+  (``+reset_cycles``), idle cycles with a random ``report_ready``, the
+  configuration and first arm, then a few tones with an early and an ignored
+  beat and a closing tone. Sixty control signals are sampled on every falling
+  edge after reset, namely ``report_valid``, each partition's reset,
+  ``cfg_valid``, hop or detection handshake and status outputs, and the
+  enables of every macro. The run fails on any unknown sample, any failed RTL
+  assertion, any fakeram access with unknown controls, a time-out or a missing
+  verdict.
+* **Scan shift** (``make scan-shift``, scripts/scan_shift.sh). The chains are
+  traced through the final netlists of the three levels from their sign-off
+  folders, and tb/prach_scan_tb.sv shifts a pattern through all eight chains
+  at 100 MHz in test mode. It fails when a scan flop is off the chains, a bit
+  comes out wrong or the SDF does not annotate.
+* **Flat timing** (``make flat-timing``, scripts/flat_timing.tcl). One sta
+  session for each of func and shift at SS and FF reads every level's netlist
+  and parasitics as one design. It fails on negative setup or hold slack, on
+  any partial-sum hop that misses setup or hold (all 84 bits of each of the
+  four hops are timed in func mode), and on a loaded driver without
+  parasitics. ``make clock-arrivals`` then writes the clock arrival table from
+  the func sessions.
+* **Fault entry** ``lanes_5`` in signoff/prach_slice.toml. The patch
+  tests/cases/faults/lanes_5.patch sets ``LANES = 5`` in a copy of the
+  project, and ``make xcheck`` must then stop with
+  ``prach_slice_lanes_must_be_2_3_4_or_6``, the module that the slice's
+  sizing check instantiates for an unsupported value. Sign-off's faults check
+  passed on it in the slice's run of 2026-12-25, where the patched copy's
+  ``make xcheck`` exited with 2 and printed that name.
