@@ -650,14 +650,16 @@ estimate_parasitics -placement
 # EARLY LEAVES
 # A leaf net whose flops still arrive well ahead of the target gets a buffer in front of them, up
 # to leaf_trim_stages; with two at most, the north band's free flops stayed 85 ps early. The
-# lockup latches count as leaves too: left out, they stood 80 ps ahead of the flops.
+# lockup latches are left early: they pass data from the falling edge into the next partition's
+# scan_in, whose input budget leaves half a period, and trimmed to the flops' window they missed
+# setup there by 57 ps at global route.
 set trimmed 0
 foreach net [$block getNets] {
   set sinks {}
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend sinks $iterm
     }
   }
