@@ -3,7 +3,8 @@ source flow/corners.tcl
 
 set flow_corners {SS TT FF}
 read_corner_libraries $flow_corners
-read_db $build/7_eco.odb
+# The stage before finish names its database; without it, the ECO's.
+read_db [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$build/7_eco.odb"}]
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]

@@ -17,17 +17,20 @@ file delete $clock_report $reports/cts_timing.rpt
 set partition_pins {}
 set gate_pins {}
 set flop_pins {}
+set lockup_pins {}
 foreach iterm [[$block findNet clk] getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     dict set partition_pins [$inst getName] $iterm
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gate_pins $iterm
+  } elseif {[string match DLL* [[$inst getMaster] getName]]} {
+    lappend lockup_pins $iterm
   } else {
     lappend flop_pins $iterm
   }
 }
-foreach iterm [concat [dict values $partition_pins] $gate_pins $flop_pins] { $iterm disconnect }
+foreach iterm [concat [dict values $partition_pins] $gate_pins $flop_pins $lockup_pins] { $iterm disconnect }
 
 # PLACES
 proc pin_xy {iterm} {
@@ -149,6 +152,16 @@ set flops [clock_net clock_top_flops]
 delay_chain clock_flop_pad $clock_pad_buffer $flop_pad_stages [list [expr {$clock_x - 2.0}] $spine_y] \
   [list $slice_middle $spine_y] $spine $flops $clock_spine_buffer
 foreach iterm $flop_pins { $iterm connect $flops }
+
+# LOCKUP LATCHES
+# A lockup latch passes the scan data from the falling edge into the next partition's scan_in,
+# whose input budget leaves half a period. Behind the free flops' tree the latch into the
+# correlator missed setup there by 23 to 57 ps at global route, so the latches take their own
+# tree straight from the spine, well ahead of the flops; their hold at the next partition is the
+# other half period.
+set lockups [clock_net clock_top_lockups]
+clock_buffer clock_lockup_driver $clock_spine_buffer $slice_middle [expr {$spine_y + 1.0}] $spine $lockups
+foreach iterm $lockup_pins { $iterm connect $lockups }
 
 # CLOCK GATES
 # The synthesized gates are the smallest, and their slew into the gated trees ran past 200 ps.
@@ -296,7 +309,7 @@ detailed_placement
 # Only the top's own nets are built: the gates' and flops' taps and the gated nets. Left out of
 # the list, the trunk and spine would be buffered again.
 configure_cts_characterization -max_slew $clock_max_slew
-clock_tree_synthesis -clk_nets [join [concat clock_top_gates clock_top_split_gates $flop_tree_nets $gated_nets] " "] \
+clock_tree_synthesis -clk_nets [join [concat clock_top_gates clock_top_split_gates clock_top_lockups $flop_tree_nets $gated_nets] " "] \
   -buf_list $clock_buffers -root_buf $clock_tree_root_buffer -sink_clustering_enable -balance_levels \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -obstruction_aware -repair_clock_nets
@@ -649,10 +662,7 @@ estimate_parasitics -placement
 
 # EARLY LEAVES
 # A leaf net whose flops still arrive well ahead of the target gets a buffer in front of them, up
-# to leaf_trim_stages; with two at most, the north band's free flops stayed 85 ps early. The
-# lockup latches are left early: they pass data from the falling edge into the next partition's
-# scan_in, whose input budget leaves half a period, and trimmed to the flops' window they missed
-# setup there by 57 ps at global route.
+# to leaf_trim_stages; with two at most, the north band's free flops stayed 85 ps early.
 set trimmed 0
 foreach net [$block getNets] {
   set sinks {}
@@ -707,6 +717,8 @@ foreach corner $flow_corners {
   puts $stream [format "%-3s top flops %d: %.1f to %.1f, mean %.1f, target %.0f" $corner [llength $times] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] [dict get $top_target $corner]]
 }
+set times [lmap iterm $lockup_pins {dict get [arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] SS}]
+puts $stream [format "SS  lockup latches %d: %.1f to %.1f" [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 puts $stream "stages: slice pad $slice_pad_stages, correlator pad $correlator_pad_stages, gate pads $gate_pad_stages and $split_pad_stages, flop pad $flop_pad_stages, region waits $region_chains"
 puts $stream "gated nets split into parts: [llength $region_parts], gate clones: $clones, parts driven without a tree: $direct_parts, free-flop regions: [llength $flop_drivers]"
 puts $stream "gate chains: [lsort -integer $counts]"
