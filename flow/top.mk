@@ -134,6 +134,8 @@ handoff: gds-$(TOP_LEVEL) $(foreach partition,$(TOP_PARTITIONS),views-$(partitio
 # PICTURES
 # The routed layout of each level for runs/, drawn from its final database.
 .PHONY: pictures
-pictures: $(foreach level,$(TOP_PARTITIONS) $(TOP_LEVEL),runs/$(level)_layout.png)
+pictures: $(foreach level,$(TOP_PARTITIONS) $(TOP_LEVEL),runs/$(level)_layout.png) runs/prach_top_assembled.png
+runs/prach_top_assembled.png: $(TOP_BUILD)/$(TOP_LEVEL)_assembled.gds flow/gds_picture.py
+	$(PYTHON_EXE) flow/gds_picture.py $< $@ 1600
 runs/%_layout.png: build/%/8_final.odb flow/picture.tcl
 	$(call run_stage,$*,picture,PICTURE=$@ PICTURE_WIDTH=$(if $(filter $(TOP_LEVEL),$*),1600,600) $(call openroad,$*) flow/picture.tcl)
