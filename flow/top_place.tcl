@@ -26,6 +26,58 @@ foreach bterm [$block getBTerms] {
   incr index
 }
 
+# SHARED INPUTS
+# A tone bit that the decoder reads too reached its slice through the port buffer, which the placer
+# put between the slice pin and the decoder: in the third pass that left 61 fF and 179 ps of wire
+# at FF between the buffer and a slice pin 3 um below the port, and -120 ps of setup. The partition
+# pins of such a port go back onto the port's own net, and the buffer, which now drives only the
+# top's loads, stands at the port.
+set dbu [$block getDbUnitsPerMicron]
+set shared 0
+set port_side_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set output [[$buffer findITerm Y] getNet]
+  set partition_loads {}
+  set other_loads 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend partition_loads $iterm } else { incr other_loads }
+  }
+  if {![llength $partition_loads] || !$other_loads} continue
+  foreach iterm $partition_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  # The buffer takes the sites of the row nearest the port and is held there through global
+  # placement; legalization then spreads the buffers of neighbouring ports along the row.
+  lassign [$bterm getFirstPinLocation] found x y
+  set nearest ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] - [[$buffer getMaster] getWidth]} continue
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $row
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} continue
+  set box [$nearest getBBox]
+  set site [[$nearest getSite] getWidth]
+  $buffer setOrient [$nearest getOrient]
+  $buffer setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
+  $buffer setPlacementStatus FIRM
+  lappend port_side_buffers $buffer
+  incr shared
+}
+puts "inputs shared by a partition and the top: $shared"
+
 # TIE CELLS
 # Synthesis leaves one tie cell of each kind, so each load gets its own next to it.
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
@@ -93,6 +145,7 @@ odb::dbBlockage_destroy $column_blockage
 global_placement -timing_driven -routability_driven -incremental -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 foreach inst $held { $inst setPlacementStatus PLACED }
+foreach buffer $port_side_buffers { $buffer setPlacementStatus PLACED }
 
 # SCAN CHAINS
 # The top's flops close each of the eight chains after the correlator. The flops are split by x
