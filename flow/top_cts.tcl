@@ -744,7 +744,12 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The gate copies add their SE pins to scan_en's net after placement's repair, so the net is
+# repaired again with its case lifted: left under case analysis, 547 SE pins reached 5.5 ns of slew
+# at sign-off in the third pass.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Hold repair stops at its buffer limit (RSZ-0060) and leaves the rest for the report.
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -100,7 +100,9 @@ close $tap_report
 puts [exec cat $reports/eco_taps.txt]
 
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 25 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 # As at global route, hold is repaired with the scan controls free, and their own paths, which
 # sign-off never times, are left out.

@@ -49,7 +49,9 @@ report_top_slack $timing
 # REPAIR ON GLOBAL ROUTES
 # As after the tree, hold is repaired with the scan controls free, so that shift paths are mended
 # too.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
