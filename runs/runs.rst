@@ -29,11 +29,19 @@ top, 25 um band, placed abstracts  global route  -8.4     -15.8     +1.8  0     
 top, final views, waits            tree          -16.1    -292.5    -75.8 -         -        -
 top, final views, waits            global route  -76.5    -2,753.3  +10.2 0         -        -
 top, final views, waits            route, 3 it.  -        -         -     -         9,236    -
+top t1, adjustment and padding     route, 12 it. -        -         -     0         449      -
+top t3, one-cut stacks, clearance  route, 8 it.  -        -         -     0         83       -
+slice, third pass                  final         +19.1    0         +5.9  -         0        2,689
+correlator, third pass             final         -32.0    -987.6    +6.4  -         0        5,246
+top, third pass                    global route  -280.6   -1,718.2  -47.8 0         -        -
+top, third pass                    ECO           -265.5   -1,026.1  +10.0 -         7        -
+top, third pass                    final         -89.3    -173.5    -15.9 -         7        -
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
 
-Records of the runs that decided something: lanes.rst (first synthesis and
+Records of the runs that decided something: third_pass.rst (the top's routing,
+the trees and the rebuilt partitions), lanes.rst (first synthesis and
 ``LANES``), correlator_place.rst (the correlator's long paths),
 accum_lane_insert.rst (the bench on Yosys's reading of the RTL) and
 top_band.rst (the top's south band).

@@ -1,32 +1,32 @@
 name,figure,value
 prach_correlator,bench_report_cycles,51213
 prach_correlator,bench_tone_cycles,64
-prach_correlator,cell_area_um2,5241.74
+prach_correlator,cell_area_um2,5246.38
 prach_correlator,core_area_um2,19471.9
 prach_correlator,die_area_um2,20141.6
 prach_correlator,excepted_endpoints,0
 prach_correlator,exceptions,2
-prach_correlator,hold_slack_ns,-0.001391
+prach_correlator,hold_slack_ns,0.006378
 prach_correlator,period_ns,0.888
-prach_correlator,power_mw,63.2177
-prach_correlator,setup_slack_ns,-0.010231
+prach_correlator,power_mw,63.2078
+prach_correlator,setup_slack_ns,-0.032036
 prach_correlator,synth_cells,37671
 prach_correlator,timed_endpoints,19698
-prach_correlator,wire_length_um,252595
+prach_correlator,wire_length_um,251852
 prach_slice,bench_report_cycles,51213
 prach_slice,bench_tone_cycles,64
-prach_slice,cell_area_um2,2638.09
-prach_slice,core_area_um2,4927.34
-prach_slice,die_area_um2,5246.21
+prach_slice,cell_area_um2,2689.32
+prach_slice,core_area_um2,5009.92
+prach_slice,die_area_um2,5331.74
 prach_slice,excepted_endpoints,0
 prach_slice,exceptions,2
-prach_slice,hold_slack_ns,-0.002149
+prach_slice,hold_slack_ns,0.00588
 prach_slice,period_ns,0.888
-prach_slice,power_mw,20.3747
-prach_slice,setup_slack_ns,-0.019165
-prach_slice,synth_cells,18048
-prach_slice,timed_endpoints,8730
-prach_slice,wire_length_um,77540.1
+prach_slice,power_mw,20.5855
+prach_slice,setup_slack_ns,0.019075
+prach_slice,synth_cells,18371
+prach_slice,timed_endpoints,9014
+prach_slice,wire_length_um,78176.9
 prach_top,bench_report_cycles,51213
 prach_top,bench_tone_cycles,64
 prach_top,cell_area_um2,2965.28

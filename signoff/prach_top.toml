@@ -55,8 +55,8 @@ reason = "scan flops replace the plain ones after synthesis and the top's flops 
 # Bumps at 40 um per rail are an integration assumption. Each bump feeds its M9 strap at points
 # across its 16 um pad; flow/top_pdn.tcl writes this list from flow/top_bumps.tcl.
 [power]
-sources.VDD = [["M9", 34.000, 3.000], ["M9", 34.000, 7.000], ["M9", 34.000, 11.000], ["M9", 34.000, 15.000], ["M9", 34.000, 39.000], ["M9", 34.000, 43.000], ["M9", 34.000, 47.000], ["M9", 34.000, 51.000], ["M9", 34.000, 55.000], ["M9", 34.000, 79.000], ["M9", 34.000, 83.000], ["M9", 34.000, 87.000], ["M9", 34.000, 91.000], ["M9", 74.000, 3.000], ["M9", 74.000, 7.000], ["M9", 74.000, 11.000], ["M9", 74.000, 15.000], ["M9", 74.000, 39.000], ["M9", 74.000, 43.000], ["M9", 74.000, 47.000], ["M9", 74.000, 51.000], ["M9", 74.000, 55.000], ["M9", 74.000, 79.000], ["M9", 74.000, 83.000], ["M9", 74.000, 87.000], ["M9", 74.000, 91.000], ["M9", 114.000, 3.000], ["M9", 114.000, 7.000], ["M9", 114.000, 11.000], ["M9", 114.000, 15.000], ["M9", 114.000, 39.000], ["M9", 114.000, 43.000], ["M9", 114.000, 47.000], ["M9", 114.000, 51.000], ["M9", 114.000, 55.000], ["M9", 114.000, 79.000], ["M9", 114.000, 83.000], ["M9", 114.000, 87.000], ["M9", 114.000, 91.000], ["M9", 154.000, 3.000], ["M9", 154.000, 7.000], ["M9", 154.000, 11.000], ["M9", 154.000, 15.000], ["M9", 154.000, 39.000], ["M9", 154.000, 43.000], ["M9", 154.000, 47.000], ["M9", 154.000, 51.000], ["M9", 154.000, 55.000], ["M9", 154.000, 79.000], ["M9", 154.000, 83.000], ["M9", 154.000, 87.000], ["M9", 154.000, 91.000], ["M9", 194.000, 3.000], ["M9", 194.000, 7.000], ["M9", 194.000, 11.000], ["M9", 194.000, 15.000], ["M9", 194.000, 39.000], ["M9", 194.000, 43.000], ["M9", 194.000, 47.000], ["M9", 194.000, 51.000], ["M9", 194.000, 55.000], ["M9", 194.000, 79.000], ["M9", 194.000, 83.000], ["M9", 194.000, 87.000], ["M9", 194.000, 91.000], ["M9", 234.000, 3.000], ["M9", 234.000, 7.000], ["M9", 234.000, 11.000], ["M9", 234.000, 15.000], ["M9", 234.000, 39.000], ["M9", 234.000, 43.000], ["M9", 234.000, 47.000], ["M9", 234.000, 51.000], ["M9", 234.000, 55.000], ["M9", 234.000, 79.000], ["M9", 234.000, 83.000], ["M9", 234.000, 87.000], ["M9", 234.000, 91.000], ["M9", 274.000, 3.000], ["M9", 274.000, 7.000], ["M9", 274.000, 11.000], ["M9", 274.000, 15.000], ["M9", 274.000, 39.000], ["M9", 274.000, 43.000], ["M9", 274.000, 47.000], ["M9", 274.000, 51.000], ["M9", 274.000, 55.000], ["M9", 274.000, 79.000], ["M9", 274.000, 83.000], ["M9", 274.000, 87.000], ["M9", 274.000, 91.000], ["M9", 314.000, 3.000], ["M9", 314.000, 7.000], ["M9", 314.000, 11.000], ["M9", 314.000, 15.000], ["M9", 314.000, 39.000], ["M9", 314.000, 43.000], ["M9", 314.000, 47.000], ["M9", 314.000, 51.000], ["M9", 314.000, 55.000], ["M9", 314.000, 79.000], ["M9", 314.000, 83.000], ["M9", 314.000, 87.000], ["M9", 314.000, 91.000], ["M9", 354.000, 3.000], ["M9", 354.000, 7.000], ["M9", 354.000, 11.000], ["M9", 354.000, 15.000], ["M9", 354.000, 39.000], ["M9", 354.000, 43.000], ["M9", 354.000, 47.000], ["M9", 354.000, 51.000], ["M9", 354.000, 55.000], ["M9", 354.000, 79.000], ["M9", 354.000, 83.000], ["M9", 354.000, 87.000], ["M9", 354.000, 91.000], ["M9", 394.000, 3.000], ["M9", 394.000, 7.000], ["M9", 394.000, 11.000], ["M9", 394.000, 15.000], ["M9", 394.000, 39.000], ["M9", 394.000, 43.000], ["M9", 394.000, 47.000], ["M9", 394.000, 51.000], ["M9", 394.000, 55.000], ["M9", 394.000, 79.000], ["M9", 394.000, 83.000], ["M9", 394.000, 87.000], ["M9", 394.000, 91.000], ["M9", 434.000, 3.000], ["M9", 434.000, 7.000], ["M9", 434.000, 11.000], ["M9", 434.000, 15.000], ["M9", 434.000, 39.000], ["M9", 434.000, 43.000], ["M9", 434.000, 47.000], ["M9", 434.000, 51.000], ["M9", 434.000, 55.000], ["M9", 434.000, 79.000], ["M9", 434.000, 83.000], ["M9", 434.000, 87.000], ["M9", 434.000, 91.000], ["M9", 474.000, 3.000], ["M9", 474.000, 7.000], ["M9", 474.000, 11.000], ["M9", 474.000, 15.000], ["M9", 474.000, 39.000], ["M9", 474.000, 43.000], ["M9", 474.000, 47.000], ["M9", 474.000, 51.000], ["M9", 474.000, 55.000], ["M9", 474.000, 79.000], ["M9", 474.000, 83.000], ["M9", 474.000, 87.000], ["M9", 474.000, 91.000], ["M9", 514.000, 3.000], ["M9", 514.000, 7.000], ["M9", 514.000, 11.000], ["M9", 514.000, 15.000], ["M9", 514.000, 39.000], ["M9", 514.000, 43.000], ["M9", 514.000, 47.000], ["M9", 514.000, 51.000], ["M9", 514.000, 55.000], ["M9", 514.000, 79.000], ["M9", 514.000, 83.000], ["M9", 514.000, 87.000], ["M9", 514.000, 91.000]]
-sources.VSS = [["M9", 14.000, 3.000], ["M9", 14.000, 7.000], ["M9", 14.000, 11.000], ["M9", 14.000, 15.000], ["M9", 14.000, 39.000], ["M9", 14.000, 43.000], ["M9", 14.000, 47.000], ["M9", 14.000, 51.000], ["M9", 14.000, 55.000], ["M9", 14.000, 79.000], ["M9", 14.000, 83.000], ["M9", 14.000, 87.000], ["M9", 14.000, 91.000], ["M9", 54.000, 3.000], ["M9", 54.000, 7.000], ["M9", 54.000, 11.000], ["M9", 54.000, 15.000], ["M9", 54.000, 39.000], ["M9", 54.000, 43.000], ["M9", 54.000, 47.000], ["M9", 54.000, 51.000], ["M9", 54.000, 55.000], ["M9", 54.000, 79.000], ["M9", 54.000, 83.000], ["M9", 54.000, 87.000], ["M9", 54.000, 91.000], ["M9", 94.000, 3.000], ["M9", 94.000, 7.000], ["M9", 94.000, 11.000], ["M9", 94.000, 15.000], ["M9", 94.000, 39.000], ["M9", 94.000, 43.000], ["M9", 94.000, 47.000], ["M9", 94.000, 51.000], ["M9", 94.000, 55.000], ["M9", 94.000, 79.000], ["M9", 94.000, 83.000], ["M9", 94.000, 87.000], ["M9", 94.000, 91.000], ["M9", 134.000, 3.000], ["M9", 134.000, 7.000], ["M9", 134.000, 11.000], ["M9", 134.000, 15.000], ["M9", 134.000, 39.000], ["M9", 134.000, 43.000], ["M9", 134.000, 47.000], ["M9", 134.000, 51.000], ["M9", 134.000, 55.000], ["M9", 134.000, 79.000], ["M9", 134.000, 83.000], ["M9", 134.000, 87.000], ["M9", 134.000, 91.000], ["M9", 174.000, 3.000], ["M9", 174.000, 7.000], ["M9", 174.000, 11.000], ["M9", 174.000, 15.000], ["M9", 174.000, 39.000], ["M9", 174.000, 43.000], ["M9", 174.000, 47.000], ["M9", 174.000, 51.000], ["M9", 174.000, 55.000], ["M9", 174.000, 79.000], ["M9", 174.000, 83.000], ["M9", 174.000, 87.000], ["M9", 174.000, 91.000], ["M9", 214.000, 3.000], ["M9", 214.000, 7.000], ["M9", 214.000, 11.000], ["M9", 214.000, 15.000], ["M9", 214.000, 39.000], ["M9", 214.000, 43.000], ["M9", 214.000, 47.000], ["M9", 214.000, 51.000], ["M9", 214.000, 55.000], ["M9", 214.000, 79.000], ["M9", 214.000, 83.000], ["M9", 214.000, 87.000], ["M9", 214.000, 91.000], ["M9", 254.000, 3.000], ["M9", 254.000, 7.000], ["M9", 254.000, 11.000], ["M9", 254.000, 15.000], ["M9", 254.000, 39.000], ["M9", 254.000, 43.000], ["M9", 254.000, 47.000], ["M9", 254.000, 51.000], ["M9", 254.000, 55.000], ["M9", 254.000, 79.000], ["M9", 254.000, 83.000], ["M9", 254.000, 87.000], ["M9", 254.000, 91.000], ["M9", 294.000, 3.000], ["M9", 294.000, 7.000], ["M9", 294.000, 11.000], ["M9", 294.000, 15.000], ["M9", 294.000, 39.000], ["M9", 294.000, 43.000], ["M9", 294.000, 47.000], ["M9", 294.000, 51.000], ["M9", 294.000, 55.000], ["M9", 294.000, 79.000], ["M9", 294.000, 83.000], ["M9", 294.000, 87.000], ["M9", 294.000, 91.000], ["M9", 334.000, 3.000], ["M9", 334.000, 7.000], ["M9", 334.000, 11.000], ["M9", 334.000, 15.000], ["M9", 334.000, 39.000], ["M9", 334.000, 43.000], ["M9", 334.000, 47.000], ["M9", 334.000, 51.000], ["M9", 334.000, 55.000], ["M9", 334.000, 79.000], ["M9", 334.000, 83.000], ["M9", 334.000, 87.000], ["M9", 334.000, 91.000], ["M9", 374.000, 3.000], ["M9", 374.000, 7.000], ["M9", 374.000, 11.000], ["M9", 374.000, 15.000], ["M9", 374.000, 39.000], ["M9", 374.000, 43.000], ["M9", 374.000, 47.000], ["M9", 374.000, 51.000], ["M9", 374.000, 55.000], ["M9", 374.000, 79.000], ["M9", 374.000, 83.000], ["M9", 374.000, 87.000], ["M9", 374.000, 91.000], ["M9", 414.000, 3.000], ["M9", 414.000, 7.000], ["M9", 414.000, 11.000], ["M9", 414.000, 15.000], ["M9", 414.000, 39.000], ["M9", 414.000, 43.000], ["M9", 414.000, 47.000], ["M9", 414.000, 51.000], ["M9", 414.000, 55.000], ["M9", 414.000, 79.000], ["M9", 414.000, 83.000], ["M9", 414.000, 87.000], ["M9", 414.000, 91.000], ["M9", 454.000, 3.000], ["M9", 454.000, 7.000], ["M9", 454.000, 11.000], ["M9", 454.000, 15.000], ["M9", 454.000, 39.000], ["M9", 454.000, 43.000], ["M9", 454.000, 47.000], ["M9", 454.000, 51.000], ["M9", 454.000, 55.000], ["M9", 454.000, 79.000], ["M9", 454.000, 83.000], ["M9", 454.000, 87.000], ["M9", 454.000, 91.000], ["M9", 494.000, 3.000], ["M9", 494.000, 7.000], ["M9", 494.000, 11.000], ["M9", 494.000, 15.000], ["M9", 494.000, 39.000], ["M9", 494.000, 43.000], ["M9", 494.000, 47.000], ["M9", 494.000, 51.000], ["M9", 494.000, 55.000], ["M9", 494.000, 79.000], ["M9", 494.000, 83.000], ["M9", 494.000, 87.000], ["M9", 494.000, 91.000], ["M9", 534.000, 3.000], ["M9", 534.000, 7.000], ["M9", 534.000, 11.000], ["M9", 534.000, 15.000], ["M9", 534.000, 39.000], ["M9", 534.000, 43.000], ["M9", 534.000, 47.000], ["M9", 534.000, 51.000], ["M9", 534.000, 55.000], ["M9", 534.000, 79.000], ["M9", 534.000, 83.000], ["M9", 534.000, 87.000], ["M9", 534.000, 91.000]]
+sources.VDD = [["M9", 39.184, 3.000], ["M9", 39.184, 7.000], ["M9", 39.184, 11.000], ["M9", 39.184, 15.000], ["M9", 39.184, 39.000], ["M9", 39.184, 43.000], ["M9", 39.184, 47.000], ["M9", 39.184, 51.000], ["M9", 39.184, 55.000], ["M9", 39.184, 79.000], ["M9", 39.184, 83.000], ["M9", 39.184, 87.000], ["M9", 39.184, 91.000], ["M9", 79.184, 3.000], ["M9", 79.184, 7.000], ["M9", 79.184, 11.000], ["M9", 79.184, 15.000], ["M9", 79.184, 39.000], ["M9", 79.184, 43.000], ["M9", 79.184, 47.000], ["M9", 79.184, 51.000], ["M9", 79.184, 55.000], ["M9", 79.184, 79.000], ["M9", 79.184, 83.000], ["M9", 79.184, 87.000], ["M9", 79.184, 91.000], ["M9", 119.184, 3.000], ["M9", 119.184, 7.000], ["M9", 119.184, 11.000], ["M9", 119.184, 15.000], ["M9", 119.184, 39.000], ["M9", 119.184, 43.000], ["M9", 119.184, 47.000], ["M9", 119.184, 51.000], ["M9", 119.184, 55.000], ["M9", 119.184, 79.000], ["M9", 119.184, 83.000], ["M9", 119.184, 87.000], ["M9", 119.184, 91.000], ["M9", 159.184, 3.000], ["M9", 159.184, 7.000], ["M9", 159.184, 11.000], ["M9", 159.184, 15.000], ["M9", 159.184, 39.000], ["M9", 159.184, 43.000], ["M9", 159.184, 47.000], ["M9", 159.184, 51.000], ["M9", 159.184, 55.000], ["M9", 159.184, 79.000], ["M9", 159.184, 83.000], ["M9", 159.184, 87.000], ["M9", 159.184, 91.000], ["M9", 199.184, 3.000], ["M9", 199.184, 7.000], ["M9", 199.184, 11.000], ["M9", 199.184, 15.000], ["M9", 199.184, 39.000], ["M9", 199.184, 43.000], ["M9", 199.184, 47.000], ["M9", 199.184, 51.000], ["M9", 199.184, 55.000], ["M9", 199.184, 79.000], ["M9", 199.184, 83.000], ["M9", 199.184, 87.000], ["M9", 199.184, 91.000], ["M9", 239.184, 3.000], ["M9", 239.184, 7.000], ["M9", 239.184, 11.000], ["M9", 239.184, 15.000], ["M9", 239.184, 39.000], ["M9", 239.184, 43.000], ["M9", 239.184, 47.000], ["M9", 239.184, 51.000], ["M9", 239.184, 55.000], ["M9", 239.184, 79.000], ["M9", 239.184, 83.000], ["M9", 239.184, 87.000], ["M9", 239.184, 91.000], ["M9", 279.184, 3.000], ["M9", 279.184, 7.000], ["M9", 279.184, 11.000], ["M9", 279.184, 15.000], ["M9", 279.184, 39.000], ["M9", 279.184, 43.000], ["M9", 279.184, 47.000], ["M9", 279.184, 51.000], ["M9", 279.184, 55.000], ["M9", 279.184, 79.000], ["M9", 279.184, 83.000], ["M9", 279.184, 87.000], ["M9", 279.184, 91.000], ["M9", 319.184, 3.000], ["M9", 319.184, 7.000], ["M9", 319.184, 11.000], ["M9", 319.184, 15.000], ["M9", 319.184, 39.000], ["M9", 319.184, 43.000], ["M9", 319.184, 47.000], ["M9", 319.184, 51.000], ["M9", 319.184, 55.000], ["M9", 319.184, 79.000], ["M9", 319.184, 83.000], ["M9", 319.184, 87.000], ["M9", 319.184, 91.000], ["M9", 359.184, 3.000], ["M9", 359.184, 7.000], ["M9", 359.184, 11.000], ["M9", 359.184, 15.000], ["M9", 359.184, 39.000], ["M9", 359.184, 43.000], ["M9", 359.184, 47.000], ["M9", 359.184, 51.000], ["M9", 359.184, 55.000], ["M9", 359.184, 79.000], ["M9", 359.184, 83.000], ["M9", 359.184, 87.000], ["M9", 359.184, 91.000], ["M9", 399.184, 3.000], ["M9", 399.184, 7.000], ["M9", 399.184, 11.000], ["M9", 399.184, 15.000], ["M9", 399.184, 39.000], ["M9", 399.184, 43.000], ["M9", 399.184, 47.000], ["M9", 399.184, 51.000], ["M9", 399.184, 55.000], ["M9", 399.184, 79.000], ["M9", 399.184, 83.000], ["M9", 399.184, 87.000], ["M9", 399.184, 91.000], ["M9", 439.184, 3.000], ["M9", 439.184, 7.000], ["M9", 439.184, 11.000], ["M9", 439.184, 15.000], ["M9", 439.184, 39.000], ["M9", 439.184, 43.000], ["M9", 439.184, 47.000], ["M9", 439.184, 51.000], ["M9", 439.184, 55.000], ["M9", 439.184, 79.000], ["M9", 439.184, 83.000], ["M9", 439.184, 87.000], ["M9", 439.184, 91.000], ["M9", 479.184, 3.000], ["M9", 479.184, 7.000], ["M9", 479.184, 11.000], ["M9", 479.184, 15.000], ["M9", 479.184, 39.000], ["M9", 479.184, 43.000], ["M9", 479.184, 47.000], ["M9", 479.184, 51.000], ["M9", 479.184, 55.000], ["M9", 479.184, 79.000], ["M9", 479.184, 83.000], ["M9", 479.184, 87.000], ["M9", 479.184, 91.000], ["M9", 519.184, 3.000], ["M9", 519.184, 7.000], ["M9", 519.184, 11.000], ["M9", 519.184, 15.000], ["M9", 519.184, 39.000], ["M9", 519.184, 43.000], ["M9", 519.184, 47.000], ["M9", 519.184, 51.000], ["M9", 519.184, 55.000], ["M9", 519.184, 79.000], ["M9", 519.184, 83.000], ["M9", 519.184, 87.000], ["M9", 519.184, 91.000]]
+sources.VSS = [["M9", 19.184, 3.000], ["M9", 19.184, 7.000], ["M9", 19.184, 11.000], ["M9", 19.184, 15.000], ["M9", 19.184, 39.000], ["M9", 19.184, 43.000], ["M9", 19.184, 47.000], ["M9", 19.184, 51.000], ["M9", 19.184, 55.000], ["M9", 19.184, 79.000], ["M9", 19.184, 83.000], ["M9", 19.184, 87.000], ["M9", 19.184, 91.000], ["M9", 59.184, 3.000], ["M9", 59.184, 7.000], ["M9", 59.184, 11.000], ["M9", 59.184, 15.000], ["M9", 59.184, 39.000], ["M9", 59.184, 43.000], ["M9", 59.184, 47.000], ["M9", 59.184, 51.000], ["M9", 59.184, 55.000], ["M9", 59.184, 79.000], ["M9", 59.184, 83.000], ["M9", 59.184, 87.000], ["M9", 59.184, 91.000], ["M9", 99.184, 3.000], ["M9", 99.184, 7.000], ["M9", 99.184, 11.000], ["M9", 99.184, 15.000], ["M9", 99.184, 39.000], ["M9", 99.184, 43.000], ["M9", 99.184, 47.000], ["M9", 99.184, 51.000], ["M9", 99.184, 55.000], ["M9", 99.184, 79.000], ["M9", 99.184, 83.000], ["M9", 99.184, 87.000], ["M9", 99.184, 91.000], ["M9", 139.184, 3.000], ["M9", 139.184, 7.000], ["M9", 139.184, 11.000], ["M9", 139.184, 15.000], ["M9", 139.184, 39.000], ["M9", 139.184, 43.000], ["M9", 139.184, 47.000], ["M9", 139.184, 51.000], ["M9", 139.184, 55.000], ["M9", 139.184, 79.000], ["M9", 139.184, 83.000], ["M9", 139.184, 87.000], ["M9", 139.184, 91.000], ["M9", 179.184, 3.000], ["M9", 179.184, 7.000], ["M9", 179.184, 11.000], ["M9", 179.184, 15.000], ["M9", 179.184, 39.000], ["M9", 179.184, 43.000], ["M9", 179.184, 47.000], ["M9", 179.184, 51.000], ["M9", 179.184, 55.000], ["M9", 179.184, 79.000], ["M9", 179.184, 83.000], ["M9", 179.184, 87.000], ["M9", 179.184, 91.000], ["M9", 219.184, 3.000], ["M9", 219.184, 7.000], ["M9", 219.184, 11.000], ["M9", 219.184, 15.000], ["M9", 219.184, 39.000], ["M9", 219.184, 43.000], ["M9", 219.184, 47.000], ["M9", 219.184, 51.000], ["M9", 219.184, 55.000], ["M9", 219.184, 79.000], ["M9", 219.184, 83.000], ["M9", 219.184, 87.000], ["M9", 219.184, 91.000], ["M9", 259.184, 3.000], ["M9", 259.184, 7.000], ["M9", 259.184, 11.000], ["M9", 259.184, 15.000], ["M9", 259.184, 39.000], ["M9", 259.184, 43.000], ["M9", 259.184, 47.000], ["M9", 259.184, 51.000], ["M9", 259.184, 55.000], ["M9", 259.184, 79.000], ["M9", 259.184, 83.000], ["M9", 259.184, 87.000], ["M9", 259.184, 91.000], ["M9", 299.184, 3.000], ["M9", 299.184, 7.000], ["M9", 299.184, 11.000], ["M9", 299.184, 15.000], ["M9", 299.184, 39.000], ["M9", 299.184, 43.000], ["M9", 299.184, 47.000], ["M9", 299.184, 51.000], ["M9", 299.184, 55.000], ["M9", 299.184, 79.000], ["M9", 299.184, 83.000], ["M9", 299.184, 87.000], ["M9", 299.184, 91.000], ["M9", 339.184, 3.000], ["M9", 339.184, 7.000], ["M9", 339.184, 11.000], ["M9", 339.184, 15.000], ["M9", 339.184, 39.000], ["M9", 339.184, 43.000], ["M9", 339.184, 47.000], ["M9", 339.184, 51.000], ["M9", 339.184, 55.000], ["M9", 339.184, 79.000], ["M9", 339.184, 83.000], ["M9", 339.184, 87.000], ["M9", 339.184, 91.000], ["M9", 379.184, 3.000], ["M9", 379.184, 7.000], ["M9", 379.184, 11.000], ["M9", 379.184, 15.000], ["M9", 379.184, 39.000], ["M9", 379.184, 43.000], ["M9", 379.184, 47.000], ["M9", 379.184, 51.000], ["M9", 379.184, 55.000], ["M9", 379.184, 79.000], ["M9", 379.184, 83.000], ["M9", 379.184, 87.000], ["M9", 379.184, 91.000], ["M9", 419.184, 3.000], ["M9", 419.184, 7.000], ["M9", 419.184, 11.000], ["M9", 419.184, 15.000], ["M9", 419.184, 39.000], ["M9", 419.184, 43.000], ["M9", 419.184, 47.000], ["M9", 419.184, 51.000], ["M9", 419.184, 55.000], ["M9", 419.184, 79.000], ["M9", 419.184, 83.000], ["M9", 419.184, 87.000], ["M9", 419.184, 91.000], ["M9", 459.184, 3.000], ["M9", 459.184, 7.000], ["M9", 459.184, 11.000], ["M9", 459.184, 15.000], ["M9", 459.184, 39.000], ["M9", 459.184, 43.000], ["M9", 459.184, 47.000], ["M9", 459.184, 51.000], ["M9", 459.184, 55.000], ["M9", 459.184, 79.000], ["M9", 459.184, 83.000], ["M9", 459.184, 87.000], ["M9", 459.184, 91.000], ["M9", 499.184, 3.000], ["M9", 499.184, 7.000], ["M9", 499.184, 11.000], ["M9", 499.184, 15.000], ["M9", 499.184, 39.000], ["M9", 499.184, 43.000], ["M9", 499.184, 47.000], ["M9", 499.184, 51.000], ["M9", 499.184, 55.000], ["M9", 499.184, 79.000], ["M9", 499.184, 83.000], ["M9", 499.184, 87.000], ["M9", 499.184, 91.000], ["M9", 539.184, 3.000], ["M9", 539.184, 7.000], ["M9", 539.184, 11.000], ["M9", 539.184, 15.000], ["M9", 539.184, 39.000], ["M9", 539.184, 43.000], ["M9", 539.184, 47.000], ["M9", 539.184, 51.000], ["M9", 539.184, 55.000], ["M9", 539.184, 79.000], ["M9", 539.184, 83.000], ["M9", 539.184, 87.000], ["M9", 539.184, 91.000]]
 
 # STRUCTURE
 [[allow]]

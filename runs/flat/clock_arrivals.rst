@@ -1,41 +1,41 @@
 ====================================================  =====  =====  ==============  =======  ==========  ==============  =======  ==========
 sink                                                  kind   count  SS (ps)         SS late  SS assumed  FF (ps)         FF late  FF assumed
 ====================================================  =====  =====  ==============  =======  ==========  ==============  =======  ==========
-u_slice0/clk                                          port   1      266.6           283.5    250         163.9           174.2    150
-u_slice1/clk                                          port   1      268.4           285.4    250         165.6           176.0    150
-u_slice2/clk                                          port   1      279.9           297.4    250         174.8           185.5    150
-u_slice3/clk                                          port   1      278.2           295.6    250         173.2           183.8    150
-u_correlator/clk                                      port   1      135.0           143.6    120         78.6            83.4     75
-u_slice0 flops                                        flops  2051   468.5 to 500.5  535.4                284.1 to 308.1  328.7
-u_slice0/u_weights.g_macro[0].u_weights.u_macro/rclk  macro  1      469.0           500.2                285.4           303.6
-u_slice0/u_weights.g_macro[0].u_weights.u_macro/wclk  macro  1      469.3           500.6                285.7           304.0
-u_slice0/u_weights.g_macro[1].u_weights.u_macro/rclk  macro  1      475.4           507.5                292.1           311.2
-u_slice0/u_weights.g_macro[1].u_weights.u_macro/wclk  macro  1      474.9           507.0                291.6           310.6
-u_slice1 flops                                        flops  2051   470.3 to 502.2  537.2                285.9 to 309.9  330.6
-u_slice1/u_weights.g_macro[0].u_weights.u_macro/rclk  macro  1      470.7           502.1                287.2           305.5
-u_slice1/u_weights.g_macro[0].u_weights.u_macro/wclk  macro  1      471.1           502.4                287.5           305.8
-u_slice1/u_weights.g_macro[1].u_weights.u_macro/rclk  macro  1      477.2           509.4                293.9           313.0
-u_slice1/u_weights.g_macro[1].u_weights.u_macro/wclk  macro  1      476.7           508.8                293.4           312.5
-u_slice2 flops                                        flops  2051   481.9 to 513.9  549.3                295.0 to 319.0  340.0
-u_slice2/u_weights.g_macro[0].u_weights.u_macro/rclk  macro  1      482.4           514.2                296.3           315.0
-u_slice2/u_weights.g_macro[0].u_weights.u_macro/wclk  macro  1      482.7           514.5                296.6           315.3
-u_slice2/u_weights.g_macro[1].u_weights.u_macro/rclk  macro  1      488.8           521.4                303.0           322.5
-u_slice2/u_weights.g_macro[1].u_weights.u_macro/wclk  macro  1      488.3           520.9                302.5           322.0
-u_slice3 flops                                        flops  2051   480.2 to 512.2  547.5                293.4 to 317.4  338.4
-u_slice3/u_weights.g_macro[0].u_weights.u_macro/rclk  macro  1      480.7           512.3                294.7           313.3
-u_slice3/u_weights.g_macro[0].u_weights.u_macro/wclk  macro  1      481.0           512.7                295.0           313.6
-u_slice3/u_weights.g_macro[1].u_weights.u_macro/rclk  macro  1      487.1           519.6                301.4           320.8
-u_slice3/u_weights.g_macro[1].u_weights.u_macro/wclk  macro  1      486.6           519.1                300.9           320.3
-u_correlator flops                                    flops  4373   418.4 to 555.8  596.0                254.2 to 366.8  392.7
-u_correlator/g_accum_ram[0].u_ram.u_macro/clk         macro  1      424.2           452.2                254.8           271.1
-u_correlator/g_accum_ram[1].u_ram.u_macro/clk         macro  1      422.6           450.3                251.7           267.6
-u_correlator/g_accum_ram[2].u_ram.u_macro/clk         macro  1      510.9           546.3                327.5           349.8
-u_correlator/g_accum_ram[3].u_ram.u_macro/clk         macro  1      518.6           554.9                334.9           357.8
-u_correlator/g_accum_ram[4].u_ram.u_macro/clk         macro  1      541.6           580.5                357.1           382.4
-u_correlator/g_accum_ram[5].u_ram.u_macro/clk         macro  1      541.3           580.2                356.8           382.0
-u_correlator/u_detect/u_idft.u_rf0.u_macro/rclk       macro  1      416.9           445.1                252.2           268.5
-u_correlator/u_detect/u_idft.u_rf0.u_macro/wclk       macro  1      417.3           445.5                252.5           268.9
-u_correlator/u_detect/u_idft.u_rf1.u_macro/rclk       macro  1      451.8           482.4                275.4           293.5
-u_correlator/u_detect/u_idft.u_rf1.u_macro/wclk       macro  1      451.6           482.2                275.2           293.3
-top flops                                             flops  4520   435.7 to 574.0  614.6                268.1 to 389.4  416.0
+u_slice0/clk                                          port   1      231.0           246.5    250         145.6           155.1    150
+u_slice1/clk                                          port   1      230.6           246.2    250         145.3           154.8    150
+u_slice2/clk                                          port   1      237.8           253.9    250         151.5           161.5    150
+u_slice3/clk                                          port   1      237.2           253.3    250         151.0           161.0    150
+u_correlator/clk                                      port   1      119.2           127.0    120         68.3            72.6     75
+u_slice0 flops                                        flops  2122   413.1 to 451.3  484.1                252.9 to 282.0  301.5
+u_slice0/u_weights.g_macro[0].u_weights.u_macro/rclk  macro  1      411.9           440.3                253.6           270.2
+u_slice0/u_weights.g_macro[0].u_weights.u_macro/wclk  macro  1      412.3           440.7                253.9           270.6
+u_slice0/u_weights.g_macro[1].u_weights.u_macro/rclk  macro  1      417.9           447.1                259.9           277.4
+u_slice0/u_weights.g_macro[1].u_weights.u_macro/wclk  macro  1      418.2           447.4                260.2           277.6
+u_slice1 flops                                        flops  2122   412.7 to 451.0  483.8                252.6 to 281.7  301.2
+u_slice1/u_weights.g_macro[0].u_weights.u_macro/rclk  macro  1      411.6           440.0                253.3           269.9
+u_slice1/u_weights.g_macro[0].u_weights.u_macro/wclk  macro  1      412.0           440.4                253.6           270.2
+u_slice1/u_weights.g_macro[1].u_weights.u_macro/rclk  macro  1      417.6           446.8                259.6           277.1
+u_slice1/u_weights.g_macro[1].u_weights.u_macro/wclk  macro  1      417.8           447.0                259.9           277.3
+u_slice2 flops                                        flops  2122   419.9 to 458.2  491.5                258.9 to 287.9  308.0
+u_slice2/u_weights.g_macro[0].u_weights.u_macro/rclk  macro  1      418.8           447.7                259.5           276.6
+u_slice2/u_weights.g_macro[0].u_weights.u_macro/wclk  macro  1      419.2           448.2                259.9           277.0
+u_slice2/u_weights.g_macro[1].u_weights.u_macro/rclk  macro  1      424.8           454.6                265.9           283.8
+u_slice2/u_weights.g_macro[1].u_weights.u_macro/wclk  macro  1      425.0           454.8                266.1           284.1
+u_slice3 flops                                        flops  2122   419.4 to 457.6  491.0                258.4 to 287.4  307.4
+u_slice3/u_weights.g_macro[0].u_weights.u_macro/rclk  macro  1      418.2           447.2                259.0           276.1
+u_slice3/u_weights.g_macro[0].u_weights.u_macro/wclk  macro  1      418.6           447.6                259.4           276.5
+u_slice3/u_weights.g_macro[1].u_weights.u_macro/rclk  macro  1      424.2           454.0                265.4           283.3
+u_slice3/u_weights.g_macro[1].u_weights.u_macro/wclk  macro  1      424.5           454.3                265.6           283.5
+u_correlator flops                                    flops  4373   376.7 to 483.3  516.7                228.4 to 305.5  326.1
+u_correlator/g_accum_ram[0].u_ram.u_macro/clk         macro  1      402.4           429.3                245.9           261.7
+u_correlator/g_accum_ram[1].u_ram.u_macro/clk         macro  1      419.0           448.0                257.5           274.6
+u_correlator/g_accum_ram[2].u_ram.u_macro/clk         macro  1      435.4           464.4                270.0           287.4
+u_correlator/g_accum_ram[3].u_ram.u_macro/clk         macro  1      438.2           467.5                272.6           290.3
+u_correlator/g_accum_ram[4].u_ram.u_macro/clk         macro  1      422.2           450.8                264.0           281.4
+u_correlator/g_accum_ram[5].u_ram.u_macro/clk         macro  1      413.7           441.3                256.0           272.5
+u_correlator/u_detect/u_idft.u_rf0.u_macro/rclk       macro  1      404.9           433.4                250.4           267.3
+u_correlator/u_detect/u_idft.u_rf0.u_macro/wclk       macro  1      406.0           434.5                251.4           268.3
+u_correlator/u_detect/u_idft.u_rf1.u_macro/rclk       macro  1      401.6           429.5                247.1           263.5
+u_correlator/u_detect/u_idft.u_rf1.u_macro/wclk       macro  1      400.4           427.0                240.4           255.8
+top flops                                             flops  4525   426.3 to 529.7  566.6                255.2 to 354.6  378.4
 ====================================================  =====  =====  ==============  =======  ==========  ==============  =======  ==========
