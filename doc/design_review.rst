@@ -35,7 +35,11 @@ First review
      - Written-slot maps (one bit per slot and half) make an unwritten slot a write and
        read it as zero. Tones are discarded until an opening beat. Detection also starts
        on the idle timeout and on a new occasion. Incomplete and overrun are flagged.
-     - ``test=reset_mid``, ``test=errors``, ``test=overrun``
+     - ``test=reset_mid``, ``test=errors``, ``test=overrun``. Read against the RTL, an
+       occasion that opens while one is open (its closing beat lost) closes the open
+       one with every job lost: its end markers flag the overrun, but it gives no
+       detection (doc/interface.rst). No case covers it, since the reference model
+       does not generate it.
    * - DR3
      - At FF a partial-sum hop tolerates about 43 ps of skew. Taps 25 ps off in opposite
        directions give -7 ps of hold slack on 84 bits, seen only in flat timing.
@@ -43,16 +47,17 @@ First review
      - psum_in and psum_out carry a -min budget of about 50 ps at FF in the partition
        SDC, the hop registers of a partition sit within 10 ps of each other, and flat
        timing judges every hop.
-     - flat hold on every hop in both modes at both corners: met, at least 71.2 ps at FF
-       (runs/flat/)
+     - flat hold on every hop in both modes at both corners, third pass: met, at least
+       78.1 ps at FF (runs/flat/, runs/third_pass.rst)
    * - DR4
      - The target window of 420 to 520 ps was the whole 100 ps, and the tap tolerance
        and macro lead came on top, so 150 ps of skew passed every sub-budget.
      - high
      - One skew table of 100 ps at each corner: taps within 10 ps of budget, partition
        sinks within 60 ps, macro lead at most 15 ps, top flops in the same window.
-     - skew table from the flat extraction: 157.1 ps at SS and 137.7 ps at FF, open
-       (runs/flat/clock_arrivals.rst)
+     - skew table from the flat extraction, third pass: 153.0 ps at SS and 126.2 ps at FF,
+       open; taps within 20 ps of budget, top flops 426.3 to 529.7 ps and the
+       correlator's 376.7 to 483.3 ps at SS (runs/flat/clock_arrivals.rst)
    * - DR5
      - For u = 5 a single accumulator gives a linear phase, which is a delay, so no
        correlation peak forms, and nothing produced u^-1.
@@ -103,15 +108,17 @@ First review
        is about 150 to 165 ps, outside the 25 ps window.
      - medium
      - Each partition's assumed latency is budgeted at SS and at FF.
-     - arrival table from the flat extraction at both corners: slices 2 and 3 about 29 ps
-       late at SS, open (runs/flat/clock_arrivals.rst)
+     - arrival table from the flat extraction, third pass: every clk pin within 25 ps of
+       its budget at both corners, slices 230.6 to 237.8 ps at SS and 145.3 to 151.5 ps
+       at FF, the correlator 119.2 and 68.3 ps (runs/flat/clock_arrivals.rst)
    * - DR12
      - The correlator's macros reach 2.5 W/mm2, so the top's drop over the correlator is
        about 1.9 to 2.2% against a 2% share, while a partition drops about 0.2%.
      - medium
      - 0.5% per partition and 2.5% at the top, bumps at 40 um per rail.
-     - signoff's ir check: slice and correlator (0.47%) within 0.5%, top VSS 3.09%
-       against 2.5%, open; the IR sum is planned
+     - signoff's ir check, third pass: the top's VDD and VSS within 2.5% with the bump
+       lattice centred on the correlator; the slice within 0.5%, the correlator's VDD
+       0.576% against 0.5%, open; ``make ir-sum`` waits for the top's full report
 
 Second review
 -------------
