@@ -83,12 +83,12 @@ for corner in $corners; do
 done
 [ -z "$stale" ] || fail "inputs out of order${stale}"
 
-# The timing views were written from the functional SDC less its driving cell, so the SDC
+# The timing views were written from the functional SDC less its driving cell and load, so the SDC
 # handed over must still be that one.
 for level in $partitions; do
   for corner in $view_corners; do
     view_sdc=build/$level/views/$level.$corner.sdc
-    grep -v '^[[:space:]]*set_driving_cell' constraints/$level.func.sdc | diff -q -B - $view_sdc >/dev/null || \
+    grep -Ev '^[[:space:]]*(set_driving_cell|set_load)' constraints/$level.func.sdc | diff -q -B - $view_sdc >/dev/null || \
       fail "constraints/$level.func.sdc has changed since $view_sdc was written"
   done
 done
