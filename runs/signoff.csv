@@ -29,16 +29,16 @@ prach_slice,timed_endpoints,9014
 prach_slice,wire_length_um,78176.9
 prach_top,bench_report_cycles,51213
 prach_top,bench_tone_cycles,64
-prach_top,cell_area_um2,2965.28
-prach_top,core_area_um2,51947.7
-prach_top,die_area_um2,52249.4
-prach_top,excepted_endpoints,526
+prach_top,cell_area_um2,3460.45
+prach_top,core_area_um2,52436.2
+prach_top,die_area_um2,52890.9
+prach_top,excepted_endpoints,1680
 prach_top,exceptions,8
-prach_top,hold_slack_ns,-0.066154
+prach_top,hold_slack_ns,-0.015919
 prach_top,max_delays_ns,8.776
 prach_top,period_ns,0.888
-prach_top,power_mw,146.798
-prach_top,setup_slack_ns,-0.282168
-prach_top,synth_cells,10646
-prach_top,timed_endpoints,24089
-prach_top,wire_length_um,207594
+prach_top,power_mw,154.937
+prach_top,setup_slack_ns,-0.089256
+prach_top,synth_cells,10837
+prach_top,timed_endpoints,25253
+prach_top,wire_length_um,268024
