@@ -77,8 +77,9 @@ level towards its estimate.
 Floorplan
 ---------
 
-The block is a strip of 551.3 x 94.8 um. The four slices stand in a row along
-the north edge, each 79.5 x 66.0 um, with their tone pins on M5 on the north
+The block is a strip of 556.5 x 95.0 um as built in the third pass
+(runs/third_pass.rst). The four slices stand in a row along the north edge,
+each 80.8 x 66.0 um, with their tone pins on M5 on the north
 edge and 2 um gaps between them for the partial-sum hops. The correlator takes
 the east end at full depth, 214.3 x 94.0 um. The top's own cells sit in three
 places:
@@ -97,6 +98,21 @@ overflowed on 74,705 gcell edges, nearly all on the horizontal layers, with
 the merge table spread along the whole band (runs/top_band.rst). The band was
 made 25 um deep and the slices 14 um lower and wider at the same area, which
 brought the die to about the 560 um of the first estimate.
+
+Two later changes set the outline as built. The slice's write registers ahead
+of the weight macros grew it from 79.5 to 80.8 um at the same 54% starting
+utilization, which moved the correlator and the east edge 5.2 um east, and the
+bump lattice moved with it. The die also reaches one row (0.27 um) beyond the
+last rail on the north edge, because the tone ports' M5 pins at 0.15 um pitch
+stood against the grid's via stacks on that rail. The south edge still has
+that conflict at its pins (7 routing markers in the third pass). Both changes
+put the slice and the top over their die-area goals (signoff/pending).
+
+The rails climb to M7 through one-cut stacks. As wide as the M7 strap, the
+stacks closed four M3 tracks under every strap at every rail, and the top's
+detailed routing did not converge. The top is placed routability-driven at a
+0.25 layer adjustment with one free site beside every cell, like the
+partitions, and it routed to 7 markers in the third pass.
 
 Datapath arithmetic
 -------------------
