@@ -49,14 +49,27 @@ set correlator_x [expr {[snap_up $west_column $partition_grid_x] + 4 * $slice_pi
 set die_width [expr {$correlator_x + $correlator_width}]
 if {$hop_gap > $max_channel} { error "gap of $hop_gap um between partitions exceeds $max_channel um" }
 
-# The die reaches one margin further north than its rows, so that the tone ports' M5 pins on the
-# north edge stand clear of the grid's via stacks on the last rail (at one margin, 466 of the first
-# pass's routing markers were M5 spacing between those pins and the stacks).
+# The first and last rows are dropped, so that the M5 pins on the south and north edges stand one
+# row clear of the grid's via stacks on the edge rails. At one margin, 466 of the first pass's
+# routing markers were M5 spacing between the north edge's tone pins and those stacks, and the
+# third pass's last seven were the same conflict at the south edge's pins. The third pass had
+# cleared the north by growing the die one row; dropping the rows keeps the die at its outline.
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width [expr {$die_height + $north_pin_clearance}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
+set dropped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set from_south [expr {([$box yMin] - [$core yMin]) / [$box dy]}]
+  set from_north [expr {([$core yMax] - [$box yMax]) / [$box dy]}]
+  if {$from_south < $edge_rows_dropped || $from_north < $edge_rows_dropped} {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+if {$dropped != 2 * $edge_rows_dropped} { error "dropped $dropped edge rows, expected [expr {2 * $edge_rows_dropped}]" }
 if {$correlator_height > [$core dy] / double($dbu)} {
   error "correlator is $correlator_height um deep, the rows [expr {[$core dy] / double($dbu)}] um"
 }
@@ -83,8 +96,9 @@ foreach slice $slices {
   incr index
 }
 
-set south_band [expr {$slice_y - $core_margin}]
-set north_band [expr {$die_height - $core_margin - $slice_y - $slice_height}]
+set edge_clearance [expr {$core_margin + $edge_rows_dropped * $row_height}]
+set south_band [expr {$slice_y - $edge_clearance}]
+set north_band [expr {$die_height - $edge_clearance - $slice_y - $slice_height}]
 if {$south_band < $min_south_band} { error "south band of $south_band um is below $min_south_band um" }
 if {$north_band < 2 * [lindex $partition_halo 1]} { error "north band of $north_band um leaves no rows" }
 
@@ -138,7 +152,7 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
 set report [open $reports/floorplan.txt w]
-puts $report [format "die            %.3f x %.3f um" $die_width [expr {$die_height + $north_pin_clearance}]]
+puts $report [format "die            %.3f x %.3f um" $die_width $die_height]
 puts $report [format "slice          %.3f x %.3f um" $slice_width $slice_height]
 puts $report [format "correlator     %.3f x %.3f um" $correlator_width $correlator_height]
 puts $report [format "north band     %.3f um of rows" $north_band]

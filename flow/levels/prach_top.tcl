@@ -12,7 +12,7 @@ set reset_stages 6                        ;# reset re-registers, one a partition
 set row_height 0.27
 set core_margin $row_height
 set die_height [expr {(ceil($strip_height / $row_height - 1e-6) + 2) * $row_height}]
-set north_pin_clearance $row_height       ;# die edge above the last rail, beyond the margin
+set edge_rows_dropped 1                  ;# rows left out at the south and north edges, pins' clearance
 set west_column 11.0                     ;# decoder end of the south band, reset and scan-in pins
 set partition_gap 2.0                    ;# partial-sum hops, east edge to west edge
 set partition_grid_x 0.048               ;# keeps partition pins on the top's M5 tracks
