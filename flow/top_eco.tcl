@@ -26,33 +26,44 @@ foreach net [$block getNets] {
 }
 file delete $timing
 
-# The routed wires are extracted in a session of their own, since extract_parasitics drops the
-# router's patches from the database that this session writes (617 minimum-area misses in the
-# slice when its ECO wrote the database after extracting).
-exec env LEVEL=$level BUILD_DIR=$build EXTRACT_DB=$build/7_route.odb EXTRACT_SPEF=$build/7_eco_input.spef \
-  openroad -threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}] -no_init -exit \
-  flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner $flow_corners {
-  read_spef -corner $corner $build/7_eco_input.spef
+# EXTRACTION
+# Every check runs on wires extracted in a session of their own. extract_parasitics drops the
+# router's patches from the database in memory (617 minimum-area misses in the slice when its ECO
+# wrote the database after extracting), and after the ECO's own detailed route it gave the third
+# pass's top +10.0 ps of hold at FF where a separate extraction, and sign-off, gave -15.9.
+proc read_extracted {database spef} {
+  exec env LEVEL=$::level BUILD_DIR=$::build EXTRACT_DB=$database EXTRACT_SPEF=$spef \
+    openroad -threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}] -no_init -exit \
+    flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
+  }
 }
+proc worst_hold {} {
+  set worst 1e9
+  foreach corner $::flow_corners {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+  }
+  return $worst
+}
+read_extracted $build/7_route.odb $build/7_eco_input.spef
 report_to $timing puts "ROUTED"
 report_top_slack $timing
 
 # The repair always runs, since sign-off's slew and capacitance limits are read on these
 # parasitics too; with nothing to mend it leaves the database as it was.
-set worst_hold 1e9
-foreach corner $flow_corners {
-  set worst_hold [expr {min($worst_hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
-}
-puts [format "eco: worst hold %.1f ps before the repair" $worst_hold]
+puts [format "eco: worst hold %.1f ps before the repair" [worst_hold]]
 
 # REPAIR
 # Cells already placed are locked, so only new and resized cells move.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+proc lock_placed {} {
+  set ::before {}
+  foreach inst [$::block getInsts] {
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
 }
+lock_placed
 # PARTITION TAPS ON EXTRACTED PARASITICS
 # The tree stage balances the partitions' taps on estimated wires, and in the first pass the
 # extraction put slices 2 and 3 up to 30 ps after the tree stage's figure. Each tap takes the size
@@ -99,55 +110,67 @@ foreach {tap pin level} {clock_tap_slice0 u_slice0/clk prach_slice clock_tap_sli
 close $tap_report
 puts [exec cat $reports/eco_taps.txt]
 
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 25 -cap_margin 15
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
-# As at global route, hold is repaired with the scan controls free, and their own paths, which
-# sign-off never times, are left out.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
-if {[catch {repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}] -setup_margin 0 \
-    -max_buffer_percent 2 -skip_buffer_removal} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+# Each round is checked on a new extraction. A round after the first repairs only the hold misses
+# that the routed wires show, up to eco_rounds in all.
+set round 1
+while 1 {
+  global_route -start_incremental
+  if {$round == 1} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 25 -cap_margin 15
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-
-# The nets of every new, resized or moved cell lose their wires and are routed again.
-set touched {}
-set cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  incr cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  # As at global route, hold is repaired with the scan controls free, and their own paths, which
+  # sign-off never times, are left out.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  if {[catch {repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}] -setup_margin 0 \
+      -max_buffer_percent 2 -skip_buffer_removal} message]} {
+    puts "eco: hold repair stopped: $message"
   }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: $cells cells new, resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental
-global_connect
+  unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
-write_db $build/7_eco.odb
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-report_to $timing puts "AFTER ECO"
-report_top_slack $timing
+  # The nets of every new, resized or moved cell lose their wires and are routed again.
+  set touched {}
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: round $round, $cells cells new, resized or moved, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  global_connect
+
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+  write_db $build/7_eco.odb
+
+  read_extracted $build/7_eco.odb $build/7_eco_round$round.spef
+  report_to $timing puts "AFTER ROUND $round"
+  report_top_slack $timing
+  set hold [worst_hold]
+  puts [format "eco: worst hold %.1f ps after round %d" $hold $round]
+  if {$hold >= 0 || $round >= $eco_rounds} break
+  incr round
+  lock_placed
+}
