@@ -35,11 +35,12 @@ First review
      - Written-slot maps (one bit per slot and half) make an unwritten slot a write and
        read it as zero. Tones are discarded until an opening beat. Detection also starts
        on the idle timeout and on a new occasion. Incomplete and overrun are flagged.
-     - ``test=reset_mid``, ``test=errors``, ``test=overrun``. Read against the RTL, an
-       occasion that opens while one is open (its closing beat lost) closes the open
-       one with every job lost: its end markers flag the overrun, but it gives no
-       detection (doc/interface.rst). No case covers it, since the reference model
-       does not generate it.
+     - ``test=reset_mid``, ``test=errors``, ``test=overrun``. An occasion that opens
+       while one is open (its closing beat lost) closes the open one with every job
+       lost, so it gives no detection, and its end markers flag the overrun and its
+       own unwritten slots (doc/interface.rst). The case lost_close covers it and
+       passes on the RTL when run alone, but it is not one of the twelve sign-off
+       runs (doc/verification.rst).
    * - DR3
      - At FF a partial-sum hop tolerates about 43 ps of skew. Taps 25 ps off in opposite
        directions give -7 ps of hold slack on 84 bits, seen only in flat timing.

@@ -118,11 +118,20 @@ Besides the report words, every run checks at the port:
 Not covered
 ~~~~~~~~~~~
 
-The model refuses to make a case in which an occasion is closed by the
-opening of the next one, a slot is written for some beams only, an occasion
-closes while an earlier detection still runs, or a beat of kind 2 or 3 comes
-before the first arm. No case exercises those paths, which doc/interface.rst
-describes from the RTL.
+The model refuses to make a case in which a slot is written for some beams
+only, an occasion closes while an earlier detection still runs, or a beat of
+kind 2 or 3 comes before the first arm. No case exercises those paths, which
+doc/interface.rst describes from the RTL.
+
+The case lost_close is made and replayed by the model like the others, but it
+is not one of the runs, because sign-off takes twelve runs at most. With
+``F = 2`` and ``N = 2``, FDM occasion 0 misses tone 40 in both repetitions,
+the closing beat (1, 1, 138) is lost, and the next occasion opens ``C``
+cycles after the last tone. The open occasion then closes with every job
+lost. It sends only its two end markers, each with the overrun flag and all
+eight beams lost, and with FDM occasion 0 alone flagged incomplete. The next
+occasion follows with its 12 detections and two clean end markers. Run on the
+RTL with the bench (``+test=lost_close``), the case passes.
 
 Sign-off
 --------

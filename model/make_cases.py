@@ -642,6 +642,36 @@ def overrun():
     return case
 
 
+def lost_close():
+    case = Case("lost_close", 12, "F = 2 and N = 2, a tone dropped in both repetitions, the closing beat lost and "
+                                  "the next occasion opening C cycles after the last tone, so that the open "
+                                  "occasion closes with every job lost, then the next occasion in full")
+    case.reset()
+    first = beam_scene([61, 29, 1, 1], [13] * 4, [0x2000] * 4, case.rng.integers(0, 13, size=BEAMS),
+                       repetitions=2, occasions=2)
+    first.sources += [Source(1, source.preamble, source.delay, source.direction, best=source.best)
+                      for source in beam_scene([29] * 4, [13] * 4, [0x2000] * 4,
+                                               case.rng.integers(0, 13, size=BEAMS)).sources[2:7]]
+    second = beam_scene([61, 29, 1, 1], [13] * 4, [0x2000] * 4, case.rng.integers(0, 13, size=BEAMS),
+                        repetitions=2, occasions=2, preambles=[4, 9, 2, 7, 0, 5, 8, 3])
+    second.sources += [Source(1, source.preamble, source.delay, source.direction, best=source.best)
+                       for source in beam_scene([29] * 4, [13] * 4, [0x2000] * 4,
+                                                case.rng.integers(0, 13, size=BEAMS),
+                                                preambles=[6, 1, 3, 9, 2, 8, 0, 4]).sources[::2]]
+    time = start_case(case, first, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+
+    # FDM occasion 0 misses one tone in every repetition, and FDM occasion 1
+    # only the closing beat, whose slot repetition 0 has written.
+    dropped = {(0, 0, 40), (1, 0, 40), (1, 1, TONES - 1)}
+    times = case.traffic(first, arm + C, skip=dropped)
+    case.intend(first, lost=range(BEAMS * first.occasions))
+    case.traffic(second, times["last"] + C)
+    case.intend(second)
+    case.end()
+    return case
+
+
 def reset_mid():
     case = Case("reset_mid", 10, "resets in mid-accumulation and in mid-detection, beats in the first cycles "
                                  "after reset, traffic resuming in mid-occasion")
@@ -735,7 +765,7 @@ def reset_min():
 
 BUILDERS = {"workload": workload, "windows": windows_case, "ready_low": ready_low, "config_swap": config_swap,
             "params_detect": params_detect, "errors": errors, "chain": chain, "first_config": first_config,
-            "overrun": overrun, "reset_mid": reset_mid, "reset_min": reset_min}
+            "overrun": overrun, "lost_close": lost_close, "reset_mid": reset_mid, "reset_min": reset_min}
 
 
 # OUTPUT

@@ -509,7 +509,7 @@ class Block:
 
     def open(self, arrival):
         for detection in self.segment.detections:
-            if arrival[0] > detection.end() + MARGIN:
+            if arrival[0] > detection.end() + MARGIN or len(detection.lost) == detection.jobs:
                 continue
             for job in range(detection.jobs):
                 start = detection.job_start(job)
@@ -528,6 +528,15 @@ class Block:
             if parameters["root"][occasion_index] == 0:
                 raise ModelError(f"occasion opens with no root for FDM occasion {occasion_index}")
         self.occasion = Occasion(parameters, arrival)
+
+    def replace(self, arrival):
+        # The new occasion writes the slots that the open one would read, so
+        # the open one closes with every job lost and reports only its end markers.
+        self.close(arrival, "new occasion")
+        detection = self.segment.detections[-1]
+        detection.lost = set(range(detection.jobs))
+        detection.overrun_at = arrival
+        self.open(arrival)
 
     # BEATS
 
@@ -636,8 +645,7 @@ class Block:
                 return
             self.open(arrival)
         elif opening:
-            raise ModelError(f"opening tone at cycle {time} while an occasion is open: the close by a new "
-                             "occasion is not used by the cases")
+            self.replace(arrival)
         occasion = self.occasion
         shift = occasion.parameters["shift"]
         value_re = scale_input(beam_re, shift)

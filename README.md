@@ -141,8 +141,9 @@ the diagnosis.
   where the outline allowed 1% for port registers) and the top's north
   clearance. The utilization targets were kept.
 * An occasion that opens while another is still open closes the open one with
-  every job lost, so it gives no detection, only flagged end markers. No bench
-  case covers it (doc/design_review.rst, DR2).
+  every job lost, so it gives no detection, only flagged end markers. The case
+  lost_close covers it and passes on the RTL when run alone, but it is not one
+  of the twelve runs that sign-off allows (doc/verification.rst).
 * The views' input constraints carry no OCV and their outputs one late arc
   only (runs/view_check.rst); flat timing, which reads the netlists, is the
   check for paths across the partitions.
