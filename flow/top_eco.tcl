@@ -115,6 +115,34 @@ puts [exec cat $reports/eco_taps.txt]
 set round 1
 while 1 {
   global_route -start_incremental
+
+  # HOLD BUFFERS OFF THEIR PATH
+  # Legalization can leave a hold buffer far from the wire that it delays, so that it drives a
+  # detour. In the fourth pass two of nine hold buffers on a tone input drove 62 and 53 fF, and the
+  # path missed setup by 482 ps. Hold buffers on paths that miss setup by more than
+  # eco_unbuffer_slack are taken out, and the hold repair below puts back what hold needs. The
+  # nets that join where a buffer was are routed again.
+  set rejoined {}
+  if {$round == 1} {
+    set strays {}
+    foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -slack_max [expr {-$eco_unbuffer_slack}]] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[string match hold* $name]} { dict set strays $name 1 }
+      }
+    }
+    foreach name [dict keys $strays] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend rejoined [$net getName] }
+      }
+    }
+    if {[dict size $strays]} { remove_buffers {*}[dict keys $strays] }
+    puts "eco: [dict size $strays] hold buffers taken off paths that miss setup by more than $eco_unbuffer_slack ps"
+  }
+
   if {$round == 1} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 25 -cap_margin 15
@@ -154,6 +182,10 @@ while 1 {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
+  }
+  foreach name $rejoined {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
   }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
