@@ -139,6 +139,12 @@ while 1 {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend rejoined [$net getName] }
       }
     }
+    # The wires go first: the incremental global router stops with GRT-0703 on a net whose routed
+    # wire misses its new pins.
+    foreach name $rejoined {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
     if {[dict size $strays]} { remove_buffers {*}[dict keys $strays] }
     puts "eco: [dict size $strays] hold buffers taken off paths that miss setup by more than $eco_unbuffer_slack ps"
   }
