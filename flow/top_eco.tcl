@@ -114,14 +114,13 @@ puts [exec cat $reports/eco_taps.txt]
 # that the routed wires show, up to eco_rounds in all.
 set round 1
 while 1 {
-  global_route -start_incremental
-
   # HOLD BUFFERS OFF THEIR PATH
   # Legalization can leave a hold buffer far from the wire that it delays, so that it drives a
   # detour. In the fourth pass two of nine hold buffers on a tone input drove 62 and 53 fF, and the
   # path missed setup by 482 ps. Hold buffers on paths that miss setup by more than
   # eco_unbuffer_slack are taken out, and the hold repair below puts back what hold needs. The
-  # nets that join where a buffer was are routed again.
+  # nets that join where a buffer was are routed again. The buffers go ahead of the incremental
+  # global route, which stops with GRT-0703 when a buffer is removed while it runs.
   set rejoined {}
   if {$round == 1} {
     set strays {}
@@ -139,16 +138,11 @@ while 1 {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend rejoined [$net getName] }
       }
     }
-    # The wires go first: the incremental global router stops with GRT-0703 on a net whose routed
-    # wire misses its new pins.
-    foreach name $rejoined {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
     if {[dict size $strays]} { remove_buffers {*}[dict keys $strays] }
     puts "eco: [dict size $strays] hold buffers taken off paths that miss setup by more than $eco_unbuffer_slack ps"
   }
 
+  global_route -start_incremental
   if {$round == 1} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 25 -cap_margin 15
