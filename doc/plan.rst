@@ -77,16 +77,16 @@ level towards its estimate.
 Floorplan
 ---------
 
-The block is a strip of 556.5 x 95.0 um as built in the third pass
-(runs/third_pass.rst). The four slices stand in a row along the north edge,
+The block is a strip of 556.5 x 94.8 um as built in the fourth pass
+(runs/fourth_pass.rst). The four slices stand in a row along the north edge,
 each 80.8 x 66.0 um, with their tone pins on M5 on the north
 edge and 2 um gaps between them for the partial-sum hops. The correlator takes
 the east end at full depth, 214.3 x 94.0 um. The top's own cells sit in three
 places:
 
-* a north band of 3.1 um over the slices, for the tone ports' buffers and the
+* a north band of 2.8 um of rows over the slices, for the tone ports' buffers and the
   clock root under the ``clk`` pin,
-* a south band of 25.1 um under the slices, for the decoder at its west end,
+* a south band of 24.9 um of rows under the slices, for the decoder at its west end,
   the merge table and report queue at its east end beside the correlator, and
   the clock spine,
 * a west column of 11 um, for the reset and scan-in pins.
@@ -102,17 +102,21 @@ brought the die to about the 560 um of the first estimate.
 Two later changes set the outline as built. The slice's write registers ahead
 of the weight macros grew it from 79.5 to 80.8 um at the same 54% starting
 utilization, which moved the correlator and the east edge 5.2 um east, and the
-bump lattice moved with it. The die also reaches one row (0.27 um) beyond the
-last rail on the north edge, because the tone ports' M5 pins at 0.15 um pitch
-stood against the grid's via stacks on that rail. The south edge still has
-that conflict at its pins (7 routing markers in the third pass). Both changes
-put the slice and the top over their die-area goals (signoff/pending).
+bump lattice moved with it. This puts the slice over its die-area goal
+(signoff/pending). The first and last rows of the top are left out, so that
+the M5 pins on both long edges stand one row (0.27 um) clear of the via stacks
+on the edge rails. At one margin those stacks gave 466 routing markers against
+the tone pins in the first pass and 7 against the south edge's pins in the
+third. The third pass cleared the north edge by growing the die one row,
+which took the top over its goal; dropping the rows keeps the die at
+556.5 x 94.77 um (52,741 um2, within 52,800) and costs 185 um2 of rows.
 
 The rails climb to M7 through one-cut stacks. As wide as the M7 strap, the
 stacks closed four M3 tracks under every strap at every rail, and the top's
 detailed routing did not converge. The top is placed routability-driven at a
 0.25 layer adjustment with one free site beside every cell, like the
-partitions, and it routed to 7 markers in the third pass.
+partitions. With the edge rows dropped it routed clean in the fourth pass
+(0 markers after five iterations).
 
 Datapath arithmetic
 -------------------

@@ -40,7 +40,7 @@ lib = { slow = "build/prach_correlator/views/prach_correlator_SS.lib", typical =
 [files]
 synth = "build/prach_top/1_synth.v"
 odb = "build/prach_top/8_final.odb"
-gds = "build/prach_top/8_final.gds"
+gds = "build/prach_top/prach_top_assembled.gds"
 
 # SCAN
 # Scan flops replace the plain ones after synthesis, and the top's flops join the chains after
