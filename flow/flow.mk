@@ -4,7 +4,7 @@
 
 FLOW_LEVELS := prach_slice prach_correlator
 FLOW_STAGES := synth scan floorplan pdn place
-LAYOUT_STAGES := cts route eco eco2 finish gds views
+LAYOUT_STAGES := cts route eco eco2 eco3 finish gds views
 VIEW_CORNERS := SS TT FF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Routing results depend on the thread count, so each level keeps its own.
@@ -110,11 +110,17 @@ build/$(1)/7_eco2.odb: build/$(1)/stamps/eco2.sum
 	$$(call run_stage,$(1),7_eco2,$(call openroad,$(1)) flow/eco_slew.tcl)
 eco2-$(1): build/$(1)/7_eco2.odb
 
+build/$(1)/stamps/eco3.sum: build/$(1)/7_eco2.odb FORCE
+	$$(call write_stamp,$$< flow/eco_clock.tcl flow/extract.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
+build/$(1)/7_eco3.odb: build/$(1)/stamps/eco3.sum
+	$$(call run_stage,$(1),7_eco3,$(call openroad,$(1)) flow/eco_clock.tcl)
+eco3-$(1): build/$(1)/7_eco3.odb
+
 # The final database, DEF, netlist and SPEF come from one session.
-build/$(1)/stamps/finish.sum: build/$(1)/7_eco2.odb FORCE
+build/$(1)/stamps/finish.sum: build/$(1)/7_eco3.odb FORCE
 	$$(call write_stamp,$$< flow/finish.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/8_final.odb: build/$(1)/stamps/finish.sum
-	$$(call run_stage,$(1),8_final,FINISH_INPUT=build/$(1)/7_eco2.odb $(call openroad,$(1)) flow/finish.tcl)
+	$$(call run_stage,$(1),8_final,FINISH_INPUT=build/$(1)/7_eco3.odb $(call openroad,$(1)) flow/finish.tcl)
 finish-$(1): build/$(1)/8_final.odb
 
 build/$(1)/stamps/gds.sum: build/$(1)/8_final.odb FORCE

@@ -33,9 +33,15 @@ top t1, adjustment and padding     route, 12 it. -        -         -     0     
 top t3, one-cut stacks, clearance  route, 8 it.  -        -         -     0         83       -
 slice, third pass                  final         +19.1    0         +5.9  -         0        2,689
 correlator, third pass             final         -32.0    -987.6    +6.4  -         0        5,246
+correlator, clock ECO              final         -0.2     -0.2      +5.1  -         0        5,249
+correlator, clock ECO, 5 ps reach  final         +3.5     0         +5.5  -         0        5,249
 top, third pass                    global route  -280.6   -1,718.2  -47.8 0         -        -
 top, third pass                    ECO           -265.5   -1,026.1  +10.0 -         7        -
 top, third pass                    final         -89.3    -173.5    -15.9 -         7        -
+top, fourth pass                   global route  -47.9    -3,513.9  -74.9 -         -        -
+top, fourth pass                   routed        -482.4   -4,039.2  -3.4  -         0        -
+top, fourth pass                   ECO           -74.3    -2,120.4  +9.5  -         0        -
+top, fourth pass                   final         -87.6    -2,239.0  +9.5  -         0        3,544
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -43,5 +49,6 @@ The sign-off row's area is the standard-cell area that signoff reports.
 Records of the runs that decided something: third_pass.rst (the top's routing,
 the trees and the rebuilt partitions), lanes.rst (first synthesis and
 ``LANES``), correlator_place.rst (the correlator's long paths),
-accum_lane_insert.rst (the bench on Yosys's reading of the RTL) and
-top_band.rst (the top's south band).
+accum_lane_insert.rst (the bench on Yosys's reading of the RTL),
+top_band.rst (the top's south band), clock_eco.rst (the correlator's clock
+ECO) and fourth_pass.rst (the top on the partitions' final views).
