@@ -30,11 +30,11 @@ Clock
 * The block's own tree is planned for an insertion delay of about 470 ps from
   the ``clk`` pin at SS, within 590 ps, and a skew of at most 100 ps over
   every flop and macro. The chip's tree should balance to the ``clk`` pin.
-* As built in the third pass (``make clock-arrivals`` on commit 0796df1's
-  tables, runs/flat/clock_arrivals.rst), the latest sink arrives 566.6 ps
-  after the pin at SS (378.4 ps at FF), and the skew is 153.0 ps at SS and
-  126.2 ps at FF, over the 100 ps limit. Every partition pin lies within 25 ps
-  of its assumed latency at both corners.
+* As built in the fourth pass (``make clock-arrivals`` in a clean clone of
+  commit 4e5a2c1, runs/flat/clock_arrivals.rst), the latest sink arrives
+  526.8 ps after the pin at SS (343.3 ps at FF), and the skew is 115.5 ps at
+  SS, over the 100 ps limit, and 93.4 ps at FF. Every partition pin lies
+  within 25 ps of its assumed latency at both corners.
 
 Partition budgets
 -----------------
@@ -146,12 +146,15 @@ The block is not signed off. The misses that matter for integration, each with
 its figure in signoff/pending and the README:
 
 * setup at SS inside the top on the tone inputs that reach the decoder
-  (-89.3 ps on the views, -133.1 ps flat) and one hold miss of 15.9 ps at FF
-  on a scan hop between the top's flops,
-* skew over the block (153.0 ps at SS) and port-register skew at the top
-  (63.1 ps) and in the correlator (58.2 ps) against 44.4 ps,
-* slew on the scan enable's gate copies at the top, and clock slew at 11 of
-  the correlator's pins,
-* seven M5 routing markers at the south edge's pins,
-* the correlator's VDD drop (0.576% against its 0.5% share); the block's sum
+  (-87.6 ps on the views, -67.4 ps flat), and hold at FF on tone inputs that
+  enter slice 0 with no top buffer ahead of the slice pin (-5.5 ps flat),
+* 64 tone ports that meet a slice pin with no buffer between, and 42 pins
+  over the slew limit inside the top,
+* skew over the block (115.5 ps at SS against 100),
+* clock slew at the top's 12 lockup latches of slices 0 and 1 (98.3 ps at TT),
+* the correlator's VDD drop (0.573% against its 0.5% share); the block's sum
   passes at 2.558% on VDD and 2.346% on VSS.
+
+The correlator's clock ECO (commit a768719, runs/clock_eco.rst) clears its
+setup, port-skew and clock-slew misses, but the top has not yet been rebuilt
+on it, so the hand-off views of release 1.0 hold the third pass's correlator.

@@ -145,20 +145,18 @@ configurations run the same top-level bench with the partition in place, as
 The bars are 90% of lines and of branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic.
 
-The slice's figures come from ``signoff run signoff/prach_slice.toml`` on the
-rebuilt slice of 2026-12-25 (build/signoff/prach_slice/report.json). The
-correlator's and the top's are from the first full pass (runs/first_full_pass.rst),
-whose reports are build/signoff/prach_correlator/report.json and
-build/signoff/prach_top/report.json of 2026-12-24.
+The figures come from the release 1.0 run, ``make signoff`` in a clean clone
+of commit 4e5a2c1 on 2026-12-25 (runs/release_1.0.rst), whose reports are
+build/signoff/NAME/report.json. The correlator was the third pass's build
+there; its clock ECO changes no RTL.
 
 ==========  ===============  =====  =======  =================  ===============  ========  ========
 level       run              bench  gatesim  lines              branches         mutants,  mutants,
                                                                                  all       control
 ==========  ===============  =====  =======  =================  ===============  ========  ========
-slice       rebuilt slice,   12/12  24/24    100% (198/198)     100% (62/62)     29/30     19/20
-            2026-12-25
-correlator  first full pass  12/12  24/24    99.5% (741/745)    98.9% (282/285)  26/30     14/20
-top         first full pass  12/12  24/24    99.6% (1111/1115)  98.6% (410/416)  29/30     19/20
+slice       release 1.0      12/12  24/24    100% (198/198)     100% (62/62)     29/30     19/20
+correlator  release 1.0      12/12  24/24    99.5% (741/745)    98.9% (282/285)  26/30     14/20
+top         release 1.0      12/12  24/24    99.6% (1120/1124)  98.6% (414/420)  29/30     19/20
 ==========  ===============  =====  =======  =================  ===============  ========  ========
 
 Bench and gatesim count runs and netlist runs that passed. The workload gave

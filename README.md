@@ -13,43 +13,47 @@ with 16 SRAM macros in all.
 
 ![Routed and assembled top, supply straps left out](runs/prach_top_assembled.png)
 
-**Status: not signed off.** Every level was rebuilt in this pass and taken through `signoff run`
-(runs/third_pass.rst). The slice is SIGNOFF OPEN: every check passes but its
-die-area goal. The correlator and the top fail, on the items listed in
-signoff/pending and under Open items below. The top now routes to 7 markers
-(the first pass left about 1,850), its IR drop and the IR sum pass, and flat
-timing misses setup by 133.1 ps and hold by 15.9 ps (first pass -335.4 and
--83.9). Release 1.0 has not been made (see below).
+**Status: not signed off.** Release 1.0 is recorded at commit 4e5a2c1 with
+the verdicts of its sign-off run (see Release 1.0 below): the slice and the
+correlator are SIGNOFF OPEN, the top SIGNOFF FAIL. In this fourth pass the top
+was rebuilt on the partitions' final views (runs/fourth_pass.rst). It routes
+clean, meets hold, port-register skew, IR and its die-area goal, and its LVS
+and DRC pass on the assembled GDS, but it misses setup by 87.6 ps on the tone
+inputs and fails the slew and unbuffered-port checks and the clock slew of its
+lockup latches. A clock ECO for the correlator (runs/clock_eco.rst) clears
+its setup, port-skew and clock-slew misses on a copy of its build, leaving
+its VDD drop; the top has not yet been rebuilt on it.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (run records in runs/,
-the table of runs in runs/runs.rst, and runs/third_pass.rst for this pass).
-Timing is at SS (0.63 V, 100 C) for setup and FF for hold, on extracted
-parasitics with 5% OCV and the specification's uncertainty, unless the row
-says otherwise. The figures come from the builds of 2026-12-25 made with the flow up to
-commit 68f49de for the top and a51a1ce for the partitions; later commits
-change the flow for the misses that those builds showed, and have not yet
-been built.
+the table of runs in runs/runs.rst). Timing is at SS (0.63 V, 100 C) for
+setup and FF for hold, on extracted parasitics with 5% OCV and the
+specification's uncertainty, unless the row says otherwise. The slice's and
+the top's figures come from `make signoff` in a clean clone of commit 4e5a2c1
+(2026-12-25), where the top is the fourth pass's build and the correlator the
+third pass's. The correlator's figures after its clock ECO (flow as of commit
+a768719, run `build/signoff_try/eco3b`) are given beside them; the top and
+flat timing have not been run on that correlator.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.1 ps setup, +5.9 ps hold; correlator -32.0 ps setup (41 endpoints), +6.4 ps hold; top -89.3 ps setup (4 endpoints), -15.9 ps hold (1 endpoint), on the partitions' Liberty views | `signoff run` of each level |
-| flat timing | closes in both modes at both corners | func SS setup -133.1 ps; hold -15.9 ps at FF in both modes on one scan hop; every partial-sum hop meets hold by at least 78.1 ps at FF | `make flat-timing`, runs/flat/ |
+| clock | 888 ps at SS, hold at FF | slice +19.1 ps setup, +5.9 ps hold; correlator -32.0 ps setup (41 endpoints), +6.4 ps hold, after its clock ECO +3.5 ps and +5.5 ps; top -87.6 ps setup (106 endpoints, tone inputs to the decoder), +9.5 ps hold, on the partitions' Liberty views | `signoff run` of each level |
+| flat timing | closes in both modes at both corners | func SS setup -67.4 ps (TNS -3,069.4); hold -5.5 ps at FF in func mode and -3.3 ps in shift mode on tone inputs into slice 0; every partial-sum hop meets hold by at least 85.4 ps at FF | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | 51,213 cycles | bench `test=workload` |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | `signoff run signoff/prach_top.toml` (size) |
-| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,331.7 (over), 20,142, 52,891 (over) | `signoff run` (goals) |
-| clock insertion, skew | 590 ps, 100 ps | flat at SS: slice flops 412.7 to 458.2 ps, correlator flops 376.7 to 483.3 ps, top flops 426.3 to 529.7 ps; insertion 566.6 ps, skew 153.0 ps (126.2 ps at FF) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
-| assumed latency | each instance within 25 ps at SS and FF | slices 230.6 to 237.8 / 145.3 to 151.5 ps against 250/150, correlator 119.2/68.3 ps against 120/75 | `make clock-arrivals` |
-| port-register skew | 44.4 ps | slice passes, correlator 58.2 ps, top 63.1 ps at SS | signoff `clocks` |
-| clock slew | 60 ps at TT | slice and top pass, correlator 167.6 ps at 11 pins | signoff `clocks` |
-| hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 8.80% | `make shares` |
+| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,331.7 (over), 20,142, 52,741 | `signoff run` (goals) |
+| clock insertion, skew | 590 ps, 100 ps | flat at SS: slice flops 427.4 to 467.8 ps, correlator flops 376.7 to 483.3 ps, top flops 417.1 to 492.2 ps; insertion 526.8 ps, skew 115.5 ps (93.4 ps at FF) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
+| assumed latency | each instance within 25 ps at SS and FF | slices 245.3 to 247.4 / 155.3 to 157.2 ps against 250/150, correlator 119.2/68.3 ps against 120/75 | `make clock-arrivals` |
+| port-register skew | 44.4 ps | slice and top pass; correlator 58.2 ps at SS, 32.5 ps after its clock ECO | signoff `clocks` |
+| clock slew | 60 ps at TT | slice passes; correlator 167.6 ps at 11 pins, 52.3 ps after its clock ECO; top 98.3 ps at 12 lockup latches | signoff `clocks` |
+| hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 9.20% | `make shares` |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | `make shares` |
-| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.251/0.290%, correlator 0.576% VDD (over) and 0.274% VSS, top 1.982/2.056%; sum 2.558% VDD, 2.346% VSS | signoff `ir`, `make ir-sum` |
-| routing and DRC | clean | slice and correlator clean; top 7 markers on M5 at the south edge's pins | signoff `routing`, `drc` |
+| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.251/0.290%, correlator 0.576% VDD (over; 0.573% after its clock ECO) and 0.274% VSS, top 1.982/2.056%; sum 2.558% VDD, 2.346% VSS | signoff `ir`, `make ir-sum` |
+| routing, DRC and LVS | clean | every level clean; the top's DRC and LVS on the assembled GDS (runs `build/signoff_try/top_drc`, `top_lvs`) | signoff `routing`, `drc`, `lvs` |
 | scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | passes at every level | signoff `mutants` |
 | coverage | 90% of lines and branches | passes at every level | signoff `coverage` |
@@ -111,35 +115,32 @@ and hold -2.1 ps on `cfg_data` to the macros' write data; commit e6aaf6d).
 
 ## Open items
 
-Each stands in signoff/pending with its figure, and runs/third_pass.rst gives
-the diagnosis.
+Each stands in signoff/pending with its figure; runs/fourth_pass.rst and
+runs/clock_eco.rst give the diagnoses.
 
-* Top setup (-89.3 ps at SS, flat -133.1 ps): the tone ports that feed a slice
-  and the decoder had one buffer, placed between the two. The flow now holds
-  that buffer at the port and keeps the slice pin on the port's net
-  (commit b164619, checked at placement only: -29.8 to -5.9 ps).
-* Top electrical: 547 SE pins of the gate copies over the slew limit (up to
-  5.45 ns), because scan_en's net was repaired under case analysis after the
-  copies joined it. Fixed in the flow (commit 8ae183a), not yet built.
-* Top routing: 7 M5 markers between the south edge's pins and the stacks on
-  the last VSS rail. The north edge had the same conflict and is clear since
-  the die stands one row beyond its rails there; the south edge needs the same.
-* Top hold -15.9 ps at FF on one scan hop between top flops, and
-  port-register skew 63.1 ps against 44.4 (the latest gated parts arrive about
-  45 ps later once extracted than at the tree stage).
-* Skew over the block 153.0 ps at SS against 100: the correlator's flops spread
-  over 107 ps once extracted, and the top's reach 529.7 ps.
-* The top's LVS, LEF and DRC cell rows: the top was built on the slice's views
-  before its slew stage and on the correlator's routed database before its ECO,
-  so that it could start while the correlator's ECO ran.
-* Correlator: setup -32.0 ps on power_first to best_power (two hold-repair
-  delay cells in series on the launching flop's output, and a launch 29 ps
-  after its capture), port-register skew 58.2 ps, clock slew 167.6 ps at 11
-  pins, and its VDD drop 0.576% against its 0.5% share.
-* Die-area goals: the slice (5,331.7 um2 against 5,300) and the top (52,891
-  against 52,800) grew with the slice's write registers (1.6% of the slice
-  where the outline allowed 1% for port registers) and the top's north
-  clearance. The utilization targets were kept.
+* Top setup, -87.6 ps at SS (flat -67.4 ps): the tone port's buffer, held at
+  the port since commit b164619, drives 49.8 fF down to the decoder's
+  registers in the south band (331 ps of wire), and the route stage's repair
+  put wire-length buffers into the tree's own nets (83 ps on the free flops'
+  pad chain), which it takes for signal nets. The same change leaves 64 tone
+  ports with no buffer before their slice pin (electrical `port_buffers`) and
+  gives the flat hold misses at FF (-5.5 ps, tone inputs into slice 0). The
+  fix is a buffer at the port ahead of both loads, with a repeater for the
+  decoder's branch, and the tree's nets kept out of the repair.
+* Top slew: 42 pins over 320 ps (775 ps at worst) after the ECO's hold
+  repair, which no slew repair follows yet.
+* Top clock slew: 98.3 ps at 12 lockup latches whose leaf buffer stands on
+  the south band's first row, 75 um from the farthest latch.
+* Correlator VDD drop, 0.573% against its 0.5% share at the butterfly: the
+  grid there needs more straps, which takes a rebuild from the grid stage.
+* The correlator's clock ECO (commit a768719) is not yet in a built top; the
+  next `make` rebuilds the correlator's last stages and then the top.
+* Skew over the block, 115.5 ps at SS against 100 (93.4 ps at FF): the
+  correlator's flops spread from 376.7 to 483.3 ps, and the top's reach
+  492.2 ps (runs/flat/clock_arrivals.rst).
+* Die-area goal of the slice (5,331.7 um2 against 5,300): the write registers
+  ahead of the weight macros took 1.6% of the slice where the outline allowed
+  1% for port registers. The utilization target was kept.
 * An occasion that opens while another is still open closes the open one with
   every job lost, so it gives no detection, only flagged end markers. The case
   lost_close covers it and passes on the RTL when run alone, but it is not one
@@ -149,13 +150,37 @@ the diagnosis.
   check for paths across the partitions.
 * The correlator is about twice its cell estimate, mostly the detection
   engine's shared complex multiplier (doc/plan.rst).
+* The `record` item of sign-off fails at the top and at the correlator after
+  its clock ECO, since their figures moved from runs/signoff.csv by more than
+  its tolerances; those runs were not recorded.
 
 ## Release 1.0
 
-Not made. Release 1.0 needs `make signoff` from a clean checkout with every
-level at SIGNOFF PASS, and `signoff run --release` on every level; neither
-has been run, since the correlator and the top still fail on the items above.
-`scripts/handoff.sh` gathered the hand-off views of these builds into
-build/handoff/ (31 files with their manifest); `make handoff` rebuilds them
-from committed files after `make signoff`, `make flat-timing` and
-`make clock-arrivals`.
+Release 1.0 is commit 4e5a2c1, the flow of the fourth pass's top on the
+third pass's partitions. It is **not signed off**. `make signoff` ran once in
+a clean clone of that commit (build folder of these runs, nothing rebuilt),
+and `signoff run --release` ran on every level beside it
+(runs/release_1.0.rst):
+
+| level | `make signoff` | `--release` | what is not signed off |
+|---|---|---|---|
+| prach_slice | SIGNOFF OPEN | FAIL | die-area goal |
+| prach_correlator | SIGNOFF OPEN | FAIL | setup, port-register skew, clock slew, VDD drop |
+| prach_top | SIGNOFF FAIL | FAIL | failed: lockup latches' clock slew, `record`, and four stale pending rows; open: setup, slew and unbuffered ports, levels, and LVS and DRC on the black-box GDS (below) |
+| project checks | FAIL | | flat timing (setup and hold) and clock skew; xcheck, shares, IR sum and scan shift pass |
+
+At the release commit the top's configuration named its black-box GDS, so lvs
+and the cell comparison in drc failed, and the pending rows for routing, port
+skew, the correlator's LEF and the die-area goal, which no longer failed,
+counted as failures. Commit 4f4c86e points sign-off at the assembled GDS, on
+which lvs and drc pass, and removes those rows; it changes no design file.
+`--release` fails on every item still pending.
+
+The hand-off views are gathered by `make handoff` (scripts/handoff.sh) from
+the builds and the flat timing run: the assembled GDS, netlists, SPEF per
+corner and SDC per mode of the top, and for each partition its LEF, Liberty
+views at SS, TT and FF, netlist, SPEF and SDC with budgets
+(doc/integration.rst). `make signoff` rebuilds every input from committed
+files before `make handoff`. The views of release 1.0 hold the third pass's
+correlator; the clock ECO of commit a768719 is not in them. `make handoff`
+ran in the release clone after `make signoff` and gathered 31 files.
