@@ -65,6 +65,12 @@ on VDD is the correlator's one open item. In its log the stage still counts
 "setup endpoints below 0", although with ``setup_reach`` it takes up those
 within 5 ps.
 
+Once the second run's database had replaced the correlator's build, a
+recorded run (``signoff run signoff/prach_correlator.toml --record --out
+build/signoff_try/corr_record``, commit 7eed2d3) gave SIGNOFF OPEN, 27
+checks passed with the IR drop on VDD open, and wrote its figures to
+runs/signoff.csv.
+
 The top has not been rebuilt on this correlator: the fourth pass's top
 (runs/fourth_pass.rst) was built on the third pass's correlator views.
 

@@ -21,8 +21,9 @@ clean, meets hold, port-register skew, IR and its die-area goal, and its LVS
 and DRC pass on the assembled GDS, but it misses setup by 87.6 ps on the tone
 inputs and fails the slew and unbuffered-port checks and the clock slew of its
 lockup latches. A clock ECO for the correlator (runs/clock_eco.rst) clears
-its setup, port-skew and clock-slew misses on a copy of its build, leaving
-its VDD drop; the top has not yet been rebuilt on it.
+its setup, port-skew and clock-slew misses: with it the correlator is SIGNOFF
+OPEN on its VDD drop alone (recorded run `build/signoff_try/corr_record`). The
+top has not yet been rebuilt on it.
 
 ## Targets and results
 
