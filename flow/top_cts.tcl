@@ -347,6 +347,66 @@ foreach net [$block getNets] {
   incr moved_leaves
 }
 puts "leaf buffers moved to their flops: $moved_leaves"
+
+# LOCKUP LEAVES BY GROUP
+# The lockup latches stand in groups at the slices' scan pins, and the tree builder gave some
+# leaves latches of two groups: in the fourth pass one leaf drove eight latches at x = 335 um and
+# two far to the west from x = 264 um, and its latches took 98 ps of slew at TT against 60. The
+# latches of a leaf are grouped by distance, and each group after the first gets a copy of the leaf
+# buffer at its middle, fed from the leaf's own input.
+set lockup_group_span 20.0               ;# um from a group's first latch that a latch may stand
+set lockup_copies 0
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  set only_lockups 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {![$iterm isInputSignal]} continue
+    if {![string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      set only_lockups 0
+      break
+    }
+    lappend sinks [list {*}[pin_xy $iterm] $iterm]
+  }
+  if {!$only_lockups || $driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set groups {}
+  foreach sink [lsort -real -index 0 $sinks] {
+    lassign $sink x y
+    set found -1
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [lindex $groups $k 0] gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= $lockup_group_span} { set found $k; break }
+    }
+    if {$found < 0} {
+      lappend groups [list $sink]
+    } else {
+      lset groups $found [concat [lindex $groups $found] [list $sink]]
+    }
+  }
+  if {[llength $groups] < 2} continue
+  set feed [[$driver findITerm A] getNet]
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    set group [lindex $groups $k]
+    set cx [mean [lmap sink $group {lindex $sink 0}]]
+    set cy [mean [lmap sink $group {lindex $sink 1}]]
+    if {$k == 0} {
+      set leaf $driver
+    } else {
+      set group_net [clock_net [$net getName]_group$k]
+      set leaf [clock_buffer [$driver getName]_group$k [[$driver getMaster] getName] $cx $cy $feed $group_net]
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr lockup_copies
+    }
+    $leaf setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+    $leaf setPlacementStatus PLACED
+  }
+}
+puts "lockup leaf copies for separate groups of latches: $lockup_copies"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -722,7 +782,7 @@ puts $stream [format "SS  lockup latches %d: %.1f to %.1f" [llength $times] [tcl
 puts $stream "stages: slice pad $slice_pad_stages, correlator pad $correlator_pad_stages, gate pads $gate_pad_stages and $split_pad_stages, flop pad $flop_pad_stages, region waits $region_chains"
 puts $stream "gated nets split into parts: [llength $region_parts], gate clones: $clones, parts driven without a tree: $direct_parts, free-flop regions: [llength $flop_drivers]"
 puts $stream "gate chains: [lsort -integer $counts]"
-puts $stream "early leaves trimmed: $trimmed, leaf buffers moved to their flops: $moved_leaves"
+puts $stream "early leaves trimmed: $trimmed, leaf buffers moved to their flops: $moved_leaves, lockup leaf copies: $lockup_copies"
 close $stream
 puts [exec cat $clock_report]
 

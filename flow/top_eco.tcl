@@ -39,6 +39,12 @@ proc read_extracted {database spef} {
     read_spef -corner $corner $spef
   }
 }
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+}
+proc slew_violations {} {
+  return [sta::max_slew_violation_count]
+}
 proc worst_hold {} {
   set worst 1e9
   foreach corner $::flow_corners {
@@ -142,13 +148,14 @@ while 1 {
     puts "eco: [dict size $strays] hold buffers taken off paths that miss setup by more than $eco_unbuffer_slack ps"
   }
 
+  # Every round repairs slew, capacitance and setup on the wires of the last extraction before
+  # it repairs hold. In the fourth pass only the first round did, and the worst setup path then ran
+  # through a net that the first round had made new, which it saw on estimated wires only.
   global_route -start_incremental
-  if {$round == 1} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin 25 -cap_margin 15
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal
-  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 25 -cap_margin 15
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
   # As at global route, hold is repaired with the scan controls free, and their own paths, which
   # sign-off never times, are left out.
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -158,6 +165,9 @@ while 1 {
     puts "eco: hold repair stopped: $message"
   }
   unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
+  # Hold buffers drive wires of their own, and in the fourth pass no slew repair followed them:
+  # 42 pins ended over the slew limit, the worst at 775 ps.
+  repair_design -slew_margin 25 -cap_margin 15
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
   foreach inst [$block getInsts] {
@@ -201,8 +211,11 @@ while 1 {
   report_to $timing puts "AFTER ROUND $round"
   report_top_slack $timing
   set hold [worst_hold]
-  puts [format "eco: worst hold %.1f ps after round %d" $hold $round]
-  if {$hold >= 0 || $round >= $eco_rounds} break
+  set setup [worst_setup]
+  set slews [slew_violations]
+  puts [format "eco: after round %d worst setup %.1f ps, worst hold %.1f ps, %d slew violations" $round $setup $hold $slews]
+  report_to $timing puts [format "round %d: %d pins over the slew limit" $round $slews]
+  if {($hold >= 0 && $setup >= 0 && $slews == 0) || $round >= $eco_rounds} break
   incr round
   lock_placed
 }

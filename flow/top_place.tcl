@@ -27,11 +27,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # SHARED INPUTS
-# A tone bit that the decoder reads too reached its slice through the port buffer, which the placer
-# put between the slice pin and the decoder: in the third pass that left 61 fF and 179 ps of wire
-# at FF between the buffer and a slice pin 3 um below the port, and -120 ps of setup. The partition
-# pins of such a port go back onto the port's own net, and the buffer, which now drives only the
-# top's loads, stands at the port.
+# A tone bit that a slice and the decoder both read. In the third pass the placer put the port
+# buffer between the slice pin, 3 um below the port, and the decoder, which left 61 fF and 179 ps of
+# wire at FF ahead of the slice pin and -120 ps of setup. In the fourth pass the slice pin moved
+# onto the port's own net, so the port met the slice unbuffered, and the buffer at the port drove
+# 49.8 fF down to the decoder's registers in the south band (331 ps of wire at SS, -87.6 ps of
+# setup). Now the port buffer is held at the port and drives the slice pin and a repeater, and the
+# repeater, which the placer puts where it likes, drives the top's own loads.
 set dbu [$block getDbUnitsPerMicron]
 set shared 0
 set port_side_buffers {}
@@ -43,18 +45,22 @@ foreach bterm [$block getBTerms] {
   set buffer [[lindex $iterms 0] getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
   set output [[$buffer findITerm Y] getNet]
-  set partition_loads {}
-  set other_loads 0
+  set partition_loads 0
+  set other_loads {}
   foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[[[$iterm getInst] getMaster] isBlock]} { lappend partition_loads $iterm } else { incr other_loads }
+    if {[[[$iterm getInst] getMaster] isBlock]} { incr partition_loads } else { lappend other_loads $iterm }
   }
-  if {![llength $partition_loads] || !$other_loads} continue
-  foreach iterm $partition_loads {
+  if {!$partition_loads || ![llength $other_loads]} continue
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] tone_repeater_$shared]
+  set repeated [odb::dbNet_create $block tone_repeater_net_$shared]
+  [$repeater findITerm A] connect $output
+  [$repeater findITerm Y] connect $repeated
+  foreach iterm $other_loads {
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect $repeated
   }
-  # The buffer takes the sites of the row nearest the port and is held there through global
+  # The port buffer takes the sites of the row nearest the port and is held there through global
   # placement; legalization then spreads the buffers of neighbouring ports along the row.
   lassign [$bterm getFirstPinLocation] found x y
   set nearest ""
@@ -67,16 +73,18 @@ foreach bterm [$block getBTerms] {
       set nearest_distance $distance
     }
   }
-  if {$nearest eq ""} continue
+  if {$nearest eq ""} { error "no row under the port [$bterm getName] for its buffer" }
   set box [$nearest getBBox]
   set site [[$nearest getSite] getWidth]
   $buffer setOrient [$nearest getOrient]
   $buffer setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
   $buffer setPlacementStatus FIRM
+  $repeater setLocation [$buffer getLocation]
+  $repeater setPlacementStatus PLACED
   lappend port_side_buffers $buffer
   incr shared
 }
-puts "inputs shared by a partition and the top: $shared"
+puts "inputs shared by a partition and the top, each with a repeater for the top's loads: $shared"
 
 # TIE CELLS
 # Synthesis leaves one tie cell of each kind, so each load gets its own next to it.
