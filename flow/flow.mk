@@ -114,6 +114,8 @@ build/$(1)/stamps/eco3.sum: build/$(1)/7_eco2.odb FORCE
 	$$(call write_stamp,$$< flow/eco_clock.tcl flow/extract.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/7_eco3.odb: build/$(1)/stamps/eco3.sum
 	$$(call run_stage,$(1),7_eco3,$(call openroad,$(1)) flow/eco_clock.tcl)
+	@# With nothing to mend the stage copies its input, and the copy keeps the input's date.
+	@touch $$@
 eco3-$(1): build/$(1)/7_eco3.odb
 
 # The final database, DEF, netlist and SPEF come from one session.

@@ -79,7 +79,7 @@ foreach bterm [$block getBTerms] {
   $buffer setOrient [$nearest getOrient]
   $buffer setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
   $buffer setPlacementStatus FIRM
-  $repeater setLocation [$buffer getLocation]
+  $repeater setLocation {*}[$buffer getLocation]
   $repeater setPlacementStatus PLACED
   lappend port_side_buffers $buffer
   incr shared
