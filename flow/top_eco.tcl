@@ -204,7 +204,23 @@ while 1 {
   global_route -end_incremental
   global_connect
 
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+  # The router can stop on a pin of a net that the ECO did not touch and that new cells beside it
+  # left without an access point (DRT-1231, _19370_/D in the fifth pass's first round). That net
+  # loses its wires too, and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1} message]} break
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} [exec tail -c 20000 $build/logs/7_eco.log] -> pin]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
+    if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+    set db_net [[$inst findITerm [file tail $pin]] getNet]
+    puts "eco: $pin has no access point, [$db_net getName] is routed again"
+    global_route -start_incremental
+    if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
+    global_route -end_incremental
+  }
   write_db $build/7_eco.odb
 
   read_extracted $build/7_eco.odb $build/7_eco_round$round.spef
