@@ -85,3 +85,55 @@ Open
 * The stage was not run on the slice. Its sign-off shows setup +19.1 ps, port
   skew 25.4 ps and clock-pin slew 31.1 ps, none of which the stage acts on,
   so it would copy the slew ECO's database unchanged.
+
+Branch moves (fifth pass)
+-------------------------
+
+Flat timing read 115 to 122 ps of skew over the block against 100, and the
+correlator's own registers spread over 114.6 ps at SS on its sign-off
+parasitics (420.1 to 534.7 ps with its budgeted pin latency, read by a
+report of every register clock pin on ``build/prach_correlator/8_final``).
+The tree below the register clock's level-2 buffer ``clkbuf_2_3_0_clk_regs``
+showed the cause: its branch buffers ``clkbuf_3_6__f_clk_regs`` and
+``clkbuf_3_7__f_clk_regs`` stood at x = 103 to 106 um, west of the
+accumulation macros, and drove eight and ten leaf buffers at x = 144 to
+189 um. The wire from branch to leaf took 35 to 50 ps at SS, the leaves'
+slow input edges another 15 to 25, and their registers
+(``u_accum/read_value``, ``return_value``, ``modify_value``, ``acc_re``) came at
+499 to 535 ps, against 455 to 481 ps for the rest of the register tree.
+
+The clock ECO stage now moves such a branch (flow/eco_clock.tcl, "Branches
+away from their leaves"): a clock buffer that drives only leaf buffers and
+dummies, whose leaves stand more than 30 um away and whose latest register
+comes more than 20 ps after the mean at SS, goes to the middle of its leaves,
+and a group of leaves away from the rest gets a copy of it, fed from its
+input. The dummies on it go. A branch whose registers have less than 60 ps of
+setup slack stays, and a branch above branches or above a macro's feed is
+not touched. On the correlator it moved three branches (``clkbuf_3_6``,
+``clkbuf_3_7`` and the butterfly's ``clkbuf_2_1_0`` of add_clk, with two,
+one and no copies) and left ``clkbuf_3_5`` for its 46.7 ps of setup.
+
+The first run of the move (sign-off ``build/signoff_try/corr_branch`` on a
+separate build folder) brought the registers to 420.1 to 500.6 ps (80.5 ps
+of spread) but missed setup by 0.7 ps: the moved add_clk branch took its
+feed's wire along, a branch beside it came 5.9 ps later, and a path from
+``multiplicand[55]`` that had 5.5 ps lost 6.2. The stage now sizes the cells
+of every path that the moves bring within 5 ps of setup before its last
+route (three cells in this run). The second run (``corr_branch2``):
+
+============================  ======================  ======================
+sign-off item                 clock ECO (eco3b)       with branch moves
+============================  ======================  ======================
+setup func SS                 +3.5 ps                 +6.1 ps
+hold (worst, FF)              +5.5 ps                 +5.8 ps
+port skew SS / TT / FF        32.5 / 24.0 / 19.5 ps   31.7 / 23.3 / 18.9 ps
+clock-pin slew TT             52.3 ps                 52.3 ps
+register spread at SS         114.6 ps                80.5 ps
+IR drop VDD                   0.573%                  0.574%
+verdict                       OPEN (IR)               OPEN (IR), 28 passed
+============================  ======================  ======================
+
+The register spread is from the same report on each build's final database.
+The butterfly's gated registers (``im_rows``, behind ``u_part_gate``) are now
+both the earliest (420.1 ps) and the latest (500.6 ps); the branches of that
+tree whose registers come late have 7.7 and -4.5 ps of setup and stay.

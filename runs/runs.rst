@@ -42,6 +42,12 @@ top, fourth pass                   global route  -47.9    -3,513.9  -74.9 -     
 top, fourth pass                   routed        -482.4   -4,039.2  -3.4  -         0        -
 top, fourth pass                   ECO           -74.3    -2,120.4  +9.5  -         0        -
 top, fourth pass                   final         -87.6    -2,239.0  +9.5  -         0        3,544
+correlator, branch moves           final         -0.7     -0.7      +5.8  -         0        5,249
+correlator, branch moves, sizing   final         +6.1     0         +5.8  -         0        5,249
+top, fifth pass A                  global route  -14.6    -87.4     +11.6 -         -        -
+top, fifth pass A                  routed        -55.5    -6,340.6  +1.9  -         0        -
+top, fifth pass A                  ECO, 3 rounds -18.6    -331.1    +9.6  -         0        -
+top, fifth pass A                  final         -18.4    -319.6    met   -         -        -
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -51,4 +57,6 @@ the trees and the rebuilt partitions), lanes.rst (first synthesis and
 ``LANES``), correlator_place.rst (the correlator's long paths),
 accum_lane_insert.rst (the bench on Yosys's reading of the RTL),
 top_band.rst (the top's south band), clock_eco.rst (the correlator's clock
-ECO) and fourth_pass.rst (the top on the partitions' final views).
+ECO, and its branch moves), fourth_pass.rst (the top on the partitions' final
+views) and fifth_pass.rst (the top's tone inputs, lockup leaves and ECO rounds,
+on the correlator with its clock ECO).

@@ -1,0 +1,128 @@
+Fifth pass: the top on the correlator with its clock ECO
+========================================================
+
+The fourth pass's top (runs/fourth_pass.rst) missed setup by 87.6 ps on the
+tone inputs, left 64 tone ports unbuffered and 42 pins over the slew limit,
+and its lockup latches took 98.3 ps of clock slew. The correlator had since
+gained its clock ECO (runs/clock_eco.rst). This pass changed the top flow at
+each of those causes and built the top twice at eight threads:
+
+* build A, in the main build folder, on the correlator with its clock ECO as
+  recorded (commits f6357e6 to 86149f7), taken to sign-off of its timing,
+  electrical and clock items and to flat timing;
+* build B, on a separate build folder, on the correlator with the clock ECO's
+  branch moves (runs/clock_eco.rst, "Branch moves") and with the ECO changes
+  that build A's sign-off called for.
+
+Changes in the top flow
+-----------------------
+
+* Shared tone inputs (flow/top_place.tcl). Each of the 95 input ports that
+  feeds a slice pin and the decoder keeps its port buffer, held at the port,
+  on the slice pin and on a repeater; the repeater, which the placer puts
+  where it likes, drives the decoder's loads. The fourth pass had the slice
+  pin on the port's own net (64 unbuffered ports) and the port buffer
+  driving 49.8 fF down to the south band.
+* Lockup leaves (flow/top_cts.tcl). A lockup leaf whose latches stand in
+  more than one group gets a copy of its buffer for each further group. The
+  stage made six copies in build A, but it passes over a leaf that also
+  drives the tree builder's dummy loads, and those leaves were the ones that
+  failed (below).
+* ECO rounds (flow/top_eco.tcl). Every round repairs slew, capacitance and
+  setup on the last extraction before it repairs hold, and slew again after
+  the hold repair; rounds go on until setup, hold and slew are met or the
+  round limit is reached. In the fourth pass only the first round repaired
+  setup, on estimated wires for the nets it had just made.
+* The ECO's detailed route runs again when the router stops on a pin without
+  an access point (DRT-1231): build A's first round stopped on ``_19370_/D``,
+  a pin of a net that the ECO had not touched, and routed clean once that
+  net's wires were taken out too.
+* The clock ECO stage's output takes the time of its run (flow/flow.mk): its
+  copy of an unchanged database kept the input's date, and the slice's stage
+  ran again on every ``make``.
+
+Build A
+-------
+
+=================================  ==========================================
+stage                              figures (build A)
+=================================  ==========================================
+placement                          13,643 cells, setup -10.3 ps (estimated);
+                                   95 shared inputs with a repeater
+tree                               top flops 428.4 to 484.8 ps at SS (mean
+                                   464.8), 252.8 to 303.6 ps at FF; slice pins
+                                   254.9 to 255.7 ps against 250; 2,043 hold
+                                   buffers; 6 lockup leaf copies
+global route                       setup -64.2 ps, hold -44.9 ps before
+                                   repair; -14.6 ps and +11.6 ps after, 74
+                                   hold buffers
+detailed route                     15,684, 3,565, 2,453, 109, 0 markers in
+                                   five iterations (30 minutes)
+routed, extracted                  setup -55.5 ps at SS (TNS -6,340.6), hold
+                                   +1.9 ps at FF
+ECO round 1                        setup -41.9 ps, hold +1.6 ps, 162 pins
+                                   over the slew limit
+ECO round 2                        setup -35.8 ps, hold -6.5 ps, 99 pins
+ECO round 3                        setup -18.6 ps, hold +9.6 ps, 121 pins
+=================================  ==========================================
+
+The route stage took 2,227 s, against 7,249 s in the fourth pass. The figures
+of each row are the flow's own, from build/prach_top/reports.
+
+Sign-off of build A's timing, electrical and clock items
+(``signoff run signoff/prach_top.toml -j 4 --only slack,electrical,clocks
+--out build/signoff_try/top5``):
+
+====================  ==============================================  ===============================
+item                  build A                                         fourth pass
+====================  ==============================================  ===============================
+setup, func SS        -18.4 ps, 47 of 12,703 endpoints, 319.6 ps in   -87.6 ps, 106 endpoints
+                      all (``_16446_/QN`` to ``_17034_/D``)
+hold                  met                                             met
+slew                  11 pins at SS, 34 at TT, 121 at FF, all SE pins  42 pins, 775 ps
+                      on 8 scan-enable nets; worst
+                      ``clock_gate_clone83/SE``, 333.7 ps at SS and
+                      349.0 ps at FF against 320
+unbuffered ports      met                                             64 tone ports
+clock-pin slew, TT    101.7 ps at 15 lockup latches                   98.3 ps at 12
+port-register skew    56.7 ps at SS (``_16454_``, 410.0 ps against a  met
+                      mean of 466.7)
+====================  ==============================================  ===============================
+
+What build A showed:
+
+* The slew misses are the SE pins of the scan-enable tree: 49 clock-gate
+  copies and flops on one BUFx24 (``wire6889``) over 60 x 34 um, and seven
+  nets like it. repair_design found them in every round (40 and 33 slew
+  misses in round 3) and inserted nothing on them.
+* The lockup leaves that failed were the ones that the tree stage passed
+  over: one leaf at x = 96.8 um on the south band's first row drove seven
+  latches from x = 23.6 to 126.0 um at y = 24 um; another drove two latches of
+  slice 2 at x = 263 um and the correlator's eight at x = 335 um on the south
+  edge. Both also drove dummy loads of the tree builder, which the split
+  counted as other sinks.
+* One port register, ``_16454_``, hangs on an early leaf.
+
+Flat timing of build A, with the correlator and top read from their
+sign-off runs (``build/signoff_try/corr_record`` and ``top5``) and the slice
+from the release run (``make flat-timing clock-arrivals`` with
+``FLAT_DIR=build/flat_timing_main5``):
+
+=====================  ======================  ======================
+check                  build A                 fourth pass
+=====================  ======================  ======================
+func SS setup          -18.4 ps (TNS -284.5)   -67.4 ps (TNS -3,069.4)
+func SS / FF hold      -16.2 / -11.5 ps        +12.2 / -5.5 ps
+shift SS / FF hold     -10.4 / -8.8 ps         -3.3 ps at FF
+skew at SS / FF        121.8 / 93.7 ps         115.5 / 93.4 ps
+insertion at SS        532.5 ps                526.8 ps
+=====================  ======================  ======================
+
+The flat hold misses are tone inputs into the decoder's registers
+(``tone0_info[12]`` to ``_16475_/D``). Their input delay counts from the
+register nearest the mean clock arrival, and in the flat session that mean
+takes in every partition's registers, whose correlator part starts at
+376.6 ps: the reference register's clock came at 407.8 ps there, against
+432.9 ps at the top's own sign-off, where the same path meets hold by 9.7 ps.
+The correlator's registers spread over 109 ps by themselves, which also sets
+the flat skew.
