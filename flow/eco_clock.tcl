@@ -185,14 +185,6 @@ foreach pin [dict keys $port_pins] {
 puts [format "eco clock: %d setup endpoints below 0 at SS, %d clock pins over %.0f ps at TT, %d of %d port registers within %.0f ps of the %.1f ps limit" \
   [dict size $failing_ends] [dict size $slow_pins] $clock_max_slew [dict size $skewed] [dict size $port_pins] $port_skew_margin $port_skew_limit]
 
-# With nothing to mend the routed database goes on as it is, since written from this session it
-# would lose the router's patches.
-if {![llength $failing] && ![dict size $slow_pins] && ![dict size $skewed]} {
-  puts "eco clock: nothing to mend"
-  file copy -force $build/7_eco2.odb $build/7_eco3.odb
-  exit
-}
-
 # Every decision below is taken on the extracted parasitics, before the first edit.
 set edits {}
 
@@ -419,6 +411,90 @@ dict for {key entry} $groups {
   lappend edits [list port $leaf $nearest $members]
 }
 
+# BRANCHES AWAY FROM THEIR LEAVES
+# The tree builder can leave a branch buffer far from the leaf buffers that it drives. In the
+# correlator of the third pass two branch buffers of the register tree stood at x = 104 um, west of
+# the accumulation macros, and drove ten and eight leaves at x = 144 to 189 um: the wire took 35 to
+# 50 ps, the leaves' slow input edges another 15 to 25, and their registers came at 499 to 535 ps at
+# SS where the rest of the tree's registers came at 455 to 481, so that flat timing read 115 ps of
+# skew against 100. A branch buffer whose leaves stand further than branch_reach from it goes to the
+# middle of its leaves; leaves that stand apart from the rest get a copy of it, fed from its own
+# input. The tree builder's dummy loads on such a branch go, since they would hang on a long wire.
+# A branch moves only where its registers come late, and where the setup slack into them covers
+# the earlier clock.
+set branch_reach 30.0              ;# um from a branch buffer to the middle of its leaves
+set branch_group 25.0              ;# um from a group's first leaf that a leaf may stand
+set branch_setup 60.0              ;# ps of setup slack at SS that each register below must keep
+set branch_late 20.0               ;# ps after the registers' mean at SS that the latest register below comes
+proc clock_dummy {inst} {
+  set output [$inst findITerm Y]
+  return [expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ($output eq "NULL" || [$output getNet] eq "NULL")}]
+}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set leaves {}
+  set dummies {}
+  set branch 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[clock_dummy $load]} {
+      lappend dummies $load
+    } elseif {[string match BUF* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
+      # Only a buffer whose loads are registers, gates or dummies counts as a leaf: a branch above
+      # branches, or above a macro's feed, stays where the tree builder put it.
+      foreach below [[[$load findITerm Y] getNet] getITerms] {
+        if {[$below isInputSignal] && [string match BUF* [[[$below getInst] getMaster] getName]] && ![clock_dummy [$below getInst]]} { set branch 0 }
+        if {[$below isInputSignal] && [[[$below getInst] getMaster] isBlock]} { set branch 0 }
+      }
+      lappend leaves $iterm
+    } else {
+      set branch 0
+    }
+  }
+  if {!$branch || [llength $leaves] < 2} continue
+  if {[distance [centroid $leaves] [location [$inst findITerm A]]] <= $branch_reach * $dbu} continue
+  # The registers below, and their setup slack
+  set worst_setup 1e6
+  set registers 0
+  set latest -1e6
+  foreach leaf $leaves {
+    foreach iterm [[[[$leaf getInst] findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![register [$iterm getInst]]} continue
+      incr registers
+      set worst_setup [expr {min($worst_setup, [pin_slack [sta_name [[$iterm getInst] getName]]/D SS max])}]
+      if {[dict exists $arrivals [pin_name $iterm]]} {
+        set latest [expr {max($latest, [dict get $arrivals [pin_name $iterm] SS] - [dict get $mean SS])}]
+      }
+    }
+  }
+  # Only late registers gain from an earlier clock; a branch above early ones stays.
+  if {$latest < $branch_late} continue
+  if {$worst_setup < $branch_setup} {
+    puts [format "eco clock: branch %s stands %.1f um from its leaves, but its registers have %.1f ps of setup" [$inst getName] \
+      [expr {[distance [centroid $leaves] [location [$inst findITerm A]]] / double($dbu)}] $worst_setup]
+    continue
+  }
+  set groups {}
+  foreach leaf [lsort -command {apply {{a b} {expr {[lindex [location $a] 0] - [lindex [location $b] 0]}}}} $leaves] {
+    set found -1
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      if {[distance [location $leaf] [location [lindex $groups $k 0]]] <= $branch_group * $dbu} { set found $k; break }
+    }
+    if {$found < 0} {
+      lappend groups [list $leaf]
+    } else {
+      lset groups $found [concat [lindex $groups $found] [list $leaf]]
+    }
+  }
+  puts [format "eco clock: branch %s stands %.1f um from its %d leaves (%d registers, setup %.1f ps), goes to them in %d groups" \
+    [$inst getName] [expr {[distance [centroid $leaves] [location [$inst findITerm A]]] / double($dbu)}] [llength $leaves] \
+    $registers $worst_setup [llength $groups]]
+  lappend edits [list branch $inst $groups $dummies]
+}
+
 # Hold misses that the routed database has already are left to the ECO that owns them.
 proc hold_misses {} {
   hold_in_both_modes
@@ -434,6 +510,13 @@ proc hold_misses {} {
   unset_path_exceptions -hold -from [get_ports scan_en]
   functional_mode
   return $misses
+}
+# With nothing to mend the routed database goes on as it is, since written from this session it
+# would lose the router's patches.
+if {![llength $edits]} {
+  puts "eco clock: nothing to mend"
+  file copy -force $build/7_eco2.odb $build/7_eco3.odb
+  exit
 }
 set old_misses [hold_misses]
 puts "eco clock: [dict size $old_misses] hold endpoints below $eco_hold_margin ps before the ECO"
@@ -506,6 +589,27 @@ foreach edit $edits {
       set name eco_launch_[incr count]
       set net [add_cell $launch_buffer $name [location $driver] [$driver getNet]]
       foreach load $loads { move_pin $load $net }
+    }
+    branch {
+      lassign $edit kind branch groups dummies
+      foreach dummy $dummies {
+        foreach iterm [$dummy getITerms] { touch [$iterm getNet] }
+        odb::dbInst_destroy $dummy
+      }
+      set feed [[$branch findITerm A] getNet]
+      for {set k 0} {$k < [llength $groups]} {incr k} {
+        set group [lindex $groups $k]
+        if {$k == 0} {
+          lassign [centroid $group] x y
+          $branch setLocation $x $y
+          $branch setPlacementStatus PLACED
+          touch $feed
+          touch [[$branch findITerm Y] getNet]
+        } else {
+          set net [add_cell [[$branch getMaster] getName] eco_branch_[incr count] [centroid $group] $feed CLOCK]
+          foreach leaf $group { move_pin $leaf $net }
+        }
+      }
     }
     leaf - port {
       lassign $edit kind leaf feed sinks
