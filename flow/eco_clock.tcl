@@ -601,8 +601,8 @@ foreach edit $edits {
         set group [lindex $groups $k]
         if {$k == 0} {
           lassign [centroid $group] x y
-          $branch setLocation $x $y
           $branch setPlacementStatus PLACED
+          $branch setLocation $x $y
           touch $feed
           touch [[$branch findITerm Y] getNet]
         } else {
