@@ -524,8 +524,10 @@ puts "eco clock: [dict size $old_misses] hold endpoints below $eco_hold_margin p
 # EDITS
 proc lock_placed {} {
   set ::before {}
+  set ::masters {}
   foreach inst [$::block getInsts] {
     dict set ::before [$inst getName] [$inst getLocation]
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
   set ::touched {}
@@ -655,13 +657,33 @@ dict for {endpoint slacks} [hold_misses] {
   dict set pads $endpoint $count
 }
 puts "eco clock: [dict size $pads] endpoints get delay cells for hold"
-if {[dict size $pads]} {
+
+# SETUP AFTER THE CLOCK MOVES
+# A moved branch buffer takes its feed's wire with it. In the first run of the branch moves, the
+# butterfly's add_clk feed was routed again and a branch beside the moved one came 5.9 ps later,
+# so that a path from multiplicand[55] that had 5.5 ps missed by 0.7 ps. Paths that now miss
+# setup, or come within the stage's reach of it, have their cells sized; nothing is added or taken.
+set late_paths [llength [find_timing_paths -path_delay max -scenes SS -group_path_count 100 -slack_max $setup_reach]]
+puts "eco clock: $late_paths paths within $setup_reach ps of setup after the moves"
+if {[dict size $pads] || $late_paths} {
   lock_placed
   dict for {endpoint count} $pads {
     set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
     for {set k 0} {$k < $count} {incr k} {
       set name eco_pad_[incr pad_number]
       move_pin $iterm [add_cell $pad_cell $name [location $iterm] [$iterm getNet]]
+    }
+  }
+  if {$late_paths} {
+    repair_timing -setup -setup_margin $setup_reach -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+      -skip_pin_swap -skip_size_down
+    # A resized cell is unlocked, so that legalization can make room for it.
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getName] ne [dict get $masters $name]} {
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+      }
     }
   }
   route_touched
