@@ -116,6 +116,79 @@ foreach {tap pin level} {clock_tap_slice0 u_slice0/clk prach_slice clock_tap_sli
 close $tap_report
 puts [exec cat $reports/eco_taps.txt]
 
+# SLOW NETS BY LOAD GROUPS
+# Some nets keep their slew misses through every repair_design: in the fifth pass 33 nets did
+# through three rounds, the worst the SE pins of 49 clock-gate copies spread over 60 by 34 um on one
+# BUFx24 (334 ps at SS and 349 at FF against 320). The loads of each net that still has a pin over
+# the limit are grouped by place, and each group of a net that spans more than one group gets a
+# buffer at its middle, driven from the net.
+set slew_group_span 15.0                 ;# um from a group's first load that a load may stand
+proc slow_pins {} {
+  set file $::reports/eco_slew_violators.rpt
+  file delete $file
+  report_to $file report_check_types -max_slew -violators
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} { dict set pins $pin 1 }
+  }
+  close $stream
+  return [dict keys $pins]
+}
+proc split_slow_nets {round} {
+  set dbu [block_dbu]
+  set nets {}
+  foreach pin [slow_pins] {
+    set found [get_pins -quiet $pin]
+    if {![llength $found]} continue
+    set iterm [sta::sta_to_db_pin $found]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  set added 0
+  dict for {name net} $nets {
+    set loads {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driven 1; continue }
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {!$driven || [llength $loads] < 4} continue
+    set groups {}
+    foreach load [lsort -integer -index 0 $loads] {
+      lassign $load x y
+      set placed -1
+      for {set k 0} {$k < [llength $groups]} {incr k} {
+        lassign [lindex $groups $k 0] gx gy
+        if {abs($x - $gx) + abs($y - $gy) <= $::slew_group_span * $dbu} { set placed $k; break }
+      }
+      if {$placed < 0} { lappend groups [list $load] } else { lset groups $placed [concat [lindex $groups $placed] [list $load]] }
+    }
+    if {[llength $groups] < 2} continue
+    foreach group $groups {
+      if {[llength $group] < 2} continue
+      set cx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set buffer_name slew_split_${round}_[incr added]
+      set master [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $buffer_name]
+      set output [odb::dbNet_create $::block ${buffer_name}_net]
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+  }
+  puts "eco: round $round, [dict size $nets] nets with slew misses after repair, $added buffers for their load groups"
+}
+
 # Each round is checked on a new extraction. A round after the first repairs only the hold misses
 # that the routed wires show, up to eco_rounds in all.
 set round 1
@@ -168,6 +241,7 @@ while 1 {
   # Hold buffers drive wires of their own, and in the fourth pass no slew repair followed them:
   # 42 pins ended over the slew limit, the worst at 775 ps.
   repair_design -slew_margin 25 -cap_margin 15
+  split_slow_nets $round
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
   foreach inst [$block getInsts] {

@@ -65,7 +65,7 @@ set setup_margin 10
 set hold_margin 15
 set hold_buffer_percent 10
 set eco_hold_margin 5                 ;# ps on extracted parasitics, before the 5 that the reroute may take
-set eco_rounds 3                       ;# repair rounds on extracted wires: slew, setup, hold, then slew again
+set eco_rounds 5                       ;# repair rounds on extracted wires: slew, setup, hold, then slew again
 set eco_unbuffer_slack 60                ;# ps of setup miss beyond which a path loses its hold buffers
 set droute_end_iter 12                ;# the top stalled near 600 markers after eight iterations
 
