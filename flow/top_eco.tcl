@@ -189,6 +189,153 @@ proc split_slow_nets {round} {
   puts "eco: round $round, [dict size $nets] nets with slew misses after repair, $added buffers for their load groups"
 }
 
+# LOCKUP LEAVES ON EXTRACTED PARASITICS
+# The tree stage copies a lockup leaf for each group of its latches, but it passes over a leaf that
+# also drives the tree builder's dummy loads. In the fifth pass one such leaf, on the south band's
+# first row at x = 96.8 um, drove seven latches from x = 23.6 to 126.0 um at y = 24 um, and another
+# drove two latches of slice 2 and eight of the correlator 72 um apart: 15 latches took up to 101.7
+# ps of slew at TT against 60. Each group of a lockup leaf's latches but the one nearest the leaf
+# buffer gets a copy of it among them, fed from the leaf's own input; dummies stay on the leaf.
+set lockup_group_span 20.0               ;# um from a group's first latch that a latch may stand
+proc clock_dummy {inst} {
+  set output [$inst findITerm Y]
+  return [expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ($output eq "NULL" || [$output getNet] eq "NULL")}]
+}
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+set lockup_copies 0
+# Nets that lose sinks here keep their old wires to those pins unless they are routed again.
+set clock_rerouted {}
+foreach net [$block getNets] {
+  set driver ""
+  set latches {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      lappend latches [list {*}[iterm_xy $iterm] $iterm]
+    } elseif {![clock_dummy $inst]} {
+      set other 1
+    }
+  }
+  if {$other || $driver eq "" || [llength $latches] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set groups {}
+  foreach latch [lsort -integer -index 0 $latches] {
+    lassign $latch x y
+    set placed -1
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [lindex $groups $k 0] gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= $lockup_group_span * [block_dbu]} { set placed $k; break }
+    }
+    if {$placed < 0} { lappend groups [list $latch] } else { lset groups $placed [concat [lindex $groups $placed] [list $latch]] }
+  }
+  if {[llength $groups] < 2} continue
+  lassign [iterm_xy [$driver findITerm Y]] dx dy
+  set nearest -1
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    set group [lindex $groups $k]
+    set cx [expr {[tcl::mathop::+ {*}[lmap latch $group {lindex $latch 0}]] / double([llength $group])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap latch $group {lindex $latch 1}]] / double([llength $group])}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$nearest < 0 || $distance < $nearest_distance} { set nearest $k; set nearest_distance $distance }
+  }
+  set feed [[$driver findITerm A] getNet]
+  lappend clock_rerouted [$net getName]
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    if {$k == $nearest} continue
+    set group [lindex $groups $k]
+    set cx [expr {round([tcl::mathop::+ {*}[lmap latch $group {lindex $latch 0}]] / double([llength $group]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap latch $group {lindex $latch 1}]] / double([llength $group]))}]
+    set name eco_lockup_leaf_[incr lockup_copies]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $output
+    foreach latch $group {
+      set iterm [lindex $latch 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+puts "eco: $lockup_copies lockup leaf copies for groups of latches away from their leaf"
+
+# EARLY PORT REGISTERS
+# Sign-off holds each port register within 5% of the period of the registers' mean arrival. In the
+# fifth pass one (_16454_) came 56.7 ps ahead of the mean at SS. A port register that comes more
+# than port_early ahead at SS or FF gets clock buffers in front of its clock pin, as many as bring it
+# nearest the mean at both corners.
+set port_skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+set port_early [expr {$port_skew_limit - 12.0}]
+set port_stage {SS 25.0 FF 13.0}        ;# ps of one BUFx4 beside the register, from the tree's chains
+lassign [::clock_arrival::measure clk] name flop_times mean_times
+set port_inputs [lmap port [all_inputs -no_clocks] {
+  set port_name [get_full_name $port]
+  if {[string match scan_* $port_name] || $port_name eq "test_mode"} continue
+  set port
+}]
+set port_outputs [lmap port [all_outputs] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
+set port_clock_pins {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match SDF* [get_property $cell ref_name]] || [string match DFF* [get_property $cell ref_name]]} {
+    dict set port_clock_pins [get_full_name $cell]/CLK 1
+  }
+}
+foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
+  dict set port_clock_pins [get_full_name $pin] 1
+}
+set padded 0
+dict for {pin corners} $flop_times {
+  set pin_name [get_full_name $pin]
+  if {![dict exists $port_clock_pins $pin_name]} continue
+  set shortfall 0.0
+  set offsets {}
+  dict for {corner time} $corners {
+    set offset [expr {[sta::time_sta_ui [dict get $mean_times $corner]] - [sta::time_sta_ui $time]}]
+    dict set offsets $corner $offset
+    set shortfall [expr {max($shortfall, $offset - $port_early)}]
+  }
+  if {$shortfall <= 0} continue
+  set best 0
+  set best_miss 1e9
+  for {set count 1} {$count <= 4} {incr count} {
+    set miss 0.0
+    dict for {corner offset} $offsets {
+      if {[dict exists $port_stage $corner]} {
+        set miss [expr {max($miss, abs($offset - $count * [dict get $port_stage $corner]))}]
+      }
+    }
+    if {$miss < $best_miss} { set best $count; set best_miss $miss }
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$iterm getNet]
+  lappend clock_rerouted [$net getName]
+  lassign [iterm_xy $iterm] x y
+  for {set k 0} {$k < $best} {incr k} {
+    set name eco_port_clock_[incr padded]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+  puts [format "eco: port register %s, %s ps ahead of the mean, takes %d clock buffers" $pin_name \
+    [join [lmap {corner offset} $offsets {format "%s %.1f" $corner $offset}] ", "] $best]
+}
+
 # Each round is checked on a new extraction. A round after the first repairs only the hold misses
 # that the routed wires show, up to eco_rounds in all.
 set round 1
@@ -200,7 +347,7 @@ while 1 {
   # eco_unbuffer_slack are taken out, and the hold repair below puts back what hold needs. The
   # nets that join where a buffer was are routed again. The buffers go ahead of the incremental
   # global route, which stops with GRT-0703 when a buffer is removed while it runs.
-  set rejoined {}
+  set rejoined [expr {$round == 1 ? $clock_rerouted : {}}]
   if {$round == 1} {
     set strays {}
     foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -slack_max [expr {-$eco_unbuffer_slack}]] {
