@@ -15,15 +15,15 @@ with 16 SRAM macros in all.
 
 **Status: not signed off.** Release 1.0 is recorded at commit 4e5a2c1 with
 the verdicts of its sign-off run (see Release 1.0 below): the slice and the
-correlator are SIGNOFF OPEN, the top SIGNOFF FAIL. In this fourth pass the top
-was rebuilt on the partitions' final views (runs/fourth_pass.rst). It routes
-clean, meets hold, port-register skew, IR and its die-area goal, and its LVS
-and DRC pass on the assembled GDS, but it misses setup by 87.6 ps on the tone
-inputs and fails the slew and unbuffered-port checks and the clock slew of its
-lockup latches. A clock ECO for the correlator (runs/clock_eco.rst) clears
-its setup, port-skew and clock-slew misses: with it the correlator is SIGNOFF
-OPEN on its VDD drop alone (recorded run `build/signoff_try/corr_record`). The
-top has not yet been rebuilt on it.
+correlator are SIGNOFF OPEN, the top SIGNOFF FAIL. Since then, the
+correlator's clock ECO moves branch buffers to their leaves, which takes its
+register spread from 114.6 to 80.5 ps with setup +6.1 ps, leaving it OPEN on
+its VDD drop alone (runs/clock_eco.rst). The fifth pass's build A of the top
+(runs/fifth_pass.rst), on the correlator before the branch moves, buffers
+every tone port and misses setup by 18.4 ps (from 87.6), with slew on the
+scan-enable tree, the lockup latches' clock slew and one port register's skew
+open; the flow at this commit mends those three in its ECO, and a top built
+with it on the moved correlator is not yet recorded.
 
 ## Targets and results
 
@@ -116,29 +116,30 @@ and hold -2.1 ps on `cfg_data` to the macros' write data; commit e6aaf6d).
 
 ## Open items
 
-Each stands in signoff/pending with its figure; runs/fourth_pass.rst and
-runs/clock_eco.rst give the diagnoses.
+Each stands in signoff/pending with its figure; runs/fifth_pass.rst,
+runs/fourth_pass.rst and runs/clock_eco.rst give the diagnoses.
 
-* Top setup, -87.6 ps at SS (flat -67.4 ps): the tone port's buffer, held at
-  the port since commit b164619, drives 49.8 fF down to the decoder's
-  registers in the south band (331 ps of wire), and the route stage's repair
-  put wire-length buffers into the tree's own nets (83 ps on the free flops'
-  pad chain), which it takes for signal nets. The same change leaves 64 tone
-  ports with no buffer before their slice pin (electrical `port_buffers`) and
-  gives the flat hold misses at FF (-5.5 ps, tone inputs into slice 0). The
-  fix is a buffer at the port ahead of both loads, with a repeater for the
-  decoder's branch, and the tree's nets kept out of the repair.
-* Top slew: 42 pins over 320 ps (775 ps at worst) after the ECO's hold
-  repair, which no slew repair follows yet.
-* Top clock slew: 98.3 ps at 12 lockup latches whose leaf buffer stands on
-  the south band's first row, 75 um from the farthest latch.
-* Correlator VDD drop, 0.573% against its 0.5% share at the butterfly: the
+* Top setup, -18.4 ps at SS in build A of the fifth pass (47 endpoints),
+  after three ECO rounds that were still gaining (-55.5, -41.9, -35.8,
+  -18.6 ps); the flow now runs five.
+* Top slew: 121 SE pins at FF on eight scan-enable nets that repair_design
+  leaves alone (349.0 ps against 320). The ECO now buffers each group of
+  such a net's loads.
+* Top clock slew: 101.7 ps at 15 lockup latches on two leaves that the tree
+  stage's split passes over, since they also drive dummy loads. The ECO now
+  copies those leaves.
+* Top port-register skew: one register (`_16454_`) 56.7 ps ahead of the
+  mean. The ECO now delays such a register's clock.
+* Correlator VDD drop, 0.574% against its 0.5% share at the butterfly: the
   grid there needs more straps, which takes a rebuild from the grid stage.
-* The correlator's clock ECO (commit a768719) is not yet in a built top; the
-  next `make` rebuilds the correlator's last stages and then the top.
-* Skew over the block, 115.5 ps at SS against 100 (93.4 ps at FF): the
-  correlator's flops spread from 376.7 to 483.3 ps, and the top's reach
-  492.2 ps (runs/flat/clock_arrivals.rst).
+* Skew over the block, 121.8 ps at SS against 100 in build A (93.7 ps at
+  FF): the correlator's registers start at 376.6 ps and the top's reach
+  498.4 ps. The branch moves narrow the correlator's own spread to 80.5 ps;
+  its early registers stay.
+* Flat hold on tone inputs into the decoder, -16.2 ps at SS in build A: the
+  flat session counts their input delay from a register 25 ps earlier than
+  the top's own sign-off does, since its mean takes in the correlator's
+  early registers.
 * Die-area goal of the slice (5,331.7 um2 against 5,300): the write registers
   ahead of the weight macros took 1.6% of the slice where the outline allowed
   1% for port registers. The utilization target was kept.
@@ -151,9 +152,9 @@ runs/clock_eco.rst give the diagnoses.
   check for paths across the partitions.
 * The correlator is about twice its cell estimate, mostly the detection
   engine's shared complex multiplier (doc/plan.rst).
-* The `record` item of sign-off fails at the top and at the correlator after
-  its clock ECO, since their figures moved from runs/signoff.csv by more than
-  its tolerances; those runs were not recorded.
+* The `record` item of sign-off fails at the top, whose figures moved from
+  runs/signoff.csv (the third pass's) by more than its tolerances; the later
+  top runs were not recorded.
 
 ## Release 1.0
 
