@@ -150,12 +150,16 @@ proc split_slow_nets {round} {
     set loads {}
     set driven 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driven 1; continue }
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        continue
+      }
       if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $x $y $iterm]
     }
-    if {!$driven || [llength $loads] < 4} continue
+    if {!$driven || [llength $loads] < 2} continue
     set groups {}
     foreach load [lsort -integer -index 0 $loads] {
       lassign $load x y
@@ -168,9 +172,16 @@ proc split_slow_nets {round} {
     }
     if {[llength $groups] < 2} continue
     foreach group $groups {
-      if {[llength $group] < 2} continue
       set cx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
       set cy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      # A load that stands alone gets a buffer only when it is far from the driver, half way
+      # there: in the fifth pass's build B a tone port's buffer drove a slice pin and a hold buffer
+      # 45 um away in the west column, with 651 ps of slew at the hold buffer.
+      if {[llength $group] < 2} {
+        if {abs($cx - $driver_x) + abs($cy - $driver_y) <= 2 * $::slew_group_span * $dbu} continue
+        set cx [expr {round(($cx + $driver_x) / 2.0)}]
+        set cy [expr {round(($cy + $driver_y) / 2.0)}]
+      }
       set buffer_name slew_split_${round}_[incr added]
       set master [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
       set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $buffer_name]
@@ -189,6 +200,11 @@ proc split_slow_nets {round} {
   puts "eco: round $round, [dict size $nets] nets with slew misses after repair, $added buffers for their load groups"
 }
 
+# CLOCK MENDS
+# The lockup leaves and the early port registers are mended in the first round, inside its
+# incremental global route: in the fifth pass's build B they were made before it started, and the
+# router never saw the four new lockup nets, which stayed unrouted.
+set clock_mends {
 # LOCKUP LEAVES ON EXTRACTED PARASITICS
 # The tree stage copies a lockup leaf for each group of its latches, but it passes over a leaf that
 # also drives the tree builder's dummy loads. In the fifth pass one such leaf, on the south band's
@@ -336,6 +352,9 @@ dict for {pin corners} $flop_times {
     [join [lmap {corner offset} $offsets {format "%s %.1f" $corner $offset}] ", "] $best]
 }
 
+}
+set clock_rerouted {}
+
 # Each round is checked on a new extraction. A round after the first repairs only the hold misses
 # that the routed wires show, up to eco_rounds in all.
 set round 1
@@ -347,7 +366,7 @@ while 1 {
   # eco_unbuffer_slack are taken out, and the hold repair below puts back what hold needs. The
   # nets that join where a buffer was are routed again. The buffers go ahead of the incremental
   # global route, which stops with GRT-0703 when a buffer is removed while it runs.
-  set rejoined [expr {$round == 1 ? $clock_rerouted : {}}]
+  set rejoined {}
   if {$round == 1} {
     set strays {}
     foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -slack_max [expr {-$eco_unbuffer_slack}]] {
@@ -372,6 +391,10 @@ while 1 {
   # it repairs hold. In the fourth pass only the first round did, and the worst setup path then ran
   # through a net that the first round had made new, which it saw on estimated wires only.
   global_route -start_incremental
+  if {$round == 1} {
+    eval $clock_mends
+    set rejoined [concat $rejoined $clock_rerouted]
+  }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 25 -cap_margin 15
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -422,6 +445,11 @@ while 1 {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "eco: round $round, $cells cells new, resized or moved, [dict size $touched] nets to route again"
+  if {$round > 1 && $cells == 0 && ![dict size $touched]} {
+    global_route -end_incremental
+    puts "eco: round $round changes nothing, the last round's database stands"
+    break
+  }
   global_route -end_incremental
   global_connect
 
@@ -442,6 +470,15 @@ while 1 {
     if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
     global_route -end_incremental
   }
+  # Every net with a driver and a load has wires; one without would go to sign-off open.
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set on_partitions_only 1
+    foreach iterm [$net getITerms] { if {![[[$iterm getInst] getMaster] isBlock]} { set on_partitions_only 0 } }
+    if {!$on_partitions_only} { lappend unrouted [$net getName] }
+  }
+  if {[llength $unrouted]} { error "eco: [llength $unrouted] nets have no wires after round $round: [lrange $unrouted 0 9]" }
   write_db $build/7_eco.odb
 
   read_extracted $build/7_eco.odb $build/7_eco_round$round.spef
