@@ -159,7 +159,7 @@ proc split_slow_nets {round} {
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $x $y $iterm]
     }
-    if {!$driven || [llength $loads] < 2} continue
+    if {!$driven || ![llength $loads]} continue
     set groups {}
     foreach load [lsort -integer -index 0 $loads] {
       lassign $load x y
@@ -170,17 +170,19 @@ proc split_slow_nets {round} {
       }
       if {$placed < 0} { lappend groups [list $load] } else { lset groups $placed [concat [lindex $groups $placed] [list $load]] }
     }
-    if {[llength $groups] < 2} continue
     foreach group $groups {
       set cx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
       set cy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
       # A load that stands alone gets a buffer only when it is far from the driver, half way
       # there: in the fifth pass's build B a tone port's buffer drove a slice pin and a hold buffer
       # 45 um away in the west column, with 651 ps of slew at the hold buffer.
+      # A group of several loads gets its buffer only where the net has other groups too.
       if {[llength $group] < 2} {
         if {abs($cx - $driver_x) + abs($cy - $driver_y) <= 2 * $::slew_group_span * $dbu} continue
         set cx [expr {round(($cx + $driver_x) / 2.0)}]
         set cy [expr {round(($cy + $driver_y) / 2.0)}]
+      } elseif {[llength $groups] < 2} {
+        continue
       }
       set buffer_name slew_split_${round}_[incr added]
       set master [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
@@ -409,8 +411,12 @@ while 1 {
   }
   unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
   # Hold buffers drive wires of their own, and in the fourth pass no slew repair followed them:
-  # 42 pins ended over the slew limit, the worst at 775 ps.
-  repair_design -slew_margin 25 -cap_margin 15
+  # 42 pins ended over the slew limit, the worst at 775 ps. In build B's second ECO run this
+  # repair stopped in round 3 on a net whose global route it could not rebuild (RSZ-0074, net3568
+  # after two hold buffers), so a stop here is reported and the round goes on.
+  if {[catch {repair_design -slew_margin 25 -cap_margin 15} message]} {
+    puts "eco: slew repair after the hold repair stopped: $message"
+  }
   split_slow_nets $round
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
