@@ -126,3 +126,113 @@ takes in every partition's registers, whose correlator part starts at
 432.9 ps at the top's own sign-off, where the same path meets hold by 9.7 ps.
 The correlator's registers spread over 109 ps by themselves, which also sets
 the flat skew.
+
+Build B
+-------
+
+Build B ran ``make top`` on a separate build folder at the flow of commit
+704e31c, on the correlator with its branch moves (runs/clock_eco.rst), and
+its results were moved into the main build folder, where every stage's stamp
+holds at commit 63dedd1. Build A's sign-off had called for three further
+changes, all in the ECO stage (flow/top_eco.tcl), and for five rounds in
+place of three:
+
+* Nets that keep slew misses after repair_design get a buffer for each group
+  of their loads (15 um groups), since repair_design inserted nothing on the
+  scan-enable nets in build A.
+* Lockup leaves get a copy for each group of latches away from the leaf
+  buffer, with the tree builder's dummies left on the leaf, before the first
+  round.
+* A port register more than 12 ps inside the skew limit ahead of the mean
+  gets clock buffers in front of its clock pin, as many as bring it nearest
+  the mean at SS and FF.
+
+=================================  ==========================================
+stage                              figures (build B)
+=================================  ==========================================
+placement                          13,588 cells, setup +55.8 ps (estimated)
+tree                               top flops 425.0 to 484.8 ps at SS (mean
+                                   466.3), 251.6 to 305.6 ps at FF; slice pins
+                                   249.9 to 250.6 ps against 250, correlator
+                                   120.9 against 120; lockup latches 187.2 to
+                                   211.2 ps; 5 lockup leaf copies
+global route                       setup -57.1 ps, hold -85.7 ps before
+                                   repair; -92.3 ps and +12.9 ps after
+detailed route                     12,129, 2,788, 1,678, 51, 8, 5, 5, 0
+                                   markers in eight iterations (route stage
+                                   3,009 s)
+routed, extracted                  setup -154.0 ps at SS (TNS -1,088.9), hold
+                                   -28.9 ps at FF
+ECO, before round 1                4 lockup leaf copies; ``_16454_`` (46.9 ps
+                                   ahead at SS) takes two clock buffers; 20
+                                   hold buffers off paths missing setup by
+                                   more than 60 ps
+ECO round 1                        setup -71.0 ps, hold -12.7 ps, 9 pins over
+                                   the slew limit; 6 buffers for the load
+                                   groups of 16 nets
+ECO round 2                        setup -6.3 ps, hold +10.0 ps, 6 pins
+ECO rounds 3 to 5                  setup met, hold +10.0 ps at FF, 6 pins;
+                                   rounds 4 and 5 changed nothing
+=================================  ==========================================
+
+The worst path after round 1 ran from ``tone0_data[68]`` through its port
+buffer ``input487``, which drove 59.9 fF: the placement stage's repair,
+whose setup repair may remove buffers, had taken out 93 of the 95 tone
+repeaters (two were left in 5_place.odb), and the hold repair had then put
+hold buffers for the decoder's
+registers in the west column, 45 um from the port buffer, on a route that
+detoured. The six slew misses that stayed are the inputs of such hold
+buffers (``hold4993/A`` at 651.5 ps, ``hold4909/A``, ``hold5064/A``,
+``hold5069/A``, ``hold4808/A``, ``hold5150/A``), each on a net of two loads,
+a slice pin and the hold buffer, driven by a tone port's buffer; the ECO's
+load groups need four loads and leave them alone.
+
+Sign-off of build B (``signoff run signoff/prach_top.toml -j 12``, stopped
+once these items had reported): setup -10.4 ps at SS from ``tone0_info[1]``
+to ``u_slice0/tone_info[1]``, 5 of 12,589 endpoints and 36.5 ps in all, where
+the ECO's own extraction read setup as met; hold met; 6 slew pins (the hold
+buffers' inputs above, 651.5 ps at worst); and the parasitics item failed on
+four nets without wires, ``eco_lockup_leaf_1_net`` to ``_4_net``. The ECO had
+made the lockup copies before its first incremental global route started, so
+the router never saw those nets, and the detailed route left them unrouted
+without a message. IR, mutants, bench, coverage, rtl, structure, crossings,
+design, grid, placement and corners passed before the run was stopped.
+
+The ECO was changed for build B's second ECO run (B2), which starts again
+from build B's routed database:
+
+* The clock mends run inside the first round's incremental global route, and
+  a net with a driver and a load but no wires after a round's detailed route
+  stops the stage.
+* A load that stands alone far from its driver on a net with a slew miss gets
+  a buffer half way.
+* A round that changes nothing ends the ECO, since rounds 4 and 5 of build B
+  each took a detailed route of ten minutes for no change.
+
+The second ECO run (B2) routed the lockup copies and went from -71.6 ps of
+setup, -11.4 ps of hold and 10 slew pins after round 1 to -3.6 ps, +9.4 ps and
+8 slew pins after round 2. The far-load buffers did not come: the loads
+counted on those nets leave out partition pins, so each net had one load and
+was passed over. In round 3, after two hold buffers, the slew repair stopped
+on a net whose global route it could not rebuild (RSZ-0074, ``net3568``, 34
+pins), and the stage failed. The ECO now reports such a stop and goes on, and
+a lone far load counts on a net whose other loads are partition pins; a third
+ECO run (B3) starts again from build B's routed database.
+
+What is left
+------------
+
+* A top finished with the corrected ECO, and its full sign-off and flat
+  timing. The ECO's run B3 gave setup -152.7 ps, hold -10.3 ps and 17 slew
+  pins after its first round, where B2 had -71.6 ps, -11.4 ps and 10: its 20
+  buffers for load groups (6 in B2) cost setup on the paths that they
+  joined, which the later rounds repair.
+* The tone repeaters: the placement stage's repair removed 93 of 95, so the
+  port buffers drive the decoder's hold buffers across the west column
+  again. Holding the repeaters from buffer removal is a placement change, so
+  it rebuilds the top from placement.
+* The tree stage's lockup split passes over leaves that drive dummy loads;
+  the ECO makes up for it.
+* Flat skew and the flat hold on tone inputs wait for a top on the moved
+  correlator; the correlator's early registers (376.6 ps in build A's flat
+  table) are untouched by the branch moves.

@@ -48,6 +48,11 @@ top, fifth pass A                  global route  -14.6    -87.4     +11.6 -     
 top, fifth pass A                  routed        -55.5    -6,340.6  +1.9  -         0        -
 top, fifth pass A                  ECO, 3 rounds -18.6    -331.1    +9.6  -         0        -
 top, fifth pass A                  final         -18.4    -319.6    met   -         -        -
+top, fifth pass B                  global route  -92.3    -337.2    +12.9 -         -        -
+top, fifth pass B                  routed        -154.0   -1,088.9  -28.9 -         0        -
+top, fifth pass B                  ECO, 5 rounds met      0         +10.0 -         0        -
+top, fifth pass B                  final         -10.4    -36.5     met   -         -        -
+top, fifth pass B2                 ECO, round 2  -3.6     -         +9.4  -         -        -
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
