@@ -30,11 +30,13 @@ Clock
 * The block's own tree is planned for an insertion delay of about 470 ps from
   the ``clk`` pin at SS, within 590 ps, and a skew of at most 100 ps over
   every flop and macro. The chip's tree should balance to the ``clk`` pin.
-* As built in the fourth pass (``make clock-arrivals`` in a clean clone of
-  commit 4e5a2c1, runs/flat/clock_arrivals.rst), the latest sink arrives
-  526.8 ps after the pin at SS (343.3 ps at FF), and the skew is 115.5 ps at
-  SS, over the 100 ps limit, and 93.4 ps at FF. Every partition pin lies
-  within 25 ps of its assumed latency at both corners.
+* As built in the fifth pass (run B3 at commit 1818352, ``make
+  clock-arrivals``, runs/flat/clock_arrivals.rst), the latest sink arrives
+  550.6 ps after the pin at SS (357.6 ps at FF), and the skew is 138.3 ps at
+  SS and 106.8 ps at FF, over the 100 ps limit: the correlator's registers
+  start at 376.2 ps and the top's reach 514.5 ps. Every partition pin lies
+  within 25 ps of its assumed latency at both corners. The fourth pass gave
+  526.8 ps and 115.5 ps.
 
 Partition budgets
 -----------------
@@ -143,18 +145,17 @@ Known misses
 ------------
 
 The block is not signed off. The misses that matter for integration, each with
-its figure in signoff/pending and the README:
+its figure in signoff/pending and the README, as of the fifth pass (run B3,
+runs/fifth_pass.rst):
 
-* setup at SS inside the top on the tone inputs that reach the decoder
-  (-87.6 ps on the views, -67.4 ps flat), and hold at FF on tone inputs that
-  enter slice 0 with no top buffer ahead of the slice pin (-5.5 ps flat),
-* 64 tone ports that meet a slice pin with no buffer between, and 42 pins
-  over the slew limit inside the top,
-* skew over the block (115.5 ps at SS against 100),
-* clock slew at the top's 12 lockup latches of slices 0 and 1 (98.3 ps at TT),
-* the correlator's VDD drop (0.573% against its 0.5% share); the block's sum
-  passes at 2.558% on VDD and 2.346% on VSS.
+* setup at SS inside the top on four tone inputs that reach the decoder
+  (-10.4 ps on the views; flat timing passes in both modes at both corners),
+* 3 pins over the slew limit inside the top, on those tone nets,
+* skew over the block (138.3 ps at SS against 100),
+* the correlator's VDD drop (0.574% against its 0.5% share); the block's sum
+  passed at 2.558% on VDD and 2.346% on VSS in the release run.
 
-The correlator's clock ECO (commit a768719, runs/clock_eco.rst) clears its
-setup, port-skew and clock-slew misses, but the top has not yet been rebuilt
-on it, so the hand-off views of release 1.0 hold the third pass's correlator.
+The hand-off views of release 1.0 hold the third pass's correlator and the
+fourth pass's top; ``make handoff`` gathers the views of whatever the build
+folder holds, which after the fifth pass is run B3 on the correlator with
+its branch moves.

@@ -219,20 +219,72 @@ pins), and the stage failed. The ECO now reports such a stop and goes on, and
 a lone far load counts on a net whose other loads are partition pins; a third
 ECO run (B3) starts again from build B's routed database.
 
+Build B3
+--------
+
+The third ECO run (B3) on build B's routed database, at the flow of commit
+1818352, finished the top:
+
+=================================  ==========================================
+stage                              figures (B3)
+=================================  ==========================================
+ECO, before round 1                4 lockup leaf copies and two clock buffers
+                                   ahead of ``_16454_``, inside the first
+                                   incremental route; 20 hold buffers off
+                                   failing paths
+ECO round 1                        setup -152.7 ps, hold -10.3 ps, 17 slew
+                                   pins; 20 buffers for load groups and far
+                                   loads
+ECO round 2                        setup -76.2 ps, hold +8.1 ps, 5 slew pins
+ECO round 3                        setup met, hold +8.3 ps, 0 slew pins (the
+                                   slew repair after the hold repair stopped
+                                   on RSZ-0074 again, and the round went on)
+=================================  ==========================================
+
+Sign-off of B3 (``signoff run signoff/prach_top.toml -j 14 --only
+slack,electrical,parasitics,clocks,routing,lvs,placement``; a run with
+``--only`` gives no verdict):
+
+====================  ==============================================
+item                  B3
+====================  ==============================================
+setup, func SS        -10.4 ps, 4 of 12,589 endpoints, 35.9 ps in all,
+                      ``tone0_info[15]`` to the decoder's clock-gate
+                      enable ``u_cfg_decoder.u_gate_packet.u_icg/ENA``
+hold                  met: +27.4 ps at SS, +15.9 at TT, +10.1 at FF
+slew                  3 pins at each corner; ``hold8688/A`` 547.6 ps at
+                      SS, ``slew_split_2_2/A`` 460.1 ps
+parasitics            every loaded net has parasitics
+routing, LVS          pass (routing 6 of 6, lvs 7 of 7)
+placement             pass
+====================  ==============================================
+
+Flat timing of B3 (``make -j4 flat-timing clock-arrivals``, with the slice
+from the release run, the correlator from ``corr_branch2`` and the top from
+the run above; runs/flat/) passes in both modes at both corners for the first
+time: func SS setup met (the worst paths, at 0.0 ps, borrow time at lockup
+latches), hold +12.0 ps at SS and +1.6 ps at FF in func mode, +12.0 and
++4.1 ps in shift mode; every partial-sum hop meets hold by at least 88.0 ps at
+FF. The clock arrival table fails on skew: 138.3 ps at SS and 106.8 ps at FF
+against 100, from the correlator's registers (376.2 to 452.8 ps at SS, 76.6 ps
+of spread after the branch moves, from 109.0 in build A) to the top's (407.5
+to 514.5 ps); insertion 550.6 ps within 590; every clk pin within 25 ps of its
+assumed latency (slices 242.2 to 246.9 ps at SS and 152.2 to 156.3 ps at FF
+against 250 and 150, the correlator 119.1 and 68.3 ps against 120 and 75).
+
 What is left
 ------------
 
-* A top finished with the corrected ECO, and its full sign-off and flat
-  timing. The ECO's run B3 gave setup -152.7 ps, hold -10.3 ps and 17 slew
-  pins after its first round, where B2 had -71.6 ps, -11.4 ps and 10: its 20
-  buffers for load groups (6 in B2) cost setup on the paths that they
-  joined, which the later rounds repair.
-* The tone repeaters: the placement stage's repair removed 93 of 95, so the
-  port buffers drive the decoder's hold buffers across the west column
-  again. Holding the repeaters from buffer removal is a placement change, so
-  it rebuilds the top from placement.
+* Top setup, -10.4 ps on tone inputs into the decoder. The placement
+  stage's repair removed 93 of the 95 tone repeaters (two were left in
+  5_place.odb), so the port buffers drive the decoder's hold buffers across
+  the west column. Holding the repeaters from buffer removal is a placement
+  change and rebuilds the top from placement.
+* Top slew, 3 pins: a hold buffer's input and a load-group buffer's input
+  on the same kind of tone net.
+* Skew over the block: the correlator's earliest registers (376.2 ps) and
+  the top's latest (514.5 ps). The correlator's mean insertion is shorter
+  than the 345 ps that the top's tree plans for it, so its pin could come
+  later; that changes its budget, its views and the top.
 * The tree stage's lockup split passes over leaves that drive dummy loads;
   the ECO makes up for it.
-* Flat skew and the flat hold on tone inputs wait for a top on the moved
-  correlator; the correlator's early registers (376.6 ps in build A's flat
-  table) are untouched by the branch moves.

@@ -53,6 +53,8 @@ top, fifth pass B                  routed        -154.0   -1,088.9  -28.9 -     
 top, fifth pass B                  ECO, 5 rounds met      0         +10.0 -         0        -
 top, fifth pass B                  final         -10.4    -36.5     met   -         -        -
 top, fifth pass B2                 ECO, round 2  -3.6     -         +9.4  -         -        -
+top, fifth pass B3                 ECO, 3 rounds met      0         +8.3  -         0        -
+top, fifth pass B3                 final         -10.4    -35.9     +10.1 -         0        -
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.

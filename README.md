@@ -20,14 +20,12 @@ correlator are SIGNOFF OPEN, the top SIGNOFF FAIL. Since then:
 * The correlator's clock ECO moves branch buffers to their leaves, which takes
   its register spread from 114.6 to 80.5 ps with setup +6.1 ps; it is SIGNOFF
   OPEN on its VDD drop alone (0.574%, runs/clock_eco.rst).
-* The top's fifth pass (runs/fifth_pass.rst) buffers every tone port and
-  took setup from -87.6 to -18.4 ps (build A, on the correlator before the
-  branch moves). Build B, on the moved correlator, reached -10.4 ps of setup
-  and 6 slew pins at sign-off, but four lockup nets that its ECO made were
-  left unrouted. The ECO was corrected for that and for what build B showed;
-  its reruns on build B's routed database (B2 and B3) had not reached a
-  routed, signed-off top when this was written, so the build folder holds no
-  finished top of the flow at this commit.
+* The top's fifth pass (runs/fifth_pass.rst), built on that correlator with
+  the flow of commit 1818352 (run B3), buffers every tone port, routes and
+  passes LVS, meets hold (+10.1 ps at FF) and misses setup by 10.4 ps on four
+  tone inputs, with 3 slew pins (from -87.6 ps and 42 pins). Flat timing now
+  passes in both modes at both corners; the clock skew over the block
+  (138.3 ps at SS) does not.
 
 ## Targets and results
 
@@ -43,16 +41,16 @@ flat timing have not been run on that correlator.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.1 ps setup, +5.9 ps hold; correlator -32.0 ps setup (41 endpoints), +6.4 ps hold, after its clock ECO +3.5 ps and +5.5 ps, with its branch moves +6.1 ps and +5.8 ps; top -87.6 ps setup (106 endpoints), +9.5 ps hold, on the partitions' Liberty views; fifth pass (runs/fifth_pass.rst): build A -18.4 ps, build B -10.4 ps, hold met | `signoff run` of each level |
-| flat timing | closes in both modes at both corners | func SS setup -67.4 ps (TNS -3,069.4); hold -5.5 ps at FF in func mode and -3.3 ps in shift mode on tone inputs into slice 0; every partial-sum hop meets hold by at least 85.4 ps at FF. Fifth pass, build A: setup -18.4 ps, hold -16.2 ps at SS and -11.5 ps at FF on tone inputs into the decoder | `make flat-timing`, runs/flat/ (release run); build/flat_timing_main5 (build A) |
+| clock | 888 ps at SS, hold at FF | slice +19.1 ps setup, +5.9 ps hold; correlator -32.0 ps setup (41 endpoints), +6.4 ps hold, after its clock ECO +3.5 ps and +5.5 ps, with its branch moves +6.1 ps and +5.8 ps; top -87.6 ps setup (106 endpoints), +9.5 ps hold, on the partitions' Liberty views; fifth pass B3: -10.4 ps setup (4 endpoints), +10.1 ps hold | `signoff run` of each level; runs/fifth_pass.rst |
+| flat timing | closes in both modes at both corners | fifth pass B3: passes; func hold +12.0 ps at SS and +1.6 ps at FF, shift +12.0 and +4.1 ps, setup met; every partial-sum hop meets hold by at least 88.0 ps at FF (release run: -67.4 ps setup, -5.5 ps hold) | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | 51,213 cycles | bench `test=workload` |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | `signoff run signoff/prach_top.toml` (size) |
 | die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,331.7 (over), 20,142, 52,741 | `signoff run` (goals) |
-| clock insertion, skew | 590 ps, 100 ps | flat at SS: slice flops 427.4 to 467.8 ps, correlator flops 376.7 to 483.3 ps, top flops 417.1 to 492.2 ps; insertion 526.8 ps, skew 115.5 ps (93.4 ps at FF); build A: skew 121.8 ps, insertion 532.5 ps. The correlator's branch moves take its own spread from 114.6 to 80.5 ps | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
-| assumed latency | each instance within 25 ps at SS and FF | slices 245.3 to 247.4 / 155.3 to 157.2 ps against 250/150, correlator 119.2/68.3 ps against 120/75 | `make clock-arrivals` |
+| clock insertion, skew | 590 ps, 100 ps | fifth pass B3, flat at SS: slice flops 424.3 to 467.3 ps, correlator flops 376.2 to 452.8 ps, top flops 407.5 to 514.5 ps; insertion 550.6 ps, skew 138.3 ps (106.8 ps at FF), over (release run 115.5 ps) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
+| assumed latency | each instance within 25 ps at SS and FF | fifth pass B3: slices 242.2 to 246.9 / 152.2 to 156.3 ps against 250/150, correlator 119.1/68.3 ps against 120/75 | `make clock-arrivals` |
 | port-register skew | 44.4 ps | slice passes; correlator 58.2 ps at SS, 32.5 ps after its clock ECO, 31.7 ps with its branch moves; top passes in the release run, 56.7 ps at one register in build A | signoff `clocks` |
 | clock slew | 60 ps at TT | slice passes; correlator 167.6 ps at 11 pins, 52.3 ps after its clock ECO; top 98.3 ps at 12 lockup latches, 101.7 ps at 15 in build A | signoff `clocks` |
 | hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 9.20% | `make shares` |
@@ -123,32 +121,21 @@ and hold -2.1 ps on `cfg_data` to the macros' write data; commit e6aaf6d).
 Each stands in signoff/pending with its figure; runs/fifth_pass.rst,
 runs/fourth_pass.rst and runs/clock_eco.rst give the diagnoses.
 
-* No top has been finished with the flow at this commit: the ECO's third run
-  on build B's routed database (B3) did not end within the session, so
-  `make top` starts again from build B's routed database.
-* Top setup: -18.4 ps in build A, -10.4 ps in build B (tone ports into
-  slice 0, where the port buffer also drives a hold buffer 45 um away). The
-  placement's repair removed 93 of the 95 tone repeaters; keeping them
-  (held from buffer removal) is the next change.
-* Top slew: 121 SE pins in build A, 6 hold-buffer inputs in build B (651.5 ps
-  at worst against 320). The ECO now buffers groups of loads and lone far
-  loads on such nets.
-* Top clock slew: 101.7 ps at 15 lockup latches in build A, on two leaves
-  that the tree stage's split passes over since they also drive dummy loads.
-  The ECO now copies those leaves, inside its incremental route (build B's
-  copies were left unrouted).
-* Top port-register skew: one register (`_16454_`) 56.7 ps ahead of the mean
-  in build A. The ECO now delays such a register's clock.
+* Top setup, -10.4 ps on four tone inputs into the decoder (B3). The
+  placement's repair removed 93 of the 95 tone repeaters, so the port
+  buffers drive the decoder's hold buffers across the west column; holding
+  the repeaters from buffer removal rebuilds the top from placement.
+* Top slew, 3 pins on those tone nets (547.6 ps at worst against 320).
+* Top clock slew and port-register skew: build A failed both (101.7 ps at 15
+  lockup latches, 56.7 ps at one register); the ECO now mends both, and B3's
+  figures are in runs/fifth_pass.rst.
+* Skew over the block, 138.3 ps at SS (106.8 ps at FF) against 100: the
+  correlator's registers start at 376.2 ps and the top's reach 514.5 ps. The
+  correlator's mean insertion is shorter than the 345 ps that the top's tree
+  plans for it; a later correlator pin changes its budget, its views and the
+  top.
 * Correlator VDD drop, 0.574% against its 0.5% share at the butterfly: the
   grid there needs more straps, which takes a rebuild from the grid stage.
-* Skew over the block, 121.8 ps at SS against 100 in build A (93.7 ps at
-  FF): the correlator's registers start at 376.6 ps and the top's reach
-  498.4 ps. The branch moves narrow the correlator's own spread to 80.5 ps;
-  its early registers stay.
-* Flat hold on tone inputs into the decoder, -16.2 ps at SS in build A: the
-  flat session counts their input delay from a register 25 ps earlier than
-  the top's own sign-off does, since its mean takes in the correlator's
-  early registers.
 * Die-area goal of the slice (5,331.7 um2 against 5,300): the write registers
   ahead of the weight macros took 1.6% of the slice where the outline allowed
   1% for port registers. The utilization target was kept.
