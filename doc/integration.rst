@@ -151,6 +151,8 @@ runs/fifth_pass.rst):
 * setup at SS inside the top on four tone inputs that reach the decoder
   (-10.4 ps on the views; flat timing passes in both modes at both corners),
 * 3 pins over the slew limit inside the top, on those tone nets,
+* 12 late port registers of the top, up to 47.9 ps after the mean at SS
+  against 44.4 ps,
 * skew over the block (138.3 ps at SS against 100),
 * the correlator's VDD drop (0.574% against its 0.5% share); the block's sum
   passed at 2.558% on VDD and 2.346% on VSS in the release run.

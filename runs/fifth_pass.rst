@@ -255,6 +255,12 @@ hold                  met: +27.4 ps at SS, +15.9 at TT, +10.1 at FF
 slew                  3 pins at each corner; ``hold8688/A`` 547.6 ps at
                       SS, ``slew_split_2_2/A`` 460.1 ps
 parasitics            every loaded net has parasitics
+clock-pin slew, TT    met, 29.2 ps at worst (``_18022_/CLK``); the
+                      lockup latches' 101.7 ps of build A is gone
+port-register skew    47.9 ps at SS and 46.2 ps at TT against 44.4 (FF
+                      43.8 ps, met): 12 of 571 registers at SS, the worst
+                      ``_16480_/CLK`` at 514.5 ps against a mean of 466.6,
+                      late; the ECO delays early ones only
 routing, LVS          pass (routing 6 of 6, lvs 7 of 7)
 placement             pass
 ====================  ==============================================
@@ -282,6 +288,9 @@ What is left
   change and rebuilds the top from placement.
 * Top slew, 3 pins: a hold buffer's input and a load-group buffer's input
   on the same kind of tone net.
+* Top port-register skew: 12 late port registers, up to 47.9 ps after the
+  mean at SS. The ECO's mend delays early registers; a late one needs an
+  earlier leaf.
 * Skew over the block: the correlator's earliest registers (376.2 ps) and
   the top's latest (514.5 ps). The correlator's mean insertion is shorter
   than the 345 ps that the top's tree plans for it, so its pin could come

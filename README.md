@@ -22,10 +22,11 @@ correlator are SIGNOFF OPEN, the top SIGNOFF FAIL. Since then:
   OPEN on its VDD drop alone (0.574%, runs/clock_eco.rst).
 * The top's fifth pass (runs/fifth_pass.rst), built on that correlator with
   the flow of commit 1818352 (run B3), buffers every tone port, routes and
-  passes LVS, meets hold (+10.1 ps at FF) and misses setup by 10.4 ps on four
-  tone inputs, with 3 slew pins (from -87.6 ps and 42 pins). Flat timing now
-  passes in both modes at both corners; the clock skew over the block
-  (138.3 ps at SS) does not.
+  passes LVS, meets hold (+10.1 ps at FF) and clock-pin slew (29.2 ps), and
+  misses setup by 10.4 ps on four tone inputs, with 3 slew pins and 12 late
+  port registers (47.9 ps against 44.4); the fourth pass had -87.6 ps and 42
+  slew pins. Flat timing now passes in both modes at both corners; the clock
+  skew over the block (138.3 ps at SS) does not.
 
 ## Targets and results
 
@@ -51,8 +52,8 @@ flat timing have not been run on that correlator.
 | die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,331.7 (over), 20,142, 52,741 | `signoff run` (goals) |
 | clock insertion, skew | 590 ps, 100 ps | fifth pass B3, flat at SS: slice flops 424.3 to 467.3 ps, correlator flops 376.2 to 452.8 ps, top flops 407.5 to 514.5 ps; insertion 550.6 ps, skew 138.3 ps (106.8 ps at FF), over (release run 115.5 ps) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
 | assumed latency | each instance within 25 ps at SS and FF | fifth pass B3: slices 242.2 to 246.9 / 152.2 to 156.3 ps against 250/150, correlator 119.1/68.3 ps against 120/75 | `make clock-arrivals` |
-| port-register skew | 44.4 ps | slice passes; correlator 58.2 ps at SS, 32.5 ps after its clock ECO, 31.7 ps with its branch moves; top passes in the release run, 56.7 ps at one register in build A | signoff `clocks` |
-| clock slew | 60 ps at TT | slice passes; correlator 167.6 ps at 11 pins, 52.3 ps after its clock ECO; top 98.3 ps at 12 lockup latches, 101.7 ps at 15 in build A | signoff `clocks` |
+| port-register skew | 44.4 ps | slice passes; correlator 58.2 ps at SS, 32.5 ps after its clock ECO, 31.7 ps with its branch moves; top 56.7 ps at one early register in build A, 47.9 ps at 12 late ones in B3 | signoff `clocks` |
+| clock slew | 60 ps at TT | slice passes; correlator 167.6 ps at 11 pins, 52.3 ps after its clock ECO; top 98.3 ps at 12 lockup latches (release run), 29.2 ps in B3 | signoff `clocks` |
 | hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 9.20% | `make shares` |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | `make shares` |
 | IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.251/0.290%, correlator 0.576% VDD (over; 0.573% after its clock ECO) and 0.274% VSS, top 1.982/2.056%; sum 2.558% VDD, 2.346% VSS | signoff `ir`, `make ir-sum` |
@@ -126,9 +127,9 @@ runs/fourth_pass.rst and runs/clock_eco.rst give the diagnoses.
   buffers drive the decoder's hold buffers across the west column; holding
   the repeaters from buffer removal rebuilds the top from placement.
 * Top slew, 3 pins on those tone nets (547.6 ps at worst against 320).
-* Top clock slew and port-register skew: build A failed both (101.7 ps at 15
-  lockup latches, 56.7 ps at one register); the ECO now mends both, and B3's
-  figures are in runs/fifth_pass.rst.
+* Top port-register skew, 47.9 ps at SS against 44.4 at 12 late registers
+  (B3). Build A's early register and its lockup latches' clock slew are
+  mended: B3's clock-pin slew is 29.2 ps at worst.
 * Skew over the block, 138.3 ps at SS (106.8 ps at FF) against 100: the
   correlator's registers start at 376.2 ps and the top's reach 514.5 ps. The
   correlator's mean insertion is shorter than the 345 ps that the top's tree
