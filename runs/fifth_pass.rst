@@ -278,6 +278,10 @@ to 514.5 ps); insertion 550.6 ps within 590; every clk pin within 25 ps of its
 assumed latency (slices 242.2 to 246.9 ps at SS and 152.2 to 156.3 ps at FF
 against 250 and 150, the correlator 119.1 and 68.3 ps against 120 and 75).
 
+On B3, ``make shares`` passes (top hold buffers 8.37% of cell area, no SLVT)
+and ``make scan-shift`` passes (17,384 scan flops on the chains, 2,080 bits
+compared, 0 wrong). The top's IR drop and DRC were not run on B3.
+
 What is left
 ------------
 

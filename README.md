@@ -54,11 +54,11 @@ flat timing have not been run on that correlator.
 | assumed latency | each instance within 25 ps at SS and FF | fifth pass B3: slices 242.2 to 246.9 / 152.2 to 156.3 ps against 250/150, correlator 119.1/68.3 ps against 120/75 | `make clock-arrivals` |
 | port-register skew | 44.4 ps | slice passes; correlator 58.2 ps at SS, 32.5 ps after its clock ECO, 31.7 ps with its branch moves; top 56.7 ps at one early register in build A, 47.9 ps at 12 late ones in B3 | signoff `clocks` |
 | clock slew | 60 ps at TT | slice passes; correlator 167.6 ps at 11 pins, 52.3 ps after its clock ECO; top 98.3 ps at 12 lockup latches (release run), 29.2 ps in B3 | signoff `clocks` |
-| hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 9.20% | `make shares` |
+| hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 9.20% (release run), 8.37% in B3 | `make shares` |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | `make shares` |
 | IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.251/0.290%, correlator 0.576% VDD (over; 0.573% after its clock ECO) and 0.274% VSS, top 1.982/2.056%; sum 2.558% VDD, 2.346% VSS | signoff `ir`, `make ir-sum` |
 | routing, DRC and LVS | clean | every level clean; the top's DRC and LVS on the assembled GDS (runs `build/signoff_try/top_drc`, `top_lvs`) | signoff `routing`, `drc`, `lvs` |
-| scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | `make scan-shift` |
+| scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong (release run); B3: 2,080 bits compared, 0 wrong | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | passes at every level | signoff `mutants` |
 | coverage | 90% of lines and branches | passes at every level | signoff `coverage` |
 
