@@ -4,7 +4,11 @@
 
 FLOW_LEVELS := prach_slice prach_correlator
 FLOW_STAGES := synth scan floorplan pdn place
-LAYOUT_STAGES := cts route eco eco2 eco3 finish gds views
+LAYOUT_STAGES := cts route eco eco2 eco3 grid finish gds views
+# Levels whose routed database takes the rail mend (flow/eco_grid.tcl) before the finish. None yet:
+# the stage was tried on the correlator (runs/sixth_pass.rst), and it joins that level's flow with
+# the next rebuild of the top, since it changes the correlator's views.
+GRID_MEND_LEVELS ?=
 VIEW_CORNERS := SS TT FF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Routing results depend on the thread count, so each level keeps its own.
@@ -118,11 +122,23 @@ build/$(1)/7_eco3.odb: build/$(1)/stamps/eco3.sum
 	@touch $$@
 eco3-$(1): build/$(1)/7_eco3.odb
 
+# RAIL MEND
+# Only the levels in GRID_MEND_LEVELS take the stage: the correlator's strip above its macros has a
+# rail that meets none of its straps (flow/eco_grid.tcl). The others go from the clock ECO to the
+# finish.
+build/$(1)/stamps/grid.sum: build/$(1)/7_eco3.odb FORCE
+	$$(call write_stamp,$$< flow/eco_grid.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL))
+build/$(1)/7_grid.odb: build/$(1)/stamps/grid.sum
+	$$(call run_stage,$(1),7_grid,$(call openroad,$(1)) flow/eco_grid.tcl)
+	@touch $$@
+grid-$(1): build/$(1)/7_grid.odb
+$(1)_FINISH_INPUT := build/$(1)/$(if $(filter $(1),$(GRID_MEND_LEVELS)),7_grid,7_eco3).odb
+
 # The final database, DEF, netlist and SPEF come from one session.
-build/$(1)/stamps/finish.sum: build/$(1)/7_eco3.odb FORCE
+build/$(1)/stamps/finish.sum: $$($(1)_FINISH_INPUT) FORCE
 	$$(call write_stamp,$$< flow/finish.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/8_final.odb: build/$(1)/stamps/finish.sum
-	$$(call run_stage,$(1),8_final,FINISH_INPUT=build/$(1)/7_eco3.odb $(call openroad,$(1)) flow/finish.tcl)
+	$$(call run_stage,$(1),8_final,FINISH_INPUT=$$($(1)_FINISH_INPUT) $(call openroad,$(1)) flow/finish.tcl)
 finish-$(1): build/$(1)/8_final.odb
 
 build/$(1)/stamps/gds.sum: build/$(1)/8_final.odb FORCE

@@ -353,7 +353,10 @@ puts "leaf buffers moved to their flops: $moved_leaves"
 # leaves latches of two groups: in the fourth pass one leaf drove eight latches at x = 335 um and
 # two far to the west from x = 264 um, and its latches took 98 ps of slew at TT against 60. The
 # latches of a leaf are grouped by distance, and each group after the first gets a copy of the leaf
-# buffer at its middle, fed from the leaf's own input.
+# buffer at its middle, fed from the leaf's own input. The tree builder's dummy loads (a buffer or
+# inverter with no output net) stay on the leaf and do not stop the split: in the fifth pass two
+# leaves that also drove dummies were passed over, and their latches took up to 101.7 ps of slew at
+# TT until the ECO split them.
 set lockup_group_span 20.0               ;# um from a group's first latch that a latch may stand
 set lockup_copies 0
 foreach net [$block getNets] {
@@ -363,7 +366,9 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
     if {![$iterm isInputSignal]} continue
-    if {![string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] && ([$load findITerm Y] eq "NULL" || [[$load findITerm Y] getNet] eq "NULL")} continue
+    if {![string match DLL* [[$load getMaster] getName]]} {
       set only_lockups 0
       break
     }
@@ -810,7 +815,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 # Hold repair stops at its buffer limit (RSZ-0060) and leaves the rest for the report.
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Sign-off holds scan_en and test_mode constant in each mode, so their own paths into the flops'

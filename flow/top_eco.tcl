@@ -202,6 +202,136 @@ proc split_slow_nets {round} {
   puts "eco: round $round, [dict size $nets] nets with slew misses after repair, $added buffers for their load groups"
 }
 
+# PORT REGISTERS
+# The registers at the ports and their clock arrivals against the mean, on the routed wires, for the
+# port-register mends below. Sign-off holds each port register within 5% of the period of the
+# registers' mean arrival; a mend aims 12 ps inside that.
+set port_skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+set port_early [expr {$port_skew_limit - 12.0}]
+lassign [::clock_arrival::measure clk] name flop_times mean_times
+set port_inputs [lmap port [all_inputs -no_clocks] {
+  set port_name [get_full_name $port]
+  if {[string match scan_* $port_name] || $port_name eq "test_mode"} continue
+  set port
+}]
+set port_outputs [lmap port [all_outputs] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
+set port_clock_pins {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match SDF* [get_property $cell ref_name]] || [string match DFF* [get_property $cell ref_name]]} {
+    dict set port_clock_pins [get_full_name $cell]/CLK 1
+  }
+}
+foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
+  dict set port_clock_pins [get_full_name $pin] 1
+}
+
+# LATE PORT REGISTERS
+# In the fifth pass's run B3, 12 port registers came up to 47.9 ps after the mean at SS (sign-off's
+# limit 44.4): the decoder's tone registers on the north edge, behind gate clones whose parts the
+# extraction put about 30 ps later than the tree stage's estimate (484.8 ps at most there, 514.5
+# extracted). Delay buffers cannot make a register earlier, so the clock gate above a late port
+# register (the first gate up its clock path through buffers) takes its clock one stage higher
+# in the gates' tree, from the input net of the buffer that drove it. The move is made when it
+# brings every register under that gate nearer the mean at SS and FF, taking the buffer's own
+# delay as the gain, and leaves each port register among them within port_early of the mean. A
+# buffer left without loads goes, so these moves come ahead of the incremental global route, which
+# stops with GRT-0703 when a cell is removed while it runs; their nets are routed again in the
+# first round.
+set register_times {}
+dict for {pin corners} $flop_times {
+  set times {}
+  foreach corner {SS FF} {
+    dict set times $corner [expr {[sta::time_sta_ui [dict get $corners $corner]] - [sta::time_sta_ui [dict get $mean_times $corner]]}]
+  }
+  dict set register_times [get_full_name $pin] $times
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+# Register clock pins under a net, through buffers only.
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend found {*}[registers_below $output] }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend found [$inst getName]/CLK
+    }
+  }
+  return $found
+}
+set lifted 0
+set lifted_gates {}
+set late_rerouted {}
+dict for {pin_name offsets} $register_times {
+  if {![dict exists $port_clock_pins $pin_name]} continue
+  if {max([dict get $offsets SS], [dict get $offsets FF]) <= $port_early} continue
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  set gate ""
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { set gate $inst; break }
+    if {![string match BUF* $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$gate eq ""} {
+    puts "eco: late port register $pin_name has no clock gate above it through buffers"
+    continue
+  }
+  if {[dict exists $lifted_gates [$gate getName]]} continue
+  dict set lifted_gates [$gate getName] 1
+  set gate_clock [$gate findITerm CLK]
+  set upper [net_driver [$gate_clock getNet]]
+  if {$upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    puts "eco: late port register $pin_name: the clock of [$gate getName] comes from no buffer"
+    continue
+  }
+  set upper_name [[$upper getInst] getName]
+  set feed [[[$upper getInst] findITerm A] getNet]
+  set into [pin_arrival $upper_name/A]
+  set out [pin_arrival $upper_name/Y]
+  set below [lmap pin [registers_below [[$gate findITerm GCLK] getNet]] {
+    expr {[dict exists $register_times $pin] ? $pin : [continue]}
+  }]
+  set before 0.0
+  set after 0.0
+  set ports_within 1
+  foreach pin $below {
+    foreach corner {SS FF} {
+      set offset [dict get $register_times $pin $corner]
+      set moved [expr {$offset - ([dict get $out $corner] - [dict get $into $corner])}]
+      set before [expr {max($before, abs($offset))}]
+      set after [expr {max($after, abs($moved))}]
+      if {[dict exists $port_clock_pins $pin] && abs($moved) > $port_early} { set ports_within 0 }
+    }
+  }
+  if {$after >= $before || !$ports_within} {
+    puts [format "eco: late port register %s: moving the clock of %s above %s gives %.1f ps against %.1f, not made" \
+      $pin_name [$gate getName] $upper_name $after $before]
+    continue
+  }
+  set left [$gate_clock getNet]
+  lappend late_rerouted [$left getName] [$feed getName]
+  $gate_clock disconnect
+  $gate_clock connect $feed
+  # A buffer left with no load goes, with its net.
+  if {![llength [lmap iterm [$left getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    odb::dbInst_destroy [$upper getInst]
+    odb::dbNet_destroy $left
+  }
+  incr lifted
+  puts [format "eco: late port register %s (SS %.1f, FF %.1f ps after the mean): %s takes its clock above %s, %d registers from %.1f to about %.1f ps off the mean" \
+    $pin_name [dict get $offsets SS] [dict get $offsets FF] [$gate getName] $upper_name [llength $below] $before $after]
+}
+puts "eco: $lifted clock gates of late port registers take their clock one stage higher"
+
 # CLOCK MENDS
 # The lockup leaves and the early port registers are mended in the first round, inside its
 # incremental global route: in the fifth pass's build B they were made before it started, and the
@@ -290,26 +420,7 @@ puts "eco: $lockup_copies lockup leaf copies for groups of latches away from the
 # fifth pass one (_16454_) came 56.7 ps ahead of the mean at SS. A port register that comes more
 # than port_early ahead at SS or FF gets clock buffers in front of its clock pin, as many as bring it
 # nearest the mean at both corners.
-set port_skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
-set port_early [expr {$port_skew_limit - 12.0}]
 set port_stage {SS 25.0 FF 13.0}        ;# ps of one BUFx4 beside the register, from the tree's chains
-lassign [::clock_arrival::measure clk] name flop_times mean_times
-set port_inputs [lmap port [all_inputs -no_clocks] {
-  set port_name [get_full_name $port]
-  if {[string match scan_* $port_name] || $port_name eq "test_mode"} continue
-  set port
-}]
-set port_outputs [lmap port [all_outputs] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
-set port_clock_pins {}
-foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match SDF* [get_property $cell ref_name]] || [string match DFF* [get_property $cell ref_name]]} {
-    dict set port_clock_pins [get_full_name $cell]/CLK 1
-  }
-}
-foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
-  dict set port_clock_pins [get_full_name $pin] 1
-}
 set padded 0
 dict for {pin corners} $flop_times {
   set pin_name [get_full_name $pin]
@@ -353,7 +464,6 @@ dict for {pin corners} $flop_times {
   puts [format "eco: port register %s, %s ps ahead of the mean, takes %d clock buffers" $pin_name \
     [join [lmap {corner offset} $offsets {format "%s %.1f" $corner $offset}] ", "] $best]
 }
-
 }
 set clock_rerouted {}
 
@@ -395,7 +505,7 @@ while 1 {
   global_route -start_incremental
   if {$round == 1} {
     eval $clock_mends
-    set rejoined [concat $rejoined $clock_rerouted]
+    set rejoined [concat $rejoined $clock_rerouted $late_rerouted]
   }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 25 -cap_margin 15

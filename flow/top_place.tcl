@@ -33,10 +33,16 @@ foreach bterm [$block getBTerms] {
 # onto the port's own net, so the port met the slice unbuffered, and the buffer at the port drove
 # 49.8 fF down to the decoder's registers in the south band (331 ps of wire at SS, -87.6 ps of
 # setup). Now the port buffer is held at the port and drives the slice pin and a repeater, and the
-# repeater, which the placer puts where it likes, drives the top's own loads.
+# repeater, which the placer puts where it likes, drives the top's own loads. In the fifth pass's
+# run B3 the timing-driven placement's buffer removal took 93 of the 95 repeaters out, the port
+# buffers again drove the decoder's hold buffers across the west column, and the tone inputs
+# missed setup by 10.4 ps with three pins over the slew limit (runs/fifth_pass.rst). The
+# repeaters' output nets are therefore held (dont_touch) through global placement, which keeps
+# each repeater, and freed before the repairs; no setup repair of the top removes buffers.
 set dbu [$block getDbUnitsPerMicron]
 set shared 0
 set port_side_buffers {}
+set repeated_nets {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
   set net [$bterm getNet]
@@ -60,6 +66,8 @@ foreach bterm [$block getBTerms] {
     $iterm disconnect
     $iterm connect $repeated
   }
+  $repeated setDoNotTouch 1
+  lappend repeated_nets $repeated
   # The port buffer takes the sites of the row nearest the port and is held there through global
   # placement; legalization then spreads the buffers of neighbouring ports along the row.
   lassign [$bterm getFirstPinLocation] found x y
@@ -154,6 +162,10 @@ global_placement -timing_driven -routability_driven -incremental -density $place
   -pad_left $place_padding -pad_right $place_padding
 foreach inst $held { $inst setPlacementStatus PLACED }
 foreach buffer $port_side_buffers { $buffer setPlacementStatus PLACED }
+foreach net $repeated_nets { $net setDoNotTouch 0 }
+set kept 0
+foreach inst [$block getInsts] { if {[string match tone_repeater_* [$inst getName]]} { incr kept } }
+puts "tone repeaters after global placement: $kept of $shared"
 
 # SCAN CHAINS
 # The top's flops close each of the eight chains after the correlator. The flops are split by x
@@ -210,7 +222,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 
 # LEGALIZATION
 detailed_placement

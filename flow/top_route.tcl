@@ -56,7 +56,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Sign-off holds scan_en and test_mode constant in each mode, so their own paths into the flops'
 # SE pins and the clock gates are never timed there. Timed here, a 95 ps hold miss on them that
