@@ -208,6 +208,12 @@ proc split_slow_nets {round} {
 # registers' mean arrival; a mend aims 12 ps inside that.
 set port_skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
 set port_early [expr {$port_skew_limit - 12.0}]
+set clock_stage {SS 25.0 FF 13.0}       ;# ps of one clock buffer stage, from the tree's chains
+proc worst_slack_of {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $paths]} { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
 lassign [::clock_arrival::measure clk] name flop_times mean_times
 set port_inputs [lmap port [all_inputs -no_clocks] {
   set port_name [get_full_name $port]
@@ -234,7 +240,10 @@ foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
 # register (the first gate up its clock path through buffers) takes its clock one stage higher
 # in the gates' tree, from the input net of the buffer that drove it. The move is made when it
 # brings every register under that gate nearer the mean at SS and FF, taking the buffer's own
-# delay as the gain, and leaves each port register among them within port_early of the mean. A
+# delay as the gain, and leaves each port register among them within port_early of the mean. The
+# register that launches a path missing setup at SS, more than one buffer stage after the mean,
+# is lifted the same way: in the sixth pass's trial the routed top missed setup by 12.2 ps from
+# _16414_, clocked at 494.4 ps at SS, 68 ps after the mean. A
 # buffer left without loads goes, so these moves come ahead of the incremental global route, which
 # stops with GRT-0703 when a cell is removed while it runs; their nets are routed again in the
 # first round.
@@ -269,9 +278,23 @@ proc registers_below {net} {
 set lifted 0
 set lifted_gates {}
 set late_rerouted {}
+set skew_margin 5.0                     ;# ps that a skew mend leaves on the paths that it moves
+set late_registers {}
 dict for {pin_name offsets} $register_times {
-  if {![dict exists $port_clock_pins $pin_name]} continue
-  if {max([dict get $offsets SS], [dict get $offsets FF]) <= $port_early} continue
+  if {[dict exists $port_clock_pins $pin_name] && max([dict get $offsets SS], [dict get $offsets FF]) > $port_early} {
+    dict set late_registers $pin_name port
+  }
+}
+functional_mode
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin_name [get_full_name [get_property $path startpoint]]
+  if {[dict exists $register_times $pin_name] && ![dict exists $late_registers $pin_name] &&
+      [dict get $register_times $pin_name SS] > [dict get $clock_stage SS]} {
+    dict set late_registers $pin_name setup
+  }
+}
+dict for {pin_name reason} $late_registers {
+  set offsets [dict get $register_times $pin_name]
   set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
   set gate ""
   while {[set driver [net_driver $net]] ne ""} {
@@ -282,7 +305,7 @@ dict for {pin_name offsets} $register_times {
     set net [[$inst findITerm A] getNet]
   }
   if {$gate eq ""} {
-    puts "eco: late port register $pin_name has no clock gate above it through buffers"
+    puts "eco: late register $pin_name ($reason) has no clock gate above it through buffers"
     continue
   }
   if {[dict exists $lifted_gates [$gate getName]]} continue
@@ -290,7 +313,7 @@ dict for {pin_name offsets} $register_times {
   set gate_clock [$gate findITerm CLK]
   set upper [net_driver [$gate_clock getNet]]
   if {$upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
-    puts "eco: late port register $pin_name: the clock of [$gate getName] comes from no buffer"
+    puts "eco: late register $pin_name ($reason): the clock of [$gate getName] comes from no buffer"
     continue
   }
   set upper_name [[$upper getInst] getName]
@@ -312,9 +335,19 @@ dict for {pin_name offsets} $register_times {
       if {[dict exists $port_clock_pins $pin] && abs($moved) > $port_early} { set ports_within 0 }
     }
   }
+  # A register that launches a path missing setup moves only if the paths that the registers under
+  # the gate capture keep the gain and skew_margin more at SS.
+  set captured 1e9
+  if {$reason eq "setup"} {
+    foreach pin $below {
+      set data [get_pins -quiet [file dirname $pin]/D]
+      if {[llength $data]} { set captured [expr {min($captured, [worst_slack_of -to $data -path_delay max -scenes SS])}] }
+    }
+    if {$captured < [dict get $out SS] - [dict get $into SS] + $skew_margin} { set ports_within 0 }
+  }
   if {$after >= $before || !$ports_within} {
-    puts [format "eco: late port register %s: moving the clock of %s above %s gives %.1f ps against %.1f, not made" \
-      $pin_name [$gate getName] $upper_name $after $before]
+    puts [format "eco: late register %s (%s): moving the clock of %s above %s gives %.1f ps against %.1f, captured paths %.1f ps, not made" \
+      $pin_name $reason [$gate getName] $upper_name $after $before $captured]
     continue
   }
   set left [$gate_clock getNet]
@@ -327,10 +360,10 @@ dict for {pin_name offsets} $register_times {
     odb::dbNet_destroy $left
   }
   incr lifted
-  puts [format "eco: late port register %s (SS %.1f, FF %.1f ps after the mean): %s takes its clock above %s, %d registers from %.1f to about %.1f ps off the mean" \
-    $pin_name [dict get $offsets SS] [dict get $offsets FF] [$gate getName] $upper_name [llength $below] $before $after]
+  puts [format "eco: late register %s (%s; SS %.1f, FF %.1f ps after the mean): %s takes its clock above %s, %d registers from %.1f to about %.1f ps off the mean" \
+    $pin_name $reason [dict get $offsets SS] [dict get $offsets FF] [$gate getName] $upper_name [llength $below] $before $after]
 }
-puts "eco: $lifted clock gates of late port registers take their clock one stage higher"
+puts "eco: $lifted clock gates of late registers take their clock one stage higher"
 
 # CLOCK MENDS
 # The lockup leaves and the early port registers are mended in the first round, inside its
@@ -420,7 +453,7 @@ puts "eco: $lockup_copies lockup leaf copies for groups of latches away from the
 # fifth pass one (_16454_) came 56.7 ps ahead of the mean at SS. A port register that comes more
 # than port_early ahead at SS or FF gets clock buffers in front of its clock pin, as many as bring it
 # nearest the mean at both corners.
-set port_stage {SS 25.0 FF 13.0}        ;# ps of one BUFx4 beside the register, from the tree's chains
+set port_stage $clock_stage
 set padded 0
 dict for {pin corners} $flop_times {
   set pin_name [get_full_name $pin]
@@ -464,6 +497,61 @@ dict for {pin corners} $flop_times {
   puts [format "eco: port register %s, %s ps ahead of the mean, takes %d clock buffers" $pin_name \
     [join [lmap {corner offset} $offsets {format "%s %.1f" $corner $offset}] ", "] $best]
 }
+
+# SETUP ENDPOINTS ON EARLY CLOCKS
+# In the sixth pass's trial the routed top missed setup by 12.2 ps from _16414_, clocked at 494.4 ps,
+# to _17083_, clocked at 407.1 ps at SS: 87 ps of the path were the registers' skew, not logic. A
+# register that ends a path missing setup at SS and whose clock comes more than one buffer ahead
+# of the mean gets as many clock buffers in front of its clock pin as cover the miss, at most as
+# many as keep it no later than the mean, and only while its own hold (at FF) and the setup of the
+# paths that it launches (at SS) keep each buffer's delay and skew_margin more.
+functional_mode
+set skewed 0
+set seen {}
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set cell [get_cells -of_objects $endpoint]
+  set cell_name [get_full_name $cell]
+  if {[dict exists $seen $cell_name] || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+  dict set seen $cell_name 1
+  set clock_pin $cell_name/CLK
+  if {![dict exists $register_times $clock_pin] || [dict exists $port_clock_pins $clock_pin]} continue
+  set early [expr {-[dict get $register_times $clock_pin SS]}]
+  set miss [expr {-[get_property $path slack]}]
+  set most [expr {int(floor($early / [dict get $port_stage SS]))}]
+  set count [expr {min($most, int(ceil(($miss + $skew_margin) / [dict get $port_stage SS])))}]
+  if {$count < 1} continue
+  set hold [worst_slack_of -to [get_pins $cell_name/D] -path_delay min -scenes FF]
+  set launched [worst_slack_of -from [get_pins $clock_pin] -path_delay max -scenes SS]
+  while {$count > 0 && ($hold < $count * [dict get $port_stage FF] + $skew_margin ||
+                        $launched < $count * [dict get $port_stage SS] + $skew_margin)} { incr count -1 }
+  if {$count < 1} {
+    puts [format "eco: setup endpoint %s (%.1f ps short, clock %.1f ps early): hold %.1f ps and launched paths %.1f ps leave no room" \
+      $cell_name $miss $early $hold $launched]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $clock_pin]]
+  set net [$iterm getNet]
+  lappend clock_rerouted [$net getName]
+  lassign [iterm_xy $iterm] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set name eco_skew_clock_[incr padded]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+  incr skewed
+  puts [format "eco: setup endpoint %s, %.1f ps short with its clock %.1f ps ahead of the mean, takes %d clock buffers" \
+    $cell_name $miss $early $count]
+}
+puts "eco: $skewed setup endpoints on early clocks take clock buffers"
 }
 set clock_rerouted {}
 
