@@ -241,9 +241,10 @@ foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
 # in the gates' tree, from the input net of the buffer that drove it. The move is made when it
 # brings every register under that gate nearer the mean at SS and FF, taking the buffer's own
 # delay as the gain, and leaves each port register among them within port_early of the mean. The
-# register that launches a path missing setup at SS, more than one buffer stage after the mean,
+# register that launches a path missing setup at SS, more than half a buffer stage after the mean,
 # is lifted the same way: in the sixth pass's trial the routed top missed setup by 12.2 ps from
-# _16414_, clocked at 494.4 ps at SS, 68 ps after the mean. A
+# _16414_ to _17083_, whose clocks came about 24 ps after and 19 ps before the mean (42 ps of
+# skew, and 21 ps of the 5% derate net of the common path). A
 # buffer left without loads goes, so these moves come ahead of the incremental global route, which
 # stops with GRT-0703 when a cell is removed while it runs; their nets are routed again in the
 # first round.
@@ -289,7 +290,7 @@ functional_mode
 foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
   set pin_name [get_full_name [get_property $path startpoint]]
   if {[dict exists $register_times $pin_name] && ![dict exists $late_registers $pin_name] &&
-      [dict get $register_times $pin_name SS] > [dict get $clock_stage SS]} {
+      [dict get $register_times $pin_name SS] > 0.5 * [dict get $clock_stage SS]} {
     dict set late_registers $pin_name setup
   }
 }
@@ -499,26 +500,28 @@ dict for {pin corners} $flop_times {
 }
 
 # SETUP ENDPOINTS ON EARLY CLOCKS
-# In the sixth pass's trial the routed top missed setup by 12.2 ps from _16414_, clocked at 494.4 ps,
-# to _17083_, clocked at 407.1 ps at SS: 87 ps of the path were the registers' skew, not logic. A
-# register that ends a path missing setup at SS and whose clock comes more than one buffer ahead
-# of the mean gets as many clock buffers in front of its clock pin as cover the miss, at most as
-# many as keep it no later than the mean, and only while its own hold (at FF) and the setup of the
-# paths that it launches (at SS) keep each buffer's delay and skew_margin more.
+# In the sixth pass's trial the routed top missed setup by 12.2 ps from _16414_ to _17083_, whose
+# clocks came about 24 ps after and 19 ps before the mean at SS. A register that ends a path
+# missing setup at SS and whose clock comes more than half a buffer stage ahead of the mean gets as
+# many clock buffers in front of its clock pin as cover the miss, at most as many as leave it within
+# half a stage of the mean, and only while its own hold (at FF) and the setup of the paths that it
+# launches (at SS) keep each buffer's delay and skew_margin more.
 functional_mode
 set skewed 0
-set seen {}
+# The paths are read out before the first edit: a path found before the netlist changes can't be
+# read after it.
+set endpoints {}
 foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  set cell [get_cells -of_objects $endpoint]
+  set cell [get_cells -of_objects [get_property $path endpoint]]
   set cell_name [get_full_name $cell]
-  if {[dict exists $seen $cell_name] || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
-  dict set seen $cell_name 1
+  if {[dict exists $endpoints $cell_name] || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+  dict set endpoints $cell_name [expr {-[get_property $path slack]}]
+}
+dict for {cell_name miss} $endpoints {
   set clock_pin $cell_name/CLK
   if {![dict exists $register_times $clock_pin] || [dict exists $port_clock_pins $clock_pin]} continue
   set early [expr {-[dict get $register_times $clock_pin SS]}]
-  set miss [expr {-[get_property $path slack]}]
-  set most [expr {int(floor($early / [dict get $port_stage SS]))}]
+  set most [expr {int(round($early / [dict get $port_stage SS]))}]
   set count [expr {min($most, int(ceil(($miss + $skew_margin) / [dict get $port_stage SS])))}]
   if {$count < 1} continue
   set hold [worst_slack_of -to [get_pins $cell_name/D] -path_delay min -scenes FF]
