@@ -398,6 +398,15 @@ pass's placed database) gave 5.66% on VSS and 3.23% on VDD at the correlator in
 the first pass, and 3.71% and 3.52% in the second. Sign-off's figures for the
 first pass were 3.09% and 1.75%.
 
+Inside the correlator, pdngen ends each core strap of M5 at its last via, and
+the straps of the strip above the macros began at y = 87.727 um, so the VDD
+rail at y = 87.21 um, which runs the block's whole width, met no strap between
+the row-end pairs 36 um apart: sign-off read 0.574% of VDD drop there against
+the 0.5% share (run corr_branch2). The routed correlator now takes a rail mend
+(flow/eco_grid.tcl, stage ``7_grid``) that lengthens such straps over the rail
+with a copy of their via stack; 21 VDD straps, and 0.299% of VDD drop in
+sign-off (run corr_grid, runs/sixth_pass.rst).
+
 Partition budgets
 -----------------
 

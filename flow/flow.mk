@@ -5,10 +5,8 @@
 FLOW_LEVELS := prach_slice prach_correlator
 FLOW_STAGES := synth scan floorplan pdn place
 LAYOUT_STAGES := cts route eco eco2 eco3 grid finish gds views
-# Levels whose routed database takes the rail mend (flow/eco_grid.tcl) before the finish. None yet:
-# the stage was tried on the correlator (runs/sixth_pass.rst), and it joins that level's flow with
-# the next rebuild of the top, since it changes the correlator's views.
-GRID_MEND_LEVELS ?=
+# Levels whose routed database takes the rail mend (flow/eco_grid.tcl) before the finish.
+GRID_MEND_LEVELS ?= prach_correlator
 VIEW_CORNERS := SS TT FF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Routing results depend on the thread count, so each level keeps its own.

@@ -286,7 +286,7 @@ dict for {pin_name offsets} $register_times {
     dict set late_registers $pin_name port
   }
 }
-functional_mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
   set pin_name [get_full_name [get_property $path startpoint]]
   if {[dict exists $register_times $pin_name] && ![dict exists $late_registers $pin_name] &&
@@ -506,7 +506,7 @@ dict for {pin corners} $flop_times {
 # many clock buffers in front of its clock pin as cover the miss, at most as many as leave it within
 # half a stage of the mean, and only while its own hold (at FF) and the setup of the paths that it
 # launches (at SS) keep each buffer's delay and skew_margin more.
-functional_mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set skewed 0
 # The paths are read out before the first edit: a path found before the netlist changes can't be
 # read after it.
