@@ -6,10 +6,10 @@ FLAT_DIR := build/flat_timing
 FLAT_SESSIONS := func.SS func.FF shift.SS shift.FF
 CHECK_TIMEOUT := timeout 1800
 
-.PHONY: project-checks xcheck flat-timing clock-arrivals shares ir-sum scan-shift
+.PHONY: project-checks xcheck flat-timing clock-arrivals shares ir-sum scan-shift nested-markers nested-markers-test
 .PHONY: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-project-checks: xcheck flat-timing clock-arrivals shares ir-sum scan-shift
+project-checks: xcheck flat-timing clock-arrivals shares ir-sum scan-shift nested-markers
 
 xcheck:
 	scripts/xcheck.sh
@@ -54,6 +54,25 @@ ir-sum:
 
 scan-shift:
 	scripts/scan_shift.sh
+
+# NESTED MACRO MARKERS
+# Stands in for sign-off's rule M4.W.3 at the top, where the assembled GDS has no layout for the
+# macros inside the partitions (scripts/nested_macro_markers.tcl). The test feeds it two bad
+# inputs from tests/cases/nested_markers/, on each of which it must fail.
+NESTED_MARKERS_ENV := TOP_DB=build/prach_top/8_final.odb PARTITION_DB_prach_slice=build/prach_slice/8_final.odb \
+  PARTITION_DB_prach_correlator=build/prach_correlator/8_final.odb
+nested-markers:
+	@mkdir -p build/nested_markers
+	@env MARKERS=build/signoff/prach_top/drc/violations.txt $(NESTED_MARKERS_ENV) \
+	  $(CHECK_TIMEOUT) openroad -no_init -exit scripts/nested_macro_markers.tcl > build/nested_markers/check.log 2>&1; \
+	  status=$$?; grep nested_macro_markers build/nested_markers/check.log; exit $$status
+nested-markers-test:
+	@for case in off_pin no_marker; do \
+	  if env MARKERS=tests/cases/nested_markers/$$case.txt $(NESTED_MARKERS_ENV) \
+	    $(CHECK_TIMEOUT) openroad -no_init -exit scripts/nested_macro_markers.tcl > /dev/null 2>&1; then \
+	    echo "nested-markers-test: $$case passed, and must fail"; exit 1; \
+	  fi; echo "nested-markers-test: $$case fails, as it must"; \
+	done
 
 # VIEW CHECK
 # Each partition's Liberty view at SS and FF against the partition's own extracted timing at its
