@@ -30,13 +30,13 @@ Clock
 * The block's own tree is planned for an insertion delay of about 470 ps from
   the ``clk`` pin at SS, within 590 ps, and a skew of at most 100 ps over
   every flop and macro. The chip's tree should balance to the ``clk`` pin.
-* As built in the fifth pass (run B3 at commit 1818352, ``make
+* As built in the sixth pass (build B at commit cd6ed17, ``make
   clock-arrivals``, runs/flat/clock_arrivals.rst), the latest sink arrives
-  550.6 ps after the pin at SS (357.6 ps at FF), and the skew is 138.3 ps at
-  SS and 106.8 ps at FF, over the 100 ps limit: the correlator's registers
-  start at 376.2 ps and the top's reach 514.5 ps. Every partition pin lies
-  within 25 ps of its assumed latency at both corners. The fourth pass gave
-  526.8 ps and 115.5 ps.
+  520.1 ps after the pin at SS (331.5 ps at FF), and the skew is 108.9 ps at
+  SS, over the 100 ps limit, and 80.9 ps at FF: the correlator's registers
+  start at 376.7 ps and the top's reach 485.6 ps. Every partition pin lies
+  within 25 ps of its assumed latency at both corners. The fifth pass gave
+  550.6 ps and 138.3 ps.
 
 Partition budgets
 -----------------
@@ -145,19 +145,20 @@ Known misses
 ------------
 
 The block is not signed off. The misses that matter for integration, each with
-its figure in signoff/pending and the README, as of the fifth pass (run B3,
-runs/fifth_pass.rst):
+its figure in signoff/pending and the README, as of the sixth pass (build B,
+runs/sixth_pass.rst):
 
-* setup at SS inside the top on four tone inputs that reach the decoder
-  (-10.4 ps on the views; flat timing passes in both modes at both corners),
-* 3 pins over the slew limit inside the top, on those tone nets,
-* 12 late port registers of the top, up to 47.9 ps after the mean at SS
-  against 44.4 ps,
-* skew over the block (138.3 ps at SS against 100),
-* the correlator's VDD drop (0.574% against its 0.5% share); the block's sum
-  passed at 2.558% on VDD and 2.346% on VSS in the release run.
+* skew over the block (108.9 ps at SS against 100), and flat hold on four
+  tone inputs into the decoder (-12.7 ps at FF): both come from the
+  correlator's registers, which arrive early against the rest of the block,
+* 23 pins over the slew limit at SS (30 at FF) inside the top, the scan-enable
+  tree's SE pins,
+* the top's DRC rule M4.W.3 on the M4 supply pins of the macros inside the
+  partitions, which the assembled GDS does not draw: the macros' M4 supply
+  pins in their LEF cover every marker (``make nested-markers``), and a DRC of
+  the chip needs the macros' own layouts to see that.
 
-The hand-off views of release 1.0 hold the third pass's correlator and the
-fourth pass's top; ``make handoff`` gathers the views of whatever the build
-folder holds, which after the fifth pass is run B3 on the correlator with
-its branch moves.
+The correlator now passes its own sign-off. The hand-off views of release
+1.0 hold the third pass's correlator and the fourth pass's top; ``make
+handoff`` gathers the views of whatever the build folder holds, which after
+the sixth pass is build B on the correlator with its rail mend.

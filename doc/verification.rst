@@ -232,7 +232,7 @@ carry nothing that a port checks.
 Project checks
 --------------
 
-Four checks of our own cover what sign-off does not.
+Five checks of our own cover what sign-off does not.
 
 * **Four-state run** (``make xcheck``, scripts/xcheck.sh). Icarus compiles
   every RTL file with the kit's cell and fakeram models and runs
@@ -264,3 +264,15 @@ Four checks of our own cover what sign-off does not.
   sizing check instantiates for an unsupported value. Sign-off's faults check
   passed on it in the slice's run of 2026-12-25, where the patched copy's
   ``make xcheck`` exited with 2 and printed that name.
+* **Nested macro markers** (``make nested-markers``,
+  scripts/nested_macro_markers.tcl). It stands in for sign-off's DRC rule
+  M4.W.3 at the top, whose assembled GDS has no layout for the macros inside
+  the partitions (a ``tool:`` row in signoff/pending). It reads the rule's
+  markers from the top's sign-off folder and fails unless every one lies on an
+  M4 supply pin of a macro inside a partition, placed as in the partition's
+  and the top's databases; a missing file, a line that does not parse or a
+  file without markers fails it too. ``make nested-markers-test`` feeds it a
+  marker off every pin and a file without markers
+  (tests/cases/nested_markers/), and it failed on both in the sixth pass
+  (commit cd6ed17); on build B it passed with 1,610 of 1,610 markers on such
+  pins.

@@ -55,6 +55,14 @@ top, fifth pass B                  final         -10.4    -36.5     met   -     
 top, fifth pass B2                 ECO, round 2  -3.6     -         +9.4  -         -        -
 top, fifth pass B3                 ECO, 3 rounds met      0         +8.3  -         0        -
 top, fifth pass B3                 final         -10.4    -35.9     +10.1 -         0        -
+correlator, rail mend              final         +3.2     0         +5.6  -         0        5,249
+top, sixth pass trial A            global route  -30.0    -1,406.2  -48.1 -         -        -
+top, sixth pass trial A            routed        -12.2    -199.1    -4.1  -         0        -
+top, sixth pass trial A            ECO, 5 rounds -18.2    -19.0     +10.0 -         0        -
+top, sixth pass B                  global route  -33.6    -915.3    -53.9 -         -        -
+top, sixth pass B                  routed        -35.6    -1,431.6  -2.3  -         0        -
+top, sixth pass B                  ECO, 5 rounds 0        0         +10.1 -         0        -
+top, sixth pass B                  final         0        0         +4.8  -         0        -
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -65,5 +73,6 @@ the trees and the rebuilt partitions), lanes.rst (first synthesis and
 accum_lane_insert.rst (the bench on Yosys's reading of the RTL),
 top_band.rst (the top's south band), clock_eco.rst (the correlator's clock
 ECO, and its branch moves), fourth_pass.rst (the top on the partitions' final
-views) and fifth_pass.rst (the top's tone inputs, lockup leaves and ECO rounds,
-on the correlator with its clock ECO).
+views), fifth_pass.rst (the top's tone inputs, lockup leaves and ECO rounds,
+on the correlator with its clock ECO) and sixth_pass.rst (the correlator's
+rail mend, the tone repeaters, the late port registers and the skew mends).

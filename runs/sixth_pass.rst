@@ -119,3 +119,141 @@ ECO rounds 1 to 5                  setup -34.6, -27.4, -17.5, -26.8, -18.2 ps;
 The ECO's rounds do not converge on setup: each reroutes the nets of its
 repairs and lands within 10 ps of the last. Trial A's ECO ran before the skew
 mends existed; its figures are the ECO's own, not sign-off's.
+
+Build B
+-------
+
+Build B ran ``make top GRID_MEND_LEVELS=prach_correlator`` on a separate
+build folder at the flow of commit 98aaae0 (with the ECO's mode fix of the
+next commit: its first ECO run stopped on an undefined ``functional_mode``
+before any edit), on the mended correlator's views; its folder and the
+correlator's then replaced the main build folder's, where every stage's stamp
+holds at the commit that records this pass.
+
+=================================  ==========================================
+stage                              figures (build B)
+=================================  ==========================================
+placement                          13,642 cells, setup +9.3 ps (estimated);
+                                   95 of 95 tone repeaters kept
+tree                               top flops 439.3 to 485.8 ps at SS (mean
+                                   467.5), 260.0 to 301.6 ps at FF; slice pins
+                                   253.6 to 254.3 ps against 250; 1,911 hold
+                                   buffers; 8 lockup leaf copies
+global route                       setup -33.6 ps, hold -53.9 ps at FF before
+                                   repair; met and +12.1 ps after, 1,351 hold
+                                   buffers
+detailed route                     12,838, 2,884, 1,781, 68, 6, 6, 0 markers
+                                   (2,254 s for the stage)
+routed, extracted                  setup -35.6 ps (TNS -1,431.6), hold -2.3 ps
+                                   at FF
+ECO mends                          no late register to lift; 3 early port
+                                   registers and 56 early capture registers
+                                   take one clock buffer each
+ECO rounds 1 to 5                  setup -23.2, -5.7, 0, 0, 0 ps; hold -5.5,
+                                   +3.1, +10.1, +10.1, +10.1 ps; slew pins 74,
+                                   30, 42, 42, 30 (5,314 s; round 1 routed
+                                   everything again after DRT-1231 on
+                                   ``_16131_/SE``)
+=================================  ==========================================
+
+Sign-off of build B
+-------------------
+
+``signoff run signoff/prach_correlator.toml -j 4`` in the main build folder
+(commit 0c5afb6) gave **SIGNOFF PASS prach_correlator: 29 passed**, with the
+figures of run corr_grid above. ``signoff run signoff/prach_top.toml -j 8
+--record`` on build B (commit 0c5afb6, whose pending rows were still those of
+the fifth pass):
+
+====================  ==============================================  ===============================
+item                  build B                                         fifth pass B3
+====================  ==============================================  ===============================
+setup, func SS        met, worst 0.0 ps (``u_correlator/scan_out[3]``  -10.4 ps, 4 endpoints
+                      to ``lockup_u_correlator_3/D``)
+hold                  +4.8 ps at FF                                   +10.1 ps
+slew                  23 pins at SS and TT, 30 at FF, all on the      3 pins on tone nets
+                      scan-enable tree (SE pins of clock-gate
+                      copies, and ``wire4463/A``); worst 350.6 ps at
+                      SS, 367.9 ps at FF
+port-register skew    26.9 ps at SS (``_16477_``)                     47.9 ps at 12 late registers
+clock-pin slew, TT    32.2 ps                                         29.2 ps
+IR                    VDD 1.98%, VSS 2.05%                            not run
+routing, LVS          pass                                            pass
+DRC                   M4.W.3 at 1,610 places, below                   not run
+====================  ==============================================  ===============================
+
+The run's verdict was SIGNOFF FAIL (24 passed; failed: drc, slack, clocks;
+open: electrical, levels): slack and clocks failed only on their stale
+pending rows, which nothing failed under any more, and drc on M4.W.3. The
+pending rows were then brought to this run (commit cd6ed17) and the run
+repeated:
+
+::
+
+  SIGNOFF OPEN prach_top (not signed off): 27 passed; open: drc, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+with record passing on the figures that the first run wrote to
+runs/signoff.csv, and levels open on the slice's own OPEN verdict.
+
+DRC rule M4.W.3 ('M4 vertical width may not be an even integer multiple of
+its minimum width') flags the M4 enclosure (0.216 x 0.096 um) of the
+partitions' macro-grid vias ``via4_5_216_96`` over the SRAM and register-file
+macros, at x = 43 to 58, 126 to 141, 209 to 224 and 291 to 298 um in the
+slices and 468 to 525 um over the correlator's accumulation macros. The
+macros have a LEF and no layout. The partitions' own drc takes them as their
+LEF pins, whose M4 supply stripes cover the enclosures, and passes; the top's
+drc reads the assembled GDS, where they stand alone. The fourth pass's top
+drc run (``build/signoff_try/top_drc``) had the same 1,610 markers and
+failed on them, under a pending row that had been written for other markers;
+commit 4f4c86e recorded that drc passed, which was wrong. The row is now a
+``tool:`` row, and ``make nested-markers`` (scripts/nested_macro_markers.tcl)
+stands in: it reads the rule's markers and passes only if each lies on an M4
+supply pin of a macro inside a partition, placed as in the partition's and
+the top's databases. On build B: 1,610 markers, 1,610 on such pins, PASS.
+``make nested-markers-test`` feeds it a marker off every pin and a file
+without markers (tests/cases/nested_markers/), and it fails on both.
+
+Project checks on build B
+-------------------------
+
+=================  ======  ===================================================
+check              result  figure
+=================  ======  ===================================================
+flat timing        FAIL    setup met in both modes; hold -4.5 ps at SS and
+                           -12.7 ps at FF (func), -0.1 and -9.1 ps (shift);
+                           hops at least 86.4 ps at FF
+clock arrivals     FAIL    skew 108.9 ps at SS (80.9 ps at FF) against 100;
+                           insertion 520.1 ps; every clk pin within 25 ps
+shares             PASS    hold buffers: slice 6.25%, correlator 6.13%, top
+                           7.17%; SLVT at most 0.71%
+IR sum             PASS    2.281% VDD, 2.346% VSS against 3%
+xcheck             PASS    0 failed assertions, 0 unknown control samples
+scan shift         PASS    2,433 cycles through 8 chains, 2,080 bits
+                           compared, 0 wrong
+nested markers     PASS    1,610 of 1,610 on macro supply pins
+=================  ======  ===================================================
+
+The flat hold misses are tone inputs into the decoder's north registers
+(``tone0_data[33]`` to ``_16512_/D``: the input delay counts from the flat
+mean arrival, 252.2 ps at FF, and the register's clock comes at 295.2 ps).
+The flat mean takes in the correlator's registers, which start at 228.6 ps at
+FF; the top's own sign-off counts from the top's registers and meets hold on
+the same path (+20.4 ps at SS). The skew row has the same cause at its low
+end; the top's high end fell from 514.5 to 485.6 ps at SS. The fifth pass's
+B3 met flat hold by 1.6 ps at FF on these paths.
+
+What is left, and why
+---------------------
+
+* The correlator's mean insertion is shorter than the latency
+  that the top's tree plans for its registers. A later clock pin for the
+  correlator (its budget in constraints/budgets/prach_correlator.tcl, its
+  views, and a top rebuilt on them) would take the flat skew and the flat
+  hold misses at their common cause; it rebuilds the correlator from
+  placement (about three hours) and the top (about two and a half).
+* The scan-enable tree's slew comes back after each of the ECO's reroutes.
+  Its SE pins belong to the gate copies that the tree stage makes after
+  placement's repair, so the tree that feeds them is built by the ECO's
+  repairs alone.
+* The top's ECO rounds do not converge on setup: build B ended at 0.0 ps,
+  trial A at -18.2 ps, on the same flow.

@@ -17,48 +17,61 @@ with 16 SRAM macros in all.
 the verdicts of its sign-off run (see Release 1.0 below): the slice and the
 correlator are SIGNOFF OPEN, the top SIGNOFF FAIL. Since then:
 
-* The correlator's clock ECO moves branch buffers to their leaves, which takes
-  its register spread from 114.6 to 80.5 ps with setup +6.1 ps; it is SIGNOFF
-  OPEN on its VDD drop alone (0.574%, runs/clock_eco.rst).
-* The top's fifth pass (runs/fifth_pass.rst), built on that correlator with
-  the flow of commit 1818352 (run B3), buffers every tone port, routes and
-  passes LVS, meets hold (+10.1 ps at FF) and clock-pin slew (29.2 ps), and
-  misses setup by 10.4 ps on four tone inputs, with 3 slew pins and 12 late
-  port registers (47.9 ps against 44.4); the fourth pass had -87.6 ps and 42
-  slew pins. Flat timing now passes in both modes at both corners; the clock
-  skew over the block (138.3 ps at SS) does not.
+* The correlator is **SIGNOFF PASS** (29 passed; `signoff run
+  signoff/prach_correlator.toml` at commit 0c5afb6, runs/sixth_pass.rst): its
+  clock ECO and branch moves took its register spread from 114.6 to 80.5 ps,
+  and a rail mend on the routed database took its VDD drop from 0.574% to
+  0.299%, with setup +3.2 ps and hold +5.6 ps.
+* The slice stays SIGNOFF OPEN on its die-area goal alone.
+* The top's sixth pass (build B) meets setup and hold on the partitions'
+  views, port-register skew (26.9 ps) and clock-pin slew (32.2 ps), and
+  passes IR, routing and LVS. It is **SIGNOFF OPEN** (27 passed; open: drc, electrical, levels; `signoff
+  run signoff/prach_top.toml` at commit cd6ed17): 23 SE pins of the
+  scan-enable tree over the slew limit at SS (30 at FF, 367.9 ps at worst
+  against 320), and DRC rule M4.W.3 at 1,610 places on the M4 supply pins of
+  the macros inside the partitions, which the assembled GDS does not draw (a
+  `tool:` row; `make nested-markers` stands in). The fourth pass's record
+  that the top's DRC passed was wrong: the same markers failed then, under a
+  pending row written for others.
+* Project checks: clock skew over the block 108.9 ps at SS against 100
+  (80.9 ps at FF; 138.3 ps in the fifth pass), flat hold -12.7 ps at FF on
+  four tone inputs into the decoder (setup met); shares, the IR sum and
+  xcheck pass, and the scan shift passes (2,080 bits, 0 wrong).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (run records in runs/,
 the table of runs in runs/runs.rst). Timing is at SS (0.63 V, 100 C) for
 setup and FF for hold, on extracted parasitics with 5% OCV and the
-specification's uncertainty, unless the row says otherwise. The slice's and
-the top's figures come from `make signoff` in a clean clone of commit 4e5a2c1
-(2026-12-25), where the top is the fourth pass's build and the correlator the
-third pass's. The correlator's figures after its clock ECO (flow as of commit
-a768719, run `build/signoff_try/eco3b`) are given beside them; the top and
-flat timing have not been run on that correlator.
+specification's uncertainty, unless the row says otherwise. The current
+figures are those of the sixth pass (runs/sixth_pass.rst): `signoff run` on
+the correlator and the top, `make flat-timing clock-arrivals shares ir-sum
+scan-shift xcheck` on the builds in the build folder, at commit cd6ed17,
+whose flow built them (the top is build B, the correlator has its rail mend).
+The slice's figures come from `make signoff` in a clean clone of commit
+4e5a2c1 (release 1.0); the slice has not changed since. Earlier figures are
+given where they show the trend.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.1 ps setup, +5.9 ps hold; correlator -32.0 ps setup (41 endpoints), +6.4 ps hold, after its clock ECO +3.5 ps and +5.5 ps, with its branch moves +6.1 ps and +5.8 ps; top -87.6 ps setup (106 endpoints), +9.5 ps hold, on the partitions' Liberty views; fifth pass B3: -10.4 ps setup (4 endpoints), +10.1 ps hold | `signoff run` of each level; runs/fifth_pass.rst |
-| flat timing | closes in both modes at both corners | fifth pass B3: passes; func hold +12.0 ps at SS and +1.6 ps at FF, shift +12.0 and +4.1 ps, setup met; every partial-sum hop meets hold by at least 88.0 ps at FF (release run: -67.4 ps setup, -5.5 ps hold) | `make flat-timing`, runs/flat/ |
+| clock | 888 ps at SS, hold at FF | slice +19.1 ps setup, +5.9 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, `u_correlator/scan_out[3]` to a lockup latch), hold +4.8 ps at FF, on the partitions' Liberty views (fifth pass B3 -10.4 ps, fourth pass -87.6 ps) | `signoff run` of each level |
+| flat timing | closes in both modes at both corners | setup met in both modes; hold -4.5 ps at SS and -12.7 ps at FF (func), -0.1 and -9.1 ps (shift), on tone inputs into the decoder's north registers; every partial-sum hop meets hold by at least 86.4 ps at FF (fifth pass B3 passed, +1.6 ps at FF) | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | 51,213 cycles | bench `test=workload` |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | `signoff run signoff/prach_top.toml` (size) |
 | die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,331.7 (over), 20,142, 52,741 | `signoff run` (goals) |
-| clock insertion, skew | 590 ps, 100 ps | fifth pass B3, flat at SS: slice flops 424.3 to 467.3 ps, correlator flops 376.2 to 452.8 ps, top flops 407.5 to 514.5 ps; insertion 550.6 ps, skew 138.3 ps (106.8 ps at FF), over (release run 115.5 ps) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
-| assumed latency | each instance within 25 ps at SS and FF | fifth pass B3: slices 242.2 to 246.9 / 152.2 to 156.3 ps against 250/150, correlator 119.1/68.3 ps against 120/75 | `make clock-arrivals` |
-| port-register skew | 44.4 ps | slice passes; correlator 58.2 ps at SS, 32.5 ps after its clock ECO, 31.7 ps with its branch moves; top 56.7 ps at one early register in build A, 47.9 ps at 12 late ones in B3 | signoff `clocks` |
-| clock slew | 60 ps at TT | slice passes; correlator 167.6 ps at 11 pins, 52.3 ps after its clock ECO; top 98.3 ps at 12 lockup latches (release run), 29.2 ps in B3 | signoff `clocks` |
-| hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 9.20% (release run), 8.37% in B3 | `make shares` |
+| clock insertion, skew | 590 ps, 100 ps | flat at SS: slice flops 422.5 to 468.2 ps, correlator flops 376.7 to 453.5 ps, top flops 419.4 to 485.6 ps; insertion 520.1 ps, skew 108.9 ps at SS (over) and 80.9 ps at FF (fifth pass B3 138.3 ps, release run 115.5 ps) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
+| assumed latency | each instance within 25 ps at SS and FF | slices 242.9 to 247.7 / 155.7 to 157.3 ps against 250/150, correlator 119.2/68.3 ps against 120/75 | `make clock-arrivals` |
+| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 26.9 ps at SS (fifth pass B3 47.9 ps at 12 late registers) | signoff `clocks` |
+| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 32.2 ps (B3 29.2 ps, release run 98.3 ps at 12 lockup latches) | signoff `clocks` |
+| data slew | 320 ps | slice and correlator pass; top 23 pins at SS (350.6 ps) and 30 at FF (367.9 ps), all on the scan-enable tree (fifth pass B3 3 pins) | signoff `electrical` |
+| hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 7.17% | `make shares` |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | `make shares` |
-| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.251/0.290%, correlator 0.576% VDD (over; 0.573% after its clock ECO) and 0.274% VSS, top 1.982/2.056%; sum 2.558% VDD, 2.346% VSS | signoff `ir`, `make ir-sum` |
-| routing, DRC and LVS | clean | every level clean; the top's DRC and LVS on the assembled GDS (runs `build/signoff_try/top_drc`, `top_lvs`) | signoff `routing`, `drc`, `lvs` |
-| scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong (release run); B3: 2,080 bits compared, 0 wrong | `make scan-shift` |
+| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.25/0.29%, correlator 0.30/0.27% (0.574% VDD before its rail mend), top 1.98/2.05%; sum 2.281% VDD and 2.346% VSS | signoff `ir`, `make ir-sum` |
+| routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,610 places, all on M4 supply pins of the macros inside the partitions, which the assembled GDS does not draw (a `tool:` row; `make nested-markers` stands in) | signoff `routing`, `drc`, `lvs` |
+| scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | passes at every level | signoff `mutants` |
 | coverage | 90% of lines and branches | passes at every level | signoff `coverage` |
 
@@ -79,7 +92,9 @@ and floorplan checks, and `signoff run --early` at every level. It takes about
 rebuilds every level to GDS and its views, runs `signoff run` on each level
 and then the project's own checks (`make project-checks`: flat timing, the
 clock arrival table, the hold-buffer, SLVT and utilization shares, the IR sum,
-the scan shift simulation and the four-state check). It takes several hours
+the scan shift simulation, the four-state check, and `make nested-markers`,
+which stands in for sign-off's DRC rule M4.W.3 at the top; `make
+nested-markers-test` shows it failing on bad inputs). It takes several hours
 outside CI. `make handoff` then gathers the views for chip integration under
 build/handoff/ (doc/integration.rst).
 
@@ -119,24 +134,29 @@ and hold -2.1 ps on `cfg_data` to the macros' write data; commit e6aaf6d).
 
 ## Open items
 
-Each stands in signoff/pending with its figure; runs/fifth_pass.rst,
-runs/fourth_pass.rst and runs/clock_eco.rst give the diagnoses.
+Each stands in signoff/pending with its figure; runs/sixth_pass.rst,
+runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
 
-* Top setup, -10.4 ps on four tone inputs into the decoder (B3). The
-  placement's repair removed 93 of the 95 tone repeaters, so the port
-  buffers drive the decoder's hold buffers across the west column; holding
-  the repeaters from buffer removal rebuilds the top from placement.
-* Top slew, 3 pins on those tone nets (547.6 ps at worst against 320).
-* Top port-register skew, 47.9 ps at SS against 44.4 at 12 late registers
-  (B3). Build A's early register and its lockup latches' clock slew are
-  mended: B3's clock-pin slew is 29.2 ps at worst.
-* Skew over the block, 138.3 ps at SS (106.8 ps at FF) against 100: the
-  correlator's registers start at 376.2 ps and the top's reach 514.5 ps. The
+* Top slew: 23 pins over 320 ps at SS and 30 at FF, the SE pins of
+  clock-gate copies on the scan-enable tree and one of its buffers
+  (`wire4463/A`). The ECO's rounds repair them on the last extraction and the
+  reroute brings them back (42 and 30 pins after its last two rounds).
+* Skew over the block, 108.9 ps at SS against 100 (80.9 ps at FF): the
+  correlator's registers start at 376.7 ps and the top's reach 485.6 ps. The
   correlator's mean insertion is shorter than the 345 ps that the top's tree
   plans for it; a later correlator pin changes its budget, its views and the
   top.
-* Correlator VDD drop, 0.574% against its 0.5% share at the butterfly: the
-  grid there needs more straps, which takes a rebuild from the grid stage.
+* Flat hold, -12.7 ps at FF (func) and -9.1 ps (shift) on tone inputs into
+  the decoder's north registers: their input delay counts from the flat mean
+  arrival, which the correlator's early registers pull down, while the top's
+  own sign-off, counting from the top's registers, meets hold on them. The
+  same cause as the skew row.
+* Top DRC rule M4.W.3 (`tool:`): the assembled GDS has no layout for the
+  SRAM and register-file macros inside the partitions, so the M4 enclosures
+  of their macro-grid vias stand alone there; each partition's own DRC, which
+  takes the macros as their LEF pins, passes. `make nested-markers`
+  (scripts/nested_macro_markers.tcl) stands in and passes: all 1,610 markers
+  lie on the macros' M4 supply pins.
 * Die-area goal of the slice (5,331.7 um2 against 5,300): the write registers
   ahead of the weight macros took 1.6% of the slice where the outline allowed
   1% for port registers. The utilization target was kept.
@@ -149,9 +169,9 @@ runs/fourth_pass.rst and runs/clock_eco.rst give the diagnoses.
   check for paths across the partitions.
 * The correlator is about twice its cell estimate, mostly the detection
   engine's shared complex multiplier (doc/plan.rst).
-* The `record` item of sign-off fails at the top, whose figures moved from
-  runs/signoff.csv (the third pass's) by more than its tolerances; the later
-  top runs were not recorded.
+* The top's setup meets with no margin (0.0 ps at SS on a scan path into a
+  lockup latch); its ECO rounds do not converge on setup and leave what the
+  last reroute gives.
 
 ## Release 1.0
 
@@ -172,7 +192,9 @@ At the release commit the top's configuration named its black-box GDS, so lvs
 and the cell comparison in drc failed, and the pending rows for routing, port
 skew, the correlator's LEF and the die-area goal, which no longer failed,
 counted as failures. Commit 4f4c86e points sign-off at the assembled GDS, on
-which lvs and drc pass, and removes those rows; it changes no design file.
+which lvs passes, and removes those rows; it changes no design file. Its
+record that drc passed there was wrong: rule M4.W.3 failed at 1,610 places
+under a pending row written for other markers (see the open items).
 `--release` fails on every item still pending.
 
 The hand-off views are gathered by `make handoff` (scripts/handoff.sh) from
