@@ -38,8 +38,9 @@ Causes and changes
   along new guides, and stops on any marker near the new shapes. The route
   ended at 0 markers in all, the 105 included.
 * **Tone repeaters.** The timing-driven global placement's own repair, not
-  the setup repair after it, removed 93 of the 95 tone repeaters in B3 (1,031
-  buffers removed in its second timing-driven iteration). Each repeater's
+  the setup repair after it, removed 93 of the 95 tone repeaters in B3 (a
+  rerun of B3's placement stage showed 1,031 buffers removed in the first of
+  its timing-driven repairs, and 2 repeaters left). Each repeater's
   output net is now held (dont_touch) through global placement and freed
   before the repairs (flow/top_place.tcl); all 95 remain. No setup repair of
   the top removes buffers either (``-skip_buffer_removal`` at placement, tree
