@@ -258,3 +258,7 @@ What is left, and why
   repairs alone.
 * The top's ECO rounds do not converge on setup: build B ended at 0.0 ps,
   trial A at -18.2 ps, on the same flow.
+* The ``duplicates`` tool finds the clock-buffer chain of the early port
+  registers written again in the early capture registers' mend
+  (flow/top_eco.tcl). One procedure can serve both; the edit waits for the
+  next rebuild of the top, since any change to the script reruns its ECO.
