@@ -48,20 +48,21 @@ First review
      - psum_in and psum_out carry a -min budget of about 50 ps at FF in the partition
        SDC, the hop registers of a partition sit within 10 ps of each other, and flat
        timing judges every hop.
-     - flat hold on every hop in both modes at both corners, sixth pass (build B, commit
-       cd6ed17): met, at least 86.4 ps at FF; fifth pass 88.0 ps, fourth pass 85.4 ps
-       (runs/flat/, runs/sixth_pass.rst)
+     - flat hold on every hop in both modes at both corners, seventh pass (build D,
+       release 1.1): met, at least 84.1 ps at FF; sixth pass 86.4 ps, fifth pass 88.0 ps,
+       fourth pass 85.4 ps (runs/flat/, runs/seventh_pass.rst)
    * - DR4
      - The target window of 420 to 520 ps was the whole 100 ps, and the tap tolerance
        and macro lead came on top, so 150 ps of skew passed every sub-budget.
      - high
      - One skew table of 100 ps at each corner: taps within 10 ps of budget, partition
        sinks within 60 ps, macro lead at most 15 ps, top flops in the same window.
-     - skew table from the flat extraction, sixth pass (build B, commit cd6ed17): 108.9 ps
-       at SS, open, and 80.9 ps at FF; taps within 25 ps of budget, correlator flops 376.7
-       to 453.5 ps, top flops 419.4 to 485.6 ps (fifth pass 138.3 ps, top flops to 514.5)
-       and the correlator's 376.2 to 452.8 ps at SS, whose own spread the branch moves
-       took from 109.0 to 76.6 ps; fourth pass 115.5 ps (runs/flat/clock_arrivals.rst)
+     - skew table from the flat extraction, seventh pass (build D, release 1.1): 93.4 ps
+       at SS and 69.3 ps at FF, met; correlator flops 389.6 to 466.1 ps with its pin 15 ps
+       after its budget, top flops 420.0 to 483.0 ps (sixth pass 108.9 ps with the
+       correlator's pin at its budget, fifth pass 138.3 ps, fourth pass 115.5 ps); the
+       correlator's own spread, which the branch moves took from 109.0 to 76.6 ps, is the
+       largest item of the table (runs/flat/clock_arrivals.rst, runs/seventh_pass.rst)
    * - DR5
      - For u = 5 a single accumulator gives a linear phase, which is a delay, so no
        correlation peak forms, and nothing produced u^-1.
@@ -112,16 +113,16 @@ First review
        is about 150 to 165 ps, outside the 25 ps window.
      - medium
      - Each partition's assumed latency is budgeted at SS and at FF.
-     - arrival table from the flat extraction, sixth pass (build B, commit cd6ed17): every
-       clk pin within 25 ps of its budget at both corners, slices 242.9 to 247.7 ps at SS
-       and 155.7 to 157.3 ps at FF, the correlator 119.2 and 68.3 ps
-       (runs/flat/clock_arrivals.rst)
+     - arrival table from the flat extraction, seventh pass (build D, release 1.1): every
+       clk pin within 25 ps of its budget at both corners, slices 238.6 to 245.9 ps at SS
+       and 152.2 to 155.8 ps at FF, the correlator 135.0 and 79.6 ps, which the top's ECO
+       aims 15 ps after its budget at SS (runs/flat/clock_arrivals.rst)
    * - DR12
      - The correlator's macros reach 2.5 W/mm2, so the top's drop over the correlator is
        about 1.9 to 2.2% against a 2% share, while a partition drops about 0.2%.
      - medium
      - 0.5% per partition and 2.5% at the top, bumps at 40 um per rail.
-     - signoff's ir check, sixth pass (build B): the top's VDD 1.982% and VSS 2.055% within 2.5%
+     - signoff's ir check, seventh pass (build D): the top's VDD 1.982% and VSS 2.055% within 2.5%
        with the bump lattice centred on the correlator; the slice within 0.5%; the
        correlator's VDD 0.299% with its rail mend (sign-off at commit 0c5afb6,
        runs/sixth_pass.rst; 0.574% before it, where one rail met no strap), passes;

@@ -30,13 +30,15 @@ Clock
 * The block's own tree is planned for an insertion delay of about 470 ps from
   the ``clk`` pin at SS, within 590 ps, and a skew of at most 100 ps over
   every flop and macro. The chip's tree should balance to the ``clk`` pin.
-* As built in the sixth pass (build B at commit cd6ed17, ``make
+* As built in the seventh pass (build D, release 1.1, ``make
   clock-arrivals``, runs/flat/clock_arrivals.rst), the latest sink arrives
-  520.1 ps after the pin at SS (331.5 ps at FF), and the skew is 108.9 ps at
-  SS, over the 100 ps limit, and 80.9 ps at FF: the correlator's registers
-  start at 376.7 ps and the top's reach 485.6 ps. Every partition pin lies
-  within 25 ps of its assumed latency at both corners. The fifth pass gave
-  550.6 ps and 138.3 ps.
+  517.9 ps after the pin at SS (330.4 ps at FF), and the skew is 93.4 ps at
+  SS and 69.3 ps at FF: the correlator's registers start at 389.6 ps and the
+  top's reach 483.0 ps. Every partition pin lies within 25 ps of its assumed
+  latency at both corners; the correlator's (135.0 ps at SS, 79.6 ps at FF)
+  stands 15 ps after its budget at SS, where the top's ECO aims it because
+  the correlator's own tree came out shorter than planned. The sixth pass
+  gave 520.1 ps and 108.9 ps, the fifth 550.6 ps and 138.3 ps.
 
 Partition budgets
 -----------------
@@ -145,20 +147,21 @@ Known misses
 ------------
 
 The block is not signed off. The misses that matter for integration, each with
-its figure in signoff/pending and the README, as of the sixth pass (build B,
-runs/sixth_pass.rst):
+its figure in signoff/pending and the README, as of the seventh pass (build D,
+release 1.1, runs/seventh_pass.rst):
 
-* skew over the block (108.9 ps at SS against 100), and flat hold on four
-  tone inputs into the decoder (-12.7 ps at FF): both come from the
-  correlator's registers, which arrive early against the rest of the block,
-* 23 pins over the slew limit at SS (30 at FF) inside the top, the scan-enable
-  tree's SE pins,
 * the top's DRC rule M4.W.3 on the M4 supply pins of the macros inside the
   partitions, which the assembled GDS does not draw: the macros' M4 supply
   pins in their LEF cover every marker (``make nested-markers``), and a DRC of
-  the chip needs the macros' own layouts to see that.
+  the chip needs the macros' own layouts to see that,
+* the slice's die-area goal (5,331.7 um2 against 5,300), which the top's
+  ``levels`` item carries,
+* thin margins: the top's setup at 0.0 ps on a lockup latch that borrows, and
+  flat hold at FF +2.2 ps. Flat hold holds only with the chip's tone and
+  report inputs launched no earlier than the block's mean clock arrival, as
+  the port budgets say.
 
-The correlator now passes its own sign-off. The hand-off views of release
-1.0 hold the third pass's correlator and the fourth pass's top; ``make
-handoff`` gathers the views of whatever the build folder holds, which after
-the sixth pass is build B on the correlator with its rail mend.
+The correlator passes its own sign-off. The hand-off views of release 1.1
+hold the third pass's slice, the correlator with its clock ECO and rail mend,
+and the seventh pass's top (build D); ``make handoff`` gathers the views of
+whatever the build folder holds.

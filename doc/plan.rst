@@ -337,6 +337,20 @@ flow's own leaf balancing). The budget now follows the tree, and the top feeds t
 correlator's pin from the root along the north band instead of from the south
 spine, which could not reach its pin in under about 195 ps.
 
+As built, the correlator's tree is shorter than that: its clock ECO and branch
+moves (runs/clock_eco.rst) left its flops at about 257 to 334 ps after its pin
+at SS in the flat extraction, against the slices' 180 to 220, and with its pin
+at its budget the flat skew was 108.9 ps (sixth pass). A later budget changes
+the correlator's SDC, so it would rebuild the correlator from placement and
+the top after it. The budget stays at 120 and 75 ps, and the top's ECO aims
+the correlator's pin 15 ps after it at SS and 3 ps after it at FF, inside the
+25 ps that each instance may stand from its assumed latency, with one clock
+buffer stage in front of its tap (flow/top_eco.tcl). In the seventh pass
+(build D) the pin came at 135.0 and 79.6 ps and the flat skew at 93.4 ps at SS
+(runs/seventh_pass.rst). The correlator's own sign-off times it at its budget;
+its port budgets count from its registers' mean arrival, so the shift moves
+them all alike.
+
 Macros
 ~~~~~~
 

@@ -84,34 +84,66 @@ proc pin_arrival {pin} {
   }
   return $found
 }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
 proc budget_latency {level} {
   source constraints/budgets/$level.tcl
   return [dict create SS $clock_latency(slow) FF $clock_latency(fast)]
 }
+# The correlator's registers come early: in the sixth pass's flat extraction (build B) its flops
+# spanned 376.7 to 453.5 ps at SS, the slices' 422.5 to 468.2 and the top's 419.4 to 485.6, so the
+# flat skew was 108.9 ps against 100. Its own tree is shorter than the plan allowed for, and a later
+# budget would rebuild it from placement. Each clock pin may stand within 25 ps of its assumed
+# latency (the clock arrival table), so its tap aims tap_offset after the budget, and takes a clock
+# buffer stage in front of it (clock_stage, from the tree's chains) where a size alone can't reach
+# that: the tap drives the long wire to the pin, and with the smallest size the pin's slew was 58
+# ps at SS. A size that leaves the pin over tap_pin_slew at SS is not taken. The stage is made in
+# the first round, inside its incremental global route.
+set tap_offset {u_correlator/clk {SS 15.0 FF 3.0}}
+set tap_pin_slew 50.0
+set clock_stage {SS 25.0 FF 13.0}       ;# ps of one clock buffer stage, from the tree's chains
+proc pin_slew {pin} {
+  return [get_property [get_pins $pin] slew_max_rise]
+}
+set tap_stages {}
 set tap_report [open $reports/eco_taps.txt w]
-puts $tap_report [format "%-16s %-20s %8s %8s %8s %8s" pin tap SS budget FF budget]
+puts $tap_report [format "%-16s %-20s %6s %8s %8s %8s %8s %8s" pin tap stages SS aim FF aim "SS slew"]
 foreach {tap pin level} {clock_tap_slice0 u_slice0/clk prach_slice clock_tap_slice1 u_slice1/clk prach_slice
                          clock_tap_slice2 u_slice2/clk prach_slice clock_tap_slice3 u_slice3/clk prach_slice
                          clock_tap_correlator u_correlator/clk prach_correlator} {
   set inst [$block findInst $tap]
-  set budget [budget_latency $level]
+  set aim [budget_latency $level]
+  set stage_counts 0
+  if {[dict exists $tap_offset $pin]} {
+    dict for {corner offset} [dict get $tap_offset $pin] { dict set aim $corner [expr {[dict get $aim $corner] + $offset}] }
+    set stage_counts {0 1}
+  }
   set best ""
   foreach master $clock_tap_buffers {
     $inst swapMaster [[ord::get_db] findMaster $master]
-    set times [pin_arrival $pin]
-    set miss 0.0
-    foreach corner $flow_corners {
-      set miss [expr {max($miss, abs([dict get $times $corner] - [dict get $budget $corner]))}]
-    }
-    if {$best eq "" || $miss < $best_miss} {
-      set best $master
-      set best_miss $miss
+    set measured [pin_arrival $pin]
+    foreach stages $stage_counts {
+      set miss 0.0
+      foreach corner $flow_corners {
+        set time [expr {[dict get $measured $corner] + $stages * [dict get $clock_stage $corner]}]
+        set miss [expr {max($miss, abs($time - [dict get $aim $corner]))}]
+      }
+      if {[pin_slew $pin] > $tap_pin_slew} { set miss [expr {$miss + 1000.0}] }
+      if {$best eq "" || $miss < $best_miss} {
+        set best [list $master $stages]
+        set best_miss $miss
+      }
     }
   }
-  $inst swapMaster [[ord::get_db] findMaster $best]
+  lassign $best master stages
+  $inst swapMaster [[ord::get_db] findMaster $master]
   set times [pin_arrival $pin]
-  puts $tap_report [format "%-16s %-20s %8.1f %8.0f %8.1f %8.0f" $pin $best [dict get $times SS] \
-    [dict get $budget SS] [dict get $times FF] [dict get $budget FF]]
+  if {$stages} { dict set tap_stages $tap $stages }
+  puts $tap_report [format "%-16s %-20s %6d %8.1f %8.0f %8.1f %8.0f %8.1f" $pin $master $stages \
+    [expr {[dict get $times SS] + $stages * [dict get $clock_stage SS]}] [dict get $aim SS] \
+    [expr {[dict get $times FF] + $stages * [dict get $clock_stage FF]}] [dict get $aim FF] [pin_slew $pin]]
 }
 close $tap_report
 puts [exec cat $reports/eco_taps.txt]
@@ -135,8 +167,66 @@ proc slow_pins {} {
   close $stream
   return [dict keys $pins]
 }
-proc split_slow_nets {round} {
+# A net's loads, grouped by place; each group of a net that spans more than one group gets a
+# buffer at its middle, driven from the net. Returns the number of buffers.
+proc split_load_groups {net prefix} {
   set dbu [block_dbu]
+  set loads {}
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+      lassign [$iterm getAvgXY] found driver_x driver_y
+      continue
+    }
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {!$driven || ![llength $loads]} { return 0 }
+  set groups {}
+  foreach load [lsort -integer -index 0 $loads] {
+    lassign $load x y
+    set placed -1
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [lindex $groups $k 0] gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= $::slew_group_span * $dbu} { set placed $k; break }
+    }
+    if {$placed < 0} { lappend groups [list $load] } else { lset groups $placed [concat [lindex $groups $placed] [list $load]] }
+  }
+  set added 0
+  foreach group $groups {
+    set cx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    # A load that stands alone gets a buffer only when it is far from the driver, half way
+    # there: in the fifth pass's build B a tone port's buffer drove a slice pin and a hold buffer
+    # 45 um away in the west column, with 651 ps of slew at the hold buffer.
+    # A group of several loads gets its buffer only where the net has other groups too.
+    if {[llength $group] < 2} {
+      if {abs($cx - $driver_x) + abs($cy - $driver_y) <= 2 * $::slew_group_span * $dbu} continue
+      set cx [expr {round(($cx + $driver_x) / 2.0)}]
+      set cy [expr {round(($cy + $driver_y) / 2.0)}]
+    } elseif {[llength $groups] < 2} {
+      continue
+    }
+    set buffer_name ${prefix}_[incr ::split_buffers($prefix)]
+    incr added
+    set master [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $buffer_name]
+    set output [odb::dbNet_create $::block ${buffer_name}_net]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  return $added
+}
+proc split_slow_nets {round} {
   set nets {}
   foreach pin [slow_pins] {
     set found [get_pins -quiet $pin]
@@ -146,60 +236,32 @@ proc split_slow_nets {round} {
     dict set nets [[$iterm getNet] getName] [$iterm getNet]
   }
   set added 0
-  dict for {name net} $nets {
-    set loads {}
-    set driven 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driven 1
-        lassign [$iterm getAvgXY] found driver_x driver_y
-        continue
-      }
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y $iterm]
-    }
-    if {!$driven || ![llength $loads]} continue
-    set groups {}
-    foreach load [lsort -integer -index 0 $loads] {
-      lassign $load x y
-      set placed -1
-      for {set k 0} {$k < [llength $groups]} {incr k} {
-        lassign [lindex $groups $k 0] gx gy
-        if {abs($x - $gx) + abs($y - $gy) <= $::slew_group_span * $dbu} { set placed $k; break }
-      }
-      if {$placed < 0} { lappend groups [list $load] } else { lset groups $placed [concat [lindex $groups $placed] [list $load]] }
-    }
-    foreach group $groups {
-      set cx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
-      set cy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-      # A load that stands alone gets a buffer only when it is far from the driver, half way
-      # there: in the fifth pass's build B a tone port's buffer drove a slice pin and a hold buffer
-      # 45 um away in the west column, with 651 ps of slew at the hold buffer.
-      # A group of several loads gets its buffer only where the net has other groups too.
-      if {[llength $group] < 2} {
-        if {abs($cx - $driver_x) + abs($cy - $driver_y) <= 2 * $::slew_group_span * $dbu} continue
-        set cx [expr {round(($cx + $driver_x) / 2.0)}]
-        set cy [expr {round(($cy + $driver_y) / 2.0)}]
-      } elseif {[llength $groups] < 2} {
-        continue
-      }
-      set buffer_name slew_split_${round}_[incr added]
-      set master [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-      set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $buffer_name]
-      set output [odb::dbNet_create $::block ${buffer_name}_net]
-      $inst setLocation $cx $cy
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $output
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-  }
+  dict for {name net} $nets { incr added [split_load_groups $net slew_split_$round] }
   puts "eco: round $round, [dict size $nets] nets with slew misses after repair, $added buffers for their load groups"
+}
+
+# SCAN ENABLE OF THE GATE COPIES
+# The tree stage copies clock gates next to their registers, and each copy's SE pin joins the
+# original's scan-enable net. In the sixth pass's build B one such net, driven by a BUFx16f, reached
+# 58 copies spread over 55 by 21 um, and 23 SE pins ended over the 320 ps slew limit at SS: each
+# round's slew repair mended them on the last extraction, and the reroute that followed brought
+# them back. Before the first repair, every net that reaches more than enable_split_loads gate SE
+# pins is split into load groups as above, so that the repairs start from short nets.
+set enable_split_loads 4
+proc split_enable_nets {} {
+  set added 0
+  set split 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set enables 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr enables }
+    }
+    if {$enables <= $::enable_split_loads} continue
+    set count [split_load_groups $net enable_split]
+    if {$count} { incr split; incr added $count }
+  }
+  puts "eco: $split scan-enable nets of gate copies split, $added buffers for their load groups"
 }
 
 # PORT REGISTERS
@@ -208,7 +270,6 @@ proc split_slow_nets {round} {
 # registers' mean arrival; a mend aims 12 ps inside that.
 set port_skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
 set port_early [expr {$port_skew_limit - 12.0}]
-set clock_stage {SS 25.0 FF 13.0}       ;# ps of one clock buffer stage, from the tree's chains
 proc worst_slack_of {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1]
   if {![llength $paths]} { return 1e9 }
@@ -255,10 +316,6 @@ dict for {pin corners} $flop_times {
     dict set times $corner [expr {[sta::time_sta_ui [dict get $corners $corner]] - [sta::time_sta_ui [dict get $mean_times $corner]]}]
   }
   dict set register_times [get_full_name $pin] $times
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
-  return ""
 }
 # Register clock pins under a net, through buffers only.
 proc registers_below {net} {
@@ -449,13 +506,41 @@ foreach net [$block getNets] {
 }
 puts "eco: $lockup_copies lockup leaf copies for groups of latches away from their leaf"
 
+# A chain of count clock buffers in front of a clock pin, placed at the pin; the net that loses the
+# pin is routed again.
+proc clock_pin_chain {iterm count prefix} {
+  set net [$iterm getNet]
+  lappend ::clock_rerouted [$net getName]
+  lassign [iterm_xy $iterm] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set name ${prefix}_[incr ::padded]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set padded 0
+
+# TAP STAGES
+dict for {tap stages} $tap_stages {
+  clock_pin_chain [[$block findInst $tap] findITerm A] $stages clock_tap_stage
+  puts "eco: $tap takes $stages clock buffer stages in front of it"
+}
+
 # EARLY PORT REGISTERS
 # Sign-off holds each port register within 5% of the period of the registers' mean arrival. In the
 # fifth pass one (_16454_) came 56.7 ps ahead of the mean at SS. A port register that comes more
 # than port_early ahead at SS or FF gets clock buffers in front of its clock pin, as many as bring it
 # nearest the mean at both corners.
 set port_stage $clock_stage
-set padded 0
 dict for {pin corners} $flop_times {
   set pin_name [get_full_name $pin]
   if {![dict exists $port_clock_pins $pin_name]} continue
@@ -478,23 +563,7 @@ dict for {pin corners} $flop_times {
     }
     if {$miss < $best_miss} { set best $count; set best_miss $miss }
   }
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  set net [$iterm getNet]
-  lappend clock_rerouted [$net getName]
-  lassign [iterm_xy $iterm] x y
-  for {set k 0} {$k < $best} {incr k} {
-    set name eco_port_clock_[incr padded]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set net $output
-  }
-  $iterm disconnect
-  $iterm connect $net
+  clock_pin_chain [sta::sta_to_db_pin [get_pins $pin_name]] $best eco_port_clock
   puts [format "eco: port register %s, %s ps ahead of the mean, takes %d clock buffers" $pin_name \
     [join [lmap {corner offset} $offsets {format "%s %.1f" $corner $offset}] ", "] $best]
 }
@@ -533,23 +602,7 @@ dict for {cell_name miss} $endpoints {
       $cell_name $miss $early $hold $launched]
     continue
   }
-  set iterm [sta::sta_to_db_pin [get_pins $clock_pin]]
-  set net [$iterm getNet]
-  lappend clock_rerouted [$net getName]
-  lassign [iterm_xy $iterm] x y
-  for {set k 0} {$k < $count} {incr k} {
-    set name eco_skew_clock_[incr padded]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set net $output
-  }
-  $iterm disconnect
-  $iterm connect $net
+  clock_pin_chain [sta::sta_to_db_pin [get_pins $clock_pin]] $count eco_skew_clock
   incr skewed
   puts [format "eco: setup endpoint %s, %.1f ps short with its clock %.1f ps ahead of the mean, takes %d clock buffers" \
     $cell_name $miss $early $count]
@@ -557,6 +610,44 @@ dict for {cell_name miss} $endpoints {
 puts "eco: $skewed setup endpoints on early clocks take clock buffers"
 }
 set clock_rerouted {}
+
+# INPUTS AGAINST THE DESIGN'S MEAN
+# The top's sign-off counts its port budgets from the mean clock arrival at the top's own
+# registers; flat, the mean counts the partitions' registers too. In the sixth pass (build B) the
+# flat mean came 36.7 ps earlier at FF (252.2 against 288.9 ps), and hold from tone0_data[33] into
+# the decoder's register _16512_, +17.6 ps here, was -12.7 ps flat. After each round's hold repair,
+# a second one runs with the functional inputs' minimum input delay flat_input_lead below the
+# SDC's 0, counted from the same reference register, on their paths into the top's registers only
+# (the tone buses also feed the slices, whose setup from tone0_info had 9.6 ps at SS, and whose
+# own hold flat timing met); the SDC's value comes back before each check. Build C of the seventh
+# pass took the tone inputs alone, and flat hold then missed by 1.3 ps at FF from report_ready
+# into the port register _16186_, whose clock the early-port mend had delayed.
+set flat_input_lead 35.0
+# rst_n has no hold check (the SDC's false path).
+set flat_ports [lmap port $port_inputs {expr {[get_full_name $port] eq "rst_n" ? [continue] : $port}}]
+set partition_inputs [get_pins -of_objects [get_cells {u_slice* u_correlator}] -filter "direction == input"]
+set flat_reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
+if {$flat_reference eq ""} { error "eco: no reference register for the port budgets" }
+proc set_flat_input_min {value} {
+  set_input_delay -clock clk -reference_pin $::flat_reference -min $value $::flat_ports
+}
+proc flat_hold_lead {on} {
+  if {$on} {
+    set_flat_input_min [expr {-$::flat_input_lead}]
+    set_false_path -hold -from $::flat_ports -to $::partition_inputs
+  } else {
+    unset_path_exceptions -hold -from $::flat_ports -to $::partition_inputs
+    set_flat_input_min 0
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set flat_before [worst_slack_of -from $flat_ports -to [all_registers -data_pins] -path_delay min -scenes FF]
+flat_hold_lead 1
+set flat_lead [worst_slack_of -from $flat_ports -path_delay min -scenes FF]
+set flat_setup [worst_slack_of -from $flat_ports -to [all_registers -data_pins] -path_delay max -scenes SS]
+flat_hold_lead 0
+puts [format "eco: functional inputs into the top's registers: hold at FF %.1f ps, %.1f ps against the design's mean (reference %s); setup at SS %.1f ps" \
+  $flat_before $flat_lead [get_full_name $flat_reference] $flat_setup]
 
 # Each round is checked on a new extraction. A round after the first repairs only the hold misses
 # that the routed wires show, up to eco_rounds in all.
@@ -597,6 +688,7 @@ while 1 {
   if {$round == 1} {
     eval $clock_mends
     set rejoined [concat $rejoined $clock_rerouted $late_rerouted]
+    split_enable_nets
   }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 25 -cap_margin 15
@@ -610,6 +702,12 @@ while 1 {
       -max_buffer_percent 2 -skip_buffer_removal} message]} {
     puts "eco: hold repair stopped: $message"
   }
+  flat_hold_lead 1
+  if {[catch {repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}] -setup_margin 0 \
+      -max_buffer_percent 2 -skip_buffer_removal} message]} {
+    puts "eco: hold repair of the inputs against the design's mean stopped: $message"
+  }
+  flat_hold_lead 0
   unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
   # Hold buffers drive wires of their own, and in the fourth pass no slew repair followed them:
   # 42 pins ended over the slew limit, the worst at 775 ps. In build B's second ECO run this

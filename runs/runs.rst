@@ -63,6 +63,10 @@ top, sixth pass B                  global route  -33.6    -915.3    -53.9 -     
 top, sixth pass B                  routed        -35.6    -1,431.6  -2.3  -         0        -
 top, sixth pass B                  ECO, 5 rounds 0        0         +10.1 -         0        -
 top, sixth pass B                  final         0        0         +4.8  -         0        -
+top, seventh pass C                ECO, 3 rounds 0        0         +10.0 -         0        -
+top, seventh pass C                final         0        0         +10.0 -         0        -
+top, seventh pass D                ECO, 3 rounds 0        0         +10.3 -         0        -
+top, seventh pass D                final         0        0         +10.3 -         0        -
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -74,5 +78,7 @@ accum_lane_insert.rst (the bench on Yosys's reading of the RTL),
 top_band.rst (the top's south band), clock_eco.rst (the correlator's clock
 ECO, and its branch moves), fourth_pass.rst (the top on the partitions' final
 views), fifth_pass.rst (the top's tone inputs, lockup leaves and ECO rounds,
-on the correlator with its clock ECO) and sixth_pass.rst (the correlator's
-rail mend, the tone repeaters, the late port registers and the skew mends).
+on the correlator with its clock ECO), sixth_pass.rst (the correlator's
+rail mend, the tone repeaters, the late port registers and the skew mends)
+and seventh_pass.rst (the correlator's tap, the inputs against the block's
+mean and the scan enable of the gate copies).

@@ -13,30 +13,30 @@ with 16 SRAM macros in all.
 
 ![Routed and assembled top, supply straps left out](runs/prach_top_assembled.png)
 
-**Status: not signed off.** Release 1.0 is recorded at commit 4e5a2c1 with
-the verdicts of its sign-off run (see Release 1.0 below): the slice and the
-correlator are SIGNOFF OPEN, the top SIGNOFF FAIL. Since then:
+**Status: not signed off.** The figures below come from the seventh pass
+(runs/seventh_pass.rst): `signoff run` on the top and the project's checks on
+build D, and the partitions' last sign-off runs (the correlator's at commit
+0c5afb6, the slice's in release 1.0's run); none of their files has changed
+since. Release 1.0 is commit 4e5a2c1 (see Release 1.0 below).
 
-* The correlator is **SIGNOFF PASS** (29 passed; `signoff run
-  signoff/prach_correlator.toml` at commit 0c5afb6, runs/sixth_pass.rst): its
-  clock ECO and branch moves took its register spread from 114.6 to 80.5 ps,
-  and a rail mend on the routed database took its VDD drop from 0.574% to
-  0.299%, with setup +3.2 ps and hold +5.6 ps.
-* The slice stays SIGNOFF OPEN on its die-area goal alone.
-* The top's sixth pass (build B) meets setup and hold on the partitions'
-  views, port-register skew (26.9 ps) and clock-pin slew (32.2 ps), and
-  passes IR, routing and LVS. It is **SIGNOFF OPEN** (27 passed; open: drc, electrical, levels; `signoff
-  run signoff/prach_top.toml` at commit cd6ed17): 23 SE pins of the
-  scan-enable tree over the slew limit at SS (30 at FF, 367.9 ps at worst
-  against 320), and DRC rule M4.W.3 at 1,610 places on the M4 supply pins of
-  the macros inside the partitions, which the assembled GDS does not draw (a
-  `tool:` row; `make nested-markers` stands in). The fourth pass's record
-  that the top's DRC passed was wrong: the same markers failed then, under a
-  pending row written for others.
-* Project checks: clock skew over the block 108.9 ps at SS against 100
-  (80.9 ps at FF; 138.3 ps in the fifth pass), flat hold -12.7 ps at FF on
-  four tone inputs into the decoder (setup met); shares, the IR sum and
-  xcheck pass, and the scan shift passes (2,080 bits, 0 wrong).
+* The correlator is **SIGNOFF PASS** (29 passed): its clock ECO and branch
+  moves took its register spread from 114.6 to 80.5 ps, and a rail mend on
+  the routed database took its VDD drop from 0.574% to 0.299%, with setup
+  +3.2 ps and hold +5.6 ps.
+* The slice is SIGNOFF OPEN on its die-area goal alone (5,331.7 um2 against
+  5,300).
+* The top (build D) is **SIGNOFF OPEN** on two items: DRC rule M4.W.3 at
+  1,610 places on the M4 supply pins of the macros inside the partitions,
+  which the assembled GDS does not draw (a `tool:` row; `make nested-markers`
+  stands in and passes), and `levels`, which carries the slice's OPEN
+  verdict. Setup meets (0.0 ps, a lockup latch that borrows), hold +10.3 ps
+  at FF, no pin over the slew limit (23 in the sixth pass), port-register
+  skew and clock slew pass, IR, routing and LVS pass.
+* Every project check passes: flat timing in both modes at both corners
+  (hold +2.2 ps at FF, from -12.7 ps in the sixth pass), the clock arrival
+  table (skew 93.4 ps at SS against 100, from 108.9 ps; insertion 517.9 ps),
+  the shares, the IR sum, the scan shift, the four-state check and the
+  nested-marker check.
 
 ## Targets and results
 
@@ -44,30 +44,28 @@ Figures come from the runs named in the last column (run records in runs/,
 the table of runs in runs/runs.rst). Timing is at SS (0.63 V, 100 C) for
 setup and FF for hold, on extracted parasitics with 5% OCV and the
 specification's uncertainty, unless the row says otherwise. The current
-figures are those of the sixth pass (runs/sixth_pass.rst): `signoff run` on
-the correlator and the top, `make flat-timing clock-arrivals shares ir-sum
-scan-shift xcheck` on the builds in the build folder, at commit cd6ed17,
-whose flow built them (the top is build B, the correlator has its rail mend).
-The slice's figures come from `make signoff` in a clean clone of commit
-4e5a2c1 (release 1.0); the slice has not changed since. Earlier figures are
-given where they show the trend.
+figures are those of the seventh pass's builds: the top is build D
+(runs/seventh_pass.rst), the correlator has its rail mend (sixth pass,
+runs/sixth_pass.rst), and the slice is the third pass's (release 1.0's run,
+runs/release_1.0.rst). Earlier figures are given where they show the
+trend.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.1 ps setup, +5.9 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, `u_correlator/scan_out[3]` to a lockup latch), hold +4.8 ps at FF, on the partitions' Liberty views (fifth pass B3 -10.4 ps, fourth pass -87.6 ps) | `signoff run` of each level |
-| flat timing | closes in both modes at both corners | setup met in both modes; hold -4.5 ps at SS and -12.7 ps at FF (func), -0.1 and -9.1 ps (shift), on tone inputs into the decoder's north registers; every partial-sum hop meets hold by at least 86.4 ps at FF (fifth pass B3 passed, +1.6 ps at FF) | `make flat-timing`, runs/flat/ |
+| clock | 888 ps at SS, hold at FF | slice +19.1 ps setup, +5.9 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, `u_correlator/scan_out[3]` into a lockup latch that borrows), hold +10.3 ps at FF, on the partitions' Liberty views (sixth pass +4.8 ps, fifth pass B3 setup -10.4 ps, fourth pass -87.6 ps) | `signoff run` of each level |
+| flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +11.8 ps at SS and +2.2 ps at FF (func), +11.8 and +5.6 ps (shift); every partial-sum hop meets hold by at least 84.1 ps at FF (sixth pass -12.7 ps at FF on tone inputs) | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | 51,213 cycles | bench `test=workload` |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | `signoff run signoff/prach_top.toml` (size) |
 | die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,331.7 (over), 20,142, 52,741 | `signoff run` (goals) |
-| clock insertion, skew | 590 ps, 100 ps | flat at SS: slice flops 422.5 to 468.2 ps, correlator flops 376.7 to 453.5 ps, top flops 419.4 to 485.6 ps; insertion 520.1 ps, skew 108.9 ps at SS (over) and 80.9 ps at FF (fifth pass B3 138.3 ps, release run 115.5 ps) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
-| assumed latency | each instance within 25 ps at SS and FF | slices 242.9 to 247.7 / 155.7 to 157.3 ps against 250/150, correlator 119.2/68.3 ps against 120/75 | `make clock-arrivals` |
-| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 26.9 ps at SS (fifth pass B3 47.9 ps at 12 late registers) | signoff `clocks` |
-| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 32.2 ps (B3 29.2 ps, release run 98.3 ps at 12 lockup latches) | signoff `clocks` |
-| data slew | 320 ps | slice and correlator pass; top 23 pins at SS (350.6 ps) and 30 at FF (367.9 ps), all on the scan-enable tree (fifth pass B3 3 pins) | signoff `electrical` |
-| hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 7.17% | `make shares` |
+| clock insertion, skew | 590 ps, 100 ps | flat at SS: slice flops 418.3 to 466.3 ps, correlator flops 389.6 to 466.1 ps, top flops 420.0 to 483.0 ps; insertion 517.9 ps, skew 93.4 ps at SS and 69.3 ps at FF (sixth pass 108.9 ps, fifth pass B3 138.3 ps) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
+| assumed latency | each instance within 25 ps at SS and FF | slices 238.6 to 245.9 / 152.2 to 155.8 ps against 250/150, correlator 135.0/79.6 ps against 120/75 (the top's ECO aims it 15 ps after its budget at SS, runs/seventh_pass.rst) | `make clock-arrivals` |
+| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.5 ps at SS (sixth pass 26.9 ps, fifth pass B3 47.9 ps at 12 late registers) | signoff `clocks` |
+| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 33.2 ps (sixth pass 32.2 ps, release 1.0 98.3 ps at 12 lockup latches) | signoff `clocks` |
+| data slew | 320 ps | passes at every level (sixth pass: top 23 pins at SS and 30 at FF on the scan-enable tree) | signoff `electrical` |
+| hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 7.33% | `make shares` |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | `make shares` |
 | IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.25/0.29%, correlator 0.30/0.27% (0.574% VDD before its rail mend), top 1.98/2.05%; sum 2.281% VDD and 2.346% VSS | signoff `ir`, `make ir-sum` |
 | routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,610 places, all on M4 supply pins of the macros inside the partitions, which the assembled GDS does not draw (a `tool:` row; `make nested-markers` stands in) | signoff `routing`, `drc`, `lvs` |
@@ -134,23 +132,10 @@ and hold -2.1 ps on `cfg_data` to the macros' write data; commit e6aaf6d).
 
 ## Open items
 
-Each stands in signoff/pending with its figure; runs/sixth_pass.rst,
-runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
+Each stands in signoff/pending with its figure, or is listed here as a
+weakness; runs/seventh_pass.rst, runs/sixth_pass.rst, runs/fifth_pass.rst and
+runs/clock_eco.rst give the diagnoses.
 
-* Top slew: 23 pins over 320 ps at SS and 30 at FF, the SE pins of
-  clock-gate copies on the scan-enable tree and one of its buffers
-  (`wire4463/A`). The ECO's rounds repair them on the last extraction and the
-  reroute brings them back (42 and 30 pins after its last two rounds).
-* Skew over the block, 108.9 ps at SS against 100 (80.9 ps at FF): the
-  correlator's registers start at 376.7 ps and the top's reach 485.6 ps. The
-  correlator's mean insertion is shorter than the 345 ps that the top's tree
-  plans for it; a later correlator pin changes its budget, its views and the
-  top.
-* Flat hold, -12.7 ps at FF (func) and -9.1 ps (shift) on tone inputs into
-  the decoder's north registers: their input delay counts from the flat mean
-  arrival, which the correlator's early registers pull down, while the top's
-  own sign-off, counting from the top's registers, meets hold on them. The
-  same cause as the skew row.
 * Top DRC rule M4.W.3 (`tool:`): the assembled GDS has no layout for the
   SRAM and register-file macros inside the partitions, so the M4 enclosures
   of their macro-grid vias stand alone there; each partition's own DRC, which
@@ -170,8 +155,17 @@ runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
 * The correlator is about twice its cell estimate, mostly the detection
   engine's shared complex multiplier (doc/plan.rst).
 * The top's setup meets with no margin (0.0 ps at SS on a scan path into a
-  lockup latch); its ECO rounds do not converge on setup and leave what the
-  last reroute gives.
+  lockup latch that borrows; the latch's next path has the rest), and its ECO
+  rounds met setup only in their third round: the gating check of
+  `clock_gate_clone79` missed by 2.8 to 5.7 ps after the rounds before.
+* The correlator's pin stands 15 ps after its assumed latency at SS (135.0
+  against 120 ps) and 4.6 ps at FF, within the 25 ps that the arrival table
+  allows: its own tree came out about 50 ps shorter than planned, and a later
+  budget would rebuild it and the top. The correlator's sign-off times it at
+  its budget; the top's sign-off and flat timing time it where it is.
+* Flat hold at FF has 2.2 ps of margin, after an ECO hold repair that counts
+  the top's inputs from the block's mean clock arrival rather than the top's
+  own (35 ps earlier); the top's own sign-off does not see that lead.
 
 ## Release 1.0
 
