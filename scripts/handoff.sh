@@ -58,12 +58,23 @@ done
 older() {
   [ "$(stat -L -c %Y "$1")" -lt "$(stat -L -c %Y "$2")" ]
 }
+# A stage reruns when the content of its inputs changes, and a rerun that writes the same DEF
+# leaves the GDS as it was: in release 1.1's clone the slice's GDS was older than a database that
+# its finish stage had written again, with the same DEF. A GDS older than its database stands only
+# while the GDS stage's stamp matches its inputs (that DEF and the streaming script) and the DEF is
+# as new as the database.
+gds_current() {
+  [ -s build/$1/stamps/gds.sum ] && sha256sum --quiet --status -c build/$1/stamps/gds.sum && \
+    ! older build/$1/8_final.def build/$1/8_final.odb
+}
 stale=""
 for level in $partitions; do
-  for file in build/$level/views/$level.lef build/$level/views/${level}_*.lib build/$level/8_final.gds \
+  for file in build/$level/views/$level.lef build/$level/views/${level}_*.lib \
               $(for corner in $corners; do echo ${spef[$level.$corner]}; done); do
     older $file build/$level/8_final.odb && stale="$stale; $file is older than build/$level/8_final.odb"
   done
+  older build/$level/8_final.gds build/$level/8_final.odb && ! gds_current $level && \
+    stale="$stale; build/$level/8_final.gds is older than build/$level/8_final.odb, and its stamp or DEF does not match"
   older build/$top/${top}_assembled.gds build/$level/8_final.gds && \
     stale="$stale; build/$top/${top}_assembled.gds is older than build/$level/8_final.gds"
 done
