@@ -274,5 +274,6 @@ Five checks of our own cover what sign-off does not.
   file without markers fails it too. ``make nested-markers-test`` feeds it a
   marker off every pin and a file without markers
   (tests/cases/nested_markers/), and it failed on both in the sixth pass
-  (commit cd6ed17); on build B it passed with 1,610 of 1,610 markers on such
+  (commit cd6ed17); on the sixth pass's build B and in release 1.1's run
+  (build D, commit 1c55e8e) it passed with 1,610 of 1,610 markers on such
   pins.

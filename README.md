@@ -13,13 +13,14 @@ with 16 SRAM macros in all.
 
 ![Routed and assembled top, supply straps left out](runs/prach_top_assembled.png)
 
-**Status: not signed off.** The figures below come from the seventh pass
-(runs/seventh_pass.rst): `signoff run` on the top and the project's checks on
-build D, and the partitions' last sign-off runs (the correlator's at commit
-0c5afb6, the slice's in release 1.0's run); none of their files has changed
-since. Release 1.0 is commit 4e5a2c1 (see Release 1.0 below).
+**Status: not signed off.** Release 1.1 is commit 1c55e8e (see Release 1.1
+below): `make signoff` in a clean clone of it gave SIGNOFF PASS for the
+correlator and SIGNOFF OPEN for the slice and the top, and every project
+check passed (runs/release_1.1.rst). The top is the seventh pass's build D
+(runs/seventh_pass.rst).
 
-* The correlator is **SIGNOFF PASS** (29 passed): its clock ECO and branch
+* The correlator is **SIGNOFF PASS**, with `--release` too (28 passed in the
+  clone, whose lock check has nothing to compare): its clock ECO and branch
   moves took its register spread from 114.6 to 80.5 ps, and a rail mend on
   the routed database took its VDD drop from 0.574% to 0.299%, with setup
   +3.2 ps and hold +5.6 ps.
@@ -44,11 +45,10 @@ Figures come from the runs named in the last column (run records in runs/,
 the table of runs in runs/runs.rst). Timing is at SS (0.63 V, 100 C) for
 setup and FF for hold, on extracted parasitics with 5% OCV and the
 specification's uncertainty, unless the row says otherwise. The current
-figures are those of the seventh pass's builds: the top is build D
-(runs/seventh_pass.rst), the correlator has its rail mend (sixth pass,
-runs/sixth_pass.rst), and the slice is the third pass's (release 1.0's run,
-runs/release_1.0.rst). Earlier figures are given where they show the
-trend.
+figures are those of release 1.1's sign-off run (`make signoff` at commit
+1c55e8e, runs/release_1.1.rst): the top is build D (runs/seventh_pass.rst),
+the correlator has its rail mend (runs/sixth_pass.rst), and the slice is
+the third pass's. Earlier figures are given where they show the trend.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -167,6 +167,33 @@ runs/clock_eco.rst give the diagnoses.
   the top's inputs from the block's mean clock arrival rather than the top's
   own (35 ps earlier); the top's own sign-off does not see that lead.
 
+## Release 1.1
+
+Release 1.1 is commit 1c55e8e: the third pass's slice, the correlator with
+its clock ECO and rail mend, and the seventh pass's top (build D). It is
+**not signed off**. `make signoff` ran once in a clean clone of that commit
+(build folder of these runs, nothing rebuilt but the slice's Liberty views,
+which came out identical), and `signoff run --release` ran on every level
+beside it (runs/release_1.1.rst):
+
+| level | `make signoff` | `--release` | what is not signed off |
+|---|---|---|---|
+| prach_slice | SIGNOFF OPEN | FAIL | die-area goal (5,331.7 um2 against 5,300) |
+| prach_correlator | SIGNOFF PASS | PASS | nothing |
+| prach_top | SIGNOFF OPEN | FAIL | DRC rule M4.W.3 on the nested macros' pins (a `tool:` row; `make nested-markers` stands in and passes), and `levels`, which carries the slice's goal |
+| project checks | PASS | | flat timing, clock arrivals (skew 93.4 ps), shares, IR sum, scan shift, four-state check and nested markers all pass |
+
+`--release` fails on every item still pending, and on nothing else.
+
+The hand-off views are gathered by `make handoff` (scripts/handoff.sh) from
+the builds and the flat timing run: the assembled GDS, netlists, SPEF per
+corner and SDC per mode of the top, and for each partition its LEF, Liberty
+views at SS, TT and FF, netlist, SPEF and SDC with budgets
+(doc/integration.rst). `make signoff` rebuilds every input from committed
+files before `make handoff`. `make handoff` ran in the release clone after
+`make signoff`, at commit 2336977, whose only change mends its order check
+(runs/release_1.1.rst), and gathered 31 files with their manifest.
+
 ## Release 1.0
 
 Release 1.0 is commit 4e5a2c1, the flow of the fourth pass's top on the
@@ -191,11 +218,5 @@ record that drc passed there was wrong: rule M4.W.3 failed at 1,610 places
 under a pending row written for other markers (see the open items).
 `--release` fails on every item still pending.
 
-The hand-off views are gathered by `make handoff` (scripts/handoff.sh) from
-the builds and the flat timing run: the assembled GDS, netlists, SPEF per
-corner and SDC per mode of the top, and for each partition its LEF, Liberty
-views at SS, TT and FF, netlist, SPEF and SDC with budgets
-(doc/integration.rst). `make signoff` rebuilds every input from committed
-files before `make handoff`. The views of release 1.0 hold the third pass's
-correlator; the clock ECO of commit a768719 is not in them. `make handoff`
-ran in the release clone after `make signoff` and gathered 31 files.
+`make handoff` ran in the release 1.0 clone after `make signoff` and gathered
+31 files; those views hold the third pass's correlator, without its clock ECO.
