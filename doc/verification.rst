@@ -124,14 +124,15 @@ kind 2 or 3 comes before the first arm. No case exercises those paths, which
 doc/interface.rst describes from the RTL.
 
 The case lost_close is made and replayed by the model like the others, but it
-is not one of the runs, because sign-off takes twelve runs at most. With
+is not one of sign-off's runs, because sign-off takes twelve runs at most. It
+runs in ``make bench-extra`` instead (see Project checks). With
 ``F = 2`` and ``N = 2``, FDM occasion 0 misses tone 40 in both repetitions,
 the closing beat (1, 1, 138) is lost, and the next occasion opens ``C``
 cycles after the last tone. The open occasion then closes with every job
 lost. It sends only its two end markers, each with the overrun flag and all
 eight beams lost, and with FDM occasion 0 alone flagged incomplete. The next
-occasion follows with its 12 detections and two clean end markers. Run on the
-RTL with the bench (``+test=lost_close``), the case passes.
+occasion follows with its 12 detections and two clean end markers. On the RTL
+the case passes, with ``report_ready`` held high and with it random.
 
 Sign-off
 --------
@@ -232,7 +233,7 @@ carry nothing that a port checks.
 Project checks
 --------------
 
-Five checks of our own cover what sign-off does not.
+Six checks of our own cover what sign-off does not.
 
 * **Four-state run** (``make xcheck``, scripts/xcheck.sh). Icarus compiles
   every RTL file with the kit's cell and fakeram models and runs
@@ -245,6 +246,16 @@ Five checks of our own cover what sign-off does not.
   enables of every macro. The run fails on any unknown sample, any failed RTL
   assertion, any fakeram access with unknown controls, a time-out or a missing
   verdict.
+* **Bench runs beyond sign-off** (``make bench-extra``,
+  scripts/bench_extra.sh). Verilator builds tb/prach_tb.sv on the RTL, with
+  a copy of the kit's fakeram model whose write stores the data alone (the
+  kit's model ORs it into the old word, and every bench case then fails), and
+  runs lost_close with ``report_ready`` held high and random. The workload
+  run, which sign-off makes too, goes first as the control that this build
+  agrees with sign-off's. A run fails on ``BENCH FAIL``, a missing verdict or
+  a time-out of 300 s. ``make bench-extra-test`` alters one expected word of
+  lost_close in a copy and requires the run to fail on that report, which it
+  does. CI runs both.
 * **Scan shift** (``make scan-shift``, scripts/scan_shift.sh). The chains are
   traced through the final netlists of the three levels from their sign-off
   folders, and tb/prach_scan_tb.sv shifts a pattern through all eight chains

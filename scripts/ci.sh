@@ -50,6 +50,10 @@ done
 # FOUR-STATE RESET CHECK
 step xcheck make xcheck
 
+# BENCH RUNS BEYOND SIGN-OFF
+step bench_extra make bench-extra
+step bench_extra_test make bench-extra-test
+
 # SLICE FLOW THROUGH PLACEMENT
 step flow_slice make ci-flow
 

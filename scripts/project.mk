@@ -6,13 +6,31 @@ FLAT_DIR := build/flat_timing
 FLAT_SESSIONS := func.SS func.FF shift.SS shift.FF
 CHECK_TIMEOUT := timeout 1800
 
-.PHONY: project-checks xcheck flat-timing clock-arrivals shares ir-sum scan-shift nested-markers nested-markers-test
+.PHONY: project-checks xcheck bench-extra bench-extra-test flat-timing clock-arrivals shares ir-sum scan-shift nested-markers nested-markers-test
 .PHONY: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-project-checks: xcheck flat-timing clock-arrivals shares ir-sum scan-shift nested-markers
+project-checks: xcheck bench-extra flat-timing clock-arrivals shares ir-sum scan-shift nested-markers
 
 xcheck:
 	scripts/xcheck.sh
+
+# BENCH RUNS BEYOND SIGN-OFF
+# Sign-off takes twelve bench runs, so lost_close runs here, on the RTL. The test alters one
+# expected word of the case, and the run must then fail.
+bench-extra:
+	scripts/bench_extra.sh
+bench-extra-test:
+	@rm -rf build/bench_extra_test/lost_close_altered
+	@mkdir -p build/bench_extra_test/lost_close_altered
+	@cp tests/cases/lost_close/stimulus.hex build/bench_extra_test/lost_close_altered/
+	@sed '4s/0$$/1/' tests/cases/lost_close/expected.hex > build/bench_extra_test/lost_close_altered/expected.hex
+	@! cmp -s tests/cases/lost_close/expected.hex build/bench_extra_test/lost_close_altered/expected.hex
+	@if BENCH_EXTRA_DIR=build/bench_extra_test scripts/bench_extra.sh \
+	  "+test=../../build/bench_extra_test/lost_close_altered" > build/bench_extra_test/check.log 2>&1; then \
+	  echo "bench-extra-test: the altered case passed, and must fail"; exit 1; fi
+	@grep -q "BENCH FAIL test=../../build/bench_extra_test/lost_close_altered .*report 2 (segment 1, word 2): expected 002482402adef201" build/bench_extra_test/run1.log \
+	  || { echo "bench-extra-test: the altered case did not fail on its altered report"; exit 1; }
+	@echo "bench-extra-test: the altered case fails, as it must"
 
 # FLAT TIMING
 # Each session records its status, so that all four tables are written before

@@ -19,7 +19,7 @@ packages=$(ls rtl/*_pkg.sv 2>/dev/null)
 modules=$(ls rtl/*.sv 2>/dev/null | grep -v '_pkg\.sv$')
 [ -n "$packages" ] || fail "no packages under rtl/"
 [ -n "$modules" ] || fail "no modules under rtl/"
-for file in $ram_model $cell_models tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v tb/prach_xcheck_tb.sv; do
+for file in $ram_model $cell_models tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v tb/macros/icg_lvt.v tb/prach_xcheck_tb.sv; do
   [ -f "$file" ] || fail "missing input $file"
 done
 command -v iverilog >/dev/null || fail "iverilog is not installed"
@@ -45,7 +45,7 @@ fi
 echo "xcheck: compiling $(echo $packages $modules | wc -w) RTL files with Icarus $(iverilog -V 2>&1 | head -1 | awk '{print $4}')"
 iverilog -g2012 -s prach_xcheck_tb -o "$out/xcheck.vvp" \
   $packages $modules \
-  tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v \
+  tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v tb/macros/icg_lvt.v \
   "$ram_copy" $cell_models \
   tb/prach_xcheck_tb.sv > "$out/compile.log" 2>&1
 status=$?

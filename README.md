@@ -81,7 +81,8 @@ The test command, which `.ci/run` runs after installing what it needs, is
 
 It runs the reference model's own checks, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, the four-state reset check
-in Icarus, the slice flow through placement with its constraint, macro, grid
+in Icarus, the bench runs beyond sign-off's twelve (`make bench-extra`, with
+`make bench-extra-test` failing it on an altered case), the slice flow through placement with its constraint, macro, grid
 and floorplan checks, and `signoff run --early` at every level. It takes about
 15 minutes.
 
@@ -90,7 +91,8 @@ and floorplan checks, and `signoff run --early` at every level. It takes about
 rebuilds every level to GDS and its views, runs `signoff run` on each level
 and then the project's own checks (`make project-checks`: flat timing, the
 clock arrival table, the hold-buffer, SLVT and utilization shares, the IR sum,
-the scan shift simulation, the four-state check, and `make nested-markers`,
+the scan shift simulation, the four-state check, the bench runs beyond
+sign-off's twelve, and `make nested-markers`,
 which stands in for sign-off's DRC rule M4.W.3 at the top; `make
 nested-markers-test` shows it failing on bad inputs). It takes several hours
 outside CI. `make handoff` then gathers the views for chip integration under
@@ -147,8 +149,8 @@ runs/clock_eco.rst give the diagnoses.
   1% for port registers. The utilization target was kept.
 * An occasion that opens while another is still open closes the open one with
   every job lost, so it gives no detection, only flagged end markers. The case
-  lost_close covers it and passes on the RTL when run alone, but it is not one
-  of the twelve runs that sign-off allows (doc/verification.rst).
+  lost_close covers it. Sign-off takes twelve bench runs, so it runs in `make
+  bench-extra` instead, on the RTL only (no netlist or mutant run).
 * The views' input constraints carry no OCV and their outputs one late arc
   only (runs/view_check.rst); flat timing, which reads the netlists, is the
   check for paths across the partitions.
