@@ -2,7 +2,7 @@ Mudskipper-PRACH integration notes
 ==================================
 
 Mudskipper-PRACH is one hard block of the radio-unit ASIC, a strip of
-556.5 x 94.8 um placed between the PRACH front end to the north and the fronthaul
+553.4 x 94.8 um placed between the PRACH front end to the north and the fronthaul
 packet engine to the south. These notes list what the chip must provide and
 what it gets. Ports and formats are in doc/interface.rst.
 

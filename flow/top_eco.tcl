@@ -725,7 +725,17 @@ while 1 {
       $inst setPlacementStatus PLACED
     }
   }
+  # The west column's upper part is kept free of new cells, as at placement. In the eighth pass
+  # the first round's hold repair put a buffer of tone0_data[124] between its input buffer in the
+  # north band and its repeater at the column's foot, inside slice 0, and legalization moved it to
+  # 9.5 x 60.2 um beside the slice. Its input net took 2 mm of wire (setup -621 ps), and the second
+  # round's global route stopped on congestion (GRT-0232).
+  set dbu [block_dbu]
+  set column_box [[$block findInst u_slice0] getBBox]
+  set column_blockage [odb::dbBlockage_create $block 0 [expr {round($west_column_open * $dbu)}] \
+    [expr {[$column_box xMin] - round([lindex $partition_halo 0] * $dbu)}] [[$block getCoreArea] yMax]]
   detailed_placement
+  odb::dbBlockage_destroy $column_blockage
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }

@@ -67,6 +67,10 @@ top, seventh pass C                ECO, 3 rounds 0        0         +10.0 -     
 top, seventh pass C                final         0        0         +10.0 -         0        -
 top, seventh pass D                ECO, 3 rounds 0        0         +10.3 -         0        -
 top, seventh pass D                final         0        0         +10.3 -         0        -
+slice E1, core margin 0.81        final         +30.8    0         +8.6  -         0        2,706
+slice E, core margin 0.9          global route  -32.5    -539.3    +2.0  0         -        -
+slice E, core margin 0.9          ECO           -30.8    -753.6    +9.4  -         0        -
+slice E, core margin 0.9          final         +11.7    0         +6.2  -         0        2,687
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
