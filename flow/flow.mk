@@ -110,6 +110,8 @@ build/$(1)/stamps/eco2.sum: build/$(1)/7_eco.odb FORCE
 	$$(call write_stamp,$$< flow/eco_slew.tcl flow/extract.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/7_eco2.odb: build/$(1)/stamps/eco2.sum
 	$$(call run_stage,$(1),7_eco2,$(call openroad,$(1)) flow/eco_slew.tcl)
+	@# As in the clock ECO, a copy of the input keeps the input's date.
+	@touch $$@
 eco2-$(1): build/$(1)/7_eco2.odb
 
 build/$(1)/stamps/eco3.sum: build/$(1)/7_eco2.odb FORCE

@@ -67,6 +67,13 @@ top, seventh pass C                ECO, 3 rounds 0        0         +10.0 -     
 top, seventh pass C                final         0        0         +10.0 -         0        -
 top, seventh pass D                ECO, 3 rounds 0        0         +10.3 -         0        -
 top, seventh pass D                final         0        0         +10.3 -         0        -
+slice E1, core margin 0.81        final         +30.8    0         +8.6  -         0        2,706
+slice E, core margin 0.9          global route  -32.5    -539.3    +2.0  0         -        -
+slice E, core margin 0.9          ECO           -30.8    -753.6    +9.4  -         0        -
+slice E, core margin 0.9          final         +11.7    0         +6.2  -         0        2,687
+top, eighth pass E                global route  -37.5    -714.3    -49.4 -         -        -
+top, eighth pass E                routed        -11.5    -51.4     +0.8  -         0        -
+top, eighth pass E                ECO, round 1  -621.1   -18,976.8 +8.6  -         0        -
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -79,6 +86,7 @@ top_band.rst (the top's south band), clock_eco.rst (the correlator's clock
 ECO, and its branch moves), fourth_pass.rst (the top on the partitions' final
 views), fifth_pass.rst (the top's tone inputs, lockup leaves and ECO rounds,
 on the correlator with its clock ECO), sixth_pass.rst (the correlator's
-rail mend, the tone repeaters, the late port registers and the skew mends)
-and seventh_pass.rst (the correlator's tap, the inputs against the block's
-mean and the scan enable of the gate copies).
+rail mend, the tone repeaters, the late port registers and the skew mends),
+seventh_pass.rst (the correlator's tap, the inputs against the block's
+mean and the scan enable of the gate copies) and eighth_pass.rst (the
+nested macros' pins, the slice's outline and the top on it).

@@ -25,7 +25,10 @@ check passed (runs/release_1.1.rst). The top is the seventh pass's build D
   the routed database took its VDD drop from 0.574% to 0.299%, with setup
   +3.2 ps and hold +5.6 ps.
 * The slice is SIGNOFF OPEN on its die-area goal alone (5,331.7 um2 against
-  5,300).
+  5,300). An eighth-pass slice with a 0.9 um core margin (79.992 x 66.0 um,
+  5,279.5 um2) is SIGNOFF PASS on its own, but the top on it had not closed
+  its ECO by the end of the session, so it is not adopted
+  (runs/eighth_pass.rst; its flow stands on branch `eighth-pass`).
 * The top (build D) is **SIGNOFF OPEN** on two items: DRC rule M4.W.3 at
   1,610 places on the M4 supply pins of the macros inside the partitions,
   which the assembled GDS does not draw (a `tool:` row; `make nested-markers`
@@ -135,18 +138,28 @@ and hold -2.1 ps on `cfg_data` to the macros' write data; commit e6aaf6d).
 ## Open items
 
 Each stands in signoff/pending with its figure, or is listed here as a
-weakness; runs/seventh_pass.rst, runs/sixth_pass.rst, runs/fifth_pass.rst and
-runs/clock_eco.rst give the diagnoses.
+weakness; runs/eighth_pass.rst, runs/seventh_pass.rst, runs/sixth_pass.rst,
+runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
 
 * Top DRC rule M4.W.3 (`tool:`): the assembled GDS has no layout for the
   SRAM and register-file macros inside the partitions, so the M4 enclosures
   of their macro-grid vias stand alone there; each partition's own DRC, which
   takes the macros as their LEF pins, passes. `make nested-markers`
   (scripts/nested_macro_markers.tcl) stands in and passes: all 1,610 markers
-  lie on the macros' M4 supply pins.
+  lie on the macros' M4 supply pins. Drawing the macros' LEF supply pins into
+  the partitions' GDS was tried in the eighth pass and made the partitions'
+  own drc and lvs fail, since sign-off then no longer takes the macros as
+  black boxes (runs/eighth_pass.rst).
 * Die-area goal of the slice (5,331.7 um2 against 5,300): the write registers
   ahead of the weight macros took 1.6% of the slice where the outline allowed
-  1% for port registers. The utilization target was kept.
+  1% for port registers. The utilization target was kept. Two narrower
+  slices were built in the eighth pass. With a core margin of 0.81 um
+  (5,239.1 um2) a row ran under the weight macros and the clock root's pad
+  in it broke the slice's IR share (0.586% against 0.5). With 0.9 um
+  (5,279.5 um2) the slice passes its own sign-off, and the top's ECO on it
+  stopped in its second round on congestion (GRT-0232) after a hold buffer
+  of a tone input was legalized into the west column's upper part. A rerun
+  with that area blocked during the ECO had not finished.
 * An occasion that opens while another is still open closes the open one with
   every job lost, so it gives no detection, only flagged end markers. The case
   lost_close covers it. Sign-off takes twelve bench runs, so it runs in `make
