@@ -1,5 +1,5 @@
 Eighth pass: the slice's outline, and the nested macros' pins again
-=================================================================
+===================================================================
 
 Release 1.1 (runs/release_1.1.rst) left two items open: the slice's die-area
 goal (5,331.7 um2 against 5,300) and the top's DRC rule M4.W.3 on the
@@ -130,9 +130,9 @@ The ECO's first round ended at -621.1 ps of setup at SS (-365.3 at FF) with
 through its input buffer ``input38`` in the north band to the decoder's
 register ``_16551_``: the first round's hold repair of the inputs against
 the block's mean had put a buffer (``hold8427``) between ``input38`` and the
-input's repeater at the west column's foot, and legalization took it from
-inside slice 0 to 9.5 x 60.2 um, beside the slice in the column's upper
-part, which the placement stage keeps empty only while it places. Its input
+input's repeater at the west column's foot, and legalization put it at
+9.5 x 60.2 um, beside slice 0 in the column's upper part, which the
+placement stage keeps empty only while it places. Its input
 net, ``net38``, took 2,013 um of wire:
 
 .. code-block:: text
@@ -147,25 +147,41 @@ stopped::
 
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-The ECO now puts the placement stage's blockage over the column's upper part
-back for each round's legalization, and takes it off again before routing,
-so the fill and the final database see no blockage. Build E2 reruns the ECO
-with it on build E's routed database.
+Build E2 reran the ECO on build E's routed database with the placement
+stage's blockage over the column's upper part put back for each round's
+legalization (and taken off again before routing). Legalization then put
+``hold8427`` at 9.5 x 49.1 um, just below the blockage, and the first round
+ended at -2,114.1 ps of setup with 128 pins over the slew limit. The worst
+path was another tone input, ``tone0_data[3]``, through three hold buffers
+each driving 55 to 84 fF (152, 869 and 782 ps). ``net38``
+had 161 um of wire in build E's routed database (268 um in build D's) and
+1,880 um after the round, several times the die's width. So the place
+that legalization chose is not the cause; the round's reroute is. The tone
+inputs of slice 0 run west through the north band, over the tone buses, to
+their repeaters at the column's foot, and the nets that the new hold buffers
+cut were routed the long way round. The congestion map of the round was not
+read, so why the incremental global route chose those detours is not known.
+The run was stopped after its first round.
+
+What the next attempt needs: the hold repair of the inputs against the
+block's mean (``flat_hold_lead``) should put its delay at the inputs' own
+buffers in the north band, where no new net crosses the band, rather than
+let repair_timing place buffers along the wire to the column.
 
 Status
 ------
 
-Build E2's ECO was still running when this record was written, and build E
-is not adopted. The flow on main and every figure in the README stay those
-of release 1.1, with build D on the third pass's slice. The flow changes of this pass stand on branch ``eighth-pass``:
-the slice's core margin (flow/levels/prach_slice.tcl), the bump lattice
-(flow/levels/prach_top.tcl), the clock ECO's smaller delay cell
-(flow/eco_clock.tcl), the top ECO's column blockage (flow/top_eco.tcl), the
-top's power sources (signoff/prach_top.toml) and signoff/pending without the
-slice's goal row. The one flow change on main is the partitions' slew ECO
-stage, which now touches its output when it copies its input, as the clock
-ECO stage does; it had rerun on every ``make`` since the copy kept its
-input's date, and it changes no result.
+Build E is not adopted. The flow on main and every figure in the README stay
+those of release 1.1, with build D on the third pass's slice. The flow
+changes of this pass stand on branch ``eighth-pass``: the slice's core margin
+(flow/levels/prach_slice.tcl), the bump lattice (flow/levels/prach_top.tcl),
+the clock ECO's smaller delay cell (flow/eco_clock.tcl), the top ECO's column
+blockage (flow/top_eco.tcl, which did not cure build E), the top's power
+sources (signoff/prach_top.toml) and signoff/pending without the slice's goal
+row. The one flow change on main is the partitions' slew ECO stage, which now
+touches its output when it copies its input, as the clock ECO stage does; it
+had rerun on every ``make`` since the copy kept its input's date, and it
+changes no result.
 
 Not run in this pass: the top's sign-off, flat timing and the other project
-checks on build E, since its ECO did not finish.
+checks on build E or E2, since neither ECO finished.

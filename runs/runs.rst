@@ -73,7 +73,8 @@ slice E, core margin 0.9          ECO           -30.8    -753.6    +9.4  -      
 slice E, core margin 0.9          final         +11.7    0         +6.2  -         0        2,687
 top, eighth pass E                global route  -37.5    -714.3    -49.4 -         -        -
 top, eighth pass E                routed        -11.5    -51.4     +0.8  -         0        -
-top, eighth pass E                ECO, round 1  -621.1   -18,976.8 +8.6  -         0        -
+top, eighth pass E                ECO, round 1  -621.1   -18,977   +8.6  -         0        -
+top, eighth pass E2               ECO, round 1  -2,114   -36,469   +9.3  -         0        -
 =================================  ============  =======  ========  ====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.

@@ -26,8 +26,8 @@ check passed (runs/release_1.1.rst). The top is the seventh pass's build D
   +3.2 ps and hold +5.6 ps.
 * The slice is SIGNOFF OPEN on its die-area goal alone (5,331.7 um2 against
   5,300). An eighth-pass slice with a 0.9 um core margin (79.992 x 66.0 um,
-  5,279.5 um2) is SIGNOFF PASS on its own, but the top on it had not closed
-  its ECO by the end of the session, so it is not adopted
+  5,279.5 um2) is SIGNOFF PASS on its own, but the top's ECO on it did not
+  close, so it is not adopted
   (runs/eighth_pass.rst; its flow stands on branch `eighth-pass`).
 * The top (build D) is **SIGNOFF OPEN** on two items: DRC rule M4.W.3 at
   1,610 places on the M4 supply pins of the macros inside the partitions,
@@ -157,9 +157,12 @@ runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
   (5,239.1 um2) a row ran under the weight macros and the clock root's pad
   in it broke the slice's IR share (0.586% against 0.5). With 0.9 um
   (5,279.5 um2) the slice passes its own sign-off, and the top's ECO on it
-  stopped in its second round on congestion (GRT-0232) after a hold buffer
-  of a tone input was legalized into the west column's upper part. A rerun
-  with that area blocked during the ECO had not finished.
+  stopped in its second round on congestion (GRT-0232): the first round's
+  hold buffers on tone inputs of slice 0 had their nets rerouted the long
+  way round (one of 161 um took 1,880 to 2,013 um), and setup missed by 621
+  ps. A rerun with the west column kept clear of new cells missed by 2,114
+  ps and was stopped. The next attempt needs the inputs' hold delay at their
+  own buffers in the north band.
 * An occasion that opens while another is still open closes the open one with
   every job lost, so it gives no detection, only flagged end markers. The case
   lost_close covers it. Sign-off takes twelve bench runs, so it runs in `make
