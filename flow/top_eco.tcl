@@ -727,9 +727,10 @@ while 1 {
   }
   # The west column's upper part is kept free of new cells, as at placement. In the eighth pass
   # the first round's hold repair put a buffer of tone0_data[124] between its input buffer in the
-  # north band and its repeater at the column's foot, inside slice 0, and legalization moved it to
-  # 9.5 x 60.2 um beside the slice. Its input net took 2 mm of wire (setup -621 ps), and the second
-  # round's global route stopped on congestion (GRT-0232).
+  # north band and its repeater at the column's foot, legalized at 9.5 x 60.2 um beside slice 0.
+  # Its input net took 2 mm of wire (setup -621 ps), and the second round's global route stopped
+  # on congestion (GRT-0232). With the blockage the buffer stood at 9.5 x 49.1 um and the net
+  # still took 1,880 um, so the blockage alone does not cure it (runs/eighth_pass.rst).
   set dbu [block_dbu]
   set column_box [[$block findInst u_slice0] getBBox]
   set column_blockage [odb::dbBlockage_create $block 0 [expr {round($west_column_open * $dbu)}] \
