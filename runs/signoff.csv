@@ -29,16 +29,16 @@ prach_slice,timed_endpoints,9014
 prach_slice,wire_length_um,78176.9
 prach_top,bench_report_cycles,51213
 prach_top,bench_tone_cycles,64
-prach_top,cell_area_um2,3462.08
-prach_top,core_area_um2,52436.2
-prach_top,die_area_um2,52740.6
-prach_top,excepted_endpoints,1802
+prach_top,cell_area_um2,3466.29
+prach_top,core_area_um2,52146.1
+prach_top,die_area_um2,52449.5
+prach_top,excepted_endpoints,1714
 prach_top,exceptions,8
-prach_top,hold_slack_ns,0.010264
+prach_top,hold_slack_ns,0.010123
 prach_top,max_delays_ns,8.776
 prach_top,period_ns,0.888
-prach_top,power_mw,154.799
+prach_top,power_mw,154.710
 prach_top,setup_slack_ns,0
 prach_top,synth_cells,10837
-prach_top,timed_endpoints,25375
-prach_top,wire_length_um,273834
+prach_top,timed_endpoints,25287
+prach_top,wire_length_um,271328
