@@ -15,14 +15,14 @@ The ports, formats and register map are in doc/interface.rst.
 Levels
 ------
 
-===================  ==========================  ==============================  ==================
-level                module                      instances                       macros
-===================  ==========================  ==============================  ==================
-slice partition      ``prach_slice``             ``u_slice0`` to ``u_slice3``    2 fakeregfile_64x64
-correlator partition ``prach_correlator``        ``u_correlator``                6 fakeram_256x128,
-                                                                                 2 fakeregfile_128x64
-top                  ``prach_top``               the block                       none of its own
-===================  ==========================  ==============================  ==================
+====================  ==========================  ==============================  ===================
+level                 module                      instances                       macros
+====================  ==========================  ==============================  ===================
+slice partition       ``prach_slice``             ``u_slice0`` to ``u_slice3``    2 fakeregfile_64x64
+correlator partition  ``prach_correlator``        ``u_correlator``                6 fakeram_256x128,
+                                                                                  2 fakeregfile_128x64
+top                   ``prach_top``               the block                       none of its own
+====================  ==========================  ==============================  ===================
 
 Sizing
 ------
@@ -355,7 +355,8 @@ the correlator's pin 15 ps after it at SS and 3 ps after it at FF, inside the
 25 ps that each instance may stand from its assumed latency, with one clock
 buffer stage in front of its tap (flow/top_eco.tcl). In the seventh pass
 (build D) the pin came at 135.0 and 79.6 ps and the flat skew at 93.4 ps at SS
-(runs/seventh_pass.rst). The correlator's own sign-off times it at its budget;
+(runs/seventh_pass.rst); in the ninth pass (build E3) at 133.7 and 78.7 ps, and
+99.5 ps (runs/ninth_pass.rst). The correlator's own sign-off times it at its budget;
 its port budgets count from its registers' mean arrival, so the shift moves
 them all alike.
 
