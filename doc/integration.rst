@@ -2,7 +2,7 @@ Mudskipper-PRACH integration notes
 ==================================
 
 Mudskipper-PRACH is one hard block of the radio-unit ASIC, a strip of
-553.4 x 94.8 um placed between the PRACH front end to the north and the fronthaul
+556.5 x 94.8 um placed between the PRACH front end to the north and the fronthaul
 packet engine to the south. These notes list what the chip must provide and
 what it gets. Ports and formats are in doc/interface.rst.
 
@@ -30,12 +30,12 @@ Clock
 * The block's own tree is planned for an insertion delay of about 470 ps from
   the ``clk`` pin at SS, within 590 ps, and a skew of at most 100 ps over
   every flop and macro. The chip's tree should balance to the ``clk`` pin.
-* As built in the ninth pass (build E3, release 1.2, ``make
+* As built in the seventh pass (build D, release 1.1, ``make
   clock-arrivals``, runs/flat/clock_arrivals.rst), the latest sink arrives
-  522.2 ps after the pin at SS (332.6 ps at FF), and the skew is 99.5 ps at
-  SS and 73.0 ps at FF: the correlator's registers start at 388.2 ps and the
-  top's reach 487.7 ps. Every partition pin lies within 25 ps of its assumed
-  latency at both corners; the correlator's (133.7 ps at SS, 78.7 ps at FF)
+  517.9 ps after the pin at SS (330.4 ps at FF), and the skew is 93.4 ps at
+  SS and 69.3 ps at FF: the correlator's registers start at 389.6 ps and the
+  top's reach 483.0 ps. Every partition pin lies within 25 ps of its assumed
+  latency at both corners; the correlator's (135.0 ps at SS, 79.6 ps at FF)
   stands 15 ps after its budget at SS, where the top's ECO aims it because
   the correlator's own tree came out shorter than planned. The sixth pass
   gave 520.1 ps and 108.9 ps, the fifth 550.6 ps and 138.3 ps.
@@ -147,20 +147,21 @@ Known misses
 ------------
 
 The block is not signed off. The misses that matter for integration, each with
-its figure in signoff/pending and the README, as of the ninth pass (build E3,
-release 1.2, runs/ninth_pass.rst):
+its figure in signoff/pending and the README, as of the seventh pass (build D,
+release 1.1, runs/seventh_pass.rst):
 
 * the top's DRC rule M4.W.3 on the M4 supply pins of the macros inside the
   partitions, which the assembled GDS does not draw: the macros' M4 supply
   pins in their LEF cover every marker (``make nested-markers``), and a DRC of
   the chip needs the macros' own layouts to see that,
-* thin margins: the top's setup at 0.0 ps on a lockup latch that borrows,
-  flat hold at FF +5.6 ps, and the flat clock skew at 99.5 ps against the
-  plan's 100. Flat hold holds only with the chip's tone and report inputs
-  launched no earlier than the block's mean clock arrival, as the port
-  budgets say.
+* the slice's die-area goal (5,331.7 um2 against 5,300), which the top's
+  ``levels`` item carries,
+* thin margins: the top's setup at 0.0 ps on a lockup latch that borrows, and
+  flat hold at FF +2.2 ps. Flat hold holds only with the chip's tone and
+  report inputs launched no earlier than the block's mean clock arrival, as
+  the port budgets say.
 
-The slice and the correlator pass their own sign-off. The hand-off views of
-release 1.2 hold the eighth pass's slice (79.992 x 66.0 um), the correlator
-with its clock ECO and rail mend, and the ninth pass's top (build E3);
-``make handoff`` gathers the views of whatever the build folder holds.
+The correlator passes its own sign-off. The hand-off views of release 1.1
+hold the third pass's slice, the correlator with its clock ECO and rail mend,
+and the seventh pass's top (build D); ``make handoff`` gathers the views of
+whatever the build folder holds.

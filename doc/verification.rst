@@ -287,4 +287,4 @@ Six checks of our own cover what sign-off does not.
   (tests/cases/nested_markers/), and it failed on both in the sixth pass
   (commit cd6ed17); on the sixth pass's build B and in release 1.1's run
   (build D, commit 1c55e8e) it passed with 1,610 of 1,610 markers on such
-  pins, and on the ninth pass's build E3 with 1,635 of 1,635.
+  pins.

@@ -207,39 +207,6 @@ proc chain_delay {first last corner} {
   return [expr {[dict get $arrival $last] - [dict get $arrival $first]}]
 }
 
-# A single delay cell that no critical load can skip takes the fastest of the smaller delay cells
-# that keeps the hold slack through it at every corner. In the eighth pass the repair's HB4xp67 on
-# the slice's cfg_addr[6] took 91.8 ps at SS on the way to the weight macros' write registers,
-# which missed setup by 25.3 ps, while the hold slack through it was 41.5 ps at FF.
-set delay_swap_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
-proc smaller_delay_cell {cell output} {
-  set old_master [get_property $cell ref_name]
-  set old_setup [pin_slack $output SS max]
-  set chosen ""
-  foreach master $::delay_swap_masters {
-    if {$master eq $old_master} break
-    replace_cell $cell $master
-    hold_in_both_modes
-    set hold_kept 1
-    foreach corner $::flow_corners {
-      if {[pin_slack $output $corner min] < $::hold_target} { set hold_kept 0 }
-    }
-    functional_mode
-    if {$hold_kept && [pin_slack $output SS max] > $old_setup} {
-      set chosen $master
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    replace_cell $cell $old_master
-    puts "eco clock: [get_full_name $cell] keeps $old_master"
-    return ""
-  }
-  puts [format "eco clock: %s from %s to %s, %.1f ps more setup slack through it at SS" [get_full_name $cell] \
-    $old_master $chosen [expr {[pin_slack $output SS max] - $old_setup}]]
-  return [sta::sta_to_db_inst $cell]
-}
-
 set chains {}
 set long_launches {}
 foreach pins $failing {
@@ -308,9 +275,6 @@ dict for {chain_input chain} $chains {
   # A load on the delay cells' own net moves to the net ahead of them, without a copy.
   if {[llength $movable]} {
     lappend edits [list [expr {$copied ? "ahead" : "direct"}] [sta::sta_to_db_pin [get_pins $chain_input]] $first_cell $movable]
-  } elseif {[llength $critical] && [llength $chain] == 4} {
-    set swap [smaller_delay_cell [get_cells -of_objects [get_pins $chain_input]] $chain_output]
-    if {$swap ne ""} { lappend edits [list swap $swap] }
   }
 }
 
@@ -621,11 +585,6 @@ foreach edit $edits {
     direct {
       lassign $edit kind chain_input first_cell loads
       foreach load $loads { move_pin $load [$chain_input getNet] }
-    }
-    swap {
-      lassign $edit kind inst
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] { touch [$iterm getNet] }
     }
     launch {
       lassign $edit kind driver loads

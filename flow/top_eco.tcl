@@ -631,74 +631,14 @@ if {$flat_reference eq ""} { error "eco: no reference register for the port budg
 proc set_flat_input_min {value} {
   set_input_delay -clock clk -reference_pin $::flat_reference -min $value $::flat_ports
 }
-# The delay goes where the north band is not: the band above the slices is 3.4 um tall and full
-# of the tone inputs' buffers and wires. In the eighth pass (build E) this repair put 211 buffers,
-# many on the input buffers' own nets there, and the round's incremental global route took those
-# nets the long way round (net38: 161 um routed, 2,013 um after), so setup missed by 621 ps. While
-# the lead is on, every net with a pin in the band is dont_touch, and the repair can only delay a
-# path below the band, on the nets into the top's registers.
-set band_floor [[[$block findInst u_slice0] getBBox] yMax]
-proc north_band_nets {} {
-  set nets {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      if {[lindex [[$iterm getInst] getLocation] 1] >= $::band_floor} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-set held_band_nets {}
 proc flat_hold_lead {on} {
   if {$on} {
     set_flat_input_min [expr {-$::flat_input_lead}]
     set_false_path -hold -from $::flat_ports -to $::partition_inputs
-    set ::held_band_nets [north_band_nets]
-    foreach net $::held_band_nets { $net setDoNotTouch 1 }
-    puts "eco: [llength $::held_band_nets] nets reach the north band and take no hold delay against the design's mean"
   } else {
-    foreach net $::held_band_nets { $net setDoNotTouch 0 }
-    set ::held_band_nets {}
     unset_path_exceptions -hold -from $::flat_ports -to $::partition_inputs
     set_flat_input_min 0
   }
-}
-# Endpoints that the repair leaves short against the lead are those whose every net reaches the
-# band: a decoder register fed by a repeater that stands in the band (in the ninth pass's build E3,
-# _16554_ at -17.0 ps after the repair, from tone_repeater_8 at 92 um). Each gets delay cells at its
-# own pin, below the band, one at a time while setup at SS keeps lead_setup_floor, up to
-# lead_cells_most a round. The repeater's net is routed again to the new cell; in build E3 one such
-# net grew from 45 to 466 um, and the next round's slew repair mended it.
-set lead_cell HB1xp67_ASAP7_75t_L
-set lead_setup_floor 15.0
-set lead_cells_most 3
-set lead_cells 0
-proc lead_endpoint_mend {target} {
-  set short {}
-  foreach path [find_timing_paths -from $::flat_ports -path_delay min -scenes FF -group_path_count 200 -slack_max $target] {
-    dict set short [get_full_name [get_property $path endpoint]] [get_property $path slack]
-  }
-  foreach net $::held_band_nets { $net setDoNotTouch 0 }
-  dict for {name slack} $short {
-    set pin [get_pins $name]
-    set setup [worst_slack_of -to $pin -path_delay max -scenes SS]
-    set cells 0
-    while {$slack < $target && $setup >= $::lead_setup_floor && $cells < $::lead_cells_most} {
-      insert_buffer -buffer_cell $::lead_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name eco_lead_$::lead_cells -net_name eco_lead_net_$::lead_cells
-      incr ::lead_cells
-      incr cells
-      set slack [worst_slack_of -from $::flat_ports -to $pin -path_delay min -scenes FF]
-      set setup [worst_slack_of -to $pin -path_delay max -scenes SS]
-    }
-    puts [format "eco: %s, short against the design's mean, takes %d delay cells: hold %.1f ps with the lead, setup %.1f ps at SS" \
-      $name $cells $slack $setup]
-  }
-  foreach net $::held_band_nets { $net setDoNotTouch 1 }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set flat_before [worst_slack_of -from $flat_ports -to [all_registers -data_pins] -path_delay min -scenes FF]
@@ -767,7 +707,6 @@ while 1 {
       -max_buffer_percent 2 -skip_buffer_removal} message]} {
     puts "eco: hold repair of the inputs against the design's mean stopped: $message"
   }
-  lead_endpoint_mend $eco_hold_margin
   flat_hold_lead 0
   unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
   # Hold buffers drive wires of their own, and in the fourth pass no slew repair followed them:
@@ -786,18 +725,7 @@ while 1 {
       $inst setPlacementStatus PLACED
     }
   }
-  # The west column's upper part is kept free of new cells, as at placement. In the eighth pass
-  # the first round's hold repair put a buffer of tone0_data[124] between its input buffer in the
-  # north band and its repeater at the column's foot, legalized at 9.5 x 60.2 um beside slice 0.
-  # Its input net took 2 mm of wire (setup -621 ps), and the second round's global route stopped
-  # on congestion (GRT-0232). With the blockage the buffer stood at 9.5 x 49.1 um and the net
-  # still took 1,880 um, so the blockage alone does not cure it (runs/eighth_pass.rst).
-  set dbu [block_dbu]
-  set column_box [[$block findInst u_slice0] getBBox]
-  set column_blockage [odb::dbBlockage_create $block 0 [expr {round($west_column_open * $dbu)}] \
-    [expr {[$column_box xMin] - round([lindex $partition_halo 0] * $dbu)}] [[$block getCoreArea] yMax]]
   detailed_placement
-  odb::dbBlockage_destroy $column_blockage
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
@@ -818,12 +746,8 @@ while 1 {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
   }
-  set length_before {}
   foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      dict set length_before [$net getName] [[$net getWire] length]
-      odb::dbWire_destroy [$net getWire]
-    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "eco: round $round, $cells cells new, resized or moved, [dict size $touched] nets to route again"
   if {$round > 1 && $cells == 0 && ![dict size $touched]} {
@@ -860,21 +784,6 @@ while 1 {
     if {!$on_partitions_only} { lappend unrouted [$net getName] }
   }
   if {[llength $unrouted]} { error "eco: [llength $unrouted] nets have no wires after round $round: [lrange $unrouted 0 9]" }
-  # Nets that the round's route made much longer than they were (dbWire length, in um): in the
-  # eighth pass the tone inputs' nets took up to 12 times their length, which the timing report
-  # showed only as setup.
-  set grown {}
-  dict for {name before_length} $length_before {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    set after_length [[$net getWire] length]
-    if {$after_length > 2 * $before_length + 50} { lappend grown [list $name $before_length $after_length] }
-  }
-  puts "eco: round $round, [llength $grown] rerouted nets more than twice their length and 50 um longer"
-  foreach entry [lrange [lsort -integer -decreasing -index 2 $grown] 0 19] {
-    lassign $entry name before_length after_length
-    puts [format "eco:   %s %d um before, %d um after" $name $before_length $after_length]
-  }
   write_db $build/7_eco.odb
 
   read_extracted $build/7_eco.odb $build/7_eco_round$round.spef

@@ -11,7 +11,8 @@ round, 2,013 um after, setup -621.1 ps). This pass reran only the top's ECO
 on build E's routed database, with the repair kept out of the band, and took
 every level through sign-off on it (build E3). Every run here is in the build
 folder of branch ``eighth-pass``, at eight threads for the top, four for the
-slice and six for the correlator.
+slice and six for the correlator. The build was not adopted, because the
+slice's floorplan fails the project's own floorplan check (below).
 
 The band and the repair against the mean
 ----------------------------------------
@@ -155,17 +156,46 @@ via holds one cut, and every macro pin would lose half its supply cuts to
 suit a check that does not see the macro. It was not made; the row stays in
 signoff/pending with this attempt, and ``make nested-markers`` stands in.
 
+The floorplan check
+-------------------
+
+The branch was merged into main at e6a96e6, and ``make signoff`` started in
+a clean clone of that commit on this build folder. CI (``.ci/run`` in a
+clean clone, empty HOME) then failed on that commit, in the slice's flow
+through placement::
+
+   FAIL  macros fixed, inside the core, on grid and apart
+         u_weights.g_macro\[0\].u_weights.u_macro is off the site grid
+         u_weights.g_macro\[1\].u_weights.u_macro is off the site grid
+
+flow/floorplan.tcl snaps each macro's x to the site width counted from the
+requested core margin. At 1.08 um that is a whole number of sites (20), but
+0.9 um is not, and ``initialize_floorplan`` starts the core at the next site,
+0.918 um. In build E's slice the macros stand at 31.626 and 39.996 um, 18 nm
+west of a site boundary. The slice's own sign-off does not judge this (its
+placement, DRC and LVS pass), but the project's floorplan check does, and
+the eighth pass had not run that check on build E (the build folder's
+check_flow.log was build E1's).
+
+The fix is to snap the macros from the core's own origin once the floorplan
+exists. It moves them by 18 nm, so the slice is rebuilt from its floorplan
+and the top after it, about three and a half hours with the ECO, which did
+not fit in this pass.
+
 Status
 ------
 
-Build E3 is adopted on main: the slice's outline, the bump lattice, the
-clock ECO's smaller delay cell, the top ECO's band rule and the top's power
-sources are the flow, and signoff/pending no longer holds the slice's
-die-area goal. The slice's goal is met (5,279.5 um2 against 5,300) and the
-top's ``levels`` passes. What stays open:
+Build E3 is not adopted. Main went back to the flow of release 1.1 (build D),
+which CI passes; the merge's figures stay in this record, and the flow of
+builds E and E3 stands on branch ``eighth-pass``. signoff/pending keeps the
+slice's die-area goal, now with this third attempt: its best figure is
+5,279.5 um2, met by a slice whose floorplan breaks the project's own check.
+What the next attempt needs: the macro snap from the core's origin, a
+rebuild of the slice and of the top with the ECO's band rule, and the
+floorplan check run on the slice before the top starts.
 
-* the top's DRC rule M4.W.3 (``tool:`` row), as above,
-* thin margins: the top's setup at 0.0 ps on a lockup latch that borrows,
-  flat hold +5.6 ps at FF, and the flat clock skew at 99.5 ps against 100,
-* the band's detours in the ECO's incremental global route, which this pass
-  worked round by keeping new cells out of the band rather than cured.
+Open in build E3 beyond that: the top's DRC rule M4.W.3 (``tool:`` row, as
+above), thin margins (the top's setup 0.0 ps on a lockup latch that borrows,
+flat hold +5.6 ps at FF, flat clock skew 99.5 ps against 100), and the band's
+detours in the ECO's incremental global route, which the band rule avoids
+rather than cures.

@@ -55,8 +55,8 @@ reason = "scan flops replace the plain ones after synthesis and the top's flops 
 # Bumps at 40 um per rail are an integration assumption. Each bump feeds its M9 strap at points
 # across its 16 um pad; flow/top_pdn.tcl writes this list from flow/top_bumps.tcl.
 [power]
-sources.VDD = [["M9", 36.112, 3.000], ["M9", 36.112, 7.000], ["M9", 36.112, 11.000], ["M9", 36.112, 15.000], ["M9", 36.112, 39.000], ["M9", 36.112, 43.000], ["M9", 36.112, 47.000], ["M9", 36.112, 51.000], ["M9", 36.112, 55.000], ["M9", 36.112, 79.000], ["M9", 36.112, 83.000], ["M9", 36.112, 87.000], ["M9", 36.112, 91.000], ["M9", 76.112, 3.000], ["M9", 76.112, 7.000], ["M9", 76.112, 11.000], ["M9", 76.112, 15.000], ["M9", 76.112, 39.000], ["M9", 76.112, 43.000], ["M9", 76.112, 47.000], ["M9", 76.112, 51.000], ["M9", 76.112, 55.000], ["M9", 76.112, 79.000], ["M9", 76.112, 83.000], ["M9", 76.112, 87.000], ["M9", 76.112, 91.000], ["M9", 116.112, 3.000], ["M9", 116.112, 7.000], ["M9", 116.112, 11.000], ["M9", 116.112, 15.000], ["M9", 116.112, 39.000], ["M9", 116.112, 43.000], ["M9", 116.112, 47.000], ["M9", 116.112, 51.000], ["M9", 116.112, 55.000], ["M9", 116.112, 79.000], ["M9", 116.112, 83.000], ["M9", 116.112, 87.000], ["M9", 116.112, 91.000], ["M9", 156.112, 3.000], ["M9", 156.112, 7.000], ["M9", 156.112, 11.000], ["M9", 156.112, 15.000], ["M9", 156.112, 39.000], ["M9", 156.112, 43.000], ["M9", 156.112, 47.000], ["M9", 156.112, 51.000], ["M9", 156.112, 55.000], ["M9", 156.112, 79.000], ["M9", 156.112, 83.000], ["M9", 156.112, 87.000], ["M9", 156.112, 91.000], ["M9", 196.112, 3.000], ["M9", 196.112, 7.000], ["M9", 196.112, 11.000], ["M9", 196.112, 15.000], ["M9", 196.112, 39.000], ["M9", 196.112, 43.000], ["M9", 196.112, 47.000], ["M9", 196.112, 51.000], ["M9", 196.112, 55.000], ["M9", 196.112, 79.000], ["M9", 196.112, 83.000], ["M9", 196.112, 87.000], ["M9", 196.112, 91.000], ["M9", 236.112, 3.000], ["M9", 236.112, 7.000], ["M9", 236.112, 11.000], ["M9", 236.112, 15.000], ["M9", 236.112, 39.000], ["M9", 236.112, 43.000], ["M9", 236.112, 47.000], ["M9", 236.112, 51.000], ["M9", 236.112, 55.000], ["M9", 236.112, 79.000], ["M9", 236.112, 83.000], ["M9", 236.112, 87.000], ["M9", 236.112, 91.000], ["M9", 276.112, 3.000], ["M9", 276.112, 7.000], ["M9", 276.112, 11.000], ["M9", 276.112, 15.000], ["M9", 276.112, 39.000], ["M9", 276.112, 43.000], ["M9", 276.112, 47.000], ["M9", 276.112, 51.000], ["M9", 276.112, 55.000], ["M9", 276.112, 79.000], ["M9", 276.112, 83.000], ["M9", 276.112, 87.000], ["M9", 276.112, 91.000], ["M9", 316.112, 3.000], ["M9", 316.112, 7.000], ["M9", 316.112, 11.000], ["M9", 316.112, 15.000], ["M9", 316.112, 39.000], ["M9", 316.112, 43.000], ["M9", 316.112, 47.000], ["M9", 316.112, 51.000], ["M9", 316.112, 55.000], ["M9", 316.112, 79.000], ["M9", 316.112, 83.000], ["M9", 316.112, 87.000], ["M9", 316.112, 91.000], ["M9", 356.112, 3.000], ["M9", 356.112, 7.000], ["M9", 356.112, 11.000], ["M9", 356.112, 15.000], ["M9", 356.112, 39.000], ["M9", 356.112, 43.000], ["M9", 356.112, 47.000], ["M9", 356.112, 51.000], ["M9", 356.112, 55.000], ["M9", 356.112, 79.000], ["M9", 356.112, 83.000], ["M9", 356.112, 87.000], ["M9", 356.112, 91.000], ["M9", 396.112, 3.000], ["M9", 396.112, 7.000], ["M9", 396.112, 11.000], ["M9", 396.112, 15.000], ["M9", 396.112, 39.000], ["M9", 396.112, 43.000], ["M9", 396.112, 47.000], ["M9", 396.112, 51.000], ["M9", 396.112, 55.000], ["M9", 396.112, 79.000], ["M9", 396.112, 83.000], ["M9", 396.112, 87.000], ["M9", 396.112, 91.000], ["M9", 436.112, 3.000], ["M9", 436.112, 7.000], ["M9", 436.112, 11.000], ["M9", 436.112, 15.000], ["M9", 436.112, 39.000], ["M9", 436.112, 43.000], ["M9", 436.112, 47.000], ["M9", 436.112, 51.000], ["M9", 436.112, 55.000], ["M9", 436.112, 79.000], ["M9", 436.112, 83.000], ["M9", 436.112, 87.000], ["M9", 436.112, 91.000], ["M9", 476.112, 3.000], ["M9", 476.112, 7.000], ["M9", 476.112, 11.000], ["M9", 476.112, 15.000], ["M9", 476.112, 39.000], ["M9", 476.112, 43.000], ["M9", 476.112, 47.000], ["M9", 476.112, 51.000], ["M9", 476.112, 55.000], ["M9", 476.112, 79.000], ["M9", 476.112, 83.000], ["M9", 476.112, 87.000], ["M9", 476.112, 91.000], ["M9", 516.112, 3.000], ["M9", 516.112, 7.000], ["M9", 516.112, 11.000], ["M9", 516.112, 15.000], ["M9", 516.112, 39.000], ["M9", 516.112, 43.000], ["M9", 516.112, 47.000], ["M9", 516.112, 51.000], ["M9", 516.112, 55.000], ["M9", 516.112, 79.000], ["M9", 516.112, 83.000], ["M9", 516.112, 87.000], ["M9", 516.112, 91.000]]
-sources.VSS = [["M9", 16.112, 3.000], ["M9", 16.112, 7.000], ["M9", 16.112, 11.000], ["M9", 16.112, 15.000], ["M9", 16.112, 39.000], ["M9", 16.112, 43.000], ["M9", 16.112, 47.000], ["M9", 16.112, 51.000], ["M9", 16.112, 55.000], ["M9", 16.112, 79.000], ["M9", 16.112, 83.000], ["M9", 16.112, 87.000], ["M9", 16.112, 91.000], ["M9", 56.112, 3.000], ["M9", 56.112, 7.000], ["M9", 56.112, 11.000], ["M9", 56.112, 15.000], ["M9", 56.112, 39.000], ["M9", 56.112, 43.000], ["M9", 56.112, 47.000], ["M9", 56.112, 51.000], ["M9", 56.112, 55.000], ["M9", 56.112, 79.000], ["M9", 56.112, 83.000], ["M9", 56.112, 87.000], ["M9", 56.112, 91.000], ["M9", 96.112, 3.000], ["M9", 96.112, 7.000], ["M9", 96.112, 11.000], ["M9", 96.112, 15.000], ["M9", 96.112, 39.000], ["M9", 96.112, 43.000], ["M9", 96.112, 47.000], ["M9", 96.112, 51.000], ["M9", 96.112, 55.000], ["M9", 96.112, 79.000], ["M9", 96.112, 83.000], ["M9", 96.112, 87.000], ["M9", 96.112, 91.000], ["M9", 136.112, 3.000], ["M9", 136.112, 7.000], ["M9", 136.112, 11.000], ["M9", 136.112, 15.000], ["M9", 136.112, 39.000], ["M9", 136.112, 43.000], ["M9", 136.112, 47.000], ["M9", 136.112, 51.000], ["M9", 136.112, 55.000], ["M9", 136.112, 79.000], ["M9", 136.112, 83.000], ["M9", 136.112, 87.000], ["M9", 136.112, 91.000], ["M9", 176.112, 3.000], ["M9", 176.112, 7.000], ["M9", 176.112, 11.000], ["M9", 176.112, 15.000], ["M9", 176.112, 39.000], ["M9", 176.112, 43.000], ["M9", 176.112, 47.000], ["M9", 176.112, 51.000], ["M9", 176.112, 55.000], ["M9", 176.112, 79.000], ["M9", 176.112, 83.000], ["M9", 176.112, 87.000], ["M9", 176.112, 91.000], ["M9", 216.112, 3.000], ["M9", 216.112, 7.000], ["M9", 216.112, 11.000], ["M9", 216.112, 15.000], ["M9", 216.112, 39.000], ["M9", 216.112, 43.000], ["M9", 216.112, 47.000], ["M9", 216.112, 51.000], ["M9", 216.112, 55.000], ["M9", 216.112, 79.000], ["M9", 216.112, 83.000], ["M9", 216.112, 87.000], ["M9", 216.112, 91.000], ["M9", 256.112, 3.000], ["M9", 256.112, 7.000], ["M9", 256.112, 11.000], ["M9", 256.112, 15.000], ["M9", 256.112, 39.000], ["M9", 256.112, 43.000], ["M9", 256.112, 47.000], ["M9", 256.112, 51.000], ["M9", 256.112, 55.000], ["M9", 256.112, 79.000], ["M9", 256.112, 83.000], ["M9", 256.112, 87.000], ["M9", 256.112, 91.000], ["M9", 296.112, 3.000], ["M9", 296.112, 7.000], ["M9", 296.112, 11.000], ["M9", 296.112, 15.000], ["M9", 296.112, 39.000], ["M9", 296.112, 43.000], ["M9", 296.112, 47.000], ["M9", 296.112, 51.000], ["M9", 296.112, 55.000], ["M9", 296.112, 79.000], ["M9", 296.112, 83.000], ["M9", 296.112, 87.000], ["M9", 296.112, 91.000], ["M9", 336.112, 3.000], ["M9", 336.112, 7.000], ["M9", 336.112, 11.000], ["M9", 336.112, 15.000], ["M9", 336.112, 39.000], ["M9", 336.112, 43.000], ["M9", 336.112, 47.000], ["M9", 336.112, 51.000], ["M9", 336.112, 55.000], ["M9", 336.112, 79.000], ["M9", 336.112, 83.000], ["M9", 336.112, 87.000], ["M9", 336.112, 91.000], ["M9", 376.112, 3.000], ["M9", 376.112, 7.000], ["M9", 376.112, 11.000], ["M9", 376.112, 15.000], ["M9", 376.112, 39.000], ["M9", 376.112, 43.000], ["M9", 376.112, 47.000], ["M9", 376.112, 51.000], ["M9", 376.112, 55.000], ["M9", 376.112, 79.000], ["M9", 376.112, 83.000], ["M9", 376.112, 87.000], ["M9", 376.112, 91.000], ["M9", 416.112, 3.000], ["M9", 416.112, 7.000], ["M9", 416.112, 11.000], ["M9", 416.112, 15.000], ["M9", 416.112, 39.000], ["M9", 416.112, 43.000], ["M9", 416.112, 47.000], ["M9", 416.112, 51.000], ["M9", 416.112, 55.000], ["M9", 416.112, 79.000], ["M9", 416.112, 83.000], ["M9", 416.112, 87.000], ["M9", 416.112, 91.000], ["M9", 456.112, 3.000], ["M9", 456.112, 7.000], ["M9", 456.112, 11.000], ["M9", 456.112, 15.000], ["M9", 456.112, 39.000], ["M9", 456.112, 43.000], ["M9", 456.112, 47.000], ["M9", 456.112, 51.000], ["M9", 456.112, 55.000], ["M9", 456.112, 79.000], ["M9", 456.112, 83.000], ["M9", 456.112, 87.000], ["M9", 456.112, 91.000], ["M9", 496.112, 3.000], ["M9", 496.112, 7.000], ["M9", 496.112, 11.000], ["M9", 496.112, 15.000], ["M9", 496.112, 39.000], ["M9", 496.112, 43.000], ["M9", 496.112, 47.000], ["M9", 496.112, 51.000], ["M9", 496.112, 55.000], ["M9", 496.112, 79.000], ["M9", 496.112, 83.000], ["M9", 496.112, 87.000], ["M9", 496.112, 91.000], ["M9", 536.112, 3.000], ["M9", 536.112, 7.000], ["M9", 536.112, 11.000], ["M9", 536.112, 15.000], ["M9", 536.112, 39.000], ["M9", 536.112, 43.000], ["M9", 536.112, 47.000], ["M9", 536.112, 51.000], ["M9", 536.112, 55.000], ["M9", 536.112, 79.000], ["M9", 536.112, 83.000], ["M9", 536.112, 87.000], ["M9", 536.112, 91.000]]
+sources.VDD = [["M9", 39.184, 3.000], ["M9", 39.184, 7.000], ["M9", 39.184, 11.000], ["M9", 39.184, 15.000], ["M9", 39.184, 39.000], ["M9", 39.184, 43.000], ["M9", 39.184, 47.000], ["M9", 39.184, 51.000], ["M9", 39.184, 55.000], ["M9", 39.184, 79.000], ["M9", 39.184, 83.000], ["M9", 39.184, 87.000], ["M9", 39.184, 91.000], ["M9", 79.184, 3.000], ["M9", 79.184, 7.000], ["M9", 79.184, 11.000], ["M9", 79.184, 15.000], ["M9", 79.184, 39.000], ["M9", 79.184, 43.000], ["M9", 79.184, 47.000], ["M9", 79.184, 51.000], ["M9", 79.184, 55.000], ["M9", 79.184, 79.000], ["M9", 79.184, 83.000], ["M9", 79.184, 87.000], ["M9", 79.184, 91.000], ["M9", 119.184, 3.000], ["M9", 119.184, 7.000], ["M9", 119.184, 11.000], ["M9", 119.184, 15.000], ["M9", 119.184, 39.000], ["M9", 119.184, 43.000], ["M9", 119.184, 47.000], ["M9", 119.184, 51.000], ["M9", 119.184, 55.000], ["M9", 119.184, 79.000], ["M9", 119.184, 83.000], ["M9", 119.184, 87.000], ["M9", 119.184, 91.000], ["M9", 159.184, 3.000], ["M9", 159.184, 7.000], ["M9", 159.184, 11.000], ["M9", 159.184, 15.000], ["M9", 159.184, 39.000], ["M9", 159.184, 43.000], ["M9", 159.184, 47.000], ["M9", 159.184, 51.000], ["M9", 159.184, 55.000], ["M9", 159.184, 79.000], ["M9", 159.184, 83.000], ["M9", 159.184, 87.000], ["M9", 159.184, 91.000], ["M9", 199.184, 3.000], ["M9", 199.184, 7.000], ["M9", 199.184, 11.000], ["M9", 199.184, 15.000], ["M9", 199.184, 39.000], ["M9", 199.184, 43.000], ["M9", 199.184, 47.000], ["M9", 199.184, 51.000], ["M9", 199.184, 55.000], ["M9", 199.184, 79.000], ["M9", 199.184, 83.000], ["M9", 199.184, 87.000], ["M9", 199.184, 91.000], ["M9", 239.184, 3.000], ["M9", 239.184, 7.000], ["M9", 239.184, 11.000], ["M9", 239.184, 15.000], ["M9", 239.184, 39.000], ["M9", 239.184, 43.000], ["M9", 239.184, 47.000], ["M9", 239.184, 51.000], ["M9", 239.184, 55.000], ["M9", 239.184, 79.000], ["M9", 239.184, 83.000], ["M9", 239.184, 87.000], ["M9", 239.184, 91.000], ["M9", 279.184, 3.000], ["M9", 279.184, 7.000], ["M9", 279.184, 11.000], ["M9", 279.184, 15.000], ["M9", 279.184, 39.000], ["M9", 279.184, 43.000], ["M9", 279.184, 47.000], ["M9", 279.184, 51.000], ["M9", 279.184, 55.000], ["M9", 279.184, 79.000], ["M9", 279.184, 83.000], ["M9", 279.184, 87.000], ["M9", 279.184, 91.000], ["M9", 319.184, 3.000], ["M9", 319.184, 7.000], ["M9", 319.184, 11.000], ["M9", 319.184, 15.000], ["M9", 319.184, 39.000], ["M9", 319.184, 43.000], ["M9", 319.184, 47.000], ["M9", 319.184, 51.000], ["M9", 319.184, 55.000], ["M9", 319.184, 79.000], ["M9", 319.184, 83.000], ["M9", 319.184, 87.000], ["M9", 319.184, 91.000], ["M9", 359.184, 3.000], ["M9", 359.184, 7.000], ["M9", 359.184, 11.000], ["M9", 359.184, 15.000], ["M9", 359.184, 39.000], ["M9", 359.184, 43.000], ["M9", 359.184, 47.000], ["M9", 359.184, 51.000], ["M9", 359.184, 55.000], ["M9", 359.184, 79.000], ["M9", 359.184, 83.000], ["M9", 359.184, 87.000], ["M9", 359.184, 91.000], ["M9", 399.184, 3.000], ["M9", 399.184, 7.000], ["M9", 399.184, 11.000], ["M9", 399.184, 15.000], ["M9", 399.184, 39.000], ["M9", 399.184, 43.000], ["M9", 399.184, 47.000], ["M9", 399.184, 51.000], ["M9", 399.184, 55.000], ["M9", 399.184, 79.000], ["M9", 399.184, 83.000], ["M9", 399.184, 87.000], ["M9", 399.184, 91.000], ["M9", 439.184, 3.000], ["M9", 439.184, 7.000], ["M9", 439.184, 11.000], ["M9", 439.184, 15.000], ["M9", 439.184, 39.000], ["M9", 439.184, 43.000], ["M9", 439.184, 47.000], ["M9", 439.184, 51.000], ["M9", 439.184, 55.000], ["M9", 439.184, 79.000], ["M9", 439.184, 83.000], ["M9", 439.184, 87.000], ["M9", 439.184, 91.000], ["M9", 479.184, 3.000], ["M9", 479.184, 7.000], ["M9", 479.184, 11.000], ["M9", 479.184, 15.000], ["M9", 479.184, 39.000], ["M9", 479.184, 43.000], ["M9", 479.184, 47.000], ["M9", 479.184, 51.000], ["M9", 479.184, 55.000], ["M9", 479.184, 79.000], ["M9", 479.184, 83.000], ["M9", 479.184, 87.000], ["M9", 479.184, 91.000], ["M9", 519.184, 3.000], ["M9", 519.184, 7.000], ["M9", 519.184, 11.000], ["M9", 519.184, 15.000], ["M9", 519.184, 39.000], ["M9", 519.184, 43.000], ["M9", 519.184, 47.000], ["M9", 519.184, 51.000], ["M9", 519.184, 55.000], ["M9", 519.184, 79.000], ["M9", 519.184, 83.000], ["M9", 519.184, 87.000], ["M9", 519.184, 91.000]]
+sources.VSS = [["M9", 19.184, 3.000], ["M9", 19.184, 7.000], ["M9", 19.184, 11.000], ["M9", 19.184, 15.000], ["M9", 19.184, 39.000], ["M9", 19.184, 43.000], ["M9", 19.184, 47.000], ["M9", 19.184, 51.000], ["M9", 19.184, 55.000], ["M9", 19.184, 79.000], ["M9", 19.184, 83.000], ["M9", 19.184, 87.000], ["M9", 19.184, 91.000], ["M9", 59.184, 3.000], ["M9", 59.184, 7.000], ["M9", 59.184, 11.000], ["M9", 59.184, 15.000], ["M9", 59.184, 39.000], ["M9", 59.184, 43.000], ["M9", 59.184, 47.000], ["M9", 59.184, 51.000], ["M9", 59.184, 55.000], ["M9", 59.184, 79.000], ["M9", 59.184, 83.000], ["M9", 59.184, 87.000], ["M9", 59.184, 91.000], ["M9", 99.184, 3.000], ["M9", 99.184, 7.000], ["M9", 99.184, 11.000], ["M9", 99.184, 15.000], ["M9", 99.184, 39.000], ["M9", 99.184, 43.000], ["M9", 99.184, 47.000], ["M9", 99.184, 51.000], ["M9", 99.184, 55.000], ["M9", 99.184, 79.000], ["M9", 99.184, 83.000], ["M9", 99.184, 87.000], ["M9", 99.184, 91.000], ["M9", 139.184, 3.000], ["M9", 139.184, 7.000], ["M9", 139.184, 11.000], ["M9", 139.184, 15.000], ["M9", 139.184, 39.000], ["M9", 139.184, 43.000], ["M9", 139.184, 47.000], ["M9", 139.184, 51.000], ["M9", 139.184, 55.000], ["M9", 139.184, 79.000], ["M9", 139.184, 83.000], ["M9", 139.184, 87.000], ["M9", 139.184, 91.000], ["M9", 179.184, 3.000], ["M9", 179.184, 7.000], ["M9", 179.184, 11.000], ["M9", 179.184, 15.000], ["M9", 179.184, 39.000], ["M9", 179.184, 43.000], ["M9", 179.184, 47.000], ["M9", 179.184, 51.000], ["M9", 179.184, 55.000], ["M9", 179.184, 79.000], ["M9", 179.184, 83.000], ["M9", 179.184, 87.000], ["M9", 179.184, 91.000], ["M9", 219.184, 3.000], ["M9", 219.184, 7.000], ["M9", 219.184, 11.000], ["M9", 219.184, 15.000], ["M9", 219.184, 39.000], ["M9", 219.184, 43.000], ["M9", 219.184, 47.000], ["M9", 219.184, 51.000], ["M9", 219.184, 55.000], ["M9", 219.184, 79.000], ["M9", 219.184, 83.000], ["M9", 219.184, 87.000], ["M9", 219.184, 91.000], ["M9", 259.184, 3.000], ["M9", 259.184, 7.000], ["M9", 259.184, 11.000], ["M9", 259.184, 15.000], ["M9", 259.184, 39.000], ["M9", 259.184, 43.000], ["M9", 259.184, 47.000], ["M9", 259.184, 51.000], ["M9", 259.184, 55.000], ["M9", 259.184, 79.000], ["M9", 259.184, 83.000], ["M9", 259.184, 87.000], ["M9", 259.184, 91.000], ["M9", 299.184, 3.000], ["M9", 299.184, 7.000], ["M9", 299.184, 11.000], ["M9", 299.184, 15.000], ["M9", 299.184, 39.000], ["M9", 299.184, 43.000], ["M9", 299.184, 47.000], ["M9", 299.184, 51.000], ["M9", 299.184, 55.000], ["M9", 299.184, 79.000], ["M9", 299.184, 83.000], ["M9", 299.184, 87.000], ["M9", 299.184, 91.000], ["M9", 339.184, 3.000], ["M9", 339.184, 7.000], ["M9", 339.184, 11.000], ["M9", 339.184, 15.000], ["M9", 339.184, 39.000], ["M9", 339.184, 43.000], ["M9", 339.184, 47.000], ["M9", 339.184, 51.000], ["M9", 339.184, 55.000], ["M9", 339.184, 79.000], ["M9", 339.184, 83.000], ["M9", 339.184, 87.000], ["M9", 339.184, 91.000], ["M9", 379.184, 3.000], ["M9", 379.184, 7.000], ["M9", 379.184, 11.000], ["M9", 379.184, 15.000], ["M9", 379.184, 39.000], ["M9", 379.184, 43.000], ["M9", 379.184, 47.000], ["M9", 379.184, 51.000], ["M9", 379.184, 55.000], ["M9", 379.184, 79.000], ["M9", 379.184, 83.000], ["M9", 379.184, 87.000], ["M9", 379.184, 91.000], ["M9", 419.184, 3.000], ["M9", 419.184, 7.000], ["M9", 419.184, 11.000], ["M9", 419.184, 15.000], ["M9", 419.184, 39.000], ["M9", 419.184, 43.000], ["M9", 419.184, 47.000], ["M9", 419.184, 51.000], ["M9", 419.184, 55.000], ["M9", 419.184, 79.000], ["M9", 419.184, 83.000], ["M9", 419.184, 87.000], ["M9", 419.184, 91.000], ["M9", 459.184, 3.000], ["M9", 459.184, 7.000], ["M9", 459.184, 11.000], ["M9", 459.184, 15.000], ["M9", 459.184, 39.000], ["M9", 459.184, 43.000], ["M9", 459.184, 47.000], ["M9", 459.184, 51.000], ["M9", 459.184, 55.000], ["M9", 459.184, 79.000], ["M9", 459.184, 83.000], ["M9", 459.184, 87.000], ["M9", 459.184, 91.000], ["M9", 499.184, 3.000], ["M9", 499.184, 7.000], ["M9", 499.184, 11.000], ["M9", 499.184, 15.000], ["M9", 499.184, 39.000], ["M9", 499.184, 43.000], ["M9", 499.184, 47.000], ["M9", 499.184, 51.000], ["M9", 499.184, 55.000], ["M9", 499.184, 79.000], ["M9", 499.184, 83.000], ["M9", 499.184, 87.000], ["M9", 499.184, 91.000], ["M9", 539.184, 3.000], ["M9", 539.184, 7.000], ["M9", 539.184, 11.000], ["M9", 539.184, 15.000], ["M9", 539.184, 39.000], ["M9", 539.184, 43.000], ["M9", 539.184, 47.000], ["M9", 539.184, 51.000], ["M9", 539.184, 55.000], ["M9", 539.184, 79.000], ["M9", 539.184, 83.000], ["M9", 539.184, 87.000], ["M9", 539.184, 91.000]]
 
 # STRUCTURE
 [[allow]]

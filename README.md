@@ -26,9 +26,11 @@ check passed (runs/release_1.1.rst). The top is the seventh pass's build D
   +3.2 ps and hold +5.6 ps.
 * The slice is SIGNOFF OPEN on its die-area goal alone (5,331.7 um2 against
   5,300). An eighth-pass slice with a 0.9 um core margin (79.992 x 66.0 um,
-  5,279.5 um2) is SIGNOFF PASS on its own, but the top's ECO on it did not
-  close, so it is not adopted
-  (runs/eighth_pass.rst; its flow stands on branch `eighth-pass`).
+  5,279.5 um2) is SIGNOFF PASS on its own, and in the ninth pass the top on
+  it (build E3) reached SIGNOFF OPEN on the M4.W.3 tool row alone, with
+  every project check passing. That slice's floorplan puts the weight macros
+  18 nm off the site grid, so CI's floorplan check fails on it, and it is not
+  adopted (runs/ninth_pass.rst; its flow stands on branch `eighth-pass`).
 * The top (build D) is **SIGNOFF OPEN** on two items: DRC rule M4.W.3 at
   1,610 places on the M4 supply pins of the macros inside the partitions,
   which the assembled GDS does not draw (a `tool:` row; `make nested-markers`
@@ -138,7 +140,7 @@ and hold -2.1 ps on `cfg_data` to the macros' write data; commit e6aaf6d).
 ## Open items
 
 Each stands in signoff/pending with its figure, or is listed here as a
-weakness; runs/eighth_pass.rst, runs/seventh_pass.rst, runs/sixth_pass.rst,
+weakness; runs/ninth_pass.rst, runs/eighth_pass.rst, runs/seventh_pass.rst, runs/sixth_pass.rst,
 runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
 
 * Top DRC rule M4.W.3 (`tool:`): the assembled GDS has no layout for the
@@ -149,7 +151,10 @@ runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
   lie on the macros' M4 supply pins. Drawing the macros' LEF supply pins into
   the partitions' GDS was tried in the eighth pass and made the partitions'
   own drc and lvs fail, since sign-off then no longer takes the macros as
-  black boxes (runs/eighth_pass.rst).
+  black boxes (runs/eighth_pass.rst). The one cure in our own layout, a via
+  with a 72 nm enclosure inside the pin, holds one cut where the kit's rule
+  via has two, so it would halve every macro pin's supply cuts; it was not
+  made (runs/ninth_pass.rst).
 * Die-area goal of the slice (5,331.7 um2 against 5,300): the write registers
   ahead of the weight macros took 1.6% of the slice where the outline allowed
   1% for port registers. The utilization target was kept. Two narrower
@@ -161,8 +166,14 @@ runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
   hold buffers on tone inputs of slice 0 had their nets rerouted the long
   way round (one of 161 um took 1,880 to 2,013 um), and setup missed by 621
   ps. A rerun with the west column kept clear of new cells missed by 2,114
-  ps and was stopped. The next attempt needs the inputs' hold delay at their
-  own buffers in the north band.
+  ps and was stopped. In the ninth pass the top's ECO kept that repair out of
+  the north band and closed (build E3: setup 0.0 ps, hold +10.1 ps, flat hold
+  +5.6 ps at FF, flat skew 99.5 ps), and the top's sign-off was OPEN on the
+  tool row alone. But flow/floorplan.tcl snaps the macros from the requested
+  margin of 0.9 um while the core starts at the next site (0.918 um), so
+  they stand 18 nm off the site grid and CI's floorplan check fails. The
+  fix, a snap from the core's own origin, moves the macros and rebuilds the
+  slice and the top (runs/ninth_pass.rst).
 * An occasion that opens while another is still open closes the open one with
   every job lost, so it gives no detection, only flagged end markers. The case
   lost_close covers it. Sign-off takes twelve bench runs, so it runs in `make
