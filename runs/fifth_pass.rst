@@ -73,21 +73,21 @@ Sign-off of build A's timing, electrical and clock items
 (``signoff run signoff/prach_top.toml -j 4 --only slack,electrical,clocks
 --out build/signoff_try/top5``):
 
-====================  ==============================================  ===============================
-item                  build A                                         fourth pass
-====================  ==============================================  ===============================
-setup, func SS        -18.4 ps, 47 of 12,703 endpoints, 319.6 ps in   -87.6 ps, 106 endpoints
+====================  ===============================================  ===============================
+item                  build A                                          fourth pass
+====================  ===============================================  ===============================
+setup, func SS        -18.4 ps, 47 of 12,703 endpoints, 319.6 ps in    -87.6 ps, 106 endpoints
                       all (``_16446_/QN`` to ``_17034_/D``)
-hold                  met                                             met
-slew                  11 pins at SS, 34 at TT, 121 at FF, all SE pins  42 pins, 775 ps
+hold                  met                                              met
+slew                  11 pins at SS, 34 at TT, 121 at FF, all SE pins   42 pins, 775 ps
                       on 8 scan-enable nets; worst
                       ``clock_gate_clone83/SE``, 333.7 ps at SS and
                       349.0 ps at FF against 320
-unbuffered ports      met                                             64 tone ports
-clock-pin slew, TT    101.7 ps at 15 lockup latches                   98.3 ps at 12
-port-register skew    56.7 ps at SS (``_16454_``, 410.0 ps against a  met
+unbuffered ports      met                                              64 tone ports
+clock-pin slew, TT    101.7 ps at 15 lockup latches                    98.3 ps at 12
+port-register skew    56.7 ps at SS (``_16454_``, 410.0 ps against a   met
                       mean of 466.7)
-====================  ==============================================  ===============================
+====================  ===============================================  ===============================
 
 What build A showed:
 

@@ -1,5 +1,5 @@
 Seventh pass: the correlator's tap, the tone inputs and the scan enable
-=====================================================================
+=======================================================================
 
 The sixth pass's build B (runs/sixth_pass.rst) left the top SIGNOFF OPEN on
 23 SE pins of the scan-enable tree over the slew limit, and two project checks

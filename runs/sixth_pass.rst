@@ -1,5 +1,5 @@
 Sixth pass: tone repeaters, late port registers and the correlator's rails
-=========================================================================
+==========================================================================
 
 The fifth pass's run B3 (runs/fifth_pass.rst) left the top with -10.4 ps of
 setup on four tone inputs, 3 slew pins on the same nets, 12 late port
@@ -166,22 +166,22 @@ figures of run corr_grid above. ``signoff run signoff/prach_top.toml -j 8
 --record`` on build B (commit 0c5afb6, whose pending rows were still those of
 the fifth pass):
 
-====================  ==============================================  ===============================
-item                  build B                                         fifth pass B3
-====================  ==============================================  ===============================
-setup, func SS        met, worst 0.0 ps (``u_correlator/scan_out[3]``  -10.4 ps, 4 endpoints
+====================  ===============================================  ===============================
+item                  build B                                          fifth pass B3
+====================  ===============================================  ===============================
+setup, func SS        met, worst 0.0 ps (``u_correlator/scan_out[3]``   -10.4 ps, 4 endpoints
                       to ``lockup_u_correlator_3/D``)
-hold                  +4.8 ps at FF                                   +10.1 ps
-slew                  23 pins at SS and TT, 30 at FF, all on the      3 pins on tone nets
+hold                  +4.8 ps at FF                                    +10.1 ps
+slew                  23 pins at SS and TT, 30 at FF, all on the       3 pins on tone nets
                       scan-enable tree (SE pins of clock-gate
                       copies, and ``wire4463/A``); worst 350.6 ps at
                       SS, 367.9 ps at FF
-port-register skew    26.9 ps at SS (``_16477_``)                     47.9 ps at 12 late registers
-clock-pin slew, TT    32.2 ps                                         29.2 ps
-IR                    VDD 1.98%, VSS 2.05%                            not run
-routing, LVS          pass                                            pass
-DRC                   M4.W.3 at 1,610 places, below                   not run
-====================  ==============================================  ===============================
+port-register skew    26.9 ps at SS (``_16477_``)                      47.9 ps at 12 late registers
+clock-pin slew, TT    32.2 ps                                          29.2 ps
+IR                    VDD 1.98%, VSS 2.05%                             not run
+routing, LVS          pass                                             pass
+DRC                   M4.W.3 at 1,610 places, below                    not run
+====================  ===============================================  ===============================
 
 The run's verdict was SIGNOFF FAIL (24 passed; failed: drc, slack, clocks;
 open: electrical, levels): slack and clocks failed only on their stale
