@@ -177,22 +177,35 @@ placement, DRC and LVS pass), but the project's floorplan check does, and
 the eighth pass had not run that check on build E (the build folder's
 check_flow.log was build E1's).
 
-The fix is to snap the macros from the core's own origin once the floorplan
-exists. It moves them by 18 nm, so the slice is rebuilt from its floorplan
-and the top after it, about three and a half hours with the ECO, which did
-not fit in this pass.
+``make signoff`` in the clean clone of e6a96e6 (build folder of these runs)
+rebuilt nothing and gave SIGNOFF PASS for the slice (29 passed) and the
+correlator (28 passed), SIGNOFF OPEN for the top (28 passed, open: drc), and
+every project check passed. ``make signoff`` does not run CI's floorplan
+check, so only CI saw the macros.
+
+The fix is to start the core on a site. Branch ``ninth-pass`` (fa57066) sets
+the slice's core margin to 0.918 um (17 sites), so that the macros' snap from
+the requested margin lands on the core's site grid, and moves the bump
+lattice 0.144 um east with the four slices, each 0.036 um wider. Its build F
+(80.028 x 66.0 um, 5,281.8 um2) passed the slice's check_flow ("macros fixed,
+inside the core, on grid and apart") and check_floorplan (starting
+utilization 54.1%). The slice's flow took 41 minutes at four threads and
+ended at +28.5 ps setup at SS and +4.1 ps hold at FF on its own extraction.
+The top's rebuild on it, from synthesis, was in detailed routing when this
+record was written; the top's power sources in signoff/prach_top.toml must
+be regenerated from its grid before its sign-off.
 
 Status
 ------
 
 Build E3 is not adopted. Main went back to the flow of release 1.1 (build D),
 which CI passes; the merge's figures stay in this record, and the flow of
-builds E and E3 stands on branch ``eighth-pass``. signoff/pending keeps the
+builds E and E3 stands on branch ``eighth-pass``, that of build F on
+``ninth-pass``. signoff/pending keeps the
 slice's die-area goal, now with this third attempt: its best figure is
 5,279.5 um2, met by a slice whose floorplan breaks the project's own check.
-What the next attempt needs: the macro snap from the core's origin, a
-rebuild of the slice and of the top with the ECO's band rule, and the
-floorplan check run on the slice before the top starts.
+What build F still needs: the top's ECO and GDS, its power sources, the
+sign-off of the slice and the top, the project checks, and CI on the merge.
 
 Open in build E3 beyond that: the top's DRC rule M4.W.3 (``tool:`` row, as
 above), thin margins (the top's setup 0.0 ps on a lockup latch that borrows,

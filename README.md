@@ -31,6 +31,9 @@ check passed (runs/release_1.1.rst). The top is the seventh pass's build D
   every project check passing. That slice's floorplan puts the weight macros
   18 nm off the site grid, so CI's floorplan check fails on it, and it is not
   adopted (runs/ninth_pass.rst; its flow stands on branch `eighth-pass`).
+  Branch `ninth-pass` starts the slice's core on a site (margin 0.918 um),
+  which puts the macros on the grid; its rebuild of the slice and the top
+  had not been signed off when this was written.
 * The top (build D) is **SIGNOFF OPEN** on two items: DRC rule M4.W.3 at
   1,610 places on the M4 supply pins of the macros inside the partitions,
   which the assembled GDS does not draw (a `tool:` row; `make nested-markers`
@@ -172,8 +175,8 @@ runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
   tool row alone. But flow/floorplan.tcl snaps the macros from the requested
   margin of 0.9 um while the core starts at the next site (0.918 um), so
   they stand 18 nm off the site grid and CI's floorplan check fails. The
-  fix, a snap from the core's own origin, moves the macros and rebuilds the
-  slice and the top (runs/ninth_pass.rst).
+  fix, a core that starts on a site (branch `ninth-pass`), moves the macros
+  and rebuilds the slice and the top (runs/ninth_pass.rst).
 * An occasion that opens while another is still open closes the open one with
   every job lost, so it gives no detection, only flagged end markers. The case
   lost_close covers it. Sign-off takes twelve bench runs, so it runs in `make
