@@ -191,6 +191,8 @@ lattice 0.144 um east with the four slices, each 0.036 um wider. Its build F
 inside the core, on grid and apart") and check_floorplan (starting
 utilization 54.1%). The slice's flow took 41 minutes at four threads and
 ended at +28.5 ps setup at SS and +4.1 ps hold at FF on its own extraction.
+``signoff run signoff/prach_slice.toml -j 4`` on it gave SIGNOFF PASS, 30
+passed: setup +19.4 ps, hold +8.6 ps, IR 0.242% VDD and 0.290% VSS.
 The top's rebuild on it, from synthesis, was in detailed routing when this
 record was written; the top's power sources in signoff/prach_top.toml must
 be regenerated from its grid before its sign-off.
@@ -204,8 +206,9 @@ builds E and E3 stands on branch ``eighth-pass``, that of build F on
 ``ninth-pass``. signoff/pending keeps the
 slice's die-area goal, now with this third attempt: its best figure is
 5,279.5 um2, met by a slice whose floorplan breaks the project's own check.
-What build F still needs: the top's ECO and GDS, its power sources, the
-sign-off of the slice and the top, the project checks, and CI on the merge.
+What build F still needs: the top's ECO and GDS, the top's sign-off (its
+power sources for F's lattice are on the branch, ee4fc44), the project
+checks, and CI on the merge.
 
 Open in build E3 beyond that: the top's DRC rule M4.W.3 (``tool:`` row, as
 above), thin margins (the top's setup 0.0 ps on a lockup latch that borrows,

@@ -32,8 +32,9 @@ check passed (runs/release_1.1.rst). The top is the seventh pass's build D
   18 nm off the site grid, so CI's floorplan check fails on it, and it is not
   adopted (runs/ninth_pass.rst; its flow stands on branch `eighth-pass`).
   Branch `ninth-pass` starts the slice's core on a site (margin 0.918 um),
-  which puts the macros on the grid; its rebuild of the slice and the top
-  had not been signed off when this was written.
+  which puts the macros on the grid. Its slice is SIGNOFF PASS on its own
+  (80.028 x 66.0 um, 5,281.8 um2, setup +19.4 ps, hold +8.6 ps); the top's
+  rebuild on it had not finished when this was written.
 * The top (build D) is **SIGNOFF OPEN** on two items: DRC rule M4.W.3 at
   1,610 places on the M4 supply pins of the macros inside the partitions,
   which the assembled GDS does not draw (a `tool:` row; `make nested-markers`
