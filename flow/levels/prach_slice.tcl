@@ -6,7 +6,7 @@ set keep_hierarchy_cost 2000
 # FLOORPLAN
 set die_height [expr {$strip_height - $south_band - $north_band}]
 set target_utilization 0.54
-set core_margin 0.9
+set core_margin 0.918                ;# 17 sites, so that the core starts where asked and the macros snap onto its sites
 set macro_halo 1.0
 
 # The two weight macros stand back to back at the south centre. The west one

@@ -45,7 +45,7 @@ set m9_resistance 8.9e-3
 
 # BUMPS
 set bump_pitch 40.0                      ;# per rail, an integration assumption
-set bump_origin {36.112 7.0}             ;# a VDD bump; VSS is half a pitch east, and the lattice
+set bump_origin {36.256 7.0}             ;# a VDD bump; VSS is half a pitch east, and the lattice
                                          ;# puts one of each rail 10 um either side of the correlator's centre
 set bump_pad 16.0
 set bump_point_step 4.0
