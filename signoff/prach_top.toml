@@ -55,8 +55,8 @@ reason = "scan flops replace the plain ones after synthesis and the top's flops 
 # Bumps at 40 um per rail are an integration assumption. Each bump feeds its M9 strap at points
 # across its 16 um pad; flow/top_pdn.tcl writes this list from flow/top_bumps.tcl.
 [power]
-sources.VDD = [["M9", 36.112, 3.000], ["M9", 36.112, 7.000], ["M9", 36.112, 11.000], ["M9", 36.112, 15.000], ["M9", 36.112, 39.000], ["M9", 36.112, 43.000], ["M9", 36.112, 47.000], ["M9", 36.112, 51.000], ["M9", 36.112, 55.000], ["M9", 36.112, 79.000], ["M9", 36.112, 83.000], ["M9", 36.112, 87.000], ["M9", 36.112, 91.000], ["M9", 76.112, 3.000], ["M9", 76.112, 7.000], ["M9", 76.112, 11.000], ["M9", 76.112, 15.000], ["M9", 76.112, 39.000], ["M9", 76.112, 43.000], ["M9", 76.112, 47.000], ["M9", 76.112, 51.000], ["M9", 76.112, 55.000], ["M9", 76.112, 79.000], ["M9", 76.112, 83.000], ["M9", 76.112, 87.000], ["M9", 76.112, 91.000], ["M9", 116.112, 3.000], ["M9", 116.112, 7.000], ["M9", 116.112, 11.000], ["M9", 116.112, 15.000], ["M9", 116.112, 39.000], ["M9", 116.112, 43.000], ["M9", 116.112, 47.000], ["M9", 116.112, 51.000], ["M9", 116.112, 55.000], ["M9", 116.112, 79.000], ["M9", 116.112, 83.000], ["M9", 116.112, 87.000], ["M9", 116.112, 91.000], ["M9", 156.112, 3.000], ["M9", 156.112, 7.000], ["M9", 156.112, 11.000], ["M9", 156.112, 15.000], ["M9", 156.112, 39.000], ["M9", 156.112, 43.000], ["M9", 156.112, 47.000], ["M9", 156.112, 51.000], ["M9", 156.112, 55.000], ["M9", 156.112, 79.000], ["M9", 156.112, 83.000], ["M9", 156.112, 87.000], ["M9", 156.112, 91.000], ["M9", 196.112, 3.000], ["M9", 196.112, 7.000], ["M9", 196.112, 11.000], ["M9", 196.112, 15.000], ["M9", 196.112, 39.000], ["M9", 196.112, 43.000], ["M9", 196.112, 47.000], ["M9", 196.112, 51.000], ["M9", 196.112, 55.000], ["M9", 196.112, 79.000], ["M9", 196.112, 83.000], ["M9", 196.112, 87.000], ["M9", 196.112, 91.000], ["M9", 236.112, 3.000], ["M9", 236.112, 7.000], ["M9", 236.112, 11.000], ["M9", 236.112, 15.000], ["M9", 236.112, 39.000], ["M9", 236.112, 43.000], ["M9", 236.112, 47.000], ["M9", 236.112, 51.000], ["M9", 236.112, 55.000], ["M9", 236.112, 79.000], ["M9", 236.112, 83.000], ["M9", 236.112, 87.000], ["M9", 236.112, 91.000], ["M9", 276.112, 3.000], ["M9", 276.112, 7.000], ["M9", 276.112, 11.000], ["M9", 276.112, 15.000], ["M9", 276.112, 39.000], ["M9", 276.112, 43.000], ["M9", 276.112, 47.000], ["M9", 276.112, 51.000], ["M9", 276.112, 55.000], ["M9", 276.112, 79.000], ["M9", 276.112, 83.000], ["M9", 276.112, 87.000], ["M9", 276.112, 91.000], ["M9", 316.112, 3.000], ["M9", 316.112, 7.000], ["M9", 316.112, 11.000], ["M9", 316.112, 15.000], ["M9", 316.112, 39.000], ["M9", 316.112, 43.000], ["M9", 316.112, 47.000], ["M9", 316.112, 51.000], ["M9", 316.112, 55.000], ["M9", 316.112, 79.000], ["M9", 316.112, 83.000], ["M9", 316.112, 87.000], ["M9", 316.112, 91.000], ["M9", 356.112, 3.000], ["M9", 356.112, 7.000], ["M9", 356.112, 11.000], ["M9", 356.112, 15.000], ["M9", 356.112, 39.000], ["M9", 356.112, 43.000], ["M9", 356.112, 47.000], ["M9", 356.112, 51.000], ["M9", 356.112, 55.000], ["M9", 356.112, 79.000], ["M9", 356.112, 83.000], ["M9", 356.112, 87.000], ["M9", 356.112, 91.000], ["M9", 396.112, 3.000], ["M9", 396.112, 7.000], ["M9", 396.112, 11.000], ["M9", 396.112, 15.000], ["M9", 396.112, 39.000], ["M9", 396.112, 43.000], ["M9", 396.112, 47.000], ["M9", 396.112, 51.000], ["M9", 396.112, 55.000], ["M9", 396.112, 79.000], ["M9", 396.112, 83.000], ["M9", 396.112, 87.000], ["M9", 396.112, 91.000], ["M9", 436.112, 3.000], ["M9", 436.112, 7.000], ["M9", 436.112, 11.000], ["M9", 436.112, 15.000], ["M9", 436.112, 39.000], ["M9", 436.112, 43.000], ["M9", 436.112, 47.000], ["M9", 436.112, 51.000], ["M9", 436.112, 55.000], ["M9", 436.112, 79.000], ["M9", 436.112, 83.000], ["M9", 436.112, 87.000], ["M9", 436.112, 91.000], ["M9", 476.112, 3.000], ["M9", 476.112, 7.000], ["M9", 476.112, 11.000], ["M9", 476.112, 15.000], ["M9", 476.112, 39.000], ["M9", 476.112, 43.000], ["M9", 476.112, 47.000], ["M9", 476.112, 51.000], ["M9", 476.112, 55.000], ["M9", 476.112, 79.000], ["M9", 476.112, 83.000], ["M9", 476.112, 87.000], ["M9", 476.112, 91.000], ["M9", 516.112, 3.000], ["M9", 516.112, 7.000], ["M9", 516.112, 11.000], ["M9", 516.112, 15.000], ["M9", 516.112, 39.000], ["M9", 516.112, 43.000], ["M9", 516.112, 47.000], ["M9", 516.112, 51.000], ["M9", 516.112, 55.000], ["M9", 516.112, 79.000], ["M9", 516.112, 83.000], ["M9", 516.112, 87.000], ["M9", 516.112, 91.000]]
-sources.VSS = [["M9", 16.112, 3.000], ["M9", 16.112, 7.000], ["M9", 16.112, 11.000], ["M9", 16.112, 15.000], ["M9", 16.112, 39.000], ["M9", 16.112, 43.000], ["M9", 16.112, 47.000], ["M9", 16.112, 51.000], ["M9", 16.112, 55.000], ["M9", 16.112, 79.000], ["M9", 16.112, 83.000], ["M9", 16.112, 87.000], ["M9", 16.112, 91.000], ["M9", 56.112, 3.000], ["M9", 56.112, 7.000], ["M9", 56.112, 11.000], ["M9", 56.112, 15.000], ["M9", 56.112, 39.000], ["M9", 56.112, 43.000], ["M9", 56.112, 47.000], ["M9", 56.112, 51.000], ["M9", 56.112, 55.000], ["M9", 56.112, 79.000], ["M9", 56.112, 83.000], ["M9", 56.112, 87.000], ["M9", 56.112, 91.000], ["M9", 96.112, 3.000], ["M9", 96.112, 7.000], ["M9", 96.112, 11.000], ["M9", 96.112, 15.000], ["M9", 96.112, 39.000], ["M9", 96.112, 43.000], ["M9", 96.112, 47.000], ["M9", 96.112, 51.000], ["M9", 96.112, 55.000], ["M9", 96.112, 79.000], ["M9", 96.112, 83.000], ["M9", 96.112, 87.000], ["M9", 96.112, 91.000], ["M9", 136.112, 3.000], ["M9", 136.112, 7.000], ["M9", 136.112, 11.000], ["M9", 136.112, 15.000], ["M9", 136.112, 39.000], ["M9", 136.112, 43.000], ["M9", 136.112, 47.000], ["M9", 136.112, 51.000], ["M9", 136.112, 55.000], ["M9", 136.112, 79.000], ["M9", 136.112, 83.000], ["M9", 136.112, 87.000], ["M9", 136.112, 91.000], ["M9", 176.112, 3.000], ["M9", 176.112, 7.000], ["M9", 176.112, 11.000], ["M9", 176.112, 15.000], ["M9", 176.112, 39.000], ["M9", 176.112, 43.000], ["M9", 176.112, 47.000], ["M9", 176.112, 51.000], ["M9", 176.112, 55.000], ["M9", 176.112, 79.000], ["M9", 176.112, 83.000], ["M9", 176.112, 87.000], ["M9", 176.112, 91.000], ["M9", 216.112, 3.000], ["M9", 216.112, 7.000], ["M9", 216.112, 11.000], ["M9", 216.112, 15.000], ["M9", 216.112, 39.000], ["M9", 216.112, 43.000], ["M9", 216.112, 47.000], ["M9", 216.112, 51.000], ["M9", 216.112, 55.000], ["M9", 216.112, 79.000], ["M9", 216.112, 83.000], ["M9", 216.112, 87.000], ["M9", 216.112, 91.000], ["M9", 256.112, 3.000], ["M9", 256.112, 7.000], ["M9", 256.112, 11.000], ["M9", 256.112, 15.000], ["M9", 256.112, 39.000], ["M9", 256.112, 43.000], ["M9", 256.112, 47.000], ["M9", 256.112, 51.000], ["M9", 256.112, 55.000], ["M9", 256.112, 79.000], ["M9", 256.112, 83.000], ["M9", 256.112, 87.000], ["M9", 256.112, 91.000], ["M9", 296.112, 3.000], ["M9", 296.112, 7.000], ["M9", 296.112, 11.000], ["M9", 296.112, 15.000], ["M9", 296.112, 39.000], ["M9", 296.112, 43.000], ["M9", 296.112, 47.000], ["M9", 296.112, 51.000], ["M9", 296.112, 55.000], ["M9", 296.112, 79.000], ["M9", 296.112, 83.000], ["M9", 296.112, 87.000], ["M9", 296.112, 91.000], ["M9", 336.112, 3.000], ["M9", 336.112, 7.000], ["M9", 336.112, 11.000], ["M9", 336.112, 15.000], ["M9", 336.112, 39.000], ["M9", 336.112, 43.000], ["M9", 336.112, 47.000], ["M9", 336.112, 51.000], ["M9", 336.112, 55.000], ["M9", 336.112, 79.000], ["M9", 336.112, 83.000], ["M9", 336.112, 87.000], ["M9", 336.112, 91.000], ["M9", 376.112, 3.000], ["M9", 376.112, 7.000], ["M9", 376.112, 11.000], ["M9", 376.112, 15.000], ["M9", 376.112, 39.000], ["M9", 376.112, 43.000], ["M9", 376.112, 47.000], ["M9", 376.112, 51.000], ["M9", 376.112, 55.000], ["M9", 376.112, 79.000], ["M9", 376.112, 83.000], ["M9", 376.112, 87.000], ["M9", 376.112, 91.000], ["M9", 416.112, 3.000], ["M9", 416.112, 7.000], ["M9", 416.112, 11.000], ["M9", 416.112, 15.000], ["M9", 416.112, 39.000], ["M9", 416.112, 43.000], ["M9", 416.112, 47.000], ["M9", 416.112, 51.000], ["M9", 416.112, 55.000], ["M9", 416.112, 79.000], ["M9", 416.112, 83.000], ["M9", 416.112, 87.000], ["M9", 416.112, 91.000], ["M9", 456.112, 3.000], ["M9", 456.112, 7.000], ["M9", 456.112, 11.000], ["M9", 456.112, 15.000], ["M9", 456.112, 39.000], ["M9", 456.112, 43.000], ["M9", 456.112, 47.000], ["M9", 456.112, 51.000], ["M9", 456.112, 55.000], ["M9", 456.112, 79.000], ["M9", 456.112, 83.000], ["M9", 456.112, 87.000], ["M9", 456.112, 91.000], ["M9", 496.112, 3.000], ["M9", 496.112, 7.000], ["M9", 496.112, 11.000], ["M9", 496.112, 15.000], ["M9", 496.112, 39.000], ["M9", 496.112, 43.000], ["M9", 496.112, 47.000], ["M9", 496.112, 51.000], ["M9", 496.112, 55.000], ["M9", 496.112, 79.000], ["M9", 496.112, 83.000], ["M9", 496.112, 87.000], ["M9", 496.112, 91.000], ["M9", 536.112, 3.000], ["M9", 536.112, 7.000], ["M9", 536.112, 11.000], ["M9", 536.112, 15.000], ["M9", 536.112, 39.000], ["M9", 536.112, 43.000], ["M9", 536.112, 47.000], ["M9", 536.112, 51.000], ["M9", 536.112, 55.000], ["M9", 536.112, 79.000], ["M9", 536.112, 83.000], ["M9", 536.112, 87.000], ["M9", 536.112, 91.000]]
+sources.VDD = [["M9", 36.256, 3.000], ["M9", 36.256, 7.000], ["M9", 36.256, 11.000], ["M9", 36.256, 15.000], ["M9", 36.256, 39.000], ["M9", 36.256, 43.000], ["M9", 36.256, 47.000], ["M9", 36.256, 51.000], ["M9", 36.256, 55.000], ["M9", 36.256, 79.000], ["M9", 36.256, 83.000], ["M9", 36.256, 87.000], ["M9", 36.256, 91.000], ["M9", 76.256, 3.000], ["M9", 76.256, 7.000], ["M9", 76.256, 11.000], ["M9", 76.256, 15.000], ["M9", 76.256, 39.000], ["M9", 76.256, 43.000], ["M9", 76.256, 47.000], ["M9", 76.256, 51.000], ["M9", 76.256, 55.000], ["M9", 76.256, 79.000], ["M9", 76.256, 83.000], ["M9", 76.256, 87.000], ["M9", 76.256, 91.000], ["M9", 116.256, 3.000], ["M9", 116.256, 7.000], ["M9", 116.256, 11.000], ["M9", 116.256, 15.000], ["M9", 116.256, 39.000], ["M9", 116.256, 43.000], ["M9", 116.256, 47.000], ["M9", 116.256, 51.000], ["M9", 116.256, 55.000], ["M9", 116.256, 79.000], ["M9", 116.256, 83.000], ["M9", 116.256, 87.000], ["M9", 116.256, 91.000], ["M9", 156.256, 3.000], ["M9", 156.256, 7.000], ["M9", 156.256, 11.000], ["M9", 156.256, 15.000], ["M9", 156.256, 39.000], ["M9", 156.256, 43.000], ["M9", 156.256, 47.000], ["M9", 156.256, 51.000], ["M9", 156.256, 55.000], ["M9", 156.256, 79.000], ["M9", 156.256, 83.000], ["M9", 156.256, 87.000], ["M9", 156.256, 91.000], ["M9", 196.256, 3.000], ["M9", 196.256, 7.000], ["M9", 196.256, 11.000], ["M9", 196.256, 15.000], ["M9", 196.256, 39.000], ["M9", 196.256, 43.000], ["M9", 196.256, 47.000], ["M9", 196.256, 51.000], ["M9", 196.256, 55.000], ["M9", 196.256, 79.000], ["M9", 196.256, 83.000], ["M9", 196.256, 87.000], ["M9", 196.256, 91.000], ["M9", 236.256, 3.000], ["M9", 236.256, 7.000], ["M9", 236.256, 11.000], ["M9", 236.256, 15.000], ["M9", 236.256, 39.000], ["M9", 236.256, 43.000], ["M9", 236.256, 47.000], ["M9", 236.256, 51.000], ["M9", 236.256, 55.000], ["M9", 236.256, 79.000], ["M9", 236.256, 83.000], ["M9", 236.256, 87.000], ["M9", 236.256, 91.000], ["M9", 276.256, 3.000], ["M9", 276.256, 7.000], ["M9", 276.256, 11.000], ["M9", 276.256, 15.000], ["M9", 276.256, 39.000], ["M9", 276.256, 43.000], ["M9", 276.256, 47.000], ["M9", 276.256, 51.000], ["M9", 276.256, 55.000], ["M9", 276.256, 79.000], ["M9", 276.256, 83.000], ["M9", 276.256, 87.000], ["M9", 276.256, 91.000], ["M9", 316.256, 3.000], ["M9", 316.256, 7.000], ["M9", 316.256, 11.000], ["M9", 316.256, 15.000], ["M9", 316.256, 39.000], ["M9", 316.256, 43.000], ["M9", 316.256, 47.000], ["M9", 316.256, 51.000], ["M9", 316.256, 55.000], ["M9", 316.256, 79.000], ["M9", 316.256, 83.000], ["M9", 316.256, 87.000], ["M9", 316.256, 91.000], ["M9", 356.256, 3.000], ["M9", 356.256, 7.000], ["M9", 356.256, 11.000], ["M9", 356.256, 15.000], ["M9", 356.256, 39.000], ["M9", 356.256, 43.000], ["M9", 356.256, 47.000], ["M9", 356.256, 51.000], ["M9", 356.256, 55.000], ["M9", 356.256, 79.000], ["M9", 356.256, 83.000], ["M9", 356.256, 87.000], ["M9", 356.256, 91.000], ["M9", 396.256, 3.000], ["M9", 396.256, 7.000], ["M9", 396.256, 11.000], ["M9", 396.256, 15.000], ["M9", 396.256, 39.000], ["M9", 396.256, 43.000], ["M9", 396.256, 47.000], ["M9", 396.256, 51.000], ["M9", 396.256, 55.000], ["M9", 396.256, 79.000], ["M9", 396.256, 83.000], ["M9", 396.256, 87.000], ["M9", 396.256, 91.000], ["M9", 436.256, 3.000], ["M9", 436.256, 7.000], ["M9", 436.256, 11.000], ["M9", 436.256, 15.000], ["M9", 436.256, 39.000], ["M9", 436.256, 43.000], ["M9", 436.256, 47.000], ["M9", 436.256, 51.000], ["M9", 436.256, 55.000], ["M9", 436.256, 79.000], ["M9", 436.256, 83.000], ["M9", 436.256, 87.000], ["M9", 436.256, 91.000], ["M9", 476.256, 3.000], ["M9", 476.256, 7.000], ["M9", 476.256, 11.000], ["M9", 476.256, 15.000], ["M9", 476.256, 39.000], ["M9", 476.256, 43.000], ["M9", 476.256, 47.000], ["M9", 476.256, 51.000], ["M9", 476.256, 55.000], ["M9", 476.256, 79.000], ["M9", 476.256, 83.000], ["M9", 476.256, 87.000], ["M9", 476.256, 91.000], ["M9", 516.256, 3.000], ["M9", 516.256, 7.000], ["M9", 516.256, 11.000], ["M9", 516.256, 15.000], ["M9", 516.256, 39.000], ["M9", 516.256, 43.000], ["M9", 516.256, 47.000], ["M9", 516.256, 51.000], ["M9", 516.256, 55.000], ["M9", 516.256, 79.000], ["M9", 516.256, 83.000], ["M9", 516.256, 87.000], ["M9", 516.256, 91.000]]
+sources.VSS = [["M9", 16.256, 3.000], ["M9", 16.256, 7.000], ["M9", 16.256, 11.000], ["M9", 16.256, 15.000], ["M9", 16.256, 39.000], ["M9", 16.256, 43.000], ["M9", 16.256, 47.000], ["M9", 16.256, 51.000], ["M9", 16.256, 55.000], ["M9", 16.256, 79.000], ["M9", 16.256, 83.000], ["M9", 16.256, 87.000], ["M9", 16.256, 91.000], ["M9", 56.256, 3.000], ["M9", 56.256, 7.000], ["M9", 56.256, 11.000], ["M9", 56.256, 15.000], ["M9", 56.256, 39.000], ["M9", 56.256, 43.000], ["M9", 56.256, 47.000], ["M9", 56.256, 51.000], ["M9", 56.256, 55.000], ["M9", 56.256, 79.000], ["M9", 56.256, 83.000], ["M9", 56.256, 87.000], ["M9", 56.256, 91.000], ["M9", 96.256, 3.000], ["M9", 96.256, 7.000], ["M9", 96.256, 11.000], ["M9", 96.256, 15.000], ["M9", 96.256, 39.000], ["M9", 96.256, 43.000], ["M9", 96.256, 47.000], ["M9", 96.256, 51.000], ["M9", 96.256, 55.000], ["M9", 96.256, 79.000], ["M9", 96.256, 83.000], ["M9", 96.256, 87.000], ["M9", 96.256, 91.000], ["M9", 136.256, 3.000], ["M9", 136.256, 7.000], ["M9", 136.256, 11.000], ["M9", 136.256, 15.000], ["M9", 136.256, 39.000], ["M9", 136.256, 43.000], ["M9", 136.256, 47.000], ["M9", 136.256, 51.000], ["M9", 136.256, 55.000], ["M9", 136.256, 79.000], ["M9", 136.256, 83.000], ["M9", 136.256, 87.000], ["M9", 136.256, 91.000], ["M9", 176.256, 3.000], ["M9", 176.256, 7.000], ["M9", 176.256, 11.000], ["M9", 176.256, 15.000], ["M9", 176.256, 39.000], ["M9", 176.256, 43.000], ["M9", 176.256, 47.000], ["M9", 176.256, 51.000], ["M9", 176.256, 55.000], ["M9", 176.256, 79.000], ["M9", 176.256, 83.000], ["M9", 176.256, 87.000], ["M9", 176.256, 91.000], ["M9", 216.256, 3.000], ["M9", 216.256, 7.000], ["M9", 216.256, 11.000], ["M9", 216.256, 15.000], ["M9", 216.256, 39.000], ["M9", 216.256, 43.000], ["M9", 216.256, 47.000], ["M9", 216.256, 51.000], ["M9", 216.256, 55.000], ["M9", 216.256, 79.000], ["M9", 216.256, 83.000], ["M9", 216.256, 87.000], ["M9", 216.256, 91.000], ["M9", 256.256, 3.000], ["M9", 256.256, 7.000], ["M9", 256.256, 11.000], ["M9", 256.256, 15.000], ["M9", 256.256, 39.000], ["M9", 256.256, 43.000], ["M9", 256.256, 47.000], ["M9", 256.256, 51.000], ["M9", 256.256, 55.000], ["M9", 256.256, 79.000], ["M9", 256.256, 83.000], ["M9", 256.256, 87.000], ["M9", 256.256, 91.000], ["M9", 296.256, 3.000], ["M9", 296.256, 7.000], ["M9", 296.256, 11.000], ["M9", 296.256, 15.000], ["M9", 296.256, 39.000], ["M9", 296.256, 43.000], ["M9", 296.256, 47.000], ["M9", 296.256, 51.000], ["M9", 296.256, 55.000], ["M9", 296.256, 79.000], ["M9", 296.256, 83.000], ["M9", 296.256, 87.000], ["M9", 296.256, 91.000], ["M9", 336.256, 3.000], ["M9", 336.256, 7.000], ["M9", 336.256, 11.000], ["M9", 336.256, 15.000], ["M9", 336.256, 39.000], ["M9", 336.256, 43.000], ["M9", 336.256, 47.000], ["M9", 336.256, 51.000], ["M9", 336.256, 55.000], ["M9", 336.256, 79.000], ["M9", 336.256, 83.000], ["M9", 336.256, 87.000], ["M9", 336.256, 91.000], ["M9", 376.256, 3.000], ["M9", 376.256, 7.000], ["M9", 376.256, 11.000], ["M9", 376.256, 15.000], ["M9", 376.256, 39.000], ["M9", 376.256, 43.000], ["M9", 376.256, 47.000], ["M9", 376.256, 51.000], ["M9", 376.256, 55.000], ["M9", 376.256, 79.000], ["M9", 376.256, 83.000], ["M9", 376.256, 87.000], ["M9", 376.256, 91.000], ["M9", 416.256, 3.000], ["M9", 416.256, 7.000], ["M9", 416.256, 11.000], ["M9", 416.256, 15.000], ["M9", 416.256, 39.000], ["M9", 416.256, 43.000], ["M9", 416.256, 47.000], ["M9", 416.256, 51.000], ["M9", 416.256, 55.000], ["M9", 416.256, 79.000], ["M9", 416.256, 83.000], ["M9", 416.256, 87.000], ["M9", 416.256, 91.000], ["M9", 456.256, 3.000], ["M9", 456.256, 7.000], ["M9", 456.256, 11.000], ["M9", 456.256, 15.000], ["M9", 456.256, 39.000], ["M9", 456.256, 43.000], ["M9", 456.256, 47.000], ["M9", 456.256, 51.000], ["M9", 456.256, 55.000], ["M9", 456.256, 79.000], ["M9", 456.256, 83.000], ["M9", 456.256, 87.000], ["M9", 456.256, 91.000], ["M9", 496.256, 3.000], ["M9", 496.256, 7.000], ["M9", 496.256, 11.000], ["M9", 496.256, 15.000], ["M9", 496.256, 39.000], ["M9", 496.256, 43.000], ["M9", 496.256, 47.000], ["M9", 496.256, 51.000], ["M9", 496.256, 55.000], ["M9", 496.256, 79.000], ["M9", 496.256, 83.000], ["M9", 496.256, 87.000], ["M9", 496.256, 91.000], ["M9", 536.256, 3.000], ["M9", 536.256, 7.000], ["M9", 536.256, 11.000], ["M9", 536.256, 15.000], ["M9", 536.256, 39.000], ["M9", 536.256, 43.000], ["M9", 536.256, 47.000], ["M9", 536.256, 51.000], ["M9", 536.256, 55.000], ["M9", 536.256, 79.000], ["M9", 536.256, 83.000], ["M9", 536.256, 87.000], ["M9", 536.256, 91.000]]
 
 # STRUCTURE
 [[allow]]
