@@ -15,30 +15,30 @@ prach_correlator,timed_endpoints,19698
 prach_correlator,wire_length_um,251757
 prach_slice,bench_report_cycles,51213
 prach_slice,bench_tone_cycles,64
-prach_slice,cell_area_um2,2686.99
-prach_slice,core_area_um2,4979.0
-prach_slice,die_area_um2,5279.5
+prach_slice,cell_area_um2,2696.72
+prach_slice,core_area_um2,4982.39
+prach_slice,die_area_um2,5281.85
 prach_slice,excepted_endpoints,0
 prach_slice,exceptions,2
-prach_slice,hold_slack_ns,0.006169
+prach_slice,hold_slack_ns,0.008575
 prach_slice,period_ns,0.888
-prach_slice,power_mw,20.577
-prach_slice,setup_slack_ns,0.011712
+prach_slice,power_mw,20.5336
+prach_slice,setup_slack_ns,0.019445
 prach_slice,synth_cells,18371
 prach_slice,timed_endpoints,9014
-prach_slice,wire_length_um,77831.4
+prach_slice,wire_length_um,78131.9
 prach_top,bench_report_cycles,51213
 prach_top,bench_tone_cycles,64
-prach_top,cell_area_um2,3466.29
+prach_top,cell_area_um2,3426.14
 prach_top,core_area_um2,52146.1
 prach_top,die_area_um2,52449.5
-prach_top,excepted_endpoints,1714
+prach_top,excepted_endpoints,1648
 prach_top,exceptions,8
-prach_top,hold_slack_ns,0.010123
+prach_top,hold_slack_ns,0.010032
 prach_top,max_delays_ns,8.776
 prach_top,period_ns,0.888
-prach_top,power_mw,154.710
+prach_top,power_mw,153.401
 prach_top,setup_slack_ns,0
 prach_top,synth_cells,10837
-prach_top,timed_endpoints,25287
-prach_top,wire_length_um,271328
+prach_top,timed_endpoints,25221
+prach_top,wire_length_um,258845
