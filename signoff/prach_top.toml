@@ -55,8 +55,8 @@ reason = "scan flops replace the plain ones after synthesis and the top's flops 
 # Bumps at 40 um per rail are an integration assumption. Each bump feeds its M9 strap at points
 # across its 16 um pad; flow/top_pdn.tcl writes this list from flow/top_bumps.tcl.
 [power]
-sources.VDD = [["M9", 39.184, 3.000], ["M9", 39.184, 7.000], ["M9", 39.184, 11.000], ["M9", 39.184, 15.000], ["M9", 39.184, 39.000], ["M9", 39.184, 43.000], ["M9", 39.184, 47.000], ["M9", 39.184, 51.000], ["M9", 39.184, 55.000], ["M9", 39.184, 79.000], ["M9", 39.184, 83.000], ["M9", 39.184, 87.000], ["M9", 39.184, 91.000], ["M9", 79.184, 3.000], ["M9", 79.184, 7.000], ["M9", 79.184, 11.000], ["M9", 79.184, 15.000], ["M9", 79.184, 39.000], ["M9", 79.184, 43.000], ["M9", 79.184, 47.000], ["M9", 79.184, 51.000], ["M9", 79.184, 55.000], ["M9", 79.184, 79.000], ["M9", 79.184, 83.000], ["M9", 79.184, 87.000], ["M9", 79.184, 91.000], ["M9", 119.184, 3.000], ["M9", 119.184, 7.000], ["M9", 119.184, 11.000], ["M9", 119.184, 15.000], ["M9", 119.184, 39.000], ["M9", 119.184, 43.000], ["M9", 119.184, 47.000], ["M9", 119.184, 51.000], ["M9", 119.184, 55.000], ["M9", 119.184, 79.000], ["M9", 119.184, 83.000], ["M9", 119.184, 87.000], ["M9", 119.184, 91.000], ["M9", 159.184, 3.000], ["M9", 159.184, 7.000], ["M9", 159.184, 11.000], ["M9", 159.184, 15.000], ["M9", 159.184, 39.000], ["M9", 159.184, 43.000], ["M9", 159.184, 47.000], ["M9", 159.184, 51.000], ["M9", 159.184, 55.000], ["M9", 159.184, 79.000], ["M9", 159.184, 83.000], ["M9", 159.184, 87.000], ["M9", 159.184, 91.000], ["M9", 199.184, 3.000], ["M9", 199.184, 7.000], ["M9", 199.184, 11.000], ["M9", 199.184, 15.000], ["M9", 199.184, 39.000], ["M9", 199.184, 43.000], ["M9", 199.184, 47.000], ["M9", 199.184, 51.000], ["M9", 199.184, 55.000], ["M9", 199.184, 79.000], ["M9", 199.184, 83.000], ["M9", 199.184, 87.000], ["M9", 199.184, 91.000], ["M9", 239.184, 3.000], ["M9", 239.184, 7.000], ["M9", 239.184, 11.000], ["M9", 239.184, 15.000], ["M9", 239.184, 39.000], ["M9", 239.184, 43.000], ["M9", 239.184, 47.000], ["M9", 239.184, 51.000], ["M9", 239.184, 55.000], ["M9", 239.184, 79.000], ["M9", 239.184, 83.000], ["M9", 239.184, 87.000], ["M9", 239.184, 91.000], ["M9", 279.184, 3.000], ["M9", 279.184, 7.000], ["M9", 279.184, 11.000], ["M9", 279.184, 15.000], ["M9", 279.184, 39.000], ["M9", 279.184, 43.000], ["M9", 279.184, 47.000], ["M9", 279.184, 51.000], ["M9", 279.184, 55.000], ["M9", 279.184, 79.000], ["M9", 279.184, 83.000], ["M9", 279.184, 87.000], ["M9", 279.184, 91.000], ["M9", 319.184, 3.000], ["M9", 319.184, 7.000], ["M9", 319.184, 11.000], ["M9", 319.184, 15.000], ["M9", 319.184, 39.000], ["M9", 319.184, 43.000], ["M9", 319.184, 47.000], ["M9", 319.184, 51.000], ["M9", 319.184, 55.000], ["M9", 319.184, 79.000], ["M9", 319.184, 83.000], ["M9", 319.184, 87.000], ["M9", 319.184, 91.000], ["M9", 359.184, 3.000], ["M9", 359.184, 7.000], ["M9", 359.184, 11.000], ["M9", 359.184, 15.000], ["M9", 359.184, 39.000], ["M9", 359.184, 43.000], ["M9", 359.184, 47.000], ["M9", 359.184, 51.000], ["M9", 359.184, 55.000], ["M9", 359.184, 79.000], ["M9", 359.184, 83.000], ["M9", 359.184, 87.000], ["M9", 359.184, 91.000], ["M9", 399.184, 3.000], ["M9", 399.184, 7.000], ["M9", 399.184, 11.000], ["M9", 399.184, 15.000], ["M9", 399.184, 39.000], ["M9", 399.184, 43.000], ["M9", 399.184, 47.000], ["M9", 399.184, 51.000], ["M9", 399.184, 55.000], ["M9", 399.184, 79.000], ["M9", 399.184, 83.000], ["M9", 399.184, 87.000], ["M9", 399.184, 91.000], ["M9", 439.184, 3.000], ["M9", 439.184, 7.000], ["M9", 439.184, 11.000], ["M9", 439.184, 15.000], ["M9", 439.184, 39.000], ["M9", 439.184, 43.000], ["M9", 439.184, 47.000], ["M9", 439.184, 51.000], ["M9", 439.184, 55.000], ["M9", 439.184, 79.000], ["M9", 439.184, 83.000], ["M9", 439.184, 87.000], ["M9", 439.184, 91.000], ["M9", 479.184, 3.000], ["M9", 479.184, 7.000], ["M9", 479.184, 11.000], ["M9", 479.184, 15.000], ["M9", 479.184, 39.000], ["M9", 479.184, 43.000], ["M9", 479.184, 47.000], ["M9", 479.184, 51.000], ["M9", 479.184, 55.000], ["M9", 479.184, 79.000], ["M9", 479.184, 83.000], ["M9", 479.184, 87.000], ["M9", 479.184, 91.000], ["M9", 519.184, 3.000], ["M9", 519.184, 7.000], ["M9", 519.184, 11.000], ["M9", 519.184, 15.000], ["M9", 519.184, 39.000], ["M9", 519.184, 43.000], ["M9", 519.184, 47.000], ["M9", 519.184, 51.000], ["M9", 519.184, 55.000], ["M9", 519.184, 79.000], ["M9", 519.184, 83.000], ["M9", 519.184, 87.000], ["M9", 519.184, 91.000]]
-sources.VSS = [["M9", 19.184, 3.000], ["M9", 19.184, 7.000], ["M9", 19.184, 11.000], ["M9", 19.184, 15.000], ["M9", 19.184, 39.000], ["M9", 19.184, 43.000], ["M9", 19.184, 47.000], ["M9", 19.184, 51.000], ["M9", 19.184, 55.000], ["M9", 19.184, 79.000], ["M9", 19.184, 83.000], ["M9", 19.184, 87.000], ["M9", 19.184, 91.000], ["M9", 59.184, 3.000], ["M9", 59.184, 7.000], ["M9", 59.184, 11.000], ["M9", 59.184, 15.000], ["M9", 59.184, 39.000], ["M9", 59.184, 43.000], ["M9", 59.184, 47.000], ["M9", 59.184, 51.000], ["M9", 59.184, 55.000], ["M9", 59.184, 79.000], ["M9", 59.184, 83.000], ["M9", 59.184, 87.000], ["M9", 59.184, 91.000], ["M9", 99.184, 3.000], ["M9", 99.184, 7.000], ["M9", 99.184, 11.000], ["M9", 99.184, 15.000], ["M9", 99.184, 39.000], ["M9", 99.184, 43.000], ["M9", 99.184, 47.000], ["M9", 99.184, 51.000], ["M9", 99.184, 55.000], ["M9", 99.184, 79.000], ["M9", 99.184, 83.000], ["M9", 99.184, 87.000], ["M9", 99.184, 91.000], ["M9", 139.184, 3.000], ["M9", 139.184, 7.000], ["M9", 139.184, 11.000], ["M9", 139.184, 15.000], ["M9", 139.184, 39.000], ["M9", 139.184, 43.000], ["M9", 139.184, 47.000], ["M9", 139.184, 51.000], ["M9", 139.184, 55.000], ["M9", 139.184, 79.000], ["M9", 139.184, 83.000], ["M9", 139.184, 87.000], ["M9", 139.184, 91.000], ["M9", 179.184, 3.000], ["M9", 179.184, 7.000], ["M9", 179.184, 11.000], ["M9", 179.184, 15.000], ["M9", 179.184, 39.000], ["M9", 179.184, 43.000], ["M9", 179.184, 47.000], ["M9", 179.184, 51.000], ["M9", 179.184, 55.000], ["M9", 179.184, 79.000], ["M9", 179.184, 83.000], ["M9", 179.184, 87.000], ["M9", 179.184, 91.000], ["M9", 219.184, 3.000], ["M9", 219.184, 7.000], ["M9", 219.184, 11.000], ["M9", 219.184, 15.000], ["M9", 219.184, 39.000], ["M9", 219.184, 43.000], ["M9", 219.184, 47.000], ["M9", 219.184, 51.000], ["M9", 219.184, 55.000], ["M9", 219.184, 79.000], ["M9", 219.184, 83.000], ["M9", 219.184, 87.000], ["M9", 219.184, 91.000], ["M9", 259.184, 3.000], ["M9", 259.184, 7.000], ["M9", 259.184, 11.000], ["M9", 259.184, 15.000], ["M9", 259.184, 39.000], ["M9", 259.184, 43.000], ["M9", 259.184, 47.000], ["M9", 259.184, 51.000], ["M9", 259.184, 55.000], ["M9", 259.184, 79.000], ["M9", 259.184, 83.000], ["M9", 259.184, 87.000], ["M9", 259.184, 91.000], ["M9", 299.184, 3.000], ["M9", 299.184, 7.000], ["M9", 299.184, 11.000], ["M9", 299.184, 15.000], ["M9", 299.184, 39.000], ["M9", 299.184, 43.000], ["M9", 299.184, 47.000], ["M9", 299.184, 51.000], ["M9", 299.184, 55.000], ["M9", 299.184, 79.000], ["M9", 299.184, 83.000], ["M9", 299.184, 87.000], ["M9", 299.184, 91.000], ["M9", 339.184, 3.000], ["M9", 339.184, 7.000], ["M9", 339.184, 11.000], ["M9", 339.184, 15.000], ["M9", 339.184, 39.000], ["M9", 339.184, 43.000], ["M9", 339.184, 47.000], ["M9", 339.184, 51.000], ["M9", 339.184, 55.000], ["M9", 339.184, 79.000], ["M9", 339.184, 83.000], ["M9", 339.184, 87.000], ["M9", 339.184, 91.000], ["M9", 379.184, 3.000], ["M9", 379.184, 7.000], ["M9", 379.184, 11.000], ["M9", 379.184, 15.000], ["M9", 379.184, 39.000], ["M9", 379.184, 43.000], ["M9", 379.184, 47.000], ["M9", 379.184, 51.000], ["M9", 379.184, 55.000], ["M9", 379.184, 79.000], ["M9", 379.184, 83.000], ["M9", 379.184, 87.000], ["M9", 379.184, 91.000], ["M9", 419.184, 3.000], ["M9", 419.184, 7.000], ["M9", 419.184, 11.000], ["M9", 419.184, 15.000], ["M9", 419.184, 39.000], ["M9", 419.184, 43.000], ["M9", 419.184, 47.000], ["M9", 419.184, 51.000], ["M9", 419.184, 55.000], ["M9", 419.184, 79.000], ["M9", 419.184, 83.000], ["M9", 419.184, 87.000], ["M9", 419.184, 91.000], ["M9", 459.184, 3.000], ["M9", 459.184, 7.000], ["M9", 459.184, 11.000], ["M9", 459.184, 15.000], ["M9", 459.184, 39.000], ["M9", 459.184, 43.000], ["M9", 459.184, 47.000], ["M9", 459.184, 51.000], ["M9", 459.184, 55.000], ["M9", 459.184, 79.000], ["M9", 459.184, 83.000], ["M9", 459.184, 87.000], ["M9", 459.184, 91.000], ["M9", 499.184, 3.000], ["M9", 499.184, 7.000], ["M9", 499.184, 11.000], ["M9", 499.184, 15.000], ["M9", 499.184, 39.000], ["M9", 499.184, 43.000], ["M9", 499.184, 47.000], ["M9", 499.184, 51.000], ["M9", 499.184, 55.000], ["M9", 499.184, 79.000], ["M9", 499.184, 83.000], ["M9", 499.184, 87.000], ["M9", 499.184, 91.000], ["M9", 539.184, 3.000], ["M9", 539.184, 7.000], ["M9", 539.184, 11.000], ["M9", 539.184, 15.000], ["M9", 539.184, 39.000], ["M9", 539.184, 43.000], ["M9", 539.184, 47.000], ["M9", 539.184, 51.000], ["M9", 539.184, 55.000], ["M9", 539.184, 79.000], ["M9", 539.184, 83.000], ["M9", 539.184, 87.000], ["M9", 539.184, 91.000]]
+sources.VDD = [["M9", 36.256, 3.000], ["M9", 36.256, 7.000], ["M9", 36.256, 11.000], ["M9", 36.256, 15.000], ["M9", 36.256, 39.000], ["M9", 36.256, 43.000], ["M9", 36.256, 47.000], ["M9", 36.256, 51.000], ["M9", 36.256, 55.000], ["M9", 36.256, 79.000], ["M9", 36.256, 83.000], ["M9", 36.256, 87.000], ["M9", 36.256, 91.000], ["M9", 76.256, 3.000], ["M9", 76.256, 7.000], ["M9", 76.256, 11.000], ["M9", 76.256, 15.000], ["M9", 76.256, 39.000], ["M9", 76.256, 43.000], ["M9", 76.256, 47.000], ["M9", 76.256, 51.000], ["M9", 76.256, 55.000], ["M9", 76.256, 79.000], ["M9", 76.256, 83.000], ["M9", 76.256, 87.000], ["M9", 76.256, 91.000], ["M9", 116.256, 3.000], ["M9", 116.256, 7.000], ["M9", 116.256, 11.000], ["M9", 116.256, 15.000], ["M9", 116.256, 39.000], ["M9", 116.256, 43.000], ["M9", 116.256, 47.000], ["M9", 116.256, 51.000], ["M9", 116.256, 55.000], ["M9", 116.256, 79.000], ["M9", 116.256, 83.000], ["M9", 116.256, 87.000], ["M9", 116.256, 91.000], ["M9", 156.256, 3.000], ["M9", 156.256, 7.000], ["M9", 156.256, 11.000], ["M9", 156.256, 15.000], ["M9", 156.256, 39.000], ["M9", 156.256, 43.000], ["M9", 156.256, 47.000], ["M9", 156.256, 51.000], ["M9", 156.256, 55.000], ["M9", 156.256, 79.000], ["M9", 156.256, 83.000], ["M9", 156.256, 87.000], ["M9", 156.256, 91.000], ["M9", 196.256, 3.000], ["M9", 196.256, 7.000], ["M9", 196.256, 11.000], ["M9", 196.256, 15.000], ["M9", 196.256, 39.000], ["M9", 196.256, 43.000], ["M9", 196.256, 47.000], ["M9", 196.256, 51.000], ["M9", 196.256, 55.000], ["M9", 196.256, 79.000], ["M9", 196.256, 83.000], ["M9", 196.256, 87.000], ["M9", 196.256, 91.000], ["M9", 236.256, 3.000], ["M9", 236.256, 7.000], ["M9", 236.256, 11.000], ["M9", 236.256, 15.000], ["M9", 236.256, 39.000], ["M9", 236.256, 43.000], ["M9", 236.256, 47.000], ["M9", 236.256, 51.000], ["M9", 236.256, 55.000], ["M9", 236.256, 79.000], ["M9", 236.256, 83.000], ["M9", 236.256, 87.000], ["M9", 236.256, 91.000], ["M9", 276.256, 3.000], ["M9", 276.256, 7.000], ["M9", 276.256, 11.000], ["M9", 276.256, 15.000], ["M9", 276.256, 39.000], ["M9", 276.256, 43.000], ["M9", 276.256, 47.000], ["M9", 276.256, 51.000], ["M9", 276.256, 55.000], ["M9", 276.256, 79.000], ["M9", 276.256, 83.000], ["M9", 276.256, 87.000], ["M9", 276.256, 91.000], ["M9", 316.256, 3.000], ["M9", 316.256, 7.000], ["M9", 316.256, 11.000], ["M9", 316.256, 15.000], ["M9", 316.256, 39.000], ["M9", 316.256, 43.000], ["M9", 316.256, 47.000], ["M9", 316.256, 51.000], ["M9", 316.256, 55.000], ["M9", 316.256, 79.000], ["M9", 316.256, 83.000], ["M9", 316.256, 87.000], ["M9", 316.256, 91.000], ["M9", 356.256, 3.000], ["M9", 356.256, 7.000], ["M9", 356.256, 11.000], ["M9", 356.256, 15.000], ["M9", 356.256, 39.000], ["M9", 356.256, 43.000], ["M9", 356.256, 47.000], ["M9", 356.256, 51.000], ["M9", 356.256, 55.000], ["M9", 356.256, 79.000], ["M9", 356.256, 83.000], ["M9", 356.256, 87.000], ["M9", 356.256, 91.000], ["M9", 396.256, 3.000], ["M9", 396.256, 7.000], ["M9", 396.256, 11.000], ["M9", 396.256, 15.000], ["M9", 396.256, 39.000], ["M9", 396.256, 43.000], ["M9", 396.256, 47.000], ["M9", 396.256, 51.000], ["M9", 396.256, 55.000], ["M9", 396.256, 79.000], ["M9", 396.256, 83.000], ["M9", 396.256, 87.000], ["M9", 396.256, 91.000], ["M9", 436.256, 3.000], ["M9", 436.256, 7.000], ["M9", 436.256, 11.000], ["M9", 436.256, 15.000], ["M9", 436.256, 39.000], ["M9", 436.256, 43.000], ["M9", 436.256, 47.000], ["M9", 436.256, 51.000], ["M9", 436.256, 55.000], ["M9", 436.256, 79.000], ["M9", 436.256, 83.000], ["M9", 436.256, 87.000], ["M9", 436.256, 91.000], ["M9", 476.256, 3.000], ["M9", 476.256, 7.000], ["M9", 476.256, 11.000], ["M9", 476.256, 15.000], ["M9", 476.256, 39.000], ["M9", 476.256, 43.000], ["M9", 476.256, 47.000], ["M9", 476.256, 51.000], ["M9", 476.256, 55.000], ["M9", 476.256, 79.000], ["M9", 476.256, 83.000], ["M9", 476.256, 87.000], ["M9", 476.256, 91.000], ["M9", 516.256, 3.000], ["M9", 516.256, 7.000], ["M9", 516.256, 11.000], ["M9", 516.256, 15.000], ["M9", 516.256, 39.000], ["M9", 516.256, 43.000], ["M9", 516.256, 47.000], ["M9", 516.256, 51.000], ["M9", 516.256, 55.000], ["M9", 516.256, 79.000], ["M9", 516.256, 83.000], ["M9", 516.256, 87.000], ["M9", 516.256, 91.000]]
+sources.VSS = [["M9", 16.256, 3.000], ["M9", 16.256, 7.000], ["M9", 16.256, 11.000], ["M9", 16.256, 15.000], ["M9", 16.256, 39.000], ["M9", 16.256, 43.000], ["M9", 16.256, 47.000], ["M9", 16.256, 51.000], ["M9", 16.256, 55.000], ["M9", 16.256, 79.000], ["M9", 16.256, 83.000], ["M9", 16.256, 87.000], ["M9", 16.256, 91.000], ["M9", 56.256, 3.000], ["M9", 56.256, 7.000], ["M9", 56.256, 11.000], ["M9", 56.256, 15.000], ["M9", 56.256, 39.000], ["M9", 56.256, 43.000], ["M9", 56.256, 47.000], ["M9", 56.256, 51.000], ["M9", 56.256, 55.000], ["M9", 56.256, 79.000], ["M9", 56.256, 83.000], ["M9", 56.256, 87.000], ["M9", 56.256, 91.000], ["M9", 96.256, 3.000], ["M9", 96.256, 7.000], ["M9", 96.256, 11.000], ["M9", 96.256, 15.000], ["M9", 96.256, 39.000], ["M9", 96.256, 43.000], ["M9", 96.256, 47.000], ["M9", 96.256, 51.000], ["M9", 96.256, 55.000], ["M9", 96.256, 79.000], ["M9", 96.256, 83.000], ["M9", 96.256, 87.000], ["M9", 96.256, 91.000], ["M9", 136.256, 3.000], ["M9", 136.256, 7.000], ["M9", 136.256, 11.000], ["M9", 136.256, 15.000], ["M9", 136.256, 39.000], ["M9", 136.256, 43.000], ["M9", 136.256, 47.000], ["M9", 136.256, 51.000], ["M9", 136.256, 55.000], ["M9", 136.256, 79.000], ["M9", 136.256, 83.000], ["M9", 136.256, 87.000], ["M9", 136.256, 91.000], ["M9", 176.256, 3.000], ["M9", 176.256, 7.000], ["M9", 176.256, 11.000], ["M9", 176.256, 15.000], ["M9", 176.256, 39.000], ["M9", 176.256, 43.000], ["M9", 176.256, 47.000], ["M9", 176.256, 51.000], ["M9", 176.256, 55.000], ["M9", 176.256, 79.000], ["M9", 176.256, 83.000], ["M9", 176.256, 87.000], ["M9", 176.256, 91.000], ["M9", 216.256, 3.000], ["M9", 216.256, 7.000], ["M9", 216.256, 11.000], ["M9", 216.256, 15.000], ["M9", 216.256, 39.000], ["M9", 216.256, 43.000], ["M9", 216.256, 47.000], ["M9", 216.256, 51.000], ["M9", 216.256, 55.000], ["M9", 216.256, 79.000], ["M9", 216.256, 83.000], ["M9", 216.256, 87.000], ["M9", 216.256, 91.000], ["M9", 256.256, 3.000], ["M9", 256.256, 7.000], ["M9", 256.256, 11.000], ["M9", 256.256, 15.000], ["M9", 256.256, 39.000], ["M9", 256.256, 43.000], ["M9", 256.256, 47.000], ["M9", 256.256, 51.000], ["M9", 256.256, 55.000], ["M9", 256.256, 79.000], ["M9", 256.256, 83.000], ["M9", 256.256, 87.000], ["M9", 256.256, 91.000], ["M9", 296.256, 3.000], ["M9", 296.256, 7.000], ["M9", 296.256, 11.000], ["M9", 296.256, 15.000], ["M9", 296.256, 39.000], ["M9", 296.256, 43.000], ["M9", 296.256, 47.000], ["M9", 296.256, 51.000], ["M9", 296.256, 55.000], ["M9", 296.256, 79.000], ["M9", 296.256, 83.000], ["M9", 296.256, 87.000], ["M9", 296.256, 91.000], ["M9", 336.256, 3.000], ["M9", 336.256, 7.000], ["M9", 336.256, 11.000], ["M9", 336.256, 15.000], ["M9", 336.256, 39.000], ["M9", 336.256, 43.000], ["M9", 336.256, 47.000], ["M9", 336.256, 51.000], ["M9", 336.256, 55.000], ["M9", 336.256, 79.000], ["M9", 336.256, 83.000], ["M9", 336.256, 87.000], ["M9", 336.256, 91.000], ["M9", 376.256, 3.000], ["M9", 376.256, 7.000], ["M9", 376.256, 11.000], ["M9", 376.256, 15.000], ["M9", 376.256, 39.000], ["M9", 376.256, 43.000], ["M9", 376.256, 47.000], ["M9", 376.256, 51.000], ["M9", 376.256, 55.000], ["M9", 376.256, 79.000], ["M9", 376.256, 83.000], ["M9", 376.256, 87.000], ["M9", 376.256, 91.000], ["M9", 416.256, 3.000], ["M9", 416.256, 7.000], ["M9", 416.256, 11.000], ["M9", 416.256, 15.000], ["M9", 416.256, 39.000], ["M9", 416.256, 43.000], ["M9", 416.256, 47.000], ["M9", 416.256, 51.000], ["M9", 416.256, 55.000], ["M9", 416.256, 79.000], ["M9", 416.256, 83.000], ["M9", 416.256, 87.000], ["M9", 416.256, 91.000], ["M9", 456.256, 3.000], ["M9", 456.256, 7.000], ["M9", 456.256, 11.000], ["M9", 456.256, 15.000], ["M9", 456.256, 39.000], ["M9", 456.256, 43.000], ["M9", 456.256, 47.000], ["M9", 456.256, 51.000], ["M9", 456.256, 55.000], ["M9", 456.256, 79.000], ["M9", 456.256, 83.000], ["M9", 456.256, 87.000], ["M9", 456.256, 91.000], ["M9", 496.256, 3.000], ["M9", 496.256, 7.000], ["M9", 496.256, 11.000], ["M9", 496.256, 15.000], ["M9", 496.256, 39.000], ["M9", 496.256, 43.000], ["M9", 496.256, 47.000], ["M9", 496.256, 51.000], ["M9", 496.256, 55.000], ["M9", 496.256, 79.000], ["M9", 496.256, 83.000], ["M9", 496.256, 87.000], ["M9", 496.256, 91.000], ["M9", 536.256, 3.000], ["M9", 536.256, 7.000], ["M9", 536.256, 11.000], ["M9", 536.256, 15.000], ["M9", 536.256, 39.000], ["M9", 536.256, 43.000], ["M9", 536.256, 47.000], ["M9", 536.256, 51.000], ["M9", 536.256, 55.000], ["M9", 536.256, 79.000], ["M9", 536.256, 83.000], ["M9", 536.256, 87.000], ["M9", 536.256, 91.000]]
 
 # STRUCTURE
 [[allow]]
