@@ -109,7 +109,7 @@ def main():
             where = latest[2] if latest[1] == "macro" else f"{latest[0]} flops"
             failures.append(f"insertion at {corner} is {table[latest]['late_ps']:.1f} ps at {where}")
         if skew > SKEW_LIMIT_PS:
-            failures.append(f"skew at {corner} is {skew:.1f} ps")
+            failures.append(f"skew at {corner} is {skew:.2f} ps")
 
     # TABLE
     def span(values):

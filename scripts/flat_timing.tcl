@@ -385,7 +385,9 @@ set figures {}
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   if {$worst > 1e-6} { fail "no constrained $check path was found" }
-  dict set figures $check [list [ps $worst] [ps [sta::total_negative_slack_cmd $side]]]
+  # The table rounds to 0.1 ps; the verdict reads the slack itself, since a miss of under 0.05 ps
+  # reads -0.0 there, which is not below 0.
+  dict set figures $check [list [ps $worst] [ps [sta::total_negative_slack_cmd $side]] $worst]
 }
 
 puts "flat_timing: slack found at [expr {[clock seconds] - $started}] s"
@@ -520,7 +522,7 @@ set table [open $out/arrivals.$mode.$corner.tsv w]
 puts $table [join {group kind name sinks min_ps max_ps late_ps} \t]
 foreach row $arrival_rows {
   lassign $row group kind name count low high late
-  puts $table [join [list $group $kind $name $count [format %.1f $low] [format %.1f $high] [format %.1f $late]] \t]
+  puts $table [join [list $group $kind $name $count [format %.3f $low] [format %.3f $high] [format %.3f $late]] \t]
 }
 close $table
 
@@ -531,7 +533,7 @@ foreach channel [list stdout $report] {
   puts $channel "flat timing, mode $mode, corner $corner"
   puts $channel [format "%-8s %12s %14s" check "worst (ps)" "TNS (ps)"]
   dict for {check values} $figures {
-    puts $channel [format "%-8s %12s %14s" $check {*}$values]
+    puts $channel [format "%-8s %12s %14s" $check {*}[lrange $values 0 1]]
   }
   puts $channel [format "%-28s %7s %12s %12s  %s" hop "timed" "hold (ps)" "setup (ps)" "worst hold path"]
   foreach row $hop_rows {
@@ -546,7 +548,7 @@ foreach channel [list stdout $report] {
 close $report
 
 dict for {check values} $figures {
-  if {[lindex $values 0] < 0} { lappend failures "$check slack [lindex $values 0] ps" }
+  if {[lindex $values 2] < 0} { lappend failures [format "%s slack %.3f ps" $check [expr {[lindex $values 2] * 1e12}]] }
 }
 foreach row $hop_rows {
   lassign $row name bits hold endpoint setup
