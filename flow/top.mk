@@ -11,7 +11,7 @@ TOP_COMMON := $(OPENROAD_COMMON) flow/top_setup.tcl flow/levels/$(TOP_LEVEL).tcl
 TOP_ABSTRACTS := $(foreach partition,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/$(partition).lef)
 GUI_OFFSCREEN := QT_QPA_PLATFORM=offscreen
 
-.PHONY: top abstracts-$(TOP_LEVEL) $(addsuffix -$(TOP_LEVEL),$(FLOW_STAGES) cts route eco finish gds ir) check-floorplan-$(TOP_LEVEL)
+.PHONY: top abstracts-$(TOP_LEVEL) $(addsuffix -$(TOP_LEVEL),$(FLOW_STAGES) cts route eco ports finish gds ir) check-floorplan-$(TOP_LEVEL)
 top: gds-$(TOP_LEVEL)
 
 # PARTITION VIEWS
@@ -103,8 +103,17 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/stamps/eco.sum
 	$(call run_stage,$(TOP_LEVEL),7_eco,$(call openroad,$(TOP_LEVEL)) flow/top_eco.tcl)
 eco-$(TOP_LEVEL): $(TOP_BUILD)/7_eco.odb
 
+# PORT INPUTS INTO THE PARTITIONS
+# Input buffers before partition pins that keep too little hold on the views are swapped in place
+# for delay cells (flow/top_ports.tcl).
+$(TOP_BUILD)/stamps/ports.sum: $(TOP_BUILD)/7_eco.odb FORCE
+	$(call write_stamp,$< flow/top_ports.tcl flow/extract.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
+$(TOP_BUILD)/7_ports.odb: $(TOP_BUILD)/stamps/ports.sum
+	$(call run_stage,$(TOP_LEVEL),7_ports,$(call openroad,$(TOP_LEVEL)) flow/top_ports.tcl)
+ports-$(TOP_LEVEL): $(TOP_BUILD)/7_ports.odb
+
 # FILL, NETLIST AND PARASITICS
-$(TOP_BUILD)/stamps/finish.sum: $(TOP_BUILD)/7_eco.odb FORCE
+$(TOP_BUILD)/stamps/finish.sum: $(TOP_BUILD)/7_ports.odb FORCE
 	$(call write_stamp,$< flow/top_finish.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/stamps/finish.sum
 	$(call run_stage,$(TOP_LEVEL),8_final,$(call openroad,$(TOP_LEVEL)) flow/top_finish.tcl)

@@ -1,7 +1,7 @@
 source flow/top_setup.tcl
 
 read_corner_views
-read_db $build/7_eco.odb
+read_db $build/7_ports.odb
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]

@@ -1,0 +1,129 @@
+source flow/top_setup.tcl
+
+# PORT INPUTS INTO THE PARTITIONS, AGAINST THE VIEWS' MISSING OCV
+# The top times a partition on its Liberty view, whose hold arcs at the tone pins carry the
+# partition's own clock and data delays without the 5% derates that sign-off puts on every cell.
+# Inside the slice the clock takes about 150 ps from its pin to the tone registers at FF, so the
+# view reads hold at those pins about 10 ps better than flat timing does. In build F the top's ECO
+# left the tone pins at +12.4 ps or more on the views, and flat timing read the same paths 11.8 to
+# 12.7 ps worse (1,530 tone registers at FF in shift mode): u_slice1/data[100]_reg missed hold by
+# 0.04 ps there, and 476 registers kept less than 3 ps. The tone inputs' buffers stand in the north
+# band, where a new cell or a longer wire takes the long way round (runs/eighth_pass.rst), so an
+# input buffer whose paths into a partition keep less than port_hold_target on the views is swapped
+# in place for the delay cell of its own width, which moves no cell. A swap that leaves setup
+# through the buffer under port_setup_floor at SS is taken back.
+set port_ocv_allowance 13.0               ;# ps: the views' missing derate on the partitions' input hold
+set port_hold_target [expr {$eco_hold_margin + $port_ocv_allowance}]
+set port_setup_floor 30.0                 ;# ps at SS through a swapped buffer
+set port_delay_cells {BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx3_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+
+read_corner_views
+read_db $build/7_eco.odb
+set ::clock_tree_built 1
+read_constraints func
+set_top_parasitics
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set block [ord::get_db_block]
+set timing $reports/ports_timing.rpt
+file delete $timing
+
+# Every figure is read on wires extracted in a session of their own, as in the ECO.
+proc read_extracted {database spef} {
+  exec env LEVEL=$::level BUILD_DIR=$::build EXTRACT_DB=$database EXTRACT_SPEF=$spef \
+    openroad -threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}] -no_init -exit \
+    flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
+  }
+}
+proc slack_of {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+read_extracted $build/7_eco.odb $build/7_ports_input.spef
+report_to $timing puts "ECO DATABASE"
+report_top_slack $timing
+
+# CANDIDATES
+# A partition input whose net a buffer drives from a top port, on a path that keeps less than the
+# target at FF.
+set partition_inputs [get_pins -of_objects [get_cells {u_slice* u_correlator}] -filter "direction == input"]
+set ports [get_ports {tone* report_ready}]
+set candidates {}
+set short 0
+foreach path [find_timing_paths -from $ports -to $partition_inputs -path_delay min -scenes FF \
+    -group_path_count 20000 -endpoint_path_count 1 -slack_max $port_hold_target] {
+  incr short
+  set net [[sta::sta_to_db_pin [get_property $path endpoint]] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  set input [[$driver findITerm A] getNet]
+  if {$input eq "NULL" || ![llength [$input getBTerms]]} continue
+  dict set candidates [$driver getName] $driver
+}
+puts "ports: $short partition inputs under $port_hold_target ps at FF on the views, [dict size $candidates] input buffers before them"
+
+# SWAPS
+set swapped {}
+set kept 0
+foreach {from to} $port_delay_cells {
+  set master($from) [[ord::get_db] findMaster $to]
+}
+dict for {name inst} $candidates {
+  set old [[$inst getMaster] getName]
+  if {![info exists master($old)]} { incr kept; continue }
+  $inst swapMaster $master($old)
+  dict set swapped $name $old
+}
+puts "ports: [dict size $swapped] input buffers swapped for delay cells of their width, $kept of other sizes kept"
+set undone 0
+dict for {name old} $swapped {
+  set output [get_pins $name/Y]
+  set setup [slack_of -through $output -path_delay max -scenes SS]
+  if {$setup < $port_setup_floor} {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $old]
+    dict unset swapped $name
+    incr undone
+  }
+}
+puts "ports: $undone swaps taken back for setup under $port_setup_floor ps at SS, [dict size $swapped] stand"
+
+# ROUTING
+# The swapped cells keep their place, and their two nets are routed again.
+global_route -start_incremental
+set touched {}
+dict for {name old} $swapped {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+global_connect
+puts "ports: [dict size $touched] nets to route again"
+detailed_route -output_drc $reports/ports_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+set unrouted {}
+foreach net [dict values $touched] {
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} { error "ports: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]" }
+write_db $build/7_ports.odb
+
+read_extracted $build/7_ports.odb $build/7_ports.spef
+report_to $timing puts "AFTER THE SWAPS"
+report_top_slack $timing
+set after [slack_of -from $ports -to $partition_inputs -path_delay min -scenes FF]
+puts [format "ports: partition inputs from the ports at FF on the views: worst hold %.1f ps (target %.1f)" $after $port_hold_target]
+puts [format "ports: worst setup %.1f ps at SS, %d slew violations" \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] [sta::max_slew_violation_count]]
