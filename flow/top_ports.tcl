@@ -15,10 +15,14 @@ source flow/top_setup.tcl
 # (runs/eighth_pass.rst), so an input buffer whose paths into a partition keep less than
 # port_hold_target in shift mode on the views is swapped in place for the delay cell of its own
 # width, which moves no cell. A swap that leaves setup through the buffer under port_setup_floor
-# at SS in func mode is taken back.
+# at SS in func mode is taken back, and so is one whose net then has a pin over port_slew_ceiling:
+# in the first trial, 7 of the 1,217 swapped buffers also drove the long nets to the tone
+# repeaters, and 14 pins ended over the limit (465.9 ps at tone_repeater_48/A). Both are read on
+# the wires of the ECO's database, which the swap leaves in place but for the pins' access.
 set port_ocv_allowance 13.0               ;# ps: the views' missing derate on the partitions' input hold
 set port_hold_target [expr {$eco_hold_margin + $port_ocv_allowance}]
 set port_setup_floor 30.0                 ;# ps at SS through a swapped buffer, func mode
+set port_slew_ceiling 295.0               ;# ps at SS: sign-off's 320 less the ECO's slew margin of 25
 set port_delay_cells {BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx3_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 
 # HOLD IN SHIFT MODE
@@ -125,16 +129,22 @@ dict for {name slack} $candidates {
 }
 puts "ports: [dict size $swapped] input buffers swapped for delay cells of their width, $kept of other sizes kept"
 set undone 0
+set slow 0
 dict for {name old} $swapped {
+  set inst [$block findInst $name]
   set output [get_pins $name/Y]
   set setup [slack_of -through $output -path_delay max -scenes SS]
-  if {$setup < $port_setup_floor} {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $old]
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$setup < $port_setup_floor || $slew > $port_slew_ceiling} {
+    $inst swapMaster [[ord::get_db] findMaster $old]
     dict unset swapped $name
-    incr undone
+    if {$setup < $port_setup_floor} { incr undone } else { incr slow }
   }
 }
-puts "ports: $undone swaps taken back for setup under $port_setup_floor ps at SS, [dict size $swapped] stand"
+puts "ports: $undone swaps taken back for setup under $port_setup_floor ps at SS, $slow for a pin over $port_slew_ceiling ps, [dict size $swapped] stand"
 
 # ROUTING
 # The swapped cells keep their place, and their two nets are routed again.
