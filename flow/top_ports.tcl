@@ -5,9 +5,10 @@ source flow/top_setup.tcl
 # partition's own clock and data delays without the 5% derates that sign-off puts on every cell.
 # Inside the slice the clock takes about 150 ps from its pin to the tone registers at FF, so the
 # view reads hold at those pins about 10 ps better than flat timing does. In build F the top's ECO
-# left the tone pins at +12.4 ps or more on the views in shift mode, and flat timing read the same
-# paths 11.8 to 12.7 ps worse (1,530 tone registers at FF): u_slice1/data[100]_reg missed hold by
-# 0.04 ps there, and 476 registers kept less than 3 ps. Shift mode is the one to read: there the
+# left the tone pins at +12.3 ps or more on the views in shift mode, and flat timing read the same
+# paths 11.8 to 12.7 ps worse at FF (the 1,125 tone registers of slices 1 to 3 under 30 ps; slice
+# 0's ran from -2.4 to 12.7): u_slice1/data[100]_reg missed hold by 0.04 ps there, and 476
+# registers kept less than 3 ps. Shift mode is the one to read: there the
 # top's mean clock arrival, from which the port budgets count, lies within 1.5 ps of the flat
 # design's, where in func mode the top's mean comes 23 ps later (280.5 against 257.6 ps at FF), so
 # func mode on the views reads these paths 34 ps better than flat timing. The tone inputs' buffers
