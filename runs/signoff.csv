@@ -37,8 +37,8 @@ prach_top,exceptions,8
 prach_top,hold_slack_ns,0.010032
 prach_top,max_delays_ns,8.776
 prach_top,period_ns,0.888
-prach_top,power_mw,153.401
+prach_top,power_mw,153.399
 prach_top,setup_slack_ns,0
 prach_top,synth_cells,10837
 prach_top,timed_endpoints,25221
-prach_top,wire_length_um,258845
+prach_top,wire_length_um,258903
