@@ -48,21 +48,22 @@ First review
      - psum_in and psum_out carry a -min budget of about 50 ps at FF in the partition
        SDC, the hop registers of a partition sit within 10 ps of each other, and flat
        timing judges every hop.
-     - flat hold on every hop in both modes at both corners, seventh pass (build D,
-       release 1.1): met, at least 84.1 ps at FF; sixth pass 86.4 ps, fifth pass 88.0 ps,
-       fourth pass 85.4 ps (runs/flat/, runs/seventh_pass.rst)
+     - flat hold on every hop in both modes at both corners, tenth pass (build G,
+       release 1.2): met, at least 100.3 ps at FF; release 1.1 84.1 ps, sixth pass 86.4
+       ps, fifth pass 88.0 ps, fourth pass 85.4 ps (runs/flat/, runs/tenth_pass.rst)
    * - DR4
      - The target window of 420 to 520 ps was the whole 100 ps, and the tap tolerance
        and macro lead came on top, so 150 ps of skew passed every sub-budget.
      - high
      - One skew table of 100 ps at each corner: taps within 10 ps of budget, partition
        sinks within 60 ps, macro lead at most 15 ps, top flops in the same window.
-     - skew table from the flat extraction, seventh pass (build D, release 1.1): 93.4 ps
-       at SS and 69.3 ps at FF, met; correlator flops 389.6 to 466.1 ps with its pin 15 ps
-       after its budget, top flops 420.0 to 483.0 ps (sixth pass 108.9 ps with the
-       correlator's pin at its budget, fifth pass 138.3 ps, fourth pass 115.5 ps); the
-       correlator's own spread, which the branch moves took from 109.0 to 76.6 ps, is the
-       largest item of the table (runs/flat/clock_arrivals.rst, runs/seventh_pass.rst)
+     - skew table from the flat extraction, tenth pass (build G, release 1.2): 99.9 ps
+       at SS and 75.6 ps at FF, met with 0.1 ps to spare; correlator flops 388.5 to 465.0
+       ps with its pin 14 ps after its budget, top flops 417.3 to 488.3 ps (release 1.1
+       93.4 ps, sixth pass 108.9 ps with the correlator's pin at its budget, fifth pass
+       138.3 ps, fourth pass 115.5 ps); the correlator's own spread, which the branch
+       moves took from 109.0 to 76.6 ps, is the largest item of the table
+       (runs/flat/clock_arrivals.rst, runs/tenth_pass.rst)
    * - DR5
      - For u = 5 a single accumulator gives a linear phase, which is a delay, so no
        correlation peak forms, and nothing produced u^-1.
@@ -113,20 +114,20 @@ First review
        is about 150 to 165 ps, outside the 25 ps window.
      - medium
      - Each partition's assumed latency is budgeted at SS and at FF.
-     - arrival table from the flat extraction, seventh pass (build D, release 1.1): every
-       clk pin within 25 ps of its budget at both corners, slices 238.6 to 245.9 ps at SS
-       and 152.2 to 155.8 ps at FF, the correlator 135.0 and 79.6 ps, which the top's ECO
+     - arrival table from the flat extraction, tenth pass (build G, release 1.2): every
+       clk pin within 25 ps of its budget at both corners, slices 233.6 to 235.9 ps at SS
+       and 148.0 to 150.0 ps at FF, the correlator 134.0 and 78.8 ps, which the top's ECO
        aims 15 ps after its budget at SS (runs/flat/clock_arrivals.rst)
    * - DR12
      - The correlator's macros reach 2.5 W/mm2, so the top's drop over the correlator is
        about 1.9 to 2.2% against a 2% share, while a partition drops about 0.2%.
      - medium
      - 0.5% per partition and 2.5% at the top, bumps at 40 um per rail.
-     - signoff's ir check, seventh pass (build D): the top's VDD 1.982% and VSS 2.055% within 2.5%
-       with the bump lattice centred on the correlator; the slice within 0.5%; the
+     - signoff's ir check, tenth pass (build G): the top's VDD 1.980% and VSS 2.049% within 2.5%
+       with the bump lattice centred on the correlator; the slice 0.242% and 0.290%; the
        correlator's VDD 0.299% with its rail mend (sign-off at commit 0c5afb6,
        runs/sixth_pass.rst; 0.574% before it, where one rail met no strap), passes;
-       ``make ir-sum`` passes at 2.281% on VDD and 2.346% on VSS against 3%
+       ``make ir-sum`` passes at 2.279% on VDD and 2.339% on VSS against 3%
 
 Second review
 -------------

@@ -2,7 +2,7 @@ Mudskipper-PRACH integration notes
 ==================================
 
 Mudskipper-PRACH is one hard block of the radio-unit ASIC, a strip of
-556.5 x 94.8 um placed between the PRACH front end to the north and the fronthaul
+553.4 x 94.8 um placed between the PRACH front end to the north and the fronthaul
 packet engine to the south. These notes list what the chip must provide and
 what it gets. Ports and formats are in doc/interface.rst.
 
@@ -30,15 +30,16 @@ Clock
 * The block's own tree is planned for an insertion delay of about 470 ps from
   the ``clk`` pin at SS, within 590 ps, and a skew of at most 100 ps over
   every flop and macro. The chip's tree should balance to the ``clk`` pin.
-* As built in the seventh pass (build D, release 1.1, ``make
+* As built in the tenth pass (build G, release 1.2, ``make
   clock-arrivals``, runs/flat/clock_arrivals.rst), the latest sink arrives
-  517.9 ps after the pin at SS (330.4 ps at FF), and the skew is 93.4 ps at
-  SS and 69.3 ps at FF: the correlator's registers start at 389.6 ps and the
-  top's reach 483.0 ps. Every partition pin lies within 25 ps of its assumed
-  latency at both corners; the correlator's (135.0 ps at SS, 79.6 ps at FF)
-  stands 15 ps after its budget at SS, where the top's ECO aims it because
-  the correlator's own tree came out shorter than planned. The sixth pass
-  gave 520.1 ps and 108.9 ps, the fifth 550.6 ps and 138.3 ps.
+  525.8 ps after the pin at SS (336.8 ps at FF), and the skew is 99.9 ps at
+  SS and 75.6 ps at FF: the correlator's registers start at 388.5 ps and the
+  top's reach 488.3 ps. Every partition pin lies within 25 ps of its assumed
+  latency at both corners; the correlator's (134.0 ps at SS, 78.8 ps at FF)
+  stands 14 ps after its budget at SS, where the top's ECO aims it because
+  the correlator's own tree came out shorter than planned. Release 1.1
+  (build D) gave 517.9 ps and 93.4 ps, the sixth pass 520.1 ps and 108.9
+  ps, the fifth 550.6 ps and 138.3 ps.
 
 Partition budgets
 -----------------
@@ -147,21 +148,24 @@ Known misses
 ------------
 
 The block is not signed off. The misses that matter for integration, each with
-its figure in signoff/pending and the README, as of the seventh pass (build D,
-release 1.1, runs/seventh_pass.rst):
+its figure in signoff/pending and the README, as of the tenth pass (build G,
+release 1.2, runs/tenth_pass.rst):
 
 * the top's DRC rule M4.W.3 on the M4 supply pins of the macros inside the
   partitions, which the assembled GDS does not draw: the macros' M4 supply
   pins in their LEF cover every marker (``make nested-markers``), and a DRC of
   the chip needs the macros' own layouts to see that,
-* the slice's die-area goal (5,331.7 um2 against 5,300), which the top's
-  ``levels`` item carries,
-* thin margins: the top's setup at 0.0 ps on a lockup latch that borrows, and
-  flat hold at FF +2.2 ps. Flat hold holds only with the chip's tone and
-  report inputs launched no earlier than the block's mean clock arrival, as
-  the port budgets say.
+* thin margins: the top's setup at 0.0 ps on lockup latches that borrow,
+  flat hold at FF +3.6 ps in shift mode and +5.3 ps in func mode, and the
+  flat clock skew at 99.9 ps against the plan's 100. Flat hold holds only
+  with the chip's tone and report inputs launched no earlier than the
+  block's mean clock arrival, as the port budgets say,
+* the partitions' Liberty views carry no OCV inside the partition: at the
+  slices' tone pins they read hold 11.8 to 12.7 ps better than flat timing
+  (build F), so a chip that times the block on its views should keep that
+  much more hold there, or time it flat.
 
-The correlator passes its own sign-off. The hand-off views of release 1.1
-hold the third pass's slice, the correlator with its clock ECO and rail mend,
-and the seventh pass's top (build D); ``make handoff`` gathers the views of
-whatever the build folder holds.
+The slice and the correlator pass their own sign-off. The hand-off views of
+release 1.2 hold the ninth pass's slice (80.028 x 66.0 um, build F), the
+correlator with its clock ECO and rail mend, and the tenth pass's top (build
+G); ``make handoff`` gathers the views of whatever the build folder holds.

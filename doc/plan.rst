@@ -77,9 +77,10 @@ level towards its estimate.
 Floorplan
 ---------
 
-The block is a strip of 556.5 x 94.8 um as built in the fourth pass
-(runs/fourth_pass.rst). The four slices stand in a row along the north edge,
-each 80.8 x 66.0 um, with their tone pins on M5 on the north
+The block is a strip of 553.4 x 94.8 um as built in the ninth and tenth
+passes (runs/ninth_pass.rst, runs/tenth_pass.rst). The four slices stand in a
+row along the north edge, each 80.0 x 66.0 um, with their tone pins on M5 on
+the north
 edge and 2 um gaps between them for the partial-sum hops. The correlator takes
 the east end at full depth, 214.3 x 94.0 um. The top's own cells sit in three
 places:
@@ -99,17 +100,30 @@ the merge table spread along the whole band (runs/top_band.rst). The band was
 made 25 um deep and the slices 14 um lower and wider at the same area, which
 brought the die to about the 560 um of the first estimate.
 
-Two later changes set the outline as built. The slice's write registers ahead
-of the weight macros grew it from 79.5 to 80.8 um at the same 54% starting
-utilization, which moved the correlator and the east edge 5.2 um east, and the
-bump lattice moved with it. This puts the slice over its die-area goal
-(signoff/pending). The first and last rows of the top are left out, so that
-the M5 pins on both long edges stand one row (0.27 um) clear of the via stacks
-on the edge rails. At one margin those stacks gave 466 routing markers against
-the tone pins in the first pass and 7 against the south edge's pins in the
-third. The third pass cleared the north edge by growing the die one row,
-which took the top over its goal; dropping the rows keeps the die at
-556.5 x 94.77 um (52,741 um2, within 52,800) and costs 185 um2 of rows.
+Three later changes set the outline as built. The slice's write registers
+ahead of the weight macros grew it from 79.5 to 80.8 um at the same 54%
+starting utilization, over its die-area goal of 5,300 um2. Its core margin
+then went from 1.08 um to 0.918 um (17 sites), which the west and east edges,
+with only the M4 hop pins, do not need. The margin is a whole number of
+sites, so that the weight macros, which flow/floorplan.tcl snaps to the site
+grid from the requested margin, stand on the core's own grid: at 0.9 um the
+core started at the next site, 0.918 um, and the macros stood 18 nm off it
+(runs/ninth_pass.rst). The rows snap up to the 0.27 um row grid, so they
+still start 1.08 um from the south edge and no row runs under the weight
+macros' halo; a margin of 0.81 um had moved the rows down by one, and the
+clock root's pad landed in a row under the macros that only its M1 and M2
+rails fed (0.586% of drop against 0.5). The slice is 80.028 x 66.0 um
+(5,281.8 um2) at 54.1%, and the correlator, the east edge and the bump
+lattice moved 3.1 um west with it.
+
+The first and last rows of the top are left out, so that the M5 pins on both
+long edges stand one row (0.27 um) clear of the via stacks on the edge rails.
+At one margin those stacks gave 466 routing markers against the tone pins in
+the first pass and 7 against the south edge's pins in the third. The third
+pass cleared the north edge by growing the die one row, which took the top
+over its goal. Dropping the rows costs 185 um2 of rows and kept the die at
+556.5 x 94.77 um (52,741 um2, within 52,800) in the seventh pass. With the
+narrower slices it is 553.44 x 94.77 um (52,449.5 um2).
 
 The rails climb to M7 through one-cut stacks. As wide as the M7 strap, the
 stacks closed four M3 tracks under every strap at every rail, and the top's
@@ -347,7 +361,8 @@ the correlator's pin 15 ps after it at SS and 3 ps after it at FF, inside the
 25 ps that each instance may stand from its assumed latency, with one clock
 buffer stage in front of its tap (flow/top_eco.tcl). In the seventh pass
 (build D) the pin came at 135.0 and 79.6 ps and the flat skew at 93.4 ps at SS
-(runs/seventh_pass.rst). The correlator's own sign-off times it at its budget;
+(runs/seventh_pass.rst); in the tenth pass (build G) at 134.0 and 78.8 ps, and
+99.9 ps (runs/tenth_pass.rst). The correlator's own sign-off times it at its budget;
 its port budgets count from its registers' mean arrival, so the shift moves
 them all alike.
 

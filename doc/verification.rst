@@ -267,7 +267,10 @@ Six checks of our own cover what sign-off does not.
   any partial-sum hop that misses setup or hold (all 84 bits of each of the
   four hops are timed in func mode), and on a loaded driver without
   parasitics. ``make clock-arrivals`` then writes the clock arrival table from
-  the func sessions.
+  the func sessions. Until the tenth pass it judged the worst slack after
+  rounding it to 0.1 ps, so that a miss of under 0.05 ps read -0.0 and passed;
+  it now judges the slack itself, and on build F it failed with ``hold slack
+  -0.043 ps`` in shift mode at FF (runs/tenth_pass.rst).
 * **Fault entry** ``lanes_5`` in signoff/prach_slice.toml. The patch
   tests/cases/faults/lanes_5.patch sets ``LANES = 5`` in a copy of the
   project, and ``make xcheck`` must then stop with
@@ -287,4 +290,4 @@ Six checks of our own cover what sign-off does not.
   (tests/cases/nested_markers/), and it failed on both in the sixth pass
   (commit cd6ed17); on the sixth pass's build B and in release 1.1's run
   (build D, commit 1c55e8e) it passed with 1,610 of 1,610 markers on such
-  pins.
+  pins, and on the tenth pass's builds F and G with 1,635 of 1,635.

@@ -78,6 +78,12 @@ top, eighth pass E2                ECO, round 1   -2,114   -36,469   +9.3   -   
 top, ninth pass E3                 ECO, round 1   -3.2     -7.7      +9.7   -         0        -
 top, ninth pass E3                 ECO, 3 rounds  0        0         +10.1  -         0        -
 top, ninth pass E3                 final          0        0         +10.1  -         0        3,466
+slice F, core margin 0.918         final          +19.4    0         +8.6   -         0        2,697
+top, tenth pass F                  routed         -19.9    -33.0     -33.4  -         0        -
+top, tenth pass F                  ECO, round 1   -3.5     -17.1     +3.3   -         0        -
+top, tenth pass F                  ECO, 4 rounds  0        0         +10.0  -         0        -
+top, tenth pass F                  final          0        0         +10.0  -         0        3,426
+top, tenth pass G                  7_ports        0        0         +10.0  -         0        -
 =================================  =============  =======  ========  =====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -94,4 +100,6 @@ rail mend, the tone repeaters, the late port registers and the skew mends),
 seventh_pass.rst (the correlator's tap, the inputs against the block's
 mean and the scan enable of the gate copies) eighth_pass.rst (the
 nested macros' pins, the slice's outline and the top on it) and
-ninth_pass.rst (the top's ECO on the narrower slice, build E3).
+ninth_pass.rst (the top's ECO on the narrower slice, build E3) and
+tenth_pass.rst (build F on main, the flat check's rounding, the tone inputs
+against the views' missing OCV, build G).

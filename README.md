@@ -13,40 +13,34 @@ with 16 SRAM macros in all.
 
 ![Routed and assembled top, supply straps left out](runs/prach_top_assembled.png)
 
-**Status: not signed off.** Release 1.1 is commit 1c55e8e (see Release 1.1
-below): `make signoff` in a clean clone of it gave SIGNOFF PASS for the
-correlator and SIGNOFF OPEN for the slice and the top, and every project
-check passed (runs/release_1.1.rst). The top is the seventh pass's build D
-(runs/seventh_pass.rst).
+**Status: not signed off.** Release 1.2 is commit 9f02061 (see Release 1.2
+below): the ninth pass's slice with its core started on a site (build F) and
+the tenth pass's top (build G), with the correlator of release 1.1. The
+figures below are from the sign-off runs of builds F and G in the tenth pass
+(runs/tenth_pass.rst).
 
-* The correlator is **SIGNOFF PASS**, with `--release` too (28 passed in the
-  clone, whose lock check has nothing to compare): its clock ECO and branch
-  moves took its register spread from 114.6 to 80.5 ps, and a rail mend on
-  the routed database took its VDD drop from 0.574% to 0.299%, with setup
-  +3.2 ps and hold +5.6 ps.
-* The slice is SIGNOFF OPEN on its die-area goal alone (5,331.7 um2 against
-  5,300). An eighth-pass slice with a 0.9 um core margin (79.992 x 66.0 um,
-  5,279.5 um2) is SIGNOFF PASS on its own, and in the ninth pass the top on
-  it (build E3) reached SIGNOFF OPEN on the M4.W.3 tool row alone, with
-  every project check passing. That slice's floorplan puts the weight macros
-  18 nm off the site grid, so CI's floorplan check fails on it, and it is not
-  adopted (runs/ninth_pass.rst; its flow stands on branch `eighth-pass`).
-  Branch `ninth-pass` starts the slice's core on a site (margin 0.918 um),
-  which puts the macros on the grid. Its slice is SIGNOFF PASS on its own
-  (80.028 x 66.0 um, 5,281.8 um2, setup +19.4 ps, hold +8.6 ps); the top's
-  rebuild on it had not finished when this was written.
-* The top (build D) is **SIGNOFF OPEN** on two items: DRC rule M4.W.3 at
-  1,610 places on the M4 supply pins of the macros inside the partitions,
-  which the assembled GDS does not draw (a `tool:` row; `make nested-markers`
-  stands in and passes), and `levels`, which carries the slice's OPEN
-  verdict. Setup meets (0.0 ps, a lockup latch that borrows), hold +10.3 ps
-  at FF, no pin over the slew limit (23 in the sixth pass), port-register
-  skew and clock slew pass, IR, routing and LVS pass.
-* Every project check passes: flat timing in both modes at both corners
-  (hold +2.2 ps at FF, from -12.7 ps in the sixth pass), the clock arrival
-  table (skew 93.4 ps at SS against 100, from 108.9 ps; insertion 517.9 ps),
-  the shares, the IR sum, the scan shift, the four-state check and the
-  nested-marker check.
+* The slice is **SIGNOFF PASS** (30 passed): 80.028 x 66.0 um, 5,281.8 um2
+  against its 5,300 goal, setup +19.4 ps, hold +8.6 ps, IR 0.242% VDD and
+  0.290% VSS. Its weight macros stand on the site grid (CI's floorplan check
+  passes), since its core margin is 0.918 um, 17 sites.
+* The correlator is **SIGNOFF PASS**, unchanged from release 1.1: its clock
+  ECO and branch moves took its register spread from 114.6 to 80.5 ps, and a
+  rail mend took its VDD drop from 0.574% to 0.299%, with setup +3.2 ps and
+  hold +5.6 ps.
+* The top is **SIGNOFF OPEN** on one item, DRC rule M4.W.3 at 1,635 places on
+  the M4 supply pins of the macros inside the partitions, which the assembled
+  GDS does not draw (a `tool:` row; `make nested-markers` stands in and
+  passes). The kit's own macro LEF breaks M4.S.2 when those pins are drawn
+  (runs/tenth_pass.rst). Setup meets (0.0 ps, a lockup latch that borrows),
+  hold +10.0 ps at FF, no pin over the slew limit; port-register skew, clock
+  slew, IR, routing and LVS pass.
+* Every project check passes on build G: flat timing in both modes at both
+  corners (hold +5.3 ps at FF in func and +3.6 ps in shift), the clock arrival
+  table (skew 99.9 ps at SS against 100; insertion 525.8 ps), the shares, the
+  IR sum, the scan shift, the four-state check and the nested-marker check.
+  The flat check judged rounded slack until this pass, which hid a 0.04 ps
+  hold miss on build F; the top's new stage 7_ports mends it
+  (runs/tenth_pass.rst).
 
 ## Targets and results
 
@@ -54,30 +48,30 @@ Figures come from the runs named in the last column (run records in runs/,
 the table of runs in runs/runs.rst). Timing is at SS (0.63 V, 100 C) for
 setup and FF for hold, on extracted parasitics with 5% OCV and the
 specification's uncertainty, unless the row says otherwise. The current
-figures are those of release 1.1's sign-off run (`make signoff` at commit
-1c55e8e, runs/release_1.1.rst): the top is build D (runs/seventh_pass.rst),
-the correlator has its rail mend (runs/sixth_pass.rst), and the slice is
-the third pass's. Earlier figures are given where they show the trend.
+figures are those of the tenth pass's runs (runs/tenth_pass.rst): the slice
+is build F (runs/ninth_pass.rst), the top build G, and the correlator has
+its rail mend (runs/sixth_pass.rst). Release 1.1's figures (build D) and
+earlier ones are given where they show the trend.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.1 ps setup, +5.9 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, `u_correlator/scan_out[3]` into a lockup latch that borrows), hold +10.3 ps at FF, on the partitions' Liberty views (sixth pass +4.8 ps, fifth pass B3 setup -10.4 ps, fourth pass -87.6 ps) | `signoff run` of each level |
-| flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +11.8 ps at SS and +2.2 ps at FF (func), +11.8 and +5.6 ps (shift); every partial-sum hop meets hold by at least 84.1 ps at FF (sixth pass -12.7 ps at FF on tone inputs) | `make flat-timing`, runs/flat/ |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views (release 1.1 +10.3 ps, sixth pass +4.8 ps, fifth pass B3 setup -10.4 ps, fourth pass -87.6 ps) | `signoff run` of each level |
+| flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +11.8 ps at SS and +5.3 ps at FF (func), +11.8 and +3.6 ps (shift); every partial-sum hop meets hold by at least 100.3 ps at FF (build F -0.043 ps at FF in shift, release 1.1 +2.2 ps, sixth pass -12.7 ps, on tone inputs) | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | 51,213 cycles | bench `test=workload` |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | `signoff run signoff/prach_top.toml` (size) |
-| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,331.7 (over), 20,142, 52,741 | `signoff run` (goals) |
-| clock insertion, skew | 590 ps, 100 ps | flat at SS: slice flops 418.3 to 466.3 ps, correlator flops 389.6 to 466.1 ps, top flops 420.0 to 483.0 ps; insertion 517.9 ps, skew 93.4 ps at SS and 69.3 ps at FF (sixth pass 108.9 ps, fifth pass B3 138.3 ps) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
-| assumed latency | each instance within 25 ps at SS and FF | slices 238.6 to 245.9 / 152.2 to 155.8 ps against 250/150, correlator 135.0/79.6 ps against 120/75 (the top's ECO aims it 15 ps after its budget at SS, runs/seventh_pass.rst) | `make clock-arrivals` |
-| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.5 ps at SS (sixth pass 26.9 ps, fifth pass B3 47.9 ps at 12 late registers) | signoff `clocks` |
-| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 33.2 ps (sixth pass 32.2 ps, release 1.0 98.3 ps at 12 lockup latches) | signoff `clocks` |
+| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 (release 1.1: slice 5,331.7, over) | `signoff run` (goals) |
+| clock insertion, skew | 590 ps, 100 ps | flat at SS: slice flops 442.0 to 465.4 ps, correlator flops 388.5 to 465.0 ps, top flops 417.3 to 488.3 ps; insertion 525.8 ps, skew 99.9 ps at SS and 75.6 ps at FF (release 1.1 93.4 ps, sixth pass 108.9 ps, fifth pass B3 138.3 ps) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
+| assumed latency | each instance within 25 ps at SS and FF | slices 233.6 to 235.9 / 148.0 to 150.0 ps against 250/150, correlator 134.0/78.8 ps against 120/75 (the top's ECO aims it 15 ps after its budget at SS, runs/seventh_pass.rst) | `make clock-arrivals` |
+| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS (release 1.1 27.5 ps, fifth pass B3 47.9 ps at 12 late registers) | signoff `clocks` |
+| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps (release 1.1 33.2 ps, release 1.0 98.3 ps at 12 lockup latches) | signoff `clocks` |
 | data slew | 320 ps | passes at every level (sixth pass: top 23 pins at SS and 30 at FF on the scan-enable tree) | signoff `electrical` |
-| hold buffers | under 10% of cell area at each level | slice 6.25%, correlator 6.13%, top 7.33% | `make shares` |
+| hold buffers | under 10% of cell area at each level | slice 6.62%, correlator 6.13%, top 8.81% | `make shares` |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | `make shares` |
-| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.25/0.29%, correlator 0.30/0.27% (0.574% VDD before its rail mend), top 1.98/2.05%; sum 2.281% VDD and 2.346% VSS | signoff `ir`, `make ir-sum` |
-| routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,610 places, all on M4 supply pins of the macros inside the partitions, which the assembled GDS does not draw (a `tool:` row; `make nested-markers` stands in) | signoff `routing`, `drc`, `lvs` |
+| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27% (0.574% VDD before its rail mend), top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | signoff `ir`, `make ir-sum` |
+| routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places, all on M4 supply pins of the macros inside the partitions, which the assembled GDS does not draw (a `tool:` row; `make nested-markers` stands in) | signoff `routing`, `drc`, `lvs` |
 | scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | passes at every level | signoff `mutants` |
 | coverage | 90% of lines and branches | passes at every level | signoff `coverage` |
@@ -144,61 +138,56 @@ and hold -2.1 ps on `cfg_data` to the macros' write data; commit e6aaf6d).
 ## Open items
 
 Each stands in signoff/pending with its figure, or is listed here as a
-weakness; runs/ninth_pass.rst, runs/eighth_pass.rst, runs/seventh_pass.rst, runs/sixth_pass.rst,
-runs/fifth_pass.rst and runs/clock_eco.rst give the diagnoses.
+weakness; runs/tenth_pass.rst, runs/ninth_pass.rst, runs/eighth_pass.rst,
+runs/seventh_pass.rst, runs/sixth_pass.rst, runs/fifth_pass.rst and
+runs/clock_eco.rst give the diagnoses.
 
 * Top DRC rule M4.W.3 (`tool:`): the assembled GDS has no layout for the
   SRAM and register-file macros inside the partitions, so the M4 enclosures
   of their macro-grid vias stand alone there; each partition's own DRC, which
   takes the macros as their LEF pins, passes. `make nested-markers`
-  (scripts/nested_macro_markers.tcl) stands in and passes: all 1,610 markers
+  (scripts/nested_macro_markers.tcl) stands in and passes: all 1,635 markers
   lie on the macros' M4 supply pins. Drawing the macros' LEF supply pins into
-  the partitions' GDS was tried in the eighth pass and made the partitions'
-  own drc and lvs fail, since sign-off then no longer takes the macros as
-  black boxes (runs/eighth_pass.rst). The one cure in our own layout, a via
-  with a 72 nm enclosure inside the pin, holds one cut where the kit's rule
-  via has two, so it would halve every macro pin's supply cuts; it was not
-  made (runs/ninth_pass.rst).
-* Die-area goal of the slice (5,331.7 um2 against 5,300): the write registers
-  ahead of the weight macros took 1.6% of the slice where the outline allowed
-  1% for port registers. The utilization target was kept. Two narrower
-  slices were built in the eighth pass. With a core margin of 0.81 um
-  (5,239.1 um2) a row ran under the weight macros and the clock root's pad
-  in it broke the slice's IR share (0.586% against 0.5). With 0.9 um
-  (5,279.5 um2) the slice passes its own sign-off, and the top's ECO on it
-  stopped in its second round on congestion (GRT-0232): the first round's
-  hold buffers on tone inputs of slice 0 had their nets rerouted the long
-  way round (one of 161 um took 1,880 to 2,013 um), and setup missed by 621
-  ps. A rerun with the west column kept clear of new cells missed by 2,114
-  ps and was stopped. In the ninth pass the top's ECO kept that repair out of
-  the north band and closed (build E3: setup 0.0 ps, hold +10.1 ps, flat hold
-  +5.6 ps at FF, flat skew 99.5 ps), and the top's sign-off was OPEN on the
-  tool row alone. But flow/floorplan.tcl snaps the macros from the requested
-  margin of 0.9 um while the core starts at the next site (0.918 um), so
-  they stand 18 nm off the site grid and CI's floorplan check fails. The
-  fix, a core that starts on a site (branch `ninth-pass`), moves the macros
-  and rebuilds the slice and the top (runs/ninth_pass.rst).
+  the partitions' GDS made the partitions' own drc and lvs fail, since
+  sign-off then no longer takes the macros as black boxes (eighth pass).
+  Drawn into the top cell of the assembled GDS instead, they cure M4.W.3 but
+  break M4.S.2 at the fakeram_256x128's left edge, where the kit's own LEF
+  puts signal pins 24 nm from supply pins against the rule's 40 (tenth
+  pass). The one cure in our own layout, a via with a 72 nm enclosure inside
+  the pin, holds one cut where the kit's rule via has two, so it would halve
+  every macro pin's supply cuts; it was not made (ninth pass).
 * An occasion that opens while another is still open closes the open one with
   every job lost, so it gives no detection, only flagged end markers. The case
   lost_close covers it. Sign-off takes twelve bench runs, so it runs in `make
   bench-extra` instead, on the RTL only (no netlist or mutant run).
-* The views' input constraints carry no OCV and their outputs one late arc
-  only (runs/view_check.rst); flat timing, which reads the netlists, is the
-  check for paths across the partitions.
+* The partitions' views carry no OCV inside the partition: the top's sign-off
+  read the slices' tone-input hold 11.8 to 12.7 ps better than flat timing on
+  build F (runs/tenth_pass.rst), and their outputs have one late arc only
+  (runs/view_check.rst). Flat timing, which reads the netlists, is the check
+  for paths across the partitions, and the top's stage 7_ports keeps 13 ps
+  more than the ECO's margin at the tone pins for it. Deriving the views
+  with derates would count them twice at the top.
 * The correlator is about twice its cell estimate, mostly the detection
   engine's shared complex multiplier (doc/plan.rst).
-* The top's setup meets with no margin (0.0 ps at SS on a scan path into a
-  lockup latch that borrows; the latch's next path has the rest), and its ECO
-  rounds met setup only in their third round: the gating check of
-  `clock_gate_clone79` missed by 2.8 to 5.7 ps after the rounds before.
-* The correlator's pin stands 15 ps after its assumed latency at SS (135.0
-  against 120 ps) and 4.6 ps at FF, within the 25 ps that the arrival table
+* Thin margins: the top's setup meets with no margin (0.0 ps at SS on the
+  correlator's scan outputs into lockup latches that borrow; the latches'
+  next paths have the rest), flat hold at FF has 3.6 ps in shift mode and
+  5.3 ps in func mode, and the flat clock skew is 99.9 ps against 100 at SS.
+  Flat hold holds only with the chip's tone and report inputs launched no
+  earlier than the block's mean clock arrival, as the port budgets say; the
+  ECO counts the top's inputs from that mean (35 ps before the top's own),
+  which the top's own sign-off does not see.
+* The correlator's pin stands 14 ps after its assumed latency at SS (134.0
+  against 120 ps) and 3.8 ps at FF, within the 25 ps that the arrival table
   allows: its own tree came out about 50 ps shorter than planned, and a later
   budget would rebuild it and the top. The correlator's sign-off times it at
   its budget; the top's sign-off and flat timing time it where it is.
-* Flat hold at FF has 2.2 ps of margin, after an ECO hold repair that counts
-  the top's inputs from the block's mean clock arrival rather than the top's
-  own (35 ps earlier); the top's own sign-off does not see that lead.
+* Ten tone inputs keep their plain input buffers in 7_ports: `tone3_info[0]`
+  and `tone3_info[1]`, since a delay cell would leave their setup under 30 ps
+  at SS, and eight bits of `tone0_data`, since a delay cell would put a pin of
+  their net to the tone repeaters over the slew limit. Flat hold from
+  `tone3_info[1]` into `u_slice3` is the worst of the design in shift mode at
+  FF (+3.6 ps).
 
 ## Release 1.1
 
