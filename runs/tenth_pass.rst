@@ -126,6 +126,11 @@ ports-prach_top``, 1,017 s):
   37.8 ps on the views; setup 0.0 ps at SS, hold +10.0 ps at FF over the
   design, 0 slew violations.
 
+The stage repeats ``read_extracted`` from flow/top_eco.tcl and the routing
+layer setup of flow/top_route.tcl (``duplicates --change``). Moving them into
+flow/top_setup.tcl would change the stamp of every top stage and rebuild the
+top from synthesis, so they stay repeated until the top is next rebuilt.
+
 Build G's sign-off and checks
 -----------------------------
 
