@@ -199,4 +199,17 @@ with this trial, and ``make nested-markers`` stands in.
 Status
 ------
 
-(being run)
+Branch ``tenth-pass`` was merged into main at 9f02061 (release 1.2), with
+main's build folder pointing at build G's. CI passed 13 of 13 on that commit.
+``make signoff`` in a clean clone of it rebuilt nothing and gave SIGNOFF PASS
+for the slice and the correlator, SIGNOFF OPEN for the top on the M4.W.3
+``tool:`` row alone, and every project check passed; ``--release`` passed at
+the slice and the correlator and failed at the top on that row alone
+(runs/release_1.2.rst).
+
+Open after this pass: the M4.W.3 ``tool:`` row (three trials: the pins drawn
+into the partitions, the single-cut via, the pins drawn into the top cell),
+and thin margins (the top's setup 0.0 ps on lockup latches that borrow, flat
+hold +3.6 ps at FF in shift mode, flat clock skew 99.9 ps against 100). The
+views still carry no OCV inside the partitions; 7_ports allows for it at the
+tone pins only.

@@ -15,9 +15,11 @@ with 16 SRAM macros in all.
 
 **Status: not signed off.** Release 1.2 is commit 9f02061 (see Release 1.2
 below): the ninth pass's slice with its core started on a site (build F) and
-the tenth pass's top (build G), with the correlator of release 1.1. The
-figures below are from the sign-off runs of builds F and G in the tenth pass
-(runs/tenth_pass.rst).
+the tenth pass's top (build G), with the correlator of release 1.1. `make
+signoff` in a clean clone of it gave SIGNOFF PASS for the slice and the
+correlator and SIGNOFF OPEN for the top, on the M4.W.3 `tool:` row alone,
+and every project check passed (runs/release_1.2.rst). The figures below are
+from those runs and the tenth pass's (runs/tenth_pass.rst).
 
 * The slice is **SIGNOFF PASS** (30 passed): 80.028 x 66.0 um, 5,281.8 um2
   against its 5,300 goal, setup +19.4 ps, hold +8.6 ps, IR 0.242% VDD and
@@ -188,6 +190,26 @@ runs/clock_eco.rst give the diagnoses.
   their net to the tone repeaters over the slew limit. Flat hold from
   `tone3_info[1]` into `u_slice3` is the worst of the design in shift mode at
   FF (+3.6 ps).
+
+## Release 1.2
+
+Release 1.2 is commit 9f02061: the ninth pass's slice with its core started on
+a site (build F), the correlator with its clock ECO and rail mend, and the
+tenth pass's top with its stage 7_ports (build G). It is **not signed off**.
+`make signoff` ran once in a clean clone of that commit (build folder of
+these runs, nothing rebuilt), and `signoff run --release` ran on every level
+beside it (runs/release_1.2.rst):
+
+| level | `make signoff` | `--release` | what is not signed off |
+|---|---|---|---|
+| prach_slice | SIGNOFF PASS | PASS | nothing |
+| prach_correlator | SIGNOFF PASS | PASS | nothing |
+| prach_top | SIGNOFF OPEN | FAIL | DRC rule M4.W.3 on the nested macros' pins (a `tool:` row; `make nested-markers` stands in and passes) |
+| project checks | PASS | | flat timing (hold +5.3 / +3.6 ps at FF, func / shift), clock arrivals (skew 99.9 ps), shares, IR sum, scan shift, four-state check and nested markers all pass |
+
+`--release` fails on the one item still pending, and on nothing else. `make
+handoff` ran in the release clone after `make signoff` and gathered 31 files
+with their manifest (doc/integration.rst).
 
 ## Release 1.1
 
