@@ -54,6 +54,10 @@ step xcheck make xcheck
 step bench_extra make bench-extra
 step bench_extra_test make bench-extra-test
 
+# RELEASE 1.3 ECO
+# The patched copy's bench, and the faults on the changed lines, at the correlator.
+step eco_bench make eco-bench
+
 # SLICE FLOW THROUGH PLACEMENT
 step flow_slice make ci-flow
 

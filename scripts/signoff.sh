@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 failed=""
 
-for level in prach_slice prach_correlator prach_top; do
+for level in ${SIGNOFF_LEVELS:-prach_slice prach_correlator prach_top}; do
   echo "signoff: $level"
   signoff run signoff/$level.toml ${SIGNOFF_ARGS:-} > build/signoff_logs/$level.log 2>&1
   status=$?
