@@ -1,7 +1,8 @@
 Release 1.0 sign-off run
 ========================
 
-Release 1.0 is commit 4e5a2c1. On 2026-12-25 it was cloned into a clean
+Release 1.0 is commit 4e5a2c1, the flow of the fourth pass's top on the
+third pass's partitions. On 2026-12-25 it was cloned into a clean
 folder whose build/ held the builds of the fourth pass (runs/fourth_pass.rst),
 and ``make signoff`` ran there once (``SIGNOFF_ARGS="-j 6"``). Every stage's
 stamp matched, so nothing was rebuilt, and the run went on to ``signoff run``
@@ -46,7 +47,15 @@ scan shift      PASS    2,433 cycles through 8 chains, 2,080 bits compared,
 
 ``make signoff`` ended with ``signoff: failed: prach_top project-checks``.
 ``make handoff`` then ran in the same clone and gathered 31 files with their
-manifest under build/handoff/.
+manifest under build/handoff/. Those views hold the third pass's correlator,
+without its clock ECO (runs/clock_eco.rst).
+
+Notes on the partitions
+-----------------------
+
+The slice was open on its die-area goal alone. The correlator was open on
+setup (``slack``), on port-register skew and clock slew (``clocks``) and on
+its VDD drop (``ir``).
 
 Notes on the top
 ----------------
@@ -59,3 +68,11 @@ failed because the configuration named the top's own GDS, in which the
 partitions are empty; commit 4f4c86e names the assembled GDS, and on it lvs
 and drc pass (``--only lvs --out build/signoff_try/top_lvs``,
 ``--only drc --out build/signoff_try/top_drc``, both on the same build).
+
+The top was also open on setup (``slack``), on its slew pins and the tone
+ports that meet a slice pin unbuffered (``electrical``), and on ``levels``.
+Commit 4f4c86e also removes the four stale pending rows, and it changes no
+design file. Its record that drc passed on the assembled GDS was wrong: the
+run in build/signoff_try/top_drc had failed rule M4.W.3 at 1,610 places,
+under a pending row written for other markers (runs/sixth_pass.rst).
+``--release`` fails on every item still pending.

@@ -34,8 +34,9 @@ The last line of each level's run, as printed:
 ``--release`` allows nothing open, so it fails on each item that
 signoff/pending lists: the slice's die-area goal (5,331.7 um2 against 5,300),
 which the top's ``levels`` item carries, and the top's DRC rule M4.W.3 (the
-``tool:`` row). Every other check passes at every level, ``record`` included
-(each level's figures within 2% of runs/signoff.csv).
+``tool:`` row, for which ``make nested-markers`` stands in and passes). Every
+other check passes at every level, ``record`` included (each level's figures
+within 2% of runs/signoff.csv).
 
 Figures
 -------
@@ -92,3 +93,8 @@ Notes
   match``), and with the stamp restored ``make handoff`` gathered 31 files
   and their manifest under build/handoff/. The sign-off figures above are
   those of commit 1c55e8e; commit 2336977 changes scripts/handoff.sh alone.
+* scripts/handoff.sh gathers the views from the builds and the flat timing
+  run: the assembled GDS, netlists, SPEF per corner and SDC per mode of the
+  top, and for each partition its LEF, Liberty views at SS, TT and FF,
+  netlist, SPEF and SDC with budgets (doc/integration.rst). ``make signoff``
+  rebuilds every input from committed files before ``make handoff``.

@@ -34,8 +34,8 @@ The last line of each level's run, as printed:
 
 ``--release`` allows nothing open, so it fails on the one item that
 signoff/pending lists: the top's DRC rule M4.W.3 (the ``tool:`` row, 1,635
-markers). Every other check passes at every level, ``record`` and ``levels``
-included.
+markers), for which ``make nested-markers`` stands in and passes. Every other
+check passes at every level, ``record`` and ``levels`` included.
 
 Figures
 -------
