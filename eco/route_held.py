@@ -47,6 +47,18 @@ def in_region(box):
     return box.xMax() >= region[0] and box.yMax() >= region[1] and box.xMin() <= region[2] and box.yMin() <= region[3]
 
 
+# The router checks no corner spacing against a special net's shapes, so the
+# held metal from M3 up is grown by the kit's corner spacing of its layer.
+# M1 and M2 keep their size, since the new cells' pins are reached through
+# them, and grown M2 left the router hundreds of violations to clear.
+corner_spacing_um = {"M3": 0.020, "M4": 0.040, "M5": 0.040, "M6": 0.040}
+
+
+def add_shape(swire, layer, x_min, y_min, x_max, y_max):
+    grow = int(round(corner_spacing_um.get(layer.getName(), 0.0) * units))
+    odb.dbSBox_create(swire, layer, x_min - grow, y_min - grow, x_max + grow, y_max + grow, "NONE")
+
+
 
 # HOLD EVERY OTHER NET
 # Each held net gives up its pins, guides and wire while the router runs, so
@@ -88,10 +100,12 @@ for net in block.getNets():
                 inside = True
                 if piece.isVia():
                     via = piece.getTechVia() or piece.getVia()
-                    odb.dbSBox_create(shapes, via, shape.point.getX(), shape.point.getY(), "NONE")
+                    x, y = shape.point.getX(), shape.point.getY()
+                    for box in via.getBoxes():
+                        add_shape(shapes, box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
                 else:
                     box = piece.getBox()
-                    odb.dbSBox_create(shapes, piece.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                    add_shape(shapes, piece.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
         copied += inside
         wire.detach()
     held.append((net, iterms, wire, guides))
