@@ -49,14 +49,15 @@ def in_region(box):
 
 
 # The router checks no corner spacing against a special net's shapes, so
-# its own checker is run on the restored wires after each round. The new
-# nets in a marker are routed again with the held metal near each marker
-# grown by the kit's corner spacing of its layer. Growing all the held metal
-# of the region left the router stuck on violations, since it closes the
-# neighbouring tracks too.
+# its own checker is run on the restored wires after each round. Both nets of
+# a marker on a new net are then routed again, since the router keeps its
+# rules between nets that it routes. A clock net is never routed again: the
+# held metal near such a marker is grown by the kit's corner spacing of its
+# layer instead. Growing all the held metal of the region left the router
+# stuck on violations, since it closes the neighbouring tracks too.
 corner_spacing_um = {"M2": 0.020, "M3": 0.020, "M4": 0.040, "M5": 0.040, "M6": 0.040}
 marker_reach_um = 0.5
-rounds = 4
+rounds = 3
 
 
 def near(box, windows):
@@ -168,11 +169,12 @@ def check(round_number):
 
 
 names = set(touched)
+changed = set(touched)
 windows = []
 for round_number in range(1, rounds + 1):
     route(names, windows, round_number)
     markers = check(round_number)
-    ours = [marker for marker in markers if marker[2] & touched]
+    ours = [marker for marker in markers if marker[2] & changed]
     for rule, layer, nets, box in markers:
         print(f"route held: round {round_number} marker {rule}/{layer} {' '.join(sorted(nets))} at "
               f"{(box[0] + box[2]) / 2:.3f} {(box[1] + box[3]) / 2:.3f} um")
@@ -181,12 +183,22 @@ for round_number in range(1, rounds + 1):
     if round_number == rounds:
         print(f"route held: {len(ours)} markers on the new nets remain after {rounds} rounds, for sign-off's routing check to judge")
         break
-    names = set().union(*(marker[2] & touched for marker in ours))
+    names = set()
     reach = marker_reach_um * units
-    windows += [(box[0] * units - reach, box[1] * units - reach, box[2] * units + reach, box[3] * units + reach)
-                for rule, layer, nets, box in ours]
+    for rule, layer, nets, box in ours:
+        names |= nets & changed
+        for name in sorted(nets - changed):
+            net = block.findNet(name)
+            if net is not None and net.getSigType() not in ("CLOCK", "POWER", "GROUND") and net.getWire() is not None:
+                names.add(name)
+            else:
+                windows.append((box[0] * units - reach, box[1] * units - reach, box[2] * units + reach, box[3] * units + reach))
+    changed |= names
+    print(f"route held: round {round_number + 1} routes {' '.join(sorted(names))}")
     for name in sorted(names):
-        odb.dbWire_destroy(block.findNet(name).getWire())
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
 
 design.writeDb(os.path.join(build, "8_eco_routed.odb"))
-print(f"route held: done in {round_number} rounds")
+print(f"route held: done in {round_number} rounds, {len(changed)} nets routed")
