@@ -1,5 +1,4 @@
 import os
-import re
 import sys
 
 import odb
@@ -48,37 +47,15 @@ def in_region(box):
     return box.xMax() >= region[0] and box.yMax() >= region[1] and box.xMin() <= region[2] and box.yMin() <= region[3]
 
 
-# The router checks no corner spacing against a special net's shapes, so
-# its own checker is run on the restored wires after each round. Both nets of
-# a marker on a new net are then routed again, since the router keeps its
-# rules between nets that it routes. A clock net is never routed again: the
-# held metal near such a marker is grown by the kit's corner spacing of its
-# layer instead. Growing all the held metal of the region left the router
-# stuck on violations, since it closes the neighbouring tracks too.
-corner_spacing_um = {"M2": 0.020, "M3": 0.020, "M4": 0.040, "M5": 0.040, "M6": 0.040}
-marker_reach_um = 0.5
-rounds = 3
-
-
-def near(box, windows):
-    return any(box.xMax() >= w[0] and box.yMax() >= w[1] and box.xMin() <= w[2] and box.yMin() <= w[3] for w in windows)
-
-
-def add_shape(swire, layer, x_min, y_min, x_max, y_max, windows):
-    grow = 0
-    if windows and near(odb.Rect(x_min, y_min, x_max, y_max), windows):
-        grow = int(round(corner_spacing_um.get(layer.getName(), 0.0) * units))
-    odb.dbSBox_create(swire, layer, x_min - grow, y_min - grow, x_max + grow, y_max + grow, "NONE")
-
-
 # HOLD, ROUTE AND RESTORE
 # Each held net gives up its pins, guides and wire while the router runs, so
 # that it has nothing to route, and gets them back unchanged after. The
 # router stops on the guides of a special net (DRT-0218) and crashes writing
 # the access points of its pins, so a held net stays a plain net. Its shapes
 # inside the region are copied to one special net meanwhile, which the router
-# keeps clear of.
-def route(names, windows, round_number):
+# keeps clear of. It checks no corner spacing against that net's shapes, so
+# sign-off's routing check is the judge of it.
+def route(names):
     obstacles = odb.dbNet_create(block, "eco_held_wires")
     obstacles.setSpecial()
     obstacles.setSigType("SIGNAL")
@@ -113,19 +90,16 @@ def route(names, windows, round_number):
                     if piece.isVia():
                         via = piece.getTechVia() or piece.getVia()
                         x, y = shape.point.getX(), shape.point.getY()
-                        for box in via.getBoxes():
-                            add_shape(shapes, box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax(), windows)
+                        odb.dbSBox_create(shapes, via, x, y, "NONE")
                     else:
                         box = piece.getBox()
-                        add_shape(shapes, piece.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), windows)
+                        odb.dbSBox_create(shapes, piece.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
             copied += inside
             wire.detach()
         held.append((net, iterms, wire, guides))
-    print(f"route held: round {round_number}, {len(names)} nets to route, {len(held)} held, "
-          f"{copied} with shapes in the region, {len(windows)} windows grown")
+    print(f"route held: {len(names)} nets to route, {len(held)} held, {copied} with shapes in the region")
 
-    design.evalTclString(f"detailed_route -output_drc $reports/eco_drc_{round_number}.rpt "
-                         "-droute_end_iter $droute_end_iter -verbose 1")
+    design.evalTclString("detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1")
 
     odb.dbNet_destroy(obstacles)
     for net, iterms, wire, guides in held:
@@ -142,63 +116,6 @@ def route(names, windows, round_number):
         fail(f"nets left without a wire: {' '.join(unrouted)}")
 
 
-# CHECK
-# The checker also marks many places that sign-off's routing check, which
-# reads the wires anew and tries other tile sizes, finds clean. Markers that
-# name no new net are therefore only reported, and the last round's are left
-# to sign-off.
-marker_pattern = re.compile(r"violation type: (.*)\s+srcs:(.*)\s+(?:comment:.*\s+)?bbox = \((.*?),(.*?)\) - \((.*?),(.*?)\) on Layer (\S+)")
-
-
-def check(round_number):
-    report = os.path.join(build, "reports", f"eco_check_{round_number}.rpt")
-    if os.path.exists(report):
-        os.remove(report)
-    design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, region))}}} -output_file {report} "
-                         f"-marker_name eco_check_{round_number}")
-    category = block.findMarkerCategory(f"eco_check_{round_number}")
-    if category is not None:
-        odb.dbMarkerCategory_destroy(category)
-    if not os.path.exists(report):
-        fail(f"the checker wrote no report {report}")
-    found = []
-    for rule, sources, x0, y0, x1, y1, layer in marker_pattern.findall(open(report).read()):
-        nets = {name.replace("net:", "") for name in sources.split() if name.startswith("net:")}
-        found.append((rule.strip(), layer, nets, [float(value) for value in (x0, y0, x1, y1)]))
-    return found
-
-
-names = set(touched)
-changed = set(touched)
-windows = []
-for round_number in range(1, rounds + 1):
-    route(names, windows, round_number)
-    markers = check(round_number)
-    ours = [marker for marker in markers if marker[2] & changed]
-    for rule, layer, nets, box in markers:
-        print(f"route held: round {round_number} marker {rule}/{layer} {' '.join(sorted(nets))} at "
-              f"{(box[0] + box[2]) / 2:.3f} {(box[1] + box[3]) / 2:.3f} um")
-    if not ours:
-        break
-    if round_number == rounds:
-        print(f"route held: {len(ours)} markers on the new nets remain after {rounds} rounds, for sign-off's routing check to judge")
-        break
-    names = set()
-    reach = marker_reach_um * units
-    for rule, layer, nets, box in ours:
-        names |= nets & changed
-        for name in sorted(nets - changed):
-            net = block.findNet(name)
-            if net is not None and net.getSigType() not in ("CLOCK", "POWER", "GROUND") and net.getWire() is not None:
-                names.add(name)
-            else:
-                windows.append((box[0] * units - reach, box[1] * units - reach, box[2] * units + reach, box[3] * units + reach))
-    changed |= names
-    print(f"route held: round {round_number + 1} routes {' '.join(sorted(names))}")
-    for name in sorted(names):
-        wire = block.findNet(name).getWire()
-        if wire is not None:
-            odb.dbWire_destroy(wire)
-
+route(touched)
 design.writeDb(os.path.join(build, "8_eco_routed.odb"))
-print(f"route held: done in {round_number} rounds, {len(changed)} nets routed")
+print("route held: done")
