@@ -42,3 +42,17 @@ prach_top,setup_slack_ns,0
 prach_top,synth_cells,10837
 prach_top,timed_endpoints,25221
 prach_top,wire_length_um,258903
+prach_correlator_eco,bench_report_cycles,51213
+prach_correlator_eco,bench_tone_cycles,64
+prach_correlator_eco,cell_area_um2,5250.88
+prach_correlator_eco,core_area_um2,19471.9
+prach_correlator_eco,die_area_um2,20141.6
+prach_correlator_eco,excepted_endpoints,0
+prach_correlator_eco,exceptions,2
+prach_correlator_eco,hold_slack_ns,0.005593
+prach_correlator_eco,period_ns,0.888
+prach_correlator_eco,power_mw,63.204
+prach_correlator_eco,setup_slack_ns,0.003245
+prach_correlator_eco,synth_cells,37743
+prach_correlator_eco,timed_endpoints,19698
+prach_correlator_eco,wire_length_um,251717
