@@ -84,6 +84,8 @@ top, tenth pass F                  ECO, round 1   -3.5     -17.1     +3.3   -   
 top, tenth pass F                  ECO, 4 rounds  0        0         +10.0  -         0        -
 top, tenth pass F                  final          0        0         +10.0  -         0        3,426
 top, tenth pass G                  7_ports        0        0         +10.0  -         0        -
+correlator ECO, plain reroute      detailed route -        -         -      -         0        -
+correlator ECO, held route         final          +3.2     0         +5.6   -         5        5,251
 =================================  =============  =======  ========  =====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -102,4 +104,6 @@ mean and the scan enable of the gate copies) eighth_pass.rst (the
 nested macros' pins, the slice's outline and the top on it) and
 ninth_pass.rst (the top's ECO on the narrower slice, build E3) and
 tenth_pass.rst (build F on main, the flat check's rounding, the tone inputs
-against the views' missing OCV, build G).
+against the views' missing OCV, build G), rebuild_1.2.rst (release 1.2 from
+an empty build folder) and ncs_eco.rst (release 1.3's ECO on the
+correlator, and its routing trials).

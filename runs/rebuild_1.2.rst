@@ -1,0 +1,86 @@
+Release 1.2 rebuilt from an empty build folder
+==============================================
+
+Releases 1.0 to 1.2 ran ``make signoff`` in a clone whose build folder
+already held the builds, so every stamp matched and nothing was rebuilt. On
+2026-12-27 build/ of a checkout of main at 28f6bdc (release 1.2's design
+files; the commits after 9f02061 touch documents only) was pointed at a new,
+empty folder, and ``make -j3 signoff`` was started there at 05:45 UTC. It
+runs ``make layout``, then ``make top``, then the sign-off of each level and
+the project's checks. The partitions run side by side at their pinned thread
+counts (slice 4, correlator 6), and the top at 8.
+
+The results are compared with the release 1.2 builds (the build folder of the
+tenth pass, from which release 1.2's figures came) by
+``scripts/compare_builds.py``, which compares each level's netlists,
+databases, DEF, SPEF, GDS and views by content, with the dates in the SPEF
+header and in the GDS library and structure records left out. The script was
+seen to fail on a copy of the slice's GDS with one byte changed.
+
+Slice and correlator
+--------------------
+
+Every result of both partitions equals release 1.2's (the correlator's lines
+are left out here; all ten read ``same``):
+
+::
+
+  same     prach_slice/1_synth.v
+  same     prach_slice/8_final.odb
+  same     prach_slice/8_final.def
+  same     prach_slice/8_final.v
+  same     prach_slice/8_final.spef
+  same     prach_slice/8_final.gds
+  same     prach_slice/views/prach_slice.lef
+  same     prach_slice/views/prach_slice_SS.lib
+  same     prach_slice/views/prach_slice_TT.lib
+  same     prach_slice/views/prach_slice_FF.lib
+  compare_builds: 0 differ, 0 missing
+
+Before the dates were left out, the SPEF differed in its ``*DATE`` line only
+and the GDS in 632 bytes, all in the date fields of its records. The flow
+writes dates into both, and the comparison, not the flow, allows for them.
+
+``signoff run signoff/NAME.toml`` on each rebuilt partition, run as soon as
+its views were written (``-j 4`` at the slice, ``-j 2`` at the correlator),
+gave the figures of runs/signoff.csv (``record`` passed 16 of 16 at each):
+
+::
+
+  figures: ... die_area_um2=5281.8 core_area_um2=4982.4 cell_area_um2=2696.7 wire_length_um=78132
+           power_mw=20.534 period_ns=0.888 setup_slack_ns=0.019445 hold_slack_ns=0.008575 ...
+  SIGNOFF PASS prach_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+  figures: ... die_area_um2=20142 core_area_um2=19472 cell_area_um2=5249.3 wire_length_um=2.5154e+05
+           power_mw=63.204 period_ns=0.888 setup_slack_ns=0.003245 hold_slack_ns=0.005593 ...
+  SIGNOFF PASS prach_correlator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2's own runs counted one check fewer at each (29 and 28), since
+they ran in a clone without the locked limits beside it, where ``lock`` is not
+applicable.
+
+Time per stage
+--------------
+
+==============  ===========  ============
+stage           slice, s     correlator, s
+==============  ===========  ============
+1_synth         18           41
+2_scan          3            8
+3_floorplan     1            1
+4_pdn           10           26
+5_place         58           325
+6_cts           100          592
+7_route         1,626        3,452
+7_eco           1,389        2,910
+7_eco2          29           2,101
+7_eco3          50           3,200
+7_grid          -            1,572
+8_final         44           85
+8_gds           6            7
+views           46           81
+total           3,380        14,401
+==============  ===========  ============
+
+The correlator's views were written 4 hours after the start, and the top's
+stages began then.

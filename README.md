@@ -13,13 +13,20 @@ with 16 SRAM macros in all.
 
 ![Routed and assembled top, supply straps left out](runs/prach_top_assembled.png)
 
-**Status: not signed off.** Release 1.2 is commit 9f02061. `make signoff` in a
-clean clone of it gave SIGNOFF PASS for the slice and the correlator and
-SIGNOFF OPEN for the top on the M4.W.3 `tool:` row alone, for which `make
-nested-markers` stands in and passes. Every project check passed
-(runs/release_1.2.rst).
+**Status: not signed off.** Release 1.3 changes one rule: a cyclic-shift
+packet whose `Ncs` is above 139 is refused and counted (doc/interface.rst in
+the patched copy). It is an ECO on release 1.2's correlator
+(eco/ncs_refused.patch, runs/ncs_eco.rst): 17 cells in free sites beside the
+parameter registers and their 33 nets routed with every other wire held, so
+no released cell moved and the clock tree and the top are untouched. The
+changed correlator passes every sign-off check but routing, where five
+`Corner_Spacing` markers on M3 stand open, and the top stays open on the
+M4.W.3 `tool:` row (runs/release_1.3.rst). Release 1.2 (commit 9f02061) is
+SIGNOFF PASS at the slice and the correlator and OPEN at the top on that row
+alone (runs/release_1.2.rst); rebuilt from an empty build folder, both
+partitions came out byte for byte as released (runs/rebuild_1.2.rst).
 
-Releases: 1.2 at 9f02061 (runs/release_1.2.rst), 1.1 at 1c55e8e (runs/release_1.1.rst), 1.0 at 4e5a2c1 (runs/release_1.0.rst).
+Releases: 1.3 (runs/release_1.3.rst), 1.2 at 9f02061 (runs/release_1.2.rst), 1.1 at 1c55e8e (runs/release_1.1.rst), 1.0 at 4e5a2c1 (runs/release_1.0.rst).
 
 ## Targets and results
 
@@ -49,7 +56,8 @@ trend.
 | hold buffers | under 10% of cell area at each level | slice 6.62%, correlator 6.13%, top 8.81% | `make shares` |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | `make shares` |
 | IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27% (0.574% VDD before its rail mend), top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | signoff `ir`, `make ir-sum` |
-| routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | signoff `routing`, `drc`, `lvs` |
+| routing, DRC and LVS | clean | routing and LVS clean at every level of release 1.2, while release 1.3's correlator has five `Corner_Spacing` markers on M3; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | signoff `routing`, `drc`, `lvs` |
+| ECO size (release 1.3) | goals set from the change: 17 cells added, none removed, resized or moved, at most 40 nets rerouted | 17 added, 0, 0, 0, 33 nets rerouted; the released cells, clock tree and other wires unchanged | `signoff run signoff/prach_correlator_eco.toml` (frozen, goals), runs/ncs_eco.rst |
 | scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | passes at every level | signoff `mutants` |
 | coverage | 90% of lines and branches | passes at every level | signoff `coverage` |
@@ -64,17 +72,24 @@ It runs the reference model's own checks, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, the four-state reset check
 in Icarus, the bench runs beyond sign-off's twelve (`make bench-extra`, which
 `make bench-extra-test` fails on an altered case), the slice flow through
-placement with its constraint, macro, grid and floorplan checks, and `signoff
-run --early` at every level. It takes about 15 minutes.
+placement with its constraint, macro, grid and floorplan checks, `signoff
+run --early` at every level, and the release 1.3 ECO's bench and faults in
+its patched copy (`make eco-bench`). It takes about 15 minutes.
 
     make signoff
 
-rebuilds every level to GDS and its views, runs `signoff run` on each level
-and then `make project-checks` (flat timing, the clock arrival table, the
-shares, the IR sum, the scan shift, the four-state check, the extra bench runs
-and `make nested-markers`, which `make nested-markers-test` fails on bad
-inputs). It takes several hours outside CI. `make handoff` then gathers the
-views for chip integration under build/handoff/ (doc/integration.rst).
+rebuilds every level to GDS and its views and makes the ECO (`make eco`:
+the patched copy in build/eco, its synthesis, the ECO stages on the released
+correlator and the assembled GDS). It then runs `signoff run` on each level
+and `make project-checks` (flat timing, the clock arrival table, the shares,
+the IR sum, the scan shift, the four-state check, the extra bench runs and
+`make nested-markers`, which `make nested-markers-test` fails on bad inputs),
+first for the released design and then, in the patched copy, for the ECO's
+configurations (`make eco-signoff`). It takes several hours outside CI. `make
+handoff` then gathers release 1.3's views for chip integration under
+build/handoff/, and `make handoff-released` release 1.2's
+(doc/integration.rst). `scripts/compare_builds.py` compares two build
+folders by content, dates left out.
 
 Other targets are `make model`, `make cases`, `make synth`, `make place`,
 `make layout` (partitions to views), `make top` (top to GDS), `make
@@ -95,6 +110,7 @@ and Python 3 with NumPy. The ASAP7 platform files are read from
 | model/, tests/cases/ | the bit-exact reference model and the case generator, and the generated bench cases with the fault patches under faults/ |
 | constraints/, flow/ | SDC per level and mode with the partitions' budgets, and the Yosys and OpenROAD scripts, one per stage, with their make rules |
 | scripts/, signoff/ | the project's own checks and the sign-off driver, and the sign-off configurations, locked limits and open items |
+| eco/ | release 1.3's patch and faults, the ECO stages, their make rules, and the ECO's sign-off configurations and open items |
 | doc/, runs/ | plan, interface, integration notes, verification and design review, and the run records, sign-off figures and layout pictures |
 
 ## RTL freeze
@@ -105,15 +121,27 @@ reaches the weight macros through write registers (commit e6aaf6d).
 
 ## Open items
 
-Only the first stands in signoff/pending. The run records give the diagnoses.
+The first two stand in signoff/pending and eco/pending. The run records give
+the diagnoses.
 
+* The changed correlator's routing check finds five `Corner_Spacing` markers
+  on M3 between new and held wires, 0.02 um apart diagonally
+  (`prach_correlator_eco:routing`). The held route's router checks no corner
+  spacing against the held shapes, and three kinds of repair did not
+  converge (runs/ncs_eco.rst). The top's ECO `levels` item follows from it.
 * The top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the
   macros inside the partitions, which the assembled GDS does not draw (a
-  `tool:` row). `make nested-markers` stands in and passes, and three trials
-  found no cure (runs/tenth_pass.rst).
+  `tool:` row, at release 1.2's top and at the ECO's). `make nested-markers`
+  stands in and passes, and three trials found no cure (runs/tenth_pass.rst).
+  signoff is still 1.6d.
 * Thin margins on build G: the top's setup is 0.0 ps at SS on lockup latches
   that borrow, flat hold at FF is +3.6 ps in shift mode, and the flat clock
-  skew is 99.9 ps against 100 at SS (runs/tenth_pass.rst).
+  skew is 99.9 ps against 100 at SS (runs/tenth_pass.rst). Release 1.3's
+  figures are in runs/release_1.3.rst.
+* The rebuild of release 1.2 from an empty build folder reached the top's
+  routing in this session (runs/rebuild_1.2.rst). The top, the sign-off of the
+  rebuilt levels and the ECO on the rebuilt folder are still to run there;
+  `signoff run --release` on the ECO's configurations has not run.
 * The correlator's pin stands 14 ps after its budget at SS (134.0 against 120
   ps, `make clock-arrivals`), within the 25 ps allowed. A later budget would
   rebuild the correlator and the top.
@@ -127,5 +155,10 @@ Only the first stands in signoff/pending. The run records give the diagnoses.
   since moving them to flow/top_setup.tcl would rebuild the top from synthesis.
 * The case lost_close, an occasion opening while another is open, runs only
   on the RTL in `make bench-extra`, since sign-off takes twelve bench runs.
+  Release 1.3's bench list moves `reset_mid` with a random `report_ready`
+  there too, to make room for `ncs_refused`.
+* In release 1.3 the window test's silent path (`silent <= ncs > 139`) can
+  no longer be reached. The RTL keeps it, since the ECO leaves the window
+  test as released.
 * The correlator is about twice its cell estimate, mostly the detection
   engine's shared complex multiplier (doc/plan.rst).
