@@ -19,6 +19,8 @@ eco: eco-layout eco-top
 # PATCHED COPY
 # The copy's build folder is build/eco_build, where the levels are links: the
 # slice and the top's database as released, the correlator as changed here.
+# Each level is signed off again in the copy, the slice too, since the top's
+# levels check holds each level's run to the RTL that the top's run reads.
 build/eco_stamps/copy.sum: FORCE
 	$(call write_stamp,$(ECO_SOURCES))
 $(ECO_COPY)/.patched: build/eco_stamps/copy.sum
@@ -34,7 +36,7 @@ $(ECO_COPY)/.patched: build/eco_stamps/copy.sum
 	ln -sfn ../prach_top_eco $(ECO_VIEW)/prach_top
 	ln -sfn ../prach_correlator $(ECO_VIEW)/released_prach_correlator
 	ln -sfn ../prach_top $(ECO_VIEW)/released_prach_top
-	ln -sfn ../../signoff/prach_slice $(ECO_VIEW)/signoff/prach_slice
+	if [ -L $(ECO_VIEW)/signoff/prach_slice ]; then rm $(ECO_VIEW)/signoff/prach_slice; fi
 	ln -sfn prach_correlator_eco $(ECO_VIEW)/signoff/prach_correlator
 	ln -sfn prach_top_eco $(ECO_VIEW)/signoff/prach_top
 	touch $@
@@ -120,7 +122,7 @@ eco-bench: $(ECO_COPY)/.patched
 # SIGN-OFF AND CHECKS OF THE CHANGED DESIGN
 # Both run in the patched copy, whose build folder shows the changed correlator.
 eco-signoff: eco
-	cd $(ECO_COPY) && SIGNOFF_LEVELS="prach_correlator_eco prach_top_eco" scripts/signoff.sh
+	cd $(ECO_COPY) && SIGNOFF_LEVELS="prach_slice prach_correlator_eco prach_top_eco" scripts/signoff.sh
 
 # HAND-OFF
 # Release 1.3's views: the released slice and top with the changed correlator, and the flat

@@ -56,3 +56,18 @@ prach_correlator_eco,setup_slack_ns,0.003245
 prach_correlator_eco,synth_cells,37743
 prach_correlator_eco,timed_endpoints,19698
 prach_correlator_eco,wire_length_um,251717
+prach_top_eco,bench_report_cycles,51213
+prach_top_eco,bench_tone_cycles,64
+prach_top_eco,cell_area_um2,3426.14
+prach_top_eco,core_area_um2,52146.1
+prach_top_eco,die_area_um2,52449.5
+prach_top_eco,excepted_endpoints,1648
+prach_top_eco,exceptions,8
+prach_top_eco,hold_slack_ns,0.010032
+prach_top_eco,max_delays_ns,8.776
+prach_top_eco,period_ns,0.888
+prach_top_eco,power_mw,153.399
+prach_top_eco,setup_slack_ns,0
+prach_top_eco,synth_cells,10837
+prach_top_eco,timed_endpoints,25221
+prach_top_eco,wire_length_um,258903
