@@ -22,7 +22,7 @@ this record was written. The ECO's sign-off ran in the patched copy
 
   cd build/eco
   signoff run signoff/prach_correlator_eco.toml -j 8 --record
-  signoff run signoff/prach_top_eco.toml -j 10 --record
+  signoff run signoff/prach_top_eco.toml -j 12 --record
 
 ``make eco-signoff`` runs the same two and then the project's checks in the
 copy, as ``make signoff`` does after the released levels. CI (``.ci/run`` in
@@ -37,18 +37,30 @@ Verdicts
   SIGNOFF OPEN prach_correlator_eco (not signed off): 28 passed; open: routing;
   not applicable: lock, antenna, rebuilt, levels, record
 
-The top's run had ended on every check up to ``drc`` when this record was
-written, all passing but ``drc``, which is open on the M4.W.3 ``tool:`` row
-(1,635 markers, as at release 1.2):
+The correlator's routing item is its five ``Corner_Spacing`` markers on M3
+(runs/ncs_eco.rst). Its other checks pass, ``frozen`` and ``equiv``
+included.
 
 ::
 
-  PASS  frozen       9 of 9 items passed
-        note: outline: frozen.except allows 1 changes
-  PASS  slack, electrical, routing, ir, lvs, equiv, rtl, bench, gatesim, mutants, ...
-  OPEN  drc          3 of 4 items passed
-        fail rule/M4.W.3: 1635 of 'M4 vertical width may not be an even integer multiple of
-        its minimum width' ... [open: tool: ...]
+  SIGNOFF OPEN prach_top_eco (not signed off): 27 passed; open: drc, levels;
+  not applicable: lock, antenna, rebuilt, faults, record
+
+The top's ``drc`` is open on the M4.W.3 ``tool:`` row, 1,635 markers as at
+release 1.2. Its ``levels`` is open on two items:
+
+::
+
+  fail prach_slice: .../signoff/prach_slice/report.json says PASS, but changed since: rtl/prach_corr_params.sv
+  fail prach_correlator: .../signoff/prach_correlator_eco/report.json says OPEN
+
+The first follows from the copy's build folder, which then showed the
+released slice's sign-off run; that run read the released RTL, since the
+slice's bench is the top's. ``make eco-signoff`` now signs the slice off
+again in the copy, and that run was started after this one. The second is
+the correlator's routing item. Every other check passes at the top: setup
+0.0 ps (the lockup latches that borrow, as at release 1.2), hold +10.0 ps
+at FF, and ``frozen`` 9 of 9 with the core box excepted (below).
 
 A first top run failed ``frozen`` on ``outline``: the check reads the start
 DEF's core from its rows, which stop at the correlator's west edge (core
@@ -77,6 +89,8 @@ clock arrivals   PASS    skew 99.9 ps SS, 75.6 ps FF, insertion      99.9, 75.6,
 shares           PASS    hold cells 6.62 / 6.13 / 8.81%, SLVT 0.71%  the same
                          at the correlator
 nested markers   PASS    1,635 of 1,635 on nested macro pins         1,635 of 1,635
+IR sum           PASS    2.279% VDD, 2.339% VSS                      2.279, 2.339
+scan shift       PASS    2,080 bits compared, 0 wrong                0 wrong
 ===============  ======  ==========================================  ==========================
 
 The flat hold at FF in func mode fell from +5.3 to +4.9 ps. Its worst path
@@ -84,6 +98,5 @@ is now ``tone3_info[1]`` into ``u_slice3/info[1]_reg`` (6.3 ps at release
 1.2), whose cells and wires are unchanged: the input's reference, the
 block's mean clock arrival, came out 1.4 ps earlier in the flat session
 (257.3 against 258.7 ps of clock network delay). What moved the mean was not
-traced. The IR sum and the scan shift had not ended when this record was
-written, nor had ``signoff run --release`` on the ECO's configurations or
-``make handoff`` of release 1.3 run.
+traced. ``signoff run --release`` on the ECO's configurations and ``make
+handoff`` of release 1.3 did not run in this session.
