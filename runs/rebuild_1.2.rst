@@ -84,3 +84,28 @@ total           3,380        14,401
 
 The correlator's views were written 4 hours after the start, and the top's
 stages began then.
+
+Top
+---
+
+The top's stages up to routing were done at 12:00 UTC, and every database
+they wrote equals release 1.2's (1_synth.v, 2_scan.odb to 7_route.odb, and
+the partition abstracts and Liberty files that the top reads):
+
+==============  ==========
+stage           top, s
+==============  ==========
+1_synth         10
+2_scan          3
+3_floorplan     2
+4_pdn           45
+5_place         82
+6_cts           401
+7_route         5,882
+==============  ==========
+
+The routing time holds about 40 minutes in which the run was paused, so
+that the ECO's sign-off had the cores. The top's ECO, 7_ports, finish and
+GDS, the sign-off of the top, and ``make -k project-checks`` on the rebuilt
+folder had not run when the session ended. They continue in the same folder
+(/var/cache/prach-h), from the top's 7_eco.
