@@ -57,7 +57,15 @@ release 1.2. Its ``levels`` is open on two items:
 The first follows from the copy's build folder, which then showed the
 released slice's sign-off run; that run read the released RTL, since the
 slice's bench is the top's. ``make eco-signoff`` now signs the slice off
-again in the copy, and that run was started after this one. The second is
+again in the copy. That run, ``signoff run signoff/prach_slice.toml -j 8``
+in build/eco, gave
+
+::
+
+  SIGNOFF PASS prach_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+with the figures of release 1.2 (setup +19.445 ps, hold +8.575 ps, 78,132 um
+of wire, 20.534 mW). The second is
 the correlator's routing item. Every other check passes at the top: setup
 0.0 ps (the lockup latches that borrow, as at release 1.2), hold +10.0 ps
 at FF, and ``frozen`` 9 of 9 with the core box excepted (below).
