@@ -105,6 +105,10 @@ The flat hold at FF in func mode fell from +5.3 to +4.9 ps. Its worst path
 is now ``tone3_info[1]`` into ``u_slice3/info[1]_reg`` (6.3 ps at release
 1.2), whose cells and wires are unchanged: the input's reference, the
 block's mean clock arrival, came out 1.4 ps earlier in the flat session
-(257.3 against 258.7 ps of clock network delay). What moved the mean was not
-traced. ``signoff run --release`` on the ECO's configurations and ``make
+(257.3 against 258.7 ps of clock network delay). The SDC's
+``at_mean_arrival`` takes as reference the one register whose arrival lies
+nearest the mean at every corner, so a change of a hundredth of a picosecond
+in the arrivals can hand that role to another register that stands 1.4 ps
+apart at FF. That is the likely cause; which register took the role was not
+looked up. ``signoff run --release`` on the ECO's configurations and ``make
 handoff`` of release 1.3 did not run in this session.

@@ -143,7 +143,8 @@ the diagnoses.
   skew is 99.9 ps against 100 at SS (runs/tenth_pass.rst). Release 1.3 keeps
   them (top setup 0.0 ps, shift hold +3.6 ps, skew 99.9 ps), and its flat
   hold at FF in func mode is +4.9 ps against release 1.2's +5.3, on an
-  unchanged tone input whose reference moved 1.4 ps (runs/release_1.3.rst).
+  unchanged tone input whose reference register moved 1.4 ps earlier
+  (runs/release_1.3.rst).
 * The rebuild of release 1.2 from an empty build folder reached the top's
   routing in this session (runs/rebuild_1.2.rst). The top, the sign-off of the
   rebuilt levels and the ECO on the rebuilt folder are still to run there;
