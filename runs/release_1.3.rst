@@ -65,7 +65,18 @@ in build/eco, gave
   SIGNOFF PASS prach_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 with the figures of release 1.2 (setup +19.445 ps, hold +8.575 ps, 78,132 um
-of wire, 20.534 mW). The second is
+of wire, 20.534 mW). The top's run was then made again, without
+``--record``, and ``record`` passed 17 of 17 against the first run's figures:
+
+::
+
+  OPEN  levels       1 of 2 items passed
+        fail prach_correlator: .../signoff/prach_correlator_eco/report.json says OPEN
+  SIGNOFF OPEN prach_top_eco (not signed off): 28 passed; open: drc, levels;
+  not applicable: lock, antenna, rebuilt, faults
+
+The top is now open on the M4.W.3 ``tool:`` row and, through ``levels``, on
+the correlator's routing item alone. The second is
 the correlator's routing item. Every other check passes at the top: setup
 0.0 ps (the lockup latches that borrow, as at release 1.2), hold +10.0 ps
 at FF, and ``frozen`` 9 of 9 with the core box excepted (below).

@@ -21,8 +21,8 @@ parameter registers and their 33 nets routed with every other wire held, so
 no released cell moved and the clock tree and the top are untouched. The
 changed correlator passes every sign-off check but routing, where five
 `Corner_Spacing` markers on M3 stand open. The top is open on the M4.W.3
-`tool:` row and on `levels`, which follows from the correlator and from the
-slice's run, to be signed off again in the patched copy (runs/release_1.3.rst).
+`tool:` row and on `levels`, which follows from the correlator alone, and
+the slice signed off again in the patched copy passes (runs/release_1.3.rst).
 Every project check passes on the changed design. Release 1.3's layout was
 made by the ECO flow of commit bf617e9 and judged with the configurations
 of commit 7a84be3. Release 1.2 (commit 9f02061) is
