@@ -34,6 +34,7 @@ $(ECO_COPY)/.patched: build/eco_stamps/copy.sum
 	ln -sfn ../prach_slice $(ECO_VIEW)/prach_slice
 	ln -sfn ../prach_correlator_eco $(ECO_VIEW)/prach_correlator
 	ln -sfn ../prach_top_eco $(ECO_VIEW)/prach_top
+	ln -sfn ../prach_correlator_eco $(ECO_VIEW)/prach_correlator_eco
 	ln -sfn ../prach_correlator $(ECO_VIEW)/released_prach_correlator
 	ln -sfn ../prach_top $(ECO_VIEW)/released_prach_top
 	if [ -L $(ECO_VIEW)/signoff/prach_slice ]; then rm $(ECO_VIEW)/signoff/prach_slice; fi
@@ -83,9 +84,10 @@ build/eco_stamps/final.sum: $(ECO_BUILD)/8_eco_routed.odb FORCE
 $(ECO_BUILD)/8_final.odb: build/eco_stamps/final.sum
 	$(call ECO_RUN,8_final,$(call openroad,prach_correlator) eco/correlator_finish.tcl)
 
-build/eco_stamps/gds.sum: $(ECO_BUILD)/8_final.odb FORCE
+# The GDS stamp stands where scripts/handoff.sh looks for it, in the level's own folder.
+$(ECO_BUILD)/stamps/gds.sum: $(ECO_BUILD)/8_final.odb FORCE
 	$(call write_stamp,$(ECO_BUILD)/8_final.def flow/gds.py)
-$(ECO_BUILD)/8_final.gds: build/eco_stamps/gds.sum
+$(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/stamps/gds.sum
 	$(call ECO_RUN,8_gds,$(KLAYOUT) -r flow/gds.py)
 
 build/eco_stamps/views.sum: $(ECO_BUILD)/8_final.odb FORCE
