@@ -158,11 +158,12 @@ release 1.3's views from the patched copy in build/eco. Compared with release
 * ``prach_correlator/prach_correlator.v`` and its SPEF, with 17 more cells,
 * the correlator's Liberty views at SS, TT and FF, whose tables move by at
   most 0.7 ps, since the extraction sees the new wires beside the old,
-* the flat parasitics ``prach_top/prach_top.flat.*.spef`` and the clock
-  arrival table, which come from the flat timing of the changed design.
+* the flat parasitics ``prach_top/prach_top.flat.*.spef``, which come from
+  the flat timing of the changed design.
 
-The correlator's LEF and SDC, every view of the slice, and the top's netlist,
-SPEF and SDC are those of release 1.2.
+The correlator's LEF and SDC, every view of the slice, the top's netlist,
+SPEF and SDC, and the clock arrival table are byte for byte those of release
+1.2, as a comparison of the two hand-offs' files showed.
 
 Known misses
 ------------

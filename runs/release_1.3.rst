@@ -121,5 +121,20 @@ block's mean clock arrival, came out 1.4 ps earlier in the flat session
 nearest the mean at every corner, so a change of a hundredth of a picosecond
 in the arrivals can hand that role to another register that stands 1.4 ps
 apart at FF. That is the likely cause; which register took the role was not
-looked up. ``signoff run --release`` on the ECO's configurations and ``make
-handoff`` of release 1.3 did not run in this session.
+looked up. ``signoff run --release`` on the ECO's configurations did not run in this
+session.
+
+Hand-off
+--------
+
+``make handoff`` gathered release 1.3's 31 files into build/handoff from the
+patched copy, after the sign-off runs. Its first try stopped on the order
+check (``build/prach_correlator/8_final.gds is older than
+build/prach_correlator/8_final.odb, and its stamp or DEF does not match``):
+the GDS had rightly not been made again for a DEF of the same content, but
+its stamp stood where scripts/handoff.sh does not look. With the stamp in
+the level's folder, the correlator's and the top's GDS were written again,
+from the same DEFs, so they differ from the signed-off ones in their dates
+alone. Against release 1.2's hand-off, the files that differ are the
+correlator's netlist, SPEF and three Liberty views, the top's GDS and flat
+SPEF, and the manifest and README; the other 20 are byte for byte the same.
