@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/corners.tcl
 
 read_corner_libraries $flow_corners
-read_db $build/8_eco_routed.odb
+read_db $build/8_eco_repaired.odb
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]

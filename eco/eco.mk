@@ -74,13 +74,23 @@ build/eco_stamps/placed.sum: $(ECO_RELEASED)/8_final.odb FORCE
 $(ECO_BUILD)/8_eco_placed.odb: build/eco_stamps/placed.sum
 	$(call ECO_RUN,8_eco_placed,ECO_START=$(ECO_RELEASED) $(call openroad,prach_correlator) eco/correlator_eco.tcl)
 
+ECO_HELD := eco/held.py
+ECO_ROUTE = FLOW_THREADS=$(THREADS_prach_correlator) openroad -python -threads $(THREADS_prach_correlator) -no_init -exit eco/route_held.py
 build/eco_stamps/routed.sum: $(ECO_BUILD)/8_eco_placed.odb FORCE
-	$(call write_stamp,$(ECO_BUILD)/8_eco_placed.odb $(ECO_BUILD)/eco_touched.txt eco/route_held.py $(OPENROAD_COMMON) flow/levels/$(ECO_LEVEL_NAME).tcl)
+	$(call write_stamp,$(ECO_BUILD)/8_eco_placed.odb $(ECO_BUILD)/eco_touched.txt eco/route_held.py $(ECO_HELD) $(OPENROAD_COMMON) flow/levels/$(ECO_LEVEL_NAME).tcl)
 $(ECO_BUILD)/8_eco_routed.odb: build/eco_stamps/routed.sum
-	$(call ECO_RUN,8_eco_routed,FLOW_THREADS=$(THREADS_prach_correlator) openroad -python -threads $(THREADS_prach_correlator) -no_init -exit eco/route_held.py)
+	$(call ECO_RUN,8_eco_routed,ECO_INPUT=8_eco_placed.odb ECO_NETS=eco_touched.txt ECO_OUTPUT=8_eco_routed.odb $(ECO_ROUTE))
 
-build/eco_stamps/final.sum: $(ECO_BUILD)/8_eco_routed.odb FORCE
-	$(call write_stamp,$(ECO_BUILD)/8_eco_routed.odb eco/correlator_finish.tcl $(ECO_LEVEL_FILES))
+# The router checks no corner spacing against the held wires, so the
+# checker reads the routed nets as plain ones, and the changed nets of each
+# marker are mended in rounds (eco/repair_held.sh).
+build/eco_stamps/repaired.sum: $(ECO_BUILD)/8_eco_routed.odb FORCE
+	$(call write_stamp,$(ECO_BUILD)/8_eco_routed.odb $(ECO_BUILD)/eco_touched.txt eco/repair_held.sh eco/route_held.py eco/check_held.py $(ECO_HELD) $(OPENROAD_COMMON) flow/levels/$(ECO_LEVEL_NAME).tcl)
+$(ECO_BUILD)/8_eco_repaired.odb: build/eco_stamps/repaired.sum
+	$(call ECO_RUN,8_eco_repaired,FLOW_THREADS=$(THREADS_prach_correlator) eco/repair_held.sh)
+
+build/eco_stamps/final.sum: $(ECO_BUILD)/8_eco_repaired.odb FORCE
+	$(call write_stamp,$(ECO_BUILD)/8_eco_repaired.odb eco/correlator_finish.tcl $(ECO_LEVEL_FILES))
 $(ECO_BUILD)/8_final.odb: build/eco_stamps/final.sum
 	$(call ECO_RUN,8_final,$(call openroad,prach_correlator) eco/correlator_finish.tcl)
 

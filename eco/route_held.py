@@ -1,21 +1,32 @@
+"""Routes the nets named in ECO_NETS on ECO_INPUT with every other signal net
+held, and writes ECO_OUTPUT. With ECO_KEEP = 1 the named nets keep their
+wires and guides, and the router mends them where they break a rule. ECO_GROW
+names a file of marker boxes (layer and box in database units): held shapes on
+that layer near a box stand grown by GROW_NM while the router runs."""
+
 import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import odb
 import openroad
 
+import held
+
 build = os.environ["BUILD_DIR"]
-margin_um = 10.0
+keep = os.environ.get("ECO_KEEP", "0") == "1"
+# Corner spacing on M2 and M3 is 20 nm, against 18 nm of plain spacing: a
+# held shape grown by 3 nm keeps a new corner at least 21 nm from its own.
+GROW_NM = 3
+NEAR_NM = 40
 
 tech = openroad.Tech()
 design = openroad.Design(tech)
 design.evalTclString("source flow/setup.tcl")
-design.readDb(os.path.join(build, "8_eco_placed.odb"))
+design.readDb(os.path.join(build, os.environ["ECO_INPUT"]))
 block = design.getBlock()
 units = block.getDbUnitsPerMicron()
-
-with open(os.path.join(build, "eco_touched.txt")) as stream:
-    touched = {line.strip() for line in stream if line.strip()}
 
 
 def fail(message):
@@ -23,45 +34,70 @@ def fail(message):
     sys.exit(1)
 
 
+try:
+    names = set(held.read_names(os.path.join(build, os.environ["ECO_NETS"])))
+    nets = held.find_nets(block, sorted(names))
+except (held.HeldError, OSError) as error:
+    fail(str(error))
+if not names:
+    print("route held: no nets to route, the database is written as it is")
+    design.writeDb(os.path.join(build, os.environ["ECO_OUTPUT"]))
+    sys.exit(0)
+for net in nets:
+    if keep != (net.getWire() is not None):
+        fail(f"{net.getName()} {'has no' if keep else 'still has its'} wire")
+
+grow = []
+if os.environ.get("ECO_GROW"):
+    try:
+        with open(os.path.join(build, os.environ["ECO_GROW"])) as stream:
+            for line in stream:
+                fields = line.split()
+                if not fields:
+                    continue
+                layer = block.getTech().findLayer(fields[0])
+                if len(fields) != 5 or layer is None:
+                    fail(f"unparsed line in {os.environ['ECO_GROW']}: {line.strip()!r}")
+                grow.append((layer, tuple(int(value) for value in fields[1:])))
+    except (OSError, ValueError) as error:
+        fail(str(error))
+near = NEAR_NM * units // 1000
+bloat = GROW_NM * units // 1000
+
+
+def grown(layer, box):
+    """The box grown, if it lies near a marker box on its layer."""
+    for marker_layer, marker in grow:
+        if marker_layer == layer and box[2] >= marker[0] - near and box[3] >= marker[1] - near \
+                and box[0] <= marker[2] + near and box[1] <= marker[3] + near:
+            return (box[0] - bloat, box[1] - bloat, box[2] + bloat, box[3] + bloat)
+    return None
+
+
 # REGION
-# The touched nets' pins with a margin. Held wires inside it are copied as
-# special wires, which the router keeps clear of.
-boxes = []
-for name in sorted(touched):
-    net = block.findNet(name)
-    if net is None:
-        fail(f"no net {name}")
-    if net.getWire() is not None:
-        fail(f"{name} still has its wire")
-    for iterm in net.getITerms():
-        boxes.append(iterm.getBBox())
-    for bterm in net.getBTerms():
-        boxes.append(bterm.getBBox())
-margin = int(margin_um * units)
-region = (min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
-          max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)
-print("route held: {} nets, region {:.2f} {:.2f} {:.2f} {:.2f} um".format(len(touched), *(value / units for value in region)))
-
-
-def in_region(box):
-    return box.xMax() >= region[0] and box.yMax() >= region[1] and box.xMin() <= region[2] and box.yMin() <= region[3]
+# The named nets' pins with a margin. The held wires of every net that
+# reaches it are copied as special wires, which the router keeps clear of.
+region = held.region_of(block, nets)
+print("route held: {} nets{}, region {:.2f} {:.2f} {:.2f} {:.2f} um".format(
+    len(names), " kept" if keep else "", *(value / units for value in region)))
 
 
 # HOLD, ROUTE AND RESTORE
 # Each held net gives up its pins, guides and wire while the router runs, so
 # that it has nothing to route, and gets them back unchanged after. The
 # router stops on the guides of a special net (DRT-0218) and crashes writing
-# the access points of its pins, so a held net stays a plain net. Its shapes
-# inside the region are copied to one special net meanwhile, which the router
-# keeps clear of. It checks no corner spacing against that net's shapes, so
-# sign-off's routing check is the judge of it.
-def route(names):
+# the access points of its pins, so a held net stays a plain net. Its shapes,
+# patches included, stand meanwhile on one special net. The router checks no
+# corner spacing against a special net's shapes, so eco/check_held.py looks
+# for it after the route.
+def route():
     obstacles = odb.dbNet_create(block, "eco_held_wires")
     obstacles.setSpecial()
     obstacles.setSigType("SIGNAL")
     shapes = odb.dbSWire_create(obstacles, "ROUTED")
-    held = []
+    kept = []
     copied = 0
+    grew = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getName() in names:
             continue
@@ -76,33 +112,32 @@ def route(names):
             iterm.disconnect()
         wire = net.getWire()
         if wire is not None:
-            paths = odb.dbWirePathItr()
-            paths.begin(wire)
-            path = odb.dbWirePath()
-            shape = odb.dbWirePathShape()
-            inside = False
-            while paths.getNextPath(path):
-                while paths.getNextShape(shape):
-                    piece = shape.shape
-                    if not in_region(piece.getBox()):
-                        continue
-                    inside = True
-                    if piece.isVia():
-                        via = piece.getTechVia() or piece.getVia()
-                        x, y = shape.point.getX(), shape.point.getY()
-                        odb.dbSBox_create(shapes, via, x, y, "NONE")
+            pieces = held.wire_shapes(wire)
+            if any(held.touches(held.box_of(item), region) for item in pieces):
+                copied += 1
+                for item in pieces:
+                    if item[0] == "via":
+                        odb.dbSBox_create(shapes, item[1], item[3], item[4], "NONE")
+                        layer_boxes = [(box.getTechLayer(), (box.xMin() + item[3], box.yMin() + item[4],
+                                                             box.xMax() + item[3], box.yMax() + item[4]))
+                                       for box in item[1].getBoxes() if box.getTechLayer() is not None]
                     else:
-                        box = piece.getBox()
-                        odb.dbSBox_create(shapes, piece.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-            copied += inside
+                        odb.dbSBox_create(shapes, item[1], *item[2], "NONE")
+                        layer_boxes = [(item[1], item[2])]
+                    for layer, box in layer_boxes if grow else []:
+                        bigger = grown(layer, box)
+                        if bigger is not None:
+                            odb.dbSBox_create(shapes, layer, *bigger, "NONE")
+                            grew += 1
             wire.detach()
-        held.append((net, iterms, wire, guides))
-    print(f"route held: {len(names)} nets to route, {len(held)} held, {copied} with shapes in the region")
+        kept.append((net, iterms, wire, guides))
+    print(f"route held: {len(names)} nets to route, {len(kept)} held, {copied} reaching the region, "
+          f"{grew} shapes grown near {len(grow)} markers")
 
     design.evalTclString("detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1")
 
     odb.dbNet_destroy(obstacles)
-    for net, iterms, wire, guides in held:
+    for net, iterms, wire, guides in kept:
         for iterm in iterms:
             iterm.connect(net)
         if wire is not None:
@@ -116,6 +151,9 @@ def route(names):
         fail(f"nets left without a wire: {' '.join(unrouted)}")
 
 
-route(touched)
-design.writeDb(os.path.join(build, "8_eco_routed.odb"))
+try:
+    route()
+except held.HeldError as error:
+    fail(str(error))
+design.writeDb(os.path.join(build, os.environ["ECO_OUTPUT"]))
 print("route held: done")
