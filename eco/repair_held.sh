@@ -1,8 +1,9 @@
 #!/bin/bash
 # Checks the changed nets after the held route and mends those that break a
-# rule against held wires, which the router did not see: each round routes
-# them again with their wires kept and the held shapes near every marker so
-# far grown, then checks again. Writes 8_eco_repaired.odb, or fails with
+# rule against held wires, which the router did not see: each round gives
+# the router every changed net with its wire kept, so that it sees them all
+# as plain nets and mends those that break a rule, and the held shapes near
+# every marker so far grown; then it checks again. Writes 8_eco_repaired.odb, or fails with
 # markers left after the last round.
 set -eu
 rounds=4
@@ -28,7 +29,7 @@ for round in $(seq 1 $((rounds + 1))); do
     exit 1
   fi
   cat "$BUILD_DIR/eco_boxes_$round.txt" >> "$BUILD_DIR/eco_grow.txt"
-  ECO_INPUT=$input ECO_NETS=eco_markers_$round.txt ECO_KEEP=1 ECO_GROW=eco_grow.txt ECO_OUTPUT=8_eco_round$round.odb \
+  ECO_INPUT=$input ECO_NETS=eco_touched.txt ECO_KEEP=1 ECO_GROW=eco_grow.txt ECO_OUTPUT=8_eco_round$round.odb \
     $route > "$logs/8_eco_round$round.log" 2>&1 || { tail -5 "$logs/8_eco_round$round.log"; exit 1; }
   grep "^route held:" "$logs/8_eco_round$round.log"
   input=8_eco_round$round.odb
