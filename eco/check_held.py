@@ -1,7 +1,6 @@
 """Runs the router's checker on ECO_INPUT around the pins of the nets named in
 ECO_CHECKED and writes to ECO_MARKERS those of them that are a source of a
 marker, and to ECO_BOXES each such marker's layer and box in database units.
-With ECO_CLEAN = 1 any such marker fails.
 
 The router keeps the changed nets clear of the held wires, which stand on a
 special net while it runs, but checks no corner spacing against a special
@@ -20,7 +19,6 @@ import openroad
 import held
 
 build = os.environ["BUILD_DIR"]
-clean = os.environ.get("ECO_CLEAN", "0") == "1"
 report = os.path.join(build, "reports", os.environ["ECO_REPORT"])
 
 tech = openroad.Tech()
@@ -90,6 +88,4 @@ with open(os.path.join(build, os.environ["ECO_BOXES"]), "w") as stream:
     for kind, marker_nets, box in ours:
         corners = [int(round(float(value) * units)) for value in box[:4]]
         stream.write(" ".join([box[4]] + [str(value) for value in corners]) + "\n")
-if clean and ours:
-    fail(f"{len(ours)} markers on the checked nets")
 print("check held: done")

@@ -89,6 +89,15 @@ build/eco_stamps/repaired.sum: $(ECO_BUILD)/8_eco_routed.odb FORCE
 $(ECO_BUILD)/8_eco_repaired.odb: build/eco_stamps/repaired.sum
 	$(call ECO_RUN,8_eco_repaired,FLOW_THREADS=$(THREADS_prach_correlator) eco/repair_held.sh)
 
+# With no round allowed, the repair must fail on the held route's markers.
+.PHONY: eco-repair-test
+eco-repair-test: $(ECO_BUILD)/8_eco_routed.odb
+	rm -rf build/eco_repair_test && mkdir -p build/eco_repair_test/logs build/eco_repair_test/reports
+	ln -s ../prach_correlator_eco/8_eco_routed.odb ../prach_correlator_eco/eco_touched.txt build/eco_repair_test/
+	if env LEVEL=$(ECO_LEVEL_NAME) BUILD_DIR=build/eco_repair_test QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(THREADS_prach_correlator) \
+	  ECO_ROUNDS=0 eco/repair_held.sh; then echo "eco-repair-test: the repair passed with no round"; exit 1; fi
+	echo "eco-repair-test: the repair failed with no round, as it must"
+
 build/eco_stamps/final.sum: $(ECO_BUILD)/8_eco_repaired.odb FORCE
 	$(call write_stamp,$(ECO_BUILD)/8_eco_repaired.odb eco/correlator_finish.tcl $(ECO_LEVEL_FILES))
 $(ECO_BUILD)/8_final.odb: build/eco_stamps/final.sum

@@ -6,7 +6,7 @@
 # every marker so far grown; then it checks again. Writes 8_eco_repaired.odb, or fails with
 # markers left after the last round.
 set -eu
-rounds=4
+rounds=${ECO_ROUNDS:-4}
 route="openroad -python -threads $FLOW_THREADS -no_init -exit eco/route_held.py"
 check="openroad -python -threads $FLOW_THREADS -no_init -exit eco/check_held.py"
 logs=$BUILD_DIR/logs

@@ -88,9 +88,22 @@ step, into build/prach_correlator_eco, at the correlator's six threads:
   get new guides from an incremental global route.
 * 8_eco_routed (eco/route_held.py). Every other signal net gives up its pins,
   guides and wire while the router runs and gets them back unchanged after;
-  its shapes near the 33 nets stand meanwhile as one special net that the
-  router keeps clear of. The router took 53 violations to 0 in three
-  iterations (926 s at six threads).
+  the shapes of each held net that reaches the region around the 33 nets,
+  the wires' patches included, stand meanwhile as one special net that the
+  router keeps clear of. In the rebuild (/var/cache/prach-h, 2026-12-27) the
+  router took 54 violations to 0 in four iterations (713 s at six threads).
+* 8_eco_repaired (eco/repair_held.sh, eco/check_held.py). The router checks
+  no corner spacing against a special net's shapes, so the held route can
+  leave new wires too close to held ones at a corner. The router's checker
+  (``drt::check_drc``) then reads every net as a plain one around the 33
+  nets, with the guides taken off, and lists the markers that have a changed
+  net as a source. Each round gives the router all 33 nets with their wires
+  kept, as plain nets, and the held shapes within 40 nm of every marker so
+  far grown by 3 nm, so that a new corner keeps at least 21 nm from a held
+  one where the rule asks 20; then it checks again, for up to four rounds.
+  In the rebuild the first check found five ``Corner_Spacing`` markers on M3,
+  each between a new wire's patch and a held via on the next track; one round
+  (705 s with both checks) left none, and no net outside the 33 changed.
 * 8_final (eco/correlator_finish.tcl): the database, DEF and netlist, then
   extraction and the timing of the nine changed endpoints. The GDS and the
   views follow from flow/gds.py and flow/views.tcl, as for the released
@@ -119,20 +132,40 @@ Trials that failed
   without pins while the router runs.
 * The held route without growth was clean in the router's eyes, but
   sign-off's routing check found five ``Corner_Spacing`` markers on M3
-  between new and held wires: the router checks no corner spacing against
-  a special net's shapes. Growing all held metal of the region on M2 to M6
-  left 252 violations after the second iteration, and on M3 to M6 it stayed
-  at seven over several iterations; both were stopped. Caps beyond the ends
-  of the held shapes left the router in one tile for over ten minutes, and
-  that run was stopped too.
-* Rounds that ran the router's checker (``drt::check_drc``) on the restored
-  wires and routed the nets of each marker again did not converge either.
-  The checker marked 31,084 places in the region, most of them where
-  sign-off's check, which reads the wires anew and tries several tile sizes,
-  finds nothing, and seven on new nets. Routing those seven again with the
-  held metal grown near them gave new markers, and routing both nets of each
-  marker (13 nets, seven of them released) stood at 109 violations after
-  four iterations. These were stopped, and the single held route stands.
+  between new and held wires. The checker on a 2 um box around one of them
+  reported it with the held net as a plain net and not with the same shapes
+  on a special net (1 marker against 0), so the router checks no corner
+  spacing against a special net's shapes. Growing all held metal of the
+  region on M2 to M6 left 252 violations after the second iteration, and on
+  M3 to M6 it stayed at seven over several iterations; both were stopped.
+  Caps beyond the ends of the held shapes left the router in one tile for
+  over ten minutes, and that run was stopped too.
+* Rounds that ran the router's checker on the restored wires marked 31,084
+  places in the region, most of them where sign-off's
+  check finds nothing, and seven on new nets. Routing those seven again with
+  the held metal grown near them gave new markers, and routing both nets of
+  each marker (13 nets, seven of them released) stood at 109 violations after
+  four iterations. These were stopped. With the guides taken off first, as
+  sign-off's check does, the checker (eco/check_held.py) found on the changed
+  nets of that layout the five markers that sign-off's check found, and
+  nothing else on them; it was not traced which difference from those rounds
+  gave the 31,084.
+* Held shapes as the wire of a plain net without pins, so that the router
+  would check corner spacing against them, broke rules against the pins that
+  the held nets had let go (shorts, minimum area and end-of-line keep-out on
+  M2 and M4; 2,938 violations when 30% of the first iteration was done), and
+  the run was stopped.
+* A repair round that gave the router the nets of each marker, the released
+  ones too, with their wires kept, mended the five but rerouted two released
+  nets (``u_params/net2244``, ``u_params/net2820``) far from the markers and
+  left two new markers on them. A round that gave it only the changed nets of
+  the markers, with the held shapes grown near them, left three new markers,
+  two of them against changed nets that had stood held. The rounds therefore
+  give the router all 33 changed nets and no released one.
+* The held shapes of the first held route lacked the wires' patches: the path
+  iterator of the database leaves them out. Each patch's offsets are now read
+  from the wire's own entries (eco/held.py). The first held route with them
+  gave the same five markers.
 
 Result
 ------
