@@ -170,29 +170,29 @@ Trials that failed
 Result
 ------
 
-``signoff run signoff/prach_correlator_eco.toml -j 8 --record`` in build/eco,
-on the release 1.2 correlator of the tenth pass's build folder (which the
-rebuild from an empty folder reproduced byte for byte, runs/rebuild_1.2.rst):
+``SIGNOFF_ARGS="-j 6" make eco-signoff`` in the rebuilt folder
+(/var/cache/prach-h, main at 560a200) ran ``signoff run
+signoff/prach_correlator_eco.toml -j 6`` in build/eco:
 
 ::
 
-  OPEN  routing      5 of 6 items passed
-        fail rules/Corner_Spacing/M3: 5 in .../routing/violations.txt: u_params/_0193_ and
-        u_params/g_set[0].g_fdm[0].u_ncs.u_gate.gate_open at 4.347 40.651 um, u_params/_1383_ and
-        u_params/g_set[1].g_fdm[2].u_ncs.u_gate.gate_open at 11.871 38.472 um, ... and 2 more
-  PASS  frozen       6 of 6 items passed
   PASS  equiv        6 of 6 items passed
+  PASS  frozen       6 of 6 items passed
+  PASS  routing      6 of 6 items passed
   PASS  goals        6 of 6 items passed
   PASS  faults       6 of 6 items passed
-  SIGNOFF OPEN prach_correlator_eco (not signed off): 28 passed; open: routing;
-  not applicable: lock, antenna, rebuilt, levels, record
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS prach_correlator_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
-``equiv`` proves the changed netlist against the patched RTL resynthesised
-(build/prach_correlator_eco/1_synth.v), ``rtl`` against the patched RTL, and
-the bench, gate simulation, coverage and mutants pass on the patched copy.
-``record`` wrote the figures into runs/signoff.csv on this first run; ``lock``
-is not applicable in the copy, whose configuration includes the same locked
-limits file, which ``signoff lock`` holds to the lock in the project.
+and ``signoff run signoff/prach_correlator_eco.toml --release -j 4`` gave
+the same verdict. ``equiv`` proves the changed netlist against the patched
+RTL resynthesised (build/prach_correlator_eco/1_synth.v), ``rtl`` against the
+patched RTL, and the bench, gate simulation, coverage and mutants pass on the
+patched copy. ``lock`` is not applicable in the copy, whose configuration
+includes the same locked limits file, which ``signoff lock`` holds to the
+lock in the project. ``record`` compares with the figures that the first ECO
+run (before the repair stage) wrote into runs/signoff.csv; the wire length
+moved from 251,717 to 251,716 um.
 
 The ECO's size against the goals that its configuration set from the change
 before the run:
@@ -208,27 +208,29 @@ nets_rerouted   40    33
 ==============  ====  ======
 
 The 33 rerouted nets are the 33 whose pins changed; a comparison of the
-released and the changed DEF found no other net whose wires differ.
+released and the changed DEF (the NETS sections, net by net) found no other
+net whose wires differ.
 
 =====================  =================  =================
 figure                 release 1.2        release 1.3
 =====================  =================  =================
 setup at SS            +3.245 ps          +3.245 ps
 hold at FF             +5.593 ps          +5.593 ps
-changed endpoints      -                  setup +63.4 ps, hold +22.5 ps
+changed endpoints      -                  setup +63.5 ps, hold +22.5 ps
 register skew          76.6 ps            76.6 ps
 clock slew at TT       52.3 ps            52.3 ps
 IR drop                0.299%             0.299%
 power                  63.204 mW          63.204 mW
 cells placed           40,237             40,254
 cell area              5,249.3 um2        5,250.9 um2
-wire                   251,539 um         251,717 um
-router violations      0                  5 (Corner_Spacing, M3)
+wire                   251,539 um         251,716 um
+routing check          clean              clean
 =====================  =================  =================
 
 The changed endpoints are the refusal flop's D and the eight clock gates'
 enables, in the stage's own timing on its extraction
 (build/prach_correlator_eco/reports/eco_finish.txt). The correlator's LEF
 is byte for byte the released one. Its Liberty views move by at most 0.70,
-0.45 and 0.43 ps in any table at SS, TT and FF, since the extraction sees the
-new wires beside the old.
+0.45 and 0.45 ps in any table at SS, TT and FF, and six pins' capacitance by
+at most 0.043 fF (``scan_in[7]``), since the extraction sees the new wires
+beside the old; the cell area grows by 1.6 um2.

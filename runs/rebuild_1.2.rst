@@ -88,9 +88,22 @@ stages began then.
 Top
 ---
 
-The top's stages up to routing were done at 12:00 UTC, and every database
-they wrote equals release 1.2's (1_synth.v, 2_scan.odb to 7_route.odb, and
-the partition abstracts and Liberty files that the top reads):
+The top's stages up to routing were done at 12:00 UTC on 2026-12-27. Any
+stop ends the runs, so its 7_eco, which was running when that session
+ended, was started again with ``make -j3 top`` in the same folder at 13:02
+UTC the same day and ran through to the GDS. Every result equals release
+1.2's:
+
+::
+
+  same     prach_top/1_synth.v
+  same     prach_top/7_ports.odb
+  same     prach_top/8_final.odb
+  same     prach_top/8_final.def
+  same     prach_top/8_final.v
+  same     prach_top/8_final.gds
+  same     prach_top/prach_top_assembled.gds
+  compare_builds: 0 differ, 0 missing
 
 ==============  ==========
 stage           top, s
@@ -102,10 +115,59 @@ stage           top, s
 5_place         82
 6_cts           401
 7_route         5,882
+7_eco           6,041
+7_ports         780
+8_final         38
+8_gds           12
 ==============  ==========
 
 The routing time holds about 40 minutes in which the run was paused, so
-that the ECO's sign-off had the cores. The top's ECO, 7_ports, finish and
-GDS, the sign-off of the top, and ``make -k project-checks`` on the rebuilt
-folder had not run when the session ended. They continue in the same folder
-(/var/cache/prach-h), from the top's 7_eco.
+that the ECO's sign-off had the cores, and the ECO ran beside the ECO
+trials of runs/ncs_eco.rst (4,732 s alone in the tenth pass).
+
+``signoff run signoff/prach_top.toml -j 8`` on the rebuilt top, the command
+that scripts/signoff.sh runs, gave release 1.2's verdict and figures
+(``record`` passed 17 of 17):
+
+::
+
+  figures: ... die_area_um2=52450 core_area_um2=52146 cell_area_um2=3426.1 wire_length_um=2.589e+05
+           power_mw=153.4 period_ns=0.888 setup_slack_ns=0 hold_slack_ns=0.010032 ...
+  SIGNOFF OPEN prach_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+
+``drc`` is open on the M4.W.3 ``tool:`` row alone, 1,635 markers as at
+release 1.2; signoff is still 1.6d, its files dated 2026-12-24.
+
+``make -k project-checks`` on the rebuilt folder passed every check, with
+release 1.2's figures:
+
+===============  ==========================================  ==================
+check            rebuilt                                     release 1.2
+===============  ==========================================  ==================
+xcheck           0 unknown samples in 14,304 cycles          0
+bench-extra      3 runs pass                                 3 runs
+flat func SS     setup 0.0 ps, hold +11.8 ps                 0.0, +11.8
+flat func FF     hold +5.3 ps                                +5.3
+flat shift SS    hold +11.8 ps                               +11.8
+flat shift FF    hold +3.6 ps                                +3.6
+hops             hold at least 100.3 ps at FF                100.3
+clock arrivals   skew 99.9 ps SS, 75.6 ps FF, insertion      99.9, 75.6, 525.8
+                 525.8 ps
+shares           hold cells 6.62 / 6.13 / 8.81%, SLVT 0.71%  the same
+                 at the correlator
+IR sum           2.279% VDD, 2.339% VSS                      2.279, 2.339
+scan shift       2,080 bits compared, 0 wrong                0 wrong
+nested markers   1,635 of 1,635 on nested macro pins         1,635 of 1,635
+===============  ==========================================  ==================
+
+Every database, netlist, SPEF, GDS and view of the three levels equals
+release 1.2's, and so does each verdict and figure compared here, so no
+difference called for a fix in the flow before the ECO built on it. ``make signoff`` was run in pieces, as the steps
+above say: ``make layout`` and the partitions' sign-off in the first session,
+the top and the rest in the second, on the same folder.
+
+The ECO
+-------
+
+``make eco`` then built release 1.3's ECO on the same folder, and ``make
+eco-signoff`` signed it off (runs/release_1.3.rst).
