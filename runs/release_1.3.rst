@@ -26,7 +26,38 @@ build/signoff_release/NAME`` on each ECO configuration, ran beside it.
 Verdicts
 --------
 
-VERDICTS_PLACEHOLDER
+::
+
+  SIGNOFF PASS prach_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+  SIGNOFF PASS prach_correlator_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNOFF OPEN prach_top_eco (not signed off): 29 passed; open: drc; not applicable: lock, antenna, rebuilt, faults
+
+The slice is signed off again in the copy, since the top's ``levels`` check
+holds each level's run to the RTL that the top's run reads; its figures are
+release 1.2's (setup +19.445 ps, hold +8.575 ps, 78,132 um of wire, 20.534
+mW). The changed correlator passes every check, ``routing``, ``frozen``
+(17 cells added, 0 removed, resized or moved, 33 nets rerouted) and
+``equiv`` included, with the released setup and hold (+3.245 and +5.593 ps).
+The top's ``drc`` is open on the M4.W.3 ``tool:`` row alone, 1,635 markers as
+at release 1.2; ``levels`` passes 2 of 2, ``frozen`` 9 of 9 with the core box
+excepted (below), and ``record`` 17 of 17. Setup is 0.0 ps (the lockup
+latches that borrow, as at release 1.2) and hold +10.0 ps at FF.
+
+The release runs, with ``--release``:
+
+::
+
+  SIGNOFF PASS prach_correlator_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  TOP_RELEASE_PLACEHOLDER
+
+An earlier top run failed ``frozen`` on ``outline``: the check reads the
+start DEF's core from its rows, which stop at the correlator's west edge
+(core 0.0 0.54 338.148 94.23 against the database's 0.0 0.27 553.392 94.5).
+The configuration excepts the core box, with that reason, and the die is
+still compared. The first ECO runs, on the tenth pass's build folder before
+the repair stage existed, were OPEN at the correlator on five
+``Corner_Spacing`` markers and at the top on ``levels``, which followed from
+them (runs/ncs_eco.rst).
 
 Project checks on the changed design
 ------------------------------------

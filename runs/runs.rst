@@ -86,6 +86,9 @@ top, tenth pass F                  final          0        0         +10.0  -   
 top, tenth pass G                  7_ports        0        0         +10.0  -         0        -
 correlator ECO, plain reroute      detailed route -        -         -      -         0        -
 correlator ECO, held route         final          +3.2     0         +5.6   -         5        5,251
+correlator ECO, held route, patch  route          -        -         -      -         5        -
+correlator ECO, repair round 1     final          +3.2     0         +5.6   -         0        5,251
+top rebuilt from empty             final          0        0         +10.0  -         0        3,426
 =================================  =============  =======  ========  =====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.

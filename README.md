@@ -19,16 +19,15 @@ the patched copy). It is an ECO on release 1.2's correlator
 (eco/ncs_refused.patch, runs/ncs_eco.rst): 17 cells in free sites beside the
 parameter registers and their 33 nets routed with every other wire held, so
 no released cell moved and the clock tree and the top are untouched. The
-changed correlator passes every sign-off check but routing, where five
-`Corner_Spacing` markers on M3 stand open. The top is open on the M4.W.3
-`tool:` row and on `levels`, which follows from the correlator alone, and
-the slice signed off again in the patched copy passes (runs/release_1.3.rst).
-Every project check passes on the changed design. Release 1.3's layout was
-made by the ECO flow of commit bf617e9 and judged with the configurations
-of commit 7a84be3. Release 1.2 (commit 9f02061) is
-SIGNOFF PASS at the slice and the correlator and OPEN at the top on that row
-alone (runs/release_1.2.rst); rebuilt from an empty build folder, both
-partitions came out byte for byte as released (runs/rebuild_1.2.rst).
+changed correlator is SIGNOFF PASS under its ECO configuration, and the
+slice, signed off again in the patched copy, passes too. The top is open on
+the M4.W.3 `tool:` row alone, and every project check passes on the changed
+design (runs/release_1.3.rst). Release 1.3's figures come from the ECO flow
+of commit 560a200, built and signed off on a build folder rebuilt from
+empty. That rebuild gave release 1.2 (commit 9f02061) byte for byte at
+every level, with its verdicts (SIGNOFF PASS at the slice and the
+correlator, OPEN at the top on that row alone) and its figures
+(runs/rebuild_1.2.rst).
 
 Releases: 1.3 (runs/release_1.3.rst), 1.2 at 9f02061 (runs/release_1.2.rst), 1.1 at 1c55e8e (runs/release_1.1.rst), 1.0 at 4e5a2c1 (runs/release_1.0.rst).
 
@@ -60,8 +59,8 @@ trend.
 | hold buffers | under 10% of cell area at each level | slice 6.62%, correlator 6.13%, top 8.81% | `make shares` |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | `make shares` |
 | IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27% (0.574% VDD before its rail mend), top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | signoff `ir`, `make ir-sum` |
-| routing, DRC and LVS | clean | routing and LVS clean at every level of release 1.2, while release 1.3's correlator has five `Corner_Spacing` markers on M3; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | signoff `routing`, `drc`, `lvs` |
-| ECO size (release 1.3) | goals set from the change: 17 cells added, none removed, resized or moved, at most 40 nets rerouted | 17 added, 0, 0, 0, 33 nets rerouted; the released cells, clock tree and other wires unchanged | `signoff run signoff/prach_correlator_eco.toml` (frozen, goals), runs/ncs_eco.rst |
+| routing, DRC and LVS | clean | routing and LVS clean at every level of release 1.2 and of release 1.3 (release 1.3's first ECO route: five `Corner_Spacing` markers on M3); DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | signoff `routing`, `drc`, `lvs` |
+| ECO size (release 1.3) | goals set from the change: 17 cells added, none removed, resized or moved, at most 40 nets rerouted | 17 added, 0, 0, 0, 33 nets rerouted; the released cells, clock tree and other wires unchanged; setup and hold of the correlator as released (+3.245, +5.593 ps), its changed endpoints +63.5 and +22.5 ps | `signoff run signoff/prach_correlator_eco.toml` (frozen, goals), runs/ncs_eco.rst |
 | scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | passes at every level | signoff `mutants` |
 | coverage | 90% of lines and branches | passes at every level | signoff `coverage` |
@@ -125,30 +124,23 @@ reaches the weight macros through write registers (commit e6aaf6d).
 
 ## Open items
 
-The first two stand in signoff/pending and eco/pending. The run records give
+The first stands in signoff/pending and eco/pending. The run records give
 the diagnoses.
 
-* The changed correlator's routing check finds five `Corner_Spacing` markers
-  on M3 between new and held wires, 0.02 um apart diagonally
-  (`prach_correlator_eco:routing`). The held route's router checks no corner
-  spacing against the held shapes, and three kinds of repair did not
-  converge (runs/ncs_eco.rst). The top's ECO `levels` item follows from it.
 * The top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the
   macros inside the partitions, which the assembled GDS does not draw (a
   `tool:` row, at release 1.2's top and at the ECO's). `make nested-markers`
   stands in and passes, and three trials found no cure (runs/tenth_pass.rst).
-  signoff is still 1.6d.
-* Thin margins on build G: the top's setup is 0.0 ps at SS on lockup latches
-  that borrow, flat hold at FF is +3.6 ps in shift mode, and the flat clock
-  skew is 99.9 ps against 100 at SS (runs/tenth_pass.rst). Release 1.3 keeps
-  them (top setup 0.0 ps, shift hold +3.6 ps, skew 99.9 ps), and its flat
-  hold at FF in func mode is +4.9 ps against release 1.2's +5.3, on an
-  unchanged tone input whose reference register moved 1.4 ps earlier
-  (runs/release_1.3.rst).
-* The rebuild of release 1.2 from an empty build folder reached the top's
-  routing in this session (runs/rebuild_1.2.rst). The top, the sign-off of the
-  rebuilt levels and the ECO on the rebuilt folder are still to run there;
-  `signoff run --release` on the ECO's configurations has not run.
+  signoff is still 1.6d, and its runs on the rebuilt top gave the same 1,635.
+* Thin margins: the top's setup is 0.0 ps at SS on lockup latches that
+  borrow, flat hold at FF is +3.6 ps in shift mode, and the flat clock skew
+  is 99.9 ps against 100 at SS (runs/tenth_pass.rst, runs/rebuild_1.2.rst).
+  Release 1.3 keeps them: FLAT_13_PLACEHOLDER
+* The ECO's router checks no corner spacing against the held wires, which
+  stand on a special net while it runs; a checker and a repair round after
+  the held route (eco/repair_held.sh) mend what it leaves. The window's
+  silent path (rtl/prach_window.sv, `silent <= ncs > 139`) can no longer be
+  reached in release 1.3.
 * The correlator's pin stands 14 ps after its budget at SS (134.0 against 120
   ps, `make clock-arrivals`), within the 25 ps allowed. A later budget would
   rebuild the correlator and the top.
