@@ -48,7 +48,11 @@ The release runs, with ``--release``:
 ::
 
   SIGNOFF PASS prach_correlator_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
-  TOP_RELEASE_PLACEHOLDER
+  SIGNOFF FAIL prach_top_eco (not signed off): 29 passed; failed: drc; not applicable: lock, antenna, rebuilt, faults
+
+``--release`` allows nothing open, so the top fails on the one item that
+eco/pending lists, the M4.W.3 ``tool:`` row, as release 1.2's top did; every
+other check passes.
 
 An earlier top run failed ``frozen`` on ``outline``: the check reads the
 start DEF's core from its rows, which stop at the correlator's west edge

@@ -527,6 +527,14 @@ foreach row $arrival_rows {
 close $table
 
 # SUMMARY
+# The register that the SDC's at_mean_arrival chose as the ports' reference
+# in this session, which the inputs' budgets count from.
+set references {}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lappend references [string range $key [expr {[string first , $key] + 1}] end]
+  }
+}
 set failures {}
 set report [open $stem.txt w]
 foreach channel [list stdout $report] {
@@ -544,6 +552,7 @@ foreach channel [list stdout $report] {
   }
   puts $channel "crossing nets joined: $crossing, partition ports without a top net: $open_ports"
   puts $channel "loaded drivers without parasitics: $unannotated ($listed unannotated listed, $partial partially)"
+  puts $channel "port reference (at_mean_arrival): [expr {[llength $references] ? [join $references {, }] : {none}}]"
 }
 close $report
 
