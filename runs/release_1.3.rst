@@ -66,19 +66,60 @@ them (runs/ncs_eco.rst).
 Project checks on the changed design
 ------------------------------------
 
-PROJECT_PLACEHOLDER
+Run by ``make eco-signoff`` in build/eco, which reads the released slice
+and top and the changed correlator, and the sign-off folders of the runs
+above. scripts/signoff.sh ended with "every level and every project check
+passed", which it printed since no level failed, the top's OPEN included;
+it now says "no level failed" and points to the verdicts.
+
+===============  ======  ==========================================  ==========================
+check            result  release 1.3                                 release 1.2 (rebuilt)
+===============  ======  ==========================================  ==========================
+xcheck           PASS    0 unknown samples in 14,304 cycles          0
+bench-extra      PASS    4 runs, reset_mid with random ready added   3 runs
+flat func SS     PASS    setup 0.0 ps, hold +11.8 ps                 0.0, +11.8
+flat func FF     PASS    hold +4.9 ps                                +5.3 ps
+flat shift SS    PASS    hold +11.8 ps                               +11.8 ps
+flat shift FF    PASS    hold +3.6 ps                                +3.6 ps
+hops             PASS    hold at least 100.3 ps at FF                100.3 ps
+clock arrivals   PASS    skew 99.9 ps SS, 75.6 ps FF, insertion      99.9, 75.6, 525.8
+                         525.8 ps
+shares           PASS    hold cells 6.62 / 6.13 / 8.81%, SLVT 0.71%  the same
+                         at the correlator
+nested markers   PASS    1,635 of 1,635 on nested macro pins         1,635 of 1,635
+IR sum           PASS    2.279% VDD, 2.339% VSS                      2.279, 2.339
+scan shift       PASS    2,080 bits compared, 0 wrong                0 wrong
+===============  ======  ==========================================  ==========================
+
+The flat hold at FF in func mode fell from +5.3 to +4.9 ps. Its worst path
+is now ``tone3_info[1]`` into ``u_slice3/info[1]_reg`` (6.3 ps at release
+1.2), whose cells and wires are unchanged: the input's reference came out
+1.4 ps earlier in the flat session (257.3 against 258.7 ps of clock network
+delay). The SDC's ``at_mean_arrival`` takes as reference the one register
+whose arrival lies nearest the mean, and flat timing now names it (``port
+reference`` in each session's table). ``make flat-timing``, run again on
+both builds after the sign-off runs, showed that the choice moved: at FF the
+released design's reference is the top's ``_19396_/CLK`` and the changed
+design's ``u_slice2/g_lane[0].u_lane/q_wi_high[14]_reg/CLK``, and at SS
+``u_slice1/g_lane[1].u_lane/sample_q[13]_reg/CLK`` against
+``u_slice1/g_lane[1].u_lane/sample_i[4]_reg/CLK``. The changed correlator's
+extraction moves its registers' arrivals, and with them the mean, by a
+little, which hands the role to another register whose early arrival at FF
+stands 1.4 ps apart. The margin stays above zero, and the reference is the
+specification's rule for the ports, so it was left as it is.
 
 Hand-off
 --------
 
-``make handoff`` gathered release 1.3's 31 files into build/handoff from the
-patched copy, after the sign-off runs. Its first try stopped on the order
-check (``build/prach_correlator/8_final.gds is older than
-build/prach_correlator/8_final.odb, and its stamp or DEF does not match``):
-the GDS had rightly not been made again for a DEF of the same content, but
-its stamp stood where scripts/handoff.sh does not look. With the stamp in
-the level's folder, the correlator's and the top's GDS were written again,
-from the same DEFs, so they differ from the signed-off ones in their dates
-alone. Against release 1.2's hand-off, the files that differ are the
+``make handoff`` in the same checkout, after the sign-off runs, gathered
+release 1.3's 31 files into build/handoff from the patched copy and wrote no
+layout again (the GDS stamps matched). Against release 1.2's hand-off, by
+content with the SPEF dates left out, the files that differ are the
 correlator's netlist, SPEF and three Liberty views, the top's GDS and flat
-SPEF, and the manifest and README; the other 20 are byte for byte the same.
+SPEF, and the manifest and README. The LEFs, the SDCs, the clock arrival
+table and the slice's and the top's own views are the same; the slice's and
+the top's SPEF differ in their ``*DATE`` line alone. A first hand-off of
+release 1.3 in the session before, on the tenth pass's folder, wrote the
+correlator's and the top's GDS again after the sign-off runs, since the GDS
+stamp stood where scripts/handoff.sh does not look; the stamp now stands in
+the level's folder.

@@ -24,4 +24,4 @@ if [ -n "$failed" ]; then
   echo "signoff: failed:$failed, logs in build/signoff_logs"
   exit 1
 fi
-echo "signoff: every level and every project check passed"
+echo "signoff: no level failed (each verdict above; OPEN stands on pending rows) and every project check passed"

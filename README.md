@@ -36,7 +36,9 @@ Releases: 1.3 (runs/release_1.3.rst), 1.2 at 9f02061 (runs/release_1.2.rst), 1.1
 Figures come from the runs named in the last column (table of runs in
 runs/runs.rst), on the slice of build F (runs/ninth_pass.rst), the correlator
 with its rail mend (runs/sixth_pass.rst) and the top of build G
-(runs/tenth_pass.rst). Timing is at SS (0.63 V, 100 C) for setup and FF for
+(runs/tenth_pass.rst), which the rebuild from an empty folder reproduced
+byte for byte (runs/rebuild_1.2.rst); release 1.3's rows name that release.
+Timing is at SS (0.63 V, 100 C) for setup and FF for
 hold, on extracted parasitics with 5% OCV and the specification's uncertainty,
 unless the row says otherwise. An earlier figure in parentheses shows the
 trend.
@@ -44,7 +46,7 @@ trend.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views (fourth pass: top setup -87.6 ps) | `signoff run` of each level |
-| flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +11.8 ps at SS and +5.3 ps at FF (func), +11.8 and +3.6 ps (shift); every partial-sum hop meets hold by at least 100.3 ps at FF (build F: -0.043 ps at FF in shift, on a tone input) | `make flat-timing`, runs/flat/ |
+| flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +11.8 ps at SS and +5.3 ps at FF (func), +11.8 and +3.6 ps (shift); every partial-sum hop meets hold by at least 100.3 ps at FF (build F: -0.043 ps at FF in shift, on a tone input); release 1.3: func hold +4.9 ps at FF, the rest the same | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | 51,213 cycles | bench `test=workload` |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | `signoff run signoff/prach_slice.toml` (size) |
@@ -88,7 +90,11 @@ and `make project-checks` (flat timing, the clock arrival table, the shares,
 the IR sum, the scan shift, the four-state check, the extra bench runs and
 `make nested-markers`, which `make nested-markers-test` fails on bad inputs),
 first for the released design and then, in the patched copy, for the ECO's
-configurations (`make eco-signoff`). It takes several hours outside CI. `make
+configurations (`make eco-signoff`). It takes several hours outside CI: from
+an empty folder, 4 hours to the correlator's views and 3.7 hours of the top's
+stages after them (runs/rebuild_1.2.rst). `make eco-repair-test` runs the
+ECO's route repair with no round allowed, which must fail on the held
+route's markers. `make
 handoff` then gathers release 1.3's views for chip integration under
 build/handoff/, and `make handoff-released` release 1.2's
 (doc/integration.rst). `scripts/compare_builds.py` compares two build
@@ -135,7 +141,11 @@ the diagnoses.
 * Thin margins: the top's setup is 0.0 ps at SS on lockup latches that
   borrow, flat hold at FF is +3.6 ps in shift mode, and the flat clock skew
   is 99.9 ps against 100 at SS (runs/tenth_pass.rst, runs/rebuild_1.2.rst).
-  Release 1.3 keeps them: FLAT_13_PLACEHOLDER
+  Release 1.3 keeps them (top setup 0.0 ps, shift hold +3.6 ps, skew 99.9
+  ps); its flat hold at FF in func mode is +4.9 ps against +5.3, on an
+  unchanged tone input, since the register that `at_mean_arrival` chooses as
+  the ports' reference moved to one whose early arrival stands 1.4 ps
+  earlier (runs/release_1.3.rst).
 * The ECO's router checks no corner spacing against the held wires, which
   stand on a special net while it runs; a checker and a repair round after
   the held route (eco/repair_held.sh) mend what it leaves. The window's
