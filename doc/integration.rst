@@ -163,7 +163,9 @@ release 1.3's views from the patched copy in build/eco. Compared with release
 
 The correlator's LEF and SDC, every view of the slice, the top's netlist,
 SPEF and SDC, and the clock arrival table are byte for byte those of release
-1.2, as a comparison of the two hand-offs' files showed.
+1.2, but for the ``*DATE`` line of the slice's and the top's SPEF, as a
+comparison of release 1.3's hand-off from the folder rebuilt from empty with
+release 1.2's showed (runs/release_1.3.rst).
 
 Known misses
 ------------
