@@ -145,3 +145,13 @@ net and holds the buffer at the port (flow/top_place.tcl); on the same
 floorplan placement setup went from -29.8 to -5.9 ps. That change, the scan
 enable's repair after the gate copies (547 SE pins at up to 5.5 ns of slew at
 sign-off) and a south-edge clearance are not in this top.
+
+Flat timing of the scan enable
+------------------------------
+
+Flat timing in shift mode leaves ``scan_en`` free, so that both inputs of
+every scan flop are timed, and sets a false path from it. Timed, its own
+paths showed up to -63.0 ps of hold into the top's SE pins at SS in the
+third pass; the tester holds ``scan_en`` high through the whole shift, and
+sign-off times shift mode with it constant. (This note was a comment in
+scripts/flat_timing.tcl until that script next changed.)

@@ -366,8 +366,7 @@ set_propagated_clock [all_clocks]
 # would leave every gated register untimed in shift mode. scan_en is left
 # free there instead, so both inputs of every scan flop are timed.
 # Its own paths are not timed, though: the tester holds scan_en high through the whole shift, and
-# sign-off times shift mode with it constant. Timed, they showed up to -63.0 ps of hold into the
-# top's SE pins at SS in the third pass.
+# sign-off times shift mode with it constant.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
