@@ -102,7 +102,8 @@ both builds after the sign-off runs, showed that the choice moved: at FF the
 released design's reference is the top's ``_19396_/CLK`` and the changed
 design's ``u_slice2/g_lane[0].u_lane/q_wi_high[14]_reg/CLK``, and at SS
 ``u_slice1/g_lane[1].u_lane/sample_q[13]_reg/CLK`` against
-``u_slice1/g_lane[1].u_lane/sample_i[4]_reg/CLK``. The changed correlator's
+``u_slice1/g_lane[1].u_lane/sample_i[4]_reg/CLK``; in shift mode both
+builds chose the same registers. The changed correlator's
 extraction moves its registers' arrivals, and with them the mean, by a
 little, which hands the role to another register whose early arrival at FF
 stands 1.4 ps apart. The margin stays above zero, and the reference is the
