@@ -54,11 +54,11 @@
       "+test=config_swap",
       "+test=params_detect",
       "+test=errors",
+      "+test=ncs_refused",
       "+test=chain",
       "+test=first_config",
       "+test=overrun",
       "+test=reset_mid",
-      "+test=reset_mid +ready=random +seed=3",
       "+test=reset_min"
     ]
   },

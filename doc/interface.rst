@@ -123,8 +123,12 @@ byte of the antenna's 16 bits and the 8-bit Q weight the lower byte.
 
 The root register keeps ``w = u^-1 mod 139``, derived from ``u`` when the
 packet is taken, so its reset value ``w = 0`` belongs to no root. A root ``u``
-of 0 or above 138 is refused and counted. ``Ncs`` above 139 is taken and
-gives no window, so that FDM occasion reports nothing.
+of 0 or above 138 is refused and counted, and so is an ``Ncs`` above 139. The
+register then keeps its value. ``Ncs`` from 0 to 139 is taken.
+
+The rule on ``Ncs`` holds from release 1.3. Releases up to 1.2 took an
+``Ncs`` above 139 into the register, and that FDM occasion then had no window
+and reported nothing, with no sign at the ports.
 
 Register sets and the swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,6 +450,7 @@ Requests that meet
 case                                                          outcome
 ============================================================  =======================================================
 weight or parameter write to the active set                   refused, counted, the register keeps its value
+``Ncs`` above 139 written to the active set                   refused and counted once, the register keeps its value
 write to the shadow set while a swap is armed                 taken, and it becomes active at the swap
 write and closing beat                                        beat order decides. Before the closing beat it lands in
                                                               the new set, and after it a write to the new set is

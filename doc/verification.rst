@@ -63,9 +63,10 @@ The workload run prints
 Runs
 ----
 
-The bench has twelve runs, one per case, with a random ``report_ready`` in two
-of them. tests/cases/MANIFEST.txt gives each case's seed, events and what it
-covers. Every case is made at ``LANES = 2`` (``C = 64``).
+The bench has twelve runs, one for each case but lost_close, with a random
+``report_ready`` in one of them. tests/cases/MANIFEST.txt gives each case's
+seed, events and what it covers. Every case is made at ``LANES = 2``
+(``C = 64``).
 
 =========================================  ==============================================================
 run                                        covers
@@ -86,7 +87,12 @@ run                                        covers
                                            next occasions on roots 7 and 9
 ``test=errors``                            refused packets of every kind, early beats, kinds 2 and 3, a
                                            dropped tone, a lost closing beat with ``F = 4`` closed by the
-                                           idle timeout, ``Ncs = 1`` and above 139
+                                           idle timeout, ``Ncs = 1``, and ``Ncs = 200`` refused, so that
+                                           FDM occasion 1 keeps ``Ncs = 0``
+``test=ncs_refused``                       ``Ncs`` of 140, 200 and 255 refused and counted, set 1's
+                                           ``Ncs`` of 19 kept across a refused 200 and the swap, 139 and
+                                           0 taken over an earlier 23, a bad ``Ncs`` to the active set
+                                           counted once, thresholds whose low byte is above 139
 ``test=chain``                             a tone on group 3 alone, a missing closing beat on group 2 and
                                            on group 0 (tags wrap), group 1 alone ``K`` and ``K / 2``
                                            cycles ahead of the same tag and one cycle ahead of another
@@ -95,7 +101,6 @@ run                                        covers
 ``test=overrun``                           a new occasion between the reads of jobs 3 and 4
 ``test=reset_mid``                         resets in accumulation and in detection, beats in the first
                                            cycles after reset, traffic resuming in mid-occasion
-``test=reset_mid +ready=random +seed=3``   the same, with a word waiting when reset comes
 ``test=reset_min``                         8-cycle resets after random traffic, alone and back to back,
                                            beats in the first cycles after each, then a short occasion
 =========================================  ==============================================================
@@ -133,6 +138,10 @@ lost. It sends only its two end markers, each with the overrun flag and all
 eight beams lost, and with FDM occasion 0 alone flagged incomplete. The next
 occasion follows with its 12 detections and two clean end markers. On the RTL
 the case passes, with ``report_ready`` held high and with it random.
+
+The run of reset_mid with a random ``report_ready`` (seed 3), which puts a
+word in waiting when reset comes, was one of sign-off's runs up to release
+1.2. It gave its place to ncs_refused and runs in ``make bench-extra`` too.
 
 Sign-off
 --------
@@ -172,6 +181,12 @@ lines 69 to 72), a detection that starts with every job lost
 (rtl/prach_root_gen.sv line 52). The top adds counter saturation
 (rtl/prach_counters.sv line 47) and the test-mode bypasses of the reset
 synchronizer and re-register stages.
+
+From release 1.3 no register holds an ``Ncs`` above 139, so the window test's
+silent arm (rtl/prach_window.sv line 146), which the errors case reached
+before, is reached by no case. The correlator's coverage run on the RTL of
+that change (``--only coverage``) gave 99.5% of lines (741/745) and 98.6% of
+branches (281/285).
 
 Mutants
 -------
@@ -230,6 +245,30 @@ at 1 went with the entry, since the buffer now has one entry at
 at 1 survived as well, since the bench runs in functional mode and the chains
 carry nothing that a port checks.
 
+Faults of the Ncs rule
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each patch in eco/faults/ breaks one construct of the rule on ``Ncs`` above
+139 in rtl/prach_corr_params.sv (``bad_ncs`` and its use in ``take`` and
+``refused``). We applied each to a copy of the branch and ran
+``signoff run signoff/prach_correlator.toml --only bench``. Every one failed
+the bench:
+
+====================  ========================================  ==========================
+patch                 change                                    runs that fail
+====================  ========================================  ==========================
+ncs_at_139            compare ``>=``, so 139 is refused         ncs_refused, windows
+ncs_above_140         compare against ``TONES + 1``             ncs_refused
+ncs_taken             a bad ``Ncs`` taken, and counted          ncs_refused, errors
+ncs_not_counted       a bad ``Ncs`` refused, not counted        ncs_refused, errors
+ncs_any_register      compare on every register                 ncs_refused
+ncs_every_value       compare stuck at 1                        all twelve
+====================  ========================================  ==========================
+
+ncs_above_140 and ncs_any_register are caught by ncs_refused alone, the first
+by its ``Ncs`` of 140 and the second by its thresholds of 0x1FC8, whose low
+byte is above 139.
+
 Project checks
 --------------
 
@@ -250,12 +289,12 @@ Six checks of our own cover what sign-off does not.
   scripts/bench_extra.sh). Verilator builds tb/prach_tb.sv on the RTL, with
   a copy of the kit's fakeram model whose write stores the data alone (the
   kit's model ORs it into the old word, and every bench case then fails), and
-  runs lost_close with ``report_ready`` held high and random. The workload
-  run, which sign-off makes too, goes first as the control that this build
-  agrees with sign-off's. A run fails on ``BENCH FAIL``, a missing verdict or
-  a time-out of 300 s. ``make bench-extra-test`` alters one expected word of
-  lost_close in a copy and requires the run to fail on that report, which it
-  does. CI runs both.
+  runs lost_close with ``report_ready`` held high and random, and reset_mid
+  with it random. The workload run, which sign-off makes too, goes first as
+  the control that this build agrees with sign-off's. A run fails on
+  ``BENCH FAIL``, a missing verdict or a time-out of 300 s.
+  ``make bench-extra-test`` alters one expected word of lost_close in a copy
+  and requires the run to fail on that report, which it does. CI runs both.
 * **Scan shift** (``make scan-shift``, scripts/scan_shift.sh). The chains are
   traced through the final netlists of the three levels from their sign-off
   folders, and tb/prach_scan_tb.sv shifts a pattern through all eight chains

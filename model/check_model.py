@@ -114,8 +114,10 @@ def check_windows():
                 neighbours = {preamble, (preamble + 1) % count, (preamble - 1) % count}
                 check(all(entry[0] in neighbours for entry in found),
                       f"Ncs = {cyclic}: preamble {preamble} delay {delay} detected far away: {found}")
-    acc_re, acc_im = synthetic(7, 0, 3, 140)
-    check(model.detect_beam(acc_re, acc_im, 7, 140, 0) == [], "Ncs above 139 gives a detection")
+    try:
+        check(False, f"Ncs = 140 gives the windows {model.windows(TONES + 1)}, though the register refuses it")
+    except ModelError:
+        pass
     print(f"windows: {tested} synthetic preambles, each found in its window with its advance")
 
 
@@ -281,6 +283,27 @@ def check_events():
     chain = sum(amount for name, _, _, amount in block.segments[-1].counter_events if name == "chain")
     check(block.active == 1 and chain == 16, f"chain: active set {block.active}, {chain} chain events")
 
+    # Ncs above 139 is refused and counted once, also when it names the active set.
+    stimulus = Stimulus()
+    stimulus.reset()
+    parameters(stimulus, 0)
+    stimulus.packet(1, 4, (1 << 2) | 1, 23)
+    stimulus.packet(1, 4, (1 << 2) | 2, 23)
+    for value in (140, 200, 255):
+        stimulus.packet(1, 4, 1 << 2, value)
+    stimulus.packet(1, 4, (1 << 2) | 1, 139)
+    stimulus.packet(1, 4, (1 << 2) | 2, 0)
+    stimulus.packet(1, 4, (1 << 2) | 3, 0x10D)
+    stimulus.packet(1, 4, (1 << 2) | 3, 0x28C)
+    stimulus.packet(1, 7, 0, 0)
+    stimulus.packet(1, 4, (1 << 2) | 1, 150)
+    stimulus.end()
+    block = model.Block()
+    block.run(stimulus.events)
+    refused = sum(amount for name, _, _, amount in block.segment.counter_events if name == "refused")
+    cyclic = block.parameters[0]["cyclic"]
+    check(refused == 5 and cyclic == [13, 139, 0, 13], f"Ncs above 139: {refused} refused, registers {cyclic}")
+
     # The cases must stay clear of the rules that the specification leaves free.
     stimulus = Stimulus()
     stimulus.reset()
@@ -306,7 +329,8 @@ def check_events():
         check(False, "an occasion opening at a job boundary is not refused by the model")
     except ModelError as error:
         check("reads of job 3" in str(error), f"an occasion opening at a job boundary gives: {error}")
-    print("events: early beats, swap on the closing beat, chain events, guards on unspecified timing")
+    print("events: early beats, swap on the closing beat, chain events, Ncs above 139 refused, guards on "
+          "unspecified timing")
 
 
 # COMMITTED CASES

@@ -131,6 +131,10 @@ def arm_packet(rng):
     return packet(rng, 7, 0, int.from_bytes(rng.bytes(8), "little"))
 
 
+def cyclic_packet(rng, register_set, occasion, value):
+    return packet(rng, 4, (register_set << 6) | (1 << 2) | occasion, value)
+
+
 # CASE BUILDER
 
 class Case:
@@ -253,13 +257,13 @@ def expected_advance(source, cyclic):
 
 
 def near_tie(source, cyclic):
-    lag = (source.delay - source.preamble * (cyclic if cyclic <= TONES else 0)) % TONES
+    lag = (source.delay - source.preamble * cyclic) % TONES
     fraction = (256 * lag % TONES) / TONES
     return abs(fraction - 0.5) < 0.15
 
 
-def next_window(scene, occasion, preamble, other):
-    count = len(model.windows(scene.cyclic[occasion]))
+def next_window(cyclic, preamble, other):
+    count = len(model.windows(cyclic))
     return abs(preamble - other) == 1 or {preamble, other} in ({0, 1}, {0, count - 1})
 
 
@@ -273,10 +277,16 @@ def check_intents(case, block):
         runs = [run for run in runs if run["type"] == "detection"]
         wanted = set()
         matched = set()
+        taken = detection.parameters["cyclic"]
         for source in scene.sources:
-            cyclic = scene.cyclic[source.occasion]
-            if cyclic > TONES or source.occasion >= scene.occasions:
+            if source.occasion >= scene.occasions:
                 continue
+            # A refused Ncs leaves the register's earlier value. Tones made for a refused Ncs carry no
+            # shift, so only preamble 0 can be judged against another value.
+            cyclic = taken[source.occasion]
+            if scene.cyclic[source.occasion] > TONES and source.preamble * cyclic:
+                raise ModelError(f"{case.name}: preamble {source.preamble} of FDM occasion {source.occasion} is "
+                                 f"made for Ncs = 0, but the register holds {cyclic}")
             best = source.best if source.best is not None else [round(64 * source.direction + 3.5)]
             if all(BEAMS * source.occasion + beam in lost for beam in best):
                 continue
@@ -290,7 +300,7 @@ def check_intents(case, block):
             wanted.add((source.occasion, source.preamble))
             matched.update(id(run) for run in match)
         extra = [run for run in runs if (run["occasion"], run["preamble"]) not in wanted]
-        stray = [run for run in extra if not any(next_window(scene, run["occasion"], run["preamble"], preamble)
+        stray = [run for run in extra if not any(next_window(taken[run["occasion"]], run["preamble"], preamble)
                                                  for occasion, preamble in wanted if occasion == run["occasion"])]
         if stray:
             raise ModelError(f"{case.name}: occasion {number} reports unintended runs: "
@@ -478,8 +488,8 @@ def params_detect():
 
 def errors():
     case = Case("errors", 6, "refused packets of every kind, early beats, kind 2 and 3 beats, a dropped tone, a "
-                             "lost closing beat with F = 4 and detection by the idle timeout, Ncs = 1 and above "
-                             "139")
+                             "lost closing beat with F = 4 and detection by the idle timeout, Ncs = 1, and Ncs = 200 "
+                             "refused so that FDM occasion 1 keeps Ncs = 0")
     case.reset()
     sources = [
         Source(0, 5, 0, beam_direction(1)),
@@ -527,6 +537,45 @@ def errors():
              (0, 0, 90): kind_beat(2), (0, 2, 5): kind_beat(3)}
     case.traffic(scene, arm + C, skip={(0, 2, 77), (0, 3, TONES - 1)}, extra=extra)
     case.intend(scene)
+    case.end()
+    return case
+
+
+def ncs_refused():
+    case = Case("ncs_refused", 13, "Ncs of 140, 200 and 255 refused and counted, the cyclic register keeping its "
+                                   "earlier value across a swap, Ncs of 139 and 0 taken over an earlier 23, a bad Ncs "
+                                   "that names the active set counted once, thresholds with a low byte above 139")
+    case.reset()
+    first = beam_scene([47, 113, 1, 1], [17, 0, 0, 0], [0x1FC8] * 4, case.rng.integers(0, 17, size=BEAMS),
+                       occasions=2)
+    first.sources += [Source(1, 0, delay, beam_direction(beam)) for beam, delay in ((1, 100), (4, 30), (6, 77))]
+    second = beam_scene([89, 31, 1, 1], [19, 139, 0, 0], [0x1FC8] * 4, case.rng.integers(0, 19, size=BEAMS),
+                        occasions=2)
+    second.sources += [Source(1, 0, delay, beam_direction(beam)) for beam, delay in ((0, 138), (3, 5), (7, 64))]
+
+    # set 0, before the first arm
+    time = case.config(case.now + 8, cyclic_packet(case.rng, 0, 1, 23)) + 1
+    time = start_case(case, first, beam_weights(), time=time)
+    time = case.configs(time, [cyclic_packet(case.rng, 0, 0, 140), cyclic_packet(case.rng, 0, 1, 255)])
+    arm = case.config(time, arm_packet(case.rng))
+
+    # set 1, written while set 0 runs
+    start = arm + C
+    shadow = weight_packets(case.rng, 1, beam_weights()) + [cyclic_packet(case.rng, 1, 1, 23)]
+    shadow += parameter_packets(case.rng, 1, second)
+    shadow += [cyclic_packet(case.rng, 1, 0, 200), cyclic_packet(case.rng, 1, 1, 140)]
+    for index, value in enumerate(shadow):
+        case.config(start + (index // 4) * C + 3 + (index % 4) * 5, value)
+    case.config(start + 80 * C + 9, arm_packet(case.rng))
+    times = case.traffic(first, start)
+    case.intend(first)
+
+    # Set 1 is active from the closing beat. The packet comes between the first
+    # FDM occasion's end marker and the second's, so it has a count of its own.
+    case.config(times[(0, 1, TONES - 1)] + 16000, cyclic_packet(case.rng, 1, 0, 255))
+    case.idle(12000)
+    case.traffic(second, case.now + C)
+    case.intend(second)
     case.end()
     return case
 
@@ -764,8 +813,9 @@ def reset_min():
 
 
 BUILDERS = {"workload": workload, "windows": windows_case, "ready_low": ready_low, "config_swap": config_swap,
-            "params_detect": params_detect, "errors": errors, "chain": chain, "first_config": first_config,
-            "overrun": overrun, "lost_close": lost_close, "reset_mid": reset_mid, "reset_min": reset_min}
+            "params_detect": params_detect, "errors": errors, "ncs_refused": ncs_refused, "chain": chain,
+            "first_config": first_config, "overrun": overrun, "lost_close": lost_close, "reset_mid": reset_mid,
+            "reset_min": reset_min}
 
 
 # OUTPUT

@@ -222,7 +222,7 @@ def windows(cyclic):
     if cyclic == 0:
         return [(0, 0, BINS - 1)]
     if cyclic > TONES:
-        return []
+        raise ModelError(f"Ncs = {cyclic}: the cyclic register refuses a value above {TONES}")
     count = min(TONES // cyclic, 64)
     table = []
     for preamble in range(count):
@@ -709,7 +709,11 @@ class Block:
                 else:
                     parameters["root"][occasion_index] = root
             elif register == 1:
-                parameters["cyclic"][occasion_index] = data & 0xFF
+                cyclic = data & 0xFF
+                if cyclic > TONES:
+                    refused = True
+                else:
+                    parameters["cyclic"][occasion_index] = cyclic
             elif register == 2:
                 parameters["threshold"][occasion_index] = data & 0xFFFF
             else:

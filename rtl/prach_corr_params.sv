@@ -37,6 +37,7 @@ module prach_corr_params
   logic       is_occasion;
   logic       known;
   logic       bad_root;
+  logic       bad_ncs;
   logic       names_active;
   logic       take;
   logic       active_set;
@@ -54,8 +55,9 @@ module prach_corr_params
   assign is_occasion = !cmd_addr[7] && group == 4'd3 && fdm == 2'd0;
   assign known = is_root || is_cyclic || is_threshold || is_occasion;
   assign bad_root = is_root && (cmd_data[7:0] == 8'd0 || cmd_data[7:0] > 8'(TONES - 1));
+  assign bad_ncs = is_cyclic && cmd_data[7:0] > 8'(TONES);
   assign names_active = active_valid && set_index == active_set;
-  assign take = cmd_valid && known && !names_active && !bad_root;
+  assign take = cmd_valid && known && !names_active && !bad_root && !bad_ncs;
 
   // Addresses the unit does not have are refused and counted by the top's
   // decoder, so they never arrive here.
@@ -63,7 +65,7 @@ module prach_corr_params
     if (!rst_n) begin
       refused <= 1'b0;
     end else begin
-      refused <= cmd_valid && known && (names_active || bad_root);
+      refused <= cmd_valid && known && (names_active || bad_root || bad_ncs);
     end
   end
 

@@ -17,7 +17,8 @@ time_limit=${BENCH_EXTRA_SECONDS:-300}
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  runs=("+test=workload +bus=hold" "+test=lost_close" "+test=lost_close +ready=random +seed=5")
+  runs=("+test=workload +bus=hold" "+test=lost_close" "+test=lost_close +ready=random +seed=5"
+        "+test=reset_mid +ready=random +seed=3")
 fi
 
 # INPUTS

@@ -15,8 +15,8 @@ xcheck:
 	scripts/xcheck.sh
 
 # BENCH RUNS BEYOND SIGN-OFF
-# Sign-off takes twelve bench runs, so lost_close runs here, on the RTL. The test alters one
-# expected word of the case, and the run must then fail.
+# Sign-off takes twelve bench runs, so lost_close and reset_mid with a random report_ready run
+# here, on the RTL. The test alters one expected word of lost_close, and the run must then fail.
 bench-extra:
 	scripts/bench_extra.sh
 bench-extra-test:
