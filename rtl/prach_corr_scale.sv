@@ -28,15 +28,17 @@ module prach_corr_scale (
   end
 
   // ROUND AND SATURATE
+  // Below the range the low bits can read 0x7fff, whose round-up looks like a
+  // positive overflow, so the negative test comes first.
   logic [16:0] rounded;
 
   assign rounded = {low[15], low} + 17'(round);
 
   always_ff @(posedge clk) begin
-    if (above || (!rounded[16] && rounded[15])) begin
-      scaled <= 16'sh7fff;
-    end else if (below) begin
+    if (below) begin
       scaled <= 16'sh8000;
+    end else if (above || (!rounded[16] && rounded[15])) begin
+      scaled <= 16'sh7fff;
     end else begin
       scaled <= rounded[15:0];
     end

@@ -60,18 +60,43 @@ module prach_corr_schedule
   assign snapshot = close_snap || replace_snap;
 
   // PENDING DETECTION
-  // A later close overwrites a pending detection. That one has lost every
-  // job already, and its end markers are not sent.
+  // The newest closed occasion waits here for the detection before it.
   logic       pending_valid;
   logic       pending_snapped;
   logic       pending_lost;
   logic [1:0] pending_last;
   logic [3:0] pending_incomplete;
   logic       context_active;
+  logic       closing;
+  logic       begin_lost;
+  logic       begin_pending;
   logic       begin_now;
 
-  assign begin_now = pending_valid && pending_snapped && !context_active && (pending_lost || drained);
+  // LOST OCCASIONS
+  // A close while an occasion waits means that an opening has come between
+  // the two and overwritten the waiting one's accumulation. That occasion
+  // moves to this queue, and later sends its end markers with every job lost,
+  // in close order and ahead of the newest one. Sixteen entries hold every
+  // close that can come during one detection's last job while report_ready
+  // is high.
+  localparam int LOST_DEPTH = 16;
+  localparam int LOST_POINTER = $clog2(LOST_DEPTH);
+
+  logic [LOST_DEPTH-1:0][1:0] lost_last;
+  logic [LOST_DEPTH-1:0][3:0] lost_incomplete;
+  logic [LOST_POINTER-1:0]    lost_head;
+  logic [LOST_POINTER-1:0]    lost_tail;
+  logic [LOST_POINTER:0]      lost_count;
+  logic                       lost_waiting;
+  logic                       lost_push;
+
+  assign closing = close_now || replace_now;
+  assign lost_waiting = lost_count != '0;
+  assign begin_lost = lost_waiting && !context_active;
+  assign begin_pending = !lost_waiting && pending_valid && pending_snapped && !context_active && (pending_lost || drained);
+  assign begin_now = begin_lost || begin_pending;
   assign detection_load = begin_now;
+  assign lost_push = closing && pending_valid && !begin_pending && (lost_count != (LOST_POINTER + 1)'(LOST_DEPTH) || begin_lost);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,13 +105,13 @@ module prach_corr_schedule
       pending_lost <= 1'b0;
       pending_last <= '0;
       pending_incomplete <= '0;
-    end else if (close_now || replace_now) begin
+    end else if (closing) begin
       pending_valid <= 1'b1;
       pending_snapped <= 1'b0;
       pending_lost <= replace_now;
       pending_last <= occasion_last;
     end else begin
-      if (begin_now) begin
+      if (begin_pending) begin
         pending_valid <= 1'b0;
       end
       if (open_now) begin
@@ -96,6 +121,33 @@ module prach_corr_schedule
         pending_snapped <= 1'b1;
         pending_incomplete <= incomplete;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_head <= '0;
+      lost_tail <= '0;
+      lost_count <= '0;
+    end else begin
+      if (lost_push) begin
+        lost_tail <= lost_tail + 1'b1;
+      end
+      if (begin_lost) begin
+        lost_head <= lost_head + 1'b1;
+      end
+      if (lost_push && !begin_lost) begin
+        lost_count <= lost_count + 1'b1;
+      end else if (begin_lost && !lost_push) begin
+        lost_count <= lost_count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lost_push) begin
+      lost_last[lost_tail] <= pending_last;
+      lost_incomplete[lost_tail] <= pending_incomplete;
     end
   end
 
@@ -137,7 +189,16 @@ module prach_corr_schedule
       timer <= '0;
       started <= 1'b0;
       marker <= '0;
-    end else if (begin_now) begin
+    end else if (begin_lost) begin
+      context_active <= 1'b1;
+      context_last <= lost_last[lost_head];
+      context_incomplete <= lost_incomplete[lost_head];
+      lost_from <= 6'd0;
+      job <= '0;
+      timer <= '0;
+      started <= 1'b0;
+      marker <= '0;
+    end else if (begin_pending) begin
       context_active <= 1'b1;
       context_last <= pending_last;
       context_incomplete <= pending_incomplete;
