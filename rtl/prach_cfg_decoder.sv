@@ -112,6 +112,12 @@ module prach_cfg_decoder
   assign swap = first_arm || closing;
   assign new_set = first_arm ? 1'b0 : !active_set;
 
+  // A later arm tells the slices the closing tag, so that each can take the
+  // next tone's weights from the new set before the swap command arrives.
+  logic arm_notice;
+
+  assign arm_notice = arm && active_valid && !armed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_repetition <= {4'd11, 4'd11};
@@ -144,7 +150,7 @@ module prach_cfg_decoder
   logic command_load;
   logic command_clk;
 
-  assign command_load = swap || to_correlator || |to_slice;
+  assign command_load = swap || arm_notice || to_correlator || |to_slice;
 
   prach_clock_gate u_gate_command (
     .clk       (clk),
@@ -159,14 +165,22 @@ module prach_cfg_decoder
       command_valid <= '0;
       refused <= 1'b0;
     end else begin
-      command_valid <= swap ? 5'b11111 : {to_correlator, to_slice};
+      command_valid <= swap ? 5'b11111 : arm_notice ? 5'b01111 : {to_correlator, to_slice};
       refused <= is_packet && !command_load && !arm;
     end
   end
 
   always_ff @(posedge command_clk) begin
-    command_addr <= swap ? CFG_SWAP : addr;
-    command_data <= swap ? {63'd0, new_set} : data;
+    if (swap) begin
+      command_addr <= CFG_SWAP;
+      command_data <= {63'd0, new_set};
+    end else if (arm_notice) begin
+      command_addr <= CFG_ARM;
+      command_data <= {58'd0, last_occasion[active_set], last_repetition[active_set]};
+    end else begin
+      command_addr <= addr;
+      command_data <= data;
+    end
   end
 
 endmodule

@@ -24,5 +24,6 @@ package prach_pkg;
   localparam logic [3:0] UNIT_CORRELATOR = 4'd4;
   localparam logic [3:0] UNIT_TOP = 4'd7;
   localparam logic [7:0] CFG_SWAP = 8'h80;
+  localparam logic [7:0] CFG_ARM = 8'h81;
 
 endpackage

@@ -10,12 +10,16 @@ module prach_slice_weights
   input  logic [7:0]   cfg_addr,
   input  logic [63:0]  cfg_data,
 
+  input  logic         tone_valid,
+  input  logic [15:0]  tone_info,
+
   input  logic         accept,
   input  logic         running,
   input  logic [2:0]   beam,
   input  logic         beam_step,
 
-  output logic         ready,           // beam 0 of the active set is staged
+  output logic         ready,           // beam 0 of the set for the next tone is staged
+  output logic         primed,          // staged once since the first swap
   output logic [255:0] current,         // weights of the beam in the lanes
   output logic         status_refused
 );
@@ -23,20 +27,22 @@ module prach_slice_weights
   // COMMANDS
   logic       weight_address;
   logic       swap_address;
+  logic       arm_address;
   logic       weight_command;
   logic       swap_command;
+  logic       arm_command;
   logic       write_set;
   logic       set_in_use;
   logic       write_enable;
   logic       active_valid;
   logic       active_set;
-  logic       read_set;
-  logic [2:0] read_beam;
 
   assign weight_address = ~cfg_addr[7] & ~cfg_addr[5];
   assign swap_address = cfg_addr == CFG_SWAP;
+  assign arm_address = cfg_addr == CFG_ARM;
   assign weight_command = cfg_valid & rst_n & weight_address;
   assign swap_command = cfg_valid & rst_n & swap_address;
+  assign arm_command = cfg_valid & rst_n & arm_address;
   assign write_set = cfg_addr[6];
 
   // A write is refused for the active set, and for the old set during the C
@@ -65,7 +71,7 @@ module prach_slice_weights
     if (!rst_n) begin
       status_refused <= 1'b0;
     end else begin
-      status_refused <= cfg_valid & ~(weight_address | swap_address) | weight_command & set_in_use;
+      status_refused <= cfg_valid & ~(weight_address | swap_address | arm_address) | weight_command & set_in_use;
     end
   end
 
@@ -79,23 +85,96 @@ module prach_slice_weights
     end
   end
 
+  // CLOSING BEAT
+  // The swap command comes three cycles after the closing beat, and the next
+  // tone can come one cycle after it. The top therefore tells the slice the
+  // closing tag when a swap is armed, and the slice spots the closing beat on
+  // its own bus. Until the command arrives, the next tone takes the other set.
+  logic       armed;
+  logic [3:0] close_repetition;
+  logic [1:0] close_occasion;
+  logic       closing_beat;
+  logic [2:0] closing_age;
+  logic       predicted;
+  logic       tone_set;               // set of the next tone's weights
+
+  assign closing_beat = armed
+                      & tone_valid
+                      & tone_info[15:14] == 2'(KIND_TONE)
+                      & tone_info[13:12] == close_occasion
+                      & tone_info[11:8] == close_repetition
+                      & tone_info[7:0] == 8'd138;
+  assign predicted = |closing_age;
+  assign tone_set = active_set ^ predicted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      closing_age <= '0;
+    end else begin
+      if (arm_command) begin
+        armed <= 1'b1;
+      end else if (swap_command | closing_beat) begin
+        armed <= 1'b0;
+      end
+      if (swap_command) begin
+        closing_age <= '0;
+      end else begin
+        closing_age <= {closing_age[1:0], closing_beat};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arm_command) begin
+      close_repetition <= cfg_data[3:0];
+      close_occasion <= cfg_data[5:4];
+    end
+  end
+
   // READ SCHEDULE
   // Beam b + 1 is read in the last cycle of beam b - 1 and the first cycle of
   // beam b. The read for beam 1 goes out with the accepted beat, and beam 0
-  // of the next tone is read from the set active at that time.
+  // of the next tone is read from the set of the next tone at that time.
   logic       refetch;
   logic       fetch_first;
   logic       fetch_second;
   logic       fetch_third;
+  logic       read_set;
+  logic [2:0] read_beam;
   logic [2:0] first_beam;
   logic       first_set;
-  logic       late_swap;
-  logic       refetch_done;
+  logic       staged_valid;           // the staging registers hold beam 0
+  logic       staged_set;
+  logic       staged_match;
+  logic       spare_valid;
+  logic       spare_set;
+  logic       spare_match;
+  logic       use_spare;
+  logic       staging_free;
+  logic       write_landing;
+  logic [1:0] write_half;
 
-  assign refetch = ~ready & active_valid & ~running & ~fetch_second & ~fetch_third & rst_n;
+  logic       held;                   // a staged copy of the next tone's set
+
+  assign staged_match = staged_valid & (staged_set == tone_set);
+  assign spare_match = spare_valid & (spare_set == tone_set);
+  assign held = staged_match | spare_match;
+  assign use_spare = ~staged_match;
+  assign write_landing = |write_half;
+
+  // A beat in the second cycle of a read would need the port twice, so the
+  // slice is not ready then. The beam 0 read in beam 6 never meets a beat.
+  assign ready = active_valid & held & ~fetch_second;
+
+  // Beam 0 is read again when neither copy is of the next tone's set, once
+  // the running tone no longer needs the staging registers.
+  assign staging_free = ~running | (beam == 3'd7);
+  assign refetch = active_valid & ~held & staging_free & ~beam_step
+                 & ~fetch_second & ~fetch_third & ~write_landing & rst_n;
   assign fetch_first = accept | beam_step & rst_n | refetch;
   assign first_beam = refetch ? 3'd0 : beam + 3'd2;
-  assign first_set = (first_beam != 3'd0) ? read_set : active_set;
+  assign first_set = accept ? tone_set : (first_beam != 3'd0) ? read_set : tone_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,19 +192,96 @@ module prach_slice_weights
     end
   end
 
-  // STAGED BEAM 0
-  // A swap from the cycle in which beam 0 is read until the next beat comes
-  // too late for that read, so beam 0 is read again before a beat is taken.
-  assign late_swap = swap_command & ((beam == 3'd7) | beam_step & (beam == 3'd6));
-  assign refetch_done = fetch_third & ~running & (read_set == active_set);
+  // A write command to beam 0 of a set makes a copy of it stale, and so it
+  // does to a read of it in flight.
+  logic beam0_write;
+  logic read_spoiled;
+
+  assign beam0_write = write_enable & (cfg_addr[4:2] == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b0;
-    end else if (late_swap) begin
-      ready <= 1'b0;
-    end else if (refetch_done) begin
-      ready <= 1'b1;
+      read_spoiled <= 1'b0;
+    end else if (fetch_first) begin
+      read_spoiled <= beam0_write & (write_set == first_set);
+    end else if (beam0_write & (write_set == read_set)) begin
+      read_spoiled <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+      staged_set <= 1'b0;
+    end else if (beam0_write & (write_set == staged_set) | fetch_second) begin
+      staged_valid <= 1'b0;
+    end else if (fetch_third & (read_beam == 3'd0) & ~read_spoiled & ~(beam0_write & (write_set == read_set))) begin
+      staged_valid <= 1'b1;
+      staged_set <= read_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      primed <= 1'b0;
+    end else if (ready) begin
+      primed <= 1'b1;
+    end
+  end
+
+  // SPARE BEAM 0
+  // The spare holds beam 0 of the shadow set, read in cycles that the
+  // schedule leaves free, so that a tone just after a swap finds its weights.
+  // It is not read again while it is the only staged copy for the next tone.
+  logic spare_target;
+  logic spare_half;                   // half read next
+  logic spare_low_done;
+  logic spare_read;
+  logic spare_capture_low;
+  logic spare_capture_high;
+  logic spare_wanted;
+  logic spare_stale;
+
+  assign spare_target = ~active_set;
+  assign spare_stale = ~spare_valid | (spare_set != spare_target);
+  assign spare_wanted = active_valid & spare_stale & ~(spare_match & ~staged_match);
+  assign spare_read = spare_wanted & ~spare_capture_high & ~fetch_first & ~fetch_second & ~write_landing & ~beam0_write
+                    & ~swap_command & rst_n;
+
+  // A read that starts over clears the copy, and a write to the target set or
+  // a swap between the two halves starts it over.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      spare_set <= 1'b0;
+      spare_half <= 1'b0;
+      spare_low_done <= 1'b0;
+      spare_capture_low <= 1'b0;
+      spare_capture_high <= 1'b0;
+    end else begin
+      spare_capture_low <= spare_read & ~spare_half;
+      spare_capture_high <= spare_read & spare_half;
+      if (beam0_write & (write_set == spare_set)) begin
+        spare_valid <= 1'b0;
+      end else if (spare_read & ~spare_half) begin
+        spare_valid <= 1'b0;
+      end else if (spare_capture_high & spare_low_done) begin
+        spare_valid <= 1'b1;
+        spare_set <= spare_target;
+      end
+      if (beam0_write & (write_set == spare_target) | swap_command) begin
+        spare_half <= 1'b0;
+        spare_low_done <= 1'b0;
+      end else begin
+        if (spare_read) begin
+          spare_half <= ~spare_half;
+        end
+        if (spare_capture_low) begin
+          spare_low_done <= 1'b1;
+        end else if (spare_capture_high) begin
+          spare_low_done <= 1'b0;
+        end
+      end
     end
   end
 
@@ -136,17 +292,24 @@ module prach_slice_weights
   logic [5:0] read_address;
   logic [1:0][63:0] read_word;
 
-  assign read_enable = fetch_first | fetch_second;
-  assign read_address = fetch_second ? {1'b0, read_set, read_beam, 1'b1} : {1'b0, first_set, first_beam, 1'b0};
+  assign read_enable = fetch_first | fetch_second | spare_read;
+
+  always_comb begin
+    if (fetch_second) begin
+      read_address = {1'b0, read_set, read_beam, 1'b1};
+    end else if (fetch_first) begin
+      read_address = {1'b0, first_set, first_beam, 1'b0};
+    end else begin
+      read_address = {1'b0, spare_target, 3'd0, spare_half};
+    end
+  end
 
   // WRITE PORT REGISTERS
   // The configuration port reaches the macros' write pins through a register,
   // so no path runs from a partition port into a macro. The write lands one
-  // cycle after its command, and that is never seen: it goes to a set that is
-  // not read until a swap, which comes at least one cycle after the write's
-  // command, and the first read of the new set is taken one cycle after the
-  // swap, so the write is in the macro a cycle before that read.
-  logic [1:0]  write_half;
+  // cycle after its command. A staged copy of the written beam 0 is dropped
+  // at the command, and no read goes out in the landing cycle, so no copy
+  // holds the old word.
   logic [5:0]  write_address;
   logic [63:0] write_data;
 
@@ -180,9 +343,13 @@ module prach_slice_weights
   // STAGING REGISTERS
   logic         low_clk;
   logic         high_clk;
+  logic         spare_low_clk;
+  logic         spare_high_clk;
   logic         current_clk;
   logic [127:0] next_low;
   logic [127:0] next_high;
+  logic [127:0] spare_low;
+  logic [127:0] spare_high;
 
   prach_clock_gate u_low_gate (
     .clk       (clk),
@@ -198,6 +365,22 @@ module prach_slice_weights
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (high_clk)
+  );
+
+  prach_clock_gate u_spare_low_gate (
+    .clk       (clk),
+    .enable    (spare_capture_low),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (spare_low_clk)
+  );
+
+  prach_clock_gate u_spare_high_gate (
+    .clk       (clk),
+    .enable    (spare_capture_high),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (spare_high_clk)
   );
 
   prach_clock_gate u_current_gate (
@@ -216,8 +399,20 @@ module prach_slice_weights
     next_high <= read_word;
   end
 
+  always_ff @(posedge spare_low_clk) begin
+    spare_low <= read_word;
+  end
+
+  always_ff @(posedge spare_high_clk) begin
+    spare_high <= read_word;
+  end
+
   always_ff @(posedge current_clk) begin
-    current <= {next_high, next_low};
+    if (accept & use_spare) begin
+      current <= {spare_high, spare_low};
+    end else begin
+      current <= {next_high, next_low};
+    end
   end
 
 endmodule
