@@ -11,7 +11,7 @@ VIEW_CORNERS := SS TT FF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Routing results depend on the thread count, so each level keeps its own.
 THREADS_prach_slice := 4
-THREADS_prach_correlator := 6
+THREADS_prach_correlator := 10
 THREADS_prach_top := 8
 openroad = FLOW_THREADS=$(THREADS_$(1)) openroad -threads $(THREADS_$(1)) -no_init -exit
 YOSYS := yosys

@@ -134,11 +134,10 @@ ir-$(TOP_LEVEL): $(TOP_BUILD)/5_place.odb
 	@cat $(TOP_BUILD)/reports/ir.txt
 
 # HAND-OFF
-# The released design's views, from the last full build and the flat timing run. make handoff
-# gathers the current release's (eco/eco.mk).
+# The design's views, from the last full build and the flat timing run.
 HANDOFF_DIR := build/handoff
-.PHONY: handoff-released
-handoff-released: gds-$(TOP_LEVEL) $(foreach partition,$(TOP_PARTITIONS),views-$(partition))
+.PHONY: handoff
+handoff: gds-$(TOP_LEVEL) $(foreach partition,$(TOP_PARTITIONS),views-$(partition))
 	FLAT_DIR=$(FLAT_DIR) scripts/handoff.sh $(HANDOFF_DIR) $(TOP_LEVEL) $(TOP_PARTITIONS)
 
 # PICTURES

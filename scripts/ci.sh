@@ -53,10 +53,7 @@ step xcheck make xcheck
 # BENCH RUNS BEYOND SIGN-OFF
 step bench_extra make bench-extra
 step bench_extra_test make bench-extra-test
-
-# RELEASE 1.3 ECO
-# The patched copy's bench, and the faults on the changed lines, at the correlator.
-step eco_bench make eco-bench
+step shares_test make shares-test
 
 # SLICE FLOW THROUGH PLACEMENT
 step flow_slice make ci-flow

@@ -6,7 +6,7 @@ FLAT_DIR := build/flat_timing
 FLAT_SESSIONS := func.SS func.FF shift.SS shift.FF
 CHECK_TIMEOUT := timeout 1800
 
-.PHONY: project-checks xcheck bench-extra bench-extra-test flat-timing clock-arrivals shares ir-sum scan-shift nested-markers nested-markers-test
+.PHONY: project-checks xcheck bench-extra bench-extra-test flat-timing clock-arrivals shares shares-test ir-sum scan-shift nested-markers nested-markers-test
 .PHONY: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
 project-checks: xcheck bench-extra flat-timing clock-arrivals shares ir-sum scan-shift nested-markers
@@ -66,6 +66,15 @@ shares:
 	status=$$?; \
 	grep -v "^OpenROAD \|^Features included\|license" build/shares/shares.log; \
 	if [ $$status -ne 0 ]; then echo "shares: openroad stopped with status $$status"; exit 1; fi
+
+# Three small databases of the kit's cells: delay cells under the flow's own names and repair
+# buffers must each fail the limit, and a few hold cells must pass.
+shares-test:
+	@mkdir -p build/shares
+	@$(CHECK_TIMEOUT) openroad -python -no_init -no_splash -exit scripts/shares_test.py > build/shares/shares_test.log 2>&1; \
+	status=$$?; \
+	grep "^shares-test" build/shares/shares_test.log; \
+	if [ $$status -ne 0 ]; then echo "shares-test: stopped with status $$status, see build/shares/shares_test.log"; exit 1; fi
 
 ir-sum:
 	python3 scripts/ir_sum.py

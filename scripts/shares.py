@@ -12,8 +12,10 @@ SLVT_LIMIT_PCT = 25.0                   # at most, of each level's cells
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
-# repair_timing -hold names each buffer it adds hold1, hold2 and so on.
-HOLD_NAME = re.compile(os.environ.get("SHARES_HOLD_PATTERN", r"(^|/)hold\d+$"))
+# A hold cell is any of the kit's delay cells, whatever placed or swapped it, and any buffer that
+# repair_timing -hold added (it names them hold1, hold2 and so on).
+HOLD_MASTER = re.compile(r"^HB\d")
+HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 
 
 class Failure(Exception):
@@ -30,15 +32,16 @@ def database_of(level):
     return Path(files["odb"])
 
 
-def held_names(path):
-    if not path:
-        return set()
-    if not Path(path).is_file():
-        raise Failure(f"missing input {path} (SHARES_HOLD_LIST)")
-    return {line.strip() for line in Path(path).read_text().splitlines() if line.strip()}
+def hold_kind(instance, master):
+    name = instance.getName()
+    if HOLD_NAME.search(name):
+        return "repair"
+    if HOLD_MASTER.match(master.getName()):
+        return "delay"
+    return None
 
 
-def measure(level, path, listed):
+def measure(level, path):
     if not path.is_file() or path.stat().st_size == 0:
         raise Failure(f"missing input {path} for {level}")
     database = odb.dbDatabase.create()
@@ -55,6 +58,7 @@ def measure(level, path, listed):
     cell_area = 0.0
     hold_count = 0
     hold_area = 0.0
+    kinds = {"repair": 0, "delay": 0}
     slvt = 0
     unplaced = 0
     for instance in block.getInsts():
@@ -70,7 +74,9 @@ def measure(level, path, listed):
             unplaced += 1
         if master.getName().endswith("_SL"):
             slvt += 1
-        if HOLD_NAME.search(instance.getName()) or instance.getName() in listed:
+        kind = hold_kind(instance, master)
+        if kind:
+            kinds[kind] += 1
             hold_count += 1
             hold_area += area
     if cells == 0:
@@ -84,6 +90,8 @@ def measure(level, path, listed):
         "cells": cells,
         "cell_area": cell_area,
         "hold_count": hold_count,
+        "repair": kinds["repair"],
+        "delay": kinds["delay"],
         "hold_pct": 100 * hold_area / cell_area,
         "slvt": slvt,
         "slvt_pct": 100 * slvt / cells,
@@ -103,25 +111,27 @@ def main():
         databases[level] = Path(path)
     if not databases:
         databases = {level: database_of(level) for level in LEVELS}
-    listed = held_names(os.environ.get("SHARES_HOLD_LIST"))
-    results = [measure(level, path, listed) for level, path in databases.items()]
+    results = [measure(level, path) for level, path in databases.items()]
 
     # TABLE
-    header = ["level", "cells", "cell area um2", "hold buffers", "hold %", "SLVT cells", "SLVT %", "utilization %"]
+    header = ["level", "cells", "cell area um2", "hold cells", "repair buffers", "other delay cells", "hold %",
+              "SLVT cells", "SLVT %", "utilization %"]
     rows = [[result["level"], str(result["cells"]), f"{result['cell_area']:.1f}", str(result["hold_count"]),
-             f"{result['hold_pct']:.2f}", str(result["slvt"]), f"{result['slvt_pct']:.2f}", f"{result['utilization']:.1f}"]
+             str(result["repair"]), str(result["delay"]), f"{result['hold_pct']:.2f}", str(result["slvt"]),
+             f"{result['slvt_pct']:.2f}", f"{result['utilization']:.1f}"]
             for result in results]
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
     for row in [header] + rows:
         print("  ".join(cell.rjust(width) for cell, width in zip(row, widths)))
-    print(f"limits: hold buffers under {HOLD_LIMIT_PCT:g}% of cell area, SLVT at most {SLVT_LIMIT_PCT:g}% of cells;"
-          " utilization is the standard-cell area over the core less macros and halos, not judged here")
+    print(f"limits: hold cells under {HOLD_LIMIT_PCT:g}% of cell area, SLVT at most {SLVT_LIMIT_PCT:g}% of cells;"
+          " hold cells are repair_timing's hold buffers and every HB* delay cell; utilization is the standard-cell"
+          " area over the core less macros and halos, not judged here")
 
     # VERDICT
     failures = []
     for result in results:
         if result["hold_pct"] >= HOLD_LIMIT_PCT:
-            failures.append(f"{result['level']} hold buffers {result['hold_pct']:.2f}% of cell area")
+            failures.append(f"{result['level']} hold cells {result['hold_pct']:.2f}% of cell area")
         if result["slvt_pct"] > SLVT_LIMIT_PCT:
             failures.append(f"{result['level']} SLVT {result['slvt_pct']:.2f}% of cells")
         if result["unplaced"]:
