@@ -126,10 +126,6 @@ packet is taken, so its reset value ``w = 0`` belongs to no root. A root ``u``
 of 0 or above 138 is refused and counted, and so is an ``Ncs`` above 139. The
 register then keeps its value. ``Ncs`` from 0 to 139 is taken.
 
-The rule on ``Ncs`` holds from release 1.3. Releases up to 1.2 took an
-``Ncs`` above 139 into the register, and that FDM occasion then had no window
-and reported nothing, with no sign at the ports.
-
 Register sets and the swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -154,7 +150,22 @@ set that becomes active:
 
 A tone uses the weight set that was active after every beat before it. The
 closing tone therefore uses the old set in all eight beams, and the next tone
-uses the new set in all eight beams. Because packets and swaps are taken in
+uses the new set in all eight beams. This holds for a tone one cycle after an
+early closing beat too, which the slices drop: each slice spots the closing
+beat on its own bus (see Configuration commands). Three cases are set apart:
+
+* A slice whose own beat differs from group 0's at the closing beat, or any
+  slice when the closing beat comes less than four cycles after the arm's
+  beat, learns of the swap only from the swap command. A tone that it accepts
+  one to three cycles after the closing beat uses the old set.
+* A slice whose own bus carries the closing tag while group 0's does not
+  takes a tone one to three cycles after that beat from the shadow set, and
+  later tones from the active set.
+* A weight write reaches the macro four cycles after its beat. When a tone
+  takes the new set less than nine cycles after the beat of a write to that
+  set, which needs an early closing beat between the two, the outcome is
+  free: the tone may use the word as it was before the write, or be dropped
+  and counted as early. Because packets and swaps are taken in
 beat order, a weight write on a beat before the closing beat lands in the set
 that becomes active, and one after it that names the new active set is
 refused. The closing tone still reads the old set for ``C`` cycles after its
@@ -194,10 +205,12 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
   while an occasion is open is accumulated, whatever its repetition, and the
   beams of an FDM occasion at or above ``F`` are accumulated but never read.
 * **Close.** Detection starts, and the occasion closes, at the first of:
-  beam 7 of the closing tone (``r = N-1, f = F-1, t = 138``) has been
-  accumulated; no beam has come for the timeout (26,000 cycles when
-  ``F = 4``, 37,500 otherwise) while an occasion is open; or a new occasion
-  opens. After a closing beat at the ports, detection starts within
+  beam 7 of the closing tone (``r = N-1, f = F-1, t = 138``, with ``N`` and
+  ``F`` from the occasion's own copy) has been accumulated; no beam has come
+  for the timeout (26,000 cycles when the copy's ``F`` is 4, 37,500
+  otherwise) while an occasion is open; or a new occasion opens. A swap at an
+  early closing beat therefore leaves the open occasion to its own ``N`` and
+  ``F``. After a closing beat at the ports, detection starts within
   ``C + 64`` cycles. An occasion closed by the opening of the next one loses
   every job, because the new occasion writes the same accumulation (see
   Overrun). It gives no detection reports, and each of its end markers flags
@@ -213,15 +226,22 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
 * **Overrun.** If an occasion opens while detection still has beams to read,
   every job whose reads have not ended is lost. Lost jobs give no detections,
   and their FDM occasion's end marker flags the overrun and names them in its
-  lost mask.
+  lost mask. The end marker of an FDM occasion whose jobs are all lost is sent
+  as soon as the jobs before it are done, without waiting for its jobs'
+  slots.
 * **Waiting.** A closed occasion waits until the detection before it has sent
-  its last end marker. If another occasion closes while one waits, the waiting
-  one is dropped and sends no word at all. This needs the earlier detection to
-  be held up, by a full report queue, through two closes.
+  its last end marker. Another occasion can close only after opening, and its
+  opening overwrites the accumulation of the one that waits, so that one
+  loses every job. It keeps its place, and when its turn comes it sends its
+  end markers at once, each flagging the overrun with all eight beams lost.
+  Up to 16 such occasions wait besides the newest, more than can close during
+  one detection while ``report_ready`` is high (doc/plan.rst, Detection
+  budget). An occasion that closes while 16 lost ones and a newer one wait
+  drops that newer one, which then sends no word.
 * **Incomplete.** A slot is kept in two halves, beams 0 to 3 and beams 4 to 7.
-  An FDM occasion with any half of a slot unwritten at detection is flagged
-  incomplete. A beam missing from a written half reads as zero and is not
-  flagged.
+  An FDM occasion with any half of a slot unwritten at the occasion's close is
+  flagged incomplete. A beam missing from a written half reads as zero and is
+  not flagged.
 
 Reports
 -------
@@ -315,9 +335,10 @@ partition and the top's own logic leave reset in the same cycle.
   is dropped and not counted.
 * Reset clears the report queue, the open runs, the counters, every register
   set and its active and armed state, the accumulation map and the detection
-  in progress. The memories keep their contents: the weights must be written
-  again after reset before they are armed, and slots read as unwritten until
-  they are written.
+  in progress. The memories keep their contents. Weights written by packets
+  taken at least four edges before ``rst_n`` falls are still valid after
+  reset and need not be written again, and a weight packet taken later may be
+  lost. Slots read as unwritten until they are written.
 * Register reset values: every parameter is 0, except ``N - 1 = 11`` and
   ``F - 1 = 3``. The weights are held in the memories and are not reset.
 
@@ -348,7 +369,7 @@ port                 dir    width   edge         description
 ``psum_out_re``      out    32      east
 ``psum_out_im``      out    32      east
 ``cfg_valid``        in     1       south        command from the top
-``cfg_addr``         in     8       south        register address, or 0x80 for a swap
+``cfg_addr``         in     8       south        register address, 0x80 for a swap, 0x81 for an arm
 ``cfg_data``         in     64      south        register value, or the new set in bit 0
 ``status_early``     out    1       south        pulse: early tone beat dropped
 ``status_ignored``   out    1       south        pulse: beat of kind 2 or 3
@@ -398,7 +419,10 @@ can wait at once (one entry at ``LANES = 2``). When an upstream beam comes,
 the oldest local entry is added to it if it has the same tag and beam, and is
 removed. Otherwise the upstream beam passes on alone, which is one chain event.
 A local entry that has waited longer than its ``2k`` cycles is dropped, which is
-one chain event. Tags are never compared by order, so tags that wrap do not
+one chain event. At the ports, slice ``k``'s part of a tone is combined when
+group ``k``'s beat comes from one cycle before to ``2k - 1`` cycles after
+group 0's beat with the same tag. Otherwise slice ``k``'s part is left out of
+every beam of that tone, and each beam counts two chain events. Tags are never compared by order, so tags that wrap do not
 block the buffer. When a stale entry and an unmatched upstream beam meet in one
 cycle, both events are counted, and ``status_chain`` pulses for the second one
 a cycle after the first.
@@ -412,9 +436,16 @@ one command for all five partitions in the same cycle (``cfg_addr = 0x80``,
 order. A partition takes the command in the cycle in which ``cfg_valid`` is
 high. The command of a beat taken at edge ``e`` is on the partition's port
 from edge ``e + 2``, and the partition takes it at edge ``e + 3``, for packets
-and swaps alike. The swap command reaches every slice at least
-``C - 2 ceil(16/LANES)`` cycles before the slice fetches beam 0 of the next
-tone. The correlator reads only ``cfg_data[15:0]``.
+and swaps alike. The correlator reads only ``cfg_data[15:0]``.
+
+An arm that waits for a closing beat also gives each slice one command,
+``cfg_addr = 0x81``, with ``N - 1`` of the active set in ``cfg_data[3:0]``
+and ``F - 1`` in ``cfg_data[5:4]``. From then on the slice watches its own
+tone bus for the closing beat, a tone beat with that ``r`` and ``f`` and
+``t = 138``. From the cycle after that beat until the swap command arrives
+three cycles later, it takes the next tone's weights from the shadow set, of
+which it keeps beam 0 staged. The swap command, or the closing beat, ends the
+watch.
 
 Detection words
 ~~~~~~~~~~~~~~~
@@ -461,6 +492,11 @@ weight write to the old set within ``C`` cycles of closing    refused and counte
 parameter write to the old set after the closing beat         taken
 swap while a slice runs a tone taken before the closing beat  that tone keeps the old set in all eight beams, and the
                                                               slice's next tone uses the new set
+tone beat one to three cycles after an early closing beat     accepted when ``C`` cycles after the last accepted beat,
+                                                              and combined with the new set (but see Register sets
+                                                              and the swap)
+tone beat less than nine cycles after a weight write to the   free: the word before the write, or dropped and counted
+set that it takes through a swap                              as early
 parameter packet during detection                             taken into the named set, used from the next occasion
 arm while armed                                               no effect, not counted
 early tone beat                                               dropped by that slice and counted
@@ -471,7 +507,9 @@ tone less than ``C`` cycles after the first arm               free: dropped (not
 occasion opens while detection reads                          overrun: unread beams lost and flagged
 occasion opens while one is open (closing beat lost)          the open one closes and loses every job, and its end
                                                               markers flag the overrun with all beams lost
-occasion closes while an earlier one waits for detection      the waiting one is dropped and sends no word
+occasion closes while an earlier one waits for detection      the waiting one has lost every job, keeps its place and
+                                                              sends its end markers, all beams lost, in its turn
+occasion closes while 16 lost ones and a newer one wait       the newer one is dropped and sends no word
 stale local entry and unmatched upstream beam in one cycle    two chain events, the second pulse one cycle later
 event as an end-of-occasion report takes the counts           counted in the next end-of-occasion report
 report queue full                                             the merge stops taking detection words and detection

@@ -177,7 +177,8 @@ written. For tone ``k`` from 0 to 138
 
 where round is to the nearest integer (no value falls on a half). This is the
 DFT of the time-domain sequence ``exp(-j pi u n (n + 1) / 139)``, divided by
-its value at ``k = 0``.
+its value at ``k = 0``. An FDM occasion whose root register still holds its
+reset value ``w = 0`` uses the same formula, so ``theta(k) = 70 k mod 139``.
 
 Correlation
 ~~~~~~~~~~~
@@ -220,9 +221,8 @@ With ``Ncs`` from 1 to 139 there are ``W = min(floor(139 / Ncs), 64)``
 windows. Window ``v`` starts at lag ``L(v) = (139 - v Ncs) mod 139`` and spans
 ``Ncs`` lags upward, which is bins ``B(L(v))`` to ``B(L(v) + Ncs) - 1`` with
 ``B(L) = floor((256 L + 69) / 139)``. ``Ncs = 0`` gives one window over bins 0
-to 255. From release 1.3 the cyclic register refuses an ``Ncs`` above 139
-(doc/interface.rst, Register map). Up to release 1.2 it took one, which gave
-no window.
+to 255. The cyclic register refuses an ``Ncs`` above 139 (doc/interface.rst,
+Register map).
 
 A window's peak is its highest ``p(n)``, at the lowest bin that has it. The
 window detects when the peak is above ``T``, and its advance is the peak's
