@@ -76,10 +76,11 @@ module prach_corr_schedule
   // A close while an occasion waits means that an opening has come between
   // the two and overwritten the waiting one's accumulation. That occasion
   // moves to this queue, and later sends its end markers with every job lost,
-  // in close order and ahead of the newest one. Sixteen entries hold every
-  // close that can come during one detection's last job while report_ready
-  // is high.
-  localparam int LOST_DEPTH = 16;
+  // in close order and ahead of the newest one. An opening ends the running
+  // detection's reads, so what remains is one job and its output stalls, and
+  // openings come at least C cycles apart. The queue holds one close for
+  // every C cycles of a job's slot and 448 cycles of stalls, 32 at LANES = 2.
+  localparam int LOST_DEPTH = (JOB_CYCLES + 448) / C;
   localparam int LOST_POINTER = $clog2(LOST_DEPTH);
 
   logic [LOST_DEPTH-1:0][1:0] lost_last;
@@ -131,10 +132,10 @@ module prach_corr_schedule
       lost_count <= '0;
     end else begin
       if (lost_push) begin
-        lost_tail <= lost_tail + 1'b1;
+        lost_tail <= (lost_tail == LOST_POINTER'(LOST_DEPTH - 1)) ? '0 : lost_tail + 1'b1;
       end
       if (begin_lost) begin
-        lost_head <= lost_head + 1'b1;
+        lost_head <= (lost_head == LOST_POINTER'(LOST_DEPTH - 1)) ? '0 : lost_head + 1'b1;
       end
       if (lost_push && !begin_lost) begin
         lost_count <= lost_count + 1'b1;

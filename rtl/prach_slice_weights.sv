@@ -86,15 +86,17 @@ module prach_slice_weights
   end
 
   // CLOSING BEAT
-  // The swap command comes three cycles after the closing beat, and the next
-  // tone can come one cycle after it. The top therefore tells the slice the
-  // closing tag when a swap is armed, and the slice spots the closing beat on
-  // its own bus. Until the command arrives, the next tone takes the other set.
+  // The swap command comes three cycles after the closing beat on group 0,
+  // and the next tone can come one cycle after it. The top therefore tells
+  // the slice the closing tag when a swap is armed, and the slice spots the
+  // closing beat on its own bus. Until the command arrives, the next tone
+  // takes the other set. Four cycles cover a bus one cycle ahead of group 0,
+  // and only the swap command ends the watch, since another bus may differ.
   logic       armed;
   logic [3:0] close_repetition;
   logic [1:0] close_occasion;
   logic       closing_beat;
-  logic [2:0] closing_age;
+  logic [3:0] closing_age;
   logic       predicted;
   logic       tone_set;               // set of the next tone's weights
 
@@ -114,13 +116,13 @@ module prach_slice_weights
     end else begin
       if (arm_command) begin
         armed <= 1'b1;
-      end else if (swap_command | closing_beat) begin
+      end else if (swap_command) begin
         armed <= 1'b0;
       end
       if (swap_command) begin
         closing_age <= '0;
       end else begin
-        closing_age <= {closing_age[1:0], closing_beat};
+        closing_age <= {closing_age[2:0], closing_beat};
       end
     end
   end
