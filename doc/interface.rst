@@ -33,9 +33,11 @@ port                 dir    width   description
 ``scan_out``         out    8       scan chain outputs
 ===================  =====  ======  ==============================================
 
-The four tone buses are in lockstep: a beat is on all four groups in the same
-cycle, with the same ``info`` on each. The front end spaces beats at least
-``C`` cycles apart on every group.
+The four tone buses are in lockstep: a tone beat is on all four groups in the
+same cycle, with the same ``info`` on each, and the front end spaces tone
+beats at least ``C`` cycles apart. Configuration beats come on group 0 alone,
+in any cycle between tone beats, while groups 1 to 3 are idle. The rules
+below also give the outcome when the buses break this.
 
 Tone beats
 ----------
@@ -66,7 +68,10 @@ otherwise:
 
 A tone beat that meets the first two rules and fails the third is an early
 beat and is counted, whatever its tone. A beat that fails only the last rule
-is dropped and not counted. Beats of kind 2 and 3 are ignored and counted on
+is dropped and not counted. A beat that meets every rule but finds beam 0 of
+its weight set not yet staged, which happens only in the last case of
+Register sets and the swap, is dropped and counted as an early beat too.
+A dropped beat never restarts the ``C`` cycles. Beats of kind 2 and 3 are ignored and counted on
 every group from the end of reset, before the first arm too, so such a beat
 on all four groups counts four times.
 Configuration beats on groups 1 to 3 are ignored and not counted. Each slice
@@ -150,22 +155,27 @@ set that becomes active:
 
 A tone uses the weight set that was active after every beat before it. The
 closing tone therefore uses the old set in all eight beams, and the next tone
-uses the new set in all eight beams. This holds for a tone one cycle after an
-early closing beat too, which the slices drop: each slice spots the closing
-beat on its own bus (see Configuration commands). Three cases are set apart:
+uses the new set in all eight beams. Each slice watches its own bus for the
+closing beat (see Configuration commands), so the first tone that a slice
+accepts after the closing tag on its own bus, or after the swap command has
+reached it, uses the new set, even one cycle after an early closing beat that
+the slices drop. Three cases are set apart:
 
-* A slice whose own beat differs from group 0's at the closing beat, or any
-  slice when the closing beat comes less than four cycles after the arm's
-  beat, learns of the swap only from the swap command. A tone that it accepts
-  one to three cycles after the closing beat uses the old set.
-* A slice whose own bus carries the closing tag while group 0's does not
-  takes a tone one to three cycles after that beat from the shadow set, and
-  later tones from the active set.
+* A slice that has not seen the closing tag on its own bus, because its bus
+  differs from group 0's or because the closing beat came less than four
+  cycles after the arm's beat, learns of the swap from the swap command,
+  three cycles after group 0's closing beat. A tone that it accepts before
+  then uses the old set.
+* A slice whose own bus carries the closing tag while no swap follows takes a
+  tone one to four cycles after that beat from the shadow set, and later
+  tones from the active set. It goes on watching until a swap command comes.
+  The words of the shadow set that such a tone uses are free, since the set
+  can be written meanwhile.
 * A weight write reaches the macro four cycles after its beat. When a tone
   takes the new set less than nine cycles after the beat of a write to that
   set, which needs an early closing beat between the two, the outcome is
   free: the tone may use the word as it was before the write, or be dropped
-  and counted as early. Because packets and swaps are taken in
+  and counted as an early beat. Because packets and swaps are taken in
 beat order, a weight write on a beat before the closing beat lands in the set
 that becomes active, and one after it that names the new active set is
 refused. The closing tone still reads the old set for ``C`` cycles after its
@@ -178,9 +188,7 @@ closing beat on.
 A slice takes a weight write into registers at the macros' write port, and the
 word reaches the weight macro one cycle after the command. Whether the write
 is refused is decided in the command's cycle, so the rules above are
-unchanged. The delay cannot be seen at the ports, because the written set is
-read only after a swap, which comes on a later beat, and the first read of the
-new set follows the swap by at least one cycle.
+unchanged.
 
 The correlator keeps a copy of the active parameters for each occasion, taken
 when the occasion opens, and detection takes its own copy from it when it
@@ -211,7 +219,8 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
   otherwise) while an occasion is open; or a new occasion opens. A swap at an
   early closing beat therefore leaves the open occasion to its own ``N`` and
   ``F``. After a closing beat at the ports, detection starts within
-  ``C + 64`` cycles. An occasion closed by the opening of the next one loses
+  ``C + 64`` cycles when no earlier occasion runs its detection or waits
+  (see Waiting). An occasion closed by the opening of the next one loses
   every job, because the new occasion writes the same accumulation (see
   Overrun). It gives no detection reports, and each of its end markers flags
   the overrun with all eight beams lost.
@@ -226,18 +235,18 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
 * **Overrun.** If an occasion opens while detection still has beams to read,
   every job whose reads have not ended is lost. Lost jobs give no detections,
   and their FDM occasion's end marker flags the overrun and names them in its
-  lost mask. The end marker of an FDM occasion whose jobs are all lost is sent
-  as soon as the jobs before it are done, without waiting for its jobs'
-  slots.
+  lost mask. Once jobs are lost, every later end marker is sent as soon as the
+  job that runs is done, without waiting for the lost jobs' slots.
 * **Waiting.** A closed occasion waits until the detection before it has sent
   its last end marker. Another occasion can close only after opening, and its
   opening overwrites the accumulation of the one that waits, so that one
   loses every job. It keeps its place, and when its turn comes it sends its
   end markers at once, each flagging the overrun with all eight beams lost.
-  Up to 16 such occasions wait besides the newest, more than can close during
-  one detection while ``report_ready`` is high (doc/plan.rst, Detection
-  budget). An occasion that closes while 16 lost ones and a newer one wait
-  drops that newer one, which then sends no word.
+  Up to ``(1600 + 448) / C`` such occasions (32 at ``LANES = 2``) wait
+  besides the newest, more than can close during one detection while
+  ``report_ready`` is high (doc/plan.rst, Detection budget). An occasion that
+  closes while that many lost ones and a newer one wait drops the newer one,
+  which then sends no word.
 * **Incomplete.** A slot is kept in two halves, beams 0 to 3 and beams 4 to 7.
   An FDM occasion with any half of a slot unwritten at the occasion's close is
   flagged incomplete. A beam missing from a written half reads as zero and is
@@ -333,9 +342,10 @@ partition and the top's own logic leave reset in the same cycle.
 * When ``rst_n`` rises at least a setup time before a rising edge of ``clk``,
   that edge is edge 1, and beats are taken from edge 4. A beat at edges 1 to 3
   is dropped and not counted.
-* Reset clears the report queue, the open runs, the counters, every register
-  set and its active and armed state, the accumulation map and the detection
-  in progress. The memories keep their contents. Weights written by packets
+* Reset clears the report queue, the open runs, the counters, the parameter
+  registers of both sets, the active and armed state of every unit, the open
+  occasion, the waiting occasions (which send no word), the accumulation map
+  and the detection in progress. The memories keep their contents. Weights written by packets
   taken at least four edges before ``rst_n`` falls are still valid after
   reset and need not be written again, and a weight packet taken later may be
   lost. Slots read as unwritten until they are written.
@@ -418,11 +428,13 @@ partner arrives, and waits in a buffer with room for every local beam that
 can wait at once (one entry at ``LANES = 2``). When an upstream beam comes,
 the oldest local entry is added to it if it has the same tag and beam, and is
 removed. Otherwise the upstream beam passes on alone, which is one chain event.
-A local entry that has waited longer than its ``2k`` cycles is dropped, which is
-one chain event. At the ports, slice ``k``'s part of a tone is combined when
-group ``k``'s beat comes from one cycle before to ``2k - 1`` cycles after
-group 0's beat with the same tag. Otherwise slice ``k``'s part is left out of
-every beam of that tone, and each beam counts two chain events. Tags are never compared by order, so tags that wrap do not
+A local entry that has waited longer than ``2k + 1`` cycles is dropped, which is
+one chain event. At the ports, slice ``k`` (1 to 3) combines its part of a
+tone when group ``k``'s beat comes from one cycle before to ``2k - 1`` cycles
+after group 0's beat with the same tag. Otherwise its part is left out of
+every beam of that tone. Each beam then counts two chain events when slice
+``k`` accepted its beat, since its own beam goes stale and the upstream beam
+passes alone, and one when it did not. Tags are never compared by order, so tags that wrap do not
 block the buffer. When a stale entry and an unmatched upstream beam meet in one
 cycle, both events are counted, and ``status_chain`` pulses for the second one
 a cycle after the first.
@@ -442,10 +454,9 @@ An arm that waits for a closing beat also gives each slice one command,
 ``cfg_addr = 0x81``, with ``N - 1`` of the active set in ``cfg_data[3:0]``
 and ``F - 1`` in ``cfg_data[5:4]``. From then on the slice watches its own
 tone bus for the closing beat, a tone beat with that ``r`` and ``f`` and
-``t = 138``. From the cycle after that beat until the swap command arrives
-three cycles later, it takes the next tone's weights from the shadow set, of
-which it keeps beam 0 staged. The swap command, or the closing beat, ends the
-watch.
+``t = 138``. For four cycles after that beat, or until the swap command
+arrives if that is sooner, it takes the next tone's weights from the shadow
+set, of which it keeps beam 0 staged. Only the swap command ends the watch.
 
 Detection words
 ~~~~~~~~~~~~~~~
@@ -486,12 +497,15 @@ write to the shadow set while a swap is armed                 taken, and it beco
 write and closing beat                                        beat order decides. Before the closing beat it lands in
                                                               the new set, and after it a write to the new set is
                                                               refused
-weight write on the beat before a swap                        reaches the macro before the first read of the new set
+weight write on the beat before a swap                        reaches the macro before the first read of the new set,
+                                                              except for a tone after an early closing beat (see
+                                                              Register sets and the swap)
 weight write to the old set within ``C`` cycles of closing    refused and counted, because the closing tone still
                                                               reads it
 parameter write to the old set after the closing beat         taken
 swap while a slice runs a tone taken before the closing beat  that tone keeps the old set in all eight beams, and the
-                                                              slice's next tone uses the new set
+                                                              slice's next tone uses the new set, except in the first
+                                                              case of Register sets and the swap
 tone beat one to three cycles after an early closing beat     accepted when ``C`` cycles after the last accepted beat,
                                                               and combined with the new set (but see Register sets
                                                               and the swap)
@@ -509,7 +523,7 @@ occasion opens while one is open (closing beat lost)          the open one close
                                                               markers flag the overrun with all beams lost
 occasion closes while an earlier one waits for detection      the waiting one has lost every job, keeps its place and
                                                               sends its end markers, all beams lost, in its turn
-occasion closes while 16 lost ones and a newer one wait       the newer one is dropped and sends no word
+occasion closes while 32 lost ones and a newer one wait       the newer one is dropped and sends no word
 stale local entry and unmatched upstream beam in one cycle    two chain events, the second pulse one cycle later
 event as an end-of-occasion report takes the counts           counted in the next end-of-occasion report
 report queue full                                             the merge stops taking detection words and detection
