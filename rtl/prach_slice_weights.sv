@@ -243,15 +243,18 @@ module prach_slice_weights
   logic spare_capture_high;
   logic spare_wanted;
   logic spare_stale;
+  logic spare_restart;
 
   assign spare_target = ~active_set;
   assign spare_stale = ~spare_valid | (spare_set != spare_target);
   assign spare_wanted = active_valid & spare_stale & ~(spare_match & ~staged_match);
-  assign spare_read = spare_wanted & ~spare_capture_high & ~fetch_first & ~fetch_second & ~write_landing & ~beam0_write
-                    & ~swap_command & rst_n;
+  assign spare_read = spare_wanted & ~spare_capture_high & ~fetch_first & ~fetch_second & ~write_landing & rst_n;
+  assign spare_restart = beam0_write & (write_set == spare_target) | swap_command;
 
   // A read that starts over clears the copy, and a write to the target set or
-  // a swap between the two halves starts it over.
+  // a swap between the two halves starts it over. The restart comes from the
+  // configuration port, so it stops the captures rather than the read, and
+  // no path runs from the port into a macro.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
@@ -261,17 +264,17 @@ module prach_slice_weights
       spare_capture_low <= 1'b0;
       spare_capture_high <= 1'b0;
     end else begin
-      spare_capture_low <= spare_read & ~spare_half;
-      spare_capture_high <= spare_read & spare_half;
-      if (beam0_write & (write_set == spare_set)) begin
+      spare_capture_low <= spare_read & ~spare_half & ~spare_restart;
+      spare_capture_high <= spare_read & spare_half & ~spare_restart;
+      if (beam0_write & ((write_set == spare_set) | (write_set == spare_target))) begin
         spare_valid <= 1'b0;
       end else if (spare_read & ~spare_half) begin
         spare_valid <= 1'b0;
-      end else if (spare_capture_high & spare_low_done) begin
+      end else if (spare_capture_high & spare_low_done & ~spare_restart) begin
         spare_valid <= 1'b1;
         spare_set <= spare_target;
       end
-      if (beam0_write & (write_set == spare_target) | swap_command) begin
+      if (spare_restart) begin
         spare_half <= 1'b0;
         spare_low_done <= 1'b0;
       end else begin
