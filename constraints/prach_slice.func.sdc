@@ -36,6 +36,8 @@ set outside [at_mean_arrival clk]
 # TONE BUS
 set_input_delay {*}$outside -min [lindex $input_budget(tone) 0] [get_ports tone_*]
 set_input_delay {*}$outside -max [lindex $input_budget(tone) 1] [get_ports tone_*]
+set_input_delay {*}$outside -min [lindex $input_budget(tone_data) 0] [get_ports tone_data*]
+set_input_delay {*}$outside -max [lindex $input_budget(tone_data) 1] [get_ports tone_data*]
 
 # PARTIAL-SUM HOPS
 set_input_delay {*}$outside -min [lindex $input_budget(psum_in) 0] [get_ports psum_in_*]

@@ -34,5 +34,7 @@ set outside [at_mean_arrival clk]
 set inputs [get_ports {tone_* psum_in_* cfg_* slice_id* rst_n scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -min [lindex $shift_input_budget 0] $inputs
 set_input_delay {*}$outside -max [lindex $shift_input_budget 1] $inputs
+set_input_delay {*}$outside -min [lindex $shift_tone_data_budget 0] [get_ports tone_data*]
+set_input_delay {*}$outside -max [lindex $shift_tone_data_budget 1] [get_ports tone_data*]
 set_output_delay {*}$outside -min [lindex $shift_output_budget 0] [all_outputs]
 set_output_delay {*}$outside -max [lindex $shift_output_budget 1] [all_outputs]

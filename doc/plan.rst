@@ -453,6 +453,9 @@ port group             slice           correlator      reason
 ``tone_*`` in          0, 380          none            320 at the top's port, 30 for the
                                                        top's buffer and wire, 20 of mean
                                                        arrival mismatch
+``tone_data`` in       -15, 380        none            as ``tone_*``, with 15 ps of hold
+                                                       for the OCV that the views leave
+                                                       out (see below)
 ``psum_in_*`` in       40, 400         40, 400         hop, see below
 ``psum_out_*`` out     -60, 500        none            hop, see below
 ``cfg_*``, strap,      0, 444          0, 444          registered on both sides, half
@@ -473,6 +476,15 @@ shift mode, all ports  0, 5000 in;     0, 5000 in;     100 MHz shift
   after its mean clock arrival at FF (-min -60), and the receiving one assumes
   only 40 ps (-min 40). The 20 ps between them covers two taps 10 ps off in
   opposite directions, so each partition pays for the hop's hold inside itself.
+* **Tone data hold.** The partitions' Liberty views carry no OCV inside the
+  partition, and flat timing reads the tone registers' hold 12 to 13 ps worse
+  at FF than the top does on the views. The slice therefore pays 15 ps more
+  hold on ``tone_data`` inside itself, in both modes, so the top needs no
+  delay cell on its 2,048 tone wires. The tone registers' clock gate is fed
+  about 25 ps (SS) ahead of the slice's flops' mean (``gate_leads`` in
+  flow/levels/prach_slice.tcl), which keeps that padding small. ``tone_info``
+  and ``tone_valid`` feed the acceptance logic, whose own delay covers the
+  hold.
 * **Clock latency.** The assumed latency at the ``clk`` pin is 250 ps at SS and
   150 ps at FF for the slice, and 120 and 75 ps for the correlator, chosen in
   the SDC by the corner's role.

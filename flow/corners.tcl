@@ -155,10 +155,14 @@ proc report_clock_insertion {file} {
 # HOLD IN BOTH MODES
 # Hold is repaired with scan_en free, so the shift paths into SI count, and
 # with the shift budget's input minimum on every input (0 ps, where psum_in
-# has 40 ps in functional mode), so shift mode holds as well.
+# has 40 ps in functional mode), so shift mode holds as well. A level with a
+# budget of its own for the tone data keeps it.
 proc hold_in_both_modes {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min [lindex $::shift_input_budget 0] [all_inputs -no_clocks]
+  if {[info exists ::shift_tone_data_budget]} {
+    set_input_delay {*}[at_mean_arrival clk] -min [lindex $::shift_tone_data_budget 0] [get_ports tone_data*]
+  }
 }
 
 proc functional_mode {} {

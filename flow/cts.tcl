@@ -352,6 +352,58 @@ if {[info exists gate_trim_levels]} {
     [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] gate_trim_*]] $worst]
 }
 
+# GATES THAT LEAD
+# The tone registers take the front end's bus straight from the ports, and at the top a delay on
+# each of those wires costs a cell a wire: in the tenth pass 1,209 tone input buffers became delay
+# cells to meet flat hold at FF. Where a level sets gate_leads, each clock gate that matches one of
+# its patterns has its clock pin moved up its feed, to the net that lands its registers' mean
+# nearest the given lead (ps at SS) before the flops' mean.
+if {[info exists gate_leads]} {
+  estimate_parasitics -placement
+  set ::source_latency $clock_latency(slow)
+  foreach {pattern lead} $gate_leads {
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+      set sinks [gate_sinks $inst]
+      set step [expr {max(1, [llength $sinks] / 32)}]
+      set sample {}
+      for {set k 0} {$k < [llength $sinks]} {incr k $step} { lappend sample [lindex $sinks $k] }
+      set clock_pin [$inst findITerm CLK]
+      set target [expr {[flops_mean] - $lead}]
+      set mean [sinks_mean $sample]
+      set miss [expr {$mean - $target}]
+      set here [clock_insertion [iterm_name $clock_pin] SS]
+      lassign [$clock_pin getAvgXY] found gate_x gate_y
+      set best ""
+      set best_miss $miss
+      set net [[[net_driver [$clock_pin getNet]] getInst] findITerm A]
+      set net [$net getNet]
+      while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        lassign [$driver getAvgXY] found x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $macro_feed_reach * $dbu} break
+        set predicted [expr {$miss - ($here - [clock_insertion [iterm_name $driver] SS])}]
+        if {abs($predicted) < abs($best_miss)} {
+          set best $net
+          set best_miss $predicted
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$best ne ""} {
+        set old [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $best
+        foreach touched [list $old $best] { est::estimate_parasitic_net [get_nets [$touched getName]] }
+      }
+      puts [format "gate lead %s: registers' mean %.1f ps at SS, %.1f after the move, target %.1f (flops' mean less %s)" \
+        [$inst getName] $mean [sinks_mean $sample] $target $lead]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Each choice moves the flops' mean a little, so the choice is made twice, and the second pass
 # ranks the feeds with the delay from feed to pin that the first pass measured: at a guess of
 # 30 ps the correlator's macros all took leaf feeds and came out 12 to 37 ps late.

@@ -25,6 +25,11 @@ sdc = ["constraints/prach_slice.shift.sdc"]
 # PORT BUDGETS
 # From doc/plan.rst, Partition budgets; the same numbers are in constraints/budgets/.
 [[timing.port]]
+name = ["tone_data*"]
+modes = ["func"]
+input_ns = [-0.015, 0.380]
+
+[[timing.port]]
 name = ["tone*"]
 modes = ["func"]
 input_ns = [0.0, 0.380]
@@ -51,6 +56,12 @@ input_ns = [0.0, 0.444]
 output_ns = [-0.020, 0.444]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[timing.port]]
+name = ["tone_data*"]
+modes = ["shift"]
+input_ns = [-0.015, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["*"]

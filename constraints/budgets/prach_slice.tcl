@@ -6,6 +6,7 @@ set clock_latency(fast)    150
 # FUNCTIONAL PORTS
 # Each entry is {min max} in ps from the mean clock arrival at the slice's registers.
 set input_budget(tone)     {0 380}
+set input_budget(tone_data) {-15 380}
 set input_budget(psum_in)  {40 400}
 set input_budget(cfg)      {0 444}
 set input_budget(strap)    {0 444}
@@ -18,4 +19,5 @@ set output_budget(scan)     {-20 444}
 
 # SCAN SHIFT
 set shift_input_budget  {0 5000}
+set shift_tone_data_budget {-15 5000}
 set shift_output_budget {-20 5000}

@@ -61,6 +61,7 @@ set gate_trim_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_lead_target 13
 set macro_feed_reach 30           ;# um from a macro clock pin to its feed's driver
+set gate_leads {*u_tone_gate* 25}  ;# the tone registers' lead on the flops' mean, ps at SS
 set macro_buffer_delay 30           ;# ps at SS from a feed's driver to the macro pin, first guess
 set clock_insertion_target 230     ;# ps at SS, flops' mean from the clk pin
 
