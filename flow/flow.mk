@@ -43,6 +43,13 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/times.txt
 endef
 
+# The part of a design file that synthesis reads, so that a change to the bench's runs rebuilds
+# nothing.
+define design_sources
+	@mkdir -p build/$(1)/stamps
+	@python3 -c 'import json, sys; d = json.load(open("designs/$(1).json")); json.dump({k: d.get(k) for k in ("top", "files", "inc", "defines", "language", "verilog")}, sys.stdout, sort_keys=True)' > build/$(1)/stamps/design_sources.json
+endef
+
 FLOW_COMMON := flow/kit.tcl flow/strip.tcl
 OPENROAD_COMMON := $(FLOW_COMMON) flow/setup.tcl
 LAYOUT_COMMON := $(OPENROAD_COMMON) flow/corners.tcl /opt/signoff/sdc.tcl
@@ -54,7 +61,8 @@ $(1)_LEVEL := flow/levels/$(1).tcl
 .PHONY: $(addsuffix -$(1),$(FLOW_STAGES) check-floorplan)
 
 build/$(1)/stamps/synth.sum: FORCE
-	$$(call write_stamp,designs/$(1).json $$($(1)_RTL) flow/synth.tcl $(FLOW_COMMON) $$($(1)_LEVEL))
+	$$(call design_sources,$(1))
+	$$(call write_stamp,build/$(1)/stamps/design_sources.json $$($(1)_RTL) flow/synth.tcl $(FLOW_COMMON) $$($(1)_LEVEL))
 build/$(1)/1_synth.v: build/$(1)/stamps/synth.sum
 	@mkdir -p /tmp/prach-synth-$(1)
 	$$(call run_stage,$(1),1_synth,RTL_FILES="$$($(1)_RTL)" TMPDIR=/tmp/prach-synth-$(1) $(YOSYS) -c flow/synth.tcl)

@@ -44,7 +44,8 @@ abstracts-$(TOP_LEVEL): $(TOP_ABSTRACTS)
 
 # SYNTHESIS
 $(TOP_BUILD)/stamps/synth.sum: FORCE
-	$(call write_stamp,designs/$(TOP_LEVEL).json $(TOP_RTL) flow/top_synth.tcl $(FLOW_COMMON) flow/levels/$(TOP_LEVEL).tcl)
+	$(call design_sources,$(TOP_LEVEL))
+	$(call write_stamp,$(TOP_BUILD)/stamps/design_sources.json $(TOP_RTL) flow/top_synth.tcl $(FLOW_COMMON) flow/levels/$(TOP_LEVEL).tcl)
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth.sum
 	@mkdir -p /tmp/prach-synth-$(TOP_LEVEL)
 	$(call run_stage,$(TOP_LEVEL),1_synth,RTL_FILES="$(TOP_RTL)" TMPDIR=/tmp/prach-synth-$(TOP_LEVEL) $(YOSYS) -c flow/top_synth.tcl)
