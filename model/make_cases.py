@@ -721,6 +721,28 @@ def lost_close():
     return case
 
 
+def deadline(occasions):
+    timeout = model.TIMEOUT_F4 if occasions == 4 else model.TIMEOUT
+    case = Case(f"deadline_f{occasions}", {3: 14, 4: 15}[occasions],
+                f"N = 1 and F = {occasions} with every tone but the lost closing beat, so that the {timeout:,}-cycle "
+                "idle timeout closes the occasion, Ncs = 2 and a threshold factor of 0, so that every job detects "
+                "in all 64 windows and each end marker flushes 64 runs, for the longest time from the last tone to "
+                "the last report")
+    case.reset()
+
+    # A preamble in every window and noise on every antenna leave no window
+    # without power in any beam, and T = 0 then passes every window.
+    sources = [Source(occasion, preamble, preamble % 2, beam_direction(3 * preamble % BEAMS))
+               for occasion in range(occasions) for preamble in range(64)]
+    scene = Scene([29, 83, 110, 7], [2] * 4, [0] * 4, 1, occasions, 12, sources, 600, 600)
+    time = start_case(case, scene, beam_weights())
+    arm = case.config(time, arm_packet(case.rng))
+    case.traffic(scene, arm + C, skip={(0, occasions - 1, TONES - 1)})
+    case.intend(scene)
+    case.end()
+    return case
+
+
 def reset_mid():
     case = Case("reset_mid", 10, "resets in mid-accumulation and in mid-detection, beats in the first cycles "
                                  "after reset, traffic resuming in mid-occasion")
@@ -815,7 +837,7 @@ def reset_min():
 BUILDERS = {"workload": workload, "windows": windows_case, "ready_low": ready_low, "config_swap": config_swap,
             "params_detect": params_detect, "errors": errors, "ncs_refused": ncs_refused, "chain": chain,
             "first_config": first_config, "overrun": overrun, "lost_close": lost_close, "reset_mid": reset_mid,
-            "reset_min": reset_min}
+            "reset_min": reset_min, "deadline_f3": lambda: deadline(3), "deadline_f4": lambda: deadline(4)}
 
 
 # OUTPUT

@@ -18,7 +18,7 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=("+test=workload +bus=hold" "+test=lost_close" "+test=lost_close +ready=random +seed=5"
-        "+test=reset_mid +ready=random +seed=3")
+        "+test=reset_mid +ready=random +seed=3" "+test=deadline_f3 +figures" "+test=deadline_f4 +figures")
 fi
 
 # INPUTS
@@ -76,6 +76,7 @@ for run in "${runs[@]}"; do
   fi
   [ "$verdict" = PASS ] || failed=$((failed + 1))
   printf 'bench-extra: %-45s %s\n' "$run" "$verdict"
+  grep "^FIGURE" "$log" | sed 's/^/bench-extra:   /'
 done
 [ $failed -eq 0 ] || fail "$failed of ${#runs[@]} runs failed; logs in $out"
 echo "bench-extra: PASS"

@@ -365,7 +365,7 @@ module prach_tb;
     void'($value$plusargs("seed=%d", seed));
     random_ready = $test$plusargs("ready=random");
     hold_bus = $test$plusargs("bus=hold");
-    figures = (test_name == "workload");
+    figures = test_name == "workload" || $test$plusargs("figures");
     ready_state = 32'h9e3779b9 ^ seed;
     bus_state = 32'h7f4a7c15 ^ (seed * 31);
     if (ready_state == 0) ready_state = 1;
@@ -399,9 +399,9 @@ module prach_tb;
              edge_count, waiting_cycles, longest_wait);
     if (figures) begin
       if (tone_beats < 2)
-        fail("the workload drives fewer than two tone beats");
+        fail("the case drives fewer than two tone beats");
       if (worst_report_cycles < 0)
-        fail("the workload closes no occasion");
+        fail("the case closes no occasion");
       $display("FIGURE tone_cycles %0.2f", real'(last_tone_cycle - first_tone_cycle) / real'(tone_beats - 1));
       $display("FIGURE report_cycles %0d", worst_report_cycles);
     end
