@@ -244,19 +244,44 @@ stages run back to back. A job then takes about 1,450 to 1,475 cycles, and we
 give every job a fixed slot of 1,600 cycles. A fixed slot makes the detection schedule, and so
 the lost beams of an overrun, independent of how long the window test runs.
 
-* A complete occasion with ``F = 4`` has 32 jobs, 51,200 cycles. Detection
-  starts within ``C + 64`` cycles of the closing beat, and the last FDM
-  occasion's flush adds at most 64 runs and an end report, so the last report
-  leaves about 51,400 cycles after the last tone, against the limit of 80,000.
+Each job also stalls on its own output. The correlator offers a detection
+word every other cycle and holds two, so a job whose window test finds all 64
+windows stops its slot timer for up to 64 cycles (56 at ``Ncs = 2`` in
+``test=deadline_f4``). At an end marker the top's merge flushes up to 64 open
+runs, which overlaps the next job's reads and adds about 70 cycles after the
+last one. With ``report_ready`` high the last report therefore leaves within
+
+* ``timeout + (C + 64) + (8F - 1)(1600 + 64) + 1475 + 64 + 70`` cycles of the
+  last tone when the closing beat is lost, and within ``C + 64`` of the
+  closing beat plus the same jobs when it is not.
 * With ``F = 4`` the longest normal gap between two tones of an occasion is
   the gap between repetitions at the fastest tone spacing,
   37,500 - 555 x 24 = 24,180 cycles at ``LANES = 6`` (19,740 at ``LANES = 4``).
-  The idle timeout of 26,000 cycles clears it, and a lost closing beat then
-  gives the last report after about 26,000 + 51,400 = 77,400 cycles.
+  The idle timeout of 26,000 cycles clears it, and a lost closing beat gives
+  the last report within 26,000 + 128 + 31 x 1,664 + 1,609 = 79,321 cycles.
+  ``test=deadline_f4`` (``make bench-extra``), with every job detecting in all
+  64 windows, measures 78,955.
 * With ``F`` below 4 the timeout is 37,500 cycles, which clears every normal
-  gap (at most 37,500 - 138 x 24 = 34,188 cycles with ``F = 1``), and detection
-  takes at most 24 jobs, so the last report leaves within
-  37,500 + 38,400 + 200 = 76,100 cycles.
+  gap (at most 37,500 - 138 x 24 = 34,188 cycles with ``F = 1``), and a lost
+  closing beat gives at most 37,500 + 128 + 23 x 1,664 + 1,609 = 77,509 cycles
+  with ``F = 3``. ``test=deadline_f3`` measures 77,207.
+* A complete occasion with ``F = 4`` and its closing beat leaves its last
+  report within 128 + 31 x 1,664 + 1,609 = 53,321 cycles (51,213 in
+  ``test=workload``).
+
+Waiting occasions
+~~~~~~~~~~~~~~~~~
+
+An occasion that closes while a detection runs waits for it. Its own opening
+came after that detection started, or before it started and after the close
+that started it, so either the detection lost every job at its start or the
+opening ended its reads (Overrun). What is left is the job that runs, at most
+1,600 + 64 cycles with ``report_ready`` high, and the end markers. Openings
+come at least ``C`` cycles apart, one a tone beat, so at most
+``(1600 + 64) / C + 1`` occasions, 27 at ``LANES = 2``, close while one waits.
+The correlator keeps ``(1600 + 448) / C`` lost ones, 32 at ``LANES = 2``, and
+sends their end markers in close order once the detection ends. Only a report
+link held low can keep a detection running long enough to fill the queue.
 
 Reset
 -----
