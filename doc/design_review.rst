@@ -177,6 +177,91 @@ Second review
        cycles, so the last report leaves about 77,400 cycles after the last tone.
      - ``test=errors`` (lost closing beat with F = 4)
 
+Third review
+------------
+
+Three rules were mended after release 1.3: input scaling below the range, a
+tone just after an early closing beat, and an occasion that closes while
+another waits. The mended rules went to a reviewer who had only the
+requirements and the plan, and who worked the cases below through them. Each
+fix is in the specification as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TR1
+     - A 16-entry queue of lost waiting occasions was claimed to hold every close while
+       ``report_ready`` is high. Tone beats tagged (0, 0, 0) every ``C`` cycles during a
+       detection's last job close one occasion a beat by replacement: 19 closes at
+       ``C = 64``, so two occasions were dropped with no word.
+     - medium
+     - The queue holds ``(1600 + 448) / C`` lost occasions (32 at ``LANES = 2``), against
+       at most ``(1600 + 64) / C + 1`` closes while one waits (doc/plan.rst, Waiting
+       occasions). Only a held report link can fill it, and the drop is stated.
+     - ``test=waiting`` (several lost occasions waiting at once)
+   * - TR2
+     - A weight write on the beat before an early closing beat reaches the macro after a
+       tone one cycle later has read it, and the "requests that meet" table and the
+       sentence that the write delay cannot be seen said otherwise. A tone dropped for
+       weights not yet staged was neither an early beat nor accepted.
+     - medium
+     - The sentence is gone, the two table rows name the exception, and a beat that
+       finds no staged weights is dropped and counted as early without restarting the
+       ``C`` cycles.
+     - not covered by a bench run
+   * - TR3
+     - With group 2 one cycle late, slice 2's own closing beat comes a cycle after group
+       0's, and the two set-apart cases gave opposite sets for its next tone.
+     - medium
+     - Each slice judges from its own bus. It keeps the new set for four cycles after
+       its own closing beat, which covers a bus one cycle ahead, and the first case
+       covers only a slice that has not seen the tag.
+     - not covered by a bench run
+   * - TR4
+     - A closing tag on one group alone ended that slice's watch for good, so at the real
+       closing beat it used the old set.
+     - low
+     - Only the swap command ends the watch. The words that a tone takes from the shadow
+       set when no swap follows are free.
+     - not covered by a bench run
+   * - TR5
+     - The spacing rule put every beat on all four groups at least ``C`` apart, which
+       forbids packets between tones.
+     - low
+     - Tone beats are ``C`` apart; configuration beats come on group 0 alone between them.
+     - every case with packets
+   * - TR6
+     - With no beat on group 2, each beam passes slice 2 alone: one chain event, where
+       the text gave two.
+     - low
+     - Two events a beam when slice ``k`` accepted its beat, one when it did not.
+     - ``test=chain``
+   * - TR7
+     - A local entry one cycle early waits ``2k + 1`` cycles, which the buffer rule of
+       ``2k`` would drop.
+     - low
+     - The wait is ``2k + 1`` cycles, and the window in port terms is for slices 1 to 3.
+     - ``test=chain``
+   * - TR8
+     - Close said detection starts within ``C + 64`` cycles of the closing beat, Waiting
+       that it waits for the detection before.
+     - low
+     - The ``C + 64`` holds when no earlier detection runs or waits.
+     - ``test=waiting``
+   * - TR9
+     - Reset cleared "every register set" but kept the weights, and left out the open and
+       waiting occasions.
+     - low
+     - Reset clears the parameter registers, the active and armed state, the open
+       occasion and the waiting occasions, and keeps the weights.
+     - ``test=reset_mid``, ``test=reset_min``
+
 Changes found by runs
 ---------------------
 
