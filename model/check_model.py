@@ -1,6 +1,8 @@
 import argparse
+import math
 import pathlib
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -119,6 +121,26 @@ def check_windows():
     except ModelError:
         pass
     print(f"windows: {tested} synthetic preambles, each found in its window with its advance")
+
+
+# INPUT SCALING
+
+def check_scaling():
+    wrong = []
+    tested = 0
+    for shift in range(1, 16):
+        edge = 1 << (15 + shift)
+        half = 1 << (shift - 1)
+        values = sorted({-edge - half - 2, -edge - half - 1, -edge - half, -edge - half // 2 - 1, -edge - 1, -edge,
+                         -edge + 1, edge - 3 * half - 1, edge - 3 * half, edge - half - 1, edge - half, edge})
+        scaled = model.scale_input(np.array(values, dtype=np.int64), shift)
+        for value, result in zip(values, scaled):
+            exact = max(-32768, min(32767, math.floor(Fraction(value, 1 << shift) + Fraction(1, 2))))
+            tested += 1
+            if result != exact:
+                wrong.append(f"s = {shift}: {value} gives {result}, rounding gives {exact}")
+    check(not wrong, "input scaling: " + "; ".join(wrong[:4]))
+    print(f"input scaling: {tested} sums at the rounding and saturation edges for s = 1 to 15, against exact rounding")
 
 
 # MERGE
@@ -304,6 +326,30 @@ def check_events():
     cyclic = block.parameters[0]["cyclic"]
     check(refused == 5 and cyclic == [13, 139, 0, 13], f"Ncs above 139: {refused} refused, registers {cyclic}")
 
+    # A closing beat dropped as early still swaps, the next tone on time uses the new set, and the
+    # closing beat after it closes the occasion.
+    stimulus = Stimulus()
+    stimulus.reset()
+    unit_weights(stimulus, 0, 0x7F00)
+    unit_weights(stimulus, 1, 0x0000)
+    parameters(stimulus, 0)
+    parameters(stimulus, 1)
+    stimulus.packet(1, 7, 0, 0)
+    stimulus.packet(5, 7, 0, 0)
+    ones = [model.pack_antennas(np.full(16, 1000), np.zeros(16))] * model.SLICES
+    for count, tone in ((C, 0), (C, 40), (C - 1, TONES - 1), (1, 77)):
+        stimulus.beat(count, tone, ones)
+    stimulus.beat(C, TONES - 1, flags=1)
+    stimulus.end()
+    block = model.Block()
+    block.run(stimulus.events)
+    detections = block.segment.detections
+    early = sum(amount for name, _, _, amount in block.segment.counter_events if name == "early")
+    accumulated = detections[0].occasion.acc_re[0] if detections else None
+    check(len(detections) == 1 and detections[0].cause == "closing tone" and early == 4
+          and np.all(accumulated[40] == 32767) and np.all(accumulated[77] == 0) and block.active == 1,
+          f"early closing beat: {len(detections)} detections, {early} early beats, active set {block.active}")
+
     # The cases must stay clear of the rules that the specification leaves free.
     stimulus = Stimulus()
     stimulus.reset()
@@ -329,8 +375,61 @@ def check_events():
         check(False, "an occasion opening at a job boundary is not refused by the model")
     except ModelError as error:
         check("reads of job 3" in str(error), f"an occasion opening at a job boundary gives: {error}")
-    print("events: early beats, swap on the closing beat, chain events, Ncs above 139 refused, guards on "
-          "unspecified timing")
+    print("events: early beats, swap on the closing beat, chain events, Ncs above 139 refused, swap on an early "
+          "closing beat, guards on unspecified timing")
+
+
+# WAITING OCCASIONS
+
+def waiting_stimulus(gaps):
+    # An occasion with one detection in beam 7, then short occasions, the first opening gaps[0]
+    # cycles after its closing beat and each later beat gaps[i] cycles after the one before.
+    stimulus = Stimulus()
+    stimulus.reset()
+    unit_weights(stimulus, 0, 0x0000)
+    unit_weights(stimulus, 1, 0x0000)
+    for group in range(model.SLICES):
+        stimulus.packet(1, group, (7 << 2), 0x0000_0000_0000_0100)
+    for register_set in (0, 1):
+        stimulus.packet(1, 4, register_set << 6, 1)
+        stimulus.packet(1, 4, (register_set << 6) | (2 << 2), 0)
+        stimulus.packet(1, 4, (register_set << 6) | (3 << 2), 0x000)
+    stimulus.packet(1, 7, 0, 0)
+    ones = [model.pack_antennas(np.full(16, 1000), np.zeros(16))] * model.SLICES
+    stimulus.beat(C, 0, ones)
+    stimulus.beat(C, TONES - 1, flags=1)
+    for index, gap in enumerate(gaps):
+        closing = index % 2 == 1
+        stimulus.beat(gap, TONES - 1 if closing else 0, ones, flags=int(closing))
+    stimulus.end()
+    return stimulus.events
+
+
+def check_waiting():
+    middle = (model.START_WINDOW + model.JOB_CYCLES * 7 + model.READ_CYCLES + 1 + model.JOB_CYCLES * 7
+              + model.JOB_WORK - 2 * C - model.BEAM_LATENCY) // 2
+
+    # The second occasion closes while the first one's detection runs and is overwritten by the
+    # third one's opening, so it sends its end marker with every beam lost before the third's reports.
+    try:
+        _, lines = model.run_case(waiting_stimulus([middle, C, C, C]))
+        words = [model.decode_word(int(line, 16) & ((1 << 64) - 1)) for line in lines if int(line[0], 16) in (0, 3)]
+        kinds = [(word["type"], word.get("overrun"), word.get("lost")) for word in words]
+        check(kinds == [("detection", None, None), ("end", 0, 0), ("end", 1, 0xFF), ("detection", None, None),
+                        ("end", 0, 0)],
+              f"waiting occasion overwritten: reports {kinds}")
+    except ModelError as error:
+        check(False, f"waiting occasion overwritten: {error}")
+
+    # Openings within MARGIN of the last job's reads or of the last end marker are refused.
+    for shift, job in ((-130, 7), (130, 0)):
+        try:
+            model.run_case(waiting_stimulus([middle + shift, C, C, C]))
+            check(False, f"an opening {shift} cycles from the middle of the last job is not refused")
+        except ModelError as error:
+            check(f"reads of job {job}" in str(error), f"an opening {shift} cycles from the middle gives: {error}")
+    print(f"waiting: an occasion overwritten while it waits sends its end marker with every beam lost; openings "
+          f"less than {model.MARGIN} cycles from the last job's reads or end marker are refused")
 
 
 # COMMITTED CASES
@@ -360,8 +459,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", type=pathlib.Path, default=model.ROOT / "tests" / "cases")
     arguments = parser.parse_args()
-    for step in (check_package, check_roots, check_inverse_dft, check_windows, check_merge, check_words,
-                 check_events):
+    for step in (check_package, check_roots, check_inverse_dft, check_windows, check_scaling, check_merge,
+                 check_words, check_events, check_waiting):
         try:
             step()
         except ModelError as error:

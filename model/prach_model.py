@@ -42,6 +42,7 @@ READ_CYCLES = 200
 TIMEOUT_F4 = 26000
 TIMEOUT = 37500
 START_WINDOW = C + 64
+JOB_WORK = TONES + 8 * 128 + 2 * 128      # reads, butterfly stages and two passes of one job
 FIRST_EDGE = 4
 RESET_MIN = 8
 REPORT_LIMIT = 80000
@@ -430,10 +431,11 @@ class Occasion:
 
 
 class Detection:
-    def __init__(self, occasion, start, cause, slack):
+    def __init__(self, occasion, closed, cause, slack, before):
         self.occasion = occasion
         self.parameters = occasion.parameters
-        self.start = start
+        self.closed = closed
+        self.before = before
         self.cause = cause
         self.slack = slack
         self.jobs = BEAMS * occasion.parameters["occasions"]
@@ -441,15 +443,64 @@ class Detection:
         self.overrun_at = None
         self.reports = None
         self.results = {}
+        self.first_word = self.jobs - 1
+        for job in range(self.jobs):
+            try:
+                found = self.result(job)
+            except ModelError:
+                found = True
+            if found or job % BEAMS == BEAMS - 1:
+                self.first_word = job
+                break
+
+    def result(self, job):
+        occasion_index, beam = divmod(job, BEAMS)
+        if (occasion_index, beam) not in self.results:
+            occasion = self.occasion
+            written = occasion.written[occasion_index, :, beam]
+            acc_re = np.where(written, occasion.acc_re[occasion_index, :, beam], 0)
+            acc_im = np.where(written, occasion.acc_im[occasion_index, :, beam], 0)
+            self.results[(occasion_index, beam)] = detect_beam(
+                acc_re, acc_im, self.parameters["root"][occasion_index], self.parameters["cyclic"][occasion_index],
+                self.parameters["threshold"][occasion_index])
+        return self.results[(occasion_index, beam)]
+
+    @property
+    def start(self):
+        # A closed occasion waits until the detection before it has sent its last end marker.
+        if self.before is None:
+            return self.closed
+        sent = self.before.finish()
+        return max(self.closed[0], sent[0]), max(self.closed[1], sent[1] + START_WINDOW)
+
+    def job_slack(self, job):
+        # Only a word that waits in the output delays later jobs, so the jobs up to the first one
+        # that gives a word keep their slots, unless words of the detection before may still wait.
+        start = self.start
+        pending = self.before is not None and self.before.finish()[1] + MARGIN >= start[0]
+        return self.slack if pending or job > self.first_word else 0
 
     def job_start(self, job):
-        return self.start[0] + JOB_CYCLES * job, self.start[1] + JOB_CYCLES * job + self.slack
+        start = self.start
+        return start[0] + JOB_CYCLES * job, start[1] + JOB_CYCLES * job + self.job_slack(job)
 
     def job_reports(self, job):
-        return self.start[0] + JOB_CYCLES * job, self.start[1] + JOB_CYCLES * (job + 1) + self.slack + REPORT_LAG
+        start = self.start
+        return start[0] + JOB_CYCLES * job, start[1] + JOB_CYCLES * (job + 1) + self.slack + REPORT_LAG
 
     def end(self):
         return self.start[1] + JOB_CYCLES * self.jobs + self.slack + REPORT_LAG
+
+    def finish(self):
+        # Cycles in which the last end marker can leave. An occasion that lost every job sends its
+        # end markers without waiting for job slots.
+        start = self.start
+        if len(self.lost) == self.jobs:
+            return start[0], start[1] + REPORT_LAG
+        last = self.jobs - 1
+        if last in self.lost:
+            return max(start[0], self.overrun_at[0]), self.end()
+        return start[0] + JOB_CYCLES * last + JOB_WORK, self.end()
 
 
 class Block:
@@ -498,11 +549,9 @@ class Block:
     def close(self, start, cause):
         occasion = self.occasion
         self.occasion = None
-        for detection in self.segment.detections:
-            if detection.end() + MARGIN >= start[0]:
-                raise ModelError(f"detection starting at {start[0]} overlaps the one started at {detection.start[0]}")
-        detection = Detection(occasion, start, cause, self.slack)
-        self.segment.detections.append(detection)
+        detections = self.segment.detections
+        detection = Detection(occasion, start, cause, self.slack, detections[-1] if detections else None)
+        detections.append(detection)
         self.statistics["saturated"] += occasion.saturated
         if occasion.flagged is not None:
             self.segment.flagged.append((occasion.flagged, detection))
@@ -520,7 +569,7 @@ class Block:
                     continue
                 raise ModelError(f"occasion opening at {arrival[0]} to {arrival[1]} is within {MARGIN} cycles "
                                  f"of the reads of job {job} ({start[0]} to {start[1] + READ_CYCLES})")
-            if detection.lost:
+            if detection.lost and detection.overrun_at is None:
                 detection.overrun_at = arrival
         active = self.parameters[self.active]
         parameters = {key: (list(value) if isinstance(value, list) else value) for key, value in active.items()}
@@ -785,9 +834,6 @@ class Block:
         merge = Merge()
         reports = []
         for occasion_index in range(parameters["occasions"]):
-            root = parameters["root"][occasion_index]
-            cyclic = parameters["cyclic"][occasion_index]
-            threshold = parameters["threshold"][occasion_index]
             for beam in range(BEAMS):
                 job = BEAMS * occasion_index + beam
                 if job in detection.lost:
@@ -795,10 +841,7 @@ class Block:
                 written = occasion.written[occasion_index, :, beam]
                 if (occasion.unknown[occasion_index, :, beam] & written).any():
                     raise ModelError("detection reads a slot built with weights not written since reset")
-                acc_re = np.where(written, occasion.acc_re[occasion_index, :, beam], 0)
-                acc_im = np.where(written, occasion.acc_im[occasion_index, :, beam], 0)
-                found = detect_beam(acc_re, acc_im, root, cyclic, threshold)
-                detection.results[(occasion_index, beam)] = found
+                found = detection.result(job)
                 window = detection.job_reports(job)
                 for preamble, advance, power in found:
                     for word in merge.detect(occasion_index, beam, preamble, advance, power):
@@ -806,7 +849,9 @@ class Block:
             last_job = BEAMS * occasion_index + BEAMS - 1
             early, late = detection.job_reports(last_job)
             lost = sum(1 << beam for beam in range(BEAMS) if BEAMS * occasion_index + beam in detection.lost)
-            if lost:
+            if len(detection.lost) == detection.jobs:
+                early, late = detection.finish()
+            elif lost:
                 early = min(early, detection.overrun_at[0])
             words, runs = merge.flush(occasion_index)
             reports.extend(Report(early, late, word=word) for word in words)
