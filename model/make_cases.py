@@ -148,6 +148,7 @@ class Case:
         self.now = 0
         self.intents = []
         self.ready_free = False
+        self.verify = None
 
     def random_data(self):
         return int.from_bytes(self.rng.bytes(64), "little")
@@ -210,10 +211,10 @@ class Case:
         info = [(kind << 14) | int(self.rng.integers(0, 1 << 14)) for _ in range(model.SLICES)]
         self.add(time, 0xF, info, [self.random_data() for _ in range(model.SLICES)])
 
-    def tone(self, time, tag, values, valid=0xF):
+    def tone(self, time, tag, values, valid=0xF, flags=0):
         in_phase, quadrature = values
         data = [group_data(in_phase, quadrature, group) for group in range(model.SLICES)]
-        self.add(time, valid, [tag] * model.SLICES, data)
+        self.add(time, valid, [tag] * model.SLICES, data, flags)
 
     def traffic(self, scene, start, spacing=C, skip=(), valid=None, extra=None, flag=True):
         phases = self.rng.uniform(0, 2 * np.pi, size=len(scene.sources))
@@ -812,10 +813,315 @@ def reset_min():
     return case
 
 
+# INPUT SCALING EDGES
+
+SCALE_BEAMS = (0, 2, 4, 6)
+SCALE_PLAN = ((1, True), (2, False), (5, False), (8, True), (12, True), (13, False))
+
+
+def scale_rule(value, shift):
+    return max(-32768, min(32767, (value + (1 << (shift - 1))) >> shift))
+
+
+def scale_values(shift):
+    edge = 1 << (15 + shift)
+    half = 1 << (shift - 1)
+    below = sorted({-edge - half - 1, -edge - half, -edge - 1, -edge, -edge + 1})[:4]
+    above = [edge - 3 * half - 1, edge - 3 * half, edge - half - 1, edge - half]
+    return below, above
+
+
+def rounding_offset(value):
+    # The second repetition puts the slot one count from a step of >> 8, on the side away from
+    # full scale, so that a slot one count off changes the power.
+    if value < 0:
+        return (255 - value) % 256 or 256
+    return -(value % 256 or 256)
+
+
+def scale_weights():
+    # Beams 0, 2, 4 and 6 share antennas 0 to 47 and own four antennas each in slice 3, one of them
+    # with weight 1 for the last counts. With Q = -I on the shared and coarse antennas the beam's Q
+    # sum is zero and its I sum is -256 times their I.
+    weights_re = np.zeros((BEAMS, model.ANTENNAS), dtype=np.int64)
+    weights_im = np.zeros((BEAMS, model.ANTENNAS), dtype=np.int64)
+    for place, beam in enumerate(SCALE_BEAMS):
+        own = 48 + 4 * place
+        weights_re[beam, :48] = -128
+        weights_im[beam, :48] = -128
+        weights_re[beam, own] = 1
+        weights_re[beam, own + 1:own + 4] = -128
+        weights_im[beam, own + 1:own + 4] = -128
+    return weights_re, weights_im
+
+
+def spread(total, count):
+    base, extra = divmod(total, count)
+    return np.array([base + 1] * extra + [base] * (count - extra), dtype=np.int64)
+
+
+def scale_tone(rng, targets, weights):
+    in_phase = np.zeros(model.ANTENNAS, dtype=np.int64)
+    centre = 256 * int(round(sum(targets) / len(targets) / 256))
+    in_phase[:48] = spread(-centre // 256, 48)
+    swing = rng.integers(0, 2000, size=24)
+    in_phase[0:48:2] += swing
+    in_phase[1:48:2] -= swing
+    for place, target in enumerate(targets):
+        rest = target - centre
+        coarse = (rest + 128) // 256
+        own = 48 + 4 * place
+        in_phase[own] = rest - 256 * coarse
+        in_phase[own + 1:own + 4] = spread(-coarse, 3)
+    quadrature = -in_phase
+    for place in range(len(SCALE_BEAMS)):
+        quadrature[48 + 4 * place] = 0
+    if np.abs(in_phase).max() > 32767:
+        raise ModelError(f"scale_edges: chain sums {targets} need an antenna value beyond 16 bits")
+    weights_re, weights_im = weights
+    sums_re = weights_re @ in_phase - weights_im @ quadrature
+    sums_im = weights_im @ in_phase + weights_re @ quadrature
+    wanted = np.zeros(BEAMS, dtype=np.int64)
+    wanted[list(SCALE_BEAMS)] = targets
+    if not (np.array_equal(sums_re, wanted) and not sums_im.any()):
+        raise ModelError(f"scale_edges: antenna values give {sums_re} and {sums_im} for {targets}")
+    return in_phase, quadrature
+
+
+def scale_edges():
+    case = Case("scale_edges", 14, "input scaling of negative chain sums at both edges of the band from "
+                                   "-2^(15+s) - 2^(s-1) to -2^(15+s) - 1, which scales to -32768, and just outside "
+                                   "it, for s = 1, 2, 5, 8, 12 and 13, and of positive sums at the rounding and "
+                                   "saturation edges for s = 1, 8 and 12, one sum a beam, with a second repetition "
+                                   "that puts each slot one count from a step of the power's >> 8")
+    case.reset()
+    weights = scale_weights()
+    plan = []
+    for shift, positive in SCALE_PLAN:
+        below, above = scale_values(shift)
+        plan.append((shift, [below, above] if positive else [below]))
+    scenes = [Scene([1] * 4, [0] * 4, [0] * 4, 2, len(groups), shift, [], 0, 0) for shift, groups in plan]
+    time = case.configs(case.now + 8, weight_packets(case.rng, 0, weights) + weight_packets(case.rng, 1, weights))
+    time = case.configs(time, parameter_packets(case.rng, 0, scenes[0]) + parameter_packets(case.rng, 1, scenes[1]))
+    first = case.config(time, arm_packet(case.rng))
+    time = case.config(first + 1, arm_packet(case.rng)) + C
+    zeros = (np.zeros(model.ANTENNAS, dtype=np.int64), np.zeros(model.ANTENNAS, dtype=np.int64))
+    for index, (shift, groups) in enumerate(plan):
+        for occasion, values in enumerate(groups):
+            case.tone(time, tone_tag(0, occasion, 0), scale_tone(case.rng, values, weights))
+            time += C
+        for occasion, values in enumerate(groups):
+            offsets = [rounding_offset(scale_rule(value, shift)) << shift for value in values]
+            case.tone(time, tone_tag(1, occasion, 0), scale_tone(case.rng, offsets, weights))
+            time += C
+        closing = time
+        case.tone(closing, tone_tag(1, len(groups) - 1, TONES - 1), zeros, flags=1)
+
+        # The set that this occasion used takes the parameters of the occasion after next.
+        if index + 2 < len(plan):
+            packets = parameter_packets(case.rng, index % 2, scenes[index + 2]) + [arm_packet(case.rng)]
+            case.configs(closing + 2000, packets)
+        time = closing + model.START_WINDOW + model.JOB_CYCLES * BEAMS * len(groups) + model.JOB_SLACK \
+            + model.REPORT_LAG + model.MARGIN + C
+
+    def verify(block):
+        detections = [detection for segment in block.segments for detection in segment.detections]
+        if len(detections) != len(plan):
+            raise ModelError(f"scale_edges: {len(detections)} detections for {len(plan)} occasions")
+        notes = []
+        for detection, (shift, groups) in zip(detections, plan):
+            edge = 1 << (15 + shift)
+            band = 0
+            for occasion, values in enumerate(groups):
+                for beam in range(BEAMS):
+                    found = detection.result(BEAMS * occasion + beam)
+                    want = []
+                    if beam in SCALE_BEAMS:
+                        value = values[SCALE_BEAMS.index(beam)]
+                        scaled = scale_rule(value, shift)
+                        if -edge - (1 << (shift - 1)) <= value < -edge:
+                            band += 1
+                            if scaled != -32768:
+                                raise ModelError(f"scale_edges: {value} in the band scales to {scaled}")
+                        slot = scaled + rounding_offset(scaled)
+                        want = [(0, 0, (slot >> 8) ** 2)]
+                    if found != want:
+                        raise ModelError(f"scale_edges: s = {shift}, FDM occasion {occasion}, beam {beam} gives "
+                                         f"{found}, the rule gives {want}")
+            sums = ", ".join(str(value) for values in groups for value in values)
+            notes.append(f"s = {shift}, {band} sums in the band, chain sums {sums}")
+        return notes
+
+    case.verify = verify
+    case.end()
+    return case
+
+
+# CLOSING BEAT DROPPED AS EARLY
+
+EARLY_GAPS = (12, 1, 2, 3, 4, 7, 11, 13)
+
+
+def early_weights(register_set):
+    # Set 0 drives the even beams and set 1 the odd ones, from one antenna in each slice, so a beam
+    # combined with the wrong set in any slice changes the reports.
+    weights_re = np.zeros((BEAMS, model.ANTENNAS), dtype=np.int64)
+    for beam in range(register_set, BEAMS, 2):
+        for group in range(model.SLICES):
+            weights_re[beam, 16 * group] = 20 + 3 * beam + 5 * group + 2 * register_set
+    return weights_re, np.zeros((BEAMS, model.ANTENNAS), dtype=np.int64)
+
+
+def early_close():
+    case = Case("early_close", 15, "a later arm swapping the sets at a closing beat that comes C - d cycles after "
+                                   "the last accepted tone, so that the slices drop and count it as early, for "
+                                   "d = 1, 2, 3, 4, 7 and 11 and d = 12 and 13, then a tone C cycles after the last "
+                                   "accepted one that must use the new set in all eight beams, and the closing beat "
+                                   "C cycles later that must close the occasion, each end-of-occasion report "
+                                   "counting four early beats; set 0 drives the even beams and set 1 the odd ones")
+    case.reset()
+    scene = Scene([1] * 4, [0] * 4, [0] * 4, 1, 1, 2, [], 0, 0)
+    time = case.configs(case.now + 8, weight_packets(case.rng, 0, early_weights(0))
+                        + weight_packets(case.rng, 1, early_weights(1)))
+    time = case.configs(time, parameter_packets(case.rng, 0, scene) + parameter_packets(case.rng, 1, scene))
+    time = case.config(time, arm_packet(case.rng)) + 2 * C
+    zeros = (np.zeros(model.ANTENNAS, dtype=np.int64), np.zeros(model.ANTENNAS, dtype=np.int64))
+    for gap in EARLY_GAPS:
+        data = np.zeros(model.ANTENNAS, dtype=np.int64)
+        data[0::16] = case.rng.integers(150, 400, size=model.SLICES)
+        noise = [case.rng.integers(-3000, 3000, size=model.ANTENNAS) for _ in range(2)]
+        case.tone(time, tone_tag(0, 0, 0), zeros)
+        case.config(time + 1, arm_packet(case.rng))
+        case.tone(time + C, tone_tag(0, 0, 40), zeros)
+        case.tone(time + 2 * C - gap, tone_tag(0, 0, TONES - 1), noise)
+        case.tone(time + 2 * C, tone_tag(0, 0, 77), (data, np.zeros(model.ANTENNAS, dtype=np.int64)))
+        case.tone(time + 3 * C, tone_tag(0, 0, TONES - 1), zeros, flags=1)
+        time += 3 * C + model.START_WINDOW + model.JOB_CYCLES * BEAMS + model.JOB_SLACK + model.REPORT_LAG \
+            + 2 * model.MARGIN
+
+    def verify(block):
+        detections = [detection for segment in block.segments for detection in segment.detections]
+        if len(detections) != len(EARLY_GAPS):
+            raise ModelError(f"early_close: {len(detections)} detections for {len(EARLY_GAPS)} occasions")
+        notes = []
+        for number, (detection, gap) in enumerate(zip(detections, EARLY_GAPS)):
+            new = (number + 1) % 2
+            lit = [beam for beam in range(BEAMS) if detection.result(beam)]
+            ends = [model.decode_word(report.word) for report in detection.reports if report.occasion_end]
+            if lit != list(range(new, BEAMS, 2)) or detection.lost or len(ends) != 1 or ends[0]["early"] != 4:
+                raise ModelError(f"early_close: d = {gap} gives beams {lit}, lost jobs {sorted(detection.lost)} "
+                                 f"and end reports {ends}")
+            notes.append(f"d = {gap}, tone 77 on set {new} in beams {', '.join(str(beam) for beam in lit)}, "
+                         f"{ends[0]['early']} early beats")
+        return notes
+
+    case.verify = verify
+    case.end()
+    return case
+
+
+# OCCASIONS WAITING FOR DETECTION
+
+def waiting_weights():
+    weights_re = np.zeros((BEAMS, model.ANTENNAS), dtype=np.int64)
+    for beam in range(BEAMS):
+        for group in range(model.SLICES):
+            weights_re[beam, 16 * group + beam] = 30 + 5 * group + 3 * beam
+    return weights_re, np.zeros((BEAMS, model.ANTENNAS), dtype=np.int64)
+
+
+def waiting():
+    case = Case("waiting", 16, "an occasion that closes while the detection before it runs its last job, and is "
+                               "overwritten by the next opening before its detection starts, so that it sends only "
+                               "its end marker with every beam lost, before the next one's detection; then three "
+                               "short occasions closing one after another while the first waits, the second "
+                               "with F = 2, so that two overwritten occasions wait at once and send their end "
+                               "markers in order, followed by the third one's detection")
+    case.reset()
+    quiet = (np.zeros(model.ANTENNAS, dtype=np.int64), np.zeros(model.ANTENNAS, dtype=np.int64))
+
+    def lit(beams):
+        in_phase = np.zeros(model.ANTENNAS, dtype=np.int64)
+        for beam in beams:
+            for group in range(model.SLICES):
+                in_phase[16 * group + beam] = case.rng.integers(100, 250)
+        return in_phase, np.zeros(model.ANTENNAS, dtype=np.int64)
+
+    def short(time, beams, last=(0, 0, TONES - 1)):
+        case.tone(time, tone_tag(0, 0, 0), lit(beams))
+        case.tone(time + C, tone_tag(*last), quiet, flags=1)
+        return time + C
+
+    single = Scene([1] * 4, [0] * 4, [0] * 4, 1, 1, 2, [], 0, 0)
+    double = Scene([1] * 4, [0] * 4, [0] * 4, 1, 2, 2, [], 0, 0)
+    weights = waiting_weights()
+    time = case.configs(case.now + 8, weight_packets(case.rng, 0, weights) + weight_packets(case.rng, 1, weights))
+    time = case.configs(time, parameter_packets(case.rng, 0, single) + parameter_packets(case.rng, 1, double))
+    time = case.config(time, arm_packet(case.rng)) + 2 * C
+
+    # A detection whose only report comes from beam 7 gives no word before its last job, so every
+    # job keeps its 1,600-cycle slot. Its last job's reads end at most C + 64 + 7 * 1600 + 200
+    # cycles after the closing beat, and its end marker leaves at least 1 + 7 * 1600 + JOB_WORK
+    # cycles after it. The openings below come between the two, MARGIN cycles or more from each.
+    last_read = model.START_WINDOW + model.JOB_CYCLES * (BEAMS - 1) + model.READ_CYCLES
+    last_marker = 1 + model.JOB_CYCLES * (BEAMS - 1) + model.JOB_WORK
+
+    def settle(closing):
+        # until the third detection after that closing beat has sent its reports
+        first = closing + model.START_WINDOW + model.JOB_CYCLES * BEAMS + model.JOB_SLACK + model.REPORT_LAG
+        second = first + model.START_WINDOW + model.REPORT_LAG
+        return second + model.START_WINDOW + model.JOB_CYCLES * BEAMS + model.JOB_SLACK + model.REPORT_LAG \
+            + model.MARGIN + C
+
+    closing = short(time, [7])
+    opening = closing + (last_read + last_marker - 2 * C - model.BEAM_LATENCY) // 2
+    short(opening, [0, 2, 4])
+    short(opening + 2 * C, [1, 3, 5])
+
+    time = settle(closing)
+    closing = short(time, [7])
+    case.config(closing + 2000, arm_packet(case.rng))
+    opening = closing + (last_read + last_marker - 4 * C - model.BEAM_LATENCY) // 2
+    short(opening, [0, 4])
+    case.config(opening + C + 36, arm_packet(case.rng))
+    short(opening + 2 * C, [2, 6], last=(0, 1, TONES - 1))
+    short(opening + 4 * C, [1, 3, 5])
+    plan = [([7], False), ([0, 2, 4], True), ([1, 3, 5], False), ([7], False), ([0, 4], True), ([2, 6], True),
+            ([1, 3, 5], False)]
+
+    def verify(block):
+        detections = [detection for segment in block.segments for detection in segment.detections]
+        if len(detections) != len(plan):
+            raise ModelError(f"waiting: {len(detections)} detections for {len(plan)} occasions")
+        notes = []
+        for detection, (beams, overwritten) in zip(detections, plan):
+            found = [beam for beam in range(BEAMS) if detection.result(beam)]
+            ends = [model.decode_word(report.word) for report in detection.reports if report.occasion_end]
+            if found != beams:
+                raise ModelError(f"waiting: beams {found} detect, {beams} were meant to")
+            if overwritten:
+                every = len(detection.lost) == detection.jobs and all(
+                    end["overrun"] and end["lost"] == 0xFF and end["runs"] == 0 for end in ends)
+                if not every:
+                    raise ModelError(f"waiting: an overwritten occasion gives {ends}")
+                markers = "one end marker" if len(ends) == 1 else f"{len(ends)} end markers"
+                notes.append(f"overwritten while waiting, {markers} with every beam lost")
+            else:
+                if detection.lost:
+                    raise ModelError(f"waiting: an occasion meant to be read loses jobs {sorted(detection.lost)}")
+                notes.append(f"detecting in beam{'s' if len(beams) > 1 else ''} "
+                             f"{', '.join(str(beam) for beam in beams)}")
+        return notes
+
+    case.verify = verify
+    case.end()
+    return case
+
+
 BUILDERS = {"workload": workload, "windows": windows_case, "ready_low": ready_low, "config_swap": config_swap,
             "params_detect": params_detect, "errors": errors, "ncs_refused": ncs_refused, "chain": chain,
             "first_config": first_config, "overrun": overrun, "lost_close": lost_close, "reset_mid": reset_mid,
-            "reset_min": reset_min}
+            "reset_min": reset_min, "scale_edges": scale_edges, "early_close": early_close, "waiting": waiting}
 
 
 # OUTPUT
@@ -823,7 +1129,7 @@ BUILDERS = {"workload": workload, "windows": windows_case, "ready_low": ready_lo
 def build(builder, directory):
     case = builder()
     block, lines = model.run_case(case.events, ready_free=case.ready_free)
-    notes = check_intents(case, block)
+    notes = case.verify(block) if case.verify is not None else check_intents(case, block)
     words = sum(1 for line in lines if int(line[0], 16) in (model.REPORT_WORD, model.OCCASION_END))
     statistics = block.statistics
     last = max((report.late for segment in block.segments for report in segment.reports), default=block.end_time)
