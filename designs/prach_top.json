@@ -49,17 +49,17 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload +bus=hold",
-      "+test=windows",
       "+test=ready_low +ready=random +seed=7",
       "+test=config_swap",
-      "+test=params_detect",
       "+test=errors",
       "+test=ncs_refused",
       "+test=chain",
-      "+test=first_config",
       "+test=overrun",
       "+test=reset_mid",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=scale_edges",
+      "+test=early_close",
+      "+test=waiting"
     ]
   },
   "spec": "doc/interface.rst",

@@ -18,7 +18,7 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=("+test=workload +bus=hold" "+test=lost_close" "+test=lost_close +ready=random +seed=5"
-        "+test=reset_mid +ready=random +seed=3")
+        "+test=reset_mid +ready=random +seed=3" "+test=windows" "+test=params_detect" "+test=first_config")
 fi
 
 # INPUTS
