@@ -63,10 +63,11 @@ The workload run prints
 Runs
 ----
 
-The bench has twelve runs, one for each case but lost_close, with a random
-``report_ready`` in one of them. tests/cases/MANIFEST.txt gives each case's
-seed, events and what it covers. Every case is made at ``LANES = 2``
-(``C = 64``).
+Sign-off takes twelve runs of the bench, with a random ``report_ready`` in one
+of them. The cases lost_close, windows, params_detect and first_config run in
+``make bench-extra`` instead (see Runs beyond sign-off).
+tests/cases/MANIFEST.txt gives each case's seed, events and what it covers.
+Every case is made at ``LANES = 2`` (``C = 64``).
 
 =========================================  ==============================================================
 run                                        covers
@@ -74,17 +75,12 @@ run                                        covers
 ``test=workload +bus=hold``                sustained beats at spacing ``C``, ``F = 4``, ``N = 2``, runs over
                                            adjacent beams, one preamble in two separate runs, beams 7 and
                                            0 kept apart; prints the two figures
-``test=windows``                           every window at delay 0 and ``Ncs - 1`` with ``Ncs = 2`` (64
-                                           windows), ``Ncs = 0`` and 139 at delays 0 and 138, roots 1,
-                                           138, 2 and 70
 ``test=ready_low +ready=random +seed=7``   ``N = 1`` and 24 preambles in FDM occasion 0, so that report
                                            bursts fill the queue while ``report_ready`` is low
 ``test=config_swap``                       shadow writes in traffic, refused writes to the active set
                                            before and after the closing beat, the old set at closing +
                                            ``C - 1`` (refused) and + ``C``, the arm on the cycle before the
                                            closing beat, the next occasion on the new weights in every beam
-``test=params_detect``                     root 5 active and root 7 armed, packets during detection, the
-                                           next occasions on roots 7 and 9
 ``test=errors``                            refused packets of every kind, early beats, kinds 2 and 3, a
                                            dropped tone, a lost closing beat with ``F = 4`` closed by the
                                            idle timeout, ``Ncs = 1``, and ``Ncs = 200`` refused, so that
@@ -96,14 +92,37 @@ run                                        covers
 ``test=chain``                             a tone on group 3 alone, a missing closing beat on group 2 and
                                            on group 0 (tags wrap), group 1 alone ``K`` and ``K / 2``
                                            cycles ahead of the same tag and one cycle ahead of another
-``test=first_config``                      ``F = 2``, ``N = 1`` and both sets written before the first
-                                           arm, tones before it dropped, then an occasion on set 1
 ``test=overrun``                           a new occasion between the reads of jobs 3 and 4
 ``test=reset_mid``                         resets in accumulation and in detection, beats in the first
                                            cycles after reset, traffic resuming in mid-occasion
 ``test=reset_min``                         8-cycle resets after random traffic, alone and back to back,
                                            beats in the first cycles after each, then a short occasion
+``test=scale_edges``                       input scaling of negative chain sums at both edges of the band
+                                           that scales to -32,768 and just outside it, for ``s`` = 1, 2, 5,
+                                           8, 12 and 13, and of positive sums at the rounding and
+                                           saturation edges for ``s`` = 1, 8 and 12, one sum a beam, each
+                                           occasion on its own ``s``
+``test=early_close``                       a later arm whose closing beat comes ``C - d`` cycles after the
+                                           last accepted tone, for ``d`` = 1, 2, 3, 4, 7, 11, 12 and 13, the
+                                           tone ``C`` cycles after the last accepted one on the new set in
+                                           every beam, and the closing beat ``C`` cycles later
+``test=waiting``                           occasions that close while the detection before them runs its
+                                           last job, one and then two of them overwritten by the next
+                                           opening while they wait, with ``F = 1`` and ``F = 2``
 =========================================  ==============================================================
+
+In scale_edges beams 0, 2, 4 and 6 carry the sums and the odd beams are
+zero, so each sum gives its own detection report. Every sum is written into
+slot 0 in repetition 0, and repetition 1 adds 255 to a negative slot or takes
+255 from a positive one. The slot then lies one count from a step of the
+power's ``>> 8``, and the reported power tells the expected slot from one
+that is a count off. Chain sums reach the band of -32,768 for ``s`` up to 13
+only (at ``s = 14`` the band starts below the most negative chain sum of
+-536,862,720), and scale_edges reaches ``s = 13`` with Q = -I on weights of
+-128 in both parts. In early_close set 0 drives the even beams and set 1 the
+odd ones, from one antenna in each slice, so a tone combined with the wrong
+set in any slice changes the reports, and each end-of-occasion report must
+count the four early beats of its closing beat.
 
 Between beats the bus carries random data, and random beats of every kind
 are driven from the third cycle of each reset, except in the workload run.
@@ -120,17 +139,77 @@ Besides the report words, every run checks at the port:
   within 80,000 cycles of the beat flagged as its last tone;
 * a watchdog ends a run that stops producing reports.
 
+Detection timing in the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where a report depends on how far detection has gone, the model decides it
+from the bounds below and refuses a case in which an event comes within 300
+cycles of one of them.
+
+* The beams of a tone beat reach the correlator from 1 to ``C + 64`` cycles
+  after the beat.
+* Detection starts within ``C + 64`` cycles of the closing beat. A closed
+  occasion waits for the last end marker of the detection before it, and
+  starts within ``C + 64`` cycles of it.
+* Job ``j`` starts ``1600 j`` cycles after detection starts, later by up to 200
+  cycles of output stalls with ``report_ready`` high. Only a word that waits in
+  the output stalls a job, so the jobs up to the first one that gives a word
+  keep their slots exactly.
+* A job's reads end within 200 cycles of its start. Its FDM occasion's end
+  marker leaves no sooner than 1,419 cycles after its start, the time of its
+  139 reads, eight butterfly stages and two passes over the power delay
+  profile in doc/plan.rst (Detection budget).
+* An occasion that lost every job sends its end markers at most 400 cycles
+  after its detection would have started.
+
+In the waiting case the first detection of each part gives its only report in
+beam 7, so its last job keeps its slot. That job's reads end at most 11,528
+cycles after the closing beat, and its end marker leaves at least 12,620
+cycles after it. The openings of the short occasions reach the correlator
+between the two, about 420 cycles from each in the first part and 350 in the
+second. ``make model`` checks on the first part that the model refuses them
+130 cycles closer to either bound.
+
 Not covered
 ~~~~~~~~~~~
 
 The model refuses to make a case in which a slot is written for some beams
-only, an occasion closes while an earlier detection still runs, or a beat of
-kind 2 or 3 comes before the first arm. No case exercises those paths, which
-doc/interface.rst describes from the RTL.
+only, or a beat of kind 2 or 3 comes before the first arm. No case exercises
+those paths, which doc/interface.rst describes from the RTL.
 
-The case lost_close is made and replayed by the model like the others, but it
-is not one of sign-off's runs, because sign-off takes twelve runs at most. It
-runs in ``make bench-extra`` instead (see Project checks). With
+Runs beyond sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+Four cases are made and replayed by the model like the others, but are not
+among sign-off's twelve runs. They run in ``make bench-extra`` on the RTL (see
+Project checks), and so do lost_close and reset_mid with a random
+``report_ready``.
+
+=============================================  ==========================================================
+run                                            covers
+=============================================  ==========================================================
+``test=lost_close``, also with                 a lost closing beat and the next occasion opening ``C``
+``+ready=random +seed=5``                      cycles after the last tone, described below
+``test=reset_mid +ready=random +seed=3``       reset_mid with a word waiting on ``report_ready`` when
+                                               reset comes
+``test=windows``                               every window at delay 0 and ``Ncs - 1`` with ``Ncs = 2``
+                                               (64 windows), ``Ncs = 0`` and 139 at delays 0 and 138,
+                                               roots 1, 138, 2 and 70
+``test=params_detect``                         root 5 active and root 7 armed, packets during detection,
+                                               the next occasions on roots 7 and 9
+``test=first_config``                          ``F = 2``, ``N = 1`` and both sets written before the
+                                               first arm, tones before it dropped, then an occasion on
+                                               set 1
+=============================================  ==========================================================
+
+Leaving windows, params_detect and first_config out of sign-off costs no
+line, branch or mutant. On the RTL of this tree the other nine of the earlier
+twelve runs reach 99.6% of the top's lines (1120/1124) and 98.3% of its
+branches (413/420), as all twelve do, and the mutant runs of the top, the
+correlator and the slice leave the same survivors as all twelve
+(``signoff run ... --only coverage`` and ``--only mutants``).
+
+In lost_close, with
 ``F = 2`` and ``N = 2``, FDM occasion 0 misses tone 40 in both repetitions,
 the closing beat (1, 1, 138) is lost, and the next occasion opens ``C``
 cycles after the last tone. The open occasion then closes with every job
@@ -138,10 +217,6 @@ lost. It sends only its two end markers, each with the overrun flag and all
 eight beams lost, and with FDM occasion 0 alone flagged incomplete. The next
 occasion follows with its 12 detections and two clean end markers. On the RTL
 the case passes, with ``report_ready`` held high and with it random.
-
-The run of reset_mid with a random ``report_ready`` (seed 3), which puts a
-word in waiting when reset comes, was one of sign-off's runs up to release
-1.2. It gave its place to ncs_refused and runs in ``make bench-extra`` too.
 
 Sign-off
 --------
@@ -155,7 +230,8 @@ configurations run the same top-level bench with the partition in place, as
 The bars are 90% of lines and of branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic.
 
-The figures come from the release 1.0 run, ``make signoff`` in a clean clone
+The figures below come from runs without scale_edges, early_close and
+waiting. They come from the release 1.0 run, ``make signoff`` in a clean clone
 of commit 4e5a2c1 on 2026-12-25 (runs/release_1.0.rst), whose reports are
 build/signoff/NAME/report.json. The correlator was the third pass's build
 there; its clock ECO changes no RTL.
@@ -289,8 +365,8 @@ Six checks of our own cover what sign-off does not.
   scripts/bench_extra.sh). Verilator builds tb/prach_tb.sv on the RTL, with
   a copy of the kit's fakeram model whose write stores the data alone (the
   kit's model ORs it into the old word, and every bench case then fails), and
-  runs lost_close with ``report_ready`` held high and random, and reset_mid
-  with it random. The workload run, which sign-off makes too, goes first as
+  runs lost_close with ``report_ready`` held high and random, reset_mid with
+  it random, and windows, params_detect and first_config. The workload run, which sign-off makes too, goes first as
   the control that this build agrees with sign-off's. A run fails on
   ``BENCH FAIL``, a missing verdict or a time-out of 300 s.
   ``make bench-extra-test`` alters one expected word of lost_close in a copy
