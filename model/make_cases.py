@@ -889,7 +889,7 @@ def scale_tone(rng, targets, weights):
 
 
 def scale_edges():
-    case = Case("scale_edges", 14, "input scaling of negative chain sums at both edges of the band from "
+    case = Case("scale_edges", 16, "input scaling of negative chain sums at both edges of the band from "
                                    "-2^(15+s) - 2^(s-1) to -2^(15+s) - 1, which scales to -32768, and just outside "
                                    "it, for s = 1, 2, 5, 8, 12 and 13, and of positive sums at the rounding and "
                                    "saturation edges for s = 1, 8 and 12, one sum a beam, with a second repetition "
@@ -973,7 +973,7 @@ def early_weights(register_set):
 
 
 def early_close():
-    case = Case("early_close", 15, "a later arm swapping the sets at a closing beat that comes C - d cycles after "
+    case = Case("early_close", 17, "a later arm swapping the sets at a closing beat that comes C - d cycles after "
                                    "the last accepted tone, so that the slices drop and count it as early, for "
                                    "d = 1, 2, 3, 4, 7 and 11 and d = 12 and 13, then a tone C cycles after the last "
                                    "accepted one that must use the new set in all eight beams, and the closing beat "
@@ -1031,7 +1031,7 @@ def waiting_weights():
 
 
 def waiting():
-    case = Case("waiting", 16, "an occasion that closes while the detection before it runs its last job, and is "
+    case = Case("waiting", 18, "an occasion that closes while the detection before it runs its last job, and is "
                                "overwritten by the next opening before its detection starts, so that it sends only "
                                "its end marker with every beam lost, before the next one's detection; then three "
                                "short occasions closing one after another while the first waits, the second "
