@@ -18,7 +18,8 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=("+test=workload +bus=hold" "+test=lost_close" "+test=lost_close +ready=random +seed=5"
-        "+test=reset_mid +ready=random +seed=3" "+test=deadline_f3 +figures" "+test=deadline_f4 +figures")
+        "+test=reset_mid +ready=random +seed=3" "+test=windows" "+test=params_detect" "+test=first_config"
+        "+test=deadline_f3 +figures" "+test=deadline_f4 +figures")
 fi
 
 # INPUTS
