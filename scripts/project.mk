@@ -15,8 +15,9 @@ xcheck:
 	scripts/xcheck.sh
 
 # BENCH RUNS BEYOND SIGN-OFF
-# Sign-off takes twelve bench runs, so lost_close and reset_mid with a random report_ready run
-# here, on the RTL. The test alters one expected word of lost_close, and the run must then fail.
+# Sign-off takes twelve bench runs, so the cases beyond them run here, on the RTL
+# (scripts/bench_extra.sh lists them). The test alters one expected word of lost_close, and the
+# run must then fail.
 bench-extra:
 	scripts/bench_extra.sh
 bench-extra-test:
