@@ -13,23 +13,24 @@ with 16 SRAM macros in all.
 
 ![Routed and assembled top, supply straps left out](runs/prach_top_assembled.png)
 
-**Status: not signed off.** Release 1.3 changes one rule: a cyclic-shift
-packet whose `Ncs` is above 139 is refused and counted (doc/interface.rst in
-the patched copy). It is an ECO on release 1.2's correlator
-(eco/ncs_refused.patch, runs/ncs_eco.rst): 17 cells in free sites beside the
-parameter registers and their 33 nets routed with every other wire held, so
-no released cell moved and the clock tree and the top are untouched. The
-changed correlator is SIGNOFF PASS under its ECO configuration, and the
-slice, signed off again in the patched copy, passes too. The top is open on
-the M4.W.3 `tool:` row alone, and every project check passes on the changed
-design (runs/release_1.3.rst). Release 1.3's figures come from the ECO flow
-of commit 560a200, built and signed off on a build folder rebuilt from
-empty. That rebuild gave release 1.2 (commit 9f02061) byte for byte at
-every level, with its verdicts (SIGNOFF PASS at the slice and the
-correlator, OPEN at the top on that row alone) and its figures
-(runs/rebuild_1.2.rst).
+**Status: not signed off.** Main holds release 1.4's design, whose layout
+is being built (runs/eleventh_pass.rst). It mends three rules seen at the
+ports of release 1.3: input scaling now saturates a chain sum just below the
+range to -32,768, a tone that comes one cycle after an early closing beat is
+combined with the new weight set, and an occasion that closes while another
+waits no longer drops the waiting one without a word. The `Ncs` rule of
+release 1.3 is now in the RTL, and release 1.3's ECO flow stays in eco/ as a
+record that runs at commit 8787bad. The slice's tone registers are clocked
+ahead of its flops' mean and its tone data carry 15 ps more hold, so that the
+top needs no delay cell on the tone wires. Release 1.4 has no sign-off run
+yet; each row below gives release 1.3's figure and, where a run has made it,
+release 1.4's.
 
-Releases: 1.3 (runs/release_1.3.rst), 1.2 at 9f02061 (runs/release_1.2.rst), 1.1 at 1c55e8e (runs/release_1.1.rst), 1.0 at 4e5a2c1 (runs/release_1.0.rst).
+Release 1.3 (commit 8787bad, runs/release_1.3.rst) is SIGNOFF PASS at the
+slice and at its ECO'd correlator and OPEN at the top on the M4.W.3 `tool:`
+row alone, with every project check passing.
+
+Releases: 1.3 at 8787bad (runs/release_1.3.rst), 1.2 at 9f02061 (runs/release_1.2.rst), 1.1 at 1c55e8e (runs/release_1.1.rst), 1.0 at 4e5a2c1 (runs/release_1.0.rst).
 
 ## Targets and results
 
