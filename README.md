@@ -77,29 +77,22 @@ The test command, which `.ci/run` runs after installing what it needs, is
 It runs the reference model's own checks, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, the four-state reset check
 in Icarus, the bench runs beyond sign-off's twelve (`make bench-extra`, which
-`make bench-extra-test` fails on an altered case), the slice flow through
-placement with its constraint, macro, grid and floorplan checks, `signoff
-run --early` at every level, and the release 1.3 ECO's bench and faults in
-its patched copy (`make eco-bench`). It takes about 15 minutes.
+`make bench-extra-test` fails on an altered case), `make shares-test`, the
+slice flow through placement with its constraint, macro, grid and floorplan
+checks, and `signoff run --early` at every level. It takes about 15 minutes.
 
     make signoff
 
-rebuilds every level to GDS and its views and makes the ECO (`make eco`:
-the patched copy in build/eco, its synthesis, the ECO stages on the released
-correlator and the assembled GDS). It then runs `signoff run` on each level
-and `make project-checks` (flat timing, the clock arrival table, the shares,
-the IR sum, the scan shift, the four-state check, the extra bench runs and
-`make nested-markers`, which `make nested-markers-test` fails on bad inputs),
-first for the released design and then, in the patched copy, for the ECO's
-configurations (`make eco-signoff`). It takes several hours outside CI: from
-an empty folder, 4 hours to the correlator's views and 3.7 hours of the top's
-stages after them (runs/rebuild_1.2.rst). `make eco-repair-test` runs the
-ECO's route repair with no round allowed, which must fail on the held
-route's markers. `make
-handoff` then gathers release 1.3's views for chip integration under
-build/handoff/, and `make handoff-released` release 1.2's
-(doc/integration.rst). `scripts/compare_builds.py` compares two build
-folders by content, dates left out.
+rebuilds every level to GDS and its views, then runs `signoff run` on each
+level and `make project-checks` (flat timing, the clock arrival table, the
+shares, the IR sum, the scan shift, the four-state check, the extra bench runs
+and `make nested-markers`, which `make nested-markers-test` fails on bad
+inputs). It takes several hours outside CI: from an empty folder, about 4
+hours to the correlator's views and 3.7 hours of the top's stages after them
+(runs/rebuild_1.2.rst). `make handoff` then gathers the views for chip
+integration under build/handoff/ (doc/integration.rst), and
+`scripts/compare_builds.py` compares two build folders by content, dates left
+out.
 
 Other targets are `make model`, `make cases`, `make synth`, `make place`,
 `make layout` (partitions to views), `make top` (top to GDS), `make
@@ -120,14 +113,15 @@ and Python 3 with NumPy. The ASAP7 platform files are read from
 | model/, tests/cases/ | the bit-exact reference model and the case generator, and the generated bench cases with the fault patches under faults/ |
 | constraints/, flow/ | SDC per level and mode with the partitions' budgets, and the Yosys and OpenROAD scripts, one per stage, with their make rules |
 | scripts/, signoff/ | the project's own checks and the sign-off driver, and the sign-off configurations, locked limits and open items |
-| eco/ | release 1.3's patch and faults, the ECO stages, their make rules, and the ECO's sign-off configurations and open items |
+| eco/ | release 1.3's ECO as a record: its patch and faults, stages, make rules, sign-off configurations and open items, which run at commit 8787bad and are not part of the build |
 | doc/, runs/ | plan, interface, integration notes, verification and design review, and the run records, sign-off figures and layout pictures |
 
 ## RTL freeze
 
-The RTL is frozen at commit `eb32ecd`. One change followed the first full
-pass's sign-off (runs/first_full_pass.rst): the slice's configuration port
-reaches the weight macros through write registers (commit e6aaf6d).
+The RTL was frozen at commit `eb32ecd`. After the first full pass the slice's
+configuration port reached the weight macros through write registers
+(e6aaf6d). Release 1.4 changes the RTL again, for the three mended rules and
+the `Ncs` rule (7264e3a, a122f0f, 8fbf496, 8e8d216, d00d927).
 
 ## Open items
 
