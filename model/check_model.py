@@ -379,6 +379,129 @@ def check_events():
           "closing beat, guards on unspecified timing")
 
 
+# SETS AROUND AN EARLY CLOSING BEAT
+
+def slice_sets(stimulus):
+    # Set 0 gives slice g an I weight of 2^g and set 1 a Q weight of 2^g, so a slot's I and Q
+    # tell which slices took which set.
+    for group in range(model.SLICES):
+        for register_set, word in ((0, (1 << group) << 8), (1, 1 << group)):
+            for beam in range(BEAMS):
+                for quad in range(4):
+                    value = sum(word << (16 * index) for index in range(4))
+                    stimulus.packet(1, group, (register_set << 6) | (beam << 2) | quad, value)
+
+
+def watch_case(skew=(0, 0, 0, 0), closing_valid=0xF, arm_lead=C - 10, lone=None, write=None, tone_lead=1):
+    # Cycles count from the first arm. Tones 0 and 40, an arm arm_lead cycles before tone 40's
+    # slot ends, an early closing beat tone_lead cycles before tone 77, then the closing tone.
+    # Group g runs skew[g] cycles late. With lone, the closing tag first comes on that group
+    # alone, and tone 100, a real early closing beat and tone 120 follow.
+    stimulus = Stimulus()
+    stimulus.reset()
+    slice_sets(stimulus)
+    parameters(stimulus, 0)
+    parameters(stimulus, 1)
+    stimulus.packet(1, 7, 0, 0)
+    one = model.pack_antennas(np.array([1] + [0] * 15), np.zeros(16))
+    start = 2 * C
+    beats = {}
+
+    def put(time, group, info, data, flags=0):
+        entry = beats.setdefault(time, {"valid": 0, "info": [0] * model.SLICES, "data": [0] * model.SLICES,
+                                        "flags": 0})
+        entry["valid"] |= 1 << group
+        entry["info"][group] = info
+        entry["data"][group] = data
+        entry["flags"] |= flags
+
+    def tone(time, number, data=0, flags=0, valid=0xF):
+        for group in range(model.SLICES):
+            if valid >> group & 1:
+                put(time + skew[group], group, number, data, flags if group == 0 else 0)
+
+    tone(start, 0)
+    put(start + 2 * C - arm_lead - tone_lead, 0, 1 << 14, 7 << 124)
+    tone(start + C, 40)
+    if lone is None:
+        tone(start + 2 * C - tone_lead, TONES - 1, valid=closing_valid)
+        tone(start + 2 * C, 77, one)
+        tone(start + 3 * C, TONES - 1, flags=1)
+    else:
+        put(start + 2 * C - 1, lone, TONES - 1, 0)
+        tone(start + 2 * C, 77, one)
+        tone(start + 3 * C, 100, one)
+        tone(start + 4 * C - tone_lead, TONES - 1)
+        tone(start + 4 * C, 120, one)
+        tone(start + 5 * C, TONES - 1, flags=1)
+    if write is not None:
+        time, unit, address, value = write
+        put(time, 0, 1 << 14, (unit << 124) | (address << 64) | value)
+    now = 0
+    for time in sorted(beats):
+        entry = beats[time]
+        stimulus.beat(time - now, entry["info"], entry["data"], valid=entry["valid"], flags=entry["flags"])
+        now = time
+    stimulus.end()
+
+    block = model.Block()
+    block.run(stimulus.events)
+    detections = block.segment.detections
+    early = sum(amount for name, _, _, amount in block.segment.counter_events if name == "early")
+    chain = sum(amount for name, _, _, amount in block.segment.counter_events if name == "chain")
+    slots = {}
+    if detections:
+        occasion = detections[0].occasion
+        slots = {number: (int(occasion.acc_re[0, number, 0]), int(occasion.acc_im[0, number, 0]))
+                 for number in (77, 100, 120)}
+    return len(detections), early, chain, slots
+
+
+def check_watch():
+    # Every bus in step: the tone one cycle after the early closing beat takes set 1 in every slice.
+    found = watch_case()
+    check(found == (1, 4, 0, {77: (0, 15), 100: (0, 0), 120: (0, 0)}), f"watch, buses in step: {found}")
+
+    # Group 1 one cycle ahead and group 2 one cycle behind: each slice judges its own bus, and the
+    # chain still joins their parts.
+    found = watch_case(skew=(0, -1, 1, 0))
+    check(found == (1, 4, 0, {77: (0, 15), 100: (0, 0), 120: (0, 0)}), f"watch, groups 1 and 2 skewed: {found}")
+
+    # Group 2 misses the closing beat, so slice 2 takes set 0 until the swap command.
+    found = watch_case(closing_valid=0b1011)
+    check(found == (1, 3, 0, {77: (4, 11), 100: (0, 0), 120: (0, 0)}), f"watch, group 2 without the closing beat: "
+                                                                       f"{found}")
+
+    # The slices watch for a closing beat from four cycles after the arm's beat. Before that they
+    # take set 0 until the swap command.
+    found = watch_case(arm_lead=3)
+    check(found == (1, 4, 0, {77: (15, 0), 100: (0, 0), 120: (0, 0)}), f"watch, arm 3 cycles ahead: {found}")
+    found = watch_case(arm_lead=4)
+    check(found == (1, 4, 0, {77: (0, 15), 100: (0, 0), 120: (0, 0)}), f"watch, arm 4 cycles ahead: {found}")
+
+    # The closing tag on group 1 alone: slice 1 takes the shadow set for tone 77 only, and all
+    # slices take the new set after the real closing beat.
+    found = watch_case(lone=1)
+    check(found == (1, 5, 0, {77: (13, 2), 100: (15, 0), 120: (0, 15)}), f"watch, closing tag on group 1 alone: "
+                                                                        f"{found}")
+
+    # Outcomes that the specification leaves free are refused.
+    refusals = [("a write to the new set 8 cycles ahead", dict(write=(4 * C - 8, 0, 1 << 6, 1)),
+                 "cycles after a write"),
+                ("a tone at the swap command without its own closing beat", dict(closing_valid=0b1011, tone_lead=3),
+                 "not specified"),
+                ("the shadow set written before a lone closing tag", dict(lone=1, write=(3 * C + 20, 1, 1 << 6, 1)),
+                 "words are free")]
+    for what, arguments, words in refusals:
+        try:
+            found = watch_case(**arguments)
+            check(False, f"watch: {what} is not refused ({found})")
+        except ModelError as error:
+            check(words in str(error), f"watch: {what} gives: {error}")
+    print("watch: early closing beat with buses in step, one cycle apart, without the closing beat and too soon "
+          "after the arm, a closing tag on one group alone; free outcomes refused")
+
+
 # WAITING OCCASIONS
 
 def waiting_stimulus(gaps):
@@ -460,7 +583,7 @@ def main():
     parser.add_argument("--cases", type=pathlib.Path, default=model.ROOT / "tests" / "cases")
     arguments = parser.parse_args()
     for step in (check_package, check_roots, check_inverse_dft, check_windows, check_scaling, check_merge,
-                 check_words, check_events, check_waiting):
+                 check_words, check_events, check_watch, check_waiting):
         try:
             step()
         except ModelError as error:

@@ -57,6 +57,12 @@ REPORT_LAG = 400               # job slot end to its last report in the queue
 EVENT_LAG = 64                 # beat to a counter pulse
 MARGIN = 300
 
+# Weight sets around a swap, in cycles after a beat
+COMMAND_DELAY = 3              # packet or swap beat to the command taken by a slice
+WATCH_CYCLES = 4               # a slice's own closing beat to the last tone that takes the shadow set
+WRITE_SEEN = 9                 # weight write beat to the first tone that must see it through a swap
+CHAIN_EARLY = 1                # slice k's beat before group 0's that still joins its tone
+
 EVENT_BEAT = 0
 EVENT_IDLE = 1
 EVENT_RESET = 2
@@ -504,10 +510,14 @@ class Detection:
 
 
 class Block:
-    def __init__(self, reset_offset=1, idle_offset=0, slack=JOB_SLACK):
+    def __init__(self, reset_offset=1, idle_offset=0, slack=JOB_SLACK, flip=(), drop=()):
         self.reset_offset = reset_offset
         self.idle_offset = idle_offset
         self.slack = slack
+        # Changes that make cases check what they test: a slice's set flipped for the
+        # tone at (cycle, group), and weight writes at the given beat cycles left out.
+        self.flip = frozenset(flip)
+        self.drop = frozenset(drop)
         self.memory = np.zeros((SLICES, 2, BEAMS, 4), dtype=object)
         self.segments = []
         self.taken_after = None
@@ -524,8 +534,15 @@ class Block:
         self.armed = False
         self.first_arm = None
         self.swap_time = None
+        self.swap_command = None
+        self.old_set = None
+        self.inactive_since = [None, None]
+        self.watch = None
+        self.own_close = [None] * SLICES
+        self.last_write = [[None, None] for _ in range(SLICES)]
         self.last_accepted = [None] * SLICES
         self.occasion = None
+        self.chain = []
 
     # TIME-DRIVEN RULES
 
@@ -556,7 +573,7 @@ class Block:
         if occasion.flagged is not None:
             self.segment.flagged.append((occasion.flagged, detection))
 
-    def open(self, arrival):
+    def open(self, arrival, parameters):
         for detection in self.segment.detections:
             if arrival[0] > detection.end() + MARGIN or len(detection.lost) == detection.jobs:
                 continue
@@ -571,21 +588,19 @@ class Block:
                                  f"of the reads of job {job} ({start[0]} to {start[1] + READ_CYCLES})")
             if detection.lost and detection.overrun_at is None:
                 detection.overrun_at = arrival
-        active = self.parameters[self.active]
-        parameters = {key: (list(value) if isinstance(value, list) else value) for key, value in active.items()}
         for occasion_index in range(parameters["occasions"]):
             if parameters["root"][occasion_index] == 0:
                 raise ModelError(f"occasion opens with no root for FDM occasion {occasion_index}")
         self.occasion = Occasion(parameters, arrival)
 
-    def replace(self, arrival):
+    def replace(self, arrival, parameters):
         # The new occasion writes the slots that the open one would read, so
         # the open one closes with every job lost and reports only its end markers.
         self.close(arrival, "new occasion")
         detection = self.segment.detections[-1]
         detection.lost = set(range(detection.jobs))
         detection.overrun_at = arrival
-        self.open(arrival)
+        self.open(arrival, parameters)
 
     # BEATS
 
@@ -602,11 +617,10 @@ class Block:
             return
 
         # SLICES
-        accepted = [None] * SLICES
         for group in range(SLICES):
             if not valid[group]:
                 continue
-            kind, _, _, tone = tag_fields(event.info[group])
+            kind, occasion, repetition, tone = tag_fields(event.info[group])
             if kind >= 2:
                 if self.first_arm is None:
                     raise ModelError(f"beat of kind {kind} at cycle {time} before the first arm: counting not "
@@ -624,33 +638,19 @@ class Block:
             last = self.last_accepted[group]
             if last is not None and time - last < C:
                 self.count("early", time, time + EVENT_LAG)
-                continue
-            self.last_accepted[group] = time
-            self.statistics["accepted"][group] += 1
-            accepted[group] = (event.info[group], self.slice_beams(group, event.data[group]))
-
-        # CHAIN
-        chain_time = (time + 1, time + BEAM_LATENCY)
-        if accepted[0] is not None:
-            tag = accepted[0][0]
-            beam_re, beam_im, unknown = accepted[0][1]
-            for group in range(1, SLICES):
-                if accepted[group] is not None and accepted[group][0] == tag:
-                    local_re, local_im, local_unknown = accepted[group][1]
-                    beam_re = beam_re + local_re
-                    beam_im = beam_im + local_im
-                    unknown = unknown or local_unknown
-                    continue
-                self.count("chain", *chain_time, BEAMS)
-                if accepted[group] is not None:
-                    self.count("chain", *chain_time, BEAMS)
-            self.correlator_tone(time, tag, beam_re, beam_im, unknown, event.flags & 1)
-        else:
-            for group in range(1, SLICES):
-                if accepted[group] is not None:
-                    self.count("chain", *chain_time, BEAMS)
-            if event.flags & 1 and self.occasion is not None:
-                self.occasion.flagged = time
+            else:
+                self.last_accepted[group] = time
+                self.statistics["accepted"][group] += 1
+                register_set = self.slice_set(group, time)
+                record = {"time": time, "group": group, "tag": event.info[group],
+                          "beams": self.slice_beams(group, register_set, event.data[group]),
+                          "flagged": event.flags & 1 if group == 0 else 0}
+                if group == 0 and (repetition, occasion, tone) == (0, 0, 0):
+                    record["parameters"] = self.parameter_copy()
+                self.chain.append(record)
+            self.watch_beat(group, time, (repetition, occasion, tone))
+        if event.flags & 1 and not any(record["time"] == time and record["group"] == 0 for record in self.chain):
+            self.chain.append({"time": time, "group": None, "flagged": 1})
 
         # CONFIGURATION
         if valid[0] and kinds[0] == KIND_CONFIG:
@@ -661,21 +661,105 @@ class Block:
             _, occasion, repetition, tone = tag_fields(event.info[0])
             active = self.parameters[self.active]
             if (repetition, occasion, tone) == (active["repetitions"] - 1, active["occasions"] - 1, TONES - 1):
-                self.active ^= 1
-                self.armed = False
-                self.swap_time = time
+                self.swap(time)
+
+    def swap(self, time):
+        self.old_set = self.active
+        self.inactive_since[self.active] = time
+        self.active ^= 1
+        self.armed = False
+        self.swap_time = time
+        self.swap_command = time + COMMAND_DELAY
+        if self.watch is not None:
+            self.watch["end"] = self.swap_command
+
+    # WEIGHT SETS IN THE SLICES
+
+    def watch_beat(self, group, time, tag):
+        # After a later arm each slice watches its own bus for the closing tag, from four cycles
+        # after the arm's beat until the swap command arrives.
+        watch = self.watch
+        if watch is None or tag != watch["tag"] or time < watch["start"]:
+            return
+        if watch["end"] is not None and time >= watch["end"]:
+            return
+        self.own_close[group] = (time, watch["shadow"])
+
+    def slice_set(self, group, time):
+        seen = self.own_close[group]
+        through_watch = seen is not None and seen[0] < time <= seen[0] + WATCH_CYCLES
+        if through_watch:
+            chosen = seen[1]
+        elif self.swap_command is not None and time < self.swap_command:
+            chosen = self.old_set
+        elif self.swap_command is not None and time == self.swap_command:
+            raise ModelError(f"slice {group} takes a tone at cycle {time}, with the swap command and without its "
+                             "own closing beat: the set is not specified")
+        else:
+            chosen = self.active
+        written = self.last_write[group][chosen]
+        if written is not None and time - written < WRITE_SEEN:
+            raise ModelError(f"slice {group} takes set {chosen} at cycle {time}, {time - written} cycles after a "
+                             "write to it: the outcome is free")
+        if through_watch and chosen != self.active:
+            since = self.inactive_since[chosen]
+            if since is None or (written is not None and written > since):
+                raise ModelError(f"slice {group} takes the shadow set at cycle {time} with no swap, after a write "
+                                 "to it: its words are free")
+        if (time, group) in self.flip:
+            chosen ^= 1
+        return chosen
+
+    def parameter_copy(self):
+        active = self.parameters[self.active]
+        return {key: (list(value) if isinstance(value, list) else value) for key, value in active.items()}
+
+    # CHAIN
+
+    def settle(self, now):
+        # Slice k joins group 0's tone with its own beat of the same tag from one cycle
+        # before to 2k - 1 cycles after group 0's beat, so a tone is summed once no
+        # partner can still come.
+        reach = 2 * (SLICES - 1) - 1
+        ready = sorted((record for record in self.chain if record["group"] in (0, None)
+                        and record["time"] + reach < now), key=lambda record: record["time"])
+        for record in ready:
+            self.chain.remove(record)
+            time = record["time"]
+            if record["group"] is None:
+                if self.occasion is not None:
+                    self.occasion.flagged = time
+                continue
+            beam_re, beam_im, unknown = record["beams"]
+            for group in range(1, SLICES):
+                partner = [other for other in self.chain if other["group"] == group and other["tag"] == record["tag"]
+                           and -CHAIN_EARLY <= other["time"] - time <= 2 * group - 1]
+                if not partner:
+                    self.count("chain", time + 1, time + BEAM_LATENCY, BEAMS)
+                    continue
+                self.chain.remove(partner[0])
+                local_re, local_im, local_unknown = partner[0]["beams"]
+                beam_re = beam_re + local_re
+                beam_im = beam_im + local_im
+                unknown = unknown or local_unknown
+            self.correlator_tone(time, record["tag"], beam_re, beam_im, unknown, record["flagged"],
+                                 record.get("parameters"))
+        for record in [record for record in self.chain if record["group"] not in (0, None)
+                       and record["time"] + CHAIN_EARLY + reach < now]:
+            self.chain.remove(record)
+            self.count("chain", record["time"] + 1, record["time"] + BEAM_LATENCY, BEAMS)
 
     def count(self, name, early, late, amount=1):
         self.segment.counter_events.append((name, early, late, amount))
 
-    def slice_beams(self, group, data):
+    def slice_beams(self, group, register_set, data):
         in_phase, quadrature = antenna_values(data)
         weights_re = np.zeros((BEAMS, GROUP_ANTENNAS), dtype=np.int64)
         weights_im = np.zeros((BEAMS, GROUP_ANTENNAS), dtype=np.int64)
-        unknown = not bool(self.written[group, self.active].all())
+        unknown = not bool(self.written[group, register_set].all())
         for beam in range(BEAMS):
             for quad in range(4):
-                word = int(self.memory[group, self.active, beam, quad])
+                word = int(self.memory[group, register_set, beam, quad])
                 for index in range(4):
                     half = (word >> (16 * index)) & 0xFFFF
                     weights_re[beam, 4 * quad + index] = ((half >> 8) ^ 0x80) - 0x80
@@ -684,7 +768,7 @@ class Block:
         beam_im = weights_im @ in_phase + weights_re @ quadrature
         return beam_re, beam_im, unknown
 
-    def correlator_tone(self, time, tag, beam_re, beam_im, unknown, flagged):
+    def correlator_tone(self, time, tag, beam_re, beam_im, unknown, flagged, parameters):
         arrival = (time + 1, time + BEAM_LATENCY)
         _, occasion_index, repetition, tone = tag_fields(tag)
         opening = (repetition, occasion_index, tone) == (0, 0, 0)
@@ -692,9 +776,9 @@ class Block:
         if self.occasion is None:
             if not opening:
                 return
-            self.open(arrival)
+            self.open(arrival, parameters)
         elif opening:
-            self.replace(arrival)
+            self.replace(arrival, parameters)
         occasion = self.occasion
         shift = occasion.parameters["shift"]
         value_re = scale_input(beam_re, shift)
@@ -738,11 +822,12 @@ class Block:
             elif old_set_busy:
                 # the closing tone still reads the old set
                 refused = True
-            else:
+            elif time not in self.drop:
                 beam = (address >> 2) & 7
                 quad = address & 3
                 self.memory[unit, register_set, beam, quad] = data
                 self.written[unit, register_set, beam, quad] = True
+                self.last_write[unit][register_set] = time
         elif unit == UNIT_CORRELATOR:
             register = (address >> 2) & 15
             occasion_index = address & 3
@@ -775,8 +860,13 @@ class Block:
             elif self.active is None:
                 self.active = 0
                 self.first_arm = time
-            else:
+                self.swap_command = time + COMMAND_DELAY
+                self.inactive_since[1] = time
+            elif not self.armed:
                 self.armed = True
+                active = self.parameters[self.active]
+                self.watch = {"start": time + COMMAND_DELAY + 1, "end": None, "shadow": self.active ^ 1,
+                              "tag": (active["repetitions"] - 1, active["occasions"] - 1, TONES - 1)}
         elif unit in (5, 6):
             refused = True
         else:
@@ -873,6 +963,7 @@ class Block:
                 if event.count < 1:
                     raise ModelError(f"event {index}: beat count 0")
                 now += event.count
+                self.settle(now)
                 self.beat(now, event)
             elif event.event == EVENT_IDLE:
                 now += event.count + self.idle_offset
@@ -881,6 +972,7 @@ class Block:
                     raise ModelError(f"event {index}: reset of {event.count} cycles")
                 # a word can still be taken at the first two edges of reset
                 cut = now + 2
+                self.settle(math.inf)
                 if self.taken_after is not None:
                     self.resolve_timeout(cut, cut, "a reset")
                     self.finish_segment(cut)
@@ -891,6 +983,7 @@ class Block:
             elif event.event == EVENT_END:
                 if index != len(events) - 1:
                     raise ModelError("end event before the last line")
+                self.settle(math.inf)
                 if self.occasion is not None:
                     self.close(self.timeout_window(), "timeout")
                 self.finish_segment(None)
