@@ -994,47 +994,163 @@ def early_weights(register_set):
     return weights_re, np.zeros((BEAMS, model.ANTENNAS), dtype=np.int64)
 
 
+def put_beat(case, time, group, tag, data, flags=0):
+    # Adds one group's tone beat to the cycle's event, so that buses can run out of step.
+    if time <= case.now:
+        raise ModelError(f"{case.name}: beat at {time} is not after {case.now}")
+    flag_bits, valid, info, values = case.pending.get(time, (0, 0, [0] * model.SLICES, [0] * model.SLICES))
+    if valid >> group & 1:
+        raise ModelError(f"{case.name}: two beats on group {group} at cycle {time}")
+    info, values = list(info), list(values)
+    info[group] = tag
+    values[group] = data
+    case.pending[time] = (flag_bits | flags, valid | 1 << group, info, values)
+
+
+class EarlyOccasion:
+    def __init__(self, gap, skew=(0, 0, 0, 0), lone=None, stream=None, follow=None, written=()):
+        self.gap = gap              # cycles from the early closing beat to the next tone
+        self.skew = skew            # cycles that each group runs behind group 0
+        self.lone = lone            # group that first carries the closing tag alone, with no swap
+        self.stream = stream        # slice whose beam 0 of the new set is written in every cycle
+        self.follow = follow        # slice that takes a command in the cycle after the arm notice
+        self.written = written      # cycles ahead of tone 77 of the writes to beam 0 of the new set
+
+
+EARLY_OCCASIONS = [EarlyOccasion(12), EarlyOccasion(1, stream=0, written=(9, 10, 11, 12)),
+                   EarlyOccasion(2, stream=2), EarlyOccasion(3, follow=1, written=(13, 14, 15, 16)),
+                   EarlyOccasion(4), EarlyOccasion(7), EarlyOccasion(11), EarlyOccasion(13),
+                   EarlyOccasion(1, skew=(0, -1, 1, 0), follow=3), EarlyOccasion(2, lone=1, follow=1)]
+
+
 def early_close():
     case = Case("early_close", 17, "a later arm swapping the sets at a closing beat that comes C - d cycles after "
                                    "the last accepted tone, so that the slices drop and count it as early, for "
                                    "d = 1, 2, 3, 4, 7 and 11 and d = 12 and 13, then a tone C cycles after the last "
                                    "accepted one that must use the new set in all eight beams, and the closing beat "
                                    "C cycles later that must close the occasion, each end-of-occasion report "
-                                   "counting four early beats; set 0 drives the even beams and set 1 the odd ones")
+                                   "counting four early beats; set 0 drives the even beams and set 1 the odd ones; "
+                                   "beam 0 of the new set rewritten 9 to 16 cycles before that tone, and in every "
+                                   "cycle of a tone on slices 0 and 2; a command to one slice in the cycle after the "
+                                   "arm; group 1 a cycle ahead of group 0 and group 2 a cycle behind at d = 1; the "
+                                   "closing tag on group 1 alone with no swap, then the real closing beat at d = 2")
     case.reset()
     scene = Scene([1] * 4, [0] * 4, [0] * 4, 1, 1, 2, [], 0, 0)
-    time = case.configs(case.now + 8, weight_packets(case.rng, 0, early_weights(0))
-                        + weight_packets(case.rng, 1, early_weights(1)))
+    weights = [early_weights(0), early_weights(1)]
+    words = {(group, register_set, beam, quad): weight_word(weights[register_set], group, beam, quad)
+             for group in range(model.SLICES) for register_set in (0, 1) for beam in range(BEAMS) for quad in range(4)}
+    time = case.configs(case.now + 8, weight_packets(case.rng, 0, weights[0]) + weight_packets(case.rng, 1, weights[1]))
     time = case.configs(time, parameter_packets(case.rng, 0, scene) + parameter_packets(case.rng, 1, scene))
     time = case.config(time, arm_packet(case.rng)) + 2 * C
-    zeros = (np.zeros(model.ANTENNAS, dtype=np.int64), np.zeros(model.ANTENNAS, dtype=np.int64))
-    for gap in EARLY_GAPS:
-        data = np.zeros(model.ANTENNAS, dtype=np.int64)
-        data[0::16] = case.rng.integers(150, 400, size=model.SLICES)
+    zeros = np.zeros(model.ANTENNAS, dtype=np.int64)
+    tested = []                     # per occasion, the (cycle, group) of each slice's tone that it checks
+    writes = []                     # beat cycles of the writes to beam 0 of the new set
+
+    def write(at, group, register_set, beam, quad, value):
+        words[(group, register_set, beam, quad)] = value
+        case.config(at, packet(case.rng, group, (register_set << 6) | (beam << 2) | quad, value))
+
+    def lit_tone(at, number, skew, valid=0xF, flags=0):
+        in_phase = np.zeros(model.ANTENNAS, dtype=np.int64)
+        in_phase[0::16] = case.rng.integers(150, 400, size=model.SLICES)
+        return send(at, number, (in_phase, zeros), skew, valid, flags)
+
+    def send(at, number, values, skew, valid=0xF, flags=0):
+        beats = []
+        for group in range(model.SLICES):
+            if valid >> group & 1:
+                beat = at + skew[group]
+                put_beat(case, beat, group, tone_tag(0, 0, number), group_data(*values, group),
+                         flags if group == 0 else 0)
+                beats.append((beat, group))
+        return beats
+
+    for number, occasion in enumerate(EARLY_OCCASIONS):
+        new = (number + 1) % 2
+        skew = occasion.skew
         noise = [case.rng.integers(-3000, 3000, size=model.ANTENNAS) for _ in range(2)]
-        case.tone(time, tone_tag(0, 0, 0), zeros)
-        case.config(time + 1, arm_packet(case.rng))
-        case.tone(time + C, tone_tag(0, 0, 40), zeros)
-        case.tone(time + 2 * C - gap, tone_tag(0, 0, TONES - 1), noise)
-        case.tone(time + 2 * C, tone_tag(0, 0, 77), (data, np.zeros(model.ANTENNAS, dtype=np.int64)))
-        case.tone(time + 3 * C, tone_tag(0, 0, TONES - 1), zeros, flags=1)
-        time += 3 * C + model.START_WINDOW + model.JOB_CYCLES * BEAMS + model.JOB_SLACK + model.REPORT_LAG \
+        send(time, 0, (zeros, zeros), skew)
+        arm = case.config(time + 1 + max(skew) + 1, arm_packet(case.rng))
+
+        # Commands right after the arm notice
+        if occasion.stream is not None:
+            for index, at in enumerate(range(arm + 1, time + C)):
+                quad = index % 4
+                write(at, occasion.stream, new, 0, quad, words[(occasion.stream, new, 0, quad)])
+        if occasion.follow is not None and occasion.lone is None:
+            write(arm + 1, occasion.follow, new, 5, 2, words[(occasion.follow, new, 5, 2)])
+        elif occasion.follow is not None:
+            case.config(arm + 1, packet(case.rng, occasion.follow, ((1 - new) << 6) | (5 << 2) | 2, 0x0101))
+
+        send(time + C, 40, (zeros, zeros), skew)
+        checked = []
+        if occasion.lone is None:
+            send(time + 2 * C - occasion.gap, TONES - 1, noise, skew)
+            for group, ahead in enumerate(occasion.written):
+                weight = (50 + 7 * group) if ahead < 13 else (90 - 9 * group)
+                writes.append(time + 2 * C - ahead)
+                write(time + 2 * C - ahead, group, new, 0, 0, (weight & 0xFF) << 8)
+            checked += lit_tone(time + 2 * C, 77, skew)
+            send(time + 3 * C, TONES - 1, (zeros, zeros), skew, flags=1)
+            last = time + 3 * C
+        else:
+            send(time + 2 * C - 1, TONES - 1, noise, skew, valid=1 << occasion.lone)
+            checked += lit_tone(time + 2 * C, 77, skew)
+            checked += lit_tone(time + 3 * C, 100, skew)
+            send(time + 4 * C - occasion.gap, TONES - 1, noise, skew)
+            checked += lit_tone(time + 4 * C, 120, skew)
+            send(time + 5 * C, TONES - 1, (zeros, zeros), skew, flags=1)
+            last = time + 5 * C
+        tested.append(checked)
+        time = last + model.START_WINDOW + model.JOB_CYCLES * BEAMS + model.JOB_SLACK + model.REPORT_LAG \
             + 2 * model.MARGIN
+
+    def differs(reference, **change):
+        return model.expected_lines(model.Block(**change).run(case.events)) != reference
 
     def verify(block):
         detections = [detection for segment in block.segments for detection in segment.detections]
-        if len(detections) != len(EARLY_GAPS):
-            raise ModelError(f"early_close: {len(detections)} detections for {len(EARLY_GAPS)} occasions")
+        if len(detections) != len(EARLY_OCCASIONS):
+            raise ModelError(f"early_close: {len(detections)} detections for {len(EARLY_OCCASIONS)} occasions")
+        reference = model.expected_lines(block.segments)
+
+        # Each slice's set for each checked tone, and each write to beam 0, must show in the reports.
+        unseen = [f"slice {group}'s set at cycle {at}" for checked in tested for at, group in checked
+                  if not differs(reference, flip={(at, group)})]
+        unseen += [f"the write at cycle {at}" for at in writes if not differs(reference, drop={at})]
+        if unseen:
+            raise ModelError(f"early_close: the reports do not change with {', '.join(unseen)}")
+
         notes = []
-        for number, (detection, gap) in enumerate(zip(detections, EARLY_GAPS)):
+        for number, (detection, occasion) in enumerate(zip(detections, EARLY_OCCASIONS)):
             new = (number + 1) % 2
             lit = [beam for beam in range(BEAMS) if detection.result(beam)]
             ends = [model.decode_word(report.word) for report in detection.reports if report.occasion_end]
-            if lit != list(range(new, BEAMS, 2)) or detection.lost or len(ends) != 1 or ends[0]["early"] != 4:
-                raise ModelError(f"early_close: d = {gap} gives beams {lit}, lost jobs {sorted(detection.lost)} "
-                                 f"and end reports {ends}")
-            notes.append(f"d = {gap}, tone 77 on set {new} in beams {', '.join(str(beam) for beam in lit)}, "
-                         f"{ends[0]['early']} early beats")
+            beams = list(range(BEAMS)) if occasion.lone is not None else list(range(new, BEAMS, 2))
+            early = 5 if occasion.lone is not None else 4
+            refused = 1 if occasion.lone is not None and occasion.follow is not None else 0
+            if lit != beams or detection.lost or len(ends) != 1 or ends[0]["early"] != early \
+                    or ends[0]["refused"] != refused or ends[0]["chain"]:
+                raise ModelError(f"early_close: occasion {number} gives beams {lit}, lost jobs "
+                                 f"{sorted(detection.lost)} and end reports {ends}")
+            if occasion.lone is not None:
+                notes.append(f"closing tag on group {occasion.lone} alone, tone 77 on set {new} in slice "
+                             f"{occasion.lone} and set {1 - new} in the others, tone 100 on set {1 - new}, "
+                             f"d = {occasion.gap}, tone 120 on set {new}, {early} early beats, {refused} refused")
+                continue
+            parts = [f"d = {occasion.gap}, tone 77 on set {new} in beams {', '.join(str(beam) for beam in lit)}, "
+                     f"{early} early beats"]
+            if any(occasion.skew):
+                parts.append(" and ".join(f"group {group} {['', 'one', 'two'][abs(lag)]} cycle {'behind' if lag > 0 else 'ahead'}"
+                                          for group, lag in enumerate(occasion.skew) if lag))
+            if occasion.written:
+                parts.append(f"beam 0 of set {new} written {min(occasion.written)} to {max(occasion.written)} "
+                             "cycles ahead")
+            if occasion.stream is not None:
+                parts.append(f"slice {occasion.stream} written in every cycle of tone 0")
+            if occasion.follow is not None:
+                parts.append(f"slice {occasion.follow} commanded after the arm")
+            notes.append(", ".join(parts))
         return notes
 
     case.verify = verify
@@ -1054,11 +1170,13 @@ def waiting_weights():
 
 def waiting():
     case = Case("waiting", 18, "an occasion that closes while the detection before it runs its last job, and is "
-                               "overwritten by the next opening before its detection starts, so that it sends only "
-                               "its end marker with every beam lost, before the next one's detection; then three "
-                               "short occasions closing one after another while the first waits, the second "
-                               "with F = 2, so that two overwritten occasions wait at once and send their end "
-                               "markers in order, followed by the third one's detection")
+                               "overwritten by the next opening before its detection starts, then two occasions "
+                               "closed by the opening after them, so that three lost occasions wait at once and "
+                               "each sends only its end marker with every beam lost, before the next one's "
+                               "detection; then three short occasions closing one after another while the first "
+                               "waits, the second with F = 2, so that the fourth and fifth lost occasions since "
+                               "reset wait at once and send their end markers in order, followed by the third "
+                               "one's detection")
     case.reset()
     quiet = (np.zeros(model.ANTENNAS, dtype=np.int64), np.zeros(model.ANTENNAS, dtype=np.int64))
 
@@ -1088,19 +1206,22 @@ def waiting():
     last_read = model.START_WINDOW + model.JOB_CYCLES * (BEAMS - 1) + model.READ_CYCLES
     last_marker = 1 + model.JOB_CYCLES * (BEAMS - 1) + model.JOB_WORK
 
-    def settle(closing):
-        # until the third detection after that closing beat has sent its reports
+    def settle(closing, lost):
+        # until the detection after the lost occasions that follow that closing beat has sent its reports
         first = closing + model.START_WINDOW + model.JOB_CYCLES * BEAMS + model.JOB_SLACK + model.REPORT_LAG
-        second = first + model.START_WINDOW + model.REPORT_LAG
+        second = first + lost * (model.START_WINDOW + model.REPORT_LAG)
         return second + model.START_WINDOW + model.JOB_CYCLES * BEAMS + model.JOB_SLACK + model.REPORT_LAG \
             + model.MARGIN + C
 
+    # Two openings in a row close the occasion before them, which then waits as well.
     closing = short(time, [7])
-    opening = closing + (last_read + last_marker - 2 * C - model.BEAM_LATENCY) // 2
+    opening = closing + (last_read + last_marker - 4 * C - model.BEAM_LATENCY) // 2
     short(opening, [0, 2, 4])
-    short(opening + 2 * C, [1, 3, 5])
+    case.tone(opening + 2 * C, tone_tag(0, 0, 0), lit([6]), flags=1)
+    case.tone(opening + 3 * C, tone_tag(0, 0, 0), lit([0, 5]), flags=1)
+    short(opening + 4 * C, [1, 3, 5])
 
-    time = settle(closing)
+    time = settle(closing, 3)
     closing = short(time, [7])
     case.config(closing + 2000, arm_packet(case.rng))
     opening = closing + (last_read + last_marker - 4 * C - model.BEAM_LATENCY) // 2
@@ -1108,8 +1229,8 @@ def waiting():
     case.config(opening + C + 36, arm_packet(case.rng))
     short(opening + 2 * C, [2, 6], last=(0, 1, TONES - 1))
     short(opening + 4 * C, [1, 3, 5])
-    plan = [([7], False), ([0, 2, 4], True), ([1, 3, 5], False), ([7], False), ([0, 4], True), ([2, 6], True),
-            ([1, 3, 5], False)]
+    plan = [([7], False), ([0, 2, 4], True), ([6], True), ([0, 5], True), ([1, 3, 5], False), ([7], False),
+            ([0, 4], True), ([2, 6], True), ([1, 3, 5], False)]
 
     def verify(block):
         detections = [detection for segment in block.segments for detection in segment.detections]
@@ -1127,7 +1248,9 @@ def waiting():
                 if not every:
                     raise ModelError(f"waiting: an overwritten occasion gives {ends}")
                 markers = "one end marker" if len(ends) == 1 else f"{len(ends)} end markers"
-                notes.append(f"overwritten while waiting, {markers} with every beam lost")
+                how = "closed by the next opening while another waits" if detection.cause == "new occasion" \
+                    else "overwritten while waiting"
+                notes.append(f"{how}, {markers} with every beam lost")
             else:
                 if detection.lost:
                     raise ModelError(f"waiting: an occasion meant to be read loses jobs {sorted(detection.lost)}")
