@@ -1169,15 +1169,13 @@ def waiting_weights():
 
 
 def waiting():
-    case = Case("waiting", 18, "an occasion that closes while the detection before it runs its last job, and is "
-                               "overwritten by the next opening before its detection starts, then two occasions "
-                               "closed by the opening after them, so that three lost occasions wait at once and "
-                               "each sends only its end marker with every beam lost, before the next one's "
-                               "detection; then three short occasions closing one after another while the first "
-                               "waits, the second with F = 2, so that the fourth and fifth lost occasions since "
-                               "reset wait at once and send their end markers in order, followed by the third "
-                               "one's detection")
-    case.reset()
+    case = Case("waiting", 18, "short occasions closing one after another while the detection before them runs "
+                               "its last job: the first closes and is overwritten by the second's opening, the "
+                               "second with F = 2 closes and is overwritten by the third's opening, and the third "
+                               "is closed by the fourth's opening, so that three lost occasions wait at once and "
+                               "send only their end markers, every beam lost, in order before the fourth one's "
+                               "detection; the same again after a reset, one cycle later against the detection "
+                               "before them")
     quiet = (np.zeros(model.ANTENNAS, dtype=np.int64), np.zeros(model.ANTENNAS, dtype=np.int64))
 
     def lit(beams):
@@ -1195,9 +1193,6 @@ def waiting():
     single = Scene([1] * 4, [0] * 4, [0] * 4, 1, 1, 2, [], 0, 0)
     double = Scene([1] * 4, [0] * 4, [0] * 4, 1, 2, 2, [], 0, 0)
     weights = waiting_weights()
-    time = case.configs(case.now + 8, weight_packets(case.rng, 0, weights) + weight_packets(case.rng, 1, weights))
-    time = case.configs(time, parameter_packets(case.rng, 0, single) + parameter_packets(case.rng, 1, double))
-    time = case.config(time, arm_packet(case.rng)) + 2 * C
 
     # A detection whose only report comes from beam 7 gives no word before its last job, so every
     # job keeps its 1,600-cycle slot. Its last job's reads end at most C + 64 + 7 * 1600 + 200
@@ -1213,24 +1208,27 @@ def waiting():
         return second + model.START_WINDOW + model.JOB_CYCLES * BEAMS + model.JOB_SLACK + model.REPORT_LAG \
             + model.MARGIN + C
 
-    # Two openings in a row close the occasion before them, which then waits as well.
-    closing = short(time, [7])
-    opening = closing + (last_read + last_marker - 4 * C - model.BEAM_LATENCY) // 2
-    short(opening, [0, 2, 4])
-    case.tone(opening + 2 * C, tone_tag(0, 0, 0), lit([6]), flags=1)
-    case.tone(opening + 3 * C, tone_tag(0, 0, 0), lit([0, 5]), flags=1)
-    short(opening + 4 * C, [1, 3, 5])
-
-    time = settle(closing, 3)
-    closing = short(time, [7])
-    case.config(closing + 2000, arm_packet(case.rng))
-    opening = closing + (last_read + last_marker - 4 * C - model.BEAM_LATENCY) // 2
-    short(opening, [0, 4])
-    case.config(opening + C + 36, arm_packet(case.rng))
-    short(opening + 2 * C, [2, 6], last=(0, 1, TONES - 1))
-    short(opening + 4 * C, [1, 3, 5])
-    plan = [([7], False), ([0, 2, 4], True), ([6], True), ([0, 5], True), ([1, 3, 5], False), ([7], False),
-            ([0, 4], True), ([2, 6], True), ([1, 3, 5], False)]
+    # The second part runs one cycle later against the detection before it, so that each lost
+    # occasion waits an odd number of cycles more or less than in the first.
+    settled = None
+    for lag in (0, 1):
+        if settled is not None:
+            case.idle_until(settled)
+        case.reset()
+        time = case.configs(case.now + 8, weight_packets(case.rng, 0, weights)
+                            + weight_packets(case.rng, 1, weights))
+        time = case.configs(time, parameter_packets(case.rng, 0, single) + parameter_packets(case.rng, 1, double))
+        time = case.config(time, arm_packet(case.rng)) + 2 * C
+        closing = short(time, [7])
+        case.config(closing + 2000, arm_packet(case.rng))
+        opening = closing + (last_read + last_marker - 5 * C - model.BEAM_LATENCY) // 2 + lag
+        short(opening, [0, 4])
+        case.config(opening + C + 36, arm_packet(case.rng))
+        short(opening + 2 * C, [2, 6], last=(0, 1, TONES - 1))
+        case.tone(opening + 4 * C, tone_tag(0, 0, 0), lit([6]), flags=1)
+        short(opening + 5 * C, [1, 3, 5])
+        settled = settle(closing, 3)
+    plan = [([7], False), ([0, 4], True), ([2, 6], True), ([6], True), ([1, 3, 5], False)] * 2
 
     def verify(block):
         detections = [detection for segment in block.segments for detection in segment.detections]
