@@ -105,10 +105,13 @@ run                                        covers
 ``test=early_close``                       a later arm whose closing beat comes ``C - d`` cycles after the
                                            last accepted tone, for ``d`` = 1, 2, 3, 4, 7, 11, 12 and 13, the
                                            tone ``C`` cycles after the last accepted one on the new set in
-                                           every beam, and the closing beat ``C`` cycles later
-``test=waiting``                           occasions that close while the detection before them runs its
-                                           last job, one and then two of them overwritten by the next
-                                           opening while they wait, with ``F = 1`` and ``F = 2``
+                                           every beam, and the closing beat ``C`` cycles later, with writes
+                                           to beam 0 of the new set 9 to 16 cycles before that tone, group
+                                           1 a cycle ahead and group 2 a cycle behind, and the closing tag
+                                           on group 1 alone with no swap
+``test=waiting``                           four short occasions that close while the detection before them
+                                           runs its last job, three of them lost while they wait, with
+                                           ``F = 1`` and ``F = 2``, twice, split by a reset
 =========================================  ==============================================================
 
 In scale_edges beams 0, 2, 4 and 6 carry the sums and the odd beams are
@@ -119,10 +122,35 @@ power's ``>> 8``, and the reported power tells the expected slot from one
 that is a count off. Chain sums reach the band of -32,768 for ``s`` up to 13
 only (at ``s = 14`` the band starts below the most negative chain sum of
 -536,862,720), and scale_edges reaches ``s = 13`` with Q = -I on weights of
--128 in both parts. In early_close set 0 drives the even beams and set 1 the
-odd ones, from one antenna in each slice, so a tone combined with the wrong
-set in any slice changes the reports, and each end-of-occasion report must
-count the four early beats of its closing beat.
+-128 in both parts.
+
+In early_close set 0 drives the even beams and set 1 the odd ones, from one
+antenna in each slice, so a tone combined with the wrong set in any slice
+changes the reports, and each end-of-occasion report must count the four
+early beats of its closing beat. Besides the eight gaps, the case holds:
+
+* writes of a new value to beam 0, quad 0 of the new set in every slice, 9 to
+  12 cycles before the tone after the early closing beat at ``d = 1``, and 13
+  to 16 cycles before it at ``d = 3``. The tone must use the new words;
+* a write to beam 0 of the shadow set in every cycle from the arm to the next
+  tone, on slice 0 at ``d = 1`` and on slice 2 at ``d = 2``. The next tone is
+  accepted on the active set;
+* a command to one slice in the cycle after the arm notice reaches it, in five
+  occasions and on every slice (the first write of a stream above, a write of
+  an unchanged word, or the refused write below);
+* an occasion at ``d = 1`` with group 1 a cycle ahead of group 0 and group 2 a
+  cycle behind on every beat, so that each slice judges its own closing beat
+  and the chain still joins its part;
+* an occasion in which the closing tag first comes on group 1 alone while the
+  swap is armed. Slice 1 takes the tone one cycle later from the shadow set and
+  the others from the active set, the tone after it takes the active set
+  everywhere, and the real closing beat at ``d = 2`` is followed by a tone on
+  the new set in every slice. A refused write on slice 1 follows the arm, so
+  that occasion counts five early beats and one refused packet.
+
+The case's check in model/make_cases.py reruns the model with the set of each
+slice flipped for every tone that it checks, and with each write to beam 0
+left out, and each change must alter the expected reports.
 
 Between beats the bus carries random data, and random beats of every kind
 are driven from the third cycle of each reset, except in the workload run.
@@ -165,17 +193,44 @@ cycles of one of them.
 In the waiting case the first detection of each part gives its only report in
 beam 7, so its last job keeps its slot. That job's reads end at most 11,528
 cycles after the closing beat, and its end marker leaves at least 12,620
-cycles after it. The openings of the short occasions reach the correlator
-between the two, about 420 cycles from each in the first part and 350 in the
-second. ``make model`` checks on the first part that the model refuses them
-130 cycles closer to either bound.
+cycles after it. The four openings that follow reach the correlator between
+the two, about 320 cycles from each. ``make model`` checks on an occasion that
+waits alone that the model refuses such an opening 130 cycles closer to either
+bound. The second part is the first one after a reset, one cycle later against
+the detection before it, so each lost occasion waits an odd number of cycles
+more or less than in the first part.
+
+Weight sets in the model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model picks each slice's weight set from that slice's own bus:
+
+* a later arm makes the slices watch for the closing tag from four cycles
+  after the arm's beat until the swap command, three cycles after group 0's
+  closing beat;
+* a tone accepted one to four cycles after the slice's own closing tag takes
+  the shadow set, and any other tone the set that the swap commands have made
+  active;
+* slice ``k``'s part joins group 0's tone when its beat comes from one cycle
+  before to ``2k - 1`` cycles after group 0's beat with the same tag.
+
+It refuses a case in which a tone takes its set less than nine cycles after a
+write to that set, a tone takes the shadow set with no swap after that set was
+written as the shadow set, or a slice that has not seen its closing tag takes
+a tone in the cycle of the swap command. ``make model`` checks the rules on
+buses in step and a cycle apart, a missing closing beat, an arm three and four
+cycles ahead, and a closing tag on one group alone, and that the three cases
+are refused.
 
 Not covered
 ~~~~~~~~~~~
 
 The model refuses to make a case in which a slot is written for some beams
 only, or a beat of kind 2 or 3 comes before the first arm. No case exercises
-those paths, which doc/interface.rst describes from the RTL.
+those paths, which doc/interface.rst describes from the RTL. No case has a
+tone in the cycle of the swap command on a slice that has not seen its own
+closing tag either, since doc/interface.rst gives the set only before and
+after that cycle.
 
 Runs beyond sign-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -320,6 +375,72 @@ at 1 went with the entry, since the buffer now has one entry at
 ``LANES = 2``. With the lockup latches first instantiated as kit cells, a latch clock stuck
 at 1 survived as well, since the bench runs in functional mode and the chains
 carry nothing that a port checks.
+
+Survivors of the weight swap and the waiting queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With scale_edges, early_close and waiting first among the twelve runs, six
+mutants of the weight swap and the waiting queue survived at the slice, the
+correlator and the top. early_close and waiting were then extended as
+described under Runs. We ran ``signoff run signoff/LEVEL.toml --only
+design,bench,coverage,mutants`` at each level on that tree. The draw was the
+same as before, no mutant that had been caught survived, and lines and
+branches were unchanged:
+
+==========  =====  =================  ===============  ========  ========  ==========
+level       bench  lines              branches         mutants,  mutants,  simulation
+                                                       all       control   (s)
+==========  =====  =================  ===============  ========  ========  ==========
+slice       12/12  100% (270/270)     100% (96/96)     29/30     20/20     10.8
+correlator  12/12  99.5% (768/772)    98.0% (295/301)  27/30     14/20     10.9
+top         12/12  99.7% (1226/1230)  98.1% (462/471)  29/30     19/20     14.8
+==========  =====  =================  ===============  ========  ========  ==========
+
+Simulation is the CPU time of the twelve runs together, on a machine busy
+with layout jobs. The six mutants and the reports that now catch them:
+
+===============  ===================================  =====================================================
+mutant           change                               caught by
+===============  ===================================  =====================================================
+slice 17         ``write_landing`` stuck at 0         early_close report 5 (occasion 1, ``d = 1``), beam 0
+                                                      at power 2,885 and advance 107 against 5,749 and 24
+slice 18         ``cfg_valid`` inverted in            early_close report 5, one run over beams 0 to 7
+                 ``arm_command``                      against beam 0 alone
+slice 92         ``read_set`` inverted in the         early_close report 5, beam 1 at power 7,873 against
+                 spoil compare                        beam 0
+top 109          ``write_set == first_set`` stuck at  early_close report 10 (occasion 2, ``d = 2``), beam 1
+                 1 in ``u_slice2``                    at power 1,225 and advance 137 against 1,642 and 144
+correlator 20    ``lost_last[4]`` inverted            waiting report 6 of segment 1, a second end marker
+                                                      of the third lost occasion, where the next one's
+                                                      detection report is due
+correlator 103   ``replace_snap`` stuck at 1 in       not caught, see below
+                 ``snapshot``
+===============  ===================================  =====================================================
+
+We replayed the first four on the slice's mutant build with parts of
+early_close left out. Slice 17 passes only without the writes to beam 0 ahead
+of the tone in occasions 1 and 3, and slice 92 only without the writes in
+every cycle in occasions 1 and 2. Slice 18 is caught by each of the commands
+after the arm notice, also by occasions 8 and 9 alone. Correlator 20 inverts
+the output of one two-bit entry of the lost queue, bit 4 of the flattened
+``lost_last`` (bit 0 of entry 2, the third lost occasion since reset), and
+that output also feeds the entry's hold path. The stored bit then toggles in
+every cycle, so what the detection reads depends on how long the occasion
+waited. The first part of waiting caught it as made, and passed with its
+openings one cycle later. The two parts of waiting therefore differ by one
+cycle, and one of them catches it whatever the count.
+
+Correlator 103 takes the waiting occasion's incomplete flags in every cycle
+until its detection starts or it moves to the lost queue, instead of at its
+close. The flags then differ only when an opening clears the accumulation map
+in between, so only for an occasion that waits, and only in an FDM occasion
+that was complete at its close. That needs 139 tone beats, at least 138 C =
+8,832 cycles after the occasion opens. The detection that it waits for lost
+its later jobs at that opening, and ends within about 1,664 cycles of it with
+``report_ready`` high (doc/plan.rst, Waiting occasions). A waiting occasion is
+therefore incomplete in every FDM occasion, whenever the flags are taken. A
+case that shows the mutant needs ``report_ready`` held low for about 10,000
+cycles at a chosen time, which neither of the bench's ready modes gives.
 
 Faults of the Ncs rule
 ~~~~~~~~~~~~~~~~~~~~~~
