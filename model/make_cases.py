@@ -981,9 +981,6 @@ def scale_edges():
 
 # CLOSING BEAT DROPPED AS EARLY
 
-EARLY_GAPS = (12, 1, 2, 3, 4, 7, 11, 13)
-
-
 def early_weights(register_set):
     # Set 0 drives the even beams and set 1 the odd ones, from one antenna in each slice, so a beam
     # combined with the wrong set in any slice changes the reports.
@@ -1141,7 +1138,7 @@ def early_close():
             parts = [f"d = {occasion.gap}, tone 77 on set {new} in beams {', '.join(str(beam) for beam in lit)}, "
                      f"{early} early beats"]
             if any(occasion.skew):
-                parts.append(" and ".join(f"group {group} {['', 'one', 'two'][abs(lag)]} cycle {'behind' if lag > 0 else 'ahead'}"
+                parts.append(" and ".join(f"group {group} one cycle {'behind' if lag > 0 else 'ahead'}"
                                           for group, lag in enumerate(occasion.skew) if lag))
             if occasion.written:
                 parts.append(f"beam 0 of set {new} written {min(occasion.written)} to {max(occasion.written)} "
