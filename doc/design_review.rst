@@ -204,7 +204,8 @@ fix is in the specification as it stands.
      - The queue holds ``(1600 + 448) / C`` lost occasions (32 at ``LANES = 2``), against
        at most ``(1600 + 64) / C + 1`` closes while one waits (doc/plan.rst, Waiting
        occasions). Only a held report link can fill it, and the drop is stated.
-     - ``test=waiting`` (several lost occasions waiting at once)
+     - ``test=waiting`` (three lost occasions waiting at once); no case makes the
+       19 closes of the failing case
    * - TR2
      - A weight write on the beat before an early closing beat reaches the macro after a
        tone one cycle later has read it, and the "requests that meet" table and the
@@ -214,7 +215,7 @@ fix is in the specification as it stands.
      - The sentence is gone, the two table rows name the exception, and a beat that
        finds no staged weights is dropped and counted as early without restarting the
        ``C`` cycles.
-     - not covered by a bench run
+     - ``test=early_close``
    * - TR3
      - With group 2 one cycle late, slice 2's own closing beat comes a cycle after group
        0's, and the two set-apart cases gave opposite sets for its next tone.
@@ -222,14 +223,14 @@ fix is in the specification as it stands.
      - Each slice judges from its own bus. It keeps the new set for four cycles after
        its own closing beat, which covers a bus one cycle ahead, and the first case
        covers only a slice that has not seen the tag.
-     - not covered by a bench run
+     - ``test=early_close``
    * - TR4
      - A closing tag on one group alone ended that slice's watch for good, so at the real
        closing beat it used the old set.
      - low
      - Only the swap command ends the watch. The words that a tone takes from the shadow
        set when no swap follows are free.
-     - not covered by a bench run
+     - ``test=early_close``
    * - TR5
      - The spacing rule put every beat on all four groups at least ``C`` apart, which
        forbids packets between tones.

@@ -164,18 +164,17 @@ the slices drop. Three cases are set apart:
 * A slice that has not seen the closing tag on its own bus, because its bus
   differs from group 0's or because the closing beat came less than four
   cycles after the arm's beat, learns of the swap from the swap command,
-  three cycles after group 0's closing beat. A tone that it accepts before
-  then uses the old set.
+  three cycles after group 0's closing beat. A tone that it accepts one to
+  three cycles after group 0's closing beat uses the old set.
 * A slice whose own bus carries the closing tag while no swap follows takes a
   tone one to four cycles after that beat from the shadow set, and later
   tones from the active set. It goes on watching until a swap command comes.
-  The words of the shadow set that such a tone uses are free, since the set
-  can be written meanwhile.
 * A weight write reaches the macro four cycles after its beat. When a tone
-  takes the new set less than nine cycles after the beat of a write to that
-  set, which needs an early closing beat between the two, the outcome is
-  free: the tone may use the word as it was before the write, or be dropped
-  and counted as an early beat. Because packets and swaps are taken in
+  takes a set through the watch (the new set after an early closing beat, or
+  the shadow set after a closing tag with no swap) less than nine cycles
+  after the beat of a write to any word of that set, the outcome is free: the
+  tone may use the word as it was before the write, or be dropped and counted
+  as an early beat. Because packets and swaps are taken in
 beat order, a weight write on a beat before the closing beat lands in the set
 that becomes active, and one after it that names the new active set is
 refused. The closing tone still reads the old set for ``C`` cycles after its
@@ -452,9 +451,9 @@ and swaps alike. The correlator reads only ``cfg_data[15:0]``.
 
 An arm that waits for a closing beat also gives each slice one command,
 ``cfg_addr = 0x81``, with ``N - 1`` of the active set in ``cfg_data[3:0]``
-and ``F - 1`` in ``cfg_data[5:4]``. From then on the slice watches its own
-tone bus for the closing beat, a tone beat with that ``r`` and ``f`` and
-``t = 138``. For four cycles after that beat, or until the swap command
+and ``F - 1`` in ``cfg_data[5:4]``. From the fourth cycle after the arm's
+beat the slice watches its own tone bus for the closing beat, a tone beat
+with that ``r`` and ``f`` and ``t = 138``. For four cycles after that beat, or until the swap command
 arrives if that is sooner, it takes the next tone's weights from the shadow
 set, of which it keeps beam 0 staged. Only the swap command ends the watch.
 
