@@ -182,7 +182,14 @@ cycles of one of them.
 * Job ``j`` starts ``1600 j`` cycles after detection starts, later by up to 200
   cycles of output stalls with ``report_ready`` high. Only a word that waits in
   the output stalls a job, so the jobs up to the first one that gives a word
-  keep their slots exactly.
+  keep their slots exactly. The plan allows up to 64 cycles a job, which add
+  up over the jobs (doc/plan.rst, Detection budget), so the model's bound is
+  short for a case whose jobs give many detections: its last reports in
+  deadline_f3 and deadline_f4 come 515 and 963 cycles after the model's
+  bound. Such a case passes, because the bench waits for every expected
+  word, but the model's own check of the 80,000-cycle limit is then no proof;
+  the bench's is. The model was not changed, because with 64 cycles a job
+  and its other allowances it refuses deadline_f4.
 * A job's reads end within 200 cycles of its start. Its FDM occasion's end
   marker leaves no sooner than 1,419 cycles after its start, the time of its
   139 reads, eight butterfly stages and two passes over the power delay
@@ -235,7 +242,7 @@ after that cycle.
 Runs beyond sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
-Four cases are made and replayed by the model like the others, but are not
+Six cases are made and replayed by the model like the others, but are not
 among sign-off's twelve runs. They run in ``make bench-extra`` on the RTL (see
 Project checks), and so do lost_close and reset_mid with a random
 ``report_ready``.
@@ -255,6 +262,12 @@ run                                            covers
 ``test=first_config``                          ``F = 2``, ``N = 1`` and both sets written before the
                                                first arm, tones before it dropped, then an occasion on
                                                set 1
+``test=deadline_f3 +figures``,                 an occasion with ``F = 3`` or ``F = 4`` and ``N = 1`` whose
+``test=deadline_f4 +figures``                  closing beat is lost, with every job detecting in all 64
+                                               windows (``Ncs = 2``, threshold factor 0), so that the
+                                               idle timeout, every job's output stalls and every flush
+                                               add up to the longest report deadline; each prints its
+                                               ``report_cycles``
 =============================================  ==========================================================
 
 Leaving windows, params_detect and first_config out of sign-off costs no
