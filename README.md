@@ -49,7 +49,7 @@ trend.
 | clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views (fourth pass: top setup -87.6 ps) | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +11.8 ps at SS and +5.3 ps at FF (func), +11.8 and +3.6 ps (shift); every partial-sum hop meets hold by at least 100.3 ps at FF (build F: -0.043 ps at FF in shift, on a tone input); release 1.3: func hold +4.9 ps at FF, the rest the same | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
-| report deadline | 80,000 cycles after the last tone | 51,213 cycles | bench `test=workload` |
+| report deadline | 80,000 cycles after the last tone | worst case 78,955 cycles: a lost closing beat with `F = 4` and every job detecting in all 64 windows (77,207 with `F = 3`); bound 79,321 (doc/plan.rst, Detection budget); a complete occasion 51,213 | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) and bench `test=workload`, on main's RTL at 8027239 |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | `signoff run signoff/prach_top.toml` (size) |
