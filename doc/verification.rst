@@ -326,11 +326,8 @@ lines 69 to 72), a detection that starts with every job lost
 (rtl/prach_counters.sv line 47) and the test-mode bypasses of the reset
 synchronizer and re-register stages.
 
-From release 1.3 no register holds an ``Ncs`` above 139, so the window test's
-silent arm (rtl/prach_window.sv line 146), which the errors case reached
-before, is reached by no case. The correlator's coverage run on the RTL of
-that change (``--only coverage``) gave 99.5% of lines (741/745) and 98.6% of
-branches (281/285).
+No register holds an ``Ncs`` above 139, so the window test's silent arm
+(rtl/prach_window.sv line 146) is reached by no case.
 
 Mutants
 -------
