@@ -156,6 +156,8 @@ module prach_slice_weights
   logic       staging_free;
   logic       write_landing;
   logic [1:0] write_half;
+  logic [5:0] write_address;
+  logic [63:0] write_data;
 
   logic       held;                   // a staged copy of the next tone's set
 
@@ -194,19 +196,23 @@ module prach_slice_weights
     end
   end
 
-  // A write command to beam 0 of a set makes a copy of it stale, and so it
-  // does to a read of it in flight.
-  logic beam0_write;
+  // A write to beam 0 of a set makes a copy of it stale when it lands, and so
+  // it does to a read of it in flight. The landing is judged from the write
+  // port's registers, so no path runs from the configuration port into the
+  // staging control.
+  logic beam0_landing;
+  logic landing_set;
   logic read_spoiled;
 
-  assign beam0_write = write_enable & (cfg_addr[4:2] == 3'd0);
+  assign beam0_landing = write_landing & (write_address[3:1] == 3'd0);
+  assign landing_set = write_address[4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_spoiled <= 1'b0;
     end else if (fetch_first) begin
-      read_spoiled <= beam0_write & (write_set == first_set);
-    end else if (beam0_write & (write_set == read_set)) begin
+      read_spoiled <= beam0_landing & (landing_set == first_set);
+    end else if (beam0_landing & (landing_set == read_set)) begin
       read_spoiled <= 1'b1;
     end
   end
@@ -215,9 +221,9 @@ module prach_slice_weights
     if (!rst_n) begin
       staged_valid <= 1'b0;
       staged_set <= 1'b0;
-    end else if (beam0_write & (write_set == staged_set) | fetch_second) begin
+    end else if (beam0_landing & (landing_set == staged_set) | fetch_second) begin
       staged_valid <= 1'b0;
-    end else if (fetch_third & (read_beam == 3'd0) & ~read_spoiled & ~(beam0_write & (write_set == read_set))) begin
+    end else if (fetch_third & (read_beam == 3'd0) & ~read_spoiled & ~(beam0_landing & (landing_set == read_set))) begin
       staged_valid <= 1'b1;
       staged_set <= read_set;
     end
@@ -249,7 +255,7 @@ module prach_slice_weights
   assign spare_stale = ~spare_valid | (spare_set != spare_target);
   assign spare_wanted = active_valid & spare_stale & ~(spare_match & ~staged_match);
   assign spare_read = spare_wanted & ~spare_capture_high & ~fetch_first & ~fetch_second & ~write_landing & rst_n;
-  assign spare_restart = beam0_write & (write_set == spare_target) | swap_command;
+  assign spare_restart = beam0_landing & (landing_set == spare_target) | swap_command;
 
   // A read that starts over clears the copy, and a write to the target set or
   // a swap between the two halves starts it over. The restart comes from the
@@ -266,7 +272,7 @@ module prach_slice_weights
     end else begin
       spare_capture_low <= spare_read & ~spare_half & ~spare_restart;
       spare_capture_high <= spare_read & spare_half & ~spare_restart;
-      if (beam0_write & ((write_set == spare_set) | (write_set == spare_target))) begin
+      if (beam0_landing & ((landing_set == spare_set) | (landing_set == spare_target))) begin
         spare_valid <= 1'b0;
       end else if (spare_read & ~spare_half) begin
         spare_valid <= 1'b0;
@@ -313,10 +319,7 @@ module prach_slice_weights
   // The configuration port reaches the macros' write pins through a register,
   // so no path runs from a partition port into a macro. The write lands one
   // cycle after its command. A staged copy of the written beam 0 is dropped
-  // at the command, and no read goes out in the landing cycle, so no copy
-  // holds the old word.
-  logic [5:0]  write_address;
-  logic [63:0] write_data;
+  // when it lands, and no read goes out in the landing cycle.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,8 +329,12 @@ module prach_slice_weights
     end
   end
 
+  // The registers take every weight command, refused or not, so that their
+  // load enable does not wait for the refusal. A refused command writes no
+  // macro, and one in the cycle after a taken write changes the registers at
+  // the edge on which that write lands, which still sees the old values.
   always_ff @(posedge clk) begin
-    if (write_enable) begin
+    if (weight_command) begin
       write_address <= {1'b0, cfg_addr[6], cfg_addr[4:2], cfg_addr[1]};
       write_data <= cfg_data;
     end
