@@ -56,12 +56,16 @@ set clock_max_slew 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_options {}
-set gate_trim_tolerance 10        ;# ps off the flops' mean before a gate is moved
+# The route stage moves a clock gate whose flops sit this far off the mean, and one that leads on
+# purpose must stay inside it: at 10 ps it put the tone gate back behind a buffer (-25.1 ps) in the
+# eleventh pass's first build, and the ECO then took 2,526 hold buffers where CTS had left 1,522.
+# The gates that it must move come out about 30 ps late (u_weights.u_current_gate, +30.0 ps).
+set gate_trim_tolerance 28        ;# ps off the flops' mean before a gate is moved
 set gate_trim_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_lead_target 13
 set macro_feed_reach 30           ;# um from a macro clock pin to its feed's driver
-set gate_leads {*u_tone_gate* 25}  ;# the tone registers' lead on the flops' mean, ps at SS
+set gate_leads {*u_tone_gate* 20}  ;# the tone registers' lead on the flops' mean, ps at SS
 set macro_buffer_delay 30           ;# ps at SS from a feed's driver to the macro pin, first guess
 set clock_insertion_target 230     ;# ps at SS, flops' mean from the clk pin
 
