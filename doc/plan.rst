@@ -506,7 +506,7 @@ shift mode, all ports  0, 5000 in;     0, 5000 in;     100 MHz shift
   at FF than the top does on the views. The slice therefore pays 15 ps more
   hold on ``tone_data`` inside itself, in both modes, so the top needs no
   delay cell on its 2,048 tone wires. The tone registers' clock gate is fed
-  about 25 ps (SS) ahead of the slice's flops' mean (``gate_leads`` in
+  about 20 ps (SS) ahead of the slice's flops' mean (``gate_leads`` in
   flow/levels/prach_slice.tcl), which keeps that padding small. ``tone_info``
   and ``tone_valid`` feed the acceptance logic, whose own delay covers the
   hold.

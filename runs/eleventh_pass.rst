@@ -81,8 +81,14 @@ the slice:
 
 * The tone registers' clock gate is fed from a net higher in the tree
   (``gate_leads`` in flow/levels/prach_slice.tcl), so that their mean lands
-  about 25 ps at SS before the flops' mean. The port-register check allows
-  44.4 ps.
+  ahead of the flops' mean at SS, 25 ps in the trials below and 20 ps in the
+  build. The port-register check allows 44.4 ps.
+* The route stage's own gate trim moves a gate whose flops sit off the mean.
+  In the first build it put the tone gate back behind a buffer (-25.1 ps off
+  the mean at 10 ps of tolerance), and the ECO then took 2,526 hold buffers
+  (8.89% of the cell area at 7_eco2) where CTS had left 1,522. Its tolerance
+  is now 28 ps, which leaves a 20 ps lead in place and still moves the late
+  gate it is there for (``u_weights.u_current_gate``, +30.0 ps).
 * ``tone_data`` carries a hold budget of -15 ps from the mean in both modes.
 
 CTS trials of the slice on one placement, each with its own build folder:
