@@ -12,7 +12,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Routing results depend on the thread count, so each level keeps its own.
 THREADS_prach_slice := 4
 THREADS_prach_correlator := 10
-THREADS_prach_top := 8
+THREADS_prach_top := 12
 openroad = FLOW_THREADS=$(THREADS_$(1)) openroad -threads $(THREADS_$(1)) -no_init -exit
 YOSYS := yosys
 KLAYOUT := klayout -zz
