@@ -505,9 +505,11 @@ shift mode, all ports  0, 5000 in;     0, 5000 in;     100 MHz shift
   partition, and flat timing reads the tone registers' hold 12 to 13 ps worse
   at FF than the top does on the views. The slice therefore pays 15 ps more
   hold on ``tone_data`` inside itself, in both modes, so the top needs no
-  delay cell on its 2,048 tone wires. The tone registers' clock gate is fed
-  about 20 ps (SS) ahead of the slice's flops' mean (``gate_leads`` in
-  flow/levels/prach_slice.tcl), which keeps that padding small. ``tone_info``
+  delay cell on its 2,048 tone wires. The CTS stage may also feed the tone
+  registers' clock gate from a net higher in the tree, within 30 um of the
+  gate, to land them up to 20 ps (SS) ahead of the flops' mean
+  (``gate_leads`` in flow/levels/prach_slice.tcl), which makes that padding
+  smaller. ``tone_info``
   and ``tone_valid`` feed the acceptance logic, whose own delay covers the
   hold.
 * **Clock latency.** The assumed latency at the ``clk`` pin is 250 ps at SS and

@@ -81,8 +81,10 @@ the slice:
 
 * The tone registers' clock gate is fed from a net higher in the tree
   (``gate_leads`` in flow/levels/prach_slice.tcl), so that their mean lands
-  ahead of the flops' mean at SS, 25 ps in the trials below and 20 ps in the
-  build. The port-register check allows 44.4 ps.
+  ahead of the flops' mean at SS: 25.7 ps in the trials below, with a target
+  of 25 ps. The port-register check allows 44.4 ps. In the build, with a
+  target of 20 ps, no net within reach of the gate came nearer than its own
+  feed, and the registers stand 5.8 ps ahead (216.8 against 222.6 ps).
 * The route stage's own gate trim moves a gate whose flops sit off the mean.
   In the first build it put the tone gate back behind a buffer (-25.1 ps off
   the mean at 10 ps of tolerance), and the ECO then took 2,526 hold buffers
