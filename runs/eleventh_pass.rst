@@ -89,8 +89,9 @@ the slice:
   In the first build it put the tone gate back behind a buffer (-25.1 ps off
   the mean at 10 ps of tolerance), and the ECO then took 2,526 hold buffers
   (8.89% of the cell area at 7_eco2) where CTS had left 1,522. Its tolerance
-  is now 28 ps, which leaves a 20 ps lead in place and still moves the late
-  gate it is there for (``u_weights.u_current_gate``, +30.0 ps).
+  is now 28 ps, which leaves a 20 ps lead in place and still moves a gate as
+  late as ``u_weights.u_current_gate`` was there (+30.0 ps). In the build no
+  gate sat that far off, and the trim moved none.
 * ``tone_data`` carries a hold budget of -15 ps from the mean in both modes.
 
 CTS trials of the slice on one placement, each with its own build folder:
