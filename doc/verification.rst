@@ -103,12 +103,13 @@ run                                        covers
                                            saturation edges for ``s`` = 1, 8 and 12, one sum a beam, each
                                            occasion on its own ``s``
 ``test=early_close``                       a later arm whose closing beat comes ``C - d`` cycles after the
-                                           last accepted tone, for ``d`` = 1, 2, 3, 4, 7, 11, 12 and 13, the
-                                           tone ``C`` cycles after the last accepted one on the new set in
-                                           every beam, and the closing beat ``C`` cycles later, with writes
-                                           to beam 0 of the new set 9 to 16 cycles before that tone, group
-                                           1 a cycle ahead and group 2 a cycle behind, and the closing tag
-                                           on group 1 alone with no swap
+                                           last accepted tone, for ``d`` = 1, 2, 3, 4, 7, 9, 11, 12 and 13,
+                                           the tone ``C`` to ``C + 3`` cycles after the last accepted one on
+                                           the new set in every beam, and the closing beat ``C`` cycles
+                                           later, with writes to beam 0 of the new set 9 to 16 cycles before
+                                           that tone, group 1 a cycle ahead and group 2 a cycle behind, the
+                                           closing tag on group 1 alone with no swap, and a write to beam 0
+                                           of a staged new set on slices 1 to 3
 ``test=waiting``                           four short occasions that close while the detection before them
                                            runs its last job, three of them lost while they wait, with
                                            ``F = 1`` and ``F = 2``, twice, split by a reset
@@ -127,7 +128,7 @@ only (at ``s = 14`` the band starts below the most negative chain sum of
 In early_close set 0 drives the even beams and set 1 the odd ones, from one
 antenna in each slice, so a tone combined with the wrong set in any slice
 changes the reports, and each end-of-occasion report must count the four
-early beats of its closing beat. Besides the eight gaps, the case holds:
+early beats of its closing beat. Besides the nine gaps, the case holds:
 
 * writes of a new value to beam 0, quad 0 of the new set in every slice, 9 to
   12 cycles before the tone after the early closing beat at ``d = 1``, and 13
@@ -146,7 +147,22 @@ early beats of its closing beat. Besides the eight gaps, the case holds:
   the others from the active set, the tone after it takes the active set
   everywhere, and the real closing beat at ``d = 2`` is followed by a tone on
   the new set in every slice. A refused write on slice 1 follows the arm, so
-  that occasion counts five early beats and one refused packet.
+  that occasion counts five early beats and one refused packet;
+* three occasions at ``d = 9`` in which group 1, 2 or 3 runs a cycle ahead of
+  group 0 on every beat, and group 0 alone carries a write to beam 0 of that
+  slice's new set (quad 1, 2 or 3) on the beat before its closing beat. The
+  slice reads beam 0 for its next tone in the cycle of group 0's closing beat,
+  from the new set through its watch, and the write lands three cycles later,
+  after that copy is staged. The slice's next tone comes 9, 11 and 12 cycles
+  after the write's beat and must use the new word, which the tone drives on
+  the written antenna.
+
+Only a bus ahead of group 0 reaches a staged copy with such a write. With the
+buses in step the slice reads the new set only after group 0's closing beat.
+A write on the beat before then lands before that copy is staged, and a read
+in flight when it lands is discarded. Slice 0 never has a staged copy of the
+new set before group 0's closing beat, and any later write to that set is
+refused.
 
 The case's check in model/make_cases.py reruns the model with the set of each
 slice flipped for every tone that it checks, and with each write to beam 0
@@ -439,6 +455,14 @@ every cycle, so what the detection reads depends on how long the occasion
 waited. The first part of waiting caught it as made, and passed with its
 openings one cycle later. The two parts of waiting therefore differ by one
 cycle, and one of them catches it whatever the count.
+
+A later run of the slice's mutants, after the write registers came to load
+on every weight command, left control mutant 98 (rtl/prach_slice_weights.sv
+line 224, ``beam0_landing & (landing_set == staged_set)`` stuck at 0, so that
+a staged copy of beam 0 stays in use after a write to it lands). early_close's
+three occasions at ``d = 9`` with one bus a cycle ahead now catch it: ``signoff
+run signoff/prach_slice.toml --only mutants`` on this tree caught 29 of 30 and
+20 of 20, with survivor 22 of the list above left.
 
 Correlator 103 takes the waiting occasion's incomplete flags in every cycle
 until its detection starts or it moves to the lost queue, instead of at its

@@ -1005,19 +1005,25 @@ def put_beat(case, time, group, tag, data, flags=0):
 
 
 class EarlyOccasion:
-    def __init__(self, gap, skew=(0, 0, 0, 0), lone=None, stream=None, follow=None, written=()):
+    def __init__(self, gap, skew=(0, 0, 0, 0), lone=None, stream=None, follow=None, written=(), staged=None,
+                 late=0):
         self.gap = gap              # cycles from the early closing beat to the next tone
         self.skew = skew            # cycles that each group runs behind group 0
         self.lone = lone            # group that first carries the closing tag alone, with no swap
         self.stream = stream        # slice whose beam 0 of the new set is written in every cycle
         self.follow = follow        # slice that takes a command in the cycle after the arm notice
         self.written = written      # cycles ahead of tone 77 of the writes to beam 0 of the new set
+        self.staged = staged        # (slice, quad) of beam 0 of the new set written just before the closing beat
+        self.late = late            # cycles that tone 77 and the last closing beat come after their usual place
 
 
 EARLY_OCCASIONS = [EarlyOccasion(12), EarlyOccasion(1, stream=0, written=(9, 10, 11, 12)),
                    EarlyOccasion(2, stream=2), EarlyOccasion(3, follow=1, written=(13, 14, 15, 16)),
                    EarlyOccasion(4), EarlyOccasion(7), EarlyOccasion(11), EarlyOccasion(13),
-                   EarlyOccasion(1, skew=(0, -1, 1, 0), follow=3), EarlyOccasion(2, lone=1, follow=1)]
+                   EarlyOccasion(1, skew=(0, -1, 1, 0), follow=3), EarlyOccasion(2, lone=1, follow=1),
+                   EarlyOccasion(9, skew=(0, -1, 0, 0), staged=(1, 1)),
+                   EarlyOccasion(9, skew=(0, 0, -1, 0), staged=(2, 2), late=2),
+                   EarlyOccasion(9, skew=(0, 0, 0, -1), staged=(3, 3), late=3)]
 
 
 def early_close():
@@ -1030,7 +1036,10 @@ def early_close():
                                    "beam 0 of the new set rewritten 9 to 16 cycles before that tone, and in every "
                                    "cycle of a tone on slices 0 and 2; a command to one slice in the cycle after the "
                                    "arm; group 1 a cycle ahead of group 0 and group 2 a cycle behind at d = 1; the "
-                                   "closing tag on group 1 alone with no swap, then the real closing beat at d = 2")
+                                   "closing tag on group 1 alone with no swap, then the real closing beat at d = 2; "
+                                   "at d = 9, with one bus a cycle ahead, beam 0 of the new set rewritten on the beat "
+                                   "before group 0's closing beat, after that slice has staged it, on slices 1 to 3, "
+                                   "9 to 12 cycles before the slice's next tone")
     case.reset()
     scene = Scene([1] * 4, [0] * 4, [0] * 4, 1, 1, 2, [], 0, 0)
     weights = [early_weights(0), early_weights(1)]
@@ -1047,9 +1056,18 @@ def early_close():
         words[(group, register_set, beam, quad)] = value
         case.config(at, packet(case.rng, group, (register_set << 6) | (beam << 2) | quad, value))
 
-    def lit_tone(at, number, skew, valid=0xF, flags=0):
+    def write_alone(at, group, register_set, beam, quad, value):
+        # Group 0 alone carries the packet, because another group has a tone beat in that cycle.
+        words[(group, register_set, beam, quad)] = value
+        tag = (KIND_CONFIG << 14) | int(case.rng.integers(0, 1 << 14))
+        data = case.random_data() & ~((1 << 128) - 1)
+        put_beat(case, at, 0, tag, data | packet(case.rng, group, (register_set << 6) | (beam << 2) | quad, value))
+
+    def lit_tone(at, number, skew, valid=0xF, flags=0, extra=()):
         in_phase = np.zeros(model.ANTENNAS, dtype=np.int64)
         in_phase[0::16] = case.rng.integers(150, 400, size=model.SLICES)
+        if extra:
+            in_phase[list(extra)] = case.rng.integers(150, 400, size=len(extra))
         return send(at, number, (in_phase, zeros), skew, valid, flags)
 
     def send(at, number, values, skew, valid=0xF, flags=0):
@@ -1082,14 +1100,26 @@ def early_close():
         send(time + C, 40, (zeros, zeros), skew)
         checked = []
         if occasion.lone is None:
-            send(time + 2 * C - occasion.gap, TONES - 1, noise, skew)
+            closing = time + 2 * C - occasion.gap
+            send(closing, TONES - 1, noise, skew)
             for group, ahead in enumerate(occasion.written):
                 weight = (50 + 7 * group) if ahead < 13 else (90 - 9 * group)
                 writes.append(time + 2 * C - ahead)
                 write(time + 2 * C - ahead, group, new, 0, 0, (weight & 0xFF) << 8)
-            checked += lit_tone(time + 2 * C, 77, skew)
-            send(time + 3 * C, TONES - 1, (zeros, zeros), skew, flags=1)
-            last = time + 3 * C
+
+            # Beam 0 staged for the watch, then rewritten
+            # The slice's bus runs a cycle ahead, so its read of beam 0 goes out with group 0's closing
+            # beat and takes the new set. The write on the beat before lands after that copy is staged.
+            extra = ()
+            if occasion.staged is not None:
+                group, quad = occasion.staged
+                writes.append(closing - 1)
+                write_alone(closing - 1, group, new, 0, quad, ((40 + 10 * group) & 0xFF) << 8)
+                extra = (16 * group + 4 * quad,)
+
+            checked += lit_tone(time + 2 * C + occasion.late, 77, skew, extra=extra)
+            send(time + 3 * C + occasion.late, TONES - 1, (zeros, zeros), skew, flags=1)
+            last = time + 3 * C + occasion.late
         else:
             send(time + 2 * C - 1, TONES - 1, noise, skew, valid=1 << occasion.lone)
             checked += lit_tone(time + 2 * C, 77, skew)
@@ -1124,6 +1154,8 @@ def early_close():
             lit = [beam for beam in range(BEAMS) if detection.result(beam)]
             ends = [model.decode_word(report.word) for report in detection.reports if report.occasion_end]
             beams = list(range(BEAMS)) if occasion.lone is not None else list(range(new, BEAMS, 2))
+            if occasion.staged is not None:
+                beams = sorted(set(beams) | {0})
             early = 5 if occasion.lone is not None else 4
             refused = 1 if occasion.lone is not None and occasion.follow is not None else 0
             if lit != beams or detection.lost or len(ends) != 1 or ends[0]["early"] != early \
@@ -1143,6 +1175,11 @@ def early_close():
             if occasion.written:
                 parts.append(f"beam 0 of set {new} written {min(occasion.written)} to {max(occasion.written)} "
                              "cycles ahead")
+            if occasion.staged is not None:
+                group, quad = occasion.staged
+                parts.append(f"beam 0, quad {quad} of set {new} on slice {group} written on the beat before the "
+                             f"closing beat, {occasion.gap + occasion.late + occasion.skew[group] + 1} cycles "
+                             "ahead of that slice's tone 77")
             if occasion.stream is not None:
                 parts.append(f"slice {occasion.stream} written in every cycle of tone 0")
             if occasion.follow is not None:
