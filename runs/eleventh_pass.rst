@@ -6,7 +6,11 @@ the RTL, folded release 1.3's ``Ncs`` rule into the RTL, moved the tone
 inputs' hold from the top into the slice, and started a new layout of every
 level from synthesis in /var/cache/prach-i. The build machine was new, so
 every level was built from an empty folder. The slice runs at four threads,
-the correlator at ten (six before) and the top at eight.
+the correlator at ten (six before) and the top at twelve. That machine was
+replaced before the correlator's ECO finished, and the layout was started
+again from an empty folder, /var/cache/prach-j, at 02:55 UTC on 2026-12-28,
+on the same committed tree (75e0e40, whose tests and notes changed later but
+no input of a stage).
 
 The three faults
 ----------------
@@ -136,11 +140,51 @@ intended detections does not hold with one-lag windows.
 The layout
 ----------
 
-(Figures are added as the stages finish.)
-
 The correlator's first route stage stopped at the flow's own guard: setup at
 SS after global routing was -49.7 ps against a limit of -30. The worst paths
 ran from ``u_accum/lookup_valid_reg``, whose clock came 569.6 ps after the
 clock edge, into the occasion counters of the accumulation map, clocked at
 471.3 ps (-55.9 ps). The clock ECO after routing moves such branches, so the
 guard is now -60 ps and the stage was run again.
+
+In /var/cache/prach-j the correlator's global route gave the same -49.7 ps
+and passed the guard.
+
+The slice's first build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+CTS found no nearer feed for the tone gate: its registers' mean stood at
+216.8 ps at SS against the flops' 223.0 ps, 6.2 ps ahead, with a target of
+20 ps. The route stage's gate trim moved no gate (flops' deviation 7.7 ps).
+Hold buffers: 2,059 after CTS, 35 more at global route and 541 more in the
+ECO. Stage times at four threads, on a machine that also ran the
+correlator's ten: CTS 149 s, route 3,158 s, ECO 3,772 s, the slew and clock
+ECOs 64 and 85 s.
+
+``signoff run signoff/prach_slice.toml -j 4`` passed every check that it
+finished (lock, placement, grid, size, structure, design, equiv, crossings,
+LVS, RTL, parasitics, electrical, corners, slack, routing, macros, power,
+exceptions, clocks, constrained, SDC, coverage, IR, bench, gatesim, DRC and
+mutants, 29 of 30 and 20 of 20) and failed ``goals``: the die was 82.62 x
+66.0 um, 5,452.9 um2 against at most 5,300. It was stopped before ``faults``
+and ``record``. Its slack: setup +22.3 ps at SS and hold +6.5 ps at FF in
+func mode, setup +4,377.9 ps and hold +8.8 ps in shift mode.
+
+The floorplan sizes the die from the cells after synthesis and scan at a
+target utilization of 0.54. Release 1.4's RTL gives 2,486.1 um2 there, and
+the die came out 2.6 um wider than release 1.3's 80.028 um. The target is now
+0.562, which gives 80.028 um (5,281.8 um2) again, with 4,414.1 um2 of rows
+against 4,579.3; a floorplan of that tree alone gave it before the rebuild.
+The slice was rebuilt from synthesis at 05:42 UTC, beside the correlator's
+ECO.
+
+Counted by function (scripts/shares.py) on the first build's final database,
+the slice's hold cells were 2,635 (every one a ``hold<N>`` repair buffer, no
+other HB cell), 268.9 um2 or 9.26% of its 2,904.0 um2 of cells. Traced
+through chains of hold cells (a scratch script, not committed), about 1,020
+of them stood on the tone data inputs: 516 between the ``tone_data`` ports
+and their input buffers and 505 between those buffers and the tone data
+registers. That is the cost of the -15 ps budget on ``tone_data``.
+The weight path's next, spare and lane weight registers took about 600 more,
+and the configuration and partial-sum inputs 180.
+
