@@ -173,9 +173,15 @@ eco-signoff`` made release 1.3, and they are no longer part of the build.
 Known misses
 ------------
 
-The block is not signed off. The misses that matter for integration, each with
-its figure in signoff/pending and the README, as of the tenth pass (build G,
-release 1.2, runs/tenth_pass.rst):
+The block is not signed off. Release 1.4's layout is not complete: its top
+has not been built, so it has no hand-off views, flat timing or clock arrival
+table yet (README, Open items). Counted by function, release 1.3's top holds
+at least about 11.4 to 11.9% of hold cells, over the 10% limit (README, Targets and
+results).
+
+The misses that matter for integration, each with its figure in
+signoff/pending and the README, as of the tenth pass (build G, release 1.2,
+runs/tenth_pass.rst):
 
 * the top's DRC rule M4.W.3 on the M4 supply pins of the macros inside the
   partitions, which the assembled GDS does not draw: the macros' M4 supply

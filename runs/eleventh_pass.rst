@@ -188,3 +188,24 @@ registers. That is the cost of the -15 ps budget on ``tone_data``.
 The weight path's next, spare and lane weight registers took about 600 more,
 and the configuration and partial-sum inputs 180.
 
+The slice rebuilt
+~~~~~~~~~~~~~~~~~
+
+On the new floorplan CTS moved the tone gate's feed: its registers' mean went
+from 218.5 to 193.0 ps at SS, against the flops' 219.6 ps and a target of
+199.6, so the tone registers stand 26.6 ps ahead. Hold buffers: 1,504 after
+CTS (2,059 in the first build), 70 more at global route and 783 more in the
+ECO. After global routing setup was +10.1 ps at SS and hold +3.6 ps at FF.
+Stage times at four threads: placement 242 s, CTS 461 s, route 3,637 s.
+
+The correlator
+~~~~~~~~~~~~~~
+
+Stage times at ten threads, beside the slice's four: CTS 767 s, route 4,234
+s, ECO 4,396 s (1,301 hold buffers), slew ECO 5,168 s. The slew ECO's
+detailed route stopped once on DRT-1231 (a scan enable pin of the
+accumulation map left without an access point) and ran again after that net
+lost its wires, which the stage allows for. Each ECO stage runs the detailed
+router's full iterations over the whole block, 40 to 70 minutes here
+against 35 to 55 in runs/rebuild_1.2.rst at six threads.
+
