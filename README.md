@@ -13,60 +13,69 @@ with 16 SRAM macros in all.
 
 ![Routed and assembled top, supply straps left out](runs/prach_top_assembled.png)
 
-**Status: not signed off.** Main holds release 1.4's design, whose layout
-is being built (runs/eleventh_pass.rst). It mends three rules seen at the
-ports of release 1.3: input scaling now saturates a chain sum just below the
-range to -32,768, a tone that comes one cycle after an early closing beat is
-combined with the new weight set, and an occasion that closes while another
-waits no longer drops the waiting one without a word. The `Ncs` rule of
-release 1.3 is now in the RTL, and release 1.3's ECO flow stays in eco/ as a
-record that runs at commit 8787bad. The slice's tone registers are clocked
-ahead of its flops' mean and its tone data carry 15 ps more hold, so that the
-top needs no delay cell on the tone wires. Release 1.4 has no sign-off run
-yet; each row below gives release 1.3's figure and, where a run has made it,
-release 1.4's.
+**Status: not signed off.** Main holds release 1.4's design. It mends
+three rules seen at the ports of release 1.3: input scaling now saturates a
+chain sum just below the range to -32,768, a tone that comes one cycle after
+an early closing beat is combined with the new weight set, and an occasion
+that closes while another waits no longer drops the waiting one without a
+word. The `Ncs` rule of release 1.3 is now in the RTL, and release 1.3's ECO
+flow stays in eco/ as a record that runs at commit 8787bad. The slice's tone
+registers are clocked ahead of its flops' mean and its tone data carry 15 ps
+more hold, so that the top needs no delay cell on the tone wires.
+
+Release 1.4's layout is not complete (runs/eleventh_pass.rst). The slice and
+the correlator were laid out again from synthesis, on a new machine with an
+empty build folder; the slice's first build passed every sign-off check that it finished but `goals` (its die was 5,452.9 um2 against 5,300), and its rebuild on a narrower floorplan was in its clock ECO when this landed, as was the correlator. The top, which needs both partitions'
+views, was not started: on this machine a build from an empty folder takes
+about 5 hours to the correlator's views and 3.5 more for the top, which is
+longer than the time between landings. The top's figures, flat timing, the
+clock arrivals, the scan shift, the IR sum and the hand-off views of release
+1.4 therefore do not exist yet, and the hold-cell share of its top is not
+measured.
 
 Release 1.3 (commit 8787bad, runs/release_1.3.rst) is SIGNOFF PASS at the
 slice and at its ECO'd correlator and OPEN at the top on the M4.W.3 `tool:`
-row alone, with every project check passing.
+row alone. Its hold-cell share, counted by name as the check then did, was
+under 10% at each level; counted by function, its top is over the limit
+(below).
 
 Releases: 1.3 at 8787bad (runs/release_1.3.rst), 1.2 at 9f02061 (runs/release_1.2.rst), 1.1 at 1c55e8e (runs/release_1.1.rst), 1.0 at 4e5a2c1 (runs/release_1.0.rst).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (table of runs in
-runs/runs.rst), on the slice of build F (runs/ninth_pass.rst), the correlator
-with its rail mend (runs/sixth_pass.rst) and the top of build G
-(runs/tenth_pass.rst), which the rebuild from an empty folder reproduced
-byte for byte (runs/rebuild_1.2.rst); release 1.3's rows name that release.
-Timing is at SS (0.63 V, 100 C) for setup and FF for
-hold, on extracted parasitics with 5% OCV and the specification's uncertainty,
-unless the row says otherwise. An earlier figure in parentheses shows the
-trend.
+The column "release 1.3" gives the figures of the released layout: the slice
+of build F (runs/ninth_pass.rst), the correlator with its rail mend
+(runs/sixth_pass.rst) and its ECO (runs/ncs_eco.rst), and the top of build G
+(runs/tenth_pass.rst), which the rebuild from an empty folder reproduced byte
+for byte (runs/rebuild_1.2.rst). The column "main" gives release 1.4's
+figures where a run on main has made them (runs/eleventh_pass.rst, build
+folder /var/cache/prach-j). Timing is at SS (0.63 V, 100 C) for setup and FF
+for hold, on extracted parasitics with 5% OCV and the specification's
+uncertainty, unless the row says otherwise.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views (fourth pass: top setup -87.6 ps) | `signoff run` of each level |
-| flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +11.8 ps at SS and +5.3 ps at FF (func), +11.8 and +3.6 ps (shift); every partial-sum hop meets hold by at least 100.3 ps at FF (build F: -0.043 ps at FF in shift, on a tone input); release 1.3: func hold +4.9 ps at FF, the rest the same | `make flat-timing`, runs/flat/ |
-| tone throughput | at most 67 cycles a tone | 64 cycles | bench `test=workload` |
-| report deadline | 80,000 cycles after the last tone | worst case 78,955 cycles: a lost closing beat with `F = 4` and every job detecting in all 64 windows (77,207 with `F = 3`); bound 79,321 (doc/plan.rst, Detection budget); a complete occasion 51,213 | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) and bench `test=workload`, on main's RTL at 8027239 |
-| slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | `signoff run signoff/prach_slice.toml` (size) |
-| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | `signoff run signoff/prach_correlator.toml` (size) |
-| top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | `signoff run signoff/prach_top.toml` (size) |
-| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 (release 1.1: slice 5,331.7, over) | `signoff run` (goals) |
-| clock insertion, skew | 590 ps, 100 ps | flat at SS: slice flops 442.0 to 465.4 ps, correlator flops 388.5 to 465.0 ps, top flops 417.3 to 488.3 ps; insertion 525.8 ps, skew 99.9 ps at SS and 75.6 ps at FF (release 1.1: 93.4 ps at SS) | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
-| assumed latency | each instance within 25 ps at SS and FF | slices 233.6 to 235.9 / 148.0 to 150.0 ps against 250/150, correlator 134.0/78.8 ps against 120/75 (the top's ECO aims it 15 ps after its budget at SS, runs/seventh_pass.rst) | `make clock-arrivals` |
-| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS (fifth pass B3: 47.9 ps at 12 late registers) | signoff `clocks` |
-| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps (release 1.0: 98.3 ps at 12 lockup latches) | signoff `clocks` |
-| data slew | 320 ps | passes at every level (sixth pass: top 23 pins at SS and 30 at FF on the scan-enable tree) | signoff `electrical` |
-| hold buffers | under 10% of cell area at each level | slice 6.62%, correlator 6.13%, top 8.81% | `make shares` |
-| SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | `make shares` |
-| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27% (0.574% VDD before its rail mend), top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | signoff `ir`, `make ir-sum` |
-| routing, DRC and LVS | clean | routing and LVS clean at every level of release 1.2 and of release 1.3 (release 1.3's first ECO route: five `Corner_Spacing` markers on M3); DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | signoff `routing`, `drc`, `lvs` |
-| ECO size (release 1.3) | goals set from the change: 17 cells added, none removed, resized or moved, at most 40 nets rerouted | 17 added, 0, 0, 0, 33 nets rerouted; the released cells, clock tree and other wires unchanged; setup and hold of the correlator as released (+3.245, +5.593 ps), its changed endpoints +63.5 and +22.5 ps | `signoff run signoff/prach_correlator_eco.toml` (frozen, goals), runs/ncs_eco.rst |
-| scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | `make scan-shift` |
-| mutants | 26 of 30, 14 of 20 in control | passes at every level | signoff `mutants` |
-| coverage | 90% of lines and branches | passes at every level | signoff `coverage` |
+| target | limit | release 1.3 | main | run |
+|---|---|---|---|---|
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice, first build: +22.3 ps setup, +6.5 ps hold (func), +8.8 ps shift hold; rebuild and correlator not signed off yet; top not built | `signoff run` of each level |
+| flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
+| tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
+| report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case 78,955 cycles: a lost closing beat with `F = 4` and every job detecting in all 64 windows (77,207 with `F = 3`); bound 79,321 (doc/plan.rst, Detection budget) | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`), on main's RTL at 8027239 |
+| slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | 17,912 | `signoff run signoff/prach_slice.toml` (size) |
+| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | 39,593 at synthesis (yosys log of the build; not yet judged by `size`) | `signoff run signoff/prach_correlator.toml` (size) |
+| top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | 10,833 at synthesis (CI's `make synth-prach_top`) | `signoff run signoff/prach_top.toml` (size) |
+| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 for the rebuild's floorplan (first build 5,452.9, over); correlator not judged yet; top not built | `signoff run` (goals) |
+| clock insertion, skew | 590 ps, 100 ps | flat at SS: insertion 525.8 ps, skew 99.9 ps at SS and 75.6 ps at FF | not run: needs the top | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
+| assumed latency | each instance within 25 ps at SS and FF | slices 233.6 to 235.9 / 148.0 to 150.0 ps against 250/150, correlator 134.0/78.8 ps against 120/75 | not run: needs the top | `make clock-arrivals` |
+| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS | slice, first build: passes; others not judged yet | signoff `clocks` |
+| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps | slice, first build: passes; others not judged yet | signoff `clocks` |
+| data slew | 320 ps | passes at every level | slice, first build: passes; others not judged yet | signoff `electrical` |
+| hold cells, counted by function (every HB* delay cell, whatever its name, and every `hold<N>` repair buffer) | under 10% of cell area at each level | counted by name only: slice 6.62%, correlator 6.13%, top 8.81%. By function the top is **not met**: its 1,209 tone input buffers swapped for HB2xp67 and HB3xp67 in stage 7_ports add 88 to 106 um2 to its 3,426.1 um2 of cells, about 11.4 to 11.9% from those swaps alone, with the ECO's `eco_lead_N` delay cells on top (from the kit's cell sizes; the database is not on this machine and was not measured again) | slice, first build: 9.26% (2,635 repair buffers, 268.9 of 2,904.0 um2; about 1,020 of them on the tone data inputs); rebuild, correlator and top not measured yet | `make shares` |
+| SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | slice, first build: 0%; others not measured yet | `make shares` |
+| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27%, top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | slice, first build: passes; others not judged yet | signoff `ir`, `make ir-sum` |
+| routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | slice, first build: routing, DRC and LVS clean; others not judged yet | signoff `routing`, `drc`, `lvs` |
+| ECO size | goals set from the change | release 1.3's ECO on the correlator: 17 cells added, none removed, resized or moved, 33 nets rerouted of at most 40; setup and hold as released (+3.245, +5.593 ps) | no ECO: every level is laid out again | `signoff run signoff/prach_correlator_eco.toml` at 8787bad (frozen, goals), runs/ncs_eco.rst |
+| scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | not run: needs the top | `make scan-shift` |
+| mutants | 26 of 30, 14 of 20 in control | passes at every level | passes at every level (slice 29/30, 20/20) | signoff `mutants`, `make ci` at e074506 |
+| coverage | 90% of lines and branches | passes at every level | passes at every level | signoff `coverage`, `make ci` at e074506 |
 
 ## Building and testing
 
@@ -79,7 +88,8 @@ lock,design,bench,coverage,mutants` at every level, the four-state reset check
 in Icarus, the bench runs beyond sign-off's twelve (`make bench-extra`, which
 `make bench-extra-test` fails on an altered case), `make shares-test`, the
 slice flow through placement with its constraint, macro, grid and floorplan
-checks, and `signoff run --early` at every level. It takes about 15 minutes.
+checks, and `signoff run --early` at every level. It takes about 15 minutes
+on an idle machine, and took 25 beside two layout runs (e074506).
 
     make signoff
 
@@ -87,9 +97,9 @@ rebuilds every level to GDS and its views, then runs `signoff run` on each
 level and `make project-checks` (flat timing, the clock arrival table, the
 shares, the IR sum, the scan shift, the four-state check, the extra bench runs
 and `make nested-markers`, which `make nested-markers-test` fails on bad
-inputs). It takes several hours outside CI: from an empty folder, about 4
-hours to the correlator's views and 3.7 hours of the top's stages after them
-(runs/rebuild_1.2.rst). `make handoff` then gathers the views for chip
+inputs). It takes several hours outside CI: from an empty folder, about 5
+hours to the correlator's views (runs/eleventh_pass.rst) and 3.7 hours of the
+top's stages after them (runs/rebuild_1.2.rst). `make handoff` then gathers the views for chip
 integration under build/handoff/ (doc/integration.rst), and
 `scripts/compare_builds.py` compares two build folders by content, dates left
 out.
@@ -121,48 +131,51 @@ and Python 3 with NumPy. The ASAP7 platform files are read from
 The RTL was frozen at commit `eb32ecd`. After the first full pass the slice's
 configuration port reached the weight macros through write registers
 (e6aaf6d). Release 1.4 changes the RTL again, for the three mended rules and
-the `Ncs` rule (7264e3a, a122f0f, 8fbf496, 8e8d216, d00d927).
+the `Ncs` rule (7264e3a, a122f0f, 8fbf496, 8e8d216, d00d927, c17c85b).
 
 ## Open items
 
-The first stands in signoff/pending and eco/pending. The run records give
-the diagnoses.
+The `tool:` row stands in signoff/pending, and release 1.3's in eco/pending.
+The run records give the diagnoses.
 
+* Release 1.4's top is not laid out, so release 1.4 has no top-level
+  sign-off, flat timing, clock arrival table, scan shift, IR sum or hand-off
+  views, and the hold-cell share of its top is not measured. The slice's
+  tone inputs now carry their own hold (a 20 ps lead of the tone registers'
+  clock and a -15 ps budget on `tone_data`), so the top's stage 7_ports is
+  expected to swap few buffers; whether the top then stays under 10% is
+  open until it is built.
+* Counted by function, release 1.3's top holds at least about 11.4 to 11.9%
+  of hold cells, over the 10% limit (the row above). Its database is not on
+  this machine, so the figure is an estimate from the kit's cell sizes.
+* The slice's hold cells came to 9.26% in its first build, close to the
+  limit, mostly on the tone data inputs that now carry the tone hold.
 * The top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the
   macros inside the partitions, which the assembled GDS does not draw (a
   `tool:` row, at release 1.2's top and at the ECO's). `make nested-markers`
   stands in and passes, and three trials found no cure (runs/tenth_pass.rst).
-  signoff is still 1.6d, and its runs on the rebuilt top gave the same 1,635.
-* Thin margins: the top's setup is 0.0 ps at SS on lockup latches that
-  borrow, flat hold at FF is +3.6 ps in shift mode, and the flat clock skew
-  is 99.9 ps against 100 at SS (runs/tenth_pass.rst, runs/rebuild_1.2.rst).
-  Release 1.3 keeps them (top setup 0.0 ps, shift hold +3.6 ps, skew 99.9
-  ps); its flat hold at FF in func mode is +4.9 ps against +5.3, on an
-  unchanged tone input, since the register that `at_mean_arrival` chooses as
-  the ports' reference moved to one whose early arrival stands 1.4 ps
-  earlier (runs/release_1.3.rst).
-* The ECO's router checks no corner spacing against the held wires, which
-  stand on a special net while it runs; a checker and a repair round after
-  the held route (eco/repair_held.sh) mend what it leaves. The window's
-  silent path (rtl/prach_window.sv, `silent <= ncs > 139`) can no longer be
-  reached in release 1.3.
-* The correlator's pin stands 14 ps after its budget at SS (134.0 against 120
-  ps, `make clock-arrivals`), within the 25 ps allowed. A later budget would
-  rebuild the correlator and the top.
+  signoff is still 1.6d.
+* Thin margins of release 1.3: the top's setup is 0.0 ps at SS on lockup
+  latches that borrow, flat hold at FF is +3.6 ps in shift mode and +4.9 ps
+  in func mode, and the flat clock skew is 99.9 ps against 100 at SS
+  (runs/release_1.3.rst).
+* The correlator's pin stood 14 ps after its budget at SS in release 1.3
+  (134.0 against 120 ps, `make clock-arrivals`), within the 25 ps allowed.
 * The partitions' views carry no OCV inside the partition, so the top's
   sign-off read the slices' tone-input hold 11.8 to 12.7 ps better than flat
   timing on build F (runs/tenth_pass.rst). Flat timing is the check there.
-* Ten tone inputs keep plain input buffers in 7_ports, since a delay cell
-  would cost setup at two bits of `tone3_info` and slew at eight of
-  `tone0_data`. `tone3_info[1]` into `u_slice3` has the worst shift-mode hold.
 * Stage 7_ports repeats `read_extracted` and the top's routing-layer setup,
   since moving them to flow/top_setup.tcl would rebuild the top from synthesis.
-* The case lost_close, an occasion opening while another is open, runs only
-  on the RTL in `make bench-extra`, since sign-off takes twelve bench runs.
-  Release 1.3's bench list moves `reset_mid` with a random `report_ready`
-  there too, to make room for `ncs_refused`.
-* In release 1.3 the window test's silent path (`silent <= ncs > 139`) can
-  no longer be reached. The RTL keeps it, since the ECO leaves the window
-  test as released.
+* The ECO's router checks no corner spacing against the held wires, which
+  stand on a special net while it runs; a checker and a repair round after
+  the held route (eco/repair_held.sh) mend what it leaves. It is part of
+  release 1.3's record in eco/.
+* The cases lost_close and deadline_f3/deadline_f4 run only on the RTL in
+  `make bench-extra`, since sign-off takes twelve bench runs.
+* No register holds an `Ncs` above 139, so the window test's silent arm
+  (rtl/prach_window.sv, `silent <= ncs > 139`) is reached by no case. The
+  RTL keeps it.
 * The correlator is about twice its cell estimate, mostly the detection
   engine's shared complex multiplier (doc/plan.rst).
+* Survivors of the mutant draws that no test answers yet are listed in
+  doc/verification.rst (Mutants).
