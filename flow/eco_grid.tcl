@@ -160,8 +160,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 global_route -start_incremental
 foreach net $in_way { odb::dbWire_destroy [$net getWire] }
 global_route -end_incremental
-if {[catch {detailed_route -output_drc $reports/eco_grid_drc.rpt -droute_end_iter $grid_route_iterations -verbose 1} message]} {
-  error "eco grid: detailed routing stopped: $message"
+# The router can stop on a pin of a net outside the list that the rerouted nets left without an
+# access point (DRT-1231, on a scan enable pin of the correlator's accumulation map). That net
+# loses its wires too, and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco_grid_drc.rpt -droute_end_iter $grid_route_iterations -verbose 1} message]} break
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} [exec tail -c 20000 $build/logs/7_grid.log] -> pin]} {
+    error "eco grid: detailed routing stopped: $message"
+  }
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
+  if {$inst eq "NULL"} { error "eco grid: no instance for $pin" }
+  set db_net [[$inst findITerm [file tail $pin]] getNet]
+  puts "eco grid: $pin has no access point, [$db_net getName] is routed again"
+  global_route -start_incremental
+  if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
+  global_route -end_incremental
 }
 
 # Markers near the new shapes fail the stage; the others are counted.

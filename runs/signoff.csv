@@ -13,20 +13,34 @@ prach_correlator,setup_slack_ns,0.003514
 prach_correlator,synth_cells,37671
 prach_correlator,timed_endpoints,19698
 prach_correlator,wire_length_um,251757
+prach_correlator_eco,bench_report_cycles,51213
+prach_correlator_eco,bench_tone_cycles,64
+prach_correlator_eco,cell_area_um2,5250.88
+prach_correlator_eco,core_area_um2,19471.9
+prach_correlator_eco,die_area_um2,20141.6
+prach_correlator_eco,excepted_endpoints,0
+prach_correlator_eco,exceptions,2
+prach_correlator_eco,hold_slack_ns,0.005593
+prach_correlator_eco,period_ns,0.888
+prach_correlator_eco,power_mw,63.204
+prach_correlator_eco,setup_slack_ns,0.003245
+prach_correlator_eco,synth_cells,37743
+prach_correlator_eco,timed_endpoints,19698
+prach_correlator_eco,wire_length_um,251717
 prach_slice,bench_report_cycles,51213
 prach_slice,bench_tone_cycles,64
-prach_slice,cell_area_um2,2696.72
+prach_slice,cell_area_um2,2881.96
 prach_slice,core_area_um2,4982.39
 prach_slice,die_area_um2,5281.85
 prach_slice,excepted_endpoints,0
 prach_slice,exceptions,2
-prach_slice,hold_slack_ns,0.008575
+prach_slice,hold_slack_ns,0.007866
 prach_slice,period_ns,0.888
-prach_slice,power_mw,20.5336
-prach_slice,setup_slack_ns,0.019445
-prach_slice,synth_cells,18371
-prach_slice,timed_endpoints,9014
-prach_slice,wire_length_um,78131.9
+prach_slice,power_mw,20.7376
+prach_slice,setup_slack_ns,0.004142
+prach_slice,synth_cells,18493
+prach_slice,timed_endpoints,10122
+prach_slice,wire_length_um,85353.7
 prach_top,bench_report_cycles,51213
 prach_top,bench_tone_cycles,64
 prach_top,cell_area_um2,3426.14
@@ -42,20 +56,6 @@ prach_top,setup_slack_ns,0
 prach_top,synth_cells,10837
 prach_top,timed_endpoints,25221
 prach_top,wire_length_um,258903
-prach_correlator_eco,bench_report_cycles,51213
-prach_correlator_eco,bench_tone_cycles,64
-prach_correlator_eco,cell_area_um2,5250.88
-prach_correlator_eco,core_area_um2,19471.9
-prach_correlator_eco,die_area_um2,20141.6
-prach_correlator_eco,excepted_endpoints,0
-prach_correlator_eco,exceptions,2
-prach_correlator_eco,hold_slack_ns,0.005593
-prach_correlator_eco,period_ns,0.888
-prach_correlator_eco,power_mw,63.204
-prach_correlator_eco,setup_slack_ns,0.003245
-prach_correlator_eco,synth_cells,37743
-prach_correlator_eco,timed_endpoints,19698
-prach_correlator_eco,wire_length_um,251717
 prach_top_eco,bench_report_cycles,51213
 prach_top_eco,bench_tone_cycles,64
 prach_top_eco,cell_area_um2,3426.14
