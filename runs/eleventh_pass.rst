@@ -196,7 +196,36 @@ from 218.5 to 193.0 ps at SS, against the flops' 219.6 ps and a target of
 199.6, so the tone registers stand 26.6 ps ahead. Hold buffers: 1,504 after
 CTS (2,059 in the first build), 70 more at global route and 783 more in the
 ECO. After global routing setup was +10.1 ps at SS and hold +3.6 ps at FF.
-Stage times at four threads: placement 242 s, CTS 461 s, route 3,637 s.
+Stage times at four threads: placement 242 s, CTS 461 s, route 3,637 s,
+ECO 3,306 s, slew ECO 63 s.
+
+The clock ECO (7_eco3) found 4 setup endpoints below 0 at SS (-26.7 ps) and
+moved one load of ``input527`` ahead of its delay cell. Its detailed route
+stopped once on DRT-1231 (``u_chain.entry_tag[13]_reg/SE``) and ran again
+with that net unrouted; after the moves one path stood within 5 ps of setup,
+six nets were routed again, and the stage took 6,952 s at four threads, two
+full passes of the detailed router for one edit. The stage's own report at
+its end: setup +4.2 ps at SS, hold +6.5 ps at FF, clock-pin slew at most
+33.3 ps at TT, port registers at most 26.7 ps off the mean.
+
+``signoff run signoff/prach_slice.toml -j 4 --record`` on the rebuild (11:23
+to 11:56 UTC): **SIGNOFF PASS**, 29 checks passed, none failed (frozen,
+antenna, rebuilt, levels and record not applicable). Its figures:
+
+::
+
+  setup_slack_func_SS_ns=0.004142  hold_slack_func_FF_ns=0.007866
+  setup_slack_shift_SS_ns=4.378373 hold_slack_shift_FF_ns=0.007866
+  die_area_um2=5281.848  cell_area_um2=2881.9557  synth_cells=18493  logic_cells=17912
+  clock_skew_ns=0.056689  port_skew_ns=0.026718  clock_slew_ps=33.269
+  ir_drop_pct=0.2904  power_mw=20.738  drc_violations=0  router_violations=0
+  mutants_percent=96.67  control_mutants_percent=100
+
+The flow's own figure after fill was setup -5.6 ps at SS, with SS and FF
+loaded in one session; sign-off, one corner a session, gives +4.1 ps.
+Counted by function (``scripts/shares.py`` on build/prach_slice/8_final.odb),
+its hold cells are 2,357 repair buffers and no other HB cell, 8.35% of
+2,882.0 um2 (the first build: 2,635, 9.26%).
 
 The correlator
 ~~~~~~~~~~~~~~
@@ -208,4 +237,26 @@ accumulation map left without an access point) and ran again after that net
 lost its wires, which the stage allows for. Each ECO stage runs the detailed
 router's full iterations over the whole block, 40 to 70 minutes here
 against 35 to 55 in runs/rebuild_1.2.rst at six threads.
+
+The clock ECO (7_eco3) was stopped by the end of a session during its
+detailed route and started again from 7_eco2.odb at 09:04 UTC on 2026-12-28.
+It found 129 setup endpoints below 0 at SS (-28.9 ps), 29 clock pins over
+60 ps at TT and two hold endpoints below 5 ps (-1.9 ps at FF), made nine
+edits (load moves ahead of delay cells, leaves of their own for far sinks,
+one branch split in three groups) and put delay cells on ten hold endpoints.
+Its detailed route stopped once on DRT-1231
+(``u_detect/u_idft.u_butterfly/part_sum_im[20]_reg/SI``) and ran again. Its
+report at the end, SS and FF loaded in one session: setup +5.4 ps at SS, hold
+-2.7 ps at FF (TNS -4.8 ps), clock-pin slew at most 41.1 ps at TT, port
+registers at most 30.3 ps off the mean; 233 router markers, 225 of them metal
+spacing on M1 and M2 between clock nets on their double-spacing rule and the
+rails, 8 cut spacing on V5.
+
+The rail mend (7_grid) then lengthened 22 straps, routed 128 signal nets in
+their way again, and stopped on DRT-1231 at
+``u_accum/u_map/g_half[1].bits[352]_reg/SE``: unlike the ECO stages, it had
+no retry. flow/eco_grid.tcl now unroutes that pin's net and routes again, as
+they do (commit 435c874). The stage was started again and was running when
+this session landed, so the correlator has no final database, views or
+sign-off here.
 

@@ -23,12 +23,17 @@ flow stays in eco/ as a record that runs at commit 8787bad. The slice's tone
 registers are clocked ahead of its flops' mean and its tone data carry 15 ps
 more hold, so that the top needs no delay cell on the tone wires.
 
-Release 1.4's layout is not complete (runs/eleventh_pass.rst). The slice and
-the correlator were laid out again from synthesis, on a new machine with an
-empty build folder; the slice's first build passed every sign-off check that it finished but `goals` (its die was 5,452.9 um2 against 5,300), and its rebuild on a narrower floorplan was in its clock ECO when this landed, as was the correlator. The top, which needs both partitions'
-views, was not started: on this machine a build from an empty folder takes
-about 5 hours to the correlator's views and 3.5 more for the top, which is
-longer than the time between landings. The top's figures, flat timing, the
+Release 1.4's layout is not complete (runs/eleventh_pass.rst). The slice
+and the correlator were laid out again from synthesis, on a new machine with
+an empty build folder. The slice, rebuilt on a floorplan that meets its die
+goal, is **SIGNOFF PASS** (setup +4.1 ps at SS, hold +7.9 ps at FF in both
+modes, 5,281.8 um2). The correlator has passed its ECO stages and was in its
+rail mend (7_grid) when this landed; that stage had stopped once on DRT-1231,
+which it now routes round. The top, which needs both partitions' views, was
+not started: on this machine a build from an empty folder takes about 5 hours
+to the correlator's views and 3.5 more for the top, and the clock ECO's
+detailed routes took longer than that estimate here (1.9 hours for one edit
+on the slice). The correlator's and the top's sign-off, flat timing, the
 clock arrivals, the scan shift, the IR sum and the hand-off views of release
 1.4 therefore do not exist yet, and the hold-cell share of its top is not
 measured.
@@ -55,23 +60,23 @@ uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice, first build: +22.3 ps setup, +6.5 ps hold (func), +8.8 ps shift hold; rebuild and correlator not signed off yet; top not built | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +4.1 ps setup, +7.9 ps hold at FF in func and shift mode (SIGNOFF PASS); correlator not signed off yet; top not built | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case 78,955 cycles: a lost closing beat with `F = 4` and every job detecting in all 64 windows (77,207 with `F = 3`); bound 79,321 (doc/plan.rst, Detection budget) | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`), on main's RTL at 8027239 |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | 17,912 | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | 39,593 at synthesis (yosys log of the build; not yet judged by `size`) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | 10,833 at synthesis (CI's `make synth-prach_top`) | `signoff run signoff/prach_top.toml` (size) |
-| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 for the rebuild's floorplan (first build 5,452.9, over); correlator not judged yet; top not built | `signoff run` (goals) |
+| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 (passes; the first build's 5,452.9 failed); correlator not judged yet; top not built | `signoff run` (goals) |
 | clock insertion, skew | 590 ps, 100 ps | flat at SS: insertion 525.8 ps, skew 99.9 ps at SS and 75.6 ps at FF | not run: needs the top | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
 | assumed latency | each instance within 25 ps at SS and FF | slices 233.6 to 235.9 / 148.0 to 150.0 ps against 250/150, correlator 134.0/78.8 ps against 120/75 | not run: needs the top | `make clock-arrivals` |
-| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS | slice, first build: passes; others not judged yet | signoff `clocks` |
-| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps | slice, first build: passes; others not judged yet | signoff `clocks` |
-| data slew | 320 ps | passes at every level | slice, first build: passes; others not judged yet | signoff `electrical` |
-| hold cells, counted by function (every HB* delay cell, whatever its name, and every `hold<N>` repair buffer) | under 10% of cell area at each level | counted by name only: slice 6.62%, correlator 6.13%, top 8.81%. By function the top is **not met**: its 1,209 tone input buffers swapped for HB2xp67 and HB3xp67 in stage 7_ports add 88 to 106 um2 to its 3,426.1 um2 of cells, about 11.4 to 11.9% from those swaps alone, with the ECO's `eco_lead_N` delay cells on top (from the kit's cell sizes; the database is not on this machine and was not measured again) | slice, first build: 9.26% (2,635 repair buffers, 268.9 of 2,904.0 um2; about 1,020 of them on the tone data inputs); rebuild, correlator and top not measured yet | `make shares` |
-| SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | slice, first build: 0%; others not measured yet | `make shares` |
-| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27%, top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | slice, first build: passes; others not judged yet | signoff `ir`, `make ir-sum` |
-| routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | slice, first build: routing, DRC and LVS clean; others not judged yet | signoff `routing`, `drc`, `lvs` |
+| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS | slice: passes, 26.7 ps; others not judged yet | signoff `clocks` |
+| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps | slice: 33.3 ps; others not judged yet | signoff `clocks` |
+| data slew | 320 ps | passes at every level | slice: passes; others not judged yet | signoff `electrical` |
+| hold cells, counted by function (every HB* delay cell, whatever its name, and every `hold<N>` repair buffer) | under 10% of cell area at each level | counted by name only: slice 6.62%, correlator 6.13%, top 8.81%. By function the top is **not met**: its 1,209 tone input buffers swapped for HB2xp67 and HB3xp67 in stage 7_ports add 88 to 106 um2 to its 3,426.1 um2 of cells, about 11.4 to 11.9% from those swaps alone, with the ECO's `eco_lead_N` delay cells on top (from the kit's cell sizes; the database is not on this machine and was not measured again) | slice: 8.35% (2,357 repair buffers, no other HB cell, of 2,882.0 um2; the first build's 9.26%); correlator and top not measured yet | `make shares` |
+| SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | slice: 0%; others not measured yet | `make shares` |
+| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27%, top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | slice: 0.29% (passes); others not judged yet | signoff `ir`, `make ir-sum` |
+| routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | slice: routing, DRC and LVS clean; others not judged yet | signoff `routing`, `drc`, `lvs` |
 | ECO size | goals set from the change | release 1.3's ECO on the correlator: 17 cells added, none removed, resized or moved, 33 nets rerouted of at most 40; setup and hold as released (+3.245, +5.593 ps) | no ECO: every level is laid out again | `signoff run signoff/prach_correlator_eco.toml` at 8787bad (frozen, goals), runs/ncs_eco.rst |
 | scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | not run: needs the top | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | passes at every level | passes at every level (slice 29/30, 20/20) | signoff `mutants`, `make ci` at e074506 |
@@ -148,8 +153,23 @@ The run records give the diagnoses.
 * Counted by function, release 1.3's top holds at least about 11.4 to 11.9%
   of hold cells, over the 10% limit (the row above). Its database is not on
   this machine, so the figure is an estimate from the kit's cell sizes.
-* The slice's hold cells came to 9.26% in its first build, close to the
-  limit, mostly on the tone data inputs that now carry the tone hold.
+* The slice's hold cells came to 9.26% in its first build and 8.35% in the
+  signed-off rebuild, within two points of the limit, mostly on the tone
+  data inputs that now carry the tone hold and on the weight registers.
+* The slice's setup margin is +4.1 ps at SS after its rebuild (+22.3 ps in
+  the first build), and the flow's own two-corner report after fill read
+  -5.6 ps; the flat run at the top has yet to show whether it holds there.
+* The clock and slew ECOs run the detailed router over the whole block, and
+  after a DRT-1231 retry twice: the slice's clock ECO took 6,952 s for one
+  edit. That, more than the stages themselves, keeps a build from an empty
+  folder longer than the time between landings.
+* The correlator's flow report after its clock ECO reads hold -2.7 ps at FF
+  (two endpoints), with SS and FF loaded in one session; sign-off, one
+  corner a session, has not judged it yet. Its routed database carries 233
+  router markers, each a clock net on its double-spacing rule beside an M1 or
+  M2 rail, the kind that flow/eco_grid.tcl counts apart (its comment records
+  sign-off's deck passing 105 such markers on an earlier build); sign-off
+  has not judged this database yet.
 * The top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the
   macros inside the partitions, which the assembled GDS does not draw (a
   `tool:` row, at release 1.2's top and at the ECO's). `make nested-markers`
