@@ -201,9 +201,11 @@ fix is in the specification as it stands.
        detection's last job close one occasion a beat by replacement: 19 closes at
        ``C = 64``, so two occasions were dropped with no word.
      - medium
-     - The queue holds ``(1600 + 448) / C`` lost occasions (32 at ``LANES = 2``), against
-       at most ``(1600 + 64) / C + 1`` closes while one waits (doc/plan.rst, Waiting
-       occasions). Only a held report link can fill it, and the drop is stated.
+     - The merge takes an end marker with no open run in one cycle, so a lost occasion
+       leaves the queue within ``2F`` cycles, less than ``C``. The queue holds
+       ``floor(2048 / C)`` lost occasions, against at most ``floor(1600 / C) - 1`` that
+       wait while ``report_ready`` is high (doc/plan.rst, Waiting occasions). Only a held
+       report link can fill it, and the drop is stated.
      - ``test=waiting`` (three lost occasions waiting at once); no case makes the
        19 closes of the failing case
    * - TR2
@@ -212,24 +214,24 @@ fix is in the specification as it stands.
        sentence that the write delay cannot be seen said otherwise. A tone dropped for
        weights not yet staged was neither an early beat nor accepted.
      - medium
-     - The sentence is gone, the two table rows name the exception, and a beat that
-       finds no staged weights is dropped and counted as early without restarting the
-       ``C`` cycles.
+     - The command of a beat is on the partitions' ports from the edge that takes the
+       beat, and a slice keeps beam 0 of both sets in registers written with the
+       command, so the next tone uses the write in every case. No exception remains.
      - ``test=early_close``
    * - TR3
      - With group 2 one cycle late, slice 2's own closing beat comes a cycle after group
        0's, and the two set-apart cases gave opposite sets for its next tone.
      - medium
-     - Each slice judges from its own bus. It keeps the new set for four cycles after
-       its own closing beat, which covers a bus one cycle ahead, and the first case
-       covers only a slice that has not seen the tag.
+     - Only group 0's beats are judged, in the top. The swap command is on every slice's
+       port in the cycle after group 0's closing beat, and a slice takes the next tone's
+       set from it in that cycle, whatever its own bus carries.
      - ``test=early_close``
    * - TR4
      - A closing tag on one group alone ended that slice's watch for good, so at the real
        closing beat it used the old set.
      - low
-     - Only the swap command ends the watch. The words that a tone takes from the shadow
-       set when no swap follows are free.
+     - A slice no longer watches its own bus. A closing tag on another group changes no
+       set.
      - ``test=early_close``
    * - TR5
      - The spacing rule put every beat on all four groups at least ``C`` apart, which

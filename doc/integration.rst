@@ -153,18 +153,25 @@ ports (doc/interface.rst):
 * Input scaling saturates a chain sum just below the range to -32,768. Up to
   release 1.3 it gave +32,767 for sums from ``-2^(15+s) - 2^(s-1)`` to
   ``-2^(15+s) - 1``.
-* A tone that comes one to eleven cycles after an early closing beat (at
-  ``LANES = 2``) is combined with the new set. Up to release 1.3 it used the
-  old set, or was dropped and not counted.
+* Every tone that a slice accepts is combined with the weight set that was
+  active after every beat on group 0 before it, with every weight write taken
+  on those beats, at every ``LANES``. That holds for a tone on the cycle after
+  an early closing beat, after an arm just before the closing beat, after a
+  write just before it, after a closing tag on another group alone, and on
+  the cycle after the first arm. Up to release 1.3 such a tone could use the
+  old set or the word before the write, or be dropped.
+* A tone beat on the cycle after the first arm is accepted. Up to release
+  1.3 one less than ``C`` cycles after it could be dropped.
 * An occasion that closes while another waits for detection no longer drops
   the waiting one: it sends its end markers with every beam lost. Up to
   release 1.3 it sent no word.
 * ``Ncs`` above 139 is refused and counted, as in release 1.3, which made the
   change as an ECO on release 1.2 (runs/ncs_eco.rst).
 
-At the partitions' ports, a later arm now gives each slice a command with
-``cfg_addr = 0x81``, and the slice's ``tone_data`` inputs carry a hold budget
-15 ps below the mean clock arrival (doc/plan.rst, Partition budgets).
+At the partitions' ports, a command is on ``cfg_`` from the edge that takes its
+beat on group 0 and is taken one edge later, where release 1.3 took it three
+edges later, and the slice's ``tone_data`` inputs carry a hold budget 15 ps
+below the mean clock arrival (doc/plan.rst, Partition budgets).
 
 Release 1.3's ECO stages, patch and sign-off configurations stay in eco/ as
 a record. They run at commit 8787bad, whose ``make eco`` and ``make

@@ -61,17 +61,14 @@ A slice accepts a tone beat when all of the following hold, and drops it
 otherwise:
 
 * the block is out of reset (see Reset);
-* the first arm since reset has been applied (see Register sets and the
-  swap);
+* the first arm since reset came at least two cycles earlier (see Register
+  sets and the swap);
 * at least ``C`` cycles have passed since the slice's last accepted tone beat;
 * the tone ``t`` is 138 or below.
 
 A tone beat that meets the first two rules and fails the third is an early
 beat and is counted, whatever its tone. A beat that fails only the last rule
-is dropped and not counted. A beat that meets every rule but finds beam 0 of
-its weight set not yet staged, which happens only in the last case of
-Register sets and the swap, is dropped and counted as an early beat too.
-A dropped beat never restarts the ``C`` cycles. Beats of kind 2 and 3 are ignored and counted on
+is dropped and not counted. A dropped beat never restarts the ``C`` cycles. Beats of kind 2 and 3 are ignored and counted on
 every group from the end of reset, before the first arm too, so such a beat
 on all four groups counts four times.
 Configuration beats on groups 1 to 3 are ignored and not counted. Each slice
@@ -144,50 +141,28 @@ broadcast to the four slices and the correlator in the same cycle, naming the
 set that becomes active:
 
 * The first arm after reset is applied at once and activates set 0. A tone
-  beat that comes at least ``C`` cycles after the arm's beat is accepted. One
-  that comes sooner breaks the front end's spacing, and may be dropped (not
-  counted) or accepted.
+  beat from the second cycle after the arm's beat is accepted, and one on the
+  cycle after it is dropped and not counted.
 * A later arm waits for the closing beat of the occasion: a tone beat on group
   0 with ``r = N - 1``, ``f = F - 1`` and ``t = 138``, judged with the active
   ``N`` and ``F``, whether or not the slices accept it. The swap then activates
   the other set.
 * An arm while a swap is armed has no further effect, and is not counted.
 
-A tone uses the weight set that was active after every beat before it. The
-closing tone therefore uses the old set in all eight beams, and the next tone
-uses the new set in all eight beams. Each slice watches its own bus for the
-closing beat (see Configuration commands), so the first tone that a slice
-accepts after the closing tag on its own bus, or after the swap command has
-reached it, uses the new set, even one cycle after an early closing beat that
-the slices drop. Three cases are set apart:
-
-* A slice that has not seen the closing tag on its own bus, because its bus
-  differs from group 0's or because the closing beat came less than four
-  cycles after the arm's beat, learns of the swap from the swap command,
-  three cycles after group 0's closing beat. A tone that it accepts one to
-  three cycles after group 0's closing beat uses the old set.
-* A slice whose own bus carries the closing tag while no swap follows takes a
-  tone one to four cycles after that beat from the shadow set, and later
-  tones from the active set. It goes on watching until a swap command comes.
-* A weight write reaches the macro four cycles after its beat. When a tone
-  takes a set through the watch (the new set after an early closing beat, or
-  the shadow set after a closing tag with no swap) less than nine cycles
-  after the beat of a write to any word of that set, the outcome is free: the
-  tone may use the word as it was before the write, or be dropped and counted
-  as an early beat. Because packets and swaps are taken in
+A tone uses the weight set that was active after every beat before it, and a
+beat on group 0 in the same cycle does not count for it. The closing tone
+therefore uses the old set in all eight beams, and the next tone
+uses the new set in all eight beams, even one cycle after an early closing
+beat that the slices drop. Only group 0's beats are judged, so a closing tag
+on another group changes no set. Because packets and swaps are taken in
 beat order, a weight write on a beat before the closing beat lands in the set
-that becomes active, and one after it that names the new active set is
-refused. The closing tone still reads the old set for ``C`` cycles after its
+that becomes active and is used by the next tone, and one after it that names
+the new active set is refused. The closing tone still reads the old set for ``C`` cycles after its
 beat, so a weight write that names the old set on a beat less than ``C``
 cycles after the closing beat is refused and counted too. From ``C`` cycles
 after the closing beat the old set is the shadow set and takes writes. The
 correlator has no such window, and its old set takes parameter writes from the
 closing beat on.
-
-A slice takes a weight write into registers at the macros' write port, and the
-word reaches the weight macro one cycle after the command. Whether the write
-is refused is decided in the command's cycle, so the rules above are
-unchanged.
 
 The correlator keeps a copy of the active parameters for each occasion, taken
 when the occasion opens, and detection takes its own copy from it when it
@@ -228,8 +203,8 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
   the window test gives the detections of that beam. After beam 7 the FDM
   occasion ends with an end marker. Beam ``b`` of FDM occasion ``f`` is job
   ``j = 8f + b``. Job ``j`` starts exactly ``1600 j`` cycles after detection
-  starts, and its reads of the accumulation end within 200 cycles of its
-  start. A cycle in which the correlator's two-word output is full and a
+  starts, and its reads of the accumulation, one slot a cycle, take at least
+  139 cycles and end within 200 cycles of its start. A cycle in which the correlator's two-word output is full and a
   detection or end marker waits delays every later job by one cycle.
 * **Overrun.** If an occasion opens while detection still has beams to read,
   every job whose reads have not ended is lost. Lost jobs give no detections,
@@ -240,12 +215,16 @@ An occasion is ``N`` repetitions of ``F`` FDM occasions of 139 tones. Slot
   its last end marker. Another occasion can close only after opening, and its
   opening overwrites the accumulation of the one that waits, so that one
   loses every job. It keeps its place, and when its turn comes it sends its
-  end markers at once, each flagging the overrun with all eight beams lost.
-  Up to ``(1600 + 448) / C`` such occasions (32 at ``LANES = 2``) wait
-  besides the newest, more than can close during one detection while
-  ``report_ready`` is high (doc/plan.rst, Detection budget). An occasion that
-  closes while that many lost ones and a newer one wait drops the newer one,
-  which then sends no word.
+  ``F`` end markers at once, each flagging the overrun with all eight beams
+  lost. The correlator keeps up to ``floor(2048 / C)`` such occasions (32 at
+  ``LANES = 2``) besides the newest. An occasion that closes while that many
+  lost ones and a newer one wait, in a cycle in which none of them begins its
+  turn, drops the newer one, which then sends no word. With ``report_ready``
+  high this never happens. The detection in front ends within 1,600 cycles of
+  the opening that cut it short, so at most ``floor(1600 / C) - 1`` lost
+  occasions (24 at ``LANES = 2``) wait when it ends, and each of them then
+  leaves within ``2F`` cycles, less than ``C`` (doc/plan.rst, Waiting
+  occasions).
 * **Incomplete.** A slot is kept in two halves, beams 0 to 3 and beams 4 to 7.
   An FDM occasion with any half of a slot unwritten at the occasion's close is
   flagged incomplete. A beam missing from a written half reads as zero and is
@@ -378,7 +357,7 @@ port                 dir    width   edge         description
 ``psum_out_re``      out    32      east
 ``psum_out_im``      out    32      east
 ``cfg_valid``        in     1       south        command from the top
-``cfg_addr``         in     8       south        register address, 0x80 for a swap, 0x81 for an arm
+``cfg_addr``         in     8       south        register address, or bit 7 set for a swap
 ``cfg_data``         in     64      south        register value, or the new set in bit 0
 ``status_early``     out    1       south        pulse: early tone beat dropped
 ``status_ignored``   out    1       south        pulse: beat of kind 2 or 3
@@ -446,16 +425,15 @@ one command for all five partitions in the same cycle (``cfg_addr = 0x80``,
 ``cfg_data[0]`` the set that becomes active). Commands reach a unit in beat
 order. A partition takes the command in the cycle in which ``cfg_valid`` is
 high. The command of a beat taken at edge ``e`` is on the partition's port
-from edge ``e + 2``, and the partition takes it at edge ``e + 3``, for packets
-and swaps alike. The correlator reads only ``cfg_data[15:0]``.
+from edge ``e``, and the partition takes it at edge ``e + 1``, for packets
+and swaps alike. A slice that takes a tone beat at edge ``e + 1`` combines it
+with the set that a swap command on its port names. The correlator reads only
+``cfg_data[15:0]``.
 
-An arm that waits for a closing beat also gives each slice one command,
-``cfg_addr = 0x81``, with ``N - 1`` of the active set in ``cfg_data[3:0]``
-and ``F - 1`` in ``cfg_data[5:4]``. From the fourth cycle after the arm's
-beat the slice watches its own tone bus for the closing beat, a tone beat
-with that ``r`` and ``f`` and ``t = 138``. For four cycles after that beat, or until the swap command
-arrives if that is sooner, it takes the next tone's weights from the shadow
-set, of which it keeps beam 0 staged. Only the swap command ends the watch.
+A slice keeps beam 0 of both sets in registers, written with the command, and
+reads beams 1 to 7 from its weight macros while the tone runs. A weight word
+reaches the macro one cycle after the command, and a read of it in that cycle
+takes the word from the write port's registers.
 
 Detection words
 ~~~~~~~~~~~~~~~
@@ -496,33 +474,31 @@ write to the shadow set while a swap is armed                 taken, and it beco
 write and closing beat                                        beat order decides. Before the closing beat it lands in
                                                               the new set, and after it a write to the new set is
                                                               refused
-weight write on the beat before a swap                        reaches the macro before the first read of the new set,
-                                                              except for a tone after an early closing beat (see
-                                                              Register sets and the swap)
+weight write on the beat before a swap                        used by the next tone in every beam, even on the cycle
+                                                              after the closing beat
 weight write to the old set within ``C`` cycles of closing    refused and counted, because the closing tone still
                                                               reads it
 parameter write to the old set after the closing beat         taken
 swap while a slice runs a tone taken before the closing beat  that tone keeps the old set in all eight beams, and the
-                                                              slice's next tone uses the new set, except in the first
-                                                              case of Register sets and the swap
+                                                              slice's next tone uses the new set
 tone beat one to three cycles after an early closing beat     accepted when ``C`` cycles after the last accepted beat,
-                                                              and combined with the new set (but see Register sets
-                                                              and the swap)
-tone beat less than nine cycles after a weight write to the   free: the word before the write, or dropped and counted
-set that it takes through a swap                              as early
+                                                              and combined with the new set
+closing tag on a group other than 0 alone                     dropped by that slice when early, and no set changes
 parameter packet during detection                             taken into the named set, used from the next occasion
 arm while armed                                               no effect, not counted
 early tone beat                                               dropped by that slice and counted
 tone beat with ``t`` above 138                                dropped, and counted only when it is also early
 beat at edges 1 to 3 after reset, or during reset             dropped, not counted
 tone before the first arm                                     dropped, not counted
-tone less than ``C`` cycles after the first arm               free: dropped (not counted) or accepted
+tone on the cycle after the first arm                         dropped, not counted
 occasion opens while detection reads                          overrun: unread beams lost and flagged
 occasion opens while one is open (closing beat lost)          the open one closes and loses every job, and its end
                                                               markers flag the overrun with all beams lost
 occasion closes while an earlier one waits for detection      the waiting one has lost every job, keeps its place and
                                                               sends its end markers, all beams lost, in its turn
-occasion closes while 32 lost ones and a newer one wait       the newer one is dropped and sends no word
+occasion closes while 32 lost ones and a newer one wait,      the newer one is dropped and sends no word. Only
+none beginning its turn in that cycle                         ``report_ready`` held low leads here, because at most
+                                                              24 lost ones wait while it is high
 stale local entry and unmatched upstream beam in one cycle    two chain events, the second pulse one cycle later
 event as an end-of-occasion report takes the counts           counted in the next end-of-occasion report
 report queue full                                             the merge stops taking detection words and detection

@@ -112,9 +112,12 @@ core started at the next site, 0.918 um, and the macros stood 18 nm off it
 still start 1.08 um from the south edge and no row runs under the weight
 macros' halo; a margin of 0.81 um had moved the rows down by one, and the
 clock root's pad landed in a row under the macros that only its M1 and M2
-rails fed (0.586% of drop against 0.5). The slice is 80.028 x 66.0 um
+rails fed (0.586% of drop against 0.5). The slice was 80.028 x 66.0 um
 (5,281.8 um2) at 54.1%, and the correlator, the east edge and the bump
-lattice moved 3.1 um west with it.
+lattice moved 3.1 um west with it. Release 1.4 keeps beam 0 of both weight
+sets in registers, which brought the slice's cells after scan to 2,618 um2.
+It is laid out at 59.5% starting utilization, 79.596 x 66.0 um (5,253.3 um2),
+within its goal.
 
 The first and last rows of the top are left out, so that the M5 pins on both
 long edges stand one row (0.27 um) clear of the via stacks on the edge rails.
@@ -247,9 +250,13 @@ the lost beams of an overrun, independent of how long the window test runs.
 Each job also stalls on its own output. The correlator offers a detection
 word every other cycle and holds two, so a job whose window test finds all 64
 windows stops its slot timer for up to 64 cycles (56 at ``Ncs = 2`` in
-``test=deadline_f4``). At an end marker the top's merge flushes up to 64 open
-runs, which overlaps the next job's reads and adds about 70 cycles after the
-last one. With ``report_ready`` high the last report therefore leaves within
+``test=deadline_f4``). At an end marker the top's merge reports the open
+runs, one a cycle in increasing window order, and then the end report, and it
+takes no detection word meanwhile. With 64 open runs this overlaps the next
+job's reads and adds about 70 cycles after the last one. An end marker with no
+open run holds the merge for one cycle, which the correlator's offer in every
+other cycle hides. With ``report_ready`` high the last report therefore leaves
+within
 
 * ``timeout + (C + 64) + (8F - 1)(1600 + 64) + 1475 + 64 + 70`` cycles of the
   last tone when the closing beat is lost, and within ``C + 64`` of the
@@ -266,7 +273,7 @@ last one. With ``report_ready`` high the last report therefore leaves within
   closing beat gives at most 37,500 + 128 + 23 x 1,664 + 1,609 = 77,509 cycles
   with ``F = 3``. ``test=deadline_f3`` measures 77,207.
 * A complete occasion with ``F = 4`` and its closing beat leaves its last
-  report within 128 + 31 x 1,664 + 1,609 = 53,321 cycles (51,213 in
+  report within 128 + 31 x 1,664 + 1,609 = 53,321 cycles (51,151 in
   ``test=workload``).
 
 Waiting occasions
@@ -275,13 +282,52 @@ Waiting occasions
 An occasion that closes while a detection runs waits for it. Its own opening
 came after that detection started, or before it started and after the close
 that started it, so either the detection lost every job at its start or the
-opening ended its reads (Overrun). What is left is the job that runs, at most
-1,600 + 64 cycles with ``report_ready`` high, and the end markers. Openings
-come at least ``C`` cycles apart, one a tone beat, so at most
-``(1600 + 64) / C + 1`` occasions, 27 at ``LANES = 2``, close while one waits.
-The correlator keeps ``(1600 + 448) / C`` lost ones, 32 at ``LANES = 2``, and
-sends their end markers in close order once the detection ends. Only a report
-link held low can keep a detection running long enough to fill the queue.
+opening ended its reads (Overrun). What is left is the rest of the job that
+runs and the detection's end markers. We bound the time from that opening to
+the start of the next detection, with ``report_ready`` high:
+
+* The job has ended its reads, or the opening would have cut it off. Its 139
+  reads go out one a cycle from the cycle after its start, so at least 140
+  cycles of it have passed. It ends within its slot and the stalls on its
+  output, 1,600 + 64 cycles from its start, which leaves at most 1,524 cycles.
+* Its own end marker follows. With 64 open runs the merge takes no word for
+  65 cycles, while the correlator holds the next two end markers and cannot
+  send the third (``F = 4``, the job in FDM occasion 0). The next detection
+  then starts 71 cycles after the job's ``done``, and two detection words
+  still in the correlator's output can delay it by 4 cycles more, so this
+  tail is at most 75 cycles.
+* In all, the next detection starts less than 1,600 cycles after the
+  opening.
+
+The ``k``-th close after that opening ends an occasion that opened at least
+``(k - 1) C`` cycles after it and stayed open for at least ``C`` cycles,
+because openings are tone beats at least ``C`` apart and a close needs the
+next opening, a closing tone or the timeout. So at most ``floor(1600 / C)``
+occasions close before the next detection starts. The newest of them waits
+outside the queue, so at most ``floor(1600 / C) - 1`` lost occasions wait.
+
+From then on each lost occasion sends its ``F`` end markers with no open run.
+The correlator offers a word in every other cycle. The merge takes an end
+marker with no open run, issues its end report in the next cycle and is ready
+again for the next offer, and the report queue is popped in every cycle. A
+lost occasion therefore leaves the queue every ``2F`` cycles, at most 8,
+which is less than ``C`` at every ``LANES``, and the queue shrinks until it
+is empty.
+
+=====  ====  =================  ==============================
+LANES  C     most lost waiting  queue depth, floor(2048 / C)
+=====  ====  =================  ==============================
+2      64    24                 32
+3      48    32                 42
+4      32    49                 64
+6      24    65                 85
+=====  ====  =================  ==============================
+
+The queue is never full while ``report_ready`` is high, so no occasion is
+dropped. Only a report link held low can keep a detection running long
+enough to fill it. An occasion that closes while it is full and a newer one
+waits, in a cycle in which none of them begins its turn, then drops the newer
+one.
 
 Reset
 -----

@@ -64,10 +64,11 @@ Runs
 ----
 
 Sign-off takes twelve runs of the bench, with a random ``report_ready`` in one
-of them. The cases lost_close, windows, params_detect and first_config run in
-``make bench-extra`` instead (see Runs beyond sign-off).
-tests/cases/MANIFEST.txt gives each case's seed, events and what it covers.
-Every case is made at ``LANES = 2`` (``C = 64``).
+of them. The other committed cases run in ``make bench-extra`` instead (see
+Runs beyond sign-off). tests/cases/MANIFEST.txt gives each case's seed, events
+and what it covers. Every committed case is made at ``LANES = 2``
+(``C = 64``), and ``make bench-lanes6`` makes its own at ``LANES = 6`` (see
+Runs at LANES = 6).
 
 =========================================  ==============================================================
 run                                        covers
@@ -109,7 +110,8 @@ run                                        covers
                                            later, with writes to beam 0 of the new set 9 to 16 cycles before
                                            that tone, group 1 a cycle ahead and group 2 a cycle behind, the
                                            closing tag on group 1 alone with no swap, and a write to beam 0
-                                           of a staged new set on slices 1 to 3
+                                           of the new set on slices 1 to 3 on the beat before the closing
+                                           beat
 ``test=waiting``                           four short occasions that close while the detection before them
                                            runs its last job, three of them lost while they wait, with
                                            ``F = 1`` and ``F = 2``, twice, split by a reset
@@ -140,33 +142,26 @@ early beats of its closing beat. Besides the nine gaps, the case holds:
   occasions and on every slice (the first write of a stream above, a write of
   an unchanged word, or the refused write below);
 * an occasion at ``d = 1`` with group 1 a cycle ahead of group 0 and group 2 a
-  cycle behind on every beat, so that each slice judges its own closing beat
-  and the chain still joins its part;
+  cycle behind on every beat. Slice 1's tone then comes in the cycle of group
+  0's closing beat and keeps the old set, the other slices take the new one,
+  and the chain still joins every part;
 * an occasion in which the closing tag first comes on group 1 alone while the
-  swap is armed. Slice 1 takes the tone one cycle later from the shadow set and
-  the others from the active set, the tone after it takes the active set
-  everywhere, and the real closing beat at ``d = 2`` is followed by a tone on
-  the new set in every slice. A refused write on slice 1 follows the arm, so
-  that occasion counts five early beats and one refused packet;
+  swap is armed. It swaps nothing, so the tone one cycle later and the tone
+  after it take the active set in every slice, and the real closing beat at
+  ``d = 2`` is followed by a tone on the new set in every slice. A refused
+  write on slice 1 follows the arm, so that occasion counts five early beats
+  and one refused packet;
 * three occasions at ``d = 9`` in which group 1, 2 or 3 runs a cycle ahead of
   group 0 on every beat, and group 0 alone carries a write to beam 0 of that
   slice's new set (quad 1, 2 or 3) on the beat before its closing beat. The
-  slice reads beam 0 for its next tone in the cycle of group 0's closing beat,
-  from the new set through its watch, and the write lands three cycles later,
-  after that copy is staged. The slice's next tone comes 9, 11 and 12 cycles
-  after the write's beat and must use the new word, which the tone drives on
-  the written antenna.
-
-Only a bus ahead of group 0 reaches a staged copy with such a write. With the
-buses in step the slice reads the new set only after group 0's closing beat.
-A write on the beat before then lands before that copy is staged, and a read
-in flight when it lands is discarded. Slice 0 never has a staged copy of the
-new set before group 0's closing beat, and any later write to that set is
-refused.
+  slice's next tone comes 9, 11 and 12 cycles after the write's beat and must
+  use the new word, which the tone drives on the written antenna.
 
 The case's check in model/make_cases.py reruns the model with the set of each
 slice flipped for every tone that it checks, and with each write to beam 0
-left out, and each change must alter the expected reports.
+left out, and each change must alter the expected reports. arm_close,
+write_close and lone_close are built the same way and checked the same way
+(see Runs beyond sign-off).
 
 Between beats the bus carries random data, and random beats of every kind
 are driven from the third cycle of each reset, except in the workload run.
@@ -206,59 +201,72 @@ cycles of one of them.
   word, but the model's own check of the 80,000-cycle limit is then no proof;
   the bench's is. The model was not changed, because with 64 cycles a job
   and its other allowances it refuses deadline_f4.
-* A job's reads end within 200 cycles of its start. Its FDM occasion's end
-  marker leaves no sooner than 1,419 cycles after its start, the time of its
-  139 reads, eight butterfly stages and two passes over the power delay
-  profile in doc/plan.rst (Detection budget).
+* A job's reads end within 200 cycles of its start, and no sooner than 139
+  cycles after it, one slot a cycle in step with the root generator. A job
+  that cannot have read every slot by the latest cycle in which an opening can
+  arrive is lost, however close its start, so this bound is used without the
+  300-cycle margin. Its FDM occasion's end marker leaves no sooner than 1,419
+  cycles after its start, the time of its 139 reads, eight butterfly stages
+  and two passes over the power delay profile in doc/plan.rst (Detection
+  budget).
 * An occasion that lost every job sends its end markers at most 400 cycles
-  after its detection would have started.
+  after its detection would have started. When the occasion before it also
+  lost every job, it sends them at most ``C`` cycles after that one's, since
+  openings can come every ``C`` cycles and every occasion must report. This
+  bound is the model's own.
 
 In the waiting case the first detection of each part gives its only report in
 beam 7, so its last job keeps its slot. That job's reads end at most 11,528
 cycles after the closing beat, and its end marker leaves at least 12,620
 cycles after it. The four openings that follow reach the correlator between
 the two, about 320 cycles from each. ``make model`` checks on an occasion that
-waits alone that the model refuses such an opening 130 cycles closer to either
-bound. The second part is the first one after a reset, one cycle later against
-the detection before it, so each lost occasion waits an odd number of cycles
-more or less than in the first part.
+waits alone that the model refuses such an opening 130 cycles closer to the
+first bound. After the second bound the waiting occasion's first job reads
+for at least 139 cycles, so an opening there loses every job of it, and the
+model refuses an opening only 130 cycles past the end of those reads. At
+``LANES = 4`` and 6 the opening always comes sooner, and the check expects
+every job lost instead. The second part is the first one after a reset, one
+cycle later against the detection before it, so each lost occasion waits an
+odd number of cycles more or less than in the first part.
 
 Weight sets in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model picks each slice's weight set from that slice's own bus:
+The model takes group 0's beats in beat order. In each cycle the slices judge
+their beats first, and then group 0's packet or swap of that cycle is taken,
+so that:
 
-* a later arm makes the slices watch for the closing tag from four cycles
-  after the arm's beat until the swap command, three cycles after group 0's
-  closing beat;
-* a tone accepted one to four cycles after the slice's own closing tag takes
-  the shadow set, and any other tone the set that the swap commands have made
-  active;
+* a tone that a slice accepts is combined with the set that was active after
+  every earlier beat on group 0, with every weight write of those beats that
+  the rules take, whatever the slice's own bus carries;
+* the first arm activates set 0 at once. A tone beat on the next cycle is
+  dropped and not counted, and one from the second cycle after the arm's beat
+  is accepted on set 0;
 * slice ``k``'s part joins group 0's tone when its beat comes from one cycle
   before to ``2k - 1`` cycles after group 0's beat with the same tag.
 
-It refuses a case in which a tone takes its set less than nine cycles after a
-write to that set, a tone takes the shadow set with no swap after that set was
-written as the shadow set, or a slice that has not seen its closing tag takes
-a tone in the cycle of the swap command. ``make model`` checks the rules on
-buses in step and a cycle apart, a missing closing beat, an arm three and four
-cycles ahead, and a closing tag on one group alone, and that the three cases
-are refused.
+``make model`` checks the rule on buses in step and a cycle apart, a missing
+closing beat on group 2, an arm one and three cycles before the closing beat,
+a write to the new set on the beat before the closing beat and eight cycles
+before the tone, a closing tag on group 0 alone and on group 1 alone, and
+tones one and two cycles after the first arm, each alone and one after the
+other. It also checks that an opening every ``C`` cycles with ``F = 4`` gives
+four end markers an occasion, all but the last with every beam lost, and
+that a closing beat ``C`` cycles before each opening loses every job at
+``LANES = 6`` and is refused at ``LANES = 2``, where the first job's reads can
+end before the opening arrives.
 
 Not covered
 ~~~~~~~~~~~
 
 The model refuses to make a case in which a slot is written for some beams
 only, or a beat of kind 2 or 3 comes before the first arm. No case exercises
-those paths, which doc/interface.rst describes from the RTL. No case has a
-tone in the cycle of the swap command on a slice that has not seen its own
-closing tag either, since doc/interface.rst gives the set only before and
-after that cycle.
+those paths, which doc/interface.rst describes from the RTL.
 
 Runs beyond sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
-Six cases are made and replayed by the model like the others, but are not
+Ten cases are made and replayed by the model like the others, but are not
 among sign-off's twelve runs. They run in ``make bench-extra`` on the RTL (see
 Project checks), and so do lost_close and reset_mid with a random
 ``report_ready``.
@@ -284,6 +292,18 @@ run                                            covers
                                                idle timeout, every job's output stalls and every flush
                                                add up to the longest report deadline; each prints its
                                                ``report_cycles``
+``test=arm_close``                             a later arm ``a`` = 1 to 4 cycles before a closing beat
+                                               that comes ``d`` = 1 to 4 cycles before the next tone, one
+                                               occasion each, then after a reset a tone on the cycle
+                                               after the first arm, which is dropped, and the same tag
+                                               a cycle later, on set 0
+``test=write_close``                           a write to beam 0, and in other occasions to beam 1, of
+                                               the new set on one slice 2 to 12 cycles before the tone
+                                               that follows an early closing beat, and before that beat
+``test=lone_close``                            the closing tag on group ``g`` alone ``d`` = 1 to 6 cycles
+                                               before the next tone, for ``g`` = 0 to 3
+``test=open_stream``                           ``F = 4``, ``N = 1`` and an opening tone every ``C`` cycles,
+                                               120 tones and nothing else
 =============================================  ==========================================================
 
 Leaving windows, params_detect and first_config out of sign-off costs no
@@ -301,6 +321,86 @@ lost. It sends only its two end markers, each with the overrun flag and all
 eight beams lost, and with FDM occasion 0 alone flagged incomplete. The next
 occasion follows with its 12 detections and two clean end markers. On the RTL
 the case passes, with ``report_ready`` held high and with it random.
+
+arm_close, write_close and lone_close use the weights of early_close, set 0 on
+the even beams and set 1 on the odd ones, with ``N = F = 1`` in both sets. Each
+occasion has tone (0, 0, 0) at edge ``e``, tone (0, 0, 40) at ``e + C``, a
+closing beat (0, 0, 138) at ``e + 2C - d``, which every slice that sees it
+drops and counts as early, tone (0, 0, 77) at ``e + 2C`` and the closing beat
+at ``e + 3C``. Tone 77 drives antenna 0 of every slice, and its reports show
+the set of each slice. One swap an occasion alternates the sets, and each
+occasion is detected before the next one opens.
+
+* In arm_close the arm comes at ``e + 2C - d - a`` for ``d`` and ``a`` from 1
+  to 4, and tone 77 must use the new set. A reset follows, then tone
+  (0, 0, 0) with random data on the cycle after the first arm, which must be
+  dropped and not counted, and tone (0, 0, 0) on the second cycle, which must
+  open an occasion on set 0 with an end marker that counts no early beat. The
+  check reruns the model with a tone taken on the cycle after the first arm,
+  and the reports must change. This segment comes last, so that a miss there
+  leaves the other occasions' reports to compare.
+* In write_close the arm follows tone 0 by two cycles, and a packet writes
+  antenna 0 of beam 0 (beam 1 in the second half) of the new set on one slice,
+  ``x`` cycles before the closing beat, for ``d + x`` from 2 to 12 with ``d``
+  from 1 to 3. The slice changes with the distance, its antenna 0 carries 600
+  to 800 in tone 77 against 150 to 400 on the others, and the weight moves by
+  at least 40, so that the written beam gives its run's best power. Tone 77
+  must be taken by every slice on the new set with the written word, and each
+  end marker counts four early beats.
+* In lone_close the arm follows tone 0 by two cycles, and the closing tag comes
+  on group ``g`` alone, which slice ``g`` drops and counts once. For ``g`` from
+  1 to 3 group 0 carried no closing beat, so tone 77 keeps the old set in every
+  slice and the closing beat at ``e + 3C`` swaps. For ``g = 0`` the swap comes
+  with the lone beat, and tone 77 takes the new set in every slice.
+
+open_stream and close_stream start ``C`` cycles after the first arm, so that
+neither depends on a tone close to it. In open_stream each opening closes the
+occasion before it, which loses every job and sends four end markers with the
+overrun flag and all eight beams lost. The last occasion closes by the idle
+timeout and sends four clean end markers, 480 words in all, and every word
+that ends an occasion must be taken within 80,000 cycles of its tone.
+
+Each of these cases, and early_close, failed on the RTL of commit 8530c71 at
+``LANES = 2`` and 6. After an arm one to three cycles before a closing beat
+one to three cycles before tone 77, or a closing tag on group 0 alone, slices
+took the old set. After a closing tag on group ``g`` alone, slice ``g`` took
+the other set or dropped the tone. A write shortly before the closing beat
+was missed or made its slice drop the tone. open_stream gave 256 of its 480
+end reports (396 at ``LANES = 6``) and close_stream 525 of 600.
+
+On the RTL of this tree every run of ``make bench-extra`` and ``make
+bench-lanes6`` passes, at both ``LANES`` values.
+
+Runs at LANES = 6
+~~~~~~~~~~~~~~~~~
+
+``make bench-lanes6`` (scripts/bench_lanes.sh) copies rtl/, tb/, designs/ and
+scripts/bench_extra.sh into ``build/bench_lanes6/project``, sets ``LANES = 6``
+in the copy of ``prach_pkg``, and makes the cases there with the model at that
+``LANES`` (``C = 24``), with their own manifest. It then runs the model's
+checks at ``LANES = 6`` on those cases and the bench on the copy through
+scripts/bench_extra.sh. ``BENCH_LANES`` and ``BENCH_LANES_DIR`` choose another
+``LANES`` and folder, ``BENCH_LANES_RTL`` another RTL folder, and arguments
+choose the runs, as for ``make bench-extra``. The target fails when the model
+refuses a case, a model check fails, the bench does not build, or a run fails
+or times out.
+
+=============================================  ==========================================================
+run                                            covers
+=============================================  ==========================================================
+``test=workload +bus=hold``                    the control that the copy builds and runs
+``test=early_close``                           early_close at ``C = 24``
+``test=arm_close``, ``test=write_close``,      as at ``LANES = 2``
+``test=lone_close``, ``test=open_stream``
+``test=close_stream``                          ``F = N = 1``, tone (0, 0, 0) at ``e + 48i`` and (0, 0, 138)
+                                               at ``e + 48i + 24`` for ``i`` from 0 to 599, so that each
+                                               opening takes every job of the occasion before it: 600 end
+                                               markers, each taken within 80,000 cycles of its closing beat
+=============================================  ==========================================================
+
+close_stream is made at ``LANES = 6`` only. At ``LANES = 2`` its opening can
+come after the first job of the occasion before it has read every slot, and
+the model refuses it.
 
 Sign-off
 --------
@@ -464,6 +564,11 @@ three occasions at ``d = 9`` with one bus a cycle ahead now catch it: ``signoff
 run signoff/prach_slice.toml --only mutants`` on this tree caught 29 of 30 and
 20 of 20, with survivor 22 of the list above left.
 
+These mutant runs were made on the slice and top RTL from before the weight
+set rule of Register sets and the swap (doc/interface.rst) took its present
+form, and the signals named above have since been rewritten. The mutant runs
+have not been repeated on the present RTL.
+
 Correlator 103 takes the waiting occasion's incomplete flags in every cycle
 until its detection starts or it moves to the lost queue, instead of at its
 close. The flags then differ only when an opening clears the accumulation map
@@ -503,7 +608,7 @@ byte is above 139.
 Project checks
 --------------
 
-Six checks of our own cover what sign-off does not.
+Seven checks of our own cover what sign-off does not.
 
 * **Four-state run** (``make xcheck``, scripts/xcheck.sh). Icarus compiles
   every RTL file with the kit's cell and fakeram models and runs
@@ -521,11 +626,14 @@ Six checks of our own cover what sign-off does not.
   a copy of the kit's fakeram model whose write stores the data alone (the
   kit's model ORs it into the old word, and every bench case then fails), and
   runs lost_close with ``report_ready`` held high and random, reset_mid with
-  it random, and windows, params_detect and first_config. The workload run, which sign-off makes too, goes first as
+  it random, windows, params_detect, first_config, deadline_f3, deadline_f4,
+  arm_close, write_close, lone_close and open_stream. The workload run, which sign-off makes too, goes first as
   the control that this build agrees with sign-off's. A run fails on
   ``BENCH FAIL``, a missing verdict or a time-out of 300 s.
   ``make bench-extra-test`` alters one expected word of lost_close in a copy
   and requires the run to fail on that report, which it does. CI runs both.
+* **Bench runs at LANES = 6** (``make bench-lanes6``, scripts/bench_lanes.sh),
+  on a copy of the RTL with its own cases (see Runs at LANES = 6).
 * **Scan shift** (``make scan-shift``, scripts/scan_shift.sh). The chains are
   traced through the final netlists of the three levels from their sign-off
   folders, and tb/prach_scan_tb.sv shifts a pattern through all eight chains

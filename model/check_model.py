@@ -350,25 +350,41 @@ def check_events():
           and np.all(accumulated[40] == 32767) and np.all(accumulated[77] == 0) and block.active == 1,
           f"early closing beat: {len(detections)} detections, {early} early beats, active set {block.active}")
 
-    # The cases must stay clear of the rules that the specification leaves free.
-    stimulus = Stimulus()
-    stimulus.reset()
-    stimulus.packet(8, 7, 0, 0)
-    stimulus.beat(C - 1, 0)
-    stimulus.end()
-    try:
-        model.Block().run(stimulus.events)
-        check(False, "a tone less than C after the first arm is not refused by the model")
-    except ModelError as error:
-        check("after the first arm" in str(error), f"a tone less than C after the first arm gives: {error}")
+    # A tone on the cycle after the first arm is dropped and not counted. One on the second
+    # cycle is taken on set 0, also right after such a dropped tone.
+    rows = [("a tone on the cycle after the first arm", [(1, ones)], ([0] * 4, 0, None)),
+            ("a tone on the second cycle after the first arm", [(2, ones)], ([1] * 4, 0, 32767)),
+            ("tones on the first and second cycles after the first arm", [(1, [0] * model.SLICES), (1, ones)],
+             ([1] * 4, 0, 32767))]
+    for what, tones, wanted in rows:
+        stimulus = Stimulus()
+        stimulus.reset()
+        unit_weights(stimulus, 0, 0x7F00)
+        unit_weights(stimulus, 1, 0x0000)
+        parameters(stimulus, 0)
+        stimulus.packet(1, 7, 0, 0)
+        for count, data in tones:
+            stimulus.beat(count, 0, data, flags=1)
+        stimulus.end()
+        block = model.Block()
+        block.run(stimulus.events)
+        detections = block.segment.detections
+        early = sum(amount for name, _, _, amount in block.segment.counter_events if name == "early")
+        slot = None
+        if detections:
+            values = set(detections[0].occasion.acc_re[0, 0].tolist())
+            slot = values.pop() if len(values) == 1 else sorted(values)
+        found = (block.statistics["accepted"], early, slot)
+        check(found == wanted, f"first arm, {what}: (accepted, early, slot 0) {found}, the rule gives {wanted}")
 
+    # The cases must stay clear of the timing that the specification leaves to the design.
     stimulus = Stimulus()
     stimulus.reset()
     unit_weights(stimulus, 0, 0x7F00)
     parameters(stimulus, 0)
     stimulus.packet(1, 7, 0, 0)
     small_occasion(stimulus, C)
-    small_occasion(stimulus, 3 * model.JOB_CYCLES + 50)
+    small_occasion(stimulus, 3 * model.JOB_CYCLES + 100)
     stimulus.end()
     try:
         model.run_case(stimulus.events)
@@ -376,7 +392,7 @@ def check_events():
     except ModelError as error:
         check("reads of job 3" in str(error), f"an occasion opening at a job boundary gives: {error}")
     print("events: early beats, swap on the closing beat, chain events, Ncs above 139 refused, swap on an early "
-          "closing beat, guards on unspecified timing")
+          "closing beat, tones one and two cycles after the first arm, guards on unspecified timing")
 
 
 # SETS AROUND AN EARLY CLOSING BEAT
@@ -392,11 +408,11 @@ def slice_sets(stimulus):
                     stimulus.packet(1, group, (register_set << 6) | (beam << 2) | quad, value)
 
 
-def watch_case(skew=(0, 0, 0, 0), closing_valid=0xF, arm_lead=C - 10, lone=None, write=None, tone_lead=1):
-    # Cycles count from the first arm. Tones 0 and 40, an arm arm_lead cycles before tone 40's
-    # slot ends, an early closing beat tone_lead cycles before tone 77, then the closing tone.
-    # Group g runs skew[g] cycles late. With lone, the closing tag first comes on that group
-    # alone, and tone 100, a real early closing beat and tone 120 follow.
+def set_case(skew=(0, 0, 0, 0), closing_valid=0xF, arm_lead=C - 10, lone=None, write=None, tone_lead=1):
+    # Cycles count from the first arm. Tones 0 and 40, an arm arm_lead cycles before the early
+    # closing beat, which comes tone_lead cycles before tone 77, then the closing tone. Group g
+    # runs skew[g] cycles late. With lone, the closing tag first comes on that group alone, and
+    # tone 100, a real early closing beat and tone 120 follow.
     stimulus = Stimulus()
     stimulus.reset()
     slice_sets(stimulus)
@@ -410,6 +426,8 @@ def watch_case(skew=(0, 0, 0, 0), closing_valid=0xF, arm_lead=C - 10, lone=None,
     def put(time, group, info, data, flags=0):
         entry = beats.setdefault(time, {"valid": 0, "info": [0] * model.SLICES, "data": [0] * model.SLICES,
                                         "flags": 0})
+        if entry["valid"] >> group & 1:
+            raise ModelError(f"two beats on group {group} at cycle {time}")
         entry["valid"] |= 1 << group
         entry["info"][group] = info
         entry["data"][group] = data
@@ -436,7 +454,7 @@ def watch_case(skew=(0, 0, 0, 0), closing_valid=0xF, arm_lead=C - 10, lone=None,
         tone(start + 5 * C, TONES - 1, flags=1)
     if write is not None:
         time, unit, address, value = write
-        put(time, 0, 1 << 14, (unit << 124) | (address << 64) | value)
+        put(start + time, 0, 1 << 14, (unit << 124) | (address << 64) | value)
     now = 0
     for time in sorted(beats):
         entry = beats[time]
@@ -457,49 +475,38 @@ def watch_case(skew=(0, 0, 0, 0), closing_valid=0xF, arm_lead=C - 10, lone=None,
     return len(detections), early, chain, slots
 
 
-def check_watch():
-    # Every bus in step: the tone one cycle after the early closing beat takes set 1 in every slice.
-    found = watch_case()
-    check(found == (1, 4, 0, {77: (0, 15), 100: (0, 0), 120: (0, 0)}), f"watch, buses in step: {found}")
-
-    # Group 1 one cycle ahead and group 2 one cycle behind: each slice judges its own bus, and the
-    # chain still joins their parts.
-    found = watch_case(skew=(0, -1, 1, 0))
-    check(found == (1, 4, 0, {77: (0, 15), 100: (0, 0), 120: (0, 0)}), f"watch, groups 1 and 2 skewed: {found}")
-
-    # Group 2 misses the closing beat, so slice 2 takes set 0 until the swap command.
-    found = watch_case(closing_valid=0b1011)
-    check(found == (1, 3, 0, {77: (4, 11), 100: (0, 0), 120: (0, 0)}), f"watch, group 2 without the closing beat: "
-                                                                       f"{found}")
-
-    # The slices watch for a closing beat from four cycles after the arm's beat. Before that they
-    # take set 0 until the swap command.
-    found = watch_case(arm_lead=3)
-    check(found == (1, 4, 0, {77: (15, 0), 100: (0, 0), 120: (0, 0)}), f"watch, arm 3 cycles ahead: {found}")
-    found = watch_case(arm_lead=4)
-    check(found == (1, 4, 0, {77: (0, 15), 100: (0, 0), 120: (0, 0)}), f"watch, arm 4 cycles ahead: {found}")
-
-    # The closing tag on group 1 alone: slice 1 takes the shadow set for tone 77 only, and all
-    # slices take the new set after the real closing beat.
-    found = watch_case(lone=1)
-    check(found == (1, 5, 0, {77: (13, 2), 100: (15, 0), 120: (0, 15)}), f"watch, closing tag on group 1 alone: "
-                                                                        f"{found}")
-
-    # Outcomes that the specification leaves free are refused.
-    refusals = [("a write to the new set 8 cycles ahead", dict(write=(4 * C - 8, 0, 1 << 6, 1)),
-                 "cycles after a write"),
-                ("a tone at the swap command without its own closing beat", dict(closing_valid=0b1011, tone_lead=3),
-                 "not specified"),
-                ("the shadow set written before a lone closing tag", dict(lone=1, write=(3 * C + 20, 1, 1 << 6, 1)),
-                 "words are free")]
-    for what, arguments, words in refusals:
+def check_sets():
+    # Tone 77's slot is (I, Q) = (sum of 2^g over the slices on set 0, sum over those on set 1).
+    new = {77: (0, 15), 100: (0, 0), 120: (0, 0)}
+    rows = [
+        ("buses in step", {}, (1, 4, 0, new)),
+        # group 1's tone 77 comes with group 0's closing beat, so slice 1 keeps set 0
+        ("group 1 a cycle ahead and group 2 a cycle behind", dict(skew=(0, -1, 1, 0)),
+         (1, 4, 0, {77: (2, 13), 100: (0, 0), 120: (0, 0)})),
+        ("group 2 without the closing beat", dict(closing_valid=0b1011), (1, 3, 0, new)),
+        ("group 2 without the closing beat, three cycles before tone 77", dict(closing_valid=0b1011, tone_lead=3),
+         (1, 3, 0, new)),
+        ("the arm on the cycle before the closing beat", dict(arm_lead=1), (1, 4, 0, new)),
+        ("the arm three cycles before the closing beat", dict(arm_lead=3), (1, 4, 0, new)),
+        # slice 0's beam 0 of set 1 rewritten to an I weight of 3 on antenna 0
+        ("a write to set 1 on the cycle before the closing beat", dict(write=(2 * C - 2, 0, 1 << 6, 0x0300)),
+         (1, 4, 0, {77: (3, 14), 100: (0, 0), 120: (0, 0)})),
+        ("a write to set 1 eight cycles before tone 77", dict(write=(2 * C - 8, 0, 1 << 6, 0x0300)),
+         (1, 4, 0, {77: (3, 14), 100: (0, 0), 120: (0, 0)})),
+        # a closing tag on group 1 alone swaps nothing, one on group 0 alone swaps at once
+        ("the closing tag on group 1 alone", dict(lone=1), (1, 5, 0, {77: (15, 0), 100: (15, 0), 120: (0, 15)})),
+        ("the closing tag on group 0 alone", dict(lone=0), (1, 5, 0, {77: (0, 15), 100: (0, 15), 120: (0, 15)})),
+        ("the closing tag on group 1 alone after a write to set 1", dict(lone=1, write=(C + 20, 1, 1 << 6, 1)),
+         (1, 5, 0, {77: (15, 0), 100: (15, 0), 120: (0, 14)})),
+    ]
+    for what, arguments, wanted in rows:
         try:
-            found = watch_case(**arguments)
-            check(False, f"watch: {what} is not refused ({found})")
+            found = set_case(**arguments)
         except ModelError as error:
-            check(words in str(error), f"watch: {what} gives: {error}")
-    print("watch: early closing beat with buses in step, one cycle apart, without the closing beat and too soon "
-          "after the arm, a closing tag on one group alone; free outcomes refused")
+            found = str(error)
+        check(found == wanted, f"sets, {what}: {found}, the rule gives {wanted}")
+    print(f"sets: {len(rows)} early closing beats, arms and writes around them, each tone on the set that group 0's "
+          "earlier beats left")
 
 
 # WAITING OCCASIONS
@@ -544,15 +551,75 @@ def check_waiting():
     except ModelError as error:
         check(False, f"waiting occasion overwritten: {error}")
 
-    # Openings within MARGIN of the last job's reads or of the last end marker are refused.
-    for shift, job in ((-130, 7), (130, 0)):
+    # An opening less than MARGIN after the last job's reads is refused. So is one that may come
+    # after the waiting occasion's first job has read every slot, READ_LEAST cycles after the last
+    # end marker at the earliest. Where C is short, the waiting occasion's detection starts after
+    # its own closing beat too late for that, and the opening takes every job.
+    reads = model.START_WINDOW + model.JOB_CYCLES * 7 + model.READ_CYCLES
+    marker = 1 + model.JOB_CYCLES * 7 + model.JOB_WORK
+    latest = 2 * C + model.BEAM_LATENCY
+    undecided = C + model.BEAM_LATENCY >= 1 + model.READ_LEAST
+    probes = [(reads + model.MARGIN - 130 - 1 - middle, "reads of job 7"),
+              (marker + model.READ_LEAST - latest - middle + 130, "reads of job 0" if undecided else None)]
+    for shift, refusal in probes:
         try:
-            model.run_case(waiting_stimulus([middle + shift, C, C, C]))
-            check(False, f"an opening {shift} cycles from the middle of the last job is not refused")
+            block, _ = model.run_case(waiting_stimulus([middle + shift, C, C, C]))
+            lost = [len(detection.lost) for detection in block.segment.detections]
+            check(refusal is None and lost == [0, BEAMS, 0],
+                  f"an opening {shift} cycles from the middle of the last job is not refused, lost jobs {lost}")
         except ModelError as error:
-            check(f"reads of job {job}" in str(error), f"an opening {shift} cycles from the middle gives: {error}")
+            check(refusal is not None and refusal in str(error),
+                  f"an opening {shift} cycles from the middle gives: {error}")
     print(f"waiting: an occasion overwritten while it waits sends its end marker with every beam lost; openings "
-          f"less than {model.MARGIN} cycles from the last job's reads or end marker are refused")
+          f"less than {model.MARGIN} cycles from the last job's reads, or that may find the next job's reads done, "
+          "are refused")
+
+
+def stream_stimulus(occasions, count, closing):
+    # count short occasions with zero data, each opening C cycles after the previous beat: either
+    # an opening alone, closed by the next one, or an opening and its closing beat C cycles later.
+    stimulus = Stimulus()
+    stimulus.reset()
+    unit_weights(stimulus, 0, 0x0000)
+    for register_set in (0, 1):
+        for occasion in range(model.OCCASIONS):
+            stimulus.packet(1, 4, (register_set << 6) | occasion, 1)
+        stimulus.packet(1, 4, (register_set << 6) | (3 << 2), (occasions - 1) << 4)
+    stimulus.packet(1, 7, 0, 0)
+    for index in range(count):
+        stimulus.beat(C, 0, flags=int(not closing))
+        if closing:
+            stimulus.beat(C, (occasions - 1) << 12 | (TONES - 1), flags=1)
+    stimulus.end()
+    return stimulus.events
+
+
+def check_streams():
+    # An opening every C cycles with F = 4 closes each occasion with every job lost, and the
+    # end markers keep pace with the openings.
+    # A closing beat C cycles before each opening loses every job of the occasion only where the
+    # opening's beams come before the first job can have read every slot. Elsewhere the model
+    # cannot tell and refuses.
+    decided = C + model.BEAM_LATENCY < 1 + model.READ_LEAST
+    rows = [("an opening every C cycles with F = 4", 4, 120, False, (480, 480, 4 * 119)),
+            ("an opening and its closing beat every 2C cycles with F = 1", 1, 150, True,
+             (150, 150, 149) if decided else "reads of job 0")]
+    for what, occasions, count, closing, wanted in rows:
+        try:
+            _, lines = model.run_case(stream_stimulus(occasions, count, closing))
+            words = [model.decode_word(int(line, 16) & ((1 << 64) - 1)) for line in lines
+                     if int(line[0], 16) in (0, 3)]
+            ends = [word for word in words if word["type"] == "end"]
+            overrun = [word for word in ends if word["overrun"] and word["lost"] == 0xFF]
+            found = (len(words), len(ends), len(overrun))
+            passed = found == wanted
+        except ModelError as error:
+            found = str(error)
+            passed = isinstance(wanted, str) and wanted in found
+        check(passed, f"streams, {what}: {found} (reports, end markers, overrun with every beam lost), "
+                      f"expected {wanted}")
+    print("streams: openings every C cycles, and closing beats C cycles before each opening "
+          + ("with every job lost" if decided else "refused at this C"))
 
 
 # COMMITTED CASES
@@ -583,7 +650,8 @@ def main():
     parser.add_argument("--cases", type=pathlib.Path, default=model.ROOT / "tests" / "cases")
     arguments = parser.parse_args()
     for step in (check_package, check_roots, check_inverse_dft, check_windows, check_scaling, check_merge,
-                 check_words, check_events, check_watch, check_waiting):
+                 check_words, check_events, check_sets, check_waiting,
+                 check_streams):
         try:
             step()
         except ModelError as error:

@@ -1035,11 +1035,12 @@ def early_close():
                                    "counting four early beats; set 0 drives the even beams and set 1 the odd ones; "
                                    "beam 0 of the new set rewritten 9 to 16 cycles before that tone, and in every "
                                    "cycle of a tone on slices 0 and 2; a command to one slice in the cycle after the "
-                                   "arm; group 1 a cycle ahead of group 0 and group 2 a cycle behind at d = 1; the "
-                                   "closing tag on group 1 alone with no swap, then the real closing beat at d = 2; "
-                                   "at d = 9, with one bus a cycle ahead, beam 0 of the new set rewritten on the beat "
-                                   "before group 0's closing beat, after that slice has staged it, on slices 1 to 3, "
-                                   "9 to 12 cycles before the slice's next tone")
+                                   "arm; group 1 a cycle ahead of group 0 and group 2 a cycle behind at d = 1, so that "
+                                   "slice 1's tone comes with group 0's closing beat and keeps the old set; the "
+                                   "closing tag on group 1 alone, which swaps nothing, then the real closing beat at "
+                                   "d = 2; at d = 9, with one bus a cycle ahead, beam 0 of the new set rewritten on "
+                                   "the beat before group 0's closing beat, on slices 1 to 3, 9 to 12 cycles before "
+                                   "the slice's next tone")
     case.reset()
     scene = Scene([1] * 4, [0] * 4, [0] * 4, 1, 1, 2, [], 0, 0)
     weights = [early_weights(0), early_weights(1)]
@@ -1107,9 +1108,8 @@ def early_close():
                 writes.append(time + 2 * C - ahead)
                 write(time + 2 * C - ahead, group, new, 0, 0, (weight & 0xFF) << 8)
 
-            # Beam 0 staged for the watch, then rewritten
-            # The slice's bus runs a cycle ahead, so its read of beam 0 goes out with group 0's closing
-            # beat and takes the new set. The write on the beat before lands after that copy is staged.
+            # Beam 0 rewritten on the beat before the closing beat
+            # The slice's bus runs a cycle ahead, so its closing beat comes before the write's beat.
             extra = ()
             if occasion.staged is not None:
                 group, quad = occasion.staged
@@ -1153,7 +1153,12 @@ def early_close():
             new = (number + 1) % 2
             lit = [beam for beam in range(BEAMS) if detection.result(beam)]
             ends = [model.decode_word(report.word) for report in detection.reports if report.occasion_end]
-            beams = list(range(BEAMS)) if occasion.lone is not None else list(range(new, BEAMS, 2))
+            # A slice whose tone 77 comes no later than group 0's closing beat keeps the old set.
+            behind = [group for group in range(model.SLICES)
+                      if occasion.late + occasion.skew[group] + occasion.gap <= 0]
+            beams = list(range(new, BEAMS, 2))
+            if occasion.lone is not None or behind:
+                beams = list(range(BEAMS))
             if occasion.staged is not None:
                 beams = sorted(set(beams) | {0})
             early = 5 if occasion.lone is not None else 4
@@ -1163,8 +1168,7 @@ def early_close():
                 raise ModelError(f"early_close: occasion {number} gives beams {lit}, lost jobs "
                                  f"{sorted(detection.lost)} and end reports {ends}")
             if occasion.lone is not None:
-                notes.append(f"closing tag on group {occasion.lone} alone, tone 77 on set {new} in slice "
-                             f"{occasion.lone} and set {1 - new} in the others, tone 100 on set {1 - new}, "
+                notes.append(f"closing tag on group {occasion.lone} alone, tones 77 and 100 on set {1 - new}, "
                              f"d = {occasion.gap}, tone 120 on set {new}, {early} early beats, {refused} refused")
                 continue
             parts = [f"d = {occasion.gap}, tone 77 on set {new} in beams {', '.join(str(beam) for beam in lit)}, "
@@ -1172,6 +1176,9 @@ def early_close():
             if any(occasion.skew):
                 parts.append(" and ".join(f"group {group} one cycle {'behind' if lag > 0 else 'ahead'}"
                                           for group, lag in enumerate(occasion.skew) if lag))
+            if behind:
+                parts.append(f"slice {', '.join(str(group) for group in behind)} on set {1 - new} with tone 77 in "
+                             "the cycle of group 0's closing beat")
             if occasion.written:
                 parts.append(f"beam 0 of set {new} written {min(occasion.written)} to {max(occasion.written)} "
                              "cycles ahead")
@@ -1295,11 +1302,242 @@ def waiting():
     return case
 
 
+# ARMS, WRITES AND CLOSING TAGS AROUND A SWAP
+
+class SwapOccasion:
+    def __init__(self, gap, arm=None, lone=None, write=None):
+        self.gap = gap              # cycles from the early closing beat to tone 77
+        self.arm = arm              # cycles from the arm's beat to the early closing beat, else the arm follows tone 0
+        self.lone = lone            # group that alone carries the early closing tag
+        self.write = write          # (slice, beam, cycles from the write's beat to the early closing beat)
+
+
+def swap_case(name, seed, covers, plan, first_arm=False):
+    # Each occasion has tones 0 and 40 C cycles apart, an early closing beat d cycles before tone 77,
+    # then the closing beat. Set 0 drives the even beams and set 1 the odd ones, so each slice's set
+    # for tone 77 shows in the reports, and one swap an occasion alternates the sets.
+    case = Case(name, seed, covers)
+    scene = Scene([1] * 4, [0] * 4, [0] * 4, 1, 1, 2, [], 0, 0)
+    weights = [early_weights(0), early_weights(1)]
+    words = {}
+
+    def configure():
+        case.reset()
+        words.update({(group, register_set, beam, quad): weight_word(weights[register_set], group, beam, quad)
+                      for group in range(model.SLICES) for register_set in (0, 1) for beam in range(BEAMS)
+                      for quad in range(4)})
+        time = case.configs(case.now + 8, weight_packets(case.rng, 0, weights[0])
+                            + weight_packets(case.rng, 1, weights[1]))
+        time = case.configs(time, parameter_packets(case.rng, 0, scene) + parameter_packets(case.rng, 1, scene))
+        return case.config(time, arm_packet(case.rng))
+
+    arm = configure()
+    zeros = np.zeros(model.ANTENNAS, dtype=np.int64)
+    settle = model.START_WINDOW + model.JOB_CYCLES * BEAMS + model.JOB_SLACK + model.REPORT_LAG + 2 * model.MARGIN
+    tested = []                     # per occasion, the (cycle, group) of each slice's tone 77
+    writes = []                     # beat cycles of the weight writes
+    lit_beams = []                  # per occasion, the beams that tone 77 drives on the set that the rule names
+
+    def driven(register_set):
+        return [beam for beam in range(BEAMS)
+                if any((words[(group, register_set, beam, 0)] >> 8) & 0xFF for group in range(model.SLICES))]
+
+    def lit(at, number, flags=0, loud=None):
+        in_phase = np.zeros(model.ANTENNAS, dtype=np.int64)
+        in_phase[0::16] = case.rng.integers(150, 400, size=model.SLICES)
+        if loud is not None:
+            in_phase[16 * loud] = case.rng.integers(600, 800)
+        case.tone(at, tone_tag(0, 0, number), (in_phase, zeros), flags=flags)
+        return [(at, group) for group in range(model.SLICES)]
+
+    time = arm + 2 * C
+    for number, occasion in enumerate(plan):
+        new = (number + 1) % 2
+        noise = [case.rng.integers(-3000, 3000, size=model.ANTENNAS) for _ in range(2)]
+        closing = time + 2 * C - occasion.gap
+        case.tone(time, tone_tag(0, 0, 0), (zeros, zeros))
+        case.config(time + 2 if occasion.arm is None else closing - occasion.arm, arm_packet(case.rng))
+        case.tone(time + C, tone_tag(0, 0, 40), (zeros, zeros))
+        if occasion.write is not None:
+            # A weight far from the word that it replaces, so that the power shows the write
+            group, beam, lead = occasion.write
+            weight = 100 + number if (words[(group, new, beam, 0)] >> 8) & 0xFF < 60 else 10 + number
+            words[(group, new, beam, 0)] = (weight & 0xFF) << 8
+            writes.append(closing - lead)
+            case.config(closing - lead, packet(case.rng, group, (new << 6) | (beam << 2), (weight & 0xFF) << 8))
+        valid = 0xF if occasion.lone is None else 1 << occasion.lone
+        case.tone(closing, tone_tag(0, 0, TONES - 1), noise, valid=valid)
+        lit_beams.append(driven(new if occasion.lone in (None, 0) else 1 - new))
+        # The written slice's antenna dominates, so that the written beam gives the run's best power
+        # even when it joins the beams beside it.
+        tested.append(lit(time + 2 * C, 77, loud=None if occasion.write is None else occasion.write[0]))
+        case.tone(time + 3 * C, tone_tag(0, 0, TONES - 1), (zeros, zeros), flags=1)
+        time += 3 * C + settle
+
+    # The first arm after a reset applies at once. A tone on the next cycle is dropped and not
+    # counted, and the same tag one cycle later opens an occasion on set 0. It comes last, so
+    # that a miss leaves the reports before it to compare.
+    if first_arm:
+        case.idle_until(time)
+        arm = configure()
+        noise = [case.rng.integers(-3000, 3000, size=model.ANTENNAS) for _ in range(2)]
+        case.tone(arm + 1, tone_tag(0, 0, 0), noise)
+        tested.append(lit(arm + 2, 0))
+        lit_beams.append(driven(0))
+        case.tone(arm + 2 + C, tone_tag(0, 0, TONES - 1), (zeros, zeros), flags=1)
+
+    def differs(reference, **change):
+        return model.expected_lines(model.Block(**change).run(case.events)) != reference
+
+    def verify(block):
+        detections = [detection for segment in block.segments for detection in segment.detections]
+        if len(detections) != len(tested):
+            raise ModelError(f"{name}: {len(detections)} detections for {len(tested)} occasions")
+        reference = model.expected_lines(block.segments)
+
+        # Each slice's set for each checked tone, each write and the dropped tone after the first
+        # arm must show in the reports.
+        unseen = [f"slice {group}'s set at cycle {at}" for checked in tested for at, group in checked
+                  if not differs(reference, flip={(at, group)})]
+        unseen += [f"the write at cycle {at}" for at in writes if not differs(reference, drop={at})]
+        if first_arm and not differs(reference, first_tone=1):
+            unseen.append("a tone taken on the cycle after the first arm")
+        if unseen:
+            raise ModelError(f"{name}: the reports do not change with {', '.join(unseen)}")
+
+        notes = []
+        occasions = list(plan) + [None] * first_arm
+        for number, (detection, occasion, beams) in enumerate(zip(detections, occasions, lit_beams)):
+            found = [beam for beam in range(BEAMS) if detection.result(beam)]
+            ends = [model.decode_word(report.word) for report in detection.reports if report.occasion_end]
+            if occasion is None:
+                if found != beams or len(ends) != 1 or ends[0]["early"]:
+                    raise ModelError(f"{name}: the tones after the first arm give beams {found} and {ends}")
+                notes.append("tone 0 on the cycle after the first arm dropped and not counted, tone 0 on the "
+                             "second cycle on set 0")
+                continue
+
+            # Tone 77 takes the new set unless the early closing tag missed group 0.
+            new = (number + 1) % 2
+            used = new if occasion.lone in (None, 0) else 1 - new
+            early = 4 if occasion.lone is None else 1
+            if found != beams or detection.lost or len(ends) != 1 or ends[0]["early"] != early \
+                    or ends[0]["refused"] or ends[0]["chain"]:
+                raise ModelError(f"{name}: occasion {number} gives beams {found}, lost jobs "
+                                 f"{sorted(detection.lost)} and end reports {ends}")
+            parts = [f"d = {occasion.gap}"]
+            if occasion.arm is not None:
+                parts.append(f"arm {occasion.arm} cycle{'s' if occasion.arm > 1 else ''} before the closing beat")
+            if occasion.lone is not None:
+                parts.append(f"closing tag on group {occasion.lone} alone")
+            if occasion.write is not None:
+                group, beam, lead = occasion.write
+                parts.append(f"beam {beam} of set {new} on slice {group} written {lead + occasion.gap} cycles "
+                             "before tone 77")
+            parts.append(f"tone 77 on set {used}, {early} early beat{'s' if early > 1 else ''}")
+            notes.append(", ".join(parts))
+        return notes
+
+    case.verify = verify
+    case.end()
+    return case
+
+
+def arm_close():
+    plan = [SwapOccasion(gap, arm=arm) for gap in range(1, 5) for arm in range(1, 5)]
+    return swap_case("arm_close", 19, "a later arm a = 1 to 4 cycles before a closing beat that comes d = 1 to 4 "
+                                      "cycles before the next tone and is dropped as early, that tone on the new set "
+                                      "in every slice, set 0 driving the even beams and set 1 the odd ones; then, "
+                                      "after a reset, a tone on the cycle after the first arm, dropped and not "
+                                      "counted, and the same tag on the second cycle, taken on set 0", plan,
+                     first_arm=True)
+
+
+def write_close():
+    # The write comes lead cycles before the closing beat and lead + d before tone 77, on a slice and
+    # a d that change with the distance.
+    plan = []
+    for beam in (0, 1):
+        for distance in range(2, 13):
+            gap = min(1 + distance % 3, distance - 1)
+            plan.append(SwapOccasion(gap, write=((distance + 2 * beam) % model.SLICES, beam, distance - gap)))
+    return swap_case("write_close", 20, "a weight write to beam 0, and separately to beam 1, of the new set on one "
+                                        "slice 2 to 12 cycles before the tone that follows an early closing beat, "
+                                        "with the write before that beat, the tone on the new set with the "
+                                        "written word in every slice", plan)
+
+
+def lone_close():
+    plan = [SwapOccasion(gap, lone=group) for group in range(model.SLICES) for gap in range(1, 7)]
+    return swap_case("lone_close", 21, "the closing tag on one group alone d = 1 to 6 cycles before the next tone, "
+                                       "dropped as early by that slice: on group 1, 2 or 3 it swaps nothing and the "
+                                       "tone keeps the old set in every slice, on group 0 it swaps and the tone "
+                                       "takes the new set in every slice; the closing beat on every group then "
+                                       "swaps", plan)
+
+
+# STREAMS OF SHORT OCCASIONS
+
+def stream_setup(case, occasions):
+    scene = Scene([1] * 4, [0] * 4, [0] * 4, 1, occasions, 2, [], 0, 0)
+    time = case.configs(case.now + 8, weight_packets(case.rng, 0, beam_weights())
+                        + parameter_packets(case.rng, 0, scene))
+    return case.config(time, arm_packet(case.rng)) + C
+
+
+def stream_verify(name, occasions, lost_count):
+    def verify(block):
+        detections = [detection for segment in block.segments for detection in segment.detections]
+        lost = [detection for detection in detections if len(detection.lost) == detection.jobs]
+        reports = [model.decode_word(report.word) for detection in detections for report in detection.reports]
+        ends = [report for report in reports if report["type"] == "end"]
+        if len(lost) != lost_count or len(ends) != len(reports) or len(ends) != occasions * len(detections):
+            raise ModelError(f"{name}: {len(detections)} occasions, {len(lost)} lost, {len(ends)} end reports of "
+                             f"{len(reports)}")
+        return [f"{len(detections)} occasions, {len(lost)} with every job lost, {len(ends)} end reports"]
+    return verify
+
+
+def open_stream():
+    case = Case("open_stream", 22, "F = 4 and N = 1, an opening tone every C cycles and nothing else, 120 tones, so "
+                                   "that each opening closes the occasion before it with every job lost and four "
+                                   "end markers, and the last occasion closes by the idle timeout: 480 end reports, "
+                                   "each occasion's within the deadline")
+    case.reset()
+    time = stream_setup(case, 4)
+    zeros = np.zeros(model.ANTENNAS, dtype=np.int64)
+    for index in range(120):
+        case.tone(time + C * index, tone_tag(0, 0, 0), (zeros, zeros), flags=1)
+    case.verify = stream_verify(case.name, 4, 119)
+    case.end()
+    return case
+
+
+def close_stream():
+    case = Case("close_stream", 23, "F = 1 and N = 1, an opening tone every 2C cycles and the closing tone C cycles "
+                                    "after each, 600 occasions, so that each opening takes every job of the occasion "
+                                    "before it: 600 end reports, each within the deadline. The model decides the "
+                                    "lost jobs only where C + 64 + C is below 140, at LANES = 4 and 6")
+    case.reset()
+    time = stream_setup(case, 1)
+    zeros = np.zeros(model.ANTENNAS, dtype=np.int64)
+    for index in range(600):
+        case.tone(time + 2 * C * index, tone_tag(0, 0, 0), (zeros, zeros))
+        case.tone(time + 2 * C * index + C, tone_tag(0, 0, TONES - 1), (zeros, zeros), flags=1)
+    case.verify = stream_verify(case.name, 1, 599)
+    case.end()
+    return case
+
+
 BUILDERS = {"workload": workload, "windows": windows_case, "ready_low": ready_low, "config_swap": config_swap,
             "params_detect": params_detect, "errors": errors, "ncs_refused": ncs_refused, "chain": chain,
             "first_config": first_config, "overrun": overrun, "lost_close": lost_close, "reset_mid": reset_mid,
             "reset_min": reset_min, "scale_edges": scale_edges, "early_close": early_close, "waiting": waiting,
-            "deadline_f3": lambda: deadline(3), "deadline_f4": lambda: deadline(4)}
+            "deadline_f3": lambda: deadline(3), "deadline_f4": lambda: deadline(4), "arm_close": arm_close,
+            "write_close": write_close, "lone_close": lone_close, "open_stream": open_stream}
+
+# Made only on request, for the runs at other LANES (scripts/bench_lanes.sh)
+ON_REQUEST = {"close_stream": close_stream}
 
 
 # OUTPUT
@@ -1350,12 +1588,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", action="append", help="build one case")
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    parser.add_argument("--manifest", action="store_true", help="write MANIFEST.txt for the cases built")
     arguments = parser.parse_args()
     names = arguments.only or list(BUILDERS)
-    unknown = [name for name in names if name not in BUILDERS]
+    known = {**BUILDERS, **ON_REQUEST}
+    unknown = [name for name in names if name not in known]
     if unknown:
         parser.error(f"no case named {', '.join(unknown)}")
-    builders = [BUILDERS[name] for name in names]
+    builders = [known[name] for name in names]
     summaries = []
     try:
         for builder in builders:
@@ -1363,7 +1603,7 @@ def main():
     except ModelError as error:
         print(f"make_cases: {error}", file=sys.stderr)
         return 1
-    if not arguments.only:
+    if not arguments.only or arguments.manifest:
         manifest(arguments.out, summaries)
         total = sum(summary["until"] for summary in summaries)
         print(f"{len(summaries)} cases, {total} cycles to the last report")

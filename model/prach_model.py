@@ -39,6 +39,7 @@ C = BEAMS * K
 
 JOB_CYCLES = 1600
 READ_CYCLES = 200
+READ_LEAST = TONES             # a job reads one slot a cycle, in step with the root generator
 TIMEOUT_F4 = 26000
 TIMEOUT = 37500
 START_WINDOW = C + 64
@@ -54,14 +55,12 @@ BEAM_LATENCY = C + 64          # beat to its beams at the correlator
 TIMEOUT_JITTER = 64            # idle timeout to detection start
 JOB_SLACK = 200                # report_ready high, merge flushes included
 REPORT_LAG = 400               # job slot end to its last report in the queue
+LOST_STEP = C                  # end markers of a lost occasion after those of the occasion before it
 EVENT_LAG = 64                 # beat to a counter pulse
 MARGIN = 300
 
-# Weight sets around a swap, in cycles after a beat
-COMMAND_DELAY = 3              # packet or swap beat to the command taken by a slice
-WATCH_CYCLES = 4               # a slice's own closing beat to the last tone that takes the shadow set
-WRITE_SEEN = 9                 # weight write beat to the first tone that must see it through a swap
 CHAIN_EARLY = 1                # slice k's beat before group 0's that still joins its tone
+FIRST_TONE = 2                 # first arm's beat to the first tone beat that a slice takes
 
 EVENT_BEAT = 0
 EVENT_IDLE = 1
@@ -437,7 +436,7 @@ class Occasion:
 
 
 class Detection:
-    def __init__(self, occasion, closed, cause, slack, before):
+    def __init__(self, occasion, closed, cause, slack, before, changes):
         self.occasion = occasion
         self.parameters = occasion.parameters
         self.closed = closed
@@ -449,6 +448,11 @@ class Detection:
         self.overrun_at = None
         self.reports = None
         self.results = {}
+        # Start and finish are kept until the block counts another lost job or overrun in changes.
+        # An occasion that lost every job keeps its finish for good.
+        self.changes = changes
+        self.kept = {}
+        self.settled = None
         self.first_word = self.jobs - 1
         for job in range(self.jobs):
             try:
@@ -471,8 +475,18 @@ class Detection:
                 self.parameters["threshold"][occasion_index])
         return self.results[(occasion_index, beam)]
 
+    def remembered(self, name, work):
+        kept = self.kept.get(name)
+        if kept is None or kept[0] != self.changes[0]:
+            kept = (self.changes[0], work())
+            self.kept[name] = kept
+        return kept[1]
+
     @property
     def start(self):
+        return self.remembered("start", self.waited_start)
+
+    def waited_start(self):
         # A closed occasion waits until the detection before it has sent its last end marker.
         if self.before is None:
             return self.closed
@@ -499,26 +513,43 @@ class Detection:
 
     def finish(self):
         # Cycles in which the last end marker can leave. An occasion that lost every job sends its
-        # end markers without waiting for job slots.
-        start = self.start
+        # end markers without waiting for job slots. After another lost occasion it sends them
+        # within LOST_STEP of that one's, because openings can come every C cycles and every
+        # occasion must report.
         if len(self.lost) == self.jobs:
-            return start[0], start[1] + REPORT_LAG
+            if self.settled is None:
+                self.settled = self.lost_finish()
+            return self.settled
+        return self.remembered("finish", self.marker_window)
+
+    def marker_window(self):
+        start = self.start
         last = self.jobs - 1
         if last in self.lost:
             return max(start[0], self.overrun_at[0]), self.end()
         return start[0] + JOB_CYCLES * last + JOB_WORK, self.end()
 
+    def lost_finish(self):
+        start = self.start
+        if self.before is None or len(self.before.lost) < self.before.jobs:
+            return start[0], start[1] + REPORT_LAG
+        sent = self.before.finish()
+        return start[0], max(self.closed[1] + REPORT_LAG, sent[1] + LOST_STEP)
+
 
 class Block:
-    def __init__(self, reset_offset=1, idle_offset=0, slack=JOB_SLACK, flip=(), drop=()):
+    def __init__(self, reset_offset=1, idle_offset=0, slack=JOB_SLACK, flip=(), drop=(), first_tone=FIRST_TONE):
         self.reset_offset = reset_offset
         self.idle_offset = idle_offset
         self.slack = slack
         # Changes that make cases check what they test: a slice's set flipped for the
-        # tone at (cycle, group), and weight writes at the given beat cycles left out.
+        # tone at (cycle, group), weight writes at the given beat cycles left out, and
+        # another first tone after the first arm.
+        self.first_tone = first_tone
         self.flip = frozenset(flip)
         self.drop = frozenset(drop)
         self.memory = np.zeros((SLICES, 2, BEAMS, 4), dtype=object)
+        self.changes = [0]
         self.segments = []
         self.taken_after = None
         self.statistics = {"tone_beats": 0, "config_beats": 0, "other_beats": 0, "accepted": [0] * SLICES,
@@ -534,12 +565,6 @@ class Block:
         self.armed = False
         self.first_arm = None
         self.swap_time = None
-        self.swap_command = None
-        self.old_set = None
-        self.inactive_since = [None, None]
-        self.watch = None
-        self.own_close = [None] * SLICES
-        self.last_write = [[None, None] for _ in range(SLICES)]
         self.last_accepted = [None] * SLICES
         self.occasion = None
         self.chain = []
@@ -567,7 +592,8 @@ class Block:
         occasion = self.occasion
         self.occasion = None
         detections = self.segment.detections
-        detection = Detection(occasion, start, cause, self.slack, detections[-1] if detections else None)
+        detection = Detection(occasion, start, cause, self.slack, detections[-1] if detections else None,
+                              self.changes)
         detections.append(detection)
         self.statistics["saturated"] += occasion.saturated
         if occasion.flagged is not None:
@@ -575,19 +601,23 @@ class Block:
 
     def open(self, arrival, parameters):
         for detection in self.segment.detections:
-            if arrival[0] > detection.end() + MARGIN or len(detection.lost) == detection.jobs:
+            if len(detection.lost) == detection.jobs or arrival[0] > detection.end() + MARGIN:
                 continue
             for job in range(detection.jobs):
                 start = detection.job_start(job)
                 if start[1] + READ_CYCLES + MARGIN < arrival[0]:
                     continue
-                if start[0] > arrival[1] + MARGIN:
+                # A job that cannot have read every slot by the latest arrival is lost, however
+                # close its start.
+                if start[0] > arrival[1] + MARGIN or start[0] + READ_LEAST > arrival[1]:
                     detection.lost.add(job)
+                    self.changes[0] += 1
                     continue
                 raise ModelError(f"occasion opening at {arrival[0]} to {arrival[1]} is within {MARGIN} cycles "
                                  f"of the reads of job {job} ({start[0]} to {start[1] + READ_CYCLES})")
             if detection.lost and detection.overrun_at is None:
                 detection.overrun_at = arrival
+                self.changes[0] += 1
         for occasion_index in range(parameters["occasions"]):
             if parameters["root"][occasion_index] == 0:
                 raise ModelError(f"occasion opens with no root for FDM occasion {occasion_index}")
@@ -600,6 +630,7 @@ class Block:
         detection = self.segment.detections[-1]
         detection.lost = set(range(detection.jobs))
         detection.overrun_at = arrival
+        self.changes[0] += 1
         self.open(arrival, parameters)
 
     # BEATS
@@ -631,10 +662,8 @@ class Block:
                 continue
             if tone >= TONES:
                 raise ModelError(f"tone {tone} at cycle {time}: its counting and spacing are not specified")
-            if self.first_arm is None:
+            if self.first_arm is None or time < self.first_arm + self.first_tone:
                 continue
-            if time < self.first_arm + C:
-                raise ModelError(f"tone beat at cycle {time}, less than C after the first arm at {self.first_arm}")
             last = self.last_accepted[group]
             if last is not None and time - last < C:
                 self.count("early", time, time + EVENT_LAG)
@@ -648,7 +677,6 @@ class Block:
                 if group == 0 and (repetition, occasion, tone) == (0, 0, 0):
                     record["parameters"] = self.parameter_copy()
                 self.chain.append(record)
-            self.watch_beat(group, time, (repetition, occasion, tone))
         if event.flags & 1 and not any(record["time"] == time and record["group"] == 0 for record in self.chain):
             self.chain.append({"time": time, "group": None, "flagged": 1})
 
@@ -664,48 +692,16 @@ class Block:
                 self.swap(time)
 
     def swap(self, time):
-        self.old_set = self.active
-        self.inactive_since[self.active] = time
         self.active ^= 1
         self.armed = False
         self.swap_time = time
-        self.swap_command = time + COMMAND_DELAY
-        if self.watch is not None:
-            self.watch["end"] = self.swap_command
 
     # WEIGHT SETS IN THE SLICES
 
-    def watch_beat(self, group, time, tag):
-        # After a later arm each slice watches its own bus for the closing tag, from four cycles
-        # after the arm's beat until the swap command arrives.
-        watch = self.watch
-        if watch is None or tag != watch["tag"] or time < watch["start"]:
-            return
-        if watch["end"] is not None and time >= watch["end"]:
-            return
-        self.own_close[group] = (time, watch["shadow"])
-
     def slice_set(self, group, time):
-        seen = self.own_close[group]
-        through_watch = seen is not None and seen[0] < time <= seen[0] + WATCH_CYCLES
-        if through_watch:
-            chosen = seen[1]
-        elif self.swap_command is not None and time < self.swap_command:
-            chosen = self.old_set
-        elif self.swap_command is not None and time == self.swap_command:
-            raise ModelError(f"slice {group} takes a tone at cycle {time}, with the swap command and without its "
-                             "own closing beat: the set is not specified")
-        else:
-            chosen = self.active
-        written = self.last_write[group][chosen]
-        if written is not None and time - written < WRITE_SEEN:
-            raise ModelError(f"slice {group} takes set {chosen} at cycle {time}, {time - written} cycles after a "
-                             "write to it: the outcome is free")
-        if through_watch and chosen != self.active:
-            since = self.inactive_since[chosen]
-            if since is None or (written is not None and written > since):
-                raise ModelError(f"slice {group} takes the shadow set at cycle {time} with no swap, after a write "
-                                 "to it: its words are free")
+        # The slices run before the packet and swap of group 0's beat in the same cycle, so a
+        # tone takes the set and the words that every earlier beat on group 0 left.
+        chosen = self.active
         if (time, group) in self.flip:
             chosen ^= 1
         return chosen
@@ -827,7 +823,6 @@ class Block:
                 quad = address & 3
                 self.memory[unit, register_set, beam, quad] = data
                 self.written[unit, register_set, beam, quad] = True
-                self.last_write[unit][register_set] = time
         elif unit == UNIT_CORRELATOR:
             register = (address >> 2) & 15
             occasion_index = address & 3
@@ -860,13 +855,8 @@ class Block:
             elif self.active is None:
                 self.active = 0
                 self.first_arm = time
-                self.swap_command = time + COMMAND_DELAY
-                self.inactive_since[1] = time
             elif not self.armed:
                 self.armed = True
-                active = self.parameters[self.active]
-                self.watch = {"start": time + COMMAND_DELAY + 1, "end": None, "shadow": self.active ^ 1,
-                              "tag": (active["repetitions"] - 1, active["occasions"] - 1, TONES - 1)}
         elif unit in (5, 6):
             refused = True
         else:

@@ -4,7 +4,6 @@ module prach_cfg_decoder
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         tone_valid,         // group 0 only
   input  logic [15:0]  tone_info,
   input  logic [127:0] tone_packet,
@@ -13,48 +12,6 @@ module prach_cfg_decoder
   output logic [63:0]  command_data,
   output logic         refused
 );
-
-  // CAPTURE
-  logic         beat_valid;
-  logic [15:0]  beat_info;
-  logic [75:0]  packet;                    // unit, address and data
-  logic         packet_beat;
-  logic         info_clk;
-  logic         packet_clk;
-
-  assign packet_beat = tone_valid && tone_info[15:14] == KIND_CONFIG[1:0];
-
-  prach_clock_gate u_gate_info (
-    .clk       (clk),
-    .enable    (tone_valid),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (info_clk)
-  );
-
-  prach_clock_gate u_gate_packet (
-    .clk       (clk),
-    .enable    (packet_beat),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (packet_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= tone_valid;
-    end
-  end
-
-  always_ff @(posedge info_clk) begin
-    beat_info <= tone_info;
-  end
-
-  always_ff @(posedge packet_clk) begin
-    packet <= {tone_packet[127:124], tone_packet[71:0]};
-  end
 
   // DECODE
   logic [1:0]  beat_kind;
@@ -70,12 +27,15 @@ module prach_cfg_decoder
   logic        to_correlator;
   logic        arm;
 
-  assign beat_kind = beat_info[15:14];
-  assign unit = packet[75:72];
-  assign addr = packet[71:64];
-  assign data = packet[63:0];
-  assign is_packet = beat_valid && beat_kind == KIND_CONFIG[1:0];
-  assign is_tone = beat_valid && beat_kind == KIND_TONE[1:0];
+  // The beat is decoded from the port, and the partitions' stages register
+  // the command, so a swap reaches every slice in the cycle after its beat,
+  // when the next tone can come.
+  assign beat_kind = tone_info[15:14];
+  assign unit = tone_packet[127:124];
+  assign addr = tone_packet[71:64];
+  assign data = tone_packet[63:0];
+  assign is_packet = tone_valid && beat_kind == KIND_CONFIG[1:0];
+  assign is_tone = tone_valid && beat_kind == KIND_TONE[1:0];
 
   assign slice_addr_known = !addr[7] && !addr[5];
   assign occasion_addr = !addr[7] && addr[5:0] == 6'b001100;
@@ -105,18 +65,12 @@ module prach_cfg_decoder
 
   assign closing = is_tone
                 && armed
-                && beat_info[11:8] == last_repetition[active_set]
-                && beat_info[13:12] == last_occasion[active_set]
-                && beat_info[7:0] == 8'd138;
+                && tone_info[11:8] == last_repetition[active_set]
+                && tone_info[13:12] == last_occasion[active_set]
+                && tone_info[7:0] == 8'd138;
   assign first_arm = arm && !active_valid;
   assign swap = first_arm || closing;
   assign new_set = first_arm ? 1'b0 : !active_set;
-
-  // A later arm tells the slices the closing tag, so that each can take the
-  // next tone's weights from the new set before the swap command arrives.
-  logic arm_notice;
-
-  assign arm_notice = arm && active_valid && !armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,39 +101,15 @@ module prach_cfg_decoder
   end
 
   // COMMAND
-  logic command_load;
-  logic command_clk;
-
-  assign command_load = swap || arm_notice || to_correlator || |to_slice;
-
-  prach_clock_gate u_gate_command (
-    .clk       (clk),
-    .enable    (command_load),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (command_clk)
-  );
+  assign command_valid = swap ? 5'b11111 : {to_correlator, to_slice};
+  assign command_addr = swap ? CFG_SWAP : addr;
+  assign command_data = swap ? {63'd0, new_set} : data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_valid <= '0;
       refused <= 1'b0;
     end else begin
-      command_valid <= swap ? 5'b11111 : arm_notice ? 5'b01111 : {to_correlator, to_slice};
-      refused <= is_packet && !command_load && !arm;
-    end
-  end
-
-  always_ff @(posedge command_clk) begin
-    if (swap) begin
-      command_addr <= CFG_SWAP;
-      command_data <= {63'd0, new_set};
-    end else if (arm_notice) begin
-      command_addr <= CFG_ARM;
-      command_data <= {58'd0, last_occasion[active_set], last_repetition[active_set]};
-    end else begin
-      command_addr <= addr;
-      command_data <= data;
+      refused <= is_packet && !(to_correlator || |to_slice) && !arm;
     end
   end
 

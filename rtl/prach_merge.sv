@@ -24,20 +24,21 @@ module prach_merge (
 
   // ISSUE
   // An operation is issued only while the queue can take every report still
-  // in flight, so a report is never pushed into a full queue.
-  logic [6:0] flush_index;                 // 64 issues the end report
+  // in flight, so a report is never pushed into a full queue. An end word
+  // issues one flush for each open run and then the end report.
   logic       op_valid;
   logic       room;
   logic       issue;
   logic       issue_detect;
   logic       issue_flush;
   logic       issue_close;
+  logic       flush_left;
 
   assign room = queue_count < 4'd7 || (queue_count == 4'd7 && !op_valid);
   assign issue = word_valid && room;
   assign issue_detect = issue && !word_end;
-  assign issue_flush = issue && word_end && !flush_index[6];
-  assign issue_close = issue && word_end && flush_index[6];
+  assign issue_flush = issue && word_end && flush_left;
+  assign issue_close = issue && word_end && !flush_left;
 
   assign det_ready = rst_n && (!word_valid || issue_detect);
   assign word_take = det_valid && det_ready;
@@ -64,16 +65,6 @@ module prach_merge (
     word <= det_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_index <= '0;
-    end else if (issue_close) begin
-      flush_index <= '0;
-    end else if (issue_flush) begin
-      flush_index <= flush_index + 7'd1;
-    end
-  end
-
   // RUN TABLE
   // Entry: valid, first, last, best, advance, power
   logic [63:0]       run_valid;
@@ -81,6 +72,10 @@ module prach_merge (
   logic [49:0]       next_entry;
   logic              op_write;
   logic [5:0]        op_index;
+  logic [63:0]       op_select;     // one-hot of op_index
+  logic [63:0]       write_select;
+
+  assign write_select = op_write ? op_select : '0;
 
   for (genvar i = 0; i < 64; i++) begin : g_run
     logic        run_clk;
@@ -89,7 +84,7 @@ module prach_merge (
 
     prach_clock_gate u_gate (
       .clk       (clk),
-      .enable    (op_write && op_index == 6'(i)),
+      .enable    (write_select[i]),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (run_clk)
@@ -111,22 +106,55 @@ module prach_merge (
     assign run_data[i] = data;
   end
 
+  // OPEN RUNS
+  // The table's valid bits with the operation in flight applied, which is
+  // what the table holds in the next cycle. A detection always leaves its
+  // entry open and a flush always closes it.
+  logic        op_end;
+  logic        op_flush;
+  logic [63:0] open_runs;
+
+  always_comb begin
+    if (op_write && op_flush) begin
+      open_runs = run_valid & ~op_select;
+    end else if (op_write) begin
+      open_runs = run_valid | op_select;
+    end else begin
+      open_runs = run_valid;
+    end
+  end
+
   // READ
-  // The entry to read is held as a one-hot select, loaded with the detection
-  // word and shifted by the flush, so the 64-way read needs no select decode.
-  logic [5:0]  read_index;
+  // The entry to read is held as a one-hot select, so the 64-way read needs
+  // no select decode. A detection word loads its window. An end word loads
+  // the lowest open run, counting the detection issued with the take, and
+  // each flush loads the lowest run still open after it. An empty select
+  // means that no run is left, and the end report goes next.
   logic [63:0] read_select;
   logic [63:0] next_select;
+  logic [63:0] flush_candidates;
+  logic [63:0] lowest_open;
   logic        select_clk;
   logic [49:0] stored_entry;
+  logic [5:0]  read_index;
   logic        bypass;
   logic [49:0] read_entry;
 
   always_comb begin
     if (issue_flush) begin
-      next_select = {read_select[62:0], 1'b0};
-    end else if (det_data[63]) begin
-      next_select = 64'd1;
+      flush_candidates = open_runs & ~read_select;
+    end else if (issue_detect) begin
+      flush_candidates = open_runs | read_select;
+    end else begin
+      flush_candidates = open_runs;
+    end
+  end
+
+  assign lowest_open = flush_candidates & (~flush_candidates + 64'd1);
+
+  always_comb begin
+    if (issue_flush || det_data[63]) begin
+      next_select = lowest_open;
     end else begin
       next_select = 64'd1 << det_data[57:52];
     end
@@ -144,20 +172,21 @@ module prach_merge (
     read_select <= next_select;
   end
 
+  assign flush_left = read_select != '0;
+
   always_comb begin
     stored_entry = '0;
+    read_index = '0;
     for (int i = 0; i < 64; i++) begin
       stored_entry = stored_entry | ({50{read_select[i]}} & {run_valid[i], run_data[i]});
+      read_index = read_index | ({6{read_select[i]}} & 6'(i));
     end
   end
 
-  assign read_index = word_end ? flush_index[5:0] : word[57:52];
-  assign bypass = op_write && op_index == read_index;
+  assign bypass = (read_select & write_select) != '0;
   assign read_entry = bypass ? next_entry : stored_entry;
 
   // OPERATION REGISTER
-  logic        op_end;
-  logic        op_flush;
   logic [63:0] op_word;
   logic [49:0] op_entry;
   logic        op_clk;
@@ -182,6 +211,7 @@ module prach_merge (
     op_end <= issue_close;
     op_flush <= issue_flush;
     op_index <= read_index;
+    op_select <= read_select;
     op_word <= word;
     op_entry <= read_entry;
   end
@@ -223,7 +253,7 @@ module prach_merge (
     end
   end
 
-  assign op_write = op_valid && !op_end && (entry_valid || !op_flush);
+  assign op_write = op_valid && !op_end;
   assign report_run = op_valid && !op_end && entry_valid && (op_flush || !adjacent);
 
   // REPORTS

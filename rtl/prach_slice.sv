@@ -64,7 +64,6 @@ module prach_slice
   logic                  beam_done;
   logic [2:0]            done_beam;
   logic                  weights_ready;
-  logic                  weights_primed;
 
   prach_slice_tone #(
     .INDEX_BITS (INDEX_BITS)
@@ -76,7 +75,6 @@ module prach_slice
     .tone_info      (tone_info),
     .tone_data      (tone_data),
     .weights_ready  (weights_ready),
-    .weights_primed (weights_primed),
     .info           (info),
     .data           (data),
     .accept         (accept),
@@ -104,15 +102,11 @@ module prach_slice
     .cfg_valid      (cfg_valid),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
-    .tone_valid     (tone_valid),
-    .tone_info      (tone_info),
     .accept         (accept),
-    .running        (running),
     .beam           (beam),
     .beam_step      (beam_step),
     .ready          (weights_ready),
-    .primed         (weights_primed),
-    .current        (weights),
+    .weights        (weights),
     .status_refused (status_refused)
   );
 

@@ -11,8 +11,7 @@ module prach_slice_tone
   input  logic                  tone_valid,
   input  logic [15:0]           tone_info,
   input  logic [511:0]          tone_data,
-  input  logic                  weights_ready,     // beam 0 of the next tone's set is staged
-  input  logic                  weights_primed,
+  input  logic                  weights_ready,     // a weight set is active
 
   output logic [15:0]           info,
   output logic [511:0]          data,
@@ -43,9 +42,7 @@ module prach_slice_tone
 
   // ACCEPTANCE
   // The counters rest at beam 7 and the last antenna between tones, so the
-  // last cycle of a tone and an idle slice both take a new beat. Once the
-  // weights have been staged after the first swap, a beat that finds them
-  // not staged is counted as early.
+  // last cycle of a tone and an idle slice both take a new beat.
   assign kind = tone_info[15:14];
   assign tone_beat = tone_valid & rst_n & (kind == 2'(KIND_TONE));
   assign in_range = tone_info[7:0] < 8'(TONES);
@@ -58,7 +55,7 @@ module prach_slice_tone
       status_early <= 1'b0;
       status_ignored <= 1'b0;
     end else begin
-      status_early <= tone_beat & weights_primed & (~last_cycle | ~weights_ready);
+      status_early <= tone_beat & weights_ready & ~last_cycle;
       status_ignored <= tone_valid & kind[1];
     end
   end

@@ -93,7 +93,6 @@ module prach_top (
   prach_cfg_decoder u_cfg_decoder (
     .clk           (clk),
     .rst_n         (top_reset_n),
-    .scan_en       (scan_en),
     .tone_valid    (tone0_valid),
     .tone_info     (tone0_info),
     .tone_packet   (tone0_data[127:0]),

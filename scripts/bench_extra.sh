@@ -19,7 +19,8 @@ if [ $# -gt 0 ]; then
 else
   runs=("+test=workload +bus=hold" "+test=lost_close" "+test=lost_close +ready=random +seed=5"
         "+test=reset_mid +ready=random +seed=3" "+test=windows" "+test=params_detect" "+test=first_config"
-        "+test=deadline_f3 +figures" "+test=deadline_f4 +figures")
+        "+test=deadline_f3 +figures" "+test=deadline_f4 +figures" "+test=arm_close" "+test=write_close"
+        "+test=lone_close" "+test=open_stream")
 fi
 
 # INPUTS

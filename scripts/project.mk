@@ -6,10 +6,10 @@ FLAT_DIR := build/flat_timing
 FLAT_SESSIONS := func.SS func.FF shift.SS shift.FF
 CHECK_TIMEOUT := timeout 1800
 
-.PHONY: project-checks xcheck bench-extra bench-extra-test flat-timing clock-arrivals shares shares-test ir-sum scan-shift nested-markers nested-markers-test
+.PHONY: project-checks xcheck bench-extra bench-extra-test bench-lanes6 flat-timing clock-arrivals shares shares-test ir-sum scan-shift nested-markers nested-markers-test
 .PHONY: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-project-checks: xcheck bench-extra flat-timing clock-arrivals shares ir-sum scan-shift nested-markers
+project-checks: xcheck bench-extra bench-lanes6 flat-timing clock-arrivals shares ir-sum scan-shift nested-markers
 
 xcheck:
 	scripts/xcheck.sh
@@ -32,6 +32,12 @@ bench-extra-test:
 	@grep -q "BENCH FAIL test=../../build/bench_extra_test/lost_close_altered .*report 2 (segment 1, word 2): expected 002482402adef201" build/bench_extra_test/run1.log \
 	  || { echo "bench-extra-test: the altered case did not fail on its altered report"; exit 1; }
 	@echo "bench-extra-test: the altered case fails, as it must"
+
+# BENCH RUNS AT LANES = 6
+# The run folder gets a copy of the RTL with LANES = 6 and its own cases from the model, because
+# the committed ones are made at the package's LANES.
+bench-lanes6:
+	scripts/bench_lanes.sh
 
 # FLAT TIMING
 # Each session records its status, so that all four tables are written before

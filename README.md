@@ -63,7 +63,7 @@ uncertainty, unless the row says otherwise.
 | clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +4.1 ps setup, +7.9 ps hold at FF in func and shift mode (SIGNOFF PASS); correlator not signed off yet; top not built | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
-| report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case 78,955 cycles: a lost closing beat with `F = 4` and every job detecting in all 64 windows (77,207 with `F = 3`); bound 79,321 (doc/plan.rst, Detection budget) | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`), on main's RTL at 8027239 |
+| report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | 17,912 | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | 39,593 at synthesis (yosys log of the build; not yet judged by `size`) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | 10,833 at synthesis (CI's `make synth-prach_top`) | `signoff run signoff/prach_top.toml` (size) |
