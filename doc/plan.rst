@@ -504,10 +504,13 @@ Inside the correlator, pdngen ends each core strap of M5 at its last via, and
 the straps of the strip above the macros began at y = 87.727 um, so the VDD
 rail at y = 87.21 um, which runs the block's whole width, met no strap between
 the row-end pairs 36 um apart: sign-off read 0.574% of VDD drop there against
-the 0.5% share (run corr_branch2). The routed correlator now takes a rail mend
-(flow/eco_grid.tcl, stage ``7_grid``) that lengthens such straps over the rail
-with a copy of their via stack; 21 VDD straps, and 0.299% of VDD drop in
-sign-off (run corr_grid, runs/sixth_pass.rst).
+the 0.5% share (run corr_branch2). A rail mend lengthens such straps over the
+rail with a copy of their via stack, which gave 0.299% of VDD drop in sign-off
+when it was made on the routed database (run corr_grid, runs/sixth_pass.rst).
+It is now made on the power grid before placement (flow/pdn_mend.tcl, in
+stage ``4_pdn``), 22 VDD straps, so that the router routes round the new
+shapes from the start. Made after the clock ECO, its reroute left 514 router
+markers, 51 of them beside the new shapes (runs/twelfth_pass.rst).
 
 Partition budgets
 -----------------

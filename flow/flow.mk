@@ -4,14 +4,14 @@
 
 FLOW_LEVELS := prach_slice prach_correlator
 FLOW_STAGES := synth scan floorplan pdn place
-LAYOUT_STAGES := cts route eco eco2 eco3 grid finish gds views
-# Levels whose routed database takes the rail mend (flow/eco_grid.tcl) before the finish.
+LAYOUT_STAGES := cts route eco eco2 eco3 finish gds views
+# Levels whose power grid takes the rail mend (flow/pdn_mend.tcl) before placement.
 GRID_MEND_LEVELS ?= prach_correlator
 VIEW_CORNERS := SS TT FF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Routing results depend on the thread count, so each level keeps its own.
-THREADS_prach_slice := 4
-THREADS_prach_correlator := 10
+THREADS_prach_slice := 8
+THREADS_prach_correlator := 7
 THREADS_prach_top := 12
 openroad = FLOW_THREADS=$(THREADS_$(1)) openroad -threads $(THREADS_$(1)) -no_init -exit
 YOSYS := yosys
@@ -80,10 +80,12 @@ build/$(1)/3_floorplan.odb: build/$(1)/stamps/floorplan.sum
 	$$(call run_stage,$(1),3_floorplan,$(call openroad,$(1)) flow/floorplan.tcl)
 floorplan-$(1): build/$(1)/3_floorplan.odb
 
+$(1)_PDN_MEND := $(if $(filter $(1),$(GRID_MEND_LEVELS)),flow/pdn_mend.tcl)
 build/$(1)/stamps/pdn.sum: build/$(1)/3_floorplan.odb FORCE
-	$$(call write_stamp,$$< flow/pdn.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL))
+	$$(call write_stamp,$$< flow/pdn.tcl $$($(1)_PDN_MEND) $(OPENROAD_COMMON) $$($(1)_LEVEL))
 build/$(1)/4_pdn.odb: build/$(1)/stamps/pdn.sum
 	$$(call run_stage,$(1),4_pdn,$(call openroad,$(1)) flow/pdn.tcl)
+	$$(if $$($(1)_PDN_MEND),$$(call run_stage,$(1),4_pdn_mend,$(call openroad,$(1)) flow/pdn_mend.tcl))
 pdn-$(1): build/$(1)/4_pdn.odb
 
 build/$(1)/stamps/place.sum: build/$(1)/4_pdn.odb FORCE
@@ -130,17 +132,7 @@ build/$(1)/7_eco3.odb: build/$(1)/stamps/eco3.sum
 	@touch $$@
 eco3-$(1): build/$(1)/7_eco3.odb
 
-# RAIL MEND
-# Only the levels in GRID_MEND_LEVELS take the stage: the correlator's strip above its macros has a
-# rail that meets none of its straps (flow/eco_grid.tcl). The others go from the clock ECO to the
-# finish.
-build/$(1)/stamps/grid.sum: build/$(1)/7_eco3.odb FORCE
-	$$(call write_stamp,$$< flow/eco_grid.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL))
-build/$(1)/7_grid.odb: build/$(1)/stamps/grid.sum
-	$$(call run_stage,$(1),7_grid,$(call openroad,$(1)) flow/eco_grid.tcl)
-	@touch $$@
-grid-$(1): build/$(1)/7_grid.odb
-$(1)_FINISH_INPUT := build/$(1)/$(if $(filter $(1),$(GRID_MEND_LEVELS)),7_grid,7_eco3).odb
+$(1)_FINISH_INPUT := build/$(1)/7_eco3.odb
 
 # The final database, DEF, netlist and SPEF come from one session.
 build/$(1)/stamps/finish.sum: $$($(1)_FINISH_INPUT) FORCE
