@@ -66,7 +66,10 @@ set clock_max_slew 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_options {-sink_clustering_max_diameter 20 -sink_clustering_size 10 -distance_between_buffers 30}
-set gate_trim_tolerance 15        ;# ps off the flops' mean before a gate is moved
+# On the grid with the rail mend before placement, the trim moved five gates that the global
+# route's setup repair had left 19 to 44 ps late, and took setup at SS from -45.6 to -67.8 ps,
+# past the guard below; the clock ECO judges such branches on extracted parasitics instead.
+set gate_trim_tolerance 45        ;# ps off the flops' mean before a gate is moved
 set gate_trim_buffer BUFx4_ASAP7_75t_L
 set gate_trim_levels 4             ;# feed levels a late gate may climb, or buffers an early one takes
 set gate_trim_stage 16.0          ;# ps at SS, first guess of one trim buffer
