@@ -138,7 +138,7 @@ early beats of its closing beat. Besides the nine gaps, the case holds:
 * a write to beam 0 of the shadow set in every cycle from the arm to the next
   tone, on slice 0 at ``d = 1`` and on slice 2 at ``d = 2``. The next tone is
   accepted on the active set;
-* a command to one slice in the cycle after the arm notice reaches it, in five
+* a command to one slice on the fourth cycle after the arm's beat, in five
   occasions and on every slice (the first write of a stream above, a write of
   an unchanged word, or the refused write below);
 * an occasion at ``d = 1`` with group 1 a cycle ahead of group 0 and group 2 a
@@ -566,8 +566,24 @@ run signoff/prach_slice.toml --only mutants`` on this tree caught 29 of 30 and
 
 These mutant runs were made on the slice and top RTL from before the weight
 set rule of Register sets and the swap (doc/interface.rst) took its present
-form, and the signals named above have since been rewritten. The mutant runs
-have not been repeated on the present RTL.
+form, and the signals named above have since been rewritten. On the present
+RTL, ``make ci`` on a clean clone at commit 4c9e59e drew new mutants:
+
+==========  ========  ========  ==================================================================
+level       all       control   survivors
+==========  ========  ========  ==================================================================
+slice       29/30     19/20     16: bit 8 of the lane's sample index stuck at 1 (lane 1); 101: a
+                                lane clock gate's reset input inverted
+correlator  26/30     14/20     5, 8, 13, 26; 91, 95, 99, 103, 108, 109 (the correlator's RTL is
+                                unchanged)
+top         29/30     19/20     2: bit 56 of ``~op_select`` stuck at 0 in the merge's open runs; 90:
+                                ``modify_valid`` stuck at 0 in the accumulator's drain flag
+==========  ========  ========  ==================================================================
+
+Read from the RTL, top survivor 2 lets a flush in flight leave window 56 among the open runs for
+one cycle, so the merge may visit that window again and find it closed. That
+costs a cycle and no report, and no case checks the merge's cycle count. No
+new test answers these survivors yet.
 
 Correlator 103 takes the waiting occasion's incomplete flags in every cycle
 until its detection starts or it moves to the lost queue, instead of at its

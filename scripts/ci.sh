@@ -53,6 +53,7 @@ step xcheck make xcheck
 # BENCH RUNS BEYOND SIGN-OFF
 step bench_extra make bench-extra
 step bench_extra_test make bench-extra-test
+step bench_lanes6 make bench-lanes6
 step shares_test make shares-test
 
 # SLICE FLOW THROUGH PLACEMENT

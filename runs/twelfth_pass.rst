@@ -1,0 +1,102 @@
+Twelfth pass: the swap and waiting-occasion mends, and release 1.4's layout again
+=================================================================================
+
+Two of release 1.4's mends left cases of their own causes at the top's ports.
+A slice still chose beam 0's set for a tone on a prediction from its own bus,
+which was wrong after an arm just before the closing beat, after a weight
+write just before it, and for a closing tag on another group. The merge walked
+all 64 windows at every end marker, so lost occasions left the correlator's
+queue more slowly than they can close. This pass mended both in the RTL,
+added cases that fail on main at 8530c71, and started the layout of the slice
+and the correlator again in /var/cache/prach-j. The top is not built.
+
+The RTL
+-------
+
+The top now decodes group 0's beat from the port, and the stages beside each
+partition register the command, so a command is on ``cfg_`` from the edge
+that takes its beat, two edges earlier than before. A slice keeps beam 0 of
+both weight sets in 512 flops written with the command, and takes the tone's
+set from a swap command on its port in the cycle that accepts the tone. The
+one read that can meet a landing write (beam 1 of the first tone after a swap
+to the set written on the beat before) takes the word from the write
+registers. The watch, the arm notice, the spare copy and beam 0's staging
+are gone.
+
+The merge flushes only the open runs, lowest window first, so an end marker
+with no open run takes one issue cycle. A lost occasion then leaves the queue
+within ``2F`` cycles (doc/plan.rst, Waiting occasions).
+
+The cases
+---------
+
+===========  =========================================  ==================================  =============
+case         input                                      RTL of 8530c71                      this RTL
+===========  =========================================  ==================================  =============
+arm_close    arm ``a`` = 1 to 4 cycles before a         set 0 for ``d``, ``a`` in 1 to 3    passes
+             closing beat ``d`` = 1 to 4 cycles early
+write_close  write to beam 0 or 1 of the new set 2 to   old word at 2 to 4 (beam 0 and 1),  passes
+             12 cycles before the tone                  tone dropped at 5 to 8 (beam 0)
+lone_close   closing tag on group ``g`` alone,          wrong set for g = 0 (d 1 to 3) and  passes
+             ``d`` = 1 to 6                             g = 1 to 3 (d 1 to 4)
+open_stream  tone (0, 0, 0) every 64 cycles, ``F = 4``  256 end reports of 480              passes
+close_stream (0,0,0) and (0,0,138) every 48 cycles,     525 end reports of 600              passes
+             ``LANES = 6``
+===========  =========================================  ==================================  =============
+
+At ``LANES = 6`` (``make bench-lanes6``) the old RTL also dropped the tone
+after a beam 0 write up to 11 cycles before it, and for a lone tag with
+``d`` = 5 and 6. arm_close's first version expected a tone on the cycle after
+the first arm to be taken, as a draft of the rule said; the interface gives
+that tone dropped and one on the second cycle taken, and the case follows
+the interface. On this RTL ``make bench-extra`` passed 13 of 13 runs,
+``make bench-lanes6`` 7 of 7, and sign-off's bench 15 of 15 at the slice and
+the top. The workload's ``report_cycles`` went from 51,213 to 51,151; the
+deadline runs gave 77,207 (``F = 3``) and 78,955 (``F = 4``) cycles, as
+before.
+
+The slice
+---------
+
+Beam 0's flops took the slice's cells after synthesis and scan to 2,618 um2,
+and at 0.562 the die came out 83.484 um wide (5,509.9 um2, over the 5,300
+goal). At 0.595 it is 79.596 x 66.0 um (5,253.3 um2).
+
+Two runs stopped before detailed routing, each on a port path that the new
+decode had made:
+
+* CTS read -2.5 ps at SS from ``cfg_addr[0]`` through the swap decode and the
+  acceptance into the enable of ``u_current_gate``, whose clock leads the
+  flops by about 230 ps. Acceptance now waits for the registered active set,
+  and the swap is told by ``cfg_addr[7]`` alone.
+* The mirror's own gates then read -3.2 ps from ``cfg_valid`` through the
+  refusal logic. The refusal is now held in a register per set, and the
+  enables decode the address alone.
+* The route stage's gate trim moved ``u_current_gate`` back to the mean
+  (48.1 ps) and took setup at SS from -5.6 to -69.0 ps, on the swap's select
+  of all 256 weights. Beam 0 now reaches the lanes through a registered
+  select, so the port drives one flop.
+
+With these, CTS read +17.9 ps setup and +17.2/+2.8 ps hold (SS/FF), and the
+global route +16.7 ps setup with the trim moving no gate.
+
+The correlator
+--------------
+
+Its rail mend on the routed database (7_grid, after the clock ECO) ran a full
+detailed route of 53 minutes over 128 rerouted nets and stopped at 514
+router markers, 51 beside the new straps and via stacks, unchanged from the
+fifth iteration on (198 shorts, 166 spacing, 126 end-of-line keep-outs). The
+same 22 strap extensions are now made in stage 4_pdn (flow/pdn_mend.tcl), so
+that placement and routing see them from the start. On that grid the route
+stage's gate trim moved five gates that the setup repair had left 19 to 44 ps
+late and took setup at SS after global routing from -45.6 to -67.8 ps, past
+the 60 ps guard; the correlator's trim tolerance is now 45 ps.
+
+Not run
+-------
+
+The slice's and the correlator's layouts were still running when this was
+written, and the top was not started. No level of this RTL has been signed
+off, and the flat timing, clock arrivals, shares, IR sum, scan shift and
+hand-off views do not exist for it.

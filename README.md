@@ -91,7 +91,8 @@ The test command, which `.ci/run` runs after installing what it needs, is
 It runs the reference model's own checks, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, the four-state reset check
 in Icarus, the bench runs beyond sign-off's twelve (`make bench-extra`, which
-`make bench-extra-test` fails on an altered case), `make shares-test`, the
+`make bench-extra-test` fails on an altered case), the cases of the swap and
+waiting-occasion rules at `LANES = 6` (`make bench-lanes6`), `make shares-test`, the
 slice flow through placement with its constraint, macro, grid and floorplan
 checks, and `signoff run --early` at every level. It takes about 15 minutes
 on an idle machine, and took 25 beside two layout runs (e074506).
