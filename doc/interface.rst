@@ -430,10 +430,9 @@ and swaps alike. A slice that takes a tone beat at edge ``e + 1`` combines it
 with the set that a swap command on its port names. The correlator reads only
 ``cfg_data[15:0]``.
 
-A slice keeps beam 0 of both sets in registers, written with the command, and
-reads beams 1 to 7 from its weight macros while the tone runs. A weight word
-reaches the macro one cycle after the command, and a read of it in that cycle
-takes the word from the write port's registers.
+A slice keeps beam 0 of both sets in registers and reads beams 1 to 7 from its
+weight macros while the tone runs. A weight word reaches both one cycle after
+the command, and the lanes first read beam 0 one cycle after the tone beat.
 
 Detection words
 ~~~~~~~~~~~~~~~

@@ -115,9 +115,8 @@ clock root's pad landed in a row under the macros that only its M1 and M2
 rails fed (0.586% of drop against 0.5). The slice was 80.028 x 66.0 um
 (5,281.8 um2) at 54.1%, and the correlator, the east edge and the bump
 lattice moved 3.1 um west with it. Release 1.4 keeps beam 0 of both weight
-sets in registers, which brought the slice's cells after scan to 2,618 um2.
-It is laid out at 59.5% starting utilization, 79.596 x 66.0 um (5,253.3 um2),
-within its goal.
+sets in registers, which brought the slice's cells after scan to 2,543 um2.
+It is laid out at 57.5% starting utilization, at the same 80.028 x 66.0 um.
 
 The first and last rows of the top are left out, so that the M5 pins on both
 long edges stand one row (0.27 um) clear of the via stacks on the edge rails.

@@ -95,7 +95,9 @@ module prach_slice
   // WEIGHTS
   logic [255:0] weights;
 
-  prach_slice_weights u_weights (
+  prach_slice_weights #(
+    .INDEX_BITS (INDEX_BITS)
+  ) u_weights (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -104,6 +106,7 @@ module prach_slice
     .cfg_data       (cfg_data),
     .accept         (accept),
     .beam           (beam),
+    .antenna        (antenna),
     .beam_step      (beam_step),
     .ready          (weights_ready),
     .weights        (weights),

@@ -1,22 +1,25 @@
 // Weight sets in the two register files, beam 0 of each set in flops, and the staging of each beam.
 module prach_slice_weights
   import prach_pkg::*;
-(
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+#(
+  parameter int INDEX_BITS = 2
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  input  logic         cfg_valid,
-  input  logic [7:0]   cfg_addr,
-  input  logic [63:0]  cfg_data,
+  input  logic                  cfg_valid,
+  input  logic [7:0]            cfg_addr,
+  input  logic [63:0]           cfg_data,
 
-  input  logic         accept,
-  input  logic [2:0]   beam,
-  input  logic         beam_step,
+  input  logic                  accept,
+  input  logic [2:0]            beam,
+  input  logic [INDEX_BITS-1:0] antenna,
+  input  logic                  beam_step,
 
-  output logic         ready,           // a weight set is active
-  output logic [255:0] weights,         // weights of the beam in the lanes
-  output logic         status_refused
+  output logic                  ready,           // a weight set is active
+  output logic [255:0]          weights,         // weights of the beam in the lanes
+  output logic                  status_refused
 );
 
   // COMMANDS
@@ -102,81 +105,16 @@ module prach_slice_weights
     end
   end
 
-  // BEAM 0
-  // Beam 0 of both sets is kept in flops, written from the port with the
-  // command, so a tone taken in the cycle after a write or a swap finds it.
-  // These flops hold weights through reset as the macros do, so their gates
-  // are the kit's cell alone, closed in reset, not the wrapper that opens.
-  logic [1:0][3:0][63:0] first_beam;
-
-  for (genvar set = 0; set < 2; set++) begin : g_first_set
-    for (genvar quad = 0; quad < 4; quad++) begin : g_first_quad
-      logic        word_clk;
-      logic [63:0] word;
-
-      ICGx1_ASAP7_75t_L u_icg (
-        .CLK  (clk),
-        .ENA  (cfg_valid & rst_n & (cfg_addr == {1'b0, 1'(set), 1'b0, 3'b000, 2'(quad)}) & set_open[set]),
-        .SE   (scan_en),
-        .GCLK (word_clk)
-      );
-
-      always_ff @(posedge word_clk) begin
-        word <= cfg_data;
-      end
-
-      assign first_beam[set][quad] = word;
-    end
-  end
-
-  // READ SCHEDULE
-  // Beam b + 1 is read in the last cycle of beam b - 1 and the first cycle of
-  // beam b, and beam 1 with the accepted beat. Beam 7 starts no read.
-  logic       fetch_first;
-  logic       fetch_second;
-  logic       fetch_third;
-  logic       read_set;
-  logic [2:0] read_beam;
-  logic [2:0] first_read_beam;
-  logic       first_read_set;
-
-  assign first_read_beam = beam + 3'd2;
-  assign first_read_set = accept ? tone_set : read_set;
-  assign fetch_first = accept | beam_step & (beam != 3'd6) & rst_n;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_second <= 1'b0;
-      fetch_third <= 1'b0;
-      read_set <= 1'b0;
-      read_beam <= 3'd0;
-    end else begin
-      fetch_second <= fetch_first;
-      fetch_third <= fetch_second;
-      if (fetch_first) begin
-        read_set <= first_read_set;
-        read_beam <= first_read_beam;
-      end
-    end
-  end
-
-  // MACROS
-  // Word (set, beam, quad) lies in macro quad[0] at {set, beam, quad[1]}, so
-  // one read of both macros gives eight antennas.
-  logic             read_enable;
-  logic [5:0]       read_address;
-  logic [1:0][63:0] read_word;
-  logic [1:0]       write_half;
-  logic [5:0]       write_address;
-  logic [63:0]      write_data;
-
-  assign read_enable = fetch_first | fetch_second;
-  assign read_address = fetch_second ? {1'b0, read_set, read_beam, 1'b1} : {1'b0, first_read_set, first_read_beam, 1'b0};
-
   // WRITE PORT REGISTERS
-  // The configuration port reaches the macros' write pins through a register,
-  // so a word lands one cycle after its command. The registers take every weight command, refused
-  // or not, so that their load enable does not wait for the refusal.
+  // The configuration port reaches the macros' write pins and beam 0's flops
+  // through a register, so a word lands one cycle after its command and no
+  // port drives a macro or a gate enable. The registers take every weight
+  // command, refused or not, so that their load enable does not wait for the
+  // refusal.
+  logic [1:0]  write_half;
+  logic [5:0]  write_address;
+  logic [63:0] write_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_half <= 2'b00;
@@ -192,86 +130,35 @@ module prach_slice_weights
     end
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_macro
-    prach_rf_64x64 u_weights (
-      .clk   (clk),
-      .ren   (read_enable),
-      .raddr (read_address),
-      .rdata (read_word[half]),
-      .wen   (write_half[half]),
-      .waddr (write_address),
-      .wdata (write_data)
-    );
-  end
+  // BEAM 0
+  // Beam 0 of both sets is kept in flops, which the lanes read from the cycle
+  // after a tone is taken. A tone taken one cycle after a swap that follows a
+  // write thus finds the word, which lands two cycles after the write's beat.
+  // These flops hold weights through reset as the macros do, so their gates
+  // are the kit's cell alone, closed in reset, not the wrapper that opens.
+  logic [1:0][3:0][63:0] first_beam;
 
-  // LANDING WRITE
-  // A read in the cycle in which a write lands returns the old word. That
-  // meets only the read of beam 1 by a tone taken just after a swap to the set
-  // written on the beat before the closing beat. The swap's command took the
-  // port in the cycle after the write's, so the write register still holds the
-  // word at the capture and stands in for the macro.
-  logic [1:0] landing_hit;
+  for (genvar set = 0; set < 2; set++) begin : g_first_set
+    for (genvar quad = 0; quad < 4; quad++) begin : g_first_quad
+      logic        word_clk;
+      logic [63:0] word;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      landing_hit <= 2'b00;
-    end else begin
-      for (int half = 0; half < 2; half++) begin
-        landing_hit[half] <= fetch_first & write_half[half] & (write_address == read_address);
+      ICGx1_ASAP7_75t_L u_icg (
+        .CLK  (clk),
+        .ENA  (write_half[quad % 2] & (write_address == {1'b0, 1'(set), 3'b000, 1'(quad / 2)})),
+        .SE   (scan_en),
+        .GCLK (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= write_data;
       end
+
+      assign first_beam[set][quad] = word;
     end
   end
 
-  // STAGING REGISTERS
-  logic             low_clk;
-  logic             high_clk;
-  logic             current_clk;
-  logic [1:0][63:0] next_low;
-  logic [127:0]     next_high;
-  logic [255:0]     current;
-
-  prach_clock_gate u_low_gate (
-    .clk       (clk),
-    .enable    (fetch_second),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (low_clk)
-  );
-
-  prach_clock_gate u_high_gate (
-    .clk       (clk),
-    .enable    (fetch_third),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (high_clk)
-  );
-
-  prach_clock_gate u_current_gate (
-    .clk       (clk),
-    .enable    (beam_step),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (current_clk)
-  );
-
-  always_ff @(posedge low_clk) begin
-    for (int half = 0; half < 2; half++) begin
-      next_low[half] <= landing_hit[half] ? write_data : read_word[half];
-    end
-  end
-
-  always_ff @(posedge high_clk) begin
-    next_high <= read_word;
-  end
-
-  always_ff @(posedge current_clk) begin
-    current <= {next_high, next_low};
-  end
-
-  // BEAM 0 IN THE LANES
-  // Beam 0 is taken from its flops through a registered select, so the swap
-  // command on the port drives one flop rather than the select of every
-  // weight. Writes never reach the set of a running tone.
+  // TONE'S SET
   logic beam_zero;
   logic lane_set;
 
@@ -289,6 +176,76 @@ module prach_slice_weights
     if (accept) begin
       lane_set <= tone_set;
     end
+  end
+
+  // READ SCHEDULE
+  // Beam b + 1 is read from the tone's set in the first cycle of beam b (its
+  // first half) and in the last but one (its second half), and the second
+  // half goes straight into the lanes' register at the beam step. Every read
+  // starts from registers, after any write to the set has landed.
+  logic       read_low;
+  logic       read_high;
+  logic       capture_low;
+  logic       read_enable;
+  logic [5:0] read_address;
+  logic [1:0][63:0] read_word;
+
+  assign read_low = (beam != 3'd7) & (antenna == '0);
+  assign read_high = (beam != 3'd7) & (antenna == INDEX_BITS'(K - 2));
+  assign read_enable = read_low | read_high;
+  assign read_address = {1'b0, lane_set, beam + 3'd1, read_high};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_low <= 1'b0;
+    end else begin
+      capture_low <= read_low;
+    end
+  end
+
+  // MACROS
+  // Word (set, beam, quad) lies in macro quad[0] at {set, beam, quad[1]}, so
+  // one read of both macros gives eight antennas.
+  for (genvar half = 0; half < 2; half++) begin : g_macro
+    prach_rf_64x64 u_weights (
+      .clk   (clk),
+      .ren   (read_enable),
+      .raddr (read_address),
+      .rdata (read_word[half]),
+      .wen   (write_half[half]),
+      .waddr (write_address),
+      .wdata (write_data)
+    );
+  end
+
+  // STAGING REGISTERS
+  logic         low_clk;
+  logic         current_clk;
+  logic [127:0] next_low;
+  logic [255:0] current;
+
+  prach_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (capture_low),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  prach_clock_gate u_current_gate (
+    .clk       (clk),
+    .enable    (beam_step),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    next_low <= read_word;
+  end
+
+  always_ff @(posedge current_clk) begin
+    current <= {read_word, next_low};
   end
 
   assign weights = beam_zero ? first_beam[lane_set] : current;

@@ -16,12 +16,13 @@ The RTL
 The top now decodes group 0's beat from the port, and the stages beside each
 partition register the command, so a command is on ``cfg_`` from the edge
 that takes its beat, two edges earlier than before. A slice keeps beam 0 of
-both weight sets in 512 flops written with the command, and takes the tone's
-set from a swap command on its port in the cycle that accepts the tone. The
-one read that can meet a landing write (beam 1 of the first tone after a swap
-to the set written on the beat before) takes the word from the write
-registers. The watch, the arm notice, the spare copy and beam 0's staging
-are gone.
+both weight sets in 512 flops, loaded from the write port's registers with
+the macro, and takes the tone's set from a swap command on its port in the
+cycle that accepts the tone, into one register. The lanes read beam 0 from
+those flops in the tone's first beam, and beam ``b + 1`` is read from the
+macros in the first and the last but one cycle of beam ``b``, from registers
+alone. The watch, the arm notice, the spare copy, beam 0's staging and one of
+the two staging registers are gone.
 
 The merge flushes only the open runs, lowest window first, so an end marker
 with no open run takes one issue cycle. A lost occasion then leaves the queue
@@ -77,8 +78,22 @@ decode had made:
   of all 256 weights. Beam 0 now reaches the lanes through a registered
   select, so the port drives one flop.
 
-With these, CTS read +17.9 ps setup and +17.2/+2.8 ps hold (SS/FF), and the
-global route +16.7 ps setup with the trim moving no gate.
+With these, CTS read +17.9 ps setup and +17.2/+2.8 ps hold (SS/FF), the
+global route +16.7 ps setup with the trim moving no gate, and the route
+was clean (2,490 s at eight threads). The ECO's hold repair, on ports with a
+minimum budget of 0 ps, then put an HB4xp67 (98.5 ps) on ``cfg_valid``,
+whose paths ran both into the macros' read address, through the tone's set,
+and into the enables of beam 0's gates, whose clock leads the flops by about
+105 ps. Setup at SS went from +7.6 to -85.0 ps:
+
+::
+
+  u_weights/g_first_set[1].g_first_quad[2].u_icg/ENA   1183.28  1269.75  -86.48 (VIOLATED)
+  u_weights/g_macro[0].u_weights.wdata[8]_reg/D        1300.17  1375.14  -74.96 (VIOLATED)
+
+Beam 0's flops now load from the write port's registers, and every macro read
+starts from registers (the schedule above), so the port reaches only flops
+clocked near the mean. The slice was started again from synthesis.
 
 The correlator
 --------------

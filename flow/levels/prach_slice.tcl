@@ -5,9 +5,9 @@ set keep_hierarchy_cost 2000
 
 # FLOORPLAN
 set die_height [expr {$strip_height - $south_band - $north_band}]
-# 0.595 sizes the die at 79.596 um wide (5,253.3 um2) from the 2,618 um2 of cells after
-# synthesis and scan, under the 5,300 um2 goal; 0.562 gave 83.484 um (5,509.9 um2).
-set target_utilization 0.595
+# 0.575 sizes the die at 80.028 um wide (5,281.8 um2) from the 2,543 um2 of cells after
+# synthesis and scan, under the 5,300 um2 goal.
+set target_utilization 0.575
 set core_margin 0.918                ;# 17 sites, so that the core starts where asked and the macros snap onto its sites
 set macro_halo 1.0
 
