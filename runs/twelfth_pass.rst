@@ -61,7 +61,9 @@ The slice
 
 Beam 0's flops took the slice's cells after synthesis and scan to 2,618 um2,
 and at 0.562 the die came out 83.484 um wide (5,509.9 um2, over the 5,300
-goal). At 0.595 it is 79.596 x 66.0 um (5,253.3 um2).
+goal), so the first runs below were made at 0.595 (79.596 um). The last RTL,
+with one staging register fewer, has 2,543 um2, and at 0.575 the die is
+80.028 x 66.0 um (5,281.8 um2) as in release 1.3.
 
 Two runs stopped before detailed routing, each on a port path that the new
 decode had made:
@@ -93,7 +95,7 @@ and into the enables of beam 0's gates, whose clock leads the flops by about
 
 Beam 0's flops now load from the write port's registers, and every macro read
 starts from registers (the schedule above), so the port reaches only flops
-clocked near the mean. The slice was started again from synthesis.
+clocked near the mean. The slice was started again from synthesis at 0.575.
 
 The correlator
 --------------
