@@ -165,6 +165,10 @@ ports (doc/interface.rst):
 * An occasion that closes while another waits for detection no longer drops
   the waiting one: it sends its end markers with every beam lost. Up to
   release 1.3 it sent no word.
+* With ``report_ready`` high no occasion is dropped, however fast the
+  openings close occasions, because an end marker with no open run takes the
+  merge one cycle. Up to release 1.3 a stream of openings every ``C`` cycles
+  dropped occasions with no word once the lost queue filled.
 * ``Ncs`` above 139 is refused and counted, as in release 1.3, which made the
   change as an ECO on release 1.2 (runs/ncs_eco.rst).
 

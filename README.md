@@ -14,29 +14,27 @@ with 16 SRAM macros in all.
 ![Routed and assembled top, supply straps left out](runs/prach_top_assembled.png)
 
 **Status: not signed off.** Main holds release 1.4's design. It mends
-three rules seen at the ports of release 1.3: input scaling now saturates a
-chain sum just below the range to -32,768, a tone that comes one cycle after
-an early closing beat is combined with the new weight set, and an occasion
-that closes while another waits no longer drops the waiting one without a
-word. The `Ncs` rule of release 1.3 is now in the RTL, and release 1.3's ECO
-flow stays in eco/ as a record that runs at commit 8787bad. The slice's tone
-registers are clocked ahead of its flops' mean and its tone data carry 15 ps
-more hold, so that the top needs no delay cell on the tone wires.
+rules seen at the ports of release 1.3: input scaling now saturates a chain
+sum just below the range to -32,768; every tone that a slice accepts is
+combined with the weight set that was active after every earlier beat on
+group 0, with the writes of those beats, at every `LANES` and with no
+exception; and an occasion that closes is never dropped without a word while
+`report_ready` is high, since the merge takes an end marker with no open run
+in one cycle. The `Ncs` rule of release 1.3 is in the RTL, and release 1.3's
+ECO flow stays in eco/ as a record that runs at commit 8787bad. The slice's
+tone registers are clocked ahead of its flops' mean and its tone data carry
+15 ps more hold, so that the top needs no delay cell on the tone wires.
 
-Release 1.4's layout is not complete (runs/eleventh_pass.rst). The slice
-and the correlator were laid out again from synthesis, on a new machine with
-an empty build folder. The slice, rebuilt on a floorplan that meets its die
-goal, is **SIGNOFF PASS** (setup +4.1 ps at SS, hold +7.9 ps at FF in both
-modes, 5,281.8 um2). The correlator has passed its ECO stages and was in its
-rail mend (7_grid) when this landed; that stage had stopped once on DRT-1231,
-which it now routes round. The top, which needs both partitions' views, was
-not started: on this machine a build from an empty folder takes about 5 hours
-to the correlator's views and 3.5 more for the top, and the clock ECO's
-detailed routes took longer than that estimate here (1.9 hours for one edit
-on the slice). The correlator's and the top's sign-off, flat timing, the
-clock arrivals, the scan shift, the IR sum and the hand-off views of release
-1.4 therefore do not exist yet, and the hold-cell share of its top is not
-measured.
+No level of main's RTL is signed off yet (runs/twelfth_pass.rst). Every
+level is being laid out again in /var/cache/prach-j: the slice from
+synthesis on the RTL of 4fdd798, which was in STAGE_SLICE when this landed,
+and the correlator, whose RTL has not changed since 8530c71, from its power
+grid, where its rail mend is now made (STAGE_CORR at landing). The top needs
+both partitions' views and was not started. The slice's layout of the RTL at
+8530c71 passed sign-off (setup +4.1 ps, hold +7.9 ps, runs/eleventh_pass.rst)
+and is superseded. The clock ECO's detailed routes and the restarts that the
+new decode needed (runs/twelfth_pass.rst) kept the layout from finishing
+between landings.
 
 Release 1.3 (commit 8787bad, runs/release_1.3.rst) is SIGNOFF PASS at the
 slice and at its ECO'd correlator and OPEN at the top on the M4.W.3 `tool:`
@@ -54,7 +52,9 @@ of build F (runs/ninth_pass.rst), the correlator with its rail mend
 (runs/tenth_pass.rst), which the rebuild from an empty folder reproduced byte
 for byte (runs/rebuild_1.2.rst). The column "main" gives release 1.4's
 figures where a run on main has made them (runs/eleventh_pass.rst, build
-folder /var/cache/prach-j). Timing is at SS (0.63 V, 100 C) for setup and FF
+folder /var/cache/prach-j). Its slice figures are those of the slice's layout
+of the RTL at 8530c71, which the swap mend (4fdd798) has replaced; the new
+layout's figures do not exist yet. Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, on extracted parasitics with 5% OCV and the specification's
 uncertainty, unless the row says otherwise.
 
@@ -64,7 +64,7 @@ uncertainty, unless the row says otherwise.
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
-| slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | 17,912 | `signoff run signoff/prach_slice.toml` (size) |
+| slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | 17,912; 18,826 at synthesis on the RTL of 4fdd798 (yosys report of the build, not yet judged by `size`) | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | 39,593 at synthesis (yosys log of the build; not yet judged by `size`) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | 10,833 at synthesis (CI's `make synth-prach_top`) | `signoff run signoff/prach_top.toml` (size) |
 | die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 (passes; the first build's 5,452.9 failed); correlator not judged yet; top not built | `signoff run` (goals) |
@@ -95,7 +95,7 @@ in Icarus, the bench runs beyond sign-off's twelve (`make bench-extra`, which
 waiting-occasion rules at `LANES = 6` (`make bench-lanes6`), `make shares-test`, the
 slice flow through placement with its constraint, macro, grid and floorplan
 checks, and `signoff run --early` at every level. It takes about 15 minutes
-on an idle machine, and took 25 beside two layout runs (e074506).
+on an idle machine, and took 34 beside two layout runs (4c9e59e).
 
     make signoff
 
@@ -137,40 +137,46 @@ and Python 3 with NumPy. The ASAP7 platform files are read from
 The RTL was frozen at commit `eb32ecd`. After the first full pass the slice's
 configuration port reached the weight macros through write registers
 (e6aaf6d). Release 1.4 changes the RTL again, for the three mended rules and
-the `Ncs` rule (7264e3a, a122f0f, 8fbf496, 8e8d216, d00d927, c17c85b).
+the `Ncs` rule (7264e3a, a122f0f, 8fbf496, 8e8d216, d00d927, c17c85b), and
+for the swap judged from group 0 and the merge's flush (60ec3b5, 4fdd798).
 
 ## Open items
 
 The `tool:` row stands in signoff/pending, and release 1.3's in eco/pending.
 The run records give the diagnoses.
 
-* Release 1.4's top is not laid out, so release 1.4 has no top-level
+* Main's RTL has no signed-off layout at any level. The slice and the
+  correlator were still building when this landed, and the top, which needs
+  their views, was not started. Release 1.4 therefore has no top-level
   sign-off, flat timing, clock arrival table, scan shift, IR sum or hand-off
-  views, and the hold-cell share of its top is not measured. The slice's
-  tone inputs now carry their own hold (a 20 ps lead of the tone registers'
-  clock and a -15 ps budget on `tone_data`), so the top's stage 7_ports is
-  expected to swap few buffers; whether the top then stays under 10% is
-  open until it is built.
+  views, and the hold-cell shares of its correlator and top are not
+  measured. The slice's tone inputs carry their own hold (a 20 ps lead of
+  the tone registers' clock and a -15 ps budget on `tone_data`), so the
+  top's stage 7_ports is expected to swap few buffers; whether the top then
+  stays under 10% is open until it is built.
+* The top's configuration decoder now reads group 0's port directly and
+  drives the five partitions' command stages in one cycle, across the die
+  from the west end to the correlator. Its timing has been judged only on
+  the synthesized netlist (`signoff run --early` in CI).
 * Counted by function, release 1.3's top holds at least about 11.4 to 11.9%
   of hold cells, over the 10% limit (the row above). Its database is not on
   this machine, so the figure is an estimate from the kit's cell sizes.
-* The slice's hold cells came to 9.26% in its first build and 8.35% in the
-  signed-off rebuild, within two points of the limit, mostly on the tone
-  data inputs that now carry the tone hold and on the weight registers.
-* The slice's setup margin is +4.1 ps at SS after its rebuild (+22.3 ps in
-  the first build), and the flow's own two-corner report after fill read
-  -5.6 ps; the flat run at the top has yet to show whether it holds there.
+* The slice's hold cells came to 9.26% and 8.35% in its two layouts of the
+  RTL at 8530c71, within two points of the limit, mostly on the tone data
+  inputs and the weight registers.
 * The clock and slew ECOs run the detailed router over the whole block, and
   after a DRT-1231 retry twice: the slice's clock ECO took 6,952 s for one
   edit. That, more than the stages themselves, keeps a build from an empty
   folder longer than the time between landings.
-* The correlator's flow report after its clock ECO reads hold -2.7 ps at FF
-  (two endpoints), with SS and FF loaded in one session; sign-off, one
-  corner a session, has not judged it yet. Its routed database carries 233
-  router markers, each a clock net on its double-spacing rule beside an M1 or
-  M2 rail, the kind that flow/eco_grid.tcl counts apart (its comment records
-  sign-off's deck passing 105 such markers on an earlier build); sign-off
-  has not judged this database yet.
+* The correlator's rail mend is now made on the power grid before placement
+  (flow/pdn_mend.tcl). Made on the routed database after the clock ECO
+  (flow/eco_grid.tcl, which stays in the tree outside the build and runs at
+  commit 60ec3b5), it left 514 router markers, 51 beside the new shapes. The
+  correlator's layout with the mend before placement has not reached
+  sign-off.
+* Mutant survivors that no test answers: the top's merge (bit 56 of
+  `~op_select` stuck at 0, which costs a cycle and no report as read from
+  the RTL) and the ones listed in doc/verification.rst.
 * The top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the
   macros inside the partitions, which the assembled GDS does not draw (a
   `tool:` row, at release 1.2's top and at the ECO's). `make nested-markers`
