@@ -89,6 +89,14 @@ correlator ECO, held route         final          +3.2     0         +5.6   -   
 correlator ECO, held route, patch  route          -        -         -      -         5        -
 correlator ECO, repair round 1     final          +3.2     0         +5.6   -         0        5,251
 top rebuilt from empty             final          0        0         +10.0  -         0        3,426
+slice 1.4 swap, port-judged set    CTS            -2.5     -2.5      +4.4   -         -        -
+slice 1.4 swap, registered accept  global route   -61.1    -3,645.5  -3.1   -         -        -
+slice 1.4 swap, bit-7 swap decode  CTS            -3.2     -6.2      +4.3   -         -        -
+slice 1.4 swap, registered refusal global route   -69.0    -6,844.5  -35.2  -         -        -
+slice 1.4 swap, registered select  ECO            -85.0    -1,479.3  +7.8   -         0        -
+correlator 1.4, mend after ECO     rail mend      -        -         -      -         514      -
+correlator 1.4, mend on the grid   global route   -67.8    -2,698.8  -11.4  -         -        -
+correlator 1.4, trim within 45 ps  global route   +14.8    0         +5.0   -         -        -
 =================================  =============  =======  ========  =====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -108,5 +116,7 @@ nested macros' pins, the slice's outline and the top on it) and
 ninth_pass.rst (the top's ECO on the narrower slice, build E3) and
 tenth_pass.rst (build F on main, the flat check's rounding, the tone inputs
 against the views' missing OCV, build G), rebuild_1.2.rst (release 1.2 from
-an empty build folder) and ncs_eco.rst (release 1.3's ECO on the
-correlator, and its routing trials).
+an empty build folder), ncs_eco.rst (release 1.3's ECO on the
+correlator, and its routing trials), eleventh_pass.rst (release 1.4's first
+mends and layout) and twelfth_pass.rst (the swap and merge mends, the
+slice's restarts and the correlator's rail mend on the grid).
