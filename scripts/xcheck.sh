@@ -8,7 +8,9 @@ fail() {
 
 cd "$(dirname "$0")/.." || fail "cannot enter the project root"
 out=${XCHECK_DIR:-build/xcheck}
-time_limit=${XCHECK_SECONDS:-600}
+# Icarus took 579 to 601 s here beside layout runs on all cores, so the limit
+# leaves room for a loaded machine and still ends a run that hangs.
+time_limit=${XCHECK_SECONDS:-1500}
 
 # INPUTS
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
