@@ -110,10 +110,27 @@ stage's gate trim moved five gates that the setup repair had left 19 to 44 ps
 late and took setup at SS after global routing from -45.6 to -67.8 ps, past
 the 60 ps guard; the correlator's trim tolerance is now 45 ps.
 
+The slice's last run went through without a stop: the ECO took setup at SS
+from +40.8 to +34.1 ps and hold at FF from +1.1 to +6.8 ps in 2,144 s, the
+slew and clock ECOs had nothing to mend, and the views followed.
+``signoff run signoff/prach_slice.toml -j 4 --record`` gave SIGNOFF PASS with
+29 checks (frozen, antenna, rebuilt, levels and record not applicable):
+
+::
+
+  figures: synth_cells=18824 die_area_um2=5281.8 cell_area_um2=2953.2 power_mw=20.484
+    setup_slack_ns=0.034711 hold_slack_ns=0.003315 timed_endpoints=10556
+
+Counted by function (scripts/shares.py on 8_final.odb), its hold cells are
+2,451 repair buffers, 8.47% of 2,953.2 um2, with no other HB cell.
+
+The correlator's route was clean after 5,859 s at seven threads, with setup
++0.3 ps at SS and hold -11.9 ps at FF before its ECO.
+
 Not run
 -------
 
-The slice's and the correlator's layouts were still running when this was
-written, and the top was not started. No level of this RTL has been signed
-off, and the flat timing, clock arrivals, shares, IR sum, scan shift and
-hand-off views do not exist for it.
+The correlator was in its ECO when this was written, and the top was not
+started. The correlator and the top are not signed off, and the flat timing,
+clock arrivals, IR sum, scan shift and hand-off views do not exist for this
+RTL.

@@ -25,14 +25,14 @@ ECO flow stays in eco/ as a record that runs at commit 8787bad. The slice's
 tone registers are clocked ahead of its flops' mean and its tone data carry
 15 ps more hold, so that the top needs no delay cell on the tone wires.
 
-No level of main's RTL is signed off yet (runs/twelfth_pass.rst). Every
-level is being laid out again in /var/cache/prach-j: the slice from
-synthesis on the RTL of 4fdd798, which was in STAGE_SLICE when this landed,
-and the correlator, whose RTL has not changed since 8530c71, from its power
-grid, where its rail mend is now made (STAGE_CORR at landing). The top needs
-both partitions' views and was not started. The slice's layout of the RTL at
-8530c71 passed sign-off (setup +4.1 ps, hold +7.9 ps, runs/eleventh_pass.rst)
-and is superseded. The clock ECO's detailed routes and the restarts that the
+Every level is being laid out again for main's RTL in /var/cache/prach-j
+(runs/twelfth_pass.rst). The slice, laid out from synthesis on the RTL of
+4fdd798, is **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 4
+--record`: setup +34.7 ps at SS, hold +3.3 ps at FF, 5,281.8 um2, 8.47% hold
+cells by function). The correlator, whose RTL has not changed since 8530c71,
+is laid out again from its power grid, where its rail mend is now made, and
+was in its ECO stage when this landed. The top needs both partitions' views
+and was not started. The clock ECO's detailed routes and the restarts that the
 new decode needed (runs/twelfth_pass.rst) kept the layout from finishing
 between landings.
 
@@ -53,29 +53,28 @@ of build F (runs/ninth_pass.rst), the correlator with its rail mend
 for byte (runs/rebuild_1.2.rst). The column "main" gives release 1.4's
 figures where a run on main has made them (runs/eleventh_pass.rst, build
 folder /var/cache/prach-j). Its slice figures are those of the slice's layout
-of the RTL at 8530c71, which the swap mend (4fdd798) has replaced; the new
-layout's figures do not exist yet. Timing is at SS (0.63 V, 100 C) for setup and FF
+of the RTL at 4fdd798 (runs/twelfth_pass.rst). Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, on extracted parasitics with 5% OCV and the specification's
 uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +4.1 ps setup, +7.9 ps hold at FF in func and shift mode (SIGNOFF PASS); correlator not signed off yet; top not built | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS); correlator not signed off yet; top not built | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
-| slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | 17,912; 18,826 at synthesis on the RTL of 4fdd798 (yosys report of the build, not yet judged by `size`) | `signoff run signoff/prach_slice.toml` (size) |
+| slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | 18,824 at synthesis (`size` passes) | `signoff run signoff/prach_slice.toml` (size) |
 | correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | 39,593 at synthesis (yosys log of the build; not yet judged by `size`) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | 10,833 at synthesis (CI's `make synth-prach_top`) | `signoff run signoff/prach_top.toml` (size) |
-| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 (passes; the first build's 5,452.9 failed); correlator not judged yet; top not built | `signoff run` (goals) |
+| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 (passes); correlator not judged yet; top not built | `signoff run` (goals) |
 | clock insertion, skew | 590 ps, 100 ps | flat at SS: insertion 525.8 ps, skew 99.9 ps at SS and 75.6 ps at FF | not run: needs the top | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
 | assumed latency | each instance within 25 ps at SS and FF | slices 233.6 to 235.9 / 148.0 to 150.0 ps against 250/150, correlator 134.0/78.8 ps against 120/75 | not run: needs the top | `make clock-arrivals` |
-| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS | slice: passes, 26.7 ps; others not judged yet | signoff `clocks` |
-| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps | slice: 33.3 ps; others not judged yet | signoff `clocks` |
+| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS | slice: passes; others not judged yet | signoff `clocks` |
+| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps | slice: passes; others not judged yet | signoff `clocks` |
 | data slew | 320 ps | passes at every level | slice: passes; others not judged yet | signoff `electrical` |
-| hold cells, counted by function (every HB* delay cell, whatever its name, and every `hold<N>` repair buffer) | under 10% of cell area at each level | counted by name only: slice 6.62%, correlator 6.13%, top 8.81%. By function the top is **not met**: its 1,209 tone input buffers swapped for HB2xp67 and HB3xp67 in stage 7_ports add 88 to 106 um2 to its 3,426.1 um2 of cells, about 11.4 to 11.9% from those swaps alone, with the ECO's `eco_lead_N` delay cells on top (from the kit's cell sizes; the database is not on this machine and was not measured again) | slice: 8.35% (2,357 repair buffers, no other HB cell, of 2,882.0 um2; the first build's 9.26%); correlator and top not measured yet | `make shares` |
+| hold cells, counted by function (every HB* delay cell, whatever its name, and every `hold<N>` repair buffer) | under 10% of cell area at each level | counted by name only: slice 6.62%, correlator 6.13%, top 8.81%. By function the top is **not met**: its 1,209 tone input buffers swapped for HB2xp67 and HB3xp67 in stage 7_ports add 88 to 106 um2 to its 3,426.1 um2 of cells, about 11.4 to 11.9% from those swaps alone, with the ECO's `eco_lead_N` delay cells on top (from the kit's cell sizes; the database is not on this machine and was not measured again) | slice: 8.47% (2,451 repair buffers, no other HB cell, of 2,953.2 um2); correlator and top not measured yet | `make shares` |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | slice: 0%; others not measured yet | `make shares` |
-| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27%, top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | slice: 0.29% (passes); others not judged yet | signoff `ir`, `make ir-sum` |
+| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27%, top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | slice: passes; others not judged yet | signoff `ir`, `make ir-sum` |
 | routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | slice: routing, DRC and LVS clean; others not judged yet | signoff `routing`, `drc`, `lvs` |
 | ECO size | goals set from the change | release 1.3's ECO on the correlator: 17 cells added, none removed, resized or moved, 33 nets rerouted of at most 40; setup and hold as released (+3.245, +5.593 ps) | no ECO: every level is laid out again | `signoff run signoff/prach_correlator_eco.toml` at 8787bad (frozen, goals), runs/ncs_eco.rst |
 | scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | not run: needs the top | `make scan-shift` |
@@ -145,9 +144,9 @@ for the swap judged from group 0 and the merge's flush (60ec3b5, 4fdd798).
 The `tool:` row stands in signoff/pending, and release 1.3's in eco/pending.
 The run records give the diagnoses.
 
-* Main's RTL has no signed-off layout at any level. The slice and the
-  correlator were still building when this landed, and the top, which needs
-  their views, was not started. Release 1.4 therefore has no top-level
+* Only the slice of main's RTL is signed off. The correlator was still
+  building when this landed, and the top, which needs both views, was not
+  started. Release 1.4 therefore has no top-level
   sign-off, flat timing, clock arrival table, scan shift, IR sum or hand-off
   views, and the hold-cell shares of its correlator and top are not
   measured. The slice's tone inputs carry their own hold (a 20 ps lead of
@@ -161,9 +160,9 @@ The run records give the diagnoses.
 * Counted by function, release 1.3's top holds at least about 11.4 to 11.9%
   of hold cells, over the 10% limit (the row above). Its database is not on
   this machine, so the figure is an estimate from the kit's cell sizes.
-* The slice's hold cells came to 9.26% and 8.35% in its two layouts of the
-  RTL at 8530c71, within two points of the limit, mostly on the tone data
-  inputs and the weight registers.
+* The slice's hold cells come to 8.47% (9.26% and 8.35% in its two layouts
+  of the RTL at 8530c71), within two points of the limit, and its sign-off
+  hold at FF is +3.3 ps.
 * The clock and slew ECOs run the detailed router over the whole block, and
   after a DRT-1231 retry twice: the slice's clock ECO took 6,952 s for one
   edit. That, more than the stages themselves, keeps a build from an empty
