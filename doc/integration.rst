@@ -157,11 +157,12 @@ ports (doc/interface.rst):
   active after every beat on group 0 before it, with every weight write taken
   on those beats, at every ``LANES``. That holds for a tone on the cycle after
   an early closing beat, after an arm just before the closing beat, after a
-  write just before it, after a closing tag on another group alone, and on
-  the cycle after the first arm. Up to release 1.3 such a tone could use the
-  old set or the word before the write, or be dropped.
-* A tone beat on the cycle after the first arm is accepted. Up to release
-  1.3 one less than ``C`` cycles after it could be dropped.
+  write just before it and after a closing tag on another group alone. Up to
+  release 1.3 such a tone could use the old set or the word before the
+  write, or be dropped.
+* A tone beat from the second cycle after the first arm is accepted, and one
+  on the cycle after it is dropped and not counted. Up to release 1.3 a beat
+  less than ``C`` cycles after the first arm could be dropped or accepted.
 * An occasion that closes while another waits for detection no longer drops
   the waiting one: it sends its end markers with every beam lost. Up to
   release 1.3 it sent no word.
