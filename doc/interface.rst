@@ -424,7 +424,9 @@ The top turns each packet into one command for its unit, and each swap into
 one command for all five partitions in the same cycle (``cfg_addr = 0x80``,
 ``cfg_data[0]`` the set that becomes active). Commands reach a unit in beat
 order. A partition takes the command in the cycle in which ``cfg_valid`` is
-high. The command of a beat taken at edge ``e`` is on the partition's port
+high. With ``cfg_valid`` low, ``cfg_addr`` and ``cfg_data`` carry the last beat
+on group 0 and mean nothing; a swap sets ``cfg_addr`` and ``cfg_data[0]``, and
+the other data bits then carry its tone beat. The command of a beat taken at edge ``e`` is on the partition's port
 from edge ``e``, and the partition takes it at edge ``e + 1``, for packets
 and swaps alike. A slice that takes a tone beat at edge ``e + 1`` combines it
 with the set that a swap command on its port names. The correlator reads only

@@ -8,6 +8,7 @@ module prach_cfg_decoder
   input  logic [15:0]  tone_info,
   input  logic [127:0] tone_packet,
   output logic [4:0]   command_valid,      // slices 0 to 3, then the correlator
+  output logic         command_load,       // every beat on group 0: the stages take address and data
   output logic [7:0]   command_addr,
   output logic [63:0]  command_data,
   output logic         refused
@@ -101,9 +102,14 @@ module prach_cfg_decoder
   end
 
   // COMMAND
+  // The stages take address and data on every beat of group 0, and a
+  // partition reads them only with its valid, so the stages' clock gates wait
+  // for the port's valid alone and not for the decode. A swap sets the whole
+  // address and data bit 0, which are all that a partition reads with it.
   assign command_valid = swap ? 5'b11111 : {to_correlator, to_slice};
+  assign command_load = tone_valid;
   assign command_addr = swap ? CFG_SWAP : addr;
-  assign command_data = swap ? {63'd0, new_set} : data;
+  assign command_data = {data[63:1], swap ? new_set : data[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

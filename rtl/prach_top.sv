@@ -86,6 +86,7 @@ module prach_top (
 
   // CONFIGURATION
   logic [4:0]  command_valid;
+  logic        command_load;
   logic [7:0]  command_addr;
   logic [63:0] command_data;
   logic        top_refused;
@@ -97,6 +98,7 @@ module prach_top (
     .tone_info     (tone0_info),
     .tone_packet   (tone0_data[127:0]),
     .command_valid (command_valid),
+    .command_load  (command_load),
     .command_addr  (command_addr),
     .command_data  (command_data),
     .refused       (top_refused)
@@ -114,6 +116,7 @@ module prach_top (
     .rst_n         (slice_reset_n[0]),
     .scan_en       (scan_en),
     .command_valid (command_valid[0]),
+    .command_load  (command_load),
     .command_addr  (command_addr),
     .command_data  (command_data),
     .cfg_valid     (slice_cfg_valid[0]),
@@ -126,6 +129,7 @@ module prach_top (
     .rst_n         (slice_reset_n[1]),
     .scan_en       (scan_en),
     .command_valid (command_valid[1]),
+    .command_load  (command_load),
     .command_addr  (command_addr),
     .command_data  (command_data),
     .cfg_valid     (slice_cfg_valid[1]),
@@ -138,6 +142,7 @@ module prach_top (
     .rst_n         (slice_reset_n[2]),
     .scan_en       (scan_en),
     .command_valid (command_valid[2]),
+    .command_load  (command_load),
     .command_addr  (command_addr),
     .command_data  (command_data),
     .cfg_valid     (slice_cfg_valid[2]),
@@ -150,6 +155,7 @@ module prach_top (
     .rst_n         (slice_reset_n[3]),
     .scan_en       (scan_en),
     .command_valid (command_valid[3]),
+    .command_load  (command_load),
     .command_addr  (command_addr),
     .command_data  (command_data),
     .cfg_valid     (slice_cfg_valid[3]),
@@ -162,6 +168,7 @@ module prach_top (
     .rst_n         (correlator_reset_n),
     .scan_en       (scan_en),
     .command_valid (command_valid[4]),
+    .command_load  (command_load),
     .command_addr  (command_addr),
     .command_data  (command_data),
     .cfg_valid     (correlator_cfg_valid),

@@ -4,6 +4,7 @@ module prach_top_cfg_stage (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        command_valid,
+  input  logic        command_load,
   input  logic [7:0]  command_addr,
   input  logic [63:0] command_data,
   output logic        cfg_valid,
@@ -15,7 +16,7 @@ module prach_top_cfg_stage (
 
   prach_clock_gate u_gate (
     .clk       (clk),
-    .enable    (command_valid),
+    .enable    (command_load),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (command_clk)
