@@ -141,6 +141,153 @@ foreach gate [$block getInsts] {
     if {[$iterm isInputSignal]} { dict set merge_cells [[$iterm getInst] getName] 1 }
   }
 }
+# Each partition's reset re-register (rtl/prach_top_reset_stage.sv) stands next to the
+# partition's rst_n pin, as doc/plan.rst (Reset) has it: the pin's budget is 200 ps. With the
+# re-register's input and output each a two-pin net, the placer finds every spot between the
+# synchronizer in the west column and the pin equally good, and left the correlator's at 52 um
+# from the west edge, 290 um short of its pin. The flop is found by walking back from the pin
+# through the test-mode bypass to the first register, and is moved to the band row nearest the pin.
+proc reset_register_of {pin_iterm} {
+  set flops {}
+  set seen {}
+  set nets [list [$pin_iterm getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getBTerms]]} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { lappend flops $inst; continue }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $flops [dict keys $seen]]
+}
+# The cells between a register and a pin: those of the pin's fan-in that the register's fan-out
+# reaches through logic alone.
+proc cells_between {flop behind} {
+  set between {}
+  set nets {}
+  foreach iterm [$flop getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] } }
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[lsearch -exact $behind [$inst getName]] < 0 || [dict exists $between [$inst getName]]} continue
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        dict set between [$inst getName] $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $between]
+}
+set reset_moved 0
+set reset_chain {}
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock]} continue
+  set pin [$partition findITerm rst_n]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "[$partition getName] has no connected rst_n pin" }
+  lassign [reset_register_of $pin] flops behind
+  if {[llength $flops] != 1} {
+    error "[$partition getName]/rst_n: [llength $flops] registers behind the pin, one expected"
+  }
+  set flop [lindex $flops 0]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set row_y [lindex $band_rows end]
+  set width [[$flop getMaster] getWidth]
+  set x [expr {$pin_x - $width / 2}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != $row_y} continue
+    set clamped [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+    if {$best eq "" || abs($clamped - $x) < abs($best - $x)} { set best $clamped }
+  }
+  if {$best eq ""} { error "no band row at [expr {double($row_y) / $dbu}] um for [$flop getName]" }
+  $flop setLocation $best $row_y
+  # The test-mode bypass between the register and the pin goes with it and is held there too, so
+  # that its long wires are the test inputs', which functional mode holds constant.
+  set chain [cells_between $flop $behind]
+  foreach cell $chain {
+    $cell setLocation $best $row_y
+    $cell setPlacementStatus FIRM
+    lappend reset_chain $cell
+  }
+  puts [format "reset register %s of %s moved to %.2f %.2f um, with %d cells to the pin" [$flop getName] \
+    [$partition getName] [expr {double($best) / $dbu}] [expr {double($row_y) / $dbu}] [llength $chain]]
+  incr reset_moved
+}
+# Each partition's command valid register stands by the decode that feeds it, not by the
+# partition: its input is the decode of group 0's beat, from a port at 320 ps, and its output has
+# the partition's cfg budget of 444 ps. The first pass put the register of slice 1 by its pin,
+# 120 um from the decode, and its input wire cost 95 ps (-51.5 ps at SS after the tree in the
+# trial on partition views). The register moves to the mean place of the cells that drive its D
+# pin and their drivers, in the nearest row.
+proc nearest_row_spot {block x y width} {
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set clamped [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+    set distance [expr {abs($clamped - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} { set best [list $clamped [$box yMin] $distance] }
+  }
+  return [lrange $best 0 1]
+}
+set valid_moved 0
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock]} continue
+  set pin [$partition findITerm cfg_valid]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "[$partition getName] has no connected cfg_valid pin" }
+  set flops [lindex [reset_register_of $pin] 0]
+  if {[llength $flops] != 1} {
+    error "[$partition getName]/cfg_valid: [llength $flops] registers behind the pin, one expected"
+  }
+  set flop [lindex $flops 0]
+  set drivers {}
+  set nets [list [[$flop findITerm D] getNet]]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        lappend drivers $inst
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {![llength $drivers]} { error "[$flop getName] has no driver on its D pin" }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $drivers {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [nearest_row_spot $block [expr {$sum_x / [llength $drivers]}] [expr {$sum_y / [llength $drivers]}] \
+    [[$flop getMaster] getWidth]] x y
+  $flop setLocation $x $y
+  puts [format "command valid register %s of %s moved to %.2f %.2f um, by %d cells of its decode" \
+    [$flop getName] [$partition getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $drivers]]
+  incr valid_moved
+}
 set held {}
 set moved 0
 foreach inst [$block getInsts] {
@@ -154,13 +301,14 @@ foreach inst [$block getInsts] {
   }
   $inst setPlacementStatus FIRM
 }
-puts "registers held: [llength $held], merge cells moved from the north band: $moved"
+puts "registers held: [llength $held], merge cells moved from the north band: $moved, reset registers moved to their pins: $reset_moved, command valid registers moved: $valid_moved"
 # The placer miscounts the free area with the blockage and the held registers together, so the
 # blockage goes before the second pass, which starts from the first and keeps the column's top clear.
 odb::dbBlockage_destroy $column_blockage
 global_placement -timing_driven -routability_driven -incremental -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 foreach inst $held { $inst setPlacementStatus PLACED }
+foreach cell $reset_chain { $cell setPlacementStatus PLACED }
 foreach buffer $port_side_buffers { $buffer setPlacementStatus PLACED }
 foreach net $repeated_nets { $net setDoNotTouch 0 }
 set kept 0

@@ -114,7 +114,6 @@ module prach_top (
   prach_top_cfg_stage u_cfg_slice0 (
     .clk           (clk),
     .rst_n         (slice_reset_n[0]),
-    .scan_en       (scan_en),
     .command_valid (command_valid[0]),
     .command_load  (command_load),
     .command_addr  (command_addr),
@@ -127,7 +126,6 @@ module prach_top (
   prach_top_cfg_stage u_cfg_slice1 (
     .clk           (clk),
     .rst_n         (slice_reset_n[1]),
-    .scan_en       (scan_en),
     .command_valid (command_valid[1]),
     .command_load  (command_load),
     .command_addr  (command_addr),
@@ -140,7 +138,6 @@ module prach_top (
   prach_top_cfg_stage u_cfg_slice2 (
     .clk           (clk),
     .rst_n         (slice_reset_n[2]),
-    .scan_en       (scan_en),
     .command_valid (command_valid[2]),
     .command_load  (command_load),
     .command_addr  (command_addr),
@@ -153,7 +150,6 @@ module prach_top (
   prach_top_cfg_stage u_cfg_slice3 (
     .clk           (clk),
     .rst_n         (slice_reset_n[3]),
-    .scan_en       (scan_en),
     .command_valid (command_valid[3]),
     .command_load  (command_load),
     .command_addr  (command_addr),
@@ -166,7 +162,6 @@ module prach_top (
   prach_top_cfg_stage u_cfg_correlator (
     .clk           (clk),
     .rst_n         (correlator_reset_n),
-    .scan_en       (scan_en),
     .command_valid (command_valid[4]),
     .command_load  (command_load),
     .command_addr  (command_addr),
