@@ -4,20 +4,18 @@
 
 FLOW_LEVELS := prach_slice prach_correlator
 FLOW_STAGES := synth scan floorplan pdn place
-LAYOUT_STAGES := cts route eco eco2 eco3 finish gds views
+LAYOUT_STAGES := cts route eco eco2 eco3 hold finish gds views
+# Levels whose routed database takes the hold ECO (flow/eco_hold.tcl) after the clock ECO.
+HOLD_ECO_LEVELS ?= prach_correlator
 # Levels whose power grid takes the rail mend (flow/pdn_mend.tcl) before placement.
 GRID_MEND_LEVELS ?= prach_correlator
 VIEW_CORNERS := SS TT FF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Routing results depend on the thread count, so each level keeps its own.
 THREADS_prach_slice := 8
-THREADS_prach_correlator := 7
+THREADS_prach_correlator := 14
 THREADS_prach_top := 12
-# The stages after routing of a level may keep a count of their own (the correlator's ECO stages
-# run alone once the slice is done).
-THREADS_LATE_prach_correlator := 14
 openroad = FLOW_THREADS=$(THREADS_$(1)) openroad -threads $(THREADS_$(1)) -no_init -exit
-openroad_late = FLOW_THREADS=$(or $(THREADS_LATE_$(1)),$(THREADS_$(1))) openroad -threads $(or $(THREADS_LATE_$(1)),$(THREADS_$(1))) -no_init -exit
 YOSYS := yosys
 KLAYOUT := klayout -zz
 
@@ -117,13 +115,13 @@ route-$(1): build/$(1)/7_route.odb
 build/$(1)/stamps/eco.sum: build/$(1)/7_route.odb FORCE
 	$$(call write_stamp,$$< flow/eco.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/7_eco.odb: build/$(1)/stamps/eco.sum
-	$$(call run_stage,$(1),7_eco,$(call openroad_late,$(1)) flow/eco.tcl)
+	$$(call run_stage,$(1),7_eco,$(call openroad,$(1)) flow/eco.tcl)
 eco-$(1): build/$(1)/7_eco.odb
 
 build/$(1)/stamps/eco2.sum: build/$(1)/7_eco.odb FORCE
 	$$(call write_stamp,$$< flow/eco_slew.tcl flow/extract.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/7_eco2.odb: build/$(1)/stamps/eco2.sum
-	$$(call run_stage,$(1),7_eco2,$(call openroad_late,$(1)) flow/eco_slew.tcl)
+	$$(call run_stage,$(1),7_eco2,$(call openroad,$(1)) flow/eco_slew.tcl)
 	@# As in the clock ECO, a copy of the input keeps the input's date.
 	@touch $$@
 eco2-$(1): build/$(1)/7_eco2.odb
@@ -131,18 +129,25 @@ eco2-$(1): build/$(1)/7_eco2.odb
 build/$(1)/stamps/eco3.sum: build/$(1)/7_eco2.odb FORCE
 	$$(call write_stamp,$$< flow/eco_clock.tcl flow/extract.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/7_eco3.odb: build/$(1)/stamps/eco3.sum
-	$$(call run_stage,$(1),7_eco3,$(call openroad_late,$(1)) flow/eco_clock.tcl)
+	$$(call run_stage,$(1),7_eco3,$(call openroad,$(1)) flow/eco_clock.tcl)
 	@# With nothing to mend the stage copies its input, and the copy keeps the input's date.
 	@touch $$@
 eco3-$(1): build/$(1)/7_eco3.odb
 
-$(1)_FINISH_INPUT := build/$(1)/7_eco3.odb
+build/$(1)/stamps/hold.sum: build/$(1)/7_eco3.odb FORCE
+	$$(call write_stamp,$$< flow/eco_hold.tcl flow/extract.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
+build/$(1)/7_hold.odb: build/$(1)/stamps/hold.sum
+	$$(call run_stage,$(1),7_hold,$(call openroad,$(1)) flow/eco_hold.tcl)
+	@touch $$@
+hold-$(1): build/$(1)/7_hold.odb
+
+$(1)_FINISH_INPUT := build/$(1)/$(if $(filter $(1),$(HOLD_ECO_LEVELS)),7_hold,7_eco3).odb
 
 # The final database, DEF, netlist and SPEF come from one session.
 build/$(1)/stamps/finish.sum: $$($(1)_FINISH_INPUT) FORCE
 	$$(call write_stamp,$$< flow/finish.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/8_final.odb: build/$(1)/stamps/finish.sum
-	$$(call run_stage,$(1),8_final,FINISH_INPUT=$$($(1)_FINISH_INPUT) $(call openroad_late,$(1)) flow/finish.tcl)
+	$$(call run_stage,$(1),8_final,FINISH_INPUT=$$($(1)_FINISH_INPUT) $(call openroad,$(1)) flow/finish.tcl)
 finish-$(1): build/$(1)/8_final.odb
 
 build/$(1)/stamps/gds.sum: build/$(1)/8_final.odb FORCE
@@ -154,9 +159,9 @@ gds-$(1): build/$(1)/8_final.gds
 build/$(1)/stamps/views.sum: build/$(1)/8_final.odb FORCE
 	$$(call write_stamp,$$< build/$(1)/8_final.spef flow/views.tcl $(OPENROAD_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/views/$(1).lef: build/$(1)/stamps/views.sum
-	$$(call run_stage,$(1),views_lef,VIEW=lef $(call openroad_late,$(1)) flow/views.tcl)
+	$$(call run_stage,$(1),views_lef,VIEW=lef $(call openroad,$(1)) flow/views.tcl)
 build/$(1)/views/$(1)_%.lib: build/$(1)/stamps/views.sum
-	$$(call run_stage,$(1),views_$$*,VIEW=$$* $(call openroad_late,$(1)) flow/views.tcl)
+	$$(call run_stage,$(1),views_$$*,VIEW=$$* $(call openroad,$(1)) flow/views.tcl)
 views-$(1): build/$(1)/8_final.gds build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 
 check-floorplan-$(1): build/$(1)/5_place.odb

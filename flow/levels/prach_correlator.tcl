@@ -5,7 +5,9 @@ set keep_hierarchy_cost 2000
 
 # FLOORPLAN
 set die_height $strip_height
-set target_utilization 0.50
+# At 0.50 the cells of main's RTL (5,057.4 um2 after scan) gave a die of 219.456 x 94 um,
+# 20,629 um2 against the goal of 20,350; 0.52 gives 215.568 um.
+set target_utilization 0.52
 set core_margin 1.08
 set macro_halo 1.0
 set channel_width 12.0             ;# logic between the two macros of a pair
