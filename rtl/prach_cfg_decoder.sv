@@ -64,10 +64,14 @@ module prach_cfg_decoder
   // Mirror the correlator's occasion register, which refuses the active set
   assign occasion_write = to_correlator && occasion_addr && !(active_valid && active_set == addr[6]);
 
+  // The active set's closing tag is kept in a register of its own, loaded at
+  // each swap. The active set takes no write (occasion_write), so the register
+  // equals the active set's fields whenever closing can be seen (armed).
+  logic [5:0] active_tag;                  // {F - 1, N - 1} of the active set
+
   assign closing = is_tone
                 && armed
-                && tone_info[11:8] == last_repetition[active_set]
-                && tone_info[13:12] == last_occasion[active_set]
+                && tone_info[13:8] == active_tag
                 && tone_info[7:0] == 8'd138;
   assign first_arm = arm && !active_valid;
   assign swap = first_arm || closing;
@@ -80,6 +84,14 @@ module prach_cfg_decoder
     end else if (occasion_write) begin
       last_repetition[addr[6]] <= data[3:0];
       last_occasion[addr[6]] <= data[5:4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_tag <= {2'd3, 4'd11};
+    end else if (swap) begin
+      active_tag <= {last_occasion[new_set], last_repetition[new_set]};
     end
   end
 
