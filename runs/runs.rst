@@ -97,6 +97,14 @@ slice 1.4 swap, registered select  ECO            -85.0    -1,479.3  +7.8   -   
 correlator 1.4, mend after ECO     rail mend      -        -         -      -         514      -
 correlator 1.4, mend on the grid   global route   -67.8    -2,698.8  -11.4  -         -        -
 correlator 1.4, trim within 45 ps  global route   +14.8    0         +5.0   -         -        -
+slice 1.4, beam 0 from write regs  final          +34.7    0         +3.3   -         0        2,953
+correlator 1.4, trim within 45 ps  final          +5.2     0         -1.2   -         0        5,491
+top 1.4 trial, gate on the decode  tree           -106.4   -6,053.2  -8.5   -         -        -
+top 1.4 trial, gate on port valid  tree           -39.2    -111.2    -14.3  -         -        -
+top 1.4 trial, bypass at the pin   tree           -36.8    -73.9     -19.8  -         -        -
+top 1.4 trial, load enable         tree           0.0      0         -24.6  -         -        -
+top 1.4, correlator at 0.50        tree           -42.8    -315.6    -9.6   -         -        -
+top 1.4 trial, registered tag      tree           0.0      0         -7.8   -         -        -
 =================================  =============  =======  ========  =====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -119,4 +127,5 @@ against the views' missing OCV, build G), rebuild_1.2.rst (release 1.2 from
 an empty build folder), ncs_eco.rst (release 1.3's ECO on the
 correlator, and its routing trials), eleventh_pass.rst (release 1.4's first
 mends and layout) and twelfth_pass.rst (the swap and merge mends, the
-slice's restarts and the correlator's rail mend on the grid).
+slice's restarts, the correlator's rail mend on the grid and die area, and
+the top's decode trials).

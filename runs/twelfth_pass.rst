@@ -127,10 +127,70 @@ Counted by function (scripts/shares.py on 8_final.odb), its hold cells are
 The correlator's route was clean after 5,859 s at seven threads, with setup
 +0.3 ps at SS and hold -11.9 ps at FF before its ECO.
 
+The correlator at 0.50
+----------------------
+
+Its ECO stages ran at 14 threads once the slice was done (7_eco 2,779 s,
+7_eco2 128 s, 7_eco3 3,929 s), and finish and views followed. The flow's
+final report read setup +5.2 ps at SS and hold -1.2 ps at FF. ``signoff run
+signoff/prach_correlator.toml -j 3 --record`` (runs/signoff.csv at 8388092)
+gave SIGNOFF FAIL with 26 checks passed:
+
+::
+
+  fail hold/func/FF: -0.001186 ns (at least 0), u_detect/u_idft.data_re[15]_reg/QN to
+    u_detect/u_idft.u_butterfly/im_rows[69]_reg/SI; 1 of 10203 endpoints miss
+  fail hold/shift/FF: the same endpoint
+  fail die_area_um2: 20629 (at most 20350)
+  figures: synth_cells=39585 die_area_um2=20629 cell_area_um2=5491.4 power_mw=63.799
+    setup_slack_ns=0.005237 hold_slack_ns=-0.001186 timed_endpoints=20530
+
+The hold miss was under the margin before the clock ECO, which pads only the
+misses that it makes, so no stage mended it. The die follows the cells after
+scan (5,057.4 um2) at the target utilization; main's RTL has 39,585 cells
+after synthesis against release 1.3's 37,671, and at 0.50 the die came out
+219.456 x 94 um. The correlator is laid out again from synthesis at 0.52
+(215.568 x 94 um, 20,263 um2), and a stage 7_hold (flow/eco_hold.tcl) after
+the clock ECO now gives every endpoint still under the level's hold margin
+delay cells and routes only their nets. On the 0.50 database it chose the SI
+pin above and a macro's ``wd_in[5]`` (+4.6 ps); that run was stopped in its
+detailed route when the die was found over its goal.
+
+The top's decode
+----------------
+
+The top was first placed and given its tree in a trial folder with the
+slice's final views and views written from the correlator's routed database
+(7_route.odb and its extraction), at four threads. Each row is the tree
+stage's own report at SS after its setup repair (runs.rst):
+
+* Stages gated by the decode: -106.4 ps, 6,053.2 ps in all. The stages'
+  clock gates took their enable from the whole decode of group 0's beat from
+  the port (320 ps at the port), and a gate's clock leads its flops by about
+  135 ps; a swap also drove the data select of all 360 stage flops.
+* Gates on the port's valid, swap on nine bits, reset registers at their
+  pins: -39.2 ps, 111.2 ps in all. Gate copies 290 um from the port still
+  missed by up to 19.4 ps, and slice 0's rst_n missed by 39.2 ps, its
+  register at the pin but its test-mode bypass left 100 um away.
+* The bypass held with its register: -36.8 ps, 73.9 ps in all.
+* Address and data by a load enable, no gate, and each valid register moved
+  to its decode: setup met (0.0 ps, no endpoint under), hold -24.6 ps at FF
+  left for the route stages. Synthesis now merges the five stages' equal
+  address and data registers.
+
+The top was then started on the correlator's final views at 0.50 and read
+-42.8 ps at SS after its tree, 315.6 ps in all, on the same decode paths
+(from ``tone0_info[4]`` through the closing tag's compare, whose OR5x2
+drove 19.6 fF). It was stopped with the correlator's die. A last trial with
+the active set's closing tag in a register of its own (loaded at each swap;
+the active set takes no write) met setup after the tree again (0.0 ps; -46.8
+ps before the tree stage's repair against -81.0 ps without the register), and
+main's RTL now has it.
+
 Not run
 -------
 
-The correlator was in its ECO when this was written, and the top was not
-started. The correlator and the top are not signed off, and the flat timing,
-clock arrivals, IR sum, scan shift and hand-off views do not exist for this
-RTL.
+The correlator at 0.52 was in placement when this was written, and the top
+waits for its views. No level but the slice is signed off for this RTL, and
+the flat timing, clock arrivals, IR sum, scan shift and hand-off views do not
+exist for it.

@@ -29,12 +29,14 @@ Every level is being laid out again for main's RTL in /var/cache/prach-j
 (runs/twelfth_pass.rst). The slice, laid out from synthesis on the RTL of
 4fdd798, is **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 4
 --record`: setup +34.7 ps at SS, hold +3.3 ps at FF, 5,281.8 um2, 8.47% hold
-cells by function). The correlator, whose RTL has not changed since 8530c71,
-is laid out again from its power grid, where its rail mend is now made, and
-was in its ECO stage when this landed. The top needs both partitions' views
-and was not started. The clock ECO's detailed routes and the restarts that the
-new decode needed (runs/twelfth_pass.rst) kept the layout from finishing
-between landings.
+cells by function). The correlator's layout at 0.50 utilization is **SIGNOFF
+FAIL** (`signoff run signoff/prach_correlator.toml -j 3 --record`, 26 checks
+passed): one scan-input hold endpoint at -1.2 ps at FF, and a die of 20,629
+um2 against the goal of 20,350. It is being laid out again at 0.52 (20,263
+um2) with a hold ECO stage after the clock ECO, and was in its clock tree
+stage when this landed. The top waits for its views; trials of its placement
+and tree on earlier views led to the top RTL and placement changes of this
+release (runs/twelfth_pass.rst, The top's decode).
 
 Release 1.3 (commit 8787bad, runs/release_1.3.rst) is SIGNOFF PASS at the
 slice and at its ECO'd correlator and OPEN at the top on the M4.W.3 `tool:`
@@ -59,14 +61,14 @@ uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS); correlator not signed off yet; top not built | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS); correlator at 0.50: +5.2 ps setup, **-1.2 ps hold at FF** (SIGNOFF FAIL), laid out again; top not built | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | 18,824 at synthesis (`size` passes) | `signoff run signoff/prach_slice.toml` (size) |
-| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | 39,593 at synthesis (yosys log of the build; not yet judged by `size`) | `signoff run signoff/prach_correlator.toml` (size) |
-| top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | 10,833 at synthesis (CI's `make synth-prach_top`) | `signoff run signoff/prach_top.toml` (size) |
-| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 (passes); correlator not judged yet; top not built | `signoff run` (goals) |
+| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | 39,585 at synthesis (`size` passes, in the sign-off run of the 0.50 layout) | `signoff run signoff/prach_correlator.toml` (size) |
+| top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | 11,361 at synthesis (flow/top_synth.tcl on this landing's RTL, in the last trial of runs/twelfth_pass.rst) | `signoff run signoff/prach_top.toml` (size) |
+| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 (passes); correlator **20,629, not met** at 0.50 (sign-off run), 20,263 by the floorplan of the layout at 0.52, not yet judged; top not built | `signoff run` (goals) |
 | clock insertion, skew | 590 ps, 100 ps | flat at SS: insertion 525.8 ps, skew 99.9 ps at SS and 75.6 ps at FF | not run: needs the top | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
 | assumed latency | each instance within 25 ps at SS and FF | slices 233.6 to 235.9 / 148.0 to 150.0 ps against 250/150, correlator 134.0/78.8 ps against 120/75 | not run: needs the top | `make clock-arrivals` |
 | port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS | slice: passes; others not judged yet | signoff `clocks` |
@@ -137,26 +139,32 @@ The RTL was frozen at commit `eb32ecd`. After the first full pass the slice's
 configuration port reached the weight macros through write registers
 (e6aaf6d). Release 1.4 changes the RTL again, for the three mended rules and
 the `Ncs` rule (7264e3a, a122f0f, 8fbf496, 8e8d216, d00d927, c17c85b), and
-for the swap judged from group 0 and the merge's flush (60ec3b5, 4fdd798).
+for the swap judged from group 0 and the merge's flush (60ec3b5, 4fdd798),
+and the top's command stages and closing tag for the decode's timing (9f64905,
+6b3024b, 7f3e61c).
 
 ## Open items
 
 The `tool:` row stands in signoff/pending, and release 1.3's in eco/pending.
 The run records give the diagnoses.
 
-* Only the slice of main's RTL is signed off. The correlator was still
-  building when this landed, and the top, which needs both views, was not
-  started. Release 1.4 therefore has no top-level
+* Only the slice of main's RTL is signed off. The correlator's first layout
+  failed sign-off on die area and one hold endpoint and is being laid out
+  again, and the top, which needs both views, has run only as trials. Release 1.4 therefore has no top-level
   sign-off, flat timing, clock arrival table, scan shift, IR sum or hand-off
   views, and the hold-cell shares of its correlator and top are not
   measured. The slice's tone inputs carry their own hold (a 20 ps lead of
   the tone registers' clock and a -15 ps budget on `tone_data`), so the
   top's stage 7_ports is expected to swap few buffers; whether the top then
   stays under 10% is open until it is built.
-* The top's configuration decoder now reads group 0's port directly and
-  drives the five partitions' command stages in one cycle, across the die
-  from the west end to the correlator. Its timing has been judged only on
-  the synthesized netlist (`signoff run --early` in CI).
+* The top decodes group 0's beat from its port (320 ps into the cycle) into
+  the command valid registers in one cycle. In trials on earlier views its
+  tree stage met setup at SS with nothing to spare, and once missed by 42.8
+  ps before the closing tag took a register of its own; the route and ECO
+  stages have not run on this RTL.
+* The correlator's hold ECO stage (flow/eco_hold.tcl) repeats procedures of
+  flow/eco_clock.tcl, since moving them into a shared file would rebuild
+  every level from its clock ECO.
 * Counted by function, release 1.3's top holds at least about 11.4 to 11.9%
   of hold cells, over the 10% limit (the row above). Its database is not on
   this machine, so the figure is an estimate from the kit's cell sizes.
