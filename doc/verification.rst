@@ -567,7 +567,8 @@ run signoff/prach_slice.toml --only mutants`` on this tree caught 29 of 30 and
 These mutant runs were made on the slice and top RTL from before the weight
 set rule of Register sets and the swap (doc/interface.rst) took its present
 form, and the signals named above have since been rewritten. On the present
-RTL, ``make ci`` on a clean clone at commit 4c9e59e drew new mutants:
+RTL, ``make ci`` on a clean clone at commit a8de274 drew these mutants
+(the slice's and the correlator's draws are those of commit 4c9e59e):
 
 ==========  ========  ========  ==================================================================
 level       all       control   survivors
@@ -576,14 +577,20 @@ slice       29/30     19/20     16: bit 8 of the lane's sample index stuck at 1 
                                 lane clock gate's reset input inverted
 correlator  26/30     14/20     5, 8, 13, 26; 91, 95, 99, 103, 108, 109 (the correlator's RTL is
                                 unchanged)
-top         29/30     19/20     2: bit 56 of ``~op_select`` stuck at 0 in the merge's open runs; 90:
-                                ``modify_valid`` stuck at 0 in the accumulator's drain flag
+top         28/30     19/20     2: bit 56 of ``~op_select`` stuck at 0 in the merge's open runs; 18:
+                                bit 52 of the correlator's detection head register set by reset;
+                                90: ``modify_valid`` stuck at 0 in the accumulator's drain flag
 ==========  ========  ========  ==================================================================
 
 Read from the RTL, top survivor 2 lets a flush in flight leave window 56 among the open runs for
 one cycle, so the merge may visit that window again and find it closed. That
-costs a cycle and no report, and no case checks the merge's cycle count. No
-new test answers these survivors yet.
+costs a cycle and no report, and no case checks the merge's cycle count.
+Top survivor 18 sets bit 52 of ``det_data`` in reset. The merge takes
+``det_data`` into its word register only with a word, and into its select
+register in reset (its gate is open then) and again with each word taken,
+before the select is read; the head register is loaded with the first word
+when ``det_valid`` first rises. Read from the RTL, no port shows it. No new test
+answers these survivors yet.
 
 Correlator 103 takes the waiting occasion's incomplete flags in every cycle
 until its detection starts or it moves to the lost queue, instead of at its
