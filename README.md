@@ -80,7 +80,7 @@ uncertainty, unless the row says otherwise.
 | routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | slice: routing, DRC and LVS clean; others not judged yet | signoff `routing`, `drc`, `lvs` |
 | ECO size | goals set from the change | release 1.3's ECO on the correlator: 17 cells added, none removed, resized or moved, 33 nets rerouted of at most 40; setup and hold as released (+3.245, +5.593 ps) | no ECO: every level is laid out again | `signoff run signoff/prach_correlator_eco.toml` at 8787bad (frozen, goals), runs/ncs_eco.rst |
 | scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | not run: needs the top | `make scan-shift` |
-| mutants | 26 of 30, 14 of 20 in control | passes at every level | passes at every level (slice 29/30, 20/20) | signoff `mutants`, `make ci` at e074506 |
+| mutants | 26 of 30, 14 of 20 in control | passes at every level | passes at every level: slice 29/30, 19/20 and correlator 26/30, 14/20 (`make ci` at 4c9e59e and a8de274), top 28/30, 19/20 (a8de274); survivors in doc/verification.rst | signoff `mutants`, `make ci` |
 | coverage | 90% of lines and branches | passes at every level | passes at every level | signoff `coverage`, `make ci` at e074506 |
 
 ## Building and testing
