@@ -186,7 +186,8 @@ Known misses
 ------------
 
 The block is not signed off. Release 1.4's layout is not complete: its
-correlator is being laid out again for its die area, and its top has not
+correlator is being laid out again for its die area (its layout at 0.52
+stopped before detailed routing), and its top has not
 been built, so it has no hand-off views, flat timing or clock arrival
 table yet (README, Open items). Counted by function, release 1.3's top holds
 at least about 11.4 to 11.9% of hold cells, over the 10% limit (README, Targets and

@@ -187,10 +187,41 @@ the active set takes no write) met setup after the tree again (0.0 ps; -46.8
 ps before the tree stage's repair against -81.0 ps without the register), and
 main's RTL now has it.
 
+The correlator at 0.52
+----------------------
+
+Laid out from synthesis at 14 threads: placement 429 s, the tree 1,007 s,
+after which setup at SS was +14.5 ps and hold at FF +4.9 ps. Global routing
+had no overflow (30.05% of the routing resource used) and read -136.7 ps at
+SS before the route stage's repair and -67.6 ps (1,734.8 ps in all) after it.
+The gate trim then moved ``u_detect/u_idft.u_butterfly/u_add_gate``, 48.1 ps
+late, and setup fell to -145.5 ps, so the stage stopped at its guard of 60 ps
+before detailed routing (7_route, at commit 8388092 and later).
+
+A global route of the tree stage's database in a session of its own (the
+route stage's settings, no repair) gives the worst path:
+
+::
+
+  u_idft.u_butterfly/digits[88]_reg (add_clk)  ->  im_rows[54]_reg (part_clk)   -136.7 ps
+    launch clock at the flop   633.0 ps: clkbuf_leaf_9_clk 119.6 ps (BUFx8, 17.6 fF),
+                                         clkbuf_leaf_2 of add_clk 127.7 ps (BUFx8, 9.3 fF)
+    capture clock at the flop  518.4 ps (1,406.4 - 888)
+
+The butterfly's add branch reaches its flops about 115 ps after the part
+branch on global routes. On the placement estimate of the same database the
+path has +60.7 ps, the two leaf buffers take 66.2 and 63.3 ps, and the
+branches stand 81.6 ps apart; the tree stage reported every gate within
+32.8 ps of the flops' mean. On global routes the leaf buffers, behind nets of
+37.7 and 41.3 fF, take 119.6 and 127.7 ps. The trim's move of the add gate then cost the paths
+into the add branch's own flops. The tree's balance on routed clock wires at
+this density is the open cause; the 0.50 layout of the same RTL read +14.8 ps
+at the same point with the trim moving nothing.
+
 Not run
 -------
 
-The correlator at 0.52 was in placement when this was written, and the top
-waits for its views. No level but the slice is signed off for this RTL, and
-the flat timing, clock arrivals, IR sum, scan shift and hand-off views do not
-exist for it.
+The correlator at 0.52 stopped before detailed routing, and the top waits for
+its views. No level but the slice is signed off for this RTL, and the flat
+timing, clock arrivals, IR sum, scan shift and hand-off views do not exist
+for it.

@@ -32,9 +32,11 @@ Every level is being laid out again for main's RTL in /var/cache/prach-j
 cells by function). The correlator's layout at 0.50 utilization is **SIGNOFF
 FAIL** (`signoff run signoff/prach_correlator.toml -j 3 --record`, 26 checks
 passed): one scan-input hold endpoint at -1.2 ps at FF, and a die of 20,629
-um2 against the goal of 20,350. It is being laid out again at 0.52 (20,263
-um2) with a hold ECO stage after the clock ECO, and was in its clock tree
-stage when this landed. The top waits for its views; trials of its placement
+um2 against the goal of 20,350. Laid out again at 0.52 (20,263 um2), with a
+hold ECO stage after the clock ECO, it met setup after its tree (+14.5 ps)
+but stopped before detailed routing at -67.6 ps after global routing (-145.5
+ps after the gate trim), on a butterfly clock branch about 115 ps late on
+global routes; that is the next work. The top waits for its views; trials of its placement
 and tree on earlier views led to the top RTL and placement changes of this
 release (runs/twelfth_pass.rst, The top's decode).
 
@@ -61,7 +63,7 @@ uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS); correlator at 0.50: +5.2 ps setup, **-1.2 ps hold at FF** (SIGNOFF FAIL), laid out again; top not built | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS); correlator at 0.50: +5.2 ps setup, **-1.2 ps hold at FF** (SIGNOFF FAIL); at 0.52 stopped at -67.6 ps after global routing; top not built | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
@@ -149,8 +151,9 @@ The `tool:` row stands in signoff/pending, and release 1.3's in eco/pending.
 The run records give the diagnoses.
 
 * Only the slice of main's RTL is signed off. The correlator's first layout
-  failed sign-off on die area and one hold endpoint and is being laid out
-  again, and the top, which needs both views, has run only as trials. Release 1.4 therefore has no top-level
+  failed sign-off on die area and one hold endpoint; its layout at 0.52
+  stopped before detailed routing on setup (runs/twelfth_pass.rst), and the
+  top, which needs both views, has run only as trials. Release 1.4 therefore has no top-level
   sign-off, flat timing, clock arrival table, scan shift, IR sum or hand-off
   views, and the hold-cell shares of its correlator and top are not
   measured. The slice's tone inputs carry their own hold (a 20 ps lead of
