@@ -105,6 +105,7 @@ top 1.4 trial, bypass at the pin   tree           -36.8    -73.9     -19.8  -   
 top 1.4 trial, load enable         tree           0.0      0         -24.6  -         -        -
 top 1.4, correlator at 0.50        tree           -42.8    -315.6    -9.6   -         -        -
 top 1.4 trial, registered tag      tree           0.0      0         -7.8   -         -        -
+top 1.4 trial, registered tag      global route   -27.0    -148.7    +12.0  -         -        -
 correlator 1.4 at 0.52             CTS            +14.5    0         +4.9   -         -        -
 correlator 1.4 at 0.52             global route   -67.6    -1,734.8  +3.6   0         -        -
 correlator 1.4 at 0.52, trimmed    global route   -145.5   -9,660.8  -37.4  0         -        -

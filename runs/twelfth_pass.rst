@@ -185,7 +185,10 @@ drove 19.6 fF). It was stopped with the correlator's die. A last trial with
 the active set's closing tag in a register of its own (loaded at each swap;
 the active set takes no write) met setup after the tree again (0.0 ps; -46.8
 ps before the tree stage's repair against -81.0 ps without the register), and
-main's RTL now has it.
+main's RTL now has it. That trial's route stage, at 14 threads, read -37.0 ps
+at SS on global routes and -27.0 ps (148.7 ps in all) after its repair, with
+hold +12.0 ps at FF; its detailed route was at 77 markers in its fifth
+iteration when the session landed and was stopped.
 
 The correlator at 0.52
 ----------------------
