@@ -163,8 +163,9 @@ The run records give the diagnoses.
 * The top decodes group 0's beat from its port (320 ps into the cycle) into
   the command valid registers in one cycle. In trials on earlier views its
   tree stage met setup at SS with nothing to spare, and once missed by 42.8
-  ps before the closing tag took a register of its own; the route and ECO
-  stages have not run on this RTL.
+  ps before the closing tag took a register of its own; on global routes a
+  trial read -27.0 ps at SS after repair, and no detailed route, ECO or
+  sign-off has finished on this RTL.
 * The correlator's hold ECO stage (flow/eco_hold.tcl) repeats procedures of
   flow/eco_clock.tcl, since moving them into a shared file would rebuild
   every level from its clock ECO.
