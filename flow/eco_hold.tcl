@@ -128,7 +128,23 @@ foreach net [dict values $touched] {
 puts "eco hold: [dict size $touched] nets to route again"
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $reports/eco_hold_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+# As in the slew and clock ECOs, the router can stop on a pin of an untouched net that the new
+# cells left without an access point (DRT-1231). That net loses its wires too, and the route is run
+# again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -droute_end_iter $droute_end_iter -verbose 1} message]} break
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} [exec tail -c 20000 $build/logs/7_hold.log] -> pin]} {
+    error "eco hold: detailed routing stopped: $message"
+  }
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
+  if {$inst eq "NULL"} { error "eco hold: no instance for $pin" }
+  set db_net [[$inst findITerm [file tail $pin]] getNet]
+  puts "eco hold: $pin has no access point, [$db_net getName] is routed again"
+  global_route -start_incremental
+  if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
+  global_route -end_incremental
+}
 write_db $build/7_hold.odb
 
 # REPORTS
