@@ -4,8 +4,9 @@
 
 FLOW_LEVELS := prach_slice prach_correlator
 FLOW_STAGES := synth scan floorplan pdn place
-LAYOUT_STAGES := cts route eco eco2 eco3 hold finish gds views
-# Levels whose routed database takes the hold ECO (flow/eco_hold.tcl) after the clock ECO.
+LAYOUT_STAGES := cts route eco eco2 eco3 hold setup finish gds views
+# Levels whose routed database takes the hold ECO (flow/eco_hold.tcl) after the clock ECO, and then
+# the setup ECO (flow/eco_setup.tcl).
 HOLD_ECO_LEVELS ?= prach_correlator
 # Levels whose power grid takes the rail mend (flow/pdn_mend.tcl) before placement.
 GRID_MEND_LEVELS ?= prach_correlator
@@ -141,7 +142,14 @@ build/$(1)/7_hold.odb: build/$(1)/stamps/hold.sum
 	@touch $$@
 hold-$(1): build/$(1)/7_hold.odb
 
-$(1)_FINISH_INPUT := build/$(1)/$(if $(filter $(1),$(HOLD_ECO_LEVELS)),7_hold,7_eco3).odb
+build/$(1)/stamps/setup.sum: build/$(1)/7_hold.odb FORCE
+	$$(call write_stamp,$$< flow/eco_setup.tcl flow/extract.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
+build/$(1)/7_setup.odb: build/$(1)/stamps/setup.sum
+	$$(call run_stage,$(1),7_setup,$(call openroad,$(1)) flow/eco_setup.tcl)
+	@touch $$@
+setup-$(1): build/$(1)/7_setup.odb
+
+$(1)_FINISH_INPUT := build/$(1)/$(if $(filter $(1),$(HOLD_ECO_LEVELS)),7_setup,7_eco3).odb
 
 # The final database, DEF, netlist and SPEF come from one session.
 build/$(1)/stamps/finish.sum: $$($(1)_FINISH_INPUT) FORCE
