@@ -109,6 +109,11 @@ top 1.4 trial, registered tag      global route   -27.0    -148.7    +12.0  -   
 correlator 1.4 at 0.52             CTS            +14.5    0         +4.9   -         -        -
 correlator 1.4 at 0.52             global route   -67.6    -1,734.8  +3.6   0         -        -
 correlator 1.4 at 0.52, trimmed    global route   -145.5   -9,660.8  -37.4  0         -        -
+slice 1.4, from an empty folder     final          +34.7    0         +5.1   -         0        2,956
+correlator 1.4 at 0.52             routed         -53.3    -901.2    -9.6   -         0        -
+correlator 1.4 at 0.52             ECO            -52.2    -559.4    +6.6   -         0        -
+correlator 1.4 at 0.52             clock ECO      +5.3     0         -10.0  -         219      -
+correlator 1.4 at 0.52             hold ECO       -2.1     -2.1      +4.5   -         0        -
 =================================  =============  =======  ========  =====  ========  =======  =========
 
 The sign-off row's area is the standard-cell area that signoff reports.
@@ -130,6 +135,8 @@ tenth_pass.rst (build F on main, the flat check's rounding, the tone inputs
 against the views' missing OCV, build G), rebuild_1.2.rst (release 1.2 from
 an empty build folder), ncs_eco.rst (release 1.3's ECO on the
 correlator, and its routing trials), eleventh_pass.rst (release 1.4's first
-mends and layout) and twelfth_pass.rst (the swap and merge mends, the
+mends and layout) twelfth_pass.rst (the swap and merge mends, the
 slice's restarts, the correlator's rail mend on the grid and die area, and
-the top's decode trials).
+the top's decode trials) and thirteenth_pass.rst (the butterfly's clock on
+global routes, the rebuild from an empty folder, and the correlator's hold
+and setup ECO stages).

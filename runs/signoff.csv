@@ -1,18 +1,18 @@
 name,figure,value
 prach_correlator,bench_report_cycles,51151
 prach_correlator,bench_tone_cycles,64
-prach_correlator,cell_area_um2,5491.4
-prach_correlator,core_area_um2,19947.8
-prach_correlator,die_area_um2,20628.9
+prach_correlator,cell_area_um2,5612.95
+prach_correlator,core_area_um2,19590.9
+prach_correlator,die_area_um2,20263.4
 prach_correlator,excepted_endpoints,0
 prach_correlator,exceptions,2
-prach_correlator,hold_slack_ns,-0.001186
+prach_correlator,hold_slack_ns,0.004512
 prach_correlator,period_ns,0.888
-prach_correlator,power_mw,63.7993
-prach_correlator,setup_slack_ns,0.005237
+prach_correlator,power_mw,64.223
+prach_correlator,setup_slack_ns,-0.002099
 prach_correlator,synth_cells,39585
 prach_correlator,timed_endpoints,20530
-prach_correlator,wire_length_um,260895
+prach_correlator,wire_length_um,280552
 prach_correlator_eco,bench_report_cycles,51213
 prach_correlator_eco,bench_tone_cycles,64
 prach_correlator_eco,cell_area_um2,5250.88
