@@ -13,38 +13,46 @@ with 16 SRAM macros in all.
 
 ![Routed and assembled top, supply straps left out](runs/prach_top_assembled.png)
 
-**Status: not signed off.** Main holds release 1.4's design. It mends
-rules seen at the ports of release 1.3: input scaling now saturates a chain
-sum just below the range to -32,768; every tone that a slice accepts is
-combined with the weight set that was active after every earlier beat on
-group 0, with the writes of those beats, at every `LANES` and with no
-exception; and an occasion that closes is never dropped without a word while
-`report_ready` is high, since the merge takes an end marker with no open run
-in one cycle. The `Ncs` rule of release 1.3 is in the RTL, and release 1.3's
-ECO flow stays in eco/ as a record that runs at commit 8787bad. The slice's
-tone registers are clocked ahead of its flops' mean and its tone data carry
-15 ps more hold, so that the top needs no delay cell on the tone wires.
+**Status: release 1.4 is not signed off.** Main holds release 1.4's RTL. It
+mends three defects of release 1.3 that the top-level ports show, and the
+project's cases for them (`test=scale_edges`, `test=early_close` and
+`test=waiting`, doc/verification.rst) pass on the RTL at `LANES = 2` and 6:
 
-Every level is being laid out again for main's RTL in /var/cache/prach-j
-(runs/twelfth_pass.rst). The slice, laid out from synthesis on the RTL of
-4fdd798, is **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 4
---record`: setup +34.7 ps at SS, hold +3.3 ps at FF, 5,281.8 um2, 8.47% hold
-cells by function). The correlator's layout at 0.50 utilization is **SIGNOFF
-FAIL** (`signoff run signoff/prach_correlator.toml -j 3 --record`, 26 checks
-passed): one scan-input hold endpoint at -1.2 ps at FF, and a die of 20,629
-um2 against the goal of 20,350. Laid out again at 0.52 (20,263 um2), with a
-hold ECO stage after the clock ECO, it met setup after its tree (+14.5 ps)
-but stopped before detailed routing at -67.6 ps after global routing (-145.5
-ps after the gate trim), on a butterfly clock branch about 115 ps late on
-global routes; that is the next work. The top waits for its views; trials of its placement
-and tree on earlier views led to the top RTL and placement changes of this
-release (runs/twelfth_pass.rst, The top's decode).
+1. Input scaling gave +32,767 where the rule `sat16((x + 2^(s-1)) >> s)`
+   gives -32,768, for chain sums just below the band (correlator).
+2. A tone accepted after an early closing beat on group 0 was combined with
+   the weight set of before the swap, or dropped (slice and top).
+3. An occasion could close without any end report while `report_ready` was
+   high, when a second opening overwrote one that was waiting (correlator
+   and top).
 
-Release 1.3 (commit 8787bad, runs/release_1.3.rst) is SIGNOFF PASS at the
-slice and at its ECO'd correlator and OPEN at the top on the M4.W.3 `tool:`
-row alone. Its hold-cell share, counted by name as the check then did, was
-under 10% at each level; counted by function, its top is over the limit
-(below).
+How far release 1.4's layout got, from an empty build folder on main
+(runs/thirteenth_pass.rst):
+
+* Slice: **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 4
+  --record`: setup +34.7 ps at SS, hold +5.1 ps at FF, 5,281.8 um2 of die,
+  2,955.9 um2 of cells).
+* Correlator at 0.52, 20,263 um2 of die: **SIGNOFF FAIL** on two rows
+  (`signoff run signoff/prach_correlator.toml -j 3 --record`, on the layout
+  through its hold ECO): setup -2.1 ps at SS on one path, and port-register
+  skew 53.0 ps against 44.4. Hold, die area, routing, DRC, LVS, IR and the
+  bench on the final netlist pass; hold cells are 6.97% by function. The
+  setup ECO stage that follows (flow/eco_setup.tcl) took the failing path to
+  +9.4 ps before routing, and its route was still running when this
+  landed.
+* Top: not laid out on main's RTL, so it has no sign-off, and flat timing,
+  the clock arrival table, the top's hold-cell share, the IR sum, the scan
+  shift, the three cases on the final netlists and the hand-off views have
+  not been made.
+
+The last finished layout is release 1.3's, at commit 8787bad
+(runs/release_1.3.rst): SIGNOFF PASS at the slice and its ECO'd correlator,
+OPEN at the top on the M4.W.3 `tool:` row alone. It has all three defects
+above. Counted by function, its top's hold cells are over the 10% limit
+(below). Release 1.3's ECO flow stays in eco/ as a record that runs at
+commit 8787bad, and the correlator's rail mend on the routed database
+(flow/eco_grid.tcl) stays in flow/ outside the build and runs at commit
+60ec3b5; the layout of main needs neither.
 
 Releases: 1.3 at 8787bad (runs/release_1.3.rst), 1.2 at 9f02061 (runs/release_1.2.rst), 1.1 at 1c55e8e (runs/release_1.1.rst), 1.0 at 4e5a2c1 (runs/release_1.0.rst).
 
@@ -55,31 +63,31 @@ of build F (runs/ninth_pass.rst), the correlator with its rail mend
 (runs/sixth_pass.rst) and its ECO (runs/ncs_eco.rst), and the top of build G
 (runs/tenth_pass.rst), which the rebuild from an empty folder reproduced byte
 for byte (runs/rebuild_1.2.rst). The column "main" gives release 1.4's
-figures where a run on main has made them (runs/eleventh_pass.rst, build
-folder /var/cache/prach-j). Its slice figures are those of the slice's layout
-of the RTL at 4fdd798 (runs/twelfth_pass.rst). Timing is at SS (0.63 V, 100 C) for setup and FF
+figures where a run on main has made them: the slice and the correlator at
+0.52 built from an empty folder (/var/cache/prach-build, runs/thirteenth_pass.rst),
+the correlator through its hold ECO. Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, on extracted parasitics with 5% OCV and the specification's
 uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS); correlator at 0.50: +5.2 ps setup, **-1.2 ps hold at FF** (SIGNOFF FAIL); at 0.52 stopped at -67.6 ps after global routing; top not built | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +5.1 ps hold at FF (SIGNOFF PASS); correlator: **-2.1 ps setup at SS** on one path, hold passes (SIGNOFF FAIL); top not built | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
 | slice cells (estimate 21,000) | 42,000 x 1.5 at synthesis | 18,371 at `LANES = 2` | 18,824 at synthesis (`size` passes) | `signoff run signoff/prach_slice.toml` (size) |
-| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | 39,585 at synthesis (`size` passes, in the sign-off run of the 0.50 layout) | `signoff run signoff/prach_correlator.toml` (size) |
+| correlator cells (estimate 20,000) | 40,000 x 1.5 at synthesis | 37,671, about twice the estimate (doc/plan.rst, sizes) | 39,585 at synthesis (`size` passes) | `signoff run signoff/prach_correlator.toml` (size) |
 | top cells (estimate 11,000) | 22,000 x 1.5 at synthesis | 10,837 | 11,361 at synthesis (flow/top_synth.tcl on this landing's RTL, in the last trial of runs/twelfth_pass.rst) | `signoff run signoff/prach_top.toml` (size) |
-| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 (passes); correlator **20,629, not met** at 0.50 (sign-off run), 20,263 by the floorplan of the layout at 0.52, not yet judged; top not built | `signoff run` (goals) |
+| die area | slice 5,300, correlator 20,350, top 52,800 um2 | 5,281.8, 20,142, 52,450 | slice 5,281.8 (passes); correlator 20,263 (passes); top not built | `signoff run` (goals) |
 | clock insertion, skew | 590 ps, 100 ps | flat at SS: insertion 525.8 ps, skew 99.9 ps at SS and 75.6 ps at FF | not run: needs the top | `make clock-arrivals`, runs/flat/clock_arrivals.rst |
 | assumed latency | each instance within 25 ps at SS and FF | slices 233.6 to 235.9 / 148.0 to 150.0 ps against 250/150, correlator 134.0/78.8 ps against 120/75 | not run: needs the top | `make clock-arrivals` |
-| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS | slice: passes; others not judged yet | signoff `clocks` |
-| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps | slice: passes; others not judged yet | signoff `clocks` |
-| data slew | 320 ps | passes at every level | slice: passes; others not judged yet | signoff `electrical` |
-| hold cells, counted by function (every HB* delay cell, whatever its name, and every `hold<N>` repair buffer) | under 10% of cell area at each level | counted by name only: slice 6.62%, correlator 6.13%, top 8.81%. By function the top is **not met**: its 1,209 tone input buffers swapped for HB2xp67 and HB3xp67 in stage 7_ports add 88 to 106 um2 to its 3,426.1 um2 of cells, about 11.4 to 11.9% from those swaps alone, with the ECO's `eco_lead_N` delay cells on top (from the kit's cell sizes; the database is not on this machine and was not measured again) | slice: 8.47% (2,451 repair buffers, no other HB cell, of 2,953.2 um2); correlator and top not measured yet | `make shares` |
-| SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | slice: 0%; others not measured yet | `make shares` |
-| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27%, top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | slice: passes; others not judged yet | signoff `ir`, `make ir-sum` |
-| routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | slice: routing, DRC and LVS clean; others not judged yet | signoff `routing`, `drc`, `lvs` |
+| port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS | slice passes; correlator **53.0 ps, not met** (86 of 2,346 port registers over, the accumulator's map and occasion registers); top not built | signoff `clocks` |
+| clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps | slice and correlator pass; top not built | signoff `clocks` |
+| data slew | 320 ps | passes at every level | slice and correlator pass; top not built | signoff `electrical` |
+| hold cells, counted by function (every HB* delay cell, whatever its name, and every `hold<N>` repair buffer) | under 10% of cell area at each level | counted by name only: slice 6.62%, correlator 6.13%, top 8.81%. By function the top is **not met**: its 1,209 tone input buffers swapped for HB2xp67 and HB3xp67 in stage 7_ports add 88 to 106 um2 to its 3,426.1 um2 of cells, about 11.4 to 11.9% from those swaps alone, with the ECO's `eco_lead_N` delay cells on top (from the kit's cell sizes; the database is not on this machine and was not measured again) | slice 8.47% (2,453 repair buffers, no other HB cell, of 2,955.9 um2); correlator 6.97% (3,784 repair buffers and 67 other delay cells, of 5,613.0 um2); top **not measured**: not built | `make shares` (scripts/shares.py on the two partitions' final databases) |
+| SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | slice 0%, correlator 1.29%; top not built | `make shares` |
+| IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27%, top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | slice and correlator pass; top and sum not made | signoff `ir`, `make ir-sum` |
+| routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | slice: routing, DRC and LVS clean; correlator: routing, DRC and LVS clean; top not built | signoff `routing`, `drc`, `lvs` |
 | ECO size | goals set from the change | release 1.3's ECO on the correlator: 17 cells added, none removed, resized or moved, 33 nets rerouted of at most 40; setup and hold as released (+3.245, +5.593 ps) | no ECO: every level is laid out again | `signoff run signoff/prach_correlator_eco.toml` at 8787bad (frozen, goals), runs/ncs_eco.rst |
 | scan shift | every chain shifts | 2,433 cycles through 8 chains, 2,080 bits compared, 0 wrong | not run: needs the top | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | passes at every level | passes at every level: slice 29/30, 19/20 and correlator 26/30, 14/20 (`make ci` at 4c9e59e and a8de274), top 28/30, 19/20 (a8de274); survivors in doc/verification.rst | signoff `mutants`, `make ci` |
@@ -106,8 +114,9 @@ rebuilds every level to GDS and its views, then runs `signoff run` on each
 level and `make project-checks` (flat timing, the clock arrival table, the
 shares, the IR sum, the scan shift, the four-state check, the extra bench runs
 and `make nested-markers`, which `make nested-markers-test` fails on bad
-inputs). It takes several hours outside CI: from an empty folder, about 5
-hours to the correlator's views (runs/eleventh_pass.rst) and 3.7 hours of the
+inputs). It takes several hours outside CI: from an empty folder, about 3.8
+hours to the correlator's views through its hold ECO at 14 threads
+(runs/thirteenth_pass.rst) and 3.7 hours of the
 top's stages after them (runs/rebuild_1.2.rst). `make handoff` then gathers the views for chip
 integration under build/handoff/ (doc/integration.rst), and
 `scripts/compare_builds.py` compares two build folders by content, dates left
@@ -147,44 +156,50 @@ and the top's command stages and closing tag for the decode's timing (9f64905,
 
 ## Open items
 
-The `tool:` row stands in signoff/pending, and release 1.3's in eco/pending.
-The run records give the diagnoses.
+signoff/pending holds the `tool:` row, the correlator's two failing rows, a
+row for each of the top's checks that needs its layout, and the project's own
+rows (`project:`: flat timing, clock arrivals, IR sum, scan shift, hand-off,
+and the top's hold-cell share, of main and of release 1.3). Release 1.3's
+rows are in eco/pending. The run records give the diagnoses.
 
-* Only the slice of main's RTL is signed off. The correlator's first layout
-  failed sign-off on die area and one hold endpoint; its layout at 0.52
-  stopped before detailed routing on setup (runs/twelfth_pass.rst), and the
-  top, which needs both views, has run only as trials. Release 1.4 therefore has no top-level
-  sign-off, flat timing, clock arrival table, scan shift, IR sum or hand-off
-  views, and the hold-cell shares of its correlator and top are not
-  measured. The slice's tone inputs carry their own hold (a 20 ps lead of
-  the tone registers' clock and a -15 ps budget on `tone_data`), so the
-  top's stage 7_ports is expected to swap few buffers; whether the top then
-  stays under 10% is open until it is built.
+* Release 1.4 is signed off at the slice only. The correlator's layout at
+  0.52 fails sign-off on two rows of signoff/pending: setup at SS (-2.1 ps on
+  one path of the butterfly's multiplier, after the hold ECO's full reroute)
+  and port-register skew (53.0 ps against 44.4, on the accumulator's map and
+  occasion registers, which the clock ECO found no feed to bring inside).
+  The setup ECO stage (flow/eco_setup.tcl) that follows the hold ECO has not
+  yet been taken to sign-off. The top, which needs both views, is not laid
+  out, so release 1.4 has no top-level sign-off, flat timing, clock arrival
+  table, scan shift, IR sum, top hold-cell share, final-netlist runs of the
+  three cases or hand-off views; each has a row in signoff/pending.
 * The top decodes group 0's beat from its port (320 ps into the cycle) into
   the command valid registers in one cycle. In trials on earlier views its
   tree stage met setup at SS with nothing to spare, and once missed by 42.8
   ps before the closing tag took a register of its own; on global routes a
   trial read -27.0 ps at SS after repair, and no detailed route, ECO or
   sign-off has finished on this RTL.
-* The correlator's hold ECO stage (flow/eco_hold.tcl) repeats procedures of
-  flow/eco_clock.tcl, since moving them into a shared file would rebuild
-  every level from its clock ECO.
+* The correlator's hold and setup ECO stages (flow/eco_hold.tcl,
+  flow/eco_setup.tcl) repeat procedures of flow/eco_clock.tcl and of each
+  other, since moving them into a shared file would rebuild every level from
+  its clock ECO.
+* After the router stops on a pin without an access point (DRT-1231), the
+  slew and clock ECOs route again on the global routes of their first try;
+  in the correlator that left 268 and 219 markers, which the hold ECO's
+  full reroute from fresh global routes cleared. The slew and clock ECOs
+  were not changed, since the slice runs them too.
 * Counted by function, release 1.3's top holds at least about 11.4 to 11.9%
   of hold cells, over the 10% limit (the row above). Its database is not on
   this machine, so the figure is an estimate from the kit's cell sizes.
 * The slice's hold cells come to 8.47% (9.26% and 8.35% in its two layouts
   of the RTL at 8530c71), within two points of the limit, and its sign-off
   hold at FF is +3.3 ps.
-* The clock and slew ECOs run the detailed router over the whole block, and
-  after a DRT-1231 retry twice: the slice's clock ECO took 6,952 s for one
-  edit. That, more than the stages themselves, keeps a build from an empty
-  folder longer than the time between landings.
+* A build from an empty folder takes about 3.8 hours to the correlator's
+  views (runs/thirteenth_pass.rst), two thirds of it in the detailed routes
+  of its ECO stages.
 * The correlator's rail mend is now made on the power grid before placement
   (flow/pdn_mend.tcl). Made on the routed database after the clock ECO
   (flow/eco_grid.tcl, which stays in the tree outside the build and runs at
-  commit 60ec3b5), it left 514 router markers, 51 beside the new shapes. The
-  correlator's layout with the mend before placement has not reached
-  sign-off.
+  commit 60ec3b5), it left 514 router markers, 51 beside the new shapes.
 * Mutant survivors that no test answers: the top's merge (bit 56 of
   `~op_select` stuck at 0, which costs a cycle and no report as read from
   the RTL) and the ones listed in doc/verification.rst.
