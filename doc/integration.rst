@@ -186,10 +186,10 @@ Known misses
 ------------
 
 The block is not signed off. Release 1.4's layout is not complete: its
-correlator is being laid out again for its die area (its layout at 0.52
-stopped before detailed routing), and its top has not
-been built, so it has no hand-off views, flat timing or clock arrival
-table yet (README, Open items). Counted by function, release 1.3's top holds
+slice is signed off, its correlator at 0.52 fails sign-off on setup (-2.1 ps
+at SS on one path) and port-register skew (53.0 ps against 44.4), and its
+top has not been built, so it has no hand-off views, flat timing or clock
+arrival table yet (README, Open items; runs/thirteenth_pass.rst). Counted by function, release 1.3's top holds
 at least about 11.4 to 11.9% of hold cells, over the 10% limit (README, Targets and
 results).
 
