@@ -1,7 +1,7 @@
 # Setup ECO on the routed database, after the hold ECO, for the levels that take the hold ECO: with
 # any path under zero at SS on extracted parasitics, repair_timing resizes cells and swaps their
-# threshold flavour (no new buffer), every cell it changes is legalized, and the nets of the changed
-# cells are routed again. With nothing under zero the input goes on unchanged.
+# threshold flavour (no new buffer), every cell it changes is legalized, and every net is routed
+# again. With nothing under zero the input goes on unchanged.
 #
 # In the correlator at 0.52 the hold ECO's full reroute took setup at SS from +5.3 to -2.1 ps, on
 # one path of the butterfly's multiplier (digits[40] to re_rows[57]).
@@ -100,12 +100,6 @@ foreach inst [$block getInsts] {
 set line "eco setup: [dict size $changed] cells changed, [dict size $touched] nets to route again"
 puts $line
 report_to $report puts $line
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-global_connect
-
 proc unroute_all {} {
   set count 0
   foreach net [$::block getNets] {
@@ -116,8 +110,13 @@ proc unroute_all {} {
   }
   return $count
 }
-# If the router stops on a pin without an access point (DRT-1231), every net is routed again from
-# fresh global routes, as in the hold ECO.
+# Every net is routed again from fresh global routes, as in the hold ECO. Routing only the changed
+# cells' 45 nets, the router stopped on a pin without an access point (DRT-1231), and its second
+# try in the same session, on every net, stayed at 202 markers.
+puts "eco setup: [unroute_all] nets to route again"
+global_route -end_incremental
+global_connect
+# If the router still stops on a pin without an access point, every net is routed again once more.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/eco_setup_drc.rpt -droute_end_iter $droute_end_iter -verbose 1} message]} break
   if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} [exec tail -c 20000 $build/logs/7_setup.log] -> pin]} {
