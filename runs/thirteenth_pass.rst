@@ -171,7 +171,19 @@ runs repair_timing on extracted parasitics with resizing and flavour swaps
 only, aims 8 ps above zero, legalizes the changed cells and routes their
 nets again. On 7_hold it found seven endpoints under zero and swapped 17
 cells from LVT to SLVT, which took setup at SS from -2.1 to +9.4 ps before
-routing with hold unchanged at +4.5 ps; 45 nets were routed again.
+routing with hold unchanged at +4.5 ps. Routing only the changed cells' 45
+nets, the router started at 343 markers, went to 204 and stopped on
+``u_hits.g_entry[0].value[45]_reg/D`` without an access point (DRT-1231); the
+second try in the same session, on every net from fresh global routes, went
+9,541, 1,294, ... and stayed at 202 markers, as the slew and clock ECOs'
+second tries had. A try after a stopped detailed route thus does not
+converge in the same session, while the hold ECO's full reroute, made before
+any detailed route in its session, ended at 0. The setup stage now routes
+every net again before its first detailed route (commit 732d73a); that run
+started at the end of this pass and had not finished when this was written,
+so the setup stage has no result yet. The hold and setup stages still try
+once more in the same session when the router stops on a pin, which, by the
+above, is not expected to converge.
 
 Sign-off
 --------

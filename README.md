@@ -38,8 +38,8 @@ How far release 1.4's layout got, from an empty build folder on main
   skew 53.0 ps against 44.4. Hold, die area, routing, DRC, LVS, IR and the
   bench on the final netlist pass; hold cells are 6.97% by function. The
   setup ECO stage that follows (flow/eco_setup.tcl) took the failing path to
-  +9.4 ps before routing, and its route was still running when this
-  landed.
+  +9.4 ps before routing; its route has not yet finished
+  (runs/thirteenth_pass.rst).
 * Top: not laid out on main's RTL, so it has no sign-off, and flat timing,
   the clock arrival table, the top's hold-cell share, the IR sum, the scan
   shift, the three cases on the final netlists and the hand-off views have
@@ -168,7 +168,13 @@ rows are in eco/pending. The run records give the diagnoses.
   and port-register skew (53.0 ps against 44.4, on the accumulator's map and
   occasion registers, which the clock ECO found no feed to bring inside).
   The setup ECO stage (flow/eco_setup.tcl) that follows the hold ECO has not
-  yet been taken to sign-off. The top, which needs both views, is not laid
+  yet finished a route or been taken to sign-off.
+* When the detailed router stops on a pin without an access point
+  (DRT-1231), the ECO stages try again in the same session, and such a try
+  has not converged (268, 219 and 202 markers in the correlator); the hold
+  and setup ECOs therefore route every net again from fresh global routes
+  before their first detailed route. A try in a fresh session is not
+  written yet. The top, which needs both views, is not laid
   out, so release 1.4 has no top-level sign-off, flat timing, clock arrival
   table, scan shift, IR sum, top hold-cell share, final-netlist runs of the
   three cases or hand-off views; each has a row in signoff/pending.
