@@ -173,8 +173,9 @@ rows are in eco/pending. The run records give the diagnoses.
   (DRT-1231), the ECO stages try again in the same session, and such a try
   has not converged (268, 219 and 202 markers in the correlator); the hold
   and setup ECOs therefore route every net again from fresh global routes
-  before their first detailed route. A try in a fresh session is not
-  written yet. The top, which needs both views, is not laid
+  before their first detailed route, which cleared the clock ECO's 219
+  markers. The slew and clock ECOs were not changed, since the slice runs
+  them too, and a try in a fresh session is not written yet. The top, which needs both views, is not laid
   out, so release 1.4 has no top-level sign-off, flat timing, clock arrival
   table, scan shift, IR sum, top hold-cell share, final-netlist runs of the
   three cases or hand-off views; each has a row in signoff/pending.
@@ -188,11 +189,6 @@ rows are in eco/pending. The run records give the diagnoses.
   flow/eco_setup.tcl) repeat procedures of flow/eco_clock.tcl and of each
   other, since moving them into a shared file would rebuild every level from
   its clock ECO.
-* After the router stops on a pin without an access point (DRT-1231), the
-  slew and clock ECOs route again on the global routes of their first try;
-  in the correlator that left 268 and 219 markers, which the hold ECO's
-  full reroute from fresh global routes cleared. The slew and clock ECOs
-  were not changed, since the slice runs them too.
 * Counted by function, release 1.3's top holds at least about 11.4 to 11.9%
   of hold cells, over the 10% limit (the row above). Its database is not on
   this machine, so the figure is an estimate from the kit's cell sizes.
