@@ -180,8 +180,14 @@ second tries had. A try after a stopped detailed route thus does not
 converge in the same session, while the hold ECO's full reroute, made before
 any detailed route in its session, ended at 0. The setup stage now routes
 every net again before its first detailed route (commit 732d73a); that run
-started at the end of this pass and had not finished when this was written,
-so the setup stage has no result yet. The hold and setup stages still try
+ended with no marker
+(9,339 markers at first, 0 after its seventh iteration) and read +9.4 ps of
+setup at SS and +4.5 ps of hold at FF on extracted parasitics. After finish
+and views, ``signoff run signoff/prach_correlator.toml -j 4 --only
+slack,clocks,routing,parasitics,corners`` gave setup +9.511 ps and hold
++4.512 ps (slack passes, so its pending row was removed), routing,
+parasitics and corners passing, and clocks still failing on the port skew
+(53.0 ps). The other checks were not run again on this final database. The hold and setup stages still try
 once more in the same session when the router stops on a pin, which, by the
 above, is not expected to converge.
 

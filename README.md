@@ -32,13 +32,16 @@ How far release 1.4's layout got, from an empty build folder on main
 * Slice: **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 4
   --record`: setup +34.7 ps at SS, hold +5.1 ps at FF, 5,281.8 um2 of die,
   2,955.9 um2 of cells).
-* Correlator at 0.52, 20,263 um2 of die: **SIGNOFF FAIL** on two rows
-  (`signoff run signoff/prach_correlator.toml -j 3 --record`, on the layout
-  through its hold ECO): setup -2.1 ps at SS on one path, and port-register
-  skew 53.0 ps against 44.4. Hold, die area, routing, DRC, LVS, IR and the
-  bench on the final netlist pass; hold cells are 6.97% by function. The
-  setup ECO stage that follows (flow/eco_setup.tcl) took the failing path to
-  +9.4 ps before routing; its route has not yet finished
+* Correlator at 0.52, 20,263 um2 of die: not signed off, on port-register
+  skew (53.0 ps against 44.4 at SS). The full sign-off run on the layout
+  through its hold ECO (`signoff run signoff/prach_correlator.toml -j 3
+  --record`) failed on that and on setup (-2.1 ps at SS on one path); hold,
+  die area, routing, DRC, LVS, IR and the bench on the final netlist passed,
+  and hold cells are 6.97% by function. With the setup ECO stage
+  (flow/eco_setup.tcl), `signoff run --only
+  slack,clocks,routing,parasitics,corners` gives setup +9.5 ps at SS, hold
+  +4.5 ps at FF and routing clean, with only the port skew left; the other
+  checks have not been run again on that final database
   (runs/thirteenth_pass.rst).
 * Top: not laid out on main's RTL, so it has no sign-off, and flat timing,
   the clock arrival table, the top's hold-cell share, the IR sum, the scan
@@ -71,7 +74,7 @@ uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +5.1 ps hold at FF (SIGNOFF PASS); correlator: **-2.1 ps setup at SS** on one path, hold passes (SIGNOFF FAIL); top not built | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +5.1 ps hold at FF (SIGNOFF PASS); correlator: +9.5 ps setup, +4.5 ps hold at FF (`--only slack` on the layout with its setup ECO); top not built | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
@@ -156,19 +159,18 @@ and the top's command stages and closing tag for the decode's timing (9f64905,
 
 ## Open items
 
-signoff/pending holds the `tool:` row, the correlator's two failing rows, a
+signoff/pending holds the `tool:` row, the correlator's port-skew row, a
 row for each of the top's checks that needs its layout, and the project's own
 rows (`project:`: flat timing, clock arrivals, IR sum, scan shift, hand-off,
 and the top's hold-cell share, of main and of release 1.3). Release 1.3's
 rows are in eco/pending. The run records give the diagnoses.
 
 * Release 1.4 is signed off at the slice only. The correlator's layout at
-  0.52 fails sign-off on two rows of signoff/pending: setup at SS (-2.1 ps on
-  one path of the butterfly's multiplier, after the hold ECO's full reroute)
-  and port-register skew (53.0 ps against 44.4, on the accumulator's map and
-  occasion registers, which the clock ECO found no feed to bring inside).
-  The setup ECO stage (flow/eco_setup.tcl) that follows the hold ECO has not
-  yet finished a route or been taken to sign-off.
+  0.52 fails sign-off on port-register skew (53.0 ps against 44.4, on the
+  accumulator's map and occasion registers, which the clock ECO found no
+  feed to bring inside; a row of signoff/pending). Its final database with
+  the setup ECO has had only the slack, clocks, routing, parasitics and
+  corners checks; the full sign-off run was on the one before it.
 * When the detailed router stops on a pin without an access point
   (DRT-1231), the ECO stages try again in the same session, and such a try
   has not converged (268, 219 and 202 markers in the correlator); the hold
