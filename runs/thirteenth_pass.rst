@@ -204,8 +204,8 @@ existed)::
 
 Hold (+4.5 ps at FF), the die (20,263 um2 against the goal of 20,350), the
 bench on the final netlist (24 of 24), routing, DRC, LVS, IR, clock slew and
-the rest passed: cell area 5,613 um2, 280,550 um of wire, 64.2 mW. Both
-failing rows now stand in signoff/pending. The port registers over the limit
+the rest passed: cell area 5,613 um2, 280,550 um of wire, 64.2 mW. The
+port-skew row stands in signoff/pending. The port registers over the limit
 are the accumulator's, under the leaves of its map gates (``g_half[0]`` and
 ``g_half[1]``), which the clock ECO put about 37 ps after the registers'
 mean by its first guess and found no feed to bring inside.
