@@ -161,8 +161,8 @@ and the top's command stages and closing tag for the decode's timing (9f64905,
 
 signoff/pending holds the `tool:` row, the correlator's port-skew row, a
 row for each of the top's checks that needs its layout, and the project's own
-rows (`project:`: flat timing, clock arrivals, IR sum, scan shift, hand-off,
-and the top's hold-cell share, of main and of release 1.3). Release 1.3's
+rows under keys without a colon (flat timing, clock arrivals, IR sum, scan
+shift, hand-off, and the top's hold-cell share, of main and of release 1.3). Release 1.3's
 rows are in eco/pending. The run records give the diagnoses.
 
 * Release 1.4 is signed off at the slice only. The correlator's layout at
