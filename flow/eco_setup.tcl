@@ -1,7 +1,8 @@
 # Setup ECO on the routed database, after the hold ECO, for the levels that take the hold ECO: with
 # any path under zero at SS on extracted parasitics, repair_timing resizes cells and swaps their
 # threshold flavour (no new buffer), every cell it changes is legalized, and every net is routed
-# again. With nothing under zero the input goes on unchanged.
+# again. Port registers off the mean then move by their leaves (flow/eco_skew.tcl). With nothing to
+# mend the input goes on unchanged.
 #
 # In the correlator at 0.52 the hold ECO's full reroute took setup at SS from +5.3 to -2.1 ps, on
 # one path of the butterfly's multiplier (digits[40] to re_rows[57]).
@@ -55,85 +56,101 @@ report_corner_slack $report
 set line [format "eco setup: setup %.1f ps at SS, hold %.1f ps" [worst_setup] [worst_hold]]
 puts $line
 report_to $report puts $line
-if {[worst_setup] >= 0} {
+set repaired [expr {[worst_setup] < 0}]
+if {$repaired} {
+  # REPAIR
+  # Placed cells are locked, and those that the repair resizes are freed for legalization.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_target -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap
+  set line [format "eco setup: after the repair, setup %.1f ps at SS, hold %.1f ps" [worst_setup] [worst_hold]]
+  puts $line
+  report_to $report puts $line
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $name $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  check_placement -verbose
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $changed $name] || ![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+      }
+    }
+  }
+  set line "eco setup: [dict size $changed] cells changed, [dict size $touched] nets to route again"
+  puts $line
+  report_to $report puts $line
+  proc unroute_all {} {
+    set count 0
+    foreach net [$::block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    return $count
+  }
+  # Every net is routed again from fresh global routes, as in the hold ECO. Routing only the changed
+  # cells' 45 nets, the router stopped on a pin without an access point (DRT-1231), and its second
+  # try in the same session, on every net, stayed at 202 markers.
+  puts "eco setup: [unroute_all] nets to route again"
+  global_route -end_incremental
+  global_connect
+  # If the router still stops on a pin without an access point, every net is routed again once more.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/eco_setup_drc.rpt -droute_end_iter $droute_end_iter -verbose 1} message]} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} [exec tail -c 20000 $build/logs/7_setup.log] -> pin]} {
+      error "eco setup: detailed routing stopped: $message"
+    }
+    puts "eco setup: $pin has no access point, every net is routed again"
+    global_route -start_incremental
+    unroute_all
+    global_route -end_incremental
+    global_connect
+  }
+  write_db $build/7_setup.odb
+  read_extracted $build/7_setup.odb $build/7_setup_routed.spef
+  set line [format "eco setup: after routing, setup %.1f ps at SS, hold %.1f ps" [worst_setup] [worst_hold]]
+  puts $line
+  report_to $report puts $line
+}
+
+source flow/eco_skew.tcl
+if {$skew_edited} {
+  write_db $build/7_setup.odb
+  read_extracted $build/7_setup.odb $build/7_setup_check.spef
+} elseif {!$repaired} {
   puts "eco setup: nothing to mend"
   file copy -force $build/7_hold.odb $build/7_setup.odb
   exit
 }
 
-# REPAIR
-# Placed cells are locked, and those that the repair resizes are freed for legalization.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_target -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -skip_pin_swap
-set line [format "eco setup: after the repair, setup %.1f ps at SS, hold %.1f ps" [worst_setup] [worst_hold]]
-puts $line
-report_to $report puts $line
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name $inst
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $changed $name] || ![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-  }
-}
-set line "eco setup: [dict size $changed] cells changed, [dict size $touched] nets to route again"
-puts $line
-report_to $report puts $line
-proc unroute_all {} {
-  set count 0
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-# Every net is routed again from fresh global routes, as in the hold ECO. Routing only the changed
-# cells' 45 nets, the router stopped on a pin without an access point (DRT-1231), and its second
-# try in the same session, on every net, stayed at 202 markers.
-puts "eco setup: [unroute_all] nets to route again"
-global_route -end_incremental
-global_connect
-# If the router still stops on a pin without an access point, every net is routed again once more.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/eco_setup_drc.rpt -droute_end_iter $droute_end_iter -verbose 1} message]} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} [exec tail -c 20000 $build/logs/7_setup.log] -> pin]} {
-    error "eco setup: detailed routing stopped: $message"
-  }
-  puts "eco setup: $pin has no access point, every net is routed again"
-  global_route -start_incremental
-  unroute_all
-  global_route -end_incremental
-  global_connect
-}
-write_db $build/7_setup.odb
-
 # REPORTS
-read_extracted $build/7_setup.odb $build/7_setup_check.spef
 report_to $report puts "AFTER THE SETUP ECO"
 report_corner_slack $report
-set line [format "eco setup: after routing, setup %.1f ps at SS, hold %.1f ps" [worst_setup] [worst_hold]]
+set line [format "eco setup: final, setup %.1f ps at SS, hold %.1f ps" [worst_setup] [worst_hold]]
 puts $line
 report_to $report puts $line
+lassign [skew_arrivals] arrivals mean
+lassign [skew_worst $arrivals $mean $port_pins] worst worst_pin
+set line [format "eco skew: port registers at most %.1f ps off the mean (%s) against %.1f ps" $worst $worst_pin $port_skew_limit]
+puts $line
+report_to $report puts $line
+report_to $skew_report puts $line

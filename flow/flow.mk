@@ -143,7 +143,7 @@ build/$(1)/7_hold.odb: build/$(1)/stamps/hold.sum
 hold-$(1): build/$(1)/7_hold.odb
 
 build/$(1)/stamps/setup.sum: build/$(1)/7_hold.odb FORCE
-	$$(call write_stamp,$$< flow/eco_setup.tcl flow/extract.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
+	$$(call write_stamp,$$< flow/eco_setup.tcl flow/eco_skew.tcl flow/extract.tcl $(LAYOUT_COMMON) $$($(1)_LEVEL) $$($(1)_SDC))
 build/$(1)/7_setup.odb: build/$(1)/stamps/setup.sum
 	$$(call run_stage,$(1),7_setup,$(call openroad,$(1)) flow/eco_setup.tcl)
 	@touch $$@
