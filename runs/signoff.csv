@@ -29,18 +29,18 @@ prach_correlator_eco,timed_endpoints,19698
 prach_correlator_eco,wire_length_um,251717
 prach_slice,bench_report_cycles,51151
 prach_slice,bench_tone_cycles,64
-prach_slice,cell_area_um2,2955.95
+prach_slice,cell_area_um2,2953.24
 prach_slice,core_area_um2,4982.39
 prach_slice,die_area_um2,5281.85
 prach_slice,excepted_endpoints,0
 prach_slice,exceptions,2
-prach_slice,hold_slack_ns,0.005084
+prach_slice,hold_slack_ns,0.003315
 prach_slice,period_ns,0.888
-prach_slice,power_mw,20.4809
-prach_slice,setup_slack_ns,0.034662
+prach_slice,power_mw,20.4844
+prach_slice,setup_slack_ns,0.034711
 prach_slice,synth_cells,18824
 prach_slice,timed_endpoints,10556
-prach_slice,wire_length_um,91440.1
+prach_slice,wire_length_um,91398.2
 prach_top,bench_report_cycles,51213
 prach_top,bench_tone_cycles,64
 prach_top,cell_area_um2,3426.14
