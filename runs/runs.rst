@@ -137,6 +137,7 @@ an empty build folder), ncs_eco.rst (release 1.3's ECO on the
 correlator, and its routing trials), eleventh_pass.rst (release 1.4's first
 mends and layout) twelfth_pass.rst (the swap and merge mends, the
 slice's restarts, the correlator's rail mend on the grid and die area, and
-the top's decode trials) and thirteenth_pass.rst (the butterfly's clock on
+the top's decode trials), thirteenth_pass.rst (the butterfly's clock on
 global routes, the rebuild from an empty folder, and the correlator's hold
-and setup ECO stages).
+and setup ECO stages) and fourteenth_pass.rst (the port-register skew mend
+and a rebuild).

@@ -29,9 +29,9 @@ project's cases for them (`test=scale_edges`, `test=early_close` and
 How far release 1.4's layout got, from an empty build folder on main
 (runs/thirteenth_pass.rst):
 
-* Slice: **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 4
-  --record`: setup +34.7 ps at SS, hold +5.1 ps at FF, 5,281.8 um2 of die,
-  2,955.9 um2 of cells).
+* Slice: **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 2
+  --record` on the build of runs/fourteenth_pass.rst: setup +34.7 ps at SS,
+  hold +3.3 ps at FF, 5,281.8 um2 of die, 2,953.2 um2 of cells).
 * Correlator at 0.52, 20,263 um2 of die: not signed off, on port-register
   skew (53.0 ps against 44.4 at SS). The full sign-off run on the layout
   through its hold ECO (`signoff run signoff/prach_correlator.toml -j 3
@@ -43,6 +43,10 @@ How far release 1.4's layout got, from an empty build folder on main
   +4.5 ps at FF and routing clean, with only the port skew left; the other
   checks have not been run again on that final database
   (runs/thirteenth_pass.rst).
+  The setup stage now also moves late port registers' leaves to earlier
+  feeds (flow/eco_skew.tcl). That has not run on the correlator yet, and it
+  does not move the accumulator map's clock gates, below which most of the
+  late registers hang (runs/fourteenth_pass.rst).
 * Top: not laid out on main's RTL, so it has no sign-off, and flat timing,
   the clock arrival table, the top's hold-cell share, the IR sum, the scan
   shift, the three cases on the final netlists and the hand-off views have
@@ -74,7 +78,7 @@ uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +5.1 ps hold at FF (SIGNOFF PASS); correlator: +9.5 ps setup, +4.5 ps hold at FF (`--only slack` on the layout with its setup ECO); top not built | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS, runs/fourteenth_pass.rst); correlator: +9.5 ps setup, +4.5 ps hold at FF (`--only slack` on the layout with its setup ECO); top not built | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
@@ -87,7 +91,7 @@ uncertainty, unless the row says otherwise.
 | port-register skew | 44.4 ps | slice passes; correlator 31.6 ps; top 27.6 ps at SS | slice passes; correlator **53.0 ps, not met** (86 of 2,346 port registers over, the accumulator's map and occasion registers); top not built | signoff `clocks` |
 | clock slew | 60 ps at TT | slice passes; correlator 52.3 ps; top 35.2 ps | slice and correlator pass; top not built | signoff `clocks` |
 | data slew | 320 ps | passes at every level | slice and correlator pass; top not built | signoff `electrical` |
-| hold cells, counted by function (every HB* delay cell, whatever its name, and every `hold<N>` repair buffer) | under 10% of cell area at each level | counted by name only: slice 6.62%, correlator 6.13%, top 8.81%. By function the top is **not met**: its 1,209 tone input buffers swapped for HB2xp67 and HB3xp67 in stage 7_ports add 88 to 106 um2 to its 3,426.1 um2 of cells, about 11.4 to 11.9% from those swaps alone, with the ECO's `eco_lead_N` delay cells on top (from the kit's cell sizes; the database is not on this machine and was not measured again) | slice 8.47% (2,453 repair buffers, no other HB cell, of 2,955.9 um2); correlator 6.97% (3,784 repair buffers and 67 other delay cells, of 5,613.0 um2); top **not measured**: not built | `make shares` (scripts/shares.py on the two partitions' final databases) |
+| hold cells, counted by function (every HB* delay cell, whatever its name, and every `hold<N>` repair buffer) | under 10% of cell area at each level | counted by name only: slice 6.62%, correlator 6.13%, top 8.81%. By function the top is **not met**: its 1,209 tone input buffers swapped for HB2xp67 and HB3xp67 in stage 7_ports add 88 to 106 um2 to its 3,426.1 um2 of cells, about 11.4 to 11.9% from those swaps alone, with the ECO's `eco_lead_N` delay cells on top (from the kit's cell sizes; the database is not on this machine and was not measured again) | slice 8.47% (2,453 repair buffers, no other HB cell, of 2,955.9 um2, on the thirteenth pass's build; the fourteenth's is not counted, since `make shares` needs the correlator's final database too); correlator 6.97% (3,784 repair buffers and 67 other delay cells, of 5,613.0 um2); top **not measured**: not built | `make shares` (scripts/shares.py on the two partitions' final databases) |
 | SLVT | at most 25% of cells | slice 0%, correlator 0.71%, top 0% | slice 0%, correlator 1.29%; top not built | `make shares` |
 | IR drop | 0.5% per partition, 2.5% at the top, 3% per rail | slice 0.24/0.29%, correlator 0.30/0.27%, top 1.98/2.05%; sum 2.279% VDD and 2.339% VSS | slice and correlator pass; top and sum not made | signoff `ir`, `make ir-sum` |
 | routing, DRC and LVS | clean | routing and LVS clean at every level; DRC clean at the slice and the correlator; the top's DRC fails rule M4.W.3 at 1,635 places on the M4 supply pins of the macros inside the partitions (a `tool:` row; `make nested-markers` stands in) | slice: routing, DRC and LVS clean; correlator: routing, DRC and LVS clean; top not built | signoff `routing`, `drc`, `lvs` |
