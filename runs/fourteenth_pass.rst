@@ -79,15 +79,31 @@ move are routed again. It was run on a copy of the slice's routed database
 move there, as the slice's registers would land past the raised bound. Its
 edit and route part has not run.
 
+A dry run of the mend's choices on the correlator's clock ECO database
+(7_eco3.odb with its extracted 7_eco3_check.spef, no edit made) shows that
+the latest port registers are mostly on plain leaves under
+``clkbuf_3_4_0_clk_regs`` and ``clkbuf_3_5_0_clk_regs``, not below the map's
+gates. Moving a leaf to ``clknet_2_2_0_clk_regs`` brings its registers 31.0 to
+33.5 ps earlier at SS and lands them 10 to 20 ps off the mean, but hold from
+them would fall to between -0.2 and -11.6 ps, so no move passed::
+
+  eco skew: clkbuf_leaf_63_clk_regs (10 registers, 53.3 ps late) to clknet_2_2_0_clk_regs:
+            33.5 ps earlier at SS, 19.9 ps off the mean at worst, setup 40.4 ps, hold -2.7 ps
+  eco skew: clkbuf_leaf_63_clk_regs would cost setup or hold, left as it is
+
+The mend therefore belongs ahead of the hold ECO, which can pad those paths,
+rather than after the setup ECO, where nothing mends hold. That move is the
+next step; it was not made in this pass.
+
 Not done, and open
 ------------------
 
 * The correlator's hold and setup ECOs, its finish and views, and its
   sign-off on this build. The skew mend has not run on the correlator.
-* The mend moves leaves only. The map's gated groups need the gate itself to
-  take an earlier feed, which flow/eco_skew.tcl does not do yet; by the clock
-  ECO's first guess, moving their leaves within the gated branch does not
-  bring them inside the bound.
+* The mend runs after the setup ECO, where hold from the moved registers
+  (-0.2 to -11.6 ps by the dry run) cannot be mended, so as written it
+  would move nothing. It moves leaves only: the map's gated groups would
+  also need the gate itself to take an earlier feed.
 * The top, the project's checks, the three cases on the final netlists and
   the hand-off views. The ``tool:`` row for M4.W.3 could not be tried again,
   since it needs the top's DRC.

@@ -44,9 +44,10 @@ How far release 1.4's layout got, from an empty build folder on main
   checks have not been run again on that final database
   (runs/thirteenth_pass.rst).
   The setup stage now also moves late port registers' leaves to earlier
-  feeds (flow/eco_skew.tcl). That has not run on the correlator yet, and it
-  does not move the accumulator map's clock gates, below which most of the
-  late registers hang (runs/fourteenth_pass.rst).
+  feeds (flow/eco_skew.tcl). A dry run of its choices on the clock ECO's
+  database lands them 10 to 20 ps off the mean, but hold from them would
+  fall to as low as -11.6 ps, so it must run ahead of the hold ECO; it has
+  not yet changed the correlator (runs/fourteenth_pass.rst).
 * Top: not laid out on main's RTL, so it has no sign-off, and flat timing,
   the clock arrival table, the top's hold-cell share, the IR sum, the scan
   shift, the three cases on the final netlists and the hand-off views have
