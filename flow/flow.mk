@@ -188,4 +188,13 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # its constraints, its macros, its grid and its floorplan.
 ci-flow: check-flow-prach_slice check-floorplan-prach_slice
 
+# The route mend of the top's ECO (flow/route_mend.tcl), on the slice's placed database.
+.PHONY: route-mend-test
+route-mend-test: build/prach_slice/5_place.odb
+	@mkdir -p build/prach_slice/logs
+	@if ! env LEVEL=prach_slice BUILD_DIR=build/prach_slice ROUTE_MEND_LOG=build/prach_slice/logs/route_mend_test.log \
+	  openroad -threads 1 -no_init -exit tests/cases/route_mend_test.tcl > build/prach_slice/logs/route_mend_test.log 2>&1; then \
+	  grep "route mend test" build/prach_slice/logs/route_mend_test.log; tail -5 build/prach_slice/logs/route_mend_test.log; exit 1; fi
+	@grep "route mend test" build/prach_slice/logs/route_mend_test.log
+
 -include flow/top.mk

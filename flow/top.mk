@@ -99,7 +99,7 @@ route-$(TOP_LEVEL): $(TOP_BUILD)/7_route.odb
 
 # ECO ON EXTRACTED PARASITICS
 $(TOP_BUILD)/stamps/eco.sum: $(TOP_BUILD)/7_route.odb FORCE
-	$(call write_stamp,$< flow/top_eco.tcl flow/extract.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
+	$(call write_stamp,$< flow/top_eco.tcl flow/route_mend.tcl flow/extract.tcl $(TOP_COMMON) constraints/$(TOP_LEVEL).func.sdc /opt/signoff/sdc.tcl)
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/stamps/eco.sum
 	$(call run_stage,$(TOP_LEVEL),7_eco,$(call openroad,$(TOP_LEVEL)) flow/top_eco.tcl)
 eco-$(TOP_LEVEL): $(TOP_BUILD)/7_eco.odb

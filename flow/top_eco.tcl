@@ -16,6 +16,8 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set timing $reports/eco_timing.rpt
+source flow/route_mend.tcl
+set route_mend_log $build/logs/7_eco.log
 
 # NET NAMES
 # Some tap and spine nets carry the names of the buffers that drive them, and the SPEF reader then
@@ -751,30 +753,29 @@ while 1 {
     split_enable_nets
   }
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 25 -cap_margin 15
+  mend_routes {repair_design -slew_margin 25 -cap_margin 15}
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+  mend_routes {repair_timing -setup -setup_margin 0 -skip_buffer_removal}
   # As at global route, hold is repaired with the scan controls free, and their own paths, which
   # sign-off never times, are left out.
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports {scan_en test_mode}]
-  if {[catch {repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}] -setup_margin 0 \
-      -max_buffer_percent 2 -skip_buffer_removal} message]} {
+  if {[catch {mend_routes {repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}] -setup_margin 0 \
+      -max_buffer_percent 2 -skip_buffer_removal}} message]} {
     puts "eco: hold repair stopped: $message"
   }
   flat_hold_lead 1
-  if {[catch {repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}] -setup_margin 0 \
-      -max_buffer_percent 2 -skip_buffer_removal} message]} {
+  if {[catch {mend_routes {repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}] -setup_margin 0 \
+      -max_buffer_percent 2 -skip_buffer_removal}} message]} {
     puts "eco: hold repair of the inputs against the design's mean stopped: $message"
   }
   lead_endpoint_mend $eco_hold_margin
   flat_hold_lead 0
   unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
   # Hold buffers drive wires of their own, and in the fourth pass no slew repair followed them:
-  # 42 pins ended over the slew limit, the worst at 775 ps. In build B's second ECO run this
-  # repair stopped in round 3 on a net whose global route it could not rebuild (RSZ-0074, net3568
-  # after two hold buffers), so a stop here is reported and the round goes on.
-  if {[catch {repair_design -slew_margin 25 -cap_margin 15} message]} {
+  # 42 pins ended over the slew limit, the worst at 775 ps. A stop here that the route mend can't
+  # cure is reported and the round goes on.
+  if {[catch {mend_routes {repair_design -slew_margin 25 -cap_margin 15}} message]} {
     puts "eco: slew repair after the hold repair stopped: $message"
   }
   split_slow_nets $round

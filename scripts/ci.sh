@@ -58,6 +58,7 @@ step shares_test make shares-test
 
 # SLICE FLOW THROUGH PLACEMENT
 step flow_slice make ci-flow
+step route_mend_test make route-mend-test
 
 # EARLY SIGN-OFF OF EVERY LEVEL
 step early_prach_slice signoff run signoff/prach_slice.toml --early build/prach_slice/5_place.odb
