@@ -1,0 +1,93 @@
+Fifteenth pass: the top ECO's stop on RSZ-0074, and a rebuild
+=============================================================
+
+`make signoff` on main at fa1d22b stopped in the top's ECO stage (7_eco)
+with RSZ-0074, reported from two machines::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_17011_/Y' and net '_05526_'
+  at grid (44745, 14535): found route to 1 pins, expected 3
+  Error: top_eco.tcl, 891 RSZ-0074
+
+The build folder was gone again, so every level was started from an empty
+folder (/var/cache/prach-build) at the pinned thread counts (slice 8,
+correlator 14), side by side. The top needs the correlator's views, which
+this rebuild gives hours later, so the cause was looked for on the slice's
+routed database (build/prach_slice/7_route.odb of this rebuild) in sessions
+of their own (scripts under /var/cache/probe, not committed).
+
+Where the tree comes from
+-------------------------
+
+The OpenROAD binary's exported symbols give the path: RSZ-0074 is raised in
+``rsz::Resizer::makeBufferedNetGroute``, which ``Resizer::makeBufferedNet``
+(repair_design's buffer trees) and ``Rebuffer::importBufferTree`` (the setup
+repair's rebuffering) call when the parasitics source is global or detailed
+routing; with the placement source they build Steiner trees, and with none
+no tree. The ``repair_timing`` command sets the source to detailed routing
+on a routed design (``info body repair_timing``: ``if {[design_is_routed]}
+{est::set_parasitics_src "detailed_routing"}``). The top's ECO calls no
+``estimate_parasitics``, so its first repair_design in round 1 has no source
+(EST-0027, wire load models), and every repair_design after its first
+repair_timing builds trees from global routes.
+
+Probe on the slice
+------------------
+
+Read the routed slice, its extraction, ``repair_timing -setup`` (no
+violation, so only the source changes), ``global_route
+-start_incremental``, then ``repair_design -max_wire_length 20``:
+
+====================================================  ==========================================
+session                                               result
+====================================================  ==========================================
+as above                                              RSZ-0074 on ``g_lane[1].u_lane/_01548_``
+                                                      ("found route to 1 pins, expected 2")
+the net marked changed inside the incremental route   the same stop
+the same, then ``-end_incremental`` and a new start   the same stop; the net's guides are as in
+                                                      the database (M1, M2, M1 over two cells)
+a full ``global_route`` before the incremental one    the same stop
+each stopping net made dont_touch, repair run again   200 nets left out in turn, still stopping
+repair run again on ``est::set_parasitics_src         passes: 1,002 buffers in 640 nets, no stop
+placement`` after the first stop
+====================================================  ==========================================
+
+The net ``_01548_`` has three pins, two in the driver's routing cell and one
+in the cell that the M2 guide reaches; the tree finds the near load only.
+Rerouting it changes nothing, so the stop is not a stale route but the tree
+builder on these routes. The setup repair on the same database (margin 0
+and 50 ps) warned RSZ-0075 (makeBufferedNet failed) for some drivers and
+did not stop.
+
+Change
+------
+
+flow/route_mend.tcl, sourced by flow/top_eco.tcl: each repair in the ECO's
+rounds runs under ``mend_routes``. Where repair_design stops with RSZ-0074
+it runs again on the placement source (Steiner trees), and the source goes
+back to detailed routing after it; a second stop ends the stage. Where
+repair_timing stops so, the net that the log names is dont_touch for that
+repair, which runs again, and gets its flag back after it; a stop with no
+new log line, an unknown net, a net named twice or more than 200 nets ends
+the stage. The two hold repairs and the slew repair after them keep their
+``catch``, which reports what the mend can't cure and goes on, as before.
+
+``make route-mend-test`` (tests/cases/route_mend_test.tcl, in ``make ci``)
+runs each branch with a stand-in repair on the placed slice: 11 of 11
+expectations met. With the flags left set (the line that gives them back
+removed in a copy), it missed 4 and exited 1.
+
+`make signoff` now goes on past a layout that fails, signs off the levels
+it can, and fails at the end.
+
+runs/signoff.csv keeps the slice's and the correlator's rows. The rows of
+release 1.3's top and of its ECO levels (prach_top, prach_top_eco,
+prach_correlator_eco), which main's sign-off does not make, are left in the
+file at 8787bad.
+
+Not done
+--------
+
+The top's ECO has not run with the mend: the top needs the correlator's
+views of this rebuild (below). Whether the top's stop was in repair_design
+or in a repair_timing is not known, since the report gave only the log's
+last lines.

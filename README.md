@@ -51,7 +51,11 @@ How far release 1.4's layout got, from an empty build folder on main
 * Top: not laid out on main's RTL, so it has no sign-off, and flat timing,
   the clock arrival table, the top's hold-cell share, the IR sum, the scan
   shift, the three cases on the final netlists and the hand-off views have
-  not been made.
+  not been made. No run of `make signoff` has finished on main. Where a
+  repair in the top's ECO stops with RSZ-0074 (a net's buffer tree built from
+  its global route misses a load), flow/route_mend.tcl runs repair_design
+  again on Steiner trees, or takes the net out of a timing repair; that stage
+  has not yet run on the top with it (runs/fifteenth_pass.rst).
 
 The last finished layout is release 1.3's, at commit 8787bad
 (runs/release_1.3.rst): SIGNOFF PASS at the slice and its ECO'd correlator,
@@ -113,7 +117,8 @@ in Icarus, the bench runs beyond sign-off's twelve (`make bench-extra`, which
 `make bench-extra-test` fails on an altered case), the cases of the swap and
 waiting-occasion rules at `LANES = 6` (`make bench-lanes6`), `make shares-test`, the
 slice flow through placement with its constraint, macro, grid and floorplan
-checks, and `signoff run --early` at every level. It takes about 15 minutes
+checks, the test of the top ECO's route mend on the placed slice (`make
+route-mend-test`), and `signoff run --early` at every level. It takes about 15 minutes
 on an idle machine, and took 34 beside two layout runs (4c9e59e).
 
     make signoff
@@ -122,7 +127,13 @@ rebuilds every level to GDS and its views, then runs `signoff run` on each
 level and `make project-checks` (flat timing, the clock arrival table, the
 shares, the IR sum, the scan shift, the four-state check, the extra bench runs
 and `make nested-markers`, which `make nested-markers-test` fails on bad
-inputs). It takes several hours outside CI: from an empty folder, about 3.8
+inputs). A layout that fails stops only what needs it: the other
+levels are still built and signed off, and the target then fails. runs/signoff.csv holds the figures that
+sign-off's `record` check compares: the slice's from its sign-off run on the
+build of runs/fourteenth_pass.rst, the correlator's from its run on the build
+of runs/thirteenth_pass.rst (which failed, above). The top has none, since it
+has no sign-off on main's RTL; release 1.3's figures, and its ECO levels',
+are in the file at 8787bad. It takes several hours outside CI: from an empty folder, about 3.8
 hours to the correlator's views through its hold ECO at 14 threads
 (runs/thirteenth_pass.rst) and 3.7 hours of the
 top's stages after them (runs/rebuild_1.2.rst). `make handoff` then gathers the views for chip
