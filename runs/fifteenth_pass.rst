@@ -84,6 +84,21 @@ release 1.3's top and of its ECO levels (prach_top, prach_top_eco,
 prach_correlator_eco), which main's sign-off does not make, are left in the
 file at 8787bad.
 
+Rebuild
+-------
+
+The slice ran to its views in about 50 minutes (7_route 785 s, 7_eco 1,910
+s) and gave SIGNOFF PASS (``signoff run signoff/prach_slice.toml -j 2``),
+with the same figures as the fourteenth pass's build, so ``record`` passed
+16 of 16::
+
+  figures: ... die_area_um2=5281.8 core_area_um2=4982.4 cell_area_um2=2953.2 wire_length_um=91398
+           power_mw=20.484 period_ns=0.888 setup_slack_ns=0.034711 hold_slack_ns=0.003315 ...
+  SIGNOFF PASS prach_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``.ci/run`` in a clean clone at 7432c84 with an empty HOME: 16 passed, 0
+failed.
+
 Not done
 --------
 
