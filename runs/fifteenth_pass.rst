@@ -96,13 +96,43 @@ with the same figures as the fourteenth pass's build, so ``record`` passed
            power_mw=20.484 period_ns=0.888 setup_slack_ns=0.034711 hold_slack_ns=0.003315 ...
   SIGNOFF PASS prach_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+The correlator ran to its views in about 3.6 hours at 14 threads, beside
+the slice, the probes, CI and the slice's sign-off:
+
+==========  ======
+stage       s
+==========  ======
+5_place     238
+6_cts       486
+7_route     1,914
+7_eco       1,313
+7_eco2      2,314
+7_eco3      2,900
+7_hold      1,363
+7_setup     1,905
+8_final     85
+==========  ======
+
+Its setup stage read setup -2.1 ps at SS and hold +4.5 ps, repaired to +9.4
+ps, and routed the design again; the skew mend then moved no leaf
+(clkbuf_leaf_78_clk_regs, 10 registers 42.3 ps late, would have come 31.1
+ps earlier but left hold at -0.9 ps), and the port registers stood at most
+53.0 ps off the mean. The full sign-off (``signoff run
+signoff/prach_correlator.toml -j 2``) on its final database::
+
+  figures: ... synth_cells=39585 die_area_um2=20263 core_area_um2=19591 cell_area_um2=5613
+           power_mw=64.224 period_ns=0.888 setup_slack_ns=0.009511 hold_slack_ns=0.004512 ...
+  OPEN  clocks       9 of 10 items passed
+        fail port_skew/func/SS/clk: 0.053011 ns (at most 0.0444), u_accum/u_map/g_occasion[1].count[7]_reg/CLK
+        at 0.5206, mean 0.4676; 86 of 2346 port registers over
+  SIGNOFF OPEN prach_correlator (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ``.ci/run`` in a clean clone at 7432c84 with an empty HOME: 16 passed, 0
 failed.
 
 Not done
 --------
 
-The top's ECO has not run with the mend: the top needs the correlator's
-views of this rebuild (below). Whether the top's stop was in repair_design
+The top's ECO has not run to its end with the mend (below). Whether the top's stop was in repair_design
 or in a repair_timing is not known, since the report gave only the log's
 last lines.

@@ -27,27 +27,21 @@ project's cases for them (`test=scale_edges`, `test=early_close` and
    and top).
 
 How far release 1.4's layout got, from an empty build folder on main
-(runs/thirteenth_pass.rst):
+(runs/fifteenth_pass.rst):
 
-* Slice: **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 2
-  --record` on the build of runs/fourteenth_pass.rst: setup +34.7 ps at SS,
-  hold +3.3 ps at FF, 5,281.8 um2 of die, 2,953.2 um2 of cells).
+* Slice: **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 2` on
+  the build of runs/fifteenth_pass.rst, figures as the fourteenth pass's:
+  setup +34.7 ps at SS, hold +3.3 ps at FF, 5,281.8 um2 of die, 2,953.2 um2
+  of cells).
 * Correlator at 0.52, 20,263 um2 of die: not signed off, on port-register
-  skew (53.0 ps against 44.4 at SS). The full sign-off run on the layout
-  through its hold ECO (`signoff run signoff/prach_correlator.toml -j 3
-  --record`) failed on that and on setup (-2.1 ps at SS on one path); hold,
-  die area, routing, DRC, LVS, IR and the bench on the final netlist passed,
-  and hold cells are 6.97% by function. With the setup ECO stage
-  (flow/eco_setup.tcl), `signoff run --only
-  slack,clocks,routing,parasitics,corners` gives setup +9.5 ps at SS, hold
-  +4.5 ps at FF and routing clean, with only the port skew left; the other
-  checks have not been run again on that final database
-  (runs/thirteenth_pass.rst).
-  The setup stage now also moves late port registers' leaves to earlier
-  feeds (flow/eco_skew.tcl). A dry run of its choices on the clock ECO's
-  database lands them 10 to 20 ps off the mean, but hold from them would
-  fall to as low as -11.6 ps, so it must run ahead of the hold ECO; it has
-  not yet changed the correlator (runs/fourteenth_pass.rst).
+  skew (53.0 ps against 44.4 at SS). The full sign-off run on its final
+  database of runs/fifteenth_pass.rst (`signoff run
+  signoff/prach_correlator.toml -j 2`) is SIGNOFF OPEN on that row alone:
+  28 checks passed, setup +9.5 ps at SS, hold +4.5 ps at FF. Hold cells were
+  6.97% by function on the thirteenth pass's build. The setup stage also
+  tries to move late port registers' leaves to earlier feeds
+  (flow/eco_skew.tcl); on this build it moved none, since each move would
+  cost hold (runs/fourteenth_pass.rst).
 * Top: not laid out on main's RTL, so it has no sign-off, and flat timing,
   the clock arrival table, the top's hold-cell share, the IR sum, the scan
   shift, the three cases on the final netlists and the hand-off views have
@@ -83,7 +77,7 @@ uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS, runs/fourteenth_pass.rst); correlator: +9.5 ps setup, +4.5 ps hold at FF (`--only slack` on the layout with its setup ECO); top not built | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS, runs/fourteenth_pass.rst); correlator: +9.5 ps setup, +4.5 ps hold at FF (SIGNOFF OPEN on port skew alone, runs/fifteenth_pass.rst); top not built | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
@@ -131,7 +125,8 @@ inputs). A layout that fails stops only what needs it: the other
 levels are still built and signed off, and the target then fails. runs/signoff.csv holds the figures that
 sign-off's `record` check compares: the slice's from its sign-off run on the
 build of runs/fourteenth_pass.rst, the correlator's from its run on the build
-of runs/thirteenth_pass.rst (which failed, above). The top has none, since it
+of runs/thirteenth_pass.rst (setup -2.1 ps at SS then; the fifteenth
+pass's run, +9.5 ps, lies within the 2% that `record` allows). The top has none, since it
 has no sign-off on main's RTL; release 1.3's figures, and its ECO levels',
 are in the file at 8787bad. It takes several hours outside CI: from an empty folder, about 3.8
 hours to the correlator's views through its hold ECO at 14 threads
