@@ -130,9 +130,47 @@ signoff/prach_correlator.toml -j 2``) on its final database::
 ``.ci/run`` in a clean clone at 7432c84 with an empty HOME: 16 passed, 0
 failed.
 
+The top on this rebuild
+-----------------------
+
+``make top`` on the correlator's and the slice's views of this rebuild
+(6_cts 433 s, 7_route about 35 minutes) reached its ECO stage with the
+mend. Rounds 1 and 2 repaired without a stop (after round 1: setup -89.6
+ps, hold +9.2 ps, 0 slew pins; after round 2: -66.5 ps, +10.2 ps, 0). In
+round 3 the setup repair stopped on the reported net, at the same grid
+point, and then on one more; each was left out and the repair ran to its
+end (build/prach_top/logs/7_eco.log)::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_17011_/Y' and net '_05526_' at grid (44745, 14535): found route to 1 pins, expected 3
+  route mend: RSZ-0074 on _05526_: the net is left out and the repair runs again
+  [INFO RSZ-0094] Found 39 endpoints with setup violations.
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place3952/Y' and net 'net3951' at grid (24225, 15675): found route to 2 pins, expected 3
+  route mend: RSZ-0074 on net3951: the net is left out and the repair runs again
+  [INFO RSZ-0094] Found 31 endpoints with setup violations.
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  route mend: 2 nets left out of the repair: _05526_ net3951
+  [INFO RSZ-0033] No hold violations found.
+
+So the reported stop was in repair_timing's setup repair. In the same
+round the slew repair after the hold repair stopped too, and ran again on
+Steiner trees::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place3738/Y' and net 'net3737' at grid (146205, 4275): found route to 1 pins, expected 5
+  route mend: RSZ-0074 on net3737: repair_design runs again on Steiner trees
+  [INFO RSZ-0034] Found 35 slew violations.
+  [INFO RSZ-0038] Inserted 1 buffers in 35 nets.
+
+After round 3 the ECO read setup -51.0 ps at SS, hold +10.2 ps at FF and
+no slew pin, and went on to round 4 of at most 5.
+
 Not done
 --------
 
-The top's ECO has not run to its end with the mend (below). Whether the top's stop was in repair_design
-or in a repair_timing is not known, since the report gave only the log's
-last lines.
+The session stopped while the top's ECO ran, so the top has no final
+database and no sign-off on main's RTL, and `make signoff` has not run to
+its end on main. The setup miss after round 3 (-51.0 ps at SS) is the top's
+open timing, not a stop of the flow; whether the last rounds and the later
+stages (7_ports, finish) close it is not known. The flat timing, clock
+arrivals, shares, IR sum, scan shift, the three cases on final netlists and
+the hand-off views wait on the top, as their rows in signoff/pending say.
+The correlator stays OPEN on port-register skew (53.0 ps against 44.4).

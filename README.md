@@ -48,8 +48,11 @@ How far release 1.4's layout got, from an empty build folder on main
   not been made. No run of `make signoff` has finished on main. Where a
   repair in the top's ECO stops with RSZ-0074 (a net's buffer tree built from
   its global route misses a load), flow/route_mend.tcl runs repair_design
-  again on Steiner trees, or takes the net out of a timing repair; that stage
-  has not yet run on the top with it (runs/fifteenth_pass.rst).
+  again on Steiner trees, or takes the net out of a timing repair. On the
+  fifteenth pass's top the ECO's third round stopped so three times, on the
+  reported net `_05526_` among them, and went on; after round 3 setup was
+  still -51.0 ps at SS (hold +10.2 ps at FF, no slew pin), and the stage had
+  not ended when the session stopped (runs/fifteenth_pass.rst).
 
 The last finished layout is release 1.3's, at commit 8787bad
 (runs/release_1.3.rst): SIGNOFF PASS at the slice and its ECO'd correlator,
