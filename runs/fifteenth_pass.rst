@@ -161,16 +161,18 @@ Steiner trees::
   [INFO RSZ-0038] Inserted 1 buffers in 35 nets.
 
 After round 3 the ECO read setup -51.0 ps at SS, hold +10.2 ps at FF and
-no slew pin, and went on to round 4 of at most 5.
+no slew pin; after round 4, -39.8 ps, +10.2 ps and none. Round 5 changed
+nothing, so round 4's database stands, and the stage ended (7_eco 4,711 s;
+7_route 2,059 s). The top then went on to 7_ports.
 
 Not done
 --------
 
-The session stopped while the top's ECO ran, so the top has no final
-database and no sign-off on main's RTL, and `make signoff` has not run to
-its end on main. The setup miss after round 3 (-51.0 ps at SS) is the top's
-open timing, not a stop of the flow; whether the last rounds and the later
-stages (7_ports, finish) close it is not known. The flat timing, clock
+The session stopped while the top's stages after its ECO ran, so the top
+has no final database and no sign-off on main's RTL, and `make signoff`
+has not run to its end on main. The ECO left setup at -39.8 ps at SS: that is
+the top's open timing, not a stop of the flow, and sign-off would fail on it
+unless the later stages mend it, which is not known. The flat timing, clock
 arrivals, shares, IR sum, scan shift, the three cases on final netlists and
 the hand-off views wait on the top, as their rows in signoff/pending say.
 The correlator stays OPEN on port-register skew (53.0 ps against 44.4).

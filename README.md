@@ -50,9 +50,10 @@ How far release 1.4's layout got, from an empty build folder on main
   its global route misses a load), flow/route_mend.tcl runs repair_design
   again on Steiner trees, or takes the net out of a timing repair. On the
   fifteenth pass's top the ECO's third round stopped so three times, on the
-  reported net `_05526_` among them, and went on; after round 3 setup was
-  still -51.0 ps at SS (hold +10.2 ps at FF, no slew pin), and the stage had
-  not ended when the session stopped (runs/fifteenth_pass.rst).
+  reported net `_05526_` among them, and went on. The stage ended (7_eco,
+  4,711 s) with setup still -39.8 ps at SS, hold +10.2 ps at FF and no slew
+  pin, after a fifth round that changed nothing; the stages after it had not
+  ended when the session stopped (runs/fifteenth_pass.rst).
 
 The last finished layout is release 1.3's, at commit 8787bad
 (runs/release_1.3.rst): SIGNOFF PASS at the slice and its ECO'd correlator,
