@@ -746,7 +746,7 @@ while 1 {
   # Every round repairs slew, capacitance and setup on the wires of the last extraction before
   # it repairs hold. In the fourth pass only the first round did, and the worst setup path then ran
   # through a net that the first round had made new, which it saw on estimated wires only.
-  global_route -start_incremental
+  global_route -start_incremental -resistance_aware
   if {$round == 1} {
     eval $clock_mends
     set rejoined [concat $rejoined $clock_rerouted $late_rerouted]
@@ -828,11 +828,11 @@ while 1 {
   }
   puts "eco: round $round, $cells cells new, resized or moved, [dict size $touched] nets to route again"
   if {$round > 1 && $cells == 0 && ![dict size $touched]} {
-    global_route -end_incremental
+    global_route -end_incremental -resistance_aware
     puts "eco: round $round changes nothing, the last round's database stands"
     break
   }
-  global_route -end_incremental
+  global_route -end_incremental -resistance_aware
   global_connect
 
   # The router can stop on a pin of a net that the ECO did not touch and that new cells beside it
@@ -848,9 +848,9 @@ while 1 {
     if {$inst eq "NULL"} { error "eco: no instance for $pin" }
     set db_net [[$inst findITerm [file tail $pin]] getNet]
     puts "eco: $pin has no access point, [$db_net getName] is routed again"
-    global_route -start_incremental
+    global_route -start_incremental -resistance_aware
     if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
-    global_route -end_incremental
+    global_route -end_incremental -resistance_aware
   }
   # Every net with a driver and a load has wires; one without would go to sign-off open.
   set unrouted {}

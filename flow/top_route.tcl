@@ -41,7 +41,14 @@ foreach net [$block getNets] {
 puts "clock nets on the double rule: $ruled"
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+# The router weighs each layer's resistance, so that long nets take the upper layers. The tone
+# inputs that the top's decoder reads cross the slices' rows from the north band to the south
+# band, and over a slice only M7 runs north to south; without the weighing the fifteenth pass's
+# global route sent them round the slices on M2 to M5 (net7640: 62 um of M2 and 67 um of M5 for a
+# span of 86 um, 32 fF), M7 carried 0.8% of its capacity, and setup at SS on the global routes was
+# -115.6 ps, against -86.3 ps with it on the same tree database. Every global route of the top,
+# incremental ones included, is made so.
+global_route -resistance_aware -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_to $timing puts "GLOBAL ROUTE"
 report_top_slack $timing
@@ -52,9 +59,9 @@ report_top_slack $timing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -68,9 +75,9 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
 unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/route_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
 report_to $timing puts "GLOBAL ROUTE AFTER REPAIR"
