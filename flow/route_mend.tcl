@@ -13,14 +13,14 @@
 # mend_routes runs a repair. Where repair_design stops with RSZ-0074, it runs again with the
 # placement source, whose buffer trees are Steiner trees, and the source goes back to detailed
 # routing after it; on that database it then repaired 640 nets and stopped on none. Where
-# repair_timing stops so (it sets the source to detailed routing itself), the net that the stage's
-# log names is taken out of that repair (dont_touch) and the repair runs again; such nets get
-# their flag back when the repair is done, and the log names each. tests/cases/route_mend_test.tcl
-# (make route-mend-test) runs each branch with a stand-in repair.
+# repair_timing stops so (it sets the source to detailed routing itself), it runs again without
+# its buffering moves (-skip_buffering), which are what build those trees, and keeps its sizing,
+# swapping and cloning. The sixteenth pass's trial took such nets out of the repair instead
+# (dont_touch): in round 4 of the top's ECO, with _05543_ taken out, the setup repair then tried to
+# disconnect a pin of that net and stopped with ODB-0372. tests/cases/route_mend_test.tcl (make
+# route-mend-test) runs each branch with a stand-in repair.
 #
 # The caller sets route_mend_log to the stage's log, where the resizer writes the net's name.
-
-set route_mend_most 200        ;# nets that one repair may leave out before the stage stops
 
 # The RSZ-0074 lines of the stage's log, each as the name of the net it gives ("" where the line
 # gives none).
@@ -39,41 +39,35 @@ proc route_mend_nets {} {
 }
 
 # Runs script in the caller's frame, as described above. A stop that adds no RSZ-0074 line to the
-# log, or whose net can't be read or found, or a net named a second time, or more than
-# route_mend_most nets, stops the stage; any other error passes on as it came.
+# log, or a second stop on RSZ-0074 in one call, stops the stage; any other error passes on as it
+# came.
 proc mend_routes {script} {
-  set left_out {}
   set steiner 0
+  set unbuffered 0
+  set run $script
   set seen [llength [route_mend_nets]]
   while 1 {
-    set failed [catch {uplevel 1 $script} message options]
+    set failed [catch {uplevel 1 $run} message options]
     if {!$failed || ![string match *RSZ-0074* $message]} break
     set lines [route_mend_nets]
     if {[llength $lines] <= $seen} { set message "route mend: RSZ-0074 with no new line in $::route_mend_log"; break }
     set name [lindex $lines end]
     set seen [llength $lines]
+    if {$steiner || $unbuffered} {
+      set message "route mend: RSZ-0074 on '$name' after the repair ran again [expr {$steiner ? {on Steiner trees} : {without buffering}}]"
+      break
+    }
     if {[lindex $script 0] eq "repair_design"} {
-      if {$steiner} { set message "route mend: RSZ-0074 on '$name' with the placement source"; break }
       set steiner 1
       est::set_parasitics_src placement
       puts "route mend: RSZ-0074 on $name: repair_design runs again on Steiner trees"
-      continue
+    } else {
+      set unbuffered 1
+      set run [concat $script -skip_buffering]
+      puts "route mend: RSZ-0074 on $name: [lindex $script 0] runs again without buffering"
     }
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
-    if {$name eq "" || $net eq "NULL"} { set message "route mend: RSZ-0074 on a net that the database does not have: '$name'"; break }
-    if {$net in $left_out} { set message "route mend: RSZ-0074 again on [$net getName], which was left out"; break }
-    if {[$net isDoNotTouch]} { set message "route mend: RSZ-0074 on [$net getName], which is dont_touch already"; break }
-    if {[llength $left_out] >= $::route_mend_most} { set message "route mend: more than $::route_mend_most nets stopped one repair"; break }
-    $net setDoNotTouch 1
-    lappend left_out $net
-    puts "route mend: RSZ-0074 on [$net getName]: the net is left out and the repair runs again"
   }
   if {$steiner} { est::set_parasitics_src detailed_routing }
-  foreach net $left_out { $net setDoNotTouch 0 }
-  if {[llength $left_out]} {
-    puts "route mend: [llength $left_out] nets left out of the repair: [lmap net $left_out {$net getName}]"
-  }
   if {!$failed} return
   if {[string match "route mend:*" $message]} { error $message }
   return -options $options $message

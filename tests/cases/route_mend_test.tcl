@@ -16,37 +16,41 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} { lappend nets [$net getName] }
   if {[llength $nets] == 3} break
 }
-# Stops with RSZ-0074 on each of names in turn, then passes; checks that the nets left out so far
-# are dont_touch at each retry.
-proc stand_in {names} {
+# A stand-in for repair_timing: stops with RSZ-0074 on the given net at the calls listed in
+# stops, and records each call's arguments.
+proc repair_timing {args} {
   incr ::calls
-  foreach name $::stopped { if {![[$::block findNet $name] isDoNotTouch]} { incr ::loose } }
-  if {$::calls > [llength $names]} return
-  set name [lindex $names [expr {$::calls - 1}]]
-  puts "\[ERROR RSZ-0074\] Failed to build tree from global routes for pin 'x/Y' and net '$name' at grid (1, 1): found route to 1 pins, expected 2"
-  flush stdout
-  lappend ::stopped $name
-  error RSZ-0074
+  lappend ::arguments $args
+  if {$::calls in $::stops} {
+    puts "\[ERROR RSZ-0074\] Failed to build tree from global routes for pin 'x/Y' and net '[lindex $::nets 0]' at grid (1, 1): found route to 1 pins, expected 2"
+    flush stdout
+    error RSZ-0074
+  }
 }
 proc run {script} {
   set ::calls 0
-  set ::stopped {}
-  set ::loose 0
+  set ::arguments {}
   set failed [catch {uplevel 1 [list mend_routes $script]} message]
   return [list $failed $message]
 }
+proc dont_touch_count {} {
+  return [tcl::mathop::+ {*}[lmap name $::nets {[$::block findNet $name] isDoNotTouch}]]
+}
 
-lassign [run {stand_in $nets}] failed message
-expect "three nets left out in turn, then the repair passes" [expr {!$failed && $calls == 4}]
-expect "each net left out is dont_touch at the retries" [expr {$loose == 0}]
-expect "the nets get their flag back" [expr {![tcl::mathop::+ {*}[lmap name $nets {[$block findNet $name] isDoNotTouch}]]}]
+set stops {1}
+lassign [run {repair_timing -setup -setup_margin 0}] failed message
+expect "repair_timing stops once, runs again and passes" [expr {!$failed && $calls == 2}]
+expect "the second run is without buffering" [expr {[lindex $arguments 1] eq {-setup -setup_margin 0 -skip_buffering}}]
+expect "the first run had its own arguments" [expr {[lindex $arguments 0] eq {-setup -setup_margin 0}}]
+expect "no net is left dont_touch" [expr {[dont_touch_count] == 0}]
 
-lassign [run {stand_in [list [lindex $nets 0] [lindex $nets 0]]}] failed message
-expect "a net named twice stops the stage" [expr {$failed && [string match "*again on*" $message]}]
-expect "and gets its flag back" [expr {![[$block findNet [lindex $nets 0]] isDoNotTouch]}]
+set stops {1 2}
+lassign [run {repair_timing -setup -setup_margin 0}] failed message
+expect "a second stop without buffering stops the stage" [expr {$failed && [string match "*without buffering*" $message] && $calls == 2}]
 
-lassign [run {stand_in {no_such_net}}] failed message
-expect "a net the database lacks stops the stage" [expr {$failed && [string match "*does not have*" $message]}]
+set stops {}
+lassign [run {repair_timing -setup}] failed message
+expect "a repair that passes runs once" [expr {!$failed && $calls == 1 && [lindex $arguments 0] eq {-setup}}]
 
 lassign [run {error RSZ-0074}] failed message
 expect "RSZ-0074 with no line in the log stops the stage" [expr {$failed && [string match "*no new line*" $message]}]
@@ -65,10 +69,10 @@ proc repair_design {args} {
 set stop_again 0
 lassign [run {repair_design -slew_margin 25}] failed message
 expect "repair_design runs again on Steiner trees and passes" [expr {!$failed && $calls == 2}]
-expect "and leaves no net dont_touch" [expr {![[$block findNet [lindex $nets 0]] isDoNotTouch]}]
+expect "and leaves no net dont_touch" [expr {[dont_touch_count] == 0}]
 set stop_again 1
 lassign [run {repair_design -slew_margin 25}] failed message
-expect "a second stop on Steiner trees stops the stage" [expr {$failed && [string match "*placement source*" $message]}]
+expect "a second stop on Steiner trees stops the stage" [expr {$failed && [string match "*on Steiner trees*" $message]}]
 
 if {$missed} {
   puts "route mend test: $missed expectations missed"
