@@ -543,6 +543,7 @@ dict for {tap stages} $tap_stages {
 # than port_early ahead at SS or FF gets clock buffers in front of its clock pin, as many as bring it
 # nearest the mean at both corners.
 set port_stage $clock_stage
+set padded_ports {}
 dict for {pin corners} $flop_times {
   set pin_name [get_full_name $pin]
   if {![dict exists $port_clock_pins $pin_name]} continue
@@ -566,6 +567,7 @@ dict for {pin corners} $flop_times {
     if {$miss < $best_miss} { set best $count; set best_miss $miss }
   }
   clock_pin_chain [sta::sta_to_db_pin [get_pins $pin_name]] $best eco_port_clock
+  dict set padded_ports $pin_name 1
   puts [format "eco: port register %s, %s ps ahead of the mean, takes %d clock buffers" $pin_name \
     [join [lmap {corner offset} $offsets {format "%s %.1f" $corner $offset}] ", "] $best]
 }
@@ -576,7 +578,12 @@ dict for {pin corners} $flop_times {
 # missing setup at SS and whose clock comes more than half a buffer stage ahead of the mean gets as
 # many clock buffers in front of its clock pin as cover the miss, at most as many as leave it within
 # half a stage of the mean, and only while its own hold (at FF) and the setup of the paths that it
-# launches (at SS) keep each buffer's delay and skew_margin more.
+# launches (at SS) keep each buffer's delay and skew_margin more. A port register that the mend
+# above left alone is taken too, since half a stage keeps it well inside the port skew limit, as
+# long as it also stays within port_early of the mean at FF and its hold at FF keeps the lead that
+# the hold repair takes against the design's mean (flat_input_lead, below) on top: in the fifteenth
+# pass the decoder's port registers _18385_ and _18369_ ended the ECO 24.3 and 27.9 ps ahead of the
+# mean at SS and missed setup from tone0_info by 39.8 and 39.2 ps.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set skewed 0
 # The paths are read out before the first edit: a path found before the netlist changes can't be
@@ -590,15 +597,18 @@ foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_p
 }
 dict for {cell_name miss} $endpoints {
   set clock_pin $cell_name/CLK
-  if {![dict exists $register_times $clock_pin] || [dict exists $port_clock_pins $clock_pin]} continue
+  if {![dict exists $register_times $clock_pin] || [dict exists $padded_ports $clock_pin]} continue
+  set port [dict exists $port_clock_pins $clock_pin]
   set early [expr {-[dict get $register_times $clock_pin SS]}]
   set most [expr {int(round($early / [dict get $port_stage SS]))}]
   set count [expr {min($most, int(ceil(($miss + $skew_margin) / [dict get $port_stage SS])))}]
   if {$count < 1} continue
   set hold [worst_slack_of -to [get_pins $cell_name/D] -path_delay min -scenes FF]
   set launched [worst_slack_of -from [get_pins $clock_pin] -path_delay max -scenes SS]
-  while {$count > 0 && ($hold < $count * [dict get $port_stage FF] + $skew_margin ||
-                        $launched < $count * [dict get $port_stage SS] + $skew_margin)} { incr count -1 }
+  set lead [expr {$port ? $flat_input_lead : 0.0}]
+  while {$count > 0 && ($hold < $count * [dict get $port_stage FF] + $skew_margin + $lead ||
+                        $launched < $count * [dict get $port_stage SS] + $skew_margin ||
+                        ($port && [dict get $register_times $clock_pin FF] + $count * [dict get $port_stage FF] > $port_early))} { incr count -1 }
   if {$count < 1} {
     puts [format "eco: setup endpoint %s (%.1f ps short, clock %.1f ps early): hold %.1f ps and launched paths %.1f ps leave no room" \
       $cell_name $miss $early $hold $launched]
