@@ -756,7 +756,7 @@ while 1 {
   # Every round repairs slew, capacitance and setup on the wires of the last extraction before
   # it repairs hold. In the fourth pass only the first round did, and the worst setup path then ran
   # through a net that the first round had made new, which it saw on estimated wires only.
-  global_route -start_incremental -resistance_aware
+  global_route -start_incremental
   if {$round == 1} {
     eval $clock_mends
     set rejoined [concat $rejoined $clock_rerouted $late_rerouted]
@@ -838,11 +838,14 @@ while 1 {
   }
   puts "eco: round $round, $cells cells new, resized or moved, [dict size $touched] nets to route again"
   if {$round > 1 && $cells == 0 && ![dict size $touched]} {
-    global_route -end_incremental -resistance_aware
+    global_route -end_incremental
     puts "eco: round $round changes nothing, the last round's database stands"
     break
   }
-  global_route -end_incremental -resistance_aware
+  # The ECO's incremental routes do not weigh layer resistance, as the route stage's do: with the
+  # weighing, round 4 of the sixteenth pass's ECO stopped in this route with GRT-0183 (heap
+  # underflow during 3D maze routing, on net490) after three rounds that passed.
+  global_route -end_incremental
   global_connect
 
   # The router can stop on a pin of a net that the ECO did not touch and that new cells beside it
@@ -858,9 +861,9 @@ while 1 {
     if {$inst eq "NULL"} { error "eco: no instance for $pin" }
     set db_net [[$inst findITerm [file tail $pin]] getNet]
     puts "eco: $pin has no access point, [$db_net getName] is routed again"
-    global_route -start_incremental -resistance_aware
+    global_route -start_incremental
     if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
-    global_route -end_incremental -resistance_aware
+    global_route -end_incremental
   }
   # Every net with a driver and a load has wires; one without would go to sign-off open.
   set unrouted {}
@@ -887,6 +890,9 @@ while 1 {
     puts [format "eco:   %s %d um before, %d um after" $name $before_length $after_length]
   }
   write_db $build/7_eco.odb
+  # Each round's database is kept beside the stage's, since make deletes the stage's when a later
+  # round stops.
+  file copy -force $build/7_eco.odb $build/7_eco_round$round.odb
 
   read_extracted $build/7_eco.odb $build/7_eco_round$round.spef
   report_to $timing puts "AFTER ROUND $round"

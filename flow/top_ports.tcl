@@ -149,7 +149,7 @@ puts "ports: $undone swaps taken back for setup under $port_setup_floor ps at SS
 
 # ROUTING
 # The swapped cells keep their place, and their two nets are routed again.
-global_route -start_incremental -resistance_aware
+global_route -start_incremental
 set touched {}
 dict for {name old} $swapped {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -160,7 +160,7 @@ dict for {name old} $swapped {
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental -resistance_aware
+global_route -end_incremental
 global_connect
 puts "ports: [dict size $touched] nets to route again"
 detailed_route -output_drc $reports/ports_drc.rpt -droute_end_iter $droute_end_iter -verbose 1

@@ -46,8 +46,8 @@ puts "clock nets on the double rule: $ruled"
 # band, and over a slice only M7 runs north to south; without the weighing the fifteenth pass's
 # global route sent them round the slices on M2 to M5 (net7640: 62 um of M2 and 67 um of M5 for a
 # span of 86 um, 32 fF), M7 carried 0.8% of its capacity, and setup at SS on the global routes was
-# -115.6 ps, against -86.3 ps with it on the same tree database. Every global route of the top,
-# incremental ones included, is made so.
+# -115.6 ps, against -86.3 ps with it on the same tree database. Every global route of this
+# stage is made so; the ECO's incremental routes are not (flow/top_eco.tcl).
 global_route -resistance_aware -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_to $timing puts "GLOBAL ROUTE"
