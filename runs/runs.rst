@@ -140,5 +140,7 @@ slice's restarts, the correlator's rail mend on the grid and die area, and
 the top's decode trials), thirteenth_pass.rst (the butterfly's clock on
 global routes, the rebuild from an empty folder, and the correlator's hold
 and setup ECO stages) fourteenth_pass.rst (the port-register skew mend
-and a rebuild) and fifteenth_pass.rst (the top ECO's stop on RSZ-0074 and
-its route mend, and a rebuild).
+and a rebuild), fifteenth_pass.rst (the top ECO's stop on RSZ-0074 and
+its route mend, and a rebuild) and sixteenth_pass.rst (the top's crossings
+and the weighed global route, the top's ECO again, and a trial of the
+correlator's trunks).

@@ -27,7 +27,8 @@ project's cases for them (`test=scale_edges`, `test=early_close` and
    and top).
 
 How far release 1.4's layout got, from an empty build folder on main
-(runs/fifteenth_pass.rst):
+(runs/fifteenth_pass.rst) and the top's route and ECO after it
+(runs/sixteenth_pass.rst):
 
 * Slice: **SIGNOFF PASS** (`signoff run signoff/prach_slice.toml -j 2` on
   the build of runs/fifteenth_pass.rst, figures as the fourteenth pass's:
@@ -38,22 +39,29 @@ How far release 1.4's layout got, from an empty build folder on main
   database of runs/fifteenth_pass.rst (`signoff run
   signoff/prach_correlator.toml -j 2`) is SIGNOFF OPEN on that row alone:
   28 checks passed, setup +9.5 ps at SS, hold +4.5 ps at FF. Hold cells were
-  6.97% by function on the thirteenth pass's build. The setup stage also
-  tries to move late port registers' leaves to earlier feeds
-  (flow/eco_skew.tcl); on this build it moved none, since each move would
-  cost hold (runs/fourteenth_pass.rst).
-* Top: not laid out on main's RTL, so it has no sign-off, and flat timing,
-  the clock arrival table, the top's hold-cell share, the IR sum, the scan
-  shift, the three cases on the final netlists and the hand-off views have
-  not been made. No run of `make signoff` has finished on main. Where a
-  repair in the top's ECO stops with RSZ-0074 (a net's buffer tree built from
-  its global route misses a load), flow/route_mend.tcl runs repair_design
-  again on Steiner trees, or takes the net out of a timing repair. On the
-  fifteenth pass's top the ECO's third round stopped so three times, on the
-  reported net `_05526_` among them, and went on. The stage ended (7_eco,
-  4,711 s) with setup still -39.8 ps at SS, hold +10.2 ps at FF and no slew
-  pin, after a fifth round that changed nothing; the stages after it had not
-  ended when the session stopped (runs/fifteenth_pass.rst).
+  6.97% by function on the thirteenth pass's build. The late port registers
+  hang on leaves under two trunk buffers of the register tree that stand 40
+  to 75 um from their leaves; the setup stage's leaf move
+  (flow/eco_skew.tcl) moves none, since each move would cost hold, and a
+  trial that moved the two trunks to their leaves ahead of the hold ECO left
+  one leaf at 54.1 ps, so it was not kept (runs/sixteenth_pass.rst).
+* Top: no final database on main's RTL, so it has no sign-off, and flat
+  timing, the clock arrival table, the top's hold-cell share, the IR sum,
+  the scan shift, the three cases on the final netlists and the hand-off
+  views have not been made. No run of `make signoff` has finished on main.
+  Its failing paths run from the `tone0_info` inputs at the north edge
+  across the slices to the decoder's registers in the south band, and from
+  broadcast nets of the top's own logic. With global routes that weigh
+  layer resistance, the route stage read -7.5 ps at SS on global routes
+  after its repair (-40.0 ps before this change), -49.8 ps once routed and
+  extracted, and the ECO took it to -56.8, -46.7 and -32.6 ps in rounds 1
+  to 3 (hold +10.1 ps at FF); round 4 stopped with GRT-0183 in its
+  incremental global route. The ECO now routes incrementally without the
+  weighing and keeps each round's database; that version had not ended
+  when the session stopped. Where a repair in the ECO stops with RSZ-0074
+  (a net's buffer tree built from its global route misses a load),
+  flow/route_mend.tcl runs repair_design again on Steiner trees, or the
+  timing repair again without buffering.
 
 The last finished layout is release 1.3's, at commit 8787bad
 (runs/release_1.3.rst): SIGNOFF PASS at the slice and its ECO'd correlator,
@@ -81,7 +89,7 @@ uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS, runs/fourteenth_pass.rst); correlator: +9.5 ps setup, +4.5 ps hold at FF (SIGNOFF OPEN on port skew alone, runs/fifteenth_pass.rst); top not built | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS, runs/fourteenth_pass.rst); correlator: +9.5 ps setup, +4.5 ps hold at FF (SIGNOFF OPEN on port skew alone, runs/fifteenth_pass.rst); top: no final database, setup -32.6 ps at SS and hold +10.1 ps at FF after round 3 of its ECO (runs/sixteenth_pass.rst) | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
@@ -182,10 +190,14 @@ rows are in eco/pending. The run records give the diagnoses.
 
 * Release 1.4 is signed off at the slice only. The correlator's layout at
   0.52 fails sign-off on port-register skew (53.0 ps against 44.4, on the
-  accumulator's map and occasion registers, which the clock ECO found no
-  feed to bring inside; a row of signoff/pending). Its final database with
-  the setup ECO has had only the slack, clocks, routing, parasitics and
-  corners checks; the full sign-off run was on the one before it.
+  accumulator's map and occasion registers under two trunk buffers that
+  stand far from their leaves; a row of signoff/pending). The full sign-off
+  run was on its final database (runs/fifteenth_pass.rst).
+* One run of `make signoff` from an empty build folder takes longer than a
+  session's landing window at the stage times of runs/fifteenth_pass.rst and
+  runs/sixteenth_pass.rst: about 3.6 hours to the correlator's views, then
+  about 2.5 hours of the top to the end of its ECO, before its ports,
+  finish, sign-off and the project's checks.
 * When the detailed router stops on a pin without an access point
   (DRT-1231), the ECO stages try again in the same session, and such a try
   has not converged (268, 219 and 202 markers in the correlator); the hold
@@ -197,11 +209,10 @@ rows are in eco/pending. The run records give the diagnoses.
   table, scan shift, IR sum, top hold-cell share, final-netlist runs of the
   three cases or hand-off views; each has a row in signoff/pending.
 * The top decodes group 0's beat from its port (320 ps into the cycle) into
-  the command valid registers in one cycle. In trials on earlier views its
-  tree stage met setup at SS with nothing to spare, and once missed by 42.8
-  ps before the closing tag took a register of its own; on global routes a
-  trial read -27.0 ps at SS after repair, and no detailed route, ECO or
-  sign-off has finished on this RTL.
+  the command valid registers in one cycle. Its tree stage meets setup at SS
+  on estimated wires, and the routed top misses it (-32.6 ps at best, after
+  round 3 of its ECO in runs/sixteenth_pass.rst); no ECO or sign-off has
+  finished on this RTL.
 * The correlator's hold and setup ECO stages (flow/eco_hold.tcl,
   flow/eco_setup.tcl) repeat procedures of flow/eco_clock.tcl and of each
   other, since moving them into a shared file would rebuild every level from
