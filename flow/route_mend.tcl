@@ -15,10 +15,10 @@
 # routing after it; on that database it then repaired 640 nets and stopped on none. Where
 # repair_timing stops so (it sets the source to detailed routing itself), it runs again without
 # its buffering moves (-skip_buffering), which are what build those trees, and keeps its sizing,
-# swapping and cloning. The sixteenth pass's trial took such nets out of the repair instead
-# (dont_touch): in round 4 of the top's ECO, with _05543_ taken out, the setup repair then tried to
-# disconnect a pin of that net and stopped with ODB-0372. tests/cases/route_mend_test.tcl (make
-# route-mend-test) runs each branch with a stand-in repair.
+# swapping and cloning. Taking the named net out of the repair (dont_touch) does not serve: the
+# setup repair then tries to disconnect a pin of such a net and stops with ODB-0372 (_05543_ in
+# round 4 of a trial of the top's ECO, runs/sixteenth_pass.rst). tests/cases/route_mend_test.tcl
+# (make route-mend-test) runs each branch with a stand-in repair.
 #
 # The caller sets route_mend_log to the stage's log, where the resizer writes the net's name.
 
