@@ -112,11 +112,27 @@ clkbuf_leaf_79            43.0 to 43.3 ps     53.8 to 54.1 ps
 ========================  ==================  ===============
 
 The worst port register went from 53.3 to 54.1 ps (``u_accum/recent[5]_reg``
-under ``clkbuf_leaf_79``, which the move left 20 um east of its trunk), so
-the move does not meet the limit, and it was not kept; the run was stopped
-in the hold ECO. The trunk under ``clkbuf_3_4_0`` would need its far leaf
-split off, or the tree rebuilt from placement, which reruns the correlator
-from its tree stage (about three hours at 14 threads).
+under ``clkbuf_leaf_79``), so the move does not meet the limit, and it was
+not kept; the run was stopped in the hold ECO. The clock path to that
+register at SS (report_checks, stage delays with the wire into each stage):
+
+============================  ===============  ============
+stage                         clock ECO        trunk moved
+============================  ===============  ============
+clkbuf_2_2_0_clk_regs         39.9 ps          38.8 ps
+clkbuf_3_4_0_clk_regs         48.5 ps          76.5 ps
+clkbuf_leaf_79_clk_regs       69.3 ps          53.7 ps
+register clock pin            538.5 ps         549.9 ps
+============================  ===============  ============
+
+The trunk's feed now runs about 86 um from ``clkbuf_2_2_0`` (96.5, 85.0 um)
+to the trunk's new place, and ``clkbuf_leaf_79`` (53.4, 63.2 um) stands 20
+um east of it, so the wire to that leaf doubles back: the move traded the
+long leaf wires for a long feed wire, which is as slow. A mend that shortens
+the RC has to cut the long wires (a buffer part way, or the trunk placed
+where no leaf lies behind it), or the tree has to be rebuilt from
+placement, which reruns the correlator from its tree stage (about three
+hours at 14 threads).
 
 Build Y: the top again from its tree database
 ---------------------------------------------
