@@ -174,9 +174,27 @@ Round 4 then stopped in its incremental global route::
 make deleted 7_eco.odb on the error, and with it the round-3 database. The
 round's routes weighed resistance; whether the weighing causes the stop is
 not known. The ECO now routes incrementally without it, and keeps each
-round's database in 7_eco_roundN.odb (5143dcc). A run of the ECO with that
-change (build Y2, same copy, 7_route.odb of build Y) was started at 02:36
-and had not ended when this record was written.
+round's database in 7_eco_roundN.odb (5143dcc). The ECO with that change
+(build Y2, same copy, on build Y's 7_route.odb; make run with ``-o`` on
+7_route.odb too, since 5143dcc changed only a comment of flow/top_route.tcl):
+
+=====  ============  ==========  =======================================
+round  setup at SS   hold at FF  note
+=====  ============  ==========  =======================================
+1      -69.9 ps      +9.7 ps     3 slew pins
+2      -55.0 ps      +9.4 ps
+3      -37.2 ps      +10.3 ps
+4      -28.0 ps      +10.4 ps    route mend: setup repair again without
+                                 buffering (tone_repeater_net_82), slew
+                                 repair again on Steiner trees (net3737)
+=====  ============  ==========  =======================================
+
+Round 5 took it to -24.6 ps at SS, hold +10.4 ps at FF, no slew pin, and the stage ended there (its fifth round; 7_eco 5861 s at 12 threads). Stage 7_ports had started when the session stopped, so it has no final database.
+
+Round 4's incremental route passed without the weighing, but rounds 1 to 3
+came out 7 to 13 ps worse than build Y's with it, so the weighing helps the
+ECO too; keeping it and retrying a route that stops with GRT-0183 without
+it is the next change, and was not written.
 
 The ECO's list of rerouted nets that grew (``dbWire`` length before and
 after) is not a length in um: net4372 reads 488 before and 1,961 after,
@@ -199,8 +217,7 @@ Not done, and open
 * The top has no final database on main's RTL, so its sign-off, flat
   timing, the clock arrival table, the top's hold-cell share, the IR sum,
   the scan shift, the final-netlist runs of the three cases and the hand-off
-  views were not made. Its best figure on this pass is -32.6 ps at SS after
-  round 3 of build Y's ECO.
+  views were not made. Its best figure on this pass is setup -24.6 ps at SS and hold +10.4 ps at FF after round 5 of build Y2's ECO (the ECO of main's flow, on build Y's routed top).
 * The correlator's port-register skew stays at 53.0 ps against 44.4 on its
   final database; the trunk move above was not kept.
 * No run of ``make signoff`` from an empty build folder has reached its end

@@ -57,8 +57,8 @@ How far release 1.4's layout got, from an empty build folder on main
   extracted, and the ECO took it to -56.8, -46.7 and -32.6 ps in rounds 1
   to 3 (hold +10.1 ps at FF); round 4 stopped with GRT-0183 in its
   incremental global route. The ECO now routes incrementally without the
-  weighing and keeps each round's database; that version had not ended
-  when the session stopped. Where a repair in the ECO stops with RSZ-0074
+  weighing and keeps each round's database; run so on the same routed top
+  it reached setup -24.6 ps at SS and hold +10.4 ps at FF after round 5 of build Y2's ECO (the ECO of main's flow, on build Y's routed top), and the stages after it had not ended when the session stopped. Where a repair in the ECO stops with RSZ-0074
   (a net's buffer tree built from its global route misses a load),
   flow/route_mend.tcl runs repair_design again on Steiner trees, or the
   timing repair again without buffering.
@@ -89,7 +89,7 @@ uncertainty, unless the row says otherwise.
 
 | target | limit | release 1.3 | main | run |
 |---|---|---|---|---|
-| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS, runs/fourteenth_pass.rst); correlator: +9.5 ps setup, +4.5 ps hold at FF (SIGNOFF OPEN on port skew alone, runs/fifteenth_pass.rst); top: no final database, setup -32.6 ps at SS and hold +10.1 ps at FF after round 3 of its ECO (runs/sixteenth_pass.rst) | `signoff run` of each level |
+| clock | 888 ps at SS, hold at FF | slice +19.4 ps setup, +8.6 ps hold; correlator +3.2 ps, +5.6 ps; top setup met (worst 0.0 ps, the correlator's scan outputs into lockup latches that borrow), hold +10.0 ps at FF, on the partitions' Liberty views | slice: +34.7 ps setup, +3.3 ps hold at FF (SIGNOFF PASS, runs/fourteenth_pass.rst); correlator: +9.5 ps setup, +4.5 ps hold at FF (SIGNOFF OPEN on port skew alone, runs/fifteenth_pass.rst); top: no final database, setup -24.6 ps at SS and hold +10.4 ps at FF after its ECO (build Y2) (runs/sixteenth_pass.rst) | `signoff run` of each level |
 | flat timing | closes in both modes at both corners | passes: setup met in both modes; hold +4.9 ps at FF (func) and +3.6 ps (shift), +11.8 ps at SS; every partial-sum hop meets hold by at least 100.3 ps at FF | not run: needs the top | `make flat-timing`, runs/flat/ |
 | tone throughput | at most 67 cycles a tone | 64 cycles | 64 cycles | bench `test=workload` |
 | report deadline | 80,000 cycles after the last tone | a complete occasion 51,213 cycles; the worst case was not measured | worst case bounded at 79,321 cycles (doc/plan.rst, Detection budget): a lost closing beat with `F = 4` and every job detecting in all 64 windows. Measured: 78,955 cycles in `test=deadline_f4` (77,207 in `test=deadline_f3`), on release 1.4's RTL with the merge that skips closed windows | `make bench-extra` (`test=deadline_f4`, `test=deadline_f3`) |
@@ -210,9 +210,8 @@ rows are in eco/pending. The run records give the diagnoses.
   three cases or hand-off views; each has a row in signoff/pending.
 * The top decodes group 0's beat from its port (320 ps into the cycle) into
   the command valid registers in one cycle. Its tree stage meets setup at SS
-  on estimated wires, and the routed top misses it (-32.6 ps at best, after
-  round 3 of its ECO in runs/sixteenth_pass.rst); no ECO or sign-off has
-  finished on this RTL.
+  on estimated wires, and the routed top misses it (-24.6 ps at SS after its ECO, build Y2 in
+  runs/sixteenth_pass.rst); no ECO or sign-off has finished on this RTL.
 * The correlator's hold and setup ECO stages (flow/eco_hold.tcl,
   flow/eco_setup.tcl) repeat procedures of flow/eco_clock.tcl and of each
   other, since moving them into a shared file would rebuild every level from
